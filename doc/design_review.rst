@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan alone, and the
+specification carries every fix below. R1 to R13 are the findings of that review, and S1 to
+S6 are cases from a second review of the plan. Bench runs are named by their ``+test=``
+names, and sign-off checks by the check's name. No RTL has been simulated and no flow has
+run yet, so every run below is still to be run, and a case marked as covered by design has
+no run at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 32 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run that covers it
+   * - R1
+     - serious
+     - One carrier arrives in consecutive cycles. With one head register per carrier and a
+       port B round trip of 6 to 8 cycles, the second sample leaves up to 7 cycles late, and
+       reads from rings at different chain depths can meet in one chain stage.
+     - Each ring replays its own carrier with at least four entries read ahead and launches
+       every sample exactly its chain latency before its east time. Distinct east times
+       keep the chains free of collisions.
+     - ``irregular`` (consecutive cycles, round robin, random gaps, long silences), exact
+       delay of every east sample
+   * - R2
+     - serious
+     - Blocks of 65 samples of one carrier every 534 cycles keep the average rate legal but
+       put 520 entries in 3,840 cycles, so entry 512 overwrites a word still due east.
+     - West rule of at most 480 samples of one carrier in any 3,840 cycles. A sample that
+       would overrun is dropped and counted.
+     - ``irregular`` with a carrier breaking the rule, its overrun count and the other
+       carriers' exact streams
+   * - R3
+     - serious
+     - Carrier 2 is disabled in mid-burst and enabled again 500 cycles later. MEN stays high
+       under the closed gate, nothing accounts for the 500 silent cycles so the replay runs
+       early, stale detector state points the next request at an old fragment, and
+       ``east_valid`` can stick high.
+     - Enable and disable sequences in ``clk_ctl``. The disable closes the filter, drains the
+       ring, registers MEN low and only then gates. The enable clears the carrier's state
+       and anchors its first sample. The east registers are zeroed before their gate closes.
+     - ``enable`` (mid-burst, mid-delay, all carriers off), with the wrappers' MEN
+       assertions and the exact east stream
+   * - R4
+     - serious
+     - ``mbist_start`` rises under full traffic. Accesses fall beside the BIST_EN change,
+       which the datasheet forbids. A BIST_EN change with CLK gated and BIST_CLK high is a
+       clock edge of its own, gates closed after reset leave the test without a clock, and
+       the rings keep March data that the replay would send east.
+     - BIST starts only with every carrier off and drained and the estimator idle. Gates are
+       forced open, MEN and BIST_MEN are low a cycle either side of each BIST_EN change,
+       BIST clocks share the functional clock net, and the enable re-anchors each ring.
+     - ``mbist`` on RTL and, through ``gatesim``, on the final netlist, with a request under
+       traffic that must be refused while the stream stays exact
+   * - R5
+     - serious
+     - Carriers 0 and 3 are enabled and rings 1 and 2 gated. The replay chain and the write
+       bus pass through the gated rings' strips, so carrier 0 never reaches east and
+       carrier 3's writes never reach its ring.
+     - Chain and write-bus stages sit outside every ring gate and clock on the valid bit that
+       travels with each word.
+     - ``two_carriers`` with non-adjacent pairs (0 and 3, 1 and 6), exact east stream and
+       records
+   * - R6
+     - serious
+     - Eight bursts at 3.5 Msym/s with a detector lag of about 22 samples. A window that
+       starts at detection leaves the last record 127 cycles late at the 180-cycle
+       occupancy, and a unique word that began before detection is missed.
+     - The marked first sample is the detection sample less D = 32 samples, which covers
+       the detector's lag. The window starts there, timing accumulates from detection to the
+       window's end, and the deadline counts from the marked sample.
+     - ``workload``, records against the model (lead, UW position) at 15 to 25 dB. Weak
+       bursts near the threshold are covered by design only.
+   * - R7
+     - serious
+     - A first synthesis near 32,000 instances gives a core 2.70 to 2.79 mm wide, while four
+       rings in a row need 2.77 mm.
+     - Rows of three rings on the north and south edges, and rings 3 and 7 face to face at
+       the east end of the band. A script computes the positions from the real core and
+       fails on a misfit.
+     - CI floorplan check (fit, overlap, orientation, pin sides), ``placement`` and
+       ``macros``
+   * - R8
+     - serious
+     - The 118 south pins (AHB, test, clocks, resets) have no way into the band. The south
+       row blocks Metal1 to Metal4, Metal5 runs east to west, and a 40 um corridor leaves
+       about 99 usable tracks.
+     - With rows of three, the south pins sit on the free south-west edge beside the AHB
+       interface.
+     - CI floorplan check of pin sides, and ``routing`` with no overflow
+   * - R9
+     - moderate
+     - Ring writes at the slow corner with the macro clock 0.5 ns early give a DIN hold slack
+       of about -0.32 ns and an ADDR slack of about -0.19 ns, which about 1,100 uncounted
+       delay cells would have to fix.
+     - Macro clocks about 1.0 ns early at the slow corner, checked at the fast corner, with
+       the remaining hold fixed by delay cells that the area budget carries.
+     - ``slack``, hold at slow and fast in every mode and read setup at slow
+   * - R10
+     - moderate
+     - Any record. The queue entry holds no time, and an address cannot give one, so the
+       lead and the late flag cannot be computed.
+     - The lag walker captures the marked sample's arrival time, and the request carries it.
+     - ``workload`` and ``low_rate``, each record's lead against the east stream
+   * - R11
+     - moderate
+     - The workload run. Once the first burst is taken the queue never holds eight, so an
+       interval measured while it holds eight measures nothing, and the 180-cycle goal
+       passes untested.
+     - ``burst_cycles`` is the longest interval between consecutive record exits among the
+       eight bursts that one slot opened. The first record's latency is printed too.
+     - ``workload`` figure ``burst_cycles``, read by ``goals``
+   * - R12
+     - moderate
+     - One-slot frames with a slow host. A swap between a record's two words mixes frames,
+       the host cannot tell which bank it reads, and with every carrier disabled the last
+       frame never swaps.
+     - Banks released by register write, count and frame number per bank, a 64-bit latch on
+       the low-word read, frames counted on carrier 0's ``west_slot`` before the filter on
+       an ungated clock, and a force swap.
+     - ``frames``, reading across a swap and with every carrier disabled
+   * - R13
+     - moderate
+     - Eight carriers at 3.0 Msym/s. The last record leaves 92 cycles after its burst instead
+       of 64 before. Below 1.94 Msym/s no schedule meets the lead, and below 0.23 Msym/s gap
+       markers break the stride-4 fetch.
+     - Stage 3 reads over port B, the queue serves the oldest marked sample first, and the
+       ring holds samples only (S4). The lead is guaranteed from 2.8 to 3.5 Msym/s, and the
+       range below stays on the open list with its figure.
+     - ``low_rate``, eight simultaneous bursts at 2.8 Msym/s with every lead at least 64
+   * - S1
+     - serious
+     - Carrier 2 is disabled while its burst is in the FFT. The sequence finds no queued
+       request, sets MEN low and gates the ring, so the second read of stage 3 gets no data
+       and every later record stops, or a record is built from stale data. The exposed
+       window is only about 300 cycles per burst.
+     - The disable also waits until no queue entry, stage or ``rec_out`` holds a burst of
+       the carrier, so the ring stays on until the record has left. A new enable waits for
+       the disable to finish.
+     - Covered by design only. The ``enable`` run disables a carrier only when no request
+       of it can be queued, and still needs a disable that reaches the block 100 to 300
+       cycles after a window's end, with that burst's record checked.
+   * - S2
+     - serious
+     - Carrier 0 falls silent while the other seven fill the write bus. Its gap marker is due
+       in the cycle that another carrier's sample takes, and its next sample follows with a
+       delta of 1. Losing the marker sends every later sample of carrier 0 127 cycles early,
+       and taking the slot loses a sample.
+     - No gap markers. A long delta goes into the ring's own extension word, which the ring
+       wrapper writes in a free port A cycle, so the bus carries samples only.
+     - ``irregular``, with silences over 127 cycles among round-robin traffic and the exact
+       east stream
+   * - S3
+     - serious
+     - A carrier at 1.5 Msym/s. Its record leaves when the marked sample is 5,248 cycles old,
+       and a 12-bit stamp reports a lead of 2,688 with the late flag clear. The last of eight
+       records at 2.8 Msym/s with an occupancy of 160 wraps the same way.
+     - A 16-bit time base and a sticky late bit, set by whoever holds the marked time from
+       the walker's capture on, with a lead of 0 once late. The flag is exact for any carrier
+       above 0.02 Msym/s.
+     - Covered by design only. ``low_rate`` has no late record, and a run with a lone
+       carrier at 1.5 Msym/s and eight bursts at 2.5 Msym/s, checking the late flag, the
+       lead of 0 and ``LATE_COUNT``, is still to be added.
+   * - S4
+     - serious
+     - A window starts at address s, and the carrier pauses for 130 cycles after sample 40.
+       The gap marker at s + 41 is never read by the stride-4 fetch, so the last 53 symbols
+       of both reads come from the wrong sample phase, with no flag.
+     - Words 0 to 479 hold samples only. A long silence goes into the extension ring in
+       words 480 to 511.
+     - ``irregular``, which still needs a silence of over 127 cycles inside a window, with
+       the records against the model
+   * - S5
+     - moderate
+     - Bank 0 holds 40 unreleased records when all carriers are disabled and drained, and
+       memory BIST runs. Afterwards status still shows 40 records, and the host reads March
+       patterns as records. A host read during the run reaches a macro under BIST, and one
+       at entry can raise MEN beside the BIST_EN change.
+     - BIST starts only with no host record access in flight, record-window accesses get
+       ERROR during the run, both counts are cleared and the readable bank released at the
+       start, and a read beyond a bank's count returns 0.
+     - ``mbist``, which still needs records left unread and record reads during and after
+       the run
+   * - S6
+     - moderate
+     - A 32-slot frame with all eight carriers bursting in every slot fills a bank with 256
+       records. A second detection in one slot makes a 257th, which wraps the address to 0
+       and overwrites the frame's first record.
+     - A 9-bit count. At 256 the bank takes no more, and further records are counted as
+       dropped while still sent east.
+     - Covered by design only, since a full bank takes about 170,000 cycles of bench
+       time

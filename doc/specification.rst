@@ -1,0 +1,777 @@
+Specification
+=============
+
+Sukkur-BDE finds the bursts on the eight QPSK carriers of one MF-TDMA group and estimates
+each burst's parameters before the burst reaches the demodulators. It is one flat block,
+``sukkur_bde``, in IHP SG13G2 at 115 MHz, with about 32,000 instances and ten SRAM macros.
+The channelizer on the west side delivers the eight carriers time-multiplexed, one complex
+sample per cycle at most. Each accepted sample is written into its carrier's capture ring
+and leaves on the east side, towards the per-carrier demodulators, exactly 3,840 cycles
+later. While a burst is in its ring, a shared estimator reads the burst's first 64 symbols
+and sends a 64-bit record east ahead of the burst's first sample. The host configures the
+block and reads each frame's records over AHB-Lite on the south side. The chip has one
+Sukkur-BDE, serving one eight-carrier group.
+
+The method follows the reference paper on open-loop carrier estimation for MF-TDMA signal
+monitoring. Bursts are found from the energy envelope without a preamble, and the sample
+phase is chosen per burst (Section III.A). The carrier offset and phase come from the
+fourth power of the symbols, which removes the QPSK modulation, with the offset estimated
+and removed before the phase is averaged (Section III.B).
+
+The ports, the register map and the record layout are specified in the interface chapter.
+The estimator's arithmetic is in the estimator chapter, and the test vectors and bench runs
+are in the verification chapter.
+
+
+Time base
+---------
+
+Times in the ``clk`` domain are values of ``now``, a 16-bit counter in ``clk_ctl`` that
+advances each cycle and is reset only by ``rst_n``. A sample's arrival time is the value of
+``now`` in the cycle its west port register captures it, and its east time is its arrival time
+plus 3,840. The pipeline offsets inside the block are calibrated so that a sample on the west
+pins in cycle t is on the east pins in cycle t + 3,840. An age is ``now`` minus a stored
+time, modulo 65,536, and `Lag walker and the marked time`_ says how the wrap is kept from
+hiding a late record.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``west_in``
+     - ``clk``, ``clk_front``
+     - West port registers with a capture enable, carrier filter, arrival time stamp, and a
+       slot tick for each ``west_slot`` of carrier 0 before the filter.
+   * - ``ring_wr``
+     - ``clk_front``
+     - Per-carrier write pointer, extension pointer, last arrival time and occupancy. Decides
+       delta, extension and anchor for each sample, drops overruns, and drives the write bus.
+   * - ``energy_det``
+     - ``clk_front``
+     - Fast and slow envelopes, threshold with hysteresis, burst start and end, back-off mark,
+       window tracking and slot power. Per-carrier state in an 8-entry register file.
+   * - ``timing_est``
+     - ``clk_front``
+     - Delay-and-multiply metric for the four sample phases from detection to the window's
+       end, best phase, and the request to the estimator.
+   * - ``ring_mem`` (8)
+     - ``clk``, ``clk_ring[c]``
+     - Wrapper of one 512x32 two-port macro. Sample and extension writes, lag walker,
+       replay, the two estimator window readers, one stage of each chain, BIST mux and
+       memory-enable assertions.
+   * - ``delay_rd``
+     - ``clk_east``
+     - Merges the north and south east chains into the east port registers.
+   * - ``est_queue``
+     - ``clk_est``
+     - One request per carrier, served oldest marked time first.
+   * - ``est_fetch``
+     - ``clk_est``
+     - Stage 1. Reads the 64 symbols over port A and streams their fourth powers.
+   * - ``est_fft``
+     - ``clk_est``
+     - Stage 2. 64-point FFT of the fourth powers, peak search and interpolation.
+   * - ``est_derot``, ``est_uw``, ``est_cordic``
+     - ``clk_est``
+     - Stage 3. Reads the symbols again over port B, derotates them, averages the fourth
+       power and searches the unique word with ``UW_LANES`` correlator lanes.
+   * - ``rec_out``
+     - ``clk_est``, ``clk``
+     - Record assembly with lead and late flag, east record port, bank writes, frame and bank
+       state.
+   * - ``rec_mem`` (2)
+     - ``clk_rec``
+     - Wrapper of one 256x64 single-port macro, enabled only in the cycle of an access.
+   * - ``ahb_if``
+     - ``hclk``
+     - AHB-Lite slave and the bus side of the request handshake.
+   * - ``regs``
+     - ``clk``
+     - Registers, status, counters and host record reads.
+   * - ``clk_ctl``
+     - ``clk``
+     - ``now``, root clock gates and their enable registers, carrier enable and disable
+       sequences, memory BIST entry and ``east_zero``.
+   * - ``mbist``
+     - ``clk_bist``
+     - March C- over all ten macros through their BIST ports.
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sram_2p_512x32``,
+``sram_1p_256x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``). The ring macro of
+carrier c is ``u_ring<c>/u_sram/u_macro`` and record bank b is
+``u_rec_mem<b>/u_sram/u_macro``. Each macro has DLY tied high, its bit masks all ones and its
+BIST pins driven by ``mbist``. Its read data is captured in registers at its pins one cycle
+after the access, and pipelined towards the consumer from there.
+
+
+Capture rings
+-------------
+
+Each carrier owns one RM_IHPSG13_2P_512x32 macro. Words 0 to 479 hold the carrier's samples
+in arrival order, and the write pointer wraps from 479 to 0. Words 480 to 511 form the
+extension ring, with a separate pointer that wraps from 31 to 0. The sample words hold
+samples only, so a reader that knows where a window starts finds its samples at fixed
+strides.
+
+.. list-table:: Ring words
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Word
+     - Bits
+     - Content
+   * - Sample (0 to 479)
+     - [31:20]
+     - I
+   * -
+     - [19:8]
+     - Q
+   * -
+     - [7]
+     - Slot flag
+   * -
+     - [6:0]
+     - Delta, the cycles since the carrier's previous accepted sample (1 to 127), or 0 when
+       the sample's next extension entry holds its timing
+   * - Extension (480 to 511)
+     - [31]
+     - Anchor
+   * -
+     - [15:0]
+     - Full delta (128 to 4,095) when the anchor bit is 0, arrival time when it is 1
+
+A sample gets an extension entry when its delta exceeds 127. It is an anchor, with its
+arrival time in the extension entry, when it is the first sample after the carrier's enable
+or when the silence before it is 4,096 cycles or more. ``ring_wr`` finds a long silence
+with a round-robin compare of ``now`` against each carrier's last arrival time, so the
+decision is exact even when the silence exceeds the 16-bit time range.
+
+The rings are sized by the port rule of the interface chapter. At 14 Msample/s a carrier
+has 467.5 samples in flight over 3,840 cycles, and the rule allows 480. A sample needs an
+extension entry only after a silence of 128 cycles, so at most 31 are in flight, and the
+extension ring of 32 cannot overflow. An anchor follows a silence longer than the
+pass-through, so the ring is empty when an anchor is written.
+
+.. list-table:: Macro ports, highest priority first
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Port
+     - Users
+   * - A
+     - Sample writes from the write bus, extension writes (in the next cycle without a sample
+       write), lag walker reads, stage 1 window reads.
+   * - B
+     - Replay reads with their extension reads, stage 3 window reads.
+
+The write bus from ``ring_wr`` carries samples only and passes one registered stage per ring
+along each row. When a sample has an extension entry, the bus carries the extension word
+with it, and the ring wrapper writes it at 480 plus the ring's extension pointer in the next
+port A cycle without a sample write. A second extension entry of the same carrier needs
+another silence of 128 cycles, so one holding register is enough.
+
+``ring_wr`` keeps each carrier's occupancy, the words written and not yet read by the
+replay, from the ``freed`` pulses that the rings return. A sample that finds its ring
+holding 480 unread words is dropped, is not seen by the detector, and is counted in the
+carrier's overrun counter. A carrier that keeps the port rule loses no sample.
+
+Replay
+~~~~~~
+
+Each ring wrapper replays its carrier on port B. The replay reads entries in order,
+keeps at least four entries read ahead (the port B round trip plus one), decodes their
+delta, extension delta or anchor, and counts down to each launch. An anchor is due at its
+arrival time plus 3,840, and any other sample is due its delta after the sample before
+it. The replay launches each sample into its ring's stage of the east chain exactly
+``EAST_LATENCY`` cycles before its east time, where ``EAST_LATENCY`` is the chain depth from
+that ring to the east pins, a parameter computed in the top. The word is freed when it is
+read. ``ring_empty[c]`` rises when the carrier's last accepted sample has left the east pins,
+``EAST_LATENCY`` cycles after its launch, so no gate closes on a sample still in a chain.
+
+One carrier can be due in consecutive cycles, and the read-ahead covers that. Two samples
+cannot have the same east time, because the west port takes one sample per cycle, so they
+cannot meet in a chain stage or at the merge, and the east stream is exact for any arrival
+pattern that keeps the port rule.
+
+Chains
+~~~~~~
+
+The north chain runs from ring 0 through rings 1, 2 and 3 to its sink, and the south chain
+from ring 4 through rings 5, 6 and 7. Each ring has one registered stage in each of three
+chains (east samples, stage 1 data on port A, stage 3 data on port B), which passes the
+ring's word when it has one and the upstream word otherwise. The sinks are ``delay_rd``,
+``est_fetch`` and ``est_derot``. The chain and write-bus stages clock on the plain ``clk``
+with an enable from the valid bit that travels with each word. They are outside the
+ring gates, so a disabled ring does not stop another carrier's data. Extra pipeline stages
+are added only through RTL parameters, and the latencies follow from them.
+
+Lag walker and the marked time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator needs the arrival time of each burst's marked first sample, and an address
+alone does not give it. Each ring wrapper has a lag walker that reads each entry on port A,
+at least 40 samples (the back-off plus 8) behind the write pointer, and adds up arrival times
+from the deltas, the extension deltas and the anchors. When ``energy_det`` detects a burst,
+it sends the marked address to the carrier's ring on the write bus's side channel. The
+walker has not yet passed that address, because the mark is 32 samples behind the write
+pointer when it is sent. When the walker passes it, it captures the sample's arrival time as
+``marked_time`` with ``marked_valid``, and holds it until ``est_queue`` takes it with
+``marked_take``. The walker holds up to two pending marks. It passes the marked sample about
+40 samples after the sample arrived, long before the window ends, so the time is ready when
+the request comes.
+
+From the capture on, whoever holds the marked time (the walker, the queue, each stage and
+``rec_out``) sets the burst's sticky late bit as soon as its age exceeds 3,776 cycles.
+Ages are taken modulo 65,536, so the flag is exact for any burst whose marked sample is
+captured within 65,536 cycles of its arrival. That holds whenever the 40 samples after the
+marked sample arrive within that time, which any carrier above 0.02 Msym/s does unless it
+pauses inside them.
+
+
+Burst detection
+---------------
+
+``energy_det`` handles one sample per cycle and keeps each carrier's state in an 8-entry
+register file. A carrier can deliver samples in consecutive cycles, so the pipeline forwards
+the state. For each accepted sample:
+
+.. code-block:: text
+
+   p  = (I*I + Q*Q) >> 8                      16 bits unsigned
+   ef = ef + (((p << 4) - ef) >>> 2)          20 bits unsigned, 4 fraction bits
+   es = es + (((p << 4) - es) >>> k)          while the carrier is idle only
+   k  = 2 for the first 128 samples after the enable, 7 after that
+   start: idle, warm-up over, ef > es + (DET_ON << 4)
+   end:   window complete, ef < es + (DET_OFF << 4)
+
+The differences are computed on 22 signed bits, and both envelopes are updated with the
+current sample before the comparison. No burst is detected in the 128 warm-up samples after
+an enable, during which the slow envelope settles on the noise floor. A burst already
+running when its carrier is enabled is therefore not found. A carrier can open a second
+burst in one slot once the first window is complete and the end condition has been met.
+
+The detector crosses its threshold some samples after a burst really starts. When sample n
+starts a burst, the marked first sample is n - 32 (the back-off D), at ring address
+(a\ :sub:`n` - 32) mod 480. The 256-sample window runs from n - 32 to n + 223, so the
+detection sample is window sample 32. At window sample 255, ``energy_det`` reports the
+window's end with the slot power ``ef[19:8]`` after that sample's update. A window in
+progress is abandoned, with no request, when the carrier is disabled.
+
+D covers the detector's lag. For a step from the noise floor to a burst whose power exceeds
+the floor by r times ``DET_ON``, the fast envelope closes a quarter of its gap each sample,
+while the slow one, still idle, follows at 1/128. Their difference rises to 0.88 of the
+step at the 12th or 13th sample and then falls. A clean step with r of 1.14 or more is
+therefore detected within 13 samples, a smaller one never, and one with r of 2 within 3
+samples. D = 32 leaves 19
+samples, almost five symbols, for the ramp at the burst's start and the noise on the
+envelope. The window therefore starts 5 to 8 symbols before a clean burst, and a unique word
+that begins within the burst's first 23 symbols lies inside the search range.
+
+Timing phase
+~~~~~~~~~~~~
+
+``timing_est`` keeps, for each carrier, the last four samples and four 22-bit saturating
+accumulators, cleared at the enable. For each sample from detection to the window's end
+(window samples 32 to 255) it adds a delay-and-multiply metric against the sample one symbol
+earlier to the accumulator of that sample's phase:
+
+.. code-block:: text
+
+   vr = I*I4 + Q*Q4
+   vi = Q*I4 - I*Q4
+   m  = (|vr| + |vi|) >> 10
+   A[window sample mod 4] += m
+
+At the window's end the phase is the index of the largest accumulator, the lowest on a tie.
+``timing_est`` sends the request (carrier, marked address, phase, slot power) to
+``est_queue`` and clears the accumulators. The request is in the queue at most 8 cycles after
+the clock edge that captured the window's last sample.
+
+
+Estimator
+---------
+
+``est_queue`` holds one entry per carrier, with the marked address, phase, slot power,
+marked time and sticky late bit. A request for a carrier whose entry is still full is
+dropped and counted (QUEUE_DROP), and it still takes its marked time so that requests and
+times stay paired. Stage 1 takes the valid entry with the oldest marked time, the lowest
+carrier on a tie. The three stages work on three bursts at once, and each passes the burst's
+carrier, marked time and late bit along. ``est_busy[c]`` is high while the queue, a stage or
+``rec_out`` holds a burst of carrier c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 40 22
+
+   * - Stage
+     - Units
+     - Work
+     - Cycles per burst
+   * - 1
+     - ``est_fetch``
+     - Reads the 64 symbols at the marked address plus the phase, stride 4, on port A, and
+       streams their fourth powers into the FFT.
+     - about 85
+   * - 2
+     - ``est_fft``
+     - Drains the FFT, finds the peak among 64 bins and interpolates the offset.
+     - about 70
+   * - 3
+     - ``est_derot``, ``est_uw``, ``est_cordic``
+     - Reads the symbols again on port B, derotates them by the offset, averages the fourth
+       power, loads the correlators, searches 32 positions in ceil(32/``UW_LANES``) cycles,
+       and turns the result into a phase.
+     - about 73 + ceil(32/``UW_LANES``)
+
+At 3.5 Msym/s, port A gives up one write and one walker read per sample of its carrier,
+24% of its cycles, so the 64 reads of stage 1 take about 85 cycles. Port B gives up 12% to
+the replay, so those of stage 3 take about 73. The occupancy, the longest stage, is budgeted
+at 100 cycles against the requirement's 180, for any ``UW_LANES`` from 4 to 16. The
+latency from the start of stage 1 to the record's exit is budgeted at 360 cycles. Samples of
+one carrier that arrive in clusters take more port cycles while they last, so the budgets
+assume the evenly spaced arrival of a channelizer.
+
+The first window read checks that the window's start is still live, neither overwritten
+nor beyond the write pointer. A start is overwritten only after 480 newer samples, which take
+at least 3,840 cycles under the port rule, so a burst that fails the check is already late.
+It is marked late, and its record carries estimates from whatever the ring held. The
+arithmetic of all three stages is in the estimator chapter.
+
+Record deadline
+~~~~~~~~~~~~~~~
+
+A record must leave while the age of its marked sample is 3,776 cycles or less (3,840 minus
+the lead of 64). The window's last sample arrives 255 sample periods after the marked
+sample, 255 x 115 / (4 Rs) = 7,331.25 / Rs cycles with Rs in Msym/s, which is 2,095 cycles at
+3.5 Msym/s. The request is in the queue 8 cycles later. When all eight carriers end windows
+together, the last request waits for seven occupancies and then needs up to 360 cycles. The
+queue has one entry per carrier, and one carrier's requests are at least 224 samples apart
+(1,840 cycles at 3.5 Msym/s), which is more than eight occupancies, so no burst ever has more
+than seven ahead of it. With the occupancy budget of 100 cycles:
+
+.. code-block:: text
+
+   age = 7,331.25 / Rs + 8 + 7 x 100 + 360 <= 3,776   gives   Rs >= 2.71 Msym/s
+
+The lead is guaranteed from 2.8 to 3.5 Msym/s. At 2.8 Msym/s the last of eight records
+leaves at age 3,686, 90 cycles inside the deadline, which also holds for an occupancy of up
+to 112 cycles.
+
+.. list-table:: Age of the last of eight simultaneous records, occupancy 100
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Rs (Msym/s)
+     - Sample period
+     - Window span
+     - Age at exit
+     - Lead
+   * - 3.5
+     - 8.21
+     - 2,095
+     - 3,163
+     - 677
+   * - 3.0
+     - 9.58
+     - 2,444
+     - 3,512
+     - 328
+   * - 2.8
+     - 10.27
+     - 2,618
+     - 3,686
+     - 154
+   * - 2.5
+     - 11.50
+     - 2,933
+     - 4,001
+     - late
+
+Below 2.8 Msym/s the lead is met only when fewer bursts end together. A lone burst meets it
+down to 2.16 Msym/s, and below 1.94 Msym/s the window alone outlasts 3,776 cycles, so no
+schedule can meet it. A record that misses the deadline is still sent and stored, with the
+late flag set and a lead of 0, and ``LATE_COUNT`` counts it. The range below 2.8 Msym/s is a
+shortfall against the requirement and stays on the project's open list with this figure.
+
+
+Records, frames and banks
+-------------------------
+
+Stage 3 hands ``rec_out`` one result per burst. ``rec_out`` computes the age from the marked
+time in the cycle the record leaves, so the lead is exact at the pin, and sets the late flag
+when the sticky bit is set or the age exceeds 3,776. The record goes out on the east record
+port and is stored in the bank that is the write bank in that cycle, and a late record also
+pulses the late counter. At most one record leaves per cycle. The record layout is in the
+interface chapter.
+
+The two RM_IHPSG13_1P_256x64 banks hold one frame's records each. Slot ticks come from
+carrier 0's ``west_slot`` before the carrier filter, so frames go on while carriers are
+disabled. The frame counter and the bank state therefore run on the ungated ``clk``, with
+enables from the ticks and the commands. A frame boundary is the tick that completes
+``FRAME_CFG`` ticks since the last boundary, or since reset. A change of ``FRAME_CFG``
+applies from the next tick, and a count already past the new value ends the frame at that
+tick.
+
+One bank is the write bank and the other is the readable bank, which the host reads through
+the record window. At a boundary the banks swap if the readable bank has been released by
+the host. The released bank becomes the write bank with a count of 0, the new frame's number
+and its released flag clear, and the old write bank becomes readable. If the readable bank
+has not been released, the write bank stays where it is and is closed, and all records are
+dropped and counted in ``FRAME_DROP`` until a swap. A force swap from the host swaps at once
+if the readable bank is released, and does nothing otherwise. A force swap does not count a
+frame, and the new write bank takes the current frame number.
+
+A record goes to the bank that is the write bank in its exit cycle, so a burst that began
+before a boundary can be stored in the next frame's bank. A bank holds 256 records at most.
+The count has nine bits, and a record that would be the 257th is dropped from the bank and
+counted in ``FRAME_DROP``, though it still leaves on the east port. After ``rst_n``, bank 0
+is the write bank, bank 1 is released, and both counts and frame numbers are 0.
+
+The record macros raise MEN only in the cycle of an access. A record write and a host read
+use different banks, and ``rec_out`` orders the two accesses when a swap puts them on one
+bank within a cycle, as the interface chapter states.
+
+
+Carrier enable and disable
+--------------------------
+
+``clk_ctl`` runs one sequence per carrier, with the states OFF, ON and DRAINING. It compares
+each bit of ``CTRL`` with its carrier's state in each cycle, so a host write takes effect
+through the sequences and does not cut one short.
+
+An enable starts when the carrier's bit is 1, the carrier is OFF and no memory BIST run is
+in progress:
+
+1. ``clk_ctl`` opens ``clk_ring[c]``, together with ``clk_front``, ``clk_est`` and
+   ``clk_east`` if they are closed.
+2. It pulses ``carrier_clear[c]``, which clears the carrier's pointers, occupancy and last
+   arrival time in ``ring_wr``, its detector and timing state, and ring c's walker, marks
+   and replay.
+3. It sets ``ring_on[c]``, which lets ring c raise MEN.
+4. It sets ``carrier_open[c]``, and the carrier is ON. Its next sample is accepted and
+   written as an anchor, so that it is due east exactly 3,840 cycles after it arrived.
+
+A disable starts when the carrier's bit is 0 and the carrier is ON:
+
+1. ``clk_ctl`` clears ``carrier_open[c]``. Samples of the carrier are dropped at the west port
+   from the next cycle, and a window in progress is abandoned. The carrier is DRAINING.
+2. It waits until ``ring_empty[c]`` is high, which means all accepted samples have left east,
+   and ``est_busy[c]`` is low, which means no request, stage or ``rec_out`` holds a burst of
+   the carrier. A burst whose window ended before the close is estimated and its record sent
+   as usual. Stage 3 may still read ring c while the carrier drains, which is why the ring
+   stays on until ``est_busy[c]`` falls.
+3. It clears ``ring_on[c]``, and both MEN of ring c are registered low.
+4. In the next cycle ``clk_ring[c]`` closes, and the carrier is OFF.
+
+A 1 written for a carrier that is DRAINING waits until the carrier is OFF and then enables
+it. Sequences of different carriers run independently. ``clk_front`` closes when no carrier
+is ON or DRAINING, ``clk_est`` when in addition ``est_busy`` is 0, and ``clk_east`` when no
+ring is on, after ``east_zero`` has held the east port registers at zero for two cycles.
+
+
+Memory BIST
+-----------
+
+A rising edge of ``mbist_start``, seen through ``sync_2ff``, requests a run. ``clk_ctl``
+accepts it only when all carriers are OFF, ``est_busy`` is 0 and no host record access is in
+flight. Otherwise it refuses the request, sets ``MBIST_REFUSED`` in ``STATUS`` and leaves
+``mbist_done`` as it is, and a new rising edge is needed. A rising edge during a run is
+ignored.
+
+When it accepts, ``clk_ctl`` clears ``mbist_done`` and ``mbist_fail``, sets both bank counts
+to 0, marks the readable bank released, and forces all clock gates open. Until the run ends,
+record-window accesses get ERROR and carrier enables wait. Bank commands act on the bank
+flags as usual, since no record moves. ``mbist`` raises BIST_EN on each macro with MEN and
+BIST_MEN low in the cycle before and the cycle after the change, as the SRAM datasheet
+requires. The BIST clock pins are on the same net as the functional clock pins, so a change
+of BIST_EN makes no clock edge. The March C- test runs on all ten macros in parallel, with
+addresses above 255 skipped in the banks, and is followed by a read pass through port B of
+each ring. BIST_EN then falls with the same guard cycles.
+
+At the end ``mbist_done`` rises with ``mbist_fail`` valid, and both hold until the next
+accepted start or ``rst_n``. The gates return to their normal enables. The rings hold March
+data, but a carrier can only come back through the enable sequence, which re-anchors its
+ring, so no March word reaches the east port. The banks hold March data too, but both counts
+are 0, and a host read beyond a bank's count returns zero without an access, so no March
+word is read as a record.
+
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released through ``reset_sync``
+two edges of their clock later. In scan shift, ``test_mode`` bypasses the synchronizers.
+
+A reset of ``rst_n`` alone puts the whole ``clk`` domain in its reset state while the bus
+clock runs on. ``CTRL`` is 0, so all carriers are OFF and all ring gates are closed. Registers
+return to their reset values, the counters to 0, and the banks to their reset state. Samples
+in the rings and bursts in the estimator are lost, so a sample accepted before the reset
+never leaves east. West samples are dropped from the assertion on, and the east outputs are
+zero. A memory BIST run in progress stops, with ``mbist_done`` and ``mbist_fail`` low. An
+access to a macro that the assertion cuts can corrupt the addressed word, which is harmless
+because no ring word is read after reset before it is written again, and the bank counts are
+0. ``ahb_if`` sees the domain's reset state through a synchronizer. It answers each
+access with ERROR while the domain is in reset, including an access in flight when the reset
+falls. After the release it serves accesses normally once it has seen the domain out of
+reset.
+
+A reset of ``hresetn`` alone clears ``ahb_if`` and nothing else. The datapath, the registers
+and the records run on. An access in flight is abandoned with no answer, and its request
+falls. If ``regs`` had already seen the request, it completes it, so a write may take effect,
+and then drops its acknowledge. The request's address, direction and data registers are not
+cleared by ``hresetn``, so that a request completed this way uses the values it was raised
+with. After the release ``ahb_if`` treats the acknowledge as high
+until its synchronizer has shown it low, so the first access waits for the abandoned
+handshake to return to zero and is then served normally.
+
+The interface chapter gives the outcomes at the ports, with the number of cycles.
+
+
+Constants
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``PASS_DELAY``
+     - 3,840
+     - Cycles from the west pins to the east pins
+   * - ``RING_WORDS``
+     - 480
+     - Sample words per ring
+   * - ``EXT_WORDS``
+     - 32
+     - Extension entries per ring
+   * - ``DELTA_MAX``
+     - 127
+     - Largest delta in a sample word
+   * - ``ANCHOR_GAP``
+     - 4,096
+     - Silence after which the next sample is an anchor
+   * - ``D_BACKOFF``
+     - 32
+     - Samples from the marked first sample to the detection sample
+   * - ``WINDOW``
+     - 256
+     - Samples in the estimation window (64 symbols)
+   * - ``RECORD_LEAD``
+     - 64
+     - Cycles by which a record must precede its marked sample on the east port
+   * - ``LATE_AGE``
+     - 3,776
+     - Largest age at which a record is on time
+   * - ``WARMUP``
+     - 128
+     - Samples after an enable with no detection
+   * - ``UW_LANES``
+     - 8
+     - Correlator lanes, a parameter of ``sukkur_bde`` accepted from 4 to 16
+
+
+Floorplan
+---------
+
+The die is twice as wide as it is tall, and the core sits 10 um inside it. The core area
+comes from 53% utilization of the first synthesis, counted as sign-off counts it (cells, taps
+and macros over the core). The final outline and the supply tap coordinates are set at RTL
+freeze and then join the locked limits. The first synthesis has not been run yet, so the
+figures below bracket it. They take the core as twice as wide as it is tall, since the
+margin changes its aspect by less than 1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 26 36
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Macro area
+     - 1.392 mm\ :sup:`2`
+     - 8 x 685.49 x 219.77 plus 2 x 784.48 x 118.78 um\ :sup:`2`
+   * - Logic area
+     - 0.54 to 0.67 mm\ :sup:`2`
+     - 32,000 instances at 17 to 21 um\ :sup:`2` with scan flops
+   * - Core area
+     - 3.65 to 3.89 mm\ :sup:`2`
+     - (macros + logic) / 0.53
+   * - Core width
+     - 2.70 to 2.79 mm
+     - square root of twice the area
+   * - Core height
+     - 1.35 to 1.40 mm
+     - half the width
+   * - Row of four rings
+     - 2.772 mm
+     - 4 x 685.49 + 3 x 10 um, too wide
+   * - Row of three rings
+     - 2.076 mm
+     - 3 x 685.49 + 2 x 10 um
+   * - Free corner width
+     - 0.63 to 0.71 mm
+     - core width minus a row of three
+   * - Band height
+     - 0.91 to 0.96 mm
+     - core height minus 2 x 219.77 um
+   * - Height of the 3/7 pair
+     - 0.52 mm
+     - 2 x 219.77 + 80 um
+   * - Band above and below the pair
+     - 0.20 to 0.22 mm each
+     - (band height - pair height) / 2
+
+Four rings in a row would leave no room at the smallest core and 19 um at the largest, so
+each long edge takes three. The north row holds rings 0, 1 and 2, west to east, in
+orientation R0, so their pin edges face south. The south row holds rings 4, 5 and 6 in MX,
+pin edges facing north. Both rows stand against their core edges, flush with the east edge,
+with 10 um between macros for the power straps. That leaves the north-west and south-west
+corners free.
+
+Rings 3 and 7 stand face to face at the east end of the band, ring 3 (R0) above ring 7 (MX),
+about 100 um in from the east edge so that the east pins, ``delay_rd`` and ``rec_out`` have a
+column beside them. The 80 um channel between their pin edges holds both wrappers. The band
+keeps at least 0.20 mm above and below the pair for the register strips of rings 2 and 6,
+so the channel can be widened to 160 um after the first placement without crowding them.
+
+The band holds the logic. The front end takes the west end and the north-west corner, beside
+the west pins, and the estimator takes the middle. The AHB interface and the memory BIST
+controller sit in the south-west corner, beside the south pins. The two record banks stand
+face to face against the west edge, the lower one in MX and the upper one in R0, with a
+40 um channel for their wrappers. The lower bank stands about 120 um above the south row, so
+that ring 4's register strip, which starts 0.63 to 0.71 mm from the west edge, keeps its
+room. The bank pair is 784.48 um wide and 277.56 um tall.
+
+Each ring wrapper keeps its capture, write and replay registers in a strip along its macro's
+pin edge, with the capture registers within 50 um of the DOUT pins. The write bus runs east
+along both rows from the front end. The replay chains run east to ``delay_rd``, and the
+estimator's read chains run to the middle of the band.
+
+The west inputs enter on the west edge at the front end's height. The east outputs leave on
+the east edge between the rows, beside the east column. The 118 AHB, test, clock and reset
+pins sit on the south edge of the free south-west corner, since the south row blocks Metal1
+to Metal4 further east. Pins use Metal3 on the west and east edges and Metal2 on the south
+edge.
+
+The macros block Metal1 to Metal4 and have all their signal pins on one edge. Each macro has
+a 10 um halo on all sides that placement keeps free, and soft blockages keep the placer out
+of gaps too narrow to route. Signals use Metal1 to Metal5. The floorplan script computes each
+position from the real core and fails when a macro does not fit, overlaps another, or faces
+the wrong way.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails along the rows, Metal5 straps over the rows and across the macros
+(crossing the macros' Metal4 supply pins), TopMetal1 straps running north to south, and
+TopMetal2 straps along the north and south edges. Supply enters from the chip's straps at
+six TopMetal2 taps per rail, three on the north edge and three on the south, at one sixth,
+one half and five sixths of the width. The SRAMs' VDDARRAY joins VDD.
+
+Static drop must stay within 2% of the supply at 1.25 times full-load power. Drop scales with
+current, so the block's limit is 1.6% per rail at full load, measured from the taps with
+all eight carriers bursting in every slot. The chip's straps up to the taps are outside
+this budget.
+
+
+Clocking
+--------
+
+``clk`` enters at the south edge of the south-west corner, and a trunk takes it to the root
+buffer near the die centre. The root gates sit around the root, each with its enable
+register beside it, so that an enable set over AHB reaches its gate within one cycle.
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Gated clock
+     - Feeds
+     - Open while
+   * - ``clk_front``
+     - ``west_in`` datapath, ``ring_wr``, ``energy_det``, ``timing_est``
+     - any carrier is ON or DRAINING
+   * - ``clk_ring[c]``
+     - ring c's wrapper registers and macro clock pins
+     - from the start of carrier c's enable until it is OFF
+   * - ``clk_est``
+     - the estimator stages and the record path of ``rec_out``
+     - any carrier is not OFF, or ``est_busy`` is not 0
+   * - ``clk_east``
+     - ``delay_rd``
+     - any ring is on
+   * - ``clk_rec``
+     - both ``rec_mem``
+     - a record write or a host record read is pending
+   * - ``clk_bist``
+     - ``mbist``
+     - a run is in progress
+
+``clk_ctl``, ``regs``, ``now``, the west port registers, the frame and bank state, the
+synchronizers, and the chain and write-bus stages run on the ungated ``clk``. Below the root
+gates, synthesis turns the enable registers of each group into gated groups of at least four
+flops. During a BIST run all gates are forced open.
+
+The macro clock pins are tapped about 1.0 ns earlier than the register tree at the slow
+corner. That helps the read path, where clock to DOUT takes 6.6 ns and leaves about 1.3 ns
+before capture without the offset, and the write hold, which is up to 1.02 ns on DIN and
+0.89 ns on ADDR at the slow corner and 0.40 ns at the fast one. The setup of MEN and WEN, up
+to 0.85 ns, still leaves over 6 ns. Hold that remains at either corner is fixed with delay
+cells, which the area budget carries.
+
+``hclk`` has a small tree near the AHB pins in the south-west corner, and feeds only
+``ahb_if``. The only paths between the clocks are those of the request handshake, whose
+request and acknowledge each pass a two-flop synchronizer while the data they carry is
+held stable.
+
+In scan shift both clocks run at 20 MHz from their pins, with ``test_mode`` and
+``scan_en`` high. The clock gates pass the clock through their test enable, and the reset
+synchronizers pass the reset pins through. There are eight chains, seven on ``clk`` and one
+on ``hclk``, and no chain ends on the first stage of a synchronizer. In memory BIST,
+``clk`` runs at 115 MHz and ``hclk`` at 50 MHz with ``test_mode`` low, and ``mbist`` tests
+all macros through their BIST ports.
+
+
+Power
+-----
+
+Full load means all eight carriers bursting in every slot, which the ``workload`` bench run
+produces. The idle and two-carrier budgets are ratios of standard-cell power to full load,
+measured by the project's scripts on the routed netlist with the bench's activity at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Load
+     - Budget
+     - What still clocks
+   * - Full load
+     - 100%
+     - Every gate, with the shared datapaths active in 97% of the cycles at 3.5 Msym/s
+   * - Two carriers
+     - 40% at most
+     - ``clk_front``, ``clk_est``, ``clk_east``, two ring gates, and the shared datapaths
+       and chain stages only on valid words
+   * - Idle
+     - 15% at most
+     - The trunk, the root gates and the ungated registers, with the bus quiet
+
+Idle stays low because each unit and ring is gated at the root when its carriers are
+disabled, and the write bus and chains clock only on valid words. At least 90% of the flops
+sit behind a clock gate, a root gate or a synthesized one. Only ``clk_ctl``'s sequence
+state, ``now``, the synchronizers and a few handshake flops stay ungated.
+
+In functional mode the capture macros of disabled carriers keep MEN low on both ports, and
+the record macros raise MEN only in the cycle of an access. Assertions in the wrappers check
+both rules in all simulations, and each macro also sits behind its clock gate.
