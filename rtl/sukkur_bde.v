@@ -54,10 +54,14 @@ module sukkur_bde #(
 
     localparam PASS_DELAY = 3840;
 
-    // A ring's replay launches a sample into its chain stage this many cycles
-    // before the sample's east time: its own stage, the ring stages east of it
-    // and the east port register in delay_rd.
-    localparam EAST_LATENCY_BASE = 2;
+    // Pipeline depths that the replay calibrates against. The write bus
+    // reaches ring 0 and ring 4 four edges after the west port register
+    // (west_in, two ring_wr stages, the ring's bus stage) and gains one edge
+    // per ring along a row. A launch reaches the east port register after the
+    // rings east of it plus the port register itself. A register added on the
+    // bus or the chains must be added here, or the delay is no longer 3,840.
+    localparam WB_LATENCY_BASE   = 4;
+    localparam EAST_LATENCY_BASE = 1;
 
     // Resets
     wire rst_n_clk;
@@ -496,7 +500,7 @@ module sukkur_bde #(
     ring_mem #(
         .CARRIER      (0),
         .PASS_DELAY   (PASS_DELAY),
-        .WB_LATENCY   (0 + 1),
+        .WB_LATENCY   (WB_LATENCY_BASE + 0),
         .EAST_LATENCY (EAST_LATENCY_BASE + 3)
     ) u_ring0 (
         .clk                 (clk),
@@ -578,7 +582,7 @@ module sukkur_bde #(
     ring_mem #(
         .CARRIER      (1),
         .PASS_DELAY   (PASS_DELAY),
-        .WB_LATENCY   (1 + 1),
+        .WB_LATENCY   (WB_LATENCY_BASE + 1),
         .EAST_LATENCY (EAST_LATENCY_BASE + 2)
     ) u_ring1 (
         .clk                 (clk),
@@ -660,7 +664,7 @@ module sukkur_bde #(
     ring_mem #(
         .CARRIER      (2),
         .PASS_DELAY   (PASS_DELAY),
-        .WB_LATENCY   (2 + 1),
+        .WB_LATENCY   (WB_LATENCY_BASE + 2),
         .EAST_LATENCY (EAST_LATENCY_BASE + 1)
     ) u_ring2 (
         .clk                 (clk),
@@ -742,7 +746,7 @@ module sukkur_bde #(
     ring_mem #(
         .CARRIER      (3),
         .PASS_DELAY   (PASS_DELAY),
-        .WB_LATENCY   (3 + 1),
+        .WB_LATENCY   (WB_LATENCY_BASE + 3),
         .EAST_LATENCY (EAST_LATENCY_BASE + 0)
     ) u_ring3 (
         .clk                 (clk),
@@ -824,7 +828,7 @@ module sukkur_bde #(
     ring_mem #(
         .CARRIER      (4),
         .PASS_DELAY   (PASS_DELAY),
-        .WB_LATENCY   (0 + 1),
+        .WB_LATENCY   (WB_LATENCY_BASE + 0),
         .EAST_LATENCY (EAST_LATENCY_BASE + 3)
     ) u_ring4 (
         .clk                 (clk),
@@ -906,7 +910,7 @@ module sukkur_bde #(
     ring_mem #(
         .CARRIER      (5),
         .PASS_DELAY   (PASS_DELAY),
-        .WB_LATENCY   (1 + 1),
+        .WB_LATENCY   (WB_LATENCY_BASE + 1),
         .EAST_LATENCY (EAST_LATENCY_BASE + 2)
     ) u_ring5 (
         .clk                 (clk),
@@ -988,7 +992,7 @@ module sukkur_bde #(
     ring_mem #(
         .CARRIER      (6),
         .PASS_DELAY   (PASS_DELAY),
-        .WB_LATENCY   (2 + 1),
+        .WB_LATENCY   (WB_LATENCY_BASE + 2),
         .EAST_LATENCY (EAST_LATENCY_BASE + 1)
     ) u_ring6 (
         .clk                 (clk),
@@ -1070,7 +1074,7 @@ module sukkur_bde #(
     ring_mem #(
         .CARRIER      (7),
         .PASS_DELAY   (PASS_DELAY),
-        .WB_LATENCY   (3 + 1),
+        .WB_LATENCY   (WB_LATENCY_BASE + 3),
         .EAST_LATENCY (EAST_LATENCY_BASE + 0)
     ) u_ring7 (
         .clk                 (clk),

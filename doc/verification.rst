@@ -1,0 +1,271 @@
+Verification
+============
+
+The testbench checks ``sukkur_bde`` against a bit-exact reference model written in Python.
+The model makes the channelizer's output for each bench run, passes it through the block's
+arithmetic and writes the stimulus and the expected results into ``tests/cases/<run>/``. The
+bench drives the west port and the host bus from these files, one word per cycle, and checks
+the east samples, the records and the host's reads against them.
+
+The vectors are made by one command, which ``make cases`` also runs from the repository root::
+
+   python3 model/gen_cases.py
+
+The seeds are fixed, so the command always writes the same files, and every file begins with
+a comment line naming it. The model has three parts. ``model/channel.py`` makes the bursts,
+the noise and the arrival order. ``model/bde.py`` covers the carrier filter, ring overruns,
+the energy detector, the timing estimator and the record banks. ``model/estimator.py`` is the
+estimator, from the window's 64 symbols to the record fields. The arithmetic they follow is
+in the specification (Burst detection, Timing phase) and its estimator chapter.
+
+
+What the model predicts
+-----------------------
+
+For every west sample the model says whether it is accepted, and the bench expects each
+accepted sample on the east port 3,840 cycles after it arrived, with nothing else in
+between. For every burst the model gives the carrier, the marked first sample (its cycle and
+its index among the carrier's accepted samples) and every record field except the lead and
+the late flag. The bench measures the real lead from the east stream and checks both fields
+against it. Records are matched to bursts by carrier, in order.
+
+Some outcomes depend on cycle timing inside the block that the model does not follow. The
+generator builds every run so that the outcome does not depend on it, and stops with an
+error when a run breaks one of these rules:
+
+* A ``CTRL`` write changes a carrier's acceptance only after its bus crossing and the
+  carrier's sequence. No sample of a carrier whose bit changes is sent from the write's
+  cycle until 300 cycles after it can take effect. For an enable written while the carrier
+  is still draining, that is 300 cycles after its last accepted sample's east time.
+* An overrun depends on when the replay reads a word. A sample is dropped when 480 words of
+  its ring are unread, and the replay holds four entries read ahead, so a ring that starts
+  empty takes 484 samples. The model expects a sample accepted when the carrier's accepted
+  samples of the last 3,856 cycles, less the four read ahead, are fewer than 480, and
+  dropped when 484 or more of them arrived within the last 2,840 cycles. Anything in between
+  is an error.
+* A request for a carrier whose queue entry is full is dropped. Each carrier's window ends
+  only after its previous record's deadline (marked cycle plus 3,776), so the entry is free.
+  A carrier is never disabled while a request of it can still be in the queue.
+* A record can leave anywhere from its window's last sample to its deadline. A frame
+  boundary, a bank command and a host read of bank state or records is kept at least
+  32 cycles from that interval, and the host's accesses are taken to act anywhere in the
+  300 cycles after their start. Where the host reads records, two records of one bank are
+  at least 40 cycles apart in both marked cycle and window end, so their order is known.
+* At most 31 extension entries of a carrier are in flight.
+
+
+Stimulus
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Value
+   * - Symbol rate
+     - 3.5 Msym/s (``low_rate``: 2.8 Msym/s), four samples per symbol
+   * - Pulse
+     - Root raised cosine, roll-off 0.35, spanning 8 symbols on each side
+   * - Burst
+     - 32-symbol unique word (the ``UW_LO`` and ``UW_HI`` reset values), then random QPSK
+       data, 128 symbols in all (96 in ``irregular``)
+   * - Carrier offset
+     - Uniform within 0.98 of ±Rs/8
+   * - Carrier phase
+     - Uniform
+   * - Timing phase
+     - First symbol peak 0 to 3 samples after the burst's start sample
+   * - Level
+     - Per-component RMS of a burst within 3 dB of 512 (a quarter of full scale)
+   * - Noise
+     - Continuous on every carrier, 18 to 22 dB under a 512 burst, so bursts lie at 15 to
+       25 dB (mean burst sample power over noise power per sample)
+   * - Quantisation
+     - Rounded and saturated to 12 bits
+   * - Slots
+     - 640 samples, aligned on all carriers, ``west_slot`` on each slot's first sample; the
+       first slot starts after 192 samples of noise, and bursts start at slot sample 48 to 51
+   * - Arrival
+     - Each carrier's samples are released every 115 / (4 Rs) cycles from a random start,
+       with a release jitter of 0 to 3 cycles. The west port takes the earliest released
+       sample in each cycle, so the eight carriers interleave in a changing order.
+
+With the reset thresholds, the detector fires on the first to fifth sample of a burst at 15
+to 25 dB, counting from the start of the first symbol's interval (two samples before the
+symbol's peak). The marked first sample therefore lies 28 to 32 samples ahead of the burst,
+and the unique word is found at position 8 (7 for some bursts of the run that raises
+``DET_ON``). Because the detector locks to the burst's
+rising envelope, the timing phase reported against the marked sample depends on the
+detection lag rather than on the channelizer's sample phase, and is 1 for most bursts. One
+run raises ``DET_ON`` to reach the other values.
+
+
+Vector files
+------------
+
+Cycle 0 is a cycle that the bench picks after both resets have been released, the same for
+every run. West words, host times and record cycles all count clock edges from it. Every file
+starts with the line ``// python3 model/gen_cases.py``, which ``$readmemh`` skips, and holds one
+hexadecimal word per line.
+
+.. list-table:: ``meta.hex``, 32 words of 32 bits
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Word
+     - Content
+   * - 0
+     - Format version, 1
+   * - 1
+     - Number of words in ``west.hex``
+   * - 2
+     - Number of entries in ``host.hex``
+   * - 3
+     - Number of entries in ``records.hex``
+   * - 4
+     - End cycle, by which every east sample and record has left and the host script is done
+   * - 5
+     - 0
+   * - 6, 7
+     - First slot and number of slots whose records give the ``burst_cycles`` figure
+       (``workload`` only, 0 elsewhere)
+   * - 8 to 15
+     - Accepted samples of carriers 0 to 7
+   * - 16 to 23
+     - Expected records of carriers 0 to 7
+   * - 24 to 31
+     - Overrun drops of carriers 0 to 7, the final ``OVERRUN`` values
+
+.. list-table:: ``west.hex``, one 32-bit word per cycle from cycle 0
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - [31]
+     - ``west_valid``
+   * - [30]
+     - ``west_slot``
+   * - [29:27]
+     - ``west_carrier``
+   * - [26]
+     - Expected accepted, not a port: the sample passes the carrier filter and the overrun
+       check
+   * - [25]
+     - Expected overrun drop, not a port
+   * - [24]
+     - 0
+   * - [23:12]
+     - ``west_i``
+   * - [11:0]
+     - ``west_q``
+
+A word with ``west_valid`` low is zero, and after the last word the west port stays idle.
+A carrier's accepted sequence is its samples with bit 26 set, counted from 0 at cycle 0 and
+not restarted by an enable.
+
+.. list-table:: ``host.hex``, one 128-bit entry per bus access, in time order
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - [127:96]
+     - Cycle at or after which the access starts, once the previous one has ended
+   * - [95:92]
+     - 1 for a write, 2 for a read that is checked
+   * - [91:80]
+     - Byte address
+   * - [79:64]
+     - 0
+   * - [63:32]
+     - Write data, or expected read data
+   * - [31:0]
+     - Compare mask of a read, 0 for a write
+
+Every access is a single word (``ahb_hsize`` 2) and expects OKAY. A read passes when the
+read data and the expected data agree on every bit of the mask. Entries are at least 50
+cycles apart.
+
+.. list-table:: ``records.hex``, one 128-bit entry per expected record, by marked cycle
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - [127:96]
+     - Cycle of the marked first sample on the west port
+   * - [95:80]
+     - Index of the marked sample in its carrier's accepted sequence
+   * - [79:64]
+     - Slot in which the burst was detected, counted on the carrier's own slot flags
+   * - [63:0]
+     - The record with the late flag and the lead at 0, compared under mask
+       0xE000_FFFF_FFFF_FFFF
+
+The n-th record of carrier c on the east record port is the n-th entry of carrier c in this
+file. Each folder also holds ``notes.txt``, a few lines on what the run covers and what its
+predictions rely on.
+
+
+Bench runs
+----------
+
+The bench has ten runs. Six are driven by the vectors, and four by the bench's own stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Run
+     - Cycles
+     - Covers
+   * - ``workload``
+     - 21,576
+     - All eight carriers bursting in three slots. Exact east stream, 24 records, and the
+       ``burst_cycles``, ``record_lead_cycles`` and ``delay_cycles`` figures. Its activity
+       gives full-load power.
+   * - ``two_carriers``
+     - 26,833
+     - Carriers 0 and 3, then 1 and 6, with the other carriers sending but disabled.
+       Non-adjacent rings, two-carrier power, and ``DET_ON`` and ``DET_OFF`` away from
+       their reset values.
+   * - ``irregular``
+     - 26,624
+     - Round robin, one carrier in consecutive cycles, random gaps, silences over 127 and
+       over 4,096 cycles (extension and anchor entries), and a 600-sample overrun on carrier
+       5 (116 dropped) while the others stay exact.
+   * - ``low_rate``
+     - 19,341
+     - Eight simultaneous bursts at 2.8 Msym/s, the lowest rate at which the specification
+       (Record deadline) guarantees the lead. No record may be late.
+   * - ``enable``
+     - 26,832
+     - Disable inside a window (no record), enable inside a burst, disable with samples in
+       the delay line, an enable written while the carrier drains, all carriers off.
+   * - ``frames``
+     - 32,091
+     - One-slot frames, host release and readout, a high-word read across a swap, a frame
+       dropped for want of a released bank (``FRAME_DROP`` 2), a read beyond the count, and a
+       forced swap with every carrier disabled.
+   * - ``idle``
+     - 8,000
+     - Traffic on disabled carriers only. Nothing leaves east, and idle power.
+   * - ``ahb``
+     - bench
+     - The register map, reset values, ERROR responses, back-to-back and burst transfers,
+       and bank commands.
+   * - ``resets``
+     - bench
+     - ``rst_n`` and ``hresetn`` each alone in mid-traffic, with accesses in flight and in
+       the first cycle after each release.
+   * - ``mbist``
+     - bench
+     - Memory BIST on all ten macros, and a start requested under traffic, which is refused.
+
+The last four runs set their own length. A bank of 256 records is not reached by any run,
+because it needs 32 slots of eight records, about 170,000 cycles. The vectors contain no late
+record and no queue drop either, because both depend on the block's own timing. Every vector
+run expects ``LATE_COUNT`` and ``QUEUE_DROP`` to stay 0, and checks each lead field against
+the lead measured on the east port.

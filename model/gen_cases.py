@@ -1,0 +1,619 @@
+"""Writes the bench vectors under tests/cases/; run from the repository root."""
+
+import os
+import re
+import sys
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import bde
+import channel
+import estimator
+
+COMMAND = "python3 model/gen_cases.py"
+HEADER = "// " + COMMAND + "\n"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUTPUT = os.path.join(ROOT, "tests", "cases")
+
+# Register offsets
+CTRL = 0x008
+DET_ON = 0x010
+DET_OFF = 0x014
+FRAME_CFG = 0x024
+BANK_CMD = 0x028
+BANK_STAT = (0x02C, 0x030)
+FRAME_DROP = 0x034
+LATE_COUNT = 0x038
+QUEUE_DROP = 0x03C
+OVERRUN = 0x040
+RECORDS = 0x800
+
+WRITE = 1
+READ = 2
+
+HOST_SPACING = 50
+STREAM_START = 320
+LEAD_IN = 192
+SLOT_SAMPLES = 640
+BURST_SYMBOLS = 128
+BURST_OFFSET = 48
+TICK_MARGIN = 32
+
+# Lowest symbol rate with a guaranteed record lead for eight simultaneous bursts
+LOW_RATE_MSYM = 2.8
+
+
+def read_uw_reset():
+    """UW reset value {UW_HI, UW_LO} from the register file, which the bursts carry."""
+    path = os.path.join(ROOT, "rtl", "regs.v")
+    text = open(path).read()
+    found = re.search(r"UW_RESET\s*=\s*64'h([0-9a-fA-F_]+)", text)
+    if not found:
+        sys.exit("gen_cases: no UW_RESET = 64'h... in rtl/regs.v")
+    return int(found.group(1).replace("_", ""), 16)
+
+
+UW_WORD = read_uw_reset()
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.tracks = []
+        self.placements = []
+        self.host = []
+        self.notes = []
+        self.figure_slots = (0, 0)
+        self.reads_records = False
+        self.ctrl_value = 0
+        self.disabled_at = {}
+        self.overruns = [0] * bde.CARRIERS
+
+    # Host script
+
+    def write(self, time, address, value):
+        self.host.append(dict(time=int(time), op=WRITE, address=address, data=value, mask=0))
+
+    def read(self, time, address, expected=None, mask=0xFFFFFFFF):
+        self.host.append(dict(time=int(time), op=READ, address=address, data=expected, mask=mask))
+
+    def ctrl_writes(self):
+        return [(h["time"], h["data"]) for h in self.host if h["op"] == WRITE and h["address"] == CTRL]
+
+    # Stream
+
+    def ctrl(self, time, value):
+        """CTRL write, with the guard interval cut out of the affected carriers' samples."""
+        time = int(time)
+        old = self.ctrl_value
+        for c in range(bde.CARRIERS):
+            if not ((old ^ value) >> c) & 1:
+                continue
+            settle = time
+            if (value >> c) & 1 and c in self.disabled_at:
+                last = self.last_sample_before(c, self.disabled_at[c])
+                if last is not None:
+                    settle = max(settle, last + bde.PASS_DELAY)
+            if not (value >> c) & 1:
+                self.disabled_at[c] = time
+            if self.placements:
+                self.remove(c, time, settle + bde.GUARD_CYCLES + 20)
+        self.ctrl_value = value
+        self.write(time, CTRL, value)
+
+    def periodic(self, bursting, slots, rate=channel.NOMINAL_RATE_MSYM,
+                 offset=lambda c, s: BURST_OFFSET, symbols=BURST_SYMBOLS, spread=4):
+        """All eight carriers at one rate, slots aligned, bursts where bursting(c, s) holds."""
+        period = channel.sample_period(rate)
+        count = LEAD_IN + slots * SLOT_SAMPLES
+        uw = channel.uw_symbols(UW_WORD)
+        releases = []
+        for c in range(bde.CARRIERS):
+            track = channel.Track(self.rng, count, channel.noise_sigma_for(self.rng))
+            for s in range(slots):
+                first = LEAD_IN + s * SLOT_SAMPLES
+                track.slots[first] = True
+                if bursting(c, s):
+                    start = first + offset(c, s) + int(self.rng.integers(0, spread))
+                    channel.random_burst(self.rng, track, start, symbols - 32, uw)
+            self.tracks.append(track)
+            begin = STREAM_START + self.rng.uniform(0.0, period)
+            releases.append(channel.nominal_releases(self.rng, count, period, begin))
+        placed = channel.schedule(releases)
+        self.placements = [[] for _ in range(bde.CARRIERS)]
+        for cycle in sorted(placed):
+            c, k = placed[cycle]
+            self.placements[c].append((cycle, k))
+
+    def sample_cycle(self, carrier, index):
+        for cycle, k in self.placements[carrier]:
+            if k >= index:
+                return cycle
+        raise ValueError("carrier %d has no sample %d" % (carrier, index))
+
+    def slot_sample_cycle(self, carrier, slot, offset):
+        return self.sample_cycle(carrier, LEAD_IN + slot * SLOT_SAMPLES + offset)
+
+    def remove(self, carrier, first, last):
+        """Samples of the carrier in cycles first..last are not sent.
+
+        A slot flag on a removed sample moves to the next sample sent in that slot, and carrier
+        0 keeps all of its flags because frames are counted on them.
+        """
+        kept = []
+        moved = False
+        slots = self.tracks[carrier].slots
+        for cycle, k in self.placements[carrier]:
+            if first <= cycle <= last:
+                if slots[k]:
+                    if carrier == 0:
+                        raise bde.ModelError("guard at %d..%d removes a slot flag of carrier 0"
+                                             % (first, last))
+                    slots[k] = False
+                    moved = True
+                continue
+            if moved:
+                if not any(slots[j] for j in range(k - 1, max(k - SLOT_SAMPLES, -1), -1)):
+                    slots[k] = True
+                moved = False
+            kept.append((cycle, k))
+        self.placements[carrier] = kept
+
+    def last_sample_before(self, carrier, cycle):
+        before = [t for t, k in self.placements[carrier] if t < cycle]
+        return before[-1] if before else None
+
+    def assemble(self):
+        length = 1 + max(p[-1][0] for p in self.placements if p)
+        west = [(0, 0, 0, 0, 0)] * length
+        for c, placement in enumerate(self.placements):
+            i, q = self.tracks[c].quantised()
+            for cycle, k in placement:
+                if west[cycle][0]:
+                    raise bde.ModelError("two samples in cycle %d" % cycle)
+                west[cycle] = (1, int(self.tracks[c].slots[k]), c, int(i[k]), int(q[k]))
+        return west
+
+    # Model and files
+
+    def finish(self, estimate):
+        west = self.assemble()
+        # thresholds are first compared after the warm-up of the earliest carrier
+        first_compare = min(p[bde.WARMUP][0] for p in self.placements if len(p) > bde.WARMUP)
+        thresholds = {DET_ON: bde.DET_ON_RESET, DET_OFF: bde.DET_OFF_RESET}
+        for h in self.host:
+            if h["op"] == WRITE and h["address"] in thresholds:
+                if h["time"] + bde.GUARD_CYCLES > first_compare:
+                    raise bde.ModelError("threshold written after the first compare")
+                thresholds[h["address"]] = h["data"] & 0xFFFF
+        block = bde.Block(estimate, UW_WORD, det_on=thresholds[DET_ON],
+                          det_off=thresholds[DET_OFF])
+        result = block.run(west, self.ctrl_writes())
+        check_port_rules(west, result)
+        if result["overrun_counts"] != self.overruns:
+            raise bde.ModelError("overruns %s, the run plans %s"
+                                 % (result["overrun_counts"], self.overruns))
+        records = sorted(result["records"], key=lambda r: r["marked_cycle"])
+        last_record = max([r["marked_cycle"] + bde.LATE_AGE for r in records] + [0])
+        self.final_reads(len(west), last_record, result, records)
+        self.resolve_banks(west, records)
+
+        self.host.sort(key=lambda h: h["time"])
+        for before, after in zip(self.host, self.host[1:]):
+            if after["time"] - before["time"] < HOST_SPACING:
+                raise bde.ModelError("host entries at %d and %d are too close"
+                                     % (before["time"], after["time"]))
+        end = max(len(west) + bde.PASS_DELAY + 64, self.host[-1]["time"] + 400, last_record + 64)
+        self.write_files(west, result, records, end)
+        return dict(cycles=end, records=len(records), west=len(west), result=result)
+
+    def final_reads(self, length, last_record, result, records):
+        time = max(length + 100, last_record + 100, self.host[-1]["time"] + HOST_SPACING)
+        for address in (QUEUE_DROP, LATE_COUNT):
+            self.read(time, address, 0, 0xFFFF)
+            time += HOST_SPACING
+        self.read(time, FRAME_DROP, None, 0xFFFF)
+        time += HOST_SPACING
+        for c in range(bde.CARRIERS):
+            self.read(time, OVERRUN + 4 * c, result["overrun_counts"][c], 0xFFFF)
+            time += HOST_SPACING
+        for bank in (0, 1):
+            self.read(time, BANK_STAT[bank], None, 0xC0FF01FF)
+            time += HOST_SPACING
+
+    def resolve_banks(self, west, records):
+        banks = bde.RecordBanks()
+        events = []
+        ticks = [t for t, w in enumerate(west) if w[0] and w[1] and w[2] == 0]
+        for t in ticks:
+            events.append((t, 0, "tick", t))
+        for r in records:
+            events.append((r["end_cycle"], 1, "record", r))
+        bank_addresses = {FRAME_CFG, BANK_CMD, FRAME_DROP} | set(BANK_STAT)
+        host_events = []
+        for h in self.host:
+            if h["address"] in bank_addresses or h["address"] >= RECORDS:
+                events.append((h["time"], 2, "host", h))
+                host_events.append(h)
+        events.sort(key=lambda e: (e[0], e[1]))
+
+        boundaries = []
+        placed = {0: [], 1: []}
+        for time, _, kind, item in events:
+            if kind == "tick":
+                if banks.tick():
+                    boundaries.append(time)
+            elif kind == "record":
+                placed[banks.write_bank].append(item)
+                banks.record(item["record"])
+            elif item["op"] == WRITE:
+                if item["address"] == FRAME_CFG:
+                    banks.set_frame_slots(item["data"])
+                elif item["address"] == BANK_CMD:
+                    banks.command(item["data"])
+            elif item["address"] in BANK_STAT:
+                item["data"] = banks.status(BANK_STAT.index(item["address"]))
+            elif item["address"] == FRAME_DROP:
+                item["data"] = banks.dropped
+            elif item["address"] >= RECORDS:
+                item["data"], item["mask"] = banks.read_record(item["address"] - RECORDS)
+
+        intervals = [("boundary", t - TICK_MARGIN, t + TICK_MARGIN) for t in boundaries]
+        intervals += [("record", r["end_cycle"], r["marked_cycle"] + bde.LATE_AGE + TICK_MARGIN)
+                      for r in records]
+        intervals += [("host", h["time"], h["time"] + bde.GUARD_CYCLES) for h in host_events]
+        intervals.sort(key=lambda x: x[1])
+        for index, a in enumerate(intervals):
+            for b in intervals[index + 1:]:
+                if b[1] > a[2]:
+                    break
+                if a[0] == b[0] and a[0] in ("record", "host"):
+                    continue
+                raise bde.ModelError("%s at %d..%d meets %s at %d..%d: bank not predictable"
+                                     % (a[0], a[1], a[2], b[0], b[1], b[2]))
+        for h in host_events:
+            if h["op"] == WRITE and h["address"] == FRAME_CFG:
+                if any(h["time"] <= t <= h["time"] + bde.GUARD_CYCLES for t in ticks):
+                    raise bde.ModelError("FRAME_CFG write at %d meets a slot tick" % h["time"])
+        if self.reads_records:
+            for bank in placed.values():
+                for a, b in zip(bank, bank[1:]):
+                    if (b["marked_cycle"] - a["marked_cycle"] < 40
+                            or b["end_cycle"] - a["end_cycle"] < 40):
+                        raise bde.ModelError("records at %d and %d may leave in either order"
+                                             % (a["end_cycle"], b["end_cycle"]))
+
+    def write_files(self, west, result, records, end):
+        folder = os.path.join(OUTPUT, self.name)
+        os.makedirs(folder, exist_ok=True)
+
+        lines = []
+        for cycle, (valid, slot, carrier, i, q) in enumerate(west):
+            word = 0
+            if valid:
+                word = (1 << 31) | (slot << 30) | (carrier << 27)
+                word |= int(result["accepted"][cycle]) << 26
+                word |= int(result["overrun"][cycle]) << 25
+                word |= (i & 0xFFF) << 12 | (q & 0xFFF)
+            lines.append("%08x" % word)
+        write_hex(folder, "west.hex", lines)
+
+        lines = []
+        for h in self.host:
+            if h["data"] is None:
+                raise bde.ModelError("read of %03x at %d has no expected value"
+                                     % (h["address"], h["time"]))
+            data = h["data"]
+            word = (h["time"] << 96) | (h["op"] << 92) | (h["address"] << 80)
+            word |= (data & 0xFFFFFFFF) << 32 | (h["mask"] & 0xFFFFFFFF)
+            lines.append("%032x" % word)
+        write_hex(folder, "host.hex", lines)
+
+        lines = []
+        for r in records:
+            word = (r["marked_cycle"] << 96) | (r["marked"] << 80) | (r["slot"] << 64)
+            word |= r["record"]
+            lines.append("%032x" % word)
+        write_hex(folder, "records.hex", lines)
+
+        meta = [0] * 32
+        meta[0] = 1
+        meta[1] = len(west)
+        meta[2] = len(self.host)
+        meta[3] = len(records)
+        meta[4] = end
+        meta[6], meta[7] = self.figure_slots
+        for c in range(bde.CARRIERS):
+            meta[8 + c] = len(result["samples"][c])
+            meta[16 + c] = sum(1 for r in records if r["carrier"] == c)
+            meta[24 + c] = result["overrun_counts"][c]
+        write_hex(folder, "meta.hex", ["%08x" % m for m in meta])
+
+        with open(os.path.join(folder, "notes.txt"), "w") as handle:
+            handle.write(COMMAND + "\n\n")
+            for line in self.notes:
+                handle.write(line + "\n")
+            handle.write("\n%d cycles, %d west words, %d accepted samples, %d records, "
+                         "%d host accesses.\n" % (end, len(west), sum(meta[8:16]),
+                                                  len(records), len(self.host)))
+
+
+def write_hex(folder, name, lines):
+    with open(os.path.join(folder, name), "w") as handle:
+        handle.write(HEADER)
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def check_port_rules(west, result):
+    """Extension entries in flight stay within the 31 that the ring guarantees."""
+    for c in range(bde.CARRIERS):
+        extensions = []
+        previous = None
+        for t in result["arrivals"][c]:
+            if previous is None or t - previous > bde.DELTA_MAX:
+                extensions.append(t)
+            previous = t
+        first = 0
+        for last, t in enumerate(extensions):
+            while extensions[first] <= t - bde.PASS_DELAY - bde.FREE_LEAD_MAX:
+                first += 1
+            if last - first + 1 > 31:
+                raise bde.ModelError("carrier %d has over 31 extension entries in flight" % c)
+
+
+def record_margin(records):
+    """Smallest spare time between a window's last sample and the record deadline."""
+    if not records:
+        return None
+    return min(r["marked_cycle"] + bde.LATE_AGE - r["end_cycle"] for r in records)
+
+
+def workload():
+    case = Case("workload", 101)
+    case.ctrl(0, 0xFF)
+    case.periodic(lambda c, s: True, slots=3)
+    case.figure_slots = (0, 3)
+    case.notes = [
+        "All eight carriers enabled at 3.5 Msym/s, every carrier bursting in each of three slots",
+        "(128 symbols from slot sample 48 to 51, slots of 640 samples). The burst_cycles figure",
+        "takes the eight records of each slot, grouped by the slot field of records.hex.",
+        "Frames stay at the reset value of eight slots and only three slot ticks occur, so every",
+        "record lands in bank 0.",
+    ]
+    return case
+
+
+def two_carriers():
+    case = Case("two_carriers", 102)
+    case.ctrl(0, 0x09)
+    case.write(HOST_SPACING, DET_ON, 0x300)
+    case.write(2 * HOST_SPACING, DET_OFF, 0x100)
+    case.periodic(lambda c, s: not (c in (1, 6) and s == 1), slots=4)
+    case.ctrl(case.slot_sample_cycle(0, 1, 200), 0x4B)
+    case.ctrl(case.slot_sample_cycle(0, 1, 540), 0x42)
+    case.notes = [
+        "Carriers 0 and 3 enabled for slots 0 and 1, carriers 1 and 6 from slot 1 (where they",
+        "are quiet) to the end, so 1 and 6 give the records of slots 2 and 3. The other carriers",
+        "keep bursting but are disabled, so their samples are dropped at the west port.",
+        "Carriers 0 and 3 are disabled after their slot 1 records have left, in the burst tail.",
+        "DET_ON is 0x300 and DET_OFF 0x100, which moves detection a sample or two later than",
+        "with the reset values, so the timing phase takes values that other runs rarely give.",
+    ]
+    return case
+
+
+def custom_tracks(case, placements, bursts, symbols=96):
+    """Tracks for hand-made arrival patterns; bursts are (carrier, first cycle) pairs."""
+    uw = channel.uw_symbols(UW_WORD)
+    case.placements = []
+    case.tracks = []
+    for c in range(bde.CARRIERS):
+        cycles = placements[c]
+        track = channel.Track(case.rng, len(cycles), channel.noise_sigma_for(case.rng))
+        for first in range(LEAD_IN, len(cycles), SLOT_SAMPLES):
+            track.slots[first] = True
+        for carrier, cycle in bursts:
+            if carrier == c:
+                start = next(k for k, t in enumerate(cycles) if t >= cycle)
+                channel.random_burst(case.rng, track, start, symbols - 32, uw)
+        case.tracks.append(track)
+        case.placements.append([(t, k) for k, t in enumerate(cycles)])
+
+
+def within_rule(cycles, t):
+    """One more sample at cycle t keeps the carrier within 480 in any 3,840 cycles."""
+    return len(cycles) < bde.RING_WORDS or cycles[-bde.RING_WORDS] <= t - bde.PASS_DELAY
+
+
+def irregular():
+    case = Case("irregular", 103)
+    case.ctrl(0, 0xFF)
+    rng = case.rng
+    placements = [[] for _ in range(bde.CARRIERS)]
+    bursts = []
+
+    # round robin, one carrier per cycle
+    t = STREAM_START
+    round_robin_end = t + 8 * 1000
+    while t < round_robin_end:
+        placements[(t - STREAM_START) % 8].append(t)
+        t += 1
+    for c in range(bde.CARRIERS):
+        bursts.append((c, STREAM_START + 8 * (200 + 60 * c)))
+
+    # random gaps, with a short and a long silence and a run of one carrier
+    random_end = round_robin_end + 6500
+    quiet4 = (round_robin_end + 1500, round_robin_end + 1700)
+    quiet6 = (round_robin_end + 2500, round_robin_end + 8000)
+    quiet5_from = round_robin_end + 4700
+    run2 = round_robin_end + 4600
+    bursts.append((3, round_robin_end + 500))
+    while t < random_end:
+        if run2 <= t < run2 + 64:
+            assert within_rule(placements[2], t)
+            placements[2].append(t)
+        elif rng.random() < 0.75:
+            allowed = [c for c in range(bde.CARRIERS)
+                       if within_rule(placements[c], t)
+                       and not (c == 4 and quiet4[0] <= t < quiet4[1])
+                       and not (c == 6 and quiet6[0] <= t < quiet6[1])
+                       and not (c == 5 and t >= quiet5_from)]
+            placements[int(rng.choice(allowed))].append(t)
+        t += 1
+
+    # round robin without carrier 5, then carrier 5 alone beyond its ring
+    block = random_end + 2300
+    while t < block:
+        c = (t - STREAM_START) % 8
+        if (c != 5 and not (c == 6 and quiet6[0] <= t < quiet6[1])
+                and within_rule(placements[c], t)):
+            placements[c].append(t)
+        t += 1
+    while t < block + 600:
+        placements[5].append(t)
+        t += 1
+
+    # round robin again, carrier 5 quiet
+    bursts.append((7, t + 300))
+    bursts.append((0, t + 1500))
+    stop = t + 5000
+    while t < stop:
+        c = (t - STREAM_START) % 8
+        if c != 5 and within_rule(placements[c], t):
+            placements[c].append(t)
+        t += 1
+
+    custom_tracks(case, placements, bursts)
+    case.overruns[5] = 116
+    case.notes = [
+        "All carriers enabled. Round robin (each carrier every 8 cycles, exactly 480 in 3,840)",
+        "with one 96-symbol burst per carrier, then random gaps with carrier 4 quiet for 200",
+        "cycles, carrier 2 alone for 64 consecutive cycles, carrier 6 quiet for 5,500 cycles",
+        "(anchor entry) and a burst on carrier 3. Carrier 5 is quiet for over 4,096 cycles and",
+        "then sends 600 samples in consecutive cycles: the first 484 are accepted (480 ring words",
+        "and the replay's four entries read ahead) and 116 are dropped by overrun (OVERRUN5 =",
+        "116), while the other carriers stay exact. Bursts on",
+        "carriers 7 and 0 follow the overrun.",
+    ]
+    return case
+
+
+def low_rate():
+    case = Case("low_rate", 104)
+    case.ctrl(0, 0xFF)
+    case.periodic(lambda c, s: True, slots=2, rate=LOW_RATE_MSYM, spread=1)
+    case.notes = [
+        "All eight carriers at %.2f Msym/s, the lowest rate at which the record lead is" % LOW_RATE_MSYM,
+        "guaranteed with eight simultaneous bursts, bursting in both of two slots. All bursts",
+        "start at the same slot sample, so their windows end within a few samples of each other.",
+        "Every record must have a lead of at least 64 cycles and LATE_COUNT stays 0.",
+    ]
+    return case
+
+
+def enable():
+    case = Case("enable", 105)
+    case.ctrl(0, 0x0F)
+    case.periodic(lambda c, s: not ((c == 5 and s == 1) or (c in (1, 3, 7) and s == 2)), slots=4)
+    case.ctrl(case.slot_sample_cycle(1, 0, 150), 0x0D)
+    case.ctrl(case.slot_sample_cycle(5, 0, 250), 0x2D)
+    disable2 = case.slot_sample_cycle(2, 0, 540)
+    case.ctrl(disable2, 0x29)
+    case.ctrl(disable2 + 500, 0x2D)
+    all_off = case.slot_sample_cycle(0, 1, 540)
+    case.ctrl(all_off, 0x00)
+    case.ctrl(all_off + 600, 0x8A)
+    case.notes = [
+        "Carriers 0 to 3 enabled at the start, all carriers bursting in four slots.",
+        "Carrier 1 is disabled inside its first window (no record). Carrier 5 is enabled in the",
+        "middle of a burst: its slow envelope settles on the burst during warm-up, and the burst's",
+        "envelope peaks then give one detection inside that burst, whose record is expected.",
+        "Carrier 5 is quiet in slot 1 so that its slow envelope returns to the noise floor.",
+        "Carrier 2 is disabled after its first record, with samples still in",
+        "the delay line, and enabled again 500 cycles later, which takes effect only when it has",
+        "drained. All carriers are disabled in slot 1 and carriers 1, 3 and 7 enabled 600 cycles",
+        "later (carrier 3 only after draining). Carriers 1, 3 and 7 are quiet in slot 2, so that",
+        "their warm-up sees only noise. Every CTRL write has a guard of 300 cycles",
+        "(after the drain, for a carrier still draining) with no samples of the carriers it changes.",
+    ]
+    return case
+
+
+def frames():
+    case = Case("frames", 106)
+    case.reads_records = True
+    case.ctrl(0, 0x11)
+    case.write(60, FRAME_CFG, 1)
+    case.periodic(lambda c, s: True, slots=5, offset=lambda c, s: {0: 40, 4: 100}.get(c, 48))
+    ticks = [case.slot_sample_cycle(0, s, 0) for s in range(5)]
+
+    def zone(slot, step):
+        return ticks[slot] + 350 + HOST_SPACING * step
+
+    case.read(zone(0, 0), BANK_STAT[0])
+    case.read(zone(0, 1), BANK_STAT[1])
+    case.write(zone(0, 2), BANK_CMD, 0x1)
+
+    case.read(zone(1, 0), BANK_STAT[1])
+    case.read(zone(1, 1), RECORDS + 0)
+    case.read(zone(1, 2), RECORDS + 4)
+    case.read(zone(1, 3), RECORDS + 8)
+    case.write(zone(1, 4), BANK_CMD, 0x2)
+
+    case.read(zone(2, 0), RECORDS + 12)
+    case.read(zone(2, 1), BANK_STAT[0])
+    for step, offset in enumerate((0, 4, 8, 12)):
+        case.read(zone(2, 2 + step), RECORDS + offset)
+
+    case.read(zone(3, 0), BANK_STAT[1])
+    case.read(zone(3, 1), FRAME_DROP)
+    case.write(zone(3, 2), BANK_CMD, 0x1)
+
+    case.read(zone(4, 0), FRAME_DROP)
+    case.read(zone(4, 1), BANK_STAT[1])
+    for step, offset in enumerate((0, 4, 8, 12, 16, 20)):
+        case.read(zone(4, 2 + step), RECORDS + offset)
+
+    end = 1 + max(p[-1][0] for p in case.placements)
+    case.ctrl(end + 100, 0x00)
+    case.write(end + 200, BANK_CMD, 0x2)
+    case.write(end + 300, BANK_CMD, 0x4)
+    case.read(end + 400, BANK_STAT[0])
+    for step, offset in enumerate((0, 4, 8, 12)):
+        case.read(end + 450 + HOST_SPACING * step, RECORDS + offset)
+    case.notes = [
+        "One-slot frames (FRAME_CFG = 1), carriers 0 and 4 enabled, bursting in five slots at",
+        "slot samples 40 and 100, so the two records of a slot leave in a known order. The host",
+        "releases bank 0 in slot 0, reads bank 1 in slot 1 and releases it, reads the high word",
+        "of record 1 after the swap (the latched value), reads bank 0 in slot 2, does not release",
+        "in time for the slot 3 boundary (two records dropped, FRAME_DROP = 2) even though it",
+        "releases bank 0 during slot 3, and reads bank 1 in slot 4, including one record beyond",
+        "its count (reads 0). After the stream the carriers are disabled, bank 1 is released",
+        "and a forced swap makes the last frame readable.",
+        "Record exits (from the window's last sample to the record deadline) are kept at least",
+        "300 cycles from every frame boundary and every bank access, so the bank of each record",
+        "is known. A bank filled to 256 records would need 32 slots of eight records (about",
+        "170,000 cycles), beyond the run budget, so that limit is not exercised.",
+    ]
+    return case
+
+
+CASES = [workload, two_carriers, irregular, low_rate, enable, frames]
+
+
+def main():
+    for build in CASES:
+        case = build()
+        summary = case.finish(estimator.estimate)
+        margin = record_margin(summary["result"]["records"])
+        print("%-13s %6d cycles  %6d west words  %3d records  deadline margin %s"
+              % (case.name, summary["cycles"], summary["west"], summary["records"], margin))
+
+
+if __name__ == "__main__":
+    main()
