@@ -294,19 +294,23 @@ ERROR when:
 Resets at the bus
 ~~~~~~~~~~~~~~~~~
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and the slave
-ignores the bus. An access in flight when ``hresetn`` falls is abandoned with no answer. A
-write in flight takes effect if the ``clk`` side had already seen its request, and not
-otherwise, so after such a reset the register holds either value. The first access after
-``hresetn`` rises is served normally, though it may wait for the abandoned handshake, within
-the 16 cycles above.
+While the bus interface is in reset, ``ahb_hreadyout`` is low and ``ahb_hresp`` is OKAY, so
+no transfer is accepted. The interface leaves reset two ``hclk`` edges after ``hresetn``
+rises, and ``ahb_hreadyout`` then goes high. A transfer that the master starts in the first
+cycle after the rise therefore waits in its address phase and is then served normally. Note
+that this departs from the AHB-Lite rule of a high ``HREADYOUT`` during reset, because the
+block must not accept a transfer while the logic behind the port is in reset. An access in
+flight when ``hresetn`` falls is abandoned with no answer. A write in flight takes effect if
+the ``clk`` side had already seen its request, and not otherwise, so after such a reset the
+register holds either value. The first access after the reset may also wait for the
+abandoned handshake, within the 16 cycles above.
 
-While ``rst_n`` is low all accesses get ERROR, and an access in flight when ``rst_n`` falls
-is answered with ERROR within four ``hclk`` cycles. After ``rst_n`` rises, the ``clk`` domain
-leaves reset two ``clk`` edges later, and the bus sees that through its synchronizer. An
-access that starts in the first ``hclk`` cycle after the rise gets ERROR, and one that starts
-in the fourth cycle or later is served normally. In the second and third cycles either
-answer may come. The first access served returns reset values, with ``STATUS`` at 0.
+While ``rst_n`` is low, every access waits 16 cycles for the ``clk`` domain and then gets
+ERROR, and an access in flight when ``rst_n`` falls is answered with ERROR. After ``rst_n``
+rises, the ``clk`` domain leaves reset two ``clk`` edges later and the register file is ready
+16 ``clk`` cycles after that, which the bus sees through its synchronizer. An access that
+starts in the first ``hclk`` cycle after the rise waits for that and is served normally, and
+so is every later one. The first access served sees reset values, with ``STATUS`` at 0.
 
 
 Register map
@@ -360,13 +364,13 @@ live in the ``clk`` domain and are reset by ``rst_n`` only. Counters saturate at
    * - 0x018
      - ``UW_LO``
      - RW
-     - 0x5A00_BFCC
+     - 0x912B_5B7F
      - Unique word symbols 0 to 15, two bits each. Bit 2m is the sign of I of symbol m and
        bit 2m + 1 the sign of Q, with 0 for plus and 1 for minus.
    * - 0x01C
      - ``UW_HI``
      - RW
-     - 0xD8F3_B0A0
+     - 0x6985_8267
      - Symbols 16 to 31, as ``UW_LO``
    * - 0x020
      - ``EST_CFG``

@@ -527,7 +527,9 @@ and the records run on. An access in flight is abandoned with no answer, and its
 falls. If ``regs`` had already seen the request, it completes it, so a write may take effect,
 and then drops its acknowledge. The request's address, direction and data registers are not
 cleared by ``hresetn``, so that a request completed this way uses the values it was raised
-with. After the release ``ahb_if`` treats the acknowledge as high
+with. While ``ahb_if`` is in reset it holds ``ahb_hreadyout`` low, so a transfer that the
+master starts in the first cycle after the release waits in its address phase until the
+interface can take it. After the release ``ahb_if`` treats the acknowledge as high
 until its synchronizer has shown it low, so the first access waits for the abandoned
 handshake to return to zero and is then served normally.
 
