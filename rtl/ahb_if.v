@@ -95,13 +95,14 @@ module ahb_if (
         end
     end
 
-    // Data phase
+    // Data phase. hreadyout is held low in reset and rises at the first edge
+    // after it, so a master's first address phase waits until we can take it.
     always @(posedge hclk or negedge hreset_n) begin
         if (!hreset_n) begin
             state <= IDLE;
             req <= 1'b0;
             wait_count <= 4'd0;
-            ahb_hreadyout <= 1'b1;
+            ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b0;
             ahb_hrdata <= 32'd0;
         end else begin
@@ -134,7 +135,9 @@ module ahb_if (
                             ahb_hresp <= 1'b1;
                             state <= ERROR1;
                         end else begin
-                            ahb_hrdata <= rdata;
+                            if (!bus_write) begin
+                                ahb_hrdata <= rdata;
+                            end
                             ahb_hreadyout <= 1'b1;
                             state <= IDLE;
                         end

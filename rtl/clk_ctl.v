@@ -155,7 +155,7 @@ module clk_ctl (
 
     wire start_rise = start_sync && !start_previous;
     wire bist_allowed = (&carrier_off) && (carrier_enable == 8'd0) && (est_busy == 8'd0)
-                        && !rec_busy && !host_rec_busy && (bist_state == BIST_IDLE);
+                        && !rec_busy && !host_rec_busy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -166,13 +166,15 @@ module clk_ctl (
             mbist_refused <= 1'b0;
         end else begin
             start_previous <= start_sync;
-            mbist_refused <= start_rise && !bist_allowed;
+            mbist_refused <= 1'b0;
             bist_start <= (bist_state == BIST_OPEN);
             case (bist_state)
                 BIST_IDLE: begin
                     if (start_rise && bist_allowed) begin
                         bist_active <= 1'b1;
                         bist_state <= BIST_OPEN;
+                    end else if (start_rise) begin
+                        mbist_refused <= 1'b1;
                     end
                 end
                 BIST_OPEN: begin

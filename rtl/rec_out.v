@@ -120,7 +120,10 @@ module rec_out (
     reg [7:0] write_addr;
     reg [63:0] write_data;
 
-    wire       other_released = write_bank ? released[0] : released[1];
+    // A release counts before a force swap or boundary of the same cycle, so
+    // one BANK_CMD write can release the readable bank and swap to it.
+    wire       release_now = write_bank ? bank_release[0] : bank_release[1];
+    wire       other_released = release_now || (write_bank ? released[0] : released[1]);
     wire       swap = (boundary || force_swap) && other_released;
     wire [7:0] new_frame = boundary ? frame_number + 8'd1 : frame_number;
     wire [8:0] write_count = write_bank ? count1 : count0;
@@ -172,8 +175,8 @@ module rec_out (
                 stalled <= 1'b1;
             end
 
-            // Only the readable bank can be released, and a swap finds it
-            // released already
+            // Only the readable bank can be released, and a swap in the same
+            // cycle has used the release already
             if (bank_release[0] && write_bank && !swap) begin
                 released[0] <= 1'b1;
             end
