@@ -25,6 +25,18 @@ module est_fft (
     input  wire        out_take
 );
 
+    // Frame position of each input. The estimator clock is gated off while rst_n is low,
+    // so a simulation without an edge on the reset never loads reset values. We therefore
+    // keep every reset value here at zero and pass the positions down the stages.
+    reg  [5:0] in_pos;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_pos <= 6'd0;
+        else if (in_valid)
+            in_pos <= in_pos + 6'd1;
+    end
+
     // radix-8 over the 8 rows
     wire       s1_valid;
     wire [6:0] s1_re;
@@ -45,7 +57,7 @@ module est_fft (
 
     est_fft_stage #(.SPAN(32), .J_MASK(0)) u_stage1 (
         .clk(clk), .rst_n(rst_n),
-        .in_valid(in_valid), .in_re(in_re), .in_im(in_im),
+        .in_valid(in_valid), .in_re(in_re), .in_im(in_im), .in_pos(in_pos),
         .out_valid(s1_valid), .out_re(s1_re), .out_im(s1_im), .out_pos(s1_pos)
     );
 
@@ -57,13 +69,13 @@ module est_fft (
 
     est_fft_stage #(.SPAN(16), .J_MASK(24)) u_stage2 (
         .clk(clk), .rst_n(rst_n),
-        .in_valid(r1_valid), .in_re(r1_re), .in_im(r1_im),
+        .in_valid(r1_valid), .in_re(r1_re), .in_im(r1_im), .in_pos(r1_pos),
         .out_valid(s2_valid), .out_re(s2_re), .out_im(s2_im), .out_pos(s2_pos)
     );
 
     est_fft_stage #(.SPAN(8), .J_MASK(0)) u_stage3 (
         .clk(clk), .rst_n(rst_n),
-        .in_valid(s2_valid), .in_re(s2_re), .in_im(s2_im),
+        .in_valid(s2_valid), .in_re(s2_re), .in_im(s2_im), .in_pos(s2_pos),
         .out_valid(s3_valid), .out_re(s3_re), .out_im(s3_im), .out_pos(s3_pos)
     );
 
@@ -99,7 +111,7 @@ module est_fft (
 
     est_fft_stage #(.SPAN(4), .J_MASK(0)) u_stage4 (
         .clk(clk), .rst_n(rst_n),
-        .in_valid(t_valid), .in_re(t_re), .in_im(t_im),
+        .in_valid(t_valid), .in_re(t_re), .in_im(t_im), .in_pos(t_pos),
         .out_valid(s4_valid), .out_re(s4_re), .out_im(s4_im), .out_pos(s4_pos)
     );
 
@@ -111,13 +123,13 @@ module est_fft (
 
     est_fft_stage #(.SPAN(2), .J_MASK(3)) u_stage5 (
         .clk(clk), .rst_n(rst_n),
-        .in_valid(r4_valid), .in_re(r4_re), .in_im(r4_im),
+        .in_valid(r4_valid), .in_re(r4_re), .in_im(r4_im), .in_pos(r4_pos),
         .out_valid(s5_valid), .out_re(s5_re), .out_im(s5_im), .out_pos(s5_pos)
     );
 
     est_fft_stage #(.SPAN(1), .J_MASK(0)) u_stage6 (
         .clk(clk), .rst_n(rst_n),
-        .in_valid(s5_valid), .in_re(s5_re), .in_im(s5_im),
+        .in_valid(s5_valid), .in_re(s5_re), .in_im(s5_im), .in_pos(s5_pos),
         .out_valid(s6_valid), .out_re(s6_re), .out_im(s6_im), .out_pos(s6_pos)
     );
 
@@ -134,10 +146,12 @@ module est_fft (
         .done(peak_done), .offset(peak_offset)
     );
 
-    // frame tags, one entry at reset for the empty frame in the pipeline
-    reg  [1:0]  tag_count;
+    // frame tags, one entry at reset for the empty frame in the pipeline, which the
+    // register holds as tag_count - 1 to keep its reset value at zero
+    reg  [1:0]  tag_extra;
     reg  [12:0] tag0;
     reg  [12:0] tag1;
+    wire [1:0]  tag_count = tag_extra + 2'd1;
     wire [12:0] tag_new = {tag_real, tag_burst};
     wire        tag_real0 = tag0[12];
     wire [11:0] tag_burst0 = tag0[11:0];
@@ -146,11 +160,11 @@ module est_fft (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            tag_count <= 2'd1;
+            tag_extra <= 2'd0;
         else if (tag_push && !frame_end)
-            tag_count <= tag_count + 2'd1;
+            tag_extra <= tag_extra + 2'd1;
         else if (frame_end && !tag_push)
-            tag_count <= tag_count - 2'd1;
+            tag_extra <= tag_extra - 2'd1;
     end
 
     always @(posedge clk or negedge rst_n) begin

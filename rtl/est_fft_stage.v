@@ -3,7 +3,7 @@
 // In the first half of every 2*SPAN group the input is stored and the delay line
 // returns the differences of the previous group. In the second half the butterfly
 // outputs the halved sum and stores the halved difference. The stage advances only on
-// valid inputs, and each output carries its frame position, SPAN behind the input.
+// valid inputs, and each output carries its frame position, SPAN behind the input's.
 module est_fft_stage #(
     parameter SPAN = 32,
     parameter J_MASK = 0
@@ -14,6 +14,7 @@ module est_fft_stage #(
     input  wire       in_valid,
     input  wire [6:0] in_re,
     input  wire [6:0] in_im,
+    input  wire [5:0] in_pos,
 
     output reg        out_valid,
     output reg  [6:0] out_re,
@@ -21,17 +22,8 @@ module est_fft_stage #(
     output reg  [5:0] out_pos
 );
 
-    reg  [5:0]  in_pos;
     wire [13:0] head;
     wire [13:0] push;
-
-    // the first input after reset holds position 2 * SPAN of the empty frame
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            in_pos <= (2 * SPAN) % 64;
-        else if (in_valid)
-            in_pos <= in_pos + 6'd1;
-    end
 
     // butterfly
     wire       second = (in_pos & SPAN) != 0;
