@@ -3,7 +3,9 @@
 // AHB register interface. Rings 0 to 3 form the north chain and rings 4 to 7
 // the south chain, in the floorplan's order from west to east.
 module sukkur_bde #(
-    parameter UW_LANES = 8
+    // Set from the first synthesis: every lane count gave more than the
+    // planned 32,000 cells, so the smallest accepted value is used
+    parameter UW_LANES = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,0 +1,107 @@
+# Floorplan stage
+source $::env(FLOW_DIR)/lib/kit.tcl
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(FLOW_DIR)/lib/macro.tcl
+source $::env(DESIGN_SETUP)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $threads
+
+read_kit
+read_verilog $build/1_synth.v
+link_design $design
+read_sdc $::env(SDC_FILE)
+apply_timing_settings
+
+# ABC's buffers go, since repair_design rebuffers from the placed wires
+remove_buffers
+
+# Area to place, with the tie cells that repair_tie_fanout will make
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+set extra_ties 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match sg13g2_tie* [$master getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set extra_ties [expr {$extra_ties + [llength [[$iterm getNet] getITerms]] - 2}]
+      }
+    }
+  }
+}
+set tie_area [expr {[microns [[[ord::get_db] findMaster [lindex $tie_high 0]] getWidth]] * $row_height}]
+set cell_area [expr {$cell_area + $extra_ties * $tie_area}]
+
+# Die twice as wide as tall, core a whole number of rows and sites
+set core_target [expr {($cell_area + $macro_area) / $core_utilisation}]
+set a [expr {$die_aspect}]
+set b [expr {-2.0 * ($core_margin_x + $a * $core_margin_y)}]
+set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set rows [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+set die_width [expr {$die_aspect * $die_height}]
+set sites [expr {int(floor(($die_width - 2.0 * $core_margin_x) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Macros, keep-outs and pins
+source $::env(FLOW_DIR)/$design/floorplan.tcl
+
+# Tie cells, one for each constant input
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# Scan enable to every scan flop, whose data input waits for stitching
+set scan_enable [$block findNet $scan_enable_port]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $scan_flop_cell} {
+    set sce [$inst findITerm SCE]
+    if {[$sce getNet] eq "NULL"} {
+      $sce connect $scan_enable
+      incr scan_flops
+    }
+  }
+}
+
+# Summary
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set summary [open $reports/floorplan.txt w]
+puts $summary [format "die_um %.2f x %.2f" $die_width $die_height]
+puts $summary [format "core_um %.2f x %.2f" $core_width $core_height]
+puts $summary [format "cell_area_um2 %.0f" [expr {$placed_area - $macro_area}]]
+puts $summary [format "macro_area_um2 %.0f" $macro_area]
+puts $summary [format "utilisation_pct %.2f" [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+puts $summary "scan_flops $scan_flops"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] isBlock]} {
+    puts $summary [format "%-28s %-4s %9.2f %9.2f %s" [$inst getName] [$inst getOrient] {*}[lrange [box_microns [$inst getBBox]] 0 1] [intended_facing $inst]]
+  }
+}
+close $summary
+
+save_stage 2_floorplan
