@@ -151,7 +151,11 @@ A sample gets an extension entry when its delta exceeds 127. It is an anchor, wi
 arrival time in the extension entry, when it is the first sample after the carrier's enable
 or when the silence before it is 4,096 cycles or more. ``ring_wr`` finds a long silence
 with a round-robin compare of ``now`` against each carrier's last arrival time, so the
-decision is exact even when the silence exceeds the 16-bit time range.
+decision is exact even when the silence exceeds the 16-bit time range. A sample is also an
+anchor once two periods of 4,096 cycles have passed since the carrier's last anchor, so
+that the lag walker regains an absolute time after any long silence, and the extension
+entry carries the owning sample's ring address so that the walker can tell an overwritten
+entry.
 
 The rings are sized by the port rule of the interface chapter. At 14 Msample/s a carrier
 has 467.5 samples in flight over 3,840 cycles, and the rule allows 480. A sample needs an

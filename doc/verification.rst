@@ -212,7 +212,8 @@ predictions rely on.
 Bench runs
 ----------
 
-The bench has ten runs. Six are driven by the vectors, and four by the bench's own stimulus.
+The bench has eleven runs. Seven are driven by the vectors, and four by the bench's own
+stimulus.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +250,19 @@ The bench has ten runs. Six are driven by the vectors, and four by the bench's o
      - One-slot frames, host release and readout, a high-word read across a swap, a frame
        dropped for want of a released bank (``FRAME_DROP`` 2), a read beyond the count, and a
        forced swap with every carrier disabled.
+   * - ``bursts``
+     - 115,746
+     - 309 records from all eight carriers in rounds of 295 to 345 samples, with
+       ``DET_ON`` 0x50 and ``DET_OFF`` 0x28 and a noise floor of its own on each carrier.
+       The bursts depart from the stimulus above: 7 to 30 dB, amplitudes from the
+       detection limit to near full scale, offsets over the whole ±Rs/8, every UW position
+       from 0 to 31, a third with the other unique word, short bursts without a unique word,
+       bursts with a phase step of an eighth of a turn, and in two rounds a second burst
+       right after the first window. ``EST_CFG`` takes values from 0 to 12 and ``UW_LO`` and
+       ``UW_HI`` change once, each written at least 32 cycles away from the interval in which
+       any record can be in the estimator. Carrier 7 is silent for 65,576 cycles, so the
+       16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
+       (``FRAME_DROP`` 53).
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -264,8 +278,7 @@ The bench has ten runs. Six are driven by the vectors, and four by the bench's o
      - bench
      - Memory BIST on all ten macros, and a start requested under traffic, which is refused.
 
-The last four runs set their own length. A bank of 256 records is not reached by any run,
-because it needs 32 slots of eight records, about 170,000 cycles. The vectors contain no late
-record and no queue drop either, because both depend on the block's own timing. Every vector
-run expects ``LATE_COUNT`` and ``QUEUE_DROP`` to stay 0, and checks each lead field against
-the lead measured on the east port.
+The last four runs set their own length. The vectors contain no late record and no queue
+drop, because both depend on the block's own timing. Every vector run expects
+``LATE_COUNT`` and ``QUEUE_DROP`` to stay 0, and checks each lead field against the lead
+measured on the east port.

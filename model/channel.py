@@ -62,17 +62,31 @@ class Track:
         self.slots = np.zeros(length, dtype=bool)
         self.bursts = []
 
-    def add_burst(self, start, data_symbols, uw, amplitude, offset, phase, timing_phase):
-        """Symbol k peaks at sample start + timing_phase + 4k; offset is in units of Rs."""
+    def add_burst(self, start, data_symbols, uw, amplitude, offset, phase, timing_phase,
+                  lead_symbols=0, weak_symbols=0, weak_gain=1.0, step_symbol=0, step_phase=0.0):
+        """Symbol k peaks at sample start + timing_phase + 4k; offset is in units of Rs.
+
+        The unique word follows lead_symbols of random data, the first weak_symbols symbols
+        are sent at weak_gain times the amplitude, and symbols from step_symbol on are turned
+        by step_phase.
+        """
         data = ((1 - 2 * self.rng.integers(0, 2, data_symbols))
                 + 1j * (1 - 2 * self.rng.integers(0, 2, data_symbols)))
-        symbols = np.concatenate([uw, data])
+        lead = np.zeros(0, dtype=complex)
+        if lead_symbols:
+            lead = ((1 - 2 * self.rng.integers(0, 2, lead_symbols))
+                    + 1j * (1 - 2 * self.rng.integers(0, 2, lead_symbols)))
+        symbols = np.concatenate([lead, uw, data])
+        gains = np.ones(len(symbols), dtype=complex)
+        gains[:weak_symbols] = weak_gain
+        if step_symbol:
+            gains[step_symbol:] *= np.exp(1j * step_phase)
         sps = SAMPLES_PER_SYMBOL
         span = PULSE_SPAN * sps
         length = len(symbols) * sps + 2 * span
         shaped = np.zeros(length, dtype=complex)
         for k, symbol in enumerate(symbols):
-            shaped[k * sps:k * sps + len(PULSE)] += symbol * PULSE
+            shaped[k * sps:k * sps + len(PULSE)] += symbol * gains[k] * PULSE
         first = start + timing_phase - span
         n = np.arange(length) + first
         rotation = np.exp(1j * (2.0 * math.pi * offset * (n - start) / sps + phase))
@@ -84,7 +98,8 @@ class Track:
         snr_db = 10.0 * math.log10(amplitude ** 2 / self.noise_sigma ** 2)
         self.bursts.append(dict(start=start, symbols=len(symbols), amplitude=amplitude,
                                 offset=offset, phase=phase, timing_phase=timing_phase,
-                                snr_db=snr_db))
+                                snr_db=snr_db, lead_symbols=lead_symbols,
+                                weak_symbols=weak_symbols, step_symbol=step_symbol))
 
     def quantised(self):
         i = np.clip(np.round(self.values.real), -2048, 2047).astype(int)
@@ -133,3 +148,21 @@ def schedule(releases, first_cycle=0):
 def nominal_releases(rng, count, period, start, jitter=3.0):
     base = start + period * np.arange(count)
     return list(base + rng.uniform(0.0, jitter, count))
+
+
+def varied_burst(rng, track, start, symbols, uw, amplitude, lead_symbols=0, weak_symbols=0,
+                 step_symbol=0, weak_amplitude=24.0):
+    """A burst of the given amplitude, with its offset anywhere in +-Rs/8.
+
+    A fifth of the bursts have their offset within 5% of an edge of the range. A phase step,
+    when asked for, is an eighth of a turn, which turns the fourth power by half a turn.
+    """
+    if rng.random() < 0.2:
+        offset = (1 - 2 * int(rng.integers(0, 2))) * rng.uniform(0.95, 1.0) / 8.0
+    else:
+        offset = rng.uniform(-1.0, 1.0) / 8.0
+    phase = rng.uniform(0.0, 2.0 * math.pi)
+    timing_phase = int(rng.integers(0, 4))
+    track.add_burst(start, symbols - lead_symbols - len(uw), uw, amplitude, offset, phase,
+                    timing_phase, lead_symbols, weak_symbols, min(1.0, weak_amplitude / amplitude),
+                    step_symbol, math.pi / 4.0)

@@ -1,5 +1,6 @@
 """Writes the bench vectors under tests/cases/; run from the repository root."""
 
+import math
 import os
 import re
 import sys
@@ -22,6 +23,9 @@ OUTPUT = os.path.join(ROOT, "tests", "cases")
 CTRL = 0x008
 DET_ON = 0x010
 DET_OFF = 0x014
+UW_LO = 0x018
+UW_HI = 0x01C
+EST_CFG = 0x020
 FRAME_CFG = 0x024
 BANK_CMD = 0x028
 BANK_STAT = (0x02C, 0x030)
@@ -72,6 +76,7 @@ class Case:
         self.ctrl_value = 0
         self.disabled_at = {}
         self.overruns = [0] * bde.CARRIERS
+        self.settings = []
 
     # Host script
 
@@ -80,6 +85,10 @@ class Case:
 
     def read(self, time, address, expected=None, mask=0xFFFFFFFF):
         self.host.append(dict(time=int(time), op=READ, address=address, data=expected, mask=mask))
+
+    def setting(self, earliest, address, value):
+        """Estimator register write, placed by finish() in the first gap between records."""
+        self.settings.append((int(earliest), address, value))
 
     def ctrl_writes(self):
         return [(h["time"], h["data"]) for h in self.host if h["op"] == WRITE and h["address"] == CTRL]
@@ -198,6 +207,9 @@ class Case:
             raise bde.ModelError("overruns %s, the run plans %s"
                                  % (result["overrun_counts"], self.overruns))
         records = sorted(result["records"], key=lambda r: r["marked_cycle"])
+        if self.settings:
+            self.place_settings(records)
+            self.apply_settings(result, records, estimate)
         last_record = max([r["marked_cycle"] + bde.LATE_AGE for r in records] + [0])
         self.final_reads(len(west), last_record, result, records)
         self.resolve_banks(west, records)
@@ -210,6 +222,49 @@ class Case:
         end = max(len(west) + bde.PASS_DELAY + 64, self.host[-1]["time"] + 400, last_record + 64)
         self.write_files(west, result, records, end)
         return dict(cycles=end, records=len(records), west=len(west), result=result)
+
+    def place_settings(self, records):
+        """Each setting goes where no record can be in the estimator for the access's duration."""
+        busy = [(r["end_cycle"] - TICK_MARGIN, r["marked_cycle"] + bde.LATE_AGE + TICK_MARGIN)
+                for r in records]
+        for earliest, address, value in sorted(self.settings, key=lambda x: x[0]):
+            time = earliest
+            moved = True
+            while moved:
+                moved = False
+                for first, last in busy:
+                    if time <= last and time + bde.GUARD_CYCLES >= first:
+                        time = last + 1
+                        moved = True
+                for h in self.host:
+                    if abs(h["time"] - time) < HOST_SPACING:
+                        time = h["time"] + HOST_SPACING
+                        moved = True
+            self.write(time, address, value)
+
+    def apply_settings(self, result, records, estimate):
+        """Record fields with the UW and uw_shift in force while each burst was estimated."""
+        writes = sorted((h["time"], h["address"], h["data"]) for h in self.host
+                        if h["op"] == WRITE and h["address"] in (UW_LO, UW_HI, EST_CFG))
+        for r in records:
+            values = {UW_LO: UW_WORD & 0xFFFFFFFF, UW_HI: UW_WORD >> 32,
+                      EST_CFG: bde.EST_CFG_RESET}
+            for time, address, value in writes:
+                if time + bde.GUARD_CYCLES < r["end_cycle"] - TICK_MARGIN:
+                    values[address] = value
+                elif time <= r["marked_cycle"] + bde.LATE_AGE + TICK_MARGIN:
+                    raise bde.ModelError("write of %03x at %d meets the record of cycle %d"
+                                         % (address, time, r["end_cycle"]))
+            uw_word = values[UW_HI] << 32 | values[UW_LO]
+            uw_shift = values[EST_CFG] & 0xF
+            c = r["carrier"]
+            symbols = bde.window_symbols(result["samples"][c], r["marked"], r["phase"])
+            estimated = estimate(symbols, r["power"], r["phase"], uw_word, uw_shift)
+            r["fields"] = dict(offset=estimated["offset"], timing_phase=estimated["tphase"],
+                               phase=estimated["cphase"], uw_position=estimated["uwpos"],
+                               score=estimated["score"])
+            r["record"] = bde.pack_record(c, estimated["power"], r["fields"])
+            r["uw_shift"] = uw_shift
 
     def final_reads(self, length, last_record, result, records):
         time = max(length + 100, last_record + 100, self.host[-1]["time"] + HOST_SPACING)
@@ -603,7 +658,146 @@ def frames():
     return case
 
 
-CASES = [workload, two_carriers, irregular, low_rate, enable, frames]
+# Bursts run: detector thresholds, burst amplitudes, rounds and the carrier that stays silent
+BURSTS_DET_ON = 0x50
+BURSTS_DET_OFF = 0x28
+AMPLITUDE_MAX = 1450.0
+ROUND_SAMPLES = 295
+SETTING_ROUND_SAMPLES = 345
+PAIR_SAMPLES = 580
+PAIR_ROUNDS = (3, 16)
+ROUNDS = 40
+UW_CHANGE_ROUND = 14
+SILENT_CARRIER = 7
+SILENCE_CYCLES = 65536 + 40
+UW_SHIFTS = (4, 8, 2, 9, 0, 6, 3, 10, 5, 1, 7, 12, 4, 2, 9, 5, 3, 8, 0, 6)
+
+
+def conjugate_uw(word):
+    """The unique word with every Q sign inverted, which keeps its correlation properties."""
+    return word ^ 0xAAAAAAAAAAAAAAAA
+
+
+def bursts():
+    case = Case("bursts", 107)
+    rng = case.rng
+    case.ctrl(0, 0xFF)
+    case.write(HOST_SPACING, DET_ON, BURSTS_DET_ON)
+    case.write(2 * HOST_SPACING, DET_OFF, BURSTS_DET_OFF)
+    period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    second_uw = conjugate_uw(UW_WORD)
+    words = {UW_WORD: channel.uw_symbols(UW_WORD), second_uw: channel.uw_symbols(second_uw)}
+    no_uw = np.zeros(0, dtype=complex)
+
+    # round bases in samples, the same on every carrier; odd rounds leave room for a setting
+    bases = []
+    base = LEAD_IN
+    while len(bases) < ROUNDS:
+        r = len(bases)
+        bases.append(base)
+        if r in PAIR_ROUNDS:
+            base += PAIR_SAMPLES
+        elif r % 2:
+            base += SETTING_ROUND_SAMPLES
+        else:
+            base += ROUND_SAMPLES
+    count = base + 64
+
+    # the silent carrier stops after its second round and comes back after the silence
+    silence_from = bases[2] - 16
+    silence_to = silence_from + int(SILENCE_CYCLES / period) + 2
+
+    sigmas = rng.permutation(np.geomspace(10.0, 56.0, bde.CARRIERS))
+    releases = []
+    for c in range(bde.CARRIERS):
+        sigma = float(sigmas[c])
+        track = channel.Track(rng, count, sigma)
+        noise_power = 2.0 * sigma * sigma / 256.0
+        lowest = math.sqrt(256.0 / 2.0 * (BURSTS_DET_ON + noise_power))
+        low_db = max(6.0, 20.0 * math.log10(lowest / sigma))
+        high_db = min(30.0, 20.0 * math.log10(AMPLITUDE_MAX / sigma))
+        for r, first in enumerate(bases):
+            if c == SILENT_CARRIER and silence_from - ROUND_SAMPLES < first < silence_to + 64:
+                continue
+            current = second_uw if r >= UW_CHANGE_ROUND else UW_WORD
+            other = UW_WORD if r >= UW_CHANGE_ROUND else second_uw
+            starts = [first + int(rng.integers(0, 12))]
+            if r in PAIR_ROUNDS:
+                starts.append(starts[0] + 232 + int(rng.integers(0, 4)))
+            for n, start in enumerate(starts):
+                # low levels are drawn more often, because they stress the estimator most
+                snr_db = low_db + (high_db - low_db) * rng.uniform() ** 2
+                amplitude = sigma * 10.0 ** (snr_db / 20.0)
+                uw = words[current if rng.random() < 0.65 else other]
+                kind = rng.random()
+                if r in PAIR_ROUNDS and n == 0:
+                    # ends before its window does, so that the second burst is found at once
+                    channel.varied_burst(rng, track, start, 44, uw, amplitude,
+                                         lead_symbols=int(rng.integers(0, 4)))
+                elif kind < 0.3:
+                    # a short burst without a unique word leaves a window of mostly noise
+                    channel.varied_burst(rng, track, start, int(rng.integers(4, 11)), no_uw,
+                                         amplitude)
+                elif kind < 0.6:
+                    # Eight weak symbols ahead of the detection (below DET_ON) and a phase step
+                    # eight symbols after it put about half the early window on each side of
+                    # the step, which leaves its fourth-power sum at about a third of a clean
+                    # burst's.
+                    lead = int(rng.integers(0, 24))
+                    channel.varied_burst(rng, track, start, int(rng.integers(lead + 34, 59)),
+                                         uw, amplitude, lead_symbols=lead, weak_symbols=8,
+                                         step_symbol=16, weak_amplitude=60.0)
+                elif kind < 0.75:
+                    channel.varied_burst(rng, track, start, int(rng.integers(40, 59)), uw,
+                                         amplitude, weak_symbols=int(rng.integers(1, 10)))
+                else:
+                    lead = int(rng.integers(0, 24))
+                    channel.varied_burst(rng, track, start, int(rng.integers(lead + 34, 59)),
+                                         uw, amplitude, lead_symbols=lead)
+        case.tracks.append(track)
+        begin = STREAM_START + rng.uniform(0.0, period)
+        releases.append(channel.nominal_releases(rng, count, period, begin))
+    placed = channel.schedule(releases)
+    case.placements = [[] for _ in range(bde.CARRIERS)]
+    for cycle in sorted(placed):
+        c, k = placed[cycle]
+        case.placements[c].append((cycle, k))
+    last_before = case.sample_cycle(SILENT_CARRIER, silence_from)
+    case.remove(SILENT_CARRIER, last_before + 1, last_before + SILENCE_CYCLES)
+
+    # Estimator settings go into the gap that follows the records of each odd round, and
+    # the second unique word into the gap before the records of its first round.
+    for r, shift in zip(range(1, len(bases) - 1, 2), UW_SHIFTS):
+        case.setting(case.sample_cycle(0, bases[r + 1]), EST_CFG, shift)
+    change = case.sample_cycle(0, bases[UW_CHANGE_ROUND])
+    case.setting(change, UW_LO, second_uw & 0xFFFFFFFF)
+    case.setting(change, UW_HI, second_uw >> 32)
+    case.notes = [
+        "All eight carriers enabled at 3.5 Msym/s with DET_ON 0x50 and DET_OFF 0x28, each with",
+        "its own noise floor, bursting in %d rounds of %d to %d samples. Bursts lie at 7 to 30 dB,"
+        % (ROUNDS, ROUND_SAMPLES, SETTING_ROUND_SAMPLES),
+        "more of them near the low end, with amplitudes from the detection limit to near full",
+        "scale (some samples clip), offsets over the whole +-Rs/8 (a fifth of them within 5% of",
+        "an edge) and every timing phase. Up to 23 data symbols ahead of the unique word, or up",
+        "to 9 weak symbols at its start, give every UW position from 0 to 31, and about one burst",
+        "in three carries the other unique word. Short bursts of 4 to 10 symbols without a unique",
+        "word leave windows of mostly noise. Bursts with eight weak symbols and a phase step of an",
+        "eighth of a turn eight symbols after the detection shrink the early fourth-power sum.",
+        "In rounds %d and %d every carrier sends a second burst right after its first window, so" % PAIR_ROUNDS,
+        "its mark waits in the ring while the first request is still in the queue.",
+        "EST_CFG is written every second round (uw_shift from 0 to 12), and UW_LO and UW_HI once,",
+        "with the second unique word from round %d on. Each write is placed where no record can be"
+        % UW_CHANGE_ROUND,
+        "in the estimator. Carrier %d is silent for %d cycles, so the 16-bit gap to its next"
+        % (SILENT_CARRIER, SILENCE_CYCLES),
+        "sample wraps to under 128 cycles. No slot flags are sent, so every record goes to bank 0,",
+        "which fills at 256 records. The others are dropped from the bank and counted in",
+        "FRAME_DROP, and still leave on the east record port.",
+    ]
+    return case
+
+
+CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts]
 
 
 def main():
