@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone, and the
 specification carries every fix below. R1 to R13 are the findings of that review, and S1 to
 S6 are cases from a second review of the plan. Bench runs are named by their ``+test=``
-names, and sign-off checks by the check's name. No RTL has been simulated and no flow has
-run yet, so every run below is still to be run, and a case marked as covered by design has
-no run at all.
+names, and sign-off checks by the check's name. Every bench run named below passes on the
+RTL of this commit. Sign-off checks that need a routed layout (``gatesim``, ``slack`` in
+every mode and corner) have not run yet. A case marked as covered by design has no run at
+all.
 
 .. list-table::
    :header-rows: 1
@@ -193,5 +194,5 @@ no run at all.
        and overwrites the frame's first record.
      - A 9-bit count. At 256 the bank takes no more, and further records are counted as
        dropped while still sent east.
-     - Covered by design only, since a full bank takes about 170,000 cycles of bench
-       time
+     - ``bursts``, which fills bank 0 with 256 records in one frame and checks that the
+       other 53 are counted in ``FRAME_DROP`` and still leave east
