@@ -8,11 +8,13 @@ DESIGN_SETUP := $(FLOW_DIR)/$(DESIGN)/setup.tcl
 SDC_FILE ?= $(FLOW_DIR)/sdc/func.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 THREADS := 4
+ROUTE_THREADS := 8
 
-export FLOW_DIR BUILD_DIR DESIGN_SETUP SDC_FILE RTL_FILES UW_LANES THREADS
+export FLOW_DIR BUILD_DIR DESIGN_SETUP SDC_FILE RTL_FILES UW_LANES THREADS ROUTE_THREADS
 
 YOSYS := yosys
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
+OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -no_init -exit
 LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 
@@ -31,6 +33,11 @@ PDN_KEY := $(call key,$(FLOORPLAN_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/pd
 GPLACE_KEY := $(call key,$(PDN_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/gplace.tcl)
 PLACE_KEY := $(call key,$(GPLACE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/place.tcl)
 IMAGE_KEY := $(call key,$(PLACE_KEY),$(FLOW_DIR)/scripts/image.py)
+CTS_KEY := $(call key,$(PLACE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/slack.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl)
+GRT_KEY := $(call key,$(CTS_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/slack.tcl)
+ROUTE_KEY := $(call key,$(GRT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/route.tcl)
+FINAL_KEY := $(call key,$(ROUTE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 
 SYNTH_STAMP := $(STAMPS)/1_synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
@@ -38,6 +45,11 @@ PDN_STAMP := $(STAMPS)/3_pdn.$(PDN_KEY)
 GPLACE_STAMP := $(STAMPS)/4_gplace.$(GPLACE_KEY)
 PLACE_STAMP := $(STAMPS)/5_place.$(PLACE_KEY)
 IMAGE_STAMP := $(STAMPS)/place_png.$(IMAGE_KEY)
+CTS_STAMP := $(STAMPS)/6_cts.$(CTS_KEY)
+GRT_STAMP := $(STAMPS)/7_grt.$(GRT_KEY)
+ROUTE_STAMP := $(STAMPS)/8_route.$(ROUTE_KEY)
+FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
+GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 
 # Run one stage: old stamps of the stage go first, the log and run time are kept, and the stamp is
 # written only when the tool succeeds.
@@ -51,7 +63,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn gplace place image ci-place clean
+.PHONY: synth floorplan pdn gplace place image cts grt route final gds ci-place clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -59,6 +71,11 @@ pdn: $(PDN_STAMP)
 gplace: $(GPLACE_STAMP)
 place: $(PLACE_STAMP) $(IMAGE_STAMP)
 image: $(IMAGE_STAMP)
+cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP) $(GDS_STAMP)
+gds: $(GDS_STAMP)
 
 $(SYNTH_STAMP):
 	$(call run_stage,1_synth,$(YOSYS) -c $(FLOW_DIR)/scripts/synth.tcl)
@@ -78,6 +95,22 @@ $(PLACE_STAMP): | $(GPLACE_STAMP)
 $(IMAGE_STAMP): | $(PLACE_STAMP)
 	$(call run_stage,place_png,klayout -zz -r $(FLOW_DIR)/scripts/image.py)
 
+$(CTS_STAMP): | $(PLACE_STAMP)
+	$(call run_stage,6_cts,$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
+
+$(GRT_STAMP): | $(CTS_STAMP)
+	$(call run_stage,7_grt,$(OPENROAD) $(FLOW_DIR)/scripts/grt.tcl)
+
+# Detailed routing runs for an hour or more at full size; it alone gets eight threads.
+$(ROUTE_STAMP): | $(GRT_STAMP)
+	$(call run_stage,8_route,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl)
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
+
+$(GDS_STAMP): | $(FINAL_STAMP)
+	$(call run_stage,gds,klayout -zz -r $(FLOW_DIR)/scripts/gds.py)
+
 # CI: through global placement, then the checks on its database, which run every time
 ci-place: $(GPLACE_STAMP)
 	@mkdir -p $(LOGS)
@@ -86,3 +119,77 @@ ci-place: $(GPLACE_STAMP)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Own checks
+# Each check fails when an input or a tool is missing. The netlist checks read CHECK_DB, and
+# UTIL_TREE=0 accepts a database from before the clock tree. The faulty inputs in
+# tests/cases/*_bad name the variables that feed them.
+CHECK_DB ?= $(BUILD_DIR)/final.odb
+CHECK_SPEF ?= $(BUILD_DIR)/9_final.spef
+GATING_NETLIST ?= $(BUILD_DIR)/1_synth.v
+UTIL_TREE ?= 1
+RESET_PATCH ?=
+SCAN_EDIT ?=
+POWER_FULL ?=
+POWER_TWO ?=
+POWER_IDLE ?=
+SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIBERTY)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_LIBERTY)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: check-reset check-reset-netlist check-gating check-scan check-util check-power own-checks
+
+check-reset:
+	RESET_PATCH='$(RESET_PATCH)' scripts/check_reset.sh
+
+check-reset-netlist:
+	@mkdir -p build/chk
+	NETLIST_DB=$(CHECK_DB) NETLIST_OUT=build/chk/reset_netlist.v $(OPENROAD) scripts/write_netlist.tcl > build/chk/reset_netlist.log 2>&1 \
+	  || { tail -3 build/chk/reset_netlist.log; exit 1; }
+	RESET_NETLIST=build/chk/reset_netlist.v scripts/check_reset.sh
+
+check-gating:
+	python3 scripts/check_gating.py $(GATING_NETLIST) $(CHECK_LIBERTY)
+
+check-scan:
+	SCAN_DB=$(CHECK_DB) SCAN_EDIT='$(SCAN_EDIT)' scripts/check_scan.sh
+
+check-util:
+	UTIL_DB=$(CHECK_DB) UTIL_TREE=$(UTIL_TREE) $(OPENROAD) scripts/check_util.tcl
+
+check-power:
+	POWER_DB=$(CHECK_DB) POWER_SPEF='$(CHECK_SPEF)' POWER_FULL='$(POWER_FULL)' POWER_TWO='$(POWER_TWO)' \
+	  POWER_IDLE='$(POWER_IDLE)' scripts/check_power.sh
+
+own-checks:
+	@failed=; for check in reset reset-netlist gating scan util power; do \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASSED"
+
+# Landing checks
+# The README's test command. Each step is a target of its own, so that .ci/run can report them
+# one by one; signoff's PARTIAL and OPEN verdicts exit 0 and its FAIL and ERROR do not.
+CI_STEPS := ci-function ci-place ci-early ci-floorplan
+
+.PHONY: cases ci ci-steps ci-function ci-early ci-floorplan
+
+cases:
+	python3 model/gen_cases.py
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+
+ci-early: ci-place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_gplace.odb -j 8 --out build/ci/early
+
+ci-floorplan: ci-place
+	FLOORPLAN_DB=$(BUILD_DIR)/4_gplace.odb FLOORPLAN_STAGE_DB=$(BUILD_DIR)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl

@@ -35,4 +35,5 @@ while not layer.at_end():
     layer.next()
 
 view.zoom_fit()
-view.save_image(os.path.join(build, os.environ.get("IMAGE_FILE", "place.png")), 2400, 1200)
+width = int(os.environ.get("IMAGE_WIDTH", "2400"))
+view.save_image(os.path.join(build, os.environ.get("IMAGE_FILE", "place.png")), width, width // 2)

@@ -1,0 +1,191 @@
+# Sukkur-BDE clock tree: root gates at the centre, the tree, and early taps for the macros
+set block [ord::get_db_block]
+lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set root_x [expr {($die_x0 + $die_x1) / 2.0}]
+set root_y [expr {($die_y0 + $die_y1) / 2.0}]
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_flop {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+# Root gates and their enable registers
+# Each gate goes on a circle around the root with its enable register just outside it, so that
+# the ungated clock ends at the centre and every enable reaches its gate in a short wire.
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_clk_ctl.*u_gate_*.u_cell [$inst getName]] && [string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend root_gates $inst
+  }
+}
+if {[llength $root_gates] < 13} {
+  error "found [llength $root_gates] root clock gates in u_clk_ctl, expected 13"
+}
+set gate_radius 40.0
+set step [expr {2.0 * acos(-1) / [llength $root_gates]}]
+set angle 0.0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+  set x [expr {$root_x + $gate_radius * cos($angle)}]
+  set y [expr {$root_y + $gate_radius * sin($angle)}]
+  $gate setLocation [dbu $x] [dbu $y]
+  set enable [driver_iterm [[$gate findITerm GATE] getNet]]
+  if {$enable ne "" && [is_flop [$enable getInst]]} {
+    set x [expr {$root_x + 1.6 * $gate_radius * cos($angle)}]
+    set y [expr {$root_y + 1.6 * $gate_radius * sin($angle)}]
+    [$enable getInst] setLocation [dbu $x] [dbu $y]
+  }
+  set angle [expr {$angle + $step}]
+}
+detailed_placement
+
+# Macro clock pins leave their gated nets before the tree is built, so that the tree builder
+# does not balance them with the registers. Each is tapped again from its gate's output below.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set gate [[driver_iterm [$iterm getNet]] getInst]
+    if {[lsearch -exact $root_gates $gate] < 0} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is clocked by [$gate getName], not a root gate"
+    }
+    dict lappend macro_clock_pins $gate $iterm
+    $iterm disconnect
+  }
+}
+
+# Register side of the macros' gates
+# A delay cell between each such gate and its registers makes the tree builder, which balances
+# latency across gates, clock the gate that much earlier. The macro taps from the gate's output
+# below then lead the registers by the delay cell plus the depth of the gate's register tree.
+set macro_lead_cell sg13g2_dlygate4sd2_1
+set lead_index 0
+dict for {gate iterms} $macro_clock_pins {
+  set net [[$gate findITerm GCLK] getNet]
+  set lead [odb::dbInst_create $block [[ord::get_db] findMaster $macro_lead_cell] macro_lead_$lead_index]
+  set lead_net [odb::dbNet_create $block macro_lead_clk_$lead_index]
+  $lead_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $lead_net
+    }
+  }
+  [$lead findITerm A] connect $net
+  [$lead findITerm X] connect $lead_net
+  $lead setLocation {*}[$gate getLocation]
+  $lead setPlacementStatus PLACED
+  incr lead_index
+}
+detailed_placement
+
+# Stock tree at the kit's fanout limit of 8
+# The tree's root nets get no non-default rule, since repair_timing can stop on them (ODB-0445).
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance \
+  -balance_levels -apply_ndr none -repair_clock_nets
+
+# Macro taps
+# A chain of buffers runs from each gate's output straight to its macros' clock pins, one
+# buffer every tap_step microns, so that the macros are clocked ahead of the register tree
+# below the same gate.
+set tap_step 400.0
+set clock_tap_buffer sg13g2_buf_8
+set tap_index 0
+set tap_ends {}
+dict for {gate iterms} $macro_clock_pins {
+  set source [[$gate findITerm GCLK] getNet]
+  set by_macro {}
+  foreach iterm $iterms {
+    dict lappend by_macro [$iterm getInst] $iterm
+  }
+  dict for {macro pins} $by_macro {
+    set sum_x 0.0
+    set sum_y 0.0
+    set names {}
+    foreach iterm $pins {
+      $iterm connect $source
+      lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+      set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+      set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+      lappend names [$macro getName]/[[$iterm getMTerm] getName]
+    }
+    set pin_x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+
+    # Last buffer just off the pin edge, inside the halo's reach of the rows
+    lassign [box_microns [$macro getBBox]] mx0 my0 mx1 my1
+    set off [expr {$macro_halo + 2.0}]
+    set end_y [expr {abs($pin_y - $my0) < abs($pin_y - $my1) ? $my0 - $off : $my1 + $off}]
+    lassign [$gate getLocation] gx gy
+    set gate_x [microns $gx]
+    set gate_y [microns $gy]
+    set length [expr {abs($pin_x - $gate_x) + abs($end_y - $gate_y)}]
+    set stages [expr {max(1, int(ceil($length / $tap_step)))}]
+    set loads [get_pins $names]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+      set fraction [expr {double($stage) / $stages}]
+      set x [expr {$gate_x + $fraction * ($pin_x - $gate_x)}]
+      set y [expr {$gate_y + $fraction * ($end_y - $gate_y)}]
+      set name macro_tap_${tap_index}_$stage
+      set buffer [insert_buffer -net [$source getName] -load_pins $loads -buffer_cell $clock_tap_buffer \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_clk]
+      set loads [get_pins [get_full_name $buffer]/A]
+      if {$stage == 1} {
+        dict set tap_ends [$macro getName] [get_full_name $buffer]
+      }
+    }
+    incr tap_index
+  }
+}
+detailed_placement
+
+# Macro lead trimmed to its target at the slow corner
+# The lead cell above gives more than the target, by an amount that depends on each gate's tree,
+# so delay cells go in ahead of each tap's last buffer until its macro is within the tolerance.
+set macro_lead_target 1.0e-9
+set macro_lead_tolerance 0.15e-9
+set trim_cell sg13g2_dlygate4sd1_1
+unset_dont_use $trim_cell
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] - - register_means
+set register_mean [dict get $register_means slow]
+for {set round 0} {$round < 8} {incr round} {
+  sta::worst_slack_cmd max
+  set trimmed 0
+  dict for {macro last} $tap_ends {
+    set pin [get_pins $macro/A_CLK]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    if {$register_mean - $arrival > $macro_lead_target + $macro_lead_tolerance} {
+      set input [get_pins $last/A]
+      insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins $input -buffer_cell $trim_cell \
+        -location [lmap value [[$block findInst $last] getLocation] {microns $value}] -buffer_name macro_trim -net_name macro_trim_clk
+      incr trimmed
+    }
+  }
+  if {!$trimmed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement

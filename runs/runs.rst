@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is at the slow corner (1.08 V, 125 C)
+with 5% derates and the SDC's uncertainty, ideal clocks before the clock tree. Area is the
+placed standard-cell area without macros. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - UW_LANES
+     - clk WNS (ns)
+     - clk TNS (ns)
+     - hclk WNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (mm2)
+   * - `synth_sizing`_
+     - b49c4c2
+     - synthesis
+     - 4, 8, 16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 65,157 / 72,171 / 86,527 logic
+     - 1.386 / 1.483 / 1.676
+   * - `place_1`_ (8 lanes)
+     - b49c4c2
+     - detailed placement
+     - 8
+     - -0.157
+     - -2.745
+     - 7.177
+     - not timed
+     - -
+     - -
+     - 92,552
+     - 1.644
+   * - `place_1`_ (4 lanes)
+     - 8b32c98
+     - detailed placement
+     - 4
+     - -0.124
+     - -2.190
+     - 7.213
+     - not timed
+     - -
+     - -
+     - 84,378
+     - 1.538
+
+.. _synth_sizing: synth_sizing.rst
+.. _place_1: place_1.rst
+
+Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_.

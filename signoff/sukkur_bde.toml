@@ -1,0 +1,142 @@
+include = "signoff/sukkur_bde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sukkur_bde/1_synth.v"
+odb = "build/sukkur_bde/final.odb"
+gds = "build/sukkur_bde/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/mbist.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Supply taps on the TopMetal2 edge straps, written by scripts/taps.tcl from the power grid
+[power]
+sources.VDD = [
+    ["TopMetal2", 551.880, 1631.080],
+    ["TopMetal2", 551.880, 29.560],
+    ["TopMetal2", 1655.640, 1631.080],
+    ["TopMetal2", 1655.640, 29.560],
+    ["TopMetal2", 2759.400, 1631.080],
+    ["TopMetal2", 2759.400, 29.560],
+]
+sources.VSS = [
+    ["TopMetal2", 551.880, 1611.080],
+    ["TopMetal2", 551.880, 9.560],
+    ["TopMetal2", 1655.640, 1611.080],
+    ["TopMetal2", 1655.640, 9.560],
+    ["TopMetal2", 2759.400, 1611.080],
+    ["TopMetal2", 2759.400, 9.560],
+]
+
+# Ports that the specification leaves to the project
+[[timing.port]]
+name = ["clk", "hclk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["rst_n", "hresetn", "mbist_start", "test_mode", "scan_en"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+output_ns = [0.0, 4.3]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Functional ports in scan shift, with their func budgets
+[[timing.port]]
+name = ["west_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["east_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.3]
+load_ff = 10
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the eight chains after placement, so the synthesised netlist has the scan ports unread and tied low"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "the tester's BIST request is a level with no clock of ours, taken into clk by the two-flop synchroniser in clk_ctl"
+
+# Reset release
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through the two-flop reset synchroniser of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["mbist"]
+reason = "memory BIST keeps test_mode low, so each reset still reaches only its own reset synchroniser"
+
+# AHB handshake between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_reg"]
+reason = "the four-phase request from ahb_if, synchronised in regs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_reg", "ready_reg"]
+reason = "the acknowledge and the clk domain's out-of-reset flag from regs, synchronised in ahb_if"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bus_addr*", "bus_write_reg", "bus_wdata*"]
+reason = "the request bundle is loaded with req and held until ack returns, and regs takes it only after it has seen the synchronised req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rdata*", "error_reg"]
+reason = "the answer is held while ack is high, and ahb_if takes it only after it has seen the synchronised ack"
+
+# Unused AHB-Lite inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave serves every transfer as a single beat, checks no protection, and answers IDLE and BUSY alike with a zero-wait OKAY, so it never reads the burst type, the protection bits or htrans[0]"

@@ -1,0 +1,73 @@
+# Sukkur-BDE
+
+Sukkur-BDE is the blind burst detector and parameter estimator of an MF-TDMA hub
+demodulator. It takes the channelizer's eight time-multiplexed QPSK carriers on its west
+edge, finds each burst from its energy envelope without a preamble, and passes every
+sample east to the demodulators exactly 3,840 cycles later. While a burst waits in its
+carrier's capture ring, a shared estimator measures its sample phase, carrier offset,
+carrier phase and unique-word position, and sends a 64-bit record east at least 64 cycles
+ahead of the burst. A host reads each frame's records over AHB-Lite. The block is one flat
+level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
+two single-port 256x64 record banks.
+
+![Placed layout, 4 unique-word lanes](runs/place.png)
+
+The design is not signed off. It has been taken through detailed placement. Clock tree,
+routing, GDS and the full sign-off run are the next work.
+
+## Targets and results
+
+Figures come from commit 8b32c98 (RTL, flow) and its bench and flow runs, recorded in
+[runs/](runs/runs.rst).
+
+| target | specification | measured | from |
+|---|---|---|---|
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | WNS -0.124 ns, TNS -2.19 ns after placement, ideal clocks | `make place`, [place_1](runs/place_1.rst) |
+| hclk | 20 ns, setup uncertainty 0.6 ns | WNS +7.213 ns after placement | same |
+| hold at slow and fast | 50 ps uncertainty | not timed yet | |
+| modes | func, shift, mbist closed | func only, at placement | |
+| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
+| record lead (`record_lead_cycles`) | at least 64 cycles | 806 | same |
+| pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
+| size | about 32,000 instances, ceiling 64,000 | 65,157 logic cells at `UW_LANES` = 4 (missed) | [synth_sizing](runs/synth_sizing.rst) |
+| starting utilization | 53%, die twice as wide as tall | 52.93%, 3,311.28 x 1,655.64 um | [place_1](runs/place_1.rst) |
+| static IR drop | 1.6% per rail at full load | not analysed yet | |
+| idle power | at most 15% of full load | not measured yet | |
+| two carriers | at most 40% of full load | not measured yet | |
+| clock gating | at least 90% of flops | not measured yet | |
+| bench coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | `signoff run --only coverage` |
+| mutants | 85% of all, 70% of control | 70% of all (missed), 70% of control | `signoff run --only mutants` |
+
+## Closed and open
+
+Closed: the specification and its review table, the bit-exact reference model with its
+vectors, the whole RTL at full size, the self-checking testbench (ten runs, all passing on
+the RTL), the constraints for the three modes, and the flow through detailed placement on
+the designed floorplan.
+
+Open, each with its figure in `signoff/pending`: the cell count against the plan, the
+mutants that survive the bench, and every check that needs a routed layout (clock tree,
+routing, GDS, DRC, LVS, power, IR drop, timing in every mode and corner). The project's own
+checks for scan shift, four-state reset, power ratios and clock-gating coverage are being
+written.
+
+## Building and testing
+
+The project needs the tools of the chip machine on `PATH`: the sign-off command `signoff`
+(the project's sign-off: only its SIGNOFF PASS counts), Yosys with `read_slang`,
+OpenROAD, Verilator, KLayout and Python 3, with the IHP SG13G2 kit under `$PDK_ROOT` and
+OpenROAD-flow-scripts' platform files under `$FLOW_HOME`.
+
+The test command is `make ci`. It runs `signoff run signoff/sukkur_bde.toml --only
+lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the
+placed database and the floorplan and scan check.
+
+| command | what it does |
+|---|---|
+| `make cases` | regenerates the bench vectors with `python3 model/gen_cases.py` |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
+| `make ci` | the landing checks above |
+
+Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
+[estimator](doc/estimator.rst), [verification](doc/verification.rst) and the
+[review table](doc/design_review.rst).
