@@ -17,8 +17,8 @@ routing, GDS and the full sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from commit 8b32c98 (RTL, flow) and its bench and flow runs, recorded in
-[runs/](runs/runs.rst).
+Figures come from the RTL and flow of commit 8b32c98 and the bench runs of commit
+d43c4f8, recorded in [runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Figures come from commit 8b32c98 (RTL, flow) and its bench and flow runs, record
 | hold at slow and fast | 50 ps uncertainty | not timed yet | |
 | modes | func, shift, mbist closed | func only, at placement | |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
-| record lead (`record_lead_cycles`) | at least 64 cycles | 806 | same |
+| record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
 | size | about 32,000 instances, ceiling 64,000 | 65,157 logic cells at `UW_LANES` = 4 (missed) | [synth_sizing](runs/synth_sizing.rst) |
 | starting utilization | 53%, die twice as wide as tall | 52.93%, 3,311.28 x 1,655.64 um | [place_1](runs/place_1.rst) |
@@ -36,20 +36,20 @@ Figures come from commit 8b32c98 (RTL, flow) and its bench and flow runs, record
 | two carriers | at most 40% of full load | not measured yet | |
 | clock gating | at least 90% of flops | not measured yet | |
 | bench coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | `signoff run --only coverage` |
-| mutants | 85% of all, 70% of control | 70% of all (missed), 70% of control | `signoff run --only mutants` |
+| mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control | `signoff run --only mutants` |
 
 ## Closed and open
 
 Closed: the specification and its review table, the bit-exact reference model with its
-vectors, the whole RTL at full size, the self-checking testbench (ten runs, all passing on
-the RTL), the constraints for the three modes, and the flow through detailed placement on
-the designed floorplan.
+vectors, the whole RTL at full size, the self-checking testbench (eleven runs, all passing
+on the RTL, with coverage and mutants above their bars), the constraints for the three
+modes, and the flow through detailed placement on the designed floorplan, with CI.
 
-Open, each with its figure in `signoff/pending`: the cell count against the plan, the
-mutants that survive the bench, and every check that needs a routed layout (clock tree,
-routing, GDS, DRC, LVS, power, IR drop, timing in every mode and corner). The project's own
-checks for scan shift, four-state reset, power ratios and clock-gating coverage are being
-written.
+Open: the cell count against the plan (in `signoff/pending`), and every check that needs a
+routed layout (clock tree, routing, GDS, DRC, LVS, power, IR drop, timing in every mode and
+corner). The project's own checks for scan shift, four-state reset, power ratios and
+clock-gating coverage have first versions in `scripts/` and have not yet run on a routed
+design.
 
 ## Building and testing
 
@@ -59,8 +59,10 @@ OpenROAD, Verilator, KLayout and Python 3, with the IHP SG13G2 kit under `$PDK_R
 OpenROAD-flow-scripts' platform files under `$FLOW_HOME`.
 
 The test command is `make ci`. It runs `signoff run signoff/sukkur_bde.toml --only
-lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the
-placed database and the floorplan and scan check.
+lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
+--early` on the placed database and the floorplan and scan check (`scripts/check_floorplan.tcl`).
+`.ci/run` installs what is missing, calls these steps one by one and also shows the
+floorplan check rejecting a database with a flipped ring. A clean run takes about 16 minutes.
 
 | command | what it does |
 |---|---|
