@@ -83,7 +83,8 @@
       "+test=frames",
       "+test=ahb",
       "+test=mbist",
-      "+test=bursts"
+      "+test=bursts",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",
@@ -96,7 +97,7 @@
   "flow": {
     "config": "flow/sukkur_bde/setup.tcl",
     "sdc": [
-      "flow/sdc/sukkur_bde.sdc"
+      "flow/sdc/func.sdc"
     ]
   },
   "goal": {

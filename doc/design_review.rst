@@ -143,9 +143,10 @@ all.
      - The disable also waits until no queue entry, stage or ``rec_out`` holds a burst of
        the carrier, so the ring stays on until the record has left. A new enable waits for
        the disable to finish.
-     - Covered by design only. The ``enable`` run disables a carrier only when no request
-       of it can be queued, and still needs a disable that reaches the block 100 to 300
-       cycles after a window's end, with that burst's record checked.
+     - ``corners``, which disables carrier 2 200 cycles after its window's end while its
+       request waits in the queue, checks that burst's record against the model with its
+       lead and the exact east stream, and enables the carrier again for a last round of
+       records
    * - S2
      - serious
      - Carrier 0 falls silent while the other seven fill the write bus. Its gap marker is due
@@ -164,9 +165,10 @@ all.
      - A 16-bit time base and a sticky late bit, set by whoever holds the marked time from
        the walker's capture on, with a lead of 0 once late. The flag is exact for any carrier
        above 0.02 Msym/s.
-     - Covered by design only. ``low_rate`` has no late record, and a run with a lone
-       carrier at 1.5 Msym/s and eight bursts at 2.5 Msym/s, checking the late flag, the
-       lead of 0 and ``LATE_COUNT``, is still to be added.
+     - ``corners``, with a lone carrier at 1.5 Msym/s and eight simultaneous bursts at
+       1.75 Msym/s that leave at ages beyond 4,096, checking each late flag, the lead of 0
+       and ``LATE_COUNT`` against the model. Eight bursts at 2.5 Msym/s are covered by
+       design only, because which of them are late depends on the estimator's timing.
    * - S4
      - serious
      - A window starts at address s, and the carrier pauses for 130 cycles after sample 40.
@@ -174,8 +176,8 @@ all.
        of both reads come from the wrong sample phase, with no flag.
      - Words 0 to 479 hold samples only. A long silence goes into the extension ring in
        words 480 to 511.
-     - ``irregular``, which still needs a silence of over 127 cycles inside a window, with
-       the records against the model
+     - ``corners``, with silences of 160, 500 and 4,200 cycles inside windows after the
+       unique word and the records against the model
    * - S5
      - moderate
      - Bank 0 holds 40 unreleased records when all carriers are disabled and drained, and

@@ -25,9 +25,9 @@ What the model predicts
 For every west sample the model says whether it is accepted, and the bench expects each
 accepted sample on the east port 3,840 cycles after it arrived, with nothing else in
 between. For every burst the model gives the carrier, the marked first sample (its cycle and
-its index among the carrier's accepted samples) and every record field except the lead and
-the late flag. The bench measures the real lead from the east stream and checks both fields
-against it. Records are matched to bursts by carrier, in order.
+its index among the carrier's accepted samples), every record field except the lead, and
+whether the record is late. The bench measures the real lead from the east stream and checks
+the lead and the late flag against it. Records are matched to bursts by carrier, in order.
 
 Some outcomes depend on cycle timing inside the block that the model does not follow. The
 generator builds every run so that the outcome does not depend on it, and stops with an
@@ -44,9 +44,17 @@ error when a run breaks one of these rules:
   dropped when 484 or more of them arrived within the last 2,840 cycles. Anything in between
   is an error.
 * A request for a carrier whose queue entry is full is dropped. Each carrier's window ends
-  only after its previous record's deadline (marked cycle plus 3,776), so the entry is free.
-  A carrier is never disabled while a request of it can still be in the queue.
-* A record can leave anywhere from its window's last sample to its deadline. A frame
+  only after its previous record has left, so the entry is free.
+* A record is expected on time when its deadline falls at least 1,068 cycles after its
+  window's last sample. That covers 8 cycles into the queue, seven occupancies of 100 cycles
+  ahead of it and a latency of 360, the budgets of the specification (Record deadline). It is
+  expected late when its window's last sample arrives at least 300 cycles after the
+  deadline. Anything in between is an error.
+* A carrier is disabled only when no request of it can be in the queue, except in
+  ``corners``, where one disable falls at least 100 cycles after the carrier's window end.
+  The request is then surely queued, and its record is sent as usual.
+* A record can leave anywhere from its window's last sample to its deadline (marked cycle
+  plus 3,776), and a late one up to 1,068 cycles after its window's end. A frame
   boundary, a bank command and a host read of bank state or records is kept at least
   32 cycles from that interval, and the host's accesses are taken to act anywhere in the
   300 cycles after their start. Where the host reads records, two records of one bank are
@@ -64,12 +72,13 @@ Stimulus
    * - Property
      - Value
    * - Symbol rate
-     - 3.5 Msym/s (``low_rate``: 2.8 Msym/s), four samples per symbol
+     - 3.5 Msym/s (``low_rate``: 2.8 Msym/s, ``corners``: also 1.5 and 1.75 Msym/s), four
+       samples per symbol
    * - Pulse
      - Root raised cosine, roll-off 0.35, spanning 8 symbols on each side
    * - Burst
      - 32-symbol unique word (the ``UW_LO`` and ``UW_HI`` reset values), then random QPSK
-       data, 128 symbols in all (96 in ``irregular``)
+       data, 128 symbols in all (96 in ``irregular``, 80 in ``corners``)
    * - Carrier offset
      - Uniform within 0.98 of ±Rs/8
    * - Carrier phase
@@ -126,7 +135,7 @@ hexadecimal word per line.
    * - 4
      - End cycle, by which every east sample and record has left and the host script is done
    * - 5
-     - 0
+     - Number of late records
    * - 6, 7
      - First slot and number of slots whose records give the ``burst_cycles`` figure
        (``workload`` only, 0 elsewhere)
@@ -201,8 +210,9 @@ cycles apart.
    * - [79:64]
      - Slot in which the burst was detected, counted on the carrier's own slot flags
    * - [63:0]
-     - The record with the late flag and the lead at 0, compared under mask
-       0xE000_FFFF_FFFF_FFFF
+     - The record with the lead at 0 and the late flag set when the model expects the record
+       late. The bench compares it under mask 0xE000_FFFF_FFFF_FFFF and checks the late
+       flag on its own.
 
 The n-th record of carrier c on the east record port is the n-th entry of carrier c in this
 file. Each folder also holds ``notes.txt``, a few lines on what the run covers and what its
@@ -212,7 +222,7 @@ predictions rely on.
 Bench runs
 ----------
 
-The bench has eleven runs. Seven are driven by the vectors, and four by the bench's own
+The bench has twelve runs. Eight are driven by the vectors, and four by the bench's own
 stimulus.
 
 .. list-table::
@@ -263,6 +273,15 @@ stimulus.
        any record can be in the estimator. Carrier 7 is silent for 65,576 cycles, so the
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
        (``FRAME_DROP`` 53).
+   * - ``corners``
+     - 31,908
+     - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
+       1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
+       bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
+       end while its request, the youngest of the eight, is queued, and carriers 4, 6 and 5
+       pause for 160, 500 and 4,200 cycles inside their windows after the unique word (the
+       last one late). Carrier 2 is enabled again while it drains and bursts with the
+       others in a last round. ``LATE_COUNT`` 10.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -278,7 +297,8 @@ stimulus.
      - bench
      - Memory BIST on all ten macros, and a start requested under traffic, which is refused.
 
-The last four runs set their own length. The vectors contain no late record and no queue
-drop, because both depend on the block's own timing. Every vector run expects
-``LATE_COUNT`` and ``QUEUE_DROP`` to stay 0, and checks each lead field against the lead
+The last four runs set their own length. Only ``corners`` has late records, and each of them
+is late whatever the estimator's timing. No run has a queue drop, which depends on the
+block's own timing. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
+equal the number of late records, and checks each lead field and late flag against the lead
 measured on the east port.

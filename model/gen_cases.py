@@ -49,6 +49,10 @@ TICK_MARGIN = 32
 # Lowest symbol rate with a guaranteed record lead for eight simultaneous bursts
 LOW_RATE_MSYM = 2.8
 
+# Record exit budget after the window's last sample (queue, seven occupancies of 100, latency)
+EXIT_BUDGET = 8 + 7 * 100 + 360
+LATE_MARGIN = 300
+
 
 def read_uw_reset():
     """UW reset value {UW_HI, UW_LO} from the register file, which the bursts carry."""
@@ -77,6 +81,7 @@ class Case:
         self.disabled_at = {}
         self.overruns = [0] * bde.CARRIERS
         self.settings = []
+        self.block_type = bde.Block
 
     # Host script
 
@@ -199,18 +204,21 @@ class Case:
                 if h["time"] + bde.GUARD_CYCLES > first_compare:
                     raise bde.ModelError("threshold written after the first compare")
                 thresholds[h["address"]] = h["data"] & 0xFFFF
-        block = bde.Block(estimate, UW_WORD, det_on=thresholds[DET_ON],
-                          det_off=thresholds[DET_OFF])
+        block = self.block_type(estimate, UW_WORD, det_on=thresholds[DET_ON],
+                                det_off=thresholds[DET_OFF])
         result = block.run(west, self.ctrl_writes())
         check_port_rules(west, result)
         if result["overrun_counts"] != self.overruns:
             raise bde.ModelError("overruns %s, the run plans %s"
                                  % (result["overrun_counts"], self.overruns))
         records = sorted(result["records"], key=lambda r: r["marked_cycle"])
+        for r in records:
+            r["late"] = predicted_late(r)
+        check_late_queue(records)
         if self.settings:
             self.place_settings(records)
             self.apply_settings(result, records, estimate)
-        last_record = max([r["marked_cycle"] + bde.LATE_AGE for r in records] + [0])
+        last_record = max([exit_bound(r) for r in records] + [0])
         self.final_reads(len(west), last_record, result, records)
         self.resolve_banks(west, records)
 
@@ -268,9 +276,10 @@ class Case:
 
     def final_reads(self, length, last_record, result, records):
         time = max(length + 100, last_record + 100, self.host[-1]["time"] + HOST_SPACING)
-        for address in (QUEUE_DROP, LATE_COUNT):
-            self.read(time, address, 0, 0xFFFF)
-            time += HOST_SPACING
+        self.read(time, QUEUE_DROP, 0, 0xFFFF)
+        time += HOST_SPACING
+        self.read(time, LATE_COUNT, sum(r["late"] for r in records), 0xFFFF)
+        time += HOST_SPACING
         self.read(time, FRAME_DROP, None, 0xFFFF)
         time += HOST_SPACING
         for c in range(bde.CARRIERS):
@@ -318,8 +327,7 @@ class Case:
                 item["data"], item["mask"] = banks.read_record(item["address"] - RECORDS)
 
         intervals = [("boundary", t - TICK_MARGIN, t + TICK_MARGIN) for t in boundaries]
-        intervals += [("record", r["end_cycle"], r["marked_cycle"] + bde.LATE_AGE + TICK_MARGIN)
-                      for r in records]
+        intervals += [("record", r["end_cycle"], exit_bound(r) + TICK_MARGIN) for r in records]
         intervals += [("host", h["time"], h["time"] + bde.GUARD_CYCLES) for h in host_events]
         intervals.sort(key=lambda x: x[1])
         for index, a in enumerate(intervals):
@@ -371,7 +379,7 @@ class Case:
         lines = []
         for r in records:
             word = (r["marked_cycle"] << 96) | (r["marked"] << 80) | (r["slot"] << 64)
-            word |= r["record"]
+            word |= r["record"] | int(r["late"]) << 60
             lines.append("%032x" % word)
         write_hex(folder, "records.hex", lines)
 
@@ -381,6 +389,7 @@ class Case:
         meta[2] = len(self.host)
         meta[3] = len(records)
         meta[4] = end
+        meta[5] = sum(r["late"] for r in records)
         meta[6], meta[7] = self.figure_slots
         for c in range(bde.CARRIERS):
             meta[8 + c] = len(result["samples"][c])
@@ -419,6 +428,35 @@ def check_port_rules(west, result):
                 first += 1
             if last - first + 1 > 31:
                 raise bde.ModelError("carrier %d has over 31 extension entries in flight" % c)
+
+
+def predicted_late(record):
+    """Late when the window alone ends well past the deadline, on time when the exit budget fits."""
+    span = record["end_cycle"] - record["marked_cycle"]
+    if span >= bde.LATE_AGE + LATE_MARGIN:
+        return True
+    if span + EXIT_BUDGET <= bde.LATE_AGE:
+        return False
+    raise bde.ModelError("carrier %d record of cycle %d: lateness depends on the estimator's timing"
+                         % (record["carrier"], record["marked_cycle"]))
+
+
+def exit_bound(record):
+    """Last cycle at which the record can leave."""
+    if record["late"]:
+        return record["end_cycle"] + EXIT_BUDGET
+    return record["marked_cycle"] + bde.LATE_AGE
+
+
+def check_late_queue(records):
+    """A late record may leave after its deadline, so the carrier's next request waits for its exit."""
+    last = {}
+    for r in sorted(records, key=lambda r: r["end_cycle"]):
+        c = r["carrier"]
+        if c in last and last[c]["late"] and r["end_cycle"] <= exit_bound(last[c]):
+            raise bde.ModelError("carrier %d requests at cycles %d and %d may meet in the queue"
+                                 % (c, last[c]["end_cycle"], r["end_cycle"]))
+        last[c] = r
 
 
 def record_margin(records):
@@ -797,16 +835,166 @@ def bursts():
     return case
 
 
-CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts]
+# Corners run: rates, phases in cycles, the carrier disabled with its burst queued and the silences
+LONE_RATE_MSYM = 1.5
+LATE_RATE_MSYM = 1.75
+CORNER_SYMBOLS = 80
+LONE_CARRIER = 7
+LONE_BURST = 3600
+LONE_UNTIL = 10000
+LATE_BURST = 10600
+LATE_UNTIL = 16200
+QUEUED_BURST = 16900
+QUEUED_CARRIER = 2
+QUEUED_DELAY = 100
+DISABLE_AFTER_END = 200
+ENABLE_AFTER_DISABLE = 600
+RECOVERY_BURST = 24800
+CORNERS_END = 28000
+# carrier, window sample after which it pauses, silence in cycles
+SILENCES = ((4, 180, 160), (6, 220, 500), (5, 200, 4200))
+QUEUED_MIN = 100
+
+
+class QueuedDisableBlock(bde.Block):
+    """The disable waits for the carrier's queued burst, so only a close window end is refused."""
+
+    def check_disables(self, records):
+        for write_cycle, c in self.disables:
+            for request in records:
+                if request["carrier"] == c and 0 <= write_cycle - request["end_cycle"] < QUEUED_MIN:
+                    raise bde.ModelError("carrier %d is disabled at cycle %d, %d cycles after a "
+                                         "window end" % (c, write_cycle,
+                                                         write_cycle - request["end_cycle"]))
+
+
+def segmented_releases(rng, segments, start, jitter=3.0):
+    """Release times at the period of each (until cycle, period) segment in turn."""
+    times = []
+    t = start
+    for until, period in segments:
+        while t < until:
+            times.append(t + rng.uniform(0.0, jitter))
+            t += period
+    return times
+
+
+def detection_marks(values):
+    """Marked first samples of a carrier enabled before its first sample, thresholds at reset."""
+    i, q = values
+    detector = bde.Detector()
+    marks = []
+    for k in range(len(i)):
+        for event in detector.step(k, int(i[k]), int(q[k]), bde.DET_ON_RESET, bde.DET_OFF_RESET):
+            if event[0] == "start":
+                marks.append(event[1])
+    return marks
+
+
+def corners():
+    case = Case("corners", 108)
+    case.block_type = QueuedDisableBlock
+    rng = case.rng
+    case.ctrl(0, 0xFF)
+    lone = channel.sample_period(LONE_RATE_MSYM)
+    late = channel.sample_period(LATE_RATE_MSYM)
+    nominal = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    releases = []
+    for c in range(bde.CARRIERS):
+        segments = [(LATE_UNTIL, late), (CORNERS_END, nominal)]
+        if c == LONE_CARRIER:
+            segments.insert(0, (LONE_UNTIL, lone))
+        releases.append(segmented_releases(rng, segments, STREAM_START + rng.uniform(0.0, lone)))
+
+    # the lone burst, eight late ones and eight with one carrier disabled
+    uw = channel.uw_symbols(UW_WORD)
+    starts = [[] for _ in range(bde.CARRIERS)]
+    starts[LONE_CARRIER].append(LONE_BURST)
+    for c in range(bde.CARRIERS):
+        starts[c].append(LATE_BURST)
+        starts[c].append(QUEUED_BURST + (QUEUED_DELAY if c == QUEUED_CARRIER else 0))
+    for c in range(bde.CARRIERS):
+        track = channel.Track(rng, len(releases[c]), channel.noise_sigma_for(rng))
+        for first in range(LEAD_IN, len(releases[c]), SLOT_SAMPLES):
+            track.slots[first] = True
+        for cycle in starts[c]:
+            start = next(k for k, t in enumerate(releases[c]) if t >= cycle)
+            channel.random_burst(rng, track, start, CORNER_SYMBOLS - 32, uw)
+        case.tracks.append(track)
+
+    # Silences go into the windows of the queued group, after the unique word. Sample values
+    # do not depend on arrival times, so the marks are found before the silences are placed.
+    paused = []
+    for c, window_sample, cycles in SILENCES:
+        marks = detection_marks(case.tracks[c].quantised())
+        first = next(k for k, t in enumerate(releases[c]) if t >= QUEUED_BURST)
+        marked = next(m for m in marks if abs(m + bde.D_BACKOFF - first) < 64)
+        pause = marked + window_sample + 1
+        delayed = [t + cycles for t in releases[c][pause:]]
+        releases[c] = releases[c][:pause] + [t for t in delayed if t < CORNERS_END]
+        paused.append((c, pause))
+
+    # a last round on every carrier, after the disabled one's drain and warm-up
+    for c in range(bde.CARRIERS):
+        start = next(k for k, t in enumerate(releases[c]) if t >= RECOVERY_BURST)
+        channel.random_burst(rng, case.tracks[c], start, CORNER_SYMBOLS - 32, uw)
+
+    placed = channel.schedule(releases)
+    case.placements = [[] for _ in range(bde.CARRIERS)]
+    for cycle in sorted(placed):
+        c, k = placed[cycle]
+        case.placements[c].append((cycle, k))
+    for c, pause in paused:
+        cycles = dict((k, t) for t, k in case.placements[c])
+        if cycles[pause] - cycles[pause - 1] <= bde.DELTA_MAX:
+            raise bde.ModelError("silence of carrier %d is only %d cycles"
+                                 % (c, cycles[pause] - cycles[pause - 1]))
+
+    # the disable falls while the queued carrier's request, the youngest of eight, still waits
+    probe = bde.Block(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    ends = [r["end_cycle"] for r in probe["records"]
+            if r["carrier"] == QUEUED_CARRIER and r["end_cycle"] > QUEUED_BURST]
+    disable = ends[0] + DISABLE_AFTER_END
+    case.ctrl(disable, 0xFF & ~(1 << QUEUED_CARRIER))
+    case.ctrl(disable + ENABLE_AFTER_DISABLE, 0xFF)
+    case.notes = [
+        "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
+        % (LONE_CARRIER, LONE_RATE_MSYM),
+        "bursts once, so its window outlasts the deadline by over 1,000 cycles. All carriers then",
+        "run at %.2f Msym/s and burst together: every window ends over %d cycles past its"
+        % (LATE_RATE_MSYM, LATE_MARGIN),
+        "deadline, and the eight records queue behind each other and leave at ages beyond 4,096,",
+        "where a 12-bit time stamp would wrap. Every late record is flagged in records.hex, and",
+        "meta word 5 and LATE_COUNT give their number.",
+        "At %.1f Msym/s all carriers burst together again, carrier %d some samples later, so its"
+        % (channel.NOMINAL_RATE_MSYM, QUEUED_CARRIER),
+        "request is the youngest of eight. Carrier %d is disabled %d cycles after its window's end,"
+        % (QUEUED_CARRIER, DISABLE_AFTER_END),
+        "with the request still queued, and its record must still leave with the model's fields",
+        "and lead. The enable written %d cycles later takes effect after the drain, and carrier %d"
+        % (ENABLE_AFTER_DISABLE, QUEUED_CARRIER),
+        "bursts with the others in a last round. In the same group carriers 4, 6 and 5 pause for",
+        "160, 500 and 4,200 cycles inside their windows after the unique word (extension entries",
+        "and an anchor among the window's samples). The 4,200-cycle pause makes carrier 5's",
+        "record late. Lateness is predicted only where the window's end lies at least %d cycles"
+        % LATE_MARGIN,
+        "past the deadline or the exit budget of {:,} cycles fits before it.".format(EXIT_BUDGET),
+    ]
+    return case
+
+
+CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts, corners]
 
 
 def main():
     for build in CASES:
         case = build()
         summary = case.finish(estimator.estimate)
-        margin = record_margin(summary["result"]["records"])
-        print("%-13s %6d cycles  %6d west words  %3d records  deadline margin %s"
-              % (case.name, summary["cycles"], summary["west"], summary["records"], margin))
+        records = summary["result"]["records"]
+        margin = record_margin([r for r in records if not r["late"]])
+        late = sum(r["late"] for r in records)
+        print("%-13s %6d cycles  %6d west words  %3d records  %2d late  deadline margin %s"
+              % (case.name, summary["cycles"], summary["west"], summary["records"], late, margin))
 
 
 if __name__ == "__main__":

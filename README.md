@@ -41,7 +41,7 @@ d43c4f8, recorded in [runs/](runs/runs.rst).
 ## Closed and open
 
 Closed: the specification and its review table, the bit-exact reference model with its
-vectors, the whole RTL at full size, the self-checking testbench (eleven runs, all passing
+vectors, the whole RTL at full size, the self-checking testbench (twelve runs, all passing
 on the RTL, with coverage and mutants above their bars), the constraints for the three
 modes, and the flow through detailed placement on the designed floorplan, with CI.
 
