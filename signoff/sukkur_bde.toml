@@ -51,8 +51,12 @@ name = ["clk", "hclk"]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
-name = ["rst_n", "hresetn", "mbist_start", "test_mode", "scan_en"]
+name = ["rst_n", "hresetn", "mbist_start"]
 input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["test_mode", "scan_en"]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -93,7 +97,7 @@ load_ff = 20
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the eight chains after placement, so the synthesised netlist has the scan ports unread and tied low"
+reason = "synthesis maps every flop to a scan flop with its scan pins open, and the flow joins scan_en and stitches the eight chains only during floorplan and global placement, so the synthesised netlist leaves scan_in unread and scan_out tied low"
 
 # Asynchronous inputs
 [[crossing]]
@@ -140,3 +144,9 @@ reason = "the answer is held while ack is high, and ahb_if takes it only after i
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave serves every transfer as a single beat, checks no protection, and answers IDLE and BUSY alike with a zero-wait OKAY, so it never reads the burst type, the protection bits or htrans[0]"
+
+# Record bits that the estimator never sets
+[[allow]]
+what = "constant_output"
+names = ["east_rec_data[10]", "east_rec_data[9]", "east_rec_data[8]", "east_rec_data[7]"]
+reason = "the record's 11-bit score field carries a unique-word score of 0 to 96, so its top four bits are always zero"

@@ -1,14 +1,9 @@
 # Sukkur-BDE constraints for the func, shift and mbist modes
 
 # Mode
-# func.sdc, shift.sdc and mbist.sdc set sdc_mode and read this file. The flow reads it alone
-# and gets the implementation setting, with func clocks and test_mode and scan_en left free,
-# so that placement and repair also see the scan and test paths.
-if {![info exists ::sdc_mode]} {
-    set ::sdc_mode implementation
-}
-if {$::sdc_mode ni {func shift mbist implementation}} {
-    error "sdc_mode $::sdc_mode is none of func, shift, mbist and implementation"
+# func.sdc, shift.sdc and mbist.sdc set sdc_mode and read this file.
+if {![info exists ::sdc_mode] || $::sdc_mode ni {func shift mbist}} {
+    error "read func.sdc, shift.sdc or mbist.sdc, which set sdc_mode to their mode"
 }
 
 # Periods
@@ -63,10 +58,11 @@ set asynchronous_inputs [get_ports {rst_n hresetn mbist_start}]
 set test_inputs [get_ports {test_mode scan_en}]
 
 # Drivers
-# Test pins and resets come from the chip's own test and reset logic, driven by a mid-size buffer
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk hclk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $west_inputs
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $ahb_inputs
+
+# Test pins and resets come from the chip's own test and reset logic, driven by a mid-size buffer
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $asynchronous_inputs
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $test_inputs
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports scan_in*]
@@ -120,31 +116,17 @@ set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_outputs
 
 # Resets and memory BIST start
 # These come from registers of the chip's reset and test controllers beside the block. We
-# give them 2 ns to reach our pins, and their bound below counts from there.
-set_input_delay {*}$clk_outside -max 2.0 [get_ports {rst_n mbist_start}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {rst_n mbist_start}]
-set_input_delay {*}$hclk_outside -max 2.0 [get_ports hresetn]
-set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
-
-# Free test controls
-if {$::sdc_mode eq "implementation"} {
-    # scan_en switches between shift and capture in both domains, so it gets the scan budget
-    # of each clock
-    set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports scan_en]
-    set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
-    set_input_delay {*}$hclk_outside -max [expr {0.4 * $hclk_period}] -add_delay [get_ports scan_en]
-    set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]
-
-    # test_mode is static during a test but belongs to no clock, so it is bounded like the
-    # other asynchronous inputs below
-    set_input_delay {*}$clk_outside -max 2.0 [get_ports test_mode]
-    set_input_delay {*}$clk_outside -min 0.0 [get_ports test_mode]
-    set asynchronous_inputs [get_ports {rst_n hresetn mbist_start test_mode}]
-}
+# give them 2 ns to reach our pins, and their bound below counts from there. The delay refers
+# to the clock's edge at its port, not to the tree's mean arrival, because the bound is on the
+# asynchronous path alone and must not carry the insertion delay.
+set_input_delay -clock clk -max 2.0 [get_ports {rst_n mbist_start}]
+set_input_delay -clock clk -min 0.0 [get_ports {rst_n mbist_start}]
+set_input_delay -clock hclk -max 2.0 [get_ports hresetn]
+set_input_delay -clock hclk -min 0.0 [get_ports hresetn]
 
 # Asynchronous inputs
-# The resets, mbist_start and a free test_mode belong to no clock of the block. Each one is
-# bounded so that it reaches its synchroniser, or the registers that its bypass resets, within
+# The resets and mbist_start belong to no clock of the block. Each one is bounded so that it
+# reaches its synchroniser, or in shift mode the registers that the reset bypass drives, within
 # one clk period, and its hold check is dropped because the synchroniser takes any arrival time.
 set_max_delay 8.0 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
