@@ -128,6 +128,7 @@ CHECK_DB ?= $(BUILD_DIR)/final.odb
 CHECK_SPEF ?= $(BUILD_DIR)/9_final.spef
 GATING_NETLIST ?= $(BUILD_DIR)/1_synth.v
 UTIL_TREE ?= 1
+UTIL_SPEF ?=
 RESET_PATCH ?=
 SCAN_EDIT ?=
 POWER_FULL ?=
@@ -141,26 +142,26 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 .PHONY: check-reset check-reset-netlist check-gating check-scan check-util check-power own-checks
 
 check-reset:
-	RESET_PATCH='$(RESET_PATCH)' scripts/check_reset.sh
+	RESET_PATCH='$(RESET_PATCH)' bash scripts/check_reset.sh
 
 check-reset-netlist:
 	@mkdir -p build/chk
 	NETLIST_DB=$(CHECK_DB) NETLIST_OUT=build/chk/reset_netlist.v $(OPENROAD) scripts/write_netlist.tcl > build/chk/reset_netlist.log 2>&1 \
 	  || { tail -3 build/chk/reset_netlist.log; exit 1; }
-	RESET_NETLIST=build/chk/reset_netlist.v scripts/check_reset.sh
+	RESET_NETLIST=build/chk/reset_netlist.v bash scripts/check_reset.sh
 
 check-gating:
 	python3 scripts/check_gating.py $(GATING_NETLIST) $(CHECK_LIBERTY)
 
 check-scan:
-	SCAN_DB=$(CHECK_DB) SCAN_EDIT='$(SCAN_EDIT)' scripts/check_scan.sh
+	SCAN_DB=$(CHECK_DB) SCAN_EDIT='$(SCAN_EDIT)' bash scripts/check_scan.sh
 
 check-util:
-	UTIL_DB=$(CHECK_DB) UTIL_TREE=$(UTIL_TREE) $(OPENROAD) scripts/check_util.tcl
+	UTIL_DB=$(CHECK_DB) UTIL_TREE=$(UTIL_TREE) UTIL_SPEF='$(UTIL_SPEF)' $(OPENROAD) scripts/check_util.tcl
 
 check-power:
 	POWER_DB=$(CHECK_DB) POWER_SPEF='$(CHECK_SPEF)' POWER_FULL='$(POWER_FULL)' POWER_TWO='$(POWER_TWO)' \
-	  POWER_IDLE='$(POWER_IDLE)' scripts/check_power.sh
+	  POWER_IDLE='$(POWER_IDLE)' bash scripts/check_power.sh
 
 own-checks:
 	@failed=; for check in reset reset-netlist gating scan util power; do \

@@ -24,15 +24,15 @@ for pair in FULL:workload TWO:two_carriers IDLE:idle; do
 done
 
 # Testbench on the database's netlist, with cells from Liberty and no delays, as sign-off runs it.
-# Verilator leaves out names that begin with an underscore unless told, and most of the netlist's
-# cells and nets have such names.
+# Only the netlist's own nets are recorded, and saif_pins.py gives each cell pin its net's activity.
+# Most nets have names that begin with an underscore, which Verilator leaves out unless told.
 if [ -n "$runs" ]; then
     rm -rf $work/obj
     NETLIST_DB=$POWER_DB NETLIST_OUT=$work/netlist.v openroad -no_init -exit scripts/write_netlist.tcl > $work/netlist.log 2>&1 \
         || { tail -5 $work/netlist.log; echo "POWER CHECK FAILED: no netlist from $POWER_DB"; exit 1; }
     yosys -q -p "read_liberty -ignore_miss_func $cell_liberty; write_verilog -noattr $work/cells.v"
-    verilator --binary --timing --trace-saif --trace-depth 4 --trace-underscore --timescale 1ns/1ps -j 4 \
-        --output-split-cfuncs 1000 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    verilator --binary --timing --trace-saif --trace-depth 3 --trace-underscore --timescale 1ns/1ps -j 4 \
+        -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
         --top-module power_activity --Mdir $work/obj -o bench \
         tb/sukkur_bde_tb.sv scripts/power_activity.sv $work/netlist.v $work/cells.v scripts/sg13g2_clock_gates.v \
         $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -46,8 +46,8 @@ fi
 # workload is busy, so that the start-up is not averaged into full load.
 from_ns=40000
 for run in $runs; do
-    rm -f $work/$run.saif
-    $work/obj/bench +test=$run +saif=$work/$run.saif +from_ns=$from_ns > $work/$run.log 2>&1 &
+    rm -f $work/$run.saif $work/$run.nets.saif
+    $work/obj/bench +test=$run +saif=$work/$run.nets.saif +from_ns=$from_ns > $work/$run.log 2>&1 &
 done
 wait
 for run in $runs; do
@@ -56,7 +56,7 @@ for run in $runs; do
         echo "POWER CHECK FAILED: run $run does not pass on the netlist"
         exit 1
     fi
-    python3 scripts/saif_window.py $work/$run.saif $from_ns
+    python3 scripts/saif_pins.py $work/netlist.v $work/$run.nets.saif $work/$run.saif --from-ns $from_ns
 done
 
 openroad -threads 4 -no_init -exit scripts/power_ratios.tcl 2>&1 | tee $work/power.log

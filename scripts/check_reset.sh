@@ -41,7 +41,7 @@ fi
 vvp -n $work/sim.vvp > $work/sim.log 2>&1 || true
 cat $work/sim.log
 
-# Any assertion of the design that fires after the reset counts too
+# A design assertion that fires fails the check too
 if grep -q "^ERROR" $work/sim.log; then
     echo "RESET CHECK FAILED: the design's assertions fired"
     exit 1

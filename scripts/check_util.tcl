@@ -57,7 +57,7 @@ if {$utilisation < $lowest_pct || $utilisation > $highest_pct} {
   lappend failures [format "utilisation %.2f%% is outside %.0f to %.0f%%" $utilisation $lowest_pct $highest_pct]
 }
 
-# Clock networks from each clock port through buffers, inverters and clock gates to their sinks
+# Clock network of a port, through buffers, inverters, delay cells and clock gates to its sinks
 proc clock_network {port} {
   set block [ord::get_db_block]
   set buffers 0
@@ -84,7 +84,7 @@ proc clock_network {port} {
         lappend macros "[$inst getName]/[[$iterm getMTerm] getName]"
       } elseif {[string match *lgcp* $name]} {
         lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^sg13g2_(buf|inv)} $name]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $name]} {
         incr buffers
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -130,6 +130,8 @@ proc spread {label times} {
   return [format "  %-10s %6d pins  insertion %.3f to %.3f ns, mean %.3f, skew %.3f ns" $label [llength $times] $low $high [mean $times] [expr {$high - $low}]]
 }
 
+# Clocks propagate once a tree drives the clock port, as the SDC arranges
+set ::clock_tree_built [expr {[lindex [clock_network clk] 0] > 0}]
 read_sdc $::env(SDC_FILE)
 apply_timing_settings
 if {[info exists ::env(UTIL_SPEF)] && $::env(UTIL_SPEF) ne ""} {

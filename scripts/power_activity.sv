@@ -5,8 +5,8 @@ module power_activity;
 
     sukkur_bde_tb bench ();
 
-    // Verilator counts the duration and the low time of a SAIF from time 0, even when recording
-    // starts later, so saif_window.py takes the start off both afterwards.
+    // The SAIF's duration and low times count from time 0 even when recording starts later, and
+    // saif_pins.py takes the start off both afterwards.
     initial begin
         string file;
         real from_ns;

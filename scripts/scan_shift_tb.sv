@@ -73,7 +73,7 @@ module scan_shift_tb;
         .mbist_fail     (mbist_fail)
     );
 
-    // Pattern of each chain from its own LFSR, kept for the comparison
+    // Longest chain
     function automatic integer longest();
         integer k;
         longest = 0;
@@ -90,7 +90,8 @@ module scan_shift_tb;
     integer first_mismatch [0:CHAINS-1];
     integer edges [0:1];
 
-    initial begin : fill
+    // Pattern of each chain from its own LFSR, kept for the comparison
+    initial begin : patterns
         integer k;
         integer n;
         reg [15:0] lfsr;
