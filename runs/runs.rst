@@ -60,4 +60,5 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 
-Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_.
+Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_. Own checks:
+`own_checks_1 <own_checks_1.rst>`_.
