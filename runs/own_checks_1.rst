@@ -52,7 +52,7 @@ inferred and 289 ungated flip-flops. Most of those inferred gates belong to the 
 and chain stages in every ring's strip, which run on the free clock so that a disabled ring
 never stops another carrier's data, and which therefore pull the ungated tree across the
 whole die. Putting those stages behind a root gate of their own, open while any carrier is
-on, is the RTL change that follows. The register tree's spread of 1.1 ns (4.59 to 5.70 ns
+on, is the RTL change this calls for. The register tree's spread of 1.1 ns (4.59 to 5.70 ns
 at the slow corner) is also worth a look.
 
 Not run: the power check on a routed database with extracted parasitics, and scan capture.
