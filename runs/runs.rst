@@ -56,9 +56,22 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - -
      - 84,378
      - 1.538
+   * - `cts_grt_1`_
+     - a424f77
+     - global route (overflow 57)
+     - 4
+     - -0.017 after the tree, 0.000 after global-route repair
+     - -0.022
+     - +6.93
+     - -0.131 after repair
+     - 57
+     - -
+     - -
+     - -
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
+.. _cts_grt_1: cts_grt_1.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_.

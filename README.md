@@ -12,19 +12,21 @@ two single-port 256x64 record banks.
 
 ![Placed layout, 4 unique-word lanes](runs/place.png)
 
-The design is not signed off. It has been taken through detailed placement. Clock tree,
-routing, GDS and the full sign-off run are the next work.
+The design is not signed off. It has been taken through detailed placement and a first
+clock tree. Global routing still overflows at the record banks' channel, so there is no
+routed layout, GDS or full sign-off run yet.
 
 ## Targets and results
 
-Figures come from the RTL and flow of commit 8b32c98 and the bench runs of commit
-d43c4f8, recorded in [runs/](runs/runs.rst).
+Figures come from the RTL of commit 8b32c98 (unchanged since), the flow runs recorded in
+[runs/](runs/runs.rst) and the bench runs of commit a8de550.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | WNS -0.124 ns, TNS -2.19 ns after placement, ideal clocks | `make place`, [place_1](runs/place_1.rst) |
 | hclk | 20 ns, setup uncertainty 0.6 ns | WNS +7.213 ns after placement | same |
-| hold at slow and fast | 50 ps uncertainty | not timed yet | |
+| hold at slow and fast | 50 ps uncertainty | -0.022 ns slow, +0.017 ns fast after the tree (estimated wires); -0.131 ns after global-route repair | [cts_grt_1](runs/cts_grt_1.rst) |
+| macro clock lead | about 1.0 ns at the slow corner | 0.94 to 1.11 ns | same |
 | modes | func, shift, mbist closed | func only, at placement | |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
@@ -32,9 +34,9 @@ d43c4f8, recorded in [runs/](runs/runs.rst).
 | size | about 32,000 instances, ceiling 64,000 | 65,157 logic cells at `UW_LANES` = 4 (missed) | [synth_sizing](runs/synth_sizing.rst) |
 | starting utilization | 53%, die twice as wide as tall | 52.93%, 3,311.28 x 1,655.64 um | [place_1](runs/place_1.rst) |
 | static IR drop | 1.6% per rail at full load | not analysed yet | |
-| idle power | at most 15% of full load | not measured yet | |
-| two carriers | at most 40% of full load | not measured yet | |
-| clock gating | at least 90% of flops | not measured yet | |
+| idle power | at most 15% of full load | not measured on a routed netlist; 16.7% in a dry run after the tree | [own_checks_1](runs/own_checks_1.rst) |
+| two carriers | at most 40% of full load | not measured on a routed netlist; 54.1% in a dry run after the tree | same |
+| clock gating | at least 90% of flops | 97.8% (13,660 of 13,965) | `make check-gating`, [own_checks_1](runs/own_checks_1.rst) |
 | bench coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | `signoff run --only coverage` |
 | mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control | `signoff run --only mutants` |
 
@@ -45,11 +47,14 @@ vectors, the whole RTL at full size, the self-checking testbench (twelve runs, a
 on the RTL, with coverage and mutants above their bars), the constraints for the three
 modes, and the flow through detailed placement on the designed floorplan, with CI.
 
-Open: the cell count against the plan (in `signoff/pending`), and every check that needs a
-routed layout (clock tree, routing, GDS, DRC, LVS, power, IR drop, timing in every mode and
-corner). The project's own checks for scan shift, four-state reset, power ratios and
-clock-gating coverage have first versions in `scripts/` and have not yet run on a routed
-design.
+Open: the cell count against the plan (in `signoff/pending`), the global-route overflow at
+the record banks' channel, and every check that needs a routed layout (routing, GDS, DRC,
+LVS, power, IR drop, timing in every mode and corner). The own checks (`make own-checks`:
+four-state reset, clock-gating coverage, scan shift through all eight chains, utilization,
+power ratios) pass on the placed and clock-tree databases except the power ratios, whose
+dry runs after the tree are over both budgets because of the ungated part of the clock
+tree. The timing estimator's multiply-add needs a pipeline stage, and the reset bypass in
+shift mode misses its 8 ns bound by about 1 ns at the tree stage.
 
 ## Building and testing
 
