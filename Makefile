@@ -194,3 +194,54 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	FLOORPLAN_DB=$(BUILD_DIR)/4_gplace.odb FLOORPLAN_STAGE_DB=$(BUILD_DIR)/2_floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, because with several corners
+# loaded every model gets the slow corner's clock-to-output.
+VIEWS_DB ?= $(BUILD_DIR)/final.odb
+VIEWS_GDS ?= $(BUILD_DIR)/final.gds
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_CORNERS := slow typical fast
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+.PHONY: views signoff
+
+views:
+	@test -f $(VIEWS_DB) || { echo "views: no database $(VIEWS_DB)"; exit 1; }
+	@test -f $(VIEWS_GDS) || { echo "views: no layout $(VIEWS_GDS)"; exit 1; }
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/sdc $(LOGS)
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "views: $$corner corner from $(VIEWS_DB)"; \
+	  start=$$(date +%s); \
+	  VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner \
+	    $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  echo "views_$$corner $$(( $$(date +%s) - start )) s" | tee $(LOGS)/views_$$corner.time; \
+	done
+	cp $(FLOW_DIR)/sdc/*.sdc $(VIEWS_DIR)/sdc/
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
+
+# Sign-off
+# The flow to GDS, then the sign-off command, the own checks and the views. A failed sign-off
+# or own check does not stop the later steps, so that one run shows every miss and still leaves
+# views of the routed block. The target fails at the end unless the verdict is PASS or OPEN and
+# every own check and view has passed.
+signoff:
+	$(MAKE) --no-print-directory final gds
+	@mkdir -p $(LOGS)
+	@echo "signoff: run in $(SIGNOFF_OUT), log in $(LOGS)/signoff.log"
+	@failed=; start=$$(date +%s); \
+	signoff run signoff/$(DESIGN).toml -j 12 --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; status=$$?; \
+	echo "signoff $$(( $$(date +%s) - start )) s" > $(LOGS)/signoff.time; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(LOGS)/signoff.log | tail -1); \
+	case "$$status $$verdict" in \
+	  "0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; \
+	  *) failed="$$failed sign-off"; tail -40 $(LOGS)/signoff.log ;; \
+	esac; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	cat $(LOGS)/signoff.time; \
+	echo "$${verdict:-SIGNOFF verdict missing, exit status $$status}"; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF TARGET FAILED:$$failed"; exit 1; fi
