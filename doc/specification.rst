@@ -62,7 +62,7 @@ Units
      - Delay-and-multiply metric for the four sample phases from detection to the window's
        end, best phase, and the request to the estimator.
    * - ``ring_mem`` (8)
-     - ``clk``, ``clk_ring[c]``
+     - ``clk_chain``, ``clk_ring[c]``
      - Wrapper of one 512x32 two-port macro. Sample and extension writes, lag walker,
        replay, the two estimator window readers, one stage of each chain, BIST mux and
        memory-enable assertions.
@@ -211,10 +211,10 @@ The north chain runs from ring 0 through rings 1, 2 and 3 to its sink, and the s
 from ring 4 through rings 5, 6 and 7. Each ring has one registered stage in each of three
 chains (east samples, stage 1 data on port A, stage 3 data on port B), which passes the
 ring's word when it has one and the upstream word otherwise. The sinks are ``delay_rd``,
-``est_fetch`` and ``est_derot``. The chain and write-bus stages clock on the plain ``clk``
-with an enable from the valid bit that travels with each word. They are outside the
-ring gates, so a disabled ring does not stop another carrier's data. Extra pipeline stages
-are added only through RTL parameters, and the latencies follow from them.
+``est_fetch`` and ``est_derot``. The chain and write-bus stages of all rings share the gated
+clock ``clk_chain`` and load only on the valid bit that travels with each word. They are
+outside the ring gates, so a disabled ring does not stop another carrier's data. Extra
+pipeline stages are added only through RTL parameters, and the latencies follow from them.
 
 Lag walker and the marked time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,8 +295,8 @@ earlier to the accumulator of that sample's phase:
 
 At the window's end the phase is the index of the largest accumulator, the lowest on a tie.
 ``timing_est`` sends the request (carrier, marked address, phase, slot power) to
-``est_queue`` and clears the accumulators. The request is in the queue at most 8 cycles after
-the clock edge that captured the window's last sample.
+``est_queue`` and clears the accumulators. The request is in the queue at most 14 cycles
+after the clock edge that captured the window's last sample.
 
 
 Estimator
@@ -354,7 +354,7 @@ Record deadline
 A record must leave while the age of its marked sample is 3,776 cycles or less (3,840 minus
 the lead of 64). The window's last sample arrives 255 sample periods after the marked
 sample, 255 x 115 / (4 Rs) = 7,331.25 / Rs cycles with Rs in Msym/s, which is 2,095 cycles at
-3.5 Msym/s. The request is in the queue 8 cycles later. When all eight carriers end windows
+3.5 Msym/s. The request is in the queue 14 cycles later. When all eight carriers end windows
 together, the last request waits for seven occupancies and then needs up to 360 cycles. The
 queue has one entry per carrier, and one carrier's requests are at least 224 samples apart
 (1,840 cycles at 3.5 Msym/s), which is more than eight occupancies, so no burst ever has more
@@ -362,10 +362,10 @@ than seven ahead of it. With the occupancy budget of 100 cycles:
 
 .. code-block:: text
 
-   age = 7,331.25 / Rs + 8 + 7 x 100 + 360 <= 3,776   gives   Rs >= 2.71 Msym/s
+   age = 7,331.25 / Rs + 14 + 7 x 100 + 360 <= 3,776   gives   Rs >= 2.72 Msym/s
 
 The lead is guaranteed from 2.8 to 3.5 Msym/s. At 2.8 Msym/s the last of eight records
-leaves at age 3,686, 90 cycles inside the deadline, which also holds for an occupancy of up
+leaves at age 3,692, 84 cycles inside the deadline, which also holds for an occupancy of up
 to 112 cycles.
 
 .. list-table:: Age of the last of eight simultaneous records, occupancy 100
@@ -380,22 +380,22 @@ to 112 cycles.
    * - 3.5
      - 8.21
      - 2,095
-     - 3,163
-     - 677
+     - 3,169
+     - 671
    * - 3.0
      - 9.58
      - 2,444
-     - 3,512
-     - 328
+     - 3,518
+     - 322
    * - 2.8
      - 10.27
      - 2,618
-     - 3,686
-     - 154
+     - 3,692
+     - 148
    * - 2.5
      - 11.50
      - 2,933
-     - 4,001
+     - 4,007
      - late
 
 Below 2.8 Msym/s the lead is met only when fewer bursts end together. A lone burst meets it
@@ -453,8 +453,8 @@ through the sequences and does not cut one short.
 An enable starts when the carrier's bit is 1, the carrier is OFF and no memory BIST run is
 in progress:
 
-1. ``clk_ctl`` opens ``clk_ring[c]``, together with ``clk_front``, ``clk_est`` and
-   ``clk_east`` if they are closed.
+1. ``clk_ctl`` opens ``clk_ring[c]``, together with ``clk_front``, ``clk_chain``,
+   ``clk_est`` and ``clk_east`` if they are closed.
 2. It pulses ``carrier_clear[c]``, which clears the carrier's pointers, occupancy and last
    arrival time in ``ring_wr``, its detector and timing state, and ring c's walker, marks
    and replay.
@@ -478,6 +478,7 @@ A 1 written for a carrier that is DRAINING waits until the carrier is OFF and th
 it. Sequences of different carriers run independently. ``clk_front`` closes when no carrier
 is ON or DRAINING, ``clk_est`` when in addition ``est_busy`` is 0, and ``clk_east`` when no
 ring is on, after ``east_zero`` has held the east port registers at zero for two cycles.
+``clk_chain`` closes 8 cycles after no carrier is ON or DRAINING.
 
 
 Memory BIST
@@ -706,6 +707,9 @@ register beside it, so that an enable set over AHB reaches its gate within one c
    * - ``clk_front``
      - ``west_in`` datapath, ``ring_wr``, ``energy_det``, ``timing_est``
      - any carrier is ON or DRAINING
+   * - ``clk_chain``
+     - the write-bus and chain stages of every ``ring_mem``
+     - any carrier is not OFF, and for 8 cycles after the last one is OFF
    * - ``clk_ring[c]``
      - ring c's wrapper registers and macro clock pins
      - from the start of carrier c's enable until it is OFF
@@ -722,10 +726,13 @@ register beside it, so that an enable set over AHB reaches its gate within one c
      - ``mbist``
      - a run is in progress
 
-``clk_ctl``, ``regs``, ``now``, the west port registers, the frame and bank state, the
-synchronizers, and the chain and write-bus stages run on the ungated ``clk``. Below the root
-gates, synthesis turns the enable registers of each group into gated groups of at least four
-flops. During a BIST run all gates are forced open.
+``clk_ctl``, ``regs``, ``now``, the west port registers with the slot tick, the frame and
+bank state, and the synchronizers run on the ungated ``clk``. The chain and write-bus stages
+sit in every ring's strip across the die, so ``clk_chain`` keeps the ungated tree out of the
+strips while all carriers are off. A carrier reaches OFF only after its last sample has
+reached the east port registers, so the 8 cycles after the last OFF are a margin over the
+four chain stages. Below the root gates, synthesis turns the enable registers of each group
+into gated groups of at least four flops. During a BIST run all gates are forced open.
 
 The macro clock pins are tapped about 1.0 ns earlier than the register tree at the slow
 corner. That helps the read path, where clock to DOUT takes 6.6 ns and leaves about 1.3 ns
@@ -767,16 +774,16 @@ corner.
      - Every gate, with the shared datapaths active in 97% of the cycles at 3.5 Msym/s
    * - Two carriers
      - 40% at most
-     - ``clk_front``, ``clk_est``, ``clk_east``, two ring gates, and the shared datapaths
-       and chain stages only on valid words
+     - ``clk_front``, ``clk_chain``, ``clk_est``, ``clk_east``, two ring gates, and the
+       shared datapaths and chain stages only on valid words
    * - Idle
      - 15% at most
      - The trunk, the root gates and the ungated registers, with the bus quiet
 
-Idle stays low because each unit and ring is gated at the root when its carriers are
-disabled, and the write bus and chains clock only on valid words. At least 90% of the flops
-sit behind a clock gate, a root gate or a synthesized one. Only ``clk_ctl``'s sequence
-state, ``now``, the synchronizers and a few handshake flops stay ungated.
+Idle stays low because each unit, each ring and the chains are gated at the root when their
+carriers are disabled, and the write bus and chains load only on valid words. At least 90%
+of the flops sit behind a clock gate, a root gate or a synthesized one. Only ``clk_ctl``'s
+sequence state, ``now``, the synchronizers and a few handshake flops stay ungated.
 
 In functional mode the capture macros of disabled carriers keep MEN low on both ports, and
 the record macros raise MEN only in the cycle of an access. Assertions in the wrappers check

@@ -45,8 +45,8 @@ error when a run breaks one of these rules:
   is an error.
 * A request for a carrier whose queue entry is full is dropped. Each carrier's window ends
   only after its previous record has left, so the entry is free.
-* A record is expected on time when its deadline falls at least 1,068 cycles after its
-  window's last sample. That covers 8 cycles into the queue, seven occupancies of 100 cycles
+* A record is expected on time when its deadline falls at least 1,074 cycles after its
+  window's last sample. That covers 14 cycles into the queue, seven occupancies of 100 cycles
   ahead of it and a latency of 360, the budgets of the specification (Record deadline). It is
   expected late when its window's last sample arrives at least 300 cycles after the
   deadline. Anything in between is an error.
@@ -54,7 +54,7 @@ error when a run breaks one of these rules:
   ``corners``, where one disable falls at least 100 cycles after the carrier's window end.
   The request is then surely queued, and its record is sent as usual.
 * A record can leave anywhere from its window's last sample to its deadline (marked cycle
-  plus 3,776), and a late one up to 1,068 cycles after its window's end. A frame
+  plus 3,776), and a late one up to 1,074 cycles after its window's end. A frame
   boundary, a bank command and a host read of bank state or records is kept at least
   32 cycles from that interval, and the host's accesses are taken to act anywhere in the
   300 cycles after their start. Where the host reads records, two records of one bank are

@@ -50,7 +50,7 @@ TICK_MARGIN = 32
 LOW_RATE_MSYM = 2.8
 
 # Record exit budget after the window's last sample (queue, seven occupancies of 100, latency)
-EXIT_BUDGET = 8 + 7 * 100 + 360
+EXIT_BUDGET = 14 + 7 * 100 + 360
 LATE_MARGIN = 300
 
 

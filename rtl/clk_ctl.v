@@ -14,6 +14,7 @@ module clk_ctl (
     // Gated clocks
     output wire        clk_front,
     output wire        clk_est,
+    output wire        clk_chain,
     output wire [7:0]  clk_ring,
     output wire        clk_east,
     output wire        clk_rec,
@@ -196,6 +197,8 @@ module clk_ctl (
     // Gate enables, placed beside the gates
     reg       enable_front;
     reg       enable_est;
+    reg       enable_chain;
+    reg [2:0] chain_hold;
     reg [7:0] enable_ring;
     reg       enable_east;
     reg       enable_rec;
@@ -215,6 +218,25 @@ module clk_ctl (
             enable_ring <= {8{bist_active}} | ~carrier_off;
             enable_rec <= bist_active || rec_clock_request;
             enable_bist <= bist_active;
+        end
+    end
+
+    // The write bus and the chains keep their clock for eight cycles after the last carrier is
+    // OFF. ring_empty already covers every launched sample, and the hold keeps a margin over the
+    // four chain stages from ring 0 to the east port.
+    localparam [2:0] CHAIN_HOLD = 3'd7;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_chain <= 1'b0;
+            chain_hold <= 3'd0;
+        end else if (bist_active || any_carrier) begin
+            enable_chain <= 1'b1;
+            chain_hold <= CHAIN_HOLD;
+        end else if (chain_hold != 3'd0) begin
+            chain_hold <= chain_hold - 3'd1;
+        end else begin
+            enable_chain <= 1'b0;
         end
     end
 
@@ -249,6 +271,13 @@ module clk_ctl (
         .enable      (enable_est),
         .test_enable (test_mode),
         .gated_clk   (clk_est)
+    );
+
+    clock_gate u_gate_chain (
+        .clk         (clk),
+        .enable      (enable_chain),
+        .test_enable (test_mode),
+        .gated_clk   (clk_chain)
     );
 
     generate

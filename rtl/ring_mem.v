@@ -1,8 +1,9 @@
 // Capture ring of one carrier: the two-port macro, its write-bus stage, the sample and extension
 // writes, the lag walker and the port A window reader on port A, the replay and the port B
 // window reader on port B, and one stage of each return chain. The write-bus and chain stages
-// run on the free clock and load only on valid words, so a closed ring never stops the other
-// carriers. Everything else, the macro included, runs on the ring's own gated clock.
+// run on the shared chain clock, open while any carrier is on, and load only on valid words, so a
+// closed ring never stops the other carriers. Everything else, the macro included, runs on the
+// ring's own gated clock.
 module ring_mem #(
     parameter CARRIER      = 0,
     parameter PASS_DELAY   = 3840,
@@ -13,7 +14,7 @@ module ring_mem #(
     // the last ring of a row driving delay_rd directly this is 4 - position in the row.
     parameter EAST_LATENCY = 4
 ) (
-    input  wire        clk,
+    input  wire        clk_chain,
     input  wire        clk_ring,
     input  wire        rst_n,
 
@@ -121,7 +122,7 @@ module ring_mem #(
     localparam [2:0] KIND_REPLAY_EXT = 3'd5;
 
     // Write-bus stage
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_chain or negedge rst_n) begin
         if (!rst_n) begin
             wb_out_valid <= 1'b0;
             wb_out_mark <= 1'b0;
@@ -135,7 +136,7 @@ module ring_mem #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_chain) begin
         if (wb_in_valid) begin
             wb_out_carrier <= wb_in_carrier;
             wb_out_addr <= wb_in_addr;
@@ -504,7 +505,7 @@ module ring_mem #(
     wire window_b = ring_on && (b_kind_cap == KIND_WINDOW);
 
     // East chain stage
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_chain or negedge rst_n) begin
         if (!rst_n) begin
             ce_out_valid <= 1'b0;
         end else if (launch || ce_in_valid || ce_out_valid) begin
@@ -512,7 +513,7 @@ module ring_mem #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_chain) begin
         if (launch) begin
             ce_out_carrier <= CARRIER;
             ce_out_i <= launch_i;
@@ -527,7 +528,7 @@ module ring_mem #(
     end
 
     // Port A chain stage
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_chain or negedge rst_n) begin
         if (!rst_n) begin
             ca_out_valid <= 1'b0;
         end else if (window_a || ca_in_valid || ca_out_valid) begin
@@ -535,7 +536,7 @@ module ring_mem #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_chain) begin
         if (window_a) begin
             ca_out_i <= a_cap[31:20];
             ca_out_q <= a_cap[19:8];
@@ -548,7 +549,7 @@ module ring_mem #(
     end
 
     // Port B chain stage
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_chain or negedge rst_n) begin
         if (!rst_n) begin
             cb_out_valid <= 1'b0;
         end else if (window_b || cb_in_valid || cb_out_valid) begin
@@ -556,7 +557,7 @@ module ring_mem #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk_chain) begin
         if (window_b) begin
             cb_out_i <= b_cap[31:20];
             cb_out_q <= b_cap[19:8];
@@ -569,7 +570,7 @@ module ring_mem #(
     end
 
     // Distinct east times keep the chains free of collisions
-    always @(posedge clk) begin
+    always @(posedge clk_chain) begin
         if (rst_n) begin
             assert (!(launch && ce_in_valid))
                 else $error("%m: east chain collision");

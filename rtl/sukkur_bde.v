@@ -90,6 +90,7 @@ module sukkur_bde #(
     wire [15:0] now;
     wire        clk_front;
     wire        clk_est;
+    wire        clk_chain;
     wire [7:0]  clk_ring;
     wire        clk_east;
     wire        clk_rec;
@@ -118,6 +119,7 @@ module sukkur_bde #(
         .now               (now),
         .clk_front         (clk_front),
         .clk_est           (clk_est),
+        .clk_chain         (clk_chain),
         .clk_ring          (clk_ring),
         .clk_east          (clk_east),
         .clk_rec           (clk_rec),
@@ -505,7 +507,7 @@ module sukkur_bde #(
         .WB_LATENCY   (WB_LATENCY_BASE + 0),
         .EAST_LATENCY (EAST_LATENCY_BASE + 3)
     ) u_ring0 (
-        .clk                 (clk),
+        .clk_chain           (clk_chain),
         .clk_ring            (clk_ring[0]),
         .rst_n               (rst_n_clk),
         .ring_on             (ring_on[0]),
@@ -587,7 +589,7 @@ module sukkur_bde #(
         .WB_LATENCY   (WB_LATENCY_BASE + 1),
         .EAST_LATENCY (EAST_LATENCY_BASE + 2)
     ) u_ring1 (
-        .clk                 (clk),
+        .clk_chain           (clk_chain),
         .clk_ring            (clk_ring[1]),
         .rst_n               (rst_n_clk),
         .ring_on             (ring_on[1]),
@@ -669,7 +671,7 @@ module sukkur_bde #(
         .WB_LATENCY   (WB_LATENCY_BASE + 2),
         .EAST_LATENCY (EAST_LATENCY_BASE + 1)
     ) u_ring2 (
-        .clk                 (clk),
+        .clk_chain           (clk_chain),
         .clk_ring            (clk_ring[2]),
         .rst_n               (rst_n_clk),
         .ring_on             (ring_on[2]),
@@ -751,7 +753,7 @@ module sukkur_bde #(
         .WB_LATENCY   (WB_LATENCY_BASE + 3),
         .EAST_LATENCY (EAST_LATENCY_BASE + 0)
     ) u_ring3 (
-        .clk                 (clk),
+        .clk_chain           (clk_chain),
         .clk_ring            (clk_ring[3]),
         .rst_n               (rst_n_clk),
         .ring_on             (ring_on[3]),
@@ -833,7 +835,7 @@ module sukkur_bde #(
         .WB_LATENCY   (WB_LATENCY_BASE + 0),
         .EAST_LATENCY (EAST_LATENCY_BASE + 3)
     ) u_ring4 (
-        .clk                 (clk),
+        .clk_chain           (clk_chain),
         .clk_ring            (clk_ring[4]),
         .rst_n               (rst_n_clk),
         .ring_on             (ring_on[4]),
@@ -915,7 +917,7 @@ module sukkur_bde #(
         .WB_LATENCY   (WB_LATENCY_BASE + 1),
         .EAST_LATENCY (EAST_LATENCY_BASE + 2)
     ) u_ring5 (
-        .clk                 (clk),
+        .clk_chain           (clk_chain),
         .clk_ring            (clk_ring[5]),
         .rst_n               (rst_n_clk),
         .ring_on             (ring_on[5]),
@@ -997,7 +999,7 @@ module sukkur_bde #(
         .WB_LATENCY   (WB_LATENCY_BASE + 2),
         .EAST_LATENCY (EAST_LATENCY_BASE + 1)
     ) u_ring6 (
-        .clk                 (clk),
+        .clk_chain           (clk_chain),
         .clk_ring            (clk_ring[6]),
         .rst_n               (rst_n_clk),
         .ring_on             (ring_on[6]),
@@ -1079,7 +1081,7 @@ module sukkur_bde #(
         .WB_LATENCY   (WB_LATENCY_BASE + 3),
         .EAST_LATENCY (EAST_LATENCY_BASE + 0)
     ) u_ring7 (
-        .clk                 (clk),
+        .clk_chain           (clk_chain),
         .clk_ring            (clk_ring[7]),
         .rst_n               (rst_n_clk),
         .ring_on             (ring_on[7]),

@@ -93,7 +93,48 @@ module timing_est (
         end
     end
 
-    // Stage 2: real and imaginary parts, each a sum of two products in one adder tree
+    // Stage 2: the four products
+    reg         p_valid;
+    reg  [2:0]  p_carrier;
+    reg         p_active;
+    reg  [1:0]  p_phase;
+    reg         p_end;
+    reg  [8:0]  p_start;
+    reg  [11:0] p_power;
+    reg  signed [23:0] p_ii;
+    reg  signed [23:0] p_qq;
+    reg  signed [23:0] p_qi;
+    reg  signed [23:0] p_iq;
+
+    wire signed [11:0] x_i = h_i;
+    wire signed [11:0] x_q = h_q;
+    wire signed [11:0] y_i = h_i4;
+    wire signed [11:0] y_q = h_q4;
+
+    always @(posedge clk_front or negedge rst_n) begin
+        if (!rst_n) begin
+            p_valid <= 1'b0;
+        end else if (h_valid || p_valid) begin
+            p_valid <= h_valid;
+        end
+    end
+
+    always @(posedge clk_front) begin
+        if (h_valid) begin
+            p_carrier <= h_carrier;
+            p_active <= h_active;
+            p_phase <= h_phase;
+            p_end <= h_end;
+            p_start <= h_start;
+            p_power <= h_power;
+            p_ii <= x_i * y_i;
+            p_qq <= x_q * y_q;
+            p_qi <= x_q * y_i;
+            p_iq <= x_i * y_q;
+        end
+    end
+
+    // Stage 3: real and imaginary parts
     reg         v_valid;
     reg  [2:0]  v_carrier;
     reg         v_active;
@@ -104,35 +145,31 @@ module timing_est (
     reg  signed [24:0] v_re;
     reg  signed [24:0] v_im;
 
-    wire signed [11:0] x_i = h_i;
-    wire signed [11:0] x_q = h_q;
-    wire signed [11:0] y_i = h_i4;
-    wire signed [11:0] y_q = h_q4;
-    wire signed [24:0] real_part = x_i * y_i + x_q * y_q;
-    wire signed [24:0] imaginary_part = x_q * y_i - x_i * y_q;
+    wire signed [24:0] real_part = p_ii + p_qq;
+    wire signed [24:0] imaginary_part = p_qi - p_iq;
 
     always @(posedge clk_front or negedge rst_n) begin
         if (!rst_n) begin
             v_valid <= 1'b0;
-        end else if (h_valid || v_valid) begin
-            v_valid <= h_valid;
+        end else if (p_valid || v_valid) begin
+            v_valid <= p_valid;
         end
     end
 
     always @(posedge clk_front) begin
-        if (h_valid) begin
-            v_carrier <= h_carrier;
-            v_active <= h_active;
-            v_phase <= h_phase;
-            v_end <= h_end;
-            v_start <= h_start;
-            v_power <= h_power;
+        if (p_valid) begin
+            v_carrier <= p_carrier;
+            v_active <= p_active;
+            v_phase <= p_phase;
+            v_end <= p_end;
+            v_start <= p_start;
+            v_power <= p_power;
             v_re <= real_part;
             v_im <= imaginary_part;
         end
     end
 
-    // Stage 3: metric
+    // Stage 4: metric
     reg         m_valid;
     reg  [2:0]  m_carrier;
     reg         m_active;
@@ -166,7 +203,7 @@ module timing_est (
         end
     end
 
-    // Stage 4: phase accumulators, cleared at the window end. A phase gets 56 window samples
+    // Stage 5: phase accumulators, cleared at the window end. A phase gets 56 window samples
     // with a metric of at most 8,192, so the specified 22-bit saturating sum never reaches
     // 2^19 and 20 bits without saturation give the same result.
     reg  [19:0] sum [0:7][0:3];
@@ -233,7 +270,7 @@ module timing_est (
         end
     end
 
-    // Stage 5: best phase, lowest index on ties
+    // Stage 6: best phase, lowest index on ties
     wire        upper_low = f_sum0 >= f_sum1;
     wire [19:0] best_low = upper_low ? f_sum0 : f_sum1;
     wire        upper_high = f_sum2 >= f_sum3;

@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
     lappend root_gates $inst
   }
 }
-if {[llength $root_gates] < 13} {
-  error "found [llength $root_gates] root clock gates in u_clk_ctl, expected 13"
+if {[llength $root_gates] < 14} {
+  error "found [llength $root_gates] root clock gates in u_clk_ctl, expected 14"
 }
 set gate_radius 40.0
 set step [expr {2.0 * acos(-1) / [llength $root_gates]}]
