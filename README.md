@@ -18,8 +18,10 @@ routed layout, GDS or full sign-off run yet.
 
 ## Targets and results
 
-Figures come from the RTL of commit 8b32c98 (unchanged since), the flow runs recorded in
-[runs/](runs/runs.rst) and the bench runs of commit a8de550.
+The flow figures come from the RTL of commit 8b32c98 and the runs recorded in
+[runs/](runs/runs.rst). Commit ce737c3 then gave the rings' bus and chain stages a root clock
+gate of their own and split the timing estimator's multiply-add over two stages, which has
+not been through the flow yet. The bench, coverage and mutant figures are those of ce737c3.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -36,8 +38,8 @@ Figures come from the RTL of commit 8b32c98 (unchanged since), the flow runs rec
 | static IR drop | 1.6% per rail at full load | not analysed yet | |
 | idle power | at most 15% of full load | not measured on a routed netlist; 16.7% in a dry run after the tree | [own_checks_1](runs/own_checks_1.rst) |
 | two carriers | at most 40% of full load | not measured on a routed netlist; 54.1% in a dry run after the tree | same |
-| clock gating | at least 90% of flops | 97.8% (13,660 of 13,965) | `make check-gating`, [own_checks_1](runs/own_checks_1.rst) |
-| bench coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | `signoff run --only coverage` |
+| clock gating | at least 90% of flops | 98.2% (13,835 of 14,094) on the synthesized netlist of ce737c3 | `make check-gating` |
+| bench coverage | 90% of lines and branches | 98.8% lines, 97.2% branches | `signoff run --only coverage` |
 | mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control | `signoff run --only mutants` |
 
 ## Closed and open
@@ -52,9 +54,9 @@ the record banks' channel, and every check that needs a routed layout (routing, 
 LVS, power, IR drop, timing in every mode and corner). The own checks (`make own-checks`:
 four-state reset, clock-gating coverage, scan shift through all eight chains, utilization,
 power ratios) pass on the placed and clock-tree databases except the power ratios, whose
-dry runs after the tree are over both budgets because of the ungated part of the clock
-tree. The timing estimator's multiply-add needs a pipeline stage, and the reset bypass in
-shift mode misses its 8 ns bound by about 1 ns at the tree stage.
+dry runs after the tree were over both budgets because of the ungated part of the clock
+tree, which commit ce737c3 addresses. The reset bypass in shift mode misses its 8 ns bound
+by about 1 ns at the tree stage.
 
 ## Building and testing
 
