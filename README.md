@@ -75,6 +75,10 @@ floorplan check rejecting a database with a flipped ring. A clean run takes abou
 |---|---|
 | `make cases` | regenerates the bench vectors with `python3 model/gen_cases.py` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock tree, global and detailed route, final database and GDS |
+| `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
+| `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views |
 | `make ci` | the landing checks above |
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
