@@ -68,10 +68,23 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - -
      - -
      - -
+   * - `grt_2`_
+     - 8b32c98
+     - global route (no overflow)
+     - 4
+     - -0.233 after the second repair
+     - -0.50
+     - -
+     - +0.052 slow, -0.013 fast
+     - 0
+     - -
+     - -
+     - -
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
+.. _grt_2: grt_2.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_.

@@ -28,7 +28,7 @@ report_corner_slack $reports/grt_slack_before_repair.txt
 
 # Repair at both corners, then the whole design routed again
 # The incremental route of the repaired nets ran for over 15 minutes in its congestion passes,
-# while a fresh route takes about four.
+# so the whole design is routed afresh.
 set hold_margin 0.03
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_design -max_wire_length $repair_max_wire_length -max_utilization $repair_max_utilisation
@@ -36,6 +36,16 @@ repair_timing -setup -max_utilization $repair_max_utilisation
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+
+# Repair from the new routes, with only the changed nets routed again
+# The fresh route also changes the wires of the gated clock nets, whose delays then moved enough
+# to leave hold at -0.5 ns, so setup and hold are repaired once more.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -max_utilization $repair_max_utilisation
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
+detailed_placement
+global_route -end_incremental -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_final.rpt -verbose
 
 # Antennas
 # Diodes go in now, so that the detailed router routes them with the rest.

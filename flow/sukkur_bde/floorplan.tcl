@@ -32,8 +32,10 @@ place_macro_facing [dict get $rings 7] $pair_x $ring7_y north
 place_macro_facing [dict get $rings 3] $pair_x [expr {$ring7_y + $ring_height + $pair_channel}] south
 
 # Record banks face each other in the band north of the south-west corner, clear of ring 4's pin strip
+# Their channel carries both banks' data buses along its length and the hold cells on them at its
+# east end. At 80 um that end overflowed in global routing after repair, so the channel is 120 um.
 set bank_lift 60.0
-set bank_channel 80.0
+set bank_channel 120.0
 set bank0_y [expr {$band_y0 + $bank_lift}]
 place_macro_facing [dict get $banks 0] $core_x0 $bank0_y north
 place_macro_facing [dict get $banks 1] $core_x0 [expr {$bank0_y + $bank_height + $bank_channel}] south
