@@ -12,9 +12,10 @@ two single-port 256x64 record banks.
 
 ![Placed layout, 4 unique-word lanes](runs/place.png)
 
-The design is not signed off. It has been taken through detailed placement and a first
-clock tree. Global routing still overflows at the record banks' channel, so there is no
-routed layout, GDS or full sign-off run yet.
+The design is not signed off. It has been taken through detailed placement, a first clock
+tree and, in trials, a global route with no overflow after a wider channel between the
+record banks. No detailed route has finished, so there is no routed layout, GDS or full
+sign-off run yet.
 
 ## Targets and results
 
@@ -27,7 +28,8 @@ not been through the flow yet. The bench, coverage and mutant figures are those 
 |---|---|---|---|
 | clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | WNS -0.124 ns, TNS -2.19 ns after placement, ideal clocks | `make place`, [place_1](runs/place_1.rst) |
 | hclk | 20 ns, setup uncertainty 0.6 ns | WNS +7.213 ns after placement | same |
-| hold at slow and fast | 50 ps uncertainty | -0.022 ns slow, +0.017 ns fast after the tree (estimated wires); -0.131 ns after global-route repair | [cts_grt_1](runs/cts_grt_1.rst) |
+| hold at slow and fast | 50 ps uncertainty | +0.052 ns slow, -0.013 ns fast after global route and repair (trial, 120 um bank channel) | [grt_2](runs/grt_2.rst) |
+| setup after global route | as clk above | -0.233 ns, 10 endpoints (same trial) | same |
 | macro clock lead | about 1.0 ns at the slow corner | 0.94 to 1.11 ns | same |
 | modes | func, shift, mbist closed | func only, at placement | |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
@@ -49,8 +51,8 @@ vectors, the whole RTL at full size, the self-checking testbench (twelve runs, a
 on the RTL, with coverage and mutants above their bars), the constraints for the three
 modes, and the flow through detailed placement on the designed floorplan, with CI.
 
-Open: the cell count against the plan (in `signoff/pending`), the global-route overflow at
-the record banks' channel, and every check that needs a routed layout (routing, GDS, DRC,
+Open: the cell count against the plan (in `signoff/pending`), detailed routing, and every
+check that needs a routed layout (routing, GDS, DRC,
 LVS, power, IR drop, timing in every mode and corner). The own checks (`make own-checks`:
 four-state reset, clock-gating coverage, scan shift through all eight chains, utilization,
 power ratios) pass on the placed and clock-tree databases except the power ratios, whose
