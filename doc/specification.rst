@@ -582,7 +582,7 @@ Constants
      - 128
      - Samples after an enable with no detection
    * - ``UW_LANES``
-     - 8
+     - 4
      - Correlator lanes, a parameter of ``sukkur_bde`` accepted from 4 to 16
 
 
@@ -592,9 +592,10 @@ Floorplan
 The die is twice as wide as it is tall, and the core sits 10 um inside it. The core area
 comes from 53% utilization of the first synthesis, counted as sign-off counts it (cells, taps
 and macros over the core). The final outline and the supply tap coordinates are set at RTL
-freeze and then join the locked limits. The first synthesis has not been run yet, so the
-figures below bracket it. They take the core as twice as wide as it is tall, since the
-margin changes its aspect by less than 1%.
+freeze and then join the locked limits. The figures below bracket the core as it was planned
+before the first synthesis. They take the core as twice as wide as it is tall, since the
+margin changes its aspect by less than 1%. The measured outline is given under RTL freeze
+below.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +655,9 @@ The band holds the logic. The front end takes the west end and the north-west co
 the west pins, and the estimator takes the middle. The AHB interface and the memory BIST
 controller sit in the south-west corner, beside the south pins. The two record banks stand
 face to face against the west edge, the lower one in MX and the upper one in R0, with a
-40 um channel for their wrappers. The lower bank stands about 120 um above the south row, so
+120 um channel for their wrappers. The channel was planned at 40 um and widened because
+global routing overflowed at its east end after timing repair, where both banks' data buses
+and their hold buffers run. The lower bank stands about 120 um above the south row, so
 that ring 4's register strip, which starts 0.63 to 0.71 mm from the west edge, keeps its
 room. The bank pair is 784.48 um wide and 277.56 um tall.
 
@@ -674,6 +677,66 @@ a 10 um halo on all sides that placement keeps free, and soft blockages keep the
 of gaps too narrow to route. Signals use Metal1 to Metal5. The floorplan script computes each
 position from the real core and fails when a macro does not fit, overlaps another, or faces
 the wrong way.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ce737c3, with ``UW_LANES`` at 4. Any later change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, named in its commit.
+Synthesis of the frozen RTL (``make synth``) gives these figures, and the floorplan stage
+sizes the core from them at 53% utilization, twice as wide as it is tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Logic cells, without synthesis buffers and tie cells
+     - 64,710
+   * - Logic cell area
+     - 1,387,798 um\ :sup:`2`
+   * - of which flip-flops
+     - 895,025 um\ :sup:`2`
+   * - Macro area, ten SRAMs
+     - 1,391,562 um\ :sup:`2`
+   * - Cell area at the floorplan, with tie and tap cells
+     - 1,468,719 um\ :sup:`2`
+   * - Die
+     - 3,311.28 x 1,655.64 um
+   * - Core
+     - 3,290.88 x 1,640.52 um
+   * - Utilization at the floorplan
+     - 52.98%
+
+The supply taps sit on the TopMetal2 edge straps, at one sixth, one half and five sixths
+of the die width. ``scripts/taps.tcl`` reads them from the power-grid database and writes
+them as sign-off's power sources. Coordinates are the tap centres in um from the die's
+lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - x (um)
+     - y (um)
+   * - VDD
+     - north
+     - 551.88, 1,655.64, 2,759.40
+     - 1,631.08
+   * - VDD
+     - south
+     - 551.88, 1,655.64, 2,759.40
+     - 29.56
+   * - VSS
+     - north
+     - 551.88, 1,655.64, 2,759.40
+     - 1,611.08
+   * - VSS
+     - south
+     - 551.88, 1,655.64, 2,759.40
+     - 9.56
+
 
 Power grid
 ~~~~~~~~~~
