@@ -25,10 +25,13 @@ repair_timing -setup -max_utilization $repair_max_utilisation
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
 
-# Hold in scan shift
+# Scan shift
 # The functional constraints hold scan_en and test_mode at 0, which leaves the chains' hold
-# unchecked. Both are set to 1 as in shift mode for one more hold repair, and back after.
+# and the reset bypass unchecked. Both are set to 1 as in shift mode for one more setup
+# repair, which reaches the 8 ns bound from rst_n through the bypass to every register's reset
+# (missed by about 1 ns when only func was repaired), and one more hold repair, and back after.
 set_case_analysis 1 [get_ports $test_control_ports]
+repair_timing -setup -max_utilization $repair_max_utilisation
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
 set_case_analysis 0 [get_ports $test_control_ports]
 detailed_placement

@@ -44,6 +44,11 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -max_utilization $repair_max_utilisation
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
+# Scan shift, as in the tree stage: the reset bypass's bound and the chains' hold
+set_case_analysis 1 [get_ports $test_control_ports]
+repair_timing -setup -max_utilization $repair_max_utilisation
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
+set_case_analysis 0 [get_ports $test_control_ports]
 detailed_placement
 global_route -end_incremental -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_final.rpt -verbose
 
