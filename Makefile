@@ -36,7 +36,9 @@ IMAGE_KEY := $(call key,$(PLACE_KEY),$(FLOW_DIR)/scripts/image.py)
 CTS_KEY := $(call key,$(PLACE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/slack.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl)
 GRT_KEY := $(call key,$(CTS_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/slack.tcl)
 ROUTE_KEY := $(call key,$(GRT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/route.tcl)
-FINAL_KEY := $(call key,$(ROUTE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+EXTRACT_KEY := $(call key,$(ROUTE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/extract.tcl)
+ECO_KEY := $(call key,$(EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FINAL_KEY := $(call key,$(ECO_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 
 SYNTH_STAMP := $(STAMPS)/1_synth.$(SYNTH_KEY)
@@ -48,6 +50,8 @@ IMAGE_STAMP := $(STAMPS)/place_png.$(IMAGE_KEY)
 CTS_STAMP := $(STAMPS)/6_cts.$(CTS_KEY)
 GRT_STAMP := $(STAMPS)/7_grt.$(GRT_KEY)
 ROUTE_STAMP := $(STAMPS)/8_route.$(ROUTE_KEY)
+EXTRACT_STAMP := $(STAMPS)/8_extract.$(EXTRACT_KEY)
+ECO_STAMP := $(STAMPS)/8_eco.$(ECO_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 
@@ -63,7 +67,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn gplace place image cts grt route final gds ci-place clean
+.PHONY: synth floorplan pdn gplace place image cts grt route eco final gds ci-place clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -74,6 +78,7 @@ image: $(IMAGE_STAMP)
 cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP) $(GDS_STAMP)
 gds: $(GDS_STAMP)
 
@@ -105,7 +110,14 @@ $(GRT_STAMP): | $(CTS_STAMP)
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call run_stage,8_route,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl)
 
-$(FINAL_STAMP): | $(ROUTE_STAMP)
+# Closure ECO on the routed database, from extracted wires
+$(EXTRACT_STAMP): | $(ROUTE_STAMP)
+	$(call run_stage,8_extract,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
+
+$(ECO_STAMP): | $(EXTRACT_STAMP)
+	$(call run_stage,8_eco,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
+
+$(FINAL_STAMP): | $(ECO_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 $(GDS_STAMP): | $(FINAL_STAMP)
@@ -139,7 +151,7 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
   $(SRAM_LIBERTY)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(SRAM_LIBERTY)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: check-reset check-reset-netlist check-gating check-scan check-util check-power own-checks
+.PHONY: check-reset check-reset-netlist check-gating check-scan check-util check-power power-domains own-checks
 
 check-reset:
 	RESET_PATCH='$(RESET_PATCH)' bash scripts/check_reset.sh
@@ -162,6 +174,10 @@ check-util:
 check-power:
 	POWER_DB=$(CHECK_DB) POWER_SPEF='$(CHECK_SPEF)' POWER_FULL='$(POWER_FULL)' POWER_TWO='$(POWER_TWO)' \
 	  POWER_IDLE='$(POWER_IDLE)' bash scripts/check_power.sh
+
+# Power of each root gate's domain, from the activity that check-power leaves
+power-domains:
+	POWER_DB=$(CHECK_DB) POWER_SPEF='$(CHECK_SPEF)' $(OPENROAD) scripts/power_domains.tcl
 
 own-checks:
 	@failed=; for check in reset reset-netlist gating scan util power; do \
@@ -203,6 +219,8 @@ VIEWS_GDS ?= $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_CORNERS := slow typical fast
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+# --record renews runs/signoff.csv, which the record check compares each later run with
+SIGNOFF_FLAGS ?=
 
 .PHONY: views signoff
 
@@ -233,7 +251,7 @@ signoff:
 	@mkdir -p $(LOGS)
 	@echo "signoff: run in $(SIGNOFF_OUT), log in $(LOGS)/signoff.log"
 	@failed=; start=$$(date +%s); \
-	signoff run signoff/$(DESIGN).toml -j 12 --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
 	echo "signoff $$(( $$(date +%s) - start )) s" > $(LOGS)/signoff.time; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(LOGS)/signoff.log | tail -1); \
 	case "$$status $$verdict" in \

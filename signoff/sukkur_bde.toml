@@ -1,5 +1,7 @@
 include = "signoff/sukkur_bde.limits.toml"
 design = "design.json"
+# About 90,000 placed cells and ten SRAMs: every tool gets four times its usual time-out
+patience = 4
 
 [files]
 synth = "build/sukkur_bde/1_synth.v"
@@ -97,7 +99,7 @@ load_ff = 20
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "synthesis maps every flop to a scan flop with its scan pins open, and the flow joins scan_en and stitches the eight chains only during floorplan and global placement, so the synthesised netlist leaves scan_in unread and scan_out tied low"
+reason = "synthesis maps every flop to a scan flop with its scan pins open, and the flow joins scan_en and stitches the eight chains only during floorplan and global placement, so the synthesised netlist leaves scan_in unread, scan_out tied low and every scan flop's SCE pin open, which the floorplan stage joins to scan_en"
 
 # Asynchronous inputs
 [[crossing]]

@@ -8,14 +8,14 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set timing_corners {slow fast}
 set ::clock_tree_built 1
-open_stage $build/8_route.odb
+open_stage $build/8_eco.odb
 set block [ord::get_db_block]
 
 # Every cell on its supplies, and no unrouted net
 global_connect
 check_placement -verbose -report_file_name $reports/final_place_check.rpt
 if {![design_is_routed]} {
-  error "8_route.odb has unrouted nets"
+  error "8_eco.odb has unrouted nets"
 }
 save_stage 9_final
 write_db $build/final.odb
@@ -59,26 +59,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set wire_length 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set wire_length [expr {$wire_length + [microns [$wire getLength]]}]
-    }
-  }
+# Core outline from the placement rows (the rows span the core)
+set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set x0 [expr {min($x0, [microns [$row_box xMin]])}]
+  set y0 [expr {min($y0, [microns [$row_box yMin]])}]
+  set x1 [expr {max($x1, [microns [$row_box xMax]])}]
+  set y1 [expr {max($y1, [microns [$row_box yMax]])}]
 }
-lassign [box_microns [$block getCoreArea]] x0 y0 x1 y1
 set summary [open $reports/final_summary.txt w]
 puts $summary "cells $cells"
 puts $summary "antenna_diodes $diodes"
 puts $summary "fill_cells $fill"
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 puts $summary [format "utilisation_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / (($x1 - $x0) * ($y1 - $y0))}]]
-puts $summary [format "wire_length_um %.0f" $wire_length]
 puts $summary "antenna_violations [check_antennas -report_file $reports/final_antennas.txt]"
 set drc_markers 0
-set drc_report [open $reports/route_drc.rpt]
+set drc_report [open $reports/eco_drc.rpt]
 foreach line [split [read $drc_report] \n] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr drc_markers
