@@ -81,10 +81,51 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - -
      - -
 
+   * - `route_1`_
+     - ce737c3
+     - detailed route
+     - 4
+     - -0.002 at global route
+     - -0.002
+     - +7.035
+     - -0.039 slow, -0.025 fast at global route
+     - 0
+     - 0
+     - 84,008 placed
+     - 1.540 placed
+   * - `eco_1`_
+     - ce737c3
+     - ECO, final and GDS
+     - 4
+     - +0.081 (flow's extraction)
+     - 0.000
+     - +7.243
+     - -0.069 slow (3), +0.018 fast
+     - 0
+     - 0
+     - 92,880
+     - 1.830
+   * - `signoff_1`_
+     - ce737c3
+     - full sign-off run
+     - 4
+     - -0.411 (sign-off's extraction)
+     - -2.893
+     - met
+     - -0.273 slow (91), -0.069 typical (14), -0.100 fast (20)
+     - 0
+     - not finished
+     - 92,880
+     - 1.830
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
 .. _grt_2: grt_2.rst
+.. _route_1: route_1.rst
+.. _eco_1: eco_1.rst
+.. _signoff_1: signoff_1.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_. Own checks:
-`own_checks_1 <own_checks_1.rst>`_.
+`own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
+domain after the tree: `power_cts_2 <power_cts_2.rst>`_.

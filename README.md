@@ -10,55 +10,107 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Placed layout, 4 unique-word lanes](runs/place.png)
+![Routed layout of the first freeze, commit ce737c3](runs/route.png)
 
-The design is not signed off. It has been taken through detailed placement, a first clock
-tree and, in trials, a global route with no overflow after a wider channel between the
-record banks. No detailed route has finished, so there is no routed layout, GDS or full
-sign-off run yet.
+The design is not signed off. The RTL of the first freeze (commit ce737c3) has been taken
+through the whole flow to a routed, ECO-repaired database and its GDS (flow of commit
+e2e9855, record [eco_1](runs/eco_1.rst)), and the sign-off command has been run on it in
+full, every check in every mode and corner ([signoff_1](runs/signoff_1.rst)). At this commit the run had finished every check but `drc`, which was still
+running, so it has no verdict yet. Every
+miss is listed in `signoff/pending` with its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen at commit 5912d63 with `UW_LANES` at 4. A later change to `rtl/` needs a
+reason from a report, a review finding or a failing test, named in its commit. The first
+freeze, at ce737c3, went through the whole flow and the sign-off run below. The only RTL
+change since answers that run's failing gate-level tests (a record read beyond the readable
+bank's count reached the SRAM), and with it synthesis now ties every scan flop's enable to
+`scan_en` and keeps the RTL's state encodings. These changes have been synthesized, floorplanned
+and given a power grid (same die, core and taps), and have not been through layout yet.
+
+| quantity | value |
+|---|---|
+| logic cells, without synthesis buffers and tie cells | 64,874 |
+| synthesized logic cell area | 1,383,873 um2, of which flip-flops 893,057 um2 |
+| macro area, ten SRAMs | 1,391,562 um2 |
+| die | 3,311.28 x 1,655.64 um (core 3,290.88 x 1,640.52 um) |
+| utilization at the floorplan | 52.91% |
+
+`scripts/taps.tcl` reads the supply taps from the power-grid database and writes them as
+sign-off's power sources. They sit on the TopMetal2 edge straps at one sixth, one half and
+five sixths of the die width (um from the die's lower-left corner):
+
+| rail | edge | x (um) | y (um) |
+|---|---|---|---|
+| VDD | north | 551.88, 1,655.64, 2,759.40 | 1,631.08 |
+| VDD | south | 551.88, 1,655.64, 2,759.40 | 29.56 |
+| VSS | north | 551.88, 1,655.64, 2,759.40 | 1,611.08 |
+| VSS | south | 551.88, 1,655.64, 2,759.40 | 9.56 |
 
 ## Targets and results
 
-The flow figures come from the RTL of commit 8b32c98 and the runs recorded in
-[runs/](runs/runs.rst). Commit ce737c3 then gave the rings' bus and chain stages a root clock
-gate of their own and split the timing estimator's multiply-add over two stages, which has
-not been through the flow yet. The bench, coverage and mutant figures are those of ce737c3.
+Unless a row says otherwise, the figures come from the sign-off run signoff_1 on the RTL of
+the first freeze (ce737c3) with the flow of commit e2e9855. Bench, coverage and mutant
+figures are of the same run.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | WNS -0.124 ns, TNS -2.19 ns after placement, ideal clocks | `make place`, [place_1](runs/place_1.rst) |
-| hclk | 20 ns, setup uncertainty 0.6 ns | WNS +7.213 ns after placement | same |
-| hold at slow and fast | 50 ps uncertainty | +0.052 ns slow, -0.013 ns fast after global route and repair (trial, 120 um bank channel) | [grt_2](runs/grt_2.rst) |
-| setup after global route | as clk above | -0.233 ns, 10 endpoints (same trial) | same |
-| macro clock lead | about 1.0 ns at the slow corner | 0.94 to 1.11 ns | same |
-| modes | func, shift, mbist closed | func only, at placement | |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | setup -0.411 ns on 13 endpoints (func and mbist); +0.081 ns at the flow's nominal extraction | `slack`, [eco_1](runs/eco_1.rst) |
+| hold at every corner | 50 ps uncertainty | -0.273 ns slow (91 endpoints), -0.069 ns typical (14), -0.100 ns fast (20) | `slack` |
+| reset bypass in shift | 8 ns | recovery -0.301 ns on 28 endpoints | `slack` |
+| hclk | 20 ns, setup uncertainty 0.6 ns | no miss; +7.243 ns at the flow's extraction | `slack`, eco_1 |
+| electrical rules | Liberty's and the SDC's limits, a buffer at every port | 42 slew and 11 load pins over at the slow corner, 78 ports without a buffer | `electrical` |
+| clock tree | sharp edges, port registers near the mean | one leaf net of 16 pins at 248 ps against 150 ps (typical); port skew met | `clocks` |
+| macro clock lead | about 1.0 ns at the slow corner | 1.132 ns on average | `make signoff` (own check) |
+| modes | func, shift, mbist closed | all three timed at three corners; none closed | `slack` |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 32,000 instances, ceiling 64,000 | 65,157 logic cells at `UW_LANES` = 4 (missed) | [synth_sizing](runs/synth_sizing.rst) |
-| starting utilization | 53%, die twice as wide as tall | 52.93%, 3,311.28 x 1,655.64 um | [place_1](runs/place_1.rst) |
-| static IR drop | 1.6% per rail at full load | not analysed yet | |
-| idle power | at most 15% of full load | not measured on a routed netlist; 16.7% in a dry run after the tree | [own_checks_1](runs/own_checks_1.rst) |
-| two carriers | at most 40% of full load | not measured on a routed netlist; 54.1% in a dry run after the tree | same |
-| clock gating | at least 90% of flops | 98.2% (13,835 of 14,094) on the synthesized netlist of ce737c3 | `make check-gating` |
-| bench coverage | 90% of lines and branches | 98.8% lines, 97.2% branches | `signoff run --only coverage` |
-| mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control | `signoff run --only mutants` |
+| size | about 32,000 instances, ceiling 64,000 | 64,710 logic cells (missed; `size` passes at the locked limit) | `size` |
+| utilization | 53% at the start, die twice as wide as tall | 52.98% at the floorplan, 59.68% routed, die 3,311.28 x 1,655.64 um | floorplan report, own check |
+| static IR drop | 1.6% per rail at full load | 0.49% on VDD, 0.46% on VSS | `ir` |
+| idle power | at most 15% of full load | 11.7% (7.439 of 63.543 mW) | own check in `make signoff` |
+| two carriers | at most 40% of full load | 53.1% (33.753 mW, missed) | same |
+| clock gating | at least 90% of flops | 98.2% | same |
+| gate-level simulation | every bench run on both netlists | final netlist 10 of 12 runs (`ahb` and `frames` fail), synthesized netlist none | `gatesim` |
+| equivalence | final netlist equal to the synthesized one and the RTL | failed on open SCE pins and unpaired registers | `equiv`, `rtl` |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC still running at this commit | `drc`, `lvs` |
+| bench coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `coverage` |
+| mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control | `mutants` |
 
 ## Closed and open
 
 Closed: the specification and its review table, the bit-exact reference model with its
-vectors, the whole RTL at full size, the self-checking testbench (twelve runs, all passing
-on the RTL, with coverage and mutants above their bars), the constraints for the three
-modes, and the flow through detailed placement on the designed floorplan, with CI.
+vectors, the whole RTL at full size, the self-checking testbench with coverage and mutants
+above their bars, the constraints for the three modes, the flow from synthesis through
+placement, clock tree, global and detailed route, the closure ECO, GDS and hand-off views,
+and CI. In signoff_1 the layout checks placement, macros, grid, routing, antenna, power,
+ir and lvs pass, as do the timing checks corners, parasitics, sdc, constrained and exceptions,
+and the logic checks size, structure and crossings.
 
-Open: the cell count against the plan (in `signoff/pending`), detailed routing, and every
-check that needs a routed layout (routing, GDS, DRC,
-LVS, power, IR drop, timing in every mode and corner). The own checks (`make own-checks`:
-four-state reset, clock-gating coverage, scan shift through all eight chains, utilization,
-power ratios) pass on the placed and clock-tree databases except the power ratios, whose
-dry runs after the tree were over both budgets because of the ungated part of the clock
-tree, which commit ce737c3 addresses. The reset bypass in shift mode misses its 8 ns bound
-by about 1 ns at the tree stage.
+Open, each with its figure in `signoff/pending`:
+
+- Timing at the sign-off command's extraction: setup -0.411 ns on 13 endpoints, hold misses
+  at every corner (worst -0.273 ns on 91 endpoints at the slow corner), recovery through the
+  reset bypass in shift, 42 slew and 11 load pins over their limits and one clock leaf over
+  its slew limit at the typical corner. The ECO judged the routed wires by the flow's own
+  extraction at nominal RC, which the sign-off command scales by 1.12 for the slow corner.
+  The next ECO round should read the sign-off command's parasitics for each corner.
+- 78 ports reach logic with no buffer. The flow inserts no port buffers yet.
+- The synthesized netlist left every scan flop's SCE pin open, which failed `gatesim` on that
+  netlist and `equiv`, and state-machine recoding and register merging in synthesis failed
+  `rtl`. Commit 5912d63 ties SCE in synthesis and keeps the state encodings. 34 registers
+  that synthesis ties off as constants will still have no RTL partner.
+- A design fault: a low-word read of a record beyond the readable bank's count read the
+  SRAM instead of returning 0 (`gatesim` tests `ahb` and `frames` on the final netlist, from
+  random starts). The RTL bench missed it because its SRAMs start at zero. Commit 9b91fa3
+  adds a bench check that fails on that RTL, and 5912d63 fixes the RTL (bench 16 of 16,
+  coverage 98.78% of lines and 97.23% of branches, mutants 26 of 30 and 15 of 20, in a
+  `--only bench,coverage,mutants` run on 5912d63). Neither fix has been through layout.
+- Two-carrier power is 53.1% of full load against 40% (own check). Idle passes at 11.7%.
+- 64,710 logic cells against about 32,000 planned (the locked limit lets the size check pass).
+- The `drc` check had not finished when this was written.
 
 ## Building and testing
 
@@ -77,10 +129,13 @@ floorplan check rejecting a database with a flipped ring. A clean run takes abou
 |---|---|
 | `make cases` | regenerates the bench vectors with `python3 model/gen_cases.py` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
-| `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock tree, global and detailed route, final database and GDS |
+| `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
+| `make eco` | extraction of the routed wires and the closure ECO on them |
+| `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing |
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
+| `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
 | `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make ci` | the landing checks above |
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
