@@ -99,7 +99,7 @@ load_ff = 20
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "synthesis maps every flop to a scan flop with its scan pins open, and the flow joins scan_en and stitches the eight chains only during floorplan and global placement, so the synthesised netlist leaves scan_in unread, scan_out tied low and every scan flop's SCE pin open, which the floorplan stage joins to scan_en"
+reason = "synthesis maps every flop to a scan flop with its scan enable on scan_en and its scan input open, and the flow stitches the eight chains only during global placement, so the synthesised netlist leaves scan_in unread and scan_out tied low"
 
 # Asynchronous inputs
 [[crossing]]

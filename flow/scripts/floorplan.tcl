@@ -71,7 +71,7 @@ source $::env(FLOW_DIR)/$design/floorplan.tcl
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 
-# Scan enable to every scan flop, whose data input waits for stitching
+# Scan enable on every scan flop, whose data input waits for stitching
 set scan_enable [$block findNet $scan_enable_port]
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -79,6 +79,8 @@ foreach inst [$block getInsts] {
     set sce [$inst findITerm SCE]
     if {[$sce getNet] eq "NULL"} {
       $sce connect $scan_enable
+    }
+    if {[$sce getNet] eq $scan_enable} {
       incr scan_flops
     }
   }

@@ -47,7 +47,8 @@ read_slang -j $threads --ignore-assertions --top $design -G UW_LANES=$uw_lanes {
 hierarchy -check -top $design
 
 # Generic synthesis, flat
-synth -top $design -flatten -noabc -run :check
+# State machines keep the RTL's encoding, so that each register of the netlist has its RTL partner
+synth -top $design -flatten -noabc -nofsm -run :check
 chformal -remove
 delete t:\$print
 opt_clean -purge
@@ -76,9 +77,17 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 dfflibmap -liberty $cell_lib {*}$dont_use -dont_use sg13g2_dfrbp_1 -dont_use sg13g2_sdf*
 opt
 
-# Scan flops replace plain ones here, so that the core is sized with their area. SCE and SCD stay open until stitching.
+# Scan flops replace plain ones here, so that the core is sized with their area. SCD stays open until stitching.
 chtype -map sg13g2_dfrbpq_1 $scan_flop_cell
 setundef -zero
+
+# Scan enable reaches every scan flop here, since an open SCE is a free input in simulation and
+# in the equivalence proof. Stitching connects only SCD.
+yosys cd $design
+foreach flop [cells_of $scan_flop_cell] {
+  connect -port $flop SCE $scan_enable_port
+}
+yosys cd ..
 
 # Logic mapped for delay at the clock
 set constraints [open $build/abc.constr w]
