@@ -681,10 +681,13 @@ the wrong way.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ce737c3, with ``UW_LANES`` at 4. Any later change to ``rtl/``
-needs a reason from a report, a review finding or a failing test, named in its commit.
-Synthesis of the frozen RTL (``make synth``) gives these figures, and the floorplan stage
-sizes the core from them at 53% utilization, twice as wide as it is tall.
+The RTL is frozen at commit 5912d63, with ``UW_LANES`` at 4. Any later change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, named in its commit. The
+first freeze, at ce737c3, went through the whole flow and sign-off, and the only RTL change
+since answers that run's failing gate-level tests: a record read beyond the readable bank's
+count no longer reaches the SRAM. Synthesis of the frozen RTL (``make synth``) gives these
+figures, and the floorplan stage sizes the core from them at 53% utilization, twice as wide
+as it is tall.
 
 .. list-table::
    :header-rows: 1
@@ -692,21 +695,21 @@ sizes the core from them at 53% utilization, twice as wide as it is tall.
    * - Quantity
      - Value
    * - Logic cells, without synthesis buffers and tie cells
-     - 64,710
+     - 64,874
    * - Logic cell area
-     - 1,387,798 um\ :sup:`2`
+     - 1,383,873 um\ :sup:`2`
    * - of which flip-flops
-     - 895,025 um\ :sup:`2`
+     - 893,057 um\ :sup:`2`
    * - Macro area, ten SRAMs
      - 1,391,562 um\ :sup:`2`
    * - Cell area at the floorplan, with tie and tap cells
-     - 1,468,719 um\ :sup:`2`
+     - 1,464,794 um\ :sup:`2`
    * - Die
      - 3,311.28 x 1,655.64 um
    * - Core
      - 3,290.88 x 1,640.52 um
    * - Utilization at the floorplan
-     - 52.98%
+     - 52.91%
 
 The supply taps sit on the TopMetal2 edge straps, at one sixth, one half and five sixths
 of the die width. ``scripts/taps.tcl`` reads them from the power-grid database and writes

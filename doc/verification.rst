@@ -288,7 +288,10 @@ stimulus.
    * - ``ahb``
      - bench
      - The register map, reset values, ERROR responses, back-to-back and burst transfers,
-       and bank commands.
+       and bank commands. A bank is filled with 12 records or more, read and released, and
+       made readable again with fewer, and every slot between the two counts must read 0.
+       The SRAM models start at zero, so only such stale slots show a read beyond the count
+       that reaches the macro.
    * - ``resets``
      - bench
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, with accesses in flight and in
