@@ -7,8 +7,10 @@ e2e9855), with every check in the modes func, shift and mbist at the slow, typic
 corners. ``make signoff SIGNOFF_FLAGS=--record`` started this run first, but the machine ran
 out of memory 23 minutes in, while two trial runs shared it, and the operating system ended
 the sign-off process. The same command line was then run again with 10 jobs instead of 12, and ``make signoff``
-went on to the own checks and the views, which are reported below from that target. The run had
-finished every check but ``drc`` when this record was written.
+went on to the own checks and the views, which are reported below from that target. Every check
+but ``drc`` finished in 34 minutes. The ``drc`` check had run for about 1.5 hours, with
+its finished decks (extra1, extra2, extra3, extra5 and the kit's well deck) clean and extra0,
+extra4 and the two tiled decks still running, when the session ended, so the run has no verdict and wrote no ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +58,8 @@ finished every check but ``drc`` when this record was written.
      - passed
      - 11 of 11 items
    * - drc
-     - not finished at this writing
-     - -
+     - not finished
+     - five decks finished clean, four still running
    * - corners, parasitics
      - passed
      - maximum RC at slow is 1.12 times the nominal capacitance

@@ -14,10 +14,13 @@ two single-port 256x64 record banks.
 
 The design is not signed off. The RTL of the first freeze (commit ce737c3) has been taken
 through the whole flow to a routed, ECO-repaired database and its GDS (flow of commit
-e2e9855, record [eco_1](runs/eco_1.rst)), and the sign-off command has been run on it in
-full, every check in every mode and corner ([signoff_1](runs/signoff_1.rst)). At this commit the run had finished every check but `drc`, which was still
-running, so it has no verdict yet. Every
-miss is listed in `signoff/pending` with its figure and cause.
+e2e9855, record [eco_1](runs/eco_1.rst)), and the sign-off command has been run on it with
+every check in every mode and corner ([signoff_1](runs/signoff_1.rst)). Every check but
+`drc` finished. The `drc` check had run for about 1.5 hours, with its finished decks
+(extra1, extra2, extra3, extra5 and the kit's well deck) clean and extra0, extra4 and the
+two tiled decks still running, when the session ended, so the run has no verdict and wrote
+no `runs/signoff.csv`. Every miss of the finished checks is listed in
+`signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -75,7 +78,7 @@ figures are of the same run.
 | clock gating | at least 90% of flops | 98.2% | same |
 | gate-level simulation | every bench run on both netlists | final netlist 10 of 12 runs (`ahb` and `frames` fail), synthesized netlist none | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | failed on open SCE pins and unpaired registers | `equiv`, `rtl` |
-| DRC and LVS | clean | LVS clean (11 of 11 items); DRC still running at this commit | `drc`, `lvs` |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC not finished (five decks finished clean, four still running) | `drc`, `lvs` |
 | bench coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `coverage` |
 | mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control | `mutants` |
 
@@ -100,8 +103,9 @@ Open, each with its figure in `signoff/pending`:
 - 78 ports reach logic with no buffer. The flow inserts no port buffers yet.
 - The synthesized netlist left every scan flop's SCE pin open, which failed `gatesim` on that
   netlist and `equiv`, and state-machine recoding and register merging in synthesis failed
-  `rtl`. Commit 5912d63 ties SCE in synthesis and keeps the state encodings. 34 registers
-  that synthesis ties off as constants will still have no RTL partner.
+  `rtl`. Commit 5912d63 ties SCE in synthesis and keeps the state encodings. In a trial
+  comparison of that synthesis, 34 registers that synthesis ties off as constants still had
+  no RTL partner.
 - A design fault: a low-word read of a record beyond the readable bank's count read the
   SRAM instead of returning 0 (`gatesim` tests `ahb` and `frames` on the final netlist, from
   random starts). The RTL bench missed it because its SRAMs start at zero. Commit 9b91fa3
@@ -109,8 +113,14 @@ Open, each with its figure in `signoff/pending`:
   coverage 98.78% of lines and 97.23% of branches, mutants 26 of 30 and 15 of 20, in a
   `--only bench,coverage,mutants` run on 5912d63). Neither fix has been through layout.
 - Two-carrier power is 53.1% of full load against 40% (own check). Idle passes at 11.7%.
+  Closing it needs RTL changes, such as gating the estimator by queue activity and the front
+  end by carrier ([power_cts_2](runs/power_cts_2.rst) splits the power by root gate).
 - 64,710 logic cells against about 32,000 planned (the locked limit lets the size check pass).
-- The `drc` check had not finished when this was written.
+- The `drc` check did not finish (see above), so DRC of the GDS is unknown and the run has
+  no verdict. The next run should start early in a session, since the decks take over 1.5
+  hours on this machine.
+- The sign-off record check has no `runs/signoff.csv` yet, because only a finished run with
+  `--record` writes it.
 
 ## Building and testing
 
