@@ -9,8 +9,8 @@ out of memory 23 minutes in, while two trial runs shared it, and the operating s
 the sign-off process. The same command line was then run again with 10 jobs instead of 12, and ``make signoff``
 went on to the own checks and the views, which are reported below from that target. Every check
 but ``drc`` finished in 34 minutes. The ``drc`` check had run for about 1.5 hours, with
-its finished decks (extra1, extra2, extra3, extra5 and the kit's well deck) clean and extra0,
-extra4 and the two tiled decks still running, when the session ended, so the run has no verdict and wrote no ``runs/signoff.csv``.
+its finished decks (extra1, extra2, extra3, extra5, the kit's well deck and the tiled front-end deck) clean and extra0,
+extra4 and the tiled back-end deck still running, when the session ended, so the run has no verdict and wrote no ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ extra4 and the two tiled decks still running, when the session ended, so the run
      - 11 of 11 items
    * - drc
      - not finished
-     - five decks finished clean, four still running
+     - six decks finished clean, three still running
    * - corners, parasitics
      - passed
      - maximum RC at slow is 1.12 times the nominal capacitance

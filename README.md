@@ -17,8 +17,8 @@ through the whole flow to a routed, ECO-repaired database and its GDS (flow of c
 e2e9855, record [eco_1](runs/eco_1.rst)), and the sign-off command has been run on it with
 every check in every mode and corner ([signoff_1](runs/signoff_1.rst)). Every check but
 `drc` finished. The `drc` check had run for about 1.5 hours, with its finished decks
-(extra1, extra2, extra3, extra5 and the kit's well deck) clean and extra0, extra4 and the
-two tiled decks still running, when the session ended, so the run has no verdict and wrote
+(extra1, extra2, extra3, extra5, the kit's well deck and the tiled front-end deck) clean and extra0, extra4 and the
+tiled back-end deck still running, when the session ended, so the run has no verdict and wrote
 no `runs/signoff.csv`. Every miss of the finished checks is listed in
 `signoff/pending` with its figure and cause.
 
@@ -78,7 +78,7 @@ figures are of the same run.
 | clock gating | at least 90% of flops | 98.2% | same |
 | gate-level simulation | every bench run on both netlists | final netlist 10 of 12 runs (`ahb` and `frames` fail), synthesized netlist none | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | failed on open SCE pins and unpaired registers | `equiv`, `rtl` |
-| DRC and LVS | clean | LVS clean (11 of 11 items); DRC not finished (five decks finished clean, four still running) | `drc`, `lvs` |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC not finished (six decks finished clean, three still running) | `drc`, `lvs` |
 | bench coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `coverage` |
 | mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control | `mutants` |
 
