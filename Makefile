@@ -8,7 +8,7 @@ DESIGN_SETUP := $(FLOW_DIR)/$(DESIGN)/setup.tcl
 SDC_FILE ?= $(FLOW_DIR)/sdc/func.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 THREADS := 4
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 
 export FLOW_DIR BUILD_DIR DESIGN_SETUP SDC_FILE RTL_FILES UW_LANES THREADS ROUTE_THREADS
 
@@ -24,6 +24,8 @@ STAMPS := $(BUILD_DIR)/stamps
 # stage before, and names that stage's stamp file.
 key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 TOOLS := $(shell ($(YOSYS) -V; $(OPENROAD) -version; echo $(FLOW_HOME) $(PDK_ROOT)) 2>&1 | sha256sum | cut -c1-16)
+# The ECO reads the sign-off command's own extraction, so its version keys that stage
+SIGNOFF_VERSION := $(shell signoff --version 2>&1 | sha256sum | cut -c1-16)
 COMMON := $(DESIGN_SETUP) $(FLOW_DIR)/lib/kit.tcl
 OPENROAD_COMMON := $(COMMON) $(sort $(wildcard $(FLOW_DIR)/lib/*.tcl)) $(wildcard $(FLOW_DIR)/sdc/*.sdc) $(SDC_FILE)
 
@@ -36,7 +38,7 @@ IMAGE_KEY := $(call key,$(PLACE_KEY),$(FLOW_DIR)/scripts/image.py)
 CTS_KEY := $(call key,$(PLACE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/slack.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl)
 GRT_KEY := $(call key,$(CTS_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/slack.tcl)
 ROUTE_KEY := $(call key,$(GRT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/route.tcl)
-EXTRACT_KEY := $(call key,$(ROUTE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/extract.tcl)
+EXTRACT_KEY := $(call key,$(ROUTE_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
 ECO_KEY := $(call key,$(EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
 FINAL_KEY := $(call key,$(ECO_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
@@ -106,13 +108,13 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 $(GRT_STAMP): | $(CTS_STAMP)
 	$(call run_stage,7_grt,$(OPENROAD) $(FLOW_DIR)/scripts/grt.tcl)
 
-# Detailed routing runs for an hour or more at full size; it alone gets eight threads.
+# Detailed routing runs for over an hour at full size; it alone gets twelve threads.
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call run_stage,8_route,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl)
 
-# Closure ECO on the routed database, from extracted wires
+# Closure ECO on the routed database, from the wires as the sign-off command extracts them
 $(EXTRACT_STAMP): | $(ROUTE_STAMP)
-	$(call run_stage,8_extract,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
+	$(call run_stage,8_extract,$(FLOW_DIR)/scripts/parasitics.sh)
 
 $(ECO_STAMP): | $(EXTRACT_STAMP)
 	$(call run_stage,8_eco,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
@@ -251,7 +253,7 @@ signoff:
 	@mkdir -p $(LOGS)
 	@echo "signoff: run in $(SIGNOFF_OUT), log in $(LOGS)/signoff.log"
 	@failed=; start=$$(date +%s); \
-	signoff run signoff/$(DESIGN).toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j 10 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
 	echo "signoff $$(( $$(date +%s) - start )) s" > $(LOGS)/signoff.time; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(LOGS)/signoff.log | tail -1); \
 	case "$$status $$verdict" in \

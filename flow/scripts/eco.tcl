@@ -6,17 +6,27 @@ source $::env(FLOW_DIR)/scripts/slack.tcl
 source $::env(DESIGN_SETUP)
 set build $::env(BUILD_DIR)
 set reports $build/reports
-set timing_corners {slow fast}
+set timing_corners {slow typical fast}
 set ::clock_tree_built 1
 open_stage $build/8_route.odb
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
-if {![grt::have_routes]} {
-  error "8_route.odb holds no global route"
-}
 
-# Timing from the routed wires, extracted in the stage before
-read_spef $build/8_route.spef
+# Timing from the routed wires, as the sign-off command extracts them in the stage before: maximum
+# RC at the slow corner, minimum RC at the fast one, each corner from its own file. The flow's own
+# nominal extraction read the first round's slow-corner setup 0.5 ns and hold 0.2 ns better than
+# sign-off did, and hid the slew misses on the test_mode net and the SRAM output loads.
+proc read_corner_parasitics {} {
+  global timing_corners corner_names build
+  foreach role $timing_corners {
+    set spef $build/eco_parasitics/parasitics/[dict get $corner_names $role].spef
+    if {![file exists $spef]} {
+      error "eco: no parasitics for the $role corner ($spef)"
+    }
+    read_spef -corner $role $spef
+  }
+}
+read_corner_parasitics
 report_corner_slack $reports/eco_slack_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv_before.txt
 
@@ -27,11 +37,18 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+
+# Global routing
+# Timing repair runs without the incremental global router. With it, rebuffering read the
+# database's global routes, which date from before detailed routing and miss the antenna diodes
+# that the route stage added (RSZ-0074: route to 1 of 3 pins), and buffer insertion stopped it
+# (GRT-0703). Repair reads placement estimates and the extracted wires instead, and the design
+# is routed globally afresh once the changed cells are legal, so that every net has a guide.
 
 # Clock nets over the fanout limit
-# The tree builder can leave a branch point with more than eight loads. Its buffer is copied,
-# and the copy takes the loads of the eastern half, so that both halves keep their latency.
+# The tree builder can leave a branch point or a clock gate with more than eight loads. Its buffer
+# or gate is copied, with every input on the same nets, and the copy takes the loads of the
+# eastern half, so that both halves keep their latency and a gate copy its enable.
 set clock_splits 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -46,16 +63,23 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] <= 8 || $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  if {[llength $loads] <= 8 || $driver eq ""} {
+    continue
+  }
+  set driver_master [[[$driver getInst] getMaster] getName]
+  if {![string match sg13g2_buf_* $driver_master] && $driver_master ne $clock_gate_cell} {
     continue
   }
   set buffer [$driver getInst]
-  set input_net [[$buffer findITerm A] getNet]
   set copy [odb::dbInst_create $block [$buffer getMaster] eco_clock_copy_$clock_splits]
   set copy_net [odb::dbNet_create $block eco_clock_copy_${clock_splits}_clk]
   $copy_net setSigType CLOCK
-  [$copy findITerm A] connect $input_net
-  [$copy findITerm X] connect $copy_net
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
   set by_x [lsort -real -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
   set east [lrange $by_x [expr {[llength $by_x] / 2}] end]
   set sum_x 0.0
@@ -80,7 +104,60 @@ puts "eco: $clock_splits clock nets split"
 # global routes in the database miss the diodes that the route stage added. The extracted
 # parasitics are read again over the estimates, so that untouched nets keep their real wires.
 estimate_parasitics -placement
-read_spef $build/8_route.spef
+read_corner_parasitics
+
+# Clock pins over the slew limit
+# Sign-off holds each register's clock pin to 150 ps at the typical corner. The timer gives a pin's
+# worst slew, which is the slow corner's; there the first round's worst clock pin read 0.31 ns
+# against 0.25 ns at typical. Sinks over 0.17 ns at slow get a buffer of their own beside them,
+# fed from their net, so that the long wire ends on the buffer's input. Timing repair below
+# then sees the added latency.
+set clock_pin_slew_limit 0.17
+set slow_sinks {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_pin_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: clock pin [get_full_name $pin] has no net in the database"
+  }
+  dict lappend slow_sinks [[$iterm getNet] getName] [list $pin $iterm $slew]
+}
+set clock_slew_buffers 0
+dict for {net_name sinks} $slow_sinks {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign $sink pin iterm slew
+    lassign [$iterm getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    puts "eco: clock pin [get_full_name $pin] at [format %.3f $slew] ns on $net_name"
+  }
+  # Built in the database like the copies above: inserted by the resizer, the buffer left the
+  # incremental global router without a segment at its pin (GRT-0703 in the first timing repair).
+  set driver_net [[lindex $sinks 0 1] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_slew_$clock_slew_buffers]
+  set new_net [odb::dbNet_create $block eco_clock_slew_${clock_slew_buffers}_clk]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $new_net
+  foreach sink $sinks {
+    set iterm [lindex $sink 1]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+  $buffer setPlacementStatus PLACED
+  incr clock_slew_buffers
+}
+puts "eco: $clock_slew_buffers clock buffers for [dict size $slow_sinks] nets with slow clock pins"
+if {$clock_slew_buffers > 0} {
+  estimate_parasitics -placement
+  read_corner_parasitics
+}
 
 # Design rules
 # As in placement, the case analysis on the test controls is lifted while repair_design runs,
@@ -166,7 +243,7 @@ proc buffer_drv_misses {misses round} {
   return $count
 }
 
-read_spef $build/8_route.spef
+read_corner_parasitics
 set drv_buffers 0
 for {set round 0} {$round < 2} {incr round} {
   set misses [drv_misses $reports/eco_drv_round$round.txt]
@@ -178,16 +255,20 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "eco: $drv_buffers buffers for design-rule misses"
 
-# Repair at both corners, in func and then in scan shift
+# Repair at the three corners, in func and then in scan shift
 set hold_margin 0.03
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # A setup margin covers the estimate on the nets that repair changes (the first ECO round,
 # without it, left one endpoint at -0.126 ns once extracted).
 set setup_margin 0.05
+# A second setup pass takes what the first left and what the hold buffers cost (on the first
+# database read with the sign-off command's wires, one endpoint stayed at -0.004 ns after the
+# first pass).
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilisation
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilisation
 set_case_analysis 1 [get_ports $test_control_ports]
-repair_timing -setup -max_utilization $repair_max_utilisation
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilisation
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
 set_case_analysis 0 [get_ports $test_control_ports]
 
@@ -233,7 +314,11 @@ dict for {name net} $changed_nets {
   }
 }
 puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
 
 # Detailed route of the changed nets, with fill and antennas as in the route stage
 unset_dont_use sg13g2_antennanp

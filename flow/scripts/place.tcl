@@ -14,6 +14,11 @@ open_stage $build/4_gplace.odb
 # and otherwise break the SRAM pins' 0.6 ns slew limit.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $test_control_ports]
+
+# A buffer at every port that switches, as sign-off's electrical check wants: ports meet no logic
+# directly. The clock ports are left to the tree. Case analysis is lifted here, so the test
+# controls get theirs too.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 repair_design -max_wire_length $repair_max_wire_length -max_utilization $repair_max_utilisation
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -max_utilization $repair_max_utilisation

@@ -140,7 +140,7 @@ floorplan check rejecting a database with a flipped ring. A clean run takes abou
 | `make cases` | regenerates the bench vectors with `python3 model/gen_cases.py` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
 | `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
-| `make eco` | extraction of the routed wires and the closure ECO on them |
+| `make eco` | the sign-off command's own extraction of the routed database (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
 | `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing |
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
