@@ -118,6 +118,31 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 92,880
      - 1.830
 
+   * - `route_2`_
+     - 5912d63
+     - detailed route
+     - 4
+     - -0.154 at global route
+     - -0.322
+     - +6.451
+     - -0.277 slow (2), -0.114 fast (2) at global route
+     - 0
+     - 0
+     - 84,370 placed
+     - 1.538 placed
+   * - `eco_2`_
+     - 5912d63
+     - ECO, final and GDS
+     - 4
+     - -0.701 (flow's extraction)
+     - -3.325
+     - +6.767
+     - -0.013 slow (1), -0.046 fast (2)
+     - 0
+     - 0
+     - 93,137
+     - 1.823
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -125,6 +150,8 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_1: route_1.rst
 .. _eco_1: eco_1.rst
 .. _signoff_1: signoff_1.rst
+.. _route_2: route_2.rst
+.. _eco_2: eco_2.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock

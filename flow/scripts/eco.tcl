@@ -36,6 +36,25 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Pins of each routed net, so that a net whose pins change while its cells stay (a pin swap, or
+# a buffer removed between two nets) is routed again too
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set routed_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
 remove_fillers
 
 # Global routing
@@ -288,7 +307,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net that touches a new, resized or moved cell
+# Wires of every net that touches a new, resized or moved cell, or whose pins changed
+# (the first run of this ECO on 5912d63 stopped in detailed routing with DRT-0206 on 16 nets
+# that pin swaps and buffer removal had rewired without moving a cell)
 set changed_nets {}
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -307,6 +328,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set rewired_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed_nets $name]} {
+    continue
+  }
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+    incr rewired_nets
+  }
+}
+puts "eco: $rewired_nets nets whose pins changed on unchanged cells"
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -29,8 +29,8 @@ reason from a report, a review finding or a failing test, named in its commit. T
 freeze, at ce737c3, went through the whole flow and the sign-off run below. The only RTL
 change since answers that run's failing gate-level tests (a record read beyond the readable
 bank's count reached the SRAM), and with it synthesis now ties every scan flop's enable to
-`scan_en` and keeps the RTL's state encodings. These changes have been synthesized, floorplanned
-and given a power grid (same die, core and taps), and have not been through layout yet.
+`scan_en` and keeps the RTL's state encodings. The frozen RTL has been through the whole flow
+([route_2](runs/route_2.rst), [eco_2](runs/eco_2.rst)) with the same die, core and taps.
 
 | quantity | value |
 |---|---|
