@@ -5,10 +5,11 @@ The plan was reviewed before design work, from the requirements and the plan alo
 specification carries every fix below. R1 to R13 are the findings of that review, and S1 to
 S6 are cases from a second review of the plan. Bench runs are named by their ``+test=``
 names, and sign-off checks by the check's name. Every bench run named below passes on the
-RTL of this commit. The sign-off checks that need a routed layout ran once, in the full run
-signoff_1 on the RTL of commit ce737c3. There ``gatesim`` passed ``mbist`` on the final
-netlist, and ``slack`` failed in every mode (the misses are in the pending file), so the rows
-that rest on ``slack`` are not covered yet. A case marked as covered by design has no run at
+RTL of this commit. The sign-off checks that need a routed layout ran in the full runs
+signoff_1 (RTL of commit ce737c3) and signoff_2 (the frozen RTL of commit 5912d63). In
+signoff_2 ``gatesim`` passed every bench run, ``mbist`` among them, on both netlists, and
+``slack`` failed in every mode (the misses are in the pending file), so the rows that rest on
+``slack`` are not covered yet. A case marked as covered by design has no run at
 all.
 
 .. list-table::

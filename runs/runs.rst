@@ -143,6 +143,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 93,137
      - 1.823
 
+   * - `signoff_2`_
+     - 5912d63
+     - full sign-off run
+     - 4
+     - -1.071 (sign-off's extraction)
+     - -11.31
+     - met
+     - -0.047 slow (1), -0.037 typical (1), -0.030 fast (2)
+     - 0
+     - running at this commit
+     - 93,137
+     - 1.823
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -152,6 +165,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _signoff_1: signoff_1.rst
 .. _route_2: route_2.rst
 .. _eco_2: eco_2.rst
+.. _signoff_2: signoff_2.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock

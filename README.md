@@ -10,17 +10,15 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of the first freeze, commit ce737c3](runs/route.png)
+![Routed layout of the RTL freeze, commit 5912d63 (record eco_2)](runs/route.png)
 
-The design is not signed off. The RTL of the first freeze (commit ce737c3) has been taken
-through the whole flow to a routed, ECO-repaired database and its GDS (flow of commit
-e2e9855, record [eco_1](runs/eco_1.rst)), and the sign-off command has been run on it with
-every check in every mode and corner ([signoff_1](runs/signoff_1.rst)). Every check but
-`drc` finished. The `drc` check had run for about 1.5 hours, with its finished decks
-(extra1, extra2, extra3, extra5, the kit's well deck and the tiled front-end deck) clean and extra0, extra4 and the
-tiled back-end deck still running, when the session ended, so the run has no verdict and wrote
-no `runs/signoff.csv`. Every miss of the finished checks is listed in
-`signoff/pending` with its figure and cause.
+The design is not signed off. The frozen RTL (commit 5912d63) has been taken through the whole
+flow to a routed, ECO-repaired database and its GDS ([route_2](runs/route_2.rst),
+[eco_2](runs/eco_2.rst)), and the sign-off command has run on it with every check in every
+mode and corner ([signoff_2](runs/signoff_2.rst)). Every check but `drc` has finished; `drc` was still running when
+this commit was made, so the run has no verdict here yet. Every miss of the finished checks is
+in `signoff/pending` with its figure and cause. The `rtl` check failed without a row in that
+file when the run started, so the verdict can only be FAIL.
 
 ## RTL freeze
 
@@ -53,74 +51,70 @@ five sixths of the die width (um from the die's lower-left corner):
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the sign-off run signoff_1 on the RTL of
-the first freeze (ce737c3) with the flow of commit e2e9855. Bench, coverage and mutant
-figures are of the same run.
+Unless a row says otherwise, the figures come from the sign-off run signoff_2 on the frozen
+RTL (5912d63) with the flow of commit f466434, and the own checks from `make own-checks` on
+the same final database during that run.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | setup -0.411 ns on 13 endpoints (func and mbist); +0.081 ns at the flow's nominal extraction | `slack`, [eco_1](runs/eco_1.rst) |
-| hold at every corner | 50 ps uncertainty | -0.273 ns slow (91 endpoints), -0.069 ns typical (14), -0.100 ns fast (20) | `slack` |
-| reset bypass in shift | 8 ns | recovery -0.301 ns on 28 endpoints | `slack` |
-| hclk | 20 ns, setup uncertainty 0.6 ns | no miss; +7.243 ns at the flow's extraction | `slack`, eco_1 |
-| electrical rules | Liberty's and the SDC's limits, a buffer at every port | 42 slew and 11 load pins over at the slow corner, 78 ports without a buffer | `electrical` |
-| clock tree | sharp edges, port registers near the mean | one leaf net of 16 pins at 248 ps against 150 ps (typical); port skew met | `clocks` |
-| macro clock lead | about 1.0 ns at the slow corner | 1.132 ns on average | `make signoff` (own check) |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | setup -1.071 ns on 37 endpoints (func and mbist); -0.701 ns at the flow's nominal extraction | `slack`, [eco_2](runs/eco_2.rst) |
+| hold at every corner | 50 ps uncertainty | -0.047 ns slow, -0.037 ns typical, -0.030 ns fast, on one or two endpoints (one scan-input path) | `slack` |
+| reset bypass in shift | 8 ns | met (recovery in shift passes) | `slack` |
+| hclk | 20 ns, setup uncertainty 0.6 ns | no miss; +6.767 ns at the flow's extraction | `slack`, eco_2 |
+| electrical rules | Liberty's and the SDC's limits, a buffer at every port | two SRAM inputs at 0.605 ns against 0.595 ns of slew, one SRAM output at 65.9 fF against 64 fF (slow); every port buffered | `electrical` |
+| clock tree | sharp edges, port registers near the mean | 7 clock pins at up to 186 ps against 150 ps (typical); 2 of 134 port registers 0.525 ns from the mean against 0.5 ns (slow) | `clocks` |
+| macro clock lead | about 1.0 ns at the slow corner | 1.121 ns on average | own check |
 | modes | func, shift, mbist closed | all three timed at three corners; none closed | `slack` |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 32,000 instances, ceiling 64,000 | 64,710 logic cells (missed; `size` passes at the locked limit) | `size` |
-| utilization | 53% at the start, die twice as wide as tall | 52.98% at the floorplan, 59.68% routed, die 3,311.28 x 1,655.64 um | floorplan report, own check |
-| static IR drop | 1.6% per rail at full load | 0.49% on VDD, 0.46% on VSS | `ir` |
-| idle power | at most 15% of full load | 11.7% (7.439 of 63.543 mW) | own check in `make signoff` |
-| two carriers | at most 40% of full load | 53.1% (33.753 mW, missed) | same |
-| clock gating | at least 90% of flops | 98.2% | same |
-| gate-level simulation | every bench run on both netlists | final netlist 10 of 12 runs (`ahb` and `frames` fail), synthesized netlist none | `gatesim` |
-| equivalence | final netlist equal to the synthesized one and the RTL | failed on open SCE pins and unpaired registers | `equiv`, `rtl` |
-| DRC and LVS | clean | LVS clean (11 of 11 items); DRC not finished (six decks finished clean, three still running) | `drc`, `lvs` |
-| bench coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `coverage` |
-| mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control | `mutants` |
+| size | about 32,000 instances, ceiling 64,000 | 64,874 logic cells (missed; `size` passes at the locked limit) | `size` |
+| utilization | 53% at the start, die twice as wide as tall | 52.91% at the floorplan, 59.54% routed, die 3,311.28 x 1,655.64 um | floorplan report, own check |
+| static IR drop | 1.6% per rail at full load | 0.47% on VDD, 0.45% on VSS | `ir` |
+| idle power | at most 15% of full load | 11.2% (6.879 of 61.492 mW) | own check |
+| two carriers | at most 40% of full load | 52.1% (32.054 mW, missed) | same |
+| clock gating | at least 90% of flops | 98.3% | same |
+| gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
+| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL, failed on the final netlist (354 registers unpaired) and passed before the ECO | `equiv`, `rtl` |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC still running in signoff_2 at this commit | `drc`, `lvs` |
+| bench coverage | 90% of lines and branches | passed (98.8% of lines and 97.2% of branches in signoff_1; the signoff_2 figures are in its report) | `coverage` |
+| mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control caught | `mutants` |
 
 ## Closed and open
 
 Closed: the specification and its review table, the bit-exact reference model with its
 vectors, the whole RTL at full size, the self-checking testbench with coverage and mutants
 above their bars, the constraints for the three modes, the flow from synthesis through
-placement, clock tree, global and detailed route, the closure ECO, GDS and hand-off views,
-and CI. In signoff_1 the layout checks placement, macros, grid, routing, antenna, power,
-ir and lvs pass, as do the timing checks corners, parasitics, sdc, constrained and exceptions,
-and the logic checks size, structure and crossings.
+placement (with port buffers), clock tree, global and detailed route, the closure ECO from the
+sign-off command's own extraction, GDS and hand-off views, and CI. In signoff_2 the checks
+lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
+placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, sdc,
+constrained and exceptions pass.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing at the sign-off command's extraction: setup -0.411 ns on 13 endpoints, hold misses
-  at every corner (worst -0.273 ns on 91 endpoints at the slow corner), recovery through the
-  reset bypass in shift, 42 slew and 11 load pins over their limits and one clock leaf over
-  its slew limit at the typical corner. The ECO judged the routed wires by the flow's own
-  extraction at nominal RC, which the sign-off command scales by 1.12 for the slow corner.
-  The next ECO round should read the sign-off command's parasitics for each corner.
-- 78 ports reach logic with no buffer. The flow inserts no port buffers yet.
-- The synthesized netlist left every scan flop's SCE pin open, which failed `gatesim` on that
-  netlist and `equiv`, and state-machine recoding and register merging in synthesis failed
-  `rtl`. Commit 5912d63 ties SCE in synthesis and keeps the state encodings. In a trial
-  comparison of that synthesis, 34 registers that synthesis ties off as constants still had
-  no RTL partner.
-- A design fault: a low-word read of a record beyond the readable bank's count read the
-  SRAM instead of returning 0 (`gatesim` tests `ahb` and `frames` on the final netlist, from
-  random starts). The RTL bench missed it because its SRAMs start at zero. Commit 9b91fa3
-  adds a bench check that fails on that RTL, and 5912d63 fixes the RTL (bench 16 of 16,
-  coverage 98.78% of lines and 97.23% of branches, mutants 26 of 30 and 15 of 20, in a
-  `--only bench,coverage,mutants` run on 5912d63). Neither fix has been through layout.
-- Two-carrier power is 53.1% of full load against 40% (own check). Idle passes at 11.7%.
+- Verdict: signoff_2 has none yet at this commit (its `drc` check was still running); it can only be FAIL, since `rtl` failed unlisted.
+- Timing at the sign-off command's extraction: setup -1.071 ns on 37 endpoints at the slow
+  corner, all on paths into ring 7 from `ring7_wb_valid_reg` through placement's weak fanout
+  buffers; one or two hold endpoints at every corner (at most -0.047 ns); two SRAM input slews
+  and one SRAM output load just over their limits; 7 clock pins over 150 ps at typical; two
+  port registers 0.525 ns from the clock mean. The ECO now repairs against the sign-off
+  command's parasitics, but its own figures (+0.052 ns setup, +0.030 ns hold) do not hold
+  once the changed nets are routed. A second ECO round on the routed result, reading its new
+  extraction, is the next step ([eco_2](runs/eco_2.rst)).
+- `rtl` fails on the ECO'd netlist only: 354 RTL registers get no partner, though the same
+  check passes on the routed netlist before the ECO and `equiv` proves the final netlist equal
+  to the synthesized one. The cause is not found ([signoff_2](runs/signoff_2.rst)). It was not
+  in the pending list when signoff_2 started, so that run's verdict is FAIL.
+- Two-carrier power is 52.1% of full load against 40% (own check). Idle passes at 11.2%.
   Closing it needs RTL changes, such as gating the estimator by queue activity and the front
   end by carrier ([power_cts_2](runs/power_cts_2.rst) splits the power by root gate).
-- 64,710 logic cells against about 32,000 planned (the locked limit lets the size check pass).
-- The `drc` check did not finish (see above), so DRC of the GDS is unknown and the run has
-  no verdict. The next run should start early in a session, since the decks take over 1.5
-  hours on this machine.
-- The sign-off record check has no `runs/signoff.csv` yet, because only a finished run with
-  `--record` writes it.
+- 64,874 logic cells against about 32,000 planned (the locked limit lets the size check pass;
+  the project's own row `cells` says that the limit misstates the requirements).
+- The rtl check rests 286 of its 46,429 compare points on 20,000 random cycles rather than a
+  proof (its note), and mutants leave 4 of 30 (all) and 5 of 20 (control) survivors, each
+  listed in the run's log; the survivors have no better test yet.
+- Design-review rows that rest on `slack` are not covered while `slack` fails.
 
 ## Building and testing
 
