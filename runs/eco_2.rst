@@ -62,3 +62,14 @@ the nets that it changes by placement estimates, and the routed wires of those n
 longer. One more round that reads the sign-off
 command's extraction of this database would see them; it was not run, since the sign-off run
 had to start in this session.
+
+A trial second round (not kept): the same ECO on this round's routed result, with the sign-off
+command's extraction of it, read exactly sign-off's figures before repair (setup -1.071 ns on
+37 endpoints, hold -0.047 ns on one), so the ECO now judges what sign-off judges. It stopped
+at its clock-slew step, because the buffer names of the first round were taken
+(``eco_clock_slew_0`` and on); names need a round number before the ECO can run twice. It
+also showed that the clock-slew buffers of the first round made those pins worse: each net's
+slow sinks lie far apart (one leaf net of the tree reaches ``u_est.fin_coarse`` registers near
+x = 740 um and ``res_carrier`` registers near x = 1,880 um), so one buffer at their centroid
+drove about 570 um of wire to each group, and its pins read 0.26 ns at slow against 0.19 ns
+before. The step should buffer each spatial cluster of slow sinks on its own.

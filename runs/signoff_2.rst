@@ -96,6 +96,8 @@ that it reports (``marked_time[64]``, twelve levels of logic back to registers) 
 124 cells in both (compared by a throw-away script, not kept). What in the ECO's changes
 defeats the check's pairing is not found yet. The item is listed in ``signoff/pending`` since
 this run; it was not listed when the run started, and that alone makes the verdict FAIL.
+Run alone once more after the rows were added (``--only rtl``), the check read OPEN: its three
+failing items are the three rows.
 
 Own checks
 ----------

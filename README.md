@@ -101,7 +101,9 @@ Open, each with its figure in `signoff/pending`:
   port registers 0.525 ns from the clock mean. The ECO now repairs against the sign-off
   command's parasitics, but its own figures (+0.052 ns setup, +0.030 ns hold) do not hold
   once the changed nets are routed. A second ECO round on the routed result, reading its new
-  extraction, is the next step ([eco_2](runs/eco_2.rst)).
+  extraction, is the next step; the ECO's clock-slew buffers need one buffer per cluster of
+  slow sinks, since one buffer at the centroid of sinks 1.1 mm apart made those pins worse, and
+  round-numbered names to run twice ([eco_2](runs/eco_2.rst)).
 - `rtl` fails on the ECO'd netlist only: 354 RTL registers get no partner, though the same
   check passes on the routed netlist before the ECO and `equiv` proves the final netlist equal
   to the synthesized one. The cause is not found ([signoff_2](runs/signoff_2.rst)). It was not
