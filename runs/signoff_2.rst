@@ -4,7 +4,10 @@ Full sign-off run on the RTL freeze 5912d63
 ``make signoff SIGNOFF_FLAGS=--record``, which ran ``signoff run signoff/sukkur_bde.toml -j 10
 --out build/signoff/sukkur_bde --record`` on the routed and ECO-repaired GDS of record eco_2
 (RTL of commit 5912d63, flow of commit f466434), with every check in the modes func, shift and
-mbist at the slow, typical and fast corners. The run started at 00:18. Every check but ``drc`` had finished 29 minutes in; ``drc`` was still running when this record was written.
+mbist at the slow, typical and fast corners. The run started at 00:18. Every check but ``drc`` had finished 29 minutes in. At 02:43, 8 of the ``drc`` check's 9
+decks (extra1 to extra5, the kit's well deck and the tiled front-end and back-end decks) had
+finished with no violation, and extra0 was still running, single-threaded, after more than
+two hours.
 
 Before it, a run of slack, clocks, electrical, crossings and structure alone on the same GDS
 (``--only``, 18 minutes) gave the figures of the timing, electrical and clock rows in
@@ -59,7 +62,7 @@ in that run, because a trial of it on the netlist after global routing had passe
      - 11 of 11 items (the SRAMs as the kit's black boxes)
    * - drc
      - running at this record
-     - extra1 and extra2 decks finished by 01:20
+     - 8 of 9 decks finished clean by 02:43; extra0 still running
    * - corners, parasitics, sdc, constrained, exceptions
      - passed
      - -

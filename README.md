@@ -16,7 +16,8 @@ The design is not signed off. The frozen RTL (commit 5912d63) has been taken thr
 flow to a routed, ECO-repaired database and its GDS ([route_2](runs/route_2.rst),
 [eco_2](runs/eco_2.rst)), and the sign-off command has run on it with every check in every
 mode and corner ([signoff_2](runs/signoff_2.rst)). Every check but `drc` has finished; `drc` was still running when
-this commit was made, so the run has no verdict here yet. Every miss of the finished checks is
+this commit was made (8 of its 9 decks finished with no violation, the extra0 deck still
+running after more than two hours), so the run has no verdict here yet. Every miss of the finished checks is
 in `signoff/pending` with its figure and cause. The `rtl` check failed without a row in that
 file when the run started, so the verdict can only be FAIL.
 
@@ -76,7 +77,7 @@ the same final database during that run.
 | clock gating | at least 90% of flops | 98.3% | same |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL, failed on the final netlist (354 registers unpaired) and passed before the ECO | `equiv`, `rtl` |
-| DRC and LVS | clean | LVS clean (11 of 11 items); DRC still running in signoff_2 at this commit | `drc`, `lvs` |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC running in signoff_2 at this commit: 8 of its 9 decks finished clean, extra0 still running | `drc`, `lvs` |
 | bench coverage | 90% of lines and branches | passed (98.8% of lines and 97.2% of branches in signoff_1; the signoff_2 figures are in its report) | `coverage` |
 | mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control caught | `mutants` |
 
