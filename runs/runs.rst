@@ -152,7 +152,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - met
      - -0.047 slow (1), -0.037 typical (1), -0.030 fast (2)
      - 0
-     - running at this commit
+     - 0
      - 93,137
      - 1.823
 

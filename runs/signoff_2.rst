@@ -4,10 +4,17 @@ Full sign-off run on the RTL freeze 5912d63
 ``make signoff SIGNOFF_FLAGS=--record``, which ran ``signoff run signoff/sukkur_bde.toml -j 10
 --out build/signoff/sukkur_bde --record`` on the routed and ECO-repaired GDS of record eco_2
 (RTL of commit 5912d63, flow of commit f466434), with every check in the modes func, shift and
-mbist at the slow, typical and fast corners. The run started at 00:18. Every check but ``drc`` had finished 29 minutes in. At 02:43, 8 of the ``drc`` check's 9
-decks (extra1 to extra5, the kit's well deck and the tiled front-end and back-end decks) had
-finished with no violation, and extra0 was still running, single-threaded, after more than
-two hours.
+mbist at the slow, typical and fast corners. The run started at 00:18 and ended at 03:13
+(9,831 s): every check but ``drc`` had finished 29 minutes in, and ``drc`` took 9,815 s, most
+of it in the kit's main deck (extra0), which runs flat and single-threaded. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sukkur_bde (not signed off): 25 passed; failed: rtl; open: slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``--record`` wrote ``runs/signoff.csv`` (17 figures; the file is the sign-off command's output
+and is committed as written).
 
 Before it, a run of slack, clocks, electrical, crossings and structure alone on the same GDS
 (``--only``, 18 minutes) gave the figures of the timing, electrical and clock rows in
@@ -25,7 +32,7 @@ in that run, because a trial of it on the netlist after global routing had passe
      - 16 of 16 bench runs
    * - coverage
      - passed
-     - 3 of 3 items
+     - 98.78% of lines, 97.23% of branches
    * - mutants
      - passed
      - 26 of 30 of all, 15 of 20 of control caught
@@ -34,7 +41,7 @@ in that run, because a trial of it on the netlist after global routing had passe
      - 24 of 24 items: every bench run on the synthesized and the final netlist
    * - size
      - passed
-     - 2 of 2 items, at the locked limit
+     - 64,874 logic cells against 96,000 at the locked limit; 14,063 registers
    * - equiv
      - passed
      - 6 of 6 items, final netlist against the synthesized one
@@ -61,8 +68,8 @@ in that run, because a trial of it on the netlist after global routing had passe
      - passed
      - 11 of 11 items (the SRAMs as the kit's black boxes)
    * - drc
-     - running at this record
-     - 8 of 9 decks finished clean by 02:43; extra0 still running
+     - passed
+     - 862 KLayout rules in 9 decks, no violation; density not checked, SRAMs as the kit's black boxes
    * - corners, parasitics, sdc, constrained, exceptions
      - passed
      - -
@@ -78,9 +85,13 @@ in that run, because a trial of it on the netlist after global routing had passe
      - open (listed)
      - two SRAM inputs at 0.605 ns of slew against 0.595 ns, one SRAM output at 65.9 fF against
        64 fF (slow); every port has its buffer
-   * - frozen, rebuilt
+   * - goals
+     - passed
+     - burst_cycles 97, record_lead_cycles 803, delay_cycles 3,840
+   * - frozen, rebuilt, levels, faults, record
      - not applicable
-     - nothing frozen, no rebuilt view listed
+     - nothing frozen or rebuilt, no hardened block, no fault listed; the record had no earlier
+       file to compare with
 
 The rtl check
 -------------

@@ -15,21 +15,23 @@ two single-port 256x64 record banks.
 The design is not signed off. The frozen RTL (commit 5912d63) has been taken through the whole
 flow to a routed, ECO-repaired database and its GDS ([route_2](runs/route_2.rst),
 [eco_2](runs/eco_2.rst)), and the sign-off command has run on it with every check in every
-mode and corner ([signoff_2](runs/signoff_2.rst)). Every check but `drc` has finished; `drc` was still running when
-this commit was made (8 of its 9 decks finished with no violation, the extra0 deck still
-running after more than two hours), so the run has no verdict here yet. Every miss of the finished checks is
-in `signoff/pending` with its figure and cause. The `rtl` check failed without a row in that
-file when the run started, so the verdict can only be FAIL.
+mode and corner ([signoff_2](runs/signoff_2.rst)). Its verdict is SIGNOFF FAIL: 25 checks
+pass, `drc` among them (862 rules, no violation; density not checked), `slack`, `clocks` and
+`electrical` are open with every miss listed in `signoff/pending`, and `rtl` failed without a
+row in that file when the run started. The rows for `rtl` were added afterwards, and a run of
+`rtl` alone then read OPEN, so every miss that the run found is now listed. The figures below
+are from that run, on commit f466434's flow.
 
 ## RTL freeze
 
 The RTL is frozen at commit 5912d63 with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
-freeze, at ce737c3, went through the whole flow and the sign-off run below. The only RTL
+freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst). The only RTL
 change since answers that run's failing gate-level tests (a record read beyond the readable
 bank's count reached the SRAM), and with it synthesis now ties every scan flop's enable to
 `scan_en` and keeps the RTL's state encodings. The frozen RTL has been through the whole flow
-([route_2](runs/route_2.rst), [eco_2](runs/eco_2.rst)) with the same die, core and taps.
+([route_2](runs/route_2.rst), [eco_2](runs/eco_2.rst)) and the sign-off run signoff_2 with the same die,
+core and taps.
 
 | quantity | value |
 |---|---|
@@ -77,8 +79,8 @@ the same final database during that run.
 | clock gating | at least 90% of flops | 98.3% | same |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL, failed on the final netlist (354 registers unpaired) and passed before the ECO | `equiv`, `rtl` |
-| DRC and LVS | clean | LVS clean (11 of 11 items); DRC running in signoff_2 at this commit: 8 of its 9 decks finished clean, extra0 still running | `drc`, `lvs` |
-| bench coverage | 90% of lines and branches | passed (98.8% of lines and 97.2% of branches in signoff_1; the signoff_2 figures are in its report) | `coverage` |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 9 decks, 2 h 44 min; density not checked; SRAMs as the kit's black boxes) | `drc`, `lvs` |
+| bench coverage | 90% of lines and branches | 98.78% of lines, 97.23% of branches | `coverage` |
 | mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control caught | `mutants` |
 
 ## Closed and open
@@ -90,11 +92,14 @@ placement (with port buffers), clock tree, global and detailed route, the closur
 sign-off command's own extraction, GDS and hand-off views, and CI. In signoff_2 the checks
 lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
 placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, sdc,
-constrained and exceptions pass.
+constrained, exceptions, drc and goals pass.
 
 Open, each with its figure in `signoff/pending`:
 
-- Verdict: signoff_2 has none yet at this commit (its `drc` check was still running); it can only be FAIL, since `rtl` failed unlisted.
+- Verdict: signoff_2 is SIGNOFF FAIL, only because `rtl` failed with no row in the pending list
+  when the run started (the pre-run that gave the other rows did not include `rtl`). With the
+  rows now in the file, the next full run reads OPEN unless something else changes.
+- `drc` does not check density (its note), and checks the SRAMs only as the kit's black boxes.
 - Timing at the sign-off command's extraction: setup -1.071 ns on 37 endpoints at the slow
   corner, all on paths into ring 7 from `ring7_wb_valid_reg` through placement's weak fanout
   buffers; one or two hold endpoints at every corner (at most -0.047 ns); two SRAM input slews
@@ -142,7 +147,7 @@ floorplan check rejecting a database with a flipped ring. A clean run takes abou
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
 | `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On this machine the flow takes about 3.3 hours and the sign-off run 2.7 hours, its `drc` check most of that |
 | `make ci` | the landing checks above |
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
