@@ -116,7 +116,9 @@ failing items are the three rows.
 Own checks
 ----------
 
-``make own-checks`` on the same final database and its flow extraction: reset (298 output
+``make own-checks``, run by hand on the same final database and its flow extraction while
+the sign-off run was in its ``drc`` check (``make signoff`` went on to run them again after
+the sign-off run, and was stopped during that repeat to land, before its views): reset (298 output
 samples, none unknown, on the RTL and on the final netlist), clock gating (98.3% of 14,063
 flops behind a gate), scan shift (8 chains traced and shifted at 20 MHz), utilization (59.54%,
 band 52 to 65) and insertion (macro clock pins ahead of the registers by 1.121 ns on average)
