@@ -29,6 +29,15 @@ its index among the carrier's accepted samples), every record field except the l
 whether the record is late. The bench measures the real lead from the east stream and checks
 the lead and the late flag against it. Records are matched to bursts by carrier, in order.
 
+The model does not give the order in which the estimator serves bursts of different
+carriers, but the specification bounds it. Of two bursts waiting in the queue, the one with
+the older marked sample enters stage 1 first, and its record leaves first. The bench takes a
+burst as waiting from 32 cycles after its window's last sample (14 cycles into the queue and
+two sweeps of the entries), and a burst as entering stage 1 no earlier than its record's exit
+less the 360-cycle latency budget. A record that leaves before the record of an older burst
+that was waiting by then fails the run. Each vector run prints the number of pairs of records
+of different carriers that this rule bounds.
+
 Some outcomes depend on cycle timing inside the block that the model does not follow. The
 generator builds every run so that the outcome does not depend on it, and stops with an
 error when a run breaks one of these rules:
@@ -281,7 +290,8 @@ stimulus.
        end while its request, the youngest of the eight, is queued, and carriers 4, 6 and 5
        pause for 160, 500 and 4,200 cycles inside their windows after the unique word (the
        last one late). Carrier 2 is enabled again while it drains and bursts with the
-       others in a last round. ``LATE_COUNT`` 10.
+       others in a last round. ``LATE_COUNT`` 10, and also read after the lone record (1)
+       and after the eight (9).
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.

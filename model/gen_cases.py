@@ -220,6 +220,7 @@ class Case:
             self.apply_settings(result, records, estimate)
         last_record = max([exit_bound(r) for r in records] + [0])
         self.final_reads(len(west), last_record, result, records)
+        self.late_count_reads(records)
         self.resolve_banks(west, records)
 
         self.host.sort(key=lambda h: h["time"])
@@ -288,6 +289,22 @@ class Case:
         for bank in (0, 1):
             self.read(time, BANK_STAT[bank], None, 0xC0FF01FF)
             time += HOST_SPACING
+
+    def late_count_reads(self, records):
+        """LATE_COUNT read between late records, wherever no late record can leave during the access."""
+        late = sorted((r for r in records if r["late"]), key=lambda r: r["end_cycle"])
+        for count in range(1, len(late)):
+            time = max(exit_bound(r) for r in late[:count]) + TICK_MARGIN
+            last = late[count]["end_cycle"] - bde.GUARD_CYCLES - TICK_MARGIN
+            moved = True
+            while moved:
+                moved = False
+                for h in self.host:
+                    if abs(h["time"] - time) < HOST_SPACING:
+                        time = h["time"] + HOST_SPACING
+                        moved = True
+            if time <= last:
+                self.read(time, LATE_COUNT, count, 0xFFFF)
 
     def resolve_banks(self, west, records):
         banks = bde.RecordBanks()
@@ -965,7 +982,8 @@ def corners():
         % (LATE_RATE_MSYM, LATE_MARGIN),
         "deadline, and the eight records queue behind each other and leave at ages beyond 4,096,",
         "where a 12-bit time stamp would wrap. Every late record is flagged in records.hex, and",
-        "meta word 5 and LATE_COUNT give their number.",
+        "meta word 5 and LATE_COUNT give their number. LATE_COUNT is also read after the lone",
+        "record and after the eight, at times when no late record can leave during the read.",
         "At %.1f Msym/s all carriers burst together again, carrier %d some samples later, so its"
         % (channel.NOMINAL_RATE_MSYM, QUEUED_CARRIER),
         "request is the youngest of eight. Carrier %d is disabled %d cycles after its window's end,"
