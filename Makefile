@@ -40,7 +40,9 @@ GRT_KEY := $(call key,$(CTS_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/grt.tcl 
 ROUTE_KEY := $(call key,$(GRT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/route.tcl)
 EXTRACT_KEY := $(call key,$(ROUTE_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
 ECO_KEY := $(call key,$(EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
-FINAL_KEY := $(call key,$(ECO_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+EXTRACT2_KEY := $(call key,$(ECO_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
+ECO2_KEY := $(call key,$(EXTRACT2_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FINAL_KEY := $(call key,$(ECO2_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 
 SYNTH_STAMP := $(STAMPS)/1_synth.$(SYNTH_KEY)
@@ -54,6 +56,8 @@ GRT_STAMP := $(STAMPS)/7_grt.$(GRT_KEY)
 ROUTE_STAMP := $(STAMPS)/8_route.$(ROUTE_KEY)
 EXTRACT_STAMP := $(STAMPS)/8_extract.$(EXTRACT_KEY)
 ECO_STAMP := $(STAMPS)/8_eco.$(ECO_KEY)
+EXTRACT2_STAMP := $(STAMPS)/8_extract2.$(EXTRACT2_KEY)
+ECO2_STAMP := $(STAMPS)/8_eco2.$(ECO2_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 
@@ -80,7 +84,7 @@ image: $(IMAGE_STAMP)
 cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
-eco: $(ECO_STAMP)
+eco: $(ECO2_STAMP)
 final: $(FINAL_STAMP) $(GDS_STAMP)
 gds: $(GDS_STAMP)
 
@@ -112,14 +116,21 @@ $(GRT_STAMP): | $(CTS_STAMP)
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call run_stage,8_route,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl)
 
-# Closure ECO on the routed database, from the wires as the sign-off command extracts them
+# Closure ECO on the routed database, from the wires as the sign-off command extracts them, in
+# two rounds: the second repairs what the first's rerouted nets left, from their real wires
 $(EXTRACT_STAMP): | $(ROUTE_STAMP)
-	$(call run_stage,8_extract,$(FLOW_DIR)/scripts/parasitics.sh)
+	$(call run_stage,8_extract,$(FLOW_DIR)/scripts/parasitics.sh 1)
 
 $(ECO_STAMP): | $(EXTRACT_STAMP)
-	$(call run_stage,8_eco,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
+	$(call run_stage,8_eco,env ECO_ROUND=1 $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
 
-$(FINAL_STAMP): | $(ECO_STAMP)
+$(EXTRACT2_STAMP): | $(ECO_STAMP)
+	$(call run_stage,8_extract2,$(FLOW_DIR)/scripts/parasitics.sh 2)
+
+$(ECO2_STAMP): | $(EXTRACT2_STAMP)
+	$(call run_stage,8_eco2,env ECO_ROUND=2 $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
+
+$(FINAL_STAMP): | $(ECO2_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 $(GDS_STAMP): | $(FINAL_STAMP)

@@ -8,7 +8,32 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set timing_corners {slow typical fast}
 set ::clock_tree_built 1
-open_stage $build/8_route.odb
+
+# Rounds
+# Round 1 repairs the routed database (8_route) from its extraction in eco_parasitics. Round 2
+# repairs round 1's result (8_eco) from eco2_parasitics: round 1 repairs new and rerouted nets
+# from placement estimates, and once routed, some of them came out slower (eco_2: a new
+# sg13g2_buf_1 fanout buffer drove 0.23 pF) or with loads that round 1 never saw. Each round's
+# cells and nets carry its own prefix, so that no name is taken twice.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch -- $eco_round {
+  1 {
+    set eco_input 8_route
+    set eco_output 8_eco
+    set eco_parasitics $build/eco_parasitics/parasitics
+    set prefix eco
+  }
+  2 {
+    set eco_input 8_eco
+    set eco_output 8_eco2
+    set eco_parasitics $build/eco2_parasitics/parasitics
+    set prefix eco2
+  }
+  default {
+    error "eco: unknown round $eco_round"
+  }
+}
+open_stage $build/$eco_input.odb
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
@@ -17,9 +42,9 @@ set block [ord::get_db_block]
 # nominal extraction read the first round's slow-corner setup 0.5 ns and hold 0.2 ns better than
 # sign-off did, and hid the slew misses on the test_mode net and the SRAM output loads.
 proc read_corner_parasitics {} {
-  global timing_corners corner_names build
+  global timing_corners corner_names eco_parasitics
   foreach role $timing_corners {
-    set spef $build/eco_parasitics/parasitics/[dict get $corner_names $role].spef
+    set spef $eco_parasitics/[dict get $corner_names $role].spef
     if {![file exists $spef]} {
       error "eco: no parasitics for the $role corner ($spef)"
     }
@@ -27,8 +52,8 @@ proc read_corner_parasitics {} {
   }
 }
 read_corner_parasitics
-report_corner_slack $reports/eco_slack_before.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv_before.txt
+report_corner_slack $reports/${prefix}_slack_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}_drv_before.txt
 
 # Cells as routed
 set routed {}
@@ -90,8 +115,8 @@ foreach net [$block getNets] {
     continue
   }
   set buffer [$driver getInst]
-  set copy [odb::dbInst_create $block [$buffer getMaster] eco_clock_copy_$clock_splits]
-  set copy_net [odb::dbNet_create $block eco_clock_copy_${clock_splits}_clk]
+  set copy [odb::dbInst_create $block [$buffer getMaster] ${prefix}_clock_copy_$clock_splits]
+  set copy_net [odb::dbNet_create $block ${prefix}_clock_copy_${clock_splits}_clk]
   $copy_net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -122,16 +147,26 @@ puts "eco: $clock_splits clock nets split"
 # Repair needs an estimator source for the nets that it changes. It is placement, since the
 # global routes in the database miss the diodes that the route stage added. The extracted
 # parasitics are read again over the estimates, so that untouched nets keep their real wires.
+# The platform's signal wire capacitance is raised by 12%: on the database of a trial second
+# round, placement estimates of 1,992 nets read a median 0.89 of their extracted wire load at
+# the slow corner.
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * 1.12}]
 estimate_parasitics -placement
 read_corner_parasitics
 
 # Clock pins over the slew limit
 # Sign-off holds each register's clock pin to 150 ps at the typical corner. The timer gives a pin's
 # worst slew, which is the slow corner's; there the first round's worst clock pin read 0.31 ns
-# against 0.25 ns at typical. Sinks over 0.17 ns at slow get a buffer of their own beside them,
-# fed from their net, so that the long wire ends on the buffer's input. Timing repair below
-# then sees the added latency.
+# against 0.25 ns at typical. Sinks over 0.17 ns at slow get a buffer beside them, fed from their
+# net, so that the long wire ends on the buffer's input. Timing repair below then sees the added
+# latency.
+# Sinks are grouped by place first, each group within clock_sink_radius of its first sink: in
+# eco_2 one buffer for all slow sinks of a net stood between two groups 1.1 mm apart, and its
+# six pins read 0.26 ns at slow. Where the slow net is driven by an earlier round's clock-slew
+# buffer, that buffer moves to its first group and copies of it on its input net take the other
+# groups, so that no second buffer stage is added.
 set clock_pin_slew_limit 0.17
+set clock_sink_radius [ord::microns_to_dbu 100]
 set slow_sinks {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
@@ -144,36 +179,202 @@ foreach pin [all_registers -clock_pins] {
   }
   dict lappend slow_sinks [[$iterm getNet] getName] [list $pin $iterm $slew]
 }
-set clock_slew_buffers 0
-dict for {net_name sinks} $slow_sinks {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach sink $sinks {
-    lassign $sink pin iterm slew
+
+# Groups of load pins by place: a pin joins the first group whose first pin lies within the
+# radius (Manhattan), else it starts a group. Each group is {x y iterms}, with x and y its centre.
+proc group_by_place {iterms radius} {
+  set groups {}
+  foreach iterm $iterms {
     lassign [$iterm getAvgXY] - x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    puts "eco: clock pin [get_full_name $pin] at [format %.3f $slew] ns on $net_name"
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] x0 y0 members
+      if {abs($x - $x0) + abs($y - $y0) <= $radius} {
+        lset groups $i [list $x0 $y0 [linsert $members end $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
   }
-  # Built in the database like the copies above: inserted by the resizer, the buffer left the
-  # incremental global router without a segment at its pin (GRT-0703 in the first timing repair).
-  set driver_net [[lindex $sinks 0 1] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_slew_$clock_slew_buffers]
-  set new_net [odb::dbNet_create $block eco_clock_slew_${clock_slew_buffers}_clk]
+  set centred {}
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend centred [list [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}] $members]
+  }
+  return $centred
+}
+
+# A clock buffer built in the database like the copies above: inserted by the resizer, the buffer
+# left the incremental global router without a segment at its pin (GRT-0703 in the first timing
+# repair). It takes the given loads off their net.
+set clock_slew_buffers 0
+proc clock_slew_buffer {master input_net loads x y} {
+  global block prefix clock_slew_buffers
+  set buffer [odb::dbInst_create $block $master ${prefix}_clock_slew_$clock_slew_buffers]
+  set new_net [odb::dbNet_create $block ${prefix}_clock_slew_${clock_slew_buffers}_clk]
   $new_net setSigType CLOCK
-  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm A] connect $input_net
   [$buffer findITerm X] connect $new_net
-  foreach sink $sinks {
-    set iterm [lindex $sink 1]
+  foreach iterm $loads {
     $iterm disconnect
     $iterm connect $new_net
   }
-  $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr clock_slew_buffers
+  return $buffer
+}
+
+set buf_8 [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {net_name sinks} $slow_sinks {
+  foreach sink $sinks {
+    lassign $sink pin iterm slew
+    puts "eco: clock pin [get_full_name $pin] at [format %.3f $slew] ns on $net_name"
+  }
+  set net [[lindex $sinks 0 1] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [string match *_clock_slew_* [[$driver getInst] getName]]} {
+    # An earlier round's clock-slew buffer: it and its copies serve the groups of all its loads
+    # but antenna diodes, which stay on the net.
+    set owner [$driver getInst]
+    set input_net [[$owner findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
+    set groups [group_by_place $loads $clock_sink_radius]
+    lassign [lindex $groups 0] x y
+    $owner setLocation $x $y
+    foreach group [lrange $groups 1 end] {
+      lassign $group x y members
+      clock_slew_buffer [$owner getMaster] $input_net $members $x $y
+    }
+    puts "eco: [$owner getName] moved to the first of [llength $groups] groups of its [llength $loads] loads"
+  } else {
+    set groups [group_by_place [lmap sink $sinks {lindex $sink 1}] $clock_sink_radius]
+    foreach group $groups {
+      lassign $group x y members
+      clock_slew_buffer $buf_8 $net $members $x $y
+    }
+    puts "eco: [llength $groups] buffers for the slow pins of $net_name"
+  }
 }
 puts "eco: $clock_slew_buffers clock buffers for [dict size $slow_sinks] nets with slow clock pins"
-if {$clock_slew_buffers > 0} {
+if {[dict size $slow_sinks] > 0} {
+  estimate_parasitics -placement
+  read_corner_parasitics
+}
+
+# Late port registers
+# Sign-off holds the registers on port paths to 0.5 ns of the clock's mean arrival at every corner.
+# In eco_2 the scan-out register of one chain arrived 0.525 ns late at the slow corner, behind a
+# string of the tree's balancing buffers. A register later than the mean by port_skew_limit loses
+# the nearest balancing buffer (delaybuf_*) above it that drives one cell, and so do the other
+# registers below that buffer. Registers on timing paths from or to a port count, the scan
+# ports too; clocks, resets and test controls are not port paths.
+set port_skew_limit 0.45e-9
+proc port_registers {} {
+  global test_control_ports
+  set skipped [get_ports [list clk hclk rst_n hresetn {*}$test_control_ports]]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $skipped $port] < 0} {
+      lappend inputs $port
+    }
+  }
+  set found {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return $found
+}
+
+# The nearest balancing buffer above a clock pin that drives only one cell, or ""
+proc balancing_buffer_above {iterm} {
+  global clock_gate_cell
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    set cells 0
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      } elseif {[[[$net_iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr cells
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match delaybuf_* [$driver getName]] && $cells == 1} {
+      return $driver
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {$master eq $clock_gate_cell} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set port_registers [port_registers]
+lassign [::clock_arrival::measure clk] - clock_pins clock_means
+set mean [dict get $clock_means slow]
+set removed_buffers {}
+dict for {pin corners} $clock_pins {
+  set late [expr {[dict get $corners slow] - $mean}]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$late <= $port_skew_limit || $iterm eq "NULL" || ![dict exists $port_registers [[$iterm getInst] getName]]} {
+    continue
+  }
+  set buffer [balancing_buffer_above $iterm]
+  set inst_name [get_full_name [get_cells -of_objects $pin]]
+  if {$buffer eq ""} {
+    puts "eco: port register $inst_name is [format %.3f [expr {$late * 1e9}]] ns late, with no balancing buffer above it to remove"
+    continue
+  }
+  puts "eco: port register $inst_name is [format %.3f [expr {$late * 1e9}]] ns late, below [$buffer getName]"
+  dict set removed_buffers [$buffer getName] $buffer
+}
+dict for {name buffer} $removed_buffers {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm X] getNet]
+  foreach load [$output_net getITerms] {
+    if {![$load isOutputSignal]} {
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+puts "eco: [dict size $removed_buffers] balancing buffers removed above late port registers"
+if {[dict size $removed_buffers] > 0} {
   estimate_parasitics -placement
   read_corner_parasitics
 }
@@ -181,6 +382,10 @@ if {$clock_slew_buffers > 0} {
 # Design rules
 # As in placement, the case analysis on the test controls is lifted while repair_design runs,
 # since it leaves constant nets alone and test_mode reaches every clock gate's SCE pin.
+# New buffers are sg13g2_buf_2 or larger. In a trial second round, repair_design's fanout
+# buffers were sg13g2_buf_1 and drove up to 0.27 pF once legalised and routed (1.26 ns), which
+# made a new worst setup path and 80 recovery misses on the reset tree in scan shift.
+set_dont_use sg13g2_buf_1
 unset_case_analysis [get_ports $test_control_ports]
 repair_design -max_wire_length $repair_max_wire_length -max_utilization $repair_max_utilisation
 read_sdc $::env(SDC_FILE)
@@ -208,6 +413,7 @@ proc drv_misses {file} {
 }
 
 proc buffer_drv_misses {misses round} {
+  global prefix
   set buffered {}
   set count 0
   foreach miss $misses {
@@ -239,7 +445,7 @@ proc buffer_drv_misses {misses round} {
     if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] - x y
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $sta_pin] -location [list [microns $x] [microns $y]] \
-        -buffer_name eco_drv_${round}_$count -net_name eco_drv_${round}_${count}_net
+        -buffer_name ${prefix}_drv_${round}_$count -net_name ${prefix}_drv_${round}_${count}_net
       puts "eco: buffer in front of $pin_name ([lrange $miss 1 end])"
     } else {
       set driver ""
@@ -254,7 +460,7 @@ proc buffer_drv_misses {misses round} {
       }
       lassign [$driver getAvgXY] - x y
       insert_buffer -buffer_cell sg13g2_buf_4 -net [$sta_pin net] -location [list [microns $x] [microns $y]] \
-        -buffer_name eco_drv_${round}_$count -net_name eco_drv_${round}_${count}_net
+        -buffer_name ${prefix}_drv_${round}_$count -net_name ${prefix}_drv_${round}_${count}_net
       puts "eco: buffer after [[$driver getInst] getName]/[[$driver getMTerm] getName] for $pin_name ([lrange $miss 1 end])"
     }
     incr count
@@ -265,7 +471,7 @@ proc buffer_drv_misses {misses round} {
 read_corner_parasitics
 set drv_buffers 0
 for {set round 0} {$round < 2} {incr round} {
-  set misses [drv_misses $reports/eco_drv_round$round.txt]
+  set misses [drv_misses $reports/${prefix}_drv_round$round.txt]
   puts "eco: [llength $misses] design-rule misses from extracted wires, round $round"
   if {[llength $misses] == 0} {
     break
@@ -275,7 +481,9 @@ for {set round 0} {$round < 2} {incr round} {
 puts "eco: $drv_buffers buffers for design-rule misses"
 
 # Repair at the three corners, in func and then in scan shift
-set hold_margin 0.03
+# Round 2 keeps a larger hold margin: round 1's 0.03 ns left one scan-input path at -0.047 ns
+# once its nets were routed (eco_2).
+set hold_margin [expr {$eco_round == 1 ? 0.03 : 0.05}]
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # A setup margin covers the estimate on the nets that repair changes (the first ECO round,
 # without it, left one endpoint at -0.126 ns once extracted).
@@ -291,12 +499,12 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
 set_case_analysis 0 [get_ports $test_control_ports]
 
-# Only new and resized cells move
-# Cells that kept their master and place are locked while the new ones are legalised.
+# Only new, resized and moved cells move
+# Cells that kept their master and place are locked while the others are legalised.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -351,12 +559,12 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/${prefix}_congestion.rpt
 
 # Detailed route of the changed nets, with fill and antennas as in the route stage
 unset_dont_use sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_options [list -output_drc $reports/eco_drc.rpt -droute_end_iter 40 -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $reports/${prefix}_drc.rpt -droute_end_iter 40 -drc_report_iter_step 10 -verbose 1]
 filler_placement $fill_cells
 global_connect
 detailed_route {*}$route_options
@@ -369,6 +577,6 @@ while {[check_antennas] && $rounds < 2} {
   detailed_route {*}$route_options
   incr rounds
 }
-check_antennas -report_file $reports/eco_antennas.txt
-check_placement -verbose -report_file_name $reports/eco_place_check.rpt
-save_stage 8_eco
+check_antennas -report_file $reports/${prefix}_antennas.txt
+check_placement -verbose -report_file_name $reports/${prefix}_place_check.rpt
+save_stage $eco_output
