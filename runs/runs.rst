@@ -155,6 +155,42 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 0
      - 93,137
      - 1.823
+   * - `signoff_3`_
+     - 5912d63
+     - full sign-off run, same database
+     - 4
+     - -1.071 (sign-off's extraction)
+     - -11.31
+     - met
+     - -0.047 slow (1), -0.037 typical (1), -0.030 fast (2)
+     - 0
+     - 0
+     - 93,137
+     - 1.823
+   * - `eco2_trial`_
+     - 5912d63
+     - second ECO round by hand
+     - 4
+     - -1.252 (sign-off's extraction)
+     - -5.157
+     - met
+     - met
+     - 0
+     - not run
+     - -
+     - -
+   * - `eco_3`_
+     - 5912d63
+     - two ECO rounds, final and GDS
+     - 4
+     - -0.665 (sign-off's extraction, precheck_3); -0.216 (flow's)
+     - -3.783
+     - met
+     - -0.034 fast (2); recovery in shift -0.408 (48)
+     - 0
+     - 0
+     - 93,277
+     - 1.825
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
@@ -166,7 +202,11 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_2: route_2.rst
 .. _eco_2: eco_2.rst
 .. _signoff_2: signoff_2.rst
+.. _signoff_3: signoff_3.rst
+.. _eco2_trial: eco2_trial.rst
+.. _eco_3: eco_3.rst
 
-Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_. Own checks:
+Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_ and
+`bench_survivors <bench_survivors.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_.

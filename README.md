@@ -10,17 +10,21 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of the RTL freeze, commit 5912d63 (record eco_2)](runs/route.png)
+![Routed layout of the RTL freeze, commit 5912d63, after two ECO rounds (record eco_3)](runs/route.png)
 
 The design is not signed off. The frozen RTL (commit 5912d63) has been taken through the whole
 flow to a routed, ECO-repaired database and its GDS ([route_2](runs/route_2.rst),
 [eco_2](runs/eco_2.rst)), and the sign-off command has run on it with every check in every
-mode and corner ([signoff_2](runs/signoff_2.rst)). Its verdict is SIGNOFF FAIL: 25 checks
-pass, `drc` among them (862 rules, no violation; density not checked), `slack`, `clocks` and
-`electrical` are open with every miss listed in `signoff/pending`, and `rtl` failed without a
-row in that file when the run started. The rows for `rtl` were added afterwards, and a run of
-`rtl` alone then read OPEN, so every miss that the run found is now listed. The figures below
-are from that run, on commit f466434's flow.
+mode and corner ([signoff_3](runs/signoff_3.rst), after [signoff_2](runs/signoff_2.rst) on the
+same database). Its verdict is SIGNOFF OPEN: 26 checks pass, `drc` and `lvs` among them, and
+`slack`, `clocks`, `electrical` and `rtl` fail on exactly the items that `signoff/pending`
+listed when it started. The figures below are from that run, on commit f466434's flow. Since then
+the flow has a second ECO round (commit c069dce). Its result ([eco_3](runs/eco_3.rst)) has been
+judged so far only by a run of the timing, clock, electrical and netlist checks
+(precheck_3): setup -0.665 ns on 16 endpoints, hold -0.034 ns on two endpoints at the fast
+corner, a new recovery miss of -0.408 ns in scan shift, one SRAM output at 64.65 fF, and the
+clock and rtl checks met. `signoff/pending` now holds those figures, for the next full run on that
+GDS.
 
 ## RTL freeze
 
@@ -54,9 +58,9 @@ five sixths of the die width (um from the die's lower-left corner):
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the sign-off run signoff_2 on the frozen
+Unless a row says otherwise, the figures come from the sign-off run signoff_3 on the frozen
 RTL (5912d63) with the flow of commit f466434, and the own checks from `make own-checks` on
-the same final database during that run.
+the same final database after that run.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -78,10 +82,10 @@ the same final database during that run.
 | two carriers | at most 40% of full load | 52.1% (32.054 mW, missed) | same |
 | clock gating | at least 90% of flops | 98.3% | same |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
-| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL, failed on the final netlist (354 registers unpaired) and passed before the ECO | `equiv`, `rtl` |
-| DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 9 decks, 2 h 44 min; density not checked; SRAMs as the kit's black boxes) | `drc`, `lvs` |
+| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL, failed on eco_2's netlist (354 registers unpaired), passes on eco_3's (precheck_3) | `equiv`, `rtl` |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 9 decks, 3 h 12 min on a shared machine; density not checked; SRAMs as the kit's black boxes) | `drc`, `lvs` |
 | bench coverage | 90% of lines and branches | 98.78% of lines, 97.23% of branches | `coverage` |
-| mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control caught | `mutants` |
+| mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 15 of 20 (75%) of control caught; 17 of 20 (85%) of control with the bench of [bench_survivors](runs/bench_survivors.rst), in a run of bench, coverage and mutants alone | `mutants` |
 
 ## Closed and open
 
@@ -89,39 +93,41 @@ Closed: the specification and its review table, the bit-exact reference model wi
 vectors, the whole RTL at full size, the self-checking testbench with coverage and mutants
 above their bars, the constraints for the three modes, the flow from synthesis through
 placement (with port buffers), clock tree, global and detailed route, the closure ECO from the
-sign-off command's own extraction, GDS and hand-off views, and CI. In signoff_2 the checks
+sign-off command's own extraction, GDS and hand-off views, and CI. In signoff_3 the checks
 lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
 placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, sdc,
-constrained, exceptions, drc and goals pass.
+constrained, exceptions, drc, goals and record pass, and the verdict is OPEN.
 
 Open, each with its figure in `signoff/pending`:
 
-- Verdict: signoff_2 is SIGNOFF FAIL, only because `rtl` failed with no row in the pending list
-  when the run started (the pre-run that gave the other rows did not include `rtl`). With the
-  rows now in the file, the next full run reads OPEN unless something else changes.
 - `drc` does not check density (its note), and checks the SRAMs only as the kit's black boxes.
-- Timing at the sign-off command's extraction: setup -1.071 ns on 37 endpoints at the slow
-  corner, all on paths into ring 7 from `ring7_wb_valid_reg` through placement's weak fanout
-  buffers; one or two hold endpoints at every corner (at most -0.047 ns); two SRAM input slews
-  and one SRAM output load just over their limits; 7 clock pins over 150 ps at typical; two
-  port registers 0.525 ns from the clock mean. The ECO now repairs against the sign-off
-  command's parasitics, but its own figures (+0.052 ns setup, +0.030 ns hold) do not hold
-  once the changed nets are routed. A second ECO round on the routed result, reading its new
-  extraction, is the next step; the ECO's clock-slew buffers need one buffer per cluster of
-  slow sinks, since one buffer at the centroid of sinks 1.1 mm apart made those pins worse, and
-  round-numbered names to run twice ([eco_2](runs/eco_2.rst)).
-- `rtl` fails on the ECO'd netlist only: 354 RTL registers get no partner, though the same
-  check passes on the routed netlist before the ECO and `equiv` proves the final netlist equal
-  to the synthesized one. The cause is not found ([signoff_2](runs/signoff_2.rst)). It was not
-  in the pending list when signoff_2 started, so that run's verdict is FAIL.
+- Timing of the flow at HEAD (eco_3, precheck_3) at the sign-off command's extraction: setup
+  -0.665 ns on 16 endpoints in the estimator's CORDIC, hold -0.034 ns on two scan-input
+  endpoints at the fast corner, and one SRAM output at 64.65 fF against 64 fF. Each ECO round
+  repairs from placement estimates for the nets that it changes, and those came out slower
+  once routed in both rounds, so a third pass or a repair that re-times after global routing
+  is the next step ([eco_3](runs/eco_3.rst), [eco2_trial](runs/eco2_trial.rst)).
+- Recovery in scan shift, -0.408 ns on 48 reset endpoints of ring 5 (eco_3): round 2's
+  `repair_design` split a reset net that was over the fanout limit only through the antenna
+  diodes of round 1, and the two buffers broke the 8 ns reset bypass. The ECO should keep
+  `repair_design` off such nets; not done yet.
+- `rtl` failed on the netlist of eco_2 only (354 RTL registers without a partner), though it
+  passed on the routed netlist before that ECO and `equiv` proved the netlist equal to the
+  synthesized one. On the two-round result of eco_3 it passes (precheck_3), so its rows are
+  gone from `signoff/pending`. A step-by-step replay of the ECO showed that the 39 input-pin
+  swaps of eco_2's first setup repair, together, defeat the check's pairing of registers,
+  while the netlist stays equal ([eco_3](runs/eco_3.rst)). If it fails again, its row will be
+  a `tool:` row and the ECO can run without pin swaps.
 - Two-carrier power is 52.1% of full load against 40% (own check). Idle passes at 11.2%.
   Closing it needs RTL changes, such as gating the estimator by queue activity and the front
   end by carrier ([power_cts_2](runs/power_cts_2.rst) splits the power by root gate).
 - 64,874 logic cells against about 32,000 planned (the locked limit lets the size check pass;
   the project's own row `cells` says that the limit misstates the requirements).
-- The rtl check rests 286 of its 46,429 compare points on 20,000 random cycles rather than a
-  proof (its note), and mutants leave 4 of 30 (all) and 5 of 20 (control) survivors, each
-  listed in the run's log; the survivors have no better test yet.
+- The rtl check rests 283 of its 46,429 compare points on 20,000 random cycles rather than a
+  proof (its note, precheck_3). Mutants leave 4 of 30 (all) and 3 of 20
+  (control) survivors with the current bench, and
+  [bench_survivors](runs/bench_survivors.rst) says why each of the seven changes nothing at
+  the ports or needs a state that no short run reaches.
 - Design-review rows that rest on `slack` are not covered while `slack` fails.
 
 ## Building and testing
@@ -147,7 +153,7 @@ floorplan check rejecting a database with a flipped ring. A clean run takes abou
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
 | `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On this machine the flow takes about 3.3 hours and the sign-off run 2.7 hours, its `drc` check most of that |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On this machine the flow takes about 4.3 hours (eco_3, two ECO rounds) and the sign-off run 2.7 to 3.2 hours, its `drc` check most of that |
 | `make ci` | the landing checks above |
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
