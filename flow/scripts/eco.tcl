@@ -386,9 +386,48 @@ if {[dict size $removed_buffers] > 0} {
 # buffers were sg13g2_buf_1 and drove up to 0.27 pF once legalised and routed (1.26 ns), which
 # made a new worst setup path and 80 recovery misses on the reset tree in scan shift.
 set_dont_use sg13g2_buf_1
+
+# Nets over the fanout limit only through antenna diodes
+# repair_design counts the route stage's antenna diodes as loads, while sign-off counts only real
+# ones. In eco_3 the second round split a reset net of eight loads and six diodes with two fanout
+# buffers, which cost the reset bypass 0.4 ns in scan shift. Such nets are kept out of
+# repair_design.
+set fanout_limit 8
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      incr diodes
+    } else {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {$diodes > 0 && $loads <= $fanout_limit && $loads + $diodes > $fanout_limit} {
+    $net setDoNotTouch 1
+    lappend diode_nets $net
+  }
+}
+puts "eco: [llength $diode_nets] nets over the fanout limit only through diodes kept from repair_design"
+
 unset_case_analysis [get_ports $test_control_ports]
 repair_design -max_wire_length $repair_max_wire_length -max_utilization $repair_max_utilisation
 read_sdc $::env(SDC_FILE)
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 
 # Design-rule misses that repair_design leaves on the routed wires
 # repair_design judges a net by its own estimate, so a net whose routed wire is longer than the
