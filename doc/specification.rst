@@ -83,7 +83,7 @@ Units
      - Stage 3. Reads the symbols again over port B, derotates them, averages the fourth
        power and searches the unique word with ``UW_LANES`` correlator lanes.
    * - ``rec_out``
-     - ``clk_est``, ``clk``
+     - ``clk``
      - Record assembly with lead and late flag, east record port, bank writes, frame and bank
        state.
    * - ``rec_mem`` (2)
@@ -453,8 +453,8 @@ through the sequences and does not cut one short.
 An enable starts when the carrier's bit is 1, the carrier is OFF and no memory BIST run is
 in progress:
 
-1. ``clk_ctl`` opens ``clk_ring[c]``, together with ``clk_front``, ``clk_chain``,
-   ``clk_est`` and ``clk_east`` if they are closed.
+1. ``clk_ctl`` opens ``clk_ring[c]``, together with ``clk_front``, ``clk_chain`` and
+   ``clk_east`` if they are closed.
 2. It pulses ``carrier_clear[c]``, which clears the carrier's pointers, occupancy and last
    arrival time in ``ring_wr``, its detector and timing state, and ring c's walker, marks
    and replay.
@@ -476,9 +476,10 @@ A disable starts when the carrier's bit is 0 and the carrier is ON:
 
 A 1 written for a carrier that is DRAINING waits until the carrier is OFF and then enables
 it. Sequences of different carriers run independently. ``clk_front`` closes when no carrier
-is ON or DRAINING, ``clk_est`` when in addition ``est_busy`` is 0, and ``clk_east`` when no
-ring is on, after ``east_zero`` has held the east port registers at zero for two cycles.
-``clk_chain`` closes 8 cycles after no carrier is ON or DRAINING.
+is ON or DRAINING, and ``clk_east`` when no ring is on, after ``east_zero`` has held the east
+port registers at zero for two cycles. ``clk_chain`` closes 8 cycles after no carrier is ON
+or DRAINING. ``clk_est`` does not follow the carriers but the estimator's work, as described
+under Clocking.
 
 
 Memory BIST
@@ -780,8 +781,8 @@ register beside it, so that an enable set over AHB reaches its gate within one c
      - ring c's wrapper registers and macro clock pins
      - from the start of carrier c's enable until it is OFF
    * - ``clk_est``
-     - the estimator stages and the record path of ``rec_out``
-     - any carrier is not OFF, or ``est_busy`` is not 0
+     - ``est_queue`` and the three estimator stages
+     - a request is on its way into the queue, or ``est_busy`` is not 0
    * - ``clk_east``
      - ``delay_rd``
      - any ring is on
@@ -799,6 +800,63 @@ strips while all carriers are off. A carrier reaches OFF only after its last sam
 reached the east port registers, so the 8 cycles after the last OFF are a margin over the
 four chain stages. Below the root gates, synthesis turns the enable registers of each group
 into gated groups of at least four flops. During a BIST run all gates are forced open.
+
+Every root gate is a latch-based cell behind its enable register, so a term of an enable in
+cycle n lets the gate pass the edge at the end of cycle n + 1. ``clk_est`` is opened only by
+work for the estimator. Its enable is high while one of these holds:
+
+* ``req_next`` is high. ``timing_est`` raises it in the cycle before its request register
+  ``req_valid`` loads.
+* ``req_valid`` is high, or the queue's request register holds a request
+  (``request_pending``).
+* ``est_busy`` is not 0, that is, a queue entry holds a burst that is waiting for its marked
+  time, waiting for stage 1 or in one of the stages.
+* A BIST run is in progress.
+
+``req_next`` rises two edges before the queue registers the request, which is exactly the
+gate's latency, so a request that finds the gate closed is registered on the gate's first
+edge and never waits outside it. The table follows one request from the edge that sets
+``req_next``.
+
+.. list-table:: A request while ``clk_est`` is closed
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Outside the estimator
+     - ``est_queue``
+   * - t
+     - ``req_next`` rises
+     - gate closed
+   * - t + 1
+     - ``req_valid`` rises, the enable register loads 1
+     - gate closed, its latch opens in the low phase
+   * - t + 2
+     - ``req_valid`` falls
+     - first edge of ``clk_est``, the request register loads
+   * - t + 3
+     -
+     - the entry is filled and ``est_busy`` rises, or the request is dropped and
+       ``queue_drop_pulse`` rises
+   * - t + 4
+     -
+     - the request register and ``queue_drop_pulse`` clear
+
+A filled entry keeps the gate open until its result has left the last stage, and the gate
+then passes two more edges. ``rec_out``, which holds the record on its way east, runs on
+``clk``. Nothing else enters the estimator while its gate is closed. Marks wait in their ring's walker
+until the queue takes them, window words come back only for commands of stages that are
+running, and ``now`` and the UW and ``EST_CFG`` registers are taken in every gated cycle,
+long before stage 3 uses them. ``QUEUE_DROP`` counts each dropped request once, because
+``queue_drop_pulse`` clears at t + 4 while the gate is still open. A reset of ``rst_n`` clears
+the estimator asynchronously and closes its gate.
+
+The queue's sweep position is the counter ``sweep`` in ``clk_ctl``. It runs on ``clk`` and
+advances in every cycle in which a carrier is not OFF, a BIST run is in progress or
+``est_busy`` is not 0, which covers every cycle in which ``clk_est`` is open. While the queue
+is empty a sweep changes none of its registers, so the cycle in which a burst is offered to
+stage 1, and with it every record's exit cycle and lead, does not depend on how long the
+gate was closed before.
 
 The macro clock pins are tapped about 1.0 ns earlier than the register tree at the slow
 corner. That helps the read path, where clock to DOUT takes 6.6 ns and leaves about 1.3 ns
@@ -840,8 +898,9 @@ corner.
      - Every gate, with the shared datapaths active in 97% of the cycles at 3.5 Msym/s
    * - Two carriers
      - 40% at most
-     - ``clk_front``, ``clk_chain``, ``clk_est``, ``clk_east``, two ring gates, and the
-       shared datapaths and chain stages only on valid words
+     - ``clk_front``, ``clk_chain``, ``clk_east``, two ring gates, ``clk_est`` only while a
+       burst is queued or estimated, and the shared datapaths and chain stages only on valid
+       words
    * - Idle
      - 15% at most
      - The trunk, the root gates and the ungated registers, with the bus quiet

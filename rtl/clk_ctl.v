@@ -10,6 +10,7 @@ module clk_ctl (
     input  wire        test_mode,
 
     output reg  [15:0] now,
+    output reg  [2:0]  sweep,
 
     // Gated clocks
     output wire        clk_front,
@@ -24,6 +25,9 @@ module clk_ctl (
     input  wire [7:0]  carrier_enable,
     input  wire [7:0]  ring_empty,
     input  wire [7:0]  est_busy,
+    input  wire        request_next,
+    input  wire        request_valid,
+    input  wire        request_pending,
     output wire [7:0]  carrier_open,
     output wire [7:0]  carrier_clear,
     output wire [7:0]  ring_on,
@@ -197,6 +201,7 @@ module clk_ctl (
     // Gate enables, placed beside the gates
     reg       enable_front;
     reg       enable_est;
+    reg       sweep_run;
     reg       enable_chain;
     reg [2:0] chain_hold;
     reg [7:0] enable_ring;
@@ -209,15 +214,33 @@ module clk_ctl (
         if (!rst_n) begin
             enable_front <= 1'b0;
             enable_est <= 1'b0;
+            sweep_run <= 1'b0;
             enable_ring <= 8'd0;
             enable_rec <= 1'b0;
             enable_bist <= 1'b0;
         end else begin
             enable_front <= bist_active || any_carrier;
-            enable_est <= bist_active || any_carrier || (est_busy != 8'd0);
+            // A term here clocks the estimator from the second edge on, one for this register
+            // and one for the gate's latch. request_next leads timing_est's request register
+            // by a cycle, so the queue's edge that registers the request is the first one, and
+            // request_valid and request_pending hold the gate until the entry is filled or the
+            // drop is counted.
+            enable_est <= bist_active || request_next || request_valid || request_pending
+                          || (est_busy != 8'd0);
+            sweep_run <= bist_active || any_carrier || (est_busy != 8'd0);
             enable_ring <= {8{bist_active}} | ~carrier_off;
             enable_rec <= bist_active || rec_clock_request;
             enable_bist <= bist_active;
+        end
+    end
+
+    // Queue sweep on the free clock, advancing whenever a carrier is not OFF, BIST runs or a
+    // burst is held, so bursts are served at the same times whether or not clk_est was closed
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep <= 3'd0;
+        end else if (sweep_run) begin
+            sweep <= sweep + 3'd1;
         end
     end
 

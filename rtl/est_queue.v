@@ -5,10 +5,13 @@
 // the window address. The entry takes the arrival time of the ring's marked sample with
 // the same address and discards any other mark. A scan visits one entry per cycle, sets
 // its sticky late bit, and after each sweep offers the oldest waiting entry to stage 1.
+// The scan position comes from clk_ctl, which advances it on the free clock while a carrier
+// is on or a burst is held, so the sweep does not depend on when our own gate is open.
 module est_queue (
     input  wire         clk,
     input  wire         rst_n,
     input  wire [15:0]  now,
+    input  wire [2:0]   scan,
 
     // Requests from timing_est
     input  wire         req_valid,
@@ -45,6 +48,7 @@ module est_queue (
     output wire         finish_late,
 
     output reg          drop_pulse,
+    output wire         request_pending,
     output wire [7:0]   busy_carriers
 );
 
@@ -106,8 +110,9 @@ module est_queue (
         end
     endfunction
 
-    // scan position and the entry under it
-    reg  [2:0]  scan;
+    assign request_pending = request;
+
+    // entry under the scan position
     reg         best_valid;
     reg  [2:0]  best_carrier;
     reg  [15:0] best_time;
@@ -194,13 +199,11 @@ module est_queue (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scan <= 3'd0;
             best_valid <= 1'b0;
             best_carrier <= 3'd0;
             head_valid <= 1'b0;
             head_carrier <= 3'd0;
         end else begin
-            scan <= scan + 3'd1;
             if (scan == 3'd7) begin
                 best_valid <= 1'b0;
                 head_valid <= swept_valid && waiting[swept_carrier]

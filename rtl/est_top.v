@@ -5,6 +5,7 @@ module est_top #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire [15:0]  now,
+    input  wire [2:0]   sweep,
 
     // Burst requests from timing_est
     input  wire         req_valid,
@@ -64,6 +65,7 @@ module est_top #(
 
     // Status
     output wire [7:0]   est_busy,
+    output wire         request_pending,
     output wire         queue_drop_pulse
 );
 
@@ -80,7 +82,7 @@ module est_top #(
     wire [2:0]  result_carrier;
 
     est_queue u_queue (
-        .clk(clk), .rst_n(rst_n), .now(now),
+        .clk(clk), .rst_n(rst_n), .now(now), .scan(sweep),
         .req_valid(req_valid), .req_carrier(req_carrier), .req_start_addr(req_start_addr),
         .req_phase(req_phase), .req_power(req_power),
         .marked_valid(marked_valid), .marked_time(marked_time), .marked_addr(marked_addr),
@@ -92,7 +94,8 @@ module est_top #(
         .finish(res_valid), .finish_carrier(result_carrier),
         .finish_time(res_time), .finish_power(res_power), .finish_phase(res_tphase),
         .finish_late(res_late),
-        .drop_pulse(queue_drop_pulse), .busy_carriers(est_busy)
+        .drop_pulse(queue_drop_pulse), .request_pending(request_pending),
+        .busy_carriers(est_busy)
     );
 
     // stage 1

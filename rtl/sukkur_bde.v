@@ -88,6 +88,7 @@ module sukkur_bde #(
 
     // Clock and carrier control
     wire [15:0] now;
+    wire [2:0]  sweep;
     wire        clk_front;
     wire        clk_est;
     wire        clk_chain;
@@ -98,6 +99,9 @@ module sukkur_bde #(
     wire [7:0]  carrier_enable;
     wire [7:0]  ring_empty;
     wire [7:0]  est_busy;
+    wire        req_next;
+    wire        req_valid;
+    wire        request_pending;
     wire [7:0]  carrier_open;
     wire [7:0]  carrier_clear;
     wire [7:0]  ring_on;
@@ -117,6 +121,7 @@ module sukkur_bde #(
         .rst_n             (rst_n_clk),
         .test_mode         (test_mode),
         .now               (now),
+        .sweep             (sweep),
         .clk_front         (clk_front),
         .clk_est           (clk_est),
         .clk_chain         (clk_chain),
@@ -127,6 +132,9 @@ module sukkur_bde #(
         .carrier_enable    (carrier_enable),
         .ring_empty        (ring_empty),
         .est_busy          (est_busy),
+        .request_next      (req_next),
+        .request_valid     (req_valid),
+        .request_pending   (request_pending),
         .carrier_open      (carrier_open),
         .carrier_clear     (carrier_clear),
         .ring_on           (ring_on),
@@ -267,7 +275,6 @@ module sukkur_bde #(
     );
 
     // Sample phase
-    wire        req_valid;
     wire [2:0]  req_carrier;
     wire [8:0]  req_start_addr;
     wire [1:0]  req_phase;
@@ -286,6 +293,7 @@ module sukkur_bde #(
         .d_start_addr   (d_start_addr),
         .d_power        (d_power),
         .carrier_clear  (carrier_clear),
+        .req_next       (req_next),
         .req_valid      (req_valid),
         .req_carrier    (req_carrier),
         .req_start_addr (req_start_addr),
@@ -1200,6 +1208,7 @@ module sukkur_bde #(
         .clk              (clk_est),
         .rst_n            (rst_n_clk),
         .now              (now),
+        .sweep            (sweep),
         .req_valid        (req_valid),
         .req_carrier      (req_carrier),
         .req_start_addr   (req_start_addr),
@@ -1245,6 +1254,7 @@ module sukkur_bde #(
         .res_uwpos        (res_uwpos),
         .res_score        (res_score),
         .est_busy         (est_queue_busy),
+        .request_pending  (request_pending),
         .queue_drop_pulse (queue_drop_pulse)
     );
 

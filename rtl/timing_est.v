@@ -20,7 +20,8 @@ module timing_est (
 
     input  wire [7:0]  carrier_clear,
 
-    // Burst request to est_queue
+    // Burst request to est_queue, announced one cycle ahead for the estimator's gate
+    output wire        req_next,
     output reg         req_valid,
     output reg  [2:0]  req_carrier,
     output reg  [8:0]  req_start_addr,
@@ -269,6 +270,8 @@ module timing_est (
             f_sum3 <= final3;
         end
     end
+
+    assign req_next = f_valid;
 
     // Stage 6: best phase, lowest index on ties
     wire        upper_low = f_sum0 >= f_sum1;
