@@ -906,7 +906,10 @@ corner.
      - The trunk, the root gates and the ungated registers, with the bus quiet
 
 Idle stays low because each unit, each ring and the chains are gated at the root when their
-carriers are disabled, and the write bus and chains load only on valid words. At least 90%
+carriers are disabled, and the write bus and chains load only on valid words. The channelizer
+delivers samples of disabled carriers too, so the west port registers load I and Q only for
+a carrier that is ON or in its enable sequence. ``carrier_on`` rises two cycles before
+``carrier_open``, so every sample that the filter accepts has been loaded. At least 90%
 of the flops sit behind a clock gate, a root gate or a synthesized one. Only ``clk_ctl``'s
 sequence state, ``now``, the synchronizers and a few handshake flops stay ungated.
 

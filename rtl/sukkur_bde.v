@@ -169,6 +169,7 @@ module sukkur_bde #(
         .west_i       (west_i),
         .west_q       (west_q),
         .west_slot    (west_slot),
+        .carrier_on   (carrier_on),
         .carrier_open (carrier_open),
         .now          (now),
         .s_valid      (s_valid),

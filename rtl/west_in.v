@@ -12,6 +12,7 @@ module west_in (
     input  wire        west_slot,
 
     // Control
+    input  wire [7:0]  carrier_on,
     input  wire [7:0]  carrier_open,
     input  wire [15:0] now,
 
@@ -45,9 +46,18 @@ module west_in (
     always @(posedge clk) begin
         if (west_valid) begin
             port_carrier <= west_carrier;
+            port_slot <= west_slot;
+        end
+    end
+
+    // I and Q load only for a carrier that is on. carrier_on rises two cycles ahead of
+    // carrier_open, so every sample that passes the filter below has been loaded.
+    wire capture = west_valid && carrier_on[west_carrier];
+
+    always @(posedge clk) begin
+        if (capture) begin
             port_i <= west_i;
             port_q <= west_q;
-            port_slot <= west_slot;
         end
     end
 
