@@ -209,4 +209,5 @@ placed standard-cell area without macros. A dash means the stage was not reached
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_ and
 `bench_survivors <bench_survivors.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
-domain after the tree: `power_cts_2 <power_cts_2.rst>`_.
+domain after the tree: `power_cts_2 <power_cts_2.rst>`_, and with the estimator gated by its
+work, `power_cts_3 <power_cts_3.rst>`_.
