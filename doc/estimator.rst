@@ -106,9 +106,9 @@ the entry's marked address, the mark's time becomes the entry's time and ``marke
 sets the late bit. A mark with another address belongs to a dropped request or an abandoned
 window and is discarded. Marks that arrive before their request wait in the ring.
 
-A scan visits one entry per cycle (carrier 0 to 7). Its position is ``sweep`` from
+A scan visits one entry per cycle (carrier 0 to 7). Its position follows ``sweep`` in
 ``clk_ctl``, which keeps counting on ``clk`` while the estimator's gate is closed (see the
-clocking section of the specification). For a timed entry it sets the late bit
+Clocking section of the specification). For a timed entry it sets the late bit
 when ``now`` minus the marked time exceeds 3,776, so a burst never loses its lateness when
 the 16-bit time wraps. At the end of each sweep the scan offers stage 1 the timed entry not
 yet started with the oldest marked time, compared as the sign of the 16-bit difference, and

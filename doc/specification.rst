@@ -842,21 +842,23 @@ edge and never waits outside it. The table follows one request from the edge tha
      -
      - the request register and ``queue_drop_pulse`` clear
 
-A filled entry keeps the gate open until its result has left the last stage, and the gate
-then passes two more edges. ``rec_out``, which holds the record on its way east, runs on
-``clk``. Nothing else enters the estimator while its gate is closed. Marks wait in their ring's walker
+A filled entry keeps the gate open until its result has left the last stage, and the gate then
+passes two more edges. ``rec_out``, which holds the record on its way east, runs on ``clk``.
+Nothing else enters the estimator while its gate is closed. Marks wait in their ring's walker
 until the queue takes them, window words come back only for commands of stages that are
-running, and ``now`` and the UW and ``EST_CFG`` registers are taken in every gated cycle,
-long before stage 3 uses them. ``QUEUE_DROP`` counts each dropped request once, because
+running, and ``now`` and the UW and ``EST_CFG`` registers are taken in every gated cycle, long
+before stage 3 uses them. ``QUEUE_DROP`` counts each dropped request once, because
 ``queue_drop_pulse`` clears at t + 4 while the gate is still open. A reset of ``rst_n`` clears
 the estimator asynchronously and closes its gate.
 
 The queue's sweep position is the counter ``sweep`` in ``clk_ctl``. It runs on ``clk`` and
 advances in every cycle in which a carrier is not OFF, a BIST run is in progress or
-``est_busy`` is not 0, which covers every cycle in which ``clk_est`` is open. While the queue
-is empty a sweep changes none of its registers, so the cycle in which a burst is offered to
-stage 1, and with it every record's exit cycle and lead, does not depend on how long the
-gate was closed before.
+``est_busy`` is not 0, which covers every cycle in which ``clk_est`` is open. The queue
+loads its scan position with the counter's next value on every edge of ``clk_est``, so that
+the scan logic starts from its own clock. Only the first edge after the gate opens sees a
+stale position, and the queue is empty then. While the queue is empty a sweep changes none
+of its registers, so the cycle in which a burst is offered to stage 1, and with it every
+record's exit cycle and lead, does not depend on how long the gate was closed before.
 
 The macro clock pins are tapped about 1.0 ns earlier than the register tree at the slow
 corner. That helps the read path, where clock to DOUT takes 6.6 ns and leaves about 1.3 ns

@@ -220,11 +220,11 @@ module clk_ctl (
             enable_bist <= 1'b0;
         end else begin
             enable_front <= bist_active || any_carrier;
-            // A term here clocks the estimator from the second edge on, one for this register
-            // and one for the gate's latch. request_next leads timing_est's request register
-            // by a cycle, so the queue's edge that registers the request is the first one, and
-            // request_valid and request_pending hold the gate until the entry is filled or the
-            // drop is counted.
+            // A term here first clocks the estimator two edges later, one edge for this register
+            // and one for the gate's latch. request_next leads timing_est's request register by
+            // a cycle, so the queue's edge that registers the request is the gate's first, and
+            // request_valid and request_pending hold it until the entry is filled or the drop
+            // is counted.
             enable_est <= bist_active || request_next || request_valid || request_pending
                           || (est_busy != 8'd0);
             sweep_run <= bist_active || any_carrier || (est_busy != 8'd0);

@@ -5,13 +5,13 @@
 // the window address. The entry takes the arrival time of the ring's marked sample with
 // the same address and discards any other mark. A scan visits one entry per cycle, sets
 // its sticky late bit, and after each sweep offers the oldest waiting entry to stage 1.
-// The scan position comes from clk_ctl, which advances it on the free clock while a carrier
-// is on or a burst is held, so the sweep does not depend on when our own gate is open.
+// The scan follows clk_ctl's sweep, which keeps counting on the free clock while our gate is
+// closed, so the sweep does not depend on when the gate was open.
 module est_queue (
     input  wire         clk,
     input  wire         rst_n,
     input  wire [15:0]  now,
-    input  wire [2:0]   scan,
+    input  wire [2:0]   sweep,
 
     // Requests from timing_est
     input  wire         req_valid,
@@ -111,6 +111,18 @@ module est_queue (
     endfunction
 
     assign request_pending = request;
+
+    // Scan position, loaded with the sweep's next value so that the scan logic starts from our
+    // own clock. Only the first edge after the gate opens sees a stale position, and the table
+    // is empty then, so that sweep step changes nothing.
+    reg  [2:0]  scan;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            scan <= 3'd0;
+        else
+            scan <= sweep + 3'd1;
+    end
 
     // entry under the scan position
     reg         best_valid;

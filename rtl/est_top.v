@@ -82,7 +82,7 @@ module est_top #(
     wire [2:0]  result_carrier;
 
     est_queue u_queue (
-        .clk(clk), .rst_n(rst_n), .now(now), .scan(sweep),
+        .clk(clk), .rst_n(rst_n), .now(now), .sweep(sweep),
         .req_valid(req_valid), .req_carrier(req_carrier), .req_start_addr(req_start_addr),
         .req_phase(req_phase), .req_power(req_power),
         .marked_valid(marked_valid), .marked_time(marked_time), .marked_addr(marked_addr),
