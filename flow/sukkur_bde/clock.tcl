@@ -102,7 +102,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
-  -balance_levels -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets
 
 # Macro taps
 # A chain of buffers runs from each gate's output straight to its macros' clock pins, one
@@ -158,6 +158,137 @@ dict for {gate iterms} $macro_clock_pins {
   }
 }
 detailed_placement
+
+# Ungated delay in delay cells
+# The tree builder balances the ungated registers and the root gates against the gated trees
+# with chains of its root buffer, which toggle in every mode. Each chain of free_chain_min or
+# more of them above the root gates is cut to its last buffer, and delay cells go in ahead of
+# that buffer until its output is back within free_tolerance of the arrival that the chain gave
+# at the slow corner. A buf_4 drives the kept buffer, since a delay cell alone gives it a slow
+# edge. Chains are filled from the root down, so that a chain below another one sees its delay.
+set free_delay_cells {sg13g2_dlygate4sd3_1 0.57e-9 sg13g2_dlygate4sd2_1 0.30e-9 sg13g2_dlygate4sd1_1 0.20e-9}
+set free_driver sg13g2_buf_4
+set free_chain_min 4
+set free_tolerance 0.05e-9
+unset_dont_use [dict keys $free_delay_cells]
+
+proc sole_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc free_arrival {name} {
+  return [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/X] vertices] 0] rise] clk slow]
+}
+
+proc insert_ahead {name cell} {
+  global block
+  set input [get_pins $name/A]
+  set buffer [insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins $input -buffer_cell $cell \
+    -location [lmap value [[$block findInst $name] getLocation] {microns $value}] -buffer_name free_delay -net_name free_delay_clk]
+  return [get_full_name $buffer]
+}
+
+# Delay buffers above the root gates
+set delay_buffers {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match delaybuf_* [$inst getName]]} {
+      lappend delay_buffers $inst
+    }
+    if {[[$inst findITerm X] getNet] ne "NULL"} {
+      lappend pending [[$inst findITerm X] getNet]
+    }
+  }
+}
+
+# Chains, each from a delay buffer that no other one feeds alone
+set chains {}
+foreach inst $delay_buffers {
+  set input [[$inst findITerm A] getNet]
+  set driver [driver_iterm $input]
+  if {$driver ne "" && [$driver getInst] in $delay_buffers && [sole_load $input] ne ""} {
+    continue
+  }
+  set chain [list $inst]
+  while {[set next [sole_load [[[lindex $chain end] findITerm X] getNet]]] in $delay_buffers} {
+    lappend chain $next
+  }
+  if {[llength $chain] >= $free_chain_min} {
+    lappend chains $chain
+  }
+}
+
+# Arrival of each chain, then the cut
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set free_targets {}
+set removed 0
+foreach chain $chains {
+  set last [[lindex $chain end] getName]
+  dict set free_targets $last [free_arrival $last]
+  remove_buffers {*}[lmap inst [lrange $chain 0 end-1] {$inst getName}]
+  incr removed [expr {[llength $chain] - 1}]
+}
+
+# Depth of each kept buffer below the others
+set free_heads {}
+set by_depth {}
+dict for {name target} $free_targets {
+  dict set free_heads $name [insert_ahead $name $free_driver]
+  set depth 0
+  set inst [$block findInst $name]
+  while {[set driver [driver_iterm [[$inst findITerm A] getNet]]] ne ""} {
+    set inst [$driver getInst]
+    if {[dict exists $free_targets [$inst getName]]} {
+      incr depth
+    }
+  }
+  dict lappend by_depth $depth $name
+}
+
+# Fill
+set added [dict size $free_targets]
+estimate_parasitics -placement
+foreach depth [lsort -integer [dict keys $by_depth]] {
+  for {set round 0} {$round < 12} {incr round} {
+    sta::worst_slack_cmd max
+    set inserted 0
+    foreach name [dict get $by_depth $depth] {
+      set gap [expr {[dict get $free_targets $name] - [free_arrival $name]}]
+      dict for {cell delay} $free_delay_cells {
+        if {$delay <= $gap + $free_tolerance} {
+          insert_ahead [dict get $free_heads $name] $cell
+          incr inserted
+          break
+        }
+      }
+    }
+    if {!$inserted} {
+      break
+    }
+    incr added $inserted
+    estimate_parasitics -placement
+  }
+}
+sta::worst_slack_cmd max
+puts "free delay: $removed delay buffers in [llength $chains] chains replaced by $added cells"
+dict for {name target} $free_targets {
+  puts [format "free delay: %s at %.3f ns, chain gave %.3f ns" $name [expr {[free_arrival $name] * 1e9}] [expr {$target * 1e9}]]
+}
 
 # Macro lead trimmed to its target at the slow corner
 # The lead cell above gives more than the target, by an amount that depends on each gate's tree,
