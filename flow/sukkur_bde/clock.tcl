@@ -159,18 +159,46 @@ dict for {gate iterms} $macro_clock_pins {
 }
 detailed_placement
 
-# Ungated delay in delay cells
-# The tree builder balances the ungated registers and the root gates against the gated trees
-# with chains of its root buffer, which toggle in every mode. Each chain of free_chain_min or
-# more of them above the root gates is cut to its last buffer, and delay cells go in ahead of
-# that buffer until its output is back within free_tolerance of the arrival that the chain gave
-# at the slow corner. A buf_4 drives the kept buffer, since a delay cell alone gives it a slow
-# edge. Chains are filled from the root down, so that a chain below another one sees its delay.
-set free_delay_cells {sg13g2_dlygate4sd3_1 0.57e-9 sg13g2_dlygate4sd2_1 0.30e-9 sg13g2_dlygate4sd1_1 0.20e-9}
+# Ungated tree
+# The tree builder makes the whole tree of its root buffer, and balances the ungated registers
+# and the root gates against the gated trees with chains of it. Above the root gates and under
+# the ungated clock gates, all of that toggles in every mode. So the tree buffers there are
+# resized to the smallest that keeps every load within free_slew_limit, and each delay chain
+# of free_chain_min or more is cut to its last buffer, with delay cells in front of it. The
+# cells go in from the root down until the clock pins that each chain serves are back within
+# free_tolerance of the mean arrival that the tree builder gave them at the slow corner.
+set free_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set free_slew_limit 0.12e-9
+set free_delay_cells {sg13g2_dlygate4sd3_1 0.57e-9 sg13g2_dlygate4sd2_1 0.30e-9 sg13g2_dlygate4sd1_1 0.20e-9 sg13g2_buf_2 0.09e-9}
 set free_driver sg13g2_buf_4
-set free_chain_min 4
+set free_chain_min 2
 set free_tolerance 0.05e-9
 unset_dont_use [dict keys $free_delay_cells]
+
+proc is_root_gate {inst} {
+  return [string match u_clk_ctl.*u_gate_*.u_cell [string map {\\ {}} [$inst getName]]]
+}
+
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    return [[$inst findITerm X] getNet]
+  }
+  if {[string match *lgcp* $master] && ![is_root_gate $inst]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return "NULL"
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
 
 proc sole_load {net} {
   set loads {}
@@ -182,8 +210,12 @@ proc sole_load {net} {
   return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
 }
 
-proc free_arrival {name} {
-  return [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name/X] vertices] 0] rise] clk slow]
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 proc insert_ahead {name cell} {
@@ -194,7 +226,8 @@ proc insert_ahead {name cell} {
   return [get_full_name $buffer]
 }
 
-# Delay buffers above the root gates
+# Buffers of the ungated tree, through the ungated clock gates
+set tree_buffers {}
 set delay_buffers {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -202,19 +235,18 @@ while {[llength $pending]} {
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[$iterm isOutputSignal] || [set output [clock_output $inst]] eq "NULL"} {
       continue
     }
-    if {[string match delaybuf_* [$inst getName]]} {
-      lappend delay_buffers $inst
+    switch -glob -- [$inst getName] {
+      delaybuf_* {lappend delay_buffers $inst}
+      clkbuf_* {lappend tree_buffers $inst}
     }
-    if {[[$inst findITerm X] getNet] ne "NULL"} {
-      lappend pending [[$inst findITerm X] getNet]
-    }
+    lappend pending $output
   }
 }
 
-# Chains, each from a delay buffer that no other one feeds alone
+# Delay chains, each from a delay buffer that no other one feeds alone
 set chains {}
 foreach inst $delay_buffers {
   set input [[$inst findITerm A] getNet]
@@ -227,33 +259,84 @@ foreach inst $delay_buffers {
     lappend chain $next
   }
   if {[llength $chain] >= $free_chain_min} {
-    lappend chains $chain
+    dict set chains [[lindex $chain end] getName] [lmap buffer [lrange $chain 0 end-1] {$buffer getName}]
   }
 }
 
-# Arrival of each chain, then the cut
+# Clock pins that each chain serves, up to the next chain: registers and root gates
+set served {}
+foreach name [dict keys $chains] {
+  set pins {}
+  set pending [list [[[$block findInst $name] findITerm X] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [dict exists $chains [$inst getName]]} {
+        continue
+      }
+      if {[set output [clock_output $inst]] ne "NULL"} {
+        lappend pending $output
+      } elseif {[is_flop $inst] || [is_root_gate $inst]} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    set pins [get_pins $name/X]
+  }
+  dict set served $name $pins
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set free_targets {}
-set removed 0
-foreach chain $chains {
-  set last [[lindex $chain end] getName]
-  dict set free_targets $last [free_arrival $last]
-  remove_buffers {*}[lmap inst [lrange $chain 0 end-1] {$inst getName}]
-  incr removed [expr {[llength $chain] - 1}]
+foreach name [dict keys $chains] {
+  dict set free_targets $name [mean_arrival [dict get $served $name]]
 }
 
-# Depth of each kept buffer below the others
+# Resize from the smallest buffer up
+set smallest [[ord::get_db] findMaster [lindex $free_sizes 0]]
+foreach inst $tree_buffers {
+  $inst swapMaster $smallest
+}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set upsized 0
+  foreach inst $tree_buffers {
+    set size [lsearch -exact $free_sizes [[$inst getMaster] getName]]
+    if {$size == [llength $free_sizes] - 1} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $free_slew_limit * 1e9} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $free_sizes [expr {$size + 1}]]]
+        incr upsized
+        break
+      }
+    }
+  }
+  if {!$upsized} {
+    break
+  }
+}
+
+# Cut, and the depth of each kept buffer below the others
+set removed 0
 set free_heads {}
 set by_depth {}
-dict for {name target} $free_targets {
+dict for {name cut} $chains {
+  remove_buffers {*}$cut
+  incr removed [llength $cut]
   dict set free_heads $name [insert_ahead $name $free_driver]
   set depth 0
   set inst [$block findInst $name]
-  while {[set driver [driver_iterm [[$inst findITerm A] getNet]]] ne ""} {
+  while {[set driver [driver_iterm [clock_input $inst]]] ne ""} {
     set inst [$driver getInst]
-    if {[dict exists $free_targets [$inst getName]]} {
+    if {[dict exists $chains [$inst getName]]} {
       incr depth
     }
   }
@@ -261,14 +344,14 @@ dict for {name target} $free_targets {
 }
 
 # Fill
-set added [dict size $free_targets]
+set added [dict size $chains]
 estimate_parasitics -placement
 foreach depth [lsort -integer [dict keys $by_depth]] {
   for {set round 0} {$round < 12} {incr round} {
     sta::worst_slack_cmd max
     set inserted 0
     foreach name [dict get $by_depth $depth] {
-      set gap [expr {[dict get $free_targets $name] - [free_arrival $name]}]
+      set gap [expr {[dict get $free_targets $name] - [mean_arrival [dict get $served $name]]}]
       dict for {cell delay} $free_delay_cells {
         if {$delay <= $gap + $free_tolerance} {
           insert_ahead [dict get $free_heads $name] $cell
@@ -285,9 +368,15 @@ foreach depth [lsort -integer [dict keys $by_depth]] {
   }
 }
 sta::worst_slack_cmd max
-puts "free delay: $removed delay buffers in [llength $chains] chains replaced by $added cells"
+set sizes {}
+foreach inst $tree_buffers {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "ungated tree: [llength $tree_buffers] tree buffers resized to $sizes"
+puts "ungated tree: $removed delay buffers in [dict size $chains] chains replaced by $added cells"
 dict for {name target} $free_targets {
-  puts [format "free delay: %s at %.3f ns, chain gave %.3f ns" $name [expr {[free_arrival $name] * 1e9}] [expr {$target * 1e9}]]
+  puts [format "ungated tree: %s serves %d clock pins at %.3f ns, the tree builder gave %.3f ns" $name \
+    [llength [dict get $served $name]] [expr {[mean_arrival [dict get $served $name]] * 1e9}] [expr {$target * 1e9}]]
 }
 
 # Macro lead trimmed to its target at the slow corner
