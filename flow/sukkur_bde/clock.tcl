@@ -163,10 +163,12 @@ detailed_placement
 # The tree builder makes the whole tree of its root buffer, and balances the ungated registers
 # and the root gates against the gated trees with chains of it. Above the root gates and under
 # the ungated clock gates, all of that toggles in every mode. So the tree buffers there are
-# resized to the smallest that keeps every load within free_slew_limit, and each delay chain
-# of free_chain_min or more is cut to its last buffer, with delay cells in front of it. The
-# cells go in from the root down until the clock pins that each chain serves are back within
-# free_tolerance of the mean arrival that the tree builder gave them at the slow corner.
+# resized to the smallest that keeps every load within free_slew_limit, its dummy loads go,
+# and each delay chain of free_chain_min or more is cut to its last buffer, with delay cells
+# in front of it. The cells go in from the root down until the clock pins that each chain
+# serves are back within free_tolerance of the mean arrival that the tree builder gave them at
+# the slow corner. Resizing also delays the root gates that no chain serves, and every target
+# moves by that much, so that the gated trees keep their balance.
 set free_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set free_slew_limit 0.12e-9
 set free_delay_cells {sg13g2_dlygate4sd3_1 0.57e-9 sg13g2_dlygate4sd2_1 0.30e-9 sg13g2_dlygate4sd1_1 0.20e-9 sg13g2_buf_2 0.09e-9}
@@ -246,6 +248,16 @@ while {[llength $pending]} {
   }
 }
 
+# Dummy loads of the tree builder on the ungated nets
+set dummy_loads {}
+foreach inst [concat $tree_buffers $delay_buffers] {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummy_loads [$iterm getInst]
+    }
+  }
+}
+
 # Delay chains, each from a delay buffer that no other one feeds alone
 set chains {}
 foreach inst $delay_buffers {
@@ -297,7 +309,35 @@ foreach name [dict keys $chains] {
   dict set free_targets $name [mean_arrival [dict get $served $name]]
 }
 
+# Root gates that no chain serves, which set the offset of every target after resizing
+set unserved {}
+foreach inst [$block getInsts] {
+  if {[is_root_gate $inst] && [string match *lgcp* [[$inst getMaster] getName]]} {
+    set pin [get_pins [$inst getName]/CLK]
+    set found 0
+    dict for {name pins} $served {
+      if {[lsearch -exact $pins $pin] >= 0} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      lappend unserved $pin
+    }
+  }
+}
+set unserved_before [expr {[llength $unserved] ? [mean_arrival $unserved] : 0.0}]
+
+foreach inst $dummy_loads {
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+}
+
 # Resize from the smallest buffer up
+foreach name [dict keys $chains] {
+  lappend tree_buffers [$block findInst $name]
+}
 set smallest [[ord::get_db] findMaster [lindex $free_sizes 0]]
 foreach inst $tree_buffers {
   $inst swapMaster $smallest
@@ -324,14 +364,27 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set offset [expr {[llength $unserved] ? max(0.0, [mean_arrival $unserved] - $unserved_before) : 0.0}]
+dict for {name target} $free_targets {
+  dict set free_targets $name [expr {$target + $offset}]
+}
+
 # Cut, and the depth of each kept buffer below the others
 set removed 0
 set free_heads {}
 set by_depth {}
+set added 0
 dict for {name cut} $chains {
   remove_buffers {*}$cut
   incr removed [llength $cut]
-  dict set free_heads $name [insert_ahead $name $free_driver]
+  if {[[[$block findInst $name] getMaster] getName] eq [lindex $free_sizes 0]} {
+    dict set free_heads $name $name
+  } else {
+    dict set free_heads $name [insert_ahead $name $free_driver]
+    incr added
+  }
   set depth 0
   set inst [$block findInst $name]
   while {[set driver [driver_iterm [clock_input $inst]]] ne ""} {
@@ -344,7 +397,6 @@ dict for {name cut} $chains {
 }
 
 # Fill
-set added [dict size $chains]
 estimate_parasitics -placement
 foreach depth [lsort -integer [dict keys $by_depth]] {
   for {set round 0} {$round < 12} {incr round} {
@@ -373,9 +425,10 @@ foreach inst $tree_buffers {
   dict incr sizes [[$inst getMaster] getName]
 }
 puts "ungated tree: [llength $tree_buffers] tree buffers resized to $sizes"
-puts "ungated tree: $removed delay buffers in [dict size $chains] chains replaced by $added cells"
+puts "ungated tree: $removed delay buffers in [dict size $chains] chains replaced by $added cells, [llength $dummy_loads] dummy loads removed"
+puts [format "ungated tree: root gates without a chain %.3f ns later after resizing" [expr {$offset * 1e9}]]
 dict for {name target} $free_targets {
-  puts [format "ungated tree: %s serves %d clock pins at %.3f ns, the tree builder gave %.3f ns" $name \
+  puts [format "ungated tree: %s serves %d clock pins at %.3f ns, target %.3f ns" $name \
     [llength [dict get $served $name]] [expr {[mean_arrival [dict get $served $name]] * 1e9}] [expr {$target * 1e9}]]
 }
 
