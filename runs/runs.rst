@@ -192,6 +192,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 93,277
      - 1.825
 
+   * - `power_cts_3`_
+     - 5912d63
+     - clock tree, power dry run
+     - 4
+     - -0.014 (-0.047 with d492996's tree)
+     - -0.014
+     - +6.575
+     - +0.024 slow, +0.027 fast
+     - -
+     - -
+     - 91,419
+     - 1.783
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -205,8 +218,10 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _signoff_3: signoff_3.rst
 .. _eco2_trial: eco2_trial.rst
 .. _eco_3: eco_3.rst
+.. _power_cts_3: power_cts_3.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_ and
 `bench_survivors <bench_survivors.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
-domain after the tree: `power_cts_2 <power_cts_2.rst>`_.
+domain after the tree: `power_cts_2 <power_cts_2.rst>`_, and `power_cts_3`_ for the ungated
+tree.

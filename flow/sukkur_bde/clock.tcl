@@ -172,6 +172,8 @@ detailed_placement
 set free_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set free_slew_limit 0.12e-9
 set free_delay_cells {sg13g2_dlygate4sd3_1 0.57e-9 sg13g2_dlygate4sd2_1 0.30e-9 sg13g2_dlygate4sd1_1 0.20e-9 sg13g2_buf_2 0.09e-9}
+
+# A delay cell alone gives a buf_8 or buf_16 a slow edge, so a buf_4 drives those
 set free_driver sg13g2_buf_4
 set free_chain_min 2
 set free_tolerance 0.05e-9
