@@ -192,7 +192,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 93,277
      - 1.825
 
-   * - `power_cts_3`_
+   * - `clock_power_1`_
      - 5912d63
      - clock tree, power dry run
      - 4
@@ -218,10 +218,10 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _signoff_3: signoff_3.rst
 .. _eco2_trial: eco2_trial.rst
 .. _eco_3: eco_3.rst
-.. _power_cts_3: power_cts_3.rst
+.. _clock_power_1: clock_power_1.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_ and
 `bench_survivors <bench_survivors.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
-domain after the tree: `power_cts_2 <power_cts_2.rst>`_, and `power_cts_3`_ for the ungated
+domain after the tree: `power_cts_2 <power_cts_2.rst>`_, and `clock_power_1`_ for the ungated
 tree.
