@@ -102,7 +102,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
-  -balance_levels -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets
 
 # Macro taps
 # A chain of buffers runs from each gate's output straight to its macros' clock pins, one
@@ -158,6 +158,281 @@ dict for {gate iterms} $macro_clock_pins {
   }
 }
 detailed_placement
+
+# Ungated tree
+# The tree builder makes the whole tree of its root buffer, and balances the ungated registers
+# and the root gates against the gated trees with chains of it. Above the root gates and under
+# the ungated clock gates, all of that toggles in every mode. So the tree buffers there are
+# resized to the smallest that keeps every load within free_slew_limit, its dummy loads go,
+# and each delay chain of free_chain_min or more is cut to its last buffer, with delay cells
+# in front of it. The cells go in from the root down until the clock pins that each chain
+# serves are back within free_tolerance of the mean arrival that the tree builder gave them at
+# the slow corner. Resizing also delays the root gates that no chain serves, and every target
+# moves by that much, so that the gated trees keep their balance.
+set free_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set free_slew_limit 0.12e-9
+set free_delay_cells {sg13g2_dlygate4sd3_1 0.57e-9 sg13g2_dlygate4sd2_1 0.30e-9 sg13g2_dlygate4sd1_1 0.20e-9 sg13g2_buf_2 0.09e-9}
+
+# A delay cell alone gives a buf_8 or buf_16 a slow edge, so a buf_4 drives those
+set free_driver sg13g2_buf_4
+set free_chain_min 2
+set free_tolerance 0.05e-9
+unset_dont_use [dict keys $free_delay_cells]
+
+proc is_root_gate {inst} {
+  return [string match u_clk_ctl.*u_gate_*.u_cell [string map {\\ {}} [$inst getName]]]
+}
+
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    return [[$inst findITerm X] getNet]
+  }
+  if {[string match *lgcp* $master] && ![is_root_gate $inst]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return "NULL"
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc sole_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc insert_ahead {name cell} {
+  global block
+  set input [get_pins $name/A]
+  set buffer [insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins $input -buffer_cell $cell \
+    -location [lmap value [[$block findInst $name] getLocation] {microns $value}] -buffer_name free_delay -net_name free_delay_clk]
+  return [get_full_name $buffer]
+}
+
+# Buffers of the ungated tree, through the ungated clock gates
+set tree_buffers {}
+set delay_buffers {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [set output [clock_output $inst]] eq "NULL"} {
+      continue
+    }
+    switch -glob -- [$inst getName] {
+      delaybuf_* {lappend delay_buffers $inst}
+      clkbuf_* {lappend tree_buffers $inst}
+    }
+    lappend pending $output
+  }
+}
+
+# Dummy loads of the tree builder on the ungated nets
+set dummy_loads {}
+foreach inst [concat $tree_buffers $delay_buffers] {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummy_loads [$iterm getInst]
+    }
+  }
+}
+
+# Delay chains, each from a delay buffer that no other one feeds alone
+set chains {}
+foreach inst $delay_buffers {
+  set input [[$inst findITerm A] getNet]
+  set driver [driver_iterm $input]
+  if {$driver ne "" && [$driver getInst] in $delay_buffers && [sole_load $input] ne ""} {
+    continue
+  }
+  set chain [list $inst]
+  while {[set next [sole_load [[[lindex $chain end] findITerm X] getNet]]] in $delay_buffers} {
+    lappend chain $next
+  }
+  if {[llength $chain] >= $free_chain_min} {
+    dict set chains [[lindex $chain end] getName] [lmap buffer [lrange $chain 0 end-1] {$buffer getName}]
+  }
+}
+
+# Clock pins that each chain serves, up to the next chain: registers and root gates
+set served {}
+foreach name [dict keys $chains] {
+  set pins {}
+  set pending [list [[[$block findInst $name] findITerm X] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [dict exists $chains [$inst getName]]} {
+        continue
+      }
+      if {[set output [clock_output $inst]] ne "NULL"} {
+        lappend pending $output
+      } elseif {[is_flop $inst] || [is_root_gate $inst]} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    set pins [get_pins $name/X]
+  }
+  dict set served $name $pins
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set free_targets {}
+foreach name [dict keys $chains] {
+  dict set free_targets $name [mean_arrival [dict get $served $name]]
+}
+
+# Root gates that no chain serves, which set the offset of every target after resizing
+set unserved {}
+foreach inst [$block getInsts] {
+  if {[is_root_gate $inst] && [string match *lgcp* [[$inst getMaster] getName]]} {
+    set pin [get_pins [$inst getName]/CLK]
+    set found 0
+    dict for {name pins} $served {
+      if {[lsearch -exact $pins $pin] >= 0} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      lappend unserved $pin
+    }
+  }
+}
+set unserved_before [expr {[llength $unserved] ? [mean_arrival $unserved] : 0.0}]
+
+foreach inst $dummy_loads {
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Resize from the smallest buffer up
+foreach name [dict keys $chains] {
+  lappend tree_buffers [$block findInst $name]
+}
+set smallest [[ord::get_db] findMaster [lindex $free_sizes 0]]
+foreach inst $tree_buffers {
+  $inst swapMaster $smallest
+}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set upsized 0
+  foreach inst $tree_buffers {
+    set size [lsearch -exact $free_sizes [[$inst getMaster] getName]]
+    if {$size == [llength $free_sizes] - 1} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $free_slew_limit * 1e9} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $free_sizes [expr {$size + 1}]]]
+        incr upsized
+        break
+      }
+    }
+  }
+  if {!$upsized} {
+    break
+  }
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set offset [expr {[llength $unserved] ? max(0.0, [mean_arrival $unserved] - $unserved_before) : 0.0}]
+dict for {name target} $free_targets {
+  dict set free_targets $name [expr {$target + $offset}]
+}
+
+# Cut, and the depth of each kept buffer below the others
+set removed 0
+set free_heads {}
+set by_depth {}
+set added 0
+dict for {name cut} $chains {
+  remove_buffers {*}$cut
+  incr removed [llength $cut]
+  if {[[[$block findInst $name] getMaster] getName] eq [lindex $free_sizes 0]} {
+    dict set free_heads $name $name
+  } else {
+    dict set free_heads $name [insert_ahead $name $free_driver]
+    incr added
+  }
+  set depth 0
+  set inst [$block findInst $name]
+  while {[set driver [driver_iterm [clock_input $inst]]] ne ""} {
+    set inst [$driver getInst]
+    if {[dict exists $chains [$inst getName]]} {
+      incr depth
+    }
+  }
+  dict lappend by_depth $depth $name
+}
+
+# Fill
+estimate_parasitics -placement
+foreach depth [lsort -integer [dict keys $by_depth]] {
+  for {set round 0} {$round < 12} {incr round} {
+    sta::worst_slack_cmd max
+    set inserted 0
+    foreach name [dict get $by_depth $depth] {
+      set gap [expr {[dict get $free_targets $name] - [mean_arrival [dict get $served $name]]}]
+      dict for {cell delay} $free_delay_cells {
+        if {$delay <= $gap + $free_tolerance} {
+          insert_ahead [dict get $free_heads $name] $cell
+          incr inserted
+          break
+        }
+      }
+    }
+    if {!$inserted} {
+      break
+    }
+    incr added $inserted
+    estimate_parasitics -placement
+  }
+}
+sta::worst_slack_cmd max
+set sizes {}
+foreach inst $tree_buffers {
+  dict incr sizes [[$inst getMaster] getName]
+}
+puts "ungated tree: [llength $tree_buffers] tree buffers resized to $sizes"
+puts "ungated tree: $removed delay buffers in [dict size $chains] chains replaced by $added cells, [llength $dummy_loads] dummy loads removed"
+puts [format "ungated tree: root gates without a chain %.3f ns later after resizing" [expr {$offset * 1e9}]]
+dict for {name target} $free_targets {
+  puts [format "ungated tree: %s serves %d clock pins at %.3f ns, target %.3f ns" $name \
+    [llength [dict get $served $name]] [expr {[mean_arrival [dict get $served $name]] * 1e9}] [expr {$target * 1e9}]]
+}
 
 # Macro lead trimmed to its target at the slow corner
 # The lead cell above gives more than the target, by an amount that depends on each gate's tree,
