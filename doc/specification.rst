@@ -682,13 +682,16 @@ the wrong way.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 5912d63, with ``UW_LANES`` at 4. Any later change to ``rtl/``
+The RTL is frozen at commit 26bc9c3, with ``UW_LANES`` at 4. Any later change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, named in its commit. The
-first freeze, at ce737c3, went through the whole flow and sign-off, and the only RTL change
-since answers that run's failing gate-level tests: a record read beyond the readable bank's
-count no longer reaches the SRAM. Synthesis of the frozen RTL (``make synth``) gives these
+first freeze, at ce737c3, went through the whole flow and sign-off. The change to 5912d63
+answers that run's failing gate-level tests: a record read beyond the readable bank's count no
+longer reaches the SRAM. The change to 26bc9c3 answers the power check on the routed netlist of
+5912d63, where two carriers drew 52.1% of full load against at most 40%: ``clk_est`` opens
+only for the estimator's work and the west port registers load I and Q only for carriers that
+are on (see Clocking and Power). Synthesis of the frozen RTL (``make synth``) gives these
 figures, and the floorplan stage sizes the core from them at 53% utilization, twice as wide
-as it is tall.
+as it is tall. The die, core and taps are the same as at 5912d63.
 
 .. list-table::
    :header-rows: 1
@@ -696,21 +699,21 @@ as it is tall.
    * - Quantity
      - Value
    * - Logic cells, without synthesis buffers and tie cells
-     - 64,874
+     - 64,876
    * - Logic cell area
-     - 1,383,873 um\ :sup:`2`
+     - 1,383,429 um\ :sup:`2`
    * - of which flip-flops
-     - 893,057 um\ :sup:`2`
+     - 893,311 um\ :sup:`2`
    * - Macro area, ten SRAMs
      - 1,391,562 um\ :sup:`2`
    * - Cell area at the floorplan, with tie and tap cells
-     - 1,464,794 um\ :sup:`2`
+     - 1,464,351 um\ :sup:`2`
    * - Die
      - 3,311.28 x 1,655.64 um
    * - Core
      - 3,290.88 x 1,640.52 um
    * - Utilization at the floorplan
-     - 52.91%
+     - 52.90%
 
 The supply taps sit on the TopMetal2 edge straps, at one sixth, one half and five sixths
 of the die width. ``scripts/taps.tcl`` reads them from the power-grid database and writes

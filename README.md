@@ -28,22 +28,25 @@ GDS.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5912d63 with `UW_LANES` at 4. A later change to `rtl/` needs a
+The RTL is frozen at commit 26bc9c3 with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
-freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst). The only RTL
-change since answers that run's failing gate-level tests (a record read beyond the readable
-bank's count reached the SRAM), and with it synthesis now ties every scan flop's enable to
-`scan_en` and keeps the RTL's state encodings. The frozen RTL has been through the whole flow
-([route_2](runs/route_2.rst), [eco_2](runs/eco_2.rst)) and the sign-off run signoff_2 with the same die,
-core and taps.
+freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst).
+The change to 5912d63 answers that run's failing gate-level tests (a record read beyond the
+readable bank's count reached the SRAM), and with it synthesis ties every scan flop's enable to
+`scan_en` and keeps the RTL's state encodings; 5912d63 went through the whole flow and the
+sign-off runs signoff_2 and signoff_3. The change to 26bc9c3 answers the power check on the
+routed netlist of 5912d63 (two carriers at 52.1% of full load against 40%): the estimator's
+root gate opens only for a request on its way into the queue or a burst in the estimator, and
+the west port registers load I and Q only for carriers that are on
+([power_cts_3](runs/power_cts_3.rst)). The die, core and taps are unchanged.
 
 | quantity | value |
 |---|---|
-| logic cells, without synthesis buffers and tie cells | 64,874 |
-| synthesized logic cell area | 1,383,873 um2, of which flip-flops 893,057 um2 |
+| logic cells, without synthesis buffers and tie cells | 64,876 |
+| synthesized logic cell area | 1,383,429 um2, of which flip-flops 893,311 um2 |
 | macro area, ten SRAMs | 1,391,562 um2 |
 | die | 3,311.28 x 1,655.64 um (core 3,290.88 x 1,640.52 um) |
-| utilization at the floorplan | 52.91% |
+| utilization at the floorplan | 52.90% |
 
 `scripts/taps.tcl` reads the supply taps from the power-grid database and writes them as
 sign-off's power sources. They sit on the TopMetal2 edge straps at one sixth, one half and
