@@ -2,14 +2,15 @@ Design review
 =============
 
 The plan was reviewed before design work, from the requirements and the plan alone, and the
-specification carries every fix below. R1 to R13 are the findings of that review, and S1 to
-S6 are cases from a second review of the plan. Bench runs are named by their ``+test=``
-names, and sign-off checks by the check's name. Every bench run named below passes on the
-RTL of this commit. The sign-off checks that need a routed layout ran in the full runs
-signoff_1 (RTL of commit ce737c3) and signoff_2 (the frozen RTL of commit 5912d63). In
-signoff_2 ``gatesim`` passed every bench run, ``mbist`` among them, on both netlists, and
-``slack`` failed in every mode (the misses are in the pending file), so the rows that rest on
-``slack`` are not covered yet. A case marked as covered by design has no run at
+specification carries every fix below. R1 to R13 are the findings of that review and S1 to S6
+are cases from a second review of the plan. T1 to T4 come from a review of the change at
+26bc9c3, which gates the estimator by its work and the west port registers by carrier. Bench
+runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
+run named below passes on the RTL of this commit. The sign-off checks that need a routed layout
+ran in the full runs signoff_1 (RTL of commit ce737c3) and signoff_2 (the frozen RTL of commit
+5912d63). In signoff_2 ``gatesim`` passed every bench run, ``mbist`` among them, on both
+netlists, and ``slack`` failed in every mode (the misses are in the pending file), so the rows
+that rest on ``slack`` are not covered yet. A case marked as covered by design has no run at
 all.
 
 .. list-table::
@@ -201,3 +202,38 @@ all.
        dropped while still sent east.
      - ``bursts``, which fills bank 0 with 256 records in one frame and checks that the
        other 53 are counted in ``FRAME_DROP`` and still leave east
+   * - T1
+     - moderate
+     - The table of a request while ``clk_est`` is closed held the request register for two
+       edges (loaded at t + 2, cleared at t + 4). Window ends of two carriers in consecutive
+       cycles would then either lose the second request or see the first one twice and drop
+       it against its own full entry.
+     - The table was wrong, not the design. The request register takes ``req_valid`` on every
+       edge and clears at t + 3, as the corrected table and text now say. A drop needs a full
+       entry, which keeps the gate open, so the table no longer shows a drop while closed.
+     - Not covered by a dedicated run yet: window ends in consecutive cycles after the
+       estimator has been idle need a bench case of their own
+   * - T2
+     - moderate
+     - With ``clk_est`` closed for most of the full-load run too, full load falls along with the
+       two-carrier figure, and idle, which does not change, rises as a share of it.
+     - No change to the design. The figures are measured: the tree-stage dry runs of the own
+       power check read two carriers 52.1% to 46.8% and idle 11.2% to 13.0% of full load
+       (full 60.7 to 56.4 mW) for this change, and the ungated tree in delay cells and small
+       buffers brings idle to 5.6% on its own.
+     - The own power check, as dry runs in `power_cts_3` and `clock_power_1` (run records);
+       on the routed netlist not yet
+   * - T3
+     - moderate
+     - The own power check averages the ``workload`` activity from 40 us to the end of the run,
+       and the last 4,227 cycles have no west input. Full load is then understated, which
+       overstates both ratios.
+     - Not fixed yet. The averaging window should end with the last bursting slot, for
+       ``workload`` and by the same rule for ``two_carriers`` and ``idle``.
+     - Open
+   * - T4
+     - minor
+     - The lead paragraph allowed an occupancy of up to 112 cycles at 2.8 Msym/s. With 112 the
+       last of eight records leaves at age 3,776.3, past the 3,776-cycle deadline.
+     - Corrected to 111 cycles, the largest whole number that meets it.
+     - Covered by design

@@ -366,7 +366,7 @@ than seven ahead of it. With the occupancy budget of 100 cycles:
 
 The lead is guaranteed from 2.8 to 3.5 Msym/s. At 2.8 Msym/s the last of eight records
 leaves at age 3,692, 84 cycles inside the deadline, which also holds for an occupancy of up
-to 112 cycles.
+to 111 cycles.
 
 .. list-table:: Age of the last of eight simultaneous records, occupancy 100
    :header-rows: 1
@@ -839,19 +839,18 @@ edge and never waits outside it. The table follows one request from the edge tha
      - first edge of ``clk_est``, the request register loads
    * - t + 3
      -
-     - the entry is filled and ``est_busy`` rises, or the request is dropped and
-       ``queue_drop_pulse`` rises
-   * - t + 4
-     -
-     - the request register and ``queue_drop_pulse`` clear
+     - the entry is filled and ``est_busy`` rises, and the request register clears
 
 A filled entry keeps the gate open until its result has left the last stage, and the gate then
 passes two more edges. ``rec_out``, which holds the record on its way east, runs on ``clk``.
 Nothing else enters the estimator while its gate is closed. Marks wait in their ring's walker
 until the queue takes them, window words come back only for commands of stages that are
 running, and ``now`` and the UW and ``EST_CFG`` registers are taken in every gated cycle, long
-before stage 3 uses them. ``QUEUE_DROP`` counts each dropped request once, because
-``queue_drop_pulse`` clears at t + 4 while the gate is still open. A reset of ``rst_n`` clears
+before stage 3 uses them. The request register takes ``req_valid`` on every edge, so window
+ends of two carriers in consecutive cycles give two requests on consecutive edges, as with the
+gate open. A request is dropped only when its carrier's entry is full, and a full entry keeps
+the gate open, so the drop pulse (one edge after the request) and its clearing (one edge later)
+both fall on open edges and ``QUEUE_DROP`` counts each drop once. A reset of ``rst_n`` clears
 the estimator asynchronously and closes its gate.
 
 The queue's sweep position is the counter ``sweep`` in ``clk_ctl``. It runs on ``clk`` and
