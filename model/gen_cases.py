@@ -81,6 +81,8 @@ class Case:
         self.disabled_at = {}
         self.overruns = [0] * bde.CARRIERS
         self.settings = []
+        self.settings_shown = False
+        self.gate_cover = (0, 0)
         self.block_type = bde.Block
 
     # Host script
@@ -255,25 +257,44 @@ class Case:
         """Record fields with the UW and uw_shift in force while each burst was estimated."""
         writes = sorted((h["time"], h["address"], h["data"]) for h in self.host
                         if h["op"] == WRITE and h["address"] in (UW_LO, UW_HI, EST_CFG))
+        reset = {UW_LO: UW_WORD & 0xFFFFFFFF, UW_HI: UW_WORD >> 32, EST_CFG: bde.EST_CFG_RESET}
         for r in records:
-            values = {UW_LO: UW_WORD & 0xFFFFFFFF, UW_HI: UW_WORD >> 32,
-                      EST_CFG: bde.EST_CFG_RESET}
+            values = dict(reset)
             for time, address, value in writes:
                 if time + bde.GUARD_CYCLES < r["end_cycle"] - TICK_MARGIN:
                     values[address] = value
                 elif time <= r["marked_cycle"] + bde.LATE_AGE + TICK_MARGIN:
                     raise bde.ModelError("write of %03x at %d meets the record of cycle %d"
                                          % (address, time, r["end_cycle"]))
-            uw_word = values[UW_HI] << 32 | values[UW_LO]
-            uw_shift = values[EST_CFG] & 0xF
-            c = r["carrier"]
-            symbols = bde.window_symbols(result["samples"][c], r["marked"], r["phase"])
-            estimated = estimate(symbols, r["power"], r["phase"], uw_word, uw_shift)
-            r["fields"] = dict(offset=estimated["offset"], timing_phase=estimated["tphase"],
-                               phase=estimated["cphase"], uw_position=estimated["uwpos"],
-                               score=estimated["score"])
-            r["record"] = bde.pack_record(c, estimated["power"], r["fields"])
-            r["uw_shift"] = uw_shift
+            r["settings"] = values
+            r["record"], r["fields"] = self.estimated_record(result, r, values, estimate)
+            r["uw_shift"] = values[EST_CFG] & 0xF
+
+        # the first record after a write must show it, or the write goes unchecked
+        if not self.settings_shown:
+            return
+        before = dict(reset)
+        for time, address, value in writes:
+            after = [r for r in records if time + bde.GUARD_CYCLES < r["end_cycle"] - TICK_MARGIN]
+            if after:
+                first = min(after, key=lambda r: r["end_cycle"])
+                values = dict(first["settings"])
+                values[address] = before[address]
+                if self.estimated_record(result, first, values, estimate)[0] == first["record"]:
+                    raise bde.ModelError("write of %03x at %d leaves the record of cycle %d "
+                                         "unchanged" % (address, time, first["end_cycle"]))
+            before[address] = value
+
+    @staticmethod
+    def estimated_record(result, r, values, estimate):
+        uw_word = values[UW_HI] << 32 | values[UW_LO]
+        c = r["carrier"]
+        symbols = bde.window_symbols(result["samples"][c], r["marked"], r["phase"])
+        estimated = estimate(symbols, r["power"], r["phase"], uw_word, values[EST_CFG] & 0xF)
+        fields = dict(offset=estimated["offset"], timing_phase=estimated["tphase"],
+                      phase=estimated["cphase"], uw_position=estimated["uwpos"],
+                      score=estimated["score"])
+        return bde.pack_record(c, estimated["power"], fields), fields
 
     def final_reads(self, length, last_record, result, records):
         time = max(length + 100, last_record + 100, self.host[-1]["time"] + HOST_SPACING)
@@ -400,8 +421,8 @@ class Case:
             lines.append("%032x" % word)
         write_hex(folder, "records.hex", lines)
 
-        meta = [0] * 32
-        meta[0] = 1
+        meta = [0] * 34
+        meta[0] = 2
         meta[1] = len(west)
         meta[2] = len(self.host)
         meta[3] = len(records)
@@ -412,6 +433,7 @@ class Case:
             meta[8 + c] = len(result["samples"][c])
             meta[16 + c] = sum(1 for r in records if r["carrier"] == c)
             meta[24 + c] = result["overrun_counts"][c]
+        meta[32], meta[33] = self.gate_cover
         write_hex(folder, "meta.hex", ["%08x" % m for m in meta])
 
         with open(os.path.join(folder, "notes.txt"), "w") as handle:
@@ -600,6 +622,7 @@ def irregular():
 
     custom_tracks(case, placements, bursts)
     case.overruns[5] = 116
+    gate_segment(case, stop)
     case.notes = [
         "All carriers enabled. Round robin (each carrier every 8 cycles, exactly 480 in 3,840)",
         "with one 96-symbol burst per carrier, then random gaps with carrier 4 quiet for 200",
@@ -609,8 +632,165 @@ def irregular():
         "and the replay's four entries read ahead) and 116 are dropped by overrun (OVERRUN5 =",
         "116), while the other carriers stay exact. Bursts on",
         "carriers 7 and 0 follow the overrun.",
+        "After the last record has left, UW_LO and UW_HI are set to the second unique word and",
+        "EST_CFG to %d while every carrier is on, and the bursts that follow carry that word."
+        % GATE_EST_CFG,
+        "All carriers then send every %d cycles or so. The windows of carriers %d and %d end in"
+        % (GATE_PERIOD, GATE_PAIR[0], GATE_PAIR[1]),
+        "consecutive cycles at an idle estimator, and two chains of %d-symbol bursts follow, each"
+        % GATE_SYMBOLS,
+        "window ending at a set offset from the expected exit of the record before it (offsets",
+        "%s), so that its request meets the estimator's gate as it closes."
+        % ", ".join("%+d" % d for d in GATE_OFFSETS),
+        "The exits are predicted with the latencies measured on the RTL (%d to %d cycles from"
+        % (min(LONE_LATENCY), max(LONE_LATENCY)),
+        "the window's end for a lone burst, by carrier, and %d for the second of the pair)," % PAIR_LATENCY,
+        "and the bench reports the offsets that the run reached.",
     ]
     return case
+
+
+# Estimator gate segment of the irregular run
+GATE_SEED = 114
+GATE_PERIOD = 9
+GATE_SYMBOLS = 60
+GATE_PAIR = (0, 1)
+GATE_CHAINS = ((2, 3, 4, 5, 6, 7), (0, 1, 2, 3, 4, 5, 6, 7))
+GATE_OFFSETS = (-16, -14, -12, -10, -8, -6, -4, -2, 0, 2, 4, 6, 8)
+GATE_PAUSE = 400
+GATE_EST_CFG = 9
+GATE_TAIL = 400
+# Window end to record exit measured on the RTL, per carrier for a burst that finds the
+# estimator empty, and for the later of two requests in consecutive cycles. Carriers nearer
+# the sink of their return chains are served sooner. These place the chains only, and the
+# records do not depend on them.
+LONE_LATENCY = (321, 319, 319, 316, 316, 315, 310, 306)
+PAIR_LATENCY = 424
+# Bench requirements: pairs of window ends in consecutive cycles at an idle estimator, and
+# distinct offsets of a window end from the exit of a record that left the estimator empty
+GATE_PAIRS_MIN = 1
+GATE_OFFSETS_MIN = 8
+
+
+def gate_segment(case, start):
+    """Settings at an idle estimator, then bursts whose requests meet the closing gate."""
+    rng = np.random.default_rng(GATE_SEED)
+    second_uw = conjugate_uw(UW_WORD)
+    uw = channel.uw_symbols(second_uw)
+
+    # settings once every earlier record has surely left
+    probe = bde.Block(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    quiet = max([start] + [r["marked_cycle"] + bde.LATE_AGE + TICK_MARGIN + 1
+                           for r in probe["records"]])
+    case.setting(quiet, UW_LO, second_uw & 0xFFFFFFFF)
+    case.setting(quiet + HOST_SPACING, UW_HI, second_uw >> 32)
+    case.setting(quiet + 2 * HOST_SPACING, EST_CFG, GATE_EST_CFG)
+    bursts_from = quiet + 2 * HOST_SPACING + bde.GUARD_CYCLES + TICK_MARGIN
+
+    # planned window ends, each chain link at an offset from the exit before it
+    window = (bde.WINDOW - 1) * GATE_PERIOD
+    first_end = bursts_from + window
+    plan = [(GATE_PAIR[0], first_end), (GATE_PAIR[1], first_end + 1)]
+    exit_before = first_end + PAIR_LATENCY
+    offsets = iter(GATE_OFFSETS)
+    for n, chain in enumerate(GATE_CHAINS):
+        for k, c in enumerate(chain):
+            if k == 0 and n > 0:
+                end = exit_before + GATE_PAUSE
+            else:
+                end = exit_before + next(offsets)
+            plan.append((c, end))
+            exit_before = end + LONE_LATENCY[c]
+    finish = exit_before + GATE_TAIL
+
+    # provisional arrivals, one residue of the period per carrier
+    first_cycle = [max(start, t + GATE_PERIOD) for t, k in (p[-1] for p in case.placements)]
+    grids = []
+    for c in range(bde.CARRIERS):
+        begin = first_cycle[c] + (c - first_cycle[c]) % GATE_PERIOD
+        grids.append(list(range(begin, finish, GATE_PERIOD)))
+    first_index = [len(p) for p in case.placements]
+    for c in range(bde.CARRIERS):
+        track = case.tracks[c]
+        extra = channel.Track(rng, len(grids[c]), track.noise_sigma)
+        track.values = np.concatenate([track.values, extra.values])
+        track.slots = np.concatenate([track.slots, extra.slots])
+        case.placements[c] = case.placements[c] + [(t, first_index[c] + j)
+                                                   for j, t in enumerate(grids[c])]
+    for c, end in plan:
+        index = first_index[c] + (end - grids[c][0]) // GATE_PERIOD
+        start_index = index - (bde.WINDOW - bde.D_BACKOFF) - 1
+        channel.random_burst(rng, case.tracks[c], start_index, GATE_SYMBOLS - 32, uw)
+
+    # the window's last sample of each planned burst, from the model
+    probe = bde.Block(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    pins = {}
+    ends = {c: [r for r in probe["records"] if r["end_cycle"] >= bursts_from and r["carrier"] == c]
+            for c in range(bde.CARRIERS)}
+    for c, end in plan:
+        if not ends[c]:
+            raise bde.ModelError("gate burst of carrier %d gave no window" % c)
+        r = ends[c].pop(0)
+        index = next(k for t, k in case.placements[c] if t == r["end_cycle"])
+        pins.setdefault(c, []).append((index, end))
+    for c in range(bde.CARRIERS):
+        if ends[c]:
+            raise bde.ModelError("carrier %d has an unplanned window in the gate segment" % c)
+    retime_segment(case, first_index, pins, finish)
+    case.settings_shown = True
+    case.gate_cover = (GATE_PAIRS_MIN, GATE_OFFSETS_MIN)
+
+
+def retime_segment(case, first_index, pins, finish):
+    """Moves each pinned sample to its cycle, the samples between them evenly spaced."""
+    wanted = []
+    for c in range(bde.CARRIERS):
+        segment = [(t, k) for t, k in case.placements[c] if k >= first_index[c]]
+        anchors = [segment[0][::-1]] + sorted(pins.get(c, [])) + [(segment[-1][1], finish)]
+        for (k0, t0), (k1, t1) in zip(anchors, anchors[1:]):
+            spacing = (t1 - t0) / (k1 - k0)
+            if not 8.0 <= spacing <= 11.0:
+                raise bde.ModelError("carrier %d samples %d to %d spaced %.2f cycles"
+                                     % (c, k0, k1, spacing))
+            for k in range(k0, k1):
+                wanted.append((t0 + (k - k0) * spacing, c, k, k == k0 and (k0, t0) in pins.get(c, [])))
+        wanted.append((float(anchors[-1][1]), c, anchors[-1][0], False))
+
+    # pinned samples first, the others on the first free cycle in order
+    taken = {}
+    for c, cycles in pins.items():
+        for k, t in cycles:
+            if t in taken:
+                raise bde.ModelError("two pinned samples in cycle %d" % t)
+            taken[t] = (c, k)
+    limit = {}
+    for c in range(bde.CARRIERS):
+        limit[c] = sorted(pins.get(c, []))
+    placed = [[] for _ in range(bde.CARRIERS)]
+    last = [None] * bde.CARRIERS
+    for time, c, k, pinned in sorted(wanted):
+        if pinned:
+            cycle = next(t for j, t in pins[c] if j == k)
+        else:
+            cycle = int(math.ceil(time))
+            if last[c] is not None:
+                cycle = max(cycle, last[c] + 1)
+            while cycle in taken:
+                cycle += 1
+            following = [t for j, t in limit[c] if j > k]
+            if following and cycle >= following[0]:
+                raise bde.ModelError("carrier %d sample %d pushed past its pinned sample" % (c, k))
+            taken[cycle] = (c, k)
+        placed[c].append((cycle, k))
+        last[c] = cycle
+    for c in range(bde.CARRIERS):
+        kept = [(t, k) for t, k in case.placements[c] if k < first_index[c]]
+        cycles = [t for t, k in kept]
+        for t, k in placed[c]:
+            if not within_rule(cycles, t):
+                raise bde.ModelError("carrier %d breaks the port rule at cycle %d" % (c, t))
+            cycles.append(t)
+        case.placements[c] = kept + placed[c]
 
 
 def low_rate():
