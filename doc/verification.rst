@@ -69,6 +69,40 @@ error when a run breaks one of these rules:
   300 cycles after their start. Where the host reads records, two records of one bank are
   at least 40 cycles apart in both marked cycle and window end, so their order is known.
 * At most 31 extension entries of a carrier are in flight.
+* In ``irregular``, the first record after each write of ``UW_LO``, ``UW_HI`` or ``EST_CFG``
+  must differ from the record that the register's old value would give, so a write that the
+  estimator misses fails the run. A strong burst can saturate the score, and the generator
+  then stops.
+
+
+Estimator gate
+--------------
+
+``clk_est`` opens only while a request is on its way into the queue or a burst is in the
+estimator, so every request that follows an idle spell meets a closed gate, and a request
+that comes just after the last record has left meets a gate that is closing. The bench cannot
+see the gate, so it finds these cases from the ports of each vector run. We take a window's
+end as the cycle of its last sample on the west port, and a record's exit as its cycle on
+the east record port.
+
+* A pair of window ends in consecutive cycles meets an idle estimator when every other burst
+  whose window ended by then had its record leave at least 20 cycles before the first of
+  them.
+* A window end meets the closing gate when it falls from 18 cycles before to 10 cycles after
+  the exit of a record that left the estimator empty, that is, when no other burst whose
+  window ended by then leaves after that record.
+
+The request is in the queue at most 14 cycles after the window's end, and the record leaves
+east a few cycles after it has left the last stage, so this range holds every offset at
+which the request can meet the gate's last two edges or its first closed cycles. Each vector
+run prints the pairs and the offsets it reaches, and ``meta.hex`` gives the number that the
+run must reach. Only ``irregular`` asks for them, one pair and eight offsets.
+
+The model does not predict exits, so ``irregular`` places its chains with the latencies
+measured on the RTL. A lone burst at 3.2 Msym/s leaves 304 to 322 cycles after its window's
+end, depending on its carrier, because a ring nearer the sink of its return chains gets its
+words sooner. When the RTL's timing changes, the offsets move and the run may fail its count.
+The latencies are then measured again from the bench's report and typed into the generator.
 
 
 Stimulus
@@ -127,14 +161,14 @@ every run. West words, host times and record cycles all count clock edges from i
 starts with the line ``// python3 model/gen_cases.py``, which ``$readmemh`` skips, and holds one
 hexadecimal word per line.
 
-.. list-table:: ``meta.hex``, 32 words of 32 bits
+.. list-table:: ``meta.hex``, 34 words of 32 bits
    :header-rows: 1
    :widths: 15 85
 
    * - Word
      - Content
    * - 0
-     - Format version, 1
+     - Format version, 2
    * - 1
      - Number of words in ``west.hex``
    * - 2
@@ -154,6 +188,11 @@ hexadecimal word per line.
      - Expected records of carriers 0 to 7
    * - 24 to 31
      - Overrun drops of carriers 0 to 7, the final ``OVERRUN`` values
+   * - 32
+     - Pairs of window ends in consecutive cycles at an idle estimator that the run must
+       reach (see Estimator gate)
+   * - 33
+     - Offsets of a window end around a lone record's exit that the run must reach
 
 .. list-table:: ``west.hex``, one 32-bit word per cycle from cycle 0
    :header-rows: 1
@@ -252,10 +291,14 @@ stimulus.
        Non-adjacent rings, two-carrier power, and ``DET_ON`` and ``DET_OFF`` away from
        their reset values.
    * - ``irregular``
-     - 26,624
+     - 35,000
      - Round robin, one carrier in consecutive cycles, random gaps, silences over 127 and
        over 4,096 cycles (extension and anchor entries), and a 600-sample overrun on carrier
-       5 (116 dropped) while the others stay exact.
+       5 (116 dropped) while the others stay exact. Then ``UW_LO``, ``UW_HI`` and ``EST_CFG``
+       are written at an idle estimator with every carrier on, and the bursts that follow
+       carry the new unique word. Carriers 0 and 1 end windows in consecutive cycles, and
+       two chains of 60-symbol bursts at 3.2 Msym/s end each window near the exit of the
+       record before it, at nine offsets from -15 to +9 cycles.
    * - ``low_rate``
      - 19,341
      - Eight simultaneous bursts at 2.8 Msym/s, the lowest rate at which the specification
@@ -305,7 +348,11 @@ stimulus.
    * - ``resets``
      - bench
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, with accesses in flight and in
-       the first cycle after each release.
+       the first cycle after each release. ``rst_n`` falls after the first record of a
+       round of eight bursts, with the other seven in the estimator, and the first
+       ``STATUS`` read after it must be 0. The bench then starts its stream over, and the
+       first round of records must equal those of the same bursts before the reset, apart
+       from the lead. ``QUEUE_DROP`` stays 0.
    * - ``mbist``
      - bench
      - Memory BIST on all ten macros, and a start requested under traffic, which is refused.
