@@ -206,8 +206,8 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _eco2_trial: eco2_trial.rst
 .. _eco_3: eco_3.rst
 
-Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_ and
-`bench_survivors <bench_survivors.rst>`_. Own checks:
+Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
+`bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, and with the estimator gated by its
 work, `power_cts_3 <power_cts_3.rst>`_.
