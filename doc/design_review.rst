@@ -211,8 +211,9 @@ all.
      - The table was wrong, not the design. The request register takes ``req_valid`` on every
        edge and clears at t + 3, as the corrected table and text now say. A drop needs a full
        entry, which keeps the gate open, so the table no longer shows a drop while closed.
-     - Not covered by a dedicated run yet: window ends in consecutive cycles after the
-       estimator has been idle need a bench case of their own
+     - ``irregular``, with window ends of two carriers in consecutive cycles at an idle
+       estimator and window ends from 15 cycles before to 9 after a record's exit, every
+       record against the model and ``QUEUE_DROP`` 0
    * - T2
      - moderate
      - With ``clk_est`` closed for most of the full-load run too, full load falls along with the
