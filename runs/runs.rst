@@ -205,6 +205,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 91,419
      - 1.783
 
+   * - `power_cts_4`_
+     - 26bc9c3
+     - clock tree, power dry run
+     - 4
+     - -0.188
+     - -0.211
+     - +6.688
+     - +0.023 slow, +0.028 fast
+     - -
+     - -
+     - -
+     - -
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -219,9 +232,10 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _eco2_trial: eco2_trial.rst
 .. _eco_3: eco_3.rst
 .. _clock_power_1: clock_power_1.rst
+.. _power_cts_4: power_cts_4.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
-work `power_cts_3 <power_cts_3.rst>`_, and `clock_power_1`_ for the ungated tree.
+work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_ for both together.
