@@ -159,6 +159,9 @@ SCAN_EDIT ?=
 POWER_FULL ?=
 POWER_TWO ?=
 POWER_IDLE ?=
+POWER_FULL_WINDOW ?=
+POWER_TWO_WINDOW ?=
+POWER_IDLE_WINDOW ?=
 SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_LIBERTY)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -186,7 +189,8 @@ check-util:
 
 check-power:
 	POWER_DB=$(CHECK_DB) POWER_SPEF='$(CHECK_SPEF)' POWER_FULL='$(POWER_FULL)' POWER_TWO='$(POWER_TWO)' \
-	  POWER_IDLE='$(POWER_IDLE)' bash scripts/check_power.sh
+	  POWER_IDLE='$(POWER_IDLE)' POWER_FULL_WINDOW='$(POWER_FULL_WINDOW)' POWER_TWO_WINDOW='$(POWER_TWO_WINDOW)' \
+	  POWER_IDLE_WINDOW='$(POWER_IDLE_WINDOW)' bash scripts/check_power.sh
 
 # Power of each root gate's domain, from the activity that check-power leaves
 power-domains:

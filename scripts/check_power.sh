@@ -13,6 +13,26 @@ if [ -n "${POWER_SPEF:-}" ] && [ ! -f "$POWER_SPEF" ]; then
     exit 1
 fi
 
+# Windows in cycles from each run's first stimulus cycle, derived in the verification chapter
+# (Activity windows)
+declare -A window=(
+    [workload]="${POWER_FULL_WINDOW:-1901:17672}"
+    [two_carriers]="${POWER_TWO_WINDOW:-1900:7157 17670:22929}"
+    [idle]="${POWER_IDLE_WINDOW:-1436:8000}"
+)
+for run in "${!window[@]}"; do
+    for piece in ${window[$run]}; do
+        if [[ ! $piece =~ ^[0-9]+:[0-9]+$ ]] || [ ${piece%:*} -ge ${piece#*:} ]; then
+            echo "POWER CHECK FAILED: window piece '$piece' of $run is not FIRST:END with FIRST before END"
+            exit 1
+        fi
+    done
+done
+
+# The bench's half period of 4.3475 ns rounds to 4.348 ns at its 1 ps precision, so a cycle
+# lasts 8,696 ps in simulation.
+clock_ps=8696
+
 # Runs that no given SAIF file replaces
 runs=
 for pair in FULL:workload TWO:two_carriers IDLE:idle; do
@@ -42,21 +62,61 @@ if [ -n "$runs" ]; then
         || { tail -20 $work/build.log; echo "POWER CHECK FAILED: Verilator stopped"; exit 1; }
 fi
 
-# Activity counts from 40 us on, once the first samples leave east and every unit of the
-# workload is busy, so that the start-up is not averaged into full load.
-from_ns=40000
+# Recordings from each end of every window piece, at most four at a time
+running=0
 for run in $runs; do
-    rm -f $work/$run.saif $work/$run.nets.saif
-    $work/obj/bench +test=$run +saif=$work/$run.nets.saif +from_ns=$from_ns > $work/$run.log 2>&1 &
+    rm -f $work/$run.saif $work/$run.*.saif $work/$run.*.log
+    for cycle in $(tr ' :' '\n\n' <<< "${window[$run]}" | sort -nu); do
+        $work/obj/bench +test=$run +saif=$work/$run.$cycle.nets.saif +record_cycle=$cycle > $work/$run.$cycle.log 2>&1 &
+        running=$((running + 1))
+        if [ $running -ge 4 ]; then
+            wait -n || true
+            running=$((running - 1))
+        fi
+    done
 done
 wait
+
 for run in $runs; do
-    grep "^FIGURE\|^BENCH" $work/$run.log || true
-    if ! grep -q "^BENCH PASS" $work/$run.log || grep -q "BENCH FAIL" $work/$run.log; then
-        echo "POWER CHECK FAILED: run $run does not pass on the netlist"
+    recordings=
+    for cycle in $(tr ' :' '\n\n' <<< "${window[$run]}" | sort -nu); do
+        log=$work/$run.$cycle.log
+        if [ -z "$recordings" ]; then
+            grep "^FIGURE\|^BENCH" $log || true
+        fi
+        if ! grep -q "^BENCH PASS" $log || grep -q "BENCH FAIL" $log; then
+            echo "POWER CHECK FAILED: run $run does not pass on the netlist ($log)"
+            exit 1
+        fi
+        length=$(sed -n 's/^POWER RUN \([0-9]*\) cycles$/\1/p' $log)
+        if [ -z "$length" ] || [ $cycle -gt $length ]; then
+            echo "POWER CHECK FAILED: window ${window[$run]} of $run lies outside the run's ${length:-unknown} cycles"
+            exit 1
+        fi
+        recordings="$recordings --recording $work/$run.$cycle.nets.saif $log"
+    done
+    python3 scripts/saif_pins.py $work/netlist.v $work/$run.saif --clock-ps $clock_ps \
+        $(printf -- "--window %s " ${window[$run]}) $recordings \
+        || { echo "POWER CHECK FAILED: no activity of $run over its window"; exit 1; }
+done
+
+# Every activity file, given or recorded, must last exactly its run's window
+for pair in FULL:workload TWO:two_carriers IDLE:idle; do
+    variable=POWER_${pair%%:*}
+    run=${pair#*:}
+    if [ ! -f "${!variable}" ]; then
+        echo "POWER CHECK FAILED: $variable '${!variable}' does not exist"
         exit 1
     fi
-    python3 scripts/saif_pins.py $work/netlist.v $work/$run.nets.saif $work/$run.saif --from-ns $from_ns
+    cycles=0
+    for piece in ${window[$run]}; do
+        cycles=$((cycles + ${piece#*:} - ${piece%:*}))
+    done
+    duration=$(sed -n 's/^(DURATION \([0-9]*\))$/\1/p' "${!variable}" | head -1)
+    if [ "$duration" != $((cycles * clock_ps)) ]; then
+        echo "POWER CHECK FAILED: ${!variable} lasts ${duration:-no time} ps, the window of $run $((cycles * clock_ps)) ps ($cycles cycles)"
+        exit 1
+    fi
 done
 
 openroad -threads 4 -no_init -exit scripts/power_ratios.tcl 2>&1 | tee $work/power.log
