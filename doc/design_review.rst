@@ -228,9 +228,15 @@ all.
      - The own power check averages the ``workload`` activity from 40 us to the end of the run,
        and the last 4,227 cycles have no west input. Full load is then understated, which
        overstates both ratios.
-     - Not fixed yet. The averaging window should end with the last bursting slot, for
-       ``workload`` and by the same rule for ``two_carriers`` and ``idle``.
-     - Open
+     - The check averages each run over a window of its own, as the verification chapter
+       (Activity windows) derives it: ``workload`` from its first slot flag to its last west
+       word, ``two_carriers`` over slot 0 (carriers 0 and 3) and slot 3 (carriers 1 and 6)
+       without the change-over and the drain, and ``idle`` over the last two repeats of its
+       stream. On the tree stage full load rose from 52.2 to 59.5 mW, two carriers from 42.6%
+       to 36.7% and idle from 6.0% to 5.3%.
+     - The own power check, which also fails on a window outside its run and on activity
+       whose length differs from its window (``tests/cases/power_bad``), as a dry run in
+       `power_window_1` (run record); on the routed netlist not yet
    * - T4
      - minor
      - The lead paragraph allowed an occupancy of up to 112 cycles at 2.8 Msym/s. With 112 the

@@ -887,8 +887,9 @@ Power
 
 Full load means all eight carriers bursting in every slot, which the ``workload`` bench run
 produces. The idle and two-carrier budgets are ratios of standard-cell power to full load,
-measured by the project's scripts on the routed netlist with the bench's activity at the slow
-corner.
+measured by the project's scripts on the routed netlist at the slow corner. Each run's
+activity is averaged over the cycles in which it is in its load, as the verification chapter
+(Activity windows) derives them.
 
 .. list-table::
    :header-rows: 1

@@ -315,3 +315,83 @@ is late whatever the estimator's timing. No run has a queue drop, which depends 
 block's own timing. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead
 measured on the east port.
+
+
+Activity windows
+----------------
+
+The power check (``make check-power``) reads the switching activity of the ``workload``,
+``two_carriers`` and ``idle`` runs on the netlist and averages each over a window in which
+the run is in the load that the specification's Power section names. A window counts cycles
+from the run's first stimulus cycle, which is vector cycle 0 in the vector runs, and may
+have more than one piece. A piece includes its first cycle and stops before its end. A slot starts at the first west word that carries a slot flag, on
+any carrier, and ends where the next slot starts or after the last west word. The eight
+flags of one slot lie within 12 cycles of each other, and a slot of 640 samples at
+3.5 Msym/s lasts 5,255 to 5,259 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - Run
+     - Window (cycles)
+     - Length
+     - Load
+   * - ``workload``
+     - 1,901 to 17,672
+     - 15,771 cycles, 137.14 us
+     - Slots 0 to 2, all eight carriers bursting
+   * - ``two_carriers``
+     - 1,900 to 7,157 and 17,670 to 22,929
+     - 10,516 cycles, 91.45 us
+     - Slot 0 with carriers 0 and 3, slot 3 with carriers 1 and 6
+   * - ``idle``
+     - 1,436 to 8,000
+     - 6,564 cycles, 57.08 us
+     - Every carrier disabled and the bus quiet, with the channelizer sending
+
+In ``workload`` the window runs from the first slot flag to the last west word. The lead-in
+before it carries only noise, and the 3,904 cycles after it carry no west input while the
+delay line drains east. Neither is full load.
+
+In ``two_carriers`` the carriers change over in slot 1. Carriers 1 and 6 are enabled at
+cycle 8,806 and carriers 0 and 3 disabled at cycle 11,600, so four carriers are enabled in
+between. Carriers 0 and 3 then drain, with their ring gates open, until their last accepted
+sample (cycle 11,597) leaves east at cycle 15,437. Slots 1 and 2 are therefore left out.
+Slot 3 begins at cycle 17,670, about 2,200 cycles after the drain.
+
+The ``idle`` run has the bench's own stream (39 samples in 40 cycles, the carriers in turn,
+a burst in every 400-sample slot), which repeats every 3,200 samples or 3,282 cycles. The
+window is the last two repeats before the stream stops at cycle 8,000, so it starts 1,436
+cycles into the stream. After cycle 8,000 the bench sends nothing west, which is not idle in
+the specification's sense, because the channelizer keeps sending.
+
+Note that the east stream starts 3,840 cycles after the first accepted sample, near cycle
+4,165, so about the first 2,260 cycles of the ``workload`` window and of slot 0 in
+``two_carriers`` have no east output. Both runs share this start, which lowers both figures
+somewhat against a long run of full slots.
+
+SAIF recording cannot be stopped in Verilator (``$dumpoff`` is ignored), so a recording runs
+from its start to the end of the simulation. Every end of a window piece therefore gets a run
+of its own that records from that cycle, and a piece's activity is the recording from its
+first cycle less the recording from its end, net by net. The simulation is deterministic and
+every one of these runs must pass. A simulated cycle lasts 8,696 ps, because the bench's half
+period of 4.3475 ns rounds to 4.348 ns at 1 ps precision.
+
+The check fails when:
+
+* a recording's run does not give ``BENCH PASS``, or gives ``BENCH FAIL``
+* a window piece is not of the form ``FIRST:END`` with ``FIRST`` before ``END``, or pieces
+  overlap or are out of order
+* a window ends after its run's last stimulus cycle (21,576 in ``workload``, 26,833 in
+  ``two_carriers``, 8,000 in ``idle``)
+* the recordings of one run end at different times, or a net has less activity from a
+  piece's first cycle than from its end
+* the window's length in the simulation differs from its cycles at 8,696 ps each
+* an activity file, recorded or given as ``POWER_FULL``, ``POWER_TWO`` or ``POWER_IDLE``,
+  does not last exactly its run's window
+* a ratio is over its budget
+
+A window can be tried without editing the script, with ``POWER_FULL_WINDOW``,
+``POWER_TWO_WINDOW`` or ``POWER_IDLE_WINDOW`` set to its pieces (``"1900:7157 17670:22929"``).
+The faulty inputs in ``tests/cases/power_bad`` show each failure of this kind once.
