@@ -224,4 +224,5 @@ Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_ and
 `bench_survivors <bench_survivors.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
-work `power_cts_3 <power_cts_3.rst>`_, and `clock_power_1`_ for the ungated tree.
+work `power_cts_3 <power_cts_3.rst>`_, and `clock_power_1`_ for the ungated tree. The power
+check's averaging windows: `power_window_1 <power_window_1.rst>`_.
