@@ -238,4 +238,5 @@ Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
-work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_ for both together.
+work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
+for both together. The power check's averaging windows: `power_window_1 <power_window_1.rst>`_.
