@@ -218,6 +218,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - -
      - -
 
+   * - `clock_power_2`_ (trial, not in the flow)
+     - 26bc9c3
+     - clock tree, power dry run
+     - 4
+     - -0.128 (-0.188 with 5b327de's tree)
+     - -0.128
+     - +6.688
+     - +0.026 slow, +0.028 fast
+     - -
+     - -
+     - 90,898
+     - 1.647
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -233,10 +246,11 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _eco_3: eco_3.rst
 .. _clock_power_1: clock_power_1.rst
 .. _power_cts_4: power_cts_4.rst
+.. _clock_power_2: clock_power_2.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
-for both together. The power check's averaging windows: `power_window_1 <power_window_1.rst>`_.
+for both together, and the trial `clock_power_2`_ for the gated trees. The power check's averaging windows: `power_window_1 <power_window_1.rst>`_.
