@@ -12,19 +12,28 @@ two single-port 256x64 record banks.
 
 ![Routed layout of the RTL freeze, commit 5912d63, after two ECO rounds (record eco_3)](runs/route.png)
 
-The design is not signed off. The frozen RTL (commit 5912d63) has been taken through the whole
-flow to a routed, ECO-repaired database and its GDS ([route_2](runs/route_2.rst),
-[eco_2](runs/eco_2.rst)), and the sign-off command has run on it with every check in every
-mode and corner ([signoff_3](runs/signoff_3.rst), after [signoff_2](runs/signoff_2.rst) on the
-same database). Its verdict is SIGNOFF OPEN: 26 checks pass, `drc` and `lvs` among them, and
-`slack`, `clocks`, `electrical` and `rtl` fail on exactly the items that `signoff/pending`
-listed when it started. The figures below are from that run, on commit f466434's flow. Since then
-the flow has a second ECO round (commit c069dce). Its result ([eco_3](runs/eco_3.rst)) has been
-judged so far only by a run of the timing, clock, electrical and netlist checks
-(precheck_3): setup -0.665 ns on 16 endpoints, hold -0.034 ns on two endpoints at the fast
-corner, a new recovery miss of -0.408 ns in scan shift, one SRAM output at 64.65 fF, and the
-clock and rtl checks met. `signoff/pending` now holds those figures, for the next full run on that
-GDS.
+The design is not signed off. The RTL freeze moved from 5912d63 to 26bc9c3 to answer the
+two-carrier power miss, and the layout figures below are still those of 5912d63, which went
+through the whole flow to GDS and the full sign-off run ([route_2](runs/route_2.rst),
+[eco_2](runs/eco_2.rst), [signoff_3](runs/signoff_3.rst)). That run's verdict was SIGNOFF
+OPEN: 26 checks passed, `drc` and `lvs` among them, and `slack`, `clocks`, `electrical` and
+`rtl` failed on exactly the items that `signoff/pending` listed when it started. The flow's
+second ECO round ([eco_3](runs/eco_3.rst)) was judged on 5912d63 only by a run of the timing,
+clock, electrical and netlist checks (precheck_3): setup -0.665 ns on 16 endpoints, hold
+-0.034 ns on two endpoints at the fast corner, a recovery miss of -0.408 ns in scan shift and
+one SRAM output at 64.65 fF. The ECO now keeps nets that are over the fanout limit only
+through antenna diodes away from `repair_design`, which caused that recovery miss; this has
+not run on a routed database yet.
+
+The frozen RTL 26bc9c3, with the ungated clock tree rebuilt in delay cells and small buffers
+([clock_power_1](runs/clock_power_1.rst)), has been through synthesis, placement, the clock
+tree and global routing (setup -0.057 ns on 3 endpoints, hold met, no overflow), and was in
+detailed routing when this commit was written. Its power check at the tree stage
+([power_cts_4](runs/power_cts_4.rst), [power_window_1](runs/power_window_1.rst)) reads two
+carriers at 36.7% and idle at 5.3% of full load, as a dry run on placement parasitics. The
+check now averages each run only over the cycles in which it is in the state that the
+requirements name (full load with all eight carriers bursting, for instance), which design
+review row T3 asked for.
 
 ## RTL freeze
 
@@ -61,9 +70,10 @@ five sixths of the die width (um from the die's lower-left corner):
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the sign-off run signoff_3 on the frozen
-RTL (5912d63) with the flow of commit f466434, and the own checks from `make own-checks` on
-the same final database after that run.
+Unless a row says otherwise, the figures come from the sign-off run signoff_3 on the RTL of
+commit 5912d63, the freeze before 26bc9c3, with the flow of commit f466434, and the own checks
+from `make own-checks` on the same final database after that run. The function rows (bench,
+coverage, mutants) are from the CI run on this commit's RTL, 26bc9c3.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -78,11 +88,11 @@ the same final database after that run.
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 32,000 instances, ceiling 64,000 | 64,874 logic cells (missed; `size` passes at the locked limit) | `size` |
+| size | about 32,000 instances, ceiling 64,000 | 64,876 logic cells at 26bc9c3, 64,874 at 5912d63 (missed; `size` passes at the locked limit) | `size`, synthesis |
 | utilization | 53% at the start, die twice as wide as tall | 52.91% at the floorplan, 59.54% routed, die 3,311.28 x 1,655.64 um | floorplan report, own check |
 | static IR drop | 1.6% per rail at full load | 0.47% on VDD, 0.45% on VSS | `ir` |
-| idle power | at most 15% of full load | 11.2% (6.879 of 61.492 mW) | own check |
-| two carriers | at most 40% of full load | 52.1% (32.054 mW, missed) | same |
+| idle power | at most 15% of full load | 11.2% (6.879 of 61.492 mW) on 5912d63 routed, over 40 us to the end of each run; 5.3% on 26bc9c3 at the tree stage with the averaging windows (dry run) | own check, [power_window_1](runs/power_window_1.rst) |
+| two carriers | at most 40% of full load | 52.1% (32.054 mW, missed) on 5912d63 routed; 36.7% (21.848 of 59.455 mW) on 26bc9c3 at the tree stage with the averaging windows (dry run, not yet on a routed netlist) | same |
 | clock gating | at least 90% of flops | 98.3% | same |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL, failed on eco_2's netlist (354 registers unpaired), passes on eco_3's (precheck_3) | `equiv`, `rtl` |
@@ -104,7 +114,10 @@ constrained, exceptions, drc, goals and record pass, and the verdict is OPEN.
 Open, each with its figure in `signoff/pending`:
 
 - `drc` does not check density (its note), and checks the SRAMs only as the kit's black boxes.
-- Timing of the flow at HEAD (eco_3, precheck_3) at the sign-off command's extraction: setup
+- The RTL freeze 26bc9c3 has not been through detailed routing, the ECO or sign-off yet.
+  Layout, timing and electrical figures are from 5912d63. `make signoff` from this commit
+  reruns the flow from synthesis.
+- Timing on 5912d63 (eco_3, precheck_3) at the sign-off command's extraction: setup
   -0.665 ns on 16 endpoints in the estimator's CORDIC, hold -0.034 ns on two scan-input
   endpoints at the fast corner, and one SRAM output at 64.65 fF against 64 fF. Each ECO round
   repairs from placement estimates for the nets that it changes, and those came out slower
@@ -112,8 +125,8 @@ Open, each with its figure in `signoff/pending`:
   is the next step ([eco_3](runs/eco_3.rst), [eco2_trial](runs/eco2_trial.rst)).
 - Recovery in scan shift, -0.408 ns on 48 reset endpoints of ring 5 (eco_3): round 2's
   `repair_design` split a reset net that was over the fanout limit only through the antenna
-  diodes of round 1, and the two buffers broke the 8 ns reset bypass. The ECO should keep
-  `repair_design` off such nets; not done yet.
+  diodes of round 1, and the two buffers broke the 8 ns reset bypass. The ECO now keeps such
+  nets out of `repair_design` (commit ed219c3); no routed database has been through it yet.
 - `rtl` failed on the netlist of eco_2 only (354 RTL registers without a partner), though it
   passed on the routed netlist before that ECO and `equiv` proved the netlist equal to the
   synthesized one. On the two-round result of eco_3 it passes (precheck_3), so its rows are
@@ -121,10 +134,17 @@ Open, each with its figure in `signoff/pending`:
   swaps of eco_2's first setup repair, together, defeat the check's pairing of registers,
   while the netlist stays equal ([eco_3](runs/eco_3.rst)). If it fails again, its row will be
   a `tool:` row and the ECO can run without pin swaps.
-- Two-carrier power is 52.1% of full load against 40% (own check). Idle passes at 11.2%.
-  Closing it needs RTL changes, such as gating the estimator by queue activity and the front
-  end by carrier ([power_cts_2](runs/power_cts_2.rst) splits the power by root gate).
-- 64,874 logic cells against about 32,000 planned (the locked limit lets the size check pass;
+- Two-carrier power on the last routed netlist (5912d63) is 52.1% of full load against 40%
+  (own check, averaged from 40 us to the end of each run). The estimator gate of 26bc9c3
+  ([power_cts_3](runs/power_cts_3.rst)), the ungated tree of
+  [clock_power_1](runs/clock_power_1.rst) and the check's averaging windows
+  ([power_window_1](runs/power_window_1.rst)) bring it to 36.7% at the tree stage, a dry run
+  on placement parasitics; the routed figure is still to come. A trial that rebuilt the gated
+  trees too ([clock_power_2](runs/clock_power_2.rst)) cut full load by 30% but not the
+  ratio, and widened the skew, so it is not in the flow.
+- Hand-off power and IR reports for the two-carrier and idle loads are not produced; the
+  sign-off command's `power` and `ir` checks cover the full-load workload only.
+- 64,876 logic cells against about 32,000 planned (the locked limit lets the size check pass;
   the project's own row `cells` says that the limit misstates the requirements).
 - The rtl check rests 283 of its 46,429 compare points on 20,000 random cycles rather than a
   proof (its note, precheck_3). Mutants leave 4 of 30 (all) and 3 of 20
