@@ -231,6 +231,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 90,898
      - 1.647
 
+   * - `route_3`_
+     - 26bc9c3
+     - detailed route
+     - 4
+     - -0.057 (global route); -2.129 (sign-off's extraction of the detailed route)
+     - -0.090; -22.593
+     - +6.677
+     - -0.404 slow (71), -0.047 fast (47), sign-off's extraction
+     - 0
+     - 0
+     - 84,452 placed
+     - 1.539
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -247,6 +260,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _clock_power_1: clock_power_1.rst
 .. _power_cts_4: power_cts_4.rst
 .. _clock_power_2: clock_power_2.rst
+.. _route_3: route_3.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
