@@ -26,14 +26,14 @@ through antenna diodes away from `repair_design`, which caused that recovery mis
 not run on a routed database yet.
 
 The frozen RTL 26bc9c3, with the ungated clock tree rebuilt in delay cells and small buffers
-([clock_power_1](runs/clock_power_1.rst)), has been through synthesis, placement, the clock
-tree and global routing (setup -0.057 ns on 3 endpoints, hold met, no overflow), and was in
-detailed routing when this commit was written. Its power check at the tree stage
-([power_cts_4](runs/power_cts_4.rst), [power_window_1](runs/power_window_1.rst)) reads two
-carriers at 36.7% and idle at 5.3% of full load, as a dry run on placement parasitics. The
-check now averages each run only over the cycles in which it is in the state that the
-requirements name (full load with all eight carriers bursting, for instance), which design
-review row T3 asked for.
+([clock_power_1](runs/clock_power_1.rst)), has been routed with no violation
+([route_3](runs/route_3.rst)). The sign-off command's extraction of that route reads setup
+-2.129 ns on 60 endpoints and hold -0.404 ns on 71 at the slow corner before the ECO, whose
+first round was running when this commit was written. The power check on the routed netlist
+([power_route_1](runs/power_route_1.rst)) reads two carriers at 36.9% and idle at 5.4% of full
+load, within both budgets. The check now averages each run only over the cycles in which it
+is in the state that the requirements name (full load with all eight carriers bursting, for
+instance), which design review row T3 asked for.
 
 ## RTL freeze
 
@@ -91,8 +91,8 @@ coverage, mutants) are from the CI run on this commit's RTL, 26bc9c3.
 | size | about 32,000 instances, ceiling 64,000 | 64,876 logic cells at 26bc9c3, 64,874 at 5912d63 (missed; `size` passes at the locked limit) | `size`, synthesis |
 | utilization | 53% at the start, die twice as wide as tall | 52.91% at the floorplan, 59.54% routed, die 3,311.28 x 1,655.64 um | floorplan report, own check |
 | static IR drop | 1.6% per rail at full load | 0.47% on VDD, 0.45% on VSS | `ir` |
-| idle power | at most 15% of full load | 11.2% (6.879 of 61.492 mW) on 5912d63 routed, over 40 us to the end of each run; 5.3% on 26bc9c3 at the tree stage with the averaging windows (dry run) | own check, [power_window_1](runs/power_window_1.rst) |
-| two carriers | at most 40% of full load | 52.1% (32.054 mW, missed) on 5912d63 routed; 36.7% (21.848 of 59.455 mW) on 26bc9c3 at the tree stage with the averaging windows (dry run, not yet on a routed netlist) | same |
+| idle power | at most 15% of full load | 5.4% (3.274 of 61.031 mW) on the detailed route of 26bc9c3 with sign-off's extraction, each run averaged over its window; 11.2% on 5912d63's final netlist over 40 us to the end | own check, [power_route_1](runs/power_route_1.rst) |
+| two carriers | at most 40% of full load | 36.9% (22.500 of 61.031 mW) on the detailed route of 26bc9c3, before the ECO; 52.1% on 5912d63's final netlist by the old averaging | same |
 | clock gating | at least 90% of flops | 98.3% | same |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL, failed on eco_2's netlist (354 registers unpaired), passes on eco_3's (precheck_3) | `equiv`, `rtl` |
@@ -134,14 +134,16 @@ Open, each with its figure in `signoff/pending`:
   swaps of eco_2's first setup repair, together, defeat the check's pairing of registers,
   while the netlist stays equal ([eco_3](runs/eco_3.rst)). If it fails again, its row will be
   a `tool:` row and the ECO can run without pin swaps.
-- Two-carrier power on the last routed netlist (5912d63) is 52.1% of full load against 40%
-  (own check, averaged from 40 us to the end of each run). The estimator gate of 26bc9c3
+- The power ratios meet their budgets on the detailed route of 26bc9c3 (two carriers 36.9%,
+  idle 5.4%, [power_route_1](runs/power_route_1.rst)), after the estimator gate
   ([power_cts_3](runs/power_cts_3.rst)), the ungated tree of
   [clock_power_1](runs/clock_power_1.rst) and the check's averaging windows
-  ([power_window_1](runs/power_window_1.rst)) bring it to 36.7% at the tree stage, a dry run
-  on placement parasitics; the routed figure is still to come. A trial that rebuilt the gated
-  trees too ([clock_power_2](runs/clock_power_2.rst)) cut full load by 30% but not the
-  ratio, and widened the skew, so it is not in the flow.
+  ([power_window_1](runs/power_window_1.rst)). Of the 15.4 points from 52.1% on 5912d63
+  to 36.7% at the tree stage, 5.9 come from the windows, which leave out cycles that are not
+  in the named state. The
+  check has not run on the final database after the ECO yet. A trial that rebuilt the gated
+  trees too ([clock_power_2](runs/clock_power_2.rst)) cut full load by 30% but not the ratio,
+  and widened the skew, so it is not in the flow.
 - Hand-off power and IR reports for the two-carrier and idle loads are not produced; the
   sign-off command's `power` and `ir` checks cover the full-load workload only.
 - 64,876 logic cells against about 32,000 planned (the locked limit lets the size check pass;
