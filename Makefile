@@ -235,6 +235,9 @@ VIEWS_DB ?= $(BUILD_DIR)/final.odb
 VIEWS_GDS ?= $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_CORNERS := slow typical fast
+VIEWS_POWER_FULL ?= build/chk/power/workload.saif
+VIEWS_POWER_TWO ?= build/chk/power/two_carriers.saif
+VIEWS_POWER_IDLE ?= build/chk/power/idle.saif
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 # --record renews runs/signoff.csv, which the record check compares each later run with
 SIGNOFF_FLAGS ?=
@@ -256,6 +259,11 @@ views:
 	done
 	cp $(FLOW_DIR)/sdc/*.sdc $(VIEWS_DIR)/sdc/
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	@echo "views: power and IR reports from the activity of check-power"
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) POWER_FULL=$(VIEWS_POWER_FULL) POWER_TWO=$(VIEWS_POWER_TWO) \
+	  POWER_IDLE=$(VIEWS_POWER_IDLE) $(OPENROAD) $(FLOW_DIR)/scripts/power_reports.tcl > $(LOGS)/views_power.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_power.log; exit 1; }
+	@cat $(VIEWS_DIR)/power/summary.txt
 	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
 
 # Sign-off

@@ -268,4 +268,5 @@ Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
 for both together, and the trial `clock_power_2`_ for the gated trees. The power check's averaging windows: `power_window_1 <power_window_1.rst>`_, and on the routed
-netlist of 26bc9c3: `power_route_1 <power_route_1.rst>`_.
+netlist of 26bc9c3: `power_route_1 <power_route_1.rst>`_. The hand-off power and IR reports for the three loads, tried on the same route:
+`power_reports_1 <power_reports_1.rst>`_.
