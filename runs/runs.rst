@@ -243,6 +243,18 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 0
      - 84,452 placed
      - 1.539
+   * - `eco_4`_
+     - 26bc9c3
+     - two ECO rounds, final and GDS
+     - 4
+     - -0.115 (sign-off's extraction, precheck_4); +0.349 (flow's)
+     - -0.115
+     - met
+     - -0.107 slow (2), -0.060 typical (1), -0.018 fast (2)
+     - 0
+     - 0
+     - 93,501
+     - 1.817
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
@@ -261,6 +273,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _power_cts_4: power_cts_4.rst
 .. _clock_power_2: clock_power_2.rst
 .. _route_3: route_3.rst
+.. _eco_4: eco_4.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
@@ -269,4 +282,5 @@ domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gate
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
 for both together, and the trial `clock_power_2`_ for the gated trees. The power check's averaging windows: `power_window_1 <power_window_1.rst>`_, and on the routed
 netlist of 26bc9c3: `power_route_1 <power_route_1.rst>`_. The hand-off power and IR reports for the three loads, tried on the same route:
-`power_reports_1 <power_reports_1.rst>`_.
+`power_reports_1 <power_reports_1.rst>`_. The kit's density rules on the final GDS of eco_4, which sign-off's DRC leaves out:
+`density_1 <density_1.rst>`_.

@@ -1,0 +1,109 @@
+Two ECO rounds on the RTL freeze 26bc9c3
+========================================
+
+``make final`` on the cached detailed route of route_3 (RTL of commit 26bc9c3), with the ECO's
+diode rule of commit ed219c3: nets that are over the fanout limit only through antenna diodes
+stay out of ``repair_design``. Each round reads the sign-off command's own extraction of the
+round before and routes its changed nets again at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+   * - 8_extract, sign-off extraction of 8_route
+     - 682
+   * - 8_eco, round 1
+     - 2,298
+   * - 8_extract2, sign-off extraction of 8_eco
+     - 469
+   * - 8_eco2, round 2
+     - 2,140
+   * - 9_final and the GDS
+     - 145 and 23
+
+Round 1 started from setup -2.129 ns on 60 endpoints and hold -0.404 ns on 71 at the slow
+corner. It gave 6 clock nets with slow pins 9 buffers, kept 13 nets from ``repair_design``
+that were over the fanout limit only through diodes, buffered 105 design-rule misses from the
+extracted wires (87 buffers), and repaired 57 setup endpoints (29 buffers, 59 cells sized up,
+35 pin swaps, 2 buffers removed) and 241 hold endpoints (44 delay cells). It changed 447 cells
+and routed 912 nets again, with no router or antenna violation.
+
+Round 2 read its own extraction of round 1's result: setup -0.171 ns on 7 endpoints and hold
+-0.105 ns on 6 at the slow corner, -0.059 ns at typical and -0.017 ns at fast. It added 2
+clock buffers, one design-rule buffer (ring 6's ``B_DOUT[24]``), one setup buffer with 4 cells
+sized up and 12 pin swaps, and 27 hold buffers, and by its own estimate left setup at +0.053 ns
+and hold at +0.050 ns. It changed 171 cells and routed 365 nets again.
+
+The final database has 93,501 cells (263 antenna diodes) at 59.43% utilization, with no router
+or antenna violation. The flow's own nominal extraction reads setup +0.349 ns at the slow corner
+and hold -0.066 ns on one endpoint (slow) and -0.038 ns on two (fast).
+
+Pre-check at the sign-off command's extraction
+----------------------------------------------
+
+``signoff run signoff/sukkur_bde.toml --only slack,clocks,electrical,rtl,equiv,structure,crossings
+-j 12 --out build/signoff/precheck4`` on the final database (run precheck_4, 16 minutes), so
+that ``signoff/pending`` names what the full run will find::
+
+   FAIL  slack        49 of 61 items passed, 397 s
+         fail setup/func/slow_1p08V_125C: -0.11512 ns (at least 0), u_regs.addr[6]_reg/Q to rdata[9]_reg/D; 1 of 30197 endpoints miss
+         fail hold/func/slow_1p08V_125C: -0.10714 ns (at least 0), ring4_ca_i[6]_reg/Q to u_ring4.u_replay.entry_sample[2][19]_reg/SCD; 2 of 30116 endpoints miss
+   OPEN  electrical   25 of 28 items passed, 389 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_ring2.u_sram.u_macro/A_DOUT[20] 64.91 fF (at most 64)
+   PASS  clocks       24 of 24 items passed, 663 s
+   ERROR rtl          0 of 1 items passed, 924 s
+         error run: nothing behind [[retimed]] changed in the random cycles (east_carrier[2], u_est.u_derot.angle[10], u_est.u_derot.angle[11] and 79 more); check the design's clocks and each reset's level
+
+The slack check also failed on the pending row for recovery, under which nothing fails any
+more, so the row was removed. Structure, equiv and crossings passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - eco_3 of 5912d63 (precheck_3)
+     - eco_4 of 26bc9c3 (precheck_4)
+   * - setup, slow, func and mbist
+     - -0.665 ns, 16 endpoints
+     - -0.115 ns, 1 endpoint
+   * - hold
+     - -0.034 ns on 2 endpoints, fast only
+     - -0.107 ns slow, -0.060 ns typical, -0.018 ns fast, 2 endpoints
+   * - recovery, slow, shift
+     - -0.408 ns, 48 endpoints
+     - met
+   * - clock checks
+     - passed
+     - passed
+   * - SRAM output load
+     - ``u_ring2`` ``A_DOUT[15]``, 64.65 fF
+     - ``u_ring2`` ``A_DOUT[20]``, 64.91 fF
+   * - rtl
+     - passed
+     - undecided (error)
+
+The recovery miss in scan shift is gone: round 1 kept 13 diode-loaded nets from
+``repair_design`` and round 2 kept 14, and no fanout buffer landed on the reset tree.
+
+The setup miss runs from the AHB register file's address register to the read-data register,
+through ``_190246_`` (``sg13g2_nand3_1``), which drives 160 fF with a 2.17 ns slew and takes
+1.85 ns, and through ``hold21697``, a delay cell that round 1's hold repair put on
+``rdata[9]_reg/D``. Round 2 sized cells and swapped pins on this path, and its estimate for the
+changed nets was 0.17 ns short of the extracted result. Round 1's estimate on the same
+endpoint was 0.22 ns short.
+
+The hold miss is a scan-input path from ``ring4_ca_i[6]_reg`` to a register of ring 4's replay
+buffer, which is clocked 1.13 ns later on the branch behind ring 4's gate and the macro lead
+delay. Round 2 started from -0.105 ns on this endpoint and its hold repair reported every
+endpoint above +0.050 ns, but the final netlist has no delay cell on that net (the driver, the
+scan input and one other load). Why the repair left it is not yet known.
+
+The SRAM output load is a different pin of the same macro as on 5912d63. It was not over its
+limit after round 1 (round 2's design-rule pass found only ring 6's ``B_DOUT[24]``), so the nets
+that round 2 routed again beside it added the last femtofarad.
+
+The rtl check stopped undecided. It passed on 5912d63 with the same ``[[retimed]]`` list, and
+the likely cause, not confirmed, is the RTL change of 26bc9c3: the estimator's clock opens only
+for a burst's work and the west port loads only for carriers that are on, which the check's
+random inputs seldom reach.
