@@ -42,7 +42,9 @@ EXTRACT_KEY := $(call key,$(ROUTE_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/pa
 ECO_KEY := $(call key,$(EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
 EXTRACT2_KEY := $(call key,$(ECO_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
 ECO2_KEY := $(call key,$(EXTRACT2_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
-FINAL_KEY := $(call key,$(ECO2_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+EXTRACT3_KEY := $(call key,$(ECO2_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
+ECO3_KEY := $(call key,$(EXTRACT3_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FINAL_KEY := $(call key,$(ECO3_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 
 SYNTH_STAMP := $(STAMPS)/1_synth.$(SYNTH_KEY)
@@ -58,6 +60,8 @@ EXTRACT_STAMP := $(STAMPS)/8_extract.$(EXTRACT_KEY)
 ECO_STAMP := $(STAMPS)/8_eco.$(ECO_KEY)
 EXTRACT2_STAMP := $(STAMPS)/8_extract2.$(EXTRACT2_KEY)
 ECO2_STAMP := $(STAMPS)/8_eco2.$(ECO2_KEY)
+EXTRACT3_STAMP := $(STAMPS)/8_extract3.$(EXTRACT3_KEY)
+ECO3_STAMP := $(STAMPS)/8_eco3.$(ECO3_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 
@@ -84,7 +88,7 @@ image: $(IMAGE_STAMP)
 cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
-eco: $(ECO2_STAMP)
+eco: $(ECO3_STAMP)
 final: $(FINAL_STAMP) $(GDS_STAMP)
 gds: $(GDS_STAMP)
 
@@ -117,7 +121,8 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call run_stage,8_route,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl)
 
 # Closure ECO on the routed database, from the wires as the sign-off command extracts them, in
-# two rounds: the second repairs what the first's rerouted nets left, from their real wires
+# three rounds: each later round repairs what the one before left on its rerouted nets, from
+# their real wires
 $(EXTRACT_STAMP): | $(ROUTE_STAMP)
 	$(call run_stage,8_extract,$(FLOW_DIR)/scripts/parasitics.sh 1)
 
@@ -130,7 +135,13 @@ $(EXTRACT2_STAMP): | $(ECO_STAMP)
 $(ECO2_STAMP): | $(EXTRACT2_STAMP)
 	$(call run_stage,8_eco2,env ECO_ROUND=2 $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
 
-$(FINAL_STAMP): | $(ECO2_STAMP)
+$(EXTRACT3_STAMP): | $(ECO2_STAMP)
+	$(call run_stage,8_extract3,$(FLOW_DIR)/scripts/parasitics.sh 3)
+
+$(ECO3_STAMP): | $(EXTRACT3_STAMP)
+	$(call run_stage,8_eco3,env ECO_ROUND=3 $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
+
+$(FINAL_STAMP): | $(ECO3_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 $(GDS_STAMP): | $(FINAL_STAMP)

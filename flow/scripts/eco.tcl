@@ -13,8 +13,10 @@ set ::clock_tree_built 1
 # Round 1 repairs the routed database (8_route) from its extraction in eco_parasitics. Round 2
 # repairs round 1's result (8_eco) from eco2_parasitics: round 1 repairs new and rerouted nets
 # from placement estimates, and once routed, some of them came out slower (eco_2: a new
-# sg13g2_buf_1 fanout buffer drove 0.23 pF) or with loads that round 1 never saw. Each round's
-# cells and nets carry its own prefix, so that no name is taken twice.
+# sg13g2_buf_1 fanout buffer drove 0.23 pF) or with loads that round 1 never saw. Round 3
+# repairs round 2's result (8_eco2) from eco3_parasitics, since round 2's estimates were still
+# 0.17 ns short on the nets that it changed (eco_4). Each round's cells and nets carry its own
+# prefix, so that no name is taken twice.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 switch -- $eco_round {
   1 {
@@ -28,6 +30,12 @@ switch -- $eco_round {
     set eco_output 8_eco2
     set eco_parasitics $build/eco2_parasitics/parasitics
     set prefix eco2
+  }
+  3 {
+    set eco_input 8_eco2
+    set eco_output 8_eco3
+    set eco_parasitics $build/eco3_parasitics/parasitics
+    set prefix eco3
   }
   default {
     error "eco: unknown round $eco_round"
@@ -448,6 +456,45 @@ proc drv_misses {file} {
       error "eco: unparsed line in $file: $line"
     }
   }
+  return [concat $misses [sram_output_misses $file]]
+}
+
+# SRAM outputs
+# The SRAM views set max_capacitance on each output bus, and the timer does not pass it on to the
+# bus's bit pins, so neither report_check_types nor repair_design sees an SRAM output over its
+# load (eco_4: ring 2's A_DOUT[20] at 64.91 fF against 64 fF in sign-off, unseen by the ECO).
+# Each output's load is read at every corner against the bus limit less 3%, a margin for the
+# wires that the round routes again beside it.
+set sram_output_limit 0.064
+set sram_output_margin 0.97
+proc sram_output_misses {file} {
+  global sram_output_limit sram_output_margin
+  set limit [expr {$sram_output_limit * $sram_output_margin}]
+  set stream [open $file a]
+  puts $stream "\nSRAM outputs over [format %.4f $limit] pF"
+  set misses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set net [[sta::find_pin $pin_name] net]
+      set load 0.0
+      foreach scene [sta::scenes] {
+        set load [expr {max($load, 1e12 * [$net capacitance $scene max])}]
+      }
+      if {$load > $limit} {
+        set slack [expr {$limit - $load}]
+        puts $stream [format "%-40s %.4f %.4f %.4f" $pin_name $limit $load $slack]
+        lappend misses [list $pin_name [format %.4f $limit] [format %.4f $load] [format %.4f $slack]]
+      }
+    }
+  }
+  close $stream
   return $misses
 }
 
@@ -530,11 +577,14 @@ set setup_margin 0.05
 # A second setup pass takes what the first left and what the hold buffers cost (on the first
 # database read with the sign-off command's wires, one endpoint stayed at -0.004 ns after the
 # first pass).
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilisation
+# Setup repair swaps no pins: a third round on 26bc9c3 stopped with a segmentation fault in the
+# pin swap move, and the 39 swaps of eco_2's first round made the rtl check lose its pairing of
+# registers (eco_3).
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization $repair_max_utilisation
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilisation
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization $repair_max_utilisation
 set_case_analysis 1 [get_ports $test_control_ports]
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilisation
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization $repair_max_utilisation
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
 set_case_analysis 0 [get_ports $test_control_ports]
 
