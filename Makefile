@@ -215,7 +215,7 @@ power-domains:
 	POWER_DB=$(CHECK_DB) POWER_SPEF='$(CHECK_SPEF)' $(OPENROAD) scripts/power_domains.tcl
 
 own-checks:
-	@failed=; for check in reset reset-netlist gating scan util power; do \
+	@failed=; for check in reset reset-netlist gating scan util power density; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \

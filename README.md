@@ -10,30 +10,24 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of the RTL freeze, commit 5912d63, after two ECO rounds (record eco_3)](runs/route.png)
+![Routed layout of the RTL freeze, commit 26bc9c3, after two ECO rounds (record eco_4)](runs/route.png)
 
-The design is not signed off. The RTL freeze moved from 5912d63 to 26bc9c3 to answer the
-two-carrier power miss, and the layout figures below are still those of 5912d63, which went
-through the whole flow to GDS and the full sign-off run ([route_2](runs/route_2.rst),
-[eco_2](runs/eco_2.rst), [signoff_3](runs/signoff_3.rst)). That run's verdict was SIGNOFF
-OPEN: 26 checks passed, `drc` and `lvs` among them, and `slack`, `clocks`, `electrical` and
-`rtl` failed on exactly the items that `signoff/pending` listed when it started. The flow's
-second ECO round ([eco_3](runs/eco_3.rst)) was judged on 5912d63 only by a run of the timing,
-clock, electrical and netlist checks (precheck_3): setup -0.665 ns on 16 endpoints, hold
--0.034 ns on two endpoints at the fast corner, a recovery miss of -0.408 ns in scan shift and
-one SRAM output at 64.65 fF. The ECO now keeps nets that are over the fanout limit only
-through antenna diodes away from `repair_design`, which caused that recovery miss; this has
-not run on a routed database yet.
+The design is not signed off. The RTL freeze 26bc9c3 went through the whole flow to GDS, with
+two ECO rounds from the sign-off command's own extraction ([route_3](runs/route_3.rst),
+[eco_4](runs/eco_4.rst)), and through the full sign-off run [signoff_4](runs/signoff_4.rst).
+Its verdict is given there. The misses that the run found are those that a pre-run of the
+timing, clock, electrical and netlist checks listed in `signoff/pending` before it started
+(precheck_4): setup -0.115 ns on one endpoint, hold -0.107 ns on two scan-input endpoints, one
+SRAM output at 64.91 fF against 64 fF, and the rtl check, which stops undecided because its
+random cycles move nothing behind the registers that synthesis removed. Recovery in scan shift
+and every clock check now pass. The own checks pass on the final database, the power ratios
+among them, and the own density check fails because the GDS has no metal fill
+([density_1](runs/density_1.rst)).
 
-The frozen RTL 26bc9c3, with the ungated clock tree rebuilt in delay cells and small buffers
-([clock_power_1](runs/clock_power_1.rst)), has been routed with no violation
-([route_3](runs/route_3.rst)). The sign-off command's extraction of that route reads setup
--2.129 ns on 60 endpoints and hold -0.404 ns on 71 at the slow corner before the ECO, whose
-first round was running when this commit was written. The power check on the routed netlist
-([power_route_1](runs/power_route_1.rst)) reads two carriers at 36.9% and idle at 5.4% of full
-load, within both budgets. The check now averages each run only over the cycles in which it
-is in the state that the requirements name (full load with all eight carriers bursting, for
-instance), which design review row T3 asked for.
+The flow now has a third ECO round, reads the SRAM outputs' loads itself and repairs setup
+without pin swaps (commit 6359cb7). These changes answer eco_4's misses and a crash of a trial
+third round. They have not yet produced a final database that has been judged, so the figures
+below are from the flow before them.
 
 ## RTL freeze
 
@@ -70,35 +64,38 @@ five sixths of the die width (um from the die's lower-left corner):
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the sign-off run signoff_3 on the RTL of
-commit 5912d63, the freeze before 26bc9c3, with the flow of commit f466434, and the own checks
-from `make own-checks` on the same final database after that run. The function rows (bench,
-coverage, mutants) are from the CI run on this commit's RTL, 26bc9c3.
+Unless a row says otherwise, the figures come from the sign-off run signoff_4 on the RTL of
+commit 26bc9c3 with the flow of commit 5b327de (ECO of ed219c3), and the own checks from
+`make own-checks` on the same final database. The function rows (bench, coverage, mutants)
+are from the CI run on commit e2a770e, whose RTL is 26bc9c3.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | setup -1.071 ns on 37 endpoints (func and mbist); -0.701 ns at the flow's nominal extraction | `slack`, [eco_2](runs/eco_2.rst) |
-| hold at every corner | 50 ps uncertainty | -0.047 ns slow, -0.037 ns typical, -0.030 ns fast, on one or two endpoints (one scan-input path) | `slack` |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | setup -0.115 ns on one endpoint (func and mbist); +0.349 ns at the flow's nominal extraction | `slack`, [eco_4](runs/eco_4.rst) |
+| hold at every corner | 50 ps uncertainty | -0.107 ns slow, -0.060 ns typical, -0.018 ns fast, on two endpoints (a scan-input path) | `slack` |
 | reset bypass in shift | 8 ns | met (recovery in shift passes) | `slack` |
-| hclk | 20 ns, setup uncertainty 0.6 ns | no miss; +6.767 ns at the flow's extraction | `slack`, eco_2 |
-| electrical rules | Liberty's and the SDC's limits, a buffer at every port | two SRAM inputs at 0.605 ns against 0.595 ns of slew, one SRAM output at 65.9 fF against 64 fF (slow); every port buffered | `electrical` |
-| clock tree | sharp edges, port registers near the mean | 7 clock pins at up to 186 ps against 150 ps (typical); 2 of 134 port registers 0.525 ns from the mean against 0.5 ns (slow) | `clocks` |
-| macro clock lead | about 1.0 ns at the slow corner | 1.121 ns on average | own check |
+| hclk | 20 ns, setup uncertainty 0.6 ns | no miss; +6.857 ns at the flow's extraction | `slack`, eco_4 |
+| electrical rules | Liberty's and the SDC's limits, a buffer at every port | one SRAM output at 64.91 fF against 64 fF (slow); every port buffered | `electrical` |
+| clock tree | sharp edges, port registers near the mean | met | `clocks` |
+| macro clock lead | about 1.0 ns at the slow corner | 1.122 ns on average | own check |
 | modes | func, shift, mbist closed | all three timed at three corners; none closed | `slack` |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 32,000 instances, ceiling 64,000 | 64,876 logic cells at 26bc9c3, 64,874 at 5912d63 (missed; `size` passes at the locked limit) | `size`, synthesis |
-| utilization | 53% at the start, die twice as wide as tall | 52.91% at the floorplan, 59.54% routed, die 3,311.28 x 1,655.64 um | floorplan report, own check |
-| static IR drop | 1.6% per rail at full load | 0.47% on VDD, 0.45% on VSS | `ir` |
-| idle power | at most 15% of full load | 5.4% (3.274 of 61.031 mW) on the detailed route of 26bc9c3 with sign-off's extraction, each run averaged over its window; 11.2% on 5912d63's final netlist over 40 us to the end | own check, [power_route_1](runs/power_route_1.rst) |
-| two carriers | at most 40% of full load | 36.9% (22.500 of 61.031 mW) on the detailed route of 26bc9c3, before the ECO; 52.1% on 5912d63's final netlist by the old averaging | same |
+| size | about 32,000 instances, ceiling 64,000 | 64,876 logic cells (missed; `size` passes at the locked limit) | `size`, synthesis |
+| utilization | 53% at the start, die twice as wide as tall | 52.90% at the floorplan, 59.43% routed, die 3,311.28 x 1,655.64 um | floorplan report, own check |
+| static IR drop | 1.6% per rail at full load | IR_FIGURE | `ir` |
+| idle power | at most 15% of full load | 5.3% (3.192 of 60.028 mW) on the final netlist with the flow's extraction, each run averaged over its window; 5.4% on the detailed route with sign-off's slow extraction ([power_route_1](runs/power_route_1.rst)) | own check |
+| two carriers | at most 40% of full load | 36.8% (22.103 of 60.028 mW) on the final netlist; 36.9% on the detailed route | same |
 | clock gating | at least 90% of flops | 98.3% | same |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
-| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL, failed on eco_2's netlist (354 registers unpaired), passes on eco_3's (precheck_3) | `equiv`, `rtl` |
-| DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 9 decks, 3 h 12 min on a shared machine; density not checked; SRAMs as the kit's black boxes) | `drc`, `lvs` |
+| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided (the rtl check's random cycles move nothing behind the removed registers) | `equiv`, `rtl` |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC DRC_FIGURE; the kit's density rules fail, 123 markers in 12 rules, with no metal fill | `drc`, `lvs`, own density check |
 | bench coverage | 90% of lines and branches | 98.70% of lines, 97.17% of branches (CI run on commit e2a770e) | `coverage` |
 | mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 17 of 20 (85%) of control caught (CI run on commit e2a770e); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
+
+Hand-off power and IR reports for full, two-carrier and idle load come from `make views`
+([power_reports_1](runs/power_reports_1.rst) tried them on the detailed route).
 
 ## Closed and open
 
@@ -106,51 +103,33 @@ Closed: the specification and its review table, the bit-exact reference model wi
 vectors, the whole RTL at full size, the self-checking testbench with coverage and mutants
 above their bars, the constraints for the three modes, the flow from synthesis through
 placement (with port buffers), clock tree, global and detailed route, the closure ECO from the
-sign-off command's own extraction, GDS and hand-off views, and CI. In signoff_3 the checks
-lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
-placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, sdc,
-constrained, exceptions, drc, goals and record pass, and the verdict is OPEN.
+sign-off command's own extraction, GDS and hand-off views with power and IR reports for the
+three loads, and CI. In signoff_4 the checks PASSED_LIST pass, and the verdict is VERDICT.
 
 Open, each with its figure in `signoff/pending`:
 
-- `drc` does not check density (its note), and checks the SRAMs only as the kit's black boxes.
-- The RTL freeze 26bc9c3 has not been through detailed routing, the ECO or sign-off yet.
-  Layout, timing and electrical figures are from 5912d63. `make signoff` from this commit
-  reruns the flow from synthesis.
-- Timing on 5912d63 (eco_3, precheck_3) at the sign-off command's extraction: setup
-  -0.665 ns on 16 endpoints in the estimator's CORDIC, hold -0.034 ns on two scan-input
-  endpoints at the fast corner, and one SRAM output at 64.65 fF against 64 fF. Each ECO round
-  repairs from placement estimates for the nets that it changes, and those came out slower
-  once routed in both rounds, so a third pass or a repair that re-times after global routing
-  is the next step ([eco_3](runs/eco_3.rst), [eco2_trial](runs/eco2_trial.rst)).
-- Recovery in scan shift, -0.408 ns on 48 reset endpoints of ring 5 (eco_3): round 2's
-  `repair_design` split a reset net that was over the fanout limit only through the antenna
-  diodes of round 1, and the two buffers broke the 8 ns reset bypass. The ECO now keeps such
-  nets out of `repair_design` (commit ed219c3); no routed database has been through it yet.
-- `rtl` failed on the netlist of eco_2 only (354 RTL registers without a partner), though it
-  passed on the routed netlist before that ECO and `equiv` proved the netlist equal to the
-  synthesized one. On the two-round result of eco_3 it passes (precheck_3), so its rows are
-  gone from `signoff/pending`. A step-by-step replay of the ECO showed that the 39 input-pin
-  swaps of eco_2's first setup repair, together, defeat the check's pairing of registers,
-  while the netlist stays equal ([eco_3](runs/eco_3.rst)). If it fails again, its row will be
-  a `tool:` row and the ECO can run without pin swaps.
-- The power ratios meet their budgets on the detailed route of 26bc9c3 (two carriers 36.9%,
-  idle 5.4%, [power_route_1](runs/power_route_1.rst)), after the estimator gate
-  ([power_cts_3](runs/power_cts_3.rst)), the ungated tree of
-  [clock_power_1](runs/clock_power_1.rst) and the check's averaging windows
-  ([power_window_1](runs/power_window_1.rst)). Of the 15.4 points from 52.1% on 5912d63
-  to 36.7% at the tree stage, 5.9 come from the windows, which leave out cycles that are not
-  in the named state. The
-  check has not run on the final database after the ECO yet. A trial that rebuilt the gated
-  trees too ([clock_power_2](runs/clock_power_2.rst)) cut full load by 30% but not the ratio,
-  and widened the skew, so it is not in the flow.
-- Hand-off power and IR reports for the two-carrier and idle loads are not produced; the
-  sign-off command's `power` and `ir` checks cover the full-load workload only.
+- Timing at the sign-off command's extraction (eco_4, precheck_4): setup -0.115 ns on one
+  endpoint of the AHB register file's read path, behind a hold delay cell on the same pin and a
+  weak gate on a long wire; hold -0.107 ns on a scan-input path into ring 4's replay buffer, for
+  which the second ECO round reported a repair that the final netlist does not hold; and one
+  SRAM output at 64.91 fF against 64 fF, which the ECO did not see because the timer does not
+  pass the SRAM bus's load limit to its bit pins. The flow of commit 6359cb7 adds a third ECO
+  round, reads the SRAM outputs' loads itself and swaps no pins in setup repair (a trial third
+  round crashed in the pin swap move); it has not yet produced a judged database.
+- The rtl check stops undecided on 26bc9c3, on the final netlist and on the detailed route
+  before the ECO alike (run rtl_route): its random cycles move none of the 82 points behind the
+  34 register bits that synthesis removes. It passed on 5912d63 with the same list. The likely
+  cause, not confirmed, is the RTL change of 26bc9c3, which opens the estimator's clock only
+  for a burst's work. Synthesis that keeps those bits would leave the check nothing to rest on
+  random cycles, and is the next step.
+- The own density check fails: Metal1 to Metal5 and both TopMetal layers are below their
+  global minimum, since the GDS has no metal fill ([density_1](runs/density_1.rst)). The
+  sign-off command's `drc` leaves density out (its note), and checks the SRAMs only as the
+  kit's black boxes.
 - 64,876 logic cells against about 32,000 planned (the locked limit lets the size check pass;
   the project's own row `cells` says that the limit misstates the requirements).
-- The rtl check rests 283 of its 46,429 compare points on 20,000 random cycles rather than a
-  proof (its note, precheck_3). Mutants leave 4 of 30 (all) and 3 of 20
-  (control) survivors with the current bench, and
+- The rtl check rested 283 of its compare points on random cycles on 5912d63 (precheck_3).
+  Mutants leave 4 of 30 (all) and 3 of 20 (control) survivors with the current bench, and
   [bench_survivors](runs/bench_survivors.rst) says why each of the seven changes nothing at
   the ports or needs a state that no short run reaches.
 - Design-review rows that rest on `slack` are not covered while `slack` fails.
@@ -173,12 +152,12 @@ floorplan check rejecting a database with a flipped ring. A clean run takes abou
 | `make cases` | regenerates the bench vectors with `python3 model/gen_cases.py` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
 | `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
-| `make eco` | the sign-off command's own extraction of the routed database (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
+| `make eco` | three rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
 | `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing |
-| `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
+| `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios, density) on the final database and GDS |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
-| `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On this machine the flow takes about 4.3 hours (eco_3, two ECO rounds) and the sign-off run 2.7 to 3.2 hours, its `drc` check most of that |
+| `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off, with power and IR reports for full, two-carrier and idle load from the own power check's activity |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On this machine the flow took about 4.3 hours with two ECO rounds (eco_3, eco_4; the third round is not yet timed) and the sign-off run 2.7 to 3.2 hours, its `drc` check most of that |
 | `make ci` | the landing checks above |
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
