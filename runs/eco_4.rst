@@ -107,3 +107,24 @@ The rtl check stopped undecided. It passed on 5912d63 with the same ``[[retimed]
 the likely cause, not confirmed, is the RTL change of 26bc9c3: the estimator's clock opens only
 for a burst's work and the west port loads only for carriers that are on, which the check's
 random inputs seldom reach.
+
+Trial third round
+-----------------
+
+A third round of the same script was tried on a copy of the final database, from its own
+sign-off extraction (8_extract3, 626 s). Its ``repair_design`` found three capacitance misses
+and repaired none, and its design-rule pass read no miss, although the SRAM output above was
+over its limit. The timer gives that net 64.906 fF, as sign-off does, but it has no limit for
+the pin: the SRAM views set ``max_capacitance`` on the output bus, which the timer does not pass
+on to the bits. Its setup repair then stopped after 629 s with a segmentation fault::
+
+   [INFO RSZ-0094] Found 4 endpoints with setup violations.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# odb::dbITerm::disconnect() in /usr/local/bin/openroad.bin
+    4# rsz::SwapPinsMove::swapPins(sta::Instance*, sta::LibertyPort*, sta::LibertyPort*) in /usr/local/bin/openroad.bin
+
+The flow of commit 6359cb7 therefore reads each SRAM output's load at every corner against the
+bus limit less 3% and buffers those above it (on this final database, 11 outputs from 62.9 to
+64.9 fF), runs setup repair with ``-skip_pin_swap``, and adds the third round to the make
+stages. That flow is running from the cached detailed route; its result is not yet known.
