@@ -120,7 +120,8 @@ Open, each with its figure in `signoff/pending`:
   before the ECO alike (run rtl_route): its random cycles move none of the 82 points behind the
   34 register bits that synthesis removes. It passed on 5912d63 with the same list. The likely
   cause, not confirmed, is the RTL change of 26bc9c3, which opens the estimator's clock only
-  for a burst's work. Those 34 bits never leave their reset value. Writing them as constants in
+  for a burst's work. Those 34 bits never leave their reset value, or are top bits that synthesis
+  narrows away (two of them). Writing them as constants or narrower registers in
   the RTL, so that synthesis removes no register and `[[retimed]]` is empty, would leave the
   check nothing to rest on random cycles. That RTL change, with this run as its reason, is the
   next step.
