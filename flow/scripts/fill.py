@@ -1,0 +1,146 @@
+# Metal and TopMetal fill of the final GDS on the kit's filler datatypes
+import os
+import sys
+import time
+import pya
+
+build = os.environ["BUILD_DIR"]
+design = os.environ.get("DESIGN", "sukkur_bde")
+threads = int(os.environ.get("FILL_THREADS", "3"))
+
+start = time.time()
+layout = pya.Layout()
+layout.read(os.path.join(build, "final.gds"))
+top = layout.cell(design)
+die = top.bbox()
+dbu = layout.dbu
+print("read %s in %.0f s, die %s" % (design, time.time() - start, top.dbbox()))
+
+
+def units(microns):
+    return int(round(microns / dbu))
+
+
+# SRAM keep-out
+# The SG13G2 Layout Rules leave the SRAM layer rules open (section 8.3), so no fill goes inside
+# a macro's outline on any layer.
+srams = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("RM_IHPSG13_"):
+        srams.insert(instance.bbox())
+print("%d SRAM outlines kept free of fill" % srams.count())
+
+# Fill rules
+# Values from the SG13G2 Layout Rules, sections 5.18, 5.23 and 5.26. Fill keeps the filler's
+# spacing to drawn metal and to TRANS, and each shape is between the minimum and maximum filler
+# width. Each layer is filled with large squares first, then bars along the layer's routing
+# direction, then small squares, each pass in what the one before left.
+metals = [("Metal1", 8, "horizontal"), ("Metal2", 10, "vertical"), ("Metal3", 30, "horizontal"),
+          ("Metal4", 50, "vertical"), ("Metal5", 67, "horizontal")]
+rules = []
+for name, number, direction in metals:
+    bar = (4.8, 1.0) if direction == "horizontal" else (1.0, 4.8)
+    rules.append(dict(name=name, layer=number, keep=0.42, trans=1.0, minimum_space=0.42, space=0.5, tile=240.0,
+                      passes=[("large", (4.8, 4.8), 1.2), ("bar", bar, 0.5), ("small", (1.0, 1.0), 0.5)]))
+for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
+    rules.append(dict(name=name, layer=number, keep=3.0, trans=4.9, minimum_space=3.0, space=3.2, tile=480.0,
+                      passes=[("large", (9.0, 9.0), 3.2), ("small", (5.0, 5.0), 3.2)]))
+no_metal_fill = layout.layer(160, 0)
+trans = layout.layer(26, 0)
+
+for rule in rules:
+    layer_start = time.time()
+    keep = units(rule["keep"])
+    space = units(rule["space"])
+    drawn = layout.layer(rule["layer"], 0)
+    pins = layout.layer(rule["layer"], 2)
+    filler = layout.layer(rule["layer"], 22)
+    no_fill = layout.layer(rule["layer"], 23)
+
+    # Free area
+    # Each tile's free area stays half a fill space inside the tile, so that fill placed in
+    # neighbouring tiles keeps its spacing across the tile edge. The region variable is kept in a
+    # name of its own, because the tiling processor holds no reference to it.
+    inner = pya.Region(die.enlarged(-keep, -keep)) - srams.sized(keep)
+    free = pya.Region()
+    processor = pya.TilingProcessor()
+    processor.input("drawn", layout, top.cell_index(), drawn)
+    processor.input("pins", layout, top.cell_index(), pins)
+    processor.input("no_fill", layout, top.cell_index(), no_fill)
+    processor.input("no_metal_fill", layout, top.cell_index(), no_metal_fill)
+    processor.input("trans", layout, top.cell_index(), trans)
+    processor.var("inner", inner)
+    processor.var("keep", keep)
+    processor.var("trans_keep", units(rule["trans"]))
+    processor.var("half_space", space // 2)
+    processor.output("free", free)
+    processor.tile_size(rule["tile"], rule["tile"])
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.tile_border(rule["trans"] + 1.0, rule["trans"] + 1.0)
+    processor.threads = threads
+    processor.queue("_output(free, (_tile.sized(-half_space) & inner) - drawn.sized(keep) - pins.sized(keep)"
+                    " - no_fill - no_metal_fill - trans.sized(trans_keep), false)")
+    processor.execute("free area of %s" % rule["name"])
+
+    # Fill passes
+    # Free polygons that touch at a corner are filled as one, so that their fill patterns line up.
+    fill_cells = []
+    placed = []
+    filled = 0
+    rest = free
+    for pass_name, (width, height), pass_space in rule["passes"]:
+        shape = pya.Box(0, 0, units(width), units(height))
+        step = units(pass_space)
+        cell = layout.create_cell("fill_%s_%s" % (rule["name"].lower(), pass_name))
+        cell.shapes(filler).insert(shape)
+        fill_cells.append(cell)
+        rest.min_coherence = True
+        parts = pya.Region()
+        unfilled = pya.Region()
+        top.fill_region(rest, cell.cell_index(), shape, pya.Vector(shape.width() + step, 0),
+                        pya.Vector(0, shape.height() + step), None, parts, pya.Vector(space, space), unfilled)
+        rest = parts + unfilled
+
+    # Fill to fill spacing
+    # Free polygons that nearly touch can still get fill closer than the filler space, so such
+    # pairs are found and both shapes removed.
+    fill_indexes = set(cell.cell_index() for cell in fill_cells)
+    fill = pya.Region(top.begin_shapes_rec(filler))
+    conflicts = fill.space_check(units(rule["minimum_space"])).polygons()
+    removed = 0
+    for marker in conflicts.each():
+        area = marker.bbox().enlarged(1, 1)
+        while True:
+            near = [instance for instance in top.each_overlapping_inst(area) if instance.cell_index in fill_indexes]
+            if not near:
+                break
+            if near[0].size() > 1:
+                near[0].explode()
+            else:
+                near[0].delete()
+                removed += 1
+
+    # Count and grid
+    # Fill rows come as instance arrays. Every placement must be on the 5 nm drawing grid of the
+    # SG13G2 Layout Rules, section 3.1.
+    grid = units(0.005)
+    off_grid = 0
+    for cell in fill_cells:
+        count = 0
+        for parent in cell.each_parent_inst():
+            array = parent.inst()
+            count += array.size()
+            for vector in (array.trans.disp, array.a, array.b):
+                if vector.x % grid or vector.y % grid:
+                    off_grid += 1
+        filled += count * cell.bbox().area()
+        placed.append("%d %s" % (count, cell.name))
+    print("%s: free %.1f%% of the die, fill %.1f%% in %s, %d removed for spacing, %.0f s" % (
+        rule["name"], 100.0 * free.area() / die.area(), 100.0 * filled / die.area(), ", ".join(placed), removed,
+        time.time() - layer_start), flush=True)
+    if off_grid:
+        print("%s: %d fill placements off the 5 nm grid" % (rule["name"], off_grid))
+        sys.exit(1)
+
+layout.write(os.path.join(build, "final_filled.gds"))
+print("final_filled.gds written, %.0f s in all" % (time.time() - start))
