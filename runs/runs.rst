@@ -283,4 +283,4 @@ work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, an
 for both together, and the trial `clock_power_2`_ for the gated trees. The power check's averaging windows: `power_window_1 <power_window_1.rst>`_, and on the routed
 netlist of 26bc9c3: `power_route_1 <power_route_1.rst>`_. The hand-off power and IR reports for the three loads, tried on the same route:
 `power_reports_1 <power_reports_1.rst>`_. The kit's density rules on the final GDS of eco_4, which sign-off's DRC leaves out:
-`density_1 <density_1.rst>`_.
+`density_1 <density_1.rst>`_, and on the same GDS after metal fill: `fill_1 <fill_1.rst>`_.
