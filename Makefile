@@ -46,6 +46,7 @@ EXTRACT3_KEY := $(call key,$(ECO2_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/pa
 ECO3_KEY := $(call key,$(EXTRACT3_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
 FINAL_KEY := $(call key,$(ECO3_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
+FILL_KEY := $(call key,$(GDS_KEY),$(FLOW_DIR)/scripts/fill.py)
 
 SYNTH_STAMP := $(STAMPS)/1_synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
@@ -64,6 +65,7 @@ EXTRACT3_STAMP := $(STAMPS)/8_extract3.$(EXTRACT3_KEY)
 ECO3_STAMP := $(STAMPS)/8_eco3.$(ECO3_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
+FILL_STAMP := $(STAMPS)/fill.$(FILL_KEY)
 
 # Run one stage: old stamps of the stage go first, the log and run time are kept, and the stamp is
 # written only when the tool succeeds.
@@ -89,8 +91,8 @@ cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO3_STAMP)
-final: $(FINAL_STAMP) $(GDS_STAMP)
-gds: $(GDS_STAMP)
+final: $(FINAL_STAMP) $(GDS_STAMP) $(FILL_STAMP)
+gds: $(GDS_STAMP) $(FILL_STAMP)
 
 $(SYNTH_STAMP):
 	$(call run_stage,1_synth,$(YOSYS) -c $(FLOW_DIR)/scripts/synth.tcl)
@@ -146,6 +148,10 @@ $(FINAL_STAMP): | $(ECO3_STAMP)
 
 $(GDS_STAMP): | $(FINAL_STAMP)
 	$(call run_stage,gds,klayout -zz -r $(FLOW_DIR)/scripts/gds.py)
+
+# Metal fill of the routed GDS, which the kit's density rules need (density_1, fill_1)
+$(FILL_STAMP): | $(GDS_STAMP)
+	$(call run_stage,fill,klayout -zz -r $(FLOW_DIR)/scripts/fill.py)
 
 # CI: through global placement, then the checks on its database, which run every time
 ci-place: $(GPLACE_STAMP)

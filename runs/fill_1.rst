@@ -143,3 +143,8 @@ adds only floating shapes to the extracted layout, but that was not shown by an 
 timing effect of the fill was not measured either: the sign-off extraction reads the routed
 database, which has no fill, and the Metal2 and Metal3 fill comes within 0.42 um of signal
 wires.
+
+The flow now runs the script as its own stage after the GDS: ``gds.py`` writes
+``final_unfilled.gds`` and ``fill.py`` writes ``final.gds`` from it, which sign-off, the
+density check and the hand-off views read. No flow run has gone through that stage yet, and
+LVS and the kit's full decks have not run on a filled layout.

@@ -1,4 +1,4 @@
-# Metal and TopMetal fill of the final GDS on the kit's filler datatypes
+# Metal and TopMetal fill of the routed GDS on the kit's filler datatypes
 import os
 import sys
 import time
@@ -10,7 +10,7 @@ threads = int(os.environ.get("FILL_THREADS", "3"))
 
 start = time.time()
 layout = pya.Layout()
-layout.read(os.path.join(build, "final.gds"))
+layout.read(os.path.join(build, "final_unfilled.gds"))
 top = layout.cell(design)
 die = top.bbox()
 dbu = layout.dbu
@@ -142,5 +142,5 @@ for rule in rules:
         print("%s: %d fill placements off the 5 nm grid" % (rule["name"], off_grid))
         sys.exit(1)
 
-layout.write(os.path.join(build, "final_filled.gds"))
-print("final_filled.gds written, %.0f s in all" % (time.time() - start))
+layout.write(os.path.join(build, "final.gds"))
+print("final.gds written, %.0f s in all" % (time.time() - start))

@@ -50,13 +50,13 @@ for cell in final.each_cell():
 if errors:
     print("\n".join(errors))
     sys.exit(1)
-final.write(os.path.join(build, "final.gds"))
-print("final.gds: %d cells, top %s" % (final.cells(), design))
+final.write(os.path.join(build, "final_unfilled.gds"))
+print("final_unfilled.gds: %d cells, top %s" % (final.cells(), design))
 
 # Routing picture: metals and the macro outlines
 view = pya.LayoutView()
 view.set_config("drawing-workers", os.environ.get("THREADS", "4"))
-view.load_layout(os.path.join(build, "final.gds"), True)
+view.load_layout(os.path.join(build, "final_unfilled.gds"), True)
 view.load_layer_props(os.path.join(tech_dir, "sg13g2.lyp"))
 view.max_hier()
 view.set_config("background-color", "#ffffff")
