@@ -25,9 +25,10 @@ among them, and the own density check fails because the GDS has no metal fill
 ([density_1](runs/density_1.rst)).
 
 The flow now has a third ECO round, reads the SRAM outputs' loads itself and repairs setup
-without pin swaps (commit 6359cb7). These changes answer eco_4's misses and a crash of a trial
-third round. They have not yet produced a final database that has been judged, so the figures
-below are from the flow before them.
+without pin swaps (commit 6359cb7), and fills the metal layers after the GDS (commit 1665e95).
+These changes answer eco_4's misses, a crash of a trial third round and the density check.
+They have not yet produced a final database that has been judged, so the figures below are
+from the flow before them.
 
 ## RTL freeze
 
@@ -125,10 +126,14 @@ Open, each with its figure in `signoff/pending`:
   the RTL, so that synthesis removes no register and `[[retimed]]` is empty, would leave the
   check nothing to rest on random cycles. That RTL change, with this run as its reason, is the
   next step.
-- The own density check fails: Metal1 to Metal5 and both TopMetal layers are below their
-  global minimum, since the GDS has no metal fill ([density_1](runs/density_1.rst)). The
-  sign-off command's `drc` leaves density out (its note), and checks the SRAMs only as the
-  kit's black boxes.
+- The own density check fails on the GDS of eco_4: Metal1 to Metal5 and both TopMetal layers
+  are below their global minimum, since that GDS has no metal fill
+  ([density_1](runs/density_1.rst)). The flow now fills Metal1 to TopMetal2 after the GDS
+  (`flow/scripts/fill.py`, commit 1665e95). On a copy of eco_4's GDS the fill passed the
+  density check and the kit's filler, grid and angle rules ([fill_1](runs/fill_1.rst)), but LVS
+  and the kit's full decks have not run on a filled layout, and no flow run has gone through
+  the stage. The sign-off command's `drc` leaves density out (its note), and checks the SRAMs
+  only as the kit's black boxes.
 - 64,876 logic cells against about 32,000 planned (the locked limit lets the size check pass;
   the project's own row `cells` says that the limit misstates the requirements).
 - The rtl check rested 283 of its compare points on random cycles on 5912d63 (precheck_3).
@@ -156,7 +161,7 @@ floorplan check rejecting a database with a flipped ring. A clean run takes abou
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
 | `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
 | `make eco` | three rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
-| `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing |
+| `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios, density) on the final database and GDS |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
 | `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off, with power and IR reports for full, two-carrier and idle load from the own power check's activity |
