@@ -255,6 +255,18 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 0
      - 93,501
      - 1.817
+   * - `signoff_4`_
+     - 26bc9c3
+     - full sign-off run, same database as eco_4
+     - 4
+     - -0.115 (sign-off's extraction)
+     - -0.115
+     - met
+     - -0.107 slow (2), -0.060 typical (1), -0.018 fast (2)
+     - 0
+     - 0
+     - 93,501
+     - 1.817
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
@@ -274,6 +286,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _clock_power_2: clock_power_2.rst
 .. _route_3: route_3.rst
 .. _eco_4: eco_4.rst
+.. _signoff_4: signoff_4.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:

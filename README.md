@@ -15,10 +15,11 @@ two single-port 256x64 record banks.
 The design is not signed off. The RTL freeze 26bc9c3 went through the whole flow to GDS, with
 two ECO rounds from the sign-off command's own extraction ([route_3](runs/route_3.rst),
 [eco_4](runs/eco_4.rst)), and through the full sign-off run [signoff_4](runs/signoff_4.rst).
-Its verdict is given there. The misses that the run found are those that a pre-run of the
-timing, clock, electrical and netlist checks listed in `signoff/pending` before it started
-(precheck_4): setup -0.115 ns on one endpoint, hold -0.107 ns on two scan-input endpoints, one
-SRAM output at 64.91 fF against 64 fF, and the rtl check, which stops undecided because its
+Its verdict is SIGNOFF OPEN, with 26 checks passed, `drc` and `lvs` among them. The misses are
+exactly those that a pre-run of the timing, clock, electrical and netlist checks listed in
+`signoff/pending` before it started (precheck_4): setup -0.115 ns on one endpoint, hold
+-0.107 ns on a scan-input path and a few picoseconds on one more endpoint, one SRAM output at
+64.91 fF against 64 fF, and the rtl check, which stops undecided because its
 random cycles move nothing behind the registers that synthesis removed. Recovery in scan shift
 and every clock check now pass. The own checks pass on the final database, the power ratios
 among them, and the own density check fails because the GDS has no metal fill
@@ -73,7 +74,7 @@ are from the CI run on commit e2a770e, whose RTL is 26bc9c3.
 | target | specification | measured | from |
 |---|---|---|---|
 | clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | setup -0.115 ns on one endpoint (func and mbist); +0.349 ns at the flow's nominal extraction | `slack`, [eco_4](runs/eco_4.rst) |
-| hold at every corner | 50 ps uncertainty | -0.107 ns slow, -0.060 ns typical, -0.018 ns fast, on two endpoints (a scan-input path) | `slack` |
+| hold at every corner | 50 ps uncertainty | -0.107 ns slow, -0.060 ns typical, -0.018 ns fast on a scan-input path; one more endpoint at -0.008 ns (slow) or -0.006 ns (fast) | `slack` |
 | reset bypass in shift | 8 ns | met (recovery in shift passes) | `slack` |
 | hclk | 20 ns, setup uncertainty 0.6 ns | no miss; +6.857 ns at the flow's extraction | `slack`, eco_4 |
 | electrical rules | Liberty's and the SDC's limits, a buffer at every port | one SRAM output at 64.91 fF against 64 fF (slow); every port buffered | `electrical` |
@@ -85,13 +86,13 @@ are from the CI run on commit e2a770e, whose RTL is 26bc9c3.
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
 | size | about 32,000 instances, ceiling 64,000 | 64,876 logic cells (missed; `size` passes at the locked limit) | `size`, synthesis |
 | utilization | 53% at the start, die twice as wide as tall | 52.90% at the floorplan, 59.43% routed, die 3,311.28 x 1,655.64 um | floorplan report, own check |
-| static IR drop | 1.6% per rail at full load | IR_FIGURE | `ir` |
+| static IR drop | 1.6% per rail at full load | 0.38% on VDD, 0.37% on VSS | `ir` |
 | idle power | at most 15% of full load | 5.3% (3.192 of 60.028 mW) on the final netlist with the flow's extraction, each run averaged over its window; 5.4% on the detailed route with sign-off's slow extraction ([power_route_1](runs/power_route_1.rst)) | own check |
 | two carriers | at most 40% of full load | 36.8% (22.103 of 60.028 mW) on the final netlist; 36.9% on the detailed route | same |
 | clock gating | at least 90% of flops | 98.3% | same |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided (the rtl check's random cycles move nothing behind the removed registers) | `equiv`, `rtl` |
-| DRC and LVS | clean | LVS clean (11 of 11 items); DRC DRC_FIGURE; the kit's density rules fail, 123 markers in 12 rules, with no metal fill | `drc`, `lvs`, own density check |
+| DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes); the kit's density rules fail, 123 markers in 12 rules, with no metal fill | `drc`, `lvs`, own density check |
 | bench coverage | 90% of lines and branches | 98.70% of lines, 97.17% of branches (CI run on commit e2a770e) | `coverage` |
 | mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 17 of 20 (85%) of control caught (CI run on commit e2a770e); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
 
@@ -105,7 +106,10 @@ vectors, the whole RTL at full size, the self-checking testbench with coverage a
 above their bars, the constraints for the three modes, the flow from synthesis through
 placement (with port buffers), clock tree, global and detailed route, the closure ECO from the
 sign-off command's own extraction, GDS and hand-off views with power and IR reports for the
-three loads, and CI. In signoff_4 the checks PASSED_LIST pass, and the verdict is VERDICT.
+three loads, and CI. In signoff_4 the checks lock, design, bench, coverage, mutants, gatesim, size, equiv,
+structure, crossings, placement, macros, grid, routing, antenna, power, ir, lvs, corners,
+parasitics, sdc, constrained, exceptions, clocks, drc and goals pass, and the verdict is SIGNOFF
+OPEN: rtl, slack and electrical fail on exactly the rows of `signoff/pending`.
 
 Open, each with its figure in `signoff/pending`:
 
