@@ -128,3 +128,19 @@ The flow of commit 6359cb7 therefore reads each SRAM output's load at every corn
 bus limit less 3% and buffers those above it (on this final database, 11 outputs from 62.9 to
 64.9 fF), runs setup repair with ``-skip_pin_swap``, and adds the third round to the make
 stages. That flow is running from the cached detailed route; its result is not yet known.
+
+The flow of commit 6359cb7 was started again from the cached detailed route (run eco_5, still
+running when this was written). Its first round buffered 158 design-rule misses, 53 more than
+eco_4's because of the SRAM output check. Its second round read setup -0.076 ns on 3
+endpoints and hold -0.105 ns on the same scan-input endpoint, and its hold repair again
+reported that endpoint repaired without inserting a cell::
+
+   [INFO RSZ-0046] Found 165 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% |  -0.105 |  -0.111 | u_ring4.u_replay.entry_sample[2][19]_reg/SCD
+       final |       0 |       0 |            0 |    +0.1% |   0.050 |   0.000 | u_est.u_queue.entries[2].busy_reg/SCD
+
+So the repair's own view of that path changes while no cell on it does, which points at the
+wire estimates that repair_timing makes for the nets it visits, in place of the extracted
+ones. The fix to try is a last step in each round that reads the extraction again and puts a
+delay cell in front of every pin that still misses hold.

@@ -115,8 +115,9 @@ Open, each with its figure in `signoff/pending`:
 
 - Timing at the sign-off command's extraction (eco_4, precheck_4): setup -0.115 ns on one
   endpoint of the AHB register file's read path, behind a hold delay cell on the same pin and a
-  weak gate on a long wire; hold -0.107 ns on a scan-input path into ring 4's replay buffer, for
-  which the second ECO round reported a repair that the final netlist does not hold; and one
+  weak gate on a long wire; hold -0.107 ns on a scan-input path into ring 4's replay buffer,
+  which the ECO's hold repair reports as repaired in every round without changing a cell on it
+  (eco_4); and one
   SRAM output at 64.91 fF against 64 fF, which the ECO did not see because the timer does not
   pass the SRAM bus's load limit to its bit pins. The flow of commit 6359cb7 adds a third ECO
   round, reads the SRAM outputs' loads itself and swaps no pins in setup repair (a trial third
