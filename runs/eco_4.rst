@@ -140,6 +140,16 @@ reported that endpoint repaired without inserting a cell::
            0 |       0 |       0 |            0 |    +0.0% |  -0.105 |  -0.111 | u_ring4.u_replay.entry_sample[2][19]_reg/SCD
        final |       0 |       0 |            0 |    +0.1% |   0.050 |   0.000 | u_est.u_queue.entries[2].busy_reg/SCD
 
+The sign-off extraction of that second round's result (stage 8_extract3 of eco_5) then read setup
++0.003 ns, so setup was met, and no SRAM output above 62.1 fF, while the scan-input path stayed
+at -0.107 ns (slow), -0.060 ns (typical) and -0.018 ns (fast)::
+
+   clock    corner check     wns_ns       tns_ns    failing
+   clk      slow   setup      0.003        0.000          0
+   clk      slow   hold      -0.107       -0.115          2
+   clk      typical hold      -0.060       -0.060          1
+   clk      fast   hold      -0.018       -0.021          2
+
 So the repair's own view of that path changes while no cell on it does, which points at the
 wire estimates that repair_timing makes for the nets it visits, in place of the extracted
 ones. The fix to try is a last step in each round that reads the extraction again and puts a

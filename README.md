@@ -121,7 +121,9 @@ Open, each with its figure in `signoff/pending`:
   SRAM output at 64.91 fF against 64 fF, which the ECO did not see because the timer does not
   pass the SRAM bus's load limit to its bit pins. The flow of commit 6359cb7 adds a third ECO
   round, reads the SRAM outputs' loads itself and swaps no pins in setup repair (a trial third
-  round crashed in the pin swap move); it has not yet produced a judged database.
+  round crashed in the pin swap move). Rerun from the cached route (eco_5, not finished at
+  this commit), its second round's result reads setup +0.003 ns and no SRAM output over its
+  limit at the sign-off command's extraction, with only the scan-input hold path left.
 - The rtl check stops undecided on 26bc9c3, on the final netlist and on the detailed route
   before the ECO alike (run rtl_route): its random cycles move none of the 82 points behind the
   34 register bits that synthesis removes. It passed on 5912d63 with the same list. The likely
