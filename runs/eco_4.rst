@@ -154,3 +154,16 @@ So the repair's own view of that path changes while no cell on it does, which po
 wire estimates that repair_timing makes for the nets it visits, in place of the extracted
 ones. The fix to try is a last step in each round that reads the extraction again and puts a
 delay cell in front of every pin that still misses hold.
+
+eco_5's third round stopped the same way as the trial, 629 s in, now in the buffer move of
+setup repair (``-skip_pin_swap`` was in effect)::
+
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   Signal 11 received
+    2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*) in /usr/local/bin/openroad.bin
+    4# rsz::Resizer::makeBufferedNet(sta::Pin const*, sta::Scene const*) in /usr/local/bin/openroad.bin
+
+Both third rounds inserted no design-rule buffer before setup repair, unlike every first and
+second round, and both crashed inside the global router, so skipping pin swaps does not avoid
+it. With the third round failing, ``make final`` stops at 8_eco3 in the flow of 6359cb7.

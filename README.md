@@ -123,7 +123,9 @@ Open, each with its figure in `signoff/pending`:
   round, reads the SRAM outputs' loads itself and swaps no pins in setup repair (a trial third
   round crashed in the pin swap move). Rerun from the cached route (eco_5, not finished at
   this commit), its second round's result reads setup +0.003 ns and no SRAM output over its
-  limit at the sign-off command's extraction, with only the scan-input hold path left.
+  limit at the sign-off command's extraction, with only the scan-input hold path left. Its
+  third round then crashed in the global router during setup repair, as a trial third round
+  had, so `make final` stops at 8_eco3 in this flow until that is solved.
 - The rtl check stops undecided on 26bc9c3, on the final netlist and on the detailed route
   before the ECO alike (run rtl_route): its random cycles move none of the 82 points behind the
   34 register bits that synthesis removes. It passed on 5912d63 with the same list. The likely
