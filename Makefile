@@ -42,9 +42,7 @@ EXTRACT_KEY := $(call key,$(ROUTE_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/pa
 ECO_KEY := $(call key,$(EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
 EXTRACT2_KEY := $(call key,$(ECO_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
 ECO2_KEY := $(call key,$(EXTRACT2_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
-EXTRACT3_KEY := $(call key,$(ECO2_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
-ECO3_KEY := $(call key,$(EXTRACT3_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
-FINAL_KEY := $(call key,$(ECO3_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FINAL_KEY := $(call key,$(ECO2_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 FILL_KEY := $(call key,$(GDS_KEY),$(FLOW_DIR)/scripts/fill.py)
 
@@ -61,8 +59,6 @@ EXTRACT_STAMP := $(STAMPS)/8_extract.$(EXTRACT_KEY)
 ECO_STAMP := $(STAMPS)/8_eco.$(ECO_KEY)
 EXTRACT2_STAMP := $(STAMPS)/8_extract2.$(EXTRACT2_KEY)
 ECO2_STAMP := $(STAMPS)/8_eco2.$(ECO2_KEY)
-EXTRACT3_STAMP := $(STAMPS)/8_extract3.$(EXTRACT3_KEY)
-ECO3_STAMP := $(STAMPS)/8_eco3.$(ECO3_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 FILL_STAMP := $(STAMPS)/fill.$(FILL_KEY)
@@ -90,7 +86,7 @@ image: $(IMAGE_STAMP)
 cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
-eco: $(ECO3_STAMP)
+eco: $(ECO2_STAMP)
 final: $(FINAL_STAMP) $(GDS_STAMP) $(FILL_STAMP)
 gds: $(GDS_STAMP) $(FILL_STAMP)
 
@@ -123,8 +119,9 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call run_stage,8_route,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl)
 
 # Closure ECO on the routed database, from the wires as the sign-off command extracts them, in
-# three rounds: each later round repairs what the one before left on its rerouted nets, from
-# their real wires
+# two rounds: the second repairs what the first's rerouted nets left, from their real wires.
+# eco.tcl and parasitics.sh also know a third round, which is left out here because it crashed
+# in the global router during setup repair (eco_4).
 $(EXTRACT_STAMP): | $(ROUTE_STAMP)
 	$(call run_stage,8_extract,$(FLOW_DIR)/scripts/parasitics.sh 1)
 
@@ -137,13 +134,7 @@ $(EXTRACT2_STAMP): | $(ECO_STAMP)
 $(ECO2_STAMP): | $(EXTRACT2_STAMP)
 	$(call run_stage,8_eco2,env ECO_ROUND=2 $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
 
-$(EXTRACT3_STAMP): | $(ECO2_STAMP)
-	$(call run_stage,8_extract3,$(FLOW_DIR)/scripts/parasitics.sh 3)
-
-$(ECO3_STAMP): | $(EXTRACT3_STAMP)
-	$(call run_stage,8_eco3,env ECO_ROUND=3 $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
-
-$(FINAL_STAMP): | $(ECO3_STAMP)
+$(FINAL_STAMP): | $(ECO2_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 $(GDS_STAMP): | $(FINAL_STAMP)
