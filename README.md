@@ -25,11 +25,12 @@ and every clock check now pass. The own checks pass on the final database, the p
 among them, and the own density check fails because the GDS has no metal fill
 ([density_1](runs/density_1.rst)).
 
-The flow now has a third ECO round, reads the SRAM outputs' loads itself and repairs setup
-without pin swaps (commit 6359cb7), and fills the metal layers after the GDS (commit 1665e95).
-These changes answer eco_4's misses, a crash of a trial third round and the density check.
-They have not yet produced a final database that has been judged, so the figures below are
-from the flow before them.
+The ECO now reads the SRAM outputs' loads itself and repairs setup without pin swaps (commit
+6359cb7), and the flow fills the metal layers after the GDS (commit 1665e95). A third ECO round
+is left out of the make stages (commit 3806cf0), because it crashed in the global router
+twice. These changes answer eco_4's misses and the density check. They have not yet produced
+a final database that has been judged in full, so the figures below are from the flow before
+them.
 
 ## RTL freeze
 
@@ -119,13 +120,12 @@ Open, each with its figure in `signoff/pending`:
   which the ECO's hold repair reports as repaired in every round without changing a cell on it
   (eco_4); and one
   SRAM output at 64.91 fF against 64 fF, which the ECO did not see because the timer does not
-  pass the SRAM bus's load limit to its bit pins. The flow of commit 6359cb7 adds a third ECO
-  round, reads the SRAM outputs' loads itself and swaps no pins in setup repair (a trial third
-  round crashed in the pin swap move). Rerun from the cached route (eco_5, not finished at
-  this commit), its second round's result reads setup +0.003 ns and no SRAM output over its
-  limit at the sign-off command's extraction, with only the scan-input hold path left. Its
-  third round then crashed in the global router during setup repair, as a trial third round
-  had, so `make final` stops at 8_eco3 in this flow until that is solved.
+  pass the SRAM bus's load limit to its bit pins. The flow of commit 6359cb7 reads the SRAM
+  outputs' loads itself and swaps no pins in setup repair. Rerun from the cached route
+  (eco_5), its second round's result reads setup +0.003 ns and no SRAM output over its limit
+  at the sign-off command's extraction, with only the scan-input hold path left. Its third
+  round crashed in the global router during setup repair, as a trial third round had, so the
+  make stages stop after two rounds again (commit 3806cf0).
 - The rtl check stops undecided on 26bc9c3, on the final netlist and on the detailed route
   before the ECO alike (run rtl_route): its random cycles move none of the 82 points behind the
   34 register bits that synthesis removes. It passed on 5912d63 with the same list. The likely
@@ -169,12 +169,12 @@ floorplan check rejecting a database with a flipped ring. A clean run takes abou
 | `make cases` | regenerates the bench vectors with `python3 model/gen_cases.py` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
 | `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
-| `make eco` | three rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
+| `make eco` | two rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
 | `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios, density) on the final database and GDS |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
 | `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off, with power and IR reports for full, two-carrier and idle load from the own power check's activity |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On this machine the flow took about 4.3 hours with two ECO rounds (eco_3, eco_4; the third round is not yet timed) and the sign-off run 2.7 to 3.2 hours, its `drc` check most of that |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run, the own checks and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On this machine the flow took about 4.3 hours with two ECO rounds (eco_3, eco_4) and the sign-off run 2.7 to 3.2 hours, its `drc` check most of that |
 | `make ci` | the landing checks above |
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
