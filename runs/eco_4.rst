@@ -167,3 +167,7 @@ setup repair (``-skip_pin_swap`` was in effect)::
 Both third rounds inserted no design-rule buffer before setup repair, unlike every first and
 second round, and both crashed inside the global router, so skipping pin swaps does not avoid
 it. With the third round failing, ``make final`` stops at 8_eco3 in the flow of 6359cb7.
+
+A scratch third round on eco_5's second-round result, with ``estimate_parasitics -placement``
+and the extraction read again just before repair, crashed at the same point, so that is not
+the cure. The make stages stop after two rounds again (commit 3806cf0).

@@ -267,6 +267,18 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 0
      - 93,501
      - 1.817
+   * - `eco_5`_
+     - 26bc9c3
+     - two ECO rounds with the SRAM output check, final, GDS and fill
+     - 4
+     - met (sign-off's extraction, precheck_5); +0.365 (flow's)
+     - 0
+     - met
+     - -0.107 slow (2), -0.060 typical (1), -0.018 fast (2)
+     - 0
+     - 0
+     - 93,549
+     - 1.817
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
@@ -287,6 +299,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_3: route_3.rst
 .. _eco_4: eco_4.rst
 .. _signoff_4: signoff_4.rst
+.. _eco_5: eco_5.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:

@@ -30,7 +30,10 @@ The ECO now reads the SRAM outputs' loads itself and repairs setup without pin s
 is left out of the make stages (commit 3806cf0), because it crashed in the global router
 twice. These changes answer eco_4's misses and the density check. They have not yet produced
 a final database that has been judged in full, so the figures below are from the flow before
-them.
+them. The final database of this flow ([eco_5](runs/eco_5.rst)) meets setup and every
+electrical limit at the sign-off command's extraction, and its clock checks pass (precheck_5).
+Only the scan-input hold path is left of timing, and `signoff/pending` now lists that and the
+rtl check's stop, for the next full run.
 
 ## RTL freeze
 
