@@ -3,7 +3,8 @@ Specification
 
 Sukkur-BDE finds the bursts on the eight QPSK carriers of one MF-TDMA group and estimates
 each burst's parameters before the burst reaches the demodulators. It is one flat block,
-``sukkur_bde``, in IHP SG13G2 at 115 MHz, with about 32,000 instances and ten SRAM macros.
+``sukkur_bde``, in IHP SG13G2 at 115 MHz, with about 65,000 logic cells at four unique-word
+lanes and ten SRAM macros.
 The channelizer on the west side delivers the eight carriers time-multiplexed, one complex
 sample per cycle at most. Each accepted sample is written into its carrier's capture ring
 and leaves on the east side, towards the per-carrier demodulators, exactly 3,840 cycles
@@ -594,7 +595,10 @@ The die is twice as wide as it is tall, and the core sits 10 um inside it. The c
 comes from 53% utilization of the first synthesis, counted as sign-off counts it (cells, taps
 and macros over the core). The final outline and the supply tap coordinates are set at RTL
 freeze and then join the locked limits. The figures below bracket the core as it was planned
-before the first synthesis. They take the core as twice as wide as it is tall, since the
+before the first synthesis, from the 32,000 instances first estimated. The first synthesis
+measured about 65,000 logic cells at four unique-word lanes (run record "First synthesis and
+the unique-word lane count": 65,157 at commit b49c4c2), and that is the planned size from
+then on, with a ceiling of twice that. They take the core as twice as wide as it is tall, since the
 margin changes its aspect by less than 1%. The measured outline is given under RTL freeze
 below.
 
@@ -690,8 +694,11 @@ longer reaches the SRAM. The change to 26bc9c3 answers the power check on the ro
 5912d63, where two carriers drew 52.1% of full load against at most 40%: ``clk_est`` opens
 only for the estimator's work and the west port registers load I and Q only for carriers that
 are on (see Clocking and Power). Synthesis of the frozen RTL (``make synth``) gives these
-figures, and the floorplan stage sizes the core from them at 53% utilization, twice as wide
-as it is tall. The die, core and taps are the same as at 5912d63.
+figures, and the core was sized from them at 53% utilization, twice as wide as it is tall.
+The die, core and taps are the same as at 5912d63. From then on the die and core are fixed
+numbers in the block's setup, so a later RTL change leaves the macros, pins and taps where
+they are. The floorplan stage reports the starting utilization of each synthesis and stops
+when the cells need more than the placement density outside the macros.
 
 .. list-table::
    :header-rows: 1

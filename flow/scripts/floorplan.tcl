@@ -40,18 +40,29 @@ foreach inst [$block getInsts] {
 set tie_area [expr {[microns [[[ord::get_db] findMaster [lindex $tie_high 0]] getWidth]] * $row_height}]
 set cell_area [expr {$cell_area + $extra_ties * $tie_area}]
 
-# Die twice as wide as tall, core a whole number of rows and sites
-set core_target [expr {($cell_area + $macro_area) / $core_utilisation}]
-set a [expr {$die_aspect}]
-set b [expr {-2.0 * ($core_margin_x + $a * $core_margin_y)}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin_y}]
-set die_width [expr {$die_aspect * $die_height}]
-set sites [expr {int(floor(($die_width - 2.0 * $core_margin_x) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+# Outline of the RTL freeze
+# The die and core are fixed numbers, so that an RTL change leaves the macros, pins and supply
+# taps where they are. The starting utilization is reported, and the stage stops when the cells
+# need more than the placement density outside the macros.
+lassign $die_size_um die_width die_height
+lassign $core_size_um core_width core_height
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 0.001 || abs($sites * $site_width - $core_width) > 0.001} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of sites and rows"
+}
+if {$core_width + 2.0 * $core_margin_x > $die_width + 0.001 || $core_height + 2.0 * $core_margin_y > $die_height + 0.001} {
+  error "floorplan: core $core_width x $core_height um does not fit inside the die $die_width x $die_height um at its margins"
+}
+set core_area [expr {$core_width * $core_height}]
+set start_utilisation [expr {($cell_area + $macro_area) / $core_area}]
+set free_density [expr {$cell_area / ($core_area - $macro_area)}]
+puts [format "floorplan: starting utilization %.2f%%, cells over the area outside the macros %.2f%%" \
+  [expr {100.0 * $start_utilisation}] [expr {100.0 * $free_density}]]
+if {$free_density > $place_density} {
+  error [format "floorplan: cells take %.2f%% of the area outside the macros, above the placement density of %.0f%%" \
+    [expr {100.0 * $free_density}] [expr {100.0 * $place_density}]]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]

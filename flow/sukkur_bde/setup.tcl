@@ -39,8 +39,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
+# Outline of the RTL freeze at 26bc9c3, from 53% utilization and twice as wide as tall
+set die_size_um {3311.28 1655.64}
+set core_size_um {3290.88 1640.52}
 set core_utilisation 0.53
-set die_aspect 2.0
 set core_margin_x 10.08
 set core_margin_y 7.56
 set macro_halo 10.0
