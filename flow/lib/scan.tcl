@@ -31,9 +31,46 @@ proc clock_source {iterm} {
   error "clock of [[$iterm getInst] getName] is deeper than 64 cells"
 }
 
+# 1 when a register sits below a root clock gate that also clocks macros. Such a gate's register
+# tree hangs behind the macro lead cell that the clock stage adds, so these registers are clocked
+# about 1 ns after the rest at the slow corner.
+proc behind_macro_gate {iterm} {
+  set net [$iterm getNet]
+  set root ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      set root $inst
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {$root eq ""} {
+    return 0
+  }
+  foreach load [[[$root findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Chains of each clock, cut from one serpentine order of the registers over bands of the core.
-# A synchroniser's first stage is always followed by its own second stage, so that the chain adds
-# no load to it.
+# Registers behind a macro gate come first and the others after them, so that a chain crosses
+# between the two branches only once, from the late branch to the early one, where shift hold
+# gains the skew instead of losing it. A synchroniser's first stage is always followed by its own
+# second stage, so that the chain adds no load to it.
 proc stitch_scan_chains {chains band report_file} {
   global scan_flop_cell synchroniser_first
   set block [ord::get_db_block]
@@ -82,11 +119,14 @@ proc stitch_scan_chains {chains band report_file} {
       lassign [$inst getLocation] x y
       set row [expr {int(([microns $y] - $core_y0) / $band)}]
       set along [expr {$row % 2 ? -[microns $x] : [microns $x]}]
-      lappend keyed [list $row $along $inst]
+      set branch [expr {[behind_macro_gate [$inst findITerm CLK]] ? 0 : 1}]
+      lappend keyed [list $branch $row $along $inst]
     }
+    set late [llength [lsearch -all -exact -index 0 $keyed 0]]
+    puts $out "# $port: $late registers behind macro gates first, [expr {[llength $keyed] - $late}] others after them"
     set units {}
-    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-      set inst [lindex $entry 2]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {
+      set inst [lindex $entry 3]
       set name [$inst getName]
       if {[dict exists $partners $name]} {
         lappend units [list $inst [dict get $partners $name]]
