@@ -884,7 +884,14 @@ held stable.
 In scan shift both clocks run at 20 MHz from their pins, with ``test_mode`` and
 ``scan_en`` high. The clock gates pass the clock through their test enable, and the reset
 synchronizers pass the reset pins through. There are eight chains, seven on ``clk`` and one
-on ``hclk``, and no chain ends on the first stage of a synchronizer. In memory BIST,
+on ``hclk``, and no chain ends on the first stage of a synchronizer. The chains are stitched
+by location after global placement, with one ordering rule. The registers below the root
+gates that also clock macros hang behind the macro lead cell, so they are clocked about 1 ns
+after the other registers at the slow corner. They start the ``clk`` chains, and the other
+registers follow, so the order crosses between the two branches once, from the late branch
+to the early one, where shift hold gains the skew. A crossing the other way costs about
+1 ns of hold delay cells in shift, and two such crossings into ring 4 were the last hold
+misses of the flow of commit 3806cf0. No lock-up latch is used. In memory BIST,
 ``clk`` runs at 115 MHz and ``hclk`` at 50 MHz with ``test_mode`` low, and ``mbist`` tests
 all macros through their BIST ports.
 
