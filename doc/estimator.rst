@@ -153,6 +153,8 @@ the step angles A_i = round(atan(2^-i) · 16384/2π):
      - 41
      - 20
 
+Since b >= 0, the first step always has d_1 = +1, so the pipeline stores only d_2 to d_7.
+Five of the seven step angles are odd, so α is always odd and its bit 0 is not stored.
 The seventh step only gives d_7, from the sign of y after step 6. Folding reflects the angle,
 which changes the fourth power only in sign. The fourth power's angle in units of 2π/4096 is
 therefore t = +α when the signs of I and Q are equal and abs(Q) <= abs(I), or when they
@@ -267,6 +269,9 @@ Stage 3 takes the oldest stage 2 result and sends the port B command as soon as 
 word of its previous window has arrived. Each word passes the same angle pipeline as in stage
 1, which also returns the symbol's own angle in units of 2π/4096: u = α >> 2, then
 u = 1024 - u if abs(Q) > abs(I), u = 2048 - u if I < 0, u = -u if Q < 0, modulo 4096.
+Every user rounds t to 2π/256 and takes the sector of u, so the pipeline delivers t without
+its three low bits and u without its lowest bit. Because α is odd, -α equals the complement
+of α in every bit above bit 0, so t needs no adder.
 
 Word k (0..63) is derotated by the phase φ_k = (F k) mod 2048, in units of 2π/2048, with F the
 coarse offset:
@@ -331,7 +336,8 @@ s_I a when s_I = s_Q and s_I b otherwise, and the imaginary term is -s_I b when 
 s_I a otherwise. Each tree input is therefore a select and a one's complement. The sign bit
 is inverted as well, so every input is an unsigned value offset by 4, and the trees need no
 sign extension. The count of complemented inputs minus 32 · 4 is added after the tree, and it
-is the same for every lane.
+is the same for every lane. Only the count (0..32) is registered, and each lane subtracts
+the 128 itself.
 
 The 64 symbols are kept in ``UW_LANES`` rows, symbol k in row k mod ``UW_LANES``. One shift
 of every row moves the window by ``UW_LANES`` positions, so lane l reads fixed taps l..l+31
@@ -339,8 +345,12 @@ and sees position c · ``UW_LANES`` + l in search cycle c. The search takes
 ceil(32/``UW_LANES``) cycles after the 64th symbol. Each lane's tree has two register levels
 (four groups of eight, then the total), a third register holds the score, and each lane keeps
 its best position. A pairwise tournament over ceil(log2 ``UW_LANES``) cycles then leaves the
-best in lane 0. When ``UW_LANES`` does not divide 64, the rows that receive one symbol fewer
-shift once more with the last symbol, so every row lines up.
+best in lane 0. The low bits of c · ``UW_LANES`` + l below the lowest set bit of ``UW_LANES``
+are those of l (the two low bits at 4 lanes), so each lane stores only the bits above them.
+A lane that never meets a partner in the tournament (every odd lane, and the last lane when
+``UW_LANES`` is odd) keeps only its own positions and stores its kept position the same way.
+When ``UW_LANES`` does not divide 64, the rows that receive one symbol fewer shift once more
+with the last symbol, so every row lines up.
 Symbols of the next window that arrive during a search wait in a queue of
 ceil(32/``UW_LANES``) entries, so the search does not hold up the next window.
 

@@ -216,6 +216,11 @@ clock ``clk_chain`` and load only on the valid bit that travels with each word. 
 outside the ring gates, so a disabled ring does not stop another carrier's data. Extra
 pipeline stages are added only through RTL parameters, and the latencies follow from them.
 
+An east chain stage holds only the carriers of its own ring and of the rings west of it in
+its row. Bit 2 of the carrier number is therefore the row's own and is not stored. The first
+ring of a row (rings 0 and 4) stores no carrier bit at all, the second (rings 1 and 5) stores
+only bit 0, and the others store bits 0 and 1.
+
 Lag walker and the marked time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

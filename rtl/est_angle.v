@@ -4,9 +4,11 @@
 // steps (i = 1..7) find its angle there. Only the step directions are kept, and the
 // octant angle is their signed sum of step angles. Folding changes the fourth power only
 // in sign, so that is plus or minus the octant angle, and the symbol's own angle comes
-// back from the octant. Both are in units of 2 pi / 4096, six cycles after the input.
+// back from the octant. Both are in units of 2 pi / 4096, six cycles after the input,
+// without the low bits that every user rounds away.
 module est_angle #(
-    parameter TAG_BITS = 1
+    parameter TAG_BITS = 1,
+    parameter DIRECTION = 1
 ) (
     input  wire                clk,
     input  wire                rst_n,
@@ -17,8 +19,8 @@ module est_angle #(
     input  wire [TAG_BITS-1:0] in_tag,
 
     output reg                 out_valid,
-    output reg  [11:0]         out_angle,
-    output reg  [11:0]         out_direction,
+    output reg  [11:3]         out_angle,
+    output wire [11:1]         out_direction,
     output reg  [TAG_BITS-1:0] out_tag
 );
 
@@ -39,8 +41,8 @@ module est_angle #(
     wire [11:0] fold_low = swap ? abs_i : abs_q;
 
     reg                valid0;
-    reg signed [11:0]  x0;
-    reg signed [11:0]  y0;
+    reg [10:0]         x0;
+    reg [10:0]         y0;
     reg [2:0]          fold0;
     reg [TAG_BITS-1:0] tag0;
 
@@ -53,17 +55,17 @@ module est_angle #(
 
     always @(posedge clk) begin
         if (in_valid) begin
-            x0 <= {1'b0, fold_high[11:1]};
-            y0 <= {1'b0, fold_low[11:1]};
+            x0 <= fold_high[11:1];
+            y0 <= fold_low[11:1];
             fold0 <= {swap, in_q[11], in_i[11]};
             tag0 <= in_tag;
         end
     end
 
-    // steps 1 and 2
-    wire               dir1 = ~y0[11];
-    wire signed [11:0] x1a = dir1 ? x0 + (y0 >>> 1) : x0 - (y0 >>> 1);
-    wire signed [11:0] y1a = dir1 ? y0 - (x0 >>> 1) : y0 + (x0 >>> 1);
+    // steps 1 and 2. The folded y is never negative, so step 1 always turns clockwise and
+    // only the directions of steps 2 to 7 are kept (dirsN[i - 1] for step i).
+    wire signed [11:0] x1a = {1'b0, x0} + {2'b00, y0[10:1]};
+    wire signed [11:0] y1a = {1'b0, y0} - {2'b00, x0[10:1]};
     wire               dir2 = ~y1a[11];
     wire signed [11:0] x1b = dir2 ? x1a + (y1a >>> 2) : x1a - (y1a >>> 2);
     wire signed [11:0] y1b = dir2 ? y1a - (x1a >>> 2) : y1a + (x1a >>> 2);
@@ -71,7 +73,7 @@ module est_angle #(
     reg                valid1;
     reg signed [11:0]  x1;
     reg signed [11:0]  y1;
-    reg [1:0]          dirs1;
+    reg [1:1]          dirs1;
     reg [2:0]          fold1;
     reg [TAG_BITS-1:0] tag1;
 
@@ -86,7 +88,7 @@ module est_angle #(
         if (valid0) begin
             x1 <= x1b;
             y1 <= y1b;
-            dirs1 <= {dir2, dir1};
+            dirs1 <= dir2;
             fold1 <= fold0;
             tag1 <= tag0;
         end
@@ -103,7 +105,7 @@ module est_angle #(
     reg                valid2;
     reg signed [11:0]  x2;
     reg signed [11:0]  y2;
-    reg [3:0]          dirs2;
+    reg [3:1]          dirs2;
     reg [2:0]          fold2;
     reg [TAG_BITS-1:0] tag2;
 
@@ -133,7 +135,7 @@ module est_angle #(
     wire               dir7 = ~y3b[11];
 
     reg                valid3;
-    reg [6:0]          dirs3;
+    reg [6:1]          dirs3;
     reg [2:0]          fold3;
     reg [TAG_BITS-1:0] tag3;
 
@@ -161,13 +163,18 @@ module est_angle #(
         end
     endfunction
 
-    wire [12:0] octant = signed_step(dirs3[0], STEP1) + signed_step(dirs3[1], STEP2)
+    wire [12:0] octant = STEP1 + signed_step(dirs3[1], STEP2)
                        + signed_step(dirs3[2], STEP3) + signed_step(dirs3[3], STEP4)
                        + signed_step(dirs3[4], STEP5) + signed_step(dirs3[5], STEP6)
                        + signed_step(dirs3[6], STEP7);
 
+    // Only the bits that the outputs read are stored. Five of the seven step angles are odd,
+    // so the octant angle is always odd and its bit 0 is never stored.
+    localparam OCTANT_HIGH = DIRECTION ? 12 : 11;
+    localparam OCTANT_LOW = DIRECTION ? 2 : 3;
+
     reg                valid4;
-    reg [12:0]         octant4;
+    reg [OCTANT_HIGH:OCTANT_LOW] octant4;
     reg [2:0]          fold4;
     reg [TAG_BITS-1:0] tag4;
 
@@ -180,21 +187,18 @@ module est_angle #(
 
     always @(posedge clk) begin
         if (valid3) begin
-            octant4 <= octant;
+            octant4 <= octant[OCTANT_HIGH:OCTANT_LOW];
             fold4 <= fold3;
             tag4 <= tag3;
         end
     end
 
-    // fourth power: plus the octant angle when the fold kept the quadrant's sense;
-    // symbol: a quadrant base plus or minus a quarter of the octant angle
+    // fourth power: plus the octant angle when the fold kept the quadrant's sense. The octant
+    // angle is odd, so its negative is its complement above bit 0.
     wire        swapped = fold4[2];
     wire        negative_q = fold4[1];
     wire        negative_i = fold4[0];
     wire        plus = (negative_i == negative_q) != swapped;
-    wire [11:0] quarter = {{2{octant4[12]}}, octant4[11:2]};
-    wire [11:0] base = {swapped ? negative_q : negative_i, swapped, 10'd0};
-    wire        forward = (negative_i ^ negative_q ^ swapped) == 1'b0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -205,10 +209,29 @@ module est_angle #(
 
     always @(posedge clk) begin
         if (valid4) begin
-            out_angle <= plus ? octant4[11:0] : (12'd0 - octant4[11:0]);
-            out_direction <= forward ? base + quarter : base - quarter;
+            out_angle <= plus ? octant4[11:3] : ~octant4[11:3];
             out_tag <= tag4;
         end
     end
+
+    // symbol: a quadrant base plus or minus a quarter of the octant angle
+    generate
+        if (DIRECTION) begin : symbol
+            wire [11:0] quarter = {{2{octant4[12]}}, octant4[11:2]};
+            wire [11:0] base = {swapped ? negative_q : negative_i, swapped, 10'd0};
+            wire        forward = (negative_i ^ negative_q ^ swapped) == 1'b0;
+            wire [11:0] sum = forward ? base + quarter : base - quarter;
+            reg  [11:1] direction;
+
+            always @(posedge clk) begin
+                if (valid4)
+                    direction <= sum[11:1];
+            end
+
+            assign out_direction = direction;
+        end else begin : no_symbol
+            assign out_direction = 11'd0;
+        end
+    endgenerate
 
 endmodule

@@ -144,8 +144,8 @@ module est_derot (
 
     // angles of the word and of its fourth power
     wire        angle_valid;
-    wire [11:0] angle;
-    wire [11:0] direction;
+    wire [11:3] angle;
+    wire [11:1] direction;
     wire        angle_present;
 
     est_angle #(.TAG_BITS(1)) u_angle (
@@ -179,7 +179,7 @@ module est_derot (
     end
 
     // correlator symbol from the sector of the derotated angle, as I + Q and I - Q
-    wire [11:0] derotated = direction - {output_phase, 1'b0} + 12'd256;
+    wire [11:0] derotated = {direction, 1'b0} - {output_phase, 1'b0} + 12'd256;
     wire [2:0]  sector = derotated[11:9];
     reg  [2:0]  symbol_a;
     reg  [2:0]  symbol_b;
@@ -236,7 +236,7 @@ module est_derot (
     end
 
     // unit fourth power less 4 F k
-    wire [11:0] power_angle = angle - {output_phase[8:0], 3'b000} + 12'd8;
+    wire [11:0] power_angle = {angle, 3'b000} - {output_phase[8:0], 3'b000} + 12'd8;
     wire        unit_valid;
     wire [6:0]  unit_re;
     wire [6:0]  unit_im;

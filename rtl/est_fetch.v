@@ -121,10 +121,10 @@ module est_fetch (
 
     // fourth power: angle pipeline, then the unit vector at four times the angle
     wire        angle_valid;
-    wire [11:0] angle;
+    wire [11:3] angle;
     wire        angle_tag;
 
-    est_angle #(.TAG_BITS(1)) u_angle (
+    est_angle #(.TAG_BITS(1), .DIRECTION(0)) u_angle (
         .clk(clk), .rst_n(rst_n),
         .in_valid(step),
         .in_i(word ? word_i : 12'd0),
@@ -133,7 +133,7 @@ module est_fetch (
         .out_valid(angle_valid), .out_angle(angle), .out_direction(), .out_tag(angle_tag)
     );
 
-    wire [11:0] rounded = angle + 12'd8;
+    wire [11:0] rounded = {angle, 3'b000} + 12'd8;
     wire        unit_tag;
 
     est_unit #(.TAG_BITS(1)) u_unit (

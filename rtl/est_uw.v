@@ -28,6 +28,10 @@ module est_uw #(
     localparam SHORT_FROM = 64 % LANES;
     localparam CYCLES = (32 + LANES - 1) / LANES;
     localparam ROUNDS = $clog2(LANES);
+    // Every search position is c * LANES + l, so its low bits below the lowest set bit of
+    // LANES are those of the lane number
+    localparam FIXED_BITS = (LANES % 16 == 0) ? 4 : (LANES % 8 == 0) ? 3
+                          : (LANES % 4 == 0) ? 2 : (LANES % 2 == 0) ? 1 : 0;
 
     // UW signs, from a local copy of the register because the lanes are far from it
     reg  [63:0] word;
@@ -58,13 +62,13 @@ module est_uw #(
         end
     endfunction
 
-    // tree bias: complement count minus the offsets 32 * 4
-    reg [8:0] bias_re;
-    reg [8:0] bias_im;
+    // tree bias: the complement count, less the offsets in each lane
+    reg [5:0] bias_re;
+    reg [5:0] bias_im;
 
     always @(posedge clk) begin
-        bias_re <= {3'd0, ones(negate_re)} - 9'd128;
-        bias_im <= {3'd0, ones(negate_im)} - 9'd128;
+        bias_re <= ones(negate_re);
+        bias_im <= ones(negate_im);
     end
 
     // symbols arriving during a search wait here, at most one per search cycle
@@ -157,7 +161,7 @@ module est_uw #(
     wire [8*LANES-1:0]  lane_im;
 
     reg  [LANES-1:0]    keep_live;
-    reg  [5*LANES-1:0]  keep_position;
+    wire [5*LANES-1:0]  keep_position;
     reg  [7*LANES-1:0]  keep_score;
     reg  [8*LANES-1:0]  keep_re;
     reg  [8*LANES-1:0]  keep_im;
@@ -205,7 +209,7 @@ module est_uw #(
             wire       live = (cycle * LANES + l) < 32;
             wire [191:0] taps = window[6*l +: 192];
 
-            est_uw_lane u_lane (
+            est_uw_lane #(.LANE(l), .FIXED_BITS(FIXED_BITS)) u_lane (
                 .clk(clk), .rst_n(rst_n),
                 .in_valid(searching), .in_live(live), .in_position(position),
                 .in_symbols(taps), .same(same), .negate_re(negate_re), .negate_im(negate_im),
@@ -246,6 +250,15 @@ module est_uw #(
             wire [7:0] partner_re = partner[15:8];
             wire [7:0] partner_im = partner[7:0];
 
+            // A lane that never meets a partner keeps only its own positions, and their
+            // fixed low bits are not stored
+            localparam PAIRED = (l % 2 == 0) && (l + 1 < LANES);
+            localparam KEEP_FIXED = PAIRED ? 0 : FIXED_BITS;
+            localparam [4:0] KEEP_BITS = l % (1 << KEEP_FIXED);
+            reg  [4:KEEP_FIXED] kept_position;
+
+            assign keep_position[5*l +: 5] = (kept_position << KEEP_FIXED) | KEEP_BITS;
+
             wire partner_better = pair_here && partner_live
                                && (!keep_live[l] || partner_score > kept
                                    || (partner_score == kept && partner_position < keep_position[5*l +: 5]));
@@ -253,13 +266,13 @@ module est_uw #(
             always @(posedge clk) begin
                 if (lane_valid[l] && (lane_first || better)) begin
                     keep_live[l] <= lane_live[l];
-                    keep_position[5*l +: 5] <= lane_position[5*l +: 5];
+                    kept_position <= lane_position[5*l+KEEP_FIXED +: 5-KEEP_FIXED];
                     keep_score[7*l +: 7] <= score;
                     keep_re[8*l +: 8] <= lane_re[8*l +: 8];
                     keep_im[8*l +: 8] <= lane_im[8*l +: 8];
                 end else if (partner_better) begin
                     keep_live[l] <= 1'b1;
-                    keep_position[5*l +: 5] <= partner_position;
+                    kept_position <= partner_position[4:KEEP_FIXED];
                     keep_score[7*l +: 7] <= partner_score;
                     keep_re[8*l +: 8] <= partner_re;
                     keep_im[8*l +: 8] <= partner_im;

@@ -5,7 +5,11 @@
 // and a one's complement. Inverting the sign bit as well makes every input an unsigned
 // offset value, and the trees add no sign extensions. The offsets and the complement
 // count come back as one bias per tree, which is the same for every lane.
-module est_uw_lane (
+module est_uw_lane #(
+    parameter LANE = 0,
+    // Low position bits that equal the lane's own for every search cycle
+    parameter FIXED_BITS = 0
+) (
     input  wire         clk,
     input  wire         rst_n,
 
@@ -16,12 +20,12 @@ module est_uw_lane (
     input  wire [31:0]  same,
     input  wire [31:0]  negate_re,
     input  wire [31:0]  negate_im,
-    input  wire [8:0]   bias_re,
-    input  wire [8:0]   bias_im,
+    input  wire [5:0]   bias_re,
+    input  wire [5:0]   bias_im,
 
     output reg          out_valid,
     output reg          out_live,
-    output reg  [4:0]   out_position,
+    output wire [4:0]   out_position,
     output reg  [6:0]   out_score,
     output reg  [7:0]   out_re,
     output reg  [7:0]   out_im
@@ -54,7 +58,7 @@ module est_uw_lane (
 
     reg        valid1;
     reg        live1;
-    reg [4:0]  position1;
+    reg [4:FIXED_BITS] position1;
     reg [23:0] groups_re;
     reg [23:0] groups_im;
 
@@ -68,7 +72,7 @@ module est_uw_lane (
     always @(posedge clk) begin
         if (in_valid) begin
             live1 <= in_live;
-            position1 <= in_position;
+            position1 <= in_position[4:FIXED_BITS];
             groups_re <= {group_sum(term_re[95:72]), group_sum(term_re[71:48]),
                           group_sum(term_re[47:24]), group_sum(term_re[23:0])};
             groups_im <= {group_sum(term_im[95:72]), group_sum(term_im[71:48]),
@@ -76,15 +80,17 @@ module est_uw_lane (
         end
     end
 
-    // second level and the bias
-    wire [8:0] total_re = {3'd0, groups_re[23:18]} + {3'd0, groups_re[17:12]}
-                        + {3'd0, groups_re[11:6]} + {3'd0, groups_re[5:0]} + bias_re;
-    wire [8:0] total_im = {3'd0, groups_im[23:18]} + {3'd0, groups_im[17:12]}
-                        + {3'd0, groups_im[11:6]} + {3'd0, groups_im[5:0]} + bias_im;
+    // second level and the bias, the complement count less the offsets 32 * 4
+    wire [7:0] total_re = {2'd0, groups_re[23:18]} + {2'd0, groups_re[17:12]}
+                        + {2'd0, groups_re[11:6]} + {2'd0, groups_re[5:0]}
+                        + {2'd0, bias_re} - 8'd128;
+    wire [7:0] total_im = {2'd0, groups_im[23:18]} + {2'd0, groups_im[17:12]}
+                        + {2'd0, groups_im[11:6]} + {2'd0, groups_im[5:0]}
+                        + {2'd0, bias_im} - 8'd128;
 
     reg        valid2;
     reg        live2;
-    reg [4:0]  position2;
+    reg [4:FIXED_BITS] position2;
     reg [7:0]  re2;
     reg [7:0]  im2;
 
@@ -99,8 +105,8 @@ module est_uw_lane (
         if (valid1) begin
             live2 <= live1;
             position2 <= position1;
-            re2 <= total_re[7:0];
-            im2 <= total_im[7:0];
+            re2 <= total_re;
+            im2 <= total_im;
         end
     end
 
@@ -117,14 +123,20 @@ module est_uw_lane (
             out_valid <= valid2;
     end
 
+    reg [4:FIXED_BITS] position3;
+
     always @(posedge clk) begin
         if (valid2) begin
             out_live <= live2;
-            out_position <= position2;
+            position3 <= position2;
             out_score <= high + {1'b0, low[6:1]};
             out_re <= re2;
             out_im <= im2;
         end
     end
+
+    localparam [4:0] OWN_BITS = LANE % (1 << FIXED_BITS);
+
+    assign out_position = (position3 << FIXED_BITS) | OWN_BITS;
 
 endmodule

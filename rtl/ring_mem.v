@@ -70,7 +70,7 @@ module ring_mem #(
     input  wire [11:0] ce_in_q,
     input  wire        ce_in_slot,
     output reg         ce_out_valid,
-    output reg  [2:0]  ce_out_carrier,
+    output wire [2:0]  ce_out_carrier,
     output reg  [11:0] ce_out_i,
     output reg  [11:0] ce_out_q,
     output reg         ce_out_slot,
@@ -515,17 +515,55 @@ module ring_mem #(
 
     always @(posedge clk_chain) begin
         if (launch) begin
-            ce_out_carrier <= CARRIER;
             ce_out_i <= launch_i;
             ce_out_q <= launch_q;
             ce_out_slot <= launch_slot;
         end else if (ce_in_valid) begin
-            ce_out_carrier <= ce_in_carrier;
             ce_out_i <= ce_in_i;
             ce_out_q <= ce_in_q;
             ce_out_slot <= ce_in_slot;
         end
     end
+
+    // Carrier number on the east chain. A row's chain holds only the carriers of this ring
+    // and the rings west of it, so bit 2 is always the row's own, bit 0 is stored from the
+    // second ring of a row on and bit 1 from the third.
+    localparam [2:0] OWN_CARRIER = CARRIER;
+    localparam ROW_POSITION = CARRIER % 4;
+
+    assign ce_out_carrier[2] = OWN_CARRIER[2];
+
+    generate
+        if (ROW_POSITION >= 1) begin : chain_carrier0
+            reg carrier0;
+
+            always @(posedge clk_chain) begin
+                if (launch)
+                    carrier0 <= OWN_CARRIER[0];
+                else if (ce_in_valid)
+                    carrier0 <= ce_in_carrier[0];
+            end
+
+            assign ce_out_carrier[0] = carrier0;
+        end else begin : own_carrier0
+            assign ce_out_carrier[0] = OWN_CARRIER[0];
+        end
+
+        if (ROW_POSITION >= 2) begin : chain_carrier1
+            reg carrier1;
+
+            always @(posedge clk_chain) begin
+                if (launch)
+                    carrier1 <= OWN_CARRIER[1];
+                else if (ce_in_valid)
+                    carrier1 <= ce_in_carrier[1];
+            end
+
+            assign ce_out_carrier[1] = carrier1;
+        end else begin : own_carrier1
+            assign ce_out_carrier[1] = OWN_CARRIER[1];
+        end
+    endgenerate
 
     // Port A chain stage
     always @(posedge clk_chain or negedge rst_n) begin
