@@ -42,7 +42,9 @@ EXTRACT_KEY := $(call key,$(ROUTE_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/pa
 ECO_KEY := $(call key,$(EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
 EXTRACT2_KEY := $(call key,$(ECO_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
 ECO2_KEY := $(call key,$(EXTRACT2_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
-FINAL_KEY := $(call key,$(ECO2_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+HOLD_EXTRACT_KEY := $(call key,$(ECO2_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
+HOLD_KEY := $(call key,$(HOLD_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FINAL_KEY := $(call key,$(HOLD_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 FILL_KEY := $(call key,$(GDS_KEY),$(FLOW_DIR)/scripts/fill.py)
 
@@ -59,6 +61,8 @@ EXTRACT_STAMP := $(STAMPS)/8_extract.$(EXTRACT_KEY)
 ECO_STAMP := $(STAMPS)/8_eco.$(ECO_KEY)
 EXTRACT2_STAMP := $(STAMPS)/8_extract2.$(EXTRACT2_KEY)
 ECO2_STAMP := $(STAMPS)/8_eco2.$(ECO2_KEY)
+HOLD_EXTRACT_STAMP := $(STAMPS)/8_extract_hold.$(HOLD_EXTRACT_KEY)
+HOLD_STAMP := $(STAMPS)/8_hold.$(HOLD_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 FILL_STAMP := $(STAMPS)/fill.$(FILL_KEY)
@@ -75,7 +79,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn gplace place image cts grt route eco final gds ci-place clean
+.PHONY: synth floorplan pdn gplace place image cts grt route eco hold final gds ci-place clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -87,6 +91,7 @@ cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO2_STAMP)
+hold: $(HOLD_STAMP)
 final: $(FINAL_STAMP) $(GDS_STAMP) $(FILL_STAMP)
 gds: $(GDS_STAMP) $(FILL_STAMP)
 
@@ -119,9 +124,10 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(call run_stage,8_route,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/route.tcl)
 
 # Closure ECO on the routed database, from the wires as the sign-off command extracts them, in
-# two rounds: the second repairs what the first's rerouted nets left, from their real wires.
-# eco.tcl and parasitics.sh also know a third round, which is left out here because it crashed
-# in the global router during setup repair (eco_4).
+# two rounds: the second repairs what the first's rerouted nets left, from their real wires. A
+# third round crashed in the global router during setup repair (eco_4, eco_5), so the hold stage
+# after round 2 puts delay cells in front of the pins still short of hold, from the extraction
+# of round 2's result.
 $(EXTRACT_STAMP): | $(ROUTE_STAMP)
 	$(call run_stage,8_extract,$(FLOW_DIR)/scripts/parasitics.sh 1)
 
@@ -134,7 +140,13 @@ $(EXTRACT2_STAMP): | $(ECO_STAMP)
 $(ECO2_STAMP): | $(EXTRACT2_STAMP)
 	$(call run_stage,8_eco2,env ECO_ROUND=2 $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/eco.tcl)
 
-$(FINAL_STAMP): | $(ECO2_STAMP)
+$(HOLD_EXTRACT_STAMP): | $(ECO2_STAMP)
+	$(call run_stage,8_extract_hold,$(FLOW_DIR)/scripts/parasitics.sh hold)
+
+$(HOLD_STAMP): | $(HOLD_EXTRACT_STAMP)
+	$(call run_stage,8_hold,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/hold.tcl)
+
+$(FINAL_STAMP): | $(HOLD_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 $(GDS_STAMP): | $(FINAL_STAMP)

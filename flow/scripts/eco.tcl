@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/lib/macro.tcl
+source $::env(FLOW_DIR)/lib/reroute.tcl
 source $::env(FLOW_DIR)/scripts/slack.tcl
 source $::env(DESIGN_SETUP)
 set build $::env(BUILD_DIR)
@@ -13,10 +14,10 @@ set ::clock_tree_built 1
 # Round 1 repairs the routed database (8_route) from its extraction in eco_parasitics. Round 2
 # repairs round 1's result (8_eco) from eco2_parasitics: round 1 repairs new and rerouted nets
 # from placement estimates, and once routed, some of them came out slower (eco_2: a new
-# sg13g2_buf_1 fanout buffer drove 0.23 pF) or with loads that round 1 never saw. Round 3
-# repairs round 2's result (8_eco2) from eco3_parasitics, since round 2's estimates were still
-# 0.17 ns short on the nets that it changed (eco_4). Each round's cells and nets carry its own
-# prefix, so that no name is taken twice.
+# sg13g2_buf_1 fanout buffer drove 0.23 pF) or with loads that round 1 never saw. Each round's
+# cells and nets carry its own prefix, so that no name is taken twice. A third round crashed in
+# the global router during setup repair twice (eco_4, eco_5), so what round 2 leaves of hold is
+# mended by the hold stage instead.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 switch -- $eco_round {
   1 {
@@ -31,12 +32,6 @@ switch -- $eco_round {
     set eco_parasitics $build/eco2_parasitics/parasitics
     set prefix eco2
   }
-  3 {
-    set eco_input 8_eco2
-    set eco_output 8_eco3
-    set eco_parasitics $build/eco3_parasitics/parasitics
-    set prefix eco3
-  }
   default {
     error "eco: unknown round $eco_round"
   }
@@ -50,43 +45,16 @@ set block [ord::get_db_block]
 # nominal extraction read the first round's slow-corner setup 0.5 ns and hold 0.2 ns better than
 # sign-off did, and hid the slew misses on the test_mode net and the SRAM output loads.
 proc read_corner_parasitics {} {
-  global timing_corners corner_names eco_parasitics
-  foreach role $timing_corners {
-    set spef $eco_parasitics/[dict get $corner_names $role].spef
-    if {![file exists $spef]} {
-      error "eco: no parasitics for the $role corner ($spef)"
-    }
-    read_spef -corner $role $spef
-  }
+  global eco_parasitics
+  read_extraction $eco_parasitics
 }
 read_corner_parasitics
 report_corner_slack $reports/${prefix}_slack_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}_drv_before.txt
 
-# Cells as routed
-set routed {}
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Pins of each routed net, so that a net whose pins change while its cells stay (a pin swap, or
-# a buffer removed between two nets) is routed again too
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set routed_pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set routed_pins [$net getName] [net_pins $net]
-  }
-}
+# Cells and nets as routed
+set routed [routed_cells]
+set routed_pins [routed_nets]
 
 remove_fillers
 
@@ -572,8 +540,10 @@ puts "eco: $drv_buffers buffers for design-rule misses"
 set hold_margin [expr {$eco_round == 1 ? 0.03 : 0.05}]
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # A setup margin covers the estimate on the nets that repair changes (the first ECO round,
-# without it, left one endpoint at -0.126 ns once extracted).
-set setup_margin 0.05
+# without it, left one endpoint at -0.126 ns once extracted). We aim for 50 ps at the sign-off
+# command's extraction. Round 2 repaired to +0.058 ns on its estimates and read +0.003 ns once
+# extracted (eco_5), so it repairs to twice that margin.
+set setup_margin [expr {$eco_round == 1 ? 0.05 : 0.10}]
 # A second setup pass takes what the first left and what the hold buffers cost (on the first
 # database read with the sign-off command's wires, one endpoint stayed at -0.004 ns after the
 # first pass).
@@ -588,84 +558,6 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
 set_case_analysis 0 [get_ports $test_control_ports]
 
-# Only new, resized and moved cells move
-# Cells that kept their master and place are locked while the others are legalised.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Wires of every net that touches a new, resized or moved cell, or whose pins changed
-# (the first run of this ECO on 5912d63 stopped in detailed routing with DRT-0206 on 16 nets
-# that pin swaps and buffer removal had rewired without moving a cell)
-set changed_nets {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-set rewired_nets 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed_nets $name]} {
-    continue
-  }
-  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
-    dict set changed_nets $name $net
-    incr rewired_nets
-  }
-}
-puts "eco: $rewired_nets nets whose pins changed on unchanged cells"
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 50 -congestion_report_file $reports/${prefix}_congestion.rpt
-
-# Detailed route of the changed nets, with fill and antennas as in the route stage
-unset_dont_use sg13g2_antennanp
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_options [list -output_drc $reports/${prefix}_drc.rpt -droute_end_iter 40 -drc_report_iter_step 10 -verbose 1]
-filler_placement $fill_cells
-global_connect
-detailed_route {*}$route_options
-set rounds 0
-while {[check_antennas] && $rounds < 2} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  filler_placement $fill_cells
-  global_connect
-  detailed_route {*}$route_options
-  incr rounds
-}
-check_antennas -report_file $reports/${prefix}_antennas.txt
-check_placement -verbose -report_file_name $reports/${prefix}_place_check.rpt
+# Only new, resized and moved cells move, and only their nets are routed again
+reroute_changes $routed $routed_pins $prefix $reports
 save_stage $eco_output

@@ -3,15 +3,15 @@
 # (its parasitics check alone), so that the ECO repairs against the wires that sign-off times:
 # maximum RC at the slow corner, minimum RC at the fast one, and its via resistances.
 # Usage: parasitics.sh ROUND. Round 1 reads 8_route.odb into eco_parasitics, round 2 reads
-# 8_eco.odb into eco2_parasitics and round 3 reads 8_eco2.odb into eco3_parasitics. The
-# configuration that the command reads is generated here from signoff/sukkur_bde.toml, with that
-# database in place of the final one; it is written under the build folder and not kept.
+# 8_eco.odb into eco2_parasitics, and hold reads 8_eco2.odb into hold_parasitics for the hold
+# stage. The configuration that the command reads is generated here from signoff/sukkur_bde.toml,
+# with that database in place of the final one; it is written under the build folder and not kept.
 set -eu
 build=$BUILD_DIR
 case "${1:-1}" in
   1) odb=$build/8_route.odb; name=eco_parasitics ;;
   2) odb=$build/8_eco.odb; name=eco2_parasitics ;;
-  3) odb=$build/8_eco2.odb; name=eco3_parasitics ;;
+  hold) odb=$build/8_eco2.odb; name=hold_parasitics ;;
   *) echo "parasitics: unknown round ${1:-}" >&2; exit 1 ;;
 esac
 toml=$build/$name.toml
