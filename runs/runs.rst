@@ -310,3 +310,5 @@ for both together, and the trial `clock_power_2`_ for the gated trees. The power
 netlist of 26bc9c3: `power_route_1 <power_route_1.rst>`_. The hand-off power and IR reports for the three loads, tried on the same route:
 `power_reports_1 <power_reports_1.rst>`_. The kit's density rules on the final GDS of eco_4, which sign-off's DRC leaves out:
 `density_1 <density_1.rst>`_, and on the same GDS after metal fill: `fill_1 <fill_1.rst>`_.
+The RTL change that writes the register bits synthesis removed as constants, with the rtl
+check on its floorplan netlist: `rtl_fp <rtl_fp.rst>`_.

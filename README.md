@@ -37,7 +37,7 @@ rtl check's stop, for the next full run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 26bc9c3 with `UW_LANES` at 4. A later change to `rtl/` needs a
+The RTL is frozen at commit 562c8f4 with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
 freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst).
 The change to 5912d63 answers that run's failing gate-level tests (a record read beyond the
@@ -47,7 +47,10 @@ sign-off runs signoff_2 and signoff_3. The change to 26bc9c3 answers the power c
 routed netlist of 5912d63 (two carriers at 52.1% of full load against 40%): the estimator's
 root gate opens only for a request on its way into the queue or a burst in the estimator, and
 the west port registers load I and Q only for carriers that are on
-([power_cts_3](runs/power_cts_3.rst)). The die, core and taps are unchanged.
+([power_cts_3](runs/power_cts_3.rst)). The die, core and taps are unchanged. The change to
+562c8f4 answers the rtl check's stop on 26bc9c3 (precheck_4 and rtl_route): register bits that
+synthesis removed are now constants or narrower registers in the RTL ([rtl_fp](runs/rtl_fp.rst)).
+The figures below are those of 26bc9c3.
 
 | quantity | value |
 |---|---|
@@ -95,7 +98,7 @@ are from the CI run on commit e2a770e, whose RTL is 26bc9c3.
 | two carriers | at most 40% of full load | 36.8% (22.103 of 60.028 mW) on the final netlist; 36.9% on the detailed route | same |
 | clock gating | at least 90% of flops | 98.3% | same |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
-| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided (the rtl check's random cycles move nothing behind the removed registers) | `equiv`, `rtl` |
+| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided (the rtl check's random cycles move nothing behind the removed registers); on the floorplan netlist of 562c8f4, 7 of 7 items ([rtl_fp](runs/rtl_fp.rst)) | `equiv`, `rtl` |
 | DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes); the kit's density rules fail, 123 markers in 12 rules, with no metal fill | `drc`, `lvs`, own density check |
 | bench coverage | 90% of lines and branches | 98.70% of lines, 97.17% of branches (CI run on commit e2a770e) | `coverage` |
 | mutants | 85% of all, 70% of control | 26 of 30 (87%) of all, 17 of 20 (85%) of control caught (CI run on commit e2a770e); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
@@ -131,13 +134,12 @@ Open, each with its figure in `signoff/pending`:
   make stages stop after two rounds again (commit 3806cf0).
 - The rtl check stops undecided on 26bc9c3, on the final netlist and on the detailed route
   before the ECO alike (run rtl_route): its random cycles move none of the 82 points behind the
-  34 register bits that synthesis removes. It passed on 5912d63 with the same list. The likely
-  cause, not confirmed, is the RTL change of 26bc9c3, which opens the estimator's clock only
-  for a burst's work. Those 34 bits never leave their reset value, or are top bits that synthesis
-  narrows away (two of them). Writing them as constants or narrower registers in
-  the RTL, so that synthesis removes no register and `[[retimed]]` is empty, would leave the
-  check nothing to rest on random cycles. That RTL change, with this run as its reason, is the
-  next step.
+  34 register bits that synthesis removes. Commit 562c8f4 writes those bits in the RTL as
+  constants or narrower registers, so synthesis sets no register bit to 1 any more and
+  `[[retimed]]` is gone. On that RTL's floorplan netlist the rtl check passes 7 of 7 items, with
+  1 of 46,379 points on random cycles, and bench, coverage, mutants and gatesim pass
+  ([rtl_fp](runs/rtl_fp.rst)). The change adds 434 logic cells (65,310). No flow run from it
+  has gone past the floorplan yet.
 - The own density check fails on the GDS of eco_4: Metal1 to Metal5 and both TopMetal layers
   are below their global minimum, since that GDS has no metal fill
   ([density_1](runs/density_1.rst)). The flow now fills Metal1 to TopMetal2 after the GDS
