@@ -279,6 +279,18 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 0
      - 93,549
      - 1.817
+   * - `hold_1`_ (eco_5 and the hold stage)
+     - 26bc9c3
+     - hold stage
+     - 4
+     - +0.003
+     - 0
+     - met
+     - +0.040 (every mode and corner)
+     - 0
+     - 0
+     - 93,558
+     - 1.817
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
@@ -300,6 +312,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _eco_4: eco_4.rst
 .. _signoff_4: signoff_4.rst
 .. _eco_5: eco_5.rst
+.. _hold_1: hold_1.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
