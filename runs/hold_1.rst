@@ -101,8 +101,9 @@ On eco_5 the first pass found 9 endpoints under 0.03 ns and the second none::
    hold: 9 delay cells, 0 endpoints kept
    hold: 9 cells changed, 18 nets to route again
 
-Detailed routing ended with no violation, one antenna repair round was needed, and the stage
-took 46 minutes, most of it in the two detailed routes. Then ``signoff run`` with only
+Detailed routing ended with no violation, one antenna repair round added 4 diodes, so the
+database has 13 cells more than 8_eco2, and the stage took 46 minutes, most of it in the two
+detailed routes. Then ``signoff run`` with only
 ``slack`` and ``electrical`` on the stage's database (8.4 minutes)::
 
    PASS  electrical   28 of 28 items passed, 502 s

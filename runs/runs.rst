@@ -289,7 +289,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - +0.040 (every mode and corner)
      - 0
      - 0
-     - 93,558
+     - 93,562
      - 1.817
 
 .. _synth_sizing: synth_sizing.rst
