@@ -253,17 +253,28 @@ VIEWS_CORNERS := slow typical fast
 VIEWS_POWER_FULL ?= build/chk/power/workload.saif
 VIEWS_POWER_TWO ?= build/chk/power/two_carriers.saif
 VIEWS_POWER_IDLE ?= build/chk/power/idle.saif
+# The view check's faulty inputs in tests/cases/views_bad name the variables that feed them
+VIEWS_LEF_EDIT ?=
+VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
+VIEWS_MODEL_SLOW ?=
+VIEWS_MODEL_TYPICAL ?=
+VIEWS_MODEL_FAST ?=
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 # --record renews runs/signoff.csv, which the record check compares each later run with
 SIGNOFF_FLAGS ?=
 
-.PHONY: views signoff
+.PHONY: views views-models views-power check-views signoff
 
 views:
+	$(MAKE) --no-print-directory views-models
+	$(MAKE) --no-print-directory views-power
+	$(MAKE) --no-print-directory check-views
+
+views-models:
 	@test -f $(VIEWS_DB) || { echo "views: no database $(VIEWS_DB)"; exit 1; }
 	@test -f $(VIEWS_GDS) || { echo "views: no layout $(VIEWS_GDS)"; exit 1; }
 	@rm -rf $(VIEWS_DIR)
-	@mkdir -p $(VIEWS_DIR)/sdc $(LOGS)
+	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/reports $(LOGS)
 	@for corner in $(VIEWS_CORNERS); do \
 	  echo "views: $$corner corner from $(VIEWS_DB)"; \
 	  start=$$(date +%s); \
@@ -274,12 +285,24 @@ views:
 	done
 	cp $(FLOW_DIR)/sdc/*.sdc $(VIEWS_DIR)/sdc/
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/reports/scan_chains.txt $(VIEWS_DIR)/reports/
+	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
+
+views-power:
 	@echo "views: power and IR reports from the activity of check-power"
+	@start=$$(date +%s); \
 	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) POWER_FULL=$(VIEWS_POWER_FULL) POWER_TWO=$(VIEWS_POWER_TWO) \
 	  POWER_IDLE=$(VIEWS_POWER_IDLE) $(OPENROAD) $(FLOW_DIR)/scripts/power_reports.tcl > $(LOGS)/views_power.log 2>&1 \
-	  || { tail -20 $(LOGS)/views_power.log; exit 1; }
-	@cat $(VIEWS_DIR)/power/summary.txt
-	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
+	  || { tail -20 $(LOGS)/views_power.log; exit 1; }; \
+	echo "views_power $$(( $$(date +%s) - start )) s" | tee $(LOGS)/views_power.time
+	@cat $(VIEWS_DIR)/power/summary.txt $(VIEWS_DIR)/power/taps.txt
+
+check-views:
+	@start=$$(date +%s); \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF_EDIT='$(VIEWS_LEF_EDIT)' VIEWS_CHECK_CORNERS='$(VIEWS_CHECK_CORNERS)' \
+	  VIEWS_MODEL_SLOW='$(VIEWS_MODEL_SLOW)' VIEWS_MODEL_TYPICAL='$(VIEWS_MODEL_TYPICAL)' VIEWS_MODEL_FAST='$(VIEWS_MODEL_FAST)' \
+	  bash scripts/check_views.sh; status=$$?; \
+	echo "check_views $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Sign-off
 # The flow to GDS, then the sign-off command, the own checks and the views. A failed sign-off
