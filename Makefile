@@ -259,11 +259,12 @@ VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
 VIEWS_MODEL_SLOW ?=
 VIEWS_MODEL_TYPICAL ?=
 VIEWS_MODEL_FAST ?=
+VIEWS_RUN ?=
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 # --record renews runs/signoff.csv, which the record check compares each later run with
 SIGNOFF_FLAGS ?=
 
-.PHONY: views views-models views-power check-views signoff
+.PHONY: views views-models views-power check-views views-commit signoff
 
 views:
 	$(MAKE) --no-print-directory views-models
@@ -304,16 +305,28 @@ check-views:
 	  bash scripts/check_views.sh; status=$$?; \
 	echo "check_views $$(( $$(date +%s) - start )) s"; exit $$status
 
+# Committed views
+# views/ keeps the abstract, the timing models and the SDC, and the sign-off command's rebuilt
+# check holds them equal to those that make views has just built. They are renewed from the
+# final database that sign-off judges, with that run's name in VIEWS_RUN, and committed with it.
+views-commit:
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_RUN='$(VIEWS_RUN)' bash scripts/commit_views.sh
+
 # Sign-off
-# The flow to GDS, then the sign-off command, the own checks and the views. A failed sign-off
-# or own check does not stop the later steps, so that one run shows every miss and still leaves
-# views of the routed block. The target fails at the end unless the verdict is PASS or OPEN and
-# every own check and view has passed.
+# The flow to GDS, the views and their check, the sign-off command, the own checks, and last the
+# power and IR reports. The views come before the sign-off command, whose rebuilt check compares
+# the committed views with them, and the reports after the own checks, because they read the
+# activity that check-power leaves. A failed step does not stop the later ones, so that one run
+# shows every miss. The target fails at the end unless the verdict is PASS or OPEN and every own
+# check and view step has passed.
 signoff:
 	$(MAKE) --no-print-directory final gds
 	@mkdir -p $(LOGS)
-	@echo "signoff: run in $(SIGNOFF_OUT), log in $(LOGS)/signoff.log"
-	@failed=; start=$$(date +%s); \
+	@failed=; \
+	$(MAKE) --no-print-directory views-models || failed="$$failed views-models"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	echo "signoff: run in $(SIGNOFF_OUT), log in $(LOGS)/signoff.log"; \
+	start=$$(date +%s); \
 	signoff run signoff/$(DESIGN).toml -j 10 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
 	echo "signoff $$(( $$(date +%s) - start )) s" > $(LOGS)/signoff.time; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(LOGS)/signoff.log | tail -1); \
@@ -322,7 +335,7 @@ signoff:
 	  *) failed="$$failed sign-off"; tail -40 $(LOGS)/signoff.log ;; \
 	esac; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory views-power || failed="$$failed views-power"; \
 	cat $(LOGS)/signoff.time; \
 	echo "$${verdict:-SIGNOFF verdict missing, exit status $$status}"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF TARGET FAILED:$$failed"; exit 1; fi

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Committed views from the last make views, with a note naming the database they come from
+set -euo pipefail
+
+views=${VIEWS_DIR:?set VIEWS_DIR to the views folder}
+database=${VIEWS_DB:?set VIEWS_DB to the database of the views}
+run=${VIEWS_RUN:-}
+design=sukkur_bde
+if [ -z "$run" ]; then
+    echo "views-commit: name the run that made $database in VIEWS_RUN, for example VIEWS_RUN=eco_5"
+    exit 1
+fi
+for file in $views/$design.lef $views/${design}_*.lib $views/sdc/func.sdc $database; do
+    test -f $file || { echo "views-commit: $file does not exist, run make views first"; exit 1; }
+done
+if [ $database -nt $views/$design.lef ]; then
+    echo "views-commit: $database is newer than the views in $views, run make views again"
+    exit 1
+fi
+
+rm -rf views
+mkdir -p views/sdc
+cp $views/$design.lef $views/${design}_*.lib views/
+cp $views/sdc/*.sdc views/sdc/
+{
+    echo "Hand-off views"
+    echo "=============="
+    echo
+    echo "Written by \`\`make views-commit VIEWS_RUN=$run\`\` from the views that \`\`make views\`\` built"
+    echo "on the final database of run $run (\`\`$database\`\`, sha256 $(sha256sum $database | cut -c1-16)),"
+    echo "in a checkout at commit $(git rev-parse --short HEAD). The sign-off command's rebuilt check holds"
+    echo "them equal to the views of the database it judges. Renew them after every flow run that"
+    echo "changes the final database: \`\`make views\`\`, then \`\`make views-commit VIEWS_RUN=<run>\`\`,"
+    echo "and commit this folder."
+    echo
+    echo ".. list-table::"
+    echo "   :header-rows: 1"
+    echo
+    echo "   * - file"
+    echo "     - view"
+    echo "   * - \`\`$design.lef\`\`"
+    echo "     - abstract"
+    for lib in views/${design}_*.lib; do
+        echo "   * - \`\`$(basename $lib)\`\`"
+        echo "     - timing model, $(basename $lib .lib | sed "s/^${design}_//") corner"
+    done
+    for sdc in views/sdc/*.sdc; do
+        echo "   * - \`\`sdc/$(basename $sdc)\`\`"
+        echo "     - constraints, a copy of \`\`flow/sdc/$(basename $sdc)\`\`"
+    done
+} > views/README.rst
+ls -l views views/sdc
