@@ -86,7 +86,7 @@ close $source
 
 # Signal pins on their edges and layers
 set pins {}
-set misplaced 0
+set shapes {}
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
   if {[$mterm getSigType] in {POWER GROUND}} {
@@ -123,11 +123,11 @@ foreach mterm [$master getMTerms] {
     report_item pins/$name 0 [format "on %s %s at (%.2f, %.2f), planned on the %s edge on %s" \
       [expr {[llength $edges] ? "the [join $edges { and }] edge" : "no edge"}] $layer \
       [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $side $planned_layer]
-    incr misplaced
     continue
   }
   set along [expr {$side eq "south" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
   dict set pins $name [list $side $layer [um $along]]
+  dict set shapes $side [format "%.2fx%.2f" [um [$box getDX]] [um [$box getDY]]]
 }
 foreach name [dict keys $ports] {
   if {[$master findMTerm $name] eq "NULL"} {
@@ -153,7 +153,7 @@ dict for {bus bits} $buses {
 
 # Pins by edge
 set report [open $report_file w]
-puts $report [format "%-6s %-7s %5s %10s %10s %9s %9s" edge layer pins from_um to_um pitch_um widest_um]
+puts $report [format "%-6s %-7s %5s %10s %10s %9s %9s %11s" edge layer pins from_um to_um pitch_um widest_um shape_um]
 foreach side {west east south} {
   set along {}
   dict for {name pin} $pins {
@@ -173,8 +173,8 @@ foreach side {west east south} {
   set pitch [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : 0.0}]
   set widest [expr {[llength $gaps] ? [tcl::mathfunc::max {*}$gaps] : 0.0}]
   set layer [dict get $side_layers $side]
-  puts $report [format "%-6s %-7s %5d %10.2f %10.2f %9.2f %9.2f" $side $layer [llength $along] \
-    [lindex $along 0] [lindex $along end] $pitch $widest]
+  puts $report [format "%-6s %-7s %5d %10.2f %10.2f %9.2f %9.2f %11s" $side $layer [llength $along] \
+    [lindex $along 0] [lindex $along end] $pitch $widest [dict get $shapes $side]]
   report_item edges/$side 1 [format "%d pins on %s from %.2f to %.2f um, pitch %.2f um" \
     [llength $along] $layer [lindex $along 0] [lindex $along end] $pitch]
 }
