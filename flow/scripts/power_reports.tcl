@@ -52,6 +52,7 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # Power and drop for each load's activity
+set worst_places {}
 set summary [open $reports/summary.txt w]
 puts $summary [format "%-13s %-22s %10s %10s %10s %10s %10s" load activity cells_mW macros_mW total_mW VDD_drop_% VSS_drop_%]
 foreach {load activity} $loads {
@@ -72,10 +73,11 @@ foreach {load activity} $loads {
     set csv [open $reports/${load}_${net_name}_voltage.csv]
     gets $csv
     while {[gets $csv line] >= 0} {
-      set voltage [lindex [split $line ,] end]
+      lassign [split $line ,] instance - - x y voltage
       set drop [expr {$net_name eq "VDD" ? $supply - $voltage : $voltage}]
       if {$drop > $worst} {
         set worst $drop
+        dict set worst_places $load $net_name [list $instance $x $y]
       }
     }
     close $csv
@@ -98,6 +100,14 @@ puts $summary [format "%-5s %12s %14s %12s" rail full_drop_% drop_1.25x_% budget
 foreach net_name {VDD VSS} drop $full_drops {
   set scaled [expr {$margin_load * $drop}]
   puts $summary [format "%-5s %12.3f %14.3f %12.1f" $net_name $drop $scaled [expr {100.0 * $scaled / $budget_pct}]]
+}
+puts $summary ""
+puts $summary [format "%-13s %-5s %9s %9s  %s" load rail x_um y_um "worst instance"]
+dict for {load places} $worst_places {
+  dict for {net_name place} $places {
+    lassign $place instance x y
+    puts $summary [format "%-13s %-5s %9.2f %9.2f  %s" $load $net_name $x $y $instance]
+  }
 }
 close $summary
 
