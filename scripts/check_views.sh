@@ -15,6 +15,12 @@ rm -rf $work
 mkdir -p $work $views/reports
 failed=
 
+# A faulty input's reports stay in the work folder, clear of those of the views
+reports=$views/reports
+if [ -n "${VIEWS_LEF_EDIT:-}${VIEWS_MODEL_SLOW:-}${VIEWS_MODEL_TYPICAL:-}${VIEWS_MODEL_FAST:-}" ]; then
+    reports=$work
+fi
+
 for tool in openroad sta tclsh; do
     command -v $tool > /dev/null || { echo "VIEW CHECK FAILED: $tool is not on PATH"; exit 1; }
 done
@@ -32,7 +38,7 @@ if [ -n "${VIEWS_LEF_EDIT:-}" ]; then
     fi
     lef=$work/edited.lef
 fi
-VIEWS_LEF=$lef VIEWS_NETLIST=$views/$design.v VIEWS_TAPS_CONFIG=signoff/$design.toml VIEWS_PIN_REPORT=$views/reports/pins.txt \
+VIEWS_LEF=$lef VIEWS_NETLIST=$views/$design.v VIEWS_TAPS_CONFIG=signoff/$design.toml VIEWS_PIN_REPORT=$reports/pins.txt \
     openroad -no_init -exit scripts/check_views_lef.tcl > $work/lef.log 2>&1
 status=$?
 grep -E "^(PASS|FAIL|VIEW)" $work/lef.log
@@ -56,7 +62,7 @@ for role in ${VIEWS_CHECK_CORNERS:-slow typical fast}; do
         continue
     fi
     VIEWS_CORNER_NAME=$corner VIEWS_MODEL=$model VIEWS_NETLIST=$views/$design.v VIEWS_FLAT_FIGURES=$work/flat_$corner.txt \
-        VIEWS_TOLERANCE_PS=$tolerance_ps VIEWS_PORT_REPORT=$views/reports/ports_$corner.txt \
+        VIEWS_TOLERANCE_PS=$tolerance_ps VIEWS_PORT_REPORT=$reports/ports_$corner.txt \
         sta -no_init -exit scripts/check_views_model.tcl > $work/model_$corner.log 2>&1
     status=$?
     grep "^FAIL" $work/model_$corner.log | head -20
