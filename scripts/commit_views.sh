@@ -26,12 +26,14 @@ cp $views/sdc/*.sdc views/sdc/
     echo "Hand-off views"
     echo "=============="
     echo
-    echo "Written by \`\`make views-commit VIEWS_RUN=$run\`\` from the views that \`\`make views\`\` built"
-    echo "on the final database of run $run (\`\`$database\`\`, sha256 $(sha256sum $database | cut -c1-16)),"
-    echo "in a checkout at commit $(git rev-parse --short HEAD). The sign-off command's rebuilt check holds"
-    echo "them equal to the views of the database it judges. Renew them after every flow run that"
-    echo "changes the final database: \`\`make views\`\`, then \`\`make views-commit VIEWS_RUN=<run>\`\`,"
-    echo "and commit this folder."
+    fmt -w 96 <<NOTE
+Written by \`\`make views-commit VIEWS_RUN=$run\`\` from the views that \`\`make views\`\` built
+on the final database of run $run (\`\`$database\`\`, sha256 $(sha256sum $database | cut -c1-16)),
+and copied at commit $(git rev-parse --short HEAD). The sign-off command's rebuilt check holds
+them equal to the views of the database it judges, so they are renewed after every flow run
+that changes the final database, with \`\`make views\`\` and then \`\`make views-commit
+VIEWS_RUN=<run>\`\`, and committed with this note.
+NOTE
     echo
     echo ".. list-table::"
     echo "   :header-rows: 1"
