@@ -20,7 +20,7 @@ Hand-off views
 ``make views`` reads ``build/sukkur_bde/final.odb`` and the filled ``final.gds`` and writes
 the views into ``build/sukkur_bde/views/``. It then writes the power and IR reports and runs
 the view check (`View check`_). On eco_5 it took 20 and 26 minutes in two runs with three
-threads on a shared machine, of which 6 to 10 minutes went to the three corners' sessions,
+threads on a busy machine, of which 6 to 10 minutes went to the three corners' sessions,
 8 to 9 minutes to the power and IR reports and 6 to 7 minutes to the view check.
 
 .. list-table::

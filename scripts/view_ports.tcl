@@ -1,4 +1,4 @@
-# Port figures for the view check, shared by the flat and the model sessions
+# Port figures for the view check, used by both the flat and the model sessions
 
 # Clock of each port, as the block's constraints give it
 proc port_clock {name} {
