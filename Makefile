@@ -265,17 +265,29 @@ VIEWS_CORNERS := slow typical fast
 VIEWS_POWER_FULL ?= build/chk/power/workload.saif
 VIEWS_POWER_TWO ?= build/chk/power/two_carriers.saif
 VIEWS_POWER_IDLE ?= build/chk/power/idle.saif
+# The view check's faulty inputs in tests/cases/views_bad name the variables that feed them
+VIEWS_LEF_EDIT ?=
+VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
+VIEWS_MODEL_SLOW ?=
+VIEWS_MODEL_TYPICAL ?=
+VIEWS_MODEL_FAST ?=
+VIEWS_RUN ?=
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 # --record renews runs/signoff.csv, which the record check compares each later run with
 SIGNOFF_FLAGS ?=
 
-.PHONY: views signoff
+.PHONY: views views-models views-power check-views views-commit signoff
 
 views:
+	$(MAKE) --no-print-directory views-models
+	$(MAKE) --no-print-directory views-power
+	$(MAKE) --no-print-directory check-views
+
+views-models:
 	@test -f $(VIEWS_DB) || { echo "views: no database $(VIEWS_DB)"; exit 1; }
 	@test -f $(VIEWS_GDS) || { echo "views: no layout $(VIEWS_GDS)"; exit 1; }
 	@rm -rf $(VIEWS_DIR)
-	@mkdir -p $(VIEWS_DIR)/sdc $(LOGS)
+	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/reports $(LOGS)
 	@for corner in $(VIEWS_CORNERS); do \
 	  echo "views: $$corner corner from $(VIEWS_DB)"; \
 	  start=$$(date +%s); \
@@ -286,23 +298,47 @@ views:
 	done
 	cp $(FLOW_DIR)/sdc/*.sdc $(VIEWS_DIR)/sdc/
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds
-	@echo "views: power and IR reports from the activity of check-power"
-	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) POWER_FULL=$(VIEWS_POWER_FULL) POWER_TWO=$(VIEWS_POWER_TWO) \
-	  POWER_IDLE=$(VIEWS_POWER_IDLE) $(OPENROAD) $(FLOW_DIR)/scripts/power_reports.tcl > $(LOGS)/views_power.log 2>&1 \
-	  || { tail -20 $(LOGS)/views_power.log; exit 1; }
-	@cat $(VIEWS_DIR)/power/summary.txt
+	cp $(BUILD_DIR)/reports/scan_chains.txt $(VIEWS_DIR)/reports/
 	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
 
+views-power:
+	@echo "views: power and IR reports from the activity of check-power"
+	@start=$$(date +%s); \
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) POWER_FULL=$(VIEWS_POWER_FULL) POWER_TWO=$(VIEWS_POWER_TWO) \
+	  POWER_IDLE=$(VIEWS_POWER_IDLE) $(OPENROAD) $(FLOW_DIR)/scripts/power_reports.tcl > $(LOGS)/views_power.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_power.log; exit 1; }; \
+	echo "views_power $$(( $$(date +%s) - start )) s" | tee $(LOGS)/views_power.time
+	@cat $(VIEWS_DIR)/power/summary.txt $(VIEWS_DIR)/power/taps.txt
+
+check-views:
+	@start=$$(date +%s); \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF_EDIT='$(VIEWS_LEF_EDIT)' VIEWS_CHECK_CORNERS='$(VIEWS_CHECK_CORNERS)' \
+	  VIEWS_MODEL_SLOW='$(VIEWS_MODEL_SLOW)' VIEWS_MODEL_TYPICAL='$(VIEWS_MODEL_TYPICAL)' VIEWS_MODEL_FAST='$(VIEWS_MODEL_FAST)' \
+	  bash scripts/check_views.sh; status=$$?; \
+	echo "check_views $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Committed views
+# views/ keeps the abstract, the timing models and the SDC, and the sign-off command's rebuilt
+# check holds them equal to those that make views has just built. They are renewed from the
+# final database that sign-off judges, with that run's name in VIEWS_RUN, and committed with it.
+views-commit:
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_RUN='$(VIEWS_RUN)' bash scripts/commit_views.sh
+
 # Sign-off
-# The flow to GDS, then the sign-off command, the own checks and the views. A failed sign-off
-# or own check does not stop the later steps, so that one run shows every miss and still leaves
-# views of the routed block. The target fails at the end unless the verdict is PASS or OPEN and
-# every own check and view has passed.
+# The flow to GDS, the views and their check, the sign-off command, the own checks, and last the
+# power and IR reports. The views come before the sign-off command, whose rebuilt check compares
+# the committed views with them, and the reports after the own checks, because they read the
+# activity that check-power leaves. A failed step does not stop the later ones, so that one run
+# shows every miss. The target fails at the end unless the verdict is PASS or OPEN and every own
+# check and view step has passed.
 signoff:
 	$(MAKE) --no-print-directory final gds
 	@mkdir -p $(LOGS)
-	@echo "signoff: run in $(SIGNOFF_OUT), log in $(LOGS)/signoff.log"
-	@failed=; start=$$(date +%s); \
+	@failed=; \
+	$(MAKE) --no-print-directory views-models || failed="$$failed views-models"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	echo "signoff: run in $(SIGNOFF_OUT), log in $(LOGS)/signoff.log"; \
+	start=$$(date +%s); \
 	signoff run signoff/$(DESIGN).toml -j 10 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
 	echo "signoff $$(( $$(date +%s) - start )) s" > $(LOGS)/signoff.time; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(LOGS)/signoff.log | tail -1); \
@@ -311,7 +347,7 @@ signoff:
 	  *) failed="$$failed sign-off"; tail -40 $(LOGS)/signoff.log ;; \
 	esac; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory views-power || failed="$$failed views-power"; \
 	cat $(LOGS)/signoff.time; \
 	echo "$${verdict:-SIGNOFF verdict missing, exit status $$status}"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF TARGET FAILED:$$failed"; exit 1; fi
