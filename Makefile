@@ -325,12 +325,12 @@ views-commit:
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_RUN='$(VIEWS_RUN)' bash scripts/commit_views.sh
 
 # Sign-off
-# The flow to GDS, the views and their check, the sign-off command, the own checks, and last the
-# power and IR reports. The views come before the sign-off command, whose rebuilt check compares
-# the committed views with them, and the reports after the own checks, because they read the
-# activity that check-power leaves. A failed step does not stop the later ones, so that one run
-# shows every miss. The target fails at the end unless the verdict is PASS or OPEN and every own
-# check and view step has passed.
+# The flow to GDS, the views and their check, then the sign-off command with the own checks and
+# the power and IR reports beside it. The views come before the sign-off command, whose rebuilt
+# check compares the committed views with them, and the reports after the own checks, because
+# they read the activity that check-power leaves. A failed step does not stop the later ones, so
+# that one run shows every miss. The target fails at the end unless the verdict is PASS or OPEN
+# and every own check and view step has passed.
 signoff:
 	$(MAKE) --no-print-directory final gds
 	@mkdir -p $(LOGS)
@@ -339,15 +339,22 @@ signoff:
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	echo "signoff: run in $(SIGNOFF_OUT), log in $(LOGS)/signoff.log"; \
 	start=$$(date +%s); \
-	signoff run signoff/$(DESIGN).toml -j 10 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
+	rm -f $(LOGS)/signoff.status; \
+	( signoff run signoff/$(DESIGN).toml -j 10 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
+	  echo $$? > $(LOGS)/signoff.status ) & \
+	signoff_job=$$!; \
+	echo "own checks beside it, log in $(LOGS)/own_checks.log"; \
+	$(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks.log 2>&1 || failed="$$failed own-checks"; \
+	tail -1 $(LOGS)/own_checks.log; \
+	$(MAKE) --no-print-directory views-power || failed="$$failed views-power"; \
+	wait $$signoff_job; \
+	status=$$(cat $(LOGS)/signoff.status 2>/dev/null || echo missing); \
 	echo "signoff $$(( $$(date +%s) - start )) s" > $(LOGS)/signoff.time; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(LOGS)/signoff.log | tail -1); \
 	case "$$status $$verdict" in \
 	  "0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; \
 	  *) failed="$$failed sign-off"; tail -40 $(LOGS)/signoff.log ;; \
 	esac; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory views-power || failed="$$failed views-power"; \
 	cat $(LOGS)/signoff.time; \
 	echo "$${verdict:-SIGNOFF verdict missing, exit status $$status}"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF TARGET FAILED:$$failed"; exit 1; fi

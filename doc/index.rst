@@ -11,4 +11,5 @@ demodulator, one flat block in IHP SG13G2 at 115 MHz.
    interface
    estimator
    verification
+   integration
    design_review
