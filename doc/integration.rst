@@ -50,10 +50,12 @@ threads on a busy machine, of which 6 to 10 minutes went to the three corners' s
 
 The abstract, the three timing models and the SDC files are small enough to commit.
 ``make views-commit VIEWS_RUN=<run>`` copies the last views into ``views/`` with a note that
-names the run and the database, and ``[[rebuilt]]`` entries in ``signoff/sukkur_bde.toml``
-make the sign-off command's rebuilt check hold that copy equal to the views of the database
-it judges. The copy must therefore be renewed and committed after every flow run that
-changes the final database. ``make signoff`` builds the views and runs the view check before
+names the run and the database. Once the views of the database that sign-off judges are
+committed there, ``[[rebuilt]]`` entries in ``signoff/sukkur_bde.toml`` make the sign-off
+command's rebuilt check hold that copy equal to fresh views, so the copy must be renewed and
+committed after every flow run that changes the final database. Neither the copy nor the
+entries are committed yet, because the final database of the current RTL is still being
+built. ``make signoff`` builds the views and runs the view check before
 the sign-off command, and writes the power and IR reports after the own checks, because they
 read the activity that ``make check-power`` leaves.
 
