@@ -193,11 +193,21 @@ the die:
 Supply taps
 -----------
 
-Supply enters at six taps per rail, each a 15 um square pin on TopMetal2 on the rail's edge
-strap. The taps sit at one sixth, one half and five sixths of the die width, and the view
-check holds the abstract's supply pins to the sign-off command's power sources. The currents
-come from the static analysis at full load (``power/taps.txt``), as the grid current that
-leaves each tap's square. The six taps of each rail carry the full load's 62.23 mA.
+Supply enters at six taps per rail. Each tap is a TopMetal2 pin 15 um wide, the width of
+the edge strap, that runs from the rail's edge strap to the die edge, and the chip's strap of
+that rail meets it there. VDD's taps sit at one sixth, one half and five sixths of the die
+width and each VSS tap 40 um west of a VDD tap. On each edge the outer strap has a 25 um gap
+at each of the inner rail's taps, and the inner rail's pin passes through it with 5 um to
+either side. The chip's straps must therefore arrive at right angles to the edge, one rail's
+15 um strap at each tap, with at least 25 um between the two rails' straps (40 um between
+centres). The view check holds each of the sign-off command's power sources to a pin of its
+rail that reaches the die edge.
+
+The currents below come from the static analysis at full load on eco_5 (``power/taps.txt``),
+as the grid current that leaves each tap. eco_5 still had the taps of the RTL freeze, squares
+on the straps with both rails at the same x (the VSS column gives those places), which no
+chip strap could reach. The next final database renews the table. The six taps of each rail
+carry the full load's 62.23 mA.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +217,7 @@ leaves each tap's square. The six taps of each rail carry the full load's 62.23 
      - Strap
      - x (um)
      - y (um)
-     - Current (mA)
+     - Current on eco_5 (mA)
    * - VDD
      - north
      - outer
@@ -223,13 +233,13 @@ leaves each tap's square. The six taps of each rail carry the full load's 62.23 
    * - VSS
      - north
      - inner
-     - 551.88, 1,655.64, 2,759.40
+     - 511.88, 1,615.64, 2,719.40 (eco_5: 551.88, 1,655.64, 2,759.40)
      - 1,611.08
      - 3.97, 16.91, 10.51
    * - VSS
      - south
      - outer
-     - 551.88, 1,655.64, 2,759.40
+     - 511.88, 1,615.64, 2,719.40 (eco_5: 551.88, 1,655.64, 2,759.40)
      - 9.56
      - 4.04, 16.45, 10.35
 
@@ -238,9 +248,6 @@ estimator and six of the rings lie in the middle and east of the die, while the 
 holds the front end and the record banks.
 
 The edge straps run from x = 52.08 um (VDD) or 44.08 um (VSS) to 3,296.08 um or 3,288.08 um.
-The outer strap of each edge lies between the inner strap's taps and the die edge, on the
-same layer, and TopMetal2 is the kit's top metal. How the chip's straps reach the taps has
-not been worked out (see `Open items`_).
 
 
 Static IR drop
@@ -619,11 +626,10 @@ these:
 
 These come from the views themselves:
 
-* How the chip's straps reach the taps is open. Each tap is a square on TopMetal2, the top
-  metal, inside the abstract's obstruction and surrounded by fill, and on each edge the
-  inner rail's taps (VSS on the north edge, VDD on the south) sit behind the outer rail's
-  strap. The chip plan and the fill step must agree on a fill-free path to each tap, and the
-  static drop above assumes current enters at the squares themselves.
+* The taps with their pins to the die edge have gone through the power-grid stage, the view
+  of the tap pins and the sign-off command's early run only. No routed database, DRC, LVS or
+  IR analysis has used them yet, and the figures above are from eco_5's taps, squares on the
+  straps that no chip strap could reach.
 * The timing models do not hold the 8 ns bound of ``rst_n``, ``hresetn`` and
   ``mbist_start``, do not depend on input slew, and are meant for propagated clocks.
 * The SDC files read the sign-off command's ``/opt/signoff/sdc.tcl``.

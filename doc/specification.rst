@@ -727,10 +727,11 @@ when the cells need more than the placement density outside the macros.
    * - Utilization at the floorplan
      - 52.90%
 
-The supply taps sit on the TopMetal2 edge straps, at one sixth, one half and five sixths
-of the die width. ``scripts/taps.tcl`` reads them from the power-grid database and writes
-them as sign-off's power sources. Coordinates are the tap centres in um from the die's
-lower-left corner.
+The supply taps sit on the TopMetal2 edge straps. VDD's are at one sixth, one half and five
+sixths of the die width, and each VSS tap is 40 um west of a VDD tap, so that the chip's
+straps of the two rails never meet. ``scripts/taps.tcl`` reads them from the power-grid
+database and writes them as sign-off's power sources. Coordinates are the points on the edge
+straps in um from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -749,12 +750,20 @@ lower-left corner.
      - 29.56
    * - VSS
      - north
-     - 551.88, 1,655.64, 2,759.40
+     - 511.88, 1,615.64, 2,719.40
      - 1,611.08
    * - VSS
      - south
-     - 551.88, 1,655.64, 2,759.40
+     - 511.88, 1,615.64, 2,719.40
      - 9.56
+
+Each tap is a TopMetal2 pin as wide as the edge strap (15 um) that runs from the strap to the
+die edge, where the chip's strap meets it. On each edge one rail's strap lies between the
+other rail's strap and the die edge (VDD on the north edge, VSS on the south), so the outer
+strap has a 25 um gap at each of the inner rail's taps, and the inner rail's pin passes
+through it with 5 um to either side. The metal fill keeps 3 um from every drawn shape and
+from the die edge, so it never covers a pin. Up to eco_5 both rails' taps stood at the same
+x and were squares on the straps, which no chip strap could reach (integration notes).
 
 
 Power grid
@@ -763,8 +772,8 @@ Power grid
 The grid uses Metal1 rails along the rows, Metal5 straps over the rows and across the macros
 (crossing the macros' Metal4 supply pins), TopMetal1 straps running north to south, and
 TopMetal2 straps along the north and south edges. Supply enters from the chip's straps at
-six TopMetal2 taps per rail, three on the north edge and three on the south, at one sixth,
-one half and five sixths of the width. The SRAMs' VDDARRAY joins VDD.
+six TopMetal2 taps per rail, three on the north edge and three on the south (see RTL freeze
+for their places). The SRAMs' VDDARRAY joins VDD.
 
 Static drop must stay within 2% of the supply at 1.25 times full-load power. Drop scales with
 current, so the block's limit is 1.6% per rail at full load, measured from the taps with

@@ -226,22 +226,35 @@ while {[gets $config line] >= 0} {
 close $config
 puts $report ""
 puts $report [format "%-5s %-9s %10s %10s %9s" rail layer x_um y_um size_um]
+# Each tap must lie on a pin of its rail that reaches the die edge, where the chip's strap meets it
 foreach rail {VDD VSS} {
-  set found {}
+  set boxes {}
   set mterm [$master findMTerm $rail]
   if {$mterm ne "NULL"} {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        set x [format %.2f [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
-        set y [format %.2f [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        lappend found [list [[$box getTechLayer] getName] $x $y]
+        lappend boxes $box
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
         puts $report [format "%-5s %-9s %10.2f %10.2f %9.2f" $rail [[$box getTechLayer] getName] $x $y [um [$box getDX]]]
       }
     }
   }
   set planned [expr {[dict exists $taps $rail] ? [dict get $taps $rail] : {}}]
-  report_item supply/$rail [expr {[llength $planned] == 6 && [lsort $found] eq [lsort $planned]}] \
-    "[llength $found] pins in the abstract, [llength $planned] taps in $taps_config"
+  set matched 0
+  foreach tap $planned {
+    lassign $tap layer x y
+    foreach box $boxes {
+      if {[[$box getTechLayer] getName] eq $layer
+          && [um [$box xMin]] <= $x && $x <= [um [$box xMax]] && [um [$box yMin]] <= $y && $y <= [um [$box yMax]]
+          && ([$box yMin] <= 0 || [$box yMax] >= $height)} {
+        incr matched
+        break
+      }
+    }
+  }
+  report_item supply/$rail [expr {[llength $planned] == 6 && [llength $boxes] == 6 && $matched == 6}] \
+    "[llength $boxes] pins in the abstract, $matched of [llength $planned] taps in $taps_config on a pin that reaches the die edge"
 }
 
 # Obstructions

@@ -22,8 +22,10 @@ set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set layer_name TopMetal2
 
-# Three taps on each of the north and south edges, at one sixth, one half and five sixths of the width
+# Three taps on each of the north and south edges, VDD at one sixth, one half and five sixths of
+# the width and VSS 40 um west of each
 set fractions {0.16666666666666666 0.5 0.8333333333333334}
+set stagger {VDD 0.0 VSS -40.0}
 set lines {}
 set found {}
 foreach net_name {VDD VSS} {
@@ -37,6 +39,8 @@ foreach net_name {VDD VSS} {
         foreach sbox [$swire getWires] {
             if {[$sbox isVia]} continue
             if {[[$sbox getTechLayer] getName] ne $layer_name} continue
+            # The tap pins to the die edge are TopMetal2 of this net too, but only straps run along the edge
+            if {[$sbox xMax] - [$sbox xMin] < 100 * $dbu} continue
             lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
     }
@@ -46,7 +50,7 @@ foreach net_name {VDD VSS} {
     }
     set points {}
     foreach fraction $fractions {
-        set x [expr {round([$die xMin] + $fraction * [$die dx])}]
+        set x [expr {round([$die xMin] + $fraction * [$die dx] + [dict get $stagger $net_name] * $dbu)}]
         set crossing [lmap strap $straps {
             lassign $strap x0 y0 x1 y1
             if {$x < $x0 || $x > $x1} continue

@@ -39,12 +39,12 @@ sources.VDD = [
     ["TopMetal2", 2759.400, 29.560],
 ]
 sources.VSS = [
-    ["TopMetal2", 551.880, 1611.080],
-    ["TopMetal2", 551.880, 9.560],
-    ["TopMetal2", 1655.640, 1611.080],
-    ["TopMetal2", 1655.640, 9.560],
-    ["TopMetal2", 2759.400, 1611.080],
-    ["TopMetal2", 2759.400, 9.560],
+    ["TopMetal2", 511.880, 1611.080],
+    ["TopMetal2", 511.880, 9.560],
+    ["TopMetal2", 1615.640, 1611.080],
+    ["TopMetal2", 1615.640, 9.560],
+    ["TopMetal2", 2719.400, 1611.080],
+    ["TopMetal2", 2719.400, 9.560],
 ]
 
 # Ports that the specification leaves to the project

@@ -40,9 +40,19 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Supply taps: three on each edge strap, at one sixth, one half and five sixths of the die width
-set die_width [microns [[$block getDieArea] dx]]
-set tap_file [open $build/taps.txt w]
+# Supply taps
+# Each rail has three taps on the north edge and three on the south, VDD at one sixth, one half
+# and five sixths of the die width and VSS tap_stagger to the west of each, so that the chip's
+# straps of the two rails never meet. A tap is a TopMetal2 pin of the strap's width that runs
+# from its edge strap to the die edge. The outer strap of each edge has a gap at each of the
+# inner rail's taps, through which the inner rail's pin passes, and the fill keeps off every pin.
+set tap_stagger 40.0
+set tap_half [expr {$edge_strap_width / 2.0}]
+set gap_half [expr {$tap_half + $edge_strap_spacing}]
+lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set top_layer [[$block getTech] findLayer TopMetal2]
+set straps {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set edges {}
@@ -51,24 +61,86 @@ foreach net_name {VDD VSS} {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} {
         continue
       }
-      lappend edges [box_microns $wire]
+      lappend edges [list {*}[box_microns $wire] $swire $wire]
     }
   }
   if {[llength $edges] != 2} {
     error "$net_name has [llength $edges] TopMetal2 straps, not one on each edge"
   }
+  foreach edge [lsort -real -index 1 $edges] side {south north} {
+    dict set straps $side $net_name $edge
+  }
+}
+proc tap_xs {net_name} {
+  global die_x0 die_width tap_stagger
+  set offset [expr {$net_name eq "VSS" ? -$tap_stagger : 0.0}]
+  return [lmap fraction {1 3 5} {expr {$die_x0 + $die_width * $fraction / 6.0 + $offset}}]
+}
+
+# Gaps in the outer straps
+foreach side {south north} {
+  set by_distance [lsort -real -index 1 [lmap net_name {VDD VSS} {
+    lassign [dict get $straps $side $net_name] x0 y0 x1 y1
+    list $net_name [expr {$side eq "south" ? $y0 - $die_y0 : $die_y1 - $y1}]
+  }]]
+  set outer [lindex $by_distance 0 0]
+  set inner [lindex $by_distance 1 0]
+  dict set straps $side outer $outer
+  dict set straps $side inner $inner
+  lassign [dict get $straps $side $outer] x0 y0 x1 y1 swire wire
+  set shape [$wire getWireShapeType]
+  odb::dbSBox_destroy $wire
+  foreach via [$swire getWires] {
+    if {![$via isVia]} {
+      continue
+    }
+    set via_master [$via getTechVia]
+    if {$via_master eq "NULL"} {
+      set via_master [$via getBlockVia]
+    }
+    if {[[$via_master getTopLayer] getName] ne "TopMetal2"} {
+      continue
+    }
+    lassign [box_microns $via] vx0 vy0 vx1 vy1
+    if {$vy1 < $y0 || $vy0 > $y1} {
+      continue
+    }
+    foreach x [tap_xs $inner] {
+      if {$vx1 > $x - $gap_half && $vx0 < $x + $gap_half} {
+        odb::dbSBox_destroy $via
+        break
+      }
+    }
+  }
+  set start $x0
+  foreach x [lsort -real [tap_xs $inner]] {
+    odb::dbSBox_create $swire $top_layer [dbu $start] [dbu $y0] [dbu [expr {$x - $gap_half}]] [dbu $y1] $shape
+    set start [expr {$x + $gap_half}]
+  }
+  odb::dbSBox_create $swire $top_layer [dbu $start] [dbu $y0] [dbu $x1] [dbu $y1] $shape
+}
+
+# Tap pins from each strap to the die edge
+set tap_file [open $build/taps.txt w]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
-  set layer [[$block getTech] findLayer TopMetal2]
-  foreach edge [lsort -real -index 1 $edges] side {south north} {
-    lassign $edge x0 y0 x1 y1
+  foreach side {south north} {
+    lassign [dict get $straps $side $net_name] x0 y0 x1 y1 swire
     set y [expr {($y0 + $y1) / 2.0}]
-    foreach fraction {1 3 5} {
-      set x [expr {$die_width * $fraction / 6.0}]
-      set half [expr {($y1 - $y0) / 2.0}]
+    if {$side eq "south"} {
+      set pin_y0 $die_y0
+      set pin_y1 $y
+    } else {
+      set pin_y0 $y
+      set pin_y1 $die_y1
+    }
+    foreach x [tap_xs $net_name] {
+      odb::dbSBox_create $swire $top_layer [dbu [expr {$x - $tap_half}]] [dbu $pin_y0] [dbu [expr {$x + $tap_half}]] [dbu $pin_y1] STRIPE
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $layer [dbu [expr {$x - $half}]] [dbu $y0] [dbu [expr {$x + $half}]] [dbu $y1]
+      odb::dbBox_create $bpin $top_layer [dbu [expr {$x - $tap_half}]] [dbu $pin_y0] [dbu [expr {$x + $tap_half}]] [dbu $pin_y1]
       $bpin setPlacementStatus FIRM
       puts $tap_file [format "%s TopMetal2 %.3f %.3f %s" $net_name $x $y $side]
     }
