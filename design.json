@@ -65,6 +65,7 @@
   "bench": {
     "top": "sukkur_bde_tb",
     "files": [
+      "tb/macro_probe.sv",
       "tb/sukkur_bde_tb.sv"
     ],
     "inc": [],

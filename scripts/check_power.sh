@@ -46,6 +46,7 @@ done
 # Testbench on the database's netlist, with cells from Liberty and no delays, as sign-off runs it.
 # Only the netlist's own nets are recorded, and saif_pins.py gives each cell pin its net's activity.
 # Most nets have names that begin with an underscore, which Verilator leaves out unless told.
+# The SRAMs take the bench's own models, which the testbench's memory-enable monitor reads.
 if [ -n "$runs" ]; then
     rm -rf $work/obj
     NETLIST_DB=$POWER_DB NETLIST_OUT=$work/netlist.v openroad -no_init -exit scripts/write_netlist.tcl > $work/netlist.log 2>&1 \
@@ -54,10 +55,10 @@ if [ -n "$runs" ]; then
     verilator --binary --timing --trace-saif --trace-depth 3 --trace-underscore --timescale 1ns/1ps -j 4 \
         -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
         --top-module power_activity --Mdir $work/obj -o bench \
-        tb/sukkur_bde_tb.sv scripts/power_activity.sv $work/netlist.v $work/cells.v scripts/sg13g2_clock_gates.v \
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+        tb/macro_probe.sv tb/sukkur_bde_tb.sv scripts/power_activity.sv $work/netlist.v $work/cells.v scripts/sg13g2_clock_gates.v \
+        tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
         $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+        tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
         $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $work/build.log 2>&1 \
         || { tail -20 $work/build.log; echo "POWER CHECK FAILED: Verilator stopped"; exit 1; }
 fi

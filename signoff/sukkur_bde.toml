@@ -21,12 +21,15 @@ sdc = ["flow/sdc/shift.sdc"]
 name = "mbist"
 sdc = ["flow/sdc/mbist.sdc"]
 
-# Memories
+# Memories, simulated by the bench's models around the kit's behavioural cores, which show the
+# enables to the testbench and take the stuck cells that it plants
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"
 
 # Supply taps on the TopMetal2 edge straps, written by scripts/taps.tcl from the power grid
 [power]
