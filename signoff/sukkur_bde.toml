@@ -160,3 +160,12 @@ reason = "the record's 11-bit score field carries a unique-word score of 0 to 96
 [[retimed]]
 registers = ["ring4_ce_carrier[2]", "ring5_ce_carrier[2]", "ring6_ce_carrier[2]", "ring7_ce_carrier[2]", "u_est.u_derot.angle[1]", "u_est.u_derot.angle[2]", "u_est.u_derot.u_angle.dirs1[0]", "u_est.u_derot.u_angle.dirs2[0]", "u_est.u_derot.u_angle.dirs3[0]", "u_est.u_derot.u_angle.octant4[0]", "u_est.u_derot.u_angle.octant4[1]", "u_est.u_fetch.u_angle.dirs1[0]", "u_est.u_fetch.u_angle.dirs2[0]", "u_est.u_fetch.u_angle.dirs3[0]", "u_est.u_fetch.u_angle.octant4[0]", "u_est.u_fetch.u_angle.octant4[1]", "u_est.u_fetch.u_angle.octant4[2]", "u_est.u_uw.bias_im[7]", "u_est.u_uw.bias_re[7]", "u_est.u_uw.keep_position[5]", "u_est.u_uw.keep_position[15]", "u_est.u_uw.keep_position[16]", "u_est.u_uw.lanes[1].u_lane.position1[0]", "u_est.u_uw.lanes[1].u_lane.position2[0]", "u_est.u_uw.lanes[2].u_lane.position1[1]", "u_est.u_uw.lanes[2].u_lane.position2[1]", "u_est.u_uw.lanes[3].u_lane.position1[0]", "u_est.u_uw.lanes[3].u_lane.position1[1]", "u_est.u_uw.lanes[3].u_lane.position2[0]", "u_est.u_uw.lanes[3].u_lane.position2[1]", "u_est.u_uw.lane_position[5]", "u_est.u_uw.lane_position[11]", "u_est.u_uw.lane_position[15]", "u_est.u_uw.lane_position[16]"]
 reason = "synthesis removes these 34 register bits: Yosys's opt_dff replaces register bits that never leave their reset value by constants, and wreduce drops the top bit of bias_re and bias_im, so the final netlist has no partner for them; the rtl check of a trial run listed them as the only unpaired RTL registers, and what they feed rests on the gate-level runs from random starts"
+
+# Deliberate faults that the bench must catch
+[[fault]]
+patch = "tests/faults/ring_men_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_read_beyond_count.patch"
+fails = "bench"
