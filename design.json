@@ -83,7 +83,7 @@
       "+test=enable",
       "+test=frames",
       "+test=ahb",
-      "+test=mbist",
+      "+test=mbist +stuck_bit",
       "+test=bursts",
       "+test=corners"
     ]
