@@ -105,6 +105,121 @@ words sooner. When the RTL's timing changes, the offsets move and the run may fa
 The latencies are then measured again from the bench's report and typed into the generator.
 
 
+Memory enables
+--------------
+
+The requirement that the capture macros of disabled carriers, and the record macros between
+accesses, are never enabled in functional mode is checked at the macro pins in every bench
+run. The wrappers' assertions do not reach the netlists, and the ring wrapper's assertion takes
+the ring's own ``ring_on`` as the truth, so a fault in the enable sequence or at a pin would pass
+it. Since the bench may not reach into the design, the ten macros are simulated by the bench's
+own models (``tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv`` and ``tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv``),
+which the sign-off configuration names in its ``[[macro]]`` entries, so the bench and gatesim
+both use them. Each model is the kit's behavioural core behind the macro's own pins. It finds
+its ring or bank from its own instance path (``u_ring4.u_sram.u_macro``, which the netlists keep
+as one escaped name) and copies its MEN pins into the package ``macro_probe``, which the bench
+reads at every falling edge of ``clk``. A run fails when a model is missing or found twice.
+Nothing is checked from the start of an accepted memory BIST run until ``mbist_done`` rises.
+
+The rings are checked against the bench's own record of ``CTRL``, which it keeps from every
+``CTRL`` write it makes, vector host scripts included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Carrier c in the record
+     - Ring c may raise MEN
+   * - Bit c set, or set by a ``CTRL`` write in flight
+     - In any cycle
+   * - Bit c cleared by a write that ended in cycle t
+     - Up to cycle max(t + 1,074, east time of the carrier's last accepted sample) + 16
+   * - Bit c clear since ``rst_n`` or since that time
+     - Never
+
+A disabled carrier stays DRAINING until its last accepted sample has left east and no burst
+of it is in the estimator. The window of such a burst ended before the close, and its record
+leaves at most 1,074 cycles after the window's end (the rule above). The 16 cycles cover the
+last two steps of the disable sequence.
+
+For the banks, the bench follows the bank state as the specification (Records, frames and
+banks) gives it: the write bank, the released flag, both counts and a closed write bank. It
+takes them from the slot ticks it drives, its own ``FRAME_CFG`` and ``BANK_CMD`` writes, memory
+BIST and ``rst_n``. Every access that the specification calls for allows its bank one cycle
+of MEN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Access
+     - Bank
+     - Cycles in which MEN may be high
+   * - A record that leaves in cycle e and is stored
+     - The write bank of cycle e
+     - e to e + 8
+   * - A host low-word read of record r, with r below the count
+     - The readable bank
+     - From the read's address phase to its answer
+
+A record dropped by a closed or full bank, a high-word read, and a low-word read at or beyond
+the count allow no cycle, and a read answered with ERROR must not have used one. A stored
+record must also show its MEN. The specification places the bank write after the record's
+exit without a cycle count, so the 8 cycles are the bench's allowance, and the RTL writes 2
+cycles after the exit. Where the bank is not known, because a frame boundary may swap the banks
+within 32 cycles of its slot tick or a ``BANK_CMD`` write is in flight, the access may use
+either bank and both counts become unknown. A later ``BANKn_STAT`` read of the readable bank
+gives its count again, and such a read must also agree with the bench on which bank is being
+written. A frame boundary within 32 cycles before or 8 cycles after a BIST start may come in
+either order with the start's release of the readable bank, so the release is then unknown,
+and a swap that depends on it leaves the roles to the next status read. A ``FRAME_CFG`` write
+that meets a slot tick, or a bank command that ``hresetn`` abandons, ends the bank tracking
+until ``rst_n``. Every access then may use either bank.
+
+Each run prints a line such as::
+
+   memory enables: ring MEN high in 290245 ring cycles, 309 records (53 dropped), 0 host record reads, 0 accesses without a known bank, 0 bank counts taken from status reads
+
+Two faults of ``signoff/sukkur_bde.toml`` show the monitor failing, and no RTL assertion sees
+either. ``tests/faults/ring_men_held.patch`` holds ring 3's B_MEN high at the pin while the
+carrier is off, and every run fails::
+
+   BENCH FAIL cycle 12: ring 3 A_MEN 0 B_MEN 1 while carrier 3 is off (CTRL 00)
+
+``tests/faults/bank_read_beyond_count.patch`` lets a read beyond the count reach the bank, with
+its answer still 0, and ``frames``, ``ahb`` and ``mbist`` fail::
+
+   BENCH FAIL cycle 1015: record bank MEN high for a host read of record 0 that reaches no macro (beyond the count)
+
+The monitor has known limits. A ring whose carrier is enabled may raise MEN in any cycle, and
+while it drains the bound rests on the estimator budgets. The bank windows are wider than the
+RTL needs, and an access of unknown bank is only counted, not placed. Memory BIST is not
+checked at all.
+
+Note that the RTL and the specification (Memory BIST) differ at a BIST start. The
+specification clears both counts and releases the readable bank, so the bank being written
+stays the same. The RTL (``bank_clear`` in ``rec_out``) makes bank 0 the write bank with the
+current frame number and releases bank 1, and it also reopens a closed write bank, on which
+the specification is silent. No bench run starts BIST with bank 1 as the write bank, so no run
+fails. A scratch copy of the ``mbist`` run with a force swap before its second BIST run fails::
+
+   BENCH FAIL cycle 23021: BANK0_STAT 80000000, the bench has bank 1 as the write bank
+
+
+Memory BIST faults
+------------------
+
+The kit's model has no faults, so a clean BIST run cannot show that ``mbist_fail`` works. With
+``+stuck_bit``, which the ``mbist`` run carries, the run ends with two more accepted BIST
+runs. In the first, bit 17 of word 301 of ring 5 is stuck at 1, and in the second, bit 42 of
+word 166 of record bank 1 is stuck at 0. Each must end with ``mbist_fail`` high, and its start
+must clear the flag of the run before. The bench plants each cell through ``macro_probe``
+and clears it after the run, so the models behave as the kit's everywhere else. A read of the
+stuck word returns the stuck value in that bit. A write-through read returns the written word,
+as the kit's core gives it, because the write drivers set the bit lines. The two faults run
+apart, so that a BIST that misses one kind of macro still fails the run.
+
+
 Stimulus
 --------
 
@@ -356,6 +471,8 @@ stimulus.
    * - ``mbist``
      - bench
      - Memory BIST on all ten macros, and a start requested under traffic, which is refused.
+       With ``+stuck_bit``, a run over a stuck cell in a ring and one in a bank, which must
+       both raise ``mbist_fail`` (see Memory BIST faults).
 
 The last four runs set their own length. Only ``corners`` has late records, and each of them
 is late whatever the estimator's timing. No run has a queue drop, which depends on the

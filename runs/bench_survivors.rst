@@ -26,7 +26,30 @@ and each got a new check:
 
      BENCH FAIL cycle 9010: host read 1 of 038 at vector cycle 8980 gave 00000005, expected 00000001 under mask 0000ffff
 
-The other seven change nothing at the ports in any use that the specification allows, or
+Two more needed a faulty macro, which the bench had no way to plant while the macros used the
+kit's model. The macros now use the bench's own models around the kit's cores, and the
+``mbist`` run's ``+stuck_bit`` option plants a stuck cell in ring 5 and then in record bank 1,
+each for a BIST run of its own that must raise ``mbist_fail`` (verification chapter, Memory
+BIST faults). Both are caught by ``test=mbist,stuck_bit``:
+
+* Survivor 12 (``mbist``, ``op_write`` stuck at 1 in ``!op_write``, which holds ``bist_ren``
+  low) stops every March read, so neither stuck cell is found::
+
+     BENCH FAIL cycle 29681: mbist_fail 0 after a run over a stuck cell
+     BENCH FAIL cycle 36417: mbist_fail 0 after a run over a stuck cell
+
+* Survivor 29 (``u_rec_mem1``, ``A_BIST_WEN`` stuck at 1) turns every read of bank 1 into a
+  write with write-through, which returns the written word and never the stuck cell. The ring
+  run still passes, and the bank run fails::
+
+     BENCH FAIL cycle 36417: mbist_fail 0 after a run over a stuck cell
+
+Note that 29 is caught only because the stuck cell is in bank 1, the bank that the mutant
+touches, and because the bench's model returns the written word on a write-through read, as
+the kit's core does. A model that showed the stuck bit on a write-through read too would let
+the mutant pass.
+
+The other five change nothing at the ports in any use that the specification allows, or
 need a state that no short run reaches. The scratch runs named below gave identical port
 traces (every output, every cycle) with and without the mutant.
 
@@ -46,12 +69,6 @@ traces (every output, every cycle) with and without the mutant.
        4,095 instead of its arrival time, and the replay and the lag walker give it the same
        time either way. Scratch runs with 4,095-cycle gaps on all eight carriers hit this
        case 16 times with identical ports.
-   * - 12
-     - ``mbist``, ``bist_ren`` held low
-     - The March reads stop, so ``mbist_fail`` could never rise. With a fault-free macro
-       every read returns the expected value, so the fail flag stays low in both versions.
-       Showing it needs a faulty macro, which the kit's model is not, and the bench may not
-       reach into the design to plant one. The ``mbist`` run gave identical ports.
    * - 17
      - ``est_fft``, second result slot not written when a result and a take meet with two
        results waiting
@@ -59,12 +76,6 @@ traces (every output, every cycle) with and without the mutant.
        lanes) is faster than stage 1 (about 85). A backlog of two needs stage 3 starved on
        port B by the replay of a dense cluster of its carrier, and then an exact-cycle meeting
        of a peak and a take. The ``bursts`` run gave identical ports.
-   * - 29
-     - ``u_rec_mem1``, ``A_BIST_WEN`` stuck at 1
-     - The banks see ``BIST_MEN`` only in March elements 0 to 5, and in each read cycle
-       ``BIST_DIN`` already carries the value that the read expects. Each read therefore
-       becomes a write of that value with write-through, which leaves a fault-free macro
-       unchanged and returns the same word. The ``mbist`` run gave identical ports.
    * - 93
      - ``est_fetch``, ``pending`` never reset
      - A flag left high by ``rst_n`` makes stage 1 push one flush frame as soon as
@@ -90,38 +101,50 @@ cycle of the previous frame's tag push, when ``held`` does not count that frame 
 third result could find both result slots full. It needs the same starved stage 3, which
 no run produces.
 
-Figures of the function checks, before from signoff_2 and after from ``signoff run
-signoff/sukkur_bde.toml --only bench,coverage,mutants -j 4`` on this branch, which passed all
-three checks. Survivors 95 and 99 are now caught, by ``corners`` and ``low_rate``, and the
-other seven survive as listed above:
+Figures of the function checks, before from signoff_2, then after the checks for 95 and 99
+from ``signoff run signoff/sukkur_bde.toml --only bench,coverage,mutants -j 4``, and last
+with the stuck cells from ``signoff run signoff/sukkur_bde.toml --only
+design,bench,coverage,mutants -j 3``. Each run passed all its checks. Survivors 95 and 99 are
+caught by ``corners`` and ``low_rate``, 12 and 29 by ``mbist``, and the other five survive as
+listed above:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - before
-     - after
+     - 95 and 99
+     - stuck cells
    * - mutants caught, all modules
      - 26 of 30
      - 26 of 30 (2 proved equivalent, 1 set aside)
+     - 28 of 30 (2 proved equivalent)
    * - mutants caught, control logic
      - 15 of 20
      - 17 of 20 (1 proved equivalent, 1 set aside)
+     - 17 of 20 (1 proved equivalent, 1 set aside)
    * - bench runs
+     - 16 of 16
      - 16 of 16
      - 16 of 16
    * - coverage
      - 98.78% lines, 97.23% branches
      - 98.78% lines, 97.23% branches
+     - 98.79% lines, 97.25% branches
    * - simulated length of the twelve runs
      - unchanged
      - unchanged
+     - ``mbist`` 13,475 cycles longer (36,588)
    * - CPU time of the twelve runs
      - 9.6 s
      - 8.4 s
+     - 8.5 s
 
-The CPU times were taken on a shared, loaded machine, and their difference is noise. The
+The CPU times were taken on a shared, loaded machine, and their differences are noise. The
 new reads fall inside the existing ``corners`` run, and the order check costs one pass over
-pairs of records at the end of each vector run.
+pairs of records at the end of each vector run. The two BIST runs over stuck cells add about
+6,700 cycles each to ``mbist``.
 
-Not run: gatesim, which repeats the bench on the netlists, and the rest of sign-off.
+The checks for 95 and 99 were not run through gatesim. With the stuck cells, gatesim passed
+24 of 24 items on the netlists of eco_5 (every run on both netlists, from three random starts
+and from all ones). The rest of sign-off was not run.

@@ -149,8 +149,8 @@ Open, each with its figure in `signoff/pending`:
 - 64,876 logic cells against about 32,000 planned (the locked limit lets the size check pass;
   the project's own row `cells` says that the limit misstates the requirements).
 - The rtl check rested 283 of its compare points on random cycles on 5912d63 (precheck_3).
-  Mutants leave 4 of 30 (all) and 3 of 20 (control) survivors with the current bench, and
-  [bench_survivors](runs/bench_survivors.rst) says why each of the seven changes nothing at
+  Mutants leave 2 of 30 (all) and 3 of 20 (control) survivors with the current bench, and
+  [bench_survivors](runs/bench_survivors.rst) says why each of the five changes nothing at
   the ports or needs a state that no short run reaches.
 - Design-review rows that rest on `slack` are not covered while `slack` fails.
 
