@@ -138,13 +138,15 @@ listed above:
    * - CPU time of the twelve runs
      - 9.6 s
      - 8.4 s
-     - 8.5 s
+     - 8.0 s
 
 The CPU times were taken on a shared, loaded machine, and their differences are noise. The
 new reads fall inside the existing ``corners`` run, and the order check costs one pass over
 pairs of records at the end of each vector run. The two BIST runs over stuck cells add about
 6,700 cycles each to ``mbist``.
 
-The checks for 95 and 99 were not run through gatesim. With the stuck cells, gatesim passed
-24 of 24 items on the netlists of eco_5 (every run on both netlists, from three random starts
-and from all ones). The rest of sign-off was not run.
+The checks for 95 and 99 were not run through gatesim. With the stuck cells, ``signoff run
+signoff/sukkur_bde.toml --only gatesim -j 3`` passed 24 of 24 items on the synthesized netlist
+and the final database of eco_5 (every run on both netlists, from three random starts and from
+all ones), and ``--only faults`` and ``--only macros`` passed too. The rest of sign-off was not
+run.
