@@ -65,6 +65,7 @@
   "bench": {
     "top": "sukkur_bde_tb",
     "files": [
+      "tb/macro_probe.sv",
       "tb/sukkur_bde_tb.sv"
     ],
     "inc": [],
@@ -82,7 +83,7 @@
       "+test=enable",
       "+test=frames",
       "+test=ahb",
-      "+test=mbist",
+      "+test=mbist +stuck_bit",
       "+test=bursts",
       "+test=corners"
     ]

@@ -21,12 +21,15 @@ sdc = ["flow/sdc/shift.sdc"]
 name = "mbist"
 sdc = ["flow/sdc/mbist.sdc"]
 
-# Memories
+# Memories, simulated by the bench's models around the kit's behavioural cores, which show the
+# enables to the testbench and take the stuck cells that it plants
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"
 
 # Supply taps on the TopMetal2 edge straps, written by scripts/taps.tcl from the power grid
 [power]
@@ -152,3 +155,12 @@ reason = "the slave serves every transfer as a single beat, checks no protection
 what = "constant_output"
 names = ["east_rec_data[10]", "east_rec_data[9]", "east_rec_data[8]", "east_rec_data[7]"]
 reason = "the record's 11-bit score field carries a unique-word score of 0 to 96, so its top four bits are always zero"
+
+# Deliberate faults that the bench must catch
+[[fault]]
+patch = "tests/faults/ring_men_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_read_beyond_count.patch"
+fails = "bench"
