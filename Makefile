@@ -26,6 +26,8 @@ key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 TOOLS := $(shell ($(YOSYS) -V; $(OPENROAD) -version; echo $(FLOW_HOME) $(PDK_ROOT)) 2>&1 | sha256sum | cut -c1-16)
 # The ECO reads the sign-off command's own extraction, so its version keys that stage
 SIGNOFF_VERSION := $(shell signoff --version 2>&1 | sha256sum | cut -c1-16)
+# The extraction reads the design description without its bench, so only that part keys it
+DESIGN_WITHOUT_BENCH := $(shell python3 -c 'import json; d = json.load(open("design.json")); d["bench"] = None; print(json.dumps(d, sort_keys=True))' | sha256sum | cut -c1-16)
 COMMON := $(DESIGN_SETUP) $(FLOW_DIR)/lib/kit.tcl
 OPENROAD_COMMON := $(COMMON) $(sort $(wildcard $(FLOW_DIR)/lib/*.tcl)) $(wildcard $(FLOW_DIR)/sdc/*.sdc) $(SDC_FILE)
 
@@ -38,11 +40,11 @@ IMAGE_KEY := $(call key,$(PLACE_KEY),$(FLOW_DIR)/scripts/image.py)
 CTS_KEY := $(call key,$(PLACE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/slack.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl)
 GRT_KEY := $(call key,$(CTS_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/grt.tcl $(FLOW_DIR)/scripts/slack.tcl)
 ROUTE_KEY := $(call key,$(GRT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/route.tcl)
-EXTRACT_KEY := $(call key,$(ROUTE_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
+EXTRACT_KEY := $(call key,$(ROUTE_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.limits.toml)
 ECO_KEY := $(call key,$(EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
-EXTRACT2_KEY := $(call key,$(ECO_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
+EXTRACT2_KEY := $(call key,$(ECO_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.limits.toml)
 ECO2_KEY := $(call key,$(EXTRACT2_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
-HOLD_EXTRACT_KEY := $(call key,$(ECO2_KEY) $(SIGNOFF_VERSION),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.toml signoff/sukkur_bde.limits.toml design.json)
+HOLD_EXTRACT_KEY := $(call key,$(ECO2_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.limits.toml)
 HOLD_KEY := $(call key,$(HOLD_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/slack.tcl)
 FINAL_KEY := $(call key,$(HOLD_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
