@@ -50,7 +50,8 @@ all.
        ring, registers MEN low and only then gates. The enable clears the carrier's state
        and anchors its first sample. The east registers are zeroed before their gate closes.
      - ``enable`` (mid-burst, mid-delay, all carriers off), with the wrappers' MEN
-       assertions and the exact east stream
+       assertions, the testbench's memory-enable monitor on the macro pins (RTL and both
+       netlists) and the exact east stream
    * - R4
      - serious
      - ``mbist_start`` rises under full traffic. Accesses fall beside the BIST_EN change,

@@ -948,4 +948,7 @@ sequence state, ``now``, the synchronizers and a few handshake flops stay ungate
 
 In functional mode the capture macros of disabled carriers keep MEN low on both ports, and
 the record macros raise MEN only in the cycle of an access. Assertions in the wrappers check
-both rules in all simulations, and each macro also sits behind its clock gate.
+both rules in RTL simulation. The testbench also watches the ten macros' MEN pins through its
+own models of the two SRAMs, against its own record of the carrier enables and of the record
+stores and host reads, in every run, so the rules are checked on both netlists too (see the
+verification chapter). Each macro also sits behind its clock gate.
