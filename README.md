@@ -88,8 +88,8 @@ Unless a row says otherwise, the figures come from the sign-off run signoff_4 on
 commit 26bc9c3 with the flow of commit 5b327de (ECO of ed219c3), and the own checks from
 `make own-checks` on the same final database. Rows marked eco_5 and hold_1 are from `signoff
 run --only` on those databases (RTL 26bc9c3). The function rows are from `signoff run --only
-lock,design,bench,coverage,mutants,faults` on commit CHECK_COMMIT (run check_1), whose RTL is
-562c8f4.
+lock,design,bench,coverage,mutants,faults` on commit 28b1bbb in a checkout of its own, whose RTL is
+562c8f4 (faults 2 of 2).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -110,12 +110,12 @@ lock,design,bench,coverage,mutants,faults` on commit CHECK_COMMIT (run check_1),
 | idle power | at most 15% of full load | 5.3% (3.192 of 60.028 mW) on the final netlist with the flow's extraction, each run averaged over its window; 5.4% on the detailed route with sign-off's slow extraction ([power_route_1](runs/power_route_1.rst)) | own check |
 | two carriers | at most 40% of full load | 36.8% (22.103 of 60.028 mW) on the final netlist; 36.9% on the detailed route | same |
 | clock gating | at least 90% of flops | 98.3% | same |
-| memory enables | disabled carriers' rings and idle record banks never enabled in functional mode | the testbench's monitor on the ten macros' MEN pins passes in every run on RTL (check_1) and on both netlists of eco_5; its two faults are caught | bench, `gatesim`, `faults` |
+| memory enables | disabled carriers' rings and idle record banks never enabled in functional mode | the testbench's monitor on the ten macros' MEN pins passes in every run on RTL (commit 28b1bbb) and on both netlists of eco_5; its two faults are caught | bench, `gatesim`, `faults` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided on 26bc9c3, 7 of 7 items on the floorplan netlist of 562c8f4 ([rtl_fp](runs/rtl_fp.rst)) | `equiv`, `rtl` |
 | DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes), both on eco_4's GDS without fill; the kit's density rules pass on eco_5's filled GDS | `drc`, `lvs`, own density check |
-| bench coverage | 90% of lines and branches | CHECK_COVERAGE (check_1) | `coverage` |
-| mutants | 85% of all, 70% of control | CHECK_MUTANTS (check_1); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
+| bench coverage | 90% of lines and branches | 98.79% of lines, 97.42% of branches (commit 28b1bbb) | `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 (93%) of all, 17 of 20 (85%) of control caught (commit 28b1bbb); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
 
 ## Closed and open
 
