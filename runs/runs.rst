@@ -291,6 +291,18 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 0
      - 93,562
      - 1.817
+   * - `route_4`_ (flow of 897c52f)
+     - 562c8f4
+     - detailed route
+     - 4
+     - +0.009 (global route)
+     - 0
+     - +6.489
+     - +0.039 slow, +0.023 fast (global route)
+     - 0
+     - 0
+     - 92,584
+     - 1.800
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
@@ -313,6 +325,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _signoff_4: signoff_4.rst
 .. _eco_5: eco_5.rst
 .. _hold_1: hold_1.rst
+.. _route_4: route_4.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
@@ -325,3 +338,6 @@ netlist of 26bc9c3: `power_route_1 <power_route_1.rst>`_. The hand-off power and
 `density_1 <density_1.rst>`_, and on the same GDS after metal fill: `fill_1 <fill_1.rst>`_.
 The RTL change that writes the register bits synthesis removed as constants, with the rtl
 check on its floorplan netlist: `rtl_fp <rtl_fp.rst>`_.
+The hand-off views, their check and the integration figures on eco_5: `views_1 <views_1.rst>`_.
+The supply taps that a chip strap can reach, through the power-grid stage and placement:
+`taps_1 <taps_1.rst>`_.
