@@ -57,5 +57,15 @@ stamp through the new link into the other folder. They were moved back by hand (
 same stamp key) before ``make final`` went on in a checkout pinned at commit 897c52f. A build
 link must not change while a make in that checkout runs.
 
+The sign-off command's extraction of the routed database (8_extract) took 421 s. The first
+ECO round read from it, before any repair (``reports/eco_slack_before.txt``)::
+
+   clock    corner check     wns_ns       tns_ns    failing
+   clk      slow   setup     -0.614       -8.829         44
+   clk      slow   hold      -0.177       -0.916         16
+   clk      typical hold      -0.074       -0.150          7
+   clk      fast   hold      -0.047       -0.569         32
+
+against setup -2.129 ns on 60 endpoints and hold -0.404 ns on 71 at the same point of route_3.
 The ECO rounds, the hold stage, the final stage, the GDS and fill had not finished when this
 record was written.
