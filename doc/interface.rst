@@ -468,8 +468,38 @@ flight. The host disables the carriers and waits until ``STATUS`` bits [16:0] re
 the tester raises ``mbist_start``. A refused request sets ``MBIST_REFUSED`` and leaves
 ``mbist_done`` unchanged. After an accepted start, ``mbist_done`` falls, and it rises again
 when the run ends, with ``mbist_fail`` valid. Both hold until the next accepted start. The
-run takes all macros and clears both bank counts, so the records of the last frames are
-gone after it.
+run takes all macros, so the records of the last frames are gone after it.
+
+An accepted start puts the record banks in their reset state, except for bank 0's frame
+number, whatever state they were in. Bank 0 becomes the write bank and is open, so the
+records that follow the run are stored in it even if the write bank was closed before.
+``FRAME_DROP``, the frame counter and the slot ticks counted towards the next boundary keep
+their values.
+
+.. list-table:: Bank status after an accepted start
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Field
+     - ``BANK0_STAT``
+     - ``BANK1_STAT``
+   * - [31] write bank
+     - 1
+     - 0
+   * - [30] released
+     - 0
+     - 1
+   * - [23:16] frame number
+     - The current frame number
+     - 0
+   * - [8:0] record count
+     - 0
+     - 0
+
+The status reads this way until the first boundary or ``BANK_CMD`` write after the start,
+both of which act as usual during the run. Because bank 1 is released, the first boundary
+swaps to it. A host that reads both status words after ``mbist_done`` rises therefore sees
+the state above only if no boundary has passed since the start.
 
 In scan shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 20 MHz. Chains
 0 to 6 shift on ``clk`` and chain 7 on ``hclk``. The chain order and lengths are set when the
@@ -532,6 +562,18 @@ Where requests meet
      - Stored at once. The enable starts when the run has ended.
    * - A record-window access during a BIST run
      - ERROR. Bank status reads and ``BANK_CMD`` writes are served as usual.
+   * - A frame boundary close to an accepted BIST start
+     - The order is free, and both counts are 0 after either. A boundary that acts first
+       is undone by the start apart from the frame count, so bank 0 is the write bank with
+       the new frame's number. In the same cycle the frame is counted and nothing swaps, so
+       bank 0 is the write bank with the number of the frame that ended. A boundary that
+       acts after the start swaps to bank 1, which takes the new frame's number, and bank 0
+       is readable and not released.
+   * - A ``BANK_CMD`` write close to an accepted BIST start
+     - The order is free. A write that acts first or in the same cycle is undone by the
+       start. One that acts after it finds bank 0 written and bank 1 released, so only its
+       force swap bit changes anything, and bank 1 then becomes the write bank with the
+       current frame number.
    * - Two detections on one carrier in one slot
      - Each burst gets its own request and record.
    * - A request for a carrier whose queue entry is still full

@@ -497,12 +497,25 @@ flight. Otherwise it refuses the request, sets ``MBIST_REFUSED`` in ``STATUS`` a
 ``mbist_done`` as it is, and a new rising edge is needed. A rising edge during a run is
 ignored.
 
-When it accepts, ``clk_ctl`` clears ``mbist_done`` and ``mbist_fail``, sets both bank counts
-to 0, marks the readable bank released, and forces all clock gates open. Until the run ends,
-record-window accesses get ERROR and carrier enables wait. Bank commands act on the bank
-flags as usual, since no record moves. ``mbist`` raises BIST_EN on each macro with MEN and
-BIST_MEN low in the cycle before and the cycle after the change, as the SRAM datasheet
-requires. The BIST clock pins are on the same net as the functional clock pins, so a change
+When it accepts, ``clk_ctl`` clears ``mbist_done`` and ``mbist_fail``, resets the bank state
+and forces all clock gates open. The bank state becomes that after ``rst_n``, except that
+bank 0 takes the current frame number. Bank 0 is the write bank with a count of 0 and its
+released flag clear, and it is open even if the write bank was closed before. Bank 1 is the
+readable bank, released, with a count of 0 and frame number 0. The frame counter and the
+count of slot ticks since the last boundary are not changed, so the next boundary falls where
+it would have fallen without the run. For example, a start while bank 1 is written and closed
+in frame 2 gives ``BANK0_STAT`` 0x8002_0000 and ``BANK1_STAT`` 0x4000_0000. We reset the roles
+rather than keep them because the test overwrites both banks, so neither holds records any
+more.
+
+Until the run ends, record-window accesses get ERROR and carrier enables wait. Frame
+boundaries and bank commands act on the bank state as usual, since no record moves, so the
+first boundary during the run swaps to bank 1, which the start released. A boundary or a
+``BANK_CMD`` write close to the start can act before or after it, as the interface chapter
+states.
+
+``mbist`` raises BIST_EN on each macro with MEN and BIST_MEN low in the cycle before and the
+cycle after the change, as the SRAM datasheet requires. The BIST clock pins are on the same net as the functional clock pins, so a change
 of BIST_EN makes no clock edge. The March C- test runs on all ten macros in parallel, with
 addresses above 255 skipped in the banks, and is followed by a read pass through port B of
 each ring. BIST_EN then falls with the same guard cycles.

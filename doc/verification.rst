@@ -143,10 +143,11 @@ leaves at most 1,074 cycles after the window's end (the rule above). The 16 cycl
 last two steps of the disable sequence.
 
 For the banks, the bench follows the bank state as the specification (Records, frames and
-banks) gives it: the write bank, the released flag, both counts and a closed write bank. It
-takes them from the slot ticks it drives, its own ``FRAME_CFG`` and ``BANK_CMD`` writes, memory
-BIST and ``rst_n``. Every access that the specification calls for allows its bank one cycle
-of MEN.
+banks, Memory BIST) gives it: the write bank, a closed write bank, and each bank's released
+flag, count and frame number. It takes them from the slot ticks it drives, its own
+``FRAME_CFG`` and ``BANK_CMD`` writes, memory BIST starts and ``rst_n``. A BIST start puts the
+state back to that after ``rst_n``, with bank 0 at the current frame number. Every access
+that the specification calls for allows its bank one cycle of MEN.
 
 .. list-table::
    :header-rows: 1
@@ -168,17 +169,31 @@ record must also show its MEN. The specification places the bank write after the
 exit without a cycle count, so the 8 cycles are the bench's allowance, and the RTL writes 2
 cycles after the exit. Where the bank is not known, because a frame boundary may swap the banks
 within 32 cycles of its slot tick or a ``BANK_CMD`` write is in flight, the access may use
-either bank and both counts become unknown. A later ``BANKn_STAT`` read of the readable bank
-gives its count again, and such a read must also agree with the bench on which bank is being
-written. A frame boundary within 32 cycles before or 8 cycles after a BIST start may come in
-either order with the start's release of the readable bank, so the release is then unknown,
-and a swap that depends on it leaves the roles to the next status read. A ``FRAME_CFG`` write
-that meets a slot tick, or a bank command that ``hresetn`` abandons, ends the bank tracking
-until ``rst_n``. Every access then may use either bank.
+either bank and both counts become unknown.
+
+Every ``BANKn_STAT`` read that starts more than 64 cycles after a boundary's slot tick, sees no
+slot tick and no ``BANK_CMD`` write while it runs, and does not overlap the 8 cycles after a
+BIST start is raised, must equal the bench's word in all 32 bits. The count of the write bank
+is left out when a record leaves from 8 cycles before the read, and an unknown count is
+taken from the read. Some meetings have more than one outcome in the specification
+(interface chapter, Where requests meet), and the bench then keeps every state that the
+design may be in:
+
+* A frame boundary whose slot tick falls from 32 cycles before to 8 cycles after a BIST
+  start gives three states, bank 0 written at the new or the ended frame's number, or bank
+  1 written at the new one.
+* A ``BANK_CMD`` write whose access overlaps those 8 cycles gives the states with and
+  without the command.
+
+Later boundaries and commands act on each state, and the next quiet status read keeps the
+states that agree with it and fails when none does. A record or a host read while the states
+disagree on the write bank may use either bank. A ``FRAME_CFG`` write that meets a slot tick,
+or a bank command that ``hresetn`` abandons, ends the bank tracking until ``rst_n``. Every
+access then may use either bank, and no status read is compared.
 
 Each run prints a line such as::
 
-   memory enables: ring MEN high in 290245 ring cycles, 309 records (53 dropped), 0 host record reads, 0 accesses without a known bank, 0 bank counts taken from status reads
+   memory enables: ring MEN high in 24529 ring cycles, 16 records (0 dropped), 9 host record reads, 1 accesses without a known bank, 1 boundaries at a BIST start, 18 bank status reads checked, 0 bank counts taken from them
 
 Two faults of ``signoff/sukkur_bde.toml`` show the monitor failing, and no RTL assertion sees
 either. ``tests/faults/ring_men_held.patch`` holds ring 3's B_MEN high at the pin while the
@@ -196,14 +211,31 @@ while it drains the bound rests on the estimator budgets. The bank windows are w
 RTL needs, and an access of unknown bank is only counted, not placed. Memory BIST is not
 checked at all.
 
-Note that the RTL and the specification (Memory BIST) differ at a BIST start. The
-specification clears both counts and releases the readable bank, so the bank being written
-stays the same. The RTL (``bank_clear`` in ``rec_out``) makes bank 0 the write bank with the
-current frame number and releases bank 1, and it also reopens a closed write bank, on which
-the specification is silent. No bench run starts BIST with bank 1 as the write bank, so no run
-fails. A scratch copy of the ``mbist`` run with a force swap before its second BIST run fails::
 
-   BENCH FAIL cycle 23021: BANK0_STAT 80000000, the bench has bank 1 as the write bank
+Bank state at a BIST start
+--------------------------
+
+The ``mbist`` run begins in one-slot frames with carrier 0's slot flags on the west port and
+every carrier disabled. The first boundary swaps to bank 1 and the second closes it, since
+bank 0 is never released, so the first BIST start meets bank 1 written and closed in frame
+2. Both status words are compared before the start, during the run and after it, against
+the bench's state (0x8002_0000 and 0x4000_0000 after the start). The carriers enabled during
+the run then send 16 records, which must be stored in bank 0, and ``FRAME_DROP`` must read 0
+at the end. The second start finds those records in bank 0 and must clear its count. Before
+the last start the run goes back to one-slot frames and raises ``mbist_start`` a few cycles
+ahead of carrier 0's next slot flag, so that the boundary and the start meet and the bench
+keeps all three outcomes until its status reads pick one. Every boundary during a run is
+followed as usual.
+
+A scratch copy of the bench whose start only clears both counts and releases the readable
+bank, and keeps the write bank, its frame number and its closed flag, fails the run with 29
+misses. The first is::
+
+   BENCH FAIL cycle 3533: BANK0_STAT 80020000, the bench expects 40000000
+
+and the records after the first run, which that copy counts as dropped, end with::
+
+   BENCH FAIL cycle 46599: read of 034 gave 00000000, expected 00000010 under mask 0000ffff
 
 
 Memory BIST faults
@@ -471,8 +503,10 @@ stimulus.
    * - ``mbist``
      - bench
      - Memory BIST on all ten macros, and a start requested under traffic, which is refused.
-       With ``+stuck_bit``, a run over a stuck cell in a ring and one in a bank, which must
-       both raise ``mbist_fail`` (see Memory BIST faults).
+       Starts with bank 1 written and closed, with records in bank 0, and at a frame
+       boundary (see Bank state at a BIST start). With ``+stuck_bit``, a run over a stuck
+       cell in a ring and one in a bank, which must both raise ``mbist_fail`` (see Memory
+       BIST faults).
 
 The last four runs set their own length. Only ``corners`` has late records, and each of them
 is late whatever the estimator's timing. No run has a queue drop, which depends on the
