@@ -49,9 +49,11 @@ touches, and because the bench's model returns the written word on a write-throu
 the kit's core does. A model that showed the stuck bit on a write-through read too would let
 the mutant pass.
 
-The other five change nothing at the ports in any use that the specification allows, or
-need a state that no short run reaches. The scratch runs named below gave identical port
-traces (every output, every cycle) with and without the mutant.
+The other five survive every bench run. For each, the record has to give either a directed
+run that catches it or an argument, written out in full, that it is equivalent at every port
+under every use that the specification allows. Only 102 has such an argument. For 94 we found
+a port difference that no check sees, and 0, 17 and 108 rest on arguments that are not
+complete. The table gives the state of each, and the paragraphs after it the reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -59,54 +61,101 @@ traces (every output, every cycle) with and without the mutant.
 
    * - Survivor
      - Mutant
-     - Why no test catches it
+     - State of the record
    * - 0
      - ``ring_wr``, ``stale[c]`` stuck at 0 in the anchor decision
-     - A sample is an anchor anyway after a gap of 4,096 cycles or more, and after two
-       period ticks since the last anchor, which covers a gap that wraps the 16-bit time.
-       The flag alone decides only a gap of exactly 4,095 cycles whose scan slot falls in the
-       cycle before the sample's encoding. That sample is then written with a full delta of
-       4,095 instead of its arrival time, and the replay and the lag walker give it the same
-       time either way. Scratch runs with 4,095-cycle gaps on all eight carriers hit this
-       case 16 times with identical ports.
+     - Open. The sample itself gets the same time, but the argument does not cover the
+       carrier's period count, which the mutant leaves running.
    * - 17
      - ``est_fft``, second result slot not written when a result and a take meet with two
        results waiting
-     - No run queues a second result for stage 3, because stage 3 (about 81 cycles at four
-       lanes) is faster than stage 1 (about 85). A backlog of two needs stage 3 starved on
-       port B by the replay of a dense cluster of its carrier, and then an exact-cycle meeting
-       of a peak and a take. The ``bursts`` run gave identical ports.
-   * - 93
+     - Open. Not equivalent, and no run reaches a backlog of two results.
+   * - 94
      - ``est_fetch``, ``pending`` never reset
-     - A flag left high by ``rst_n`` makes stage 1 push one flush frame as soon as
-       ``clk_est`` opens at the next enable. The flush only pushes out the frame that the FFT
-       holds, whose tag is not a burst, and no request can come before the carrier's warm-up
-       and first window, thousands of cycles later. A scratch run with ``rst_n`` falling
-       while ``pending`` was high gave identical ports.
+     - Open. Not equivalent: with ``pending`` high out of reset, the first bursts leave
+       about 60 cycles later, which no check sees.
    * - 102
      - ``u_ring7.u_reader_a``, ``left[6]`` stuck at 0 in ``left - 1``
-     - ``left`` starts at 64, the only value with bit 6 set. With the bit read as 0 the
-       count goes 127, 62, 61 and on, and still reaches 0 after exactly 64 grants. The
-       reader only uses ``left != 0``, so the reads are the same. The mutant is equivalent.
+     - Equivalent, argued in full below.
    * - 108
      - ``est_fft``, ``tag1`` written on every tag push
-     - ``tag1`` is read only at a frame end with two tags held, and the push that raises the
-       count to two writes it in both versions. The extra writes fall at pushes where
-       ``tag1`` holds no live tag, since a push at two tags without a frame end would need a
-       third frame in the FFT, and a frame always ends within the first steps of the frame
-       after next. The ``bursts`` run gave identical ports. The mutant is equivalent.
+     - Open. Equivalent if the FFT never holds three tags, which is argued but not shown.
 
-Survivor 17 points at a hazard that we did not simulate. Stage 1 can start a burst in the
-cycle of the previous frame's tag push, when ``held`` does not count that frame yet, so a
-third result could find both result slots full. It needs the same starved stage 3, which
-no run produces.
+Survivor 102 (ring reader, ``left``). ``left`` is loaded with 0 by ``rst_n`` and by
+``clear``, and with 64 by ``command``. Otherwise it only counts down on ``grant``, and the
+ring wrapper grants port A to the reader only while the reader asserts ``want``, which needs
+``left != 0``, so ``left`` never counts below 0. The only value with bit 6 set is the loaded
+64. With that bit read as 0, the first grant gives 0 - 1 = 127, whose bit 6 is read as 0
+again, so the next gives 62, and the count then runs 61, 60 and on to 0. That is 64 grants
+from 64 to 0 in both versions, and every value between is nonzero in both. ``left`` leaves
+the reader only through ``want`` (``left != 0``), so ``want``, the read addresses and the
+grants are the same in every cycle, whatever the inputs. The mutant is equivalent.
+
+Survivor 94 (stage 1, ``pending`` without reset). ``pending`` is read only by ``flush``
+(stage 1 idle, no request at the head, room in the FFT), and every frame end writes it, to
+1 after a burst and to 0 after a flush. It therefore differs from the design only between
+reset and the first frame end. The sign-off mutant runs start every flop at 1, so ``pending``
+leaves reset high, and stage 1 runs a 64-step flush frame when ``clk_est`` first opens. That
+opening comes with the first request, so the flush stands in front of the first burst. We
+reran the mutant's bench, built by the mutants check, with and without
+``+signoff_mutant=94``, and compared the printed lines. ``workload`` changes::
+
+   FIGURE burst_cycles 97            ->  95
+   FIGURE record_lead_cycles 803     ->  742
+   FIGURE record_latency_cycles 2444 ->  2500
+
+so the first round of records leaves about 60 cycles later, with a smaller lead. ``resets``
+and ``bursts`` change their counts of checked samples or of ring MEN cycles, and
+``irregular`` prints the same lines. Every run still passes, because the vectors leave the
+lead out of the record compare and the bench checks the lead only against the east stream,
+where a later record still finds its sample. The earlier statement that a scratch run gave
+identical ports did not hold for this start. Whether the specification forbids the delay is
+not settled: no record is late, but stage 1 waits for a frame that carries no burst. A check
+that would catch it needs a bound on the time from a lone request to its record's exit,
+tight enough to see 64 cycles, which the bench does not have.
+
+Survivor 0 (``ring_wr``, ``stale``). A sample is an anchor anyway after a gap of 4,096
+cycles or more, and after two period ticks since the last anchor. The flag alone decides a
+gap just under 4,096 cycles whose scan slot falls between the sample's arrival and its
+encoding. With the mutant that sample is written with a delta extension of the full gap
+instead of an anchor with its arrival time, and the replay gives it the same time either
+way. The mutant also does not clear the carrier's period count at that sample, because no
+anchor is accepted. The carrier's next refresh anchor can therefore come one period early,
+and an anchor takes an extension word where a short delta takes none. The mutant then holds
+one more extension word until the replay frees it, which could change a drop decision at a
+full ring or a full extension store. We have not shown that this never reaches a port, so
+the argument is not complete. Earlier scratch runs with 4,095-cycle gaps on all eight
+carriers hit the case 16 times with identical ports.
+
+Survivor 17 (``est_fft``, second result slot). The mutant loses a result when a peak and a
+take meet with two results waiting. A backlog of two needs stage 3 slower than stage 1 for
+two bursts in a row. Stage 3 (about 81 cycles at four lanes) is normally faster than stage 1
+(about 85), so it needs stage 3 starved on port B by the replay of a dense cluster of its
+carrier. The mutant is not equivalent, and neither a run nor an argument shows that the
+state is unreachable under the west port's rules. It also points at a hazard that we did not
+simulate: stage 1 can start a burst in the cycle of the previous frame's tag push, when
+``held`` does not count that frame yet, so a third result could find both result slots full.
+
+Survivor 108 (``est_fft``, ``tag1``). ``tag1`` is read only at a frame end with two tags
+held. Take the last tag push before such a read. No push comes between it and the read, so
+the count after the push is at least 2. A push without a frame end writes ``tag1`` in the
+design when it raises the count from 1 to 2, and a push with a frame end when the count
+stays at 2. The mutant's extra writes, the only difference, therefore reach a read only if
+the count reaches 3, that is, if the FFT ever holds three tags, and at three tags the design
+itself would load the wrong tag into ``tag0``. The argument that three tags never occur is
+that a frame always ends within the first steps of the frame after next, which rests on the
+FFT's latency and on stage 1 stepping only with its words. We have not written that step out
+from ``est_fft``, so the equivalence stands on it.
 
 Figures of the function checks, before from signoff_2, then after the checks for 95 and 99
 from ``signoff run signoff/sukkur_bde.toml --only bench,coverage,mutants -j 4``, and last
 with the stuck cells from ``signoff run signoff/sukkur_bde.toml --only
-design,bench,coverage,mutants -j 3``. Each run passed all its checks. Survivors 95 and 99 are
-caught by ``corners`` and ``low_rate``, 12 and 29 by ``mbist``, and the other five survive as
-listed above:
+design,bench,coverage,mutants -j 3``. The last column is the bench with the bank state at a
+BIST start (``signoff run signoff/sukkur_bde.toml --only design,bench,coverage,mutants,faults
+-j 2``), whose ``mbist`` run starts its first BIST with bank 1 written and closed, stores 16
+records in the reopened bank 0 and meets a frame boundary at its last start. Each run passed
+all its checks. Survivors 95 and 99 are caught by ``corners`` and ``low_rate``, 12 and 29 by
+``mbist``, and the same five survive in every column after the first:
 
 .. list-table::
    :header-rows: 1
@@ -115,15 +164,19 @@ listed above:
      - before
      - 95 and 99
      - stuck cells
+     - BIST start
    * - mutants caught, all modules
      - 26 of 30
      - 26 of 30 (2 proved equivalent, 1 set aside)
+     - 28 of 30 (2 proved equivalent)
      - 28 of 30 (2 proved equivalent)
    * - mutants caught, control logic
      - 15 of 20
      - 17 of 20 (1 proved equivalent, 1 set aside)
      - 17 of 20 (1 proved equivalent, 1 set aside)
+     - 17 of 20 (1 proved equivalent, 1 set aside)
    * - bench runs
+     - 16 of 16
      - 16 of 16
      - 16 of 16
      - 16 of 16
@@ -131,14 +184,17 @@ listed above:
      - 98.78% lines, 97.23% branches
      - 98.78% lines, 97.23% branches
      - 98.79% lines, 97.25% branches
+     - 98.79% lines, 97.42% branches
    * - simulated length of the twelve runs
      - unchanged
      - unchanged
      - ``mbist`` 13,475 cycles longer (36,588)
+     - ``mbist`` about 10,000 cycles longer (about 46,600)
    * - CPU time of the twelve runs
      - 9.6 s
      - 8.4 s
      - 8.0 s
+     - 7.5 s
 
 The CPU times were taken on a shared, loaded machine, and their differences are noise. The
 new reads fall inside the existing ``corners`` run, and the order check costs one pass over
@@ -150,3 +206,6 @@ signoff/sukkur_bde.toml --only gatesim -j 3`` passed 24 of 24 items on the synth
 and the final database of eco_5 (every run on both netlists, from three random starts and from
 all ones), and ``--only faults`` and ``--only macros`` passed too. The rest of sign-off was not
 run.
+
+The bank-state column ran in ``build/signoff/function``, with ``faults`` passing 2 of 2. It
+was not run through gatesim.
