@@ -537,8 +537,9 @@ low.
 5. ``mbist_done`` rises at the end with ``mbist_fail`` valid, and both hold until the next
    accepted start or ``rst_n``.
 
-The run clears both record banks' counts, so the records of the last frames are lost, and
-the rings are anchored again when their carriers are next enabled. The bench run ``mbist``
+An accepted start returns the record banks to their reset state, with bank 0 as the write
+bank at the current frame number, as the interface chapter gives it. The records of the last
+frames are lost, and the rings are anchored again when their carriers are next enabled. The bench run ``mbist``
 covers the protocol, including a start under traffic that is refused.
 
 

@@ -143,17 +143,15 @@ Open:
 - LVS and the kit's full DRC deck have not run on a filled layout.
 - The committed hand-off views and their `[[rebuilt]]` entries wait for the final database
   of the current flow (`make views-commit VIEWS_RUN=<run>` writes them).
-- The RTL differs from the specification at a memory BIST start: the specification only clears
-  both counts and releases the readable bank, while the RTL also makes bank 0 the write bank,
-  gives it the current frame number and reopens a closed bank. No committed run starts BIST
-  with bank 1 as the write bank, so no test fails; a trial run that did failed.
 - `make signoff` from a clean checkout takes longer than a working session: about 4.5 hours of
   flow with the hold stage and 2.9 hours of sign-off (signoff_4), with the own checks and power
   reports now beside the sign-off command. The third ECO round crashed in the global router
   twice (eco_4, eco_5) and stays out of the make stages.
-- Mutants: survivors 0 and 17 (all) and 94, 102 and 108 (control) pass every bench run, and
-  [bench_survivors](runs/bench_survivors.rst) says why each changes nothing at the ports or
-  needs a state that no short run reaches. The timing models of the views do not hold the 8 ns
+- Mutants: survivors 0 and 17 (all) and 94, 102 and 108 (control) pass every bench run.
+  [bench_survivors](runs/bench_survivors.rst) argues 102 equivalent in full. Survivor 94 moves
+  the first records about 60 cycles later when its flag leaves reset high, which no check
+  sees, 17 is not equivalent and no run reaches it, and the arguments for 0 and 108 are not
+  complete. The timing models of the views do not hold the 8 ns
   bound of the asynchronous inputs, and the SDC files read the sign-off command's `sdc.tcl`
   (integration notes).
 - Design-review rows that rest on `slack` are covered only by hold_1's partial run, not by a
