@@ -153,10 +153,13 @@ apart). The filled layout also has fill on all seven metals across the die outsi
 up to 0.42 um from the die edge on Metal1 to Metal5 and up to 3 um on TopMetal1 and
 TopMetal2.
 
-The abstract therefore obstructs every metal, Metal1 to TopMetal2, with one rectangle from
+The abstract of eco_5 obstructs every metal, Metal1 to TopMetal2, with one rectangle from
 (0, 0) to (3,311.28, 1,648.71) um. The top 6.9 um of the outline carries no obstruction
-because the database has no shape there, but the layout's fill reaches into it, so the chip
-should keep its wires out of the whole outline on every metal.
+because that database has no shape there, but the layout's fill reaches into it, so the chip
+should keep its wires out of the whole outline on every metal. With the tap pins of taps_1,
+which reach the north edge, the obstruction covers the whole outline (0, 0) to
+(3,311.28, 1,655.64) um on every layer, the pins included (seen on an abstract of the placed
+database only).
 
 The metal fill of eco_5 (``logs/fill.log`` of the flow's fill stage) covers these shares of
 the die:
@@ -200,8 +203,11 @@ width and each VSS tap 40 um west of a VDD tap. On each edge the outer strap has
 at each of the inner rail's taps, and the inner rail's pin passes through it with 5 um to
 either side. The chip's straps must therefore arrive at right angles to the edge, one rail's
 15 um strap at each tap, with at least 25 um between the two rails' straps (40 um between
-centres). The view check holds each of the sign-off command's power sources to a pin of its
-rail that reaches the die edge.
+centres). Because the abstract's TopMetal2 obstruction covers the pins, each chip strap must
+be 15 um wide, centred on its tap's x, and end exactly on the die edge, where it abuts the
+pin. A strap that stops short leaves a gap, and one that overlaps the pin runs into the
+block's obstruction. The view check holds each of the sign-off command's power sources to a
+pin of its rail that reaches the die edge.
 
 The currents below come from the static analysis at full load on eco_5 (``power/taps.txt``),
 as the grid current that leaves each tap. eco_5 still had the taps of the RTL freeze, squares

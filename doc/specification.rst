@@ -611,8 +611,9 @@ Floorplan
 
 The die is twice as wide as it is tall, and the core sits 10 um inside it. The core area
 comes from 53% utilization of the first synthesis, counted as sign-off counts it (cells, taps
-and macros over the core). The final outline and the supply tap coordinates are set at RTL
-freeze and then join the locked limits. The figures below bracket the core as it was planned
+and macros over the core). The final outline is set at RTL freeze and then joins the locked
+limits as a goal. The supply taps are set by the power-grid stage, and sign-off reads them
+from the configuration. The figures below bracket the core as it was planned
 before the first synthesis, from the 32,000 instances first estimated. The first synthesis
 measured about 65,000 logic cells at four unique-word lanes (run record "First synthesis and
 the unique-word lane count": 65,157 at commit b49c4c2), and that is the planned size from
@@ -713,9 +714,10 @@ longer reaches the SRAM. The change to 26bc9c3 answers the power check on the ro
 only for the estimator's work and the west port registers load I and Q only for carriers that
 are on (see Clocking and Power). Synthesis of the frozen RTL (``make synth``) gives these
 figures, and the core was sized from them at 53% utilization, twice as wide as it is tall.
-The die, core and taps are the same as at 5912d63. From then on the die and core are fixed
-numbers in the block's setup, so a later RTL change leaves the macros, pins and taps where
-they are. The floorplan stage reports the starting utilization of each synthesis and stops
+The die and core are the same as at 5912d63. From then on they are fixed numbers in the
+block's setup, so a later RTL change leaves the macros and pins where they are. The VDD taps
+are those of the freeze, and the VSS taps moved 40 um west after it, so that a chip strap
+can reach every tap (below). The floorplan stage reports the starting utilization of each synthesis and stops
 when the cells need more than the placement density outside the macros.
 
 .. list-table::
@@ -782,16 +784,21 @@ x and were squares on the straps, which no chip strap could reach (integration n
 Power grid
 ~~~~~~~~~~
 
-The grid uses Metal1 rails along the rows, Metal5 straps over the rows and across the macros
-(crossing the macros' Metal4 supply pins), TopMetal1 straps running north to south, and
+The grid uses Metal1 rails along the rows, Metal5 straps across the macros only (crossing
+the macros' Metal4 supply pins), TopMetal1 straps running north to south, and
 TopMetal2 straps along the north and south edges. Supply enters from the chip's straps at
 six TopMetal2 taps per rail, three on the north edge and three on the south (see RTL freeze
 for their places). The SRAMs' VDDARRAY joins VDD.
 
 Static drop must stay within 2% of the supply at 1.25 times full-load power. Drop scales with
 current, so the block's limit is 1.6% per rail at full load, measured from the taps with
-all eight carriers bursting in every slot. The chip's straps up to the taps are outside
-this budget.
+all eight carriers bursting in every slot. Sign-off measures from points on the edge straps,
+so the tap pins between those points and the die edge are not in the figure. Estimated from
+their length, TopMetal2's sheet resistance and eco_5's tap currents, they add at most 0.070%
+at 1.25 times full load on the north VSS pins (37 um of 15 um metal at 16.9 mA of full load),
+0.042% on the south VDD pins and 0.031% on the north VDD pins. The chip's straps up to the die edge are
+outside the block's figure, and the chip takes what the block leaves of the 2%. The
+integration notes give the block's measured share.
 
 
 Clocking
