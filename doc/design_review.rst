@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone, and the
 specification carries every fix below. R1 to R13 are the findings of that review and S1 to S6
 are cases from a second review of the plan. T1 to T4 come from a review of the change at
-26bc9c3, which gates the estimator by its work and the west port registers by carrier. Bench
+26bc9c3, which gates the estimator by its work and the west port registers by carrier. U1 to
+U5 come from a review of the supply-tap change of taps_1. Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
 run named below passes on the RTL of this commit. The sign-off checks that need a routed layout
 ran in the full runs signoff_1 (RTL of commit ce737c3), signoff_2 and signoff_3 (5912d63) and
@@ -246,4 +247,40 @@ design has no run at all.
      - The lead paragraph allowed an occupancy of up to 112 cycles at 2.8 Msym/s. With 112 the
        last of eight records leaves at age 3,776.3, past the 3,776-cycle deadline.
      - Corrected to 111 cycles, the largest whole number that meets it.
+     - Covered by design
+   * - U1
+     - minor
+     - Sign-off measures the drop from points on the edge straps, so the tap pins between
+       those points and the die edge are in no one's budget. On the north VSS pins that is
+       37 um of 15 um TopMetal2, 0.070% at 1.25 times full load.
+     - The pins' drop is estimated in the specification (Power grid) and left to the chip's
+       share of the 2%, which the integration notes give with the block's measured figure.
+     - Covered by design; the static drop of a routed database with these taps has not run
+   * - U2
+     - minor
+     - The abstract obstructs TopMetal2 over the whole outline, pins included, so a chip strap
+       that overlaps a pin runs into the obstruction and one that stops 1 um short is cut off.
+     - The integration notes say that each chip strap is 15 um wide, centred on its tap and
+       ends exactly on the die edge.
+     - Covered by design (an abutting strap passed the power-grid check in a trial top)
+   * - U3
+     - minor
+     - The specification said the taps join the locked limits at freeze and are those of
+       5912d63, while the tap change moves the VSS taps 40 um after the freeze.
+     - Reworded: the power-grid stage sets the taps, and sign-off reads them from the
+       configuration.
+     - The view check's supply items on the sign-off command's power sources
+   * - U4
+     - minor
+     - The limit of 1.6% at full load is the whole 2% at 1.25 times full load, which leaves the
+       chip's straps nothing.
+     - The sign-off command refuses a tighter ir_drop_pct in the project's configuration
+       beside the locked one, so the split is written down instead: the chip takes what the
+       block leaves, 62% at eco_5's 0.755% (hand-off power reports).
+     - ``make views`` power reports, which give the block's share of the budget
+   * - U5
+     - minor
+     - The specification said Metal5 straps run over the rows, while the grid has Metal5 only
+       across the macros.
+     - Corrected.
      - Covered by design
