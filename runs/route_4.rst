@@ -67,5 +67,11 @@ ECO round read from it, before any repair (``reports/eco_slack_before.txt``)::
    clk      fast   hold      -0.047       -0.569         32
 
 against setup -2.129 ns on 60 endpoints and hold -0.404 ns on 71 at the same point of route_3.
-The ECO rounds, the hold stage, the final stage, the GDS and fill had not finished when this
-record was written.
+The first round then buffered 100 design-rule misses (SRAM outputs among them), repaired
+setup to +0.053 ns on its own estimates (27 cells resized, 9 buffers) and hold with 30 delay
+cells, and changed 305 cells, whose 550 nets it routed again. The run was stopped in that
+round's detailed routing, at 02:07, to give the machine to the flow run of commit 2bab539,
+which has the same RTL and flow with the taps of taps_1 and had reached the same point of
+detailed routing with the same violation counts (30,150, 9,718, 8,961, 192, 1 and 0), so its
+ECO starts from the same figures. This run's stages up to the detailed route stay in its
+build folder.

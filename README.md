@@ -31,10 +31,12 @@ answered by a change that a run of its own measured:
   ([rtl_fp](runs/rtl_fp.rst)).
 
 A flow run with all of these from synthesis (commit 2bab539, with the supply taps of
-[taps_1](runs/taps_1.rst)) was in global routing when these files landed, and a run of the
-flow of commit 897c52f, with the freeze's taps, was in its first ECO round
-([route_4](runs/route_4.rst): setup +0.009 ns and hold met at global route, no overflow, no
-routing violation); their records come next. No full sign-off run has judged the current RTL and flow. Since signoff_4 the project
+[taps_1](runs/taps_1.rst)) was past detailed routing when these files landed. A run of the
+flow of commit 897c52f, with the freeze's taps and otherwise the same, reached the first ECO
+round before it was stopped to give that run the machine ([route_4](runs/route_4.rst):
+setup +0.009 ns and hold met at global route, no overflow, no routing violation, and the
+first round's repair starting from setup -0.614 ns and hold -0.177 ns at sign-off's
+extraction). No full sign-off run has judged the current RTL and flow. Since signoff_4 the project
 also gained the memory-enable monitor on the macro pins, stuck-cell BIST runs, the hand-off
 view check and the [integration notes](doc/integration.rst) ([views_1](runs/views_1.rst)).
 
