@@ -38,6 +38,17 @@ less the 360-cycle latency budget. A record that leaves before the record of an 
 that was waiting by then fails the run. Each vector run prints the number of pairs of records
 of different carriers that this rule bounds.
 
+The same budgets bound the first record after an empty spell. When a window ends after every
+earlier burst's record has left, stage 1 is idle and the FFT holds no unfinished burst,
+because a burst's result leaves the FFT only behind the next frame. The first burst offered
+is then taken without a flush frame (estimator chapter, Stage 1), so some record must leave
+within 392 cycles of that window's end (32 to stage 1 and the 360-cycle latency budget). Each
+vector run prints how many window ends it checks this way and the longest time it found,
+357 cycles in ``bursts``. A stage 1 that leaves reset with a flush pending fails
+``workload`` with::
+
+   BENCH FAIL cycle 21605: carrier 6 window ended at 4160 with the estimator empty, and the next record left 406 cycles later, over 392
+
 Some outcomes depend on cycle timing inside the block that the model does not follow. The
 generator builds every run so that the outcome does not depend on it, and stops with an
 error when a run breaks one of these rules:

@@ -49,11 +49,11 @@ touches, and because the bench's model returns the written word on a write-throu
 the kit's core does. A model that showed the stuck bit on a write-through read too would let
 the mutant pass.
 
-The other five survive every bench run. For each, the record has to give either a directed
-run that catches it or an argument, written out in full, that it is equivalent at every port
-under every use that the specification allows. Only 102 has such an argument. For 94 we found
-a port difference that no check sees, and 0, 17 and 108 rest on arguments that are not
-complete. The table gives the state of each, and the paragraphs after it the reasoning.
+Five more survived every bench run. For each, the record has to give either a directed run
+that catches it or an argument, written out in full, that it is equivalent at every port
+under every use that the specification allows. 94 is now caught by a bound on the first
+record after an empty spell, and 102 and 108 are argued equivalent in full. 0 and 17 are
+still open. The table gives the state of each, and the paragraphs after it the reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -65,21 +65,23 @@ complete. The table gives the state of each, and the paragraphs after it the rea
    * - 0
      - ``ring_wr``, ``stale[c]`` stuck at 0 in the anchor decision
      - Open. The sample itself gets the same time, but the argument does not cover the
-       carrier's period count, which the mutant leaves running.
+       carrier's period count, which the mutant leaves running. No directed case was
+       written.
    * - 17
      - ``est_fft``, second result slot not written when a result and a take meet with two
        results waiting
-     - Open. Not equivalent, and no run reaches a backlog of two results.
+     - Open. Not equivalent, and no run reaches a backlog of two results. The state it
+       needs is written out below, and no run was extended for it.
    * - 94
      - ``est_fetch``, ``pending`` never reset
-     - Open. Not equivalent: with ``pending`` high out of reset, the first bursts leave
-       about 60 cycles later, which no check sees.
+     - Caught by ``workload`` and ``low_rate``, with the first-exit bound of the
+       verification chapter.
    * - 102
      - ``u_ring7.u_reader_a``, ``left[6]`` stuck at 0 in ``left - 1``
      - Equivalent, argued in full below.
    * - 108
      - ``est_fft``, ``tag1`` written on every tag push
-     - Open. Equivalent if the FFT never holds three tags, which is argued but not shown.
+     - Equivalent, argued in full below.
 
 Survivor 102 (ring reader, ``left``). ``left`` is loaded with 0 by ``rst_n`` and by
 ``clear``, and with 64 by ``command``. Otherwise it only counts down on ``grant``, and the
@@ -109,10 +111,25 @@ and ``bursts`` change their counts of checked samples or of ring MEN cycles, and
 ``irregular`` prints the same lines. Every run still passes, because the vectors leave the
 lead out of the record compare and the bench checks the lead only against the east stream,
 where a later record still finds its sample. The earlier statement that a scratch run gave
-identical ports did not hold for this start. Whether the specification forbids the delay is
-not settled: no record is late, but stage 1 waits for a frame that carries no burst. A check
-that would catch it needs a bound on the time from a lone request to its record's exit,
-tight enough to see 64 cycles, which the bench does not have.
+identical ports did not hold for this start.
+
+The documents do bound the delay. Stage 1 sends a flush frame only while the FFT still holds
+an unfinished burst (estimator chapter, Stage 1), and after ``rst_n`` it holds none. A
+request is in the queue at most 14 cycles after its window's last sample (specification,
+Estimator), the bench allows two sweeps on top (32 cycles in all), and the record leaves
+within the 360-cycle latency budget of its stage 1 start. The same holds for a window that
+ends after every earlier record has left, because a burst's result leaves the FFT only behind
+the next frame, so the flush is over before that record. The vector runs now check that some
+record leaves within 392 cycles of every such window end. The design's longest is 357 cycles
+(``bursts``), and the mutant, run as the mutants check builds it with
+``+verilator+rand+reset+1`` and ``+signoff_mutant=94``, fails two runs::
+
+   workload   BENCH FAIL cycle 21605: carrier 6 window ended at 4160 with the estimator empty, and the next record left 406 cycles later, over 392
+   low_rate   BENCH FAIL cycle 19370: carrier 2 window ended at 5098 with the estimator empty, and the next record left 394 cycles later, over 392
+
+The margin in ``low_rate`` is 2 cycles, so ``workload`` (14 cycles) carries the catch. A
+mutant that delayed the first record by less than about 35 cycles would still pass, since
+the bound is a budget and not an exact latency.
 
 Survivor 0 (``ring_wr``, ``stale``). A sample is an anchor anyway after a gap of 4,096
 cycles or more, and after two period ticks since the last anchor. The flag alone decides a
@@ -136,16 +153,47 @@ state is unreachable under the west port's rules. It also points at a hazard tha
 simulate: stage 1 can start a burst in the cycle of the previous frame's tag push, when
 ``held`` does not count that frame yet, so a third result could find both result slots full.
 
+The state needs, in one cycle, ``result_count`` at 2, a take by stage 3 and a peak. Both
+waiting results and the frame in flight count in ``held``, so ``held`` is 3 and stage 1 waits.
+Stage 3 has to stay behind stage 1 by two results, which at four lanes means that its port B
+reads run about 20 cycles slower per burst than stage 1's port A reads for two bursts in a
+row. The only way we see from the ports is a carrier whose samples arrived in a dense
+cluster 3,840 cycles earlier, so that the replay takes most of port B while stage 3 reads
+that carrier's window, and stage 1 meanwhile reads quiet rings of other carriers. The port
+rule allows such a cluster (480 samples of one carrier in any 3,840 cycles). Building it
+into a vector run needs the generator to place the cluster, the windows and the other
+carriers' quiet spells together, and the model's overrun rules then have to be kept. That
+was not done, so 17 stays open, and with it the hazard above.
+
 Survivor 108 (``est_fft``, ``tag1``). ``tag1`` is read only at a frame end with two tags
-held. Take the last tag push before such a read. No push comes between it and the read, so
-the count after the push is at least 2. A push without a frame end writes ``tag1`` in the
-design when it raises the count from 1 to 2, and a push with a frame end when the count
-stays at 2. The mutant's extra writes, the only difference, therefore reach a read only if
-the count reaches 3, that is, if the FFT ever holds three tags, and at three tags the design
-itself would load the wrong tag into ``tag0``. The argument that three tags never occur is
-that a frame always ends within the first steps of the frame after next, which rests on the
-FFT's latency and on stage 1 stepping only with its words. We have not written that step out
-from ``est_fft``, so the equivalence stands on it.
+held, where it moves into ``tag0``. Take the last tag push strictly before such a read (a
+push in the read's own cycle writes ``tag1`` in both versions, and the read takes the old
+value). No push comes between it and the read, so the count after the push is at least 2.
+A push without a frame end writes ``tag1`` in the design when it raises the count from 1 to
+2, and a push with a frame end when the count stays at 2. Unless the count can reach 3,
+those are the only pushes that leave it at 2, so both versions hold the same ``tag1`` at
+every read, and the mutant's extra writes never reach a port.
+
+The count never reaches 3. Number the frames from the empty one held after reset (frame 0),
+so that the count is the frames pushed, plus one, less the frames ended. Every stage 1 step
+(a returning word in RECEIVE, or a cycle of FLUSH) drives ``est_angle``, which gives its
+output 6 cycles later, and ``est_unit`` one cycle after that, so each step is an FFT input 7
+cycles later, in order. Stage 1 counts 64 steps per frame and the FFT's ``in_pos`` counts its
+inputs from the same reset, so input position 62 is the 63rd step of a frame. After the six
+stages the position is ``in_pos`` - 63, and ``frame_end`` is ``pos2`` = 63 at the peak, that
+is the output of input position 62. Along the chain there are 13 registers (six stages, 2 in
+each ``est_fft_w8``, 3 in ``est_fft_twiddle``) and 2 in the peak, so frame k ends exactly 22
+cycles after step 63 of frame k + 1, at cycle s + 22.
+
+The tag of frame k + 2 is pushed one cycle after its 64th step. Step 64 of frame k + 1 comes
+at cycle s + 1 at the earliest, stage 1 is IDLE in the cycle after it and can start or flush
+there, and the new frame steps from the cycle after that, at most once per cycle (a FLUSH
+in every cycle, a RECEIVE with each word). So the push of frame k + 2 comes at s + 67 or
+later, 45 cycles after frame k has ended. When frame k + 2 is pushed, frames 0 to k have therefore
+ended and frames 1 to k + 2 have been pushed, a count of (k + 2) + 1 - (k + 1) = 2, and
+between pushes the count only falls. A frame that is never followed never ends and only
+keeps the count lower. An ``rst_n`` clears the count, ``in_pos``, stage 1's state and every
+valid register together, and the argument starts again. The mutant is equivalent.
 
 Figures of the function checks, before from signoff_2, then after the checks for 95 and 99
 from ``signoff run signoff/sukkur_bde.toml --only bench,coverage,mutants -j 4``, and last
