@@ -257,3 +257,13 @@ run.
 
 The bank-state column ran in ``build/signoff/function``, with ``faults`` passing 2 of 2. It
 was not run through gatesim.
+
+With the first-exit bound, ``signoff run signoff/sukkur_bde.toml --only
+design,bench,coverage,mutants,faults -j 2`` in ``build/signoff/function`` passed all five
+checks. Design gave 14 of 14 items, bench 16 of 16, coverage 3 of 3, faults 2 of 2, and
+mutants 28 of 30 over all modules (2 proved equivalent) and 18 of 20 in control logic (1
+proved equivalent, 1 set aside). The check caught 94 on ``low_rate``, the first run it
+tried that fails. Survivors 0, 17, 102 and 108 remain. The workload figures are unchanged
+(``burst_cycles`` 97, ``record_lead_cycles`` 803, ``record_latency_cycles`` 2444). The
+coverage percentages were not copied out of this run, and gatesim was not run with the new
+check.
