@@ -303,6 +303,18 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 0
      - 92,584
      - 1.800
+   * - `route_5`_ (flow of 2bab539, taps of taps_1)
+     - 562c8f4
+     - detailed route
+     - 4
+     - +0.009 (global route)
+     - 0
+     - +6.489
+     - +0.039 slow, +0.023 fast (global route)
+     - 0
+     - 0
+     - 92,584
+     - 1.800
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
@@ -326,6 +338,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _eco_5: eco_5.rst
 .. _hold_1: hold_1.rst
 .. _route_4: route_4.rst
+.. _route_5: route_5.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:

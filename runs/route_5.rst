@@ -1,0 +1,50 @@
+Fifth full pass: RTL 562c8f4 with the taps of taps_1
+====================================================
+
+``make route`` and then ``make final`` with the flow of commit 2bab539: the flow of route_4
+with the supply taps of taps_1 and the extraction stages' own configuration. Synthesis and the
+floorplan were taken from route_4's build folder, whose stamps carry the same keys, and every
+later stage ran here. Four threads for every stage but detailed routing and the ECO, which have
+twelve. Until 02:07 route_4's run and, later, CI dry runs shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - clk setup WNS (failing)
+     - clk hold WNS slow / fast
+     - notes
+   * - power grid to global placement
+     - 150 s
+     - -
+     - -
+     - the taps of taps_1, grid connected (PSM-0040)
+   * - placement
+     - 307 s
+     - -0.112 ns (66)
+     - not timed
+     - 84,829 cells, 54.40%
+   * - clock tree
+     - 1,422 s
+     - 0.000 ns (0)
+     - +0.033 / +0.029 ns
+     - 934 hold buffers
+   * - global route
+     - 885 s
+     - +0.009 ns (0)
+     - +0.039 / +0.023 ns
+     - no overflow
+   * - detailed route
+     - 3,872 s
+     - -
+     - -
+     - 0 violations, three antenna rounds (49, 4 and 1 nets)
+
+Every figure up to the detailed route equals route_4's, down to the router's violation counts
+after each iteration (30,150, 9,718, 8,961, 192, 1, 0, then 1,192, 148, 85, 0 and 90, 6, 4, 0
+in the antenna rounds). The taps change only TopMetal2, which neither the placer nor the
+signal router uses, and the stages repeat exactly at a fixed thread count.
+
+The ECO rounds, the hold stage, the final stage, the GDS and fill had not finished when this
+record was written.
