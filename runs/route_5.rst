@@ -46,5 +46,13 @@ after each iteration (30,150, 9,718, 8,961, 192, 1, 0, then 1,192, 148, 85, 0 an
 in the antenna rounds). The taps change only TopMetal2, which neither the placer nor the
 signal router uses, and the stages repeat exactly at a fixed thread count.
 
-The ECO rounds, the hold stage, the final stage, the GDS and fill had not finished when this
-record was written.
+The sign-off command's extraction of the routed database took 528 s with the stage's own
+configuration, and the first ECO round started from the same figures as route_4's (setup
+-0.614 ns on 44 endpoints, hold -0.177 ns on 16 at the slow corner). In 2,459 s it split 2
+clock nets over the fanout limit, put 12 buffers on 6 clock nets with slow pins, removed one
+balancing buffer above a late port register, buffered 100 design-rule misses, repaired setup
+to +0.053 ns on its own estimates (27 cells resized, 9 buffers) and hold with 30 delay cells,
+and routed the 550 nets of its 305 changed cells again: detailed routing went from 2,089
+violations to 0, and one antenna round (7 nets) left none. The second round's extraction was
+running when this record was written, and the second round, the hold stage, the final
+stage, the GDS and fill had not run.
