@@ -53,6 +53,18 @@ clock nets over the fanout limit, put 12 buffers on 6 clock nets with slow pins,
 balancing buffer above a late port register, buffered 100 design-rule misses, repaired setup
 to +0.053 ns on its own estimates (27 cells resized, 9 buffers) and hold with 30 delay cells,
 and routed the 550 nets of its 305 changed cells again: detailed routing went from 2,089
-violations to 0, and one antenna round (7 nets) left none. The second round's extraction was
-running when this record was written, and the second round, the hold stage, the final
-stage, the GDS and fill had not run.
+violations to 0, and one antenna round (7 nets) left none.
+
+The second round's extraction (624 s) read the first round's result at the sign-off
+command's extraction (``reports/eco2_slack_before.txt``)::
+
+   clock    corner check     wns_ns       tns_ns    failing
+   clk      slow   setup     -0.069       -0.388         11
+   clk      slow   hold       0.004        0.000          0
+   clk      typical hold       0.014        0.000          0
+   clk      fast   hold      -0.047       -0.047          1
+
+against setup -0.076 ns on 3 endpoints and hold -0.105 ns at the start of eco_5's second
+round on 26bc9c3. The second round was stopped a few minutes in, at the end of the working
+session, so the next ``make final`` starts at the second round; the hold stage, the final
+stage, the GDS and fill have not run.

@@ -31,7 +31,9 @@ answered by a change that a run of its own measured:
   ([rtl_fp](runs/rtl_fp.rst)).
 
 A flow run with all of these from synthesis (commit 2bab539, with the supply taps of
-[taps_1](runs/taps_1.rst)) was past detailed routing when these files landed. A run of the
+[taps_1](runs/taps_1.rst)) has finished its first ECO round ([route_5](runs/route_5.rst):
+setup -0.069 ns and hold -0.047 ns at the fast corner on one endpoint at the sign-off command's
+extraction after round 1, before the second round and the hold stage, which have not run). A run of the
 flow of commit 897c52f, with the freeze's taps and otherwise the same, reached the first ECO
 round before it was stopped to give that run the machine ([route_4](runs/route_4.rst):
 setup +0.009 ns and hold met at global route, no overflow, no routing violation, and the
