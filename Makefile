@@ -259,7 +259,7 @@ ci-floorplan: ci-place
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own, because with several corners
-# loaded every model gets the slow corner's clock-to-output.
+# loaded every model gets the slow corner's clock-to-output. The three sessions run side by side.
 VIEWS_DB ?= $(BUILD_DIR)/final.odb
 VIEWS_GDS ?= $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
@@ -292,12 +292,15 @@ views-models:
 	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/reports $(LOGS)
 	@for corner in $(VIEWS_CORNERS); do \
 	  echo "views: $$corner corner from $(VIEWS_DB)"; \
-	  start=$$(date +%s); \
-	  VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner \
-	    $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	  echo "views_$$corner $$(( $$(date +%s) - start )) s" | tee $(LOGS)/views_$$corner.time; \
-	done
+	  ( start=$$(date +%s); \
+	    VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner \
+	      $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	      || { tail -20 $(LOGS)/views_$$corner.log; echo "views: $$corner corner failed"; exit 1; }; \
+	    echo "views_$$corner $$(( $$(date +%s) - start )) s" | tee $(LOGS)/views_$$corner.time ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed = 0
 	cp $(FLOW_DIR)/sdc/*.sdc $(VIEWS_DIR)/sdc/
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/reports/scan_chains.txt $(VIEWS_DIR)/reports/
