@@ -1154,6 +1154,7 @@ def corners():
     disable = ends[0] + DISABLE_AFTER_END
     case.ctrl(disable, 0xFF & ~(1 << QUEUED_CARRIER))
     case.ctrl(disable + ENABLE_AFTER_DISABLE, 0xFF)
+    lap = lap_segment(case)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1177,8 +1178,101 @@ def corners():
         "record late. Lateness is predicted only where the window's end lies at least %d cycles"
         % LATE_MARGIN,
         "past the deadline or the exit budget of {:,} cycles fits before it.".format(EXIT_BUDGET),
+        "Last, carrier %d alone laps its ring's walker. Two runs of %d samples, {:,} cycles apart,"
+        .format(lap["second"] - lap["first"]) % (lap["carrier"], LAP_CLUSTER),
+        "come one per cycle, but for a gap of %d cycles before the refresh anchor in the first run."
+        % LAP_ANCHOR_GAP,
+        "Port A is then busy with writes while port B replays the first run. A silence of {:,} cycles"
+        .format(LAP_GAP),
+        "from cycle {:,} ends inside the same refresh period, so only the silence scan's flag, set"
+        .format(lap["stale"] - LAP_GAP),
+        "in the cycle before the next sample is encoded, makes that sample (cycle {:,}) an anchor."
+        .format(lap["stale"]),
+        "The burst after it is marked at cycle {:,}, before the next refresh anchor, and its record"
+        .format(lap["marked"]),
+        "must not be late. The layout rests on the RTL's time base (now %d at cycle 0, the silence"
+        % NOW_AT_CYCLE0,
+        "scan at carrier %d when now is 0), as measured on the RTL." % SCAN_AT_NOW0,
     ]
     return case
+
+
+# Walker lap segment of the corners run
+LAP_SEED = 115
+LAP_CLUSTER = 466
+LAP_DELAY = 3
+LAP_ANCHOR_SAMPLE = 400
+LAP_ANCHOR_GAP = 6
+LAP_LEAD = 100
+LAP_ANCHOR_SILENCE = 3900
+LAP_QUIET = 4300
+LAP_GAP = 4095
+LAP_BURST_LEAD = 40
+LAP_TAIL = 200
+LAP_MARK_MARGIN = 32
+ANCHOR_PERIOD = 4096
+# RTL time base, measured: now in the west port register of a sample sent in vector cycle 0, and
+# the carrier that ring_wr's silence scan visits while now is 0. The scan runs on clk_front, which
+# stays open from the CTRL write at cycle 0 on while some carrier is enabled.
+NOW_AT_CYCLE0 = 16
+SCAN_AT_NOW0 = 6
+
+
+def lap_segment(case):
+    """One carrier laps its walker, then ends a silence of 4,095 cycles in the cycle after the
+    silence scan has flagged it, so that only that flag makes the next sample an anchor."""
+    rng = np.random.default_rng(LAP_SEED)
+    last = max(p[-1][0] for p in case.placements if p)
+
+    def now(cycle):
+        return cycle + NOW_AT_CYCLE0
+
+    # lone anchor, lead sample, first cluster with its refresh anchor after a period boundary
+    earliest = last + LAP_QUIET + LAP_ANCHOR_SILENCE + LAP_ANCHOR_SAMPLE
+    boundary = earliest + (-now(earliest)) % ANCHOR_PERIOD
+    first = boundary - LAP_ANCHOR_SAMPLE
+    lone = first - LAP_ANCHOR_SILENCE
+    before = list(range(first, boundary - LAP_ANCHOR_GAP + 1))
+    cluster = before + list(range(boundary, boundary + LAP_CLUSTER - len(before)))
+    cycles = [lone, first - LAP_LEAD] + cluster
+
+    # second cluster, written while port B replays the first
+    second = first + bde.PASS_DELAY + LAP_DELAY
+    cycles += list(range(second, second + LAP_CLUSTER))
+    stale = cycles[-1] + LAP_GAP
+    c = (now(cycles[-1]) + ANCHOR_PERIOD + SCAN_AT_NOW0) % 8
+    if not cycles[-1] < boundary + ANCHOR_PERIOD < stale:
+        raise bde.ModelError("lap segment: the refresh period does not end in the silence")
+
+    # silence, then noise at the nominal rate with a burst
+    period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    after = LAP_BURST_LEAD + 4 * CORNER_SYMBOLS + LAP_TAIL
+    cycles += [stale + int(round(k * period)) for k in range(after)]
+    kept = [t for t, k in case.placements[c]]
+    for t in cycles:
+        if not within_rule(kept, t):
+            raise bde.ModelError("lap segment: carrier %d breaks the port rule at cycle %d" % (c, t))
+        kept.append(t)
+    track = case.tracks[c]
+    index = len(track.values)
+    extra = channel.Track(rng, len(cycles), track.noise_sigma)
+    track.values = np.concatenate([track.values, extra.values])
+    track.slots = np.concatenate([track.slots, extra.slots])
+    case.placements[c] = case.placements[c] + [(t, index + k) for k, t in enumerate(cycles)]
+    burst = index + cycles.index(stale) + LAP_BURST_LEAD
+    channel.random_burst(rng, track, burst, CORNER_SYMBOLS - 32, channel.uw_symbols(UW_WORD))
+
+    # the mark lies after that anchor and before the next period boundary but one
+    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    found = [r for r in probe["records"] if r["carrier"] == c and r["end_cycle"] > lone]
+    if len(found) != 1:
+        raise bde.ModelError("lap segment: carrier %d has %d windows, not one" % (c, len(found)))
+    marked = found[0]["marked_cycle"]
+    limit = boundary + 2 * ANCHOR_PERIOD - LAP_MARK_MARGIN
+    if not stale < marked < limit:
+        raise bde.ModelError("lap segment: mark at %d, outside %d to %d" % (marked, stale, limit))
+    return dict(carrier=c, lone=lone, first=first, second=second, stale=stale, marked=marked,
+                boundary=boundary)
 
 
 CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts, corners]
