@@ -116,6 +116,47 @@ words sooner. When the RTL's timing changes, the offsets move and the run may fa
 The latencies are then measured again from the bench's report and typed into the generator.
 
 
+Walker lap
+----------
+
+A ring's lag walker loses its count when the writes get more than 480 samples ahead of it,
+and it reports unknown times until it walks an anchor. The last segment of ``corners`` uses
+this to make the silence flag of ``ring_wr`` visible. With the flag stuck at 0 the walker
+stays lost, so the burst after the silence gets a late record although its lead is over
+1,400 cycles. Carrier 2 sends, alone on the west port:
+
+* a lone sample after over 4,300 quiet cycles (an anchor), and a sample 3,800 cycles later that
+  takes the extension entry after that silence,
+* 100 cycles later a first run of 466 samples, one per cycle but for a gap of 6 cycles
+  before the first sample after a period boundary, which is a refresh anchor,
+* a second run of 466 samples 3,843 cycles after the first, written while port B replays
+  the first, which leaves the walker 487 samples behind the writes at most,
+* after a silence of exactly 4,095 cycles, noise at 3.5 Msym/s with an 80-symbol burst that
+  is marked 57 cycles after the silence ends.
+
+The walker has walked the refresh anchor before the second run, and the second run
+overwrites its word, so no anchor is left for the walker to find. The next period boundary
+falls in the silence, so the sample after it is not a refresh anchor, and its delta of 4,095
+cycles is not a long silence either. It is an anchor only because the silence scan visits
+carrier 2 in the cycle in which the silence reaches 4,096 cycles, one cycle before that
+sample is encoded. The mark comes 132 cycles before the boundary after that, where a
+version without the flag would have its next anchor.
+
+The layout rests on two values measured on the RTL, which the generator types in. ``now``
+is 16 in the port register of a sample sent in vector cycle 0, and the scan visits carrier 6
+while ``now`` is a multiple of 8. When they move, the anchor falls elsewhere and the
+design's own record is late, so the run fails. The lap has a margin of 7 samples over the
+ring, and a pipeline change that takes it away ends the lap without any failure. The
+generator's overrun prediction (3,856 cycles) does not allow longer runs.
+
+Two uses of the same stream fail on the design, and the segment keeps clear of both. A
+refresh anchor whose previous sample came less than 5 cycles earlier is launched late by the
+replay (``sample launched late``), because its extension word is read only after its sample
+word. One that follows a sample with an extension entry with no free port A cycle between
+them overflows the extension write queue (``extension write queue overflow``). The lead
+sample and the 6-cycle gap avoid them.
+
+
 Memory enables
 --------------
 
@@ -484,7 +525,7 @@ stimulus.
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
        (``FRAME_DROP`` 53).
    * - ``corners``
-     - 31,908
+     - 53,348
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -492,7 +533,9 @@ stimulus.
        pause for 160, 500 and 4,200 cycles inside their windows after the unique word (the
        last one late). Carrier 2 is enabled again while it drains and bursts with the
        others in a last round. ``LATE_COUNT`` 10, and also read after the lone record (1)
-       and after the eight (9).
+       and after the eight (9). Last, carrier 2 laps its walker and then sends a burst
+       whose marked sample follows an anchor that only the silence flag makes (see Walker
+       lap). Its record must not be late.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
