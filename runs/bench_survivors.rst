@@ -52,8 +52,8 @@ the mutant pass.
 Five more survived every bench run. For each, the record has to give either a directed run
 that catches it or an argument, written out in full, that it is equivalent at every port
 under every use that the specification allows. 94 is now caught by a bound on the first
-record after an empty spell, and 102 and 108 are argued equivalent in full. 0 and 17 are
-still open. The table gives the state of each, and the paragraphs after it the reasoning.
+record after an empty spell, 0 by a walker lap in ``corners``, and 102 and 108 are argued
+equivalent in full. 17 is still open. The table gives the state of each, and the paragraphs after it the reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +64,8 @@ still open. The table gives the state of each, and the paragraphs after it the r
      - State of the record
    * - 0
      - ``ring_wr``, ``stale[c]`` stuck at 0 in the anchor decision
-     - Open. The sample itself gets the same time, but the argument does not cover the
-       carrier's period count, which the mutant leaves running. No directed case was
-       written.
+     - Caught by ``corners``, with the walker lap of the verification chapter. Not
+       equivalent: after a lap the walker stays lost, and a record is late.
    * - 17
      - ``est_fft``, second result slot not written when a result and a take meet with two
        results waiting
@@ -132,17 +131,57 @@ mutant that delayed the first record by less than about 35 cycles would still pa
 the bound is a budget and not an exact latency.
 
 Survivor 0 (``ring_wr``, ``stale``). A sample is an anchor anyway after a gap of 4,096
-cycles or more, and after two period ticks since the last anchor. The flag alone decides a
-gap just under 4,096 cycles whose scan slot falls between the sample's arrival and its
-encoding. With the mutant that sample is written with a delta extension of the full gap
-instead of an anchor with its arrival time, and the replay gives it the same time either
-way. The mutant also does not clear the carrier's period count at that sample, because no
-anchor is accepted. The carrier's next refresh anchor can therefore come one period early,
-and an anchor takes an extension word where a short delta takes none. The mutant then holds
-one more extension word until the replay frees it, which could change a drop decision at a
-full ring or a full extension store. We have not shown that this never reaches a port, so
-the argument is not complete. Earlier scratch runs with 4,095-cycle gaps on all eight
-carriers hit the case 16 times with identical ports.
+cycles or more, and after two period boundaries since the last anchor. The flag alone decides
+a gap of exactly 4,095 cycles whose silence scan falls in the cycle before the sample's
+encoding, and only while fewer than two boundaries have passed since the last anchor. The
+mutant then writes a delta extension of the full gap instead of an anchor. The replay gives
+the sample the same time either way, so the east port does not see it.
+
+The walker does. It gains its time from the deltas as long as it knows it, and takes the
+time of an anchor otherwise. It loses its count when the writes get more than 480 samples
+ahead, which needs port A busy with writes and port B busy with the replay for hundreds of
+cycles, that is two runs of one carrier in consecutive cycles about 3,840 cycles apart. The
+west rules allow that. If the last anchor lies in the first run, the silence after the second
+run ends inside the same refresh period, and only the flag makes the sample after it an
+anchor. Without the flag every mark until the next refresh anchor is taken as unknown, and
+the queue sets the late bit. The extension store, which the earlier argument left open,
+plays no part.
+
+The last segment of ``corners`` builds this on carrier 2 (verification chapter, Walker lap).
+Every 3,840-cycle window of carrier 2 holds 468 samples at most, as many as the run's
+3.5 Msym/s traffic, and the generator checks the port rule. The design passes, with the walker
+487 samples behind at most, and it takes the anchor's time before it reaches the marked
+sample. The mutant, run as the mutants check builds it with ``+verilator+rand+reset+1`` and
+``+signoff_mutant=0``, fails ``corners``, and so did a scratch copy of ``ring_wr`` with the
+flag's term tied to 0. The same build without ``+signoff_mutant`` passes::
+
+   BENCH FAIL cycle 49640: host read 6 of 038 at vector cycle 49610 gave 0000000b, expected 0000000a under mask 0000ffff
+   BENCH FAIL cycle 53377: carrier 2 record 3: lead 0 late 1, measured lead 1431
+   BENCH FAIL cycle 53377: carrier 2 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 53393: 11 late records, the model expects 10
+
+The catch is narrow. The lap has 7 samples of margin over the ring, and the layout rests on
+the RTL's time base and the scan's phase, which the generator takes as measured values. A
+moved phase fails the design's own record, but a pipeline change that shortens the lap only
+lets the mutant pass again, and the mutants check is then the place where that shows.
+
+Building the segment showed three weaknesses of the design under streams that keep the
+west rules. None of them is a bench run, because each one fails the bench on the design and
+would stop the mutants check, and none is fixed, since the RTL was left as it is.
+
+* A refresh anchor needs an extension entry without a silence. When its previous sample
+  came less than 5 cycles earlier, the replay reads its extension word too late and
+  launches it late (``ring_replay``, ``sample launched late``). When a sample with an
+  extension entry precedes it with no free port A cycle between them, the first word is
+  lost (``ring_mem``, ``extension write queue overflow``). The specification's statement
+  that a second extension entry of a carrier needs another silence of 128 cycles does not
+  hold for refresh anchors. The late launch came from a draft with the refresh anchor
+  inside a run of consecutive samples, and the overflow from a draft in which that run
+  also began with a sample after a long silence.
+* After a lap the design sends late records with a good lead until the next anchor. The
+  segment with a silence of 4,090 cycles, which no flag turns into an anchor, fails the
+  design with ``carrier 2 record 3: lead 0 late 1, measured lead 1426``. The interface
+  chapter counts a record as late only for a lead below 64 or an overwritten window.
 
 Survivor 17 (``est_fft``, second result slot). The mutant loses a result when a peak and a
 take meet with two results waiting. A backlog of two needs stage 3 slower than stage 1 for
@@ -267,3 +306,36 @@ tried that fails. Survivors 0, 17, 102 and 108 remain. The workload figures are 
 (``burst_cycles`` 97, ``record_lead_cycles`` 803, ``record_latency_cycles`` 2444). The
 coverage percentages were not copied out of this run, and gatesim was not run with the new
 check.
+
+With the walker lap in ``corners``, ``signoff run signoff/sukkur_bde.toml --only
+lock,design,bench,coverage -j 3`` in ``build/signoff/fn0`` passed. Lock was not applicable
+in that checkout, design gave 14 of 14 items, bench 16 of 16 and coverage 3 of 3. A separate
+``--only mutants -j 3`` in ``build/signoff/mut0`` passed 2 of 2 and caught survivor 0 on
+``corners``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first-exit bound
+     - walker lap
+   * - mutants caught, all modules
+     - 28 of 30 (2 proved equivalent)
+     - 29 of 30 (2 proved equivalent)
+   * - mutants caught, control logic
+     - 18 of 20 (1 proved equivalent, 1 set aside)
+     - 18 of 20 (1 proved equivalent, 1 set aside)
+   * - coverage
+     - not copied out
+     - 98.79% lines (2,288 of 2,316), 97.50% branches (1,209 of 1,240)
+   * - ``corners`` length
+     - 31,908 cycles
+     - 53,348 cycles
+   * - RTL simulation of the twelve runs
+     - not copied out
+     - 9.6 s
+
+The workload figures are unchanged (``burst_cycles`` 97, ``record_lead_cycles`` 803,
+``delay_cycles`` 3840, ``record_latency_cycles`` 2444). Survivors 17, 102 and 108 remain.
+Gatesim was not run with the longer ``corners``, which adds about two thirds to that run's
+length on both netlists.
