@@ -120,7 +120,7 @@ lock,design,bench,coverage,mutants,faults` on commit 28b1bbb in a checkout of it
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided on 26bc9c3, 7 of 7 items on the floorplan netlist of 562c8f4 ([rtl_fp](runs/rtl_fp.rst)) | `equiv`, `rtl` |
 | DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes), both on eco_4's GDS without fill; the kit's density rules pass on eco_5's filled GDS | `drc`, `lvs`, own density check |
 | bench coverage | 90% of lines and branches | 98.79% of lines, 97.42% of branches (commit 28b1bbb) | `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 (93%) of all, 18 of 20 (90%) of control caught (run of the survivors change, merged as ffff056; 17 of 20 on commit 28b1bbb); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
+| mutants | 85% of all, 70% of control | 29 of 30 (97%) of all, 18 of 20 (90%) of control caught (run of the walker lap in `corners`; 28 of 30 before it, merged as ffff056); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
 
 ## Closed and open
 
@@ -152,11 +152,18 @@ Open:
   flow with the hold stage and 2.9 hours of sign-off (signoff_4), with the own checks and power
   reports now beside the sign-off command. The third ECO round crashed in the global router
   twice (eco_4, eco_5) and stays out of the make stages.
-- Mutants: survivors 0 and 17 (all) and 102 and 108 (control) pass every bench run.
+- Mutants: survivor 17 (all) and survivors 102 and 108 (control) pass every bench run.
   [bench_survivors](runs/bench_survivors.rst) argues 102 and 108 equivalent in full. 17 is not
   equivalent and needs two FFT results waiting with a take and a peak in one cycle, which no
-  run reaches, and the argument for 0 is not complete. Survivor 94 is now caught by the bench's
-  bound on the first record after a window ends at an empty estimator.
+  run reaches. Survivor 94 is caught by the bench's bound on the first record after a window
+  ends at an empty estimator, and survivor 0 by the walker lap at the end of `corners`, whose
+  margin is only 7 samples over the ring.
+- Hazards in the frozen RTL under streams that keep the west rules, seen in scratch runs of the
+  bench and not bench runs themselves, because each fails the design: a refresh anchor whose
+  previous sample came less than 5 cycles earlier is launched late by the replay, one that
+  meets a pending extension word overflows the extension write queue, and after a walker lap
+  records are flagged late with a good lead until the carrier's next anchor
+  ([bench_survivors](runs/bench_survivors.rst), survivor 0).
 - A hazard in the frozen RTL, found by reading and never simulated: stage 1 can start a burst
   in the cycle of the previous frame's tag push, before its 2-bit `held` count takes that
   frame, so the count could wrap from 3 to 0. It needs the same backlog as survivor 17, and no
