@@ -21,6 +21,19 @@ sdc = ["flow/sdc/shift.sdc"]
 name = "mbist"
 sdc = ["flow/sdc/mbist.sdc"]
 
+# Committed views, renewed by make views-commit from the final database
+[[rebuilt]]
+committed = "views/sukkur_bde.lef"
+built = "build/sukkur_bde/views/sukkur_bde.lef"
+
+[[rebuilt]]
+committed = "views/sukkur_bde_*.lib"
+built = "build/sukkur_bde/views/sukkur_bde_*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/sukkur_bde/views/sdc/*.sdc"
+
 # Memories, simulated by the bench's models around the kit's behavioural cores, which show the
 # enables to the testbench and take the stuck cells that it plants
 [[macro]]

@@ -1,0 +1,3 @@
+# Scan shift mode
+set ::sdc_mode shift
+source [file join [file dirname [info script]] sukkur_bde.sdc]
