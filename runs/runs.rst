@@ -316,6 +316,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 92,584
      - 1.800
 
+   * - `signoff_5`_
+     - 562c8f4
+     - full sign-off run (SIGNOFF PASS) on route_5's final database
+     - 4
+     - +0.0196 (sign-off's extraction)
+     - 0
+     - met
+     - +0.0408 slow, +0.0668 typical, +0.0333 fast
+     - 0
+     - 0
+     - 93,040
+     - 1.808
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -339,6 +352,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _hold_1: hold_1.rst
 .. _route_4: route_4.rst
 .. _route_5: route_5.rst
+.. _signoff_5: signoff_5.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
