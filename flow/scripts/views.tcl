@@ -61,6 +61,17 @@ proc rising_arrivals {pins} {
   return $times
 }
 
+# all_registers also returns the SRAMs' clock pins, so the flip-flop lists leave them out
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
+    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -75,9 +86,9 @@ file mkdir $views/reports
 set report [open $views/reports/clocks_$corner.txt w]
 puts $report [format "%-6s %-9s %6s %8s %8s %8s %9s" clock sinks pins min_ns mean_ns max_ns spread_ns]
 foreach {clock sinks pins} [list \
-  clk registers [all_registers -edge_triggered -clock_pins -rise_clock clk] \
+  clk registers [flop_clock_pins clk] \
   clk macros $macro_clock_pins \
-  hclk registers [all_registers -edge_triggered -clock_pins -rise_clock hclk]] {
+  hclk registers [flop_clock_pins hclk]] {
   set times [rising_arrivals $pins]
   if {![llength $times]} {
     error "no arrival at the $clock $sinks"
