@@ -65,6 +65,67 @@ command's extraction (``reports/eco2_slack_before.txt``)::
    clk      fast   hold      -0.047       -0.047          1
 
 against setup -0.076 ns on 3 endpoints and hold -0.105 ns at the start of eco_5's second
-round on 26bc9c3. The second round was stopped a few minutes in, at the end of the working
-session, so the next ``make final`` starts at the second round; the hold stage, the final
-stage, the GDS and fill have not run.
+round on 26bc9c3. The second round was stopped a few minutes in at the end of one working
+session, and the next session's ``make final`` (commit 5fadf98, same keys) ran it again from
+the start, with the hold stage, the final stage, the GDS and fill after it.
+
+Second round, hold stage and final
+----------------------------------
+
+The second round (2,507 s) found 8 design-rule misses on the extracted wires and buffered
+them, then repaired setup on 23 endpoints to +0.108 ns on its own estimates (11 cells sized
+up, 3 buffers, 1 removed, and one more cell sized after hold repair), and hold on 159
+endpoints with 91 delay cells. It routed the 357 nets of its 175 changed cells again, with no
+violation and no antenna left. The hold stage's extraction (553 s) then read round 2's result
+at the sign-off command's extraction (``reports/hold_slack_before.txt``)::
+
+   clock    corner check     wns_ns       tns_ns    failing
+   clk      slow   setup      0.017        0.000          0
+   clk      slow   hold       0.041        0.000          0
+   clk      typical hold      0.067        0.000          0
+   clk      fast   hold       0.011        0.000          0
+
+The hold stage (1,845 s) put a delay cell in front of each of the six pins under its
+0.03 ns target, five west port registers and one scan input, and rerouted their 12 nets::
+
+   u_west_in.port_valid_reg/D                                     0.0111  sg13g2_dlygate4sd1_1, setup slack 3.6507
+   u_west_in.port_i[1]_reg/D                                      0.0119  sg13g2_dlygate4sd1_1, setup slack 3.6468
+   u_west_in.port_q[2]_reg/D                                      0.0190  sg13g2_dlygate4sd1_1, setup slack 3.6452
+   u_regs.gen_overrun[2].count[9]_reg/SCD                         0.0230  sg13g2_dlygate4sd1_1, setup slack 6.7447
+
+Its own estimate after the cells gives hold +0.032 ns at the fast corner and leaves setup at
++0.017 ns. The final stage, the GDS and fill followed (156 s, 26 s, 856 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco_5 with the hold stage (hold_1)
+     - route_5
+   * - clk setup, sign-off extraction, slow
+     - +0.003 ns
+     - +0.017 ns
+   * - clk hold, sign-off extraction, fast
+     - +0.040 ns (every corner)
+     - +0.032 ns (hold stage's estimate)
+   * - delay cells of the hold stage
+     - 9
+     - 6
+   * - cells, final database
+     - not copied out
+     - 93,040, with 278 antenna diodes and 190,936 fill cells
+   * - cell area, utilization
+     - not copied out
+     - 1,807,787 um2, 59.26%
+   * - router and antenna violations
+     - 0, 0
+     - 0, 0
+
+Round 2 aims at 0.10 ns of setup on its estimates so that about 50 ps remain at the sign-off
+command's extraction. It reached 0.108 ns, and the rerouted nets of its changed cells took
+91 ps of that back, which leaves 17 ps. The aim is not met, and the margin is written down as
+measured. The flow's own final report, on the flow's extraction, reads +0.408 ns of setup and
++0.030 ns of hold at the fast corner.
+
+The flow took 16,382 s from synthesis to the filled GDS, as the stage times add up (synthesis
+and the floorplan of route_4's build folder included).
