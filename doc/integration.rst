@@ -7,11 +7,13 @@ its south edge. These notes give what the chip team needs to place, supply, cloc
 constrain it. The interface chapter gives the function at the ports, and these notes do not
 repeat it.
 
-Every figure below comes from ``make views`` on the final database of run eco_5, which the
-flow of commit 3806cf0 made from the RTL freeze 26bc9c3, unless a sentence names another
-run. That database is not signed off. When a new final database replaces it, ``make views``
-writes every report named here again under ``build/sukkur_bde/views/``, and the tables are
-renewed from those reports.
+Every figure below comes from the views of the final database of run route_5, which the flow
+of commit 2bab539 made from the RTL freeze 562c8f4 with the supply taps of taps_1, unless a
+sentence names another run. Figures marked signoff_5 come from the sign-off command's run on
+that database inside ``make signoff``. That database is not signed off yet, because the
+sign-off run's ``drc`` check has not finished. When a new final database replaces it,
+``make views`` writes every report named here again under ``build/sukkur_bde/views/``, and
+the tables are renewed from those reports.
 
 
 Hand-off views
@@ -19,9 +21,9 @@ Hand-off views
 
 ``make views`` reads ``build/sukkur_bde/final.odb`` and the filled ``final.gds`` and writes
 the views into ``build/sukkur_bde/views/``. It then writes the power and IR reports and runs
-the view check (`View check`_). On eco_5 it took 20 and 26 minutes in two runs with three
-threads on a busy machine, of which 6 to 10 minutes went to the three corners' sessions,
-8 to 9 minutes to the power and IR reports and 6 to 7 minutes to the view check.
+the view check (`View check`_). On route_5, inside ``make signoff`` on a busy machine, the
+three corners' sessions ran side by side in 129 to 141 s (``make views-models``), the view
+check took about 4 minutes and the power and IR reports 607 s.
 
 .. list-table::
    :header-rows: 1
@@ -53,11 +55,12 @@ The abstract, the three timing models and the SDC files are small enough to comm
 names the run and the database. Once the views of the database that sign-off judges are
 committed there, ``[[rebuilt]]`` entries in ``signoff/sukkur_bde.toml`` make the sign-off
 command's rebuilt check hold that copy equal to fresh views, so the copy must be renewed and
-committed after every flow run that changes the final database. Neither the copy nor the
-entries are committed yet, because the final database of the current RTL is still being
-built. ``make signoff`` builds the views and runs the view check before
-the sign-off command, and writes the power and IR reports after the own checks, because they
-read the activity that ``make check-power`` leaves.
+committed after every flow run that changes the final database. ``views/`` now holds the
+views of route_5, and its note names that run and the database (sha256 51b8ae85b16b4755).
+The rebuilt check of signoff_5 passed 8 of 8 items on them. ``make signoff`` builds the
+views and runs the view check before the sign-off command, and writes the power and IR
+reports after the own checks, because they read the activity that ``make check-power``
+leaves.
 
 
 Outline
@@ -65,9 +68,9 @@ Outline
 
 The die is 3,311.28 x 1,655.64 um, twice as wide as it is tall, with its origin at the
 lower-left corner. The core is 3,290.88 x 1,640.52 um and starts at (10.08, 7.56) um. The
-outline was fixed at RTL freeze from 53% starting utilization (52.90% at the floorplan
-stage), and the view check holds the abstract to it. The block is placed in R0, so that the
-west pins face the channelizer.
+outline was fixed at RTL freeze from 53% starting utilization (53.04% at the floorplan
+stage of route_5), and the view check holds the abstract to it. The block is placed in R0,
+so that the west pins face the channelizer.
 
 
 Pins
@@ -113,7 +116,7 @@ and the south edge counts eastward.
      - 444.00
 
 Each bus is kept together in bit order, bit 0 lowest. The pin placer chose the order of the
-groups along each edge, which is this on eco_5:
+groups along each edge, which is this on route_5:
 
 .. list-table::
    :header-rows: 1
@@ -153,15 +156,13 @@ apart). The filled layout also has fill on all seven metals across the die outsi
 up to 0.42 um from the die edge on Metal1 to Metal5 and up to 3 um on TopMetal1 and
 TopMetal2.
 
-The abstract of eco_5 obstructs every metal, Metal1 to TopMetal2, with one rectangle from
-(0, 0) to (3,311.28, 1,648.71) um. The top 6.9 um of the outline carries no obstruction
-because that database has no shape there, but the layout's fill reaches into it, so the chip
-should keep its wires out of the whole outline on every metal. With the tap pins of taps_1,
-which reach the north edge, the obstruction covers the whole outline (0, 0) to
-(3,311.28, 1,655.64) um on every layer, the pins included (seen on an abstract of the placed
-database only).
+The abstract of route_5 obstructs every metal, Metal1 to TopMetal2, with one rectangle over
+the whole outline, from (0, 0) to (3,311.28, 1,655.64) um. The tap pins reach the north and
+south edges, so the database has shapes up to the die edge and no strip of the outline is
+left open. The obstruction covers the pins too, and the chip must keep its wires out of the
+whole outline on every metal.
 
-The metal fill of eco_5 (``logs/fill.log`` of the flow's fill stage) covers these shares of
+The metal fill of route_5 (``logs/fill.log`` of the flow's fill stage) covers these shares of
 the die:
 
 .. list-table::
@@ -171,20 +172,20 @@ the die:
      - Free before fill
      - Fill
    * - Metal1
-     - 27.8%
+     - 27.9%
      - 18.6%
    * - Metal2
-     - 43.1%
-     - 20.0%
+     - 43.2%
+     - 19.9%
    * - Metal3
-     - 39.4%
-     - 19.6%
+     - 38.8%
+     - 19.2%
    * - Metal4
-     - 60.5%
+     - 60.6%
      - 34.3%
    * - Metal5
-     - 63.6%
-     - 37.1%
+     - 64.2%
+     - 37.5%
    * - TopMetal1
      - 54.1%
      - 29.1%
@@ -209,11 +210,9 @@ pin. A strap that stops short leaves a gap, and one that overlaps the pin runs i
 block's obstruction. The view check holds each of the sign-off command's power sources to a
 pin of its rail that reaches the die edge.
 
-The currents below come from the static analysis at full load on eco_5 (``power/taps.txt``),
-as the grid current that leaves each tap. eco_5 still had the taps of the RTL freeze, squares
-on the straps with both rails at the same x (the VSS column gives those places), which no
-chip strap could reach. The next final database renews the table. The six taps of each rail
-carry the full load's 62.23 mA.
+The currents below come from the static analysis at full load on route_5 (``power/taps.txt``),
+as the grid current that leaves each tap. The six taps of each rail carry the full load's
+61.96 mA.
 
 .. list-table::
    :header-rows: 1
@@ -223,35 +222,36 @@ carry the full load's 62.23 mA.
      - Strap
      - x (um)
      - y (um)
-     - Current on eco_5 (mA)
+     - Current (mA)
    * - VDD
      - north
      - outer
      - 551.88, 1,655.64, 2,759.40
      - 1,631.08
-     - 3.94, 16.49, 10.19
+     - 4.43, 16.42, 6.94
    * - VDD
      - south
      - inner
      - 551.88, 1,655.64, 2,759.40
      - 29.56
-     - 4.01, 16.99, 10.61
+     - 4.65, 17.89, 11.63
    * - VSS
      - north
      - inner
-     - 511.88, 1,615.64, 2,719.40 (eco_5: 551.88, 1,655.64, 2,759.40)
+     - 511.88, 1,615.64, 2,719.40
      - 1,611.08
-     - 3.97, 16.91, 10.51
+     - 4.62, 17.47, 12.09
    * - VSS
      - south
      - outer
-     - 511.88, 1,615.64, 2,719.40 (eco_5: 551.88, 1,655.64, 2,759.40)
+     - 511.88, 1,615.64, 2,719.40
      - 9.56
-     - 4.04, 16.45, 10.35
+     - 2.15, 14.04, 11.57
 
-The centre taps carry about 27% of their rail each and the west taps about 6%, since the
-estimator and six of the rings lie in the middle and east of the die, while the west end
-holds the front end and the record banks.
+The centre taps carry 23% to 29% of their rail each and the west taps 3.5% to 7.5%, since
+the estimator and six of the rings lie in the middle and east of the die, while the west end
+holds the front end and the record banks. The split between the north and south taps is
+uneven too (on VSS the south-west tap carries 2.15 mA and the north-west tap 4.62 mA).
 
 The edge straps run from x = 52.08 um (VDD) or 44.08 um (VSS) to 3,296.08 um or 3,288.08 um.
 
@@ -272,28 +272,30 @@ each tap as a 15 um source at 1.08 V, and each load's activity from the testbenc
      - Worst drop VDD
      - Worst drop VSS
    * - Full (``workload``)
-     - 61.11
+     - 60.81
      - 6.10
-     - 0.604%
-     - 0.612%
+     - 0.594%
+     - 0.855%
    * - Two carriers
-     - 22.54
+     - 22.53
      - 0.73
-     - 0.309%
-     - 0.338%
+     - 0.287%
+     - 0.358%
    * - Idle
-     - 3.29
+     - 3.30
      - 0.02
-     - 0.286%
-     - 0.203%
+     - 0.271%
+     - 0.219%
 
-At full load the worst drop lies near the die centre, (1,744, 911) um on VDD and
-(1,592, 817) um on VSS, farthest from the taps on both edges. Static drop scales with the
-current, so at 1.25 times full load the block drops 0.755% on VDD and 0.766% on VSS, which
-is 38% of the specification's 2% per rail. The other 62%, about 1.2% of the supply, is left
-for the chip's grid up to the taps, since the drops of the two levels add. The
-sign-off command's ``ir`` check, which models the taps its own way, read 0.38% and 0.37% at
-full load on eco_4 and has not run on eco_5.
+At full load the worst drop lies in the middle of the die, (1,448, 670) um on VDD and
+(1,633, 855) um on VSS, far from the taps on both edges. Static drop scales with the
+current, so at 1.25 times full load the block drops 0.743% on VDD and 1.069% on VSS, which
+is 37% and 53% of the specification's 2% per rail. The rest, about 1.26% of the supply on
+VDD and 0.93% on VSS, is left for the chip's grid up to the taps, since the drops of the two
+levels add. Note that VSS takes the larger share, so the chip's VSS grid has the tighter
+budget. The sign-off command's ``ir`` check, which models the taps its own way and
+reads its own activity (58.6 mW), passed on signoff_5 with 0.41% on VDD and 0.42% on VSS at
+full load.
 
 
 Clocks
@@ -312,44 +314,48 @@ register clock pins and at the SRAM clock pins without derates (``reports/clocks
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-   * - ``clk``, 13,976 registers, mean
-     - 4.545
-     - 2.838
-     - 1.883
-   * - ``clk`` registers, earliest to latest
-     - 3.291 to 5.195
-     - 2.017 to 3.142
-     - 1.307 to 2.120
+   * - ``clk``, 13,976 register clock pins, mean
+     - 4.384
+     - 2.731
+     - 1.806
+   * - ``clk`` registers, earliest to latest (spread)
+     - 3.111 to 6.050 (2.939)
+     - 1.920 to 3.681 (1.761)
+     - 1.253 to 2.322 (1.069)
    * - ``clk``, 18 SRAM clock pins, mean
-     - 3.430
-     - 2.109
-     - 1.377
+     - 3.226
+     - 1.975
+     - 1.282
    * - Macro clock lead (register mean less macro mean)
-     - 1.115
-     - 0.729
-     - 0.506
+     - 1.158
+     - 0.756
+     - 0.524
    * - ``hclk``, 109 registers, mean
-     - 0.924
-     - 0.605
-     - 0.421
-   * - ``hclk`` registers, earliest to latest
-     - 0.865 to 0.977
-     - 0.570 to 0.642
-     - 0.397 to 0.447
+     - 0.972
+     - 0.633
+     - 0.440
+   * - ``hclk`` registers, earliest to latest (spread)
+     - 0.915 to 0.999 (0.084)
+     - 0.597 to 0.653 (0.056)
+     - 0.415 to 0.454 (0.039)
 
-At every corner the earliest ``clk`` register arrives with the earliest SRAM clock pin, so
-the spread of 1.9 ns at the slow corner includes the macro clock lead. The sign-off command's clock check
-passed on eco_5 (precheck_5) with 5% derates, and gave a mean ``clk`` arrival of 4.649 ns
-at the slow corner and the registers at ports within 257 ps of that mean.
+Note that the report takes every sequential clock pin on ``clk`` as a register, so its
+13,976 pins are the 13,958 flip-flops and the 18 SRAM clock pins. Its earliest ``clk``
+arrival at each corner is therefore an SRAM clock pin, and the spread of 2.9 ns at the slow
+corner includes the macro clock lead. The earliest flip-flop is not in the report. The
+sign-off run signoff_5, with its own extraction and 5% derates, puts the 13,958 ``clk``
+flip-flops between 3.988 and 6.154 ns at the slow corner with a mean of 4.490 ns, and the
+109 ``hclk`` flip-flops between 1.023 and 1.111 ns (mean 1.081 ns). Its clock check passed
+24 of 24 items.
 
 Each timing model carries its clock insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, the earliest and latest register arrival
 above. Every other arc of the model counts from the clock edge at our pin and already
 includes the insertion, so the models must be timed with propagated clocks. With ideal
 clocks OpenSTA takes a tree arc off every constraint and clock-to-output arc of the block,
-for example ``min_clock_tree_path`` (3.29 ns) off the west inputs' setup at the slow corner.
+for example ``min_clock_tree_path`` (3.11 ns) off the west inputs' setup at the slow corner.
 A figure at our pins is then optimistic by the distance between the register's own arrival
-and that arc, up to the spread of 1.9 ns at the slow corner.
+and that arc, up to the spread of 2.9 ns at the slow corner.
 
 
 Port timing
@@ -372,47 +378,47 @@ at our pin, since the capturing registers see that edge later.
      - Typical (ns)
      - Fast (ns)
    * - ``west_*`` setup
-     - -3.618 to -1.409
-     - -2.280 to -0.972
-     - -1.552 to -0.770
+     - -3.372 to -0.783
+     - -2.116 to -0.579
+     - -1.436 to -0.486
    * - ``west_*`` hold, largest
-     - 3.725
-     - 2.342
-     - 1.589
+     - 3.480
+     - 2.179
+     - 1.473
    * - ``ahb_*`` inputs setup
-     - -0.253 to 0.505
-     - -0.218 to 0.259
-     - -0.186 to 0.112
+     - -0.270 to 0.640
+     - -0.223 to 0.336
+     - -0.187 to 0.157
    * - ``ahb_*`` inputs hold, largest
-     - 0.362
-     - 0.281
-     - 0.223
+     - 0.379
+     - 0.286
+     - 0.224
    * - ``east_*`` clock to output, at 10 fF
-     - 5.448 to 6.922
-     - 3.360 to 4.309
-     - 2.189 to 2.863
+     - 5.834 to 7.193
+     - 3.567 to 4.368
+     - 2.290 to 2.852
    * - ``ahb_*`` outputs clock to output, at 20 fF
-     - 1.759 to 3.069
-     - 1.129 to 1.878
-     - 0.764 to 1.189
+     - 1.790 to 2.717
+     - 1.147 to 1.663
+     - 0.777 to 1.062
    * - ``mbist_done``, ``mbist_fail`` clock to output, at 10 fF
-     - 5.590 to 5.798
-     - 3.401 to 3.524
-     - 2.197 to 2.256
+     - 5.546 to 5.716
+     - 3.366 to 3.471
+     - 2.164 to 2.218
    * - ``scan_in[6:0]`` setup, and hold
-     - -3.338 to -2.882, 3.450
-     - -2.074 to -1.869, 2.140
-     - -1.416 to -1.282, 1.455
+     - -3.262 to -2.915, 3.374
+     - -2.076 to -1.782, 2.137
+     - -1.419 to -1.108, 1.458
    * - ``scan_out[6:0]`` clock to output, at 10 fF
-     - 5.504 to 6.253
-     - 3.434 to 3.832
-     - 2.281 to 2.496
+     - 5.132 to 7.047
+     - 3.212 to 4.249
+     - 2.148 to 2.667
 
-As an example, take the west port at the slow corner with our ``clk`` pin reached 4.545 ns
+As an example, take the west port at the slow corner with our ``clk`` pin reached 4.384 ns
 before the channelizer's flops. The channelizer's data must then arrive at our pins within
-8.695 - 4.545 + 1.409 - 0.26 = 5.30 ns after the edge at its own flops, against the
-budget of 3.5 ns that our SDC assumes, and must hold for 3.725 - 4.545 + 0.05 = -0.77 ns,
-which any path meets. In the same way the east outputs leave between 0.90 and 2.38 ns after
+8.695 - 4.384 + 0.783 - 0.26 = 4.83 ns after the edge at its own flops, against the
+budget of 3.5 ns that our SDC assumes, and must hold for 3.480 - 4.384 + 0.05 = -0.85 ns,
+which any path meets. In the same way the east outputs leave between 1.45 and 2.81 ns after
 the edge at the demodulators' flops.
 
 Every output leaves a port register through its port buffer alone, so the earliest and the
@@ -424,9 +430,9 @@ real driver such as the SDC's ``sg13g2_buf_2`` on the west inputs would change.
 ``rst_n``, ``hresetn`` and ``mbist_start`` belong to no clock. The block's SDC bounds each
 to 8 ns from the pin to its synchronizer, with 2 ns outside, and drops its hold check. The
 model cannot hold that bound, so it carries the clocked setup at the synchronizer instead
-(-3.948 ns for ``rst_n``, -0.268 ns for ``hresetn`` and -3.861 ns for ``mbist_start`` at the
-slow corner) and no hold. The chip must bound these three inputs itself. ``test_mode`` and
-``scan_en`` have no arcs, because every mode holds them constant.
+(-3.725 ns for ``rst_n``, -0.413 ns for ``hresetn`` and -3.790 to -3.773 ns for
+``mbist_start`` at the slow corner) and no hold. The chip must bound these three inputs
+itself. ``test_mode`` and ``scan_en`` have no arcs, because every mode holds them constant.
 
 
 Resets
@@ -491,7 +497,7 @@ Scan chains
 -----------
 
 Synthesis maps every flop to a scan flop, and the flow stitches eight chains by location
-after global placement (``reports/scan_chains.txt``, from the eco_5 flow's placement).
+after global placement (``reports/scan_chains.txt``, from the placement of route_5).
 
 .. list-table::
    :header-rows: 1
@@ -552,12 +558,12 @@ covers the protocol, including a start under traffic that is refused.
 Antennas and density
 --------------------
 
-The final database of eco_5 has 259 antenna diodes, and the flow's ``check_antennas`` found
+The final database of route_5 has 278 antenna diodes, and the flow's ``check_antennas`` found
 no violation on it (``reports/final_summary.txt``). The sign-off command's antenna check
-passed on eco_4 (signoff_4) and has not run on eco_5.
+passed on it too (signoff_5).
 
-The kit's density deck (``make check-density``, three threads, 21 minutes) passes on the
-filled GDS of eco_5 with no marker. The global densities over the layout are these:
+The kit's density deck (``make check-density``, three threads, 19 minutes) passes on the
+filled GDS of route_5 with no marker. The global densities over the layout are these:
 
 .. list-table::
    :header-rows: 1
@@ -566,24 +572,26 @@ filled GDS of eco_5 with no marker. The global densities over the layout are the
      - Density
      - Rule
    * - Activ
-     - 35.08%
+     - 35.07%
      - 35% to 55%
    * - GatPoly
-     - 23.37%
+     - 23.38%
      - at least 15%
    * - Metal1, Metal2, Metal3
-     - 46.17%, 37.15%, 40.13%
+     - 46.17%, 37.06%, 39.87%
      - 35% to 60%
    * - Metal4, Metal5
-     - 49.39%, 44.87%
+     - 49.39%, 45.13%
      - 35% to 60%
    * - TopMetal1, TopMetal2
-     - 40.03%, 41.23%
+     - 40.03%, 41.25%
      - 25% to 70%
 
-Note that Activ, which the fill step does not fill, is only 0.08 points above its minimum,
-so a database with less cell area can fail it. LVS and the kit's full DRC deck have not run
-on a filled layout.
+Note that Activ, which the fill step does not fill, is only 0.07 points above its minimum,
+so a database with less cell area can fail it. The sign-off command's LVS passed 11 of 11
+items on the filled GDS of route_5 (signoff_5, SRAMs as the kit's black boxes). Its ``drc``
+check, which runs the kit's DRC deck on the same GDS, had not finished when these figures
+were taken.
 
 
 View check
@@ -605,11 +613,29 @@ would. It fails when a tool, a view or a figure is missing.
   agree with the flat figure within 5 ps.
 
 The tolerance covers what can differ between the two when the model is right: the model's
-linear interpolation between its load points and its rounding to 10 fs. On eco_5 the worst
-difference was 0.54 ps (an ``east_rec_data`` output at the fast corner) and the inputs
-agreed within 0.01 ps. Five picoseconds is a tenth of the hold uncertainty, while a model of
-the wrong corner, or one written with the SDC's port loads (which write_timing_model adds to
-each load of its tables, 22 to 62 ps at the slow corner), is well outside it.
+linear interpolation between its load points and its rounding to 10 fs. On route_5 the view
+check passed. The abstract met all 11 of its items, and the models agreed with the flat block
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst difference
+     - Slow
+     - Typical
+     - Fast
+   * - Inputs (99 ports)
+     - 0.01 ps
+     - 0.01 ps
+     - 0.01 ps
+   * - Outputs (138 ports)
+     - 0.38 ps (``east_carrier[2]``)
+     - 0.42 ps (``mbist_done``)
+     - 0.47 ps (``mbist_done``)
+
+Five picoseconds is a tenth of the hold uncertainty, while a model of the wrong corner, or one
+written with the SDC's port loads (which write_timing_model adds to each load of its tables,
+22 to 62 ps at the slow corner on eco_5), is well outside it.
 ``tests/cases/views_bad/expected.txt`` shows the check failing on an abstract with
 ``west_valid`` moved to the south edge and on the slow model given as the fast one.
 
@@ -617,26 +643,20 @@ each load of its tables, 22 to 62 ps at the slow corner), is well outside it.
 Open items
 ----------
 
-The block is not signed off. The open items of ``signoff/pending`` that reach the chip are
-these:
+The block is not signed off. Every check of signoff_5 that has finished passed, and these
+items that reach the chip are still open:
 
-* Hold misses by -0.107 ns (slow), -0.060 ns (typical) and -0.018 ns (fast) on the
-  scan-input path from ``ring4_ca_i[6]_reg`` to
-  ``u_ring4.u_replay.entry_sample[2][19]_reg/SCD``, in all three modes, with one more
-  endpoint a few picoseconds short, at the sign-off command's extraction (precheck_5).
-* The rtl check stops undecided, so the final netlist is proved equal to the synthesized
-  one but not yet to the RTL.
-* The design has 64,876 logic cells against about 32,000 planned.
-* The filled layout of eco_5 has not been through LVS, the kit's full DRC deck or the
-  sign-off command's layout checks, and its Activ density is 0.08 points above the kit's
-  minimum.
+* The sign-off command's ``drc`` check on the filled GDS of route_5, the first layout with
+  the tap pins of taps_1, had not finished when these figures were taken, so neither the
+  layout nor the tap pins are known to be DRC clean yet.
+* Activ density is 0.07 points above the kit's minimum.
+* The rtl check passed 7 of 7 items on signoff_5, but one of its 46,379 compare points
+  (``u_est.u_fft.u_peak.even_bin[0]``) rests on 20,000 random cycles and not on a proof.
 
 These come from the views themselves:
 
-* The taps with their pins to the die edge have gone through the power-grid stage, the view
-  of the tap pins and the sign-off command's early run only. No routed database, DRC, LVS or
-  IR analysis has used them yet, and the figures above are from eco_5's taps, squares on the
-  straps that no chip strap could reach.
+* The clock reports count the 18 SRAM clock pins among the ``clk`` registers, so they give
+  no earliest flip-flop arrival (`Clocks`_).
 * The timing models do not hold the 8 ns bound of ``rst_n``, ``hresetn`` and
   ``mbist_start``, do not depend on input slew, and are meant for propagated clocks.
 * The SDC files read the sign-off command's ``/opt/signoff/sdc.tcl``.
