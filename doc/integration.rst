@@ -10,8 +10,9 @@ repeat it.
 Every figure below comes from the views of the final database of run route_5, which the flow
 of commit 2bab539 made from the RTL freeze 562c8f4 with the supply taps of taps_1, unless a
 sentence names another run. Figures marked signoff_5 come from the sign-off command's run on
-that database inside ``make signoff``. That database is not signed off yet, because the
-sign-off run's ``drc`` check has not finished. When a new final database replaces it,
+that database inside ``make signoff``, which ended SIGNOFF PASS with 31 checks passed. That
+database carries RTL 562c8f4; the RTL fixes 54a8011 and 81db7d1 came after it and have not
+been through the flow yet (see `Open items`_). When a new final database replaces it,
 ``make views`` writes every report named here again under ``build/sukkur_bde/views/``, and
 the tables are renewed from those reports.
 
@@ -589,9 +590,9 @@ filled GDS of route_5 with no marker. The global densities over the layout are t
 
 Note that Activ, which the fill step does not fill, is only 0.07 points above its minimum,
 so a database with less cell area can fail it. The sign-off command's LVS passed 11 of 11
-items on the filled GDS of route_5 (signoff_5, SRAMs as the kit's black boxes). Its ``drc``
-check, which runs the kit's DRC deck on the same GDS, had not finished when these figures
-were taken.
+items on the filled GDS of route_5 (signoff_5, SRAMs as the kit's black boxes), and its
+``drc`` check, which runs the kit's DRC deck on the same GDS, passed 3 of 3 items in 9,606 s
+(density rules not checked by that command; the own density check above covers them).
 
 
 View check
@@ -643,20 +644,24 @@ written with the SDC's port loads (which write_timing_model adds to each load of
 Open items
 ----------
 
-The block is not signed off. Every check of signoff_5 that has finished passed, and these
-items that reach the chip are still open:
+The database of these views is signed off (signoff_5, SIGNOFF PASS), but for RTL 562c8f4.
+These items that reach the chip are still open:
 
-* The sign-off command's ``drc`` check on the filled GDS of route_5, the first layout with
-  the tap pins of taps_1, had not finished when these figures were taken, so neither the
-  layout nor the tap pins are known to be DRC clean yet.
+* Directed bench runs added after signoff_5 found three misses of RTL 562c8f4 under west
+  traffic that keeps the port rule (records out of order after an estimator backlog,
+  refresh anchors late or lost in dense traffic, a lost lag walker). RTL 54a8011 and
+  81db7d1 fix them with 15% more logic cells; these views and their figures do not have
+  the fix until its flow and sign-off run replace route_5.
 * Activ density is 0.07 points above the kit's minimum.
 * The rtl check passed 7 of 7 items on signoff_5, but one of its 46,379 compare points
   (``u_est.u_fft.u_peak.even_bin[0]``) rests on 20,000 random cycles and not on a proof.
 
 These come from the views themselves:
 
-* The clock reports count the 18 SRAM clock pins among the ``clk`` registers, so they give
-  no earliest flip-flop arrival (`Clocks`_).
+* The clock reports of route_5's views count the 18 SRAM clock pins among the ``clk``
+  registers, so they give no earliest flip-flop arrival (`Clocks`_). The views script now
+  leaves the SRAM clock pins out (13,958 flip-flops of ``clk`` on route_5); the reports
+  change with the next ``make views``.
 * The timing models do not hold the 8 ns bound of ``rst_n``, ``hresetn`` and
   ``mbist_start``, do not depend on input slew, and are meant for propagated clocks.
 * The SDC files read the sign-off command's ``/opt/signoff/sdc.tcl``.
