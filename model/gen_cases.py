@@ -623,6 +623,8 @@ def irregular():
     custom_tracks(case, placements, bursts)
     case.overruns[5] = 116
     gate_segment(case, stop)
+    backlog_start = 1 + max(t for p in case.placements for t, k in p)
+    backlog_segment(case, backlog_start, BACKLOG_MEET, conjugate_uw(UW_WORD), BACKLOG_SEED)
     case.notes = [
         "All carriers enabled. Round robin (each carrier every 8 cycles, exactly 480 in 3,840)",
         "with one 96-symbol burst per carrier, then random gaps with carrier 4 quiet for 200",
@@ -646,8 +648,22 @@ def irregular():
         % (min(LONE_LATENCY), max(LONE_LATENCY)),
         "the window's end for a lone burst, by carrier, and %d for the second of the pair)," % PAIR_LATENCY,
         "and the bench reports the offsets that the run reached.",
-    ]
+    ] + backlog_notes("Last, carrier 0")
     return case
+
+
+def backlog_notes(opening):
+    return [
+        "%s sends %d noise samples in consecutive cycles in the middle of a 4,096-cycle"
+        % (opening, BACKLOG_CLUSTER),
+        "period, and about 3,600 cycles later carriers %s burst at 3.5 Msym/s in that marked"
+        % ", ".join(str(c) for c in BACKLOG_ORDER),
+        "order, each going quiet after its window. Stage 3 reads carrier %d's window while the"
+        % BACKLOG_ORDER[1],
+        "replay of the cluster takes port B, and stage 1 meanwhile reads three quiet rings, so",
+        "two results wait for stage 3 when the fifth leaves the FFT. The placement was found",
+        "with the estimator's result count probed on the RTL.",
+    ]
 
 
 # Estimator gate segment of the irregular run
@@ -791,6 +807,81 @@ def retime_segment(case, first_index, pins, finish):
                 raise bde.ModelError("carrier %d breaks the port rule at cycle %d" % (c, t))
             cycles.append(t)
         case.placements[c] = kept + placed[c]
+
+
+# Estimator backlog segment: the opener, the clustered carrier, then three more, in marked order
+BACKLOG_SEED = 115
+BACKLOG_ORDER = (1, 0, 2, 3, 4)
+BACKLOG_QUIET = 1500
+PERIOD_MIDDLE = 2048
+BACKLOG_CLUSTER = 190
+BACKLOG_LEAD = 40
+BACKLOG_STAGGER = 6
+BACKLOG_AFTER = 229
+BACKLOG_SYMBOLS = 96
+# The opener's burst start and the cluster's first sample, in cycles from the middle of a
+# period of now. The state needs stage 3 to finish the clustered window in a set cycle, so
+# both were found with the estimator's result count probed on the RTL. MEET gives a take and
+# a peak in one cycle with two results waiting, and OVERFLOW, with the cluster later, a peak
+# that finds both result slots full.
+BACKLOG_MEET = (1756, 1)
+BACKLOG_OVERFLOW = (1756, 30)
+
+
+def backlog_segment(case, start, placement, uw_word, seed):
+    """Stage 3 starved on port B by a cluster's replay while stage 1 reads quiet rings."""
+    rng = np.random.default_rng(seed)
+    uw = channel.uw_symbols(uw_word)
+    period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    clustered = BACKLOG_ORDER[1]
+
+    # The cluster sits in the middle of a 4,096-cycle period of now, so that no refresh anchor
+    # falls inside it. With one inside, the RTL as it stands loses the cluster's samples on the
+    # east port, which is an open miss of its own.
+    middle = start + BACKLOG_QUIET
+    middle += (PERIOD_MIDDLE - middle) % bde.ANCHOR_PERIOD
+    opener_burst = middle + placement[0]
+    cluster_start = middle + placement[1]
+
+    # every carrier of the order at the nominal rate, each burst a few samples after the last
+    releases = [[] for _ in range(bde.CARRIERS)]
+    burst_index = {}
+    for n, c in enumerate(BACKLOG_ORDER):
+        lead = BACKLOG_LEAD + n * BACKLOG_STAGGER
+        first = opener_burst - BACKLOG_LEAD * period + n
+        releases[c] = [first + k * period for k in range(lead + BACKLOG_AFTER)]
+        burst_index[c] = lead
+    placed = channel.schedule(releases)
+
+    cycles = [[] for _ in range(bde.CARRIERS)]
+    cycles[clustered] = list(range(cluster_start, cluster_start + BACKLOG_CLUSTER))
+    burst_index[clustered] += len(cycles[clustered])
+    if cycles[clustered][-1] >= min(placed):
+        raise bde.ModelError("backlog cluster runs into the bursts")
+    for cycle in sorted(placed):
+        cycles[placed[cycle][0]].append(cycle)
+
+    for c in BACKLOG_ORDER:
+        track = case.tracks[c]
+        first_index = len(track.values)
+        extra = channel.Track(rng, len(cycles[c]), track.noise_sigma)
+        channel.random_burst(rng, extra, burst_index[c], BACKLOG_SYMBOLS - 32, uw)
+        track.values = np.concatenate([track.values, extra.values])
+        track.slots = np.concatenate([track.slots, extra.slots])
+        kept = [t for t, k in case.placements[c]]
+        for t in cycles[c]:
+            if not within_rule(kept, t):
+                raise bde.ModelError("carrier %d breaks the port rule at cycle %d" % (c, t))
+            kept.append(t)
+        case.placements[c] = case.placements[c] + [(t, first_index + j)
+                                                   for j, t in enumerate(cycles[c])]
+
+    # one window per carrier, in the planned marked order
+    probe = case.block_type(estimator.estimate, uw_word).run(case.assemble(), case.ctrl_writes())
+    windows = [r for r in probe["records"] if r["end_cycle"] >= start]
+    order = tuple(r["carrier"] for r in sorted(windows, key=lambda r: r["marked_cycle"]))
+    if order != BACKLOG_ORDER:
+        raise bde.ModelError("backlog windows in marked order %s, planned %s" % (order, BACKLOG_ORDER))
 
 
 def low_rate():
@@ -1154,6 +1245,7 @@ def corners():
     disable = ends[0] + DISABLE_AFTER_END
     case.ctrl(disable, 0xFF & ~(1 << QUEUED_CARRIER))
     case.ctrl(disable + ENABLE_AFTER_DISABLE, 0xFF)
+
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
