@@ -624,7 +624,7 @@ def irregular():
     case.overruns[5] = 116
     gate_segment(case, stop)
     backlog_start = 1 + max(t for p in case.placements for t, k in p)
-    backlog_segment(case, backlog_start, BACKLOG_MEET, conjugate_uw(UW_WORD), BACKLOG_SEED)
+    backlog_segment(case, backlog_start, BACKLOG_MEET, conjugate_uw(UW_WORD), BACKLOG_SEEDS[0])
     case.notes = [
         "All carriers enabled. Round robin (each carrier every 8 cycles, exactly 480 in 3,840)",
         "with one 96-symbol burst per carrier, then random gaps with carrier 4 quiet for 200",
@@ -810,7 +810,7 @@ def retime_segment(case, first_index, pins, finish):
 
 
 # Estimator backlog segment: the opener, the clustered carrier, then three more, in marked order
-BACKLOG_SEED = 115
+BACKLOG_SEEDS = (115, 116)
 BACKLOG_ORDER = (1, 0, 2, 3, 4)
 BACKLOG_QUIET = 1500
 PERIOD_MIDDLE = 2048
@@ -822,10 +822,11 @@ BACKLOG_SYMBOLS = 96
 # The opener's burst start and the cluster's first sample, in cycles from the middle of a
 # period of now. The state needs stage 3 to finish the clustered window in a set cycle, so
 # both were found with the estimator's result count probed on the RTL. MEET gives a take and
-# a peak in one cycle with two results waiting, and OVERFLOW, with the cluster later, a peak
-# that finds both result slots full.
+# a peak in one cycle with two results waiting in irregular. OVERFLOW gives a peak that finds
+# both result slots full in corners, where the take would meet the peak at a shift of -3.
 BACKLOG_MEET = (1756, 1)
 BACKLOG_OVERFLOW = (1756, 30)
+CORNERS_MEET_SHIFT = -3
 
 
 def backlog_segment(case, start, placement, uw_word, seed):
@@ -1246,6 +1247,13 @@ def corners():
     case.ctrl(disable, 0xFF & ~(1 << QUEUED_CARRIER))
     case.ctrl(disable + ENABLE_AFTER_DISABLE, 0xFF)
 
+    # the backlog once every record above has surely left
+    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    for r in probe["records"]:
+        r["late"] = predicted_late(r)
+    backlog_start = max([1 + max(t for p in case.placements for t, k in p)]
+                        + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
+    backlog_segment(case, backlog_start, BACKLOG_OVERFLOW, UW_WORD, BACKLOG_SEEDS[1])
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1269,6 +1277,12 @@ def corners():
         "record late. Lateness is predicted only where the window's end lies at least %d cycles"
         % LATE_MARGIN,
         "past the deadline or the exit budget of {:,} cycles fits before it.".format(EXIT_BUDGET),
+    ] + backlog_notes("Once every record has left, carrier 0") + [
+        "Here the cluster comes %d cycles later than the take in the cycle of the fifth peak"
+        % (BACKLOG_OVERFLOW[1] - CORNERS_MEET_SHIFT),
+        "needs, so that peak finds both result slots full. Stage 1 starts the flush frame",
+        "behind the fifth burst in the cycle of that burst's tag push, which the count of held",
+        "bursts does not include yet. Records must still leave oldest marked sample first.",
     ]
     return case
 
