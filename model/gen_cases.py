@@ -885,6 +885,45 @@ def backlog_segment(case, start, placement, uw_word, seed):
         raise bde.ModelError("backlog windows in marked order %s, planned %s" % (order, BACKLOG_ORDER))
 
 
+# Refresh anchor inside a cluster
+ANCHOR_SEED = 117
+ANCHOR_CARRIER = 1
+ANCHOR_SPARSE = 100
+ANCHOR_AFTER = 20
+
+
+def anchor_segment(case, start, carrier):
+    """A cluster across the period boundary that gives the carrier its refresh anchor."""
+    rng = np.random.default_rng(ANCHOR_SEED)
+
+    # An anchor after a silence of over 4,096 cycles clears the carrier's period count, and the
+    # second boundary of now after it makes the next sample an anchor again. The first sample
+    # sits in the middle of a period, and the cluster is centred on that second boundary, so a
+    # small offset of now against the vector cycles does not matter.
+    first = start + bde.ANCHOR_GAP + 100
+    first += (PERIOD_MIDDLE - first) % bde.ANCHOR_PERIOD
+    boundary = first - PERIOD_MIDDLE + 2 * bde.ANCHOR_PERIOD
+    cluster_start = boundary - BACKLOG_CLUSTER // 2
+    cluster_end = cluster_start + BACKLOG_CLUSTER
+    cycles = list(range(first, cluster_start, ANCHOR_SPARSE))
+    cycles += list(range(cluster_start, cluster_end))
+    cycles += list(range(cluster_end + ANCHOR_SPARSE, cluster_end + (ANCHOR_AFTER + 1) * ANCHOR_SPARSE,
+                         ANCHOR_SPARSE))
+
+    track = case.tracks[carrier]
+    first_index = len(track.values)
+    extra = channel.Track(rng, len(cycles), track.noise_sigma)
+    track.values = np.concatenate([track.values, extra.values])
+    track.slots = np.concatenate([track.slots, extra.slots])
+    kept = [t for t, k in case.placements[carrier]]
+    for t in cycles:
+        if not within_rule(kept, t):
+            raise bde.ModelError("carrier %d breaks the port rule at cycle %d" % (carrier, t))
+        kept.append(t)
+    case.placements[carrier] = case.placements[carrier] + [(t, first_index + j)
+                                                           for j, t in enumerate(cycles)]
+
+
 def low_rate():
     case = Case("low_rate", 104)
     case.ctrl(0, 0xFF)
@@ -910,6 +949,14 @@ def enable():
     all_off = case.slot_sample_cycle(0, 1, 540)
     case.ctrl(all_off, 0x00)
     case.ctrl(all_off + 600, 0x8A)
+
+    # the anchor cluster once every record above has surely left
+    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    for r in probe["records"]:
+        r["late"] = predicted_late(r)
+    anchor_start = max([1 + max(t for p in case.placements for t, k in p)]
+                       + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
+    anchor_segment(case, anchor_start, ANCHOR_CARRIER)
     case.notes = [
         "Carriers 0 to 3 enabled at the start, all carriers bursting in four slots.",
         "Carrier 1 is disabled inside its first window (no record). Carrier 5 is enabled in the",
@@ -922,6 +969,13 @@ def enable():
         "later (carrier 3 only after draining). Carriers 1, 3 and 7 are quiet in slot 2, so that",
         "their warm-up sees only noise. Every CTRL write has a guard of 300 cycles",
         "(after the drain, for a carrier still draining) with no samples of the carriers it changes.",
+        "Once every record has left, carrier %d is silent for over 4,096 cycles, so that its next"
+        % ANCHOR_CARRIER,
+        "sample is an anchor, and then sends a sample every %d cycles. At the second period"
+        % ANCHOR_SPARSE,
+        "boundary of now after that anchor its next sample is a refresh anchor, and there it",
+        "sends %d samples in consecutive cycles, centred on the boundary. Every sample must" % BACKLOG_CLUSTER,
+        "still leave east on time.",
     ]
     return case
 
