@@ -116,6 +116,86 @@ words sooner. When the RTL's timing changes, the offsets move and the run may fa
 The latencies are then measured again from the bench's report and typed into the generator.
 
 
+Estimator backlog
+-----------------
+
+Stage 3 is normally faster than stage 1, so the FFT's two result slots seldom hold more than
+one result. The one way we found from the ports to put stage 3 two results behind is a dense
+cluster of one carrier's samples. Its replay takes port B in every cycle while stage 3 reads
+that carrier's window, and stage 1 meanwhile reads rings that are quiet. ``irregular`` and
+``corners`` both end with such a segment, once every earlier record has left:
+
+1. Carrier 0 sends 190 noise samples in consecutive cycles, in the middle of a 4,096-cycle
+   period of ``now``, while the other carriers are quiet.
+2. Carriers 1, 0, 2, 3 and 4 then send 40 to 64 noise samples and a 96-symbol burst at
+   3.5 Msym/s, each burst six samples after the one before, and stop a few samples after
+   their windows end. Carrier 1's burst starts about 1,750 cycles after the cluster's first
+   sample. The windows end in that marked order within about 200 cycles, and the generator
+   stops when the model gives another order.
+3. Stage 1 reads the five windows from quiet rings. Stage 3 reads carrier 0's window while
+   the cluster replays, and meanwhile the results of carriers 2 and 3 leave the FFT, so two
+   results wait when the fifth (carrier 4) leaves it behind a flush frame.
+
+Carrier 0 keeps at most 465 samples in any 3,840 cycles, against the 480 of the port rule,
+and every other carrier keeps the nominal rate. The clustered burst takes longer than the
+360-cycle latency budget, which the specification allows for clustered arrival. Every window
+ends before stage 1 takes the next burst, so the records must still leave in marked order and
+the service order check above applies as stated.
+
+The cycle in which stage 3 finishes carrier 0's window moves one for one with the cluster,
+while the fifth result leaves the FFT in steps of the queue's sweep. The generator therefore
+places the cluster from offsets that we found with the result count of ``est_fft`` probed in a
+scratch copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Run
+     - Cluster
+     - Fifth result (vector cycle)
+     - Outcome on the RTL
+   * - ``irregular``
+     - where the take meets the fifth result
+     - 38,915
+     - Stage 3 takes a result in the same cycle, so the second slot is written while the
+       first takes its value. The run passes.
+   * - ``corners``
+     - 33 cycles later than that
+     - 34,815
+     - Both slots are full and stage 3 takes only at 34,848. The run fails (below).
+
+A cluster one cycle earlier than in ``irregular`` lets stage 3 take before the fifth result
+arrives, and one cycle later gives the outcome of ``corners``. The bench cannot see the result
+count, so a change of the RTL's timing can move the segment off the state without any
+failure. The offsets are then found again with the probe and typed into the generator.
+
+In ``corners`` the design fails the segment. Stage 1 starts the flush frame behind carrier 4's
+burst in the cycle of that burst's tag push, when ``held`` still reads 2 because it counts a
+frame only from the cycle after its push. The fifth result then finds both slots full, and
+carrier 4's record leaves before carrier 3's::
+
+   BENCH FAIL cycle 38484: carrier 4 record (marked cycle 32445) left at 35063, before the record of carrier 3 (marked cycle 32394, window end 34489)
+
+This misses the estimator chapter (Stage 2: FFT and peak), by which the result of the frame
+in flight always finds a free entry, and the record order of the interface chapter (Record
+port). The run record "Bench: mutant survivors of the function checks" follows it cycle by
+cycle. The run stays in and fails until the RTL is changed.
+
+A cluster that holds a refresh anchor is a miss of its own. ``enable`` ends with carrier 1
+silent for over 4,096 cycles, so that its next sample is an anchor, then a sample every 100
+cycles, and 190 samples in consecutive cycles centred on the second period boundary of ``now``
+after that anchor, where the carrier's next sample becomes a refresh anchor. Ring 1's replay
+then launches samples late and its assertion stops the run::
+
+   %Error: ring_replay.v:214: Assertion failed in sukkur_bde_tb.dut.u_ring1.u_replay: sukkur_bde_tb.dut.u_ring1.u_replay: sample launched late
+
+With Verilator's error limit raised so that the run goes on, 132 of carrier 1's samples never
+leave east. The same cluster centred on the first boundary after the anchor, or in the middle
+of a period, passes. The specification (Replay) says that the read-ahead covers one carrier
+due in consecutive cycles, and the run stays in and fails until the RTL is changed. The
+backlog segments keep their cluster in the middle of a period for that reason.
+
 Memory enables
 --------------
 
@@ -279,7 +359,8 @@ Stimulus
      - Root raised cosine, roll-off 0.35, spanning 8 symbols on each side
    * - Burst
      - 32-symbol unique word (the ``UW_LO`` and ``UW_HI`` reset values), then random QPSK
-       data, 128 symbols in all (96 in ``irregular``, 80 in ``corners``)
+       data, 128 symbols in all (96 in ``irregular`` and the estimator backlog, 80 in
+       ``corners``)
    * - Carrier offset
      - Uniform within 0.98 of ±Rs/8
    * - Carrier phase
@@ -449,22 +530,25 @@ stimulus.
        Non-adjacent rings, two-carrier power, and ``DET_ON`` and ``DET_OFF`` away from
        their reset values.
    * - ``irregular``
-     - 35,000
+     - 42,551
      - Round robin, one carrier in consecutive cycles, random gaps, silences over 127 and
        over 4,096 cycles (extension and anchor entries), and a 600-sample overrun on carrier
        5 (116 dropped) while the others stay exact. Then ``UW_LO``, ``UW_HI`` and ``EST_CFG``
        are written at an idle estimator with every carrier on, and the bursts that follow
        carry the new unique word. Carriers 0 and 1 end windows in consecutive cycles, and
        two chains of 60-symbol bursts at 3.2 Msym/s end each window near the exit of the
-       record before it, at nine offsets from -15 to +9 cycles.
+       record before it, at nine offsets from -15 to +9 cycles. Last, the estimator
+       backlog, in which stage 3 takes a result in the cycle in which a result leaves the
+       FFT with two waiting.
    * - ``low_rate``
      - 19,341
      - Eight simultaneous bursts at 2.8 Msym/s, the lowest rate at which the specification
        (Record deadline) guarantees the lead. No record may be late.
    * - ``enable``
-     - 26,832
+     - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in
-       the delay line, an enable written while the carrier drains, all carriers off.
+       the delay line, an enable written while the carrier drains, all carriers off. Last,
+       a 190-sample cluster that holds a refresh anchor, which the design fails.
    * - ``frames``
      - 32,091
      - One-slot frames, host release and readout, a high-word read across a swap, a frame
@@ -484,7 +568,7 @@ stimulus.
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
        (``FRAME_DROP`` 53).
    * - ``corners``
-     - 31,908
+     - 38,455
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -492,7 +576,8 @@ stimulus.
        pause for 160, 500 and 4,200 cycles inside their windows after the unique word (the
        last one late). Carrier 2 is enabled again while it drains and bursts with the
        others in a last round. ``LATE_COUNT`` 10, and also read after the lone record (1)
-       and after the eight (9).
+       and after the eight (9). Last, the estimator backlog with the fifth result finding
+       both result slots full, which the design fails.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -519,7 +604,8 @@ stimulus.
        cell in a ring and one in a bank, which must both raise ``mbist_fail`` (see Memory
        BIST faults).
 
-The last four runs set their own length. Only ``corners`` has late records, and each of them
+``enable`` and ``corners`` fail on the RTL as it stands, for the two misses under Estimator
+backlog. The last four runs set their own length. Only ``corners`` has late records, and each of them
 is late whatever the estimator's timing. No run has a queue drop, which depends on the
 block's own timing. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead
