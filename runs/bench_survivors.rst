@@ -52,8 +52,9 @@ the mutant pass.
 Five more survived every bench run. For each, the record has to give either a directed run
 that catches it or an argument, written out in full, that it is equivalent at every port
 under every use that the specification allows. 94 is now caught by a bound on the first
-record after an empty spell, and 102 and 108 are argued equivalent in full. 0 and 17 are
-still open. The table gives the state of each, and the paragraphs after it the reasoning.
+record after an empty spell, 17 by a directed estimator backlog, and 102 and 108 are argued
+equivalent in full. 0 is still open. The table gives the state of each, and the paragraphs
+after it the reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +71,9 @@ still open. The table gives the state of each, and the paragraphs after it the r
    * - 17
      - ``est_fft``, second result slot not written when a result and a take meet with two
        results waiting
-     - Open. Not equivalent, and no run reaches a backlog of two results. The state it
-       needs is written out below, and no run was extended for it.
+     - Caught by ``irregular``, whose estimator backlog gives a take and a peak in one
+       cycle with two results waiting. The same backlog in ``corners`` shows that the design
+       loses the order of two records there.
    * - 94
      - ``est_fetch``, ``pending`` never reset
      - Caught by ``workload`` and ``low_rate``, with the first-exit bound of the
@@ -144,26 +146,92 @@ full ring or a full extension store. We have not shown that this never reaches a
 the argument is not complete. Earlier scratch runs with 4,095-cycle gaps on all eight
 carriers hit the case 16 times with identical ports.
 
-Survivor 17 (``est_fft``, second result slot). The mutant loses a result when a peak and a
-take meet with two results waiting. A backlog of two needs stage 3 slower than stage 1 for
-two bursts in a row. Stage 3 (about 81 cycles at four lanes) is normally faster than stage 1
-(about 85), so it needs stage 3 starved on port B by the replay of a dense cluster of its
-carrier. The mutant is not equivalent, and neither a run nor an argument shows that the
-state is unreachable under the west port's rules. It also points at a hazard that we did not
-simulate: stage 1 can start a burst in the cycle of the previous frame's tag push, when
-``held`` does not count that frame yet, so a third result could find both result slots full.
+Survivor 17 (``est_fft``, second result slot). The mutant inverts bit 1 of the constant in
+``result_count == 2'd2`` on the take side of ``result1``'s write. A peak that meets a take
+with two results waiting then leaves ``result1`` holding the result that moves into
+``result0``, so the next take returns that result a second time and the new one is lost.
 
-The state needs, in one cycle, ``result_count`` at 2, a take by stage 3 and a peak. Both
-waiting results and the frame in flight count in ``held``, so ``held`` is 3 and stage 1 waits.
-Stage 3 has to stay behind stage 1 by two results, which at four lanes means that its port B
-reads run about 20 cycles slower per burst than stage 1's port A reads for two bursts in a
-row. The only way we see from the ports is a carrier whose samples arrived in a dense
-cluster 3,840 cycles earlier, so that the replay takes most of port B while stage 3 reads
-that carrier's window, and stage 1 meanwhile reads quiet rings of other carriers. The port
-rule allows such a cluster (480 samples of one carrier in any 3,840 cycles). Building it
-into a vector run needs the generator to place the cluster, the windows and the other
-carriers' quiet spells together, and the model's overrun rules then have to be kept. That
-was not done, so 17 stays open, and with it the hazard above.
+The state needs ``result_count`` at 2, a take by stage 3 and a peak in one cycle. Call the
+waiting results A and B and the new one C. C leaves the FFT only behind the next frame D, 22
+cycles after D's 63rd step, so D started after C's last step, and A and B were still waiting
+then. ``held`` counted both, so it read 2 rather than 3 only in the cycle of C's tag push,
+which it counts from the cycle after. The state is therefore reachable only through the
+hazard that this record pointed at before without a run: stage 1 starting a frame in the
+cycle of the previous frame's tag push, before ``held`` counts that frame. If D is a burst, its
+own tag push comes before C's peak and ``held`` wraps from 3 to 0, so a clean case needs D to
+be a flush frame, which stage 1 sends when the queue offers nothing. Once ``held`` counts a
+frame in the cycle of its push, the state cannot occur and the mutant becomes equivalent,
+which will need arguing again.
+
+The estimator backlog at the end of ``irregular`` (verification chapter, Estimator backlog)
+builds that sequence. Carrier 0 sends 190 samples in consecutive cycles, 465 in any 3,840
+cycles against the rule's 480, and about 3,600 cycles later five windows end in the order
+1, 0, 2, 3, 4 while their rings are quiet. Stage 3 reads carrier 0's window while the
+cluster's replay holds port B, and stage 1 runs three bursts ahead. We found the place of the
+cluster by probing ``result_count`` in a scratch copy of the RTL, which gave, in vector
+cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event in ``est_fft``
+   * - 38,707
+     - Stage 3 takes carrier 0's result and starts reading its window.
+   * - 38,775
+     - Carrier 2's result (A) leaves the FFT, one waiting.
+   * - 38,826
+     - Carrier 4's tag (C) is pushed with ``held`` at 2, and stage 1 starts a flush frame in
+       the same cycle, because the queue is empty.
+   * - 38,850
+     - Carrier 3's result (B) leaves the FFT, two waiting.
+   * - 38,891
+     - The flush frame's tag is pushed, ``held`` at 3.
+   * - 38,915
+     - C leaves the FFT, and stage 3 finishes carrier 0's window and takes A in the same
+       cycle.
+
+The design passes the run. The mutant, built as the mutants check builds it and run with
+``+verilator+rand+reset+1``, fails it::
+
+   BENCH FAIL cycle 42580: carrier 3 sent 6 records, expected 5
+   BENCH FAIL cycle 42580: carrier 4 sent 3 records, expected 4
+
+The state is a single cycle. With the cluster one cycle earlier, stage 3 takes A before C
+arrives and the mutant passes. With it one cycle later, C finds both slots full. The bench
+cannot see the count, so a change of the estimator's timing can move the segment off the
+state without a failure, and the cluster's place must then be found again with the probe.
+
+The cluster one cycle later is a miss of the design, and ``corners`` now ends with the same
+backlog and the cluster 33 cycles later than its take needs. Carrier 4's tag is pushed at
+vector cycle 34,724 with ``held`` at 2, and stage 1 starts the flush frame in that cycle. C
+leaves the FFT at 34,815 with A and B waiting and no take, so neither slot takes it and the
+count goes to 3. At 34,848 stage 3 takes A, and with the count at 3 ``result0`` loads the
+peak's output, which still holds C. C is then taken at 34,921, before B at 34,996, and the
+run fails::
+
+   BENCH FAIL cycle 38484: carrier 4 record (marked cycle 32445) left at 35063, before the record of carrier 3 (marked cycle 32394, window end 34489)
+
+The record fields are right, but the order breaks the interface chapter (Record port), and
+the estimator chapter's claim (Stage 2: FFT and peak) that the result of the frame in flight
+always finds a free entry does not hold. A later take could also meet a newer peak and lose a
+result outright. The fix belongs in the RTL, for example a ``room`` that counts the frame
+whose tag is pushed in the same cycle, and this work does not change it.
+
+While placing the cluster we met another miss. Our first placements put it across a period
+boundary of ``now`` at which carrier 0 was due a refresh anchor. With a sample every 100
+cycles before the cluster, ring 0's replay launched samples late 125 times and 311 of carrier
+0's samples never left east. After a silence of 1,500 cycles instead, the first cluster
+sample's extension entry was still waiting for a free port A cycle when the anchor's came,
+which trips the ring's extension write assertion. The replay then sent carrier 0's samples at
+wrong times, with east chain collisions in rings 1 to 3, 470 samples missing and 178
+unexpected. ``enable`` now ends with such a cluster on carrier 1 (verification chapter,
+Estimator backlog) and fails with ``sample launched late`` in ring 1's replay and 132 samples
+missing east. The same cluster on the first boundary after the anchor, or in mid-period,
+passes. The specification's statements that the read-ahead covers a carrier due in
+consecutive cycles and that one extension holding register is enough both fail for a refresh
+anchor inside a dense cluster. It touches the same anchor logic as survivor 0.
 
 Survivor 108 (``est_fft``, ``tag1``). ``tag1`` is read only at a frame end with two tags
 held, where it moves into ``tag0``. Take the last tag push strictly before such a read (a
@@ -267,3 +335,36 @@ tried that fails. Survivors 0, 17, 102 and 108 remain. The workload figures are 
 (``burst_cycles`` 97, ``record_lead_cycles`` 803, ``record_latency_cycles`` 2444). The
 coverage percentages were not copied out of this run, and gatesim was not run with the new
 check.
+
+With the estimator backlog, ``signoff run signoff/sukkur_bde.toml --only mutants -j 3`` on the
+vectors of commit 67a399a (``irregular`` with its backlog, ``enable`` and ``corners`` as before)
+passed in ``build/signoff/mut17_irregular``, 645 s. It caught 29 of 30 mutants over all modules
+and 18 of 20 in control logic (1 proved equivalent, 1 set aside), with 17 caught on
+``irregular``. Survivors 0, 102 and 108 remain.
+
+On the commits that follow, with the failing segments of ``enable`` and ``corners``,
+``signoff run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3`` in
+``build/signoff/fn17`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - not applicable, no locked copy to compare
+   * - design
+     - 14 of 14 items
+   * - bench
+     - 14 of 16 items. ``enable`` fails on ring 1's ``sample launched late`` and ``corners``
+       on the record order, the other ten runs pass
+   * - coverage
+     - error, since a run does not pass
+   * - workload figures
+     - unchanged: ``burst_cycles`` 97, ``record_lead_cycles`` 803, ``delay_cycles`` 3,840,
+       ``record_latency_cycles`` 2,444
+   * - simulated time of the twelve runs
+     - 6.97 s of CPU
+
+Gatesim was not run with the new segments, so the netlists' behaviour in them, where no
+assertion stops the run, is not known.

@@ -119,14 +119,14 @@ lock,design,bench,coverage,mutants,faults` on commit 28b1bbb in a checkout of it
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided on 26bc9c3, 7 of 7 items on the floorplan netlist of 562c8f4 ([rtl_fp](runs/rtl_fp.rst)) | `equiv`, `rtl` |
 | DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes), both on eco_4's GDS without fill; the kit's density rules pass on eco_5's filled GDS | `drc`, `lvs`, own density check |
-| bench coverage | 90% of lines and branches | 98.79% of lines, 97.42% of branches (commit 28b1bbb) | `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 (93%) of all, 18 of 20 (90%) of control caught (run of the survivors change, merged as ffff056; 17 of 20 on commit 28b1bbb); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
+| bench coverage | 90% of lines and branches | 98.79% of lines, 97.42% of branches (commit 28b1bbb); the check cannot run while `enable` and `corners` fail | `coverage` |
+| mutants | 85% of all, 70% of control | 29 of 30 (97%) of all, 18 of 20 (90%) of control caught on commit 67a399a, before `enable` and `corners` took their failing segments, which stop the check; [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
 
 ## Closed and open
 
 Closed: the specification and its review table, the bit-exact reference model with its
-vectors, the whole RTL at full size, the self-checking testbench with coverage and mutants
-above their bars, the memory-enable monitor and stuck-cell BIST runs, the constraints for the
+vectors, the whole RTL at full size, the self-checking testbench (two of its runs fail on
+misses of the RTL, below), the memory-enable monitor and stuck-cell BIST runs, the constraints for the
 three modes, the flow from synthesis through placement (with port buffers), clock tree, global
 and detailed route, the closure ECO from the sign-off command's own extraction with its hold
 stage, GDS with metal fill, hand-off views with their check and the power and IR reports for
@@ -140,7 +140,8 @@ Open:
 - No full sign-off run on the current RTL (562c8f4) and flow. The flow run of commit 2bab539
   has to finish, then a pre-run of the timing, clock, electrical and netlist checks renews
   `signoff/pending`, and `make signoff SIGNOFF_FLAGS=--record` judges it. Until then the
-  pending file holds no row of the sign-off command.
+  pending file holds no row of the sign-off command beyond the bench and coverage rows of the
+  two RTL misses below.
 - Setup reached +0.003 ns at the sign-off command's extraction on eco_5, short of the 50 ps
   that the ECO now aims for (round 2 repairs to 0.10 ns, commit 544553a). Not measured yet.
 - The supply taps of taps_1 have run through the power-grid stage and placement only. DRC, LVS
@@ -152,15 +153,18 @@ Open:
   flow with the hold stage and 2.9 hours of sign-off (signoff_4), with the own checks and power
   reports now beside the sign-off command. The third ECO round crashed in the global router
   twice (eco_4, eco_5) and stays out of the make stages.
-- Mutants: survivors 0 and 17 (all) and 102 and 108 (control) pass every bench run.
-  [bench_survivors](runs/bench_survivors.rst) argues 102 and 108 equivalent in full. 17 is not
-  equivalent and needs two FFT results waiting with a take and a peak in one cycle, which no
-  run reaches, and the argument for 0 is not complete. Survivor 94 is now caught by the bench's
-  bound on the first record after a window ends at an empty estimator.
-- A hazard in the frozen RTL, found by reading and never simulated: stage 1 can start a burst
-  in the cycle of the previous frame's tag push, before its 2-bit `held` count takes that
-  frame, so the count could wrap from 3 to 0. It needs the same backlog as survivor 17, and no
-  run reaches it.
+- Two misses of the RTL that legal west traffic reaches, each with a bench run that fails and
+  a row in `signoff/pending` ([bench_survivors](runs/bench_survivors.rst)). In `corners`, a
+  dense cluster of one carrier starves stage 3 and stage 1 starts a flush frame in the cycle
+  of a tag push, before its 2-bit `held` count takes that frame, so a third FFT result finds
+  both result slots full and two records leave out of order. In `enable`, a cluster that holds
+  a refresh anchor makes ring 1's replay launch samples late and 132 samples never leave east.
+  While they fail, the coverage and mutants checks cannot run, because both need every run to
+  pass. The RTL is frozen, so each needs a change with these runs as its reason.
+- Mutants: survivor 0 (all) and 102 and 108 (control) pass every bench run.
+  [bench_survivors](runs/bench_survivors.rst) argues 102 and 108 equivalent in full, and the
+  argument for 0 is not complete. 17 is caught by the estimator backlog of `irregular`, 94 by
+  the bench's bound on the first record after a window ends at an empty estimator.
 - The timing models of the views do not hold the 8 ns bound of the asynchronous inputs, and
   the SDC files read the sign-off command's `sdc.tcl` (integration notes).
 - Design-review rows that rest on `slack` are covered only by hold_1's partial run, not by a
