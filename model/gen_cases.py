@@ -809,6 +809,15 @@ def retime_segment(case, first_index, pins, finish):
         case.placements[c] = kept + placed[c]
 
 
+def settled_cycle(case):
+    """First cycle after the last west word and after every record so far has surely left."""
+    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    for r in probe["records"]:
+        r["late"] = predicted_late(r)
+    return max([1 + max(t for p in case.placements for t, k in p)]
+               + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
+
+
 # Estimator backlog segment: the opener, the clustered carrier, then three more, in marked order
 BACKLOG_SEEDS = (115, 116)
 BACKLOG_ORDER = (1, 0, 2, 3, 4)
@@ -950,13 +959,7 @@ def enable():
     case.ctrl(all_off, 0x00)
     case.ctrl(all_off + 600, 0x8A)
 
-    # the anchor cluster once every record above has surely left
-    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
-    for r in probe["records"]:
-        r["late"] = predicted_late(r)
-    anchor_start = max([1 + max(t for p in case.placements for t, k in p)]
-                       + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
-    anchor_segment(case, anchor_start, ANCHOR_CARRIER)
+    anchor_segment(case, settled_cycle(case), ANCHOR_CARRIER)
     case.notes = [
         "Carriers 0 to 3 enabled at the start, all carriers bursting in four slots.",
         "Carrier 1 is disabled inside its first window (no record). Carrier 5 is enabled in the",
@@ -1301,13 +1304,7 @@ def corners():
     case.ctrl(disable, 0xFF & ~(1 << QUEUED_CARRIER))
     case.ctrl(disable + ENABLE_AFTER_DISABLE, 0xFF)
 
-    # the backlog once every record above has surely left
-    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
-    for r in probe["records"]:
-        r["late"] = predicted_late(r)
-    backlog_start = max([1 + max(t for p in case.placements for t, k in p)]
-                        + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
-    backlog_segment(case, backlog_start, BACKLOG_OVERFLOW, UW_WORD, BACKLOG_SEEDS[1])
+    backlog_segment(case, settled_cycle(case), BACKLOG_OVERFLOW, UW_WORD, BACKLOG_SEEDS[1])
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),

@@ -363,8 +363,15 @@ On the commits that follow, with the failing segments of ``enable`` and ``corner
    * - workload figures
      - unchanged: ``burst_cycles`` 97, ``record_lead_cycles`` 803, ``delay_cycles`` 3,840,
        ``record_latency_cycles`` 2,444
-   * - simulated time of the twelve runs
-     - 6.97 s of CPU
+   * - CPU time of the twelve runs
+     - 6.97 s
 
-Gatesim was not run with the new segments, so the netlists' behaviour in them, where no
-assertion stops the run, is not known.
+``signoff run signoff/sukkur_bde.toml --only mutants -j 3`` on the same commits, in
+``build/signoff/mut17``, stops before it draws a mutant, because ``enable`` does not pass
+without one. On the RTL as Yosys reads it, without the assertions, the run fails on the east
+stream instead::
+
+   BENCH FAIL cycle 40782: carrier 1 I fcd Q 034 slot 0 of west cycle 36877 never appeared east
+
+so the anchor miss reaches the port and is not an artefact of the assertion. Gatesim was not
+run with the new segments.
