@@ -52,8 +52,9 @@ the mutant pass.
 Five more survived every bench run. For each, the record has to give either a directed run
 that catches it or an argument, written out in full, that it is equivalent at every port
 under every use that the specification allows. 94 is now caught by a bound on the first
-record after an empty spell, 0 by a walker lap in ``corners``, and 102 and 108 are argued
-equivalent in full. 17 is still open. The table gives the state of each, and the paragraphs after it the reasoning.
+record after an empty spell, 0 by a walker lap in ``corners``, 17 by a directed estimator
+backlog in ``irregular``, and 102 and 108 are argued equivalent in full. The table gives the
+state of each, and the paragraphs after it the reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -65,12 +66,15 @@ equivalent in full. 17 is still open. The table gives the state of each, and the
    * - 0
      - ``ring_wr``, ``stale[c]`` stuck at 0 in the anchor decision
      - Caught by ``corners``, with the walker lap of the verification chapter. Not
-       equivalent: after a lap the walker stays lost, and a record is late.
+       equivalent: after a lap the walker stays lost, and a record is late. While
+       ``corners`` fails on the design at its backlog, the catch shows only in the mutant's
+       own lines.
    * - 17
      - ``est_fft``, second result slot not written when a result and a take meet with two
        results waiting
-     - Open. Not equivalent, and no run reaches a backlog of two results. The state it
-       needs is written out below, and no run was extended for it.
+     - Caught by ``irregular``, whose estimator backlog gives a take and a peak in one
+       cycle with two results waiting. The same backlog in ``corners`` shows that the design
+       loses the order of two records there.
    * - 94
      - ``est_fetch``, ``pending`` never reset
      - Caught by ``workload`` and ``low_rate``, with the first-exit bound of the
@@ -147,7 +151,8 @@ anchor. Without the flag every mark until the next refresh anchor is taken as un
 the queue sets the late bit. The extension store, which the earlier argument left open,
 plays no part.
 
-The last segment of ``corners`` builds this on carrier 2 (verification chapter, Walker lap).
+The segment of ``corners`` ahead of its estimator backlog builds this on carrier 2
+(verification chapter, Walker lap).
 Every 3,840-cycle window of carrier 2 holds 468 samples at most, as many as the run's
 3.5 Msym/s traffic, and the generator checks the port rule. The design passes, with the walker
 487 samples behind at most, and it takes the anchor's time before it reaches the marked
@@ -166,8 +171,10 @@ moved phase fails the design's own record, but a pipeline change that shortens t
 lets the mutant pass again, and the mutants check is then the place where that shows.
 
 Building the segment showed three weaknesses of the design under streams that keep the
-west rules. None of them is a bench run, because each one fails the bench on the design and
-would stop the mutants check, and none is fixed, since the RTL was left as it is.
+west rules. None of them was made a bench run with the lap, because each one fails the bench
+on the design and stops the mutants check, and none is fixed, since the RTL was left as it
+is. The late launch of the first one is now the miss that ``enable`` fails on (survivor 17
+below).
 
 * A refresh anchor needs an extension entry without a silence. When its previous sample
   came less than 5 cycles earlier, the replay reads its extension word too late and
@@ -183,26 +190,117 @@ would stop the mutants check, and none is fixed, since the RTL was left as it is
   design with ``carrier 2 record 3: lead 0 late 1, measured lead 1426``. The interface
   chapter counts a record as late only for a lead below 64 or an overwritten window.
 
-Survivor 17 (``est_fft``, second result slot). The mutant loses a result when a peak and a
-take meet with two results waiting. A backlog of two needs stage 3 slower than stage 1 for
-two bursts in a row. Stage 3 (about 81 cycles at four lanes) is normally faster than stage 1
-(about 85), so it needs stage 3 starved on port B by the replay of a dense cluster of its
-carrier. The mutant is not equivalent, and neither a run nor an argument shows that the
-state is unreachable under the west port's rules. It also points at a hazard that we did not
-simulate: stage 1 can start a burst in the cycle of the previous frame's tag push, when
-``held`` does not count that frame yet, so a third result could find both result slots full.
+Survivor 17 (``est_fft``, second result slot). The mutant inverts bit 1 of the constant in
+``result_count == 2'd2`` on the take side of ``result1``'s write. A peak that meets a take
+with two results waiting then leaves ``result1`` holding the result that moves into
+``result0``, so the next take returns that result a second time and the new one is lost.
 
-The state needs, in one cycle, ``result_count`` at 2, a take by stage 3 and a peak. Both
-waiting results and the frame in flight count in ``held``, so ``held`` is 3 and stage 1 waits.
-Stage 3 has to stay behind stage 1 by two results, which at four lanes means that its port B
-reads run about 20 cycles slower per burst than stage 1's port A reads for two bursts in a
-row. The only way we see from the ports is a carrier whose samples arrived in a dense
-cluster 3,840 cycles earlier, so that the replay takes most of port B while stage 3 reads
-that carrier's window, and stage 1 meanwhile reads quiet rings of other carriers. The port
-rule allows such a cluster (480 samples of one carrier in any 3,840 cycles). Building it
-into a vector run needs the generator to place the cluster, the windows and the other
-carriers' quiet spells together, and the model's overrun rules then have to be kept. That
-was not done, so 17 stays open, and with it the hazard above.
+The state needs ``result_count`` at 2, a take by stage 3 and a peak in one cycle. Call the
+waiting results A and B and the new one C. C leaves the FFT only behind the next frame D, 22
+cycles after D's 63rd step, so D started after C's last step, and A and B were still waiting
+then. ``held`` counted both, so it read 2 rather than 3 only in the cycle of C's tag push,
+which it counts from the cycle after. The state is therefore reachable only through the
+hazard that this record pointed at before without a run: stage 1 starting a frame in the
+cycle of the previous frame's tag push, before ``held`` counts that frame. If D is a burst, its
+own tag push comes before C's peak and ``held`` wraps from 3 to 0, so a clean case needs D to
+be a flush frame, which stage 1 sends when the queue offers nothing. Once ``held`` counts a
+frame in the cycle of its push, the state cannot occur and the mutant becomes equivalent,
+which will need arguing again.
+
+The estimator backlog at the end of ``irregular`` (verification chapter, Estimator backlog)
+builds that sequence. Carrier 0 sends 190 samples in consecutive cycles, 465 in any 3,840
+cycles against the rule's 480, and about 3,600 cycles later five windows end in the order
+1, 0, 2, 3, 4 while their rings are quiet. Stage 3 reads carrier 0's window while the
+cluster's replay holds port B, and stage 1 runs three bursts ahead. We found the place of the
+cluster by probing ``result_count`` in a scratch copy of the RTL, which gave, in vector
+cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event in ``est_fft``
+   * - 38,707
+     - Stage 3 takes carrier 0's result and starts reading its window.
+   * - 38,775
+     - Carrier 2's result (A) leaves the FFT, one waiting.
+   * - 38,826
+     - Carrier 4's tag (C) is pushed with ``held`` at 2, and stage 1 starts a flush frame in
+       the same cycle, because the queue is empty.
+   * - 38,850
+     - Carrier 3's result (B) leaves the FFT, two waiting.
+   * - 38,891
+     - The flush frame's tag is pushed, ``held`` at 3.
+   * - 38,915
+     - C leaves the FFT, and stage 3 finishes carrier 0's window and takes A in the same
+       cycle.
+
+The design passes the run. The mutant, built as the mutants check builds it and run with
+``+verilator+rand+reset+1``, fails it::
+
+   BENCH FAIL cycle 42580: carrier 3 sent 6 records, expected 5
+   BENCH FAIL cycle 42580: carrier 4 sent 3 records, expected 4
+
+The state is a single cycle. With the cluster one cycle earlier, stage 3 takes A before C
+arrives and the mutant passes. With it one cycle later, C finds both slots full. The bench
+cannot see the count, so a change of the estimator's timing can move the segment off the
+state without a failure, and the cluster's place must then be found again with the probe.
+
+The cluster one cycle later is a miss of the design, and ``corners`` now ends with the same
+backlog and the cluster 33 cycles later than its take needs. The segment comes after the
+walker lap, once the lap's record has left, which puts it five periods of ``now`` (20,480
+cycles) later than it was without the lap. We probed it again in the merged vectors, moving
+only the cluster. Its first sample is placed from the middle of a period of ``now``, at 1
+cycle after it in ``irregular``. Every event keeps its cycle relative to the segment, and the
+take still meets the fifth result with the cluster at 3 cycles before the middle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cluster from the middle
+     - ``corners`` on the RTL
+   * - -4 cycles
+     - Stage 3 takes A at 55,294, a cycle before C arrives. Passes.
+   * - -3 cycles
+     - Take and fifth result in one cycle (55,295) with two waiting. Passes.
+   * - -2 cycles
+     - C finds both slots full, and A is taken in the next cycle. Fails on the record
+       order.
+   * - +30 cycles (committed)
+     - C finds both slots full, and A is taken 33 cycles later. Fails on the record order.
+
+In the committed run carrier 4's tag is pushed at vector cycle 55,204 with ``held`` at 2, and
+stage 1 starts the flush frame in that cycle. C leaves the FFT at 55,295 with A and B
+waiting and no take, so neither slot takes it and the count goes to 3. At 55,328 stage 3
+takes A, and with the count at 3 ``result0`` loads the peak's output, which still holds C.
+C is then taken at 55,401, before B at 55,476, and the run fails::
+
+   BENCH FAIL cycle 58964: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
+
+It is the run's only failure, so the walker lap ahead of it still passes on the design.
+
+The record fields are right, but the order breaks the interface chapter (Record port), and
+the estimator chapter's claim (Stage 2: FFT and peak) that the result of the frame in flight
+always finds a free entry does not hold. A later take could also meet a newer peak and lose a
+result outright. The fix belongs in the RTL, for example a ``room`` that counts the frame
+whose tag is pushed in the same cycle, and this work does not change it.
+
+While placing the cluster we met another miss. Our first placements put it across a period
+boundary of ``now`` at which carrier 0 was due a refresh anchor. With a sample every 100
+cycles before the cluster, ring 0's replay launched samples late 125 times and 311 of carrier
+0's samples never left east. After a silence of 1,500 cycles instead, the first cluster
+sample's extension entry was still waiting for a free port A cycle when the anchor's came,
+which trips the ring's extension write assertion. The replay then sent carrier 0's samples at
+wrong times, with east chain collisions in rings 1 to 3, 470 samples missing and 178
+unexpected. ``enable`` now ends with such a cluster on carrier 1 (verification chapter,
+Estimator backlog) and fails with ``sample launched late`` in ring 1's replay and 132 samples
+missing east. The same cluster on the first boundary after the anchor, or in mid-period,
+passes. The specification's statements that the read-ahead covers a carrier due in
+consecutive cycles and that one extension holding register is enough both fail for a refresh
+anchor inside a dense cluster. It is the late launch that the walker lap's drafts met
+(survivor 0 above), with a previous sample one cycle before the anchor.
 
 Survivor 108 (``est_fft``, ``tag1``). ``tag1`` is read only at a frame end with two tags
 held, where it moves into ``tag0``. Take the last tag push strictly before such a read (a
@@ -307,11 +405,11 @@ tried that fails. Survivors 0, 17, 102 and 108 remain. The workload figures are 
 coverage percentages were not copied out of this run, and gatesim was not run with the new
 check.
 
-With the walker lap in ``corners``, ``signoff run signoff/sukkur_bde.toml --only
-lock,design,bench,coverage -j 3`` in ``build/signoff/fn0`` passed. Lock was not applicable
-in that checkout, design gave 14 of 14 items, bench 16 of 16 and coverage 3 of 3. A separate
-``--only mutants -j 3`` in ``build/signoff/mut0`` passed 2 of 2 and caught survivor 0 on
-``corners``:
+On the walker lap's own branch, without the estimator backlog, ``signoff run
+signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3`` in ``build/signoff/fn0``
+passed. Lock was not applicable in that checkout, design gave 14 of 14 items, bench 16 of 16
+and coverage 3 of 3. A separate ``--only mutants -j 3`` in ``build/signoff/mut0`` passed 2 of
+2 and caught survivor 0 on ``corners``:
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +434,47 @@ in that checkout, design gave 14 of 14 items, bench 16 of 16 and coverage 3 of 3
      - 9.6 s
 
 The workload figures are unchanged (``burst_cycles`` 97, ``record_lead_cycles`` 803,
-``delay_cycles`` 3840, ``record_latency_cycles`` 2444). Survivors 17, 102 and 108 remain.
-Gatesim was not run with the longer ``corners``, which adds about two thirds to that run's
-length on both netlists.
+``delay_cycles`` 3840, ``record_latency_cycles`` 2444). Survivors 17, 102 and 108 remained
+on that branch. Gatesim was not run with the longer ``corners``, which adds about two thirds
+to that run's length on both netlists.
+
+On the estimator backlog's own branch, without the walker lap, ``signoff run
+signoff/sukkur_bde.toml --only mutants -j 3`` on the vectors of commit 67a399a
+(``irregular`` with its backlog, ``enable`` and ``corners`` as before) passed in
+``build/signoff/mut17_irregular``, 645 s. It caught 29 of 30 mutants over all modules and 18
+of 20 in control logic (1 proved equivalent, 1 set aside), with 17 caught on ``irregular``.
+Survivors 0, 102 and 108 remained there.
+
+On that branch's later commits, with the failing segments of ``enable`` and ``corners``,
+``signoff run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3`` in
+``build/signoff/fn17`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - not applicable, no locked copy to compare
+   * - design
+     - 14 of 14 items
+   * - bench
+     - 14 of 16 items. ``enable`` fails on ring 1's ``sample launched late`` and ``corners``
+       on the record order, the other ten runs pass
+   * - coverage
+     - error, since a run does not pass
+   * - workload figures
+     - unchanged: ``burst_cycles`` 97, ``record_lead_cycles`` 803, ``delay_cycles`` 3,840,
+       ``record_latency_cycles`` 2,444
+   * - CPU time of the twelve runs
+     - 6.97 s
+
+``signoff run signoff/sukkur_bde.toml --only mutants -j 3`` on the same commits, in
+``build/signoff/mut17``, stops before it draws a mutant, because ``enable`` does not pass
+without one. On the RTL as Yosys reads it, without the assertions, the run fails on the east
+stream instead::
+
+   BENCH FAIL cycle 40782: carrier 1 I fcd Q 034 slot 0 of west cycle 36877 never appeared east
+
+so the anchor miss reaches the port and is not an artefact of the assertion. Gatesim was not
+run with the new segments.
