@@ -230,11 +230,11 @@ port). The run record "Bench: mutant survivors of the function checks" follows i
 cycle. The run stays in and fails until the RTL is changed.
 
 A cluster that holds a refresh anchor is a miss of its own, the late launch under Walker
-lap. ``enable`` ends with carrier 1
-silent for over 4,096 cycles, so that its next sample is an anchor, then a sample every 100
-cycles, and 190 samples in consecutive cycles centred on the second period boundary of ``now``
-after that anchor, where the carrier's next sample becomes a refresh anchor. Ring 1's replay
-then launches samples late and its assertion stops the run::
+lap. ``enable`` ends with carrier 1 silent for over 4,096 cycles, so that its next sample is
+an anchor, then a sample every 100 cycles, and 190 samples in consecutive cycles centred on
+the second period boundary of ``now`` after that anchor, where the carrier's next sample
+becomes a refresh anchor. Ring 1's replay then launches samples late and its assertion stops
+the run::
 
    %Error: ring_replay.v:214: Assertion failed in sukkur_bde_tb.dut.u_ring1.u_replay: sukkur_bde_tb.dut.u_ring1.u_replay: sample launched late
 
