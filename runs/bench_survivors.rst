@@ -478,3 +478,79 @@ stream instead::
 
 so the anchor miss reaches the port and is not an artefact of the assertion. Gatesim was not
 run with the new segments.
+
+With both branches merged (commit 96ee235), ``signoff run signoff/sukkur_bde.toml --only
+lock,design,bench,coverage -j 3`` in ``build/signoff/integ_fn`` gave SIGNOFF PARTIAL with
+bench and coverage open on their pending rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - not applicable, no locked copy to compare
+   * - design
+     - 14 of 14 items
+   * - bench
+     - 14 of 16 items. ``enable`` fails on ring 1's ``sample launched late`` and ``corners``
+       on the record order at its backlog, the other ten runs pass
+   * - coverage
+     - error, since ``enable`` does not pass
+   * - workload figures
+     - unchanged: ``burst_cycles`` 97, ``record_lead_cycles`` 803, ``delay_cycles`` 3,840,
+       ``record_latency_cycles`` 2,444
+   * - ``corners`` length
+     - 58,935 cycles
+   * - RTL simulation of the twelve runs
+     - 8.99 s
+
+``corners`` fails only on the backlog's line, so its walker lap passes on the design::
+
+   BENCH FAIL cycle 58964: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
+
+The mutants check cannot run on these vectors. To see what it would give once the two misses
+are fixed, we ran it on a scratch copy of the same commit whose generator leaves out the
+backlog of ``corners`` and the anchor cluster of ``enable``, so that those two runs are the
+ones of the walker lap and ``irregular`` is the merged one. None of it was committed.
+``signoff run signoff/sukkur_bde.toml --only design,bench,coverage,mutants -j 3`` in
+``build/signoff/nofail_scratch`` passed every bench run and both bars of coverage and
+mutants. Its verdict was FAIL only because the copy kept the pending rows of the two misses,
+and nothing failed under them there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - scratch copy without the failing segments
+   * - bench runs
+     - 12 of 12
+   * - coverage
+     - 98.88% lines (2,290 of 2,316), 97.66% branches (1,211 of 1,240)
+   * - mutants caught, all modules
+     - 30 of 30 (2 proved equivalent), 0 caught on ``corners`` and 17 on ``irregular``
+   * - mutants caught, control logic
+     - 18 of 20 (1 proved equivalent, 1 set aside), survivors 102 and 108
+   * - mutants check
+     - 676 s
+
+We then ran that check's own build (``mutants/bench0``, with ``+verilator+rand+reset+1``)
+on the committed vectors. With ``+signoff_mutant=0``, ``corners`` fails on the lap's lines as
+well as on the backlog's::
+
+   BENCH FAIL cycle 56868: host read 6 of 038 at vector cycle 56838 gave 0000000b, expected 0000000a under mask 0000ffff
+   BENCH FAIL cycle 58964: carrier 2 record 3: lead 0 late 1, measured lead 1431
+   BENCH FAIL cycle 58964: carrier 2 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 58964: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
+   BENCH FAIL cycle 58982: 11 late records, the model expects 10
+
+and without a mutant only on the backlog's line. With ``+signoff_mutant=17``, ``irregular``
+fails as before, and passes without a mutant::
+
+   BENCH FAIL cycle 42580: carrier 3 sent 6 records, expected 5
+   BENCH FAIL cycle 42580: carrier 4 sent 3 records, expected 4
+
+Without a mutant, ``enable`` on the same build loses 132 of carrier 1's samples (1,749 of
+1,881 left east), starting with the sample of west cycle 36877. Until the two misses are
+fixed, the catches of 0 and 17 on the committed vectors rest on these lines and not on a
+verdict of the mutants check. Gatesim was not run with the merged vectors.

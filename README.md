@@ -119,8 +119,8 @@ lock,design,bench,coverage,mutants,faults` on commit 28b1bbb in a checkout of it
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided on 26bc9c3, 7 of 7 items on the floorplan netlist of 562c8f4 ([rtl_fp](runs/rtl_fp.rst)) | `equiv`, `rtl` |
 | DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes), both on eco_4's GDS without fill; the kit's density rules pass on eco_5's filled GDS | `drc`, `lvs`, own density check |
-| bench coverage | 90% of lines and branches | 98.79% of lines, 97.50% of branches (run fn0 of the walker lap in `corners`); the check cannot run while `enable` and `corners` fail | `coverage` |
-| mutants | 85% of all, 70% of control | 29 of 30 (97%) of all, 18 of 20 (90%) of control caught, both in mut0 (the walker lap, which catches survivor 0) and in mut17_irregular (the backlog of `irregular`, which catches 17); the check cannot run while `enable` and `corners` fail; [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
+| bench coverage | 90% of lines and branches | cannot run while `enable` and `corners` fail; 98.88% of lines, 97.66% of branches on a scratch copy of commit 96ee235 without their two failing segments (nofail_scratch), 98.79% and 97.50% on committed vectors before the merge (fn0) | `coverage` |
+| mutants | 85% of all, 70% of control | cannot run while `enable` fails; 30 of 30 (100%) of all, 18 of 20 (90%) of control caught on the same scratch copy, survivor 0 on `corners` and 17 on `irregular` (nofail_scratch); 29 of 30 on committed vectors before the merge (mut0, mut17_irregular); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
 
 ## Closed and open
 
