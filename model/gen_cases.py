@@ -1155,6 +1155,9 @@ def corners():
     case.ctrl(disable, 0xFF & ~(1 << QUEUED_CARRIER))
     case.ctrl(disable + ENABLE_AFTER_DISABLE, 0xFF)
     lap = lap_segment(case)
+    loss = lap_segment(case, LOSS_GAP, LOSS_CARRIER, LOSS_SEED)
+    crowded = refresh_segment(case, CROWDED_CARRIER, CROWDED_RUN, CROWDED_GAP, CROWDED_SEED)
+    pending = refresh_segment(case, PENDING_CARRIER, PENDING_RUN, PENDING_GAP, PENDING_SEED)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1193,6 +1196,23 @@ def corners():
         "must not be late. The layout rests on the RTL's time base (now %d at cycle 0, the silence"
         % NOW_AT_CYCLE0,
         "scan at carrier %d when now is 0), as measured on the RTL." % SCAN_AT_NOW0,
+        "Three directed segments follow, each on a carrier of its own after at least {:,} quiet"
+        .format(LAP_QUIET),
+        "cycles. They keep the west rules, and the model expects what the interface chapter states,",
+        "so a design that departs from it fails here. Carrier %d laps its walker in the same way,"
+        % loss["carrier"],
+        "but its silence of {:,} cycles (from cycle {:,}) makes no anchor, so the walker is still lost"
+        .format(LOSS_GAP, loss["stale"] - LOSS_GAP),
+        "at the mark (cycle {:,}). Its record has a lead of over 1,000 cycles and must not be late."
+        .format(loss["marked"]),
+        "Carrier %d sends %d samples in consecutive cycles, from cycle {:,}, whose last one is a"
+        .format(crowded["start"]) % (crowded["carrier"], CROWDED_RUN),
+        "refresh anchor, and carrier %d a sample with an extension entry in cycle {:,} and a refresh"
+        .format(pending["start"]) % pending["carrier"],
+        "anchor in the next cycle. Every one of these samples must leave east 3,840 cycles after it",
+        "arrived. Refresh anchors are placed with the time base above and the measured encoding of a",
+        "sample stamped %d cycle before a period boundary as the first one after it."
+        % STAMP_AHEAD_OF_TICK,
     ]
     return case
 
@@ -1216,12 +1236,17 @@ ANCHOR_PERIOD = 4096
 # stays open from the CTRL write at cycle 0 on while some carrier is enabled.
 NOW_AT_CYCLE0 = 16
 SCAN_AT_NOW0 = 6
+# Also measured: ring_wr encodes a sample two cycles after its time stamp and counts a period
+# boundary at the end of the cycle in which now reaches it, so the first sample encoded after the
+# boundary is the one stamped a cycle before it.
+STAMP_AHEAD_OF_TICK = 1
 
 
-def lap_segment(case):
+def lap_segment(case, gap=LAP_GAP, carrier=None, seed=LAP_SEED):
     """One carrier laps its walker, then ends a silence of 4,095 cycles in the cycle after the
-    silence scan has flagged it, so that only that flag makes the next sample an anchor."""
-    rng = np.random.default_rng(LAP_SEED)
+    silence scan has flagged it, so that only that flag makes the next sample an anchor. With a
+    shorter gap and a carrier of our choice, no anchor follows the silence at all."""
+    rng = np.random.default_rng(seed)
     last = max(p[-1][0] for p in case.placements if p)
 
     def now(cycle):
@@ -1239,8 +1264,10 @@ def lap_segment(case):
     # second cluster, written while port B replays the first
     second = first + bde.PASS_DELAY + LAP_DELAY
     cycles += list(range(second, second + LAP_CLUSTER))
-    stale = cycles[-1] + LAP_GAP
-    c = (now(cycles[-1]) + ANCHOR_PERIOD + SCAN_AT_NOW0) % 8
+    stale = cycles[-1] + gap
+    c = carrier
+    if c is None:
+        c = (now(cycles[-1]) + ANCHOR_PERIOD + SCAN_AT_NOW0) % 8
     if not cycles[-1] < boundary + ANCHOR_PERIOD < stale:
         raise bde.ModelError("lap segment: the refresh period does not end in the silence")
 
@@ -1272,7 +1299,70 @@ def lap_segment(case):
     if not stale < marked < limit:
         raise bde.ModelError("lap segment: mark at %d, outside %d to %d" % (marked, stale, limit))
     return dict(carrier=c, lone=lone, first=first, second=second, stale=stale, marked=marked,
-                boundary=boundary)
+                boundary=boundary, gap=gap)
+
+
+# Refresh-anchor segments of the corners run, each on a carrier of its own after a quiet spell
+# long enough for a sample launched a whole lap of the replay's 12-bit timer late to leave east
+LOSS_CARRIER = 5
+LOSS_GAP = 4090
+LOSS_SEED = 116
+REFRESH_QUIET = 8500
+REFRESH_KEEP = 3000
+REFRESH_SETTLE = 100
+CROWDED_CARRIER = 6
+CROWDED_RUN = 8
+CROWDED_GAP = 100
+CROWDED_SEED = 117
+PENDING_CARRIER = 3
+PENDING_RUN = 2
+PENDING_GAP = 500
+PENDING_SEED = 118
+
+
+def refresh_segment(case, carrier, run, gap, seed):
+    """A lone anchor, then samples at most REFRESH_KEEP cycles apart, and a run of samples in
+    consecutive cycles whose last one is the first sample after the second period boundary, a
+    refresh anchor. The run's first sample comes gap cycles after the sample before it."""
+    rng = np.random.default_rng(seed)
+    last = max(p[-1][0] for p in case.placements if p)
+
+    def now(cycle):
+        return cycle + NOW_AT_CYCLE0
+
+    lone = last + REFRESH_QUIET
+    settled = lone + REFRESH_SETTLE
+    refresh = settled + (-now(settled) - STAMP_AHEAD_OF_TICK) % ANCHOR_PERIOD + ANCHOR_PERIOD
+    start = refresh - (run - 1)
+    before = start - gap
+    cycles = [lone]
+    t = lone + REFRESH_KEEP
+    while t < before - bde.DELTA_MAX:
+        cycles.append(t)
+        t += REFRESH_KEEP
+    cycles += [before] + list(range(start, refresh + 1))
+    if any(b - a >= ANCHOR_PERIOD for a, b in zip(cycles, cycles[1:])):
+        raise bde.ModelError("refresh segment: carrier %d has a long silence" % carrier)
+
+    kept = [t for t, k in case.placements[carrier]]
+    if kept and lone - kept[-1] < ANCHOR_PERIOD:
+        raise bde.ModelError("refresh segment: carrier %d does not start with an anchor" % carrier)
+    for t in cycles:
+        if not within_rule(kept, t):
+            raise bde.ModelError("refresh segment: carrier %d breaks the port rule at cycle %d"
+                                 % (carrier, t))
+        kept.append(t)
+    track = case.tracks[carrier]
+    index = len(track.values)
+    extra = channel.Track(rng, len(cycles), track.noise_sigma)
+    track.values = np.concatenate([track.values, extra.values])
+    track.slots = np.concatenate([track.slots, extra.slots])
+    case.placements[carrier] = case.placements[carrier] + [(t, index + k) for k, t in enumerate(cycles)]
+
+    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    if any(r["carrier"] == carrier and r["end_cycle"] > lone for r in probe["records"]):
+        raise bde.ModelError("refresh segment: carrier %d detects a burst in its noise" % carrier)
+    return dict(carrier=carrier, lone=lone, before=before, start=start, refresh=refresh)
 
 
 CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts, corners]
