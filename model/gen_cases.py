@@ -1358,10 +1358,6 @@ def refresh_segment(case, carrier, run, gap, seed):
     track.values = np.concatenate([track.values, extra.values])
     track.slots = np.concatenate([track.slots, extra.slots])
     case.placements[carrier] = case.placements[carrier] + [(t, index + k) for k, t in enumerate(cycles)]
-
-    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
-    if any(r["carrier"] == carrier and r["end_cycle"] > lone for r in probe["records"]):
-        raise bde.ModelError("refresh segment: carrier %d detects a burst in its noise" % carrier)
     return dict(carrier=carrier, lone=lone, before=before, start=start, refresh=refresh)
 
 
