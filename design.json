@@ -85,7 +85,7 @@
       "+test=ahb",
       "+test=mbist +stuck_bit",
       "+test=bursts",
-      "+test=corners"
+      "+test=corners +verilator+error+limit+10000"
     ]
   },
   "spec": "doc/specification.rst",
