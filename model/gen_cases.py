@@ -84,6 +84,7 @@ class Case:
         self.settings_shown = False
         self.gate_cover = (0, 0)
         self.block_type = bde.Block
+        self.late_count_times = []
 
     # Host script
 
@@ -326,6 +327,14 @@ class Case:
                         moved = True
             if time <= last:
                 self.read(time, LATE_COUNT, count, 0xFFFF)
+
+        # reads that a run asks for, where no late record of the model may leave
+        for time in self.late_count_times:
+            for r in late:
+                if r["end_cycle"] - bde.GUARD_CYCLES - TICK_MARGIN < time < exit_bound(r) + TICK_MARGIN:
+                    raise bde.ModelError("LATE_COUNT read at %d meets the late record of cycle %d"
+                                         % (time, r["end_cycle"]))
+            self.read(time, LATE_COUNT, sum(exit_bound(r) < time for r in late), 0xFFFF)
 
     def resolve_banks(self, west, records):
         banks = bde.RecordBanks()
@@ -1156,6 +1165,8 @@ def corners():
     case.ctrl(disable + ENABLE_AFTER_DISABLE, 0xFF)
     lap = lap_segment(case)
     loss = lap_segment(case, LOSS_GAP, LOSS_CARRIER, LOSS_SEED)
+    # LATE_COUNT between the laps, so that a late record of the first is told from one of the second
+    case.late_count_times.append(lap["marked"] + bde.LATE_AGE + TICK_MARGIN)
     crowded = refresh_segment(case, CROWDED_CARRIER, CROWDED_RUN, CROWDED_GAP, CROWDED_SEED)
     pending = refresh_segment(case, PENDING_CARRIER, PENDING_RUN, PENDING_GAP, PENDING_SEED)
     case.notes = [
