@@ -120,10 +120,10 @@ Walker lap
 ----------
 
 A ring's lag walker loses its count when the writes get more than 480 samples ahead of it,
-and it reports unknown times until it walks an anchor. The last segment of ``corners`` uses
-this to make the silence flag of ``ring_wr`` visible. With the flag stuck at 0 the walker
-stays lost, so the burst after the silence gets a late record although its lead is over
-1,400 cycles. Carrier 2 sends, alone on the west port:
+and it reports unknown times until it walks an anchor. A segment after the last round of
+``corners`` uses this to make the silence flag of ``ring_wr`` visible. With the flag stuck at
+0 the walker stays lost, so the burst after the silence gets a late record although its lead
+is over 1,400 cycles. Carrier 2 sends, alone on the west port:
 
 * a lone sample after over 4,300 quiet cycles (an anchor), and a sample 3,800 cycles later that
   takes the extension entry after that silence,
@@ -149,12 +149,58 @@ design's own record is late, so the run fails. The lap has a margin of 7 samples
 ring, and a pipeline change that takes it away ends the lap without any failure. The
 generator's overrun prediction (3,856 cycles) does not allow longer runs.
 
-Two uses of the same stream fail on the design, and the segment keeps clear of both. A
-refresh anchor whose previous sample came less than 5 cycles earlier is launched late by the
-replay (``sample launched late``), because its extension word is read only after its sample
-word. One that follows a sample with an extension entry with no free port A cycle between
-them overflows the extension write queue (``extension write queue overflow``). The lead
-sample and the 6-cycle gap avoid them.
+The lead sample and the 6-cycle gap keep this segment clear of the two refresh-anchor faults
+of the next section, so that the lap tests the silence flag alone.
+
+
+Refresh anchors and a lost walker
+---------------------------------
+
+Three directed segments follow the walker lap in ``corners``, each on a carrier of its own
+after a quiet spell on every carrier (at least 4,300 cycles before the first, 8,500 before
+the others). They keep the west rules, and the model expects what the interface chapter
+states, so the frozen RTL fails all three. The run record "Bench: refresh anchors and a lost
+walker in corners" gives the legality argument clause by clause and the failing lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 40 36
+
+   * - Segment
+     - Carrier
+     - Stimulus
+     - Expected, and the design
+   * - Lost walker
+     - 5
+     - The walker lap again, with a silence of 4,090 cycles, which makes no anchor
+     - Record on time. The design sends it late, lead 0, at a measured lead of 1,432.
+   * - Crowded refresh
+     - 6
+     - 8 samples in consecutive cycles, the last one a refresh anchor
+     - Every sample after 3,840 cycles. The anchor leaves 4,096 cycles late.
+   * - Pending extension
+     - 3
+     - A sample with an extension entry (gap 500), then a refresh anchor in the next cycle
+     - Every sample after 3,840 cycles. The first leaves after 3,841 and the anchor never.
+
+Note that the loss which the walker lap relies on is itself a departure of the design. The
+interface chapter flags a record late only for a lead below 64 cycles or an overwritten
+window. The specification chapter does not describe the loss, and the estimator chapter
+has an unknown mark set the late bit without saying when a mark is unknown.
+
+A refresh anchor is the first sample encoded after the second period boundary since the
+carrier's last anchor, where a boundary is ``now`` at a multiple of 4,096. The generator
+places it with the walker lap's time base and one more value measured on the RTL: the first
+sample encoded after a boundary is the one stamped one cycle before it. If that moves, the
+anchor falls on another sample and a segment can pass on a design that still has the fault,
+so the value is measured again after any change to ``ring_wr`` or ``west_in``.
+
+A ``LATE_COUNT`` read between the two laps expects 10, so that a late record of the first
+lap (survivor 0) still fails a check of its own. The RTL's assertions fire in both
+refresh-anchor segments, and Verilator stops at the first one by default, before the
+records and counters are checked. ``corners`` therefore runs with
+``+verilator+error+limit+10000``, and the sign-off command names it
+``test=corners,verilator+error+limit+10000``.
 
 
 Memory enables
@@ -525,7 +571,7 @@ stimulus.
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
        (``FRAME_DROP`` 53).
    * - ``corners``
-     - 53,348
+     - 110,384
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -535,7 +581,8 @@ stimulus.
        others in a last round. ``LATE_COUNT`` 10, and also read after the lone record (1)
        and after the eight (9). Last, carrier 2 laps its walker and then sends a burst
        whose marked sample follows an anchor that only the silence flag makes (see Walker
-       lap). Its record must not be late.
+       lap). Its record must not be late. Then a second lap that no anchor ends and two
+       refresh anchors, which the design fails (see Refresh anchors and a lost walker).
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
