@@ -166,8 +166,9 @@ moved phase fails the design's own record, but a pipeline change that shortens t
 lets the mutant pass again, and the mutants check is then the place where that shows.
 
 Building the segment showed three weaknesses of the design under streams that keep the
-west rules. None of them is a bench run, because each one fails the bench on the design and
-would stop the mutants check, and none is fixed, since the RTL was left as it is.
+west rules. None of them was made a bench run here, because each one fails the bench on the
+design and stops the mutants check, and none is fixed, since the RTL was left as it is. They
+are now directed segments after the walker lap (bench_hazards), which the design fails.
 
 * A refresh anchor needs an extension entry without a silence. When its previous sample
   came less than 5 cycles earlier, the replay reads its extension word too late and
