@@ -1310,7 +1310,7 @@ def lap_segment(case, gap=LAP_GAP, carrier=None, seed=LAP_SEED):
     if not stale < marked < limit:
         raise bde.ModelError("lap segment: mark at %d, outside %d to %d" % (marked, stale, limit))
     return dict(carrier=c, lone=lone, first=first, second=second, stale=stale, marked=marked,
-                boundary=boundary, gap=gap)
+                boundary=boundary)
 
 
 # Refresh-anchor segments of the corners run, each on a carrier of its own after a quiet spell
