@@ -120,10 +120,10 @@ Walker lap
 ----------
 
 A ring's lag walker loses its count when the writes get more than 480 samples ahead of it,
-and it reports unknown times until it walks an anchor. The segment of ``corners`` ahead of
-its estimator backlog uses this to make the silence flag of ``ring_wr`` visible. With the
-flag stuck at 0 the walker stays lost, so the burst after the silence gets a late record
-although its lead is over 1,400 cycles. Carrier 2 sends, alone on the west port:
+and it reports unknown times until it walks an anchor. The first segment after the last
+round of ``corners`` uses this to make the silence flag of ``ring_wr`` visible. With the flag
+stuck at 0 the walker stays lost, so the burst after the silence gets a late record although
+its lead is over 1,400 cycles. Carrier 2 sends, alone on the west port:
 
 * a lone sample after over 4,300 quiet cycles (an anchor), and a sample 3,800 cycles later that
   takes the extension entry after that silence,
@@ -149,13 +149,8 @@ design's own record is late, so the run fails. The lap has a margin of 7 samples
 ring, and a pipeline change that takes it away ends the lap without any failure. The
 generator's overrun prediction (3,856 cycles) does not allow longer runs.
 
-Two uses of the same stream fail on the design, and the segment keeps clear of both. A
-refresh anchor whose previous sample came less than 5 cycles earlier is launched late by the
-replay (``sample launched late``), because its extension word is read only after its sample
-word. One that follows a sample with an extension entry with no free port A cycle between
-them overflows the extension write queue (``extension write queue overflow``). The lead
-sample and the 6-cycle gap avoid them. ``enable`` fails on the first of the two (see
-Estimator backlog).
+The lead sample and the 6-cycle gap keep this segment clear of the two refresh-anchor faults
+under Refresh anchors and a lost walker, so that the lap tests the silence flag alone.
 
 
 Estimator backlog
@@ -164,8 +159,9 @@ Estimator backlog
 Stage 3 is normally faster than stage 1, so the FFT's two result slots seldom hold more than
 one result. The one way we found from the ports to put stage 3 two results behind is a dense
 cluster of one carrier's samples. Its replay takes port B in every cycle while stage 3 reads
-that carrier's window, and stage 1 meanwhile reads rings that are quiet. ``irregular`` and
-``corners`` both end with such a segment, once every earlier record has left:
+that carrier's window, and stage 1 meanwhile reads rings that are quiet. ``irregular`` ends
+with such a segment, and ``corners`` has one between its walker lap and its refresh-anchor
+segments. Both start once every earlier record has left:
 
 1. Carrier 0 sends 190 noise samples in consecutive cycles, in the middle of a 4,096-cycle
    period of ``now``, while the other carriers are quiet.
@@ -215,7 +211,9 @@ The same holds for a change of what comes before the segment. In ``corners`` the
 moved the backlog by five periods of ``now`` (20,480 cycles), and the probe showed every
 event of the segment in the same cycle relative to it. The take meets the fifth result there
 with the cluster 3 cycles before the middle of its period, against 1 cycle after it in
-``irregular``.
+``irregular``. The three segments after it leave its cycles as they are, and the probe on
+the vectors with them shows every event of ``est_fft`` up to the backlog's last record in
+the same cycle as before.
 
 In ``corners`` the design fails the segment. Stage 1 starts the flush frame behind carrier 4's
 burst in the cycle of that burst's tag push, when ``held`` still reads 2 because it counts a
@@ -229,12 +227,12 @@ in flight always finds a free entry, and the record order of the interface chapt
 port). The run record "Bench: mutant survivors of the function checks" follows it cycle by
 cycle. The run stays in and fails until the RTL is changed.
 
-A cluster that holds a refresh anchor is a miss of its own, the late launch under Walker
-lap. ``enable`` ends with carrier 1 silent for over 4,096 cycles, so that its next sample is
-an anchor, then a sample every 100 cycles, and 190 samples in consecutive cycles centred on
-the second period boundary of ``now`` after that anchor, where the carrier's next sample
-becomes a refresh anchor. Ring 1's replay then launches samples late and its assertion stops
-the run::
+A cluster that holds a refresh anchor reaches the late launch of the crowded refresh under
+Refresh anchors and a lost walker. ``enable`` ends with carrier 1 silent for over 4,096
+cycles, so that its next sample is an anchor, then a sample every 100 cycles, and 190 samples
+in consecutive cycles centred on the second period boundary of ``now`` after that anchor,
+where the carrier's next sample becomes a refresh anchor. Ring 1's replay then launches
+samples late and its assertion stops the run::
 
    %Error: ring_replay.v:214: Assertion failed in sukkur_bde_tb.dut.u_ring1.u_replay: sukkur_bde_tb.dut.u_ring1.u_replay: sample launched late
 
@@ -243,6 +241,58 @@ leave east. The same cluster centred on the first boundary after the anchor, or 
 of a period, passes. The specification (Replay) says that the read-ahead covers one carrier
 due in consecutive cycles, and the run stays in and fails until the RTL is changed. The
 backlog segments keep their cluster in the middle of a period for that reason.
+
+
+Refresh anchors and a lost walker
+---------------------------------
+
+Three directed segments follow the estimator backlog in ``corners``, each on a carrier of its
+own after a quiet spell on every carrier (at least 4,300 cycles before the first, 8,500
+before the others). Each places itself from the last sample before it and the period of
+``now``, so it keeps its phase against the time base wherever it starts. They keep the west
+rules, and the model expects what the interface chapter states, so the frozen RTL fails all
+three. The run record "Bench: refresh anchors and a lost walker in corners" gives the
+legality argument clause by clause and the failing lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 40 36
+
+   * - Segment
+     - Carrier
+     - Stimulus
+     - Expected, and the design
+   * - Lost walker
+     - 5
+     - The walker lap again, with a silence of 4,090 cycles, which makes no anchor
+     - Record on time. The design sends it late, lead 0, at a measured lead of 1,432.
+   * - Crowded refresh
+     - 6
+     - 8 samples in consecutive cycles, the last one a refresh anchor
+     - Every sample after 3,840 cycles. The anchor leaves 4,096 cycles late.
+   * - Pending extension
+     - 3
+     - A sample with an extension entry (gap 500), then a refresh anchor in the next cycle
+     - Every sample after 3,840 cycles. The first leaves after 3,841 and the anchor never.
+
+Note that the loss which the walker lap relies on is itself a departure of the design. The
+interface chapter flags a record late only for a lead below 64 cycles or an overwritten
+window. The specification chapter does not describe the loss, and the estimator chapter
+has an unknown mark set the late bit without saying when a mark is unknown.
+
+A refresh anchor is the first sample encoded after the second period boundary since the
+carrier's last anchor, where a boundary is ``now`` at a multiple of 4,096. The generator
+places it with the walker lap's time base and one more value measured on the RTL: the first
+sample encoded after a boundary is the one stamped one cycle before it. If that moves, the
+anchor falls on another sample and a segment can pass on a design that still has the fault,
+so the value is measured again after any change to ``ring_wr`` or ``west_in``.
+
+A ``LATE_COUNT`` read between the two laps, ahead of the backlog, expects 10, so that a late
+record of the first lap (survivor 0) still fails a check of its own. The RTL's assertions
+fire in both refresh-anchor segments, and Verilator stops at the first one by default,
+before the records and counters are checked. ``corners`` therefore runs with
+``+verilator+error+limit+10000``, and the sign-off command names it
+``test=corners,verilator+error+limit+10000``.
 
 
 Memory enables
@@ -617,7 +667,7 @@ stimulus.
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
        (``FRAME_DROP`` 53).
    * - ``corners``
-     - 58,935
+     - 114,480
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -627,8 +677,10 @@ stimulus.
        others in a last round. ``LATE_COUNT`` 10, and also read after the lone record (1)
        and after the eight (9). Then carrier 2 laps its walker and sends a burst whose
        marked sample follows an anchor that only the silence flag makes (see Walker lap),
-       and its record must not be late. Last, the estimator backlog with the fifth result
-       finding both result slots full, which the design fails.
+       and its record must not be late. Then the estimator backlog with the fifth result
+       finding both result slots full, and last a second lap that no anchor ends and two
+       refresh anchors. The design fails the backlog and the last three (see Estimator
+       backlog, and Refresh anchors and a lost walker).
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -655,9 +707,9 @@ stimulus.
        cell in a ring and one in a bank, which must both raise ``mbist_fail`` (see Memory
        BIST faults).
 
-``enable`` and ``corners`` fail on the RTL as it stands, for the two misses under Estimator
-backlog. The last four runs set their own length. Only ``corners`` has late records, and each of them
-is late whatever the estimator's timing. No run has a queue drop, which depends on the
+``enable`` and ``corners`` fail on the RTL as it stands, for the misses under Estimator
+backlog and under Refresh anchors and a lost walker. The last four runs set their own length.
+Only ``corners`` has late records, and each of them is late whatever the estimator's timing. No run has a queue drop, which depends on the
 block's own timing. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead
 measured on the east port.

@@ -173,8 +173,9 @@ lets the mutant pass again, and the mutants check is then the place where that s
 Building the segment showed three weaknesses of the design under streams that keep the
 west rules. None of them was made a bench run with the lap, because each one fails the bench
 on the design and stops the mutants check, and none is fixed, since the RTL was left as it
-is. The late launch of the first one is now the miss that ``enable`` fails on (survivor 17
-below).
+is. All three are now directed segments of ``corners`` after its estimator backlog
+(bench_hazards), which the design fails, and ``enable`` reaches the late launch of the first
+one as well (survivor 17 below).
 
 * A refresh anchor needs an extension entry without a silence. When its previous sample
   came less than 5 cycles earlier, the replay reads its extension word too late and
