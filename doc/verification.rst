@@ -220,7 +220,7 @@ burst in the cycle of that burst's tag push, when ``held`` still reads 2 because
 frame only from the cycle after its push. The fifth result then finds both slots full, and
 carrier 4's record leaves before carrier 3's::
 
-   BENCH FAIL cycle 58964: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
+   BENCH FAIL cycle 114509: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
 
 This misses the estimator chapter (Stage 2: FFT and peak), by which the result of the frame
 in flight always finds a free entry, and the record order of the interface chapter (Record
