@@ -14,7 +14,7 @@ weaknesses of the frozen RTL on streams that keep the west rules, each seen only
 drafts of the generator. The scratch folder of that work held only a wrapper script and the
 logs of the draft with the 4,090-cycle silence, so the two refresh-anchor segments were built
 again from their description. All three are now directed segments of ``corners``, after the
-walker lap, and the run fails on the design.
+walker lap and the estimator backlog, and the run fails on the design.
 
 
 The three hazards
@@ -102,7 +102,8 @@ So every segment is legal. Against the documents:
 Vector layout
 -------------
 
-The segments follow the walker lap of carrier 2, whose layout and record are unchanged.
+On their own branch, in the run ``hz`` below, the segments follow the walker lap of carrier
+2, whose layout and record are unchanged. The cycles in this section are of that run.
 Each one starts after a quiet spell on every carrier, at least 4,300 cycles for the lap and
 8,500 cycles for the other two, so that a sample launched a whole timer lap late has left
 east before the next segment starts. Refresh anchors are placed with the time base that the
@@ -221,6 +222,78 @@ at its clean run after 76 s, on the RTL as Yosys reads it and so without the ass
 
 ``signoff/pending`` lists ``corners``, coverage and mutants with these figures until the RTL
 is fixed, and all three checks are open with them.
+
+
+Merged with the estimator backlog
+---------------------------------
+
+The estimator backlog of bench_survivors sits between the walker lap and these segments. It
+keeps the cycles at which its state was probed, and the segments place themselves from the
+last sample before them and the period of ``now``, so each lands exactly 4,096 cycles later
+than in ``hz`` with the same phase against the time base. The ``LATE_COUNT`` read between the
+laps stays at vector cycle 48,716, ahead of the backlog. ``corners`` now runs 114,480 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Segment
+     - Carrier
+     - Vector cycles after the merge
+   * - Lost walker
+     - 5
+     - Silence of 4,090 cycles from 69,428, burst marked at 73,600
+   * - Crowded refresh
+     - 6
+     - 8 samples in consecutive cycles from 94,184, the last a refresh anchor
+   * - Pending extension
+     - 3
+     - Sample with an extension entry at 110,574, refresh anchor at 110,575
+
+``signoff run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3 --out
+build/signoff/integ2_fn`` gave design 14 of 14, bench 14 of 16 (``enable`` and
+``test=corners,verilator+error+limit+10000``) and coverage 1 of 2, all open on their pending
+rows. ``corners`` prints the same 126 assertion errors (125 in ``u_ring6.u_replay``, 1 in
+``u_ring3``), the ten lines of the segments 4,096 cycles later, and the backlog's line::
+
+   BENCH FAIL cycle 98126: carrier 6 I 02a Q 000 slot 0 of west cycle 94221 never appeared east
+   BENCH FAIL cycle 102157: unexpected east sample carrier 6 I 02a Q 000 slot 0
+   BENCH FAIL cycle 110771: host read 7 of 038 at vector cycle 110741 gave 0000000b, expected 0000000a under mask 0000ffff
+   BENCH FAIL cycle 114445: carrier 3 I 016 Q fac slot 0 of west cycle 110604 appeared east after 3841 cycles
+   BENCH FAIL cycle 114509: carrier 3 I ff2 Q fdf slot 0 of west cycle 110605 never appeared east
+   BENCH FAIL cycle 114509: carrier 5 record 3: lead 0 late 1, measured lead 1432
+   BENCH FAIL cycle 114509: carrier 5 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 114509: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
+   BENCH FAIL cycle 114527: 11 late records, the model expects 10
+   BENCH FAIL cycle 114617: carrier 3: 2694 samples left east, 2695 were accepted
+   BENCH FAIL cycle 114667: carrier 6: 2352 samples left east, 2353 were accepted
+   BENCH FAIL run corners: 11 failures
+
+The lead of carrier 5's record (1,432) and the late launch of carrier 6's anchor (7,936 cycles
+after it arrived) are as in ``hz``. Survivor 0 is still caught on its own lines in the mutants
+check's build (bench_survivors).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hazard segments alone (hz)
+     - merged (integ2_fn)
+   * - ``corners`` length
+     - 110,384 cycles
+     - 114,480 cycles
+   * - ``corners`` records (late)
+     - 27 (10 expected, 11 sent)
+     - 32 (10 expected, 11 sent)
+   * - ``corners`` bench lines
+     - 10
+     - 11
+   * - bench runs passing
+     - 11 of 12
+     - 10 of 12
+   * - RTL simulation of the twelve runs
+     - 9.0 and 10.5 s
+     - 10.4 s
 
 
 Not done

@@ -67,8 +67,8 @@ state of each, and the paragraphs after it the reasoning.
      - ``ring_wr``, ``stale[c]`` stuck at 0 in the anchor decision
      - Caught by ``corners``, with the walker lap of the verification chapter. Not
        equivalent: after a lap the walker stays lost, and a record is late. While
-       ``corners`` fails on the design at its backlog, the catch shows only in the mutant's
-       own lines.
+       ``corners`` fails on the design at its backlog and its hazard segments, the catch
+       shows only in the mutant's own lines.
    * - 17
      - ``est_fft``, second result slot not written when a result and a take meet with two
        results waiting
@@ -248,8 +248,8 @@ arrives and the mutant passes. With it one cycle later, C finds both slots full.
 cannot see the count, so a change of the estimator's timing can move the segment off the
 state without a failure, and the cluster's place must then be found again with the probe.
 
-The cluster one cycle later is a miss of the design, and ``corners`` now ends with the same
-backlog and the cluster 33 cycles later than its take needs. The segment comes after the
+The cluster one cycle later is a miss of the design, and ``corners`` now has the same
+backlog, with the cluster 33 cycles later than its take needs. The segment comes after the
 walker lap, once the lap's record has left, which puts it five periods of ``now`` (20,480
 cycles) later than it was without the lap. We probed it again in the merged vectors, moving
 only the cluster. Its first sample is placed from the middle of a period of ``now``, at 1
@@ -280,7 +280,9 @@ C is then taken at 55,401, before B at 55,476, and the run fails::
 
    BENCH FAIL cycle 58964: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
 
-It is the run's only failure, so the walker lap ahead of it still passes on the design.
+It was the run's only failure on the merge of the backlog, so the walker lap ahead of it
+passes on the design. The hazard segments that now follow the backlog add ten lines of their
+own and none on the lap (bench_hazards).
 
 The record fields are right, but the order breaks the interface chapter (Record port), and
 the estimator chapter's claim (Stage 2: FFT and peak) that the result of the frame in flight
@@ -555,3 +557,52 @@ Without a mutant, ``enable`` on the same build loses 132 of carrier 1's samples 
 1,881 left east), starting with the sample of west cycle 36877. Until the two misses are
 fixed, the catches of 0 and 17 on the committed vectors rest on these lines and not on a
 verdict of the mutants check. Gatesim was not run with the merged vectors.
+
+With the hazard segments merged after the backlog (commit e38363d), ``corners`` holds the
+walker lap, the backlog at the cycles probed above and the three segments of bench_hazards,
+4,096 cycles later than on their own branch. A scratch copy of the RTL with the probe in
+``est_fft`` gave the same events up to the backlog's last record in the same cycles, the fifth
+result at 55,295 finding both slots full. ``signoff run signoff/sukkur_bde.toml --only
+lock,design,bench,coverage -j 3 --out build/signoff/integ2_fn`` gave SIGNOFF PARTIAL with bench
+and coverage open on their pending rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - not applicable, no locked copy to compare
+   * - design
+     - 14 of 14 items
+   * - bench
+     - 14 of 16 items. ``enable`` stops on ring 1's ``sample launched late`` at 354,079 ns,
+       and ``test=corners,verilator+error+limit+10000`` fails with 11 bench lines, the other
+       ten runs pass
+   * - coverage
+     - error, since ``enable`` does not pass
+   * - workload figures
+     - unchanged: ``burst_cycles`` 97, ``record_lead_cycles`` 803, ``delay_cycles`` 3,840,
+       ``record_latency_cycles`` 2,444
+   * - ``corners`` length
+     - 114,480 cycles
+   * - RTL simulation of the twelve runs
+     - 10.4 s
+
+``signoff run signoff/sukkur_bde.toml --only mutants -j 3 --out build/signoff/integ2_mut``
+stops at its clean run on ``enable`` (cycle 40782, as before) and draws no mutant. Its
+``mutated.v`` is the same file as in nofail_scratch, so mutants 0 and 17 are the ones of the
+table above. In its build (``mutants/bench0``, with ``+verilator+rand+reset+1``) ``corners``
+fails without a mutant on the 11 lines of the design. With ``+signoff_mutant=0`` it fails on
+three more, the read between the two laps and the first lap's record, and the final read and
+late count move from 11 to 12::
+
+   BENCH FAIL cycle 48761: host read 5 of 038 at vector cycle 48731 gave 0000000b, expected 0000000a under mask 0000ffff
+   BENCH FAIL cycle 114509: carrier 2 record 3: lead 0 late 1, measured lead 1431
+   BENCH FAIL cycle 114509: carrier 2 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 110771: host read 7 of 038 at vector cycle 110741 gave 0000000c, expected 0000000a under mask 0000ffff
+   BENCH FAIL cycle 114527: 12 late records, the model expects 10
+
+With ``+signoff_mutant=17``, ``irregular`` fails on the same two lines as before (cycle 42580,
+carriers 3 and 4) and passes without a mutant. The catches of 0 and 17 still rest on these
+lines and not on a verdict of the mutants check. Gatesim was not run with the merged vectors.

@@ -119,8 +119,8 @@ lock,design,bench,coverage,mutants,faults` on commit 28b1bbb in a checkout of it
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided on 26bc9c3, 7 of 7 items on the floorplan netlist of 562c8f4 ([rtl_fp](runs/rtl_fp.rst)) | `equiv`, `rtl` |
 | DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes), both on eco_4's GDS without fill; the kit's density rules pass on eco_5's filled GDS | `drc`, `lvs`, own density check |
-| bench coverage | 90% of lines and branches | cannot run while `enable` and `corners` fail; 98.88% of lines, 97.66% of branches on a scratch copy of commit 96ee235 without their two failing segments (nofail_scratch), 98.79% and 97.50% on committed vectors before the merge (fn0) | `coverage` |
-| mutants | 85% of all, 70% of control | cannot run while `enable` fails; 30 of 30 (100%) of all, 18 of 20 (90%) of control caught on the same scratch copy, survivor 0 on `corners` and 17 on `irregular` (nofail_scratch); 29 of 30 on committed vectors before the merge (mut0, mut17_irregular); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
+| bench coverage | 90% of lines and branches | cannot run while `enable` and `corners` fail (integ2_fn); 98.88% of lines, 97.66% of branches on a scratch copy of commit 96ee235 without the failing segments of the estimator backlog (nofail_scratch), 98.79% and 97.50% on committed vectors before the backlog and the hazard segments (fn0) | `coverage` |
+| mutants | 85% of all, 70% of control | cannot run while `enable` and `corners` fail (integ2_mut); 30 of 30 (100%) of all, 18 of 20 (90%) of control caught on the same scratch copy, survivor 0 on `corners` and 17 on `irregular` (nofail_scratch); 29 of 30 on committed vectors before the merge (mut0, mut17_irregular); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
 
 ## Closed and open
 
@@ -141,7 +141,7 @@ Open:
   has to finish, then a pre-run of the timing, clock, electrical and netlist checks renews
   `signoff/pending`, and `make signoff SIGNOFF_FLAGS=--record` judges it. Until then the
   pending file holds no row of the sign-off command beyond the bench, coverage and mutants
-  rows of the two RTL misses below.
+  rows of the RTL misses below.
 - Setup reached +0.003 ns at the sign-off command's extraction on eco_5, short of the 50 ps
   that the ECO now aims for (round 2 repairs to 0.10 ns, commit 544553a). Not measured yet.
 - The supply taps of taps_1 have run through the power-grid stage and placement only. DRC, LVS
@@ -153,19 +153,19 @@ Open:
   flow with the hold stage and 2.9 hours of sign-off (signoff_4), with the own checks and power
   reports now beside the sign-off command. The third ECO round crashed in the global router
   twice (eco_4, eco_5) and stays out of the make stages.
-- Two misses of the RTL that legal west traffic reaches, each with a bench run that fails and
-  a row in `signoff/pending` ([bench_survivors](runs/bench_survivors.rst)). In `corners`, a
-  dense cluster of one carrier starves stage 3 and stage 1 starts a flush frame in the cycle
-  of a tag push, before its 2-bit `held` count takes that frame, so a third FFT result finds
-  both result slots full and two records leave out of order. In `enable`, a cluster that holds
-  a refresh anchor makes ring 1's replay launch samples late and 132 samples never leave east.
-  While they fail, the coverage and mutants checks cannot run, because both need every run to
-  pass. The RTL is frozen, so each needs a change with these runs as its reason.
-- Two more hazards of the frozen RTL under streams that keep the west rules, seen only in
-  scratch runs of the bench because each fails the design: a refresh anchor that meets a
-  pending extension word overflows the extension write queue, and after a walker lap records
-  are flagged late with a good lead until the carrier's next anchor
-  ([bench_survivors](runs/bench_survivors.rst), survivor 0).
+- Misses of the RTL that legal west traffic reaches, in two bench runs that fail, each with a
+  row in `signoff/pending` ([bench_survivors](runs/bench_survivors.rst),
+  [bench_hazards](runs/bench_hazards.rst)). In `corners`, a dense cluster of one carrier
+  starves stage 3 and stage 1 starts a flush frame in the cycle of a tag push, before its
+  2-bit `held` count takes that frame, so a third FFT result finds both result slots full and
+  two records leave out of order. Three directed segments after it fail as well: a refresh
+  anchor at the end of 8 samples in consecutive cycles leaves east 4,096 cycles late, one
+  that meets a pending extension word overflows the extension write queue and is lost, and
+  after a walker lap a record with a lead of 1,432 cycles is flagged late. In `enable`, a
+  cluster that holds a refresh anchor makes ring 1's replay launch samples late and 132
+  samples never leave east. While they fail, the coverage and mutants checks cannot run,
+  because both need every run to pass. The RTL is frozen, so each needs a change with these
+  runs as its reason.
 - Mutants: survivors 102 and 108 (control) pass every bench run, and
   [bench_survivors](runs/bench_survivors.rst) argues both equivalent in full. Survivor 0 is
   caught by the walker lap in `corners`, whose margin is only 7 samples over the ring, 17 by
