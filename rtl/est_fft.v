@@ -221,7 +221,7 @@ module est_fft (
     assign out_burst = result0[21:10];
     assign out_coarse = result0[9:0];
 
-    // bursts held between the start of their frame and the take by stage 3
+    // bursts held between the end of their frame and the take by stage 3
     reg [1:0] held;
 
     always @(posedge clk or negedge rst_n) begin
@@ -233,6 +233,8 @@ module est_fft (
             held <= held - 2'd1;
     end
 
-    assign room = held != 2'd3;
+    // Stage 1 is idle in the cycle of a tag push and can start its next frame there, so the
+    // burst being pushed counts already
+    assign room = !(held == 2'd3 || (held == 2'd2 && tag_push && tag_real));
 
 endmodule

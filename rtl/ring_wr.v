@@ -1,7 +1,7 @@
 // Write side of the eight capture rings. For every accepted sample we look up its carrier's
 // pointers and last arrival time, encode the delta (with an extension word for gaps of 128
-// cycles or more, and an anchor after enable, after a silence of 4,096 cycles and at least once
-// every three 4,096-cycle periods), drop the sample if the ring is full, and drive the
+// cycles or more, and an anchor after enable, after a silence of 4,096 cycles and again two
+// 4,096-cycle periods after the last anchor), drop the sample if the ring is full, and drive the
 // registered write bus. Occupancy counts words written and not
 // yet read by the replay, so it can only over-count by the return latency of the freed pulses.
 module ring_wr (
@@ -99,7 +99,10 @@ module ring_wr (
     // Stage 2: encoding and drop decision
     wire [2:0]  c = l_carrier;
     wire [15:0] gap = (l_follows && accepted) ? l_gap_previous : l_gap_stored;
-    wire        anchor = first[c] || stale[c] || (gap[15:12] != 4'd0) || (periods[c] == 2'd2);
+    // A refresh anchor waits for a gap of 5 cycles or more. The replay needs that long to fetch
+    // its extension word, and the ring's extension write queue holds one word.
+    wire        refresh_anchor = (periods[c] == 2'd2) && (gap >= 16'd5);
+    wire        anchor = first[c] || stale[c] || (gap[15:12] != 4'd0) || refresh_anchor;
     wire        long_gap = anchor || (gap[11:7] != 5'd0);
     wire        full = (occupancy[c] == RING_WORDS) || (long_gap && ext_occupancy[c] == EXT_WORDS);
     wire        accept = l_valid && !full;
