@@ -259,7 +259,12 @@ cannot overwrite them first.
 
 Results wait for stage 3 in a two-entry queue. Stage 1 may start a frame, burst or flush,
 only while at most two bursts are between the end of their frame and their take by stage 3,
-so the result of the frame in flight always finds a free entry.
+so the result of the frame in flight always finds a free entry. A burst counts from the cycle
+of its tag push, one cycle after its last step, which is also the first cycle in which stage
+1 is idle and can start the next frame. A take in that cycle does not count until the cycle
+after. For example, with one result waiting, a second burst still in the FFT and a third
+burst's tag being pushed, stage 1 waits for the next take before it starts the flush frame
+that pushes the third burst out.
 
 
 Stage 3: derotation, fourth-power average and correlator input

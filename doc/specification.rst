@@ -158,11 +158,21 @@ that the lag walker regains an absolute time after any long silence, and the ext
 entry carries the owning sample's ring address so that the walker can tell an overwritten
 entry.
 
-The rings are sized by the port rule of the interface chapter. At 14 Msample/s a carrier
-has 467.5 samples in flight over 3,840 cycles, and the rule allows 480. A sample needs an
-extension entry only after a silence of 128 cycles, so at most 31 are in flight, and the
-extension ring of 32 cannot overflow. An anchor follows a silence longer than the
-pass-through, so the ring is empty when an anchor is written.
+Such a refresh anchor can fall inside dense traffic, so it waits for a sample that arrives
+at least 5 cycles after the carrier's previous one. Its extension word is written in that
+gap, and the replay has the time to read it back (see Replay). Under the port rule a carrier
+sends at most 480 samples with gaps of 4 cycles or less in a row, so a refresh anchor is put
+off by at most 479 samples, all within about 1,920 cycles of the period boundary. For
+example, a cluster of samples in consecutive cycles across that boundary keeps deltas of 1,
+and the first sample after the cluster becomes the anchor.
+
+The rings are sized by the port rule of the interface chapter. At 14 Msample/s a carrier has
+467.5 samples in flight over 3,840 cycles, and the rule allows 480. A sample needs an
+extension entry after a silence of 128 cycles, so at most 31 of these are in flight. Refresh
+anchors are over 4,096 cycles apart, so at most one more is in flight, and the extension
+ring of 32 cannot overflow. The first anchor after an enable and an anchor after a long
+silence follow a silence longer than the pass-through, so the ring is empty when they are
+written. A refresh anchor is written while the ring holds older samples.
 
 .. list-table:: Macro ports, highest priority first
    :header-rows: 1
@@ -179,8 +189,10 @@ pass-through, so the ring is empty when an anchor is written.
 The write bus from ``ring_wr`` carries samples only and passes one registered stage per ring
 along each row. When a sample has an extension entry, the bus carries the extension word
 with it, and the ring wrapper writes it at 480 plus the ring's extension pointer in the next
-port A cycle without a sample write. A second extension entry of the same carrier needs
-another silence of 128 cycles, so one holding register is enough.
+port A cycle without a sample write. The next extension entry of the same carrier comes
+after another silence of 128 cycles, or after a gap of at least 5 cycles for a refresh
+anchor, and each of these gaps holds a cycle without a sample write of the carrier, so one
+holding register is enough.
 
 ``ring_wr`` keeps each carrier's occupancy, the words written and not yet read by the
 replay, from the ``freed`` pulses that the rings return. A sample that finds its ring
@@ -200,10 +212,19 @@ that ring to the east pins, a parameter computed in the top. The word is freed w
 read. ``ring_empty[c]`` rises when the carrier's last accepted sample has left the east pins,
 ``EAST_LATENCY`` cycles after its launch, so no gate closes on a sample still in a chain.
 
-One carrier can be due in consecutive cycles, and the read-ahead covers that. Two samples
-cannot have the same east time, because the west port takes one sample per cycle, so they
-cannot meet in a chain stage or at the merge, and the east stream is exact for any arrival
-pattern that keeps the port rule.
+One carrier can be due in consecutive cycles, and the read-ahead covers that. A sample with
+an extension entry needs a second read, of its extension word, which can only be issued once
+the sample word is back, so the entry is ready 8 cycles after its sample word was read. The
+sample word is read at the latest in the launch cycle of the entry four places ahead, which
+is 3 cycles before the previous sample's launch when the samples between are due in
+consecutive cycles. The entry is therefore ready in time when it follows the previous sample
+by at least 5 cycles, which holds for a delta extension (128 cycles or more) and for a
+refresh anchor (Capture rings). The first anchor after an enable or after a long silence
+finds the ring empty.
+
+Two samples cannot have the same east time, because the west port takes one sample per
+cycle, so they cannot meet in a chain stage or at the merge, and the east stream is exact
+for any arrival pattern that keeps the port rule.
 
 Chains
 ~~~~~~
