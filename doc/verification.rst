@@ -154,7 +154,7 @@ scratch copy of the RTL:
    * - Run
      - Cluster
      - Fifth result (vector cycle)
-     - Outcome on the RTL
+     - Outcome on the RTL of 562c8f4
    * - ``irregular``
      - where the take meets the fifth result
      - 38,915
@@ -170,31 +170,42 @@ arrives, and one cycle later gives the outcome of ``corners``. The bench cannot 
 count, so a change of the RTL's timing can move the segment off the state without any
 failure. The offsets are then found again with the probe and typed into the generator.
 
-In ``corners`` the design fails the segment. Stage 1 starts the flush frame behind carrier 4's
-burst in the cycle of that burst's tag push, when ``held`` still reads 2 because it counts a
-frame only from the cycle after its push. The fifth result then finds both slots full, and
-carrier 4's record leaves before carrier 3's::
+The RTL of 562c8f4 failed the ``corners`` segment. Stage 1 started the flush frame behind
+carrier 4's burst in the cycle of that burst's tag push, when ``held`` still read 2 because
+it counted a frame only from the cycle after its push. The fifth result then found both
+slots full, and carrier 4's record left before carrier 3's::
 
    BENCH FAIL cycle 38484: carrier 4 record (marked cycle 32445) left at 35063, before the record of carrier 3 (marked cycle 32394, window end 34489)
 
-This misses the estimator chapter (Stage 2: FFT and peak), by which the result of the frame
+This missed the estimator chapter (Stage 2: FFT and peak), by which the result of the frame
 in flight always finds a free entry, and the record order of the interface chapter (Record
 port). The run record "Bench: mutant survivors of the function checks" follows it cycle by
-cycle. The run stays in and fails until the RTL is changed.
+cycle.
 
-A cluster that holds a refresh anchor is a miss of its own. ``enable`` ends with carrier 1
+From commit 54a8011 on, the FFT's ``room`` counts a burst in the cycle of its tag push, so
+stage 1 holds the flush frame back until stage 3 takes a result. In ``corners`` stage 3
+takes carrier 2's result at vector cycle 34,848, the flush frame starts in the next cycle,
+carrier 3's result is taken at 34,921, and carrier 4's result leaves the FFT at 34,940 into
+a free slot. Both runs pass. Neither reaches a take and a peak in one cycle with two results
+waiting any more, and the run record argues that no traffic can (survivor 17). The cluster
+offsets stay as they were found on 562c8f4, so that ``corners`` keeps the case that failed.
+
+A cluster that holds a refresh anchor was a miss of its own. ``enable`` ends with carrier 1
 silent for over 4,096 cycles, so that its next sample is an anchor, then a sample every 100
-cycles, and 190 samples in consecutive cycles centred on the second period boundary of ``now``
-after that anchor, where the carrier's next sample becomes a refresh anchor. Ring 1's replay
-then launches samples late and its assertion stops the run::
+cycles, and 190 samples in consecutive cycles centred on the second period boundary of
+``now`` after that anchor, where the carrier is due a refresh anchor. On the RTL of 562c8f4
+the cluster sample after the boundary became the anchor, ring 1's replay launched samples
+late, and its assertion stopped the run::
 
    %Error: ring_replay.v:214: Assertion failed in sukkur_bde_tb.dut.u_ring1.u_replay: sukkur_bde_tb.dut.u_ring1.u_replay: sample launched late
 
-With Verilator's error limit raised so that the run goes on, 132 of carrier 1's samples never
-leave east. The same cluster centred on the first boundary after the anchor, or in the middle
-of a period, passes. The specification (Replay) says that the read-ahead covers one carrier
-due in consecutive cycles, and the run stays in and fails until the RTL is changed. The
-backlog segments keep their cluster in the middle of a period for that reason.
+With Verilator's error limit raised so that the run went on, 132 of carrier 1's samples
+never left east. The same cluster centred on the first boundary after the anchor, or in the
+middle of a period, passed. From commit 54a8011 on, a refresh anchor waits for a sample at
+least 5 cycles after the one before (specification, Capture rings), so carrier 1's anchor is
+the first sample after the cluster, 101 cycles after its last, and the run passes. The
+backlog segments keep their cluster in the middle of a period, so that their timing does not
+depend on where the anchor falls.
 
 Memory enables
 --------------
@@ -538,8 +549,8 @@ stimulus.
        carry the new unique word. Carriers 0 and 1 end windows in consecutive cycles, and
        two chains of 60-symbol bursts at 3.2 Msym/s end each window near the exit of the
        record before it, at nine offsets from -15 to +9 cycles. Last, the estimator
-       backlog, in which stage 3 takes a result in the cycle in which a result leaves the
-       FFT with two waiting.
+       backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
+       left the FFT with two waiting.
    * - ``low_rate``
      - 19,341
      - Eight simultaneous bursts at 2.8 Msym/s, the lowest rate at which the specification
@@ -548,7 +559,8 @@ stimulus.
      - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in
        the delay line, an enable written while the carrier drains, all carriers off. Last,
-       a 190-sample cluster that holds a refresh anchor, which the design fails.
+       a 190-sample cluster across the boundary at which carrier 1 is due a refresh
+       anchor.
    * - ``frames``
      - 32,091
      - One-slot frames, host release and readout, a high-word read across a swap, a frame
@@ -576,8 +588,8 @@ stimulus.
        pause for 160, 500 and 4,200 cycles inside their windows after the unique word (the
        last one late). Carrier 2 is enabled again while it drains and bursts with the
        others in a last round. ``LATE_COUNT`` 10, and also read after the lone record (1)
-       and after the eight (9). Last, the estimator backlog with the fifth result finding
-       both result slots full, which the design fails.
+       and after the eight (9). Last, the estimator backlog, in which the fifth result
+       found both result slots full on the RTL of 562c8f4.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -604,8 +616,8 @@ stimulus.
        cell in a ring and one in a bank, which must both raise ``mbist_fail`` (see Memory
        BIST faults).
 
-``enable`` and ``corners`` fail on the RTL as it stands, for the two misses under Estimator
-backlog. The last four runs set their own length. Only ``corners`` has late records, and each of them
+``enable`` and ``corners`` failed on the RTL of 562c8f4, for the two misses under Estimator
+backlog, and pass from commit 54a8011 on. The last four runs set their own length. Only ``corners`` has late records, and each of them
 is late whatever the estimator's timing. No run has a queue drop, which depends on the
 block's own timing. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead

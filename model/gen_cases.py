@@ -846,8 +846,7 @@ def backlog_segment(case, start, placement, uw_word, seed):
     clustered = BACKLOG_ORDER[1]
 
     # The cluster sits in the middle of a 4,096-cycle period of now, so that no refresh anchor
-    # falls inside it. With one inside, the RTL as it stands loses the cluster's samples on the
-    # east port, which is an open miss of its own.
+    # falls inside it and the segment's timing does not depend on where the anchor goes.
     middle = start + BACKLOG_QUIET
     middle += (PERIOD_MIDDLE - middle) % bde.ANCHOR_PERIOD
     opener_burst = middle + placement[0]

@@ -52,9 +52,10 @@ the mutant pass.
 Five more survived every bench run. For each, the record has to give either a directed run
 that catches it or an argument, written out in full, that it is equivalent at every port
 under every use that the specification allows. 94 is now caught by a bound on the first
-record after an empty spell, 17 by a directed estimator backlog, and 102 and 108 are argued
-equivalent in full. 0 is still open. The table gives the state of each, and the paragraphs
-after it the reasoning.
+record after an empty spell, and 102 and 108 are argued equivalent in full. 17 was caught by
+a directed estimator backlog until the RTL change of commit 54a8011 made its state
+unreachable, and is now argued equivalent in full too. 0 is still open. The table gives the
+state of each, and the paragraphs after it the reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +72,10 @@ after it the reasoning.
    * - 17
      - ``est_fft``, second result slot not written when a result and a take meet with two
        results waiting
-     - Caught by ``irregular``, whose estimator backlog gives a take and a peak in one
-       cycle with two results waiting. The same backlog in ``corners`` shows that the design
-       loses the order of two records there.
+     - Equivalent from commit 54a8011 on, argued in full below. On 562c8f4 it was caught by
+       ``irregular``, whose estimator backlog gave a take and a peak in one cycle with two
+       results waiting, and the same backlog in ``corners`` showed that the design lost
+       the order of two records there.
    * - 94
      - ``est_fetch``, ``pending`` never reset
      - Caught by ``workload`` and ``low_rate``, with the first-exit bound of the
@@ -161,7 +163,7 @@ cycle of the previous frame's tag push, before ``held`` counts that frame. If D 
 own tag push comes before C's peak and ``held`` wraps from 3 to 0, so a clean case needs D to
 be a flush frame, which stage 1 sends when the queue offers nothing. Once ``held`` counts a
 frame in the cycle of its push, the state cannot occur and the mutant becomes equivalent,
-which will need arguing again.
+as argued below for commit 54a8011.
 
 The estimator backlog at the end of ``irregular`` (verification chapter, Estimator backlog)
 builds that sequence. Carrier 0 sends 190 samples in consecutive cycles, 465 in any 3,840
@@ -216,8 +218,9 @@ run fails::
 The record fields are right, but the order breaks the interface chapter (Record port), and
 the estimator chapter's claim (Stage 2: FFT and peak) that the result of the frame in flight
 always finds a free entry does not hold. A later take could also meet a newer peak and lose a
-result outright. The fix belongs in the RTL, for example a ``room`` that counts the frame
-whose tag is pushed in the same cycle, and this work does not change it.
+result outright. Commit 54a8011 fixes it in the RTL with a ``room`` that counts the burst
+whose tag is pushed in the same cycle (run record "RTL fix 1: FFT result room and refresh
+anchors in dense traffic").
 
 While placing the cluster we met another miss. Our first placements put it across a period
 boundary of ``now`` at which carrier 0 was due a refresh anchor. With a sample every 100
@@ -231,7 +234,44 @@ Estimator backlog) and fails with ``sample launched late`` in ring 1's replay an
 missing east. The same cluster on the first boundary after the anchor, or in mid-period,
 passes. The specification's statements that the read-ahead covers a carrier due in
 consecutive cycles and that one extension holding register is enough both fail for a refresh
-anchor inside a dense cluster. It touches the same anchor logic as survivor 0.
+anchor inside a dense cluster. It touches the same anchor logic as survivor 0. From commit
+54a8011 on, a refresh anchor waits for a sample at least 5 cycles after the one before, and
+``enable`` passes (same run record).
+
+Survivor 17 on the RTL of commit 54a8011. The mutant writes ``result1`` differently from the
+design only in a cycle with ``peak_done`` and ``out_take`` together, with ``result_count`` at
+2 (the design writes, the mutant does not) or at 0 (the mutant writes, the design does not).
+Stage 3 takes only while ``out_valid`` is high, that is while ``result_count`` is not 0, so the
+second case never occurs. For the first we show that ``result_count`` is at most 1 in every
+cycle with ``peak_done``.
+
+Count in each cycle R, the value of ``result_count``, H, the value of ``held``, and F, the
+bursts whose tag has been pushed in an earlier cycle and whose ``peak_done`` has not come yet.
+The tag push of a burst adds one to H and to F, its ``peak_done`` moves one from F to R, and
+a take removes one from H and from R. An ``rst_n`` clears all three, together with stage 1,
+the tags and the FFT's positions, so H = R + F holds in every cycle. ``peak_done`` comes once
+for each burst, in frame order, and never for a flush frame.
+
+Let C be the burst whose ``peak_done`` comes in cycle p. C's frame ends at the 63rd step of
+the next frame D, so stage 1 started D in a cycle d before p. Stage 1 is idle only from the
+cycle of C's tag push on, so that push came in d or earlier. Stage 1 starts a frame only with
+``room``, which now reads H + 1 <= 2 when a burst's tag is pushed in that cycle and H <= 2
+otherwise. Counting a push in d as already done, R(d) + F(d) <= 2, and C is one of the F(d)
+bursts. From d to p, R rises only with the ``peak_done`` of bursts ahead of C, which are
+among the other F(d) - 1, since every burst pushed after d is behind C. So R(p) <= R(d) +
+F(d) - 1 <= 1, whatever the takes do in between.
+
+The count also stays inside its two bits. H rises only at a burst's tag push, the frame of
+that burst started with H at most 2 (a push in that cycle included), and no other push comes
+between the start of a frame and its own push, so H never passes 3. R rises only at a
+``peak_done``, where it is at most 1, so it never passes 2. The identity and both bounds
+carry each other from one cycle to the next, so they hold together from reset on. Nothing in
+the argument depends on what the queue offers or on whether a frame is a burst or a flush,
+and it restarts with every ``rst_n``. The mutant therefore writes ``result1`` in exactly the cycles in which the
+design does, and is equivalent. A scratch copy of the RTL with a probe on ``peak_done`` at a
+count of 2 saw none in the twelve bench runs, while on 562c8f4 it saw the take in
+``irregular`` and the full slots in ``corners``. The mutants check does not prove it within
+its time limit and keeps 17 as a survivor.
 
 Survivor 108 (``est_fft``, ``tag1``). ``tag1`` is read only at a frame end with two tags
 held, where it moves into ``tag0``. Take the last tag push strictly before such a read (a
@@ -375,3 +415,13 @@ stream instead::
 
 so the anchor miss reaches the port and is not an artefact of the assertion. Gatesim was not
 run with the new segments.
+
+On the RTL change of commit 54a8011 (run record "RTL fix 1: FFT result room and refresh
+anchors in dense traffic"), ``signoff run signoff/sukkur_bde.toml --only
+lock,design,bench,coverage -j 3`` in ``build/signoff/fix_fn`` passed bench 16 of 16 items and
+coverage with 98.88% of lines and 97.66% of branches, with the workload figures unchanged.
+``signoff run signoff/sukkur_bde.toml --only mutants -j 3`` in ``build/signoff/fix_mut``
+passed in 669 s with 28 of 30 caught over all modules (2 proved equivalent) and 18 of 20 in
+control logic (1 proved equivalent, 1 set aside). The survivors keep their numbers from
+earlier runs, 0, 17, 102 and 108, with 17 now argued equivalent above. Gatesim was not run
+on this RTL.
