@@ -164,7 +164,8 @@ gap, and the replay has the time to read it back (see Replay). Under the port ru
 sends at most 480 samples with gaps of 4 cycles or less in a row, so a refresh anchor is put
 off by at most 479 samples, all within about 1,920 cycles of the period boundary. For
 example, a cluster of samples in consecutive cycles across that boundary keeps deltas of 1,
-and the first sample after the cluster becomes the anchor.
+and the first sample after it that comes 5 cycles or more after the one before becomes the
+anchor.
 
 The rings are sized by the port rule of the interface chapter. At 14 Msample/s a carrier has
 467.5 samples in flight over 3,840 cycles, and the rule allows 480. A sample needs an
