@@ -421,7 +421,7 @@ anchors in dense traffic"), ``signoff run signoff/sukkur_bde.toml --only
 lock,design,bench,coverage -j 3`` in ``build/signoff/fix_fn`` passed bench 16 of 16 items and
 coverage with 98.88% of lines and 97.66% of branches, with the workload figures unchanged.
 ``signoff run signoff/sukkur_bde.toml --only mutants -j 3`` in ``build/signoff/fix_mut``
-passed in 669 s with 28 of 30 caught over all modules (2 proved equivalent) and 18 of 20 in
+passed in 767 s with 28 of 30 caught over all modules (2 proved equivalent) and 18 of 20 in
 control logic (1 proved equivalent, 1 set aside). The survivors keep their numbers from
 earlier runs, 0, 17, 102 and 108, with 17 now argued equivalent above. Gatesim was not run
 on this RTL.
