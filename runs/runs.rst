@@ -351,6 +351,8 @@ netlist of 26bc9c3: `power_route_1 <power_route_1.rst>`_. The hand-off power and
 `density_1 <density_1.rst>`_, and on the same GDS after metal fill: `fill_1 <fill_1.rst>`_.
 The RTL change that writes the register bits synthesis removed as constants, with the rtl
 check on its floorplan netlist: `rtl_fp <rtl_fp.rst>`_.
+The RTL change that answers the bench runs ``corners`` and ``enable`` (FFT result room and
+refresh anchors), with its function, mutants and synthesis figures: `rtl_fix_1 <rtl_fix_1.rst>`_.
 The hand-off views, their check and the integration figures on eco_5: `views_1 <views_1.rst>`_.
 The supply taps that a chip strap can reach, through the power-grid stage and placement:
 `taps_1 <taps_1.rst>`_.
