@@ -44,7 +44,7 @@ view check and the [integration notes](doc/integration.rst) ([views_1](runs/view
 
 ## RTL freeze
 
-The RTL is frozen at commit 562c8f4 with `UW_LANES` at 4. A later change to `rtl/` needs a
+The RTL is frozen at commit 54a8011 with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
 freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst).
 The change to 5912d63 answers that run's failing gate-level tests (a record read beyond the
@@ -56,7 +56,12 @@ root gate opens only for a request on its way into the queue or a burst in the e
 the west port registers load I and Q only for carriers that are on
 ([power_cts_3](runs/power_cts_3.rst)). The change to 562c8f4 answers the rtl check's stop on
 26bc9c3 (precheck_4 and rtl_route): register bits that synthesis removed are now constants or
-narrower registers in the RTL ([rtl_fp](runs/rtl_fp.rst)).
+narrower registers in the RTL ([rtl_fp](runs/rtl_fp.rst)). The change to 54a8011 answers the
+bench runs `corners` and `enable`, which 562c8f4 failed with legal west traffic: the FFT's
+`room` counts a burst in the cycle of its tag push, so a result never finds both result slots
+full, and a refresh anchor waits for a sample at least 5 cycles after the one before, so the
+replay has its extension word in time and the one-word extension write queue never overflows
+([rtl_fix_1](runs/rtl_fix_1.rst)).
 
 The outline was fixed at 26bc9c3 from 53% starting utilization, twice as wide as it is tall,
 and it is now a pair of numbers in the block's setup, so an RTL change leaves the die, the
@@ -64,7 +69,8 @@ macros and the taps in place. The planned size is the one that the first synthes
 about 65,000 logic cells at four unique-word lanes
 ([synth_sizing](runs/synth_sizing.rst): 65,157 at commit b49c4c2), with a ceiling of twice
 that in the locked limits. Synthesis of 562c8f4 (`make synth`, in the flow run of commit
-2bab539) gives:
+2bab539) gives the figures below. Synthesis of 54a8011 with the same flow gives 65,092 logic
+cells (1,389,194 um2, the same 14,067 flip-flops) and 53.00% at the floorplan.
 
 | quantity | value |
 |---|---|
@@ -92,9 +98,10 @@ earlier runs had VSS at the VDD x and square pins on the straps, [taps_1](runs/t
 Unless a row says otherwise, the figures come from the sign-off run signoff_4 on the RTL of
 commit 26bc9c3 with the flow of commit 5b327de (ECO of ed219c3), and the own checks from
 `make own-checks` on the same final database. Rows marked eco_5 and hold_1 are from `signoff
-run --only` on those databases (RTL 26bc9c3). The function rows are from `signoff run --only
-lock,design,bench,coverage,mutants,faults` on commit 28b1bbb in a checkout of its own, whose RTL is
-562c8f4 (faults 2 of 2).
+run --only` on those databases (RTL 26bc9c3). The bench, coverage and mutants rows are from
+`signoff run --only lock,design,bench,coverage` and `--only mutants` on the RTL of 54a8011
+([rtl_fix_1](runs/rtl_fix_1.rst)). The memory-enable and gate-level rows are from commit
+28b1bbb, whose RTL is 562c8f4 (faults 2 of 2), and have not run on 54a8011.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -109,39 +116,39 @@ lock,design,bench,coverage,mutants,faults` on commit 28b1bbb in a checkout of it
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 65,000 logic cells, ceiling 130,000 | 65,310 logic cells (synthesis of 562c8f4) | `size`, synthesis |
-| utilization | 53% at the start, die twice as wide as tall | 53.04% at the floorplan of 562c8f4; 59.43% routed on eco_4 | floorplan report, own check |
+| size | about 65,000 logic cells, ceiling 130,000 | 65,310 logic cells (synthesis of 562c8f4), 65,092 (synthesis of 54a8011) | `size`, synthesis |
+| utilization | 53% at the start, die twice as wide as tall | 53.04% at the floorplan of 562c8f4, 53.00% at that of 54a8011; 59.43% routed on eco_4 | floorplan report, own check |
 | static IR drop | 1.6% per rail at full load | 0.38% on VDD, 0.37% on VSS; 0.604% and 0.612% in the hand-off reports of eco_5, 38% of the 2% budget at 1.25 times full load ([views_1](runs/views_1.rst)) | `ir`, `make views` |
 | idle power | at most 15% of full load | 5.3% (3.192 of 60.028 mW) on the final netlist with the flow's extraction, each run averaged over its window; 5.4% on the detailed route with sign-off's slow extraction ([power_route_1](runs/power_route_1.rst)) | own check |
 | two carriers | at most 40% of full load | 36.8% (22.103 of 60.028 mW) on the final netlist; 36.9% on the detailed route | same |
 | clock gating | at least 90% of flops | 98.3% | same |
 | memory enables | disabled carriers' rings and idle record banks never enabled in functional mode | the testbench's monitor on the ten macros' MEN pins passes in every run on RTL (commit 28b1bbb) and on both netlists of eco_5; its two faults are caught | bench, `gatesim`, `faults` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
-| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided on 26bc9c3, 7 of 7 items on the floorplan netlist of 562c8f4 ([rtl_fp](runs/rtl_fp.rst)) | `equiv`, `rtl` |
+| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided on 26bc9c3, 7 of 7 items on the floorplan netlist of 562c8f4 ([rtl_fp](runs/rtl_fp.rst)) and of 54a8011 ([rtl_fix_1](runs/rtl_fix_1.rst)) | `equiv`, `rtl` |
 | DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes), both on eco_4's GDS without fill; the kit's density rules pass on eco_5's filled GDS | `drc`, `lvs`, own density check |
-| bench coverage | 90% of lines and branches | 98.79% of lines, 97.42% of branches (commit 28b1bbb); the check cannot run while `enable` and `corners` fail | `coverage` |
-| mutants | 85% of all, 70% of control | 29 of 30 (97%) of all, 18 of 20 (90%) of control caught on commit 67a399a, before `enable` and `corners` took their failing segments, which stop the check; [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
+| bench coverage | 90% of lines and branches | 98.88% of lines, 97.66% of branches (RTL 54a8011) | `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 (93%) of all, 18 of 20 (90%) of control caught (RTL 54a8011); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
 
 ## Closed and open
 
 Closed: the specification and its review table, the bit-exact reference model with its
-vectors, the whole RTL at full size, the self-checking testbench (two of its runs fail on
-misses of the RTL, below), the memory-enable monitor and stuck-cell BIST runs, the constraints for the
-three modes, the flow from synthesis through placement (with port buffers), clock tree, global
-and detailed route, the closure ECO from the sign-off command's own extraction with its hold
-stage, GDS with metal fill, hand-off views with their check and the power and IR reports for
-the three loads, the integration notes, and CI. In signoff_4 the checks lock, design, bench,
-coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid,
-routing, antenna, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions, clocks,
-drc and goals passed.
+vectors, the whole RTL at full size, the self-checking testbench, the memory-enable monitor
+and stuck-cell BIST runs, the constraints for the three modes, the flow from synthesis
+through placement (with port buffers), clock tree, global and detailed route, the closure
+ECO from the sign-off command's own extraction with its hold stage, GDS with metal fill,
+hand-off views with their check and the power and IR reports for the three loads, the
+integration notes, and CI. In signoff_4 the checks lock, design, bench, coverage, mutants,
+gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, antenna,
+power, ir, lvs, corners, parasitics, sdc, constrained, exceptions, clocks, drc and goals
+passed.
 
 Open:
 
-- No full sign-off run on the current RTL (562c8f4) and flow. The flow run of commit 2bab539
-  has to finish, then a pre-run of the timing, clock, electrical and netlist checks renews
-  `signoff/pending`, and `make signoff SIGNOFF_FLAGS=--record` judges it. Until then the
-  pending file holds no row of the sign-off command beyond the bench and coverage rows of the
-  two RTL misses below.
+- No full sign-off run on the current RTL (54a8011) and flow. The flow run of commit 2bab539
+  builds 562c8f4, without the change of 54a8011, so the flow has to run again from synthesis
+  on the current RTL. A pre-run of the timing, clock, electrical and netlist checks then renews
+  `signoff/pending`, and `make signoff SIGNOFF_FLAGS=--record` judges it. The change has had
+  no timing, gate-level or power run yet ([rtl_fix_1](runs/rtl_fix_1.rst)).
 - Setup reached +0.003 ns at the sign-off command's extraction on eco_5, short of the 50 ps
   that the ECO now aims for (round 2 repairs to 0.10 ns, commit 544553a). Not measured yet.
 - The supply taps of taps_1 have run through the power-grid stage and placement only. DRC, LVS
@@ -153,18 +160,11 @@ Open:
   flow with the hold stage and 2.9 hours of sign-off (signoff_4), with the own checks and power
   reports now beside the sign-off command. The third ECO round crashed in the global router
   twice (eco_4, eco_5) and stays out of the make stages.
-- Two misses of the RTL that legal west traffic reaches, each with a bench run that fails and
-  a row in `signoff/pending` ([bench_survivors](runs/bench_survivors.rst)). In `corners`, a
-  dense cluster of one carrier starves stage 3 and stage 1 starts a flush frame in the cycle
-  of a tag push, before its 2-bit `held` count takes that frame, so a third FFT result finds
-  both result slots full and two records leave out of order. In `enable`, a cluster that holds
-  a refresh anchor makes ring 1's replay launch samples late and 132 samples never leave east.
-  While they fail, the coverage and mutants checks cannot run, because both need every run to
-  pass. The RTL is frozen, so each needs a change with these runs as its reason.
-- Mutants: survivor 0 (all) and 102 and 108 (control) pass every bench run.
-  [bench_survivors](runs/bench_survivors.rst) argues 102 and 108 equivalent in full, and the
-  argument for 0 is not complete. 17 is caught by the estimator backlog of `irregular`, 94 by
-  the bench's bound on the first record after a window ends at an empty estimator.
+- Mutants: survivors 0 and 17 (all) and 102 and 108 (control) pass every bench run.
+  [bench_survivors](runs/bench_survivors.rst) argues 17, 102 and 108 equivalent in full, and
+  the argument for 0 is not complete. 17 was caught by the estimator backlog of `irregular`
+  until 54a8011 made its state unreachable. 94 is caught by the bench's bound on the first
+  record after a window ends at an empty estimator.
 - The timing models of the views do not hold the 8 ns bound of the asynchronous inputs, and
   the SDC files read the sign-off command's `sdc.tcl` (integration notes).
 - Design-review rows that rest on `slack` are covered only by hold_1's partial run, not by a
