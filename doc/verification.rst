@@ -192,7 +192,7 @@ scratch copy of the RTL:
    * - Run
      - Cluster
      - Fifth result (vector cycle)
-     - Outcome on the RTL
+     - Outcome on the RTL of 562c8f4
    * - ``irregular``
      - where the take meets the fifth result
      - 38,915
@@ -215,32 +215,44 @@ with the cluster 3 cycles before the middle of its period, against 1 cycle after
 the vectors with them shows every event of ``est_fft`` up to the backlog's last record in
 the same cycle as before.
 
-In ``corners`` the design fails the segment. Stage 1 starts the flush frame behind carrier 4's
-burst in the cycle of that burst's tag push, when ``held`` still reads 2 because it counts a
-frame only from the cycle after its push. The fifth result then finds both slots full, and
-carrier 4's record leaves before carrier 3's::
+The RTL of 562c8f4 failed the ``corners`` segment. Stage 1 started the flush frame behind
+carrier 4's burst in the cycle of that burst's tag push, when ``held`` still read 2 because
+it counted a frame only from the cycle after its push. The fifth result then found both
+slots full, and carrier 4's record left before carrier 3's::
 
    BENCH FAIL cycle 114509: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
 
-This misses the estimator chapter (Stage 2: FFT and peak), by which the result of the frame
+This missed the estimator chapter (Stage 2: FFT and peak), by which the result of the frame
 in flight always finds a free entry, and the record order of the interface chapter (Record
 port). The run record "Bench: mutant survivors of the function checks" follows it cycle by
-cycle. The run stays in and fails until the RTL is changed.
+cycle.
 
-A cluster that holds a refresh anchor reaches the late launch of the crowded refresh under
-Refresh anchors and a lost walker. ``enable`` ends with carrier 1 silent for over 4,096
-cycles, so that its next sample is an anchor, then a sample every 100 cycles, and 190 samples
-in consecutive cycles centred on the second period boundary of ``now`` after that anchor,
-where the carrier's next sample becomes a refresh anchor. Ring 1's replay then launches
-samples late and its assertion stops the run::
+From commit 54a8011 on, the FFT's ``room`` counts a burst in the cycle of its tag push, so
+stage 1 holds the flush frame back until stage 3 takes a result. In ``corners`` stage 3
+takes carrier 2's result at vector cycle 55,328, the flush frame starts in the next cycle,
+carrier 3's result is taken at 55,401, and carrier 4's result leaves the FFT at 55,420 into
+a free slot. Both backlog segments pass. Neither reaches a take and a peak in one cycle with
+two results waiting any more, and the run record argues that no traffic can (survivor 17).
+The cluster offsets stay as they were found on 562c8f4, so that ``corners`` keeps the case
+that failed.
+
+A cluster that holds a refresh anchor was a miss of its own, the late launch of the crowded
+refresh under Refresh anchors and a lost walker. ``enable`` ends with carrier 1 silent for
+over 4,096 cycles, so that its next sample is an anchor, then a sample every 100 cycles, and
+190 samples in consecutive cycles centred on the second period boundary of ``now`` after
+that anchor, where the carrier is due a refresh anchor. On the RTL of 562c8f4 the cluster
+sample after the boundary became the anchor, ring 1's replay launched samples late, and its
+assertion stopped the run::
 
    %Error: ring_replay.v:214: Assertion failed in sukkur_bde_tb.dut.u_ring1.u_replay: sukkur_bde_tb.dut.u_ring1.u_replay: sample launched late
 
-With Verilator's error limit raised so that the run goes on, 132 of carrier 1's samples never
-leave east. The same cluster centred on the first boundary after the anchor, or in the middle
-of a period, passes. The specification (Replay) says that the read-ahead covers one carrier
-due in consecutive cycles, and the run stays in and fails until the RTL is changed. The
-backlog segments keep their cluster in the middle of a period for that reason.
+With Verilator's error limit raised so that the run went on, 132 of carrier 1's samples
+never left east. The same cluster centred on the first boundary after the anchor, or in the
+middle of a period, passed. From commit 54a8011 on, a refresh anchor waits for a sample at
+least 5 cycles after the one before (specification, Capture rings), so carrier 1's anchor is
+the first sample after the cluster, 101 cycles after its last, and the run passes. The
+backlog segments keep their cluster in the middle of a period, so that their timing does not
+depend on where the anchor falls.
 
 
 Refresh anchors and a lost walker
@@ -637,8 +649,8 @@ stimulus.
        carry the new unique word. Carriers 0 and 1 end windows in consecutive cycles, and
        two chains of 60-symbol bursts at 3.2 Msym/s end each window near the exit of the
        record before it, at nine offsets from -15 to +9 cycles. Last, the estimator
-       backlog, in which stage 3 takes a result in the cycle in which a result leaves the
-       FFT with two waiting.
+       backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
+       left the FFT with two waiting.
    * - ``low_rate``
      - 19,341
      - Eight simultaneous bursts at 2.8 Msym/s, the lowest rate at which the specification
@@ -647,7 +659,8 @@ stimulus.
      - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in
        the delay line, an enable written while the carrier drains, all carriers off. Last,
-       a 190-sample cluster that holds a refresh anchor, which the design fails.
+       a 190-sample cluster across the boundary at which carrier 1 is due a refresh
+       anchor.
    * - ``frames``
      - 32,091
      - One-slot frames, host release and readout, a high-word read across a swap, a frame
@@ -677,10 +690,11 @@ stimulus.
        others in a last round. ``LATE_COUNT`` 10, and also read after the lone record (1)
        and after the eight (9). Then carrier 2 laps its walker and sends a burst whose
        marked sample follows an anchor that only the silence flag makes (see Walker lap),
-       and its record must not be late. Then the estimator backlog with the fifth result
-       finding both result slots full, and last a second lap that no anchor ends and two
-       refresh anchors. The design fails the backlog and the last three (see Estimator
-       backlog, and Refresh anchors and a lost walker).
+       and its record must not be late. Then the estimator backlog, in which the fifth
+       result found both result slots full on the RTL of 562c8f4, and last a second lap
+       that no anchor ends and two dense runs at the point where their carrier is due a
+       refresh anchor. The design fails the second lap (see Estimator backlog, and Refresh
+       anchors and a lost walker).
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -707,9 +721,11 @@ stimulus.
        cell in a ring and one in a bank, which must both raise ``mbist_fail`` (see Memory
        BIST faults).
 
-``enable`` and ``corners`` fail on the RTL as it stands, for the misses under Estimator
-backlog and under Refresh anchors and a lost walker. The last four runs set their own length.
-Only ``corners`` has late records, and each of them is late whatever the estimator's timing. No run has a queue drop, which depends on the
+``enable`` and ``corners`` failed on the RTL of 562c8f4, for the misses under Estimator
+backlog and under Refresh anchors and a lost walker. From commit 54a8011 on, ``enable``
+passes and ``corners`` fails only on the lost walker. The last four runs set their own
+length. Only ``corners`` has late records, and each of them is late whatever the
+estimator's timing. No run has a queue drop, which depends on the
 block's own timing. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead
 measured on the east port.
