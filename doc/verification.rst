@@ -262,8 +262,9 @@ Three directed segments follow the estimator backlog in ``corners``, each on a c
 own after a quiet spell on every carrier (at least 4,300 cycles before the first, 8,500
 before the others). Each places itself from the last sample before it and the period of
 ``now``, so it keeps its phase against the time base wherever it starts. They keep the west
-rules, and the model expects what the interface chapter states, so the frozen RTL fails all
-three. The run record "Bench: refresh anchors and a lost walker in corners" gives the
+rules, and the model expects what the interface chapter states, so the RTL of 562c8f4 failed
+all three. From commit 54a8011 on, the two refresh-anchor segments pass and the lost walker
+still fails. The run record "Bench: refresh anchors and a lost walker in corners" gives the
 legality argument clause by clause and the failing lines.
 
 .. list-table::
@@ -280,31 +281,48 @@ legality argument clause by clause and the failing lines.
      - Record on time. The design sends it late, lead 0, at a measured lead of 1,432.
    * - Crowded refresh
      - 6
-     - 8 samples in consecutive cycles, the last one a refresh anchor
-     - Every sample after 3,840 cycles. The anchor leaves 4,096 cycles late.
+     - 8 samples in consecutive cycles, the last one due a refresh anchor
+     - Every sample after 3,840 cycles. On 562c8f4 the anchor left 4,096 cycles late.
+       From 54a8011 on the anchor is put off and the run passes.
    * - Pending extension
      - 3
-     - A sample with an extension entry (gap 500), then a refresh anchor in the next cycle
-     - Every sample after 3,840 cycles. The first leaves after 3,841 and the anchor never.
+     - A sample with an extension entry (gap 500), then in the next cycle a sample due a
+       refresh anchor
+     - Every sample after 3,840 cycles. On 562c8f4 the first left after 3,841 and the
+       anchor never. From 54a8011 on the anchor is put off and the run passes.
 
 Note that the loss which the walker lap relies on is itself a departure of the design. The
 interface chapter flags a record late only for a lead below 64 cycles or an overwritten
 window. The specification chapter does not describe the loss, and the estimator chapter
 has an unknown mark set the late bit without saying when a mark is unknown.
 
-A refresh anchor is the first sample encoded after the second period boundary since the
-carrier's last anchor, where a boundary is ``now`` at a multiple of 4,096. The generator
-places it with the walker lap's time base and one more value measured on the RTL: the first
-sample encoded after a boundary is the one stamped one cycle before it. If that moves, the
-anchor falls on another sample and a segment can pass on a design that still has the fault,
-so the value is measured again after any change to ``ring_wr`` or ``west_in``.
+A carrier is due a refresh anchor from the second period boundary since its last anchor,
+where a boundary is ``now`` at a multiple of 4,096, and the anchor is the first sample
+encoded after that boundary that comes at least 5 cycles after the one before. The generator
+places the due sample with the walker lap's time base and one more value measured on the
+RTL: the first sample encoded after a boundary is the one stamped one cycle before it. If that
+moves, the segment's last sample is no longer the due one and a segment can pass on a design
+that still has the fault, so the value is measured again after any change to ``ring_wr`` or
+``west_in``. The walker lap's 6-cycle gap keeps its refresh anchor at the gap on both RTL
+versions.
+
+On 54a8011 a probe in a scratch copy of ``ring_wr`` shows that both segments still reach the
+sample they were built for. Carrier 6's last sample (vector cycle 94,191) and carrier 3's
+second one (110,575) are each the first sample due a refresh anchor, and each comes 1 cycle
+after the one before, so ``ring_wr`` puts the anchor off. The same scratch copy with the gap
+term taken out of ``refresh_anchor`` makes both samples anchors and fails ``corners`` on the
+refresh-anchor lines and assertions of 562c8f4. Neither carrier sends again in ``corners``,
+so the two segments check that a put-off anchor leaves the stream exact, but not the sample
+that takes the anchor later. ``enable`` covers that, with the anchor on the first sample
+after its cluster.
 
 A ``LATE_COUNT`` read between the two laps, ahead of the backlog, expects 10, so that a late
-record of the first lap (survivor 0) still fails a check of its own. The RTL's assertions
-fire in both refresh-anchor segments, and Verilator stops at the first one by default,
-before the records and counters are checked. ``corners`` therefore runs with
+record of the first lap (survivor 0) still fails a check of its own. On 562c8f4 the RTL's
+assertions fired in both refresh-anchor segments, and Verilator stops at the first one by
+default, before the records and counters are checked. ``corners`` therefore runs with
 ``+verilator+error+limit+10000``, and the sign-off command names it
-``test=corners,verilator+error+limit+10000``.
+``test=corners,verilator+error+limit+10000``. The option stays on 54a8011, where no assertion
+fires, so that a design that breaks the segments again still reports every later check.
 
 
 Memory enables
