@@ -204,6 +204,135 @@ All in this worktree, with three threads for the sign-off command:
   next states, 14,341 of 14,341 clocks and resets, 3,060 of 3,060 macro inputs, and 0
   differences in 64 random runs of 20,000 cycles.
 
+Merged bench
+------------
+
+The change was then merged with the bench that holds the walker lap in ``corners`` and the
+three directed segments after its estimator backlog (lost walker, crowded refresh, pending
+extension; run record "Bench: refresh anchors and a lost walker in corners"). The generator
+gained only a comment from the change, and ``make cases`` gives the same vectors, ``corners``
+at 114,480 cycles. ``signoff run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j
+3 --out build/signoff/integ3_fn`` gave SIGNOFF PARTIAL, with bench and coverage open on their
+pending rows. ``enable`` passes, and ``corners`` fails only on the lost walker, with no RTL
+assertion::
+
+   BENCH FAIL cycle 110771: host read 7 of 038 at vector cycle 110741 gave 0000000b, expected 0000000a under mask 0000ffff
+   BENCH FAIL cycle 114509: carrier 5 record 3: lead 0 late 1, measured lead 1432
+   BENCH FAIL cycle 114509: carrier 5 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 114527: 11 late records, the model expects 10
+
+The lost walker is a fault of ``ring_walker``, which this change does not touch. Before is the
+run of the same bench on 562c8f4 (``build/signoff/integ2_fn`` and ``integ2_mut``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 562c8f4
+     - 54a8011
+   * - bench items
+     - 14 of 16 (``enable`` and ``corners`` fail)
+     - 15 of 16 (``corners`` fails)
+   * - ``corners``
+     - 11 bench lines, 126 assertion errors
+     - 4 bench lines (lost walker), no assertion error
+   * - coverage
+     - cannot run (``enable``)
+     - cannot run (``corners``)
+   * - mutants
+     - stops at its clean run of ``enable``
+     - stops at its clean run of ``corners`` (87 s)
+   * - workload figures
+     - 97, 803, 3,840, 2,444
+     - 97, 803, 3,840, 2,444
+   * - RTL simulation of the twelve runs
+     - 10.4 s
+     - 10.4 s
+
+The backlog of ``corners`` sits five periods of ``now`` later than in the bench that the
+change was made on. A probe in a scratch copy of ``est_fft`` shows the fix at the same place
+relative to the segment. Carrier 4's tag is pushed at vector cycle 55,204 with ``held`` at 2,
+and ``room`` reads 0 there. Stage 3 takes carrier 2's result at 55,328 and the flush frame
+starts in the next cycle. Carrier 3's result is taken at 55,401, and carrier 4's leaves the
+FFT at 55,420 into a free slot.
+
+The two refresh-anchor segments were placed from measured time-base values, so that their
+last sample is the first one of the carrier due a refresh anchor. We probed ``ring_wr`` in a
+scratch copy of 54a8011 for every sample that is due a refresh anchor or becomes an anchor,
+and in a second copy whose ``refresh_anchor`` has the gap term taken out, which is the anchor
+rule of 562c8f4. The times are in ps::
+
+   PROBE 819368000 carrier 6 stamp 28671 gap 1 periods 2 first 0 stale 0 long 0 refresh 0 anchor 0
+   PROBE 961843000 carrier 3 stamp 45055 gap 1 periods 2 first 0 stale 0 long 0 refresh 0 anchor 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample
+     - gap
+     - without the gap term
+     - 54a8011
+   * - carrier 6, last of the crowded run (vector cycle 94,191)
+     - 1
+     - refresh anchor, run fails as on 562c8f4
+     - put off, no later sample of carrier 6
+   * - carrier 3, after the extension entry (110,575)
+     - 1
+     - refresh anchor, run fails as on 562c8f4
+     - put off, no later sample of carrier 3
+   * - carrier 2, first lap run after its 6-cycle gap
+     - 6
+     - refresh anchor
+     - refresh anchor
+   * - carrier 5, lost walker lap run after its 6-cycle gap
+     - 6
+     - refresh anchor
+     - refresh anchor
+
+Both segments therefore still reach the sample they were built for, and on 54a8011 each puts
+a refresh anchor off. The copy without the gap term fails ``corners`` with the ten bench
+lines of the two segments and the lost walker and the 126 assertion errors of 562c8f4. Only
+the backlog's line is gone, since that copy keeps the FFT fix. Note that neither carrier
+sends again in ``corners``, so the put-off anchor is never written there, and the segments
+check that the stream stays exact, not where the anchor lands. That is covered only by
+``enable``. The other eleven runs have the vectors of the probe runs above, so ``enable`` and
+``corners`` are now the two runs that put an anchor off.
+
+The mutants check cannot draw mutants while ``corners`` fails, so ``signoff run
+signoff/sukkur_bde.toml --only mutants -j 3 --out build/signoff/integ3_mut`` stopped at its
+clean run. Its ``mutated.v`` selects among 150 mutations as before, and 0 and 17 sit on the
+same terms as far as the netlist shows (a one-bit select masked in the OR of the anchor
+decision, and bit 1 of a compare constant of 2). In its build (``mutants/bench0``, with
+``+verilator+rand+reset+1``) ``corners`` without a mutant fails on the 4 lines above. With
+``+signoff_mutant=0`` it fails on three more, the read between the laps and the first lap's
+record, and the final read and late count move from 11 to 12::
+
+   BENCH FAIL cycle 48761: host read 5 of 038 at vector cycle 48731 gave 0000000b, expected 0000000a under mask 0000ffff
+   BENCH FAIL cycle 114509: carrier 2 record 3: lead 0 late 1, measured lead 1431
+   BENCH FAIL cycle 114509: carrier 2 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 110771: host read 7 of 038 at vector cycle 110741 gave 0000000c, expected 0000000a under mask 0000ffff
+   BENCH FAIL cycle 114527: 12 late records, the model expects 10
+
+So the walker lap still catches survivor 0 on the fixed RTL. With ``+signoff_mutant=17``
+``irregular`` passes, as the equivalence argument for 54a8011 expects. Until ``corners``
+passes, these lines and not a verdict of the mutants check carry the catch of 0, and the
+coverage and mutants figures of the merged bench are not measured.
+
+On the merged bench, in this worktree's own build folder with three threads:
+
+* ``signoff run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3 --out
+  build/signoff/integ3_fn``: lock not applicable, design 14 of 14, bench 15 of 16 (111 s),
+  coverage open at 1 of 2 items (110 s), both on their pending rows. An earlier run of the
+  same tree in ``build/signoff/integ3_pre``, with the pending rows of 562c8f4, failed only on
+  the ``enable`` row ("nothing fails under the pending row") and gave the same bench lines.
+* ``signoff run signoff/sukkur_bde.toml --only mutants -j 3 --out build/signoff/integ3_mut``:
+  open, stopped at its clean run of ``corners`` (87 s). Its ``bench0`` build was then run on
+  ``corners`` with ``+signoff_mutant=0`` and without a mutant, and on ``irregular`` with
+  ``+signoff_mutant=17``.
+* Two scratch builds of the bench outside the repository, one with probes in ``ring_wr`` and
+  ``est_fft`` and one that also has the gap term taken out of ``refresh_anchor``, each run on
+  ``corners`` alone.
+
 Not run: gatesim, faults, the flow past the floorplan, and so every timing, power, layout
 and IR check on the new RTL. Both changes add logic to a path that starts at flip-flops
 (``room`` into stage 1's start, the gap compare into ``ring_wr``'s stage 2 accept), and
