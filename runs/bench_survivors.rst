@@ -658,3 +658,13 @@ with 28 of 30 caught over all modules (2 proved equivalent) and 18 of 20 in cont
 proved equivalent, 1 set aside). The survivors keep their numbers from earlier runs, 0, 17,
 102 and 108, with 17 now argued equivalent above. 0 survives there because that bench has no
 walker lap. Gatesim was not run on this RTL.
+
+With that change merged into the bench of the walker lap and the hazard segments (run record
+"RTL fix 1: FFT result room and refresh anchors in dense traffic", Merged bench), ``signoff
+run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3 --out
+build/signoff/integ3_fn`` passed 15 of 16 bench items. ``enable`` passes, and ``corners``
+fails only on the 4 lines of the lost walker, so coverage and mutants still cannot run. In
+the mutants check's own build of the merge (``build/signoff/integ3_mut``, with
+``+verilator+rand+reset+1``), ``+signoff_mutant=0`` fails ``corners`` on the read between
+the laps and on the first lap's record, as on 562c8f4, and ``+signoff_mutant=17`` passes
+``irregular``, as the argument above expects.
