@@ -309,3 +309,9 @@ first layout placed one cycle late gave no overflow at all on carrier 3, so an R
 that moves the time base can pass these segments without fixing them. The values must then
 be measured again. We did not look for other streams that reach the same faults, such as a
 refresh anchor inside a longer run.
+
+Commit 54a8011 later answered the two refresh-anchor hazards, with a refresh anchor that
+waits for a gap of 5 cycles, and on it ``corners`` fails only on the lost walker. A probe on
+that RTL showed both segments still reaching the sample due a refresh anchor, with the
+time-base values above unchanged (run record "RTL fix 1: FFT result room and refresh anchors
+in dense traffic", Merged bench).
