@@ -910,7 +910,7 @@ ANCHOR_AFTER = 20
 
 
 def anchor_segment(case, start, carrier):
-    """A cluster across the period boundary that gives the carrier its refresh anchor."""
+    """A cluster across the period boundary from which the carrier is due a refresh anchor."""
     rng = np.random.default_rng(ANCHOR_SEED)
 
     # An anchor after a silence of over 4,096 cycles clears the carrier's period count, and the
@@ -984,7 +984,7 @@ def enable():
         % ANCHOR_CARRIER,
         "sample is an anchor, and then sends a sample every %d cycles. At the second period"
         % ANCHOR_SPARSE,
-        "boundary of now after that anchor its next sample is a refresh anchor, and there it",
+        "boundary of now after that anchor the carrier is due a refresh anchor, and there it",
         "sends %d samples in consecutive cycles, centred on the boundary. Every sample must" % BACKLOG_CLUSTER,
         "still leave east on time.",
     ]
@@ -1376,14 +1376,15 @@ def corners():
         .format(LOSS_GAP, loss["stale"] - LOSS_GAP),
         "at the mark (cycle {:,}). Its record has a lead of over 1,000 cycles and must not be late."
         .format(loss["marked"]),
-        "Carrier %d sends %d samples in consecutive cycles, from cycle {:,}, whose last one is a"
+        "Carrier %d sends %d samples in consecutive cycles, from cycle {:,}, whose last one is the"
         .format(crowded["start"]) % (crowded["carrier"], CROWDED_RUN),
-        "refresh anchor, and carrier %d a sample with an extension entry in cycle {:,} and a refresh"
+        "first due a refresh anchor, and carrier %d a sample with an extension entry in cycle {:,}"
         .format(pending["start"]) % pending["carrier"],
-        "anchor in the next cycle. Every one of these samples must leave east 3,840 cycles after it",
-        "arrived. Refresh anchors are placed with the time base above and the measured encoding of a",
-        "sample stamped %d cycle before a period boundary as the first one after it."
+        "and in the next cycle the first sample due a refresh anchor. Every one of these samples must",
+        "leave east 3,840 cycles after it arrived. The due samples are placed with the time base above",
+        "and the measured encoding of a sample stamped %d cycle before a period boundary as the first"
         % STAMP_AHEAD_OF_TICK,
+        "one after it.",
     ]
     return case
 
@@ -1492,8 +1493,9 @@ PENDING_SEED = 118
 
 def refresh_segment(case, carrier, run, gap, seed):
     """A lone anchor, then samples at most REFRESH_KEEP cycles apart, and a run of samples in
-    consecutive cycles whose last one is the first sample after the second period boundary, a
-    refresh anchor. The run's first sample comes gap cycles after the sample before it."""
+    consecutive cycles whose last one is the first sample after the second period boundary, the
+    first due a refresh anchor. The run's first sample comes gap cycles after the sample before
+    it."""
     rng = np.random.default_rng(seed)
     last = max(p[-1][0] for p in case.placements if p)
 
