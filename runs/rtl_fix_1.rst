@@ -321,8 +321,10 @@ coverage and mutants figures of the merged bench are not measured.
 On the merged bench, in this worktree's own build folder with three threads:
 
 * ``signoff run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3 --out
-  build/signoff/integ3_fn``: lock not applicable, design 14 of 14, bench 15 of 16 (111 s),
-  coverage open at 1 of 2 items (110 s), both on their pending rows. An earlier run of the
+  build/signoff/integ3_fn``: lock not applicable, design 14 of 14, bench 15 of 16 (102 s),
+  coverage open at 1 of 2 items (101 s), both on their pending rows. It ran on the merge and
+  again, with the same lines, after the generator's notes changed (111 s and 110 s the first
+  time). An earlier run of the
   same tree in ``build/signoff/integ3_pre``, with the pending rows of 562c8f4, failed only on
   the ``enable`` row ("nothing fails under the pending row") and gave the same bench lines.
 * ``signoff run signoff/sukkur_bde.toml --only mutants -j 3 --out build/signoff/integ3_mut``:
