@@ -103,7 +103,8 @@ the window address along.
 
 A full entry without a time takes the head mark of its ring. If the mark's address equals
 the entry's marked address, the mark's time becomes the entry's time and ``marked_unknown``
-sets the late bit. A mark with another address belongs to a dropped request or an abandoned
+sets the late bit. The ring reports a time as unknown only where the record would leave with a
+lead below 64 anyway (specification, Lag walker and the marked time). A mark with another address belongs to a dropped request or an abandoned
 window and is discarded. Marks that arrive before their request wait in the ring.
 
 A scan visits one entry per cycle (carrier 0 to 7). Its position follows ``sweep`` in

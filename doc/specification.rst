@@ -226,21 +226,58 @@ Lag walker and the marked time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The estimator needs the arrival time of each burst's marked first sample, and an address
-alone does not give it. Each ring wrapper has a lag walker that reads each entry on port A,
-at least 40 samples (the back-off plus 8) behind the write pointer, and adds up arrival times
-from the deltas, the extension deltas and the anchors. When ``energy_det`` detects a burst,
-it sends the marked address to the carrier's ring on the write bus's side channel. The
-walker has not yet passed that address, because the mark is 32 samples behind the write
-pointer when it is sent. When the walker passes it, it captures the sample's arrival time as
-``marked_time`` with ``marked_valid``, and holds it until ``est_queue`` takes it with
-``marked_take``. The walker holds up to two pending marks. It passes the marked sample about
-40 samples after the sample arrived, long before the window ends, so the time is ready when
-the request comes.
+alone does not give it. Each ring wrapper has a lag walker that reads the sample words in
+order on port A, or on port B while sample writes hold port A, and adds up arrival times from
+the deltas, the extension deltas and the anchors. It reads when 8 samples wait to be walked,
+or when at least one waits and no sample has been written for 8 cycles. A quiet bus
+therefore always brings it up to the writes, and in a steady stream it reads once per sample,
+in the cycles that a walk 40 samples behind the writes used before, so the estimator's window
+reads on port A see the same timing.
+
+When ``energy_det`` detects a burst, it sends the marked address to the carrier's ring on the
+write bus's side channel, 32 samples after the marked sample. Usually the walker has passed
+that sample by then. It keeps its time and position, and a backward read takes the sample
+words from the last walked sample down to the one after the marked sample, plus the
+extension entries of those with a delta of 0, and subtracts their deltas from the walker's
+time. An anchor's word holds a time and no delta, so when the carrier's last anchor lies
+between the marked sample and the walker, the backward read starts from the sample before
+that anchor, whose time the walker kept when it walked it. The backward read uses only
+cycles that the walk leaves, on port B while writes hold port A, and on port A once the bus
+has been quiet for 8 cycles, so it delays neither the walk nor the window reads. After 64
+writes it takes any free cycle ahead of the walk. A mark whose sample the walker has not yet
+decoded (it holds up to two) is captured when the walk passes it, as before. Either way the
+walker gives the time as ``marked_time`` with ``marked_valid``, and holds it until
+``est_queue`` takes it with ``marked_take``. A backward read takes about 33 to 40 reads, long
+before the window ends, so the time is ready when the request comes.
+
+The walker cannot lose its count on a stream that keeps the port rule. It loses a word only
+when the writes get 481 samples ahead of it. Its oldest unwalked sample must then be more than
+3,840 cycles older than the newest, since the ring holds 480 samples and the rule allows 480
+in any 3,840 cycles, and in all that time the walker must not have read once. But after at
+most 8 writes it asks for a port in every cycle, and both ports are busy together in at most
+511 cycles of any 3,840 (480 writes and 31 extension writes on port A). A backward read takes
+at most about 80 of the free cycles per mark, and marks come at least 224 samples apart, so
+the walk still gets most of them. This covers the case that the bench run ``corners`` builds
+on purpose (Walker lap in the verification chapter), two runs of one carrier in consecutive
+cycles 3,843 cycles apart, where the second is written while port B replays the first. An
+earlier walker stopped 32 samples short of the writes on a quiet bus, and there it fell 487
+samples behind and lost its count until the next anchor.
+
+A backward read reports the time as unknown, which sets the late bit, in three cases only.
+The word after the marked sample is overwritten before it is read, an extension entry that
+it reads belongs to a sample outside the range or has been overwritten, or a second anchor
+lies in the range. The first means that 481 samples have arrived since the marked sample,
+more than 3,840 cycles, and the second that more than 32 extension entries (30 of them after
+silences of at least 128 cycles) have, so the marked sample is older than 3,776 cycles in
+both. A carrier's anchors are at least 4,096 cycles apart, so the third implies the same.
+In each case the record leaves with a lead below 64, and the late bit means what the
+interface chapter says. A walk that does lose its count, which needs a stream that breaks the
+port rule (such as an overrun), reports unknown times until it walks an anchor.
 
 From the capture on, whoever holds the marked time (the walker, the queue, each stage and
 ``rec_out``) sets the burst's sticky late bit as soon as its age exceeds 3,776 cycles.
 Ages are taken modulo 65,536, so the flag is exact for any burst whose marked sample is
-captured within 65,536 cycles of its arrival. That holds whenever the 40 samples after the
+captured within 65,536 cycles of its arrival. That holds whenever the 32 samples after the
 marked sample arrive within that time, which any carrier above 0.02 Msym/s does unless it
 pauses inside them.
 
@@ -341,7 +378,8 @@ carrier, marked time and late bit along. ``est_busy[c]`` is high while the queue
      - about 73 + ceil(32/``UW_LANES``)
 
 At 3.5 Msym/s, port A gives up one write and one walker read per sample of its carrier,
-24% of its cycles, so the 64 reads of stage 1 take about 85 cycles. Port B gives up 12% to
+24% of its cycles (the walker's backward reads go to port B while writes hold port A, or to
+port A only on a quiet bus), so the 64 reads of stage 1 take about 85 cycles. Port B gives up 12% to
 the replay, so those of stage 3 take about 73. The occupancy, the longest stage, is budgeted
 at 100 cycles against the requirement's 180, for any ``UW_LANES`` from 4 to 16. The
 latency from the start of stage 1 to the record's exit is budgeted at 360 cycles. Samples of
