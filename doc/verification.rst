@@ -119,11 +119,15 @@ The latencies are then measured again from the bench's report and typed into the
 Walker lap
 ----------
 
-A ring's lag walker loses its count when the writes get more than 480 samples ahead of it,
-and it reports unknown times until it walks an anchor. The first segment after the last
-round of ``corners`` uses this to make the silence flag of ``ring_wr`` visible. With the flag
-stuck at 0 the walker stays lost, so the burst after the silence gets a late record although
-its lead is over 1,400 cycles. Carrier 2 sends, alone on the west port:
+The first segment after the last round of ``corners`` makes a ring's lag walker fall far
+behind the writes. Carrier 2 sends two runs in consecutive cycles about 3,840 cycles apart,
+and the second is written while port B replays the first. The walker of the frozen RTL, which
+stopped 32 samples short of the writes on a quiet bus, fell 487 samples behind, lost its count
+and reported unknown times until it walked an anchor. The segment was built so that only the
+silence flag of ``ring_wr`` makes that anchor, to catch a mutant of the flag. The walker now
+keeps its count (specification, Lag walker and the marked time), so the burst after the
+silence must get a record on time, as the model expects. Carrier 2 sends, alone on the west
+port:
 
 * a lone sample after over 4,300 quiet cycles (an anchor), and a sample 3,800 cycles later that
   takes the extension entry after that silence,
@@ -134,20 +138,19 @@ its lead is over 1,400 cycles. Carrier 2 sends, alone on the west port:
 * after a silence of exactly 4,095 cycles, noise at 3.5 Msym/s with an 80-symbol burst that
   is marked 57 cycles after the silence ends.
 
-The walker has walked the refresh anchor before the second run, and the second run
-overwrites its word, so no anchor is left for the walker to find. The next period boundary
-falls in the silence, so the sample after it is not a refresh anchor, and its delta of 4,095
-cycles is not a long silence either. It is an anchor only because the silence scan visits
-carrier 2 in the cycle in which the silence reaches 4,096 cycles, one cycle before that
-sample is encoded. The mark comes 132 cycles before the boundary after that, where a
-version without the flag would have its next anchor.
+With the frozen walker the refresh anchor was walked before the second run and overwritten
+by it, so no anchor was left to find. The next period boundary falls in the silence, so the
+sample after it is not a refresh anchor, and its delta of 4,095 cycles is not a long silence
+either. It is an anchor only because the silence scan visits carrier 2 in the cycle in which
+the silence reaches 4,096 cycles, one cycle before that sample is encoded. The mark comes 132
+cycles before the boundary after that, where a version without the flag would have its next
+anchor. With a walker that keeps its count, the anchor no longer changes any time, and the
+mutant of the flag survives (run record "Bench: mutant survivors of the function checks").
 
 The layout rests on two values measured on the RTL, which the generator types in. ``now``
 is 16 in the port register of a sample sent in vector cycle 0, and the scan visits carrier 6
-while ``now`` is a multiple of 8. When they move, the anchor falls elsewhere and the
-design's own record is late, so the run fails. The lap has a margin of 7 samples over the
-ring, and a pipeline change that takes it away ends the lap without any failure. The
-generator's overrun prediction (3,856 cycles) does not allow longer runs.
+while ``now`` is a multiple of 8. The lap had a margin of 7 samples over the ring for the
+frozen walker. The generator's overrun prediction (3,856 cycles) does not allow longer runs.
 
 The lead sample and the 6-cycle gap keep this segment clear of the two refresh-anchor faults
 under Refresh anchors and a lost walker, so that the lap tests the silence flag alone.
@@ -251,8 +254,9 @@ own after a quiet spell on every carrier (at least 4,300 cycles before the first
 before the others). Each places itself from the last sample before it and the period of
 ``now``, so it keeps its phase against the time base wherever it starts. They keep the west
 rules, and the model expects what the interface chapter states, so the frozen RTL fails all
-three. The run record "Bench: refresh anchors and a lost walker in corners" gives the
-legality argument clause by clause and the failing lines.
+three. The walker of commit 89489a4 passes the first. The run record "Bench: refresh anchors
+and a lost walker in corners" gives the legality argument clause by clause and the failing
+lines.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +269,8 @@ legality argument clause by clause and the failing lines.
    * - Lost walker
      - 5
      - The walker lap again, with a silence of 4,090 cycles, which makes no anchor
-     - Record on time. The design sends it late, lead 0, at a measured lead of 1,432.
+     - Record on time. The frozen walker sent it late, lead 0, at a measured lead of 1,432.
+       The walker of commit 89489a4 sends it on time.
    * - Crowded refresh
      - 6
      - 8 samples in consecutive cycles, the last one a refresh anchor
@@ -275,10 +280,9 @@ legality argument clause by clause and the failing lines.
      - A sample with an extension entry (gap 500), then a refresh anchor in the next cycle
      - Every sample after 3,840 cycles. The first leaves after 3,841 and the anchor never.
 
-Note that the loss which the walker lap relies on is itself a departure of the design. The
-interface chapter flags a record late only for a lead below 64 cycles or an overwritten
-window. The specification chapter does not describe the loss, and the estimator chapter
-has an unknown mark set the late bit without saying when a mark is unknown.
+The loss that the frozen walker showed was a departure from the interface chapter, which flags
+a record late only for a lead below 64 cycles or an overwritten window. The walker now reports
+an unknown time only where the record is late by its lead anyway.
 
 A refresh anchor is the first sample encoded after the second period boundary since the
 carrier's last anchor, where a boundary is ``now`` at a multiple of 4,096. The generator
@@ -287,8 +291,9 @@ sample encoded after a boundary is the one stamped one cycle before it. If that 
 anchor falls on another sample and a segment can pass on a design that still has the fault,
 so the value is measured again after any change to ``ring_wr`` or ``west_in``.
 
-A ``LATE_COUNT`` read between the two laps, ahead of the backlog, expects 10, so that a late
-record of the first lap (survivor 0) still fails a check of its own. The RTL's assertions
+A ``LATE_COUNT`` read between the two laps, ahead of the backlog, expects 10. It was placed
+so that a late record of the first lap (survivor 0) failed a check of its own, which no
+longer happens since the walker keeps its count. The RTL's assertions
 fire in both refresh-anchor segments, and Verilator stops at the first one by default,
 before the records and counters are checked. ``corners`` therefore runs with
 ``+verilator+error+limit+10000``, and the sign-off command names it
@@ -679,8 +684,8 @@ stimulus.
        marked sample follows an anchor that only the silence flag makes (see Walker lap),
        and its record must not be late. Then the estimator backlog with the fifth result
        finding both result slots full, and last a second lap that no anchor ends and two
-       refresh anchors. The design fails the backlog and the last three (see Estimator
-       backlog, and Refresh anchors and a lost walker).
+       refresh anchors. The design fails the backlog and the two refresh-anchor segments
+       (see Estimator backlog, and Refresh anchors and a lost walker).
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
