@@ -296,11 +296,98 @@ check's build (bench_survivors).
      - 10.4 s
 
 
+Lost walker: cause and fix
+--------------------------
+
+The walker read when 40 samples waited to be walked, or 33 and a quiet bus, so that no mark
+could still name a sample it had passed. On a quiet bus it therefore stopped 32 samples short
+of the writes and stayed there. In the lap, carrier 5's second run of 466 samples comes 3,843
+cycles after the first and is written while port B replays the first, so neither port is free
+for the walker. It started the run 33 samples behind and fell 487 behind, 7 more than the
+ring holds, and the writes overwrote words it had not read. It then marked every time unknown
+until an anchor, and the 4,090-cycle silence makes none. The cause is the stop short of the
+writes, not the port priorities. Any walker that leaves samples unread on a quiet bus can be
+lapped this way under the port rule.
+
+``ring_walker`` (commit 89489a4) now reads when 8 samples wait, or 1 and a quiet bus. These are
+the old thresholds less 32, so in every run before the hazard segments it reads in the same
+cycles as before, relative to the writes. A mark whose sample the walk has passed, which is now
+the usual case, is timed by a backward read: the sample words from the walk's position down to
+the one after the mark, and their extension entries, are read again on the cycles that the walk
+leaves (port B while writes hold port A, port A on a quiet bus, any free cycle after 64
+writes), and their deltas are subtracted from the walker's time. When the carrier's last anchor
+lies in that range, the read starts from the sample before it, whose time the walker kept.
+``ring_mem`` and every other module are unchanged.
+
+Why this covers every stream that keeps the west rules: the walker loses a word only when it
+is 481 samples behind, and its oldest unread sample is then more than 3,840 cycles older than
+the newest. In all that time it must not have read once, since it always reads its oldest
+sample first. But once 8 samples wait it asks for a port in every cycle, and both ports are
+busy together in at most 511 cycles of any 3,840. The backward reads take about 80 cycles per
+mark at most. So the walk cannot be lapped, and a time is reported unknown only when the mark's
+sample, or more than 32 extension entries after it, have been overwritten, or a second anchor
+lies in the range. Each means that the marked sample is older than 3,776 cycles, so the record
+leaves with a lead below 64 and is late as the interface chapter defines it. The specification
+(Lag walker and the marked time) gives the argument in full.
+
+A probe copy of the walker, with prints and no other change, counted over the twelve runs
+522 backward reads (5 of them from the sample before an anchor), all with a known time, and
+no mark that the walk had not passed. The extension branch of the backward read and the
+capture of a mark ahead of the walk were not reached by any run.
+
+
+Lost walker: result
+-------------------
+
+``signoff run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3 --out
+build/signoff/walker_fn`` gave lock not applicable, design 14 of 14, bench 14 of 16
+(``enable`` and ``test=corners,verilator+error+limit+10000`` as before) and coverage 1 of 2,
+SIGNOFF PARTIAL with all open items on their pending rows. ``corners`` prints the same 126
+assertion errors and these lines, the four of the lost walker gone::
+
+   BENCH FAIL cycle 98126: carrier 6 I 02a Q 000 slot 0 of west cycle 94221 never appeared east
+   BENCH FAIL cycle 102157: unexpected east sample carrier 6 I 02a Q 000 slot 0
+   BENCH FAIL cycle 114445: carrier 3 I 016 Q fac slot 0 of west cycle 110604 appeared east after 3841 cycles
+   BENCH FAIL cycle 114509: carrier 3 I ff2 Q fdf slot 0 of west cycle 110605 never appeared east
+   BENCH FAIL cycle 114509: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
+   BENCH FAIL cycle 114617: carrier 3: 2694 samples left east, 2695 were accepted
+   BENCH FAIL cycle 114667: carrier 6: 2352 samples left east, 2353 were accepted
+   BENCH FAIL run corners: 7 failures
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen walker (walker_base)
+     - new walker (walker_fn)
+   * - ``corners`` bench lines
+     - 11
+     - 7
+   * - ``corners`` records (late)
+     - 32 (10 expected, 11 sent)
+     - 32 (10)
+   * - ``irregular`` offsets at the closing gate
+     - 3 6 9 -15 -12 -11 -7 -3 -2
+     - the same
+   * - workload figures
+     - 97, 803, 3,840, 2,444 cycles
+     - the same
+   * - ring MEN high in ``irregular``
+     - 79,206 ring cycles
+     - 79,868 ring cycles
+
+A first version that read as soon as a word was written moved the estimator's window reads on
+port A. ``irregular`` then failed its closing-gate count (7 offsets, 8 needed) and reached the
+backlog's record-order miss, and the workload's record lead fell from 803 to 769 cycles. That
+is why the walk keeps the old cadence. Survivor 0 no longer fails ``corners`` in the mutants
+check's build (bench_survivors).
+
+
 Not done
 --------
 
-The RTL is frozen, so none of the three is fixed, and the specification keeps the sentences
-quoted above as the design's intent. Gatesim was not run with the longer ``corners``, which
+The lost walker is fixed in ``ring_walker``. The two refresh-anchor hazards are not fixed on
+this branch, and the specification keeps the sentences quoted above as the design's intent. Gatesim was not run with the longer ``corners``, which
 about doubles that run on both netlists, and the mutants check drew no mutant against the new segments. The
 bench lines name the sample, its cycle and what went wrong at the port, and the mapping to a
 hazard is in the run's ``notes.txt`` and above. The segments rest on two measured values of
