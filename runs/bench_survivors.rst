@@ -606,3 +606,35 @@ late count move from 11 to 12::
 With ``+signoff_mutant=17``, ``irregular`` fails on the same two lines as before (cycle 42580,
 carriers 3 and 4) and passes without a mutant. The catches of 0 and 17 still rest on these
 lines and not on a verdict of the mutants check. Gatesim was not run with the merged vectors.
+
+
+Survivor 0 after the walker fix
+-------------------------------
+
+Commit 89489a4 changes ``ring_walker`` so that a lap under the port rule can no longer make
+it lose its count (bench_hazards, Lost walker). The catch of survivor 0 rested on exactly that
+loss, so we ran the mutants check's own build again. ``signoff run signoff/sukkur_bde.toml
+--only mutants -j 3 --out build/signoff/walker_mut`` stops at its clean run on ``enable``
+after 93 s, as before, and draws no mutant. In its build (``mutants/bench0``, with
+``+verilator+rand+reset+1``) ``corners`` prints the same 7 lines with ``+signoff_mutant=0`` as
+without a mutant (``+signoff_mutant=150``, none of the 150 on), and the other ten runs pass
+with the mutant on. ``enable`` fails on its own miss either way. We took mutant 0 to be the flag's
+term as in the earlier records, since ``ring_wr`` is unchanged and the draw follows each
+expression's own text. The netlist names in ``mutated.v`` do not show the source line, so
+this was not checked there.
+
+The mutant is now equivalent at the ports for every stream that keeps the west rules. It
+turns one anchor, the sample after a gap of exactly 4,095 cycles, into a sample with a delta
+extension of 4,095. The replay gives that sample the same east time either way (see above).
+The walker, which keeps its count on such streams, gives it the same time from the delta as
+from the anchor, and a backward read over it uses the extension's delta where it used to
+start from the anchor. The mutant also moves the next refresh anchor, since the count of
+period boundaries starts again only at an anchor, and that changes no time either. Its only
+effect left is after a walker loss, which needs a stream that breaks the port rule, such as
+the overrun of carrier 5 in ``irregular``: the walker then waits for an anchor, and the mutant
+removes one. A catch would need an overrun, a silence of exactly 4,095 cycles placed on the
+silence scan's phase, and a burst before the next refresh anchor. We did not build it. The
+sign-off command's proof starts from zeros and allows any input, so it is not expected to
+prove the mutant equivalent, and it will count as a survivor. On the figures of nofail_scratch
+that would give 29 of 30, still above the bar of 26. The mutants check has not run to a
+verdict on this commit.
