@@ -120,7 +120,7 @@ lock,design,bench,coverage,mutants,faults` on commit 28b1bbb in a checkout of it
 | equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided on 26bc9c3, 7 of 7 items on the floorplan netlist of 562c8f4 ([rtl_fp](runs/rtl_fp.rst)) | `equiv`, `rtl` |
 | DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes), both on eco_4's GDS without fill; the kit's density rules pass on eco_5's filled GDS | `drc`, `lvs`, own density check |
 | bench coverage | 90% of lines and branches | cannot run while `enable` and `corners` fail (integ2_fn); 98.88% of lines, 97.66% of branches on a scratch copy of commit 96ee235 without the failing segments of the estimator backlog (nofail_scratch), 98.79% and 97.50% on committed vectors before the backlog and the hazard segments (fn0) | `coverage` |
-| mutants | 85% of all, 70% of control | cannot run while `enable` and `corners` fail (integ2_mut); 30 of 30 (100%) of all, 18 of 20 (90%) of control caught on the same scratch copy, survivor 0 on `corners` and 17 on `irregular` (nofail_scratch); 29 of 30 on committed vectors before the merge (mut0, mut17_irregular); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
+| mutants | 85% of all, 70% of control | cannot run while `enable` and `corners` fail (integ2_mut); 30 of 30 (100%) of all, 18 of 20 (90%) of control caught on the same scratch copy, survivor 0 on `corners` and 17 on `irregular` (nofail_scratch), and survivor 0 no longer caught since commit 89489a4 (walker_mut); 29 of 30 on committed vectors before the merge (mut0, mut17_irregular); [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
 
 ## Closed and open
 
@@ -158,19 +158,21 @@ Open:
   [bench_hazards](runs/bench_hazards.rst)). In `corners`, a dense cluster of one carrier
   starves stage 3 and stage 1 starts a flush frame in the cycle of a tag push, before its
   2-bit `held` count takes that frame, so a third FFT result finds both result slots full and
-  two records leave out of order. Three directed segments after it fail as well: a refresh
-  anchor at the end of 8 samples in consecutive cycles leaves east 4,096 cycles late, one
-  that meets a pending extension word overflows the extension write queue and is lost, and
-  after a walker lap a record with a lead of 1,432 cycles is flagged late. In `enable`, a
+  two records leave out of order. Two directed segments after it fail as well: a refresh
+  anchor at the end of 8 samples in consecutive cycles leaves east 4,096 cycles late, and one
+  that meets a pending extension word overflows the extension write queue and is lost. A
+  third, where a walker lap used to flag a record with a lead of 1,432 cycles late, passes
+  since the walker change of commit 89489a4. In `enable`, a
   cluster that holds a refresh anchor makes ring 1's replay launch samples late and 132
   samples never leave east. While they fail, the coverage and mutants checks cannot run,
-  because both need every run to pass. The RTL is frozen, so each needs a change with these
-  runs as its reason.
+  because both need every run to pass. Each needs an RTL change with these runs as its
+  reason.
 - Mutants: survivors 102 and 108 (control) pass every bench run, and
-  [bench_survivors](runs/bench_survivors.rst) argues both equivalent in full. Survivor 0 is
-  caught by the walker lap in `corners`, whose margin is only 7 samples over the ring, 17 by
-  the estimator backlog of `irregular`, which holds its state for a single cycle, and 94 by
-  the bench's bound on the first record after a window ends at an empty estimator.
+  [bench_survivors](runs/bench_survivors.rst) argues both equivalent in full. Survivor 0 was
+  caught by the walker lap in `corners` and, since the walker keeps its count, is equivalent
+  at the ports for every stream that keeps the port rule. 17 is caught by the estimator
+  backlog of `irregular`, which holds its state for a single cycle, and 94 by the bench's
+  bound on the first record after a window ends at an empty estimator.
 - The timing models of the views do not hold the 8 ns bound of the asynchronous inputs, and
   the SDC files read the sign-off command's `sdc.tcl` (integration notes).
 - Design-review rows that rest on `slack` are covered only by hold_1's partial run, not by a
