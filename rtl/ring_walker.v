@@ -151,21 +151,20 @@ module ring_walker (
 
     // A new mark is ahead when its sample is written and not yet decoded, is taken now when this
     // cycle decodes it, and has been passed otherwise
-    wire       mark_ahead = {1'b0, ring_sub(mark_addr, decode_addr)} < undecoded;
+    wire [8:0] mark_offset = ring_sub(mark_addr, decode_addr);
+    wire       mark_ahead = {1'b0, mark_offset} < undecoded;
     wire       mark_now = mark && walk_read && (mark_addr == decode_addr);
     wire       mark_wait = mark && mark_ahead && !mark_now;
     wire       mark_back = mark && !mark_ahead;
 
     // Backward read, from the last walked sample, or from the one before the last anchor when
     // that anchor lies between the mark and the walk, since an anchor's word holds no delta
-    wire [8:0] passed = ring_sub(decode_addr, mark_addr);
-    wire [8:0] back_all = (passed == 9'd0) ? 9'd479 : passed - 9'd1;
+    wire [8:0] back_all = 9'd479 - mark_offset;
     wire       anchor_between = anchor_age < back_all;
     wire [8:0] back_skip = anchor_between ? anchor_age + 9'd2 : 9'd1;
-    wire [9:0] write_sum = {1'b0, issue_addr} + unwalked;
-    wire [8:0] write_addr = (write_sum >= RING_WORDS) ? write_sum[8:0] - 9'd480 : write_sum[8:0];
-    wire [8:0] mark_after = (mark_addr == 9'd479) ? 9'd0 : mark_addr + 9'd1;
-    wire [8:0] room = ring_sub(mark_after, write_addr);
+    // Writes left before the word after the marked sample is overwritten
+    wire [9:0] room_left = {1'b0, mark_offset} - undecoded;
+    wire [8:0] room = room_left[8:0] + 9'd1;
     wire [8:0] owner_offset = ring_sub(data_word[24:16], back_mark);
     wire       owner_outside = (owner_offset == 9'd0) || (owner_offset > back_span);
     // A mark taken by the walk in the same cycle goes first, and the backward result a cycle later
@@ -350,7 +349,7 @@ module ring_walker (
                           && !(sample_write && room == 9'd0 && back_all != 9'd0);
         end else begin
             if (back_turn && grant_read) begin
-                back_addr <= ring_sub(back_addr, 9'd1);
+                back_addr <= (back_addr == 9'd0) ? 9'd479 : back_addr - 9'd1;
                 back_words <= back_words - 9'd1;
             end
             if (back_turn && grant_prefetch) begin
