@@ -376,6 +376,34 @@ assertion errors and these lines, the four of the lost walker gone::
      - 79,206 ring cycles
      - 79,868 ring cycles
 
+``make synth`` (logic cells without synthesis buffers and tie cells, from the synthesis
+report) grows with the walker, whose eight copies add the backward read and its counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 562c8f4 (RTL of ebe321f)
+     - 89489a4
+     - 81db7d1
+   * - logic cells
+     - 65,310
+     - 76,143
+     - 75,276 (+15.3%)
+   * - flip-flops
+     - 14,067
+     - 15,131
+     - 15,131
+   * - logic area
+     - 1,391,180 um2
+     - 1,549,814 um2
+     - 1,541,451 um2 (+10.8%)
+
+The second commit was checked with ``signoff run signoff/sukkur_bde.toml --only
+lock,design,bench,coverage -j 3 --out build/signoff/walker_fn2``, with the same results and
+the same ``corners`` lines as walker_fn. The floorplan was sized at 53% from the first figure,
+and no floorplan or placement has run with the larger netlist.
+
 A first version that read as soon as a word was written moved the estimator's window reads on
 port A. ``irregular`` then failed its closing-gate count (7 offsets, 8 needed) and reached the
 backlog's record-order miss, and the workload's record lead fell from 803 to 769 cycles. That
