@@ -648,23 +648,34 @@ With ``+signoff_mutant=17``, ``irregular`` fails on the same two lines as before
 carriers 3 and 4) and passes without a mutant. The catches of 0 and 17 still rest on these
 lines and not on a verdict of the mutants check. Gatesim was not run with the merged vectors.
 
-On the RTL change of commit 54a8011 (run record "RTL fix 1: FFT result room and refresh
-anchors in dense traffic"), with the bench as it was before the walker lap and the hazard
-segments, ``signoff run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3`` in
-``build/signoff/fix_fn`` passed bench 16 of 16 items and coverage with 98.88% of lines and
-97.66% of branches, with the workload figures unchanged. ``signoff run
-signoff/sukkur_bde.toml --only mutants -j 3`` in ``build/signoff/fix_mut`` passed in 767 s
-with 28 of 30 caught over all modules (2 proved equivalent) and 18 of 20 in control logic (1
-proved equivalent, 1 set aside). The survivors keep their numbers from earlier runs, 0, 17,
-102 and 108, with 17 now argued equivalent above. 0 survives there because that bench has no
-walker lap. Gatesim was not run on this RTL.
 
-With that change merged into the bench of the walker lap and the hazard segments (run record
-"RTL fix 1: FFT result room and refresh anchors in dense traffic", Merged bench), ``signoff
-run signoff/sukkur_bde.toml --only lock,design,bench,coverage -j 3 --out
-build/signoff/integ3_fn`` passed 15 of 16 bench items. ``enable`` passes, and ``corners``
-fails only on the 4 lines of the lost walker, so coverage and mutants still cannot run. In
-the mutants check's own build of the merge (``build/signoff/integ3_mut``, with
-``+verilator+rand+reset+1``), ``+signoff_mutant=0`` fails ``corners`` on the read between
-the laps and on the first lap's record, as on 562c8f4, and ``+signoff_mutant=17`` passes
-``irregular``, as the argument above expects.
+Survivor 0 after the walker fix
+-------------------------------
+
+Commit 89489a4 changes ``ring_walker`` so that a lap under the port rule can no longer make
+it lose its count (bench_hazards, Lost walker). The catch of survivor 0 rested on exactly that
+loss, so we ran the mutants check's own build again. ``signoff run signoff/sukkur_bde.toml
+--only mutants -j 3 --out build/signoff/walker_mut`` stops at its clean run on ``enable``
+after 93 s, as before, and draws no mutant. In its build (``mutants/bench0``, with
+``+verilator+rand+reset+1``) ``corners`` prints the same 7 lines with ``+signoff_mutant=0`` as
+without a mutant (``+signoff_mutant=150``, none of the 150 on), and the other ten runs pass
+with the mutant on. ``enable`` fails on its own miss either way. We took mutant 0 to be the flag's
+term as in the earlier records, since ``ring_wr`` is unchanged and the draw follows each
+expression's own text. The netlist names in ``mutated.v`` do not show the source line, so
+this was not checked there.
+
+The mutant is now equivalent at the ports for every stream that keeps the west rules. It
+turns one anchor, the sample after a gap of exactly 4,095 cycles, into a sample with a delta
+extension of 4,095. The replay gives that sample the same east time either way (see above).
+The walker, which keeps its count on such streams, gives it the same time from the delta as
+from the anchor, and a backward read over it uses the extension's delta where it used to
+start from the anchor. The mutant also moves the next refresh anchor, since the count of
+period boundaries starts again only at an anchor, and that changes no time either. Its only
+effect left is after a walker loss, which needs a stream that breaks the port rule, such as
+the overrun of carrier 5 in ``irregular``: the walker then waits for an anchor, and the mutant
+removes one. A catch would need an overrun, a silence of exactly 4,095 cycles placed on the
+silence scan's phase, and a burst before the next refresh anchor. We did not build it. The
+sign-off command's proof starts from zeros and allows any input, so it is not expected to
+prove the mutant equivalent, and it will count as a survivor. On the figures of nofail_scratch
+that would give 29 of 30, still above the bar of 26. The mutants check has not run to a
+verdict on this commit.
