@@ -119,11 +119,15 @@ The latencies are then measured again from the bench's report and typed into the
 Walker lap
 ----------
 
-A ring's lag walker loses its count when the writes get more than 480 samples ahead of it,
-and it reports unknown times until it walks an anchor. The last segment of ``corners`` uses
-this to make the silence flag of ``ring_wr`` visible. With the flag stuck at 0 the walker
-stays lost, so the burst after the silence gets a late record although its lead is over
-1,400 cycles. Carrier 2 sends, alone on the west port:
+The first segment after the last round of ``corners`` makes a ring's lag walker fall far
+behind the writes. Carrier 2 sends two runs in consecutive cycles about 3,840 cycles apart,
+and the second is written while port B replays the first. The walker of the frozen RTL, which
+stopped 32 samples short of the writes on a quiet bus, fell 487 samples behind, lost its count
+and reported unknown times until it walked an anchor. The segment was built so that only the
+silence flag of ``ring_wr`` makes that anchor, to catch a mutant of the flag. The walker now
+keeps its count (specification, Lag walker and the marked time), so the burst after the
+silence must get a record on time, as the model expects. Carrier 2 sends, alone on the west
+port:
 
 * a lone sample after over 4,300 quiet cycles (an anchor), and a sample 3,800 cycles later that
   takes the extension entry after that silence,
@@ -134,27 +138,196 @@ stays lost, so the burst after the silence gets a late record although its lead 
 * after a silence of exactly 4,095 cycles, noise at 3.5 Msym/s with an 80-symbol burst that
   is marked 57 cycles after the silence ends.
 
-The walker has walked the refresh anchor before the second run, and the second run
-overwrites its word, so no anchor is left for the walker to find. The next period boundary
-falls in the silence, so the sample after it is not a refresh anchor, and its delta of 4,095
-cycles is not a long silence either. It is an anchor only because the silence scan visits
-carrier 2 in the cycle in which the silence reaches 4,096 cycles, one cycle before that
-sample is encoded. The mark comes 132 cycles before the boundary after that, where a
-version without the flag would have its next anchor.
+With the frozen walker the refresh anchor was walked before the second run and overwritten
+by it, so no anchor was left to find. The next period boundary falls in the silence, so the
+sample after it is not a refresh anchor, and its delta of 4,095 cycles is not a long silence
+either. It is an anchor only because the silence scan visits carrier 2 in the cycle in which
+the silence reaches 4,096 cycles, one cycle before that sample is encoded. The mark comes 132
+cycles before the boundary after that, where a version without the flag would have its next
+anchor. With a walker that keeps its count, the anchor no longer changes any time, and the
+mutant of the flag survives (run record "Bench: mutant survivors of the function checks").
 
 The layout rests on two values measured on the RTL, which the generator types in. ``now``
 is 16 in the port register of a sample sent in vector cycle 0, and the scan visits carrier 6
-while ``now`` is a multiple of 8. When they move, the anchor falls elsewhere and the
-design's own record is late, so the run fails. The lap has a margin of 7 samples over the
-ring, and a pipeline change that takes it away ends the lap without any failure. The
-generator's overrun prediction (3,856 cycles) does not allow longer runs.
+while ``now`` is a multiple of 8. The lap had a margin of 7 samples over the ring for the
+frozen walker. The generator's overrun prediction (3,856 cycles) does not allow longer runs.
 
-Two uses of the same stream fail on the design, and the segment keeps clear of both. A
-refresh anchor whose previous sample came less than 5 cycles earlier is launched late by the
-replay (``sample launched late``), because its extension word is read only after its sample
-word. One that follows a sample with an extension entry with no free port A cycle between
-them overflows the extension write queue (``extension write queue overflow``). The lead
-sample and the 6-cycle gap avoid them.
+The lead sample and the 6-cycle gap keep this segment clear of the two refresh-anchor faults
+under Refresh anchors and a lost walker, so that the lap tests the silence flag alone.
+
+
+Estimator backlog
+-----------------
+
+Stage 3 is normally faster than stage 1, so the FFT's two result slots seldom hold more than
+one result. The one way we found from the ports to put stage 3 two results behind is a dense
+cluster of one carrier's samples. Its replay takes port B in every cycle while stage 3 reads
+that carrier's window, and stage 1 meanwhile reads rings that are quiet. ``irregular`` ends
+with such a segment, and ``corners`` has one between its walker lap and its refresh-anchor
+segments. Both start once every earlier record has left:
+
+1. Carrier 0 sends 190 noise samples in consecutive cycles, in the middle of a 4,096-cycle
+   period of ``now``, while the other carriers are quiet.
+2. Carriers 1, 0, 2, 3 and 4 then send 40 to 64 noise samples and a 96-symbol burst at
+   3.5 Msym/s, each burst six samples after the one before, and stop a few samples after
+   their windows end. Carrier 1's burst starts about 1,750 cycles after the cluster's first
+   sample. The windows end in that marked order within about 200 cycles, and the generator
+   stops when the model gives another order.
+3. Stage 1 reads the five windows from quiet rings. Stage 3 reads carrier 0's window while
+   the cluster replays, and meanwhile the results of carriers 2 and 3 leave the FFT, so two
+   results wait when the fifth (carrier 4) leaves it behind a flush frame.
+
+Carrier 0 keeps at most 465 samples in any 3,840 cycles, against the 480 of the port rule,
+and every other carrier keeps the nominal rate. The clustered burst takes longer than the
+360-cycle latency budget, which the specification allows for clustered arrival. Every window
+ends before stage 1 takes the next burst, so the records must still leave in marked order and
+the service order check above applies as stated.
+
+The cycle in which stage 3 finishes carrier 0's window moves one for one with the cluster,
+while the fifth result leaves the FFT in steps of the queue's sweep. The generator therefore
+places the cluster from offsets that we found with the result count of ``est_fft`` probed in a
+scratch copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Run
+     - Cluster
+     - Fifth result (vector cycle)
+     - Outcome on the RTL of 562c8f4
+   * - ``irregular``
+     - where the take meets the fifth result
+     - 38,915
+     - Stage 3 takes a result in the same cycle, so the second slot is written while the
+       first takes its value. The run passes.
+   * - ``corners``
+     - 33 cycles later than that
+     - 55,295
+     - Both slots are full and stage 3 takes only at 55,328. The run fails (below).
+
+A cluster one cycle earlier than in ``irregular`` lets stage 3 take before the fifth result
+arrives, and one cycle later gives the outcome of ``corners``. The bench cannot see the result
+count, so a change of the RTL's timing can move the segment off the state without any
+failure. The offsets are then found again with the probe and typed into the generator.
+The same holds for a change of what comes before the segment. In ``corners`` the walker lap
+moved the backlog by five periods of ``now`` (20,480 cycles), and the probe showed every
+event of the segment in the same cycle relative to it. The take meets the fifth result there
+with the cluster 3 cycles before the middle of its period, against 1 cycle after it in
+``irregular``. The three segments after it leave its cycles as they are, and the probe on
+the vectors with them shows every event of ``est_fft`` up to the backlog's last record in
+the same cycle as before.
+
+The RTL of 562c8f4 failed the ``corners`` segment. Stage 1 started the flush frame behind
+carrier 4's burst in the cycle of that burst's tag push, when ``held`` still read 2 because
+it counted a frame only from the cycle after its push. The fifth result then found both
+slots full, and carrier 4's record left before carrier 3's::
+
+   BENCH FAIL cycle 114509: carrier 4 record (marked cycle 52925) left at 55543, before the record of carrier 3 (marked cycle 52874, window end 54969)
+
+This missed the estimator chapter (Stage 2: FFT and peak), by which the result of the frame
+in flight always finds a free entry, and the record order of the interface chapter (Record
+port). The run record "Bench: mutant survivors of the function checks" follows it cycle by
+cycle.
+
+From commit 54a8011 on, the FFT's ``room`` counts a burst in the cycle of its tag push, so
+stage 1 holds the flush frame back until stage 3 takes a result. In ``corners`` stage 3
+takes carrier 2's result at vector cycle 55,328, the flush frame starts in the next cycle,
+carrier 3's result is taken at 55,401, and carrier 4's result leaves the FFT at 55,420 into
+a free slot. Both backlog segments pass. Neither reaches a take and a peak in one cycle with
+two results waiting any more, and the run record argues that no traffic can (survivor 17).
+The cluster offsets stay as they were found on 562c8f4, so that ``corners`` keeps the case
+that failed.
+
+A cluster that holds a refresh anchor was a miss of its own, the late launch of the crowded
+refresh under Refresh anchors and a lost walker. ``enable`` ends with carrier 1 silent for
+over 4,096 cycles, so that its next sample is an anchor, then a sample every 100 cycles, and
+190 samples in consecutive cycles centred on the second period boundary of ``now`` after
+that anchor, where the carrier is due a refresh anchor. On the RTL of 562c8f4 the cluster
+sample after the boundary became the anchor, ring 1's replay launched samples late, and its
+assertion stopped the run::
+
+   %Error: ring_replay.v:214: Assertion failed in sukkur_bde_tb.dut.u_ring1.u_replay: sukkur_bde_tb.dut.u_ring1.u_replay: sample launched late
+
+With Verilator's error limit raised so that the run went on, 132 of carrier 1's samples
+never left east. The same cluster centred on the first boundary after the anchor, or in the
+middle of a period, passed. From commit 54a8011 on, a refresh anchor waits for a sample at
+least 5 cycles after the one before (specification, Capture rings), so carrier 1's anchor is
+the first sample after the cluster, 101 cycles after its last, and the run passes. The
+backlog segments keep their cluster in the middle of a period, so that their timing does not
+depend on where the anchor falls.
+
+
+Refresh anchors and a lost walker
+---------------------------------
+
+Three directed segments follow the estimator backlog in ``corners``, each on a carrier of its
+own after a quiet spell on every carrier (at least 4,300 cycles before the first, 8,500
+before the others). Each places itself from the last sample before it and the period of
+``now``, so it keeps its phase against the time base wherever it starts. They keep the west
+rules, and the model expects what the interface chapter states, so the frozen RTL fails all
+three. Commit 54a8011 passes the two refresh-anchor segments, and the walker of commit
+89489a4 passes the first. The run record "Bench: refresh anchors
+and a lost walker in corners" gives the legality argument clause by clause and the failing
+lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 40 36
+
+   * - Segment
+     - Carrier
+     - Stimulus
+     - Expected, and the design
+   * - Lost walker
+     - 5
+     - The walker lap again, with a silence of 4,090 cycles, which makes no anchor
+     - Record on time. The frozen walker sent it late, lead 0, at a measured lead of 1,432.
+       The walker of commit 89489a4 sends it on time.
+   * - Crowded refresh
+     - 6
+     - 8 samples in consecutive cycles, the last one due a refresh anchor
+     - Every sample after 3,840 cycles. On 562c8f4 the anchor left 4,096 cycles late.
+       From 54a8011 on the anchor is put off and the run passes.
+   * - Pending extension
+     - 3
+     - A sample with an extension entry (gap 500), then in the next cycle a sample due a
+       refresh anchor
+     - Every sample after 3,840 cycles. On 562c8f4 the first left after 3,841 and the
+       anchor never. From 54a8011 on the anchor is put off and the run passes.
+
+The loss that the frozen walker showed was a departure from the interface chapter, which flags
+a record late only for a lead below 64 cycles or an overwritten window. The walker now reports
+an unknown time only where the record is late by its lead anyway.
+
+A carrier is due a refresh anchor from the second period boundary since its last anchor,
+where a boundary is ``now`` at a multiple of 4,096, and the anchor is the first sample
+encoded after that boundary that comes at least 5 cycles after the one before. The generator
+places the due sample with the walker lap's time base and one more value measured on the
+RTL: the first sample encoded after a boundary is the one stamped one cycle before it. If that
+moves, the segment's last sample is no longer the due one and a segment can pass on a design
+that still has the fault, so the value is measured again after any change to ``ring_wr`` or
+``west_in``. The walker lap's 6-cycle gap keeps its refresh anchor at the gap on both RTL
+versions.
+
+On 54a8011 a probe in a scratch copy of ``ring_wr`` shows that both segments still reach the
+sample they were built for. Carrier 6's last sample (vector cycle 94,191) and carrier 3's
+second one (110,575) are each the first sample due a refresh anchor, and each comes 1 cycle
+after the one before, so ``ring_wr`` puts the anchor off. The same scratch copy with the gap
+term taken out of ``refresh_anchor`` makes both samples anchors and fails ``corners`` on the
+refresh-anchor lines and assertions of 562c8f4. Neither carrier sends again in ``corners``,
+so the two segments check that a put-off anchor leaves the stream exact, but not the sample
+that takes the anchor later. ``enable`` covers that, with the anchor on the first sample
+after its cluster.
+
+A ``LATE_COUNT`` read between the two laps, ahead of the backlog, expects 10. It was placed
+so that a late record of the first lap (survivor 0) failed a check of its own, which no
+longer happens since the walker keeps its count. On 562c8f4 the RTL's assertions
+fire in both refresh-anchor segments, and Verilator stops at the first one by default,
+before the records and counters are checked. ``corners`` therefore runs with
+``+verilator+error+limit+10000``, and the sign-off command names it
+``test=corners,verilator+error+limit+10000``. The option stays on 54a8011, where no assertion
+fires, so that a design that breaks the segments again still reports every later check.
 
 
 Memory enables
@@ -320,7 +493,8 @@ Stimulus
      - Root raised cosine, roll-off 0.35, spanning 8 symbols on each side
    * - Burst
      - 32-symbol unique word (the ``UW_LO`` and ``UW_HI`` reset values), then random QPSK
-       data, 128 symbols in all (96 in ``irregular``, 80 in ``corners``)
+       data, 128 symbols in all (96 in ``irregular`` and the estimator backlog, 80 in
+       ``corners``)
    * - Carrier offset
      - Uniform within 0.98 of ±Rs/8
    * - Carrier phase
@@ -490,22 +664,26 @@ stimulus.
        Non-adjacent rings, two-carrier power, and ``DET_ON`` and ``DET_OFF`` away from
        their reset values.
    * - ``irregular``
-     - 35,000
+     - 42,551
      - Round robin, one carrier in consecutive cycles, random gaps, silences over 127 and
        over 4,096 cycles (extension and anchor entries), and a 600-sample overrun on carrier
        5 (116 dropped) while the others stay exact. Then ``UW_LO``, ``UW_HI`` and ``EST_CFG``
        are written at an idle estimator with every carrier on, and the bursts that follow
        carry the new unique word. Carriers 0 and 1 end windows in consecutive cycles, and
        two chains of 60-symbol bursts at 3.2 Msym/s end each window near the exit of the
-       record before it, at nine offsets from -15 to +9 cycles.
+       record before it, at nine offsets from -15 to +9 cycles. Last, the estimator
+       backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
+       left the FFT with two waiting.
    * - ``low_rate``
      - 19,341
      - Eight simultaneous bursts at 2.8 Msym/s, the lowest rate at which the specification
        (Record deadline) guarantees the lead. No record may be late.
    * - ``enable``
-     - 26,832
+     - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in
-       the delay line, an enable written while the carrier drains, all carriers off.
+       the delay line, an enable written while the carrier drains, all carriers off. Last,
+       a 190-sample cluster across the boundary at which carrier 1 is due a refresh
+       anchor.
    * - ``frames``
      - 32,091
      - One-slot frames, host release and readout, a high-word read across a swap, a frame
@@ -525,7 +703,7 @@ stimulus.
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
        (``FRAME_DROP`` 53).
    * - ``corners``
-     - 53,348
+     - 114,480
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -533,9 +711,13 @@ stimulus.
        pause for 160, 500 and 4,200 cycles inside their windows after the unique word (the
        last one late). Carrier 2 is enabled again while it drains and bursts with the
        others in a last round. ``LATE_COUNT`` 10, and also read after the lone record (1)
-       and after the eight (9). Last, carrier 2 laps its walker and then sends a burst
-       whose marked sample follows an anchor that only the silence flag makes (see Walker
-       lap). Its record must not be late.
+       and after the eight (9). Then carrier 2 laps its walker and sends a burst whose
+       marked sample follows an anchor that only the silence flag makes (see Walker lap),
+       and its record must not be late. Then the estimator backlog with the fifth result
+       finding both result slots full, and last a second lap that no anchor ends and two
+       refresh anchors. The frozen RTL of 562c8f4 fails the backlog, the lost walker and the two
+       refresh-anchor segments, and the RTL of 81db7d1 passes them all (see Estimator
+       backlog, and Refresh anchors and a lost walker).
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -562,8 +744,11 @@ stimulus.
        cell in a ring and one in a bank, which must both raise ``mbist_fail`` (see Memory
        BIST faults).
 
-The last four runs set their own length. Only ``corners`` has late records, and each of them
-is late whatever the estimator's timing. No run has a queue drop, which depends on the
+``enable`` and ``corners`` failed on the RTL of 562c8f4, for the misses under Estimator
+backlog and under Refresh anchors and a lost walker. From commit 54a8011 on, ``enable``
+passes and ``corners`` fails only on the lost walker. The last four runs set their own
+length. Only ``corners`` has late records, and each of them is late whatever the
+estimator's timing. No run has a queue drop, which depends on the
 block's own timing. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead
 measured on the east port.

@@ -84,6 +84,7 @@ class Case:
         self.settings_shown = False
         self.gate_cover = (0, 0)
         self.block_type = bde.Block
+        self.late_count_times = []
 
     # Host script
 
@@ -326,6 +327,14 @@ class Case:
                         moved = True
             if time <= last:
                 self.read(time, LATE_COUNT, count, 0xFFFF)
+
+        # reads that a run asks for, where no late record of the model may leave
+        for time in self.late_count_times:
+            for r in late:
+                if r["end_cycle"] - bde.GUARD_CYCLES - TICK_MARGIN < time < exit_bound(r) + TICK_MARGIN:
+                    raise bde.ModelError("LATE_COUNT read at %d meets the late record of cycle %d"
+                                         % (time, r["end_cycle"]))
+            self.read(time, LATE_COUNT, sum(exit_bound(r) < time for r in late), 0xFFFF)
 
     def resolve_banks(self, west, records):
         banks = bde.RecordBanks()
@@ -623,6 +632,8 @@ def irregular():
     custom_tracks(case, placements, bursts)
     case.overruns[5] = 116
     gate_segment(case, stop)
+    backlog_start = 1 + max(t for p in case.placements for t, k in p)
+    backlog_segment(case, backlog_start, BACKLOG_MEET, conjugate_uw(UW_WORD), BACKLOG_SEEDS[0])
     case.notes = [
         "All carriers enabled. Round robin (each carrier every 8 cycles, exactly 480 in 3,840)",
         "with one 96-symbol burst per carrier, then random gaps with carrier 4 quiet for 200",
@@ -646,8 +657,22 @@ def irregular():
         % (min(LONE_LATENCY), max(LONE_LATENCY)),
         "the window's end for a lone burst, by carrier, and %d for the second of the pair)," % PAIR_LATENCY,
         "and the bench reports the offsets that the run reached.",
-    ]
+    ] + backlog_notes("Last, carrier 0")
     return case
+
+
+def backlog_notes(opening):
+    return [
+        "%s sends %d noise samples in consecutive cycles in the middle of a 4,096-cycle"
+        % (opening, BACKLOG_CLUSTER),
+        "period, and about 3,600 cycles later carriers %s burst at 3.5 Msym/s in that marked"
+        % ", ".join(str(c) for c in BACKLOG_ORDER),
+        "order, each going quiet after its window. Stage 3 reads carrier %d's window while the"
+        % BACKLOG_ORDER[1],
+        "replay of the cluster takes port B, and stage 1 meanwhile reads three quiet rings, so",
+        "two results wait for stage 3 when the fifth leaves the FFT. The placement was found",
+        "with the estimator's result count probed on the RTL.",
+    ]
 
 
 # Estimator gate segment of the irregular run
@@ -793,6 +818,129 @@ def retime_segment(case, first_index, pins, finish):
         case.placements[c] = kept + placed[c]
 
 
+def settled_cycle(case):
+    """First cycle after the last west word and after every record so far has surely left."""
+    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    for r in probe["records"]:
+        r["late"] = predicted_late(r)
+    return max([1 + max(t for p in case.placements for t, k in p)]
+               + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
+
+
+# Estimator backlog segment: the opener, the clustered carrier, then three more, in marked order
+BACKLOG_SEEDS = (115, 116)
+BACKLOG_ORDER = (1, 0, 2, 3, 4)
+BACKLOG_QUIET = 1500
+PERIOD_MIDDLE = 2048
+BACKLOG_CLUSTER = 190
+BACKLOG_LEAD = 40
+BACKLOG_STAGGER = 6
+BACKLOG_AFTER = 229
+BACKLOG_SYMBOLS = 96
+# The opener's burst start and the cluster's first sample, in cycles from the middle of a
+# period of now. The state needs stage 3 to finish the clustered window in a set cycle, so
+# both were found with the estimator's result count probed on the RTL. MEET gives a take and
+# a peak in one cycle with two results waiting in irregular. OVERFLOW gives a peak that finds
+# both result slots full in corners, where the take would meet the peak at a shift of -3.
+BACKLOG_MEET = (1756, 1)
+BACKLOG_OVERFLOW = (1756, 30)
+CORNERS_MEET_SHIFT = -3
+
+
+def backlog_segment(case, start, placement, uw_word, seed):
+    """Stage 3 starved on port B by a cluster's replay while stage 1 reads quiet rings."""
+    rng = np.random.default_rng(seed)
+    uw = channel.uw_symbols(uw_word)
+    period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    clustered = BACKLOG_ORDER[1]
+
+    # The cluster sits in the middle of a 4,096-cycle period of now, so that no refresh anchor
+    # falls inside it and the segment's timing does not depend on where the anchor goes.
+    middle = start + BACKLOG_QUIET
+    middle += (PERIOD_MIDDLE - middle) % bde.ANCHOR_PERIOD
+    opener_burst = middle + placement[0]
+    cluster_start = middle + placement[1]
+
+    # every carrier of the order at the nominal rate, each burst a few samples after the last
+    releases = [[] for _ in range(bde.CARRIERS)]
+    burst_index = {}
+    for n, c in enumerate(BACKLOG_ORDER):
+        lead = BACKLOG_LEAD + n * BACKLOG_STAGGER
+        first = opener_burst - BACKLOG_LEAD * period + n
+        releases[c] = [first + k * period for k in range(lead + BACKLOG_AFTER)]
+        burst_index[c] = lead
+    placed = channel.schedule(releases)
+
+    cycles = [[] for _ in range(bde.CARRIERS)]
+    cycles[clustered] = list(range(cluster_start, cluster_start + BACKLOG_CLUSTER))
+    burst_index[clustered] += len(cycles[clustered])
+    if cycles[clustered][-1] >= min(placed):
+        raise bde.ModelError("backlog cluster runs into the bursts")
+    for cycle in sorted(placed):
+        cycles[placed[cycle][0]].append(cycle)
+
+    for c in BACKLOG_ORDER:
+        track = case.tracks[c]
+        first_index = len(track.values)
+        extra = channel.Track(rng, len(cycles[c]), track.noise_sigma)
+        channel.random_burst(rng, extra, burst_index[c], BACKLOG_SYMBOLS - 32, uw)
+        track.values = np.concatenate([track.values, extra.values])
+        track.slots = np.concatenate([track.slots, extra.slots])
+        kept = [t for t, k in case.placements[c]]
+        for t in cycles[c]:
+            if not within_rule(kept, t):
+                raise bde.ModelError("carrier %d breaks the port rule at cycle %d" % (c, t))
+            kept.append(t)
+        case.placements[c] = case.placements[c] + [(t, first_index + j)
+                                                   for j, t in enumerate(cycles[c])]
+
+    # one window per carrier, in the planned marked order
+    probe = case.block_type(estimator.estimate, uw_word).run(case.assemble(), case.ctrl_writes())
+    windows = [r for r in probe["records"] if r["end_cycle"] >= start]
+    order = tuple(r["carrier"] for r in sorted(windows, key=lambda r: r["marked_cycle"]))
+    if order != BACKLOG_ORDER:
+        raise bde.ModelError("backlog windows in marked order %s, planned %s" % (order, BACKLOG_ORDER))
+
+
+# Refresh anchor inside a cluster
+ANCHOR_SEED = 117
+ANCHOR_CARRIER = 1
+ANCHOR_SPARSE = 100
+ANCHOR_AFTER = 20
+
+
+def anchor_segment(case, start, carrier):
+    """A cluster across the period boundary from which the carrier is due a refresh anchor."""
+    rng = np.random.default_rng(ANCHOR_SEED)
+
+    # An anchor after a silence of over 4,096 cycles clears the carrier's period count, and the
+    # second boundary of now after it makes the next sample an anchor again. The first sample
+    # sits in the middle of a period, and the cluster is centred on that second boundary, so a
+    # small offset of now against the vector cycles does not matter.
+    first = start + bde.ANCHOR_GAP + 100
+    first += (PERIOD_MIDDLE - first) % bde.ANCHOR_PERIOD
+    boundary = first - PERIOD_MIDDLE + 2 * bde.ANCHOR_PERIOD
+    cluster_start = boundary - BACKLOG_CLUSTER // 2
+    cluster_end = cluster_start + BACKLOG_CLUSTER
+    cycles = list(range(first, cluster_start, ANCHOR_SPARSE))
+    cycles += list(range(cluster_start, cluster_end))
+    cycles += list(range(cluster_end + ANCHOR_SPARSE, cluster_end + (ANCHOR_AFTER + 1) * ANCHOR_SPARSE,
+                         ANCHOR_SPARSE))
+
+    track = case.tracks[carrier]
+    first_index = len(track.values)
+    extra = channel.Track(rng, len(cycles), track.noise_sigma)
+    track.values = np.concatenate([track.values, extra.values])
+    track.slots = np.concatenate([track.slots, extra.slots])
+    kept = [t for t, k in case.placements[carrier]]
+    for t in cycles:
+        if not within_rule(kept, t):
+            raise bde.ModelError("carrier %d breaks the port rule at cycle %d" % (carrier, t))
+        kept.append(t)
+    case.placements[carrier] = case.placements[carrier] + [(t, first_index + j)
+                                                           for j, t in enumerate(cycles)]
+
+
 def low_rate():
     case = Case("low_rate", 104)
     case.ctrl(0, 0xFF)
@@ -818,6 +966,8 @@ def enable():
     all_off = case.slot_sample_cycle(0, 1, 540)
     case.ctrl(all_off, 0x00)
     case.ctrl(all_off + 600, 0x8A)
+
+    anchor_segment(case, settled_cycle(case), ANCHOR_CARRIER)
     case.notes = [
         "Carriers 0 to 3 enabled at the start, all carriers bursting in four slots.",
         "Carrier 1 is disabled inside its first window (no record). Carrier 5 is enabled in the",
@@ -830,6 +980,13 @@ def enable():
         "later (carrier 3 only after draining). Carriers 1, 3 and 7 are quiet in slot 2, so that",
         "their warm-up sees only noise. Every CTRL write has a guard of 300 cycles",
         "(after the drain, for a carrier still draining) with no samples of the carriers it changes.",
+        "Once every record has left, carrier %d is silent for over 4,096 cycles, so that its next"
+        % ANCHOR_CARRIER,
+        "sample is an anchor, and then sends a sample every %d cycles. At the second period"
+        % ANCHOR_SPARSE,
+        "boundary of now after that anchor the carrier is due a refresh anchor, and there it",
+        "sends %d samples in consecutive cycles, centred on the boundary. Every sample must" % BACKLOG_CLUSTER,
+        "still leave east on time.",
     ]
     return case
 
@@ -1154,7 +1311,18 @@ def corners():
     disable = ends[0] + DISABLE_AFTER_END
     case.ctrl(disable, 0xFF & ~(1 << QUEUED_CARRIER))
     case.ctrl(disable + ENABLE_AFTER_DISABLE, 0xFF)
+
     lap = lap_segment(case)
+    # LATE_COUNT between the laps, so that a late record of the first is told from one of the second
+    case.late_count_times.append(lap["marked"] + bde.LATE_AGE + TICK_MARGIN)
+
+    # The backlog keeps the cycles that its probe was taken at, so it comes before the hazard
+    # segments, which place themselves from the last sample and the period of now.
+    backlog_segment(case, settled_cycle(case), BACKLOG_OVERFLOW, UW_WORD, BACKLOG_SEEDS[1])
+
+    loss = lap_segment(case, LOSS_GAP, LOSS_CARRIER, LOSS_SEED)
+    crowded = refresh_segment(case, CROWDED_CARRIER, CROWDED_RUN, CROWDED_GAP, CROWDED_SEED)
+    pending = refresh_segment(case, PENDING_CARRIER, PENDING_RUN, PENDING_GAP, PENDING_SEED)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1178,7 +1346,7 @@ def corners():
         "record late. Lateness is predicted only where the window's end lies at least %d cycles"
         % LATE_MARGIN,
         "past the deadline or the exit budget of {:,} cycles fits before it.".format(EXIT_BUDGET),
-        "Last, carrier %d alone laps its ring's walker. Two runs of %d samples, {:,} cycles apart,"
+        "Then carrier %d alone laps its ring's walker. Two runs of %d samples, {:,} cycles apart,"
         .format(lap["second"] - lap["first"]) % (lap["carrier"], LAP_CLUSTER),
         "come one per cycle, but for a gap of %d cycles before the refresh anchor in the first run."
         % LAP_ANCHOR_GAP,
@@ -1193,6 +1361,30 @@ def corners():
         "must not be late. The layout rests on the RTL's time base (now %d at cycle 0, the silence"
         % NOW_AT_CYCLE0,
         "scan at carrier %d when now is 0), as measured on the RTL." % SCAN_AT_NOW0,
+    ] + backlog_notes("Once every record has left, carrier 0") + [
+        "Here the cluster comes %d cycles later than the take in the cycle of the fifth peak"
+        % (BACKLOG_OVERFLOW[1] - CORNERS_MEET_SHIFT),
+        "needs, so that peak finds both result slots full. Stage 1 starts the flush frame",
+        "behind the fifth burst in the cycle of that burst's tag push, which the count of held",
+        "bursts does not include yet. Records must still leave oldest marked sample first.",
+        "Three directed segments follow, each on a carrier of its own after at least {:,} quiet"
+        .format(LAP_QUIET),
+        "cycles. They keep the west rules, and the model expects what the interface chapter states,",
+        "so a design that departs from it fails here. Carrier %d laps its walker in the same way,"
+        % loss["carrier"],
+        "but its silence of {:,} cycles (from cycle {:,}) makes no anchor, so the walker is still lost"
+        .format(LOSS_GAP, loss["stale"] - LOSS_GAP),
+        "at the mark (cycle {:,}). Its record has a lead of over 1,000 cycles and must not be late."
+        .format(loss["marked"]),
+        "Carrier %d sends %d samples in consecutive cycles, from cycle {:,}, whose last one is the"
+        .format(crowded["start"]) % (crowded["carrier"], CROWDED_RUN),
+        "first due a refresh anchor, and carrier %d a sample with an extension entry in cycle {:,}"
+        .format(pending["start"]) % pending["carrier"],
+        "and in the next cycle the first sample due a refresh anchor. Every one of these samples must",
+        "leave east 3,840 cycles after it arrived. The due samples are placed with the time base above",
+        "and the measured encoding of a sample stamped %d cycle before a period boundary as the first"
+        % STAMP_AHEAD_OF_TICK,
+        "one after it.",
     ]
     return case
 
@@ -1210,18 +1402,22 @@ LAP_GAP = 4095
 LAP_BURST_LEAD = 40
 LAP_TAIL = 200
 LAP_MARK_MARGIN = 32
-ANCHOR_PERIOD = 4096
 # RTL time base, measured: now in the west port register of a sample sent in vector cycle 0, and
 # the carrier that ring_wr's silence scan visits while now is 0. The scan runs on clk_front, which
 # stays open from the CTRL write at cycle 0 on while some carrier is enabled.
 NOW_AT_CYCLE0 = 16
 SCAN_AT_NOW0 = 6
+# Also measured: ring_wr encodes a sample two cycles after its time stamp and counts a period
+# boundary at the end of the cycle in which now reaches it, so the first sample encoded after the
+# boundary is the one stamped a cycle before it.
+STAMP_AHEAD_OF_TICK = 1
 
 
-def lap_segment(case):
+def lap_segment(case, gap=LAP_GAP, carrier=None, seed=LAP_SEED):
     """One carrier laps its walker, then ends a silence of 4,095 cycles in the cycle after the
-    silence scan has flagged it, so that only that flag makes the next sample an anchor."""
-    rng = np.random.default_rng(LAP_SEED)
+    silence scan has flagged it, so that only that flag makes the next sample an anchor. With a
+    shorter gap and a carrier of our choice, no anchor follows the silence at all."""
+    rng = np.random.default_rng(seed)
     last = max(p[-1][0] for p in case.placements if p)
 
     def now(cycle):
@@ -1229,7 +1425,7 @@ def lap_segment(case):
 
     # lone anchor, lead sample, first cluster with its refresh anchor after a period boundary
     earliest = last + LAP_QUIET + LAP_ANCHOR_SILENCE + LAP_ANCHOR_SAMPLE
-    boundary = earliest + (-now(earliest)) % ANCHOR_PERIOD
+    boundary = earliest + (-now(earliest)) % bde.ANCHOR_PERIOD
     first = boundary - LAP_ANCHOR_SAMPLE
     lone = first - LAP_ANCHOR_SILENCE
     before = list(range(first, boundary - LAP_ANCHOR_GAP + 1))
@@ -1239,9 +1435,11 @@ def lap_segment(case):
     # second cluster, written while port B replays the first
     second = first + bde.PASS_DELAY + LAP_DELAY
     cycles += list(range(second, second + LAP_CLUSTER))
-    stale = cycles[-1] + LAP_GAP
-    c = (now(cycles[-1]) + ANCHOR_PERIOD + SCAN_AT_NOW0) % 8
-    if not cycles[-1] < boundary + ANCHOR_PERIOD < stale:
+    stale = cycles[-1] + gap
+    c = carrier
+    if c is None:
+        c = (now(cycles[-1]) + bde.ANCHOR_PERIOD + SCAN_AT_NOW0) % 8
+    if not cycles[-1] < boundary + bde.ANCHOR_PERIOD < stale:
         raise bde.ModelError("lap segment: the refresh period does not end in the silence")
 
     # silence, then noise at the nominal rate with a burst
@@ -1268,11 +1466,71 @@ def lap_segment(case):
     if len(found) != 1:
         raise bde.ModelError("lap segment: carrier %d has %d windows, not one" % (c, len(found)))
     marked = found[0]["marked_cycle"]
-    limit = boundary + 2 * ANCHOR_PERIOD - LAP_MARK_MARGIN
+    limit = boundary + 2 * bde.ANCHOR_PERIOD - LAP_MARK_MARGIN
     if not stale < marked < limit:
         raise bde.ModelError("lap segment: mark at %d, outside %d to %d" % (marked, stale, limit))
     return dict(carrier=c, lone=lone, first=first, second=second, stale=stale, marked=marked,
                 boundary=boundary)
+
+
+# Refresh-anchor segments of the corners run, each on a carrier of its own after a quiet spell
+# long enough for a sample launched a whole lap of the replay's 12-bit timer late to leave east
+LOSS_CARRIER = 5
+LOSS_GAP = 4090
+LOSS_SEED = 116
+REFRESH_QUIET = 8500
+REFRESH_KEEP = 3000
+REFRESH_SETTLE = 100
+CROWDED_CARRIER = 6
+CROWDED_RUN = 8
+CROWDED_GAP = 100
+CROWDED_SEED = 117
+PENDING_CARRIER = 3
+PENDING_RUN = 2
+PENDING_GAP = 500
+PENDING_SEED = 118
+
+
+def refresh_segment(case, carrier, run, gap, seed):
+    """A lone anchor, then samples at most REFRESH_KEEP cycles apart, and a run of samples in
+    consecutive cycles whose last one is the first sample after the second period boundary, the
+    first due a refresh anchor. The run's first sample comes gap cycles after the sample before
+    it."""
+    rng = np.random.default_rng(seed)
+    last = max(p[-1][0] for p in case.placements if p)
+
+    def now(cycle):
+        return cycle + NOW_AT_CYCLE0
+
+    lone = last + REFRESH_QUIET
+    settled = lone + REFRESH_SETTLE
+    refresh = settled + (-now(settled) - STAMP_AHEAD_OF_TICK) % bde.ANCHOR_PERIOD + bde.ANCHOR_PERIOD
+    start = refresh - (run - 1)
+    before = start - gap
+    cycles = [lone]
+    t = lone + REFRESH_KEEP
+    while t < before - bde.DELTA_MAX:
+        cycles.append(t)
+        t += REFRESH_KEEP
+    cycles += [before] + list(range(start, refresh + 1))
+    if any(b - a >= bde.ANCHOR_PERIOD for a, b in zip(cycles, cycles[1:])):
+        raise bde.ModelError("refresh segment: carrier %d has a long silence" % carrier)
+
+    kept = [t for t, k in case.placements[carrier]]
+    if kept and lone - kept[-1] < bde.ANCHOR_PERIOD:
+        raise bde.ModelError("refresh segment: carrier %d does not start with an anchor" % carrier)
+    for t in cycles:
+        if not within_rule(kept, t):
+            raise bde.ModelError("refresh segment: carrier %d breaks the port rule at cycle %d"
+                                 % (carrier, t))
+        kept.append(t)
+    track = case.tracks[carrier]
+    index = len(track.values)
+    extra = channel.Track(rng, len(cycles), track.noise_sigma)
+    track.values = np.concatenate([track.values, extra.values])
+    track.slots = np.concatenate([track.slots, extra.slots])
+    case.placements[carrier] = case.placements[carrier] + [(t, index + k) for k, t in enumerate(cycles)]
+    return dict(carrier=carrier, lone=lone, before=before, start=start, refresh=refresh)
 
 
 CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts, corners]

@@ -355,7 +355,8 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _signoff_5: signoff_5.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
-`bench_survivors <bench_survivors.rst>`_ and `bench_gate <bench_gate.rst>`_. Own checks:
+`bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the
+refresh-anchor and walker-loss segments that the design fails, `bench_hazards <bench_hazards.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
@@ -365,6 +366,8 @@ netlist of 26bc9c3: `power_route_1 <power_route_1.rst>`_. The hand-off power and
 `density_1 <density_1.rst>`_, and on the same GDS after metal fill: `fill_1 <fill_1.rst>`_.
 The RTL change that writes the register bits synthesis removed as constants, with the rtl
 check on its floorplan netlist: `rtl_fp <rtl_fp.rst>`_.
+The RTL change that answers the bench runs ``corners`` and ``enable`` (FFT result room and
+refresh anchors), with its function, mutants and synthesis figures: `rtl_fix_1 <rtl_fix_1.rst>`_.
 The hand-off views, their check and the integration figures on eco_5: `views_1 <views_1.rst>`_.
 The supply taps that a chip strap can reach, through the power-grid stage and placement:
 `taps_1 <taps_1.rst>`_.
