@@ -329,6 +329,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 93,040
      - 1.808
 
+   * - `route_6`_ (flow of route_5)
+     - 81db7d1
+     - global route, failed (GRT-0232 after repair)
+     - 4
+     - -6.109 (global route, before repair)
+     - -374.444
+     - +6.378
+     - -1.795 slow, -1.251 fast (global route, before repair)
+     - 0 first route; too high after repair
+     - -
+     - -
+     - -
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -353,6 +366,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_4: route_4.rst
 .. _route_5: route_5.rst
 .. _signoff_5: signoff_5.rst
+.. _route_6: route_6.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the

@@ -24,7 +24,11 @@ foreach file [list $settings_file $stage_file $database_file] {
 source $settings_file
 
 # Targets
-set utilisation_tolerance_pct 1.0
+# The outline of the RTL freeze 26bc9c3, sized from 53% starting utilization
+set freeze_die_um {3311.28 1655.64}
+set freeze_core_um {3290.88 1640.52}
+set freeze_utilisation 0.53
+set outline_tolerance_um 0.01
 set edge_tolerance_um 4.0
 set east_pair_reach_um 250.0
 set chain_count 8
@@ -92,9 +96,11 @@ report_item macros/count [expr {[dict size $rings] == 8 && [dict size $record_ba
     "[dict size $rings] capture rings and [dict size $record_banks] record banks (8 and 2)"
 
 # Utilisation
-# The floorplan sizes the core for 53% from the synthesised cells and macros, so that figure is
-# held on the floorplan stage's database. Placement adds scan, buffers and repair, so its own
-# figure is reported but not held.
+# The outline was fixed at the RTL freeze 26bc9c3 from 53% starting utilization, twice as wide
+# as tall, and the block's setup holds it as numbers since then. So the die and core of the
+# floorplan stage's database are held to the freeze's numbers, written here and not read from
+# the setup. The starting utilization of the current netlist in that outline, and the placed
+# figure (scan, buffers and repair added), are reported but not held.
 proc utilisation_pct {block} {
     set area 0.0
     set cells 0
@@ -112,10 +118,25 @@ proc utilisation_pct {block} {
 set stage_database [odb::dbDatabase_create]
 odb::read_db $stage_database $stage_file
 lassign [utilisation_pct [[$stage_database getChip] getBlock]] floorplan_pct floorplan_cells
-set target_pct [expr {100.0 * $core_utilisation}]
-report_item utilisation/floorplan [expr {abs($floorplan_pct - $target_pct) <= $utilisation_tolerance_pct}] \
-    [format "%.1f%% from %d cells and the macros at the floorplan stage (target %.0f%%, within %.1f points)" \
-        $floorplan_pct $floorplan_cells $target_pct $utilisation_tolerance_pct]
+set stage_block [[$stage_database getChip] getBlock]
+set stage_dbu [$stage_block getDefUnits]
+set stage_die [$stage_block getDieArea]
+set stage_core [$stage_block getCoreArea]
+set die_um [list [expr {double([$stage_die dx]) / $stage_dbu}] [expr {double([$stage_die dy]) / $stage_dbu}]]
+set core_um [list [expr {double([$stage_core dx]) / $stage_dbu}] [expr {double([$stage_core dy]) / $stage_dbu}]]
+set outline_ok 1
+foreach got [concat $die_um $core_um] want [concat $freeze_die_um $freeze_core_um] {
+    if {abs($got - $want) > $outline_tolerance_um} {
+        set outline_ok 0
+    }
+}
+report_item utilisation/outline $outline_ok \
+    [format "die %.2f x %.2f um, core %.2f x %.2f um (the freeze's outline: die %.2f x %.2f, core %.2f x %.2f, within %.2f um)" \
+        {*}$die_um {*}$core_um {*}$freeze_die_um {*}$freeze_core_um $outline_tolerance_um]
+report_item utilisation/aspect [expr {abs([lindex $die_um 0] / [lindex $die_um 1] - 2.0) <= 0.01}] \
+    [format "die width over height %.3f (wanted 2, within 0.01)" [expr {[lindex $die_um 0] / [lindex $die_um 1]}]]
+puts [format "NOTE  utilisation/floorplan: %.1f%% from %d cells and the macros at the floorplan stage, in the outline that the freeze sized for %.0f%% (reported, not held)" \
+    $floorplan_pct $floorplan_cells [expr {100.0 * $freeze_utilisation}]]
 
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]

@@ -10,41 +10,29 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of the RTL freeze, commit 26bc9c3, after two ECO rounds (record eco_4)](runs/route.png)
+![Routed layout of route_5 (RTL 562c8f4), the database that signoff_5 signed off](runs/route.png)
 
-The design is not signed off. The last full sign-off run, [signoff_4](runs/signoff_4.rst) on
-the RTL freeze 26bc9c3 (final database of [eco_4](runs/eco_4.rst)), ended SIGNOFF OPEN with 26
-checks passed, `drc` and `lvs` among them, and `rtl`, `slack` and `electrical` failing on
-exactly the rows that `signoff/pending` held then. Each of those misses has since been
-answered by a change that a run of its own measured:
+**Status.** Figures come from the runs named: signoff_5 at commit 01e094c, route_6 and the CI run at commit b3396d9. The last full sign-off run,
+[signoff_5](runs/signoff_5.rst) (`make signoff SIGNOFF_FLAGS=--record` at commit 01e094c, on
+the final database of [route_5](runs/route_5.rst), RTL 562c8f4), ended **SIGNOFF PASS** with
+31 checks passed (frozen, levels and record not applicable), `OWN CHECKS PASSED` and the view
+check passed; setup +0.0196 ns and hold +0.0333 ns at sign-off's extraction.
 
-- Setup and the SRAM output loads: the ECO of commit 6359cb7 meets setup (+0.003 ns) and every
-  electrical limit at the sign-off command's extraction ([eco_5](runs/eco_5.rst), precheck_5).
-- Hold: the two scan-input misses were chain steps from an ordinary clock branch into one
-  behind a macro gate, clocked about 1 ns later, and `repair_timing -hold` called them met on
-  its own placement estimates. The hold stage after ECO round 2 puts delay cells in front of
-  every pin short of hold at the sign-off command's extraction; on eco_5 the command's `slack`
-  then passes with hold +0.040 ns ([hold_1](runs/hold_1.rst)). The chains now start with the
-  late branch's registers, so they cross once and from late to early (commit dbbc0f9).
-- The rtl check: commit 562c8f4 writes the 34 register bits that synthesis removed as
-  constants or narrower registers, and the check passes 7 of 7 items on its floorplan netlist
-  ([rtl_fp](runs/rtl_fp.rst)).
-
-A flow run with all of these from synthesis (commit 2bab539, with the supply taps of
-[taps_1](runs/taps_1.rst)) has finished its first ECO round ([route_5](runs/route_5.rst):
-setup -0.069 ns and hold -0.047 ns at the fast corner on one endpoint at the sign-off command's
-extraction after round 1, before the second round and the hold stage, which have not run). A run of the
-flow of commit 897c52f, with the freeze's taps and otherwise the same, reached the first ECO
-round before it was stopped to give that run the machine ([route_4](runs/route_4.rst):
-setup +0.009 ns and hold met at global route, no overflow, no routing violation, and the
-first round's repair starting from setup -0.614 ns and hold -0.177 ns at sign-off's
-extraction). No full sign-off run has judged the current RTL and flow. Since signoff_4 the project
-also gained the memory-enable monitor on the macro pins, stuck-cell BIST runs, the hand-off
-view check and the [integration notes](doc/integration.rst) ([views_1](runs/views_1.rst)).
+The RTL that this checkout ships is not that one. Directed bench runs added after signoff_5
+reach three misses of 562c8f4 under west traffic that keeps the port rule (records out of
+order after an estimator backlog, refresh anchors late or lost in dense traffic, a lag walker
+that loses its count after a lap; [bench_hazards](runs/bench_hazards.rst)). Commits 54a8011
+and 81db7d1 fix them ([rtl_fix_1](runs/rtl_fix_1.rst)), and every bench run and the coverage
+and mutants checks pass on 81db7d1 (the CI run of this checkout). The fix costs 15% more logic
+cells (75,276 against 65,310) and starts at 55.9% utilization in the freeze's outline. Its
+first flow run, [route_6](runs/route_6.rst), stopped in global route: the first route had no
+overflow, but timing read from it was -6.1 ns setup and -1.8 ns hold at the slow corner (after
+the tree: -0.072 ns and +0.025 ns), and the route after repair failed with GRT-0232
+(congestion too high). So the shipped RTL has no layout and no sign-off run yet.
 
 ## RTL freeze
 
-The RTL is frozen at commit 54a8011 with `UW_LANES` at 4. A later change to `rtl/` needs a
+The RTL is frozen at commit 81db7d1 with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
 freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst).
 The change to 5912d63 answers that run's failing gate-level tests (a record read beyond the
@@ -95,92 +83,72 @@ earlier runs had VSS at the VDD x and square pins on the straps, [taps_1](runs/t
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the sign-off run signoff_4 on the RTL of
-commit 26bc9c3 with the flow of commit 5b327de (ECO of ed219c3), and the own checks from
-`make own-checks` on the same final database. Rows marked eco_5 and hold_1 are from `signoff
-run --only` on those databases (RTL 26bc9c3). The bench, coverage and mutants rows are from
-`signoff run --only lock,design,bench,coverage` and `--only mutants` on the RTL of 54a8011,
-before and after the merge with the walker lap and the refresh-anchor segments of `corners`
-([rtl_fix_1](runs/rtl_fix_1.rst)). The memory-enable and gate-level rows are from commit
-28b1bbb, whose RTL is 562c8f4 (faults 2 of 2), and have not run on 54a8011.
+Unless a row says otherwise, the figures come from [signoff_5](runs/signoff_5.rst) (`make
+signoff SIGNOFF_FLAGS=--record` at commit 01e094c, final database of route_5, RTL 562c8f4)
+and the own checks inside it. Rows marked CI come from the CI run of commit b3396d9 (RTL
+81db7d1, `signoff run --only lock,design,bench,coverage,mutants`); rows marked route_6 from
+that flow run on 81db7d1.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | signoff_4: -0.115 ns on one endpoint; eco_5 and hold_1: +0.003 ns | `slack` |
-| hold at every corner | 50 ps uncertainty | signoff_4 and eco_5: -0.107 ns slow, -0.060 ns typical, -0.018 ns fast on a scan-input path; hold_1: +0.040 ns, every mode and corner | `slack` |
-| reset bypass in shift | 8 ns | met (recovery in shift passes) | `slack` |
-| hclk | 20 ns, setup uncertainty 0.6 ns | no miss; +6.857 ns at the flow's extraction | `slack`, eco_4 |
-| electrical rules | Liberty's and the SDC's limits, a buffer at every port | signoff_4: one SRAM output at 64.91 fF against 64 fF; eco_5 and hold_1: met | `electrical` |
-| clock tree | sharp edges, port registers near the mean | met (signoff_4, eco_5) | `clocks` |
-| macro clock lead | about 1.0 ns at the slow corner | 1.122 ns on average | own check |
-| modes | func, shift, mbist closed | all three timed at three corners; closed on hold_1's database for slack and electrical, not yet in a full run | `slack` |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0196 ns (func, mbist); +0.156 ns shift; route_6 on 81db7d1: -6.1 ns at global route before repair | `slack` |
+| hold at every corner | 50 ps uncertainty | +0.0408 slow, +0.0668 typical, +0.0333 fast; route_6: -1.8 ns slow at global route | `slack` |
+| hclk | 20 ns, setup uncertainty 0.6 ns | met | `slack` |
+| electrical rules, clock tree | Liberty's and the SDC's limits; sharp edges | met | `electrical`, `clocks` |
+| modes | func, shift, mbist closed | all three pass at three corners | `slack` |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 65,000 logic cells, ceiling 130,000 | 65,310 logic cells (synthesis of 562c8f4), 65,092 (synthesis of 54a8011) | `size`, synthesis |
-| utilization | 53% at the start, die twice as wide as tall | 53.04% at the floorplan of 562c8f4, 53.00% at that of 54a8011; 59.43% routed on eco_4 | floorplan report, own check |
-| static IR drop | 1.6% per rail at full load | 0.38% on VDD, 0.37% on VSS; 0.604% and 0.612% in the hand-off reports of eco_5, 38% of the 2% budget at 1.25 times full load ([views_1](runs/views_1.rst)) | `ir`, `make views` |
-| idle power | at most 15% of full load | 5.3% (3.192 of 60.028 mW) on the final netlist with the flow's extraction, each run averaged over its window; 5.4% on the detailed route with sign-off's slow extraction ([power_route_1](runs/power_route_1.rst)) | own check |
-| two carriers | at most 40% of full load | 36.8% (22.103 of 60.028 mW) on the final netlist; 36.9% on the detailed route | same |
-| clock gating | at least 90% of flops | 98.3% | same |
-| memory enables | disabled carriers' rings and idle record banks never enabled in functional mode | the testbench's monitor on the ten macros' MEN pins passes in every run on RTL (commit 28b1bbb) and on both netlists of eco_5; its two faults are caught | bench, `gatesim`, `faults` |
-| gate-level simulation | every bench run on both netlists | 24 of 24 items: every run on the synthesized and the final netlist | `gatesim` |
-| equivalence | final netlist equal to the synthesized one and the RTL | equal to the synthesized netlist; against the RTL undecided on 26bc9c3, 7 of 7 items on the floorplan netlist of 562c8f4 ([rtl_fp](runs/rtl_fp.rst)) and of 54a8011 ([rtl_fix_1](runs/rtl_fix_1.rst)) | `equiv`, `rtl` |
-| DRC and LVS | clean | LVS clean (11 of 11 items); DRC clean (862 KLayout rules, 2 h 56 min on a shared machine; SRAMs as the kit's black boxes), both on eco_4's GDS without fill; the kit's density rules pass on eco_5's filled GDS | `drc`, `lvs`, own density check |
-| bench coverage | 90% of lines and branches | 98.88% of lines, 97.66% of branches on the RTL of 54a8011 before the merge with the walker lap and refresh-anchor segments (fix_fn); cannot run on the merged bench while `corners` fails on the lost walker (integ3_fn) | `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 (93%) of all, 18 of 20 (90%) of control caught on the RTL of 54a8011 before the merge (fix_mut); on the merged bench the check stops at its clean run of `corners` (integ3_mut), and in its build mutant 0 still fails `corners` on lines of its own; [bench_survivors](runs/bench_survivors.rst) explains the survivors | `mutants` |
+| size | about 65,000 logic cells, ceiling 130,000 | 65,310 (562c8f4); 75,276 (81db7d1, route_6 synthesis) | `size`, synthesis |
+| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 53.04% at the floorplan of 562c8f4, 59.26% routed (route_5); 55.87% at the floorplan of 81db7d1 (route_6) | floorplan report |
+| static IR drop | 1.6% per rail at full load | 0.41% VDD, 0.42% VSS; hand-off reports VSS 0.855% at full load, 53% of the 2% budget at 1.25 times | `ir`, `make views` |
+| idle power | at most 15% of full load | 5.4% of 59.721 mW | own check |
+| two carriers | at most 40% of full load | 37.0% | own check |
+| clock gating | at least 90% of flops | 98.3% | own check |
+| memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
+| gate-level simulation | every bench run on both netlists | 24 of 24 (562c8f4); not run on 81db7d1 | `gatesim` |
+| equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (562c8f4) | `equiv`, `rtl` |
+| DRC and LVS | clean | drc 3 of 3 and lvs 11 of 11 on the filled GDS; density by the own check (Activ 35.07%) | `drc`, `lvs`, own check |
+| bench coverage | 90% of lines and branches | CI: 97.96% of lines, 96.91% of branches (81db7d1) | `coverage` |
+| mutants | 85% of all, 70% of control | CI: 28 of 30 (93.3%) of all, 19 of 20 (95%) of control (81db7d1); survivors 0, 17 and 103 | `mutants` |
 
 ## Closed and open
 
-Closed: the specification and its review table, the bit-exact reference model with its
-vectors, the whole RTL at full size, the self-checking testbench (one of its runs fails on a
-miss of the RTL, below), the memory-enable monitor and stuck-cell BIST runs, the constraints for the three modes, the flow from synthesis
-through placement (with port buffers), clock tree, global and detailed route, the closure
-ECO from the sign-off command's own extraction with its hold stage, GDS with metal fill,
-hand-off views with their check and the power and IR reports for the three loads, the
-integration notes, and CI. In signoff_4 the checks lock, design, bench, coverage, mutants,
-gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, antenna,
-power, ir, lvs, corners, parasitics, sdc, constrained, exceptions, clocks, drc and goals
-passed.
+Closed (on RTL 562c8f4, by signoff_5): the specification and its review table, the bit-exact
+reference model with its vectors, the RTL at full size, the self-checking testbench with the
+memory-enable monitor and stuck-cell BIST runs, the constraints of the three modes, the flow
+from synthesis through placement, clock tree, global and detailed route, two ECO rounds from
+the sign-off command's own extraction, the hold stage, GDS with metal fill, the hand-off
+views with their check, the power and IR reports for the three loads, the integration notes
+and CI. Every check of the sign-off command passed on that database, with `drc` 3 of 3 and
+`lvs` 11 of 11 on the filled GDS.
 
 Open:
 
-- No full sign-off run on the current RTL (54a8011) and flow. The flow run of commit 2bab539
-  builds 562c8f4, without the change of 54a8011, so the flow has to run again from synthesis
-  on the current RTL. A pre-run of the timing, clock, electrical and netlist checks then renews
-  `signoff/pending`, and `make signoff SIGNOFF_FLAGS=--record` judges it. The change has had
-  no timing, gate-level or power run yet ([rtl_fix_1](runs/rtl_fix_1.rst)). Until then the
-  pending file holds no row of the sign-off command beyond the corners, coverage and mutants
-  rows of the lost walker below.
-- Setup reached +0.003 ns at the sign-off command's extraction on eco_5, short of the 50 ps
-  that the ECO now aims for (round 2 repairs to 0.10 ns, commit 544553a). Not measured yet.
-- The supply taps of taps_1 have run through the power-grid stage and placement only. DRC, LVS
-  and the static drop have not seen them.
-- LVS and the kit's full DRC deck have not run on a filled layout.
-- The committed hand-off views and their `[[rebuilt]]` entries wait for the final database
-  of the current flow (`make views-commit VIEWS_RUN=<run>` writes them).
-- `make signoff` from a clean checkout takes longer than a working session: about 4.5 hours of
-  flow with the hold stage and 2.9 hours of sign-off (signoff_4), with the own checks and power
-  reports now beside the sign-off command. The third ECO round crashed in the global router
-  twice (eco_4, eco_5) and stays out of the make stages.
-- A miss of the RTL that legal west traffic reaches, in the bench run `corners`, with a row in
-  `signoff/pending` ([bench_hazards](runs/bench_hazards.rst)). After a walker lap whose
-  4,090-cycle silence makes no anchor, the walker is still lost at the next mark, and a record
-  with a lead of 1,432 cycles is flagged late. While it fails, the coverage and mutants checks
-  cannot run, because both need every run to pass. It needs a change of `ring_walker` with this
-  run as its reason. The estimator backlog and the two refresh-anchor segments of `corners`,
-  and the anchor cluster of `enable`, failed on 562c8f4 and pass on 54a8011
-  ([rtl_fix_1](runs/rtl_fix_1.rst)).
-- Mutants: survivors 17 (all) and 102 and 108 (control) pass every bench run, and
-  [bench_survivors](runs/bench_survivors.rst) argues all three equivalent in full. 17 was
-  caught by the estimator backlog of `irregular` until 54a8011 made its state unreachable.
-  Survivor 0 is caught by the walker lap in `corners`, whose margin is only 7 samples over the
-  ring, and 94 by the bench's bound on the first record after a window ends at an empty
-  estimator.
-- The timing models of the views do not hold the 8 ns bound of the asynchronous inputs, and
-  the SDC files read the sign-off command's `sdc.tcl` (integration notes).
-- Design-review rows that rest on `slack` are covered only by hold_1's partial run, not by a
-  full one.
+- The shipped RTL (81db7d1) has no layout: route_6 stopped in global route (above). The
+  causes of the -6.1 ns read at global route and of the -1.8 ns hold on a scan input
+  (`u_est.late_re[7]_reg/SCD`) have not been found yet; a probe on the tree's database was
+  started and did not finish. Until a flow run reaches GDS and `make signoff` passes on it,
+  gatesim, equivalence, rtl, timing, power and the layout checks have not judged 81db7d1.
+- The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
+  from which the outline was sized at the freeze. The CI floorplan check holds the outline to
+  the freeze's numbers and reports the starting utilization without holding it.
+- Setup margin on signoff_5 is 20 ps, short of the 50 ps that the ECO aims for (route_5: the
+  ECO's own estimate +0.108 ns, +0.017 ns at sign-off's extraction after round 2).
+- Release 1.0 is not tagged. `make signoff` from a clean checkout took about 4.5 hours of
+  flow (route_5, 16,382 s to the filled GDS) and 2.7 hours of sign-off (signoff_5, 9,725 s,
+  `drc` 9,606 s of it), more than one working session.
+- Walker branches that no bench run reaches: the backward read that starts in an extension
+  entry, and a mark that the walker has not yet passed when it reads back. The refresh
+  anchor's 5-cycle gap threshold has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
+- Mutant survivors on 81db7d1 (CI run of b3396d9): 0 and 17 (all), which
+  [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
+  rule, and 103 (control, `ring_reader` `left[6]` stuck at 0), new in this draw, neither
+  caught nor argued yet.
+- The committed views in `views/` come from route_5 (RTL 562c8f4). The timing models of the
+  views do not hold the 8 ns bound of the asynchronous inputs (integration notes).
+- The sign-off command's `drc` leaves the kit's density rules out; the own density check
+  stands in (`signoff/pending`, a `tool:` row).
 
 ## Building and testing
 
