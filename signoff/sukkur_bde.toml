@@ -34,6 +34,12 @@ built = "build/sukkur_bde/views/sukkur_bde_*.lib"
 committed = "views/sdc/*.sdc"
 built = "build/sukkur_bde/views/sdc/*.sdc"
 
+# Layout decks
+# The kit's density rules run on the filled GDS with the rest of drc. Until sign-off 1.6 they were
+# left out, and the own check check-density stood in for them.
+[decks]
+density = true
+
 # Memories, simulated by the bench's models around the kit's behavioural cores, which show the
 # enables to the testbench and take the stuck cells that it plants
 [[macro]]

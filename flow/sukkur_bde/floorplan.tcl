@@ -43,6 +43,19 @@ place_macro_facing [dict get $banks 1] $core_x0 [expr {$bank0_y + $bank_height +
 # Keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 block_narrow_gaps 40.0
+
+# No cells south of bank 0
+# The strip between bank 0 and the south core edge is a dead end: the core's west and south
+# edges close two sides and the bank a third, and no vertical wire crosses a bank below Metal5.
+# Every net of a cell there leaves by the bank's east end. In route_6 the placer put 184
+# registers of the estimator's CORDIC there, with the rest of it in the banks' channel and north
+# of bank 1; the global router took their nets round the banks (a 446 um net routed 2,160 um)
+# and setup read -6.1 ns and hold -1.8 ns at the first route. Nothing else sat in the strip, and
+# the south pins' nets cross it to the logic east of the bank. A band of 15 um along the core
+# edge stays open for the south pins' port buffers, which placement keeps beside their pins.
+lassign [box_microns [[dict get $banks 0] getBBox]] bank0_x0 bank0_y0 bank0_x1 bank0_y1
+set port_band 15.0
+create_blockage -region [list $core_x0 [expr {$core_y0 + $port_band}] [expr {$bank0_x1 + $macro_halo}] $bank0_y0]
 check_macros
 
 # Pins by side, each bus kept together in bit order
