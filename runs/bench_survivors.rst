@@ -84,7 +84,7 @@ state of each, and the paragraphs after it the reasoning.
        verification chapter.
    * - 102
      - ``u_ring7.u_reader_a``, ``left[6]`` stuck at 0 in ``left - 1``
-     - Equivalent, argued in full below.
+     - Equivalent, argued in full below. The draw on RTL 81db7d1 numbers it 103.
    * - 108
      - ``est_fft``, ``tag1`` written on every tag push
      - Equivalent, argued in full below.
@@ -679,3 +679,102 @@ sign-off command's proof starts from zeros and allows any input, so it is not ex
 prove the mutant equivalent, and it will count as a survivor. On the figures of nofail_scratch
 that would give 29 of 30, still above the bar of 26. The mutants check has not run to a
 verdict on this commit.
+
+
+Survivor 103 on RTL 81db7d1
+---------------------------
+
+The CI run of commit b3396d9 (RTL 81db7d1) left one survivor in control logic::
+
+   survivor 103 (control): rtl/ring_reader.v:57: u_ring7.u_reader_a.left[6] stuck at 0 in 'left - 7'd1', in the logic of u_ring7.u_reader_a.left (Yosys's $sub, pin A, bit 6 of 7)
+
+This is survivor 102 of the signoff_2 draw, the same instance, bit and operand. The draw
+numbers the mutants of each RTL afresh, and 102 is now a caught mutant of ``ring_mem``. Neither ``ring_reader`` nor the port A arbitration in ``ring_mem`` has changed
+since the first RTL commit, so the argument for 102 above holds on 81db7d1. No bench run can
+catch the mutant, and we give the argument again here as a relation between the two versions,
+which is the form that the proof below checks.
+
+Take the design and the mutant from the first assertion of ``rst_n`` on, with the same inputs.
+We claim that after every edge all registers of the block are equal in both versions, except
+that ``left`` of ``u_ring7.u_reader_a`` may hold 63 in the design where the mutant holds 127.
+
+* ``rst_n`` (asynchronous) and ``clear`` load 0 in both, and ``command`` loads 64 in both.
+* ``ring_mem`` grants port A to the reader only as ``free_a && !walk_a && reader_a_want``, and
+  ``want`` needs ``left != 0``. A grant never meets ``left`` at 0.
+* A grant at 64 gives 63 in the design. The mutant reads its operand as 0 and gives 127.
+* A grant with 63 against 127 gives 62 in both, since the mutant reads 127 as 63.
+* From 62 down to 1, bit 6 is clear, so a grant gives the same value in both.
+* Without a grant, command or clear, ``left`` holds in both.
+
+``left`` reaches the rest of the block only through ``want = (left != 0) && !check``, and 63
+and 127 are both nonzero. ``want`` is therefore the same in both versions in every cycle, and
+so are the grants, ``next_addr``, ``check``, ``first``, ``stale_start`` and every register and
+port downstream. Both versions read exactly 64 words per command. The claim puts no condition
+on the reader's inputs, so it holds for any west stream, not only those that keep the port
+rule, and for carrier enable and disable, resets in mid-window and memory BIST with the gates
+forced open. It needs only that ``rst_n`` has acted once. Before that, ``left`` can hold any
+value (the mutants check starts every flop at 1), and no output is defined. The RTL has no
+scan chain, since the flow stitches it during placement, so scan shift cannot load ``left`` at
+this level either. The mutant is equivalent at every port.
+
+The sign-off command keeps 103 as a survivor because its own proofs end without a result
+within their CPU limits (``dprove`` with 20 s and ``pdr`` on the mutant's cone with 29 s). An
+induction over the reader needs the bound ``left <= 64``, which holds only from reset, and we
+expect that this is what those proofs do not find in time.
+
+To check the claim we ran SymbiYosys on the reader alone, in a scratch folder outside the
+repository. The miter held ``rtl/ring_reader.v`` as it stands and a copy with line 57 changed to
+``left <= {1'b0, left[5:0]} - 7'd1``, both driven by the same free inputs. It assumed ``rst_n``
+low in the first cycle and ``grant`` only while the design's ``want`` is high, and it asserted,
+after that reset, equal ``want`` in every cycle, equal ``addr`` once a command had been taken,
+and equal ``stale`` once a live check had run. ``next_addr`` and ``stale_start`` have no reset,
+and in the miter each copy starts them with its own free value, which the chip cannot do. The
+results were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - engine
+     - result
+   * - both assumptions, three assertions
+     - ``abc pdr``
+     - PASS, unbounded, about 1 s
+   * - cover of 64 grants with ``want`` low in both, same assumptions
+     - ``smtbmc``
+     - reached at step 67
+   * - without the grant assumption
+     - ``abc pdr``
+     - FAIL at step 65
+
+The cover shows that the assumptions leave a full window. In the failing trace a grant comes
+right after reset with ``left`` at 0, both versions wrap to 127, and the mutant then counts 62
+grants to 0 while the design counts 126. So the equivalence rests on the arbitration never
+granting an idle reader, and not on the west rules.
+
+The mutants check itself, ``signoff run signoff/sukkur_bde.toml --only mutants -j 4 --out
+build/mut_base`` on this checkout, passed in 340 s (5 min 41 s of wall time) with the same
+draw as CI: 28 of 30 over all modules (2 proved equivalent, survivors 0 and 17) and 19 of 20 in
+control logic (1 set aside, survivor 103). In its bench build (``mutants/bench0``, with
+``+verilator+seed+1 +verilator+rand+reset+1``) every one of the twelve runs passed with
+``+signoff_mutant=103`` and without a mutant (``+signoff_mutant=150``), and each run printed
+the same lines both ways, the workload figures included (``burst_cycles`` 97,
+``record_lead_cycles`` 803, ``delay_cycles`` 3,840, ``record_latency_cycles`` 2,444).
+
+No bench run was added, so the bench is unchanged. ``signoff run signoff/sukkur_bde.toml
+--only bench,coverage -j 4 --out build/bench_cov`` passed in 61 s of wall time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 16 of 16 items, 58 s
+   * - coverage
+     - 3 of 3 items, 97.96% of lines, 96.91% of branches, 60 s
+   * - RTL simulation of the twelve runs
+     - 6.3 s
+
+Gatesim, the faults check and the rest of sign-off were not run, and the scratch proof covers
+the reader alone, with the arbitration rule of ``ring_mem`` taken from the argument above.

@@ -143,8 +143,10 @@ Open:
   anchor's 5-cycle gap threshold has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
 - Mutant survivors on 81db7d1 (CI run of b3396d9): 0 and 17 (all), which
   [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
-  rule, and 103 (control, `ring_reader` `left[6]` stuck at 0), new in this draw, neither
-  caught nor argued yet.
+  rule, and 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`). 103 is survivor
+  102 of the earlier draw, equivalent at every port from the first reset under any inputs
+  (argued there, with a proof of the reader alone outside the repository). The sign-off
+  command's own proof does not close it, so it stays a survivor.
 - The committed views in `views/` come from route_5 (RTL 562c8f4). The timing models of the
   views do not hold the 8 ns bound of the asynchronous inputs (integration notes).
 - The sign-off command's `drc` leaves the kit's density rules out; the own density check
