@@ -48,3 +48,7 @@ delay cells (857 endpoints) are the likely source of the congestion in the secon
 
 Not done: the worst paths with their clock arrivals at the first route, the congestion map of
 the second route, and any change. The next run starts from the tree stage's database.
+
+The cause was found afterwards on the same tree database, and route_7 records it with the fix:
+the placer had split the estimator's CORDIC across the two record banks, whose nets the global
+router took round the banks' east end.
