@@ -120,3 +120,35 @@ Stages
    * - detailed route
      - 1,794 s
      - 0 violations (35,159, 11,404, 10,208, 117, 0), two antenna rounds to 0
+   * - extraction for ECO round 1
+     - 318 s
+     - setup -1.705 ns (34), hold -0.384 / -0.226 / -0.143 ns slow / typical / fast
+   * - ECO round 1
+     - 1,072 s
+     - 22 buffers for 15 slew misses, 21 buffers and 36 upsized cells for setup, 101 hold
+       cells, 12 diodes, 0 violations after routing
+   * - extraction for ECO round 2
+     - 279 s
+     - setup -0.057 ns (3), hold -0.056 / -0.027 / -0.007 ns
+   * - ECO round 2
+     - 1,263 s
+     - 4 buffers for slew, 15 for setup, 182 hold cells, 4 diodes
+   * - extraction for the hold stage
+     - 255 s
+     - setup +0.073 ns, hold +0.037 / +0.046 / +0.017 ns
+   * - hold stage
+     - 476 s
+     - one delay cell (``u_ring1.u_walker.back_mark[4]_reg/SCD``, +0.017 ns), fast hold
+       +0.049 ns on the stage's own estimate
+   * - final database, GDS, metal fill
+     - 86 s, 12 s, 498 s
+     - 105,042 cells and 169,699 fill cells, 62.75% utilization, 0 router and antenna
+       violations
+
+The flow took 7,644 s of stage time from synthesis to the filled GDS, against 16,382 s for
+route_5 on the earlier machine. The extraction figures are the sign-off command's own
+(``parasitics`` check), which the ECO rounds and the hold stage read. After ECO round 2 setup
+stands at +0.073 ns, where route_5 reached +0.017 ns, so the ECO's 0.10 ns aim was not fully
+reached. The final stage's report, which uses OpenROAD's extraction and not the sign-off
+command's, reads fast-corner hold -0.006 ns on one endpoint and setup +0.347 ns at the slow
+corner.

@@ -342,6 +342,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - -
      - -
 
+   * - `route_7`_ (flow of 99361b7, south strip of bank 0 blocked)
+     - 81db7d1
+     - filled GDS
+     - 4
+     - +0.073 (sign-off's extraction after ECO round 2)
+     - 0
+     - +6.595
+     - +0.037 slow, +0.046 typical, +0.049 fast (after the hold stage)
+     - 0
+     - 0
+     - 105,042
+     - 1.996
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -367,6 +380,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_5: route_5.rst
 .. _signoff_5: signoff_5.rst
 .. _route_6: route_6.rst
+.. _route_7: route_7.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the
