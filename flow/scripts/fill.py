@@ -1,4 +1,4 @@
-# Metal and TopMetal fill of the routed GDS on the kit's filler datatypes
+# Activ, metal and TopMetal fill of the routed GDS on the kit's filler datatypes
 import os
 import sys
 import time
@@ -29,6 +29,32 @@ for instance in top.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13_"):
         srams.insert(instance.bbox())
 print("%d SRAM outlines kept free of fill" % srams.count())
+
+# Activ fill
+# Filler cells carry no Activ, and with route_7's filler area the die read 34.50% Activ against
+# the 35% minimum (AFil.g) and one 800 um window 22.09% against 25% (AFil.g2). Activ fill goes
+# only where no cell lies: the die's margin, the macros' halos and any gap in the rows. Every
+# cell's outline, sized by 1.1 um, keeps it clear of the cells' Activ, GatPoly, Cont, NWell and
+# TRANS by the spacings of section 5.6 of the SG13G2 Layout Rules (1.1 um at most), and the
+# squares are 3.4 um at 1.6 um, as the kit's own filler script draws them.
+activ_start = time.time()
+activ_keep = units(1.1)
+outlines = pya.Region()
+for instance in top.each_inst():
+    outlines.insert(instance.bbox())
+activ_free = (pya.Region(die.enlarged(-activ_keep, -activ_keep)) - outlines.sized(activ_keep)
+              - pya.Region(top.begin_shapes_rec(layout.layer(1, 23))))
+activ_filler = layout.layer(1, 22)
+activ_cell = layout.create_cell("fill_activ")
+activ_shape = pya.Box(0, 0, units(3.4), units(3.4))
+activ_cell.shapes(activ_filler).insert(activ_shape)
+activ_free.min_coherence = True
+top.fill_region(activ_free, activ_cell.cell_index(), activ_shape, pya.Vector(units(5.0), 0), pya.Vector(0, units(5.0)),
+                None, None, pya.Vector(units(1.0), units(1.0)), None)
+activ_count = sum(parent.inst().size() for parent in activ_cell.each_parent_inst())
+print("Activ: free %.1f%% of the die, fill %.2f%% in %d squares, %.0f s" % (
+    100.0 * activ_free.area() / die.area(), 100.0 * activ_count * activ_shape.area() / die.area(), activ_count,
+    time.time() - activ_start), flush=True)
 
 # Fill rules
 # Values from the SG13G2 Layout Rules, sections 5.18, 5.23 and 5.26. Fill keeps the filler's

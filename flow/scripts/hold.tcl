@@ -18,13 +18,148 @@ set block [ord::get_db_block]
 # estimate when it takes the move back. On eco_5's database the scan-input endpoint of ring 4
 # read -0.107 ns from the extraction and +0.336 ns from placement estimates, so both ECO rounds
 # ended with it met in their own view and no cell changed. Here the timer stays on the extracted
-# wires, and no resizer command that estimates parasitics runs.
+# wires, and only the nets that the clock and design-rule steps below add get placement estimates.
 read_extraction $build/hold_parasitics/parasitics
 report_corner_slack $reports/hold_slack_before.txt
 
 set routed [routed_cells]
 set routed_pins [routed_nets]
 remove_fillers
+
+# Clock leaves in the banks' channel
+# The tree can feed a leaf in the record banks' channel from a buffer north of bank 1, whose wire
+# then runs round the bank's east end. In route_7 four such leaves clocked the east_rec_data
+# registers up to 0.527 ns after the mean at the slow corner (sign-off's port skew allows 0.5 ns),
+# and the ECO rounds found no balancing buffer above them to remove. Each such leaf is fed instead
+# by a new buffer beside its nearest ancestor inside the channel. The delay cells below then
+# mend what this moves of hold.
+set banks [find_macros RM_IHPSG13_1P_256x64_c2_bm_bist u_rec_mem 2]
+lassign [box_microns [[dict get $banks 0] getBBox]] - - channel_x1 channel_y0
+lassign [box_microns [[dict get $banks 1] getBBox]] - channel_y1 - -
+proc in_channel {inst} {
+  global channel_x1 channel_y0 channel_y1
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  return [expr {$x1 <= $channel_x1 && $y0 >= $channel_y0 && $y1 <= $channel_y1}]
+}
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set channel_groups {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || ![in_channel $inst]} {
+    continue
+  }
+  set parent [clock_driver [[$inst findITerm A] getNet]]
+  if {$parent eq "" || [in_channel $parent]} {
+    continue
+  }
+  set ancestor $parent
+  for {set depth 0} {$depth < 8 && $ancestor ne ""} {incr depth} {
+    if {[in_channel $ancestor]} {
+      break
+    }
+    set input [$ancestor findITerm A]
+    set ancestor [expr {$input eq "NULL" ? "" : [clock_driver [$input getNet]]}]
+  }
+  if {$ancestor eq "" || ![in_channel $ancestor]} {
+    puts "hold: clock leaf [$inst getName] in the channel has no ancestor there"
+    continue
+  }
+  dict lappend channel_groups [$ancestor getName] $inst
+}
+set channel_buffers 0
+dict for {name leaves} $channel_groups {
+  set ancestor [$block findInst $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] hold_channel_clock_$channel_buffers]
+  set net [odb::dbNet_create $block hold_channel_clock_${channel_buffers}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$ancestor findITerm X] getNet]
+  [$buffer findITerm X] connect $net
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  lassign [$ancestor getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "hold: [llength $leaves] clock leaves in the channel fed from $name ([join [lmap leaf $leaves {$leaf getName}]])"
+  incr channel_buffers
+}
+
+# Slew and load misses on the extracted wires
+# ECO round 2 routes its changed nets again after its last look at design rules. In route_7 that
+# left ring 0's A_DIN[1] at 0.620 ns against its 0.595 ns limit and the D pin of
+# u_ring3.a_din[17]_reg 1 ps over the cell's limit at sign-off. Each pin over its limit gets a
+# buffer, in front of it for an SRAM input and right after its net's driver otherwise, so that
+# the driver sees a short wire and the buffer drives the long one.
+proc drv_misses {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set misses {}
+  foreach line $lines {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line - pin limit value slack]} {
+      lappend misses [list $pin $limit $value $slack]
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "hold: unparsed line in $file: $line"
+    }
+  }
+  return $misses
+}
+set drv_buffers 0
+set buffered_nets {}
+foreach miss [drv_misses $reports/hold_drv_before.txt] {
+  set pin_name [lindex $miss 0]
+  set sta_pin [sta::find_pin $pin_name]
+  if {$sta_pin eq "NULL"} {
+    error "hold: timer has no pin $pin_name"
+  }
+  if {[$sta_pin is_top_level_port] || [sta::is_clock $sta_pin]} {
+    puts "hold: $pin_name is a port or on a clock network, left as it is"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $buffered_nets [$net getName]]} {
+    continue
+  }
+  dict set buffered_nets [$net getName] 1
+  if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] - x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $sta_pin] -location [list [microns $x] [microns $y]] \
+      -buffer_name hold_drv_$drv_buffers -net_name hold_drv_${drv_buffers}_net
+    puts "hold: buffer in front of $pin_name ([lrange $miss 1 end])"
+  } else {
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver $net_iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts "hold: [$net getName] has no cell driver, left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] - x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$sta_pin net] -location [list [microns $x] [microns $y]] \
+      -buffer_name hold_drv_$drv_buffers -net_name hold_drv_${drv_buffers}_net
+    puts "hold: buffer after [[$driver getInst] getName] for $pin_name ([lrange $miss 1 end])"
+  }
+  incr drv_buffers
+}
+puts "hold: $channel_buffers channel clock buffers, $drv_buffers buffers for design-rule misses"
+if {$channel_buffers + $drv_buffers > 0} {
+  estimate_parasitics -placement
+  read_extraction $build/hold_parasitics/parasitics
+}
+drv_misses $reports/hold_drv_after.txt
 
 # Endpoints short of hold, with their setup slack
 # The test controls at 0 give func and mbist, at 1 scan shift. A hold check does not depend on
