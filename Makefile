@@ -184,14 +184,12 @@ POWER_IDLE ?=
 POWER_FULL_WINDOW ?=
 POWER_TWO_WINDOW ?=
 POWER_IDLE_WINDOW ?=
-DENSITY_GDS ?= $(BUILD_DIR)/final.gds
-DENSITY_THREADS ?= 3
 SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_LIBERTY)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(SRAM_LIBERTY)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: check-reset check-reset-netlist check-gating check-scan check-util check-power check-density power-domains own-checks
+.PHONY: check-reset check-reset-netlist check-gating check-scan check-util check-power power-domains own-checks
 
 check-reset:
 	RESET_PATCH='$(RESET_PATCH)' bash scripts/check_reset.sh
@@ -216,17 +214,12 @@ check-power:
 	  POWER_IDLE='$(POWER_IDLE)' POWER_FULL_WINDOW='$(POWER_FULL_WINDOW)' POWER_TWO_WINDOW='$(POWER_TWO_WINDOW)' \
 	  POWER_IDLE_WINDOW='$(POWER_IDLE_WINDOW)' bash scripts/check_power.sh
 
-# The kit's density rules, which the sign-off command's DRC leaves out. The deck's threads stay
-# at three, because it runs beside sign-off on a shared machine.
-check-density:
-	DENSITY_GDS=$(DENSITY_GDS) DENSITY_THREADS=$(DENSITY_THREADS) bash scripts/check_density.sh
-
 # Power of each root gate's domain, from the activity that check-power leaves
 power-domains:
 	POWER_DB=$(CHECK_DB) POWER_SPEF='$(CHECK_SPEF)' $(OPENROAD) scripts/power_domains.tcl
 
 own-checks:
-	@failed=; for check in reset reset-netlist gating scan util power density; do \
+	@failed=; for check in reset reset-netlist gating scan util power; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \

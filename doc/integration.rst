@@ -563,8 +563,10 @@ The final database of route_5 has 278 antenna diodes, and the flow's ``check_ant
 no violation on it (``reports/final_summary.txt``). The sign-off command's antenna check
 passed on it too (signoff_5).
 
-The kit's density deck (``make check-density``, three threads, 19 minutes) passes on the
-filled GDS of route_5 with no marker. The global densities over the layout are these:
+The kit's density deck passed on the filled GDS of route_5 with no marker, run then by the
+project's own density check. Since sign-off 1.6 the sign-off command's ``drc`` runs the same
+rules. On route_7, whose filler cells left Activ short (signoff_6), the fill script now adds
+Activ fill outside the cells. The global densities of route_5 are these:
 
 .. list-table::
    :header-rows: 1

@@ -355,6 +355,31 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 105,042
      - 1.996
 
+   * - `signoff_6`_
+     - 81db7d1
+     - full sign-off run (SIGNOFF FAIL: electrical, clocks, drc density) on route_7's final database
+     - 4
+     - +0.0727 (sign-off's extraction)
+     - 0
+     - met
+     - +0.0372 slow, +0.0464 typical, +0.0392 fast
+     - 0
+     - 2 (AFil.g, AFil.g2)
+     - 105,042
+     - 1.996
+   * - `route_8`_ (route_7 to ECO round 2, hold stage and fill of 83694da)
+     - 81db7d1
+     - filled GDS
+     - 4
+     - +0.073 (sign-off's extraction after ECO round 2)
+     - 0
+     - +6.595
+     - +0.037 slow, +0.046 typical, +0.030 fast (after the hold stage)
+     - 0
+     - 0
+     - 105,063
+     - 1.996
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -381,6 +406,8 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _signoff_5: signoff_5.rst
 .. _route_6: route_6.rst
 .. _route_7: route_7.rst
+.. _signoff_6: signoff_6.rst
+.. _route_8: route_8.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the

@@ -10,25 +10,21 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of route_5 (RTL 562c8f4), the database that signoff_5 signed off](runs/route.png)
+![Routed layout of route_8 (RTL 81db7d1), the database of the sign-off run signoff_7](runs/route.png)
 
-**Status.** Figures come from the runs named: signoff_5 at commit 01e094c, route_6 and the CI run at commit b3396d9. The last full sign-off run,
-[signoff_5](runs/signoff_5.rst) (`make signoff SIGNOFF_FLAGS=--record` at commit 01e094c, on
-the final database of [route_5](runs/route_5.rst), RTL 562c8f4), ended **SIGNOFF PASS** with
-31 checks passed (frozen, levels and record not applicable), `OWN CHECKS PASSED` and the view
-check passed; setup +0.0196 ns and hold +0.0333 ns at sign-off's extraction.
-
-The RTL that this checkout ships is not that one. Directed bench runs added after signoff_5
-reach three misses of 562c8f4 under west traffic that keeps the port rule (records out of
-order after an estimator backlog, refresh anchors late or lost in dense traffic, a lag walker
-that loses its count after a lap; [bench_hazards](runs/bench_hazards.rst)). Commits 54a8011
-and 81db7d1 fix them ([rtl_fix_1](runs/rtl_fix_1.rst)), and every bench run and the coverage
-and mutants checks pass on 81db7d1 (the CI run of this checkout). The fix costs 15% more logic
-cells (75,276 against 65,310) and starts at 55.9% utilization in the freeze's outline. Its
-first flow run, [route_6](runs/route_6.rst), stopped in global route: the first route had no
-overflow, but timing read from it was -6.1 ns setup and -1.8 ns hold at the slow corner (after
-the tree: -0.072 ns and +0.025 ns), and the route after repair failed with GRT-0232
-(congestion too high). So the shipped RTL has no layout and no sign-off run yet.
+**Status.** Figures come from the runs named: signoff_6 at commit 05a6309 on the final
+database of [route_7](runs/route_7.rst), and [route_8](runs/route_8.rst) at commit 83694da. The RTL that this checkout ships, 81db7d1, now has a layout.
+Its first flow run, route_6, had stopped in global route because the placer split the
+estimator's CORDIC across the two record banks. A placement blockage south of bank 0 fixed
+that, and [route_7](runs/route_7.rst) reached the filled GDS in 7,644 s of stage time. Its
+full sign-off run, [signoff_6](runs/signoff_6.rst) (`make signoff SIGNOFF_FLAGS=--record`),
+ended **SIGNOFF FAIL** with 28 checks passed and three failed: `electrical` (two pins up to
+25 ps over their slew limits), `clocks` (port skew 0.527 ns against 0.5 ns on nine
+`east_rec_data` registers) and `drc` (the kit's Activ density rules, 34.50% against 35%,
+which sign-off 1.6 now runs). Setup met with +72.7 ps and hold with +37.2 ps there. route_8
+answers the three misses in the hold stage and the fill script, and its sign-off run,
+signoff_7, had not ended at this commit. The last SIGNOFF PASS remains
+[signoff_5](runs/signoff_5.rst), on RTL 562c8f4.
 
 ## RTL freeze
 
@@ -83,74 +79,69 @@ earlier runs had VSS at the VDD x and square pins on the straps, [taps_1](runs/t
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from [signoff_5](runs/signoff_5.rst) (`make
-signoff SIGNOFF_FLAGS=--record` at commit 01e094c, final database of route_5, RTL 562c8f4)
-and the own checks inside it. Rows marked CI come from the CI run of commit b3396d9 (RTL
-81db7d1, `signoff run --only lock,design,bench,coverage,mutants`); rows marked route_6 from
-that flow run on 81db7d1.
+Unless a row says otherwise, the figures come from [signoff_6](runs/signoff_6.rst) (`make
+signoff SIGNOFF_FLAGS=--record` at commit 05a6309, final database of route_7, RTL 81db7d1)
+and the own checks inside it.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0196 ns (func, mbist); +0.156 ns shift; route_6 on 81db7d1: -6.1 ns at global route before repair | `slack` |
-| hold at every corner | 50 ps uncertainty | +0.0408 slow, +0.0668 typical, +0.0333 fast; route_6: -1.8 ns slow at global route | `slack` |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0727 ns (func, mbist); +0.224 ns shift | `slack` |
+| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0392 fast | `slack` |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | `slack` |
-| electrical rules, clock tree | Liberty's and the SDC's limits; sharp edges | met | `electrical`, `clocks` |
-| modes | func, shift, mbist closed | all three pass at three corners | `slack` |
+| electrical rules | Liberty's and the SDC's limits | **missed**: ring 0 `A_DIN[1]` slew 0.620 ns (limit 0.595), `u_ring3.a_din[17]_reg/D` 2.508 ns (limit 2.507); route_8 buffers both | `electrical` |
+| clock tree | sharp edges, port registers within 0.5 ns of the mean | **missed**: port skew 0.527 ns on `east_rec_data[32]_reg`, nine registers over; route_8 feeds their leaves from inside the banks' channel | `clocks` |
+| modes | func, shift, mbist closed | setup and hold met in all three at three corners | `slack` |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 65,000 logic cells, ceiling 130,000 | 65,310 (562c8f4); 75,276 (81db7d1, route_6 synthesis) | `size`, synthesis |
-| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 53.04% at the floorplan of 562c8f4, 59.26% routed (route_5); 55.87% at the floorplan of 81db7d1 (route_6) | floorplan report |
-| static IR drop | 1.6% per rail at full load | 0.41% VDD, 0.42% VSS; hand-off reports VSS 0.855% at full load, 53% of the 2% budget at 1.25 times | `ir`, `make views` |
-| idle power | at most 15% of full load | 5.4% of 59.721 mW | own check |
-| two carriers | at most 40% of full load | 37.0% | own check |
-| clock gating | at least 90% of flops | 98.3% | own check |
+| size | about 65,000 logic cells, ceiling 130,000 | 74,760 logic cells (route_7 synthesis) | `size`, synthesis |
+| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed (route_7) | floorplan report |
+| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS; hand-off reports 0.851% VDD and 0.868% VSS at 1.25 times full load | `ir`, `make views` |
+| idle power | at most 15% of full load | 5.1% of full load (`power`: 63.08 mW) | own check |
+| two carriers | at most 40% of full load | 36.3% | own check |
+| clock gating | at least 90% of flops | 98.4% | own check |
 | memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
-| gate-level simulation | every bench run on both netlists | 24 of 24 (562c8f4); not run on 81db7d1 | `gatesim` |
-| equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 (562c8f4) | `equiv`, `rtl` |
-| DRC and LVS | clean | drc 3 of 3 and lvs 11 of 11 on the filled GDS; density by the own check (Activ 35.07%) | `drc`, `lvs`, own check |
-| bench coverage | 90% of lines and branches | CI: 97.96% of lines, 96.91% of branches (81db7d1) | `coverage` |
-| mutants | 85% of all, 70% of control | CI: 28 of 30 (93.3%) of all, 19 of 20 (95%) of control (81db7d1); survivors 0, 17 and 103 | `mutants` |
+| gate-level simulation | every bench run on both netlists | 24 of 24 | `gatesim` |
+| equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
+| DRC and LVS | clean | lvs 11 of 11; drc **missed** on density only (AFil.g Activ 34.50%, AFil.g2 22.09% in one window); route_8 adds Activ fill | `drc`, `lvs` |
+| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches | `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%) of all, 19 of 20 (95%) of control; survivors 0, 17 and 103 | `mutants` |
 
 ## Closed and open
 
-Closed (on RTL 562c8f4, by signoff_5): the specification and its review table, the bit-exact
-reference model with its vectors, the RTL at full size, the self-checking testbench with the
-memory-enable monitor and stuck-cell BIST runs, the constraints of the three modes, the flow
-from synthesis through placement, clock tree, global and detailed route, two ECO rounds from
-the sign-off command's own extraction, the hold stage, GDS with metal fill, the hand-off
-views with their check, the power and IR reports for the three loads, the integration notes
-and CI. Every check of the sign-off command passed on that database, with `drc` 3 of 3 and
-`lvs` 11 of 11 on the filled GDS.
+Closed: the specification and its review table, the bit-exact reference model with its
+vectors, the RTL at full size, the self-checking testbench with the memory-enable monitor and
+stuck-cell BIST runs, the constraints of the three modes, the flow from synthesis through
+placement, clock tree, global and detailed route, two ECO rounds from the sign-off command's
+own extraction, the hold stage, GDS with metal fill, the hand-off views with their check, the
+power and IR reports for the three loads, the integration notes and CI. On RTL 562c8f4 every
+check of the sign-off command passed (signoff_5). On the shipped RTL 81db7d1, signoff_6 passed
+every check but `electrical`, `clocks` and `drc` (density), among them gatesim, equivalence,
+rtl, timing in all modes and corners, power, IR, antenna, routing and lvs, and the own checks
+but density. Setup met with 72.7 ps, over the ECO's 50 ps aim.
 
 Open:
 
-- The shipped RTL (81db7d1) has no layout: route_6 stopped in global route (above). The
-  causes of the -6.1 ns read at global route and of the -1.8 ns hold on a scan input
-  (`u_est.late_re[7]_reg/SCD`) have not been found yet; a probe on the tree's database was
-  started and did not finish. Until a flow run reaches GDS and `make signoff` passes on it,
-  gatesim, equivalence, rtl, timing, power and the layout checks have not judged 81db7d1.
+- signoff_6's three misses (`signoff/pending`). route_8 answers each, and its sign-off run
+  signoff_7 had not ended at this commit.
 - The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
   from which the outline was sized at the freeze. The CI floorplan check holds the outline to
   the freeze's numbers and reports the starting utilization without holding it.
-- Setup margin on signoff_5 is 20 ps, short of the 50 ps that the ECO aims for (route_5: the
-  ECO's own estimate +0.108 ns, +0.017 ns at sign-off's extraction after round 2).
-- Release 1.0 is not tagged. `make signoff` from a clean checkout took about 4.5 hours of
-  flow (route_5, 16,382 s to the filled GDS) and 2.7 hours of sign-off (signoff_5, 9,725 s,
-  `drc` 9,606 s of it), more than one working session.
+- Release 1.0 is not tagged. route_7's flow took 7,644 s of stage time from synthesis to the
+  filled GDS and signoff_6 4,634 s on this machine, so a clean `make signoff` now fits one
+  working session, but it has not been run from a clean checkout.
 - Walker branches that no bench run reaches: the backward read that starts in an extension
   entry, and a mark that the walker has not yet passed when it reads back. The refresh
   anchor's 5-cycle gap threshold has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
-- Mutant survivors on 81db7d1 (CI run of b3396d9): 0 and 17 (all), which
+- Mutant survivors on 81db7d1: 0 and 17 (all), which
   [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
   rule, and 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`). 103 is survivor
   102 of the earlier draw, equivalent at every port from the first reset under any inputs
   (argued there, with a proof of the reader alone outside the repository). The sign-off
   command's own proof does not close it, so it stays a survivor.
-- The committed views in `views/` come from route_5 (RTL 562c8f4). The timing models of the
-  views do not hold the 8 ns bound of the asynchronous inputs (integration notes).
-- The sign-off command's `drc` leaves the kit's density rules out; the own density check
-  stands in (`signoff/pending`, a `tool:` row).
+- The committed views in `views/` come from route_8. The timing models of the views do not
+  hold the 8 ns bound of the asynchronous inputs, and the integration notes still give
+  route_5's figures.
 
 ## Building and testing
 
@@ -173,10 +164,10 @@ floorplan check rejecting a database with a flipped ring. A clean run takes abou
 | `make eco` | two rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
 | `make hold` | the extraction of ECO round 2's result and the hold stage, which puts delay cells in front of every pin still short of hold |
 | `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
-| `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios, density) on the final database and GDS |
+| `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
 | `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off (`views-models`), the power and IR reports for full, two-carrier and idle load from the own power check's activity (`views-power`), and the view check (`check-views`); `make views-commit VIEWS_RUN=<run>` copies the small views into `views/` |
-| `make signoff` | everything from a clean checkout to GDS, the views and their check, then the whole sign-off run with the own checks and the power and IR reports beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On this machine the flow took about 4.3 hours with two ECO rounds (eco_3, eco_4), before the hold stage (46 minutes on eco_5, hold_1), and the sign-off run 2.7 to 3.2 hours, its `drc` check most of that |
+| `make signoff` | everything from a clean checkout to GDS, the views and their check, then the whole sign-off run with the own checks and the power and IR reports beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On the current machine the flow took 7,644 s of stage time (route_7) and the sign-off run 4,634 s, its `drc` check most of that (signoff_6) |
 | `make ci` | the landing checks above |
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
