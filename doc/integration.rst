@@ -7,14 +7,17 @@ its south edge. These notes give what the chip team needs to place, supply, cloc
 constrain it. The interface chapter gives the function at the ports, and these notes do not
 repeat it.
 
-Every figure below comes from the views of the final database of run route_5, which the flow
-of commit 2bab539 made from the RTL freeze 562c8f4 with the supply taps of taps_1, unless a
-sentence names another run. Figures marked signoff_5 come from the sign-off command's run on
-that database inside ``make signoff``, which ended SIGNOFF PASS with 31 checks passed. That
-database carries RTL 562c8f4; the RTL fixes 54a8011 and 81db7d1 came after it and have not
-been through the flow yet (see `Open items`_). When a new final database replaces it,
-``make views`` writes every report named here again under ``build/sukkur_bde/views/``, and
-the tables are renewed from those reports.
+Every figure below comes from the views and reports of the final database of run route_8,
+unless a sentence names another run. That database carries the shipped RTL 81db7d1 with the
+supply taps of taps_1. The flow of commit 99361b7 made it as route_7, and route_8 ran again
+from the hold stage with the hold stage and fill script of commit 83694da, so every stage up
+to ECO round 2 is route_7's. Figures marked signoff_6 come from the sign-off command's run on
+route_7's final database inside ``make signoff``, which ended SIGNOFF FAIL on three checks
+that route_8 answers (see `Open items`_). The sign-off run on route_8, signoff_7, had not
+ended at this commit, and figures marked signoff_7 come from the checks that its log had
+reported by then. When a new final database replaces route_8, ``make views`` writes
+every report named here again under ``build/sukkur_bde/views/``, and the tables are renewed
+from those reports.
 
 
 Hand-off views
@@ -22,9 +25,9 @@ Hand-off views
 
 ``make views`` reads ``build/sukkur_bde/final.odb`` and the filled ``final.gds`` and writes
 the views into ``build/sukkur_bde/views/``. It then writes the power and IR reports and runs
-the view check (`View check`_). On route_5, inside ``make signoff`` on a busy machine, the
-three corners' sessions ran side by side in 129 to 141 s (``make views-models``), the view
-check took about 4 minutes and the power and IR reports 607 s.
+the view check (`View check`_). On route_8 the three corners' sessions ran side by side in
+81 to 89 s (``make views-models``), the view check took about 3 minutes and the power and IR
+reports 309 s.
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +60,11 @@ names the run and the database. Once the views of the database that sign-off jud
 committed there, ``[[rebuilt]]`` entries in ``signoff/sukkur_bde.toml`` make the sign-off
 command's rebuilt check hold that copy equal to fresh views, so the copy must be renewed and
 committed after every flow run that changes the final database. ``views/`` now holds the
-views of route_5, and its note names that run and the database (sha256 51b8ae85b16b4755).
-The rebuilt check of signoff_5 passed 8 of 8 items on them. ``make signoff`` builds the
-views and runs the view check before the sign-off command, and writes the power and IR
-reports after the own checks, because they read the activity that ``make check-power``
-leaves.
+views of route_8, and its note names that run and the database (sha256 d09e555111ad4744).
+The rebuilt check of signoff_7 passed 8 of 8 items on them, as that of signoff_6 did on the
+views of route_7. ``make signoff`` builds the views and runs the view check before the
+sign-off command, and writes the power and IR reports after the own checks, because they
+read the activity that ``make check-power`` leaves.
 
 
 Outline
@@ -69,9 +72,19 @@ Outline
 
 The die is 3,311.28 x 1,655.64 um, twice as wide as it is tall, with its origin at the
 lower-left corner. The core is 3,290.88 x 1,640.52 um and starts at (10.08, 7.56) um. The
-outline was fixed at RTL freeze from 53% starting utilization (53.04% at the floorplan
-stage of route_5), and the view check holds the abstract to it. The block is placed in R0,
-so that the west pins face the channelizer.
+outline was fixed at RTL freeze from 53% starting utilization, and the view check holds the
+abstract to it. RTL 81db7d1 has more logic than the RTL that sized the outline and starts at
+55.88% at the floorplan stage of route_8 (``reports/floorplan.txt``). The final database of
+route_8 holds 105,063 cells at 62.75% utilization (``reports/final_summary.txt``). The block
+is placed in R0, so that the west pins face the channelizer.
+
+Inside the core, a hard placement blockage covers the strip south of record bank 0, from the
+core's west edge to 10 um east of the bank and from 15 um above the south core edge up to
+the bank. No vertical wire crosses a record bank below Metal5, so logic placed in that strip
+could reach the rest of the block only round the banks' east end (route_6 put CORDIC
+registers there and stopped in global route, as route_7's record shows). The 15 um band
+along the core edge keeps the south pins' port buffers beside their pins. The blockage is
+internal to the block and does not appear in the abstract.
 
 
 Pins
@@ -117,7 +130,7 @@ and the south edge counts eastward.
      - 444.00
 
 Each bus is kept together in bit order, bit 0 lowest. The pin placer chose the order of the
-groups along each edge, which is this on route_5:
+groups along each edge, which is this on route_8, as on route_5:
 
 .. list-table::
    :header-rows: 1
@@ -155,16 +168,17 @@ the macros, TopMetal1 straps north to south (4 um wide, in VDD and VSS pairs on 
 pitch) and two TopMetal2 straps per rail along the north and south edges (15 um wide, 5 um
 apart). The filled layout also has fill on all seven metals across the die outside the SRAMs,
 up to 0.42 um from the die edge on Metal1 to Metal5 and up to 3 um on TopMetal1 and
-TopMetal2.
+TopMetal2. Since route_8 it also has Activ fill in squares of 3.4 um where no cell lies (the
+die margin and the macros' halos), 1.1 um clear of every cell outline.
 
-The abstract of route_5 obstructs every metal, Metal1 to TopMetal2, with one rectangle over
+The abstract of route_8 obstructs every metal, Metal1 to TopMetal2, with one rectangle over
 the whole outline, from (0, 0) to (3,311.28, 1,655.64) um. The tap pins reach the north and
 south edges, so the database has shapes up to the die edge and no strip of the outline is
 left open. The obstruction covers the pins too, and the chip must keep its wires out of the
 whole outline on every metal.
 
-The metal fill of route_5 (``logs/fill.log`` of the flow's fill stage) covers these shares of
-the die:
+The fill of route_8 (``logs/fill.log`` of the flow's fill stage) covers these shares of the
+die:
 
 .. list-table::
    :header-rows: 1
@@ -172,21 +186,24 @@ the die:
    * - Layer
      - Free before fill
      - Fill
+   * - Activ
+     - 6.4%
+     - 2.29%
    * - Metal1
-     - 27.9%
-     - 18.6%
+     - 25.6%
+     - 16.8%
    * - Metal2
-     - 43.2%
-     - 19.9%
+     - 40.4%
+     - 17.8%
    * - Metal3
-     - 38.8%
-     - 19.2%
+     - 36.5%
+     - 17.6%
    * - Metal4
-     - 60.6%
-     - 34.3%
+     - 59.3%
+     - 33.2%
    * - Metal5
-     - 64.2%
-     - 37.5%
+     - 62.5%
+     - 36.4%
    * - TopMetal1
      - 54.1%
      - 29.1%
@@ -211,9 +228,9 @@ pin. A strap that stops short leaves a gap, and one that overlaps the pin runs i
 block's obstruction. The view check holds each of the sign-off command's power sources to a
 pin of its rail that reaches the die edge.
 
-The currents below come from the static analysis at full load on route_5 (``power/taps.txt``),
+The currents below come from the static analysis at full load on route_8 (``power/taps.txt``),
 as the grid current that leaves each tap. The six taps of each rail carry the full load's
-61.96 mA.
+66.46 mA.
 
 .. list-table::
    :header-rows: 1
@@ -229,30 +246,30 @@ as the grid current that leaves each tap. The six taps of each rail carry the fu
      - outer
      - 551.88, 1,655.64, 2,759.40
      - 1,631.08
-     - 4.43, 16.42, 6.94
+     - 5.52, 16.43, 8.00
    * - VDD
      - south
      - inner
      - 551.88, 1,655.64, 2,759.40
      - 29.56
-     - 4.65, 17.89, 11.63
+     - 5.87, 17.99, 12.65
    * - VSS
      - north
      - inner
      - 511.88, 1,615.64, 2,719.40
      - 1,611.08
-     - 4.62, 17.47, 12.09
+     - 6.03, 17.63, 13.42
    * - VSS
      - south
      - outer
      - 511.88, 1,615.64, 2,719.40
      - 9.56
-     - 2.15, 14.04, 11.57
+     - 2.66, 14.46, 12.26
 
-The centre taps carry 23% to 29% of their rail each and the west taps 3.5% to 7.5%, since
-the estimator and six of the rings lie in the middle and east of the die, while the west end
+The centre taps carry 22% to 27% of their rail each and the west taps 4% to 9%, since the
+estimator and six of the rings lie in the middle and east of the die, while the west end
 holds the front end and the record banks. The split between the north and south taps is
-uneven too (on VSS the south-west tap carries 2.15 mA and the north-west tap 4.62 mA).
+uneven too (on VSS the south-west tap carries 2.66 mA and the north-west tap 6.03 mA).
 
 The edge straps run from x = 52.08 um (VDD) or 44.08 um (VSS) to 3,296.08 um or 3,288.08 um.
 
@@ -262,7 +279,7 @@ Static IR drop
 
 The static drop is analysed on the final database with the slow corner's parasitics, with
 each tap as a 15 um source at 1.08 V, and each load's activity from the testbench run that
-``make check-power`` records (``power/summary.txt``).
+``make check-power`` records on the final netlist (``power/summary.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -273,30 +290,30 @@ each tap as a 15 um source at 1.08 V, and each load's activity from the testbenc
      - Worst drop VDD
      - Worst drop VSS
    * - Full (``workload``)
-     - 60.81
-     - 6.10
-     - 0.594%
-     - 0.855%
+     - 65.55
+     - 6.23
+     - 0.680%
+     - 0.695%
    * - Two carriers
-     - 22.53
-     - 0.73
-     - 0.287%
-     - 0.358%
+     - 23.82
+     - 0.75
+     - 0.317%
+     - 0.301%
    * - Idle
-     - 3.30
+     - 3.35
      - 0.02
-     - 0.271%
-     - 0.219%
+     - 0.311%
+     - 0.186%
 
-At full load the worst drop lies in the middle of the die, (1,448, 670) um on VDD and
-(1,633, 855) um on VSS, far from the taps on both edges. Static drop scales with the
-current, so at 1.25 times full load the block drops 0.743% on VDD and 1.069% on VSS, which
-is 37% and 53% of the specification's 2% per rail. The rest, about 1.26% of the supply on
-VDD and 0.93% on VSS, is left for the chip's grid up to the taps, since the drops of the two
-levels add. Note that VSS takes the larger share, so the chip's VSS grid has the tighter
-budget. The sign-off command's ``ir`` check, which models the taps its own way and
-reads its own activity (58.6 mW), passed on signoff_5 with 0.41% on VDD and 0.42% on VSS at
-full load.
+At full load the worst drop lies in the middle of the die, (1,470, 790) um on VDD and
+(1,383, 764) um on VSS, far from the taps on both edges. Static drop scales with the
+current, so at 1.25 times full load the block drops 0.851% on VDD and 0.868% on VSS, which
+is 42.5% and 43.4% of the specification's 2% per rail. The rest, about 1.15% of the supply
+on VDD and 1.13% on VSS, is left for the chip's grid up to the taps, since the drops of the
+two levels add. Note that route_5 left 1.26% on VDD and 0.93% on VSS, so a chip budget taken
+from route_5 must give 0.11 points more to the block's VDD. The sign-off command's ``ir``
+check, which models the taps its own way and reads its own activity (63.08 mW), passed on
+signoff_6 with 0.403% on VDD and 0.398% on VSS at full load.
 
 
 Clocks
@@ -306,7 +323,7 @@ Clocks
 and both enter on the south edge. The block's port budgets count from the mean arrival of
 each clock at its registers, so the chip's clock tree should reach our ``clk`` and ``hclk``
 pins earlier than its own flops by that mean arrival. The table gives the arrival at the
-register clock pins and at the SRAM clock pins without derates (``reports/clocks_*.txt``).
+flip-flop clock pins and at the SRAM clock pins without derates (``reports/clocks_*.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -315,48 +332,53 @@ register clock pins and at the SRAM clock pins without derates (``reports/clocks
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-   * - ``clk``, 13,976 register clock pins, mean
-     - 4.384
-     - 2.731
-     - 1.806
-   * - ``clk`` registers, earliest to latest (spread)
-     - 3.111 to 6.050 (2.939)
-     - 1.920 to 3.681 (1.761)
-     - 1.253 to 2.322 (1.069)
+   * - ``clk``, 15,022 flip-flops, mean
+     - 4.689
+     - 2.921
+     - 1.932
+   * - ``clk`` flip-flops, earliest to latest (spread)
+     - 4.181 to 5.859 (1.678)
+     - 2.639 to 3.554 (0.915)
+     - 1.733 to 2.241 (0.507)
    * - ``clk``, 18 SRAM clock pins, mean
-     - 3.226
-     - 1.975
-     - 1.282
-   * - Macro clock lead (register mean less macro mean)
-     - 1.158
-     - 0.756
-     - 0.524
-   * - ``hclk``, 109 registers, mean
-     - 0.972
-     - 0.633
-     - 0.440
-   * - ``hclk`` registers, earliest to latest (spread)
-     - 0.915 to 0.999 (0.084)
-     - 0.597 to 0.653 (0.056)
-     - 0.415 to 0.454 (0.039)
+     - 3.617
+     - 2.222
+     - 1.449
+   * - ``clk`` SRAM clock pins, earliest to latest (spread)
+     - 3.472 to 3.744 (0.273)
+     - 2.144 to 2.288 (0.144)
+     - 1.410 to 1.481 (0.070)
+   * - Macro clock lead (flip-flop mean less macro mean)
+     - 1.072
+     - 0.699
+     - 0.483
+   * - ``hclk``, 109 flip-flops, mean
+     - 1.009
+     - 0.655
+     - 0.454
+   * - ``hclk`` flip-flops, earliest to latest (spread)
+     - 0.992 to 1.031 (0.040)
+     - 0.643 to 0.672 (0.029)
+     - 0.444 to 0.468 (0.024)
 
-Note that the report takes every sequential clock pin on ``clk`` as a register, so its
-13,976 pins are the 13,958 flip-flops and the 18 SRAM clock pins. Its earliest ``clk``
-arrival at each corner is therefore an SRAM clock pin, and the spread of 2.9 ns at the slow
-corner includes the macro clock lead. The earliest flip-flop is not in the report. The
-sign-off run signoff_5, with its own extraction and 5% derates, puts the 13,958 ``clk``
-flip-flops between 3.988 and 6.154 ns at the slow corner with a mean of 4.490 ns, and the
-109 ``hclk`` flip-flops between 1.023 and 1.111 ns (mean 1.081 ns). Its clock check passed
-24 of 24 items.
+The report lists the flip-flops and the SRAM clock pins apart, and the 15,022 ``clk`` and
+109 ``hclk`` flip-flops are all of the block's 15,131. At the slow corner the earliest SRAM
+clock pin is 0.709 ns ahead of the earliest flip-flop. The sign-off run signoff_6, on route_7
+with its own extraction and 5% derates, puts the mean arrival at the slow corner at 4.814 ns
+on ``clk`` and 1.138 ns on ``hclk``, with a ``clk`` skew of 1.677 ns. Its clock check failed
+on the port skew of nine ``east_rec_data`` registers (0.527 ns against 0.5 ns), which
+route_8's hold stage answers (see `Open items`_).
 
 Each timing model carries its clock insertion as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, the earliest and latest register arrival
-above. Every other arc of the model counts from the clock edge at our pin and already
-includes the insertion, so the models must be timed with propagated clocks. With ideal
-clocks OpenSTA takes a tree arc off every constraint and clock-to-output arc of the block,
-for example ``min_clock_tree_path`` (3.11 ns) off the west inputs' setup at the slow corner.
-A figure at our pins is then optimistic by the distance between the register's own arrival
-and that arc, up to the spread of 2.9 ns at the slow corner.
+``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, the earliest and latest arrival at any
+clock pin of that clock, the SRAM clock pins included. For the rising edge of ``clk`` at the
+slow corner these are 3.47 ns, at an SRAM clock pin, and 5.86 ns. Every other arc of the
+model counts from the clock edge at our pin and already includes the insertion, so the
+models must be timed with propagated clocks. With ideal clocks OpenSTA takes a tree arc off
+every constraint and clock-to-output arc of the block, for example ``min_clock_tree_path``
+(3.47 ns) off the west inputs' setup at the slow corner. A figure at our pins is then
+optimistic by the distance between the register's own arrival and that arc, up to 2.39 ns
+at the slow corner.
 
 
 Port timing
@@ -379,47 +401,55 @@ at our pin, since the capturing registers see that edge later.
      - Typical (ns)
      - Fast (ns)
    * - ``west_*`` setup
-     - -3.372 to -0.783
-     - -2.116 to -0.579
-     - -1.436 to -0.486
+     - -3.789 to -1.628
+     - -2.379 to -1.093
+     - -1.602 to -0.795
    * - ``west_*`` hold, largest
-     - 3.480
-     - 2.179
-     - 1.473
+     - 3.897
+     - 2.441
+     - 1.639
    * - ``ahb_*`` inputs setup
-     - -0.270 to 0.640
-     - -0.223 to 0.336
-     - -0.187 to 0.157
+     - -0.415 to 0.598
+     - -0.311 to 0.312
+     - -0.238 to 0.143
    * - ``ahb_*`` inputs hold, largest
-     - 0.379
-     - 0.286
-     - 0.224
+     - 0.524
+     - 0.365
+     - 0.275
    * - ``east_*`` clock to output, at 10 fF
-     - 5.834 to 7.193
-     - 3.567 to 4.368
-     - 2.290 to 2.852
+     - 5.995 to 7.937
+     - 3.725 to 4.779
+     - 2.427 to 2.999
    * - ``ahb_*`` outputs clock to output, at 20 fF
-     - 1.790 to 2.717
-     - 1.147 to 1.663
-     - 0.777 to 1.062
+     - 1.869 to 2.729
+     - 1.196 to 1.661
+     - 0.817 to 1.053
    * - ``mbist_done``, ``mbist_fail`` clock to output, at 10 fF
-     - 5.546 to 5.716
-     - 3.366 to 3.471
-     - 2.164 to 2.218
+     - 5.468 to 5.931
+     - 3.335 to 3.622
+     - 2.172 to 2.334
    * - ``scan_in[6:0]`` setup, and hold
-     - -3.262 to -2.915, 3.374
-     - -2.076 to -1.782, 2.137
-     - -1.419 to -1.108, 1.458
+     - -3.736 to -3.000, 3.848
+     - -2.364 to -1.924, 2.430
+     - -1.600 to -1.235, 1.639
    * - ``scan_out[6:0]`` clock to output, at 10 fF
-     - 5.132 to 7.047
-     - 3.212 to 4.249
-     - 2.148 to 2.667
+     - 5.352 to 6.752
+     - 3.338 to 4.160
+     - 2.220 to 2.692
+   * - ``scan_in[7]`` setup, and hold (``hclk``)
+     - -0.118 to -0.098, 0.209
+     - -0.094 to -0.070, 0.138
+     - -0.081 to -0.076, 0.115
+   * - ``scan_out[7]`` clock to output (``hclk``), at 10 fF
+     - 2.141 to 2.190
+     - 1.338 to 1.371
+     - 0.893 to 0.907
 
-As an example, take the west port at the slow corner with our ``clk`` pin reached 4.384 ns
+As an example, take the west port at the slow corner with our ``clk`` pin reached 4.689 ns
 before the channelizer's flops. The channelizer's data must then arrive at our pins within
-8.695 - 4.384 + 0.783 - 0.26 = 4.83 ns after the edge at its own flops, against the
-budget of 3.5 ns that our SDC assumes, and must hold for 3.480 - 4.384 + 0.05 = -0.85 ns,
-which any path meets. In the same way the east outputs leave between 1.45 and 2.81 ns after
+8.695 - 4.689 + 1.628 - 0.26 = 5.37 ns after the edge at its own flops, against the
+budget of 3.5 ns that our SDC assumes, and must hold for 3.897 - 4.689 + 0.05 = -0.74 ns,
+which any path meets. In the same way the east outputs leave between 1.31 and 3.25 ns after
 the edge at the demodulators' flops.
 
 Every output leaves a port register through its port buffer alone, so the earliest and the
@@ -431,7 +461,7 @@ real driver such as the SDC's ``sg13g2_buf_2`` on the west inputs would change.
 ``rst_n``, ``hresetn`` and ``mbist_start`` belong to no clock. The block's SDC bounds each
 to 8 ns from the pin to its synchronizer, with 2 ns outside, and drops its hold check. The
 model cannot hold that bound, so it carries the clocked setup at the synchronizer instead
-(-3.725 ns for ``rst_n``, -0.413 ns for ``hresetn`` and -3.790 to -3.773 ns for
+(-3.604 ns for ``rst_n``, -0.394 ns for ``hresetn`` and -4.251 to -4.232 ns for
 ``mbist_start`` at the slow corner) and no hold. The chip must bound these three inputs
 itself. ``test_mode`` and ``scan_en`` have no arcs, because every mode holds them constant.
 
@@ -498,7 +528,8 @@ Scan chains
 -----------
 
 Synthesis maps every flop to a scan flop, and the flow stitches eight chains by location
-after global placement (``reports/scan_chains.txt``, from the placement of route_5).
+after global placement (``reports/scan_chains.txt``, from the placement of route_8, which
+it shares with route_7).
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +540,7 @@ after global placement (``reports/scan_chains.txt``, from the placement of route
      - Ports
    * - 0 to 6
      - ``clk``
-     - 1,994 each
+     - 2,146 each
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
    * - 7
      - ``hclk``
@@ -521,8 +552,8 @@ A shift goes as follows:
 1. Hold ``rst_n`` and ``hresetn`` high, stop both clocks and raise ``test_mode``. The clock
    gates then pass their clock and the reset synchronizers pass their pins.
 2. Raise ``scan_en``.
-3. Run ``clk`` and ``hclk`` at 20 MHz. The seven ``clk`` chains take 1,994 cycles to load
-   or unload (99.7 us) and chain 7 takes 109 ``hclk`` cycles, and the chains shift
+3. Run ``clk`` and ``hclk`` at 20 MHz. The seven ``clk`` chains take 2,146 cycles to load
+   or unload (107.3 us) and chain 7 takes 109 ``hclk`` cycles, and the chains shift
    together.
 4. Stop the clocks before ``scan_en`` or ``test_mode`` changes, since neither is timed.
 
@@ -559,14 +590,20 @@ covers the protocol, including a start under traffic that is refused.
 Antennas and density
 --------------------
 
-The final database of route_5 has 278 antenna diodes, and the flow's ``check_antennas`` found
+The final database of route_8 has 239 antenna diodes, and the flow's ``check_antennas`` found
 no violation on it (``reports/final_summary.txt``). The sign-off command's antenna check
-passed on it too (signoff_5).
+passed on route_7 (signoff_6).
 
-The kit's density deck passed on the filled GDS of route_5 with no marker, run then by the
-project's own density check. Since sign-off 1.6 the sign-off command's ``drc`` runs the same
-rules. On route_7, whose filler cells left Activ short (signoff_6), the fill script now adds
-Activ fill outside the cells. The global densities of route_5 are these:
+Since sign-off 1.6 the sign-off command's ``drc`` runs the kit's density rules. On the filled
+GDS of route_7 signoff_6 found Activ short, at 34.50% over the die against at least 35%
+(AFil.g) and 22.09% in the 800 um window at the south-west corner against at least 25%
+(AFil.g2). Filler cells carry no Activ, and the blocked strip south of record bank 0 holds
+little but filler cells. The fill step of route_8 therefore adds Activ squares where no cell
+lies, 2.29% of the die in 10,867 squares (``logs/fill.log``). The sign-off command has not
+yet judged the densities of route_8, because the ``drc`` check of signoff_7 had not ended at
+this commit. The own checks of route_8 (``logs/own_checks.log``) still included the project's
+own density check, which this commit no longer has. It ran the kit's density deck on the
+filled GDS of route_8 and found no marker, with these global densities:
 
 .. list-table::
    :header-rows: 1
@@ -575,26 +612,27 @@ Activ fill outside the cells. The global densities of route_5 are these:
      - Density
      - Rule
    * - Activ
-     - 35.07%
+     - 36.79%
      - 35% to 55%
    * - GatPoly
-     - 23.38%
+     - 21.32%
      - at least 15%
    * - Metal1, Metal2, Metal3
-     - 46.17%, 37.06%, 39.87%
+     - 45.38%, 35.63%, 38.90%
      - 35% to 60%
    * - Metal4, Metal5
-     - 49.39%, 45.13%
+     - 48.56%, 44.39%
      - 35% to 60%
    * - TopMetal1, TopMetal2
      - 40.03%, 41.25%
      - 25% to 70%
 
-Note that Activ, which the fill step does not fill, is only 0.07 points above its minimum,
-so a database with less cell area can fail it. The sign-off command's LVS passed 11 of 11
-items on the filled GDS of route_5 (signoff_5, SRAMs as the kit's black boxes), and its
-``drc`` check, which runs the kit's DRC deck on the same GDS, passed 3 of 3 items in 9,606 s
-(density rules not checked by that command; the own density check above covers them).
+Activ on route_5 was 35.07%, only 0.07 points above its minimum, so the blocked strip of
+route_7 was enough to take it below. On route_8 Metal2 is the layer closest to its minimum,
+0.63 points above it. The sign-off command's LVS passed 11 of 11 items on the filled GDS
+of route_7 (signoff_6, SRAMs as the kit's black boxes), comparing 274,751 instances, 105,548
+nets and 243 ports. Its ``drc`` check ran the kit's DRC deck with the density rules (862
+rules) on the same GDS in 4,566 s, and only AFil.g and AFil.g2 failed.
 
 
 View check
@@ -616,7 +654,7 @@ would. It fails when a tool, a view or a figure is missing.
   agree with the flat figure within 5 ps.
 
 The tolerance covers what can differ between the two when the model is right: the model's
-linear interpolation between its load points and its rounding to 10 fs. On route_5 the view
+linear interpolation between its load points and its rounding to 10 fs. On route_8 the view
 check passed. The abstract met all 11 of its items, and the models agreed with the flat block
 as follows:
 
@@ -632,9 +670,9 @@ as follows:
      - 0.01 ps
      - 0.01 ps
    * - Outputs (138 ports)
-     - 0.38 ps (``east_carrier[2]``)
-     - 0.42 ps (``mbist_done``)
-     - 0.47 ps (``mbist_done``)
+     - 0.45 ps (``east_q[3]``)
+     - 0.46 ps (``mbist_done``)
+     - 0.40 ps (``mbist_done``)
 
 Five picoseconds is a tenth of the hold uncertainty, while a model of the wrong corner, or one
 written with the SDC's port loads (which write_timing_model adds to each load of its tables,
@@ -646,24 +684,26 @@ written with the SDC's port loads (which write_timing_model adds to each load of
 Open items
 ----------
 
-The database of these views is signed off (signoff_5, SIGNOFF PASS), but for RTL 562c8f4.
-These items that reach the chip are still open:
+The database of these views carries the shipped RTL 81db7d1 and is not signed off. The last
+SIGNOFF PASS, signoff_5, was on route_5 and RTL 562c8f4. These items that reach the chip are
+still open:
 
-* Directed bench runs added after signoff_5 found three misses of RTL 562c8f4 under west
-  traffic that keeps the port rule (records out of order after an estimator backlog,
-  refresh anchors late or lost in dense traffic, a lost lag walker). RTL 54a8011 and
-  81db7d1 fix them with 15% more logic cells; these views and their figures do not have
-  the fix until its flow and sign-off run replace route_5.
-* Activ density is 0.07 points above the kit's minimum.
-* The rtl check passed 7 of 7 items on signoff_5, but one of its 46,379 compare points
-  (``u_est.u_fft.u_peak.even_bin[0]``) rests on 20,000 random cycles and not on a proof.
+* signoff_6 on route_7 ended SIGNOFF FAIL with 28 checks passed and three failed:
+  ``electrical`` (ring 0's ``A_DIN[1]`` slew 0.620 ns against 0.595 ns, and
+  ``u_ring3.a_din[17]_reg/D`` 2.508 ns against 2.507 ns), ``clocks`` (port skew 0.527 ns
+  against 0.5 ns on nine ``east_rec_data`` registers) and ``drc`` (Activ density, see
+  `Antennas and density`_). route_8 answers the first two in its hold stage and the third
+  with Activ fill. Its sign-off run signoff_7 had not ended at this commit, and its verdict
+  is not known. Its log shows ``electrical`` and ``clocks`` passed, and its ``drc`` had not
+  yet reported.
+* The sign-off command has not yet judged the densities of route_8. The own density check
+  found no marker on its filled GDS, with Metal2 0.63 points above its minimum.
+* The rtl check passed 7 of 7 items on signoff_6, but 2 of its 49,571 compare points
+  (``u_est.u_uw.lanes[3].u_lane.groups_im[21]`` and ``u_est.u_fft.u_peak.even_bin[0]``) rest
+  on 20,000 random cycles and not on a proof.
 
 These come from the views themselves:
 
-* The clock reports of route_5's views count the 18 SRAM clock pins among the ``clk``
-  registers, so they give no earliest flip-flop arrival (`Clocks`_). The views script now
-  leaves the SRAM clock pins out (13,958 flip-flops of ``clk`` on route_5); the reports
-  change with the next ``make views``.
 * The timing models do not hold the 8 ns bound of ``rst_n``, ``hresetn`` and
   ``mbist_start``, do not depend on input slew, and are meant for propagated clocks.
 * The SDC files read the sign-off command's ``/opt/signoff/sdc.tcl``.
