@@ -13,9 +13,8 @@ supply taps of taps_1. The flow of commit 99361b7 made it as route_7, and route_
 from the hold stage with the hold stage and fill script of commit 83694da, so every stage up
 to ECO round 2 is route_7's. Figures marked signoff_6 come from the sign-off command's run on
 route_7's final database inside ``make signoff``, which ended SIGNOFF FAIL on three checks
-that route_8 answers (see `Open items`_). The sign-off run on route_8, signoff_7, had not
-ended at this commit, and figures marked signoff_7 come from the checks that its log had
-reported by then. When a new final database replaces route_8, ``make views`` writes
+that route_8 closes. The sign-off run on route_8, signoff_7, ended SIGNOFF PASS with 31
+checks passed, and figures marked signoff_7 come from it. When a new final database replaces route_8, ``make views`` writes
 every report named here again under ``build/sukkur_bde/views/``, and the tables are renewed
 from those reports.
 
@@ -599,9 +598,9 @@ GDS of route_7 signoff_6 found Activ short, at 34.50% over the die against at le
 (AFil.g) and 22.09% in the 800 um window at the south-west corner against at least 25%
 (AFil.g2). Filler cells carry no Activ, and the blocked strip south of record bank 0 holds
 little but filler cells. The fill step of route_8 therefore adds Activ squares where no cell
-lies, 2.29% of the die in 10,867 squares (``logs/fill.log``). The sign-off command has not
-yet judged the densities of route_8, because the ``drc`` check of signoff_7 had not ended at
-this commit. The own checks of route_8 (``logs/own_checks.log``) still included the project's
+lies, 2.29% of the die in 10,867 squares (``logs/fill.log``). The sign-off command's
+``drc`` check of signoff_7 ran the kit's density rules on the filled GDS of route_8 and found
+no marker. The own checks of route_8 (``logs/own_checks.log``) still included the project's
 own density check, which this commit no longer has. It ran the kit's density deck on the
 filled GDS of route_8 and found no marker, with these global densities:
 
@@ -684,20 +683,17 @@ written with the SDC's port loads (which write_timing_model adds to each load of
 Open items
 ----------
 
-The database of these views carries the shipped RTL 81db7d1 and is not signed off. The last
-SIGNOFF PASS, signoff_5, was on route_5 and RTL 562c8f4. These items that reach the chip are
-still open:
+The database of these views carries the shipped RTL 81db7d1 and is signed off by signoff_7
+(SIGNOFF PASS, 31 checks passed). These items reach the chip:
 
 * signoff_6 on route_7 ended SIGNOFF FAIL with 28 checks passed and three failed:
   ``electrical`` (ring 0's ``A_DIN[1]`` slew 0.620 ns against 0.595 ns, and
   ``u_ring3.a_din[17]_reg/D`` 2.508 ns against 2.507 ns), ``clocks`` (port skew 0.527 ns
   against 0.5 ns on nine ``east_rec_data`` registers) and ``drc`` (Activ density, see
-  `Antennas and density`_). route_8 answers the first two in its hold stage and the third
-  with Activ fill. Its sign-off run signoff_7 had not ended at this commit, and its verdict
-  is not known. Its log shows ``electrical`` and ``clocks`` passed, and its ``drc`` had not
-  yet reported.
-* The sign-off command has not yet judged the densities of route_8. The own density check
-  found no marker on its filled GDS, with Metal2 0.63 points above its minimum.
+  `Antennas and density`_). route_8 closes the first two in its hold stage and the third
+  with Activ fill, and signoff_7 passed all three.
+* Metal2 density on route_8 is 0.63 points above its minimum (own density check of that
+  run), so a change that removes Metal2 fill can break M2.j.
 * The rtl check passed 7 of 7 items on signoff_6, but 2 of its 49,571 compare points
   (``u_est.u_uw.lanes[3].u_lane.groups_im[21]`` and ``u_est.u_fft.u_peak.even_bin[0]``) rest
   on 20,000 random cycles and not on a proof.

@@ -71,3 +71,8 @@ Results
    * - stage times
      - hold 476 s, final 86 s, fill 498 s
      - hold 577 s, final 93 s, fill 511 s
+
+Its sign-off run, `signoff_7 <signoff_7.rst>`_, ended SIGNOFF PASS with 31 checks passed:
+``electrical`` 28 of 28, ``clocks`` 24 of 24 and ``drc`` 3 of 3 with the density rules. The
+``make signoff`` of that run ran the fill stage once more, because the stage's key had been
+taken before the fill script's change, and the script gave the same 10,867 Activ squares.

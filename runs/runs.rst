@@ -380,6 +380,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 105,063
      - 1.996
 
+   * - `signoff_7`_
+     - 81db7d1
+     - full sign-off run (SIGNOFF PASS) on route_8's final database
+     - 4
+     - +0.0616 (sign-off's extraction)
+     - 0
+     - met
+     - +0.0372 slow, +0.0464 typical, +0.0389 fast
+     - 0
+     - 0
+     - 105,063
+     - 1.996
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -408,6 +421,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_7: route_7.rst
 .. _signoff_6: signoff_6.rst
 .. _route_8: route_8.rst
+.. _signoff_7: signoff_7.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the

@@ -12,19 +12,17 @@ two single-port 256x64 record banks.
 
 ![Routed layout of route_8 (RTL 81db7d1), the database of the sign-off run signoff_7](runs/route.png)
 
-**Status.** Figures come from the runs named: signoff_6 at commit 05a6309 on the final
-database of [route_7](runs/route_7.rst), and [route_8](runs/route_8.rst) at commit 83694da. The RTL that this checkout ships, 81db7d1, now has a layout.
-Its first flow run, route_6, had stopped in global route because the placer split the
-estimator's CORDIC across the two record banks. A placement blockage south of bank 0 fixed
-that, and [route_7](runs/route_7.rst) reached the filled GDS in 7,644 s of stage time. Its
-full sign-off run, [signoff_6](runs/signoff_6.rst) (`make signoff SIGNOFF_FLAGS=--record`),
-ended **SIGNOFF FAIL** with 28 checks passed and three failed: `electrical` (two pins up to
-25 ps over their slew limits), `clocks` (port skew 0.527 ns against 0.5 ns on nine
-`east_rec_data` registers) and `drc` (the kit's Activ density rules, 34.50% against 35%,
-which sign-off 1.6 now runs). Setup met with +72.7 ps and hold with +37.2 ps there. route_8
-answers the three misses in the hold stage and the fill script, and its sign-off run,
-signoff_7, had not ended at this commit. The last SIGNOFF PASS remains
-[signoff_5](runs/signoff_5.rst), on RTL 562c8f4.
+**Status.** Figures come from [signoff_7](runs/signoff_7.rst) (`make signoff
+SIGNOFF_FLAGS=--record` at commit 45ed96c on the final database of
+[route_8](runs/route_8.rst)) unless a row names another run. The RTL that this checkout
+ships, 81db7d1, is signed off: signoff_7 ended **SIGNOFF PASS** with 31 checks passed (frozen,
+levels and record not applicable) and `OWN CHECKS PASSED`, with setup +61.6 ps and hold
++37.2 ps at sign-off's extraction. Its first flow run, route_6, had stopped in global route
+because the placer split the estimator's CORDIC across the two record banks, and a placement
+blockage south of bank 0 fixed that ([route_7](runs/route_7.rst)). route_7's sign-off run
+[signoff_6](runs/signoff_6.rst) then failed `electrical`, `clocks` (port skew) and `drc`
+(the kit's Activ density rules, which sign-off 1.6 now runs), and route_8 closed all three in
+the hold stage and the fill script. Release 1.0 is not tagged yet (see below).
 
 ## RTL freeze
 
@@ -79,31 +77,31 @@ earlier runs had VSS at the VDD x and square pins on the straps, [taps_1](runs/t
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from [signoff_6](runs/signoff_6.rst) (`make
-signoff SIGNOFF_FLAGS=--record` at commit 05a6309, final database of route_7, RTL 81db7d1)
+Unless a row says otherwise, the figures come from [signoff_7](runs/signoff_7.rst) (`make
+signoff SIGNOFF_FLAGS=--record` at commit 45ed96c, final database of route_8, RTL 81db7d1)
 and the own checks inside it.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0727 ns (func, mbist); +0.224 ns shift | `slack` |
-| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0392 fast | `slack` |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | `slack` |
+| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | `slack` |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | `slack` |
-| electrical rules | Liberty's and the SDC's limits | **missed**: ring 0 `A_DIN[1]` slew 0.620 ns (limit 0.595), `u_ring3.a_din[17]_reg/D` 2.508 ns (limit 2.507); route_8 buffers both | `electrical` |
-| clock tree | sharp edges, port registers within 0.5 ns of the mean | **missed**: port skew 0.527 ns on `east_rec_data[32]_reg`, nine registers over; route_8 feeds their leaves from inside the banks' channel | `clocks` |
+| electrical rules | Liberty's and the SDC's limits | met, 28 of 28 (signoff_6 on route_7 missed two slew limits by up to 25 ps) | `electrical` |
+| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 (signoff_6: port skew 0.527 ns on nine `east_rec_data` registers) | `clocks` |
 | modes | func, shift, mbist closed | setup and hold met in all three at three corners | `slack` |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 65,000 logic cells, ceiling 130,000 | 74,760 logic cells (route_7 synthesis) | `size`, synthesis |
-| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed (route_7) | floorplan report |
-| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS; hand-off reports 0.851% VDD and 0.868% VSS at 1.25 times full load | `ir`, `make views` |
-| idle power | at most 15% of full load | 5.1% of full load (`power`: 63.08 mW) | own check |
+| size | about 65,000 logic cells, ceiling 130,000 | 74,760 logic cells (route_7 synthesis, which route_8 reuses) | `size`, synthesis |
+| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed (route_8) | floorplan report |
+| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS; hand-off reports 0.851% VDD and 0.868% VSS at 1.25 times full load (route_8) | `ir`, `make views` |
+| idle power | at most 15% of full load | 5.1% of full load (`power`: 63.07 mW) | own check |
 | two carriers | at most 40% of full load | 36.3% | own check |
 | clock gating | at least 90% of flops | 98.4% | own check |
 | memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | `gatesim` |
 | equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
-| DRC and LVS | clean | lvs 11 of 11; drc **missed** on density only (AFil.g Activ 34.50%, AFil.g2 22.09% in one window); route_8 adds Activ fill | `drc`, `lvs` |
+| DRC and LVS | clean | drc 3 of 3 with the kit's density rules (Activ 36.79% by the own density check of that run), lvs 11 of 11 | `drc`, `lvs` |
 | bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches | `coverage` |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%) of all, 19 of 20 (95%) of control; survivors 0, 17 and 103 | `mutants` |
 
@@ -113,23 +111,21 @@ Closed: the specification and its review table, the bit-exact reference model wi
 vectors, the RTL at full size, the self-checking testbench with the memory-enable monitor and
 stuck-cell BIST runs, the constraints of the three modes, the flow from synthesis through
 placement, clock tree, global and detailed route, two ECO rounds from the sign-off command's
-own extraction, the hold stage, GDS with metal fill, the hand-off views with their check, the
-power and IR reports for the three loads, the integration notes and CI. On RTL 562c8f4 every
-check of the sign-off command passed (signoff_5). On the shipped RTL 81db7d1, signoff_6 passed
-every check but `electrical`, `clocks` and `drc` (density), among them gatesim, equivalence,
-rtl, timing in all modes and corners, power, IR, antenna, routing and lvs, and the own checks
-but density. Setup met with 72.7 ps, over the ECO's 50 ps aim.
+own extraction, the hold stage, GDS with metal and Activ fill, the hand-off views with their
+check, the power and IR reports for the three loads, the integration notes and CI. Every check
+of the sign-off command passed on route_8's database of the shipped RTL (signoff_7), with
+setup 61.6 ps over the limit, above the ECO's 50 ps aim.
 
 Open:
 
-- signoff_6's three misses (`signoff/pending`). route_8 answers each, and its sign-off run
-  signoff_7 had not ended at this commit.
 - The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
   from which the outline was sized at the freeze. The CI floorplan check holds the outline to
   the freeze's numbers and reports the starting utilization without holding it.
 - Release 1.0 is not tagged. route_7's flow took 7,644 s of stage time from synthesis to the
-  filled GDS and signoff_6 4,634 s on this machine, so a clean `make signoff` now fits one
-  working session, but it has not been run from a clean checkout.
+  filled GDS and signoff_7 4,349 s on this machine, so a clean `make signoff` should fit one
+  working session, but it has not been run from a clean checkout. signoff_7 ran on a build
+  folder that held route_7's stages, and its checkout predates the retirement of the own
+  density check.
 - Walker branches that no bench run reaches: the backward read that starts in an extension
   entry, and a mark that the walker has not yet passed when it reads back. The refresh
   anchor's 5-cycle gap threshold has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
@@ -139,9 +135,8 @@ Open:
   102 of the earlier draw, equivalent at every port from the first reset under any inputs
   (argued there, with a proof of the reader alone outside the repository). The sign-off
   command's own proof does not close it, so it stays a survivor.
-- The committed views in `views/` come from route_8. The timing models of the views do not
-  hold the 8 ns bound of the asynchronous inputs, and the integration notes still give
-  route_5's figures.
+- The committed views in `views/` come from route_8. Their timing models do not hold the
+  8 ns bound of the asynchronous inputs (integration notes).
 
 ## Building and testing
 
