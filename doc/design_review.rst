@@ -8,12 +8,11 @@ are cases from a second review of the plan. T1 to T4 come from a review of the c
 U5 come from a review of the supply-tap change of taps_1. Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
 run named below passes on the RTL of this commit. The sign-off checks that need a routed layout
-ran in the full runs signoff_1 (RTL of commit ce737c3), signoff_2 and signoff_3 (5912d63) and
-signoff_4 (26bc9c3). In each of them ``gatesim`` passed every bench run, ``mbist`` among them,
-on both netlists, and ``slack`` failed, in signoff_4 on one setup endpoint and two scan-input
-hold paths. ``slack`` passed in every mode and at every corner only in the partial run of
-hold_1 (eco_5 with the hold stage, RTL 26bc9c3), so the rows that rest on ``slack`` are covered
-by that run alone until a full run on the current RTL passes. A case marked as covered by
+ran in the full runs signoff_1 to signoff_7. On the RTL of this commit (81db7d1), signoff_7 on
+the final database of route_8 ended SIGNOFF PASS: ``gatesim`` passed every bench run, ``mbist``
+among them, on both netlists, and ``slack`` passed in func, shift and mbist at the slow,
+typical and fast corners, so the rows that rest on ``slack`` and ``gatesim`` are covered by that
+run. A case marked as covered by
 design has no run at all.
 
 .. list-table::
