@@ -14,7 +14,10 @@ from the hold stage with the hold stage and fill script of commit 83694da, so ev
 to ECO round 2 is route_7's. Figures marked signoff_6 come from the sign-off command's run on
 route_7's final database inside ``make signoff``, which ended SIGNOFF FAIL on three checks
 that route_8 closes. The sign-off run on route_8, signoff_7, ended SIGNOFF PASS with 31
-checks passed, and figures marked signoff_7 come from it. When a new final database replaces route_8, ``make views`` writes
+checks passed, and figures marked signoff_7 come from it. Release 1.0 comes from release_1,
+``make signoff`` from a clean checkout of commit 9f5012a. It rebuilt every stage database of
+route_8 unchanged, wrote views and reports equal to route_8's and ended SIGNOFF PASS, so every
+figure here holds for release 1.0. When a new final database replaces route_8, ``make views`` writes
 every report named here again under ``build/sukkur_bde/views/``, and the tables are renewed
 from those reports.
 

@@ -392,6 +392,18 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 0
      - 105,063
      - 1.996
+   * - `release_1`_ (clean checkout of 9f5012a, release 1.0)
+     - 81db7d1
+     - flow, views and full sign-off run (SIGNOFF PASS), databases equal to route_8's
+     - 4
+     - +0.0616 (sign-off's extraction)
+     - 0
+     - met
+     - +0.0372 slow, +0.0464 typical, +0.0389 fast
+     - 0
+     - 0
+     - 105,063
+     - 1.996
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
@@ -422,6 +434,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _signoff_6: signoff_6.rst
 .. _route_8: route_8.rst
 .. _signoff_7: signoff_7.rst
+.. _release_1: release_1.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the

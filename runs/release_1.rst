@@ -1,0 +1,82 @@
+Release 1.0: make signoff from a clean checkout
+===============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 9f5012a (RTL 81db7d1), with
+``build`` linked to an empty folder. The target built the flow from synthesis to the filled
+GDS, the views and their check, then ran the sign-off command with the own checks and the
+power and IR reports beside it. It started at 00:00:16 and ended at 03:30:19 on the chip
+machine (15 cores, 47 GB), 12,603 s of wall time, with the thread counts of the Makefile
+(4 for most stages, 12 for detailed route and the ECO rounds). The verdict:
+
+.. code-block:: text
+
+   signoff 4383 s
+   SIGNOFF PASS sukkur_bde: 31 passed; not applicable: frozen, levels, record
+
+``--record`` wrote ``runs/signoff.csv`` equal, byte for byte, to the committed one of
+`signoff_7 <signoff_7.rst>`_.
+
+Where the time went
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time (s)
+   * - synthesis, floorplan, power grid, global placement
+     - 132
+   * - detailed placement
+     - 217
+   * - clock tree
+     - 723
+   * - global route
+     - 504
+   * - detailed route
+     - 1,801
+   * - extraction and ECO round 1
+     - 317 + 1,140
+   * - extraction and ECO round 2
+     - 299 + 1,378
+   * - extraction and hold stage
+     - 273 + 545
+   * - final database, GDS, fill
+     - 87 + 13 + 503
+   * - views of the three corners, side by side
+     - 92
+   * - view check
+     - 192
+   * - sign-off command, with own checks and power and IR reports beside it
+     - 4,383 (``drc`` alone 4,312)
+
+The flow's stages add up to 7,932 s, and the sign-off command is most of the rest. The own
+checks (``OWN CHECKS PASSED``) and the power and IR reports (330 s) ran inside the sign-off
+command's time.
+
+Same database as route_8
+------------------------
+
+Every stage database of this run equals the one of `route_8 <route_8.rst>`_ (route_7's stages
+up to ECO round 2, then route_8's hold stage and fill), from ``1_synth.v`` through
+``final.odb`` (sha256 d09e555111ad4744). The two GDS files differ only in the time stamps of
+their library and cell headers, which a record-by-record comparison showed (14,121,529 records
+each). The views equal the committed ones in ``views/``, and the rebuilt check passed 8 of 8.
+The clock, port and scan reports of the views and all power and IR reports of the three loads
+equal route_8's. So the flow repeats exactly at these thread counts, and signoff_7's figures,
+setup +61.6 ps and hold +37.2 ps, hold for release 1.0.
+
+Checks
+------
+
+Every check of the command passed as on signoff_7: lock, rebuilt 8 of 8, design, placement,
+bench 16 of 16, size, structure, antenna, grid, crossings, equiv 6 of 6, coverage, parasitics,
+electrical 28 of 28, slack 60 of 60, corners, macros, exceptions, clocks 24 of 24,
+constrained, sdc, routing, power (63.07 mW), gatesim 24 of 24, ir, mutants, rtl 7 of 7, lvs
+11 of 11, drc 3 of 3 with the kit's density rules, goals and faults 2 of 2. ``frozen``,
+``levels`` and ``record`` do not apply. The own checks passed: reset on both netlists, gating
+98.4%, scan shift through the eight chains (seven of 2,146 flops on ``clk`` and one of 109 on
+``hclk``), utilization, and power ratios (two carriers 36.3%, idle 5.1% of full load).
+
+Not covered by this run: the open items of the README stay open, among them the 55.9%
+starting utilization, the mutant survivors 0, 17 and 103, and the 8 ns bound of the
+asynchronous inputs that the timing models cannot carry.

@@ -10,19 +10,114 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of route_8 (RTL 81db7d1), the database of the sign-off run signoff_7](runs/route.png)
+![Routed layout of release_1 (RTL 81db7d1), equal to route_8's](runs/route.png)
 
-**Status.** Figures come from [signoff_7](runs/signoff_7.rst) (`make signoff
-SIGNOFF_FLAGS=--record` at commit 45ed96c on the final database of
-[route_8](runs/route_8.rst)) unless a row names another run. The RTL that this checkout
-ships, 81db7d1, is signed off: signoff_7 ended **SIGNOFF PASS** with 31 checks passed (frozen,
-levels and record not applicable) and `OWN CHECKS PASSED`, with setup +61.6 ps and hold
-+37.2 ps at sign-off's extraction. Its first flow run, route_6, had stopped in global route
-because the placer split the estimator's CORDIC across the two record banks, and a placement
-blockage south of bank 0 fixed that ([route_7](runs/route_7.rst)). route_7's sign-off run
-[signoff_6](runs/signoff_6.rst) then failed `electrical`, `clocks` (port skew) and `drc`
-(the kit's Activ density rules, which sign-off 1.6 now runs), and route_8 closed all three in
-the hold stage and the fill script. Release 1.0 is not tagged yet (see below).
+**Status.** This is release 1.0 (tag `v1.0`). Its figures come from
+[release_1](runs/release_1.rst), `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+of commit 9f5012a with an empty build folder, unless a row names another run. The run built
+the flow from synthesis to the filled GDS, the views and their check, and the sign-off run
+with the own checks beside it in 12,603 s of wall time on the chip machine. The command ended
+**SIGNOFF PASS** with 31 checks passed (frozen, levels and record not applicable) and
+`OWN CHECKS PASSED`, with setup +61.6 ps and hold +37.2 ps at sign-off's extraction. Every
+stage database equals that of [route_8](runs/route_8.rst), which
+[signoff_7](runs/signoff_7.rst) had signed off, so the flow repeats exactly at its pinned
+thread counts. The shipped RTL is 81db7d1. Its first flow run, route_6, had stopped in global
+route because the placer split the estimator's CORDIC across the two record banks, and a
+placement blockage south of bank 0 fixed that ([route_7](runs/route_7.rst)). route_7's
+sign-off run [signoff_6](runs/signoff_6.rst) then failed `electrical`, `clocks` (port skew)
+and `drc` (the kit's Activ density rules), and route_8 closed all three in the hold stage
+and the fill script.
+
+## Targets and results
+
+Unless a row says otherwise, the figures come from [release_1](runs/release_1.rst) (`make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 9f5012a, RTL 81db7d1) and the
+own checks inside it. signoff_7 on route_8's identical database gave the same figures.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | `slack` |
+| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | `slack` |
+| hclk | 20 ns, setup uncertainty 0.6 ns | met | `slack` |
+| electrical rules | Liberty's and the SDC's limits | met, 28 of 28 (signoff_6 on route_7 missed two slew limits by up to 25 ps) | `electrical` |
+| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 (signoff_6: port skew 0.527 ns on nine `east_rec_data` registers) | `clocks` |
+| modes | func, shift, mbist closed | setup and hold met in all three at three corners | `slack` |
+| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
+| record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
+| pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
+| size | about 65,000 logic cells, ceiling 130,000 | 74,760 logic cells (route_7 synthesis, which route_8 reuses) | `size`, synthesis |
+| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed (route_8) | floorplan report |
+| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS; hand-off reports 0.851% VDD and 0.868% VSS at 1.25 times full load (route_8) | `ir`, `make views` |
+| idle power | at most 15% of full load | 5.1% of full load (`power`: 63.07 mW) | own check |
+| two carriers | at most 40% of full load | 36.3% | own check |
+| clock gating | at least 90% of flops | 98.4% | own check |
+| memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
+| gate-level simulation | every bench run on both netlists | 24 of 24 | `gatesim` |
+| equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
+| DRC and LVS | clean | drc 3 of 3 with the kit's density rules (Activ 36.79% by the own density check of that run), lvs 11 of 11 | `drc`, `lvs` |
+| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches | `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%) of all, 19 of 20 (95%) of control; survivors 0, 17 and 103 | `mutants` |
+
+## Closed and open
+
+Closed: the specification and its review table, the bit-exact reference model with its
+vectors, the RTL at full size, the self-checking testbench with the memory-enable monitor and
+stuck-cell BIST runs, the constraints of the three modes, the flow from synthesis through
+placement, clock tree, global and detailed route, two ECO rounds from the sign-off command's
+own extraction, the hold stage, GDS with metal and Activ fill, the hand-off views with their
+check, the power and IR reports for the three loads, the integration notes and CI. Every check
+of the sign-off command passed on the shipped RTL in release_1, a clean `make signoff` of
+12,603 s, with setup 61.6 ps over the limit, above the ECO's 50 ps aim. Release 1.0 is tagged
+`v1.0`.
+
+Open:
+
+- The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
+  from which the outline was sized at the freeze. The CI floorplan check holds the outline to
+  the freeze's numbers and reports the starting utilization without holding it.
+- Walker branches that no bench run reaches: the backward read that starts in an extension
+  entry, and a mark that the walker has not yet passed when it reads back. The refresh
+  anchor's 5-cycle gap threshold has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
+- Mutant survivors on 81db7d1: 0 and 17 (all), which
+  [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
+  rule, and 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`). 103 is survivor
+  102 of the earlier draw, equivalent at every port from the first reset under any inputs
+  (argued there, with a proof of the reader alone outside the repository). The sign-off
+  command's own proof does not close it, so it stays a survivor.
+- The committed views in `views/` come from route_8, and release_1 rebuilt them equal. Their
+  timing models do not hold the 8 ns bound of the asynchronous inputs (integration notes).
+
+## Building and testing
+
+The project needs the tools of the chip machine on `PATH`: the sign-off command `signoff`
+(the project's sign-off: only its SIGNOFF PASS counts), Yosys with `read_slang`,
+OpenROAD, Verilator, KLayout and Python 3, with the IHP SG13G2 kit under `$PDK_ROOT` and
+OpenROAD-flow-scripts' platform files under `$FLOW_HOME`.
+
+The test command is `make ci`. It runs `signoff run signoff/sukkur_bde.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
+--early` on the placed database and the floorplan and scan check (`scripts/check_floorplan.tcl`).
+`.ci/run` installs what is missing, calls these steps one by one and also shows the
+floorplan check rejecting a database with a flipped ring. A clean run takes about 16 minutes.
+
+| command | what it does |
+|---|---|
+| `make cases` | regenerates the bench vectors with `python3 model/gen_cases.py` |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
+| `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
+| `make eco` | two rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
+| `make hold` | the extraction of ECO round 2's result and the hold stage, which puts delay cells in front of every pin still short of hold |
+| `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
+| `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
+| `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
+| `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off (`views-models`), the power and IR reports for full, two-carrier and idle load from the own power check's activity (`views-power`), and the view check (`check-views`); `make views-commit VIEWS_RUN=<run>` copies the small views into `views/` |
+| `make signoff` | everything from a clean checkout to GDS, the views and their check, then the whole sign-off run with the own checks and the power and IR reports beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. From a clean checkout it took 12,603 s of wall time on the chip machine, 7,932 s of it in the flow's stages and 4,383 s in the sign-off command, whose `drc` check took 4,312 s (release_1) |
+| `make ci` | the landing checks above |
+
+Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
+[estimator](doc/estimator.rst), [verification](doc/verification.rst), the
+[integration notes](doc/integration.rst) and the [review table](doc/design_review.rst).
+
 
 ## RTL freeze
 
@@ -74,97 +169,3 @@ earlier runs had VSS at the VDD x and square pins on the straps, [taps_1](runs/t
 | VDD | south | 551.88, 1,655.64, 2,759.40 | 29.56 |
 | VSS | north | 511.88, 1,615.64, 2,719.40 | 1,611.08 |
 | VSS | south | 511.88, 1,615.64, 2,719.40 | 9.56 |
-
-## Targets and results
-
-Unless a row says otherwise, the figures come from [signoff_7](runs/signoff_7.rst) (`make
-signoff SIGNOFF_FLAGS=--record` at commit 45ed96c, final database of route_8, RTL 81db7d1)
-and the own checks inside it.
-
-| target | specification | measured | from |
-|---|---|---|---|
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | `slack` |
-| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | `slack` |
-| hclk | 20 ns, setup uncertainty 0.6 ns | met | `slack` |
-| electrical rules | Liberty's and the SDC's limits | met, 28 of 28 (signoff_6 on route_7 missed two slew limits by up to 25 ps) | `electrical` |
-| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 (signoff_6: port skew 0.527 ns on nine `east_rec_data` registers) | `clocks` |
-| modes | func, shift, mbist closed | setup and hold met in all three at three corners | `slack` |
-| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
-| record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
-| pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 65,000 logic cells, ceiling 130,000 | 74,760 logic cells (route_7 synthesis, which route_8 reuses) | `size`, synthesis |
-| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed (route_8) | floorplan report |
-| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS; hand-off reports 0.851% VDD and 0.868% VSS at 1.25 times full load (route_8) | `ir`, `make views` |
-| idle power | at most 15% of full load | 5.1% of full load (`power`: 63.07 mW) | own check |
-| two carriers | at most 40% of full load | 36.3% | own check |
-| clock gating | at least 90% of flops | 98.4% | own check |
-| memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
-| gate-level simulation | every bench run on both netlists | 24 of 24 | `gatesim` |
-| equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
-| DRC and LVS | clean | drc 3 of 3 with the kit's density rules (Activ 36.79% by the own density check of that run), lvs 11 of 11 | `drc`, `lvs` |
-| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches | `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 (93.3%) of all, 19 of 20 (95%) of control; survivors 0, 17 and 103 | `mutants` |
-
-## Closed and open
-
-Closed: the specification and its review table, the bit-exact reference model with its
-vectors, the RTL at full size, the self-checking testbench with the memory-enable monitor and
-stuck-cell BIST runs, the constraints of the three modes, the flow from synthesis through
-placement, clock tree, global and detailed route, two ECO rounds from the sign-off command's
-own extraction, the hold stage, GDS with metal and Activ fill, the hand-off views with their
-check, the power and IR reports for the three loads, the integration notes and CI. Every check
-of the sign-off command passed on route_8's database of the shipped RTL (signoff_7), with
-setup 61.6 ps over the limit, above the ECO's 50 ps aim.
-
-Open:
-
-- The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
-  from which the outline was sized at the freeze. The CI floorplan check holds the outline to
-  the freeze's numbers and reports the starting utilization without holding it.
-- Release 1.0 is not tagged. route_7's flow took 7,644 s of stage time from synthesis to the
-  filled GDS and signoff_7 4,349 s on this machine, so a clean `make signoff` should fit one
-  working session, but it has not been run from a clean checkout. signoff_7 ran on a build
-  folder that held route_7's stages, and its checkout predates the retirement of the own
-  density check.
-- Walker branches that no bench run reaches: the backward read that starts in an extension
-  entry, and a mark that the walker has not yet passed when it reads back. The refresh
-  anchor's 5-cycle gap threshold has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
-- Mutant survivors on 81db7d1: 0 and 17 (all), which
-  [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
-  rule, and 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`). 103 is survivor
-  102 of the earlier draw, equivalent at every port from the first reset under any inputs
-  (argued there, with a proof of the reader alone outside the repository). The sign-off
-  command's own proof does not close it, so it stays a survivor.
-- The committed views in `views/` come from route_8. Their timing models do not hold the
-  8 ns bound of the asynchronous inputs (integration notes).
-
-## Building and testing
-
-The project needs the tools of the chip machine on `PATH`: the sign-off command `signoff`
-(the project's sign-off: only its SIGNOFF PASS counts), Yosys with `read_slang`,
-OpenROAD, Verilator, KLayout and Python 3, with the IHP SG13G2 kit under `$PDK_ROOT` and
-OpenROAD-flow-scripts' platform files under `$FLOW_HOME`.
-
-The test command is `make ci`. It runs `signoff run signoff/sukkur_bde.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
---early` on the placed database and the floorplan and scan check (`scripts/check_floorplan.tcl`).
-`.ci/run` installs what is missing, calls these steps one by one and also shows the
-floorplan check rejecting a database with a flipped ring. A clean run takes about 16 minutes.
-
-| command | what it does |
-|---|---|
-| `make cases` | regenerates the bench vectors with `python3 model/gen_cases.py` |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
-| `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
-| `make eco` | two rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
-| `make hold` | the extraction of ECO round 2's result and the hold stage, which puts delay cells in front of every pin still short of hold |
-| `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
-| `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
-| `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
-| `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off (`views-models`), the power and IR reports for full, two-carrier and idle load from the own power check's activity (`views-power`), and the view check (`check-views`); `make views-commit VIEWS_RUN=<run>` copies the small views into `views/` |
-| `make signoff` | everything from a clean checkout to GDS, the views and their check, then the whole sign-off run with the own checks and the power and IR reports beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. On the current machine the flow took 7,644 s of stage time (route_7) and the sign-off run 4,634 s, its `drc` check most of that (signoff_6) |
-| `make ci` | the landing checks above |
-
-Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
-[estimator](doc/estimator.rst), [verification](doc/verification.rst), the
-[integration notes](doc/integration.rst) and the [review table](doc/design_review.rst).
