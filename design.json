@@ -85,7 +85,8 @@
       "+test=ahb",
       "+test=mbist +stuck_bit",
       "+test=bursts",
-      "+test=corners +verilator+error+limit+10000"
+      "+test=corners +verilator+error+limit+10000",
+      "+test=walker"
     ]
   },
   "spec": "doc/specification.rst",

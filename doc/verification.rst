@@ -330,6 +330,106 @@ before the records and counters are checked. ``corners`` therefore runs with
 fires, so that a design that breaks the segments again still reports every later check.
 
 
+Backward reads and marks ahead of the walk
+------------------------------------------
+
+Two ways in which the lag walker times a mark (specification, Lag walker and the marked
+time) are left alone by the other twelve runs. Over them the walker makes 522 backward reads,
+5 of them from the sample before an anchor, and none of these reads meets a sample with a
+delta extension. No mark ever arrives before the walk has decoded its sample. The run
+``walker`` reaches both cases, and each of its 13 records is checked as usual, so a wrong
+marked time shows as a lead that differs from the one measured on the east port.
+
+A backward read covers the samples after the marked one up to the last one walked. When one
+of them follows a gap of 128 cycles or more, its word holds a delta of 0 and the read must
+fetch the extension word and subtract the full delta. The mark comes 32 samples after its
+sample, so the gap has to lie between the marked sample and the detecting one. A mark is
+ahead of the walk only when the walker trails by more than 32 samples. It reads as soon as 8
+samples wait, so that needs traffic that takes both its ports for a while, or an extension
+word that cannot be written because its carrier writes in every cycle. The walker then stops
+at the sample that owns the word.
+
+All carriers are enabled from cycle 0, and no slot flags are sent. The run has four parts:
+
+* Each carrier sends noise at 3.5 Msym/s and one burst, and pauses once between the marked
+  sample and the detecting one (carrier 7 twice), for gaps of 132 to 429 cycles. The pause
+  lies 1 to 32 samples after the marked sample. On carriers 5 and 7 the sample after the
+  last pause is the last one walked, so the read starts with its extension word. On carrier 6
+  the pause comes right before the detecting sample, which the walker has not read when the
+  mark arrives, so its read holds no extension word.
+* Carrier 1 sends its marked sample after a pause of 600 cycles and the 72 samples after it
+  in consecutive cycles. The walker stops at the marked sample until its extension word is
+  written after the run, so it takes the mark when it walks that sample and its extension.
+* Carrier 4 sends 200 samples in consecutive cycles and 3,843 cycles later a burst in
+  consecutive cycles, as in the walker lap of ``corners`` but shorter. Port A carries the writes
+  and port B the replay of the first run. Carrier 7 sends such a burst after a silence of over
+  4,096 cycles, so its first sample is an anchor.
+* Carriers 3 and 6 each start with an anchor after a long silence and burst across the
+  second period boundary after it, where each is due a refresh anchor. The anchor falls 10
+  samples after the marked sample, and gaps of 144 cycles give delta extensions 3 samples
+  after it and, on carrier 6, also 20 samples after it. The backward read starts from the
+  sample before the anchor and must fetch the extension word before the anchor's.
+
+Each burst in consecutive cycles goes on at one sample per 9 cycles from 72 samples after its
+marked sample, so its window ends at an even pace. A window that ends inside such a run meets
+a walker that is catching up on port A, ahead of stage 1's window reads. The specification's
+latency budget assumes evenly spaced arrival, and the bench's bound on the first record after
+an empty estimator (What the model predicts) does not allow for it.
+
+A probe copy of ``ring_walker``, with prints and no other change, counted these events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Event
+     - ``walker``
+     - The other twelve runs
+   * - Backward read
+     - 10
+     - 522
+   * - Extension word fetched and subtracted by a backward read
+     - 10, in 9 reads
+     - 0
+   * - Backward read that starts at a sample with a delta extension
+     - 2
+     - 0
+   * - Backward read from the sample before an anchor, with an extension word before it
+     - 2
+     - 0 (5 without one)
+   * - Mark held ahead of the walk
+     - 3
+     - 0
+   * - Held mark taken when the walk reaches it
+     - 3 (one with an extension word)
+     - 0
+   * - Mark taken in the cycle in which the walk decodes its sample
+     - 0
+     - 0
+   * - Time reported unknown
+     - 0
+     - 0
+
+Every marked time equals its sample's arrival time, and every record leaves on time. Three
+scratch copies of the walker, each with one of these branches wrong, fail ``walker`` and pass
+the other twelve runs (run record "Bench: the walker run").
+
+Two branches are still not reached. A second mark held behind the first needs a walker that
+is still behind the first marked sample when the next burst of the carrier is detected, after
+the first window has ended. The walker trails only while its carrier writes in every cycle,
+so the first window would end inside such a run, where the bound on the first record does
+not hold. A backward read reports an unknown time only for a marked sample older than 3,776
+cycles, whose record is late by its age, so the bench could not tell that branch from a known
+time.
+
+The refresh anchors are placed with the walker lap's time base and the measured encoding at a
+period boundary (Refresh anchors and a lost walker). The generator models the anchor rule,
+stops when an anchor would fall on another sample than planned, and keeps every sample that
+could take a refresh anchor at least 3 cycles from the boundary. A change of the walker's cadence
+can move the other parts off their branches without a failure, so the counts are taken again
+with the probe after any change to ``ring_walker`` or ``ring_mem``.
+
+
 Memory enables
 --------------
 
@@ -643,7 +743,7 @@ predictions rely on.
 Bench runs
 ----------
 
-The bench has twelve runs. Eight are driven by the vectors, and four by the bench's own
+The bench has thirteen runs. Nine are driven by the vectors, and four by the bench's own
 stimulus.
 
 .. list-table::
@@ -718,6 +818,11 @@ stimulus.
        refresh anchors. The frozen RTL of 562c8f4 fails the backlog, the lost walker and the two
        refresh-anchor segments, and the RTL of 81db7d1 passes them all (see Estimator
        backlog, and Refresh anchors and a lost walker).
+   * - ``walker``
+     - 32,537
+     - Backward reads that fetch delta extensions, from the last walked sample and from the
+       sample before a refresh anchor, and marks that arrive before the walk has reached
+       their sample (see Backward reads and marks ahead of the walk). 13 records, none late.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.

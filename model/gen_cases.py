@@ -1533,7 +1533,275 @@ def refresh_segment(case, carrier, run, gap, seed):
     return dict(carrier=carrier, lone=lone, before=before, start=start, refresh=refresh)
 
 
-CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts, corners]
+# Walker run
+WALKER_SEED = 109
+WALKER_SAMPLES = 620
+WALKER_BURST = 240
+WALKER_SYMBOLS = 80
+# carrier, samples after the marked one that the silence precedes, silence in cycles
+WALKER_SILENCES = ((0, 1, 125), (1, 6, 250), (2, 12, 420), (3, 20, 180), (4, 28, 320),
+                   (5, 31, 140), (6, 32, 200), (7, 5, 125), (7, 25, 260))
+WALKER_SPACING = 9
+# the run with a delta extension on its marked sample
+WALKER_EXT_CARRIER = 1
+WALKER_EXT_SILENCE = 600
+# the run after a long silence, which starts with an anchor
+WALKER_ANCHOR_CARRIER = 7
+# the second run of a pair 3,843 cycles apart, written while port B replays the first
+WALKER_REPLAY_CARRIER = 4
+WALKER_REPLAY_FIRST = 200
+WALKER_REPLAY_SPARSE = 100
+WALKER_RUN_LEAD = 60
+WALKER_RUN_AFTER = 40
+WALKER_RUN_TAIL = 40
+# carrier, cycles from the period boundary to its refresh anchor, samples after the marked one
+# that follow a gap of WALKER_REFRESH_SILENCE cycles
+WALKER_REFRESH = ((3, 4, (3,)), (6, 5, (3, 20)))
+WALKER_REFRESH_AFTER = 10
+WALKER_REFRESH_LEAD = 470
+WALKER_REFRESH_SILENCE = 144
+WALKER_TAIL = 160
+TICK_DISTANCE_MIN = 3
+
+
+def anchor_samples(cycles):
+    """Anchors among one carrier's samples, for a carrier enabled at cycle 0 that keeps every
+    sample, with the time base measured on the RTL. Raises where a cycle's shift would change
+    the answer."""
+    anchors = []
+    last_ticks = 0
+    for k, t in enumerate(cycles):
+        stamp = t + NOW_AT_CYCLE0 + STAMP_AHEAD_OF_TICK
+        ticks = stamp // bde.ANCHOR_PERIOD
+        gap = t - cycles[k - 1] if k else None
+        if k and bde.ANCHOR_GAP - 100 < gap < bde.ANCHOR_GAP + 100:
+            raise bde.ModelError("silence of %d cycles before cycle %d is near 4,096" % (gap, t))
+        due = k and ticks - last_ticks >= 2 and gap >= 5
+        phase = stamp % bde.ANCHOR_PERIOD
+        after = ticks - last_ticks == 2 and phase < TICK_DISTANCE_MIN
+        before = ticks - last_ticks == 1 and phase > bde.ANCHOR_PERIOD - TICK_DISTANCE_MIN
+        if k and gap >= 5 and (after or before):
+            raise bde.ModelError("sample at cycle %d is within a cycle or two of a period boundary" % t)
+        if k == 0 or gap >= bde.ANCHOR_GAP or due:
+            anchors.append(k)
+            last_ticks = ticks
+    return anchors
+
+
+def marked_near(track, start):
+    marks = detection_marks(track.quantised())
+    return next(m for m in marks if abs(m + bde.D_BACKOFF - start) < 64)
+
+
+def extend_track(case, rng, carrier, count, burst=None):
+    """Adds count noise samples to a carrier, with a burst from the given new sample, and returns
+    the index of the first new sample."""
+    track = case.tracks[carrier]
+    first = len(track.values)
+    extra = channel.Track(rng, count, track.noise_sigma)
+    track.values = np.concatenate([track.values, extra.values])
+    track.slots = np.concatenate([track.slots, extra.slots])
+    if burst is not None:
+        channel.random_burst(rng, track, first + burst, WALKER_SYMBOLS - 32,
+                             channel.uw_symbols(UW_WORD))
+    return first
+
+
+def append_samples(case, carrier, first, cycles):
+    kept = [t for t, k in case.placements[carrier]]
+    for t in cycles:
+        if not within_rule(kept, t):
+            raise bde.ModelError("walker: carrier %d breaks the port rule at cycle %d" % (carrier, t))
+        kept.append(t)
+    case.placements[carrier] = case.placements[carrier] + [(t, first + j)
+                                                           for j, t in enumerate(cycles)]
+
+
+def earliest_start(case, carrier, offsets, not_before):
+    """First cycle from which the carrier can send at these offsets, within the port rule and
+    clear of every other carrier's samples."""
+    taken = set(t for p in case.placements for t, k in p)
+    kept = [t for t, k in case.placements[carrier]]
+    start = not_before
+    while start < not_before + 4 * bde.PASS_DELAY:
+        cycles = [start + d for d in offsets]
+        trial = list(kept)
+        for t in cycles:
+            if t in taken or not within_rule(trial, t):
+                break
+            trial.append(t)
+        else:
+            return start
+        start += 1
+    raise bde.ModelError("walker: no room for carrier %d from cycle %d" % (carrier, not_before))
+
+
+def run_offsets(marked, count):
+    """Cycles of a run, in consecutive cycles until well after the detection and then every
+    WALKER_SPACING cycles. The window's end comes at an even pace, as the latency budget assumes."""
+    dense = marked + bde.D_BACKOFF + WALKER_RUN_AFTER
+    return [min(j, dense) + WALKER_SPACING * max(0, j - dense) for j in range(count)]
+
+
+def walker():
+    case = Case("walker", WALKER_SEED)
+    rng = case.rng
+    case.ctrl(0, 0xFF)
+    period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    uw = channel.uw_symbols(UW_WORD)
+
+    # every carrier bursts once, with silences between its marked sample and its detection
+    releases = []
+    for c in range(bde.CARRIERS):
+        track = channel.Track(rng, WALKER_SAMPLES, channel.noise_sigma_for(rng))
+        channel.random_burst(rng, track, WALKER_BURST + int(rng.integers(0, 4)),
+                             WALKER_SYMBOLS - 32, uw)
+        case.tracks.append(track)
+        begin = STREAM_START + rng.uniform(0.0, period)
+        releases.append(channel.nominal_releases(rng, WALKER_SAMPLES, period, begin))
+    silences = []
+    for c, after, cycles in WALKER_SILENCES:
+        marked = marked_near(case.tracks[c], WALKER_BURST)
+        k = marked + after
+        releases[c] = releases[c][:k] + [t + cycles for t in releases[c][k:]]
+        silences.append((c, marked, k))
+    placed = channel.schedule(releases)
+    case.placements = [[] for _ in range(bde.CARRIERS)]
+    for cycle in sorted(placed):
+        c, k = placed[cycle]
+        case.placements[c].append((cycle, k))
+    for c, marked, k in silences:
+        cycles = [t for t, j in case.placements[c]]
+        if not bde.DELTA_MAX < cycles[k] - cycles[k - 1] < bde.ANCHOR_GAP - 100:
+            raise bde.ModelError("walker: carrier %d silence of %d cycles" % (c, cycles[k] - cycles[k - 1]))
+        if any(marked <= a <= marked + bde.D_BACKOFF for a in anchor_samples(cycles)):
+            raise bde.ModelError("walker: carrier %d has an anchor after its marked sample" % c)
+    last = max(p[-1][0] for p in case.placements)
+
+    # A run in consecutive cycles that starts after a silence keeps its first sample's extension
+    # word waiting for port A, and the walker waits with it. Here that sample is the marked one.
+    c = WALKER_EXT_CARRIER
+    count = WALKER_RUN_LEAD + bde.WINDOW + WALKER_RUN_TAIL
+    first = extend_track(case, rng, c, count, WALKER_RUN_LEAD)
+    marked = marked_near(case.tracks[c], first + WALKER_RUN_LEAD) - first
+    if marked < 1:
+        raise bde.ModelError("walker: carrier %d detects its burst too early" % c)
+    offsets = [WALKER_SPACING * j for j in range(marked)]
+    offsets += [offsets[-1] + WALKER_EXT_SILENCE + d for d in run_offsets(0, count - marked)]
+    begin = earliest_start(case, c, offsets, last + 20)
+    append_samples(case, c, first, [begin + d for d in offsets])
+    cycles = [t for t, k in case.placements[c]]
+    if first + marked in anchor_samples(cycles):
+        raise bde.ModelError("walker: the marked sample of carrier %d is an anchor" % c)
+    ext_run = dict(carrier=c, start=begin + offsets[marked], end=cycles[-1])
+
+    # Port A holds the second run's writes while port B replays the first, and no extension word
+    # waits, so only the replay keeps the walker back
+    c = WALKER_REPLAY_CARRIER
+    second = bde.PASS_DELAY + LAP_DELAY
+    offsets = list(range(WALKER_REPLAY_FIRST))
+    offsets += list(range(offsets[-1] + WALKER_REPLAY_SPARSE, second - 20, WALKER_REPLAY_SPARSE))
+    offsets += [second - 20]
+    first = extend_track(case, rng, c, len(offsets) + count, len(offsets) + WALKER_RUN_LEAD)
+    marked = marked_near(case.tracks[c], first + len(offsets) + WALKER_RUN_LEAD) - first - len(offsets)
+    offsets += [second + d for d in run_offsets(marked, count)]
+    begin = earliest_start(case, c, offsets, ext_run["end"] + 100)
+    append_samples(case, c, first, [begin + d for d in offsets])
+    replay_run = dict(carrier=c, first=begin, second=begin + second)
+
+    # a run after a silence of over 4,096 cycles, which begins with an anchor
+    c = WALKER_ANCHOR_CARRIER
+    first = extend_track(case, rng, c, count, WALKER_RUN_LEAD)
+    marked = marked_near(case.tracks[c], first + WALKER_RUN_LEAD) - first
+    offsets = run_offsets(marked, count)
+    begin = earliest_start(case, c, offsets, max(case.placements[WALKER_REPLAY_CARRIER][-1][0] + 100,
+                                                 case.placements[c][-1][0] + LAP_QUIET))
+    append_samples(case, c, first, [begin + d for d in offsets])
+    anchor_run = dict(carrier=c, start=begin)
+
+    # Refresh anchors between a marked sample and its detection, with delta extensions around
+    # them. Each carrier starts with an anchor after a long silence and is due a refresh from the
+    # second period boundary after it.
+    begin = case.placements[WALKER_ANCHOR_CARRIER][-1][0] + 100
+    plans = []
+    for c, offset, silenced in WALKER_REFRESH:
+        count = WALKER_REFRESH_LEAD + bde.WINDOW + WALKER_TAIL
+        first = extend_track(case, rng, c, count, WALKER_REFRESH_LEAD)
+        marked = marked_near(case.tracks[c], first + WALKER_REFRESH_LEAD) - first
+        anchor = marked + WALKER_REFRESH_AFTER
+        gaps = [WALKER_REFRESH_SILENCE if j - marked in silenced else WALKER_SPACING
+                for j in range(count)]
+        lead = sum(gaps[1:anchor + 1])
+        earliest = max(begin, case.placements[c][-1][0] + LAP_QUIET) + lead - offset
+        plans.append((c, offset, first, marked, anchor, gaps, earliest))
+    earliest = max(p[-1] for p in plans)
+    boundary = earliest + (-(earliest + NOW_AT_CYCLE0 + STAMP_AHEAD_OF_TICK)) % bde.ANCHOR_PERIOD
+    refresh = []
+    for c, offset, first, marked, anchor, gaps, _ in plans:
+        cycles = [boundary + offset]
+        for j in range(anchor, 0, -1):
+            cycles.insert(0, cycles[0] - gaps[j])
+        for j in range(anchor + 1, len(gaps)):
+            cycles.append(cycles[-1] + gaps[j])
+        append_samples(case, c, first, cycles)
+        own = [t for t, k in case.placements[c]]
+        found = [a - first for a in anchor_samples(own) if a >= first]
+        if found[:2] != [0, anchor]:
+            raise bde.ModelError("walker: carrier %d anchors at %s, planned 0 and %d"
+                                 % (c, found, anchor))
+        refresh.append(dict(carrier=c, marked=marked, anchor=anchor, cycle=boundary + offset))
+
+    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
+    counts = [sum(1 for r in probe["records"] if r["carrier"] == c) for c in range(bde.CARRIERS)]
+    expected = [1 + sum(c == run["carrier"] for run in [ext_run, replay_run, anchor_run] + refresh)
+                for c in range(bde.CARRIERS)]
+    if counts != expected:
+        raise bde.ModelError("walker: windows per carrier %s, planned %s" % (counts, expected))
+
+    gaps = [cycles[k] - cycles[k - 1] for c, marked, k in silences
+            for cycles in [[t for t, j in case.placements[c]]]]
+    case.notes = [
+        "All eight carriers enabled, 80-symbol bursts, no slot flags. Each carrier first sends",
+        "noise at %.1f Msym/s and one burst. Between the marked sample and the detection its"
+        % channel.NOMINAL_RATE_MSYM,
+        "stream pauses once (carrier 7 twice), for gaps of %d to %d cycles, so the sample after"
+        % (min(gaps), max(gaps)),
+        "the pause has a delta extension. The lag walker has passed the marked sample when the",
+        "mark arrives, and its backward read must fetch that extension word and subtract its",
+        "delta. On carrier 6 the pause comes before the detecting sample itself, which the walker",
+        "has not read when the mark arrives.",
+        "Carrier %d then sends samples every %d cycles, pauses for %d cycles and from cycle {:,}"
+        .format(ext_run["start"]) % (ext_run["carrier"], WALKER_SPACING, WALKER_EXT_SILENCE),
+        "sends the marked sample and the %d after it in consecutive cycles, and the rest of the"
+        % (bde.D_BACKOFF + WALKER_RUN_AFTER),
+        "window every %d cycles. The marked sample's extension word waits for a port A cycle" % WALKER_SPACING,
+        "without a write, and the walker waits with it, so the mark is ahead of the walk.",
+        "Carrier %d sends %d samples in consecutive cycles from cycle {:,}, then a sample every %d"
+        .format(replay_run["first"]) % (replay_run["carrier"], WALKER_REPLAY_FIRST, WALKER_REPLAY_SPARSE),
+        "cycles. From cycle {:,} it sends noise, a burst's marked sample and the %d after it in"
+        .format(replay_run["second"]) % (bde.D_BACKOFF + WALKER_RUN_AFTER),
+        "consecutive cycles while port B replays the first run, so the walker gets neither port",
+        "and the mark is ahead of it. Carrier %d is quiet for over 4,096 cycles and sends a burst in"
+        % anchor_run["carrier"],
+        "the same way from cycle {:,}, whose first sample is an anchor.".format(anchor_run["start"]),
+        "Last, carriers %d and %d burst across the period boundary at which each is due a refresh"
+        % (refresh[0]["carrier"], refresh[1]["carrier"]),
+        "anchor (cycles {:,} and {:,}), %d samples after the marked one. Gaps of %d cycles put"
+        .format(refresh[0]["cycle"], refresh[1]["cycle"]) % (WALKER_REFRESH_AFTER, WALKER_REFRESH_SILENCE),
+        "delta extensions 3 samples after the marked one, and on carrier %d also 20 samples after"
+        % refresh[1]["carrier"],
+        "it. The backward read starts before the anchor and must fetch the extension word before",
+        "the anchor's. The anchors are placed with the RTL's time base (now %d at cycle 0) and the"
+        % NOW_AT_CYCLE0,
+        "encoding of a sample stamped %d cycle before a period boundary as the first after it, as"
+        % STAMP_AHEAD_OF_TICK,
+        "measured on the RTL, and no sample with a gap of 5 cycles or more lies within 3 cycles of",
+        "the boundary. Every record must leave on time, with the lead that the east stream gives.",
+    ]
+    return case
+
+
+CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts, corners, walker]
 
 
 def main():
