@@ -126,9 +126,12 @@ Open:
   working session, but it has not been run from a clean checkout. signoff_7 ran on a build
   folder that held route_7's stages, and its checkout predates the retirement of the own
   density check.
-- Walker branches that no bench run reaches: the backward read that starts in an extension
-  entry, and a mark that the walker has not yet passed when it reads back. The refresh
-  anchor's 5-cycle gap threshold has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
+- The bench run `walker` reaches the walker's backward reads of extension words and its marks
+  ahead of the walk, and passes ([bench_walker](runs/bench_walker.rst)). It is the bench's
+  thirteenth run, and the sign-off command allows twelve, so `design` fails until it is
+  merged into another vector run or a run is dropped. A second held mark and the unknown
+  times of a backward read are still not reached. The refresh anchor's 5-cycle gap threshold
+  has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
 - Mutant survivors on 81db7d1: 0 and 17 (all), which
   [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
   rule, and 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`). 103 is survivor
