@@ -85,8 +85,7 @@
       "+test=ahb",
       "+test=mbist +stuck_bit",
       "+test=bursts",
-      "+test=corners +verilator+error+limit+10000",
-      "+test=walker"
+      "+test=corners +verilator+error+limit+10000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -214,9 +214,10 @@ The same holds for a change of what comes before the segment. In ``corners`` the
 moved the backlog by five periods of ``now`` (20,480 cycles), and the probe showed every
 event of the segment in the same cycle relative to it. The take meets the fifth result there
 with the cluster 3 cycles before the middle of its period, against 1 cycle after it in
-``irregular``. The three segments after it leave its cycles as they are, and the probe on
-the vectors with them shows every event of ``est_fft`` up to the backlog's last record in
-the same cycle as before.
+``irregular``. The segments after it leave its cycles as they are. The probe on the vectors
+with the next three of them shows every event of ``est_fft`` up to the backlog's last record
+in the same cycle as before, and the walker segment at the end leaves every west word before
+it unchanged.
 
 The RTL of 562c8f4 failed the ``corners`` segment. Stage 1 started the flush frame behind
 carrier 4's burst in the cycle of that burst's tag push, when ``held`` still read 2 because
@@ -315,10 +316,11 @@ sample they were built for. Carrier 6's last sample (vector cycle 94,191) and ca
 second one (110,575) are each the first sample due a refresh anchor, and each comes 1 cycle
 after the one before, so ``ring_wr`` puts the anchor off. The same scratch copy with the gap
 term taken out of ``refresh_anchor`` makes both samples anchors and fails ``corners`` on the
-refresh-anchor lines and assertions of 562c8f4. Neither carrier sends again in ``corners``,
-so the two segments check that a put-off anchor leaves the stream exact, but not the sample
-that takes the anchor later. ``enable`` covers that, with the anchor on the first sample
-after its cluster.
+refresh-anchor lines and assertions of 562c8f4. Neither carrier sends again until the walker
+segment, more than 4,096 cycles later, where its first sample is an anchor for the silence
+alone. The two segments therefore check that a put-off anchor leaves the stream exact, but
+not the sample that takes the anchor later. ``enable`` covers that, with the anchor on the
+first sample after its cluster.
 
 A ``LATE_COUNT`` read between the two laps, ahead of the backlog, expects 10. It was placed
 so that a late record of the first lap (survivor 0) failed a check of its own, which no
@@ -334,11 +336,12 @@ Backward reads and marks ahead of the walk
 ------------------------------------------
 
 Two ways in which the lag walker times a mark (specification, Lag walker and the marked
-time) are left alone by the other twelve runs. Over them the walker makes 522 backward reads,
-5 of them from the sample before an anchor, and none of these reads meets a sample with a
-delta extension. No mark ever arrives before the walk has decoded its sample. The run
-``walker`` reaches both cases, and each of its 13 records is checked as usual, so a wrong
-marked time shows as a lead that differs from the one measured on the east port.
+time) are left alone by the bench's other traffic. Over it the walker makes 522 backward
+reads, 5 of them from the sample before an anchor, and none of these reads meets a sample
+with a delta extension. No mark ever arrives before the walk has decoded its sample. The
+walker segment at the end of ``corners`` reaches both cases, and each of its 13 records is
+checked as usual, so a wrong marked time shows as a lead that differs from the one measured
+on the east port.
 
 A backward read covers the samples after the marked one up to the last one walked. When one
 of them follows a gap of 128 cycles or more, its word holds a delta of 0 and the read must
@@ -349,7 +352,12 @@ samples wait, so that needs traffic that takes both its ports for a while, or an
 word that cannot be written because its carrier writes in every cycle. The walker then stops
 at the sample that owns the word.
 
-All carriers are enabled from cycle 0, and no slot flags are sent. The run has four parts:
+The segment starts at vector cycle 122,880, the first multiple of the 4,096-cycle period of
+``now`` that comes at least 8,500 cycles after the last sample of the refresh-anchor segments
+and after every earlier record has surely left. The rings have drained by then, every
+carrier's first sample is an anchor, and the refresh anchors below keep the phase against
+``now`` with which the generator placed them. No slot flags are sent. The segment has four
+parts:
 
 * Each carrier sends noise at 3.5 Msym/s and one burst, and pauses once between the marked
   sample and the detecting one (carrier 7 twice), for gaps of 132 to 429 cycles. The pause
@@ -358,23 +366,36 @@ All carriers are enabled from cycle 0, and no slot flags are sent. The run has f
   the pause comes right before the detecting sample, which the walker has not read when the
   mark arrives, so its read holds no extension word.
 * Carrier 1 sends its marked sample after a pause of 600 cycles and the 72 samples after it
-  in consecutive cycles. The walker stops at the marked sample until its extension word is
-  written after the run, so it takes the mark when it walks that sample and its extension.
-* Carrier 4 sends 200 samples in consecutive cycles and 3,843 cycles later a burst in
-  consecutive cycles, as in the walker lap of ``corners`` but shorter. Port A carries the writes
-  and port B the replay of the first run. Carrier 7 sends such a burst after a silence of over
-  4,096 cycles, so its first sample is an anchor.
+  in consecutive cycles, from cycle 129,593. The walker stops at the marked sample until its
+  extension word is written after the run, so it takes the mark when it walks that sample
+  and its extension.
+* Carrier 4 sends 200 samples in consecutive cycles from cycle 132,042 and 3,843 cycles later
+  a burst in consecutive cycles, as in the walker lap but shorter. Port A carries the writes
+  and port B the replay of the first run. Carrier 7 sends such a burst from cycle 138,380
+  after a silence of over 4,096 cycles, so its first sample is an anchor.
 * Carriers 3 and 6 each start with an anchor after a long silence and burst across the
-  second period boundary after it, where each is due a refresh anchor. The anchor falls 10
-  samples after the marked sample, and gaps of 144 cycles give delta extensions 3 samples
-  after it and, on carrier 6, also 20 samples after it. The backward read starts from the
-  sample before the anchor and must fetch the extension word before the anchor's.
+  second period boundary after it, where each is due a refresh anchor (cycles 147,443 and
+  147,444). The anchor falls 10 samples after the marked sample, and gaps of 144 cycles give
+  delta extensions 3 samples after it and, on carrier 6, also 20 samples after it. The
+  backward read starts from the sample before the anchor and must fetch the extension word
+  before the anchor's.
 
 Each burst in consecutive cycles goes on at one sample per 9 cycles from 72 samples after its
 marked sample, so its window ends at an even pace. A window that ends inside such a run meets
 a walker that is catching up on port A, ahead of stage 1's window reads. The specification's
 latency budget assumes evenly spaced arrival, and the bench's bound on the first record after
-an empty estimator (What the model predicts) does not allow for it.
+an empty estimator (What the model predicts) does not allow for it. In a first layout, whole
+windows in consecutive cycles broke that bound by up to 300 cycles with every record on time
+(run record "Bench: the walker run"). No window of the bench therefore ends during traffic in
+consecutive cycles, and the estimator's timing after such a window is not checked. This is a
+weakness of the bench.
+
+The generator lays the segment out on its own and then joins it to the run, so its west words
+are those of a run that starts at vector cycle 0, moved by 30 periods of ``now``. The marks
+are found with each carrier's detector running on from its earlier samples in the run. The
+west words before cycle 122,880 and the records, host script and counters of the earlier
+traffic are as before, apart from the final reads, which move after the segment, and the bank
+count, which they expect at 45 records instead of 32.
 
 A probe copy of ``ring_walker``, with prints and no other change, counted these events:
 
@@ -383,8 +404,8 @@ A probe copy of ``ring_walker``, with prints and no other change, counted these 
    :widths: 52 16 32
 
    * - Event
-     - ``walker``
-     - The other twelve runs
+     - Walker segment
+     - Rest of the bench
    * - Backward read
      - 10
      - 522
@@ -411,8 +432,9 @@ A probe copy of ``ring_walker``, with prints and no other change, counted these 
      - 0
 
 Every marked time equals its sample's arrival time, and every record leaves on time. Three
-scratch copies of the walker, each with one of these branches wrong, fail ``walker`` and pass
-the other twelve runs (run record "Bench: the walker run").
+scratch copies of the walker, each with one of these branches wrong, fail ``corners`` on the
+records of the segment alone and pass the other eleven runs (run record "Bench: the walker
+run").
 
 Two branches are still not reached. A second mark held behind the first needs a walker that
 is still behind the first marked sample when the next burst of the carrier is detected, after
@@ -743,8 +765,8 @@ predictions rely on.
 Bench runs
 ----------
 
-The bench has thirteen runs. Nine are driven by the vectors, and four by the bench's own
-stimulus.
+The bench has twelve runs, the most that the sign-off command accepts. Eight are driven by
+the vectors, and four by the bench's own stimulus.
 
 .. list-table::
    :header-rows: 1
@@ -803,7 +825,7 @@ stimulus.
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
        (``FRAME_DROP`` 53).
    * - ``corners``
-     - 114,480
+     - 155,417
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -817,12 +839,11 @@ stimulus.
        finding both result slots full, and last a second lap that no anchor ends and two
        refresh anchors. The frozen RTL of 562c8f4 fails the backlog, the lost walker and the two
        refresh-anchor segments, and the RTL of 81db7d1 passes them all (see Estimator
-       backlog, and Refresh anchors and a lost walker).
-   * - ``walker``
-     - 32,537
-     - Backward reads that fetch delta extensions, from the last walked sample and from the
-       sample before a refresh anchor, and marks that arrive before the walk has reached
-       their sample (see Backward reads and marks ahead of the walk). 13 records, none late.
+       backlog, and Refresh anchors and a lost walker). Last, from cycle 122,880, the walker
+       segment, with backward reads that fetch delta extensions, from the last walked sample
+       and from the sample before a refresh anchor, and marks that arrive before the walk has
+       reached their sample (see Backward reads and marks ahead of the walk). 45 records, 13
+       of them in the walker segment, none of those late.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.

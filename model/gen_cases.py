@@ -1323,6 +1323,7 @@ def corners():
     loss = lap_segment(case, LOSS_GAP, LOSS_CARRIER, LOSS_SEED)
     crowded = refresh_segment(case, CROWDED_CARRIER, CROWDED_RUN, CROWDED_GAP, CROWDED_SEED)
     pending = refresh_segment(case, PENDING_CARRIER, PENDING_RUN, PENDING_GAP, PENDING_SEED)
+    walk = walker_segment(case)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1385,7 +1386,7 @@ def corners():
         "and the measured encoding of a sample stamped %d cycle before a period boundary as the first"
         % STAMP_AHEAD_OF_TICK,
         "one after it.",
-    ]
+    ] + walker_notes(walk)
     return case
 
 
@@ -1533,7 +1534,7 @@ def refresh_segment(case, carrier, run, gap, seed):
     return dict(carrier=carrier, lone=lone, before=before, start=start, refresh=refresh)
 
 
-# Walker run
+# Walker segment of the corners run
 WALKER_SEED = 109
 WALKER_SAMPLES = 620
 WALKER_BURST = 240
@@ -1565,9 +1566,9 @@ TICK_DISTANCE_MIN = 3
 
 
 def anchor_samples(cycles):
-    """Anchors among one carrier's samples, for a carrier enabled at cycle 0 that keeps every
-    sample, with the time base measured on the RTL. Raises where a cycle's shift would change
-    the answer."""
+    """Anchors among one carrier's samples, from a first sample that is an anchor, for a carrier
+    that keeps every sample, with the time base measured on the RTL. Raises where a cycle's shift
+    would change the answer."""
     anchors = []
     last_ticks = 0
     for k, t in enumerate(cycles):
@@ -1588,8 +1589,27 @@ def anchor_samples(cycles):
     return anchors
 
 
-def marked_near(track, start):
-    marks = detection_marks(track.quantised())
+def detector_history(case):
+    """Accepted samples of each carrier since its filter last opened, as its detector saw them."""
+    west = case.assemble()
+    block = case.block_type(estimator.estimate, UW_WORD)
+    changes = block.open_timeline(west, case.ctrl_writes())
+    probe = block.run(west, case.ctrl_writes())
+    history = []
+    for c in range(bde.CARRIERS):
+        opened = max(t for t, carrier, state in changes if carrier == c and state)
+        history.append([s for s, t in zip(probe["samples"][c], probe["arrivals"][c]) if t >= opened])
+    return history
+
+
+def marked_near(track, start, history):
+    """Marked sample of the burst near the track's sample start, for a detector that has seen
+    the history first."""
+    i, q = track.quantised()
+    before = len(history)
+    i = np.concatenate([np.array([s[0] for s in history], dtype=int), i])
+    q = np.concatenate([np.array([s[1] for s in history], dtype=int), q])
+    marks = [m - before for m in detection_marks((i, q))]
     return next(m for m in marks if abs(m + bde.D_BACKOFF - start) < 64)
 
 
@@ -1643,10 +1663,16 @@ def run_offsets(marked, count):
     return [min(j, dense) + WALKER_SPACING * max(0, j - dense) for j in range(count)]
 
 
-def walker():
-    case = Case("walker", WALKER_SEED)
-    rng = case.rng
-    case.ctrl(0, 0xFF)
+def walker_segment(run):
+    """Walker traffic after the run's own, from a period boundary of now after a quiet spell, so
+    that it keeps the phase against the time base that it was laid out with. It is built on a
+    case of its own and joined to the run's tracks at the end."""
+    history = detector_history(run)
+    last = max(p[-1][0] for p in run.placements if p)
+    start = max(settled_cycle(run), last + REFRESH_QUIET)
+    start += (-start) % bde.ANCHOR_PERIOD
+    segment = Case("walker", WALKER_SEED)
+    rng = segment.rng
     period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
     uw = channel.uw_symbols(UW_WORD)
 
@@ -1656,41 +1682,41 @@ def walker():
         track = channel.Track(rng, WALKER_SAMPLES, channel.noise_sigma_for(rng))
         channel.random_burst(rng, track, WALKER_BURST + int(rng.integers(0, 4)),
                              WALKER_SYMBOLS - 32, uw)
-        case.tracks.append(track)
-        begin = STREAM_START + rng.uniform(0.0, period)
+        segment.tracks.append(track)
+        begin = start + STREAM_START + rng.uniform(0.0, period)
         releases.append(channel.nominal_releases(rng, WALKER_SAMPLES, period, begin))
     silences = []
     for c, after, cycles in WALKER_SILENCES:
-        marked = marked_near(case.tracks[c], WALKER_BURST)
+        marked = marked_near(segment.tracks[c], WALKER_BURST, history[c])
         k = marked + after
         releases[c] = releases[c][:k] + [t + cycles for t in releases[c][k:]]
         silences.append((c, marked, k))
     placed = channel.schedule(releases)
-    case.placements = [[] for _ in range(bde.CARRIERS)]
+    segment.placements = [[] for _ in range(bde.CARRIERS)]
     for cycle in sorted(placed):
         c, k = placed[cycle]
-        case.placements[c].append((cycle, k))
+        segment.placements[c].append((cycle, k))
     for c, marked, k in silences:
-        cycles = [t for t, j in case.placements[c]]
+        cycles = [t for t, j in segment.placements[c]]
         if not bde.DELTA_MAX < cycles[k] - cycles[k - 1] < bde.ANCHOR_GAP - 100:
             raise bde.ModelError("walker: carrier %d silence of %d cycles" % (c, cycles[k] - cycles[k - 1]))
         if any(marked <= a <= marked + bde.D_BACKOFF for a in anchor_samples(cycles)):
             raise bde.ModelError("walker: carrier %d has an anchor after its marked sample" % c)
-    last = max(p[-1][0] for p in case.placements)
+    last = max(p[-1][0] for p in segment.placements)
 
     # A run in consecutive cycles that starts after a silence keeps its first sample's extension
     # word waiting for port A, and the walker waits with it. Here that sample is the marked one.
     c = WALKER_EXT_CARRIER
     count = WALKER_RUN_LEAD + bde.WINDOW + WALKER_RUN_TAIL
-    first = extend_track(case, rng, c, count, WALKER_RUN_LEAD)
-    marked = marked_near(case.tracks[c], first + WALKER_RUN_LEAD) - first
+    first = extend_track(segment, rng, c, count, WALKER_RUN_LEAD)
+    marked = marked_near(segment.tracks[c], first + WALKER_RUN_LEAD, history[c]) - first
     if marked < 1:
         raise bde.ModelError("walker: carrier %d detects its burst too early" % c)
     offsets = [WALKER_SPACING * j for j in range(marked)]
     offsets += [offsets[-1] + WALKER_EXT_SILENCE + d for d in run_offsets(0, count - marked)]
-    begin = earliest_start(case, c, offsets, last + 20)
-    append_samples(case, c, first, [begin + d for d in offsets])
-    cycles = [t for t, k in case.placements[c]]
+    begin = earliest_start(segment, c, offsets, last + 20)
+    append_samples(segment, c, first, [begin + d for d in offsets])
+    cycles = [t for t, k in segment.placements[c]]
     if first + marked in anchor_samples(cycles):
         raise bde.ModelError("walker: the marked sample of carrier %d is an anchor" % c)
     ext_run = dict(carrier=c, start=begin + offsets[marked], end=cycles[-1])
@@ -1702,37 +1728,39 @@ def walker():
     offsets = list(range(WALKER_REPLAY_FIRST))
     offsets += list(range(offsets[-1] + WALKER_REPLAY_SPARSE, second - 20, WALKER_REPLAY_SPARSE))
     offsets += [second - 20]
-    first = extend_track(case, rng, c, len(offsets) + count, len(offsets) + WALKER_RUN_LEAD)
-    marked = marked_near(case.tracks[c], first + len(offsets) + WALKER_RUN_LEAD) - first - len(offsets)
+    first = extend_track(segment, rng, c, len(offsets) + count, len(offsets) + WALKER_RUN_LEAD)
+    marked = (marked_near(segment.tracks[c], first + len(offsets) + WALKER_RUN_LEAD, history[c])
+              - first - len(offsets))
     offsets += [second + d for d in run_offsets(marked, count)]
-    begin = earliest_start(case, c, offsets, ext_run["end"] + 100)
-    append_samples(case, c, first, [begin + d for d in offsets])
+    begin = earliest_start(segment, c, offsets, ext_run["end"] + 100)
+    append_samples(segment, c, first, [begin + d for d in offsets])
     replay_run = dict(carrier=c, first=begin, second=begin + second)
 
     # a run after a silence of over 4,096 cycles, which begins with an anchor
     c = WALKER_ANCHOR_CARRIER
-    first = extend_track(case, rng, c, count, WALKER_RUN_LEAD)
-    marked = marked_near(case.tracks[c], first + WALKER_RUN_LEAD) - first
+    first = extend_track(segment, rng, c, count, WALKER_RUN_LEAD)
+    marked = marked_near(segment.tracks[c], first + WALKER_RUN_LEAD, history[c]) - first
     offsets = run_offsets(marked, count)
-    begin = earliest_start(case, c, offsets, max(case.placements[WALKER_REPLAY_CARRIER][-1][0] + 100,
-                                                 case.placements[c][-1][0] + LAP_QUIET))
-    append_samples(case, c, first, [begin + d for d in offsets])
+    begin = earliest_start(segment, c, offsets,
+                           max(segment.placements[WALKER_REPLAY_CARRIER][-1][0] + 100,
+                               segment.placements[c][-1][0] + LAP_QUIET))
+    append_samples(segment, c, first, [begin + d for d in offsets])
     anchor_run = dict(carrier=c, start=begin)
 
     # Refresh anchors between a marked sample and its detection, with delta extensions around
     # them. Each carrier starts with an anchor after a long silence and is due a refresh from the
     # second period boundary after it.
-    begin = case.placements[WALKER_ANCHOR_CARRIER][-1][0] + 100
+    begin = segment.placements[WALKER_ANCHOR_CARRIER][-1][0] + 100
     plans = []
     for c, offset, silenced in WALKER_REFRESH:
         count = WALKER_REFRESH_LEAD + bde.WINDOW + WALKER_TAIL
-        first = extend_track(case, rng, c, count, WALKER_REFRESH_LEAD)
-        marked = marked_near(case.tracks[c], first + WALKER_REFRESH_LEAD) - first
+        first = extend_track(segment, rng, c, count, WALKER_REFRESH_LEAD)
+        marked = marked_near(segment.tracks[c], first + WALKER_REFRESH_LEAD, history[c]) - first
         anchor = marked + WALKER_REFRESH_AFTER
         gaps = [WALKER_REFRESH_SILENCE if j - marked in silenced else WALKER_SPACING
                 for j in range(count)]
         lead = sum(gaps[1:anchor + 1])
-        earliest = max(begin, case.placements[c][-1][0] + LAP_QUIET) + lead - offset
+        earliest = max(begin, segment.placements[c][-1][0] + LAP_QUIET) + lead - offset
         plans.append((c, offset, first, marked, anchor, gaps, earliest))
     earliest = max(p[-1] for p in plans)
     boundary = earliest + (-(earliest + NOW_AT_CYCLE0 + STAMP_AHEAD_OF_TICK)) % bde.ANCHOR_PERIOD
@@ -1743,33 +1771,52 @@ def walker():
             cycles.insert(0, cycles[0] - gaps[j])
         for j in range(anchor + 1, len(gaps)):
             cycles.append(cycles[-1] + gaps[j])
-        append_samples(case, c, first, cycles)
-        own = [t for t, k in case.placements[c]]
+        append_samples(segment, c, first, cycles)
+        own = [t for t, k in segment.placements[c]]
         found = [a - first for a in anchor_samples(own) if a >= first]
         if found[:2] != [0, anchor]:
             raise bde.ModelError("walker: carrier %d anchors at %s, planned 0 and %d"
                                  % (c, found, anchor))
         refresh.append(dict(carrier=c, marked=marked, anchor=anchor, cycle=boundary + offset))
 
-    probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
-    counts = [sum(1 for r in probe["records"] if r["carrier"] == c) for c in range(bde.CARRIERS)]
-    expected = [1 + sum(c == run["carrier"] for run in [ext_run, replay_run, anchor_run] + refresh)
+    # join the segment to the run
+    for c in range(bde.CARRIERS):
+        track = run.tracks[c]
+        first = len(track.values)
+        track.values = np.concatenate([track.values, segment.tracks[c].values])
+        track.slots = np.concatenate([track.slots, segment.tracks[c].slots])
+        run.placements[c] = run.placements[c] + [(t, first + k) for t, k in segment.placements[c]]
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    counts = [sum(1 for r in probe["records"] if r["carrier"] == c and r["end_cycle"] > start)
+              for c in range(bde.CARRIERS)]
+    expected = [1 + sum(c == part["carrier"] for part in [ext_run, replay_run, anchor_run] + refresh)
                 for c in range(bde.CARRIERS)]
     if counts != expected:
         raise bde.ModelError("walker: windows per carrier %s, planned %s" % (counts, expected))
-
     gaps = [cycles[k] - cycles[k - 1] for c, marked, k in silences
-            for cycles in [[t for t, j in case.placements[c]]]]
-    case.notes = [
-        "All eight carriers enabled, 80-symbol bursts, no slot flags. Each carrier first sends",
-        "noise at %.1f Msym/s and one burst. Between the marked sample and the detection its"
+            for cycles in [[t for t, j in segment.placements[c]]]]
+    return dict(start=start, gaps=gaps, ext_run=ext_run, replay_run=replay_run,
+                anchor_run=anchor_run, refresh=refresh, records=sum(counts))
+
+
+def walker_notes(walk):
+    ext_run = walk["ext_run"]
+    replay_run = walk["replay_run"]
+    anchor_run = walk["anchor_run"]
+    refresh = walk["refresh"]
+    return [
+        "The walker segment starts at cycle {:,}, a period boundary of now after at least {:,} quiet"
+        .format(walk["start"], REFRESH_QUIET),
+        "cycles, so every carrier's first sample is an anchor. Each carrier first sends noise at",
+        "%.1f Msym/s, at a noise floor of its own and without slot flags, and one burst. Between"
         % channel.NOMINAL_RATE_MSYM,
-        "stream pauses once (carrier 7 twice), for gaps of %d to %d cycles, so the sample after"
-        % (min(gaps), max(gaps)),
-        "the pause has a delta extension. The lag walker has passed the marked sample when the",
-        "mark arrives, and its backward read must fetch that extension word and subtract its",
-        "delta. On carrier 6 the pause comes before the detecting sample itself, which the walker",
-        "has not read when the mark arrives.",
+        "the marked sample and the detection its stream pauses once (carrier 7 twice), for gaps of",
+        "%d to %d cycles, so the sample after the pause has a delta extension. The lag walker has"
+        % (min(walk["gaps"]), max(walk["gaps"])),
+        "passed the marked sample when the mark arrives, and its backward read must fetch that",
+        "extension word and subtract its delta. On carrier 6 the pause comes before the detecting",
+        "sample itself, which the walker has not read when the mark arrives.",
         "Carrier %d then sends samples every %d cycles, pauses for %d cycles and from cycle {:,}"
         .format(ext_run["start"]) % (ext_run["carrier"], WALKER_SPACING, WALKER_EXT_SILENCE),
         "sends the marked sample and the %d after it in consecutive cycles, and the rest of the"
@@ -1791,17 +1838,15 @@ def walker():
         "delta extensions 3 samples after the marked one, and on carrier %d also 20 samples after"
         % refresh[1]["carrier"],
         "it. The backward read starts before the anchor and must fetch the extension word before",
-        "the anchor's. The anchors are placed with the RTL's time base (now %d at cycle 0) and the"
-        % NOW_AT_CYCLE0,
-        "encoding of a sample stamped %d cycle before a period boundary as the first after it, as"
-        % STAMP_AHEAD_OF_TICK,
-        "measured on the RTL, and no sample with a gap of 5 cycles or more lies within 3 cycles of",
-        "the boundary. Every record must leave on time, with the lead that the east stream gives.",
+        "the anchor's. These anchors rest on the same time base and encoding at a period boundary",
+        "as the refresh segments above, and no sample with a gap of 5 cycles or more lies within",
+        "3 cycles of the boundary. The segment's %d records must leave on time, with the lead that"
+        % walk["records"],
+        "the east stream gives.",
     ]
-    return case
 
 
-CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts, corners, walker]
+CASES = [workload, two_carriers, irregular, low_rate, enable, frames, bursts, corners]
 
 
 def main():

@@ -5,7 +5,9 @@ The lag walker times a mark in two ways that no bench run reached (run record "B
 anchors and a lost walker in corners", Lost walker: cause and fix). Our probe on the RTL of
 81db7d1 gives the same count as that record, 522 backward reads over the twelve runs, and
 none of them fetches an extension word, and no mark arrives before the walk has decoded its
-sample. The new vector run ``walker`` reaches both and passes. The RTL is unchanged.
+sample. The vector run ``walker`` reached both and passed. The sign-off command accepts only
+twelve runs, so its traffic now ends ``corners`` instead (Folded into ``corners``). The RTL is
+unchanged.
 
 
 The branches in ``ring_walker``
@@ -228,18 +230,227 @@ build/signoff_base12``) passed lock, design, bench and coverage:
      - the same
 
 
+Folded into ``corners``
+-----------------------
+
+The sign-off command accepts at most twelve runs in a bench, so ``walker`` cannot stand as a
+run of its own, and neither a pending row nor a waiver can add it. Its traffic is now the last
+segment of ``corners``. That run already appends segments after a quiet spell, runs with
+``+verilator+error+limit+10000``, and keeps at least seven carriers enabled throughout, so
+``now`` runs on and the measured time base holds to its end. ``enable`` also appends a
+segment, but it ends with three carriers enabled. The bench and ``design.json`` are back to
+the twelve runs of commit 9f5012a, in the same order.
+
+``walker_segment`` builds the traffic on a case of its own with seed 109, as the run did, and
+joins it to the tracks of ``corners`` after the pending-extension segment. It starts at vector
+cycle 122,880, the first multiple of 4,096 at least 8,500 cycles after the last sample
+(110,575) and after every earlier record has surely left. The rings have drained by then,
+every carrier's first sample follows a silence of over 12,000 cycles and is an anchor, and
+the segment keeps the phase against ``now`` that the run had. The generator finds the marks
+with each carrier's detector running on from its samples in ``corners``, and they fall on the
+same samples as in the run. The segment's 28,633 west words equal those of ``walker`` moved
+by 122,880 cycles, word for word.
+
+``python3 model/gen_cases.py`` then changed ``tests/cases/corners`` alone, and
+``tests/cases/walker`` was removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Change
+   * - ``west.hex``
+     - The first 110,576 words unchanged, 12,304 idle words, then the segment (151,513 words)
+   * - ``records.hex``
+     - The 32 records unchanged, 13 appended
+   * - ``host.hex``
+     - The first six entries unchanged, among them the ``LATE_COUNT`` reads of 1, 9 and 10.
+       The 13 final reads move from vector cycle 110,676 to 151,613, and ``BANK0_STAT``
+       expects a count of 45 instead of 32.
+   * - ``meta.hex``
+     - Lengths, accepted samples and records per carrier
+
+The probe copy, built again with the twelve-run bench, ran all twelve runs. Its events in
+``corners`` before cycle 122,880 are those of the old ``corners`` (32 backward reads, 4 of
+them from before an anchor, no extension word, no held mark), and its events from there on
+are those of ``walker`` in the same order, 122,880 cycles later, with the same field values
+apart from ring addresses and the 16-bit marked times. The counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Event
+     - Walker segment
+     - Rest of the bench
+   * - Backward read (``mark_back``)
+     - 10
+     - 522
+   * - Extension word subtracted (``back_data && data_prefetch``)
+     - 10, in 9 reads
+     - 0
+   * - Read that starts at a sample with a delta extension
+     - 2 (carriers 5, 7)
+     - 0
+   * - Read from before an anchor, extension word below it
+     - 2 (carriers 3, 6)
+     - 0 (5 with none)
+   * - Mark held ahead of the walk (``mark_wait``)
+     - 3 (carriers 1, 4, 7)
+     - 0
+   * - Held mark taken (``hit``)
+     - 3
+     - 0
+   * - Mark taken in its decode cycle (``mark_now``)
+     - 0
+     - 0
+   * - Unknown time reported
+     - 0
+     - 0
+
+Carrier 6's read around its refresh anchor and carrier 1's held mark, as the probe printed
+them in ``corners``::
+
+   WALKPROBE sukkur_bde_tb.dut.u_ring6.u_walker 1285429676 back_start mark 51 decode 83 all 31 between 1 age 21 words 9 slot 13 undecoded 1
+   WALKPROBE sukkur_bde_tb.dut.u_ring6.u_walker 1290490748 back_prefetch slot 12 port_write 0
+   WALKPROBE sukkur_bde_tb.dut.u_ring6.u_walker 1290516836 back_ext value 144 anchor 0 owner 54 outside 0
+   WALKPROBE sukkur_bde_tb.dut.u_ring6.u_walker 1290525532 back_done mark 51 time 16163 known 1
+   WALKPROBE sukkur_bde_tb.dut.u_ring1.u_walker 1127571188 mark_wait mark 441 decode 441 undecoded 37 held 0
+   WALKPROBE sukkur_bde_tb.dut.u_ring1.u_walker 1127953812 hit mark 441 time 64073 known 1 use_ext 1 anchor 0
+
+Each marked time is the marked sample's vector cycle plus 16, modulo 65,536 (carrier 6's
+sample came at 147,219).
+
+The three faulty walkers, built again with the twelve-run bench, fail ``corners`` on the
+segment's records alone and pass the other eleven runs. The real RTL passes all twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - ``corners``
+     - Other eleven runs
+   * - Extension word's delta not subtracted
+     - 14 failures, as in ``walker``: 9 records with a wrong lead and 5 of the service order
+     - pass
+   * - Held mark takes the time of the sample before
+     - 3 failures, the segment's records of carriers 1, 4 and 7
+     - pass
+   * - Read from before an anchor starts at ``ext_used``
+     - 6 failures: the records of carriers 3 and 6 late, the final ``LATE_COUNT`` read 12
+       against 10, and the late count
+     - pass
+
+Some of the lines::
+
+   BENCH FAIL cycle 155446: carrier 7 record 4: lead 1095 late 0, measured lead 690
+   BENCH FAIL cycle 155446: carrier 1 record 5: lead 1202 late 0, measured lead 1802
+   BENCH FAIL cycle 155446: carrier 4 record 5: lead 1806 late 0, measured lead 1807
+   BENCH FAIL cycle 151710: host read 7 of 038 at vector cycle 151680 gave 0000000c, expected 0000000a under mask 0000ffff
+   BENCH FAIL cycle 155463: 12 late records, the model expects 10
+
+The leads are those of ``walker``, and only the record numbers and cycles have moved.
+
+``signoff run signoff/sukkur_bde.toml --only lock,design,bench,coverage,mutants -j 3 --out
+build/signoff_fold``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 92 s
+   PASS  coverage     3 of 3 items passed, 96 s
+   PASS  mutants      2 of 2 items passed, 472 s
+           note: survivor 0 (all): rtl/ring_wr.v:105: 'stale[c]' stuck at 0, in the logic of u_ring_wr.anchor
+           note: survivor 17 (all): rtl/est_fft.v:216: bit 1 of a constant inverted in 'result_count == 2'd2', in the logic of u_est.u_fft.result1 (Yosys's $eq, pin B, bit 1 of 2)
+           note: control: set aside by rule, without proof, and redrawn: 92. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 103 (control): rtl/ring_reader.v:57: u_ring7.u_reader_a.left[6] stuck at 0 in 'left - 7'd1', in the logic of u_ring7.u_reader_a.left (Yosys's $sub, pin A, bit 6 of 7)
+   figures: bench_burst_cycles=97 bench_record_lead_cycles=803 bench_delay_cycles=3840 bench_record_latency_cycles=2444
+   SIGNOFF PARTIAL sukkur_bde (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+
+Coverage has 2,370 of 2,400 lines and 1,266 of 1,296 branches. The one branch more than with
+``walker`` as a run of its own is the wrap of ``head_window`` in ``est_queue``
+(``window >= 10'd480``). Only the segment can reach it, since everything before it is as in
+the old ``corners``, and its windows now lie at other ring addresses than in ``walker``.
+Mutants caught 28 of 30 over all modules and 19 of 20 in control logic, with the survivors 0,
+17 and 103 of signoff_7, and one control mutant (92) set aside by rule. Only mutant 96
+(control, ``LATE_COUNT``) is caught by ``corners``, at the ``LATE_COUNT`` read after the lone
+record, so no drawn mutant rests on the segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - twelve runs, parent commit
+     - thirteen runs
+     - twelve runs, ``corners`` with the segment
+   * - design
+     - pass
+     - fail, 13 runs
+     - pass
+   * - lines covered
+     - 97.96%
+     - 98.75%
+     - 98.75%
+   * - branches covered
+     - 96.91%
+     - 97.61%
+     - 97.69%
+   * - ``ring_walker`` branches not covered
+     - 13
+     - 4
+     - 4
+   * - mutants
+     - not run (signoff_7: 28 of 30, 19 of 20)
+     - not run
+     - 28 of 30, 19 of 20
+   * - RTL simulation of all runs
+     - 5.2 s
+     - 5.7 s
+     - 6.5 s
+   * - ``corners`` length
+     - 114,480 cycles
+     - 114,480 cycles
+     - 155,417 cycles
+   * - ``corners`` records
+     - 32
+     - 32 (and 13 in ``walker``)
+     - 45
+   * - ``corners`` service-order pairs
+     - 442
+     - 442 (67 in ``walker``)
+     - 874
+   * - ``corners`` window ends at an empty estimator, longest wait
+     - 8, 340 cycles
+     - 8, 340 cycles (5, 349 in ``walker``)
+     - 13, 349 cycles
+   * - workload figures
+     - 97, 803, 3,840, 2,444 cycles
+     - the same
+     - the same
+
+
 Not done
 --------
 
-The design check fails until the bench is back to twelve runs, which needs ``walker`` merged
-into another vector run or another run dropped. Mutants and gate-level simulation were not
-run with ``walker``. Coverage still misses four branches of ``ring_walker``. Two hold a
-second mark behind the first (``mark1_addr``), and two report an unknown time (the word after
-the marked sample overwritten, or an extension word of an anchor or of a sample outside the
-range). Under the port rule and the generator's rules a second mark can be held only when the
-first window ends inside a run in consecutive cycles, where the bench's bound on the first
-record fails on the frozen RTL as above. The unknown time needs a marked sample older than
-3,776 cycles, whose record is late by its age anyway. ``mark_now`` was not reached either.
-The counts rest on the walker's cadence and the measured time base, so a change to
-``ring_walker``, ``ring_mem``, ``ring_wr`` or ``west_in`` can move the run off its branches
-without a failure, and the probe must then be run again.
+The design check passes again with twelve runs. Gate-level simulation was not run with the
+longer ``corners`` (155,417 cycles against 114,480), so the next ``make signoff`` is the first
+to run the segment on both netlists. Coverage still misses four branches of ``ring_walker``.
+Two hold a second mark behind the first (``mark1_addr``), and two report an unknown time (the
+word after the marked sample overwritten, or an extension word of an anchor or of a sample
+outside the range). ``mark_now`` was not reached either.
+
+Weaknesses of the bench that the segment leaves as they were:
+
+* The bound on the first record after an empty estimator (392 cycles) assumes evenly spaced
+  arrival, as the specification's latency budget does. With whole windows in consecutive
+  cycles the first layout exceeded it by 150 and 300 cycles with every record on time. Each
+  burst of the segment therefore slows to one sample per 9 cycles before its window ends, no
+  window of the bench ends during traffic in consecutive cycles, and the estimator's timing
+  after such a window is not checked. A second held mark needs such a window, and is not
+  reached for that reason.
+* An unknown time needs a marked sample older than 3,776 cycles, whose record is late by its
+  age anyway, so the bench could not tell that branch from a known time.
+* The counts rest on the walker's cadence and the measured time base, so a change to
+  ``ring_walker``, ``ring_mem``, ``ring_wr`` or ``west_in`` can move the segment off its
+  branches without a failure, and the probe must then be run again.

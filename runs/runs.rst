@@ -426,8 +426,8 @@ placed standard-cell area without macros. A dash means the stage was not reached
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the
 refresh-anchor and walker-loss segments that the design fails, `bench_hazards <bench_hazards.rst>`_. The
-run ``walker``, which reaches the walker's backward reads of extension words and its marks
-ahead of the walk: `bench_walker <bench_walker.rst>`_. Own checks:
+walker segment of ``corners``, which reaches the walker's backward reads of extension words and
+its marks ahead of the walk, has the run record "Bench: the walker run". Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_

@@ -126,12 +126,14 @@ Open:
   working session, but it has not been run from a clean checkout. signoff_7 ran on a build
   folder that held route_7's stages, and its checkout predates the retirement of the own
   density check.
-- The bench run `walker` reaches the walker's backward reads of extension words and its marks
-  ahead of the walk, and passes ([bench_walker](runs/bench_walker.rst)). It is the bench's
-  thirteenth run, and the sign-off command allows twelve, so `design` fails until it is
-  merged into another vector run or a run is dropped. A second held mark and the unknown
-  times of a backward read are still not reached. The refresh anchor's 5-cycle gap threshold
-  has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
+- The walker segment at the end of the bench run `corners` reaches the walker's backward
+  reads of extension words and its marks ahead of the walk, and passes (run record "Bench:
+  the walker run"). A second held mark and the unknown times of a backward read are still
+  not reached. The bench's bound on the first record after an empty estimator (392 cycles)
+  assumes evenly spaced arrival, so no bench window ends during traffic in consecutive
+  cycles, and the estimator's timing after such a window is not checked. The refresh
+  anchor's 5-cycle gap threshold has no margin measured (run record "RTL fix 1: FFT result
+  room and refresh anchors in dense traffic").
 - Mutant survivors on 81db7d1: 0 and 17 (all), which
   [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
   rule, and 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`). 103 is survivor
