@@ -26,7 +26,8 @@ route because the placer split the estimator's CORDIC across the two record bank
 placement blockage south of bank 0 fixed that ([route_7](runs/route_7.rst)). route_7's
 sign-off run [signoff_6](runs/signoff_6.rst) then failed `electrical`, `clocks` (port skew)
 and `drc` (the kit's Activ density rules), and route_8 closed all three in the hold stage
-and the fill script.
+and the fill script. Commits after `v1.0` add bench traffic to the run `corners` and documents, and
+change no RTL, constraint or flow file.
 
 ## Targets and results
 
@@ -52,10 +53,10 @@ own checks inside it. signoff_7 on route_8's identical database gave the same fi
 | two carriers | at most 40% of full load | 36.3% | own check |
 | clock gating | at least 90% of flops | 98.4% | own check |
 | memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
-| gate-level simulation | every bench run on both netlists | 24 of 24 | `gatesim` |
+| gate-level simulation | every bench run on both netlists | 24 of 24; since v1.0 also with the walker segment in `corners` (bench_walker) | `gatesim` |
 | equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
 | DRC and LVS | clean | drc 3 of 3 with the kit's density rules (Activ 36.79% by the own density check of that run), lvs 11 of 11 | `drc`, `lvs` |
-| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches | `coverage` |
+| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches; since v1.0, with the walker segment in `corners`, 98.75% and 97.69% (bench_walker) | `coverage` |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%) of all, 19 of 20 (95%) of control; survivors 0, 17 and 103 | `mutants` |
 
 ## Closed and open
@@ -75,9 +76,14 @@ Open:
 - The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
   from which the outline was sized at the freeze. The CI floorplan check holds the outline to
   the freeze's numbers and reports the starting utilization without holding it.
-- Walker branches that no bench run reaches: the backward read that starts in an extension
-  entry, and a mark that the walker has not yet passed when it reads back. The refresh
-  anchor's 5-cycle gap threshold has no margin measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
+- Since v1.0 the walker segment at the end of the bench run `corners` reaches the walker's
+  backward reads of extension words and its marks ahead of the walk, and passes on the RTL
+  and on both netlists of release_1 ([bench_walker](runs/bench_walker.rst)). A second held
+  mark and the unknown times of a backward read are still not reached. The bench's bound on
+  the first record after an empty estimator (392 cycles) assumes evenly spaced arrival, so no
+  bench window ends during traffic in consecutive cycles, and the estimator's timing after
+  such a window is not checked. The refresh anchor's 5-cycle gap threshold has no margin
+  measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
 - Mutant survivors on 81db7d1: 0 and 17 (all), which
   [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
   rule, and 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`). 103 is survivor
