@@ -80,3 +80,27 @@ constrained, sdc, routing, power (63.07 mW), gatesim 24 of 24, ir, mutants, rtl 
 Not covered by this run: the open items of the README stay open, among them the 55.9%
 starting utilization, the mutant survivors 0, 17 and 103, and the 8 ns bound of the
 asynchronous inputs that the timing models cannot carry.
+
+Release bars
+------------
+
+``signoff run signoff/sukkur_bde.toml --release -j 10 -v`` then ran in a checkout of 18081b7
+(main after v1.0, whose commits change only bench traffic of ``corners`` and documents) on
+release_1's build folder, with its own output folder. It took 1,694 s of wall time:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1623 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 61 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sukkur_bde: 32 passed; not applicable: frozen, levels
+
+With ``--release`` an open item fails, and none did. ``record`` compared the run's figures
+with ``runs/signoff.csv`` and found all 17 equal, so the walker segment in ``corners`` moves
+no recorded figure. Coverage came out at 98.75% of lines and 97.69% of branches, mutants at
+28 of 30 and 19 of 20, gatesim 24 of 24 and rtl 7 of 7, as in bench_walker. The release mode
+of the command leaves the kit's extra DRC rules out of a design over 10,000 cells, which is
+why ``drc`` took 1,623 s here against 4,312 s in release_1. Those rules ran and passed in
+release_1 on the same GDS.
