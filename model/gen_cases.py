@@ -1324,6 +1324,7 @@ def corners():
     crowded = refresh_segment(case, CROWDED_CARRIER, CROWDED_RUN, CROWDED_GAP, CROWDED_SEED)
     pending = refresh_segment(case, PENDING_CARRIER, PENDING_RUN, PENDING_GAP, PENDING_SEED)
     walk = walker_segment(case)
+    marks = marks_segment(case)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1386,7 +1387,7 @@ def corners():
         "and the measured encoding of a sample stamped %d cycle before a period boundary as the first"
         % STAMP_AHEAD_OF_TICK,
         "one after it.",
-    ] + walker_notes(walk)
+    ] + walker_notes(walk) + marks_notes(marks)
     return case
 
 
@@ -1798,6 +1799,193 @@ def walker_segment(run):
             for cycles in [[t for t, j in segment.placements[c]]]]
     return dict(start=start, gaps=gaps, ext_run=ext_run, replay_run=replay_run,
                 anchor_run=anchor_run, refresh=refresh, records=sum(counts))
+
+
+# Marks segment of the corners run: a mark taken in its decode cycle, two marks held at once and
+# an unknown time
+MARKS_SEED = 110
+MARKS_LEAD = 40
+MARKS_TAIL = 40
+# The run ends on the sample before the detecting one, which follows MARKS_NOW_GAP cycles later,
+# so that the walker decodes the marked sample in the cycle that the mark arrives (measured on
+# the RTL, as the time base above)
+MARKS_NOW_CARRIER = 2
+MARKS_NOW_SILENCE = 600
+MARKS_NOW_RUN = 32
+MARKS_NOW_GAP = 4
+# two bursts on one carrier, the second starting MARKS_HELD_GAP samples after the first window
+MARKS_HELD_CARRIER = 5
+MARKS_HELD_SYMBOLS = 12
+MARKS_HELD_SILENCE = 600
+MARKS_HELD_GAP = 8
+MARKS_HELD_AFTER = 8
+MARKS_HELD_SPACING = 20
+# a burst of another carrier whose window ends this many cycles before the first window's end
+MARKS_COVER_CARRIER = 0
+MARKS_COVER_LEAD = 270
+MARKS_UNKNOWN_CARRIER = 3
+MARKS_UNKNOWN_SILENCE = 4300
+MARKS_WRAP_AFTER = 400
+
+
+def place_exact(segment, carrier, offsets, latest):
+    """Latest start from latest down at which the carrier's offsets meet no other sample."""
+    taken = set(t for p in segment.placements for t, k in p)
+    for start in range(latest, latest - WALKER_SPACING, -1):
+        if not any(start + d in taken for d in offsets):
+            return start
+    raise bde.ModelError("marks: no room for carrier %d before cycle %d" % (carrier, latest))
+
+
+def marks_segment(run):
+    """Marks that the walker takes in their decode cycle, holds two at a time, or times as
+    unknown, after the run's own traffic from a period boundary of now after a quiet spell. Built
+    on a case of its own and joined to the run's tracks at the end."""
+    history = detector_history(run)
+    last = max(p[-1][0] for p in run.placements if p)
+    start = max(settled_cycle(run), last + REFRESH_QUIET)
+    start += (-start) % bde.ANCHOR_PERIOD
+    segment = Case("marks", MARKS_SEED)
+    rng = segment.rng
+    for c in range(bde.CARRIERS):
+        segment.tracks.append(channel.Track(rng, 0, run.tracks[c].noise_sigma))
+    segment.placements = [[] for _ in range(bde.CARRIERS)]
+    spacing = WALKER_SPACING
+    uw = channel.uw_symbols(UW_WORD)
+
+    # The marked sample follows a silence and starts a run in consecutive cycles, so the walker
+    # waits at it until the run ends and its extension word is written.
+    c = MARKS_NOW_CARRIER
+    count = MARKS_LEAD + bde.WINDOW + MARKS_TAIL
+    first = extend_track(segment, rng, c, count, MARKS_LEAD)
+    marked = marked_near(segment.tracks[c], first + MARKS_LEAD, history[c]) - first
+    offsets = [spacing * j for j in range(marked)]
+    offsets += [offsets[-1] + MARKS_NOW_SILENCE + j for j in range(MARKS_NOW_RUN)]
+    offsets += [offsets[-1] + MARKS_NOW_GAP + spacing * j for j in range(count - len(offsets))]
+    begin = earliest_start(segment, c, offsets, start + STREAM_START)
+    append_samples(segment, c, first, [begin + d for d in offsets])
+    taken_now = dict(carrier=c, marked=begin + offsets[marked])
+
+    # The first marked sample starts such a run, which goes on past the second detection, so
+    # both marks arrive while the walker waits. The second window must end after the first
+    # record's deadline (the queue rule) and so lasts past its own.
+    c = MARKS_HELD_CARRIER
+    count = MARKS_LEAD + 2 * bde.WINDOW + 2 * MARKS_HELD_GAP
+    first = extend_track(segment, rng, c, count)
+    track = segment.tracks[c]
+    channel.random_burst(rng, track, first + MARKS_LEAD, MARKS_HELD_SYMBOLS, uw)
+    marked = marked_near(track, first + MARKS_LEAD, history[c]) - first
+    channel.random_burst(rng, track, first + marked + bde.WINDOW + MARKS_HELD_GAP,
+                         WALKER_SYMBOLS - 32, uw)
+    i, q = track.quantised()
+    values = (np.concatenate([np.array([v[0] for v in history[c]], dtype=int), i[first:]]),
+              np.concatenate([np.array([v[1] for v in history[c]], dtype=int), q[first:]]))
+    marks = [m - len(history[c]) for m in detection_marks(values) if m >= len(history[c])]
+    if len(marks) < 2 or marks[0] != marked or marks[1] > marked + bde.WINDOW:
+        raise bde.ModelError("marks: carrier %d marks %s, the first at %d" % (c, marks, marked))
+    second = marks[1]
+    offsets = [spacing * j for j in range(marked)]
+    length = second + bde.D_BACKOFF + MARKS_HELD_AFTER - marked + 1
+    offsets += [offsets[-1] + MARKS_HELD_SILENCE + j for j in range(length)]
+    offsets += [offsets[-1] + MARKS_HELD_SPACING * (j + 1)
+                for j in range(second + bde.WINDOW - len(offsets))]
+    begin = earliest_start(segment, c, offsets, segment.placements[MARKS_NOW_CARRIER][-1][0] + 100)
+    window_end = begin + offsets[marked + bde.WINDOW - 1]
+
+    # After the run the walker catches up on port A ahead of stage 1, and the first record leaves
+    # over 500 cycles after its window's end. Carrier 0's record is still in flight then, so that
+    # window end does not meet an empty estimator, where the latency budget assumes evenly spaced
+    # arrival.
+    cover = MARKS_COVER_CARRIER
+    cover_first = extend_track(segment, rng, cover, MARKS_LEAD + bde.WINDOW, MARKS_LEAD)
+    cover_marked = (marked_near(segment.tracks[cover], cover_first + MARKS_LEAD, history[cover])
+                    - cover_first)
+    cover_offsets = [spacing * j for j in range(cover_marked + bde.WINDOW)]
+    append_samples(segment, c, first, [begin + d for d in offsets])
+    cover_begin = place_exact(segment, cover, cover_offsets,
+                              window_end - MARKS_COVER_LEAD - cover_offsets[-1])
+    append_samples(segment, cover, cover_first, [cover_begin + d for d in cover_offsets])
+    cycles = [t for t, k in segment.placements[c]]
+    if first + marked in anchor_samples(cycles):
+        raise bde.ModelError("marks: the first marked sample of carrier %d is an anchor" % c)
+    held = dict(carrier=c, marked=begin + offsets[marked], second=begin + offsets[second],
+                ahead=second - marked, window_end=window_end,
+                cover_end=cover_begin + cover_offsets[-1])
+
+    # Two anchors after silences follow the marked sample, so the backward read starts at the
+    # first one and finds its anchor bit. The detection comes just after now wraps, where the
+    # time that such a read computes (0) is young, so the record is late only through the
+    # unknown time and the stale window start.
+    c = MARKS_UNKNOWN_CARRIER
+    count = MARKS_LEAD + bde.WINDOW + MARKS_TAIL
+    first = extend_track(segment, rng, c, count, MARKS_LEAD)
+    marked = marked_near(segment.tracks[c], first + MARKS_LEAD, history[c]) - first
+    offsets = [spacing * j for j in range(marked + 1)]
+    offsets += [offsets[-1] + MARKS_UNKNOWN_SILENCE, offsets[-1] + 2 * MARKS_UNKNOWN_SILENCE]
+    offsets += [offsets[-1] + spacing * (j + 1) for j in range(count - len(offsets))]
+    detect = offsets[marked + bde.D_BACKOFF]
+    earliest = max(p[-1][0] for p in segment.placements if p) + 100 + detect
+    target = earliest + (MARKS_WRAP_AFTER - earliest - NOW_AT_CYCLE0) % 65536
+    begin = place_exact(segment, c, offsets, target - detect)
+    append_samples(segment, c, first, [begin + d for d in offsets])
+    cycles = [t for t, k in segment.placements[c]]
+    found = [a - first for a in anchor_samples(cycles) if a >= first]
+    if found[:3] != [0, marked + 1, marked + 2]:
+        raise bde.ModelError("marks: carrier %d anchors at %s, planned 0, %d and %d"
+                             % (c, found[:3], marked + 1, marked + 2))
+    unknown = dict(carrier=c, marked=begin + offsets[marked], detect=begin + detect)
+
+    # join the segment to the run
+    for c in range(bde.CARRIERS):
+        track = run.tracks[c]
+        first = len(track.values)
+        track.values = np.concatenate([track.values, segment.tracks[c].values])
+        track.slots = np.concatenate([track.slots, segment.tracks[c].slots])
+        run.placements[c] = run.placements[c] + [(t, first + k) for t, k in segment.placements[c]]
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    counts = [sum(1 for r in probe["records"] if r["carrier"] == c and r["end_cycle"] > start)
+              for c in range(bde.CARRIERS)]
+    expected = [0] * bde.CARRIERS
+    for c in (MARKS_NOW_CARRIER, MARKS_COVER_CARRIER, MARKS_UNKNOWN_CARRIER):
+        expected[c] = 1
+    expected[MARKS_HELD_CARRIER] = 2
+    if counts != expected:
+        raise bde.ModelError("marks: windows per carrier %s, planned %s" % (counts, expected))
+    return dict(start=start, taken_now=taken_now, held=held, unknown=unknown, records=sum(counts))
+
+
+def marks_notes(marks):
+    taken_now = marks["taken_now"]
+    held = marks["held"]
+    unknown = marks["unknown"]
+    return [
+        "The marks segment starts at cycle {:,}, after the walker segment's records have left."
+        .format(marks["start"]),
+        "Carrier %d sends noise every %d cycles, pauses for %d cycles, and from cycle {:,} sends the"
+        .format(taken_now["marked"]) % (taken_now["carrier"], WALKER_SPACING, MARKS_NOW_SILENCE),
+        "marked sample and the %d after it in consecutive cycles and the detecting sample %d cycles"
+        % (MARKS_NOW_RUN - 1, MARKS_NOW_GAP),
+        "later. The walker waits at the marked sample for its extension word and decodes it in the",
+        "cycle that the mark arrives, so it takes the mark there.",
+        "Carrier %d pauses in the same way and from cycle {:,} sends two bursts in consecutive cycles,"
+        .format(held["marked"]) % held["carrier"],
+        "the second detected %d samples after the first marked sample. The walker still waits at that"
+        % (held["ahead"] + bde.D_BACKOFF),
+        "sample when the second mark arrives, so it holds both marks. The second window goes on",
+        "every %d cycles and ends after the first record's deadline, so its record is late."
+        % MARKS_HELD_SPACING,
+        "Carrier %d's window ends at cycle {:,}, %d cycles before the first one, and its record is in"
+        .format(held["cover_end"]) % (MARKS_COVER_CARRIER, held["window_end"] - held["cover_end"]),
+        "flight when that window ends.",
+        "Carrier %d's marked sample (cycle {:,}) is followed by two anchors, each after a silence of"
+        .format(unknown["marked"]) % unknown["carrier"],
+        "{:,} cycles, and the detection comes at cycle {:,}, just after now wraps. The backward read"
+        .format(MARKS_UNKNOWN_SILENCE, unknown["detect"]),
+        "reads the first anchor's extension word and reports the time as unknown, and the record",
+        "must be late with a lead of 0. The other records must leave on time with the lead that the",
+        "east stream gives.",
+    ]
 
 
 def walker_notes(walk):
