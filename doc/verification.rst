@@ -386,16 +386,17 @@ a walker that is catching up on port A, ahead of stage 1's window reads. The spe
 latency budget assumes evenly spaced arrival, and the bench's bound on the first record after
 an empty estimator (What the model predicts) does not allow for it. In a first layout, whole
 windows in consecutive cycles broke that bound by up to 300 cycles with every record on time
-(run record "Bench: the walker run"). No window of the bench therefore ends during traffic in
-consecutive cycles, and the estimator's timing after such a window is not checked. This is a
-weakness of the bench.
+(run record "Bench: the walker run"). No window of this segment therefore ends during traffic
+in consecutive cycles. The only one in the bench is carrier 5's first window in the marks
+segment (below), where the bound is not applied, so the estimator's timing after such a window
+is not checked. This is a weakness of the bench.
 
 The generator lays the segment out on its own and then joins it to the run, so its west words
 are those of a run that starts at vector cycle 0, moved by 30 periods of ``now``. The marks
 are found with each carrier's detector running on from its earlier samples in the run. The
 west words before cycle 122,880 and the records, host script and counters of the earlier
-traffic are as before, apart from the final reads, which move after the segment, and the bank
-count, which they expect at 45 records instead of 32.
+traffic are as before, apart from the final reads, which come after the last segment, and the
+bank count.
 
 A probe copy of ``ring_walker``, with prints and no other change, counted these events:
 
@@ -436,13 +437,8 @@ scratch copies of the walker, each with one of these branches wrong, fail ``corn
 records of the segment alone and pass the other eleven runs (run record "Bench: the walker
 run").
 
-Two branches are still not reached. A second mark held behind the first needs a walker that
-is still behind the first marked sample when the next burst of the carrier is detected, after
-the first window has ended. The walker trails only while its carrier writes in every cycle,
-so the first window would end inside such a run, where the bound on the first record does
-not hold. A backward read reports an unknown time only for a marked sample older than 3,776
-cycles, whose record is late by its age, so the bench could not tell that branch from a known
-time.
+Three more branches are left to the marks segment after it (Marks in the decode cycle, held
+marks and unknown times).
 
 The refresh anchors are placed with the walker lap's time base and the measured encoding at a
 period boundary (Refresh anchors and a lost walker). The generator models the anchor rule,
@@ -450,6 +446,116 @@ stops when an anchor would fall on another sample than planned, and keeps every 
 could take a refresh anchor at least 3 cycles from the boundary. A change of the walker's cadence
 can move the other parts off their branches without a failure, so the counts are taken again
 with the probe after any change to ``ring_walker`` or ``ring_mem``.
+
+
+Marks in the decode cycle, held marks and unknown times
+-------------------------------------------------------
+
+Three more cases of the walker are left alone by the rest of the bench: a mark that arrives in
+the cycle in which the walk decodes its sample (``mark_now``), a second mark of the carrier
+held while the first still waits (``mark1_valid``), and a time reported unknown
+(``marked_unknown``). The marks segment at the end of ``corners`` reaches each of them. It
+starts at vector cycle 163,840, the next multiple of 4,096 at least 8,500 cycles after the
+walker segment's last sample and after its records have surely left, and is laid out on its
+own and joined to the run like the walker segment. Carriers 1, 4, 6 and 7 stay silent.
+
+* Carrier 2 sends noise every 9 cycles, pauses for 600 cycles, and from cycle 164,814 sends
+  its marked sample and the 31 after it in consecutive cycles. The walker waits at the marked
+  sample until the run ends and its extension word is written. The detecting sample follows
+  4 cycles after the run, so its mark reaches the walker in the cycle in which the walk
+  decodes the marked sample. This alignment was measured on the RTL.
+* Carrier 5 pauses in the same way and from cycle 168,285 sends its first burst and the start
+  of a second one in consecutive cycles. The second burst begins 8 samples after the first
+  window and is detected 265 samples after the first marked sample. Both marks reach the
+  walker while it still waits at the first marked sample, the second one with 270 samples
+  waiting to be walked. The run ends 8 samples after the second detection, and the rest of
+  the second window comes every 20 cycles.
+* Carrier 0 ends a window at cycle 168,268, 272 cycles before carrier 5's first window ends,
+  and its record is still in flight at that window's end.
+* Carrier 3 follows its marked sample (cycle 188,122) with two samples, each after a silence
+  of 4,300 cycles, so both are anchors, and then sends every 9 cycles. When the mark comes,
+  the later anchor lies between the marked sample and the walk, so the backward read starts
+  at the sample before it, the earlier anchor, and fetches that anchor's extension word. An
+  anchor in the range makes the time unknown. The detection falls at cycle 196,992, when
+  ``now`` is 400.
+
+The records of carrier 2 and of carrier 5's first burst are checked against the lead measured
+on the east port, so a wrong marked time fails the run. Carrier 5's second record and carrier
+3's record must be late with a lead of 0, and ``LATE_COUNT`` is read between them.
+
+The second held mark needs a late second record. The second detection comes at least 256
+samples after the first marked sample, and the walker trails only while its carrier writes in
+every cycle, so those samples arrive in consecutive cycles, at most 480 of them. The second
+marked sample then comes at most 447 cycles after the first. The generator ends a carrier's
+next window only after its previous record's deadline, 3,776 cycles after the marked sample
+(What the model predicts), so the second window spans more than 3,329 cycles. That is over the
+2,702 cycles that leave the exit budget of 1,074 cycles before the deadline, and the window is
+therefore stretched to 4,340 cycles, past the late margin. The RTL would take an earlier second
+window, because the first record leaves 856 cycles after its marked sample, but the model does
+not predict exits. A wrong time for the second held mark therefore shows only when the mark is
+lost.
+
+After the run the walker catches up 270 samples on port A ahead of stage 1's window reads, so
+carrier 5's first record leaves 601 cycles after its window's end. Without carrier 0's burst
+that window end would meet an empty estimator, and the bench's bound of 392 cycles, which
+rests on evenly spaced arrival, fails::
+
+   BENCH FAIL cycle 203581: carrier 5 window ended at 168570 with the estimator empty, and the next record left 601 cycles later, over 392
+
+With carrier 0's record in flight the bound does not apply to that window end, so the
+estimator's timing after it is not checked. This is a weakness of the bench.
+
+Under the port rule a backward read reports an unknown time only for a marked sample older than
+3,776 cycles (specification, Lag walker and the marked time). Stage 1 takes the burst no sooner
+than its window's end, 223 samples after the detection, and by then the replay has read the
+window's first word, since the marked sample is then over 3,999 cycles old. Stage 1's live
+check flags the start and the record is late whatever the walker reports, so the bench cannot
+see a walker that never reports an unknown time. A scratch copy of ``ring_reader`` without the
+live check passes ``corners`` with the real walker, and fails it on carrier 3's record with a
+walker that drops the unknown flag. The detection is placed just after ``now`` wraps because
+such a read computes a time of 0, whose age is then small, so in that copy only the unknown
+flag can make the record late.
+
+A probe copy of ``ring_walker`` counted these events in the segment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Event
+     - Marks segment
+     - Rest of the bench
+   * - Mark taken in the cycle in which the walk decodes its sample
+     - 1
+     - 0
+   * - Mark held ahead of the walk
+     - 2
+     - 3
+   * - Second mark held while the first waits
+     - 1
+     - 0
+   * - Held mark taken with a second one held
+     - 1
+     - 0
+   * - Backward read
+     - 2
+     - 532
+   * - Backward read from the sample before an anchor, with an extension word before it
+     - 1
+     - 2
+   * - Time reported unknown
+     - 1, by a backward read
+     - 0
+
+A walk reports an unknown time only once it has lost its count or meets a sample whose
+extension word is gone, and neither happens under the port rule, so that case stays
+unreached. Every marked time that the bench can check equals its sample's arrival time. Two
+scratch copies of the walker, one wrong in the mark taken in its decode cycle and one that
+drops the second held mark, fail ``corners`` on the segment's records and pass the other
+eleven runs. The two that drop the unknown time pass every run (run record "Bench: held marks,
+marks in the decode cycle and unknown times"). The alignment of carrier 2's run rests on the
+walker's cadence like the parts above, so the probe is run again after any change to
+``ring_walker`` or ``ring_mem``.
 
 
 Memory enables
@@ -825,25 +931,29 @@ the vectors, and four by the bench's own stimulus.
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
        (``FRAME_DROP`` 53).
    * - ``corners``
-     - 155,417
+     - 203,552
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
        end while its request, the youngest of the eight, is queued, and carriers 4, 6 and 5
        pause for 160, 500 and 4,200 cycles inside their windows after the unique word (the
        last one late). Carrier 2 is enabled again while it drains and bursts with the
-       others in a last round. ``LATE_COUNT`` 10, and also read after the lone record (1)
-       and after the eight (9). Then carrier 2 laps its walker and sends a burst whose
-       marked sample follows an anchor that only the silence flag makes (see Walker lap),
+       others in a last round. ``LATE_COUNT`` is read after the lone record (1), after the
+       eight (9) and after this round (10). Then carrier 2 laps its walker and sends a burst
+       whose marked sample follows an anchor that only the silence flag makes (see Walker lap),
        and its record must not be late. Then the estimator backlog with the fifth result
        finding both result slots full, and last a second lap that no anchor ends and two
        refresh anchors. The frozen RTL of 562c8f4 fails the backlog, the lost walker and the two
        refresh-anchor segments, and the RTL of 81db7d1 passes them all (see Estimator
-       backlog, and Refresh anchors and a lost walker). Last, from cycle 122,880, the walker
+       backlog, and Refresh anchors and a lost walker). From cycle 122,880 comes the walker
        segment, with backward reads that fetch delta extensions, from the last walked sample
        and from the sample before a refresh anchor, and marks that arrive before the walk has
-       reached their sample (see Backward reads and marks ahead of the walk). 45 records, 13
-       of them in the walker segment, none of those late.
+       reached their sample (see Backward reads and marks ahead of the walk). 13 records in the
+       walker segment, none late. Last, from cycle 163,840, the marks segment, with a mark
+       taken in its decode cycle, two marks of one carrier held at once and a backward read
+       that reports an unknown time (see Marks in the decode cycle, held marks and unknown
+       times). 50 records, 5 in the marks segment, of which the second held mark's and the
+       unknown time's are late. ``LATE_COUNT`` 12 at the end.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
