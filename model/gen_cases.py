@@ -1823,6 +1823,7 @@ MARKS_HELD_SPACING = 20
 # a burst of another carrier whose window ends this many cycles before the first window's end
 MARKS_COVER_CARRIER = 0
 MARKS_COVER_LEAD = 270
+# two anchors after the marked sample, detected when now is MARKS_WRAP_AFTER
 MARKS_UNKNOWN_CARRIER = 3
 MARKS_UNKNOWN_SILENCE = 4300
 MARKS_WRAP_AFTER = 400
