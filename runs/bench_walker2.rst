@@ -257,13 +257,13 @@ also one line of ``ring_reader``), and ran all twelve runs.
      - pass
    * - Live check removed in ``ring_reader`` (``stale_start <= 1'b0``), real walker
      - pass
-     - not run
+     - pass
    * - Live check removed, unknown flag dropped
      - 4 failures: carrier 3's record on time with a lead of 1,127, the late count, a ``LATE_COUNT`` read
-     - not run
+     - pass
    * - Live check removed, anchor bit ignored
      - 4 failures, the same
-     - not run
+     - pass
 
 Some of the lines::
 
@@ -273,7 +273,10 @@ Some of the lines::
    BENCH FAIL cycle 203581: carrier 3 record 6: late 0, the model expects 1
 
 The real RTL passes all twelve runs. The two walkers that drop the unknown time pass the
-bench, because stage 1's live check makes the same record late, as argued above.
+bench, because stage 1's live check makes the same record late, as argued above. The copy
+without the live check passes all twelve runs as well, so the bench does not see that check
+alone either. Every stale start in the bench belongs to a record that its age already makes
+late.
 
 
 Sign-off
@@ -326,9 +329,9 @@ build/function`` at commit 1be3027, 468 s of wall time::
      - 97, 803, 3,840, 2,444 cycles
      - the same
 
-``signoff run signoff/sukkur_bde.toml --only gatesim -j 3 --out build/gatesim`` on the
-release's two netlists (the synthesis netlist and the final database of release 1.0, copied
-into ``build/sukkur_bde/``), 498 s of wall time::
+``signoff run signoff/sukkur_bde.toml --only gatesim -j 3 --out build/gatesim``, also at
+1be3027, on the release's two netlists (the synthesis netlist and the final database of release
+1.0, held in ``build/sukkur_bde/``), 498 s of wall time::
 
    PASS  gatesim      24 of 24 items passed, 496 s
 
@@ -347,7 +350,8 @@ Not checked
 * The marked time of the second held mark. Its record is late, so only a lost mark shows.
 * Whether the walker reports an unknown time. Under legal traffic stage 1's live check makes
   the same record late, and the bench sees only the record. The scratch copies without the
-  live check show that the walker's flag is then what makes it late.
+  live check show that the walker's flag is then what makes it late. The live check itself
+  is not seen by any run either.
 * The estimator's timing after a window that ends during traffic in consecutive cycles.
   Carrier 5's first window is the only such window in the bench, and carrier 0's record keeps
   the bound on the first record from it.
