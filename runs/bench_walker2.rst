@@ -80,7 +80,7 @@ are found with each carrier's detector running on from its samples in ``corners`
      - 2
      - Noise every 9 cycles, a 600-cycle pause, then the marked sample and the 31 after it in
        consecutive cycles from vector cycle 164,814. The detecting sample comes 4 cycles after
-       the run, the rest of the window every 9 cycles.
+       the run's last sample, the rest of the window every 9 cycles.
    * - Held marks
      - 5
      - Noise every 9 cycles, a 600-cycle pause, then from 168,285 a 12-symbol burst and the
@@ -89,8 +89,8 @@ are found with each carrier's detector running on from its samples in ``corners`
        every 20 cycles.
    * - Busy estimator
      - 0
-     - A burst every 9 cycles whose window ends at 168,268, 272 cycles before carrier 5's
-       first window.
+     - Noise and a burst, a sample every 9 cycles, whose window ends at 168,268, 272 cycles
+       before carrier 5's first window.
    * - Unknown time
      - 3
      - Noise every 9 cycles, the marked sample at 188,122, two samples each after a silence of
