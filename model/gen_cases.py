@@ -1,5 +1,6 @@
 """Writes the bench vectors under tests/cases/; run from the repository root."""
 
+import copy
 import math
 import os
 import re
@@ -1186,7 +1187,253 @@ def bursts():
         "which fills at 256 records. The others are dropped from the bank and counted in",
         "FRAME_DROP, and still leave on the east record port.",
     ]
+    case.notes += first_exit_notes(first_exit_segment(case))
     return case
+
+
+# Window ends in clustered traffic, appended to bursts. Each part starts once every earlier
+# record has left, so that its window ends at an empty estimator.
+FIRST_EXIT_SEED = 119
+FIRST_EXIT_QUIET = 2500
+FIRST_EXIT_SPACING = 9
+FIRST_EXIT_SYMBOLS = 72
+FIRST_EXIT_LEAD = 60
+FIRST_EXIT_TAIL = 30
+# held extension word: the pause before the marked sample, run samples after the window
+HELD_CARRIER = 1
+HELD_PAUSE = 600
+HELD_AFTER = 80
+# both ports held: the first run, its sparse samples, run samples after the second window
+REPLAYED_CARRIER = 4
+REPLAYED_FIRST = 200
+REPLAYED_SPARSE = 100
+REPLAYED_AFTER = 60
+# writes after the window: the run starts this many samples before the window's end
+WRITES_CARRIER = 6
+WRITES_BEFORE = 16
+WRITES_AFTER = 140
+# another carrier's run around a window that keeps its pace
+CALM_CARRIER = 2
+BUSY_CARRIER = 5
+BUSY_BEFORE = 200
+BUSY_AFTER = 240
+# A run replayed on port B while stage 3 reads the carrier's next window. Stage 3's command for
+# a lone window at this pace came 198 cycles after the window's end in a probe of the RTL, so
+# the replay starts just before it. The bench's bound does not rest on this value.
+STAGE3_CARRIER = 3
+STAGE3_RUN = 120
+STAGE3_REPLAY_AFTER = 195
+
+
+def first_exit_detectors(case):
+    """Each carrier's detector after its accepted samples so far, at the run's thresholds."""
+    detectors = []
+    for samples in detector_history(case):
+        detector = bde.Detector()
+        for k, (i, q) in enumerate(samples):
+            detector.step(k, i, q, BURSTS_DET_ON, BURSTS_DET_OFF)
+        detectors.append(detector)
+    return detectors
+
+
+def first_exit_extend(track, rng, count):
+    first = len(track.values)
+    extra = channel.Track(rng, count, track.noise_sigma)
+    track.values = np.concatenate([track.values, extra.values])
+    track.slots = np.concatenate([track.slots, extra.slots])
+    return first
+
+
+def first_exit_steps(detector, track, first):
+    """Runs the detector over the track from sample first and returns the marked samples."""
+    i, q = track.quantised()
+    marks = []
+    for k in range(first, len(track.values)):
+        for event in detector.step(detector.count, int(i[k]), int(q[k]), BURSTS_DET_ON, BURSTS_DET_OFF):
+            if event[0] == "start":
+                marks.append(event[1] - detector.count + 1 + k)
+    return marks
+
+
+def first_exit_noise(segment, rng, detectors, carrier, count):
+    track = segment.tracks[carrier]
+    first = first_exit_extend(track, rng, count)
+    if first_exit_steps(detectors[carrier], track, first):
+        raise bde.ModelError("first exit: carrier %d detects a burst in noise" % carrier)
+    return first
+
+
+def first_exit_burst(segment, rng, detectors, carrier, lead, after):
+    """Adds lead noise samples, a burst and the given samples after its window to one carrier,
+    and returns the first new sample and the marked one, as indices of the track."""
+    track = segment.tracks[carrier]
+    first = first_exit_extend(track, rng, lead + bde.WINDOW + after + 64)
+    channel.random_burst(rng, track, first + lead, FIRST_EXIT_SYMBOLS - 32, channel.uw_symbols(UW_WORD))
+    marks = first_exit_steps(copy.deepcopy(detectors[carrier]), track, first)
+    if len(marks) != 1 or abs(marks[0] + bde.D_BACKOFF - first - lead) >= 64:
+        raise bde.ModelError("first exit: carrier %d marks %s, one near sample %d planned"
+                             % (carrier, marks, first + lead))
+    marked = marks[0]
+    length = marked + bde.WINDOW + after
+    track.values = track.values[:length]
+    track.slots = track.slots[:length]
+    first_exit_steps(detectors[carrier], track, first)
+    return first, marked
+
+
+def first_exit_place(segment, carrier, first, cycles):
+    kept = [t for t, k in segment.placements[carrier]]
+    taken = set(t for p in segment.placements for t, k in p)
+    for t in cycles:
+        if t in taken:
+            raise bde.ModelError("first exit: carrier %d meets another carrier at cycle %d" % (carrier, t))
+        if not within_rule(kept, t):
+            raise bde.ModelError("first exit: carrier %d breaks the port rule at cycle %d" % (carrier, t))
+        kept.append(t)
+    segment.placements[carrier] = segment.placements[carrier] + [(t, first + j) for j, t in enumerate(cycles)]
+
+
+def first_exit_segment(run):
+    """Windows that end at an empty estimator while their carrier sends in consecutive cycles,
+    or while another carrier does. Built on a case of its own and joined to the run's tracks."""
+    last = max(p[-1][0] for p in run.placements if p)
+    probe = run.block_type(estimator.estimate, UW_WORD, det_on=BURSTS_DET_ON,
+                           det_off=BURSTS_DET_OFF).run(run.assemble(), run.ctrl_writes())
+    for r in probe["records"]:
+        r["late"] = predicted_late(r)
+    start = max([last + FIRST_EXIT_QUIET] + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
+    detectors = first_exit_detectors(run)
+    segment = Case("first_exit", FIRST_EXIT_SEED)
+    rng = segment.rng
+    segment.tracks = [channel.Track(rng, 0, track.noise_sigma) for track in run.tracks]
+    segment.placements = [[] for _ in range(bde.CARRIERS)]
+    spacing = FIRST_EXIT_SPACING
+    tail = FIRST_EXIT_TAIL
+    parts = []
+
+    # The marked sample follows a pause, so its extension word waits for a port A cycle without
+    # a write until the run ends, and the walker waits at that sample with it.
+    c = HELD_CARRIER
+    first, marked = first_exit_burst(segment, rng, detectors, c, FIRST_EXIT_LEAD, HELD_AFTER + tail)
+    lead = marked - first
+    offsets = [spacing * j for j in range(lead)]
+    offsets += [offsets[-1] + HELD_PAUSE + j for j in range(bde.WINDOW + HELD_AFTER)]
+    offsets += [offsets[-1] + spacing * (j + 1) for j in range(tail)]
+    first_exit_place(segment, c, first, [start + d for d in offsets])
+    parts.append(dict(kind="held", carrier=c, run=start + offsets[lead],
+                      end=start + offsets[lead + bde.WINDOW - 1]))
+
+    # Port A holds the second run's writes while port B replays the first one, 3,843 cycles
+    # earlier, so the walker gets neither port and trails by most of the window.
+    c = REPLAYED_CARRIER
+    begin = parts[-1]["end"] + FIRST_EXIT_QUIET
+    second = bde.PASS_DELAY + LAP_DELAY
+    noise = list(range(REPLAYED_FIRST))
+    noise += list(range(noise[-1] + REPLAYED_SPARSE, second - 20, REPLAYED_SPARSE))
+    first = first_exit_noise(segment, rng, detectors, c, len(noise))
+    first_exit_place(segment, c, first, [begin + d for d in noise])
+    first, marked = first_exit_burst(segment, rng, detectors, c, FIRST_EXIT_LEAD, REPLAYED_AFTER + tail)
+    lead = marked - first
+    offsets = [second + j for j in range(lead + bde.WINDOW + REPLAYED_AFTER)]
+    offsets += [offsets[-1] + spacing * (j + 1) for j in range(tail)]
+    first_exit_place(segment, c, first, [begin + d for d in offsets])
+    parts.append(dict(kind="replayed", carrier=c, run=begin, second=begin + second,
+                      end=begin + offsets[lead + bde.WINDOW - 1]))
+
+    # The window keeps an even pace until shortly before its end, and the run's writes then hold
+    # port A through stage 1's reads.
+    c = WRITES_CARRIER
+    begin = parts[-1]["end"] + FIRST_EXIT_QUIET
+    first, marked = first_exit_burst(segment, rng, detectors, c, FIRST_EXIT_LEAD, WRITES_AFTER + tail)
+    lead = marked - first
+    dense = lead + bde.WINDOW - WRITES_BEFORE
+    offsets = [spacing * min(j, dense) + max(0, j - dense) for j in range(dense + WRITES_BEFORE + WRITES_AFTER)]
+    offsets += [offsets[-1] + spacing * (j + 1) for j in range(tail)]
+    first_exit_place(segment, c, first, [begin + d for d in offsets])
+    parts.append(dict(kind="writes", carrier=c, run=begin + offsets[dense],
+                      end=begin + offsets[lead + bde.WINDOW - 1]))
+
+    # The window's carrier keeps its pace, and a carrier of the other row takes every cycle around
+    # the window's end that the first one leaves.
+    c = CALM_CARRIER
+    begin = parts[-1]["end"] + FIRST_EXIT_QUIET
+    first, marked = first_exit_burst(segment, rng, detectors, c, FIRST_EXIT_LEAD, tail)
+    lead = marked - first
+    offsets = [spacing * j for j in range(lead + bde.WINDOW + tail)]
+    first_exit_place(segment, c, first, [begin + d for d in offsets])
+    end = begin + offsets[lead + bde.WINDOW - 1]
+    own = set(begin + d for d in offsets)
+    cycles = [t for t in range(end - BUSY_BEFORE, end + BUSY_AFTER) if t not in own]
+    first = first_exit_noise(segment, rng, detectors, BUSY_CARRIER, len(cycles))
+    first_exit_place(segment, BUSY_CARRIER, first, cycles)
+    parts.append(dict(kind="other", carrier=c, busy=BUSY_CARRIER, run=cycles[0], end=end))
+
+    # A run whose replay takes port B about when stage 3 reads the carrier's next window, which
+    # ends at an even pace.
+    c = STAGE3_CARRIER
+    begin = parts[-1]["end"] + FIRST_EXIT_QUIET
+    first = first_exit_noise(segment, rng, detectors, c, STAGE3_RUN)
+    burst_first, marked = first_exit_burst(segment, rng, detectors, c, FIRST_EXIT_LEAD, tail)
+    lead = marked - burst_first
+    offsets = [spacing * j for j in range(lead + bde.WINDOW + tail)]
+    end = offsets[lead + bde.WINDOW - 1]
+    shift = bde.PASS_DELAY - STAGE3_REPLAY_AFTER - end
+    first_exit_place(segment, c, first, [begin + d for d in range(STAGE3_RUN)])
+    first_exit_place(segment, c, burst_first, [begin + shift + d for d in offsets])
+    parts.append(dict(kind="stage3", carrier=c, run=begin, end=begin + shift + end))
+
+    # join the segment to the run
+    for c in range(bde.CARRIERS):
+        track = run.tracks[c]
+        first = len(track.values)
+        track.values = np.concatenate([track.values, segment.tracks[c].values])
+        track.slots = np.concatenate([track.slots, segment.tracks[c].slots])
+        run.placements[c] = run.placements[c] + [(t, first + k) for t, k in segment.placements[c]]
+
+    probe = run.block_type(estimator.estimate, UW_WORD, det_on=BURSTS_DET_ON,
+                           det_off=BURSTS_DET_OFF).run(run.assemble(), run.ctrl_writes())
+    ends = sorted((r["carrier"], r["end_cycle"]) for r in probe["records"] if r["end_cycle"] > start)
+    planned = sorted((part["carrier"], part["end"]) for part in parts)
+    if ends != planned:
+        raise bde.ModelError("first exit: window ends %s, planned %s" % (ends, planned))
+    return dict(start=start, parts=parts)
+
+
+def first_exit_notes(segment):
+    parts = dict((part["kind"], part) for part in segment["parts"])
+    held = parts["held"]
+    replayed = parts["replayed"]
+    writes = parts["writes"]
+    other = parts["other"]
+    stage3 = parts["stage3"]
+    return [
+        "From cycle {:,}, after every earlier record has left, five windows end at an empty".format(segment["start"]),
+        "estimator, each at least %d cycles after the one before. Carrier %d pauses for %d cycles"
+        % (FIRST_EXIT_QUIET, held["carrier"], HELD_PAUSE),
+        "before its marked sample and sends it and the next %d in consecutive cycles from cycle {:,},"
+        .format(held["run"]) % (bde.WINDOW - 1 + HELD_AFTER),
+        "so the walker waits at the marked sample for its extension word until the run ends. Carrier",
+        "%d sends %d samples in consecutive cycles from cycle {:,} and from cycle {:,} a burst in"
+        .format(replayed["run"], replayed["second"]) % (replayed["carrier"], REPLAYED_FIRST),
+        "consecutive cycles to %d samples past its window, written while port B replays the first"
+        % REPLAYED_AFTER,
+        "run. Carrier %d keeps one sample every %d cycles until %d samples before its window's end"
+        % (writes["carrier"], FIRST_EXIT_SPACING, WRITES_BEFORE),
+        "and then sends %d in consecutive cycles from cycle {:,}, whose writes hold port A while"
+        .format(writes["run"]) % (WRITES_BEFORE + WRITES_AFTER),
+        "stage 1 reads. Carrier %d keeps one sample every %d cycles, and carrier %d, in the other row,"
+        % (other["carrier"], FIRST_EXIT_SPACING, other["busy"]),
+        "takes every cycle that it leaves from %d before to %d after its window's end (cycle {:,})."
+        .format(other["end"]) % (BUSY_BEFORE, BUSY_AFTER),
+        "Carrier %d sends %d samples" % (stage3["carrier"], STAGE3_RUN),
+        "in consecutive cycles from cycle {:,}, whose replay starts %d cycles after the end of its"
+        .format(stage3["run"]) % STAGE3_REPLAY_AFTER,
+        "next window, sent at one sample every %d cycles, and takes port B while stage 3 reads it."
+        % FIRST_EXIT_SPACING,
+        "Every burst has %d symbols, and the bench judges each first record against the bound that"
+        % FIRST_EXIT_SYMBOLS,
+        "it computes from the west traffic.",
+    ]
 
 
 # Corners run: rates, phases in cycles, the carrier disabled with its burst queued and the silences
