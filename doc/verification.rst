@@ -41,11 +41,13 @@ of different carriers that this rule bounds.
 The same budgets bound the first record after an empty spell. When a window ends after every
 earlier burst's record has left, stage 1 is idle and the FFT holds no unfinished burst,
 because a burst's result leaves the FFT only behind the next frame. The first burst offered
-is then taken without a flush frame (estimator chapter, Stage 1), so some record must leave
-within 392 cycles of that window's end (32 to stage 1 and the 360-cycle latency budget). Each
-vector run prints how many window ends it checks this way and the longest time it found,
-357 cycles in ``bursts``. A stage 1 that leaves reset with a flush pending fails
-``workload`` with::
+is then taken without a flush frame (estimator chapter, Stage 1), so with evenly spaced
+arrival some record must leave within 392 cycles of that window's end (32 to stage 1 and the
+360-cycle latency budget). Where a carrier sends faster, the bench uses the larger bound of
+First record under clustered arrival. Each vector run prints how many window ends it checks
+this way, how many of them under the larger bound, the longest time under 392 cycles (357 in
+``bursts``) and the least time to spare under the larger bound. A stage 1 that leaves reset
+with a flush pending fails ``workload`` with::
 
    BENCH FAIL cycle 21605: carrier 6 window ended at 4160 with the estimator empty, and the next record left 406 cycles later, over 392
 
@@ -382,13 +384,11 @@ parts:
 
 Each burst in consecutive cycles goes on at one sample per 9 cycles from 72 samples after its
 marked sample, so its window ends at an even pace. A window that ends inside such a run meets
-a walker that is catching up on port A, ahead of stage 1's window reads. The specification's
-latency budget assumes evenly spaced arrival, and the bench's bound on the first record after
-an empty estimator (What the model predicts) does not allow for it. In a first layout, whole
-windows in consecutive cycles broke that bound by up to 300 cycles with every record on time
-(run record "Bench: the walker run"). No window of the bench therefore ends during traffic in
-consecutive cycles, and the estimator's timing after such a window is not checked. This is a
-weakness of the bench.
+a walker that is catching up on port A, ahead of stage 1's window reads. In a first layout,
+whole windows in consecutive cycles broke the 392-cycle bound on the first record by up to 300
+cycles with every record on time (run record "Bench: the walker run"). The bench now bounds
+such windows from the ports (First record under clustered arrival), and the last segment of
+``bursts`` ends windows in this way.
 
 The generator lays the segment out on its own and then joins it to the run, so its west words
 are those of a run that starts at vector cycle 0, moved by 30 periods of ``now``. The marks
@@ -439,8 +439,8 @@ run").
 Two branches are still not reached. A second mark held behind the first needs a walker that
 is still behind the first marked sample when the next burst of the carrier is detected, after
 the first window has ended. The walker trails only while its carrier writes in every cycle,
-so the first window would end inside such a run, where the bound on the first record does
-not hold. A backward read reports an unknown time only for a marked sample older than 3,776
+so the first window would end inside such a run. The bench can now judge the first record
+after such a window, but no run sends a second burst behind it yet. A backward read reports an unknown time only for a marked sample older than 3,776
 cycles, whose record is late by its age, so the bench could not tell that branch from a known
 time.
 
@@ -450,6 +450,147 @@ stops when an anchor would fall on another sample than planned, and keeps every 
 could take a refresh anchor at least 3 cycles from the boundary. A change of the walker's cadence
 can move the other parts off their branches without a failure, so the counts are taken again
 with the probe after any change to ``ring_walker`` or ``ring_mem``.
+
+
+First record under clustered arrival
+------------------------------------
+
+The 392 cycles of What the model predicts rest on budgets that assume each carrier's samples
+come at an even pace (specification, Estimator). A carrier that sends in consecutive cycles
+holds its own ring's ports instead. Its writes take port A in every cycle, its lag walker can
+fall behind and catch up on port A ahead of stage 1's window reads, and the replay of such a
+run 3,840 cycles later takes port B from stage 3's reads. No other ring is touched. The bench
+therefore keeps 392 cycles for a window end only where every carrier that stage 1 may take
+first keeps an even pace, and otherwise derives the bound from the west traffic that it
+drives.
+
+A carrier keeps an even pace when no stretch of its samples, from 4,240 cycles before the
+window's end to 400 cycles after it, holds more than one sample over what an exact pace of
+3.5 Msym/s (one sample every 8.21 cycles) would put into it. The channelizer's arrival in
+``workload``, ``two_carriers``, ``low_rate``, ``enable`` and ``frames`` keeps it. The round
+robin of ``irregular`` sends each carrier every 8 cycles, which is faster, and so are its
+random gaps.
+
+Only the ring ports depend on the arrival pattern. The 360-cycle latency budget holds the 85
+cycles that stage 1's 64 window reads take while port A gives one write and one walker read
+per sample, and the 73 cycles of stage 3's reads while port B gives 12% to the replay
+(specification, Estimator). The other 275 cycles cover the FFT, stage 3's arithmetic and the
+record, and they do not wait for a port. For a window that ends in cycle W the record
+therefore leaves by
+
+.. code-block:: text
+
+   F + 275 + B,   stage 1 starting by S = max(W, R) + 32
+
+where R is the cycle by which the walker has surely timed the marked sample, F the cycle of
+stage 1's last window read for a start in cycle S, and B the port B cycles that the replay
+takes from stage 3's reads beyond the 73 of the budget. The bench takes the larger of this
+and 392 cycles.
+
+F and R follow from the port rules of the specification (Capture rings, Lag walker and the
+marked time), which the bench applies to the carrier's accepted samples from its first one:
+
+* Port A serves a sample write, then an extension write in the next cycle without a sample
+  write, then the walker, then stage 1. A sample has an extension entry when it follows a gap
+  of more than 127 cycles or is the carrier's first.
+* The walker reads when 8 samples wait, or when one waits and no sample has been written for
+  8 cycles. It reads on port B while writes hold port A, unless the replay or stage 3 has port
+  B. It reads a sample with an extension entry only once the entry has been written and
+  fetched.
+* A mark asks for a backward read of the samples from the one after the marked sample to the
+  newest, with two more reads for each extension entry among them. The read takes the cycles
+  that the walk leaves, and any free cycle once 64 samples have been written since the mark.
+* The replay reads once per launch of the carrier, once more for each extension entry, and
+  right after the writes while fewer than eight samples wait for their launch.
+
+Where the bench cannot know the ring's timing to the cycle, it decides against the walker.
+Writes reach port A up to 8 cycles after the west port, a mark reaches the walker up to 16
+cycles after its detecting sample, a word comes back 4 cycles after its read, the replay may
+take port B in any of 7 cycles around each launch, and stage 3 of an earlier burst of the
+carrier may take it from that burst's window end to its record. The model's walker thus never
+walks ahead of the ring's and owes at least as much in every cycle. A mark surely waits for
+the walk when even a walker that reads in every cycle that the writes and the replay's
+launches leave has not passed the marked sample by then. Otherwise the backward read is
+counted as well. R is the later of the cycle in which the model's walker passes the marked
+sample and the end of that backward read. From S on, stage 1 reads only in a port A cycle
+without a write, an extension write or a model walker that wants the port, and F is the 64th
+such cycle plus the 8 cycles of the write shift. B is the most that the replay takes from 64
+reads of stage 3 started anywhere from W to F + 275, less 73.
+
+Stage 1 takes the waiting burst with the oldest marked sample, which need not be the one whose
+window ended in cycle W. Any burst whose window ends from W to S may go first, so the bench
+works out the bound for each of them and keeps the largest. A carrier with an even pace counts
+as 360 cycles after S.
+
+The last segment of ``bursts`` ends five windows at an empty estimator, from vector cycle
+114,341 on. The table gives each first record's exit and stage 1's command and last window
+read, all in cycles after the window's end, the last two from a probe in a copy of the RTL
+(``ring_reader`` with prints and no other change). Stage 1 needs 73 cycles at an even pace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 45 16 14 16
+
+   * - Carrier
+     - Around the window's end
+     - Stage 1 (probe)
+     - Record
+     - Bound
+   * - 1
+     - The marked sample after a pause of 600 cycles and 335 more samples in consecutive
+       cycles. The walker waits at the marked sample for its extension word.
+     - 109 to 527
+     - 738
+     - 832
+   * - 4
+     - 200 samples in consecutive cycles, and 3,843 cycles later the burst in consecutive
+       cycles to 60 samples past its window. The walker gets neither port until the first
+       run's replay ends.
+     - 21 to 340
+     - 553
+     - 643
+   * - 6
+     - An even pace, then 156 samples in consecutive cycles from 16 before the window's end
+     - 24 to 219
+     - 426
+     - 506
+   * - 3
+     - An even pace. A run of 120 samples is replayed while stage 3 reads, so its reads take
+       182 cycles instead of 65.
+     - 25 to 98
+     - 420
+     - 522
+   * - 2
+     - An even pace, and carrier 5, in the other row, takes every cycle that carrier 2 leaves
+       from 200 cycles before to 240 after the window's end
+     - 26 to 99
+     - 308
+     - 392
+
+The 392-cycle bound alone fails the first three. The bound is a budget and not an exact
+latency. Where stage 3 has port B to itself, the record leaves 207 to 213 cycles after stage
+1's last window read on the RTL, against the 275 cycles of the budget, and the model's last
+read comes 12 to 29 cycles after the RTL's, so a design that delays these records by less than
+about 80 cycles still passes. A copy of the RTL whose walker never reads on port B (``walk_b``
+tied to 0 in ``ring_mem``) fails ``bursts`` on carriers 4 and 6, and ``irregular`` on its count
+of gate offsets, which moves with any change of latency. The other runs pass.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 142350: carrier 4 window ended at 122084 with the estimator empty, and the next record left 743 cycles later, over 643
+   BENCH FAIL cycle 142350: carrier 6 window ended at 126993 with the estimator empty, and the next record left 640 cycles later, over 506
+
+The derived bound also applies in ``irregular`` (13 of its 18 window ends at an empty
+estimator) and ``corners`` (4 of 13), whose records left 72 or more cycles inside it. For
+their evenly sent windows it is 402 to 420 cycles, looser than the 392 cycles that they were
+judged against before. For two window ends it is 589 and 591 cycles, since the estimator
+backlog's cluster of carrier 0 could be taken first and its replay then takes port B from
+stage 3.
+
+The model knows a mark only from a record, so the backward read of a window abandoned by a
+disable is left out, and it does not clear a ring on a disable, which only adds work. Its
+write and mark offsets, like the 4-cycle return, follow the RTL's pipeline (a write-bus stage
+and an east chain stage per ring), so a stage added there needs them checked again.
 
 
 Memory enables
