@@ -440,7 +440,9 @@ Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the
 refresh-anchor and walker-loss segments that the design fails, `bench_hazards <bench_hazards.rst>`_. The
 walker segment of ``corners``, which reaches the walker's backward reads of extension words and
-its marks ahead of the walk, has the run record "Bench: the walker run". Own checks:
+its marks ahead of the walk, has the run record "Bench: the walker run". The bound on the first
+record after an empty estimator under clustered arrival, and the segment of ``bursts`` that
+ends windows in such traffic, have `bench_first_exit <bench_first_exit.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
