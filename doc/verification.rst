@@ -567,7 +567,7 @@ read, all in cycles after the window's end, the last two from a probe in a copy 
      - 308
      - 392
 
-The 392-cycle bound alone fails the first three. The bound is a budget and not an exact
+The 392-cycle bound alone fails the first four. The bound is a budget and not an exact
 latency. Where stage 3 has port B to itself, the record leaves 207 to 213 cycles after stage
 1's last window read on the RTL, against the 275 cycles of the budget, and the model's last
 read comes 12 to 29 cycles after the RTL's, so a design that delays these records by less than
