@@ -442,7 +442,9 @@ refresh-anchor and walker-loss segments that the design fails, `bench_hazards <b
 walker segment of ``corners``, which reaches the walker's backward reads of extension words and
 its marks ahead of the walk, has the run record `bench_walker <bench_walker.rst>`_, and the
 marks segment after it, which reaches a mark in its decode cycle, two held marks and an unknown
-time, has `bench_walker2 <bench_walker2.rst>`_. Own checks:
+time, has `bench_walker2 <bench_walker2.rst>`_. The bound on the first record after an empty
+estimator under clustered arrival, and the segment of ``bursts`` that ends windows in such
+traffic, have `bench_first_exit <bench_first_exit.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
