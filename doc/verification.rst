@@ -470,8 +470,6 @@ own and joined to the run like the walker segment. Carriers 1, 4, 6 and 7 stay s
   walker while it still waits at the first marked sample, the second one with 270 samples
   waiting to be walked. The run ends 8 samples after the second detection, and the rest of
   the second window comes every 20 cycles.
-* Carrier 0 ends a window at cycle 168,268, 272 cycles before carrier 5's first window ends,
-  and its record is still in flight at that window's end.
 * Carrier 3 follows its marked sample (cycle 188,122) with two samples, each after a silence
   of 4,300 cycles, so both are anchors, and then sends every 9 cycles. When the mark comes,
   the later anchor lies between the marked sample and the walk, so the backward read starts
@@ -496,14 +494,11 @@ not predict exits. A wrong time for the second held mark therefore shows only wh
 lost.
 
 After the run the walker catches up 270 samples on port A ahead of stage 1's window reads, so
-carrier 5's first record leaves 601 cycles after its window's end. Without carrier 0's burst
-that window end would meet an empty estimator, and the bench's bound of 392 cycles, which
-rests on evenly spaced arrival, fails::
+carrier 5's first record leaves 601 cycles after its window's end. That window end meets an
+empty estimator, and the bench judges it under the bound for clustered arrival (First record
+under clustered arrival), 672 cycles here. The 392 cycles of an even pace would fail it::
 
    BENCH FAIL cycle 203581: carrier 5 window ended at 168570 with the estimator empty, and the next record left 601 cycles later, over 392
-
-With carrier 0's record in flight the bound does not apply to that window end, so the
-estimator's timing after it is not checked. This is a weakness of the bench.
 
 Under the port rule a backward read reports an unknown time only for a marked sample older than
 3,776 cycles (specification, Lag walker and the marked time). Stage 1 takes the burst no sooner
@@ -687,9 +682,10 @@ of gate offsets, which moves with any change of latency. The other runs pass.
    BENCH FAIL cycle 142350: carrier 6 window ended at 126993 with the estimator empty, and the next record left 640 cycles later, over 506
 
 The derived bound also applies in ``irregular`` (13 of its 18 window ends at an empty
-estimator) and ``corners`` (4 of 13), whose records left 72 or more cycles inside it. For
+estimator) and ``corners`` (6 of 17), whose records left 71 or more cycles inside it. For
 their evenly sent windows it is 402 to 420 cycles, looser than the 392 cycles that they were
-judged against before. For two window ends it is 589 and 591 cycles, since the estimator
+judged against before. Carrier 5's first window of the marks segment is judged at 672 cycles
+and its record leaves after 601. For two window ends it is 589 and 591 cycles, since the estimator
 backlog's cluster of carrier 0 could be taken first and its replay then takes port B from
 stage 3.
 
@@ -1072,7 +1068,7 @@ the vectors, and four by the bench's own stimulus.
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
        (``FRAME_DROP`` 53).
    * - ``corners``
-     - 203,552
+     - 203,561
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -1093,7 +1089,7 @@ the vectors, and four by the bench's own stimulus.
        walker segment, none late. Last, from cycle 163,840, the marks segment, with a mark
        taken in its decode cycle, two marks of one carrier held at once and a backward read
        that reports an unknown time (see Marks in the decode cycle, held marks and unknown
-       times). 50 records, 5 in the marks segment, of which the second held mark's and the
+       times). 49 records, 4 in the marks segment, of which the second held mark's and the
        unknown time's are late. ``LATE_COUNT`` 12 at the end.
    * - ``idle``
      - 8,000

@@ -2067,9 +2067,6 @@ MARKS_HELD_SILENCE = 600
 MARKS_HELD_GAP = 8
 MARKS_HELD_AFTER = 8
 MARKS_HELD_SPACING = 20
-# a burst of another carrier whose window ends this many cycles before the first window's end
-MARKS_COVER_CARRIER = 0
-MARKS_COVER_LEAD = 270
 # two anchors after the marked sample, detected when now is MARKS_WRAP_AFTER
 MARKS_UNKNOWN_CARRIER = 3
 MARKS_UNKNOWN_SILENCE = 4300
@@ -2140,25 +2137,12 @@ def marks_segment(run):
     begin = earliest_start(segment, c, offsets, segment.placements[MARKS_NOW_CARRIER][-1][0] + 100)
     window_end = begin + offsets[marked + bde.WINDOW - 1]
 
-    # After the run the walker catches up on port A ahead of stage 1, and the first record leaves
-    # over 500 cycles after its window's end. Carrier 0's record is still in flight then, so that
-    # window end does not meet an empty estimator, where the latency budget assumes evenly spaced
-    # arrival.
-    cover = MARKS_COVER_CARRIER
-    cover_first = extend_track(segment, rng, cover, MARKS_LEAD + bde.WINDOW, MARKS_LEAD)
-    cover_marked = (marked_near(segment.tracks[cover], cover_first + MARKS_LEAD, history[cover])
-                    - cover_first)
-    cover_offsets = [spacing * j for j in range(cover_marked + bde.WINDOW)]
     append_samples(segment, c, first, [begin + d for d in offsets])
-    cover_begin = place_exact(segment, cover, cover_offsets,
-                              window_end - MARKS_COVER_LEAD - cover_offsets[-1])
-    append_samples(segment, cover, cover_first, [cover_begin + d for d in cover_offsets])
     cycles = [t for t, k in segment.placements[c]]
     if first + marked in anchor_samples(cycles):
         raise bde.ModelError("marks: the first marked sample of carrier %d is an anchor" % c)
     held = dict(carrier=c, marked=begin + offsets[marked], second=begin + offsets[second],
-                ahead=second - marked, window_end=window_end,
-                cover_end=cover_begin + cover_offsets[-1])
+                ahead=second - marked, window_end=window_end)
 
     # Two anchors after silences follow the marked sample, so the backward read starts at the
     # first one and finds its anchor bit. The detection comes just after now wraps, where the
@@ -2195,7 +2179,7 @@ def marks_segment(run):
     counts = [sum(1 for r in probe["records"] if r["carrier"] == c and r["end_cycle"] > start)
               for c in range(bde.CARRIERS)]
     expected = [0] * bde.CARRIERS
-    for c in (MARKS_NOW_CARRIER, MARKS_COVER_CARRIER, MARKS_UNKNOWN_CARRIER):
+    for c in (MARKS_NOW_CARRIER, MARKS_UNKNOWN_CARRIER):
         expected[c] = 1
     expected[MARKS_HELD_CARRIER] = 2
     if counts != expected:
@@ -2223,9 +2207,8 @@ def marks_notes(marks):
         "sample when the second mark arrives, so it holds both marks. The second window goes on",
         "every %d cycles and ends after the first record's deadline, so its record is late."
         % MARKS_HELD_SPACING,
-        "Carrier %d's window ends at cycle {:,}, %d cycles before the first one, and its record is in"
-        .format(held["cover_end"]) % (MARKS_COVER_CARRIER, held["window_end"] - held["cover_end"]),
-        "flight when that window ends.",
+        "After the run the walker catches up on port A ahead of stage 1, so the first window's end",
+        "meets an empty estimator under the bound for clustered arrival.",
         "Carrier %d's marked sample (cycle {:,}) is followed by two anchors, each after a silence of"
         .format(unknown["marked"]) % unknown["carrier"],
         "{:,} cycles, and the detection comes at cycle {:,}, just after now wraps. The backward read"

@@ -126,7 +126,11 @@ stage 3 took 182 cycles instead of 65, and the model allows 120 more than the bu
 Under the derived bound fall also 13 of the 18 window ends of ``irregular`` (402 to 420
 cycles, and 589 for one whose next carrier is the estimator backlog's cluster) and 4 of 13 in
 ``corners`` (402 to 591). All of them were judged against 392 before and met it, with waits of
-297 to 340 cycles. The other runs keep 392 for every window end.
+297 to 340 cycles. The other runs keep 392 for every window end. Once merged with the marks
+segment of ``corners`` (run record "Bench: held marks, marks in the decode cycle and unknown
+times"), whose carrier 0 burst was then taken out, 6 of the 17 window ends of ``corners`` fall
+under the derived bound, among them carrier 5's first window of that segment, which ends
+during a run in consecutive cycles (601 cycles against 672).
 
 
 Fault in a scratch copy

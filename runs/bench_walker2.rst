@@ -227,7 +227,8 @@ estimator does not apply to it. A scratch copy of the generator that ended carri
    BENCH FAIL cycle 203581: carrier 5 window ended at 168570 with the estimator empty, and the next record left 601 cycles later, over 392
 
 The bound rests on evenly spaced arrival, as the specification's latency budget does, so we
-kept it and placed carrier 0's burst.
+kept it and placed carrier 0's burst. Carrier 0's burst was later taken out again (After the
+bound for clustered arrival, below).
 
 
 Faults in scratch copies
@@ -352,12 +353,34 @@ Not checked
   the same record late, and the bench sees only the record. The scratch copies without the
   live check show that the walker's flag is then what makes it late. The live check itself
   is not seen by any run either.
-* The estimator's timing after a window that ends during traffic in consecutive cycles.
-  Carrier 5's first window is the only such window in the bench, and carrier 0's record keeps
-  the bound on the first record from it.
+* The estimator's timing after a window that ends during traffic in consecutive cycles, as
+  laid out here. Carrier 0's record kept the bound on the first record from carrier 5's first
+  window. This is closed by the change below.
 * The last uncovered branch of ``ring_walker``, a backward read whose word after the marked
   sample is overwritten (``back_room`` 0). It needs 481 samples after the marked one before the
   read ends, and we have not settled whether legal traffic can do that.
 * Carrier 2's alignment rests on the walker's cadence, measured on the RTL. A change to
   ``ring_walker``, ``ring_mem``, ``ring_wr`` or ``west_in`` can move it off the branch without
   a failure, and the probe must then be run again.
+
+
+After the bound for clustered arrival
+-------------------------------------
+
+The bench now judges the first record after a window that ends during traffic in consecutive
+cycles under a bound derived from the ring's ports (run record "Bench: the first record under
+clustered arrival"). Carrier 0's burst in the marks segment then had no purpose, and we took
+it out of ``marks_segment``. The segment's other carriers draw their noise from the same
+generator, so their samples change, but the generator's checks place every mark and anchor as
+planned. ``corners`` now has 203,561 cycles and 49 records, 12 of them late as before.
+
+The bench passed all twelve runs (``signoff run ... --only bench``). Carrier 5's first window
+end now meets an empty estimator and is judged under the derived bound::
+
+   first exit: carrier 5 window ended at 168570, next record 601 cycles later, extended bound 672: carrier 5 (stage 1 from 64, reads done 397, port B 0)
+   first exit: 17 window ends at an empty estimator, 6 of them under the extended bound; next record at most 349 cycles later under 392
+
+The probe copy of the RTL, run on the new ``corners``, printed the same events in the segment
+at the same cycles: the mark taken in its decode cycle on carrier 2, the two held marks on
+carrier 5 and the unknown time on carrier 3, whose ring addresses moved by one.
+
