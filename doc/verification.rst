@@ -1055,8 +1055,8 @@ the vectors, and four by the bench's own stimulus.
        dropped for want of a released bank (``FRAME_DROP`` 2), a read beyond the count, and a
        forced swap with every carrier disabled.
    * - ``bursts``
-     - 115,746
-     - 309 records from all eight carriers in rounds of 295 to 345 samples, with
+     - 142,321
+     - 314 records from all eight carriers in rounds of 295 to 345 samples, with
        ``DET_ON`` 0x50 and ``DET_OFF`` 0x28 and a noise floor of its own on each carrier.
        The bursts depart from the stimulus above: 7 to 30 dB, amplitudes from the
        detection limit to near full scale, offsets over the whole ±Rs/8, every UW position
@@ -1066,7 +1066,9 @@ the vectors, and four by the bench's own stimulus.
        ``UW_HI`` change once, each written at least 32 cycles away from the interval in which
        any record can be in the estimator. Carrier 7 is silent for 65,576 cycles, so the
        16-bit gap to its next sample wraps. Bank 0 fills at 256 records and drops the rest
-       (``FRAME_DROP`` 53).
+       (``FRAME_DROP`` 53). Last, from cycle 114,341, five windows end at an empty estimator
+       while their carrier, or for carrier 2 another carrier, sends in consecutive cycles
+       (see First record under clustered arrival).
    * - ``corners``
      - 203,561
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
