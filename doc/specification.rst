@@ -406,7 +406,11 @@ the replay, so those of stage 3 take about 73. The occupancy, the longest stage,
 at 100 cycles against the requirement's 180, for any ``UW_LANES`` from 4 to 16. The
 latency from the start of stage 1 to the record's exit is budgeted at 360 cycles. Samples of
 one carrier that arrive in clusters take more port cycles while they last, so the budgets
-assume the evenly spaced arrival of a channelizer.
+assume the evenly spaced arrival of a channelizer. Under clustered arrival the latency grows
+by the port A cycles that the carrier's own writes, extension writes, walker and backward
+reads take from stage 1's window reads beyond the 21 of the budget, and by the port B cycles
+that its replay takes from stage 3's reads beyond 9. Traffic of another carrier does not add
+to it, since each carrier has a ring of its own.
 
 The first window read checks that the window's start is still live, neither overwritten
 nor beyond the write pointer. A start is overwritten only after 480 newer samples, which take

@@ -220,6 +220,9 @@ Not checked
   cycles before the east time) follow the RTL's write-bus and chain depths, and a stage added
   there needs them checked again.
 * The new traffic adds no line or branch to coverage. A second mark held behind the first, the
-  walker branch that needs a window to end during such a run, is still not reached.
-* The specification's Estimator section still says only that the budgets assume evenly spaced
-  arrival.
+  walker branch that needs a window to end during such a run, was reached later by the marks
+  segment of ``corners`` (run record "Bench: held marks, marks in the decode cycle and unknown
+  times").
+* When this run was made, the specification's Estimator section said only that the budgets
+  assume evenly spaced arrival. It now also states how the latency grows under clustered
+  arrival, as the bound above takes it.
