@@ -384,3 +384,21 @@ The probe copy of the RTL, run on the new ``corners``, printed the same events i
 at the same cycles: the mark taken in its decode cycle on carrier 2, the two held marks on
 carrier 5 and the unknown time on carrier 3, whose ring addresses moved by one.
 
+With both changes on main (3d88e4c), ``signoff run signoff/sukkur_bde.toml --only
+lock,design,bench,coverage,mutants -j 6`` and ``--only gatesim -j 6`` against release_1's
+netlists, each with its own output folder:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 41 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 330 s
+   PASS  gatesim      24 of 24 items passed, 297 s
+
+Coverage was 98.92% of lines and 97.92% of branches, mutants 28 of 30 and 19 of 20 with
+survivors 0, 17 and 103, and the workload figures stayed at 97, 803, 3,840 and 2,444 cycles.
+Both netlists printed the same first-record lines as the RTL, carrier 5's 601 cycles against
+672 among them.
+
