@@ -27,8 +27,8 @@ route because the placer split the estimator's CORDIC across the two record bank
 placement blockage south of bank 0 fixed that ([route_7](runs/route_7.rst)). route_7's
 sign-off run [signoff_6](runs/signoff_6.rst) then failed `electrical`, `clocks` (port skew)
 and `drc` (the kit's Activ density rules), and route_8 closed all three in the hold stage
-and the fill script. Commits after `v1.0` add bench traffic to the run `corners` and documents, and
-change no RTL, constraint or flow file.
+and the fill script. Commits after `v1.0` add bench traffic to the runs `corners` and `bursts`,
+a bench bound for clustered arrival and documents, and change no RTL, constraint or flow file.
 
 ## Targets and results
 
@@ -54,10 +54,10 @@ own checks inside it. signoff_7 on route_8's identical database gave the same fi
 | two carriers | at most 40% of full load | 36.3% | own check |
 | clock gating | at least 90% of flops | 98.4% | own check |
 | memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
-| gate-level simulation | every bench run on both netlists | 24 of 24; since v1.0 also with the walker segment in `corners` (bench_walker) | `gatesim` |
+| gate-level simulation | every bench run on both netlists | 24 of 24; since v1.0 also with the bench of 3d88e4c on release_1's netlists (bench_walker2) | `gatesim` |
 | equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
 | DRC and LVS | clean | drc 3 of 3 with the kit's density rules (Activ 36.79% by the own density check of that run), lvs 11 of 11 | `drc`, `lvs` |
-| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches; since v1.0, with the walker segment in `corners`, 98.75% and 97.69% (bench_walker) | `coverage` |
+| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches; since v1.0, with the walker and marks segments in `corners`, 98.92% and 97.92% (bench_walker2, at 3d88e4c) | `coverage` |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%) of all, 19 of 20 (95%) of control; survivors 0, 17 and 103 | `mutants` |
 
 ## Closed and open
@@ -77,14 +77,27 @@ Open:
 - The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
   from which the outline was sized at the freeze. The CI floorplan check holds the outline to
   the freeze's numbers and reports the starting utilization without holding it.
-- Since v1.0 the walker segment at the end of the bench run `corners` reaches the walker's
-  backward reads of extension words and its marks ahead of the walk, and passes on the RTL
-  and on both netlists of release_1 ([bench_walker](runs/bench_walker.rst)). A second held
-  mark and the unknown times of a backward read are still not reached. The bench's bound on
-  the first record after an empty estimator (392 cycles) assumes evenly spaced arrival, so no
-  bench window ends during traffic in consecutive cycles, and the estimator's timing after
-  such a window is not checked. The refresh anchor's 5-cycle gap threshold has no margin
-  measured ([rtl_fix_1](runs/rtl_fix_1.rst)).
+- Since v1.0 two segments at the end of the bench run `corners` reach the walker's backward
+  reads of extension words, its marks ahead of the walk, a mark taken in its decode cycle, two
+  held marks and an unknown time ([bench_walker](runs/bench_walker.rst),
+  [bench_walker2](runs/bench_walker2.rst)), and pass on the RTL and on both netlists of
+  release_1. What the bench cannot see there: the second held mark's record must be late
+  under the generator's rules, so its marked time shows only if the mark is lost, and stage
+  1's live check makes the unknown-time record late by itself, so a walker that drops the
+  unknown flag passes every run, as does one without the live check. A walk that loses its
+  count and a backward read whose next word is overwritten (`back_room` 0) are not reached.
+  The marks segment's alignment rests on the walker's cadence measured on the RTL.
+- The bench's bound on the first record after an empty estimator now covers windows that end
+  during traffic in consecutive cycles, derived from the ring's ports
+  ([bench_first_exit](runs/bench_first_exit.rst)). The last segment of `bursts` ends five
+  windows in or beside such traffic, and carrier 5's first window in the marks segment of
+  `corners` is another. The records leave 71 or more cycles inside that bound, so a smaller
+  delay would pass. For 17 window ends of `irregular` and `corners` whose carriers send
+  faster than an even pace the bound is now 402 to 591 cycles instead of 392. Its port model uses offsets of
+  the RTL's pipeline (write bus, chain stages), which a new stage there would need checked
+  again.
+- The refresh anchor's 5-cycle gap threshold has no margin measured
+  ([rtl_fix_1](runs/rtl_fix_1.rst)).
 - Mutant survivors on 81db7d1: 0 and 17 (all), which
   [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
   rule, and 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`). 103 is survivor
