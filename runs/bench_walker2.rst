@@ -358,7 +358,12 @@ Not checked
   window. This is closed by the change below.
 * The last uncovered branch of ``ring_walker``, a backward read whose word after the marked
   sample is overwritten (``back_room`` 0). It needs 481 samples after the marked one before the
-  read ends, and we have not settled whether legal traffic can do that.
+  read ends, and we have not settled whether legal traffic can do that. From the RTL it looks
+  reachable: the read gets no port while writes hold port A and the replay holds port B, so a
+  run of about 450 samples in consecutive cycles that starts as the mark arrives, during the
+  replay of a like run 3,843 cycles earlier, would starve it. Such traffic has not been built
+  or tried. The marked sample would then be overwritten as well, so stage 1's live check
+  would make the record late by itself, as for the unknown time above.
 * Carrier 2's alignment rests on the walker's cadence, measured on the RTL. A change to
   ``ring_walker``, ``ring_mem``, ``ring_wr`` or ``west_in`` can move it off the branch without
   a failure, and the probe must then be run again.
