@@ -104,3 +104,11 @@ no recorded figure. Coverage came out at 98.75% of lines and 97.69% of branches,
 of the command leaves the kit's extra DRC rules out of a design over 10,000 cells, which is
 why ``drc`` took 1,623 s here against 4,312 s in release_1. Those rules ran and passed in
 release_1 on the same GDS.
+
+The same command ran again on the same build folder in a checkout of 47447a9, with the marks
+segment of ``corners``, the clustered-arrival segment of ``bursts`` and the bench's bound for
+clustered arrival, at ``-j 12``. It took 1,662 s and ended ``SIGNOFF PASS sukkur_bde: 32
+passed; not applicable: frozen, levels``, with bench 16 of 16, coverage at 98.92% of lines and
+97.92% of branches, mutants 2 of 2 (93.3% and 95%), gatesim 24 of 24, faults 2 of 2, drc 3 of 3
+in 1,582 s and record 19 of 19.
+
