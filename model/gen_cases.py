@@ -1,5 +1,6 @@
 """Writes the bench vectors under tests/cases/; run from the repository root."""
 
+import bisect
 import copy
 import math
 import os
@@ -217,7 +218,7 @@ class Case:
                                  % (result["overrun_counts"], self.overruns))
         records = sorted(result["records"], key=lambda r: r["marked_cycle"])
         for r in records:
-            r["late"] = predicted_late(r)
+            r["late"] = predicted_late(r, result["arrivals"])
         check_late_queue(records)
         if self.settings:
             self.place_settings(records)
@@ -479,15 +480,30 @@ def check_port_rules(west, result):
                 raise bde.ModelError("carrier %d has over 31 extension entries in flight" % c)
 
 
-def predicted_late(record):
-    """Late when the window alone ends well past the deadline, on time when the exit budget fits."""
+def predicted_late(record, arrivals=None):
+    """Late when the window alone ends well past the deadline, or when the carrier's own writes
+    hold port A until the deadline, on time when the exit budget fits."""
     span = record["end_cycle"] - record["marked_cycle"]
     if span >= bde.LATE_AGE + LATE_MARGIN:
         return True
     if span + EXIT_BUDGET <= bde.LATE_AGE:
         return False
+    if arrivals is not None and port_held(record, arrivals[record["carrier"]]):
+        return True
     raise bde.ModelError("carrier %d record of cycle %d: lateness depends on the estimator's timing"
                          % (record["carrier"], record["marked_cycle"]))
+
+
+def port_held(record, cycles):
+    """The carrier sends a sample in every cycle from its window's last sample to the deadline.
+    Stage 1 reads the window on port A only in cycles without a write of the carrier, so none of
+    its 64 reads is done by the deadline."""
+    deadline = record["marked_cycle"] + bde.LATE_AGE
+    count = deadline - record["end_cycle"] + 1
+    first = bisect.bisect_left(cycles, record["end_cycle"])
+    if count <= 0 or first + count > len(cycles):
+        return False
+    return cycles[first] == record["end_cycle"] and cycles[first + count - 1] == deadline
 
 
 def exit_bound(record):
@@ -823,7 +839,7 @@ def settled_cycle(case):
     """First cycle after the last west word and after every record so far has surely left."""
     probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
     for r in probe["records"]:
-        r["late"] = predicted_late(r)
+        r["late"] = predicted_late(r, probe["arrivals"])
     return max([1 + max(t for p in case.placements for t, k in p)]
                + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
 
@@ -1300,7 +1316,7 @@ def first_exit_segment(run):
     probe = run.block_type(estimator.estimate, UW_WORD, det_on=BURSTS_DET_ON,
                            det_off=BURSTS_DET_OFF).run(run.assemble(), run.ctrl_writes())
     for r in probe["records"]:
-        r["late"] = predicted_late(r)
+        r["late"] = predicted_late(r, probe["arrivals"])
     start = max([last + FIRST_EXIT_QUIET] + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
     detectors = first_exit_detectors(run)
     segment = Case("first_exit", FIRST_EXIT_SEED)
@@ -1572,6 +1588,7 @@ def corners():
     pending = refresh_segment(case, PENDING_CARRIER, PENDING_RUN, PENDING_GAP, PENDING_SEED)
     walk = walker_segment(case)
     marks = marks_segment(case)
+    overwrite = overwrite_segment(case)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1634,7 +1651,7 @@ def corners():
         "and the measured encoding of a sample stamped %d cycle before a period boundary as the first"
         % STAMP_AHEAD_OF_TICK,
         "one after it.",
-    ] + walker_notes(walk) + marks_notes(marks)
+    ] + walker_notes(walk) + marks_notes(marks) + overwrite_notes(overwrite)
     return case
 
 
@@ -2185,6 +2202,105 @@ def marks_segment(run):
     if counts != expected:
         raise bde.ModelError("marks: windows per carrier %s, planned %s" % (counts, expected))
     return dict(start=start, taken_now=taken_now, held=held, unknown=unknown, records=sum(counts))
+
+
+# Overwrite segment of the corners run
+OVERWRITE_SEED = 111
+OVERWRITE_CARRIER = 1
+OVERWRITE_LEAD = 520
+OVERWRITE_SYMBOLS = 12
+OVERWRITE_BEFORE = 447
+OVERWRITE_GAP = 4
+# The model's overrun prediction counts 3,856 cycles less the four words read ahead, so the
+# second run starts 12 cycles later than the port rule alone allows
+OVERWRITE_DELAY = 12
+OVERWRITE_RUN = 456
+
+
+def overwrite_segment(run):
+    """A backward read that loses the word after the marked sample, after the run's own traffic
+    from a period boundary of now after a quiet spell. Built on a case of its own and joined to
+    the run's tracks at the end."""
+    history = detector_history(run)
+    last = max(p[-1][0] for p in run.placements if p)
+    start = max(settled_cycle(run), last + REFRESH_QUIET)
+    start += (-start) % bde.ANCHOR_PERIOD
+    segment = Case("overwrite", OVERWRITE_SEED)
+    rng = segment.rng
+    for c in range(bde.CARRIERS):
+        segment.tracks.append(channel.Track(rng, 0, run.tracks[c].noise_sigma))
+    segment.placements = [[] for _ in range(bde.CARRIERS)]
+
+    # noise and a short burst, trimmed in front so that the marked sample is the 448th
+    c = OVERWRITE_CARRIER
+    detect = OVERWRITE_BEFORE + bde.D_BACKOFF
+    count = detect + 1 + OVERWRITE_RUN
+    first = extend_track(segment, rng, c, OVERWRITE_LEAD + count)
+    track = segment.tracks[c]
+    channel.random_burst(rng, track, first + OVERWRITE_LEAD, OVERWRITE_SYMBOLS,
+                         channel.uw_symbols(UW_WORD))
+    cut = marked_near(track, first + OVERWRITE_LEAD, history[c]) - first - OVERWRITE_BEFORE
+    track.values = track.values[first + cut:first + cut + count]
+    track.slots = track.slots[first + cut:first + cut + count]
+    i, q = track.quantised()
+    values = (np.concatenate([np.array([v[0] for v in history[c]], dtype=int), i]),
+              np.concatenate([np.array([v[1] for v in history[c]], dtype=int), q]))
+    marks = [m - len(history[c]) for m in detection_marks(values) if m >= len(history[c])]
+    if marks != [OVERWRITE_BEFORE]:
+        raise bde.ModelError("overwrite: carrier %d marks %s, planned %d" % (c, marks, OVERWRITE_BEFORE))
+
+    # The marked sample and the 31 after it end a run in consecutive cycles. The detecting
+    # sample comes just before a second run that starts a pass-through later, so the second
+    # run's writes hold port A while port B replays the first, and the backward read gets no
+    # cycle until the word after the marked sample is overwritten.
+    offsets = list(range(detect))
+    second = bde.PASS_DELAY + OVERWRITE_DELAY
+    offsets.append(second - OVERWRITE_GAP)
+    offsets += [second + j for j in range(OVERWRITE_RUN)]
+    begin = earliest_start(segment, c, offsets, start + STREAM_START)
+    append_samples(segment, c, 0, [begin + d for d in offsets])
+    cycles = [t for t, k in segment.placements[c]]
+    if anchor_samples(cycles) != [0]:
+        raise bde.ModelError("overwrite: carrier %d anchors at %s, planned 0" % (c, anchor_samples(cycles)))
+    overwrite = dict(carrier=c, start=start, marked=begin + offsets[OVERWRITE_BEFORE],
+                     detect=begin + offsets[detect], second=begin + second,
+                     lost=begin + offsets[OVERWRITE_BEFORE + 1 + bde.RING_WORDS])
+
+    # join the segment to the run
+    for c in range(bde.CARRIERS):
+        track = run.tracks[c]
+        first = len(track.values)
+        track.values = np.concatenate([track.values, segment.tracks[c].values])
+        track.slots = np.concatenate([track.slots, segment.tracks[c].slots])
+        run.placements[c] = run.placements[c] + [(t, first + k) for t, k in segment.placements[c]]
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    found = [r for r in probe["records"] if r["end_cycle"] > start]
+    if len(found) != 1 or found[0]["carrier"] != OVERWRITE_CARRIER:
+        raise bde.ModelError("overwrite: windows %s, planned one of carrier %d"
+                             % ([r["carrier"] for r in found], OVERWRITE_CARRIER))
+    if not port_held(found[0], probe["arrivals"][OVERWRITE_CARRIER]):
+        raise bde.ModelError("overwrite: the window ends at %d, after the second run or its deadline"
+                             % found[0]["end_cycle"])
+    overwrite["end"] = found[0]["end_cycle"]
+    return overwrite
+
+
+def overwrite_notes(overwrite):
+    return [
+        "The overwrite segment starts at cycle {:,}. Carrier %d sends %d samples in consecutive"
+        .format(overwrite["start"]) % (overwrite["carrier"], OVERWRITE_BEFORE + bde.D_BACKOFF),
+        "cycles, the marked sample (cycle {:,}) the %dth of them, and the detecting sample at cycle"
+        .format(overwrite["marked"]) % (OVERWRITE_BEFORE + 1),
+        "{:,}. From cycle {:,} it sends %d samples in consecutive cycles while port B replays the"
+        .format(overwrite["detect"], overwrite["second"]) % OVERWRITE_RUN,
+        "first run, so the walker's backward read gets no port before the sample of cycle {:,}"
+        .format(overwrite["lost"]),
+        "overwrites the word after the marked sample. Each window of 3,840 cycles holds 480 samples",
+        "of the carrier at most. The window ends at cycle {:,} with port A held by the carrier's writes"
+        .format(overwrite["end"]),
+        "until after the deadline, so the record must be late with a lead of 0.",
+    ]
 
 
 def marks_notes(marks):
