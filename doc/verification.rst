@@ -71,7 +71,9 @@ error when a run breaks one of these rules:
   window's last sample. That covers 14 cycles into the queue, seven occupancies of 100 cycles
   ahead of it and a latency of 360, the budgets of the specification (Record deadline). It is
   expected late when its window's last sample arrives at least 300 cycles after the
-  deadline. Anything in between is an error.
+  deadline, or when its carrier sends a sample in every cycle from the window's last sample
+  to the deadline, since stage 1 then gets no port A cycle in time. Anything in between is an
+  error.
 * A carrier is disabled only when no request of it can be in the queue, except in
   ``corners``, where one disable falls at least 100 cycles after the carrier's window end.
   The request is then surely queued, and its record is sent as usual.
@@ -341,7 +343,7 @@ Two ways in which the lag walker times a mark (specification, Lag walker and the
 time) are left alone by the bench's other traffic. Over it the walker makes 522 backward
 reads, 5 of them from the sample before an anchor, and none of these reads meets a sample
 with a delta extension. No mark ever arrives before the walk has decoded its sample. The
-walker segment at the end of ``corners`` reaches both cases, and each of its 13 records is
+walker segment of ``corners`` reaches both cases, and each of its 13 records is
 checked as usual, so a wrong marked time shows as a lead that differs from the one measured
 on the east port.
 
@@ -438,7 +440,8 @@ records of the segment alone and pass the other eleven runs (run record "Bench: 
 run").
 
 Three more branches are left to the marks segment after it (Marks in the decode cycle, held
-marks and unknown times).
+marks and unknown times), and the last one to the overwrite segment (Overwritten word after
+the marked sample).
 
 The refresh anchors are placed with the walker lap's time base and the measured encoding at a
 period boundary (Refresh anchors and a lost walker). The generator models the anchor rule,
@@ -454,7 +457,7 @@ Marks in the decode cycle, held marks and unknown times
 Three more cases of the walker are left alone by the rest of the bench: a mark that arrives in
 the cycle in which the walk decodes its sample (``mark_now``), a second mark of the carrier
 held while the first still waits (``mark1_valid``), and a time reported unknown
-(``marked_unknown``). The marks segment at the end of ``corners`` reaches each of them. It
+(``marked_unknown``). The marks segment of ``corners`` reaches each of them. It
 starts at vector cycle 163,840, the next multiple of 4,096 at least 8,500 cycles after the
 walker segment's last sample and after its records have surely left, and is laid out on its
 own and joined to the run like the walker segment. Carriers 1, 4, 6 and 7 stay silent.
@@ -551,6 +554,47 @@ eleven runs. The two that drop the unknown time pass every run (run record "Benc
 marks in the decode cycle and unknown times"). The alignment of carrier 2's run rests on the
 walker's cadence like the parts above, so the probe is run again after any change to
 ``ring_walker`` or ``ring_mem``.
+
+
+Overwritten word after the marked sample
+----------------------------------------
+
+The last branch of the walker that the segments above leave alone is a backward read that still
+has words to read when a write replaces the word after the marked sample. The read then clears
+``back_known``. That word is replaced by the 481st sample after the marked one, at least 3,840
+cycles after the first sample after it, and the read has port A in every cycle without a
+write once it has seen 64 writes. It therefore starves only while its carrier writes in
+consecutive cycles and the replay holds port B for a run that came a pass-through earlier.
+
+The overwrite segment at the end of ``corners`` starts at vector cycle 208,896 and only carrier
+1 sends. Its first run of 479 samples in consecutive cycles holds the marked sample (cycle
+209,663) as its 448th. The detecting sample follows after a silence of 3,370 cycles, at
+213,064, and 4 cycles later a second run of 456 samples starts, 3,852 cycles after the first.
+The mark arrives as the second run starts, with 31 words to read. Port B replays the first run
+while port A takes the second run's writes, so the read gets neither port until the run ends,
+and the run's 449th sample replaces the word after the marked sample. Any 3,840 cycles hold at
+most 479 samples of the carrier, and the second run comes 12 cycles later than the port rule
+alone allows, so that the model's overrun prediction of 3,856 cycles still accepts every
+sample.
+
+The window ends 3,627 cycles after the marked sample, in the band in which the window's span
+alone does not tell whether the record is late, and the carrier writes in every cycle from
+there to past the deadline. The generator expects the record late for that reason (What the
+model predicts), and the bench checks the lead of 0, the late flag and ``LATE_COUNT``, which
+is read as 12 before the segment and as 13 at the end. With the span rule alone no layout can
+reach the branch, since the window must then end either before the detection can be held back
+far enough or after the replay has run out of samples to hold port B with (run record "Bench:
+a backward read that loses the word after the marked sample").
+
+The record is late by the age of its marked sample, whatever the walker reports, so the bench
+cannot see what the branch does. The walker gives the right time here, flagged unknown, and a
+scratch copy that keeps ``back_known`` in the branch passes every run. Stage 1's live check
+does not flag the window either. The burst reaches stage 1 only after the second run, when the
+window's first word holds a newer sample that the replay has not read, and the check takes an
+unread word for a live start. A probe copy of the walker counts the branch taken at 8 writes
+of the segment and nowhere else in the bench. The layout rests on the replay's and the
+walker's cadence, so the probe is run again after any change to ``ring_walker``, ``ring_mem``
+or ``ring_replay``.
 
 
 First record under clustered arrival
@@ -1070,7 +1114,7 @@ the vectors, and four by the bench's own stimulus.
        while their carrier, or for carrier 2 another carrier, sends in consecutive cycles
        (see First record under clustered arrival).
    * - ``corners``
-     - 203,561
+     - 217,428
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -1088,11 +1132,14 @@ the vectors, and four by the bench's own stimulus.
        segment, with backward reads that fetch delta extensions, from the last walked sample
        and from the sample before a refresh anchor, and marks that arrive before the walk has
        reached their sample (see Backward reads and marks ahead of the walk). 13 records in the
-       walker segment, none late. Last, from cycle 163,840, the marks segment, with a mark
+       walker segment, none late. From cycle 163,840, the marks segment, with a mark
        taken in its decode cycle, two marks of one carrier held at once and a backward read
        that reports an unknown time (see Marks in the decode cycle, held marks and unknown
-       times). 49 records, 4 in the marks segment, of which the second held mark's and the
-       unknown time's are late. ``LATE_COUNT`` 12 at the end.
+       times). From cycle 208,896 the overwrite segment, a backward read whose word after the
+       marked sample is replaced before it is read, with a late record (see Overwritten word
+       after the marked sample). 50 records, 4 in the marks segment, of which the second held
+       mark's and the unknown time's are late. ``LATE_COUNT`` 12 before the overwrite segment
+       and 13 at the end.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.

@@ -442,7 +442,9 @@ refresh-anchor and walker-loss segments that the design fails, `bench_hazards <b
 walker segment of ``corners``, which reaches the walker's backward reads of extension words and
 its marks ahead of the walk, has the run record `bench_walker <bench_walker.rst>`_, and the
 marks segment after it, which reaches a mark in its decode cycle, two held marks and an unknown
-time, has `bench_walker2 <bench_walker2.rst>`_. The bound on the first record after an empty
+time, has `bench_walker2 <bench_walker2.rst>`_. The overwrite segment after that, a backward
+read whose word after the marked sample is replaced before it is read, has
+`bench_walker3 <bench_walker3.rst>`_. The bound on the first record after an empty
 estimator under clustered arrival, and the segment of ``bursts`` that ends windows in such
 traffic, have `bench_first_exit <bench_first_exit.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
