@@ -412,10 +412,13 @@ reads take from stage 1's window reads beyond the 21 of the budget, and by the p
 that its replay takes from stage 3's reads beyond 9. Traffic of another carrier does not add
 to it, since each carrier has a ring of its own.
 
-The first window read checks that the window's start is still live, neither overwritten
-nor beyond the write pointer. A start is overwritten only after 480 newer samples, which take
-at least 3,840 cycles under the port rule, so a burst that fails the check is already late.
-It is marked late, and its record carries estimates from whatever the ring held. The
+The first window read checks that the window's start is still live, that is, among the
+words that the replay has still to read. A start is overwritten only after 480 newer samples,
+which take at least 3,840 cycles under the port rule, so a burst that fails the check is
+already late. It is marked late, and its record carries estimates from whatever the ring held.
+The check compares ring addresses only, so a start that a newer sample has replaced passes it
+while the replay has not yet read that sample. Such a burst is also older than 3,840 cycles,
+so its record is late by the deadline and carries estimates from the newer samples. The
 arithmetic of all three stages is in the estimator chapter.
 
 Record deadline

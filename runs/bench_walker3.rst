@@ -313,7 +313,8 @@ Not checked
   The check compares the start with the replay's unread words only, and a start replaced by
   a newer unread sample passes it. Under the port rule such a burst is late by age anyway,
   but its record carries estimates from the wrong samples, and the specification's sentence
-  is wider than the RTL.
+  was wider than the RTL. The specification (Estimator) now says what the check compares and
+  what such a record carries.
 * The layout rests on the replay's cadence, the walker's and the mark's latency, measured on
   the RTL. A change to ``ring_walker``, ``ring_mem``, ``ring_replay``, ``ring_wr``,
   ``energy_det`` or ``west_in`` can move the segment off the branch without a failure, and
