@@ -55,10 +55,10 @@ own checks inside it. signoff_7 on route_8's identical database gave the same fi
 | two carriers | at most 40% of full load | 36.3% | own check |
 | clock gating | at least 90% of flops | 98.4% | own check |
 | memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
-| gate-level simulation | every bench run on both netlists | 24 of 24; since v1.0 also with the bench of 3d88e4c on release_1's netlists (bench_walker2) | `gatesim` |
+| gate-level simulation | every bench run on both netlists | 24 of 24; since v1.0 also with the bench of ddc6a4f on release_1's netlists (bench_walker3) | `gatesim` |
 | equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
 | DRC and LVS | clean | drc 3 of 3 with the kit's density rules (Activ 36.79% by the own density check of that run), lvs 11 of 11 | `drc`, `lvs` |
-| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches; since v1.0, with the walker and marks segments in `corners`, 98.92% and 97.92% (bench_walker2, at 3d88e4c) | `coverage` |
+| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches; since v1.0, with the walker, marks and overwrite segments in `corners`, 99.00% and 97.99% (bench_walker3, at ddc6a4f) | `coverage` |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%) of all, 19 of 20 (95%) of control; survivors 0, 17 and 103 | `mutants` |
 
 ## Closed and open
@@ -78,25 +78,31 @@ Open:
 - The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
   from which the outline was sized at the freeze. The CI floorplan check holds the outline to
   the freeze's numbers and reports the starting utilization without holding it.
-- Since v1.0 two segments at the end of the bench run `corners` reach the walker's backward
-  reads of extension words, its marks ahead of the walk, a mark taken in its decode cycle, two
-  held marks and an unknown time ([bench_walker](runs/bench_walker.rst),
-  [bench_walker2](runs/bench_walker2.rst)), and pass on the RTL and on both netlists of
-  release_1. What the bench cannot see there: the second held mark's record must be late
-  under the generator's rules, so its marked time shows only if the mark is lost, and stage
-  1's live check makes the unknown-time record late by itself, so a walker that drops the
-  unknown flag passes every run, as does one without the live check. A walk that loses its
-  count and a backward read whose next word is overwritten (`back_room` 0) are not reached.
-  The marks segment's alignment rests on the walker's cadence measured on the RTL.
+- Since v1.0 three segments at the end of the bench run `corners` reach every branch of the
+  lag walker that the earlier runs left: backward reads of extension words, marks ahead of
+  the walk, a mark taken in its decode cycle, two held marks, an unknown time and a backward
+  read whose next word is overwritten ([bench_walker](runs/bench_walker.rst),
+  [bench_walker2](runs/bench_walker2.rst), [bench_walker3](runs/bench_walker3.rst)). They pass
+  on the RTL and on both netlists of release_1. What the bench cannot see there: the second
+  held mark's record must be late under the generator's rules, so its marked time shows only
+  if the mark is lost. The unknown time and the overwritten read come only for bursts that
+  are late anyway (by stage 1's live check or by their age), so a walker that drops the
+  unknown flag passes every run, as do one without the live check and three wrong in the
+  overwrite branch. A walk that loses its count is not reached, and the port rule rules it
+  out. The segments' alignment rests on the walker's and the replay's cadence measured on the
+  RTL.
+- Stage 1's live check passes a window start that a newer, not yet replayed sample has
+  replaced. Such a burst is late by its age and its record carries estimates from the newer
+  samples, which the specification (Estimator) now states (bench_walker3).
 - The bench's bound on the first record after an empty estimator now covers windows that end
   during traffic in consecutive cycles, derived from the ring's ports
   ([bench_first_exit](runs/bench_first_exit.rst)). The last segment of `bursts` ends five
-  windows in or beside such traffic, and carrier 5's first window in the marks segment of
-  `corners` is another. The records leave 71 or more cycles inside that bound, so a smaller
-  delay would pass. For 17 window ends of `irregular` and `corners` whose carriers send
-  faster than an even pace the bound is now 402 to 591 cycles instead of 392. Its port model uses offsets of
-  the RTL's pipeline (write bus, chain stages), which a new stage there would need checked
-  again.
+  windows in or beside such traffic, and `corners` two more (carrier 5's first window in the
+  marks segment and the overwrite segment's window). The records leave 71 or more cycles
+  inside that bound, so a smaller delay would pass. For 17 window ends of `irregular` and
+  `corners` whose carriers send faster than an even pace the bound is now 402 to 591 cycles
+  instead of 392. Its port model uses offsets of the RTL's pipeline (write bus, chain
+  stages), which a new stage there would need checked again.
 - The refresh anchor's 5-cycle gap threshold has no margin measured
   ([rtl_fix_1](runs/rtl_fix_1.rst)).
 - Mutant survivors on 81db7d1: 0 and 17 (all), which
