@@ -112,3 +112,8 @@ passed; not applicable: frozen, levels``, with bench 16 of 16, coverage at 98.92
 97.92% of branches, mutants 2 of 2 (93.3% and 95%), gatesim 24 of 24, faults 2 of 2, drc 3 of 3
 in 1,582 s and record 19 of 19.
 
+A third run of the same command, in a checkout of bc4b7b2 with the overwrite segment of
+``corners`` as well, at ``-j 10``, took 1,659 s and ended ``SIGNOFF PASS sukkur_bde: 32 passed;
+not applicable: frozen, levels``, with coverage at 99.00% of lines and 97.99% of branches,
+mutants 2 of 2, gatesim 24 of 24, drc 3 of 3 in 1,586 s and record 19 of 19.
+

@@ -20,8 +20,8 @@ with the own checks beside it in 12,603 s of wall time on the chip machine. The 
 **SIGNOFF PASS** with 31 checks passed (frozen, levels and record not applicable) and
 `OWN CHECKS PASSED`, with setup +61.6 ps and hold +37.2 ps at sign-off's extraction. The
 command's release bars (`signoff run --release`) then passed on the same build with the bench
-of 18081b7, 32 checks in 1,694 s, and again with the bench of 47447a9, in 1,662 s (release_1,
-Release bars). Every stage database equals that of [route_8](runs/route_8.rst), which
+of 18081b7, 32 checks in 1,694 s, and again with the benches of 47447a9 and bc4b7b2, in 1,662 s
+and 1,659 s (release_1, Release bars). Every stage database equals that of [route_8](runs/route_8.rst), which
 [signoff_7](runs/signoff_7.rst) had signed off, so the flow repeats exactly at its pinned
 thread counts. The shipped RTL is 81db7d1. Its first flow run, route_6, had stopped in global
 route because the placer split the estimator's CORDIC across the two record banks, and a
