@@ -125,7 +125,7 @@ The test command is `make ci`. It runs `signoff run signoff/sukkur_bde.toml --on
 lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
 --early` on the placed database and the floorplan and scan check (`scripts/check_floorplan.tcl`).
 `.ci/run` installs what is missing, calls these steps one by one and also shows the
-floorplan check rejecting a database with a flipped ring. A clean run took 572 s on the chip machine (commit b122e4f).
+floorplan check rejecting a database with a flipped ring. A clean run took 480 s on the chip machine (commit 936fac7).
 
 | command | what it does |
 |---|---|
