@@ -29,7 +29,9 @@ placement blockage south of bank 0 fixed that ([route_7](runs/route_7.rst)). rou
 sign-off run [signoff_6](runs/signoff_6.rst) then failed `electrical`, `clocks` (port skew)
 and `drc` (the kit's Activ density rules), and route_8 closed all three in the hold stage
 and the fill script. Commits after `v1.0` add bench traffic to the runs `corners` and `bursts`,
-a bench bound for clustered arrival and documents, and change no RTL, constraint or flow file.
+a bench bound for clustered arrival, a lateness rule of the vector generator and documents,
+among them two paragraphs of the specification's Estimator section, and change no RTL,
+constraint or flow file.
 
 ## Targets and results
 
