@@ -189,7 +189,7 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
   $(SRAM_LIBERTY)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(SRAM_LIBERTY)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: check-reset check-reset-netlist check-gating check-scan check-util check-power power-domains own-checks
+.PHONY: check-reset check-reset-netlist check-gating check-scan check-util check-power power-domains clock-tree own-checks
 
 check-reset:
 	RESET_PATCH='$(RESET_PATCH)' bash scripts/check_reset.sh
@@ -217,6 +217,11 @@ check-power:
 # Power of each root gate's domain, from the activity that check-power leaves
 power-domains:
 	POWER_DB=$(CHECK_DB) POWER_SPEF='$(CHECK_SPEF)' $(OPENROAD) scripts/power_domains.tcl
+
+# Clock tree of clk by level, kind and size, with each level's wire and pin load
+clock-tree:
+	@mkdir -p $(BUILD_DIR)/reports
+	TREE_DB=$(CHECK_DB) TREE_SPEF='$(CHECK_SPEF)' TREE_REPORT=$(BUILD_DIR)/reports/clock_tree.txt $(OPENROAD) scripts/clock_tree.tcl
 
 own-checks:
 	@failed=; for check in reset reset-netlist gating scan util power; do \
