@@ -21,6 +21,12 @@ sdc = ["flow/sdc/shift.sdc"]
 name = "mbist"
 sdc = ["flow/sdc/mbist.sdc"]
 
+# Full-load power at the slow corner with the workload run's activity, 20% under release 1.0's
+# 63.07 mW (release_1)
+[[goal]]
+figure = "power_mw"
+max = 50.4
+
 # Committed views, renewed by make views-commit from the final database
 [[rebuilt]]
 committed = "views/sukkur_bde.lef"
