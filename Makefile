@@ -221,7 +221,9 @@ power-domains:
 # Clock tree of clk by level, kind and size, with each level's wire and pin load
 clock-tree:
 	@mkdir -p $(BUILD_DIR)/reports
-	TREE_DB=$(CHECK_DB) TREE_SPEF='$(CHECK_SPEF)' TREE_REPORT=$(BUILD_DIR)/reports/clock_tree.txt $(OPENROAD) scripts/clock_tree.tcl
+	TREE_DB=$(CHECK_DB) TREE_SPEF='$(CHECK_SPEF)' TREE_REPORT=$(BUILD_DIR)/reports/clock_tree.txt \
+	  TREE_SEGMENTS=$(BUILD_DIR)/reports/clock_tree.segments $(OPENROAD) scripts/clock_tree.tcl
+	python3 scripts/clock_tree_png.py $(BUILD_DIR)/reports/clock_tree.segments $(BUILD_DIR)/reports/clock_tree.png
 
 own-checks:
 	@failed=; for check in reset reset-netlist gating scan util power; do \

@@ -97,6 +97,19 @@ set seen {}
 foreach name {cells fanouts level_nets level_wire level_pins level_hpwl level_sinks kind_wire kind_pins kind_nets} {
   set $name {}
 }
+# Driver-to-load segments for the picture
+set segments ""
+if {[info exists ::env(TREE_SEGMENTS)] && $::env(TREE_SEGMENTS) ne ""} {
+  set segments [open $::env(TREE_SEGMENTS) w]
+  lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+  puts $segments "die $die_x0 $die_y0 $die_x1 $die_y1"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      puts $segments "macro [box_microns [$inst getBBox]]"
+    }
+  }
+}
+
 while {[llength $nets]} {
   lassign [lindex $nets 0] net level driver_kind
   set nets [lrange $nets 1 end]
@@ -109,12 +122,21 @@ while {[llength $nets]} {
   }
   set sinks 0
   set loads 0
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [lmap value [lrange [$iterm getAvgXY] 1 2] {microns $value}]
+    }
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     incr loads
     set inst [$iterm getInst]
+    if {$segments ne "" && $source ne ""} {
+      puts $segments "$level [lindex $driver_kind 0] $source [lmap value [lrange [$iterm getAvgXY] 1 2] {microns $value}]"
+    }
     if {[dict exists $seen [$inst getName]]} {
       continue
     }
@@ -146,6 +168,10 @@ while {[llength $nets]} {
   dict set kind_wire $driver_kind [expr {([dict exists $kind_wire $driver_kind] ? [dict get $kind_wire $driver_kind] : 0.0) + $wire_cap}]
   dict set kind_pins $driver_kind [expr {([dict exists $kind_pins $driver_kind] ? [dict get $kind_pins $driver_kind] : 0.0) + $pin_cap}]
   dict incr kind_nets $driver_kind
+}
+
+if {$segments ne ""} {
+  close $segments
 }
 
 set out [open $::env(TREE_REPORT) w]
