@@ -30,6 +30,11 @@ the pin load is the 15,022 registers' clock pins. Nearly all the rest is buffer 
    dummy       sg13g2_inv_1                675
    synth_gate  sg13g2_slgcp_1              689
 
+With the workload's activity (``TREE_SAIF``), the clock cells of the tree and their output
+nets draw 35.15 mW: 4.60 mW in levels 1 to 15, 11.04 mW in levels 16 to 22 and 19.51 mW in
+levels 23 to 33, where the deepest branches end in delay buffers and leaf clusters. On d2's
+tree below the same figures are 2.73, 9.91 and 2.89 mW, 15.53 mW in all.
+
 The tree builder picks its buffers by their maximum capacitance derated by
 ``-sink_buffer_max_cap_derate``. At its default of 0.01 only ``sg13g2_buf_16`` qualifies, so
 every tree buffer and every delay buffer is a ``buf_16``, whose input is 15.9 fF against 3.5 fF

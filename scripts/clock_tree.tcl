@@ -94,7 +94,7 @@ proc hpwl {net} {
 set levels {}
 set nets [list [list [[$block findBTerm clk] getNet] 0 port]]
 set seen {}
-foreach name {cells fanouts level_nets level_wire level_pins level_hpwl level_sinks kind_wire kind_pins kind_nets} {
+foreach name {cells level_cells fanouts level_nets level_wire level_pins level_hpwl level_sinks kind_wire kind_pins kind_nets} {
   set $name {}
 }
 # Driver-to-load segments for the picture
@@ -158,6 +158,7 @@ while {[llength $nets]} {
       lappend nets [list $output [expr {$level + 1}] $kind]
     }
     dict incr cells [list [expr {$level + 1}] $kind $master]
+    dict lappend level_cells [expr {$level + 1}] [$inst getName]
     dict incr fanouts [list $kind $master $fanout]
   }
   dict incr level_nets $level
@@ -174,15 +175,37 @@ if {$segments ne ""} {
   close $segments
 }
 
+# Power of each level's cells, their output nets included, with a run's activity
+set level_power {}
+set saif [expr {[info exists ::env(TREE_SAIF)] ? $::env(TREE_SAIF) : ""}]
+if {$saif ne ""} {
+  if {![file exists $saif]} {
+    puts "CLOCK TREE REPORT FAILED: no activity $saif"
+    exit 1
+  }
+  read_saif -scope power_activity/bench/dut $saif
+  dict for {level names} $level_cells {
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]}]
+    }
+    dict set level_power $level $sum
+  }
+}
+
 set out [open $::env(TREE_REPORT) w]
 puts $out "Clock tree of clk in [file tail $::env(TREE_DB)], [expr {$spef eq "" ? "placement estimate" : "parasitics [file tail $spef]"}], slow corner"
 puts $out ""
 puts $out "Nets by level (level n is driven by a cell of level n, the port is level 0)"
-puts $out [format "%5s %6s %12s %12s %11s %7s" level nets wire_pF pins_pF hpwl_um sinks]
+puts $out [format "%5s %6s %12s %12s %11s %7s %10s" level nets wire_pF pins_pF hpwl_um sinks cells_mW]
 foreach level [lsort -integer [dict keys $level_nets]] {
-  puts $out [format "%5d %6d %12.3f %12.3f %11.0f %7d" $level [dict get $level_nets $level] \
+  set power [expr {[dict exists $level_power $level] ? [format %.3f [expr {[dict get $level_power $level] * 1e3}]] : "-"}]
+  puts $out [format "%5d %6d %12.3f %12.3f %11.0f %7d %10s" $level [dict get $level_nets $level] \
     [expr {[dict get $level_wire $level] * 1e12}] [expr {[dict get $level_pins $level] * 1e12}] \
-    [dict get $level_hpwl $level] [dict get $level_sinks $level]]
+    [dict get $level_hpwl $level] [dict get $level_sinks $level] $power]
+}
+if {$saif ne ""} {
+  puts $out "cells_mW: the clock cells that drive the level's nets, those nets included, activity [file tail $saif]"
 }
 puts $out ""
 puts $out "Nets by the kind of their driver"
