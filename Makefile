@@ -218,10 +218,12 @@ check-power:
 power-domains:
 	POWER_DB=$(CHECK_DB) POWER_SPEF='$(CHECK_SPEF)' $(OPENROAD) scripts/power_domains.tcl
 
-# Clock tree of clk by level, kind and size, with each level's wire and pin load
+# Clock tree of clk by level, kind and size, with each level's wire and pin load, and its power
+# with the activity of TREE_SAIF (build/chk/power/workload.saif after check-power)
+TREE_SAIF ?=
 clock-tree:
 	@mkdir -p $(BUILD_DIR)/reports
-	TREE_DB=$(CHECK_DB) TREE_SPEF='$(CHECK_SPEF)' TREE_REPORT=$(BUILD_DIR)/reports/clock_tree.txt \
+	TREE_DB=$(CHECK_DB) TREE_SPEF='$(CHECK_SPEF)' TREE_SAIF='$(TREE_SAIF)' TREE_REPORT=$(BUILD_DIR)/reports/clock_tree.txt \
 	  TREE_SEGMENTS=$(BUILD_DIR)/reports/clock_tree.segments $(OPENROAD) scripts/clock_tree.tcl
 	python3 scripts/clock_tree_png.py $(BUILD_DIR)/reports/clock_tree.segments $(BUILD_DIR)/reports/clock_tree.png
 
