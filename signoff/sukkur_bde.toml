@@ -18,6 +18,10 @@ name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["flow/sdc/mbist.sdc"]
 
@@ -69,6 +73,21 @@ sources.VSS = [
     ["TopMetal2", 2719.400, 9.560],
 ]
 
+# Scan capture clocks
+# The specification gives clocks for func, mbist and shift only. Capture runs at the tester's
+# 20 MHz like shift and keeps the shift uncertainties.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.6]
+
 # Ports that the specification leaves to the project
 [[timing.port]]
 name = ["clk", "hclk"]
@@ -95,22 +114,22 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Functional ports in scan shift, with their func budgets
+# Functional ports in the scan modes, with their func budgets
 [[timing.port]]
 name = ["west_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = ["east_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 4.3]
 load_ff = 10
 
 [[timing.port]]
 name = ["ahb_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 11.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
@@ -141,6 +160,12 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["mbist"]
 reason = "memory BIST keeps test_mode low, so each reset still reaches only its own reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["capture"]
+reason = "test_mode is high in scan capture, so reset_sync passes rst_n and hresetn straight to the registers of their domains, past both stages of the synchroniser. The tester holds both resets high while it pulses the clocks. The func and mbist entries see test_mode low and do not cover this bypass"
 
 # AHB handshake between hclk and clk
 [[crossing]]

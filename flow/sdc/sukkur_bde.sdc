@@ -1,15 +1,16 @@
-# Sukkur-BDE constraints for the func, shift and mbist modes
+# Sukkur-BDE constraints for the func, shift, capture and mbist modes
 
 # Mode
-# func.sdc, shift.sdc and mbist.sdc set sdc_mode and read this file.
-if {![info exists ::sdc_mode] || $::sdc_mode ni {func shift mbist}} {
-    error "read func.sdc, shift.sdc or mbist.sdc, which set sdc_mode to their mode"
+# func.sdc, shift.sdc, capture.sdc and mbist.sdc set sdc_mode and read this file.
+if {![info exists ::sdc_mode] || $::sdc_mode ni {func shift capture mbist}} {
+    error "read func.sdc, shift.sdc, capture.sdc or mbist.sdc, which set sdc_mode to their mode"
 }
 
 # Periods
+# Both scan modes run at the tester's 20 MHz.
 set clk_period 8.695
 set hclk_period 20.0
-if {$::sdc_mode eq "shift"} {
+if {$::sdc_mode in {shift capture}} {
     set clk_period 50.0
     set hclk_period 50.0
 }
@@ -34,6 +35,11 @@ if {$::sdc_mode in {func mbist}} {
     # Scan shift: scan muxes on the chain input, clock gates open and reset synchronisers bypassed
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+} elseif {$::sdc_mode eq "capture"} {
+    # Scan capture: scan muxes on the functional input, clock gates open and reset
+    # synchronisers bypassed
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Design rules
@@ -126,7 +132,7 @@ set_input_delay -clock hclk -min 0.0 [get_ports hresetn]
 
 # Asynchronous inputs
 # The resets and mbist_start belong to no clock of the block. Each one is bounded so that it
-# reaches its synchroniser, or in shift mode the registers that the reset bypass drives, within
+# reaches its synchroniser, or in the scan modes the registers that the reset bypass drives, within
 # one clk period, and its hold check is dropped because the synchroniser takes any arrival time.
 set_max_delay 8.0 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
