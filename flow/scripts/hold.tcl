@@ -162,15 +162,23 @@ if {$channel_buffers + $drv_buffers > 0} {
 drv_misses $reports/hold_drv_after.txt
 
 # Endpoints short of hold, with their setup slack
-# The test controls at 0 give func and mbist, at 1 scan shift. A hold check does not depend on
-# the clock period, so the two settings cover the three modes. Each change of the setting times
-# the whole design again, so each pass changes it only three times.
+# The test controls (test_mode, scan_en) at 0 0 give func and mbist, at 1 0 scan capture and at
+# 1 1 scan shift. A hold check does not depend on the clock period, so the three settings cover
+# the four modes. Setup is taken at the func period, which bounds capture's, so it needs only
+# the func and shift settings. Each change of the setting times the whole design again, so each
+# pass changes it only four times.
 set hold_target 0.03
+proc set_test_controls {setting} {
+  global test_enable_port scan_enable_port
+  lassign $setting test_mode scan_enable
+  set_case_analysis $test_mode [get_ports $test_enable_port]
+  set_case_analysis $scan_enable [get_ports $scan_enable_port]
+}
 proc endpoint_slacks {target skipped} {
-  global timing_corners test_control_ports
+  global timing_corners
   set misses {}
-  foreach setting {0 1} {
-    set_case_analysis $setting [get_ports $test_control_ports]
+  foreach setting {{0 0} {1 0} {1 1}} {
+    set_test_controls $setting
     foreach corner $timing_corners {
       foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $target \
                       -group_path_count 100000 -endpoint_path_count 1] {
@@ -186,8 +194,8 @@ proc endpoint_slacks {target skipped} {
     }
   }
   set setup {}
-  foreach setting {1 0} {
-    set_case_analysis $setting [get_ports $test_control_ports]
+  foreach setting {{1 1} {0 0}} {
+    set_test_controls $setting
     foreach name [dict keys $misses] {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
