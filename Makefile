@@ -253,16 +253,21 @@ ci-floorplan: ci-place
 # Hand-off views
 # Each corner's timing model is written in a session of its own, because with several corners
 # loaded every model gets the slow corner's clock-to-output. The three sessions run side by side.
+# Each then resolves the SDC of every mode at its corner, one session a mode, because a session
+# cannot drop the constraints that it has read.
 VIEWS_DB ?= $(BUILD_DIR)/final.odb
 VIEWS_GDS ?= $(BUILD_DIR)/final.gds
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_CORNERS := slow typical fast
+VIEWS_MODES := func shift capture mbist
 VIEWS_POWER_FULL ?= build/chk/power/workload.saif
 VIEWS_POWER_TWO ?= build/chk/power/two_carriers.saif
 VIEWS_POWER_IDLE ?= build/chk/power/idle.saif
 # The view check's faulty inputs in tests/cases/views_bad name the variables that feed them
 VIEWS_LEF_EDIT ?=
+VIEWS_SDC_EDIT ?=
 VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
+VIEWS_CHECK_MODES ?= $(VIEWS_MODES)
 VIEWS_MODEL_SLOW ?=
 VIEWS_MODEL_TYPICAL ?=
 VIEWS_MODEL_FAST ?=
@@ -289,12 +294,16 @@ views-models:
 	    VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner \
 	      $(OPENROAD) $(FLOW_DIR)/scripts/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	      || { tail -20 $(LOGS)/views_$$corner.log; echo "views: $$corner corner failed"; exit 1; }; \
+	    for mode in $(VIEWS_MODES); do \
+	      VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	        $(OPENROAD) $(FLOW_DIR)/scripts/views_sdc.tcl > $(LOGS)/views_sdc_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/views_sdc_$${mode}_$$corner.log; echo "views: $$mode SDC at $$corner failed"; exit 1; }; \
+	    done; \
 	    echo "views_$$corner $$(( $$(date +%s) - start )) s" | tee $(LOGS)/views_$$corner.time ) & \
 	  pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	test $$failed = 0
-	cp $(FLOW_DIR)/sdc/*.sdc $(VIEWS_DIR)/sdc/
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/reports/scan_chains.txt $(VIEWS_DIR)/reports/
 	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/sdc
@@ -310,7 +319,8 @@ views-power:
 
 check-views:
 	@start=$$(date +%s); \
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF_EDIT='$(VIEWS_LEF_EDIT)' VIEWS_CHECK_CORNERS='$(VIEWS_CHECK_CORNERS)' \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF_EDIT='$(VIEWS_LEF_EDIT)' VIEWS_SDC_EDIT='$(VIEWS_SDC_EDIT)' \
+	  VIEWS_CHECK_CORNERS='$(VIEWS_CHECK_CORNERS)' VIEWS_CHECK_MODES='$(VIEWS_CHECK_MODES)' \
 	  VIEWS_MODEL_SLOW='$(VIEWS_MODEL_SLOW)' VIEWS_MODEL_TYPICAL='$(VIEWS_MODEL_TYPICAL)' VIEWS_MODEL_FAST='$(VIEWS_MODEL_FAST)' \
 	  bash scripts/check_views.sh; status=$$?; \
 	echo "check_views $$(( $$(date +%s) - start )) s"; exit $$status

@@ -1,20 +1,18 @@
 # Port figures of the flat block at one corner, from the hand-off netlist, SPEF and SDC
-source $::env(FLOW_DIR)/lib/kit.tcl
-source $::env(DESIGN_SETUP)
 source scripts/view_ports.tcl
 set views $::env(VIEWS_DIR)
-set role $::env(VIEWS_CORNER)
-set corner [dict get $corner_names $role]
+set design $::env(VIEWS_DESIGN)
+set corner $::env(VIEWS_CORNER_NAME)
+set sdc $::env(VIEWS_SDC)
 set spef $views/${design}_$corner.spef
-foreach path [list $views/$design.v $spef $views/sdc/func.sdc] {
+foreach path [list $views/$design.v $spef $sdc {*}$::env(VIEWS_LIBERTY)] {
   if {![file exists $path]} {
     puts "VIEW CHECK FAILED: $path does not exist"
     exit 1
   }
 }
 
-read_liberty [cell_liberty $role]
-foreach lib [macro_liberties $role] {
+foreach lib $::env(VIEWS_LIBERTY) {
   read_liberty $lib
 }
 read_verilog $views/$design.v
@@ -27,18 +25,18 @@ read_spef $spef
 proc set_driving_cell {args} {}
 set loads {}
 rename set_load sdc_set_load
-proc set_load {value objects} {
-  foreach port $objects {
+proc set_load {args} {
+  set value [lindex $args end-1]
+  foreach port [lindex $args end] {
     dict set ::loads [get_full_name $port] $value
   }
-  sdc_set_load $value $objects
+  sdc_set_load {*}$args
 }
 rename set_input_delay sdc_set_input_delay
 rename set_output_delay sdc_set_output_delay
 proc set_input_delay {args} {}
 proc set_output_delay {args} {}
-set ::clock_tree_built 1
-read_sdc $views/sdc/func.sdc
+read_view_sdc $sdc $views
 unset_timing_derate
 read_spef $spef
 foreach command {set_load set_input_delay set_output_delay} {

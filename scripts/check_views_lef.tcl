@@ -1,6 +1,6 @@
 # Outline, pins and obstructions of the block's abstract, read with the kit's technology LEF
-source $::env(FLOW_DIR)/lib/kit.tcl
-source $::env(DESIGN_SETUP)
+set design $::env(VIEWS_DESIGN)
+set tech_lef $::env(VIEWS_TECH_LEF)
 set lef $::env(VIEWS_LEF)
 set netlist $::env(VIEWS_NETLIST)
 set taps_config $::env(VIEWS_TAPS_CONFIG)
@@ -16,12 +16,13 @@ foreach path [list $tech_lef $lef $netlist $taps_config] {
 # The outline is the one fixed at RTL freeze. Pins on the west and east edges are horizontal
 # and those on the south edge vertical.
 set outline_um {3311.28 1655.64}
+set core_margin_y 7.56
 set pin_sides {
   west  {west_*}
   east  {east_*}
   south {ahb_* test_mode scan_* mbist_* clk hclk rst_n hresetn}
 }
-set side_layers [list west $pin_layer_horizontal east $pin_layer_horizontal south $pin_layer_vertical]
+set side_layers {west Metal3 east Metal3 south Metal2}
 set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 set passed 0

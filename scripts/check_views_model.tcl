@@ -1,6 +1,6 @@
 # Port figures of one corner's timing model, used as integration uses it, against the flat figures
-source $::env(DESIGN_SETUP)
 source scripts/view_ports.tcl
+set design $::env(VIEWS_DESIGN)
 set corner $::env(VIEWS_CORNER_NAME)
 set model $::env(VIEWS_MODEL)
 set netlist $::env(VIEWS_NETLIST)

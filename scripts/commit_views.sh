@@ -10,7 +10,13 @@ if [ -z "$run" ]; then
     echo "views-commit: name the run that made $database in VIEWS_RUN, for example VIEWS_RUN=eco_5"
     exit 1
 fi
-for file in $views/$design.lef $views/${design}_*.lib $views/sdc/func.sdc $database; do
+sdc_files=
+for mode in func shift capture mbist; do
+    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+        sdc_files="$sdc_files $views/sdc/${mode}_$corner.sdc"
+    done
+done
+for file in $views/$design.lef $views/${design}_*.lib $sdc_files $database; do
     test -f $file || { echo "views-commit: $file does not exist, run make views first"; exit 1; }
 done
 if [ $database -nt $views/$design.lef ]; then
@@ -21,7 +27,7 @@ fi
 rm -rf views
 mkdir -p views/sdc
 cp $views/$design.lef $views/${design}_*.lib views/
-cp $views/sdc/*.sdc views/sdc/
+cp $sdc_files views/sdc/
 {
     echo "Hand-off views"
     echo "=============="
@@ -35,6 +41,12 @@ that changes the final database, with \`\`make views\`\` and then \`\`make views
 VIEWS_RUN=<run>\`\`, and committed with this note.
 NOTE
     echo
+    fmt -w 96 <<NOTE
+Each SDC holds one mode at one corner. Its port budgets count from the clock pin of the register
+nearest the clock's mean arrival at that corner, named by \`\`-reference_pin\`\`, so it reads
+nothing but the netlist.
+NOTE
+    echo
     echo ".. list-table::"
     echo "   :header-rows: 1"
     echo
@@ -46,9 +58,10 @@ NOTE
         echo "   * - \`\`$(basename $lib)\`\`"
         echo "     - timing model, $(basename $lib .lib | sed "s/^${design}_//") corner"
     done
-    for sdc in views/sdc/*.sdc; do
-        echo "   * - \`\`sdc/$(basename $sdc)\`\`"
-        echo "     - constraints, a copy of \`\`flow/sdc/$(basename $sdc)\`\`"
+    for sdc in $sdc_files; do
+        name=$(basename $sdc .sdc)
+        echo "   * - \`\`sdc/$name.sdc\`\`"
+        echo "     - constraints of ${name%%_*} mode at the ${name#*_} corner, from \`\`flow/sdc/${name%%_*}.sdc\`\`"
     done
 } > views/README.rst
 ls -l views views/sdc

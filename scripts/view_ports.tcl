@@ -1,4 +1,24 @@
-# Port figures for the view check, used by both the flat and the model sessions
+# Port figures of the view check, shared by its sessions and by the views sessions that resolve the SDC
+
+# A hand-off SDC, read as the chip's tools read it
+# The chip has the views and the kit and nothing of this flow, so a file that the SDC sources
+# from outside the views folder stops the check, even where that file exists on this machine.
+proc read_view_sdc {sdc views} {
+  set ::view_sdc [list $sdc $views]
+  rename ::source ::view_check_source
+  proc ::source {args} {
+    lassign $::view_sdc sdc views
+    set path [file normalize [lindex $args end]]
+    if {$path ne [file normalize $sdc] && ![string match [file normalize $views]/* $path]} {
+      puts "VIEW CHECK FAILED: $sdc sources [lindex $args end], which is outside $views"
+      exit 1
+    }
+    uplevel 1 [list ::view_check_source {*}$args]
+  }
+  read_sdc $sdc
+  rename ::source ""
+  rename ::view_check_source ::source
+}
 
 # Clock of each port, as the block's constraints give it
 proc port_clock {name} {
@@ -53,4 +73,57 @@ proc port_figures {ports periods} {
     dict set figures $name [list [get_property $port direction] $clock $row]
   }
   return $figures
+}
+
+# Port budgets as timed: the latest and earliest arrival at every signal port, the required
+# time at every output, and the worst setup and hold slack of the paths from every input, for
+# both edges. An input's arrival carries its delay and reference pin, its slack also its driver,
+# and an output's arrival its load. "-" stands where the timer has no path.
+proc port_budgets {} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set budgets {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} {
+      continue
+    }
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set row {}
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+        set arrival -
+        set required -
+        if {$path ne "NULL"} {
+          set arrival [format %.4f [sta::time_sta_ui [$path arrival]]]
+          set required [format %.4f [sta::time_sta_ui [$path required]]]
+        }
+        dict set row arrival_${side}_$edge $arrival
+        if {$direction eq "output"} {
+          dict set row required_${side}_$edge $required
+        } else {
+          set slack [worst_slack $side -${edge}_from $port]
+          if {$slack ne ""} {
+            set slack [format %.4f $slack]
+          }
+          dict set row slack_${side}_$edge [expr {$slack eq "" ? "-" : $slack}]
+        }
+      }
+    }
+    dict set budgets $name [list $direction $row]
+  }
+  return $budgets
+}
+
+proc write_port_budgets {file references budgets} {
+  set out [open $file w]
+  dict for {clock pin} $references {
+    puts $out [list reference $clock $pin]
+  }
+  dict for {name entry} $budgets {
+    puts $out [list port $name {*}$entry]
+  }
+  close $out
 }

@@ -34,9 +34,22 @@ built = "build/sukkur_bde/views/sukkur_bde.lef"
 committed = "views/sukkur_bde_*.lib"
 built = "build/sukkur_bde/views/sukkur_bde_*.lib"
 
+# Hand-off SDC, one file for each mode at each corner
 [[rebuilt]]
-committed = "views/sdc/*.sdc"
-built = "build/sukkur_bde/views/sdc/*.sdc"
+committed = "views/sdc/func_*.sdc"
+built = "build/sukkur_bde/views/sdc/func_*.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/shift_*.sdc"
+built = "build/sukkur_bde/views/sdc/shift_*.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/capture_*.sdc"
+built = "build/sukkur_bde/views/sdc/capture_*.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/mbist_*.sdc"
+built = "build/sukkur_bde/views/sdc/mbist_*.sdc"
 
 # Layout decks
 # The kit's density rules run on the filled GDS with the rest of drc. Until sign-off 1.6 they were
