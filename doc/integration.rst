@@ -49,14 +49,16 @@ reports 309 s.
    * - ``sukkur_bde_<corner>.spef``
      - Parasitics of each corner, from the kit's extraction rules with capacitance scaled by
        1.12 (slow), 1.0 (typical) and 0.88 (fast)
-   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/mbist.sdc``
-     - Constraints of each mode, which all read ``sdc/sukkur_bde.sdc``
+   * - ``sdc/<mode>_<corner>.sdc``
+     - Constraints of each mode (``func``, ``shift``, ``capture``, ``mbist``) at each corner,
+       for example ``sdc/capture_slow_1p08V_125C.sdc``
    * - ``power/``
      - Power and static drop at full, two-carrier and idle load, and the taps' currents
    * - ``reports/``
-     - Pins, clock arrival and port figures at each corner, and the scan chains
+     - Pins, clock arrival and port figures at each corner, the port budgets of each mode and
+       corner as the flow's SDC times them, and the scan chains
 
-The abstract, the three timing models and the SDC files are small enough to commit.
+The abstract, the three timing models and the twelve SDC files are small enough to commit.
 ``make views-commit VIEWS_RUN=<run>`` copies the last views into ``views/`` with a note that
 names the run and the database. Once the views of the database that sign-off judges are
 committed there, ``[[rebuilt]]`` entries in ``signoff/sukkur_bde.toml`` make the sign-off
@@ -486,8 +488,8 @@ the demodulators should be reset with the block or ignore that cycle. The chip's
 controller can therefore release both resets together, and the host's first access then
 waits for the ``clk`` domain on its own.
 
-In scan shift ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``hresetn``
-reach the flops directly and must be held high while shifting.
+In scan shift and scan capture ``test_mode`` bypasses the reset synchronizers, so ``rst_n``
+and ``hresetn`` reach the flops directly and must be held high while shifting and capturing.
 
 
 Modes and constraints
@@ -502,28 +504,45 @@ Modes and constraints
      - ``scan_en``
      - Clocks
    * - Functional
-     - ``sdc/func.sdc``
+     - ``sdc/func_<corner>.sdc``
      - 0
      - 0
      - ``clk`` 8.695 ns, ``hclk`` 20 ns
    * - Scan shift
-     - ``sdc/shift.sdc``
+     - ``sdc/shift_<corner>.sdc``
      - 1
      - 1
      - both 50 ns
+   * - Scan capture
+     - ``sdc/capture_<corner>.sdc``
+     - 1
+     - 0
+     - both 50 ns
    * - Memory BIST
-     - ``sdc/mbist.sdc``
+     - ``sdc/mbist_<corner>.sdc``
      - 0
      - 0
      - ``clk`` 8.695 ns, ``hclk`` 20 ns
 
-Each mode's file sets its mode and reads ``sukkur_bde.sdc``, which holds the clocks, case
-analysis, drivers, loads, the port budgets of the interface chapter and the exceptions, each
-with its reason. The port budgets refer to a register whose clock arrival is nearest the
-mean, through ``/opt/signoff/sdc.tcl``, the sign-off command's own file, which the chip's
-timing tool must also be able to read when it times the block's netlist flat. The constraints
-also set 5% derates, which a chip analysis with the block's own parasitics replaces by its
-own.
+Each file holds the clocks, case analysis, drivers, loads, the port budgets of the interface
+chapter and the exceptions of one mode, resolved at one corner. The scan modes keep the
+functional ports' budgets. The port budgets count from the clock pin of one register, named
+by ``-reference_pin``, whose clock arrival is nearest the clock's mean arrival at that corner.
+The timer then counts a ``-max`` budget from that pin's late arrival and a ``-min`` budget from
+its early arrival, as the sign-off command does. For example, a west input at the slow corner must
+arrive within 3.5 ns after the late arrival of ``clk`` at that register. A single figure for
+the mean arrival would be off by half the spread that the derates give, 0.24 ns at the slow
+corner and 0.10 ns at the fast one on a routed database of the current flow, which is why the
+files name the pin and not a number. The register can differ between corners, and so can
+the files. They read no other file, so the chip's timing tool needs only the block's netlist
+and SPEF to time it flat.
+
+``make views`` writes these files from the flow's own constraints in ``flow/sdc/``, one
+OpenROAD session for each mode and corner with only that corner loaded, as the sign-off
+command times them. The flow's constraints find the register through the sign-off command's
+own Tcl file, and ``write_sdc`` then names it. The files also set 5% derates, which a chip
+analysis with the block's own parasitics replaces by its own. The timing models were written
+with the functional constraints alone (`Port timing`_).
 
 
 Scan chains
@@ -559,10 +578,15 @@ A shift goes as follows:
    together.
 4. Stop the clocks before ``scan_en`` or ``test_mode`` changes, since neither is timed.
 
+To capture, the tester lowers ``scan_en`` with the clocks stopped and ``test_mode`` still
+high, pulses ``clk`` and ``hclk`` at 20 MHz, and raises ``scan_en`` again before the next
+shift. The registers then take their functional inputs with the clock gates open and the
+resets held high through the bypass. The capture mode's constraints time this at 50 ns, with
+the port budgets of functional mode.
+
 The tester drives ``scan_in`` and samples ``scan_out`` with 40% of the 50 ns period on
 either side of the block. ``make check-scan`` shifts a pattern through every chain of the
-final netlist. Capture with ``scan_en`` low is neither constrained nor simulated, and no
-test pattern set exists.
+final netlist. Capture is constrained but not simulated, and no test pattern set exists.
 
 
 Memory BIST
@@ -641,19 +665,27 @@ View check
 ----------
 
 ``make check-views`` runs at the end of ``make views`` and uses the views as the chip team
-would. It fails when a tool, a view or a figure is missing.
+would. Besides its own scripts it reads only the views folder, the kit's technology LEF and
+the Liberty files of the kit's cells and SRAMs. It fails when a tool, a view or a figure is
+missing.
 
 * OpenROAD reads the abstract with the kit's technology LEF. The outline must be the frozen
   one, every port of the netlist must have one pin on its planned edge and layer, with each
   bus in bit order, the supply pins must be the sign-off command's taps, and Metal1 to Metal5
   must be obstructed over the outline.
 * For each corner, OpenSTA times the flat netlist with that corner's SPEF and the functional
-  SDC, without drivers, loads, derates and port budgets, as the model was written. Each
-  input gets a zero input delay and each output a zero output delay against the clock edge
-  at its pin, with no uncertainty. OpenSTA then reads the corner's timing model alone,
+  SDC of that corner, without drivers, loads, derates and port budgets, as the model was
+  written. Each input gets a zero input delay and each output a zero output delay against
+  the clock edge at its pin, with no uncertainty. OpenSTA then reads the corner's timing model alone,
   instantiates it in a wrapper with the same loads and propagated clocks, and the setup and
   hold figure of every input and the clock-to-output of every output, for both edges, must
   agree with the flat figure within 5 ps.
+* For each mode and corner, OpenSTA times the flat netlist with that corner's SPEF and the
+  mode's SDC of that corner. Every port's latest and earliest arrival, every output's required
+  time and the worst setup and hold slack from every input, for both edges, must agree within
+  5 ps with the same figures that ``make views`` took from the flow's SDC on the database
+  (``reports/budgets_<mode>_<corner>.txt``). A file that the SDC sources from outside the
+  views folder fails the check, even where it exists on our machine.
 
 The tolerance covers what can differ between the two when the model is right: the model's
 linear interpolation between its load points and its rounding to 10 fs. On route_8 the view
@@ -676,11 +708,20 @@ as follows:
      - 0.46 ps (``mbist_done``)
      - 0.40 ps (``mbist_done``)
 
+The SDC part of the check is newer than route_8. On a routed database of the current flow,
+before its ECO rounds, every one of the twelve files agreed with the flow's SDC within
+0.01 ps on all 241 signal ports, and the 24 registers that they name were those that the
+sign-off command chose in its own sessions at the same modes and corners. There the four
+modes' sessions added about 8.5 minutes to each corner's views at one thread, and the check
+took 429 s.
+
 Five picoseconds is a tenth of the hold uncertainty, while a model of the wrong corner, or one
 written with the SDC's port loads (which write_timing_model adds to each load of its tables,
 22 to 62 ps at the slow corner on eco_5), is well outside it.
 ``tests/cases/views_bad/expected.txt`` shows the check failing on an abstract with
-``west_valid`` moved to the south edge and on the slow model given as the fast one.
+``west_valid`` moved to the south edge, on the slow model given as the fast one, on an SDC
+that sources the sign-off command's file and on an SDC whose budgets count from the clock
+edge at the port.
 
 
 Open items
@@ -705,5 +746,4 @@ These come from the views themselves:
 
 * The timing models do not hold the 8 ns bound of ``rst_n``, ``hresetn`` and
   ``mbist_start``, do not depend on input slew, and are meant for propagated clocks.
-* The SDC files read the sign-off command's ``/opt/signoff/sdc.tcl``.
-* Scan capture is neither constrained nor simulated.
+* Scan capture is constrained but not simulated.
