@@ -26,6 +26,56 @@ set routed [routed_cells]
 set routed_pins [routed_nets]
 remove_fillers
 
+# Repair buffer chains
+# repair_timing can string repair buffers in series on one net and keep them when the move
+# fails. On route_9 ECO round 2 left 27 sg13g2_buf_2 (rebuffer*) within 20 um on a net of ring
+# 7's replay, 3.2 ns that took setup to -0.497 ns at sign-off's extraction. A chain of
+# single-load repair buffers only adds delay, so each one of chain_min or more cells is removed
+# up to its last buffer, which keeps its loads. The delay cells below mend what that costs hold.
+set chain_min 4
+proc repair_buffer {inst} {
+  return [expr {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+proc next_in_chain {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [[lindex $loads 0] getInst]
+  return [expr {[repair_buffer $load] && [[[lindex $loads 0] getMTerm] getName] eq "A" ? $load : ""}]
+}
+set chained {}
+foreach inst [$block getInsts] {
+  if {[repair_buffer $inst] && [set next [next_in_chain $inst]] ne ""} {
+    dict set chained [$next getName] 1
+  }
+}
+set chain_buffers {}
+foreach inst [$block getInsts] {
+  if {![repair_buffer $inst] || [dict exists $chained [$inst getName]]} {
+    continue
+  }
+  set chain {}
+  set cell $inst
+  while {[set next [next_in_chain $cell]] ne ""} {
+    lappend chain [$cell getName]
+    set cell $next
+  }
+  if {[llength $chain] >= $chain_min} {
+    puts "hold: [llength $chain] chained repair buffers from [lindex $chain 0] to [$cell getName]"
+    lappend chain_buffers {*}$chain
+  }
+}
+if {[llength $chain_buffers]} {
+  remove_buffers {*}$chain_buffers
+}
+puts "hold: [llength $chain_buffers] chained repair buffers removed"
+
 # Clock leaves in the banks' channel
 # The tree can feed a leaf in the record banks' channel from a buffer north of bank 1, whose wire
 # then runs round the bank's east end. In route_7 four such leaves clocked the east_rec_data
@@ -155,7 +205,7 @@ foreach miss [drv_misses $reports/hold_drv_before.txt] {
   incr drv_buffers
 }
 puts "hold: $channel_buffers channel clock buffers, $drv_buffers buffers for design-rule misses"
-if {$channel_buffers + $drv_buffers > 0} {
+if {$channel_buffers + $drv_buffers + [llength $chain_buffers] > 0} {
   estimate_parasitics -placement
   read_extraction $build/hold_parasitics/parasitics
 }
