@@ -46,7 +46,9 @@ EXTRACT2_KEY := $(call key,$(ECO_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH)
 ECO2_KEY := $(call key,$(EXTRACT2_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
 HOLD_EXTRACT_KEY := $(call key,$(ECO2_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.limits.toml)
 HOLD_KEY := $(call key,$(HOLD_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/slack.tcl)
-FINAL_KEY := $(call key,$(HOLD_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+CLOSE_EXTRACT_KEY := $(call key,$(HOLD_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics_close.sh signoff/sukkur_bde.limits.toml)
+CLOSE_KEY := $(call key,$(CLOSE_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/close.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FINAL_KEY := $(call key,$(CLOSE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 FILL_KEY := $(call key,$(GDS_KEY),$(FLOW_DIR)/scripts/fill.py)
 
@@ -65,6 +67,8 @@ EXTRACT2_STAMP := $(STAMPS)/8_extract2.$(EXTRACT2_KEY)
 ECO2_STAMP := $(STAMPS)/8_eco2.$(ECO2_KEY)
 HOLD_EXTRACT_STAMP := $(STAMPS)/8_extract_hold.$(HOLD_EXTRACT_KEY)
 HOLD_STAMP := $(STAMPS)/8_hold.$(HOLD_KEY)
+CLOSE_EXTRACT_STAMP := $(STAMPS)/8_extract_close.$(CLOSE_EXTRACT_KEY)
+CLOSE_STAMP := $(STAMPS)/8_close.$(CLOSE_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 FILL_STAMP := $(STAMPS)/fill.$(FILL_KEY)
@@ -81,7 +85,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn gplace place image cts grt route eco hold final gds ci-place clean
+.PHONY: synth floorplan pdn gplace place image cts grt route eco hold close final gds ci-place clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -94,6 +98,7 @@ grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO2_STAMP)
 hold: $(HOLD_STAMP)
+close: $(CLOSE_STAMP)
 final: $(FINAL_STAMP) $(GDS_STAMP) $(FILL_STAMP)
 gds: $(GDS_STAMP) $(FILL_STAMP)
 
@@ -148,7 +153,15 @@ $(HOLD_EXTRACT_STAMP): | $(ECO2_STAMP)
 $(HOLD_STAMP): | $(HOLD_EXTRACT_STAMP)
 	$(call run_stage,8_hold,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/hold.tcl)
 
-$(FINAL_STAMP): | $(HOLD_STAMP)
+# Closing stage on the hold stage's result, from its extraction: port registers far from the
+# clock's mean, slew misses at SRAM inputs, and setup by sizing alone
+$(CLOSE_EXTRACT_STAMP): | $(HOLD_STAMP)
+	$(call run_stage,8_extract_close,$(FLOW_DIR)/scripts/parasitics_close.sh)
+
+$(CLOSE_STAMP): | $(CLOSE_EXTRACT_STAMP)
+	$(call run_stage,8_close,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/close.tcl)
+
+$(FINAL_STAMP): | $(CLOSE_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 $(GDS_STAMP): | $(FINAL_STAMP)
