@@ -1,3 +1,0 @@
-# Memory BIST mode
-set ::sdc_mode mbist
-source [file join [file dirname [info script]] sukkur_bde.sdc]

@@ -1,3 +1,0 @@
-# Scan shift mode
-set ::sdc_mode shift
-source [file join [file dirname [info script]] sukkur_bde.sdc]
