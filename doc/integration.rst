@@ -21,6 +21,12 @@ figure here holds for release 1.0. When a new final database replaces route_8, `
 every report named here again under ``build/sukkur_bde/views/``, and the tables are renewed
 from those reports.
 
+The main branch after release 1.0 has a new clock tree, a closing stage and a scan capture
+mode, and its final database is route_9's. The committed views, the hand-off SDC and the
+clock table of `Clocks`_ come from route_9. The other figures of these notes are still
+route_8's and have not been renewed for route_9, among them the pin and port timing tables, the
+power, drop and tap figures and the example in `Port timing`_, which release 1.1 renews.
+
 
 Hand-off views
 --------------
@@ -337,51 +343,55 @@ flip-flop clock pins and at the SRAM clock pins without derates (``reports/clock
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, 15,022 flip-flops, mean
-     - 4.689
-     - 2.921
-     - 1.932
+     - 4.925
+     - 3.024
+     - 1.964
    * - ``clk`` flip-flops, earliest to latest (spread)
-     - 4.181 to 5.859 (1.678)
-     - 2.639 to 3.554 (0.915)
-     - 1.733 to 2.241 (0.507)
+     - 3.987 to 6.642 (2.655)
+     - 2.460 to 3.996 (1.536)
+     - 1.611 to 2.493 (0.882)
    * - ``clk``, 18 SRAM clock pins, mean
-     - 3.617
-     - 2.222
-     - 1.449
+     - 3.777
+     - 2.336
+     - 1.535
    * - ``clk`` SRAM clock pins, earliest to latest (spread)
-     - 3.472 to 3.744 (0.273)
-     - 2.144 to 2.288 (0.144)
-     - 1.410 to 1.481 (0.070)
+     - 3.659 to 4.025 (0.366)
+     - 2.276 to 2.484 (0.208)
+     - 1.502 to 1.622 (0.120)
    * - Macro clock lead (flip-flop mean less macro mean)
-     - 1.072
-     - 0.699
-     - 0.483
+     - 1.148
+     - 0.688
+     - 0.429
    * - ``hclk``, 109 flip-flops, mean
-     - 1.009
-     - 0.655
-     - 0.454
+     - 1.394
+     - 0.860
+     - 0.563
    * - ``hclk`` flip-flops, earliest to latest (spread)
-     - 0.992 to 1.031 (0.040)
-     - 0.643 to 0.672 (0.029)
-     - 0.444 to 0.468 (0.024)
+     - 1.221 to 1.500 (0.279)
+     - 0.764 to 0.922 (0.158)
+     - 0.514 to 0.598 (0.084)
+
+These figures come from the views of route_9, whose clock tree is built from ``sg13g2_buf_4``
+(specification, Clocking). Release 1.0's tree of ``sg13g2_buf_16`` reached the ``clk``
+flip-flops at 4.689 ns on average at the slow corner, from 4.181 to 5.859 ns. The weaker
+buffers make the arrival 0.24 ns later on average and spread it by 2.655 ns at the slow corner,
+which the ECO rounds and the closing stage answer inside the block.
 
 The report lists the flip-flops and the SRAM clock pins apart, and the 15,022 ``clk`` and
 109 ``hclk`` flip-flops are all of the block's 15,131. At the slow corner the earliest SRAM
-clock pin is 0.709 ns ahead of the earliest flip-flop. The sign-off run signoff_6, on route_7
-with its own extraction and 5% derates, puts the mean arrival at the slow corner at 4.814 ns
-on ``clk`` and 1.138 ns on ``hclk``, with a ``clk`` skew of 1.677 ns. Its clock check failed
-on the port skew of nine ``east_rec_data`` registers (0.527 ns against 0.5 ns), which
-route_8's hold stage answers (see `Open items`_).
+clock pin is 0.328 ns ahead of the earliest flip-flop. The sign-off command's clock check passed
+on route_9 (signoff_8) with every port register within 0.5 ns of the mean, after the closing
+stage had moved seven of them (route_9).
 
 Each timing model carries its clock insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, the earliest and latest arrival at any
 clock pin of that clock, the SRAM clock pins included. For the rising edge of ``clk`` at the
-slow corner these are 3.47 ns, at an SRAM clock pin, and 5.86 ns. Every other arc of the
+slow corner these are 3.66 ns, at an SRAM clock pin, and 6.64 ns. Every other arc of the
 model counts from the clock edge at our pin and already includes the insertion, so the
 models must be timed with propagated clocks. With ideal clocks OpenSTA takes a tree arc off
 every constraint and clock-to-output arc of the block, for example ``min_clock_tree_path``
-(3.47 ns) off the west inputs' setup at the slow corner. A figure at our pins is then
-optimistic by the distance between the register's own arrival and that arc, up to 2.39 ns
+(3.66 ns) off the west inputs' setup at the slow corner. A figure at our pins is then
+optimistic by the distance between the register's own arrival and that arc, up to 2.98 ns
 at the slow corner.
 
 

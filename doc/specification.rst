@@ -912,6 +912,14 @@ reached the east port registers, so the 8 cycles after the last OFF are a margin
 four chain stages. Below the root gates, synthesis turns the enable registers of each group
 into gated groups of at least four flops. During a BIST run all gates are forced open.
 
+The tree under each gate is built from ``sg13g2_buf_4`` alone, in clusters of at most eight
+sinks within 60 um, with a buffer at least every 100 um. A ``buf_4`` drives either load within
+the slew limit, and its input is a fifth of a ``buf_16``'s. At full load the tree then draws
+about 15.6 mW at the tree stage, where one of ``buf_16`` drew 35.4 mW (clock_tree_1). The
+weaker buffers make the arrival later and wider. At the slow corner the ``clk`` registers are
+reached between 3.987 and 6.642 ns after the clock pin, 4.925 ns on average (route_9). The
+closing stage keeps the registers on port paths within 0.47 ns of that mean.
+
 Every root gate is a latch-based cell behind its enable register, so a term of an enable in
 cycle n lets the gate pass the edge at the end of cycle n + 1. ``clk_est`` is opened only by
 work for the estimator. Its enable is high while one of these holds:

@@ -404,6 +404,30 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 0
      - 105,063
      - 1.996
+   * - `clock_tree_1`_ (trees d1, d2 and d3 from release 1.0's placement)
+     - 81db7d1
+     - clock tree and global route
+     - 4
+     - -0.004 (d2, tree stage); -0.009 (d2, global route)
+     - -0.004
+     - +6.3
+     - +0.030 slow, +0.028 fast (d2, tree stage)
+     - 0
+     - -
+     - -
+     - -
+   * - `route_9`_ (d2's tree, 77987de to c669105)
+     - 81db7d1
+     - filled GDS
+     - 4
+     - +0.0531 (sign-off's extraction, signoff_8)
+     - 0
+     - met
+     - +0.067 slow, +0.058 typical, +0.005 fast
+     - 0
+     - 0
+     - 105,709
+     - 1.854
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
@@ -435,6 +459,8 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_8: route_8.rst
 .. _signoff_7: signoff_7.rst
 .. _release_1: release_1.rst
+.. _clock_tree_1: clock_tree_1.rst
+.. _route_9: route_9.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the

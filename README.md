@@ -10,73 +10,94 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of release_1 (RTL 81db7d1), equal to route_8's](runs/route.png)
+![Routed layout of route_9 (RTL 81db7d1, the buf_4 clock tree)](runs/route_9.png)
 
-**Status.** This is release 1.0 (tag `v1.0`). Its figures come from
-[release_1](runs/release_1.rst), `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-of commit 9f5012a with an empty build folder, unless a row names another run. The run built
-the flow from synthesis to the filled GDS, the views and their check, and the sign-off run
-with the own checks beside it in 12,603 s of wall time on the chip machine. The command ended
-**SIGNOFF PASS** with 31 checks passed (frozen, levels and record not applicable) and
-`OWN CHECKS PASSED`, with setup +61.6 ps and hold +37.2 ps at sign-off's extraction. The
-command's release bars (`signoff run --release`) then passed on the same build with the bench
-of 18081b7, 32 checks in 1,694 s, and again with the benches of 47447a9 and bc4b7b2, in 1,662 s
-and 1,659 s (release_1, Release bars). Every stage database equals that of [route_8](runs/route_8.rst), which
-[signoff_7](runs/signoff_7.rst) had signed off, so the flow repeats exactly at its pinned
-thread counts. The shipped RTL is 81db7d1. Its first flow run, route_6, had stopped in global
-route because the placer split the estimator's CORDIC across the two record banks, and a
-placement blockage south of bank 0 fixed that ([route_7](runs/route_7.rst)). route_7's
-sign-off run [signoff_6](runs/signoff_6.rst) then failed `electrical`, `clocks` (port skew)
-and `drc` (the kit's Activ density rules), and route_8 closed all three in the hold stage
-and the fill script. Commits after `v1.0` add bench traffic to the runs `corners` and `bursts`,
-a bench bound for clustered arrival, a lateness rule of the vector generator and documents,
-among them two paragraphs of the specification's Estimator section, and change no RTL,
-constraint or flow file.
+**Status.** Release 1.0 is commit f76af29, signed off from a clean `make signoff` of commit
+9f5012a ([release_1](runs/release_1.rst)). The landed repository has no `v1.0` tag, so the
+releases are named by their commits below. Release 1.0 stays buildable from f76af29.
+
+Main has since taken the work of release 1.1 on the same RTL 81db7d1, and release 1.1 itself
+has not been made: its clean run from an empty build folder, with `--record` and then
+`--release` on that build, is still to run. The clock tree is now built from `sg13g2_buf_4`
+([clock_tree_1](runs/clock_tree_1.rst)), the hold stage removes chains of repair buffers, and
+a closing stage after it moves port registers that the new tree leaves far from the clock's
+mean ([route_9](runs/route_9.rst)). The flow's constraints gained the scan capture mode, and
+`make views` writes hand-off SDC for each mode and corner that reads no file of the sign-off
+command. On route_9's final database the sign-off command ran in full (signoff_8, in route_9)
+and passed every check that had ended when this README was written (drc, goals and faults were
+still running, so it has no verdict yet). Full-load power read 45.70 mW in the `power` check on
+the hold stage's result, against the 50.4 mW goal and release 1.0's 63.07 mW, and the own
+checks passed (`OWN CHECKS PASSED`). The figures of the
+second column below come from that run at commit b4d0fec.
+
+| release | built commit | record commit | run | verdict |
+|---|---|---|---|---|
+| 1.0 | 9f5012a | f76af29 | [release_1](runs/release_1.rst), then `--release` three times | SIGNOFF PASS, 31 checks; release bars 32 checks |
+| 1.1 | not made | not made | route_9 and signoff_8 on main stand in until its clean run | no verdict yet (signoff_8, drc running) |
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from [release_1](runs/release_1.rst) (`make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 9f5012a, RTL 81db7d1) and the
-own checks inside it. signoff_7 on route_8's identical database gave the same figures.
+The release 1.0 column comes from [release_1](runs/release_1.rst) (`make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 9f5012a) and the own checks inside it.
+The main column comes from signoff_8, the sign-off command's full run on route_9's final
+database at commit b4d0fec with the own checks beside it ([route_9](runs/route_9.rst)),
+unless a cell names another run.
 
-| target | specification | measured | from |
-|---|---|---|---|
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | `slack` |
-| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | `slack` |
-| hclk | 20 ns, setup uncertainty 0.6 ns | met | `slack` |
-| electrical rules | Liberty's and the SDC's limits | met, 28 of 28 (signoff_6 on route_7 missed two slew limits by up to 25 ps) | `electrical` |
-| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 (signoff_6: port skew 0.527 ns on nine `east_rec_data` registers) | `clocks` |
-| modes | func, shift, mbist closed | setup and hold met in all three at three corners | `slack` |
-| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | bench run `test=workload` |
-| record lead (`record_lead_cycles`) | at least 64 cycles | 803 | same |
-| pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | same |
-| size | about 65,000 logic cells, ceiling 130,000 | 74,760 logic cells (route_7 synthesis, which route_8 reuses) | `size`, synthesis |
-| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed (route_8) | floorplan report |
-| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS; hand-off reports 0.851% VDD and 0.868% VSS at 1.25 times full load (route_8) | `ir`, `make views` |
-| idle power | at most 15% of full load | 5.1% of full load (`power`: 63.07 mW) | own check |
-| two carriers | at most 40% of full load | 36.3% | own check |
-| clock gating | at least 90% of flops | 98.4% | own check |
-| memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
-| gate-level simulation | every bench run on both netlists | 24 of 24; since v1.0 also with the bench of ddc6a4f on release_1's netlists (bench_walker3) | `gatesim` |
-| equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
-| DRC and LVS | clean | drc 3 of 3 with the kit's density rules (Activ 36.79% by the own density check of that run), lvs 11 of 11 | `drc`, `lvs` |
-| bench coverage | 90% of lines and branches | 97.96% of lines, 96.91% of branches; since v1.0, with the walker, marks and overwrite segments in `corners`, 99.00% and 97.99% (bench_walker3, at ddc6a4f) | `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 (93.3%) of all, 19 of 20 (95%) of control; survivors 0, 17 and 103 | `mutants` |
+| target | specification | release 1.0 | main (route_9) | from |
+|---|---|---|---|---|
+| full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | 45.70 mW on the hold stage's result (route_9); signoff_8's own figure pending | `power`, `goals` |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | +0.0531 ns (func, mbist); +0.386 ns shift and capture | `slack` |
+| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | +0.0674 slow, +0.0578 typical, +0.0053 fast | `slack` |
+| hclk | 20 ns, setup uncertainty 0.6 ns | met | met | `slack` |
+| modes | func, shift and mbist closed; capture since release 1.0 | setup and hold met in three modes at three corners | met in all four modes at three corners | `slack` |
+| electrical rules | Liberty's and the SDC's limits | met, 28 of 28 | met, 37 of 37 | `electrical` |
+| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 | met, 32 of 32 | `clocks` |
+| clk register arrival, slow corner | none | 4.181 to 5.859 ns, mean 4.689 ns | 3.987 to 6.642 ns, mean 4.925 ns | views' clock report |
+| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | 97 | bench run `test=workload` |
+| record lead (`record_lead_cycles`) | at least 64 cycles | 803 | 803 | same |
+| pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | 3,840 for every sample | same |
+| size | about 65,000 logic cells, ceiling 130,000 | 74,760 logic cells (route_7 synthesis) | same synthesis | `size`, synthesis |
+| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed | 55.87% at the floorplan, 60.12% routed | floorplan and final reports |
+| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS | 0.29% and 0.30% (the `ir` log's two rails) | `ir` |
+| idle power | at most 15% of full load | 5.1% | 6.7% | own check |
+| two carriers | at most 40% of full load | 36.3% | 36.4% | own check |
+| standard cells at full / two carriers / idle | none | 65.55 / 23.82 / 3.35 mW | 45.19 / 16.43 / 3.02 mW | own check |
+| clock gating | at least 90% of flops | 98.4% | 98.4% | own check |
+| memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | monitor passes in every run on both netlists; `faults` still running | bench, `gatesim`, `faults` |
+| gate-level simulation | every bench run on both netlists | 24 of 24 | 24 of 24 | `gatesim` |
+| equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
+| DRC and LVS | clean | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | drc still running, lvs 11 of 11 | `drc`, `lvs` |
+| bench coverage | 90% of lines and branches | 97.96% / 96.91% (99.00% / 97.99% with the bench of ddc6a4f) | passed (3 of 3); the figures are in the run's report | `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 0, 17 and 103 | 28 of 30, 19 of 20; the same survivors | `mutants` |
 
 ## Closed and open
 
 Closed: the specification and its review table, the bit-exact reference model with its
 vectors, the RTL at full size, the self-checking testbench with the memory-enable monitor and
-stuck-cell BIST runs, the constraints of the three modes, the flow from synthesis through
+stuck-cell BIST runs, the constraints of the four modes, the flow from synthesis through
 placement, clock tree, global and detailed route, two ECO rounds from the sign-off command's
-own extraction, the hold stage, GDS with metal and Activ fill, the hand-off views with their
-check, the power and IR reports for the three loads, the integration notes and CI. Every check
-of the sign-off command passed on the shipped RTL in release_1, a clean `make signoff` of
-12,603 s, with setup 61.6 ps over the limit, above the ECO's 50 ps aim. Release 1.0 is tagged
-`v1.0`.
+own extraction, the hold stage and the closing stage, GDS with metal and Activ fill, the
+hand-off views with their check and the stand-alone SDC, the power and IR reports for the three
+loads, the integration notes and CI. Release 1.0 passed every check of the sign-off command in
+release_1. On main, signoff_8 measured route_9 as the table gives.
 
 Open:
 
+- Release 1.1 is not made. It needs the clean run of a commit with the committed views, `make
+  signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `signoff run --release` on
+  that build, and the record, README and tag `v1.1` after it. route_9 was built step by step in
+  one build folder (its stages up to global route equal the trials', the closing stage was
+  written after the hold stage had run), so a clean run must show that the flow repeats it.
+- The integration notes' figures other than the clock table, the modes and the hand-off SDC are
+  still route_8's (release 1.0's).
+- The buf_4 tree spreads the `clk` registers over 2.655 ns at the slow corner (3.987 to 6.642
+  ns), against 1.678 ns in release 1.0, and puts the mean 0.24 ns later. The ECO rounds, the
+  hold stage and the closing stage absorb it. The closing stage moved seven port registers to
+  keep them within 0.47 ns of the mean, and the trial that the tree came from saw the wires of
+  weak drivers only after routing (route_9).
+- The tree-stage trials compared three settings of one builder topology. The wire of the tree
+  (112 to 114 pF at the tree stage) did not change, and no trial moved the root gates or
+  rebuilt the trunk (clock_tree_1).
 - The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
   from which the outline was sized at the freeze. The CI floorplan check holds the outline to
   the freeze's numbers and reports the starting utilization without holding it.
@@ -113,8 +134,9 @@ Open:
   102 of the earlier draw, equivalent at every port from the first reset under any inputs
   (argued there, with a proof of the reader alone outside the repository). The sign-off
   command's own proof does not close it, so it stays a survivor.
-- The committed views in `views/` come from route_8, and release_1 rebuilt them equal. Their
-  timing models do not hold the 8 ns bound of the asynchronous inputs (integration notes).
+- The committed views in `views/` come from route_9. Their timing models do not hold the 8 ns
+  bound of the asynchronous inputs (integration notes). Scan capture is constrained but not
+  simulated, and no test pattern set exists.
 
 ## Building and testing
 
@@ -135,11 +157,13 @@ floorplan check rejecting a database with a flipped ring. A clean run took 480 s
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rebuilt when its inputs' content changes |
 | `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
 | `make eco` | two rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
-| `make hold` | the extraction of ECO round 2's result and the hold stage, which puts delay cells in front of every pin still short of hold |
+| `make hold` | the extraction of ECO round 2's result and the hold stage, which removes chains of repair buffers and puts delay cells in front of every pin still short of hold |
+| `make close` | the extraction of the hold stage's result and the closing stage: port registers far from the clock's mean, slew misses at SRAM inputs, setup by sizing |
 | `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
-| `make views` | LEF, per-corner Liberty and SPEF, netlists, SDC and GDS for hand-off (`views-models`), the power and IR reports for full, two-carrier and idle load from the own power check's activity (`views-power`), and the view check (`check-views`); `make views-commit VIEWS_RUN=<run>` copies the small views into `views/` |
+| `make clock-tree` | the `clk` tree by level, kind, size and fanout with each level's wire, pin load and (with `TREE_SAIF`) power, and a picture of it |
+| `make views` | LEF, per-corner Liberty and SPEF, netlists, the SDC of each mode at each corner and GDS for hand-off (`views-models`), the power and IR reports for full, two-carrier and idle load from the own power check's activity (`views-power`), and the view check (`check-views`); `make views-commit VIEWS_RUN=<run>` copies the small views into `views/` |
 | `make signoff` | everything from a clean checkout to GDS, the views and their check, then the whole sign-off run with the own checks and the power and IR reports beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. From a clean checkout it took 12,603 s of wall time on the chip machine, 7,932 s of it in the flow's stages and 4,383 s in the sign-off command, whose `drc` check took 4,312 s (release_1) |
 | `make ci` | the landing checks above |
 
