@@ -105,7 +105,7 @@ it and ``make views`` on its final database.
      - route_9
    * - full-load power, ``power`` check (``power_mw``)
      - 63.07 mW
-     - 45.697 mW on the hold stage's result; signoff_8's figure pending
+     - 45.69 mW
    * - standard cells at full load, own check (sequential / combinational / clock), macros
      - 65.55 mW (not split in its records), macros 6.23 mW
      - 45.194 mW (19.985 / 8.488 / 16.722), macros 6.226 mW
@@ -160,15 +160,36 @@ Sign-off run (signoff_8)
 
 ``signoff run signoff/sukkur_bde.toml -j 10`` on route_9's final database at commit b4d0fec,
 with the views of b4d0fec committed, and the own checks, the view check and the power reports
-beside it. When this record was written every check that had ended had passed: rebuilt 16 of
-16, lock, design, size, placement, bench 16 of 16, structure, antenna, grid, equiv 6 of 6,
-crossings 14 of 14, coverage, macros, parasitics, electrical 37 of 37, slack 78 of 78, corners,
-exceptions, constrained, clocks 32 of 32, sdc 43 of 43, routing, power, gatesim 24 of 24, ir,
-mutants, rtl 7 of 7 and lvs 11 of 11. ``drc`` (with the kit's extra rules), ``goals`` and
-``faults`` were still running, so the run has no verdict here. The worst slack in its path
+beside it. It took 5,275 s (``drc`` 5,178 s) and ended::
+
+   figures: ... power_mw=45.69 period_ns=8.695 setup_slack_ns=0.053137 hold_slack_ns=0.005325 ...
+   SIGNOFF FAIL sukkur_bde (not signed off): 30 passed; failed: drc, record; not applicable: frozen, levels
+
+Passed: rebuilt 16 of 16, lock, design, size, placement, bench 16 of 16, structure, antenna,
+grid, equiv 6 of 6, crossings 14 of 14, coverage, macros, parasitics, electrical 37 of 37,
+slack 78 of 78, corners, exceptions, constrained, clocks 32 of 32, sdc 43 of 43, routing,
+power, gatesim 24 of 24, ir, mutants (the same survivors 0, 17 and 103), rtl 7 of 7, lvs 11 of
+11, goals 6 of 6 (with ``power_mw`` at most 50.4) and faults 2 of 2. The worst slack in its path
 reports is +0.0531 ns of setup at the slow corner in func and mbist, +0.386 ns in shift and
 capture, and hold +0.0674, +0.0578 and +0.0053 ns at slow, typical and fast. Fast-corner hold
 keeps 5 ps.
+
+Failed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5178 s
+           fail rule/AFil.b: 1 of 'Min. Activ:filler space = 0.42' at (2510.03, 599.33) in sukkur_bde
+   FAIL  record       14 of 19 items passed, 0 s
+           fail power_mw: 45.69, recorded as 63.066 (within 1.26)
+
+The DRC error is an edge pair of two Activ fill squares 0.345 um apart (x 2509.86 and 2510.205)
+in the 10 um channel between the last cells at x 2505.12 and ring 7's SRAM at x 2515.20. The
+fill script's squares meet there at a tile edge. route_8's layout did not have it, and the fill
+script is unchanged, so its spacing at tile edges is the cause to mend. The record check
+compares with release 1.0's figures and fails on five that the new tree and the capture mode
+change (power, cell area, timed and excepted endpoints, exceptions). Release 1.1's run with
+``--record`` renews them. Both stand in ``signoff/pending``.
 
 The own checks passed (``OWN CHECKS PASSED``): gating 98.4%, scan shift through the eight
 chains, utilization, and the ratios on the routed netlist, two carriers 36.4% and idle 6.7%

@@ -24,16 +24,17 @@ a closing stage after it moves port registers that the new tree leaves far from 
 mean ([route_9](runs/route_9.rst)). The flow's constraints gained the scan capture mode, and
 `make views` writes hand-off SDC for each mode and corner that reads no file of the sign-off
 command. On route_9's final database the sign-off command ran in full (signoff_8, in route_9)
-and passed every check that had ended when this README was written (drc, goals and faults were
-still running, so it has no verdict yet). Full-load power read 45.70 mW in the `power` check on
-the hold stage's result, against the 50.4 mW goal and release 1.0's 63.07 mW, and the own
-checks passed (`OWN CHECKS PASSED`). The figures of the
+and ended **SIGNOFF FAIL** with 30 checks passed and two failed: `drc` (one Activ fill spacing
+error, AFil.b, between two squares of the fill script) and `record` (the figures differ from
+release 1.0's record, as a new tree must). Both stand in `signoff/pending`. Full-load power
+reads 45.69 mW in the `power` check, against the 50.4 mW goal (`goals` passed) and release
+1.0's 63.07 mW, and the own checks passed (`OWN CHECKS PASSED`). The figures of the
 second column below come from that run at commit b4d0fec.
 
 | release | built commit | record commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | 9f5012a | f76af29 | [release_1](runs/release_1.rst), then `--release` three times | SIGNOFF PASS, 31 checks; release bars 32 checks |
-| 1.1 | not made | not made | route_9 and signoff_8 on main stand in until its clean run | no verdict yet (signoff_8, drc running) |
+| 1.1 | not made | not made | route_9 and signoff_8 on main stand in until its clean run | SIGNOFF FAIL on `drc` (AFil.b) and `record` (signoff_8) |
 
 ## Targets and results
 
@@ -45,7 +46,7 @@ unless a cell names another run.
 
 | target | specification | release 1.0 | main (route_9) | from |
 |---|---|---|---|---|
-| full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | 45.70 mW on the hold stage's result (route_9); signoff_8's own figure pending | `power`, `goals` |
+| full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | 45.69 mW, goal met | `power`, `goals` |
 | clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | +0.0531 ns (func, mbist); +0.386 ns shift and capture | `slack` |
 | hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | +0.0674 slow, +0.0578 typical, +0.0053 fast | `slack` |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | `slack` |
@@ -63,10 +64,10 @@ unless a cell names another run.
 | two carriers | at most 40% of full load | 36.3% | 36.4% | own check |
 | standard cells at full / two carriers / idle | none | 65.55 / 23.82 / 3.35 mW | 45.19 / 16.43 / 3.02 mW | own check |
 | clock gating | at least 90% of flops | 98.4% | 98.4% | own check |
-| memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | monitor passes in every run on both netlists; `faults` still running | bench, `gatesim`, `faults` |
+| memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | 24 of 24 | `gatesim` |
 | equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
-| DRC and LVS | clean | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | drc still running, lvs 11 of 11 | `drc`, `lvs` |
+| DRC and LVS | clean | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | drc 3 of 4: one AFil.b error (fill squares 0.345 um apart, limit 0.42), lvs 11 of 11 | `drc`, `lvs` |
 | bench coverage | 90% of lines and branches | 97.96% / 96.91% (99.00% / 97.99% with the bench of ddc6a4f) | passed (3 of 3); the figures are in the run's report | `coverage` |
 | mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 0, 17 and 103 | 28 of 30, 19 of 20; the same survivors | `mutants` |
 
