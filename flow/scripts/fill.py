@@ -51,10 +51,28 @@ activ_cell.shapes(activ_filler).insert(activ_shape)
 activ_free.min_coherence = True
 top.fill_region(activ_free, activ_cell.cell_index(), activ_shape, pya.Vector(units(5.0), 0), pya.Vector(0, units(5.0)),
                 None, None, pya.Vector(units(1.0), units(1.0)), None)
+
+# Square to square spacing
+# Free polygons that nearly touch get squares on grids of their own, which can stand closer than
+# the filler space of 0.42 um (AFil.b; route_9 had two squares 0.345 um apart beside ring 7's
+# SRAM), so both squares of such a pair are removed.
+activ_fill = pya.Region(top.begin_shapes_rec(activ_filler))
+activ_removed = 0
+for marker in activ_fill.space_check(units(0.42)).polygons().each():
+    area = marker.bbox().enlarged(1, 1)
+    while True:
+        near = [instance for instance in top.each_overlapping_inst(area) if instance.cell_index == activ_cell.cell_index()]
+        if not near:
+            break
+        if near[0].size() > 1:
+            near[0].explode()
+        else:
+            near[0].delete()
+            activ_removed += 1
 activ_count = sum(parent.inst().size() for parent in activ_cell.each_parent_inst())
-print("Activ: free %.1f%% of the die, fill %.2f%% in %d squares, %.0f s" % (
+print("Activ: free %.1f%% of the die, fill %.2f%% in %d squares, %d removed for spacing, %.0f s" % (
     100.0 * activ_free.area() / die.area(), 100.0 * activ_count * activ_shape.area() / die.area(), activ_count,
-    time.time() - activ_start), flush=True)
+    activ_removed, time.time() - activ_start), flush=True)
 
 # Fill rules
 # Values from the SG13G2 Layout Rules, sections 5.18, 5.23 and 5.26. Fill keeps the filler's
