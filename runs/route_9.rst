@@ -191,6 +191,12 @@ compares with release 1.0's figures and fails on five that the new tree and the 
 change (power, cell area, timed and excepted endpoints, exceptions). Release 1.1's run with
 ``--record`` renews them. Both stand in ``signoff/pending``.
 
+The Activ fill now does what the metal fill already did: it checks its own squares against the
+0.42 um filler space and removes both squares of any pair closer than that (commit 7b7ce13).
+On route_9's final database the refill removed two squares and left 10,945 (``Activ: free 6.4%
+of the die, fill 2.31% in 10945 squares, 2 removed for spacing``). ``signoff run --only drc``
+on the refilled GDS, with its own output folder, was still running when this record was written.
+
 The own checks passed (``OWN CHECKS PASSED``): gating 98.4%, scan shift through the eight
 chains, utilization, and the ratios on the routed netlist, two carriers 36.4% and idle 6.7%
 of 45.194 mW. ``make check-views`` passed (``VIEW CHECK PASSED``, 475 s), with every one of the

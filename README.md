@@ -26,7 +26,8 @@ mean ([route_9](runs/route_9.rst)). The flow's constraints gained the scan captu
 command. On route_9's final database the sign-off command ran in full (signoff_8, in route_9)
 and ended **SIGNOFF FAIL** with 30 checks passed and two failed: `drc` (one Activ fill spacing
 error, AFil.b, between two squares of the fill script) and `record` (the figures differ from
-release 1.0's record, as a new tree must). Both stand in `signoff/pending`. Full-load power
+release 1.0's record, as a new tree must). Both stand in `signoff/pending`. The Activ fill now removes such pairs (commit 7b7ce13), and
+`signoff run --only drc` on the refilled GDS was still running when this was written. Full-load power
 reads 45.69 mW in the `power` check, against the 50.4 mW goal (`goals` passed) and release
 1.0's 63.07 mW, and the own checks passed (`OWN CHECKS PASSED`). The figures of the
 second column below come from that run at commit b4d0fec.
@@ -150,7 +151,7 @@ The test command is `make ci`. It runs `signoff run signoff/sukkur_bde.toml --on
 lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
 --early` on the placed database and the floorplan and scan check (`scripts/check_floorplan.tcl`).
 `.ci/run` installs what is missing, calls these steps one by one and also shows the
-floorplan check rejecting a database with a flipped ring. A clean run took 480 s on the chip machine (commit 936fac7).
+floorplan check rejecting a database with a flipped ring. A clean run took 660 s on the chip machine (commit b4d0fec).
 
 | command | what it does |
 |---|---|
