@@ -149,6 +149,13 @@ it and ``make views`` on its final database.
      - 0.680% / 0.695%
      - 0.486% / 0.549%
 
+On the routed netlist with the final stage's parasitics (``9_final.spef``) (``make power-domains``
+and ``make clock-tree TREE_SAIF=build/chk/power/workload.saif``, after the own checks), the
+clock cells of the ``clk`` tree and their nets draw 16.64 mW at full load, over 30 levels with
+121.6 pF of wire and 67.4 pF of pin load. By root gate at full load the front end takes
+11.49 mW, the chain 6.04 mW, the rings 2.26 to 2.72 mW each, the estimator 2.51 mW and the
+free clock 2.58 mW (release 1.0's tree stage: 17.25, 9.06, 3.29 to 3.89, 3.69 and 2.57 mW).
+
 The tree's picture at the tree stage is in clock_tree_1. The routed layout:
 
 .. figure:: route_9.png
