@@ -202,7 +202,7 @@ The Activ fill now does what the metal fill already did: it checks its own squar
 0.42 um filler space and removes both squares of any pair closer than that (commit 7b7ce13).
 On route_9's final database the refill removed two squares and left 10,945 (``Activ: free 6.4%
 of the die, fill 2.31% in 10945 squares, 2 removed for spacing``). ``signoff run --only drc``
-on the refilled GDS, with its own output folder, was still running when this record was written.
+on the refilled GDS, with its own output folder, took 4,889 s. AFil.b and every other rule passed, and the check failed only on the pending row for AFil.b, which had nothing left under it and was removed.
 
 The own checks passed (``OWN CHECKS PASSED``): gating 98.4%, scan shift through the eight
 chains, utilization, and the ratios on the routed netlist, two carriers 36.4% and idle 6.7%

@@ -27,7 +27,7 @@ command. On route_9's final database the sign-off command ran in full (signoff_8
 and ended **SIGNOFF FAIL** with 30 checks passed and two failed: `drc` (one Activ fill spacing
 error, AFil.b, between two squares of the fill script) and `record` (the figures differ from
 release 1.0's record, as a new tree must). Both stand in `signoff/pending`. The Activ fill now removes such pairs (commit 7b7ce13), and
-`signoff run --only drc` on the refilled GDS was still running when this was written. Full-load power
+`signoff run --only drc` on the refilled GDS then passed the rule (4,889 s). Full-load power
 reads 45.69 mW in the `power` check, against the 50.4 mW goal (`goals` passed) and release
 1.0's 63.07 mW, and the own checks passed (`OWN CHECKS PASSED`). The figures of the
 second column below come from that run at commit b4d0fec.
