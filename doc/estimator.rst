@@ -159,7 +159,8 @@ Five of the seven step angles are odd, so α is always odd and its bit 0 is not 
 The seventh step only gives d_7, from the sign of y after step 6. Folding reflects the angle,
 which changes the fourth power only in sign. The fourth power's angle in units of 2π/4096 is
 therefore t = +α when the signs of I and Q are equal and abs(Q) <= abs(I), or when they
-differ and abs(Q) > abs(I), and t = -α otherwise (all modulo 4096). The unit vector is taken
+differ and abs(Q) > abs(I), and t = -α otherwise (all modulo 4096). A component of 0
+counts as positive. The unit vector is taken
 at index n = ((t + 8) >> 4) mod 256 from the quarter-wave table Q(m) = round(63 cos(2π m/256)),
 m = 0..64:
 

@@ -491,9 +491,12 @@ interface chapter gives what each reset does at the ports.
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset two ``clk`` edges later and the
 register file is ready 16 ``clk`` cycles after that. An access that the host starts before
-then waits and is served normally, and every access while ``rst_n`` is low waits 16 cycles
-and gets ERROR. After ``hresetn`` rises, ``ahb_hreadyout`` goes high two ``hclk`` edges
-later. When ``rst_n`` falls, the east outputs fall to zero at once, not at a clock edge, so
+then waits and is served normally, and every access while ``rst_n`` is low waits at most 16
+cycles and gets ERROR. After ``hresetn`` rises, ``ahb_hreadyout`` goes high at the third ``hclk``
+edge, and outside reset and the block's own data phases it is high. This holds only where
+``ahb_hready`` equals ``ahb_hreadyout`` whenever no other slave's data phase is open (the
+block is its multiplexor's default slave). With any other wiring the master must not address
+the block while ``hresetn`` is low, or before ``ahb_hreadyout`` has risen after it. When ``rst_n`` falls, the east outputs fall to zero at once, not at a clock edge, so
 the demodulators should be reset with the block or ignore that cycle. The chip's reset
 controller can therefore release both resets together, and the host's first access then
 waits for the ``clk`` domain on its own.

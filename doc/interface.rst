@@ -278,7 +278,8 @@ the answer is back. A register access takes about 3 to 5 wait states at the nomi
 A record read can take one more, and an access that follows the previous one closely also
 waits for the previous handshake to return to zero. ``ahb_hreadyout`` is low for at most 16
 cycles of one data phase while the ``clk`` domain is out of reset. ``ahb_hrdata`` holds the
-last read data until the next read completes, and is 0 after ``hresetn``.
+last read data until the next read completes, and is 0 after ``hresetn``. A read answered
+with ERROR leaves ``ahb_hrdata`` unchanged.
 
 ERROR is the standard two-cycle response, ``ahb_hresp`` high with ``ahb_hreadyout`` low and
 then high, after any wait states. A write that gets ERROR changes nothing. An access gets
@@ -295,8 +296,8 @@ Resets at the bus
 ~~~~~~~~~~~~~~~~~
 
 While the bus interface is in reset, ``ahb_hreadyout`` is low and ``ahb_hresp`` is OKAY, so
-no transfer is accepted. The interface leaves reset two ``hclk`` edges after ``hresetn``
-rises, and ``ahb_hreadyout`` then goes high. A transfer that the master starts in the first
+no transfer is accepted. The interface leaves reset at the second ``hclk`` edge after
+``hresetn`` rises, and ``ahb_hreadyout`` goes high at the third. A transfer that the master starts in the first
 cycle after the rise therefore waits in its address phase and is then served normally. Note
 that this departs from the AHB-Lite rule of a high ``HREADYOUT`` during reset, because the
 block must not accept a transfer while the logic behind the port is in reset. An access in
@@ -305,8 +306,14 @@ the ``clk`` side had already seen its request, and not otherwise, so after such 
 register holds either value. The first access after the reset may also wait for the
 abandoned handshake, within the 16 cycles above.
 
-While ``rst_n`` is low, every access waits 16 cycles for the ``clk`` domain and then gets
-ERROR, and an access in flight when ``rst_n`` falls is answered with ERROR. After ``rst_n``
+Outside reset and its own data phases, ``ahb_hreadyout`` is high. The reset behaviour above
+holds only where ``ahb_hready`` equals ``ahb_hreadyout`` whenever no other slave's data phase
+is open, that is, where the block is its multiplexor's default slave. With any other wiring
+the master must not address the block while ``hresetn`` is low, or before ``ahb_hreadyout``
+has risen after it.
+
+While ``rst_n`` is low, every access waits at most 16 cycles for the ``clk`` domain and then
+gets ERROR, and an access in flight when ``rst_n`` falls is answered with ERROR. After ``rst_n``
 rises, the ``clk`` domain leaves reset two ``clk`` edges later and the register file is ready
 16 ``clk`` cycles after that, which the bus sees through its synchronizer. An access that
 starts in the first ``hclk`` cycle after the rise waits for that and is served normally, and
@@ -551,11 +558,14 @@ Where requests meet
        The record is sent and stored as usual.
    * - A disable in the middle of a window
      - The window is abandoned and gives no record. Samples already accepted leave east
-       as usual.
+       as usual. A window is in progress until six ``clk`` edges after the edge that
+       captures its last sample.
    * - A BIST request while a carrier drains, a burst is in the estimator or a host record
        access is in flight
      - Refused. ``MBIST_REFUSED`` is set, ``mbist_done`` and ``mbist_fail`` keep their
        values, and no macro is touched.
+   * - A refused BIST request and a ``BANK_CMD`` write of bit 8 together
+     - The order is free. In the same cycle the flag is set.
    * - A rising edge on ``mbist_start`` during a run
      - Ignored.
    * - An enable written during a BIST run

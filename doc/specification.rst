@@ -321,7 +321,8 @@ the state. For each accepted sample:
    end:   window complete, ef < es + (DET_OFF << 4)
 
 The differences are computed on 22 signed bits, and both envelopes are updated with the
-current sample before the comparison. No burst is detected in the 128 warm-up samples after
+current sample before the comparison. The end condition is checked from window sample 255
+on, and ``es`` does not move on the sample that meets it. No burst is detected in the 128 warm-up samples after
 an enable, during which the slow envelope settles on the noise floor. A burst already
 running when its carrier is enabled is therefore not found. A carrier can open a second
 burst in one slot once the first window is complete and the end condition has been met.
@@ -538,7 +539,9 @@ in progress:
 A disable starts when the carrier's bit is 0 and the carrier is ON:
 
 1. ``clk_ctl`` clears ``carrier_open[c]``. Samples of the carrier are dropped at the west port
-   from the next cycle, and a window in progress is abandoned. The carrier is DRAINING.
+   from the next cycle, and a window in progress is abandoned. A window is in progress until
+   six ``clk`` edges after the edge that captures its last sample, so a close in that time
+   abandons it. The carrier is DRAINING.
 2. It waits until ``ring_empty[c]`` is high, which means all accepted samples have left east,
    and ``est_busy[c]`` is low, which means no request, stage or ``rec_out`` holds a burst of
    the carrier. A burst whose window ended before the close is estimated and its record sent

@@ -56,7 +56,7 @@ unless a cell names another run.
 | clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 | met, 32 of 32 | `clocks` |
 | clk register arrival, slow corner | none | 4.181 to 5.859 ns, mean 4.689 ns | 3.987 to 6.642 ns, mean 4.925 ns | views' clock report |
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | 97 | bench run `test=workload` |
-| record lead (`record_lead_cycles`) | at least 64 cycles | 803 | 803 | same |
+| record lead (`record_lead_cycles`) | at least 64 cycles, for eight simultaneous bursts from 2.8 to 3.5 Msym/s and a lone burst down to 2.16 Msym/s; none below 1.94 Msym/s | 803 | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | 3,840 for every sample | same |
 | size | about 65,000 logic cells, ceiling 130,000 | 74,760 logic cells (route_7 synthesis) | same synthesis | `size`, synthesis |
 | utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed | 55.87% at the floorplan, 60.12% routed | floorplan and final reports |
@@ -90,6 +90,9 @@ Open:
   that build, and the record, README and tag `v1.1` after it. route_9 was built step by step in
   one build folder (its stages up to global route equal the trials', the closing stage was
   written after the hold stage had run), so a clean run must show that the flow repeats it.
+- The record lead falls short of the requirement below 2.8 Msym/s: there it is met only when
+  fewer bursts end together, for a lone burst down to 2.16 Msym/s, and below 1.94 Msym/s the
+  window alone outlasts the 3,776-cycle deadline (specification, Record deadline).
 - The integration notes' figures other than the clock table, the modes and the hand-off SDC are
   still route_8's (release 1.0's).
 - The buf_4 tree spreads the `clk` registers over 2.655 ns at the slow corner (3.987 to 6.642
