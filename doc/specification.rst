@@ -683,13 +683,10 @@ The die is twice as wide as it is tall, and the core sits 10 um inside it. The c
 comes from 53% utilization of the first synthesis, counted as sign-off counts it (cells, taps
 and macros over the core). The final outline is set at RTL freeze and then joins the locked
 limits as a goal. The supply taps are set by the power-grid stage, and sign-off reads them
-from the configuration. The figures below bracket the core as it was planned
-before the first synthesis, from the 32,000 instances first estimated. The first synthesis
-measured about 65,000 logic cells at four unique-word lanes (run record "First synthesis and
-the unique-word lane count": 65,157 at commit b49c4c2), and that is the planned size from
-then on, with a ceiling of twice that. They take the core as twice as wide as it is tall, since the
-margin changes its aspect by less than 1%. The measured outline is given under RTL freeze
-below.
+from the configuration. The plan is 32,000 instances (requirements), and the figures below
+bracket the core from it. They take the core as twice as wide as it is tall, since the
+margin changes its aspect by less than 1%. The design misses the plan, as RTL freeze below
+gives, and the measured outline there was sized from the synthesized cells.
 
 .. list-table::
    :header-rows: 1
@@ -784,6 +781,11 @@ longer reaches the SRAM. The change to 26bc9c3 answers the power check on the ro
 only for the estimator's work and the west port registers load I and Q only for carriers that
 are on (see Clocking and Power). Synthesis of the frozen RTL (``make synth``) gives these
 figures, and the core was sized from them at 53% utilization, twice as wide as it is tall.
+They miss the plan of 32,000 instances: the size check counted 153,617 synthesized cells
+against its ceiling of 48,000 (1.5 times the plan) in the sign-off run release_1, because the
+eight ring wrappers alone hold about 25,000 cells and the estimator about 19,500, and
+every flip-flop is a scan flop (run record "First synthesis and the unique-word lane
+count").
 The die and core are the same as at 5912d63. From then on they are fixed numbers in the
 block's setup, so a later RTL change leaves the macros and pins where they are. The VDD taps
 are those of the freeze, and the VSS taps moved 40 um west after it, so that a chip strap

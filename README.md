@@ -58,7 +58,7 @@ unless a cell names another run.
 | estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | 97 | bench run `test=workload` |
 | record lead (`record_lead_cycles`) | at least 64 cycles, for eight simultaneous bursts from 2.8 to 3.5 Msym/s and a lone burst down to 2.16 Msym/s; none below 1.94 Msym/s | 803 | 803 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | 3,840 for every sample | same |
-| size | about 65,000 logic cells, ceiling 130,000 | 74,760 logic cells (route_7 synthesis) | same synthesis | `size`, synthesis |
+| size | about 32,000 instances; at most 48,000 synthesized cells in the size check | missed: 153,617 synthesized cells, 74,760 logic cells (route_7 synthesis) | missed, same synthesis | `size`, synthesis |
 | utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed | 55.87% at the floorplan, 60.12% routed | floorplan and final reports |
 | static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS | 0.29% and 0.30% (the `ir` log's two rails) | `ir` |
 | idle power | at most 15% of full load | 5.1% | 6.7% | own check |
@@ -90,6 +90,12 @@ Open:
   that build, and the record, README and tag `v1.1` after it. route_9 was built step by step in
   one build folder (its stages up to global route equal the trials', the closing stage was
   written after the hold stage had run), so a clean run must show that the flow repeats it.
+- Size: the requirements plan about 32,000 instances, and the size check allows at most
+  48,000 synthesized cells. Release 1.0's synthesis has 153,617 (release_1), so the `size`
+  check fails and `sukkur_bde:size` stands in `signoff/pending`. The eight ring wrappers hold
+  about 25,000 logic cells and the estimator about 19,500, every flip-flop is a scan flop, and
+  synthesis adds about as many buffers again ([synth_sizing](runs/synth_sizing.rst)). The
+  outline stays as it was fixed at the freeze.
 - The record lead falls short of the requirement below 2.8 Msym/s: there it is met only when
   fewer bursts end together, for a lone burst down to 2.16 Msym/s, and below 1.94 Msym/s the
   window alone outlasts the 3,776-cycle deadline (specification, Record deadline).
@@ -200,10 +206,9 @@ queue never overflows ([rtl_fix_1](runs/rtl_fix_1.rst)).
 
 The outline was fixed at 26bc9c3 from 53% starting utilization, twice as wide as it is tall,
 and it is now a pair of numbers in the block's setup, so an RTL change leaves the die, the
-macros and the taps in place. The planned size is the one that the first synthesis measured,
-about 65,000 logic cells at four unique-word lanes
-([synth_sizing](runs/synth_sizing.rst): 65,157 at commit b49c4c2), with a ceiling of twice
-that in the locked limits. Synthesis of 562c8f4 (`make synth`, in the flow run of commit
+macros and the taps in place. The plan is about 32,000 instances, and the design misses it
+(open list below; [synth_sizing](runs/synth_sizing.rst) has the first synthesis, 65,157
+logic cells at commit b49c4c2). Synthesis of 562c8f4 (`make synth`, in the flow run of commit
 2bab539) gives the figures below. Synthesis of 54a8011 with the same flow gives 65,092 logic
 cells (1,389,194 um2, the same 14,067 flip-flops) and 53.00% at the floorplan.
 
