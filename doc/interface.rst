@@ -472,7 +472,9 @@ Memory BIST and scan
 A tester starts memory BIST with a rising edge on ``mbist_start``, which the block accepts
 only when all carriers are fully off, the estimator is idle and no host record access is in
 flight. The host disables the carriers and waits until ``STATUS`` bits [16:0] read 0 before
-the tester raises ``mbist_start``. A refused request sets ``MBIST_REFUSED`` and leaves
+the tester raises ``mbist_start``. A level that is already high when ``rst_n`` is released
+does not count, so after a reset ends the pin must be low at a ``clk`` edge before its rising
+edge starts a run. A refused request sets ``MBIST_REFUSED`` and leaves
 ``mbist_done`` unchanged. After an accepted start, ``mbist_done`` falls, and it rises again
 when the run ends, with ``mbist_fail`` valid. Both hold until the next accepted start. The
 run takes all macros, so the records of the last frames are gone after it.

@@ -561,7 +561,9 @@ under Clocking.
 Memory BIST
 -----------
 
-A rising edge of ``mbist_start``, seen through ``sync_2ff``, requests a run. ``clk_ctl``
+A rising edge of ``mbist_start``, seen through ``sync_2ff``, requests a run. The
+synchronizer and the previous value that ``clk_ctl`` compares with both reset to 1, so a
+level held high over ``rst_n`` is not an edge. ``clk_ctl``
 accepts it only when all carriers are OFF, ``est_busy`` is 0 and no host record access is in
 flight. Otherwise it refuses the request, sets ``MBIST_REFUSED`` in ``STATUS`` and leaves
 ``mbist_done`` as it is, and a new rising edge is needed. A rising edge during a run is

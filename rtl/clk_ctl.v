@@ -151,7 +151,11 @@ module clk_ctl (
     reg  start_previous;
     reg  [1:0] bist_state;
 
-    sync_2ff u_start_sync (
+    // The synchronizer and the previous value come out of reset high, so a level
+    // held over rst_n is not taken as a rising edge.
+    sync_2ff #(
+        .RESET_VALUE (1'b1)
+    ) u_start_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (mbist_start),
@@ -164,7 +168,7 @@ module clk_ctl (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start_previous <= 1'b0;
+            start_previous <= 1'b1;
             bist_state <= BIST_IDLE;
             bist_active <= 1'b0;
             bist_start <= 1'b0;
