@@ -272,6 +272,19 @@ walker gives the time as ``marked_time`` with ``marked_valid``, and holds it unt
 ``est_queue`` takes it with ``marked_take``. A backward read takes about 33 to 40 reads, long
 before the window ends, so the time is ready when the request comes.
 
+A time is taken only when its request has filled the queue entry, and the request reaches
+the queue several cycles after the window's last sample. The next burst can be detected in
+those cycles, and its backward read can end before the take. The walker therefore keeps a
+second finished time behind the one on its outputs and shows it in the cycle after the take.
+For example, a burst marked at sample 96 whose window ends with sample 351 gets its time
+taken after the next burst, detected at sample 353 and marked at sample 321, has finished
+its backward read, and both bursts get their records. Times leave in mark order, so the walk
+does not read the word of a mark ahead of it while an older mark's backward read runs, and
+that backward read then has the cycles that the walk leaves. Since marks come at least 224 samples
+apart, a third time can only finish while the oldest one's request was dropped or its window
+abandoned. The walker then discards the oldest time. The queue may have sampled that time in
+the same cycle, so the walker ignores a take in the cycle that follows.
+
 The walker cannot lose its count on a stream that keeps the port rule. It loses a word only
 when the writes get 481 samples ahead of it. Its oldest unwalked sample must then be more than
 3,840 cycles older than the newest, since the ring holds 480 samples and the rule allows 480

@@ -108,7 +108,10 @@ module ring_walker (
     wire trail_ok = (unwalked >= TRAIL_BUSY) || (unwalked >= TRAIL_QUIET && quiet >= QUIET_CYCLES);
     // A read of the word that this cycle's write replaces would meet the write in the macro
     wire read_ready = trail_ok && !(unwalked >= RING_WORDS && sample_write);
-    wire walk_want_read = read_ready && ext_ready;
+    // The walk waits at a mark ahead while an older mark's backward read runs, so that the
+    // times leave in mark order
+    wire mark_blocked = back_busy && mark0_valid && (issue_addr == mark0_addr);
+    wire walk_want_read = read_ready && ext_ready && !mark_blocked;
     wire walk_want_prefetch = !ext_valid && !prefetch_busy && (ext_slot != ext_written);
     wire walk_want = walk_want_read || walk_want_prefetch;
 
@@ -382,28 +385,56 @@ module ring_walker (
         end
     end
 
-    // Marked time for the estimator queue
+    // Marked times for the estimator queue, the oldest on the outputs and the next one behind
+    // it. Marks come at least 224 samples apart and a request reaches est_queue a few cycles
+    // after its window ends, so a third time completes only when the oldest one's request was
+    // dropped. That one is discarded then, and a take in the next cycle still refers to it, so
+    // it is ignored.
+    reg         spare_valid;
+    reg  [15:0] spare_time;
+    reg  [8:0]  spare_addr;
+    reg         spare_unknown;
+    reg         replaced;
+
+    wire        complete = back_done || hit || mark_now;
+    wire [15:0] complete_time = back_done ? back_time : next_time;
+    wire [8:0]  complete_addr = back_done ? back_mark : decode_addr;
+    wire        complete_unknown = back_done ? !back_known : !next_known;
+    wire        taken = marked_take && !replaced;
+    wire        out_from_spare = spare_valid && (taken || complete);
+    wire        out_from_new = complete && !spare_valid && (!marked_valid || taken);
+    wire        spare_load = complete && !out_from_new;
+
     always @(posedge clk_ring or negedge rst_n) begin
         if (!rst_n) begin
             marked_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            replaced <= 1'b0;
         end else if (clear) begin
             marked_valid <= 1'b0;
-        end else if (back_done || hit || mark_now) begin
-            marked_valid <= 1'b1;
-        end else if (marked_take) begin
-            marked_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            replaced <= 1'b0;
+        end else begin
+            marked_valid <= out_from_spare || out_from_new || (marked_valid && !taken);
+            spare_valid <= spare_load || (spare_valid && !taken && !complete);
+            replaced <= complete && marked_valid && spare_valid && !taken;
         end
     end
 
     always @(posedge clk_ring) begin
-        if (back_done) begin
-            marked_time <= back_time;
-            marked_addr <= back_mark;
-            marked_unknown <= !back_known;
-        end else if (hit || mark_now) begin
-            marked_time <= next_time;
-            marked_addr <= decode_addr;
-            marked_unknown <= !next_known;
+        if (out_from_spare) begin
+            marked_time <= spare_time;
+            marked_addr <= spare_addr;
+            marked_unknown <= spare_unknown;
+        end else if (out_from_new) begin
+            marked_time <= complete_time;
+            marked_addr <= complete_addr;
+            marked_unknown <= complete_unknown;
+        end
+        if (spare_load) begin
+            spare_time <= complete_time;
+            spare_addr <= complete_addr;
+            spare_unknown <= complete_unknown;
         end
     end
 
