@@ -461,7 +461,9 @@ clear. The host reads a frame as follows:
 A bank changes role only through a swap, and a swap needs the host's release, so a host
 that reads only between its status read and its release does not see the window change under
 it. A low-word read of a record at or beyond the bank's count returns 0 without a macro access
-and latches 0. A high-word read returns the latch as it stands, 0 after ``rst_n``. When a
+and latches 0. The count and the record are both taken from the bank that is readable when
+the read reaches the record memories, so a read that meets a swap returns what it would
+return wholly before or wholly after the swap. A high-word read returns the latch as it stands, 0 after ``rst_n``. When a
 ``BANK_CMD`` write sets a release bit and the force swap bit together, the release is
 applied first.
 

@@ -211,11 +211,20 @@ module rec_out (
     reg       read_stage2;
     reg       read_bank;
 
+    reg       read_blank;
+
     wire issue_write = write_pending;
     wire issue_read = read_pending && !write_pending;
 
+    // The count is taken from the bank being read in the issue cycle, so a
+    // read that meets a swap sees one bank's count and data. An index at or
+    // beyond it answers 0 without a macro access.
+    wire [8:0] readable_count = write_bank ? count0 : count1;
+    wire       read_beyond = {1'b0, read_index} >= readable_count;
+    wire       issue_macro_read = issue_read && !read_beyond;
+
     assign mem_access = issue_write ? (write_target ? 2'b10 : 2'b01) :
-                        issue_read ? (write_bank ? 2'b01 : 2'b10) : 2'b00;
+                        issue_macro_read ? (write_bank ? 2'b01 : 2'b10) : 2'b00;
     assign mem_write = issue_write;
     assign mem_addr = issue_write ? write_addr : read_index;
 
@@ -228,6 +237,7 @@ module rec_out (
             read_stage1 <= 1'b0;
             read_stage2 <= 1'b0;
             read_bank <= 1'b0;
+            read_blank <= 1'b0;
             host_read_valid <= 1'b0;
         end else begin
             if (accept) begin
@@ -245,18 +255,19 @@ module rec_out (
 
             if (issue_read) begin
                 read_bank <= !write_bank;
+                read_blank <= read_beyond;
             end
 
             // Pin registers load at the end of the issue cycle, the macro
             // reads one edge later and its output is captured one edge after
-            access_stage1 <= issue_write || issue_read;
+            access_stage1 <= issue_write || issue_macro_read;
             read_stage1 <= issue_read;
             read_stage2 <= read_stage1;
             host_read_valid <= read_stage2;
         end
     end
 
-    assign host_read_data = read_bank ? mem_rdata1 : mem_rdata0;
+    assign host_read_data = read_blank ? 64'd0 : (read_bank ? mem_rdata1 : mem_rdata0);
 
     // The gate enable register in clk_ctl follows this request one cycle
     // later, so it is raised a cycle ahead of every issue and held until the

@@ -173,10 +173,6 @@ module regs #(
     wire register_write = (state == DECODE) && write && !access_error && !record_window;
     wire record_low_read = record_window && !addr[2];
 
-    // Count of the readable bank, the one whose status bit 31 is clear
-    wire [8:0] readable_count = bank0_status[31] ? bank1_status[8:0] : bank0_status[8:0];
-    wire       record_beyond = {1'b0, addr[10:3]} >= readable_count;
-
     assign host_rec_busy = (state == DECODE || state == RECORD) && record_window;
 
     // Handshake
@@ -203,7 +199,7 @@ module regs #(
                 DECODE: begin
                     if (!req_sync) begin
                         state <= IDLE;
-                    end else if (record_low_read && !access_error && !record_beyond) begin
+                    end else if (record_low_read && !access_error) begin
                         host_read <= 1'b1;
                         host_index <= addr[10:3];
                         state <= RECORD;
@@ -260,8 +256,6 @@ module regs #(
             record_high <= 32'd0;
         end else if (state == RECORD && host_read_valid) begin
             record_high <= host_read_data[63:32];
-        end else if (state == DECODE && req_sync && record_low_read && !access_error && record_beyond) begin
-            record_high <= 32'd0;
         end
     end
 
