@@ -245,7 +245,7 @@ design has no run at all.
    * - T4
      - minor
      - The lead paragraph allowed an occupancy of up to 112 cycles at 2.8 Msym/s. With 112 the
-       last of eight records leaves at age 3,776.3, past the 3,776-cycle deadline.
+       last of eight records leaves at age 3,777.3, past the 3,776-cycle deadline.
      - Corrected to 111 cycles, the largest whole number that meets it.
      - Covered by design
    * - U1

@@ -29,11 +29,10 @@ Time base
 
 Times in the ``clk`` domain are values of ``now``, a 16-bit counter in ``clk_ctl`` that
 advances each cycle and is reset only by ``rst_n``. A sample's arrival time is the value of
-``now`` in the cycle its west port register captures it, and its east time is its arrival time
-plus 3,840. The pipeline offsets inside the block are calibrated so that a sample on the west
-pins in cycle t is on the east pins in cycle t + 3,840. An age is ``now`` minus a stored
-time, modulo 65,536, and `Lag walker and the marked time`_ says how the wrap is kept from
-hiding a late record.
+``now`` in the cycle in which it is on the west pins, one less than while the west port
+register holds it, and the sample is on the east pins in the cycle whose ``now`` is its
+arrival time plus 3,840. An age is ``now`` minus a stored time, modulo 65,536, and `Lag
+walker and the marked time`_ says how the wrap is kept from hiding a late record.
 
 
 Units
@@ -428,18 +427,18 @@ Record deadline
 A record must leave while the age of its marked sample is 3,776 cycles or less (3,840 minus
 the lead of 64). The window's last sample arrives 255 sample periods after the marked
 sample, 255 x 115 / (4 Rs) = 7,331.25 / Rs cycles with Rs in Msym/s, which is 2,095 cycles at
-3.5 Msym/s. The request is in the queue 14 cycles later. When all eight carriers end windows
-together, the last request waits for seven occupancies and then needs up to 360 cycles. The
-queue has one entry per carrier, and one carrier's requests are at least 224 samples apart
-(1,840 cycles at 3.5 Msym/s), which is more than eight occupancies, so no burst ever has more
-than seven ahead of it. With the occupancy budget of 100 cycles:
+3.5 Msym/s. The request is in the queue 15 cycles later, 14 after the edge that captures
+the sample. When all eight carriers end windows together, the last request waits for seven
+occupancies and then needs up to 360 cycles. The queue has one entry per carrier, and one
+carrier's requests are at least 224 samples apart (1,840 cycles at 3.5 Msym/s), which is
+more than eight occupancies, so no burst ever has more than seven ahead of it. With the occupancy budget of 100 cycles:
 
 .. code-block:: text
 
-   age = 7,331.25 / Rs + 14 + 7 x 100 + 360 <= 3,776   gives   Rs >= 2.72 Msym/s
+   age = 7,331.25 / Rs + 15 + 7 x 100 + 360 <= 3,776   gives   Rs >= 2.72 Msym/s
 
 The lead is guaranteed from 2.8 to 3.5 Msym/s. At 2.8 Msym/s the last of eight records
-leaves at age 3,692, 84 cycles inside the deadline, which also holds for an occupancy of up
+leaves at age 3,693, 83 cycles inside the deadline, which also holds for an occupancy of up
 to 111 cycles.
 
 .. list-table:: Age of the last of eight simultaneous records, occupancy 100
@@ -454,22 +453,22 @@ to 111 cycles.
    * - 3.5
      - 8.21
      - 2,095
-     - 3,169
-     - 671
+     - 3,170
+     - 670
    * - 3.0
      - 9.58
      - 2,444
-     - 3,518
-     - 322
+     - 3,519
+     - 321
    * - 2.8
      - 10.27
      - 2,618
-     - 3,692
-     - 148
+     - 3,693
+     - 147
    * - 2.5
      - 11.50
      - 2,933
-     - 4,007
+     - 4,008
      - late
 
 Below 2.8 Msym/s the lead is met only when fewer bursts end together. A lone burst meets it

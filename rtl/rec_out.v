@@ -56,8 +56,8 @@ module rec_out (
     localparam [15:0] RECORD_LEAD = 16'd64;
 
     // Lead base, 3840 minus the value that now will have in the exit cycle.
-    // Arrival times are now while the sample sits in the west port register,
-    // so lead = arrival time + lead_base counts exactly the cycles between
+    // Arrival times are now in the cycle the sample is on the west pins, so
+    // lead = arrival time + lead_base counts exactly the cycles between
     // east_rec_valid and the marked sample's east_valid.
     reg [15:0] lead_base;
 

@@ -108,10 +108,12 @@ module ring_mem #(
 );
 
     // An anchor is launched ANCHOR_WAIT cycles after it passed our write-bus stage. The top must
-    // keep WB_LATENCY + EAST_LATENCY + ANCHOR_WAIT + 1 equal to PASS_DELAY, so a stage added to
-    // the write bus or to a chain without updating these parameters shifts every sample of the
-    // ring east by that many cycles while the bench still sees a plausible stream.
-    localparam ANCHOR_WAIT = PASS_DELAY - WB_LATENCY - EAST_LATENCY - 1;
+    // keep WB_LATENCY + EAST_LATENCY + ANCHOR_WAIT + 2 equal to PASS_DELAY, which counts from the
+    // cycle the sample is on the west pins, one edge before the port register load and one edge
+    // for the launch register. A stage added to the write bus or to a chain without updating
+    // these parameters shifts every sample of the ring east by that many cycles while the bench
+    // still sees a plausible stream.
+    localparam ANCHOR_WAIT = PASS_DELAY - WB_LATENCY - EAST_LATENCY - 2;
     localparam DRAIN_CYCLES = WB_LATENCY + 3;
 
     localparam [2:0] KIND_NONE       = 3'd0;

@@ -119,9 +119,10 @@ module ring_wr (
     end
 
     // Silence check, one carrier per cycle. A stale carrier's next sample becomes an anchor, which
-    // also keeps the 16-bit gap from wrapping.
+    // also keeps the 16-bit gap from wrapping. Arrival times are one cycle behind the port
+    // register, so the silence is counted from that register's load.
     reg  [2:0]  scan;
-    wire [15:0] silence = now - last_time[scan];
+    wire [15:0] silence = now - last_time[scan] - 16'd1;
 
     always @(posedge clk_front or negedge rst_n) begin
         if (!rst_n) begin

@@ -70,8 +70,8 @@ module west_in (
         end
     end
 
-    // Carrier filter and time stamp. The stamp is the value of now while the sample sits in
-    // the port register.
+    // Carrier filter and time stamp. The stamp is the value of now in the cycle the sample was
+    // on the west pins, one less than now while it sits in the port register.
     wire accept = port_valid && carrier_open[port_carrier];
 
     always @(posedge clk_front or negedge rst_n) begin
@@ -88,7 +88,7 @@ module west_in (
             s_i <= port_i;
             s_q <= port_q;
             s_slot <= port_slot;
-            s_time <= now;
+            s_time <= now - 16'd1;
         end
     end
 
