@@ -22,9 +22,11 @@ in the specification (Burst detection, Timing phase) and its estimator chapter.
 What the model predicts
 -----------------------
 
-For every west sample the model says whether it is accepted, and the bench expects each
-accepted sample on the east port 3,840 cycles after it arrived, with nothing else in
-between. For every burst the model gives the carrier, the marked first sample (its cycle and
+A vector cycle is the cycle in which its west word is on the pins, the cycle before the
+clock edge that captures it, and record exits and east samples are counted in the same
+cycles. For every west sample the model says whether it is accepted, and the bench expects
+each accepted sample on the east port 3,840 cycles after its vector cycle, with nothing else
+in between. For every burst the model gives the carrier, the marked first sample (its cycle and
 its index among the carrier's accepted samples), every record field except the lead, and
 whether the record is late. The bench measures the real lead from the east stream and checks
 the lead and the late flag against it. Records are matched to bursts by carrier, in order.
@@ -32,7 +34,7 @@ the lead and the late flag against it. Records are matched to bursts by carrier,
 The model does not give the order in which the estimator serves bursts of different
 carriers, but the specification bounds it. Of two bursts waiting in the queue, the one with
 the older marked sample enters stage 1 first, and its record leaves first. The bench takes a
-burst as waiting from 32 cycles after its window's last sample (14 cycles into the queue and
+burst as waiting from 32 cycles after its window's last sample (15 cycles into the queue and
 two sweeps of the entries), and a burst as entering stage 1 no earlier than its record's exit
 less the 360-cycle latency budget. A record that leaves before the record of an older burst
 that was waiting by then fails the run. Each vector run prints the number of pairs of records
@@ -67,8 +69,8 @@ error when a run breaks one of these rules:
   is an error.
 * A request for a carrier whose queue entry is full is dropped. Each carrier's window ends
   only after its previous record has left, so the entry is free.
-* A record is expected on time when its deadline falls at least 1,074 cycles after its
-  window's last sample. That covers 14 cycles into the queue, seven occupancies of 100 cycles
+* A record is expected on time when its deadline falls at least 1,075 cycles after its
+  window's last sample. That covers 15 cycles into the queue, seven occupancies of 100 cycles
   ahead of it and a latency of 360, the budgets of the specification (Record deadline). It is
   expected late when its window's last sample arrives at least 300 cycles after the
   deadline, or when its carrier sends a sample in every cycle from the window's last sample
@@ -78,7 +80,7 @@ error when a run breaks one of these rules:
   ``corners``, where one disable falls at least 100 cycles after the carrier's window end.
   The request is then surely queued, and its record is sent as usual.
 * A record can leave anywhere from its window's last sample to its deadline (marked cycle
-  plus 3,776), and a late one up to 1,074 cycles after its window's end. A frame
+  plus 3,776), and a late one up to 1,075 cycles after its window's end. A frame
   boundary, a bank command and a host read of bank state or records is kept at least
   32 cycles from that interval, and the host's accesses are taken to act anywhere in the
   300 cycles after their start. Where the host reads records, two records of one bank are
@@ -152,7 +154,7 @@ anchor. With a walker that keeps its count, the anchor no longer changes any tim
 mutant of the flag survives (run record "Bench: mutant survivors of the function checks").
 
 The layout rests on two values measured on the RTL, which the generator types in. ``now``
-is 16 in the port register of a sample sent in vector cycle 0, and the scan visits carrier 6
+is 15 in vector cycle 0, and the scan visits carrier 6
 while ``now`` is a multiple of 8. The lap had a margin of 7 samples over the ring for the
 frozen walker. The generator's overrun prediction (3,856 cycles) does not allow longer runs.
 
@@ -309,7 +311,8 @@ A carrier is due a refresh anchor from the second period boundary since its last
 where a boundary is ``now`` at a multiple of 4,096, and the anchor is the first sample
 encoded after that boundary that comes at least 5 cycles after the one before. The generator
 places the due sample with the walker lap's time base and one more value measured on the
-RTL: the first sample encoded after a boundary is the one stamped one cycle before it. If that
+RTL: the first sample encoded after a boundary is the one on the west pins two cycles before
+``now`` reaches it. If that
 moves, the segment's last sample is no longer the due one and a segment can pass on a design
 that still has the fault, so the value is measured again after any change to ``ring_wr`` or
 ``west_in``. The walker lap's 6-cycle gap keeps its refresh anchor at the gap on both RTL
@@ -473,11 +476,11 @@ own and joined to the run like the walker segment. Carriers 1, 4, 6 and 7 stay s
   walker while it still waits at the first marked sample, the second one with 270 samples
   waiting to be walked. The run ends 8 samples after the second detection, and the rest of
   the second window comes every 20 cycles.
-* Carrier 3 follows its marked sample (cycle 188,122) with two samples, each after a silence
+* Carrier 3 follows its marked sample (cycle 188,123) with two samples, each after a silence
   of 4,300 cycles, so both are anchors, and then sends every 9 cycles. When the mark comes,
   the later anchor lies between the marked sample and the walk, so the backward read starts
   at the sample before it, the earlier anchor, and fetches that anchor's extension word. An
-  anchor in the range makes the time unknown. The detection falls at cycle 196,992, when
+  anchor in the range makes the time unknown. The detection falls at cycle 196,993, when
   ``now`` is 400.
 
 The records of carrier 2 and of carrier 5's first burst are checked against the lead measured
@@ -490,7 +493,7 @@ every cycle, so those samples arrive in consecutive cycles, at most 480 of them.
 marked sample then comes at most 447 cycles after the first. The generator ends a carrier's
 next window only after its previous record's deadline, 3,776 cycles after the marked sample
 (What the model predicts), so the second window spans more than 3,329 cycles. That is over the
-2,702 cycles that leave the exit budget of 1,074 cycles before the deadline, and the window is
+2,701 cycles that leave the exit budget of 1,075 cycles before the deadline, and the window is
 therefore stretched to 4,340 cycles, past the late margin. The RTL would take an earlier second
 window, because the first record leaves 856 cycles after its marked sample, but the model does
 not predict exits. A wrong time for the second held mark therefore shows only when the mark is
@@ -767,13 +770,13 @@ The rings are checked against the bench's own record of ``CTRL``, which it keeps
    * - Bit c set, or set by a ``CTRL`` write in flight
      - In any cycle
    * - Bit c cleared by a write that ended in cycle t
-     - Up to cycle max(t + 1,074, east time of the carrier's last accepted sample) + 16
+     - Up to cycle max(t + 1,075, east time of the carrier's last accepted sample) + 16
    * - Bit c clear since ``rst_n`` or since that time
      - Never
 
 A disabled carrier stays DRAINING until its last accepted sample has left east and no burst
 of it is in the estimator. The window of such a burst ended before the close, and its record
-leaves at most 1,074 cycles after the window's end (the rule above). The 16 cycles cover the
+leaves at most 1,075 cycles after the window's end (the rule above). The 16 cycles cover the
 last two steps of the disable sequence.
 
 For the banks, the bench follows the bank state as the specification (Records, frames and

@@ -133,7 +133,8 @@ class ModelError(Exception):
 
 
 class Block:
-    """Runs a west stream, (valid, slot, carrier, i, q) per cycle, and the CTRL writes."""
+    """Runs a west stream, (valid, slot, carrier, i, q) for each cycle on the west pins, and the
+    CTRL writes. A sample of cycle t is due east in cycle t + PASS_DELAY."""
 
     def __init__(self, estimate, uw_word, det_on=DET_ON_RESET, det_off=DET_OFF_RESET,
                  uw_shift=EST_CFG_RESET):

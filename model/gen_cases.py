@@ -51,8 +51,9 @@ TICK_MARGIN = 32
 # Lowest symbol rate with a guaranteed record lead for eight simultaneous bursts
 LOW_RATE_MSYM = 2.8
 
-# Record exit budget after the window's last sample (queue, seven occupancies of 100, latency)
-EXIT_BUDGET = 14 + 7 * 100 + 360
+# Record exit budget after the cycle of the window's last sample (queue, seven occupancies of 100,
+# latency)
+EXIT_BUDGET = 15 + 7 * 100 + 360
 LATE_MARGIN = 300
 
 
@@ -706,8 +707,8 @@ GATE_TAIL = 400
 # estimator empty, and for the later of two requests in consecutive cycles. Carriers nearer
 # the sink of their return chains are served sooner. These place the chains only, and the
 # records do not depend on them.
-LONE_LATENCY = (321, 319, 319, 316, 316, 315, 310, 306)
-PAIR_LATENCY = 424
+LONE_LATENCY = (322, 320, 320, 317, 317, 316, 311, 307)
+PAIR_LATENCY = 425
 # Bench requirements: pairs of window ends in consecutive cycles at an idle estimator, and
 # distinct offsets of a window end from the exit of a record that left the estimator empty
 GATE_PAIRS_MIN = 1
@@ -1648,7 +1649,7 @@ def corners():
         .format(pending["start"]) % pending["carrier"],
         "and in the next cycle the first sample due a refresh anchor. Every one of these samples must",
         "leave east 3,840 cycles after it arrived. The due samples are placed with the time base above",
-        "and the measured encoding of a sample stamped %d cycle before a period boundary as the first"
+        "and the measured encoding of a sample stamped %d cycles before a period boundary as the first"
         % STAMP_AHEAD_OF_TICK,
         "one after it.",
     ] + walker_notes(walk) + marks_notes(marks) + overwrite_notes(overwrite)
@@ -1668,15 +1669,16 @@ LAP_GAP = 4095
 LAP_BURST_LEAD = 40
 LAP_TAIL = 200
 LAP_MARK_MARGIN = 32
-# RTL time base, measured: now in the west port register of a sample sent in vector cycle 0, and
-# the carrier that ring_wr's silence scan visits while now is 0. The scan runs on clk_front, which
-# stays open from the CTRL write at cycle 0 on while some carrier is enabled.
-NOW_AT_CYCLE0 = 16
+# RTL time base, measured: now in vector cycle 0, which is the time stamp of a sample on the west
+# pins in that cycle, and the carrier that ring_wr's silence scan visits while now is 0. The scan
+# runs on clk_front, which stays open from the CTRL write at cycle 0 on while some carrier is
+# enabled.
+NOW_AT_CYCLE0 = 15
 SCAN_AT_NOW0 = 6
-# Also measured: ring_wr encodes a sample two cycles after its time stamp and counts a period
-# boundary at the end of the cycle in which now reaches it, so the first sample encoded after the
-# boundary is the one stamped a cycle before it.
-STAMP_AHEAD_OF_TICK = 1
+# Also measured: ring_wr encodes a sample three cycles after the cycle it is on the pins and counts
+# a period boundary at the end of the cycle in which now reaches it, so the first sample encoded
+# after the boundary is the one stamped two cycles before it.
+STAMP_AHEAD_OF_TICK = 2
 
 
 def lap_segment(case, gap=LAP_GAP, carrier=None, seed=LAP_SEED):
