@@ -875,6 +875,44 @@ and the records after the first run, which that copy counts as dropped, end with
    BENCH FAIL cycle 46599: read of 034 gave 00000000, expected 00000010 under mask 0000ffff
 
 
+BIST start held over a reset
+----------------------------
+
+A BIST run starts on a rising edge of ``mbist_start``, so a level that is high before
+``rst_n`` falls and stays high after it rises must start nothing. Before the stuck cells, the
+``mbist`` run makes one accepted run and leaves ``mbist_start`` high after it. ``rst_n`` is
+then held low for 4, 5 and so on up to 10 cycles. After each release ``mbist_done`` and
+``mbist_fail`` must stay 0 for 64 cycles, three ``STATUS`` reads must give 0, and an enable
+of all carriers must show in ``STATUS`` within 400 cycles, where a BIST run would hold it for
+about 4,400. A falling and a rising edge then start a run as usual. The RTL of 81db7d1 starts
+a run after every release::
+
+   BENCH FAIL cycle 36861: STATUS 00020000 after rst_n held 4 cycles with mbist_start high, expected 0
+   BENCH FAIL cycle 43467: enable after rst_n held 4 cycles with mbist_start high took 6571 cycles
+   BENCH FAIL cycle 43536: mbist_done 1 after rst_n with mbist_start held high
+
+
+Record read racing a swap
+-------------------------
+
+A low-word read of the record window that meets a swap must give what one order of the two
+gives. The ``ahb`` run ends with carrier 0 enabled alone on the bench's stream, in one-slot
+frames, so each slot gives one record and each slot flag of carrier 0 is a boundary. Bank 0
+takes a record (R_y), and two force swaps bring bank 0 back as the write bank with a count of
+0 and R_y still at address 0 of its macro. In each of the next 36 slots bank 1 takes the
+slot's record (R_x), a ``BANK_CMD`` write of 0x5 makes bank 1 readable and bank 0 the write
+bank again, and 0x2 releases bank 1. The next slot flag then swaps bank 0 back to readable
+with a count of 0. The bench reads 0x800 and then 0x804, issued from 24 cycles before to 11
+cycles after the cycle in which that flag is on the west pins, one offset per slot. The low
+word must be R_x's (before the swap) or 0 (after it), and the high word must match it. Both
+outcomes must occur, so that the reads straddle the swap. The bench cannot tell which bank
+such a read reaches, so its enable monitor accepts either for these reads. On the RTL of
+81db7d1 two reads return R_y::
+
+   BENCH FAIL cycle 85252: record 0 read -7 cycles from the slot flag gave 03416815 058d2bb0, expected 0200981d (bank 1 before the swap) or 0 (bank 0, count 0, after it), the older record 058d2bb003416815 of bank 0
+   record window race: 17 reads gave bank 1's record, 17 gave 0, 2 gave bank 0's older record
+
+
 Memory BIST faults
 ------------------
 
@@ -1152,7 +1190,8 @@ the vectors, and four by the bench's own stimulus.
        and bank commands. A bank is filled with 12 records or more, read and released, and
        made readable again with fewer, and every slot between the two counts must read 0.
        The SRAM models start at zero, so only such stale slots show a read beyond the count
-       that reaches the macro.
+       that reaches the macro. Last, 36 reads of record 0 racing a swap (see Record read
+       racing a swap).
    * - ``resets``
      - bench
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, with accesses in flight and in
@@ -1167,7 +1206,8 @@ the vectors, and four by the bench's own stimulus.
        Starts with bank 1 written and closed, with records in bank 0, and at a frame
        boundary (see Bank state at a BIST start). With ``+stuck_bit``, a run over a stuck
        cell in a ring and one in a bank, which must both raise ``mbist_fail`` (see Memory
-       BIST faults).
+       BIST faults). ``mbist_start`` held high over ``rst_n``, which must start no run (see
+       BIST start held over a reset).
 
 ``enable`` and ``corners`` failed on the RTL of 562c8f4, for the misses under Estimator
 backlog and under Refresh anchors and a lost walker. From commit 54a8011 on, ``enable``
