@@ -77,8 +77,8 @@ default 8).
 
 A window command asks the ring of ``ea_carrier`` for the 64 words at ``ea_addr + 4k``
 (k = 0..63, modulo 480) in order. The words may come back on either chain at any rate, one
-per cycle at most, and ``stale`` on the first word says that the window's start was no
-longer in the ring. Stage 1 sends the next command only after the 64th word of the last one
+per cycle at most, and ``stale`` on the first word says that a newer sample had overwritten
+it. Stage 1 sends the next command only after the 64th word of the last one
 has arrived, and so does stage 3. The command address is the marked address plus the timing
 phase, modulo 480.
 

@@ -413,14 +413,18 @@ reads take from stage 1's window reads beyond the 21 of the budget, and by the p
 that its replay takes from stage 3's reads beyond 9. Traffic of another carrier does not add
 to it, since each carrier has a ring of its own.
 
-The first window read checks that the window's start is still live, that is, among the
-words that the replay has still to read. A start is overwritten only after 480 newer samples,
-which take at least 3,840 cycles under the port rule, so a burst that fails the check is
-already late. It is marked late, and its record carries estimates from whatever the ring held.
-The check compares ring addresses only, so a start that a newer sample has replaced passes it
-while the replay has not yet read that sample. Such a burst is also older than 3,840 cycles,
-so its record is late by the deadline and carries estimates from the newer samples. The
-arithmetic of all three stages is in the estimator chapter.
+The first window read of stage 1 and that of stage 3 each check that the window's first word
+still holds its own sample. When that read is granted, the ring wrapper counts the samples
+written after the word, modulo 480, from its write side (a port A write in the same cycle
+included). The window's last sample is in the ring before stage 1 takes the burst, so at least
+252 samples follow a live first word, and a count below 252 means that 480 or more have been
+written and the address holds a newer sample. The count is exact up to 731 samples. A word is
+overwritten only after 480 newer samples, which take at least 3,840 cycles under the port rule,
+so a burst that fails the check is already late by its age, and so is one whose first word is
+older than the count can tell. A burst that fails the check is marked late, and its record
+carries estimates from whatever the ring held. The replay's reads play no part, so a first word
+that the replay has read ahead after a silence still passes. The arithmetic of all three stages
+is in the estimator chapter.
 
 Record deadline
 ~~~~~~~~~~~~~~~

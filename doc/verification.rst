@@ -505,14 +505,11 @@ under clustered arrival), 672 cycles here. The 392 cycles of an even pace would 
 
 Under the port rule a backward read reports an unknown time only for a marked sample older than
 3,776 cycles (specification, Lag walker and the marked time). Stage 1 takes the burst no sooner
-than its window's end, 223 samples after the detection, and by then the replay has read the
-window's first word, since the marked sample is then over 3,999 cycles old. Stage 1's live
-check flags the start and the record is late whatever the walker reports, so the bench cannot
-see a walker that never reports an unknown time. A scratch copy of ``ring_reader`` without the
-live check passes ``corners`` with the real walker, and fails it on carrier 3's record with a
-walker that drops the unknown flag. The detection is placed just after ``now`` wraps because
-such a read computes a time of 0, whose age is then small, so in that copy only the unknown
-flag can make the record late.
+than its window's end, 223 samples after the detection, when the marked sample is over 3,999
+cycles old. Fewer than 480 samples follow the window's first word then, so stage 1's live check
+passes it, and in ``corners`` it flags only the window of the overwrite segment. The detection
+is placed just after ``now`` wraps because such a read computes a time of 0, whose age is then
+small, so only the unknown flag can make the record late.
 
 A probe copy of ``ring_walker`` counted these events in the segment:
 
@@ -588,10 +585,9 @@ a backward read that loses the word after the marked sample").
 
 The record is late by the age of its marked sample, whatever the walker reports, so the bench
 cannot see what the branch does. The walker gives the right time here, flagged unknown, and a
-scratch copy that keeps ``back_known`` in the branch passes every run. Stage 1's live check
-does not flag the window either. The burst reaches stage 1 only after the second run, when the
-window's first word holds a newer sample that the replay has not read, and the check takes an
-unread word for a live start. A probe copy of the walker counts the branch taken at 8 writes
+scratch copy that keeps ``back_known`` in the branch passes every run. The burst reaches
+stage 1 only after the second run, when 487 samples follow the window's first word, so both
+live checks flag the window as well. A probe copy of the walker counts the branch taken at 8 writes
 of the segment and nowhere else in the bench. The layout rests on the replay's and the
 walker's cadence, so the probe is run again after any change to ``ring_walker``, ``ring_mem``
 or ``ring_replay``.

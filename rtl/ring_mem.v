@@ -156,6 +156,22 @@ module ring_mem #(
     wire anchor_write = ext_write && wb_out_ext_word[31];
     wire mark = wb_out_mark && (wb_out_mark_carrier == CARRIER);
 
+    // Newest sample word, for the window readers' live check. A port B read in the cycle of a
+    // port A write to the same address takes that write as done, so the start counts as lost.
+    reg  [8:0]  write_newest;
+
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            write_newest <= 9'd479;
+        end else if (clear) begin
+            write_newest <= 9'd479;
+        end else if (sample_write) begin
+            write_newest <= wb_out_addr;
+        end
+    end
+
+    wire [8:0] write_last = sample_write ? wb_out_addr : write_newest;
+
     // Extension write queue
     reg         ext_pending;
     reg  [31:0] ext_word;
@@ -207,8 +223,6 @@ module ring_mem #(
     wire [11:0] launch_i;
     wire [11:0] launch_q;
     wire        launch_slot;
-    wire [8:0]  read_pointer;
-    wire [8:0]  unread;
     wire        replay_idle;
 
     // Port A arbitration: sample write, extension write, walker, window reader
@@ -410,8 +424,6 @@ module ring_mem #(
         .launch_i      (launch_i),
         .launch_q      (launch_q),
         .launch_slot   (launch_slot),
-        .read_pointer  (read_pointer),
-        .unread        (unread),
         .freed         (freed),
         .ext_freed     (ext_freed),
         .idle          (replay_idle)
@@ -423,8 +435,7 @@ module ring_mem #(
         .clear        (clear),
         .command      (ea_valid && (ea_carrier == CARRIER)),
         .command_addr (ea_addr),
-        .read_pointer (read_pointer),
-        .unread       (unread),
+        .write_last   (write_last),
         .want         (reader_a_want),
         .addr         (reader_a_addr),
         .grant        (grant_window_a),
@@ -438,8 +449,7 @@ module ring_mem #(
         .clear        (clear),
         .command      (eb_valid && (eb_carrier == CARRIER)),
         .command_addr (eb_addr),
-        .read_pointer (read_pointer),
-        .unread       (unread),
+        .write_last   (write_last),
         .want         (reader_b_want),
         .addr         (reader_b_addr),
         .grant        (grant_window_b),

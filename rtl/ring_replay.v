@@ -33,8 +33,6 @@ module ring_replay #(
     output wire        launch_slot,
 
     // Occupancy
-    output wire [8:0]  read_pointer,
-    output wire [8:0]  unread,
     output reg         freed,
     output reg         ext_freed,
     output wire        idle
@@ -93,8 +91,6 @@ module ring_replay #(
     assign ext_slot_addr = ext_slot[4:0];
     assign want_read = !want_ext && (count != 9'd0) && room;
     assign read_addr = rp;
-    assign read_pointer = rp;
-    assign unread = count;
     assign idle = (count == 9'd0) && (fill == 3'd0) && (in_flight == 2'd0);
 
     wire [1:0] tail = head + fill[1:0];
