@@ -2,7 +2,7 @@ Estimator
 =========
 
 The estimator turns the first 64 symbols of a burst into the record's offset, carrier
-phase, UW position and score. It keeps one table entry per carrier (``est_queue``) and runs
+phase, UW position and score. It keeps a queue of three entries per carrier (``est_queue``) and runs
 three stages on three bursts at once. Stage 1 (``est_fetch``) reads the window on port A and
 feeds the fourth power of each symbol into a 64-point FFT. Stage 2 (``est_fft``) finds the
 FFT peak and interpolates a coarse offset. Stage 3 (``est_derot`` with ``est_uw``) reads the
@@ -87,7 +87,7 @@ after a take. The ring must therefore show its next mark, or drop ``marked_valid
 two cycles of seeing the take.
 
 ``res_time``, ``res_power``, ``res_tphase`` and ``res_late`` come combinationally from the
-queue entry of ``res_carrier``, which is freed at the end of the ``res_valid`` cycle.
+oldest queue entry of ``res_carrier``, which is freed at the end of the ``res_valid`` cycle.
 ``est_busy`` covers the estimator only, and the top level adds the bursts that ``rec_out``
 still holds.
 
@@ -95,26 +95,33 @@ still holds.
 Burst table
 -----------
 
-The queue has one entry per carrier, holding the marked address, timing phase, slot power,
-marked time and a sticky late bit. A request fills its carrier's entry if the entry is free
-(or is freed in the same cycle), and is otherwise dropped with ``queue_drop_pulse``. The
-entry stays full until the burst's result leaves, so the stages pass only the carrier and
-the window address along.
+Each carrier has a queue of three entries, each holding the marked address, timing phase,
+slot power, marked time and a sticky late bit. A request joins its carrier's queue if an
+entry is free (or is freed in the same cycle), and is otherwise dropped with
+``queue_drop_pulse``. An entry stays until the burst's result leaves, so the stages pass
+only the carrier and the window address along. A carrier's bursts go through every stage in
+the order of its requests, so the queue tracks each carrier with four counts from its oldest
+entry: entries held, entries with a time, entries taken by stage 1 and entries taken by
+stage 3. A result frees the oldest entry of its carrier.
 
-A full entry without a time takes the head mark of its ring. If the mark's address equals
+The oldest entry without a time takes the head mark of its ring. If the mark's address equals
 the entry's marked address, the mark's time becomes the entry's time and ``marked_unknown``
 sets the late bit. The ring reports a time as unknown only where the record would leave with a
-lead below 64 anyway (specification, Lag walker and the marked time). A mark with another address belongs to a dropped request or an abandoned
-window and is discarded. Marks that arrive before their request wait in the ring.
+lead below 64 anyway (specification, Lag walker and the marked time). A mark with another
+address belongs to a dropped request or an abandoned window and is discarded. Marks that
+arrive before their request wait in the ring.
 
-A scan visits one entry per cycle (carrier 0 to 7). Its position follows ``sweep`` in
+A scan visits one carrier per cycle (carrier 0 to 7). Its position follows ``sweep`` in
 ``clk_ctl``, which keeps counting on ``clk`` while the estimator's gate is closed (see the
-Clocking section of the specification). For a timed entry it sets the late bit
-when ``now`` minus the marked time exceeds 3,776, so a burst never loses its lateness when
+Clocking section of the specification). For each timed entry of that carrier it sets the late
+bit when ``now`` minus the marked time exceeds 3,776, so a burst never loses its lateness when
 the 16-bit time wraps. At the end of each sweep the scan offers stage 1 the timed entry not
 yet started with the oldest marked time, compared as the sign of the 16-bit difference, and
-the lowest carrier on a tie. Stage 1 or 3 sets the late bit when the first word of its
-window is stale.
+the lowest carrier on a tie. Only a carrier's first entry not yet started takes part. When
+stage 1 takes the entry that leads a sweep, that sweep offers nothing unless a later position
+holds an older one, since the carrier's next entry was not compared. Stage 1 sets the late
+bit of the entry it took last for that carrier when the first word of its window is stale,
+and stage 3 that of the entry it took last (``derot_start`` counts its takes).
 
 
 Stage 1: fourth power

@@ -420,7 +420,7 @@ live in the ``clk`` domain and are reset by ``rst_n`` only. Counters saturate at
      - ``QUEUE_DROP``
      - RO
      - 0
-     - [15:0] estimator requests dropped because the carrier's queue entry was full
+     - [15:0] estimator requests dropped because the carrier's three queue entries were held
    * - 0x040 to 0x05C
      - ``OVERRUN0`` to ``OVERRUN7``
      - RO
@@ -586,8 +586,12 @@ Where requests meet
        current frame number.
    * - Two detections on one carrier in one slot
      - Each burst gets its own request and record.
-   * - A request for a carrier whose queue entry is still full
-     - Dropped and counted in ``QUEUE_DROP``. This cannot happen under the west rules.
+   * - A request for a carrier whose three queue entries are all held
+     - Dropped and counted in ``QUEUE_DROP``. A carrier's queue holds every request of a
+       stream that keeps the west rules while each burst leaves the estimator within 3,826
+       cycles of its request. The specification's Record deadline section gives the streams
+       for which that is shown, and the shortfall when several carriers send runs of
+       consecutive samples in turn.
    * - An access in flight when either reset falls
      - See the section on resets at the bus.
 

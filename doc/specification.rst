@@ -72,7 +72,7 @@ Units
      - Merges the north and south east chains into the east port registers.
    * - ``est_queue``
      - ``clk_est``
-     - One request per carrier, served oldest marked time first.
+     - Three requests per carrier, served oldest marked time first.
    * - ``est_fetch``
      - ``clk_est``
      - Stage 1. Reads the 64 symbols over port A and streams their fourth powers.
@@ -368,13 +368,15 @@ after the clock edge that captured the window's last sample.
 Estimator
 ---------
 
-``est_queue`` holds one entry per carrier, with the marked address, phase, slot power,
-marked time and sticky late bit. A request for a carrier whose entry is still full is
-dropped and counted (QUEUE_DROP), and it still takes its marked time so that requests and
-times stay paired. Stage 1 takes the valid entry with the oldest marked time, the lowest
-carrier on a tie. The three stages work on three bursts at once, and each passes the burst's
-carrier, marked time and late bit along. ``est_busy[c]`` is high while the queue, a stage or
-``rec_out`` holds a burst of carrier c.
+``est_queue`` holds a queue of three entries for each carrier, each with the marked address,
+phase, slot power, marked time and sticky late bit. A carrier's entries are timed, started
+and finished in the order of its requests, and its oldest entry without a time takes the
+ring's marks in turn. A request that finds all three of its carrier's entries held is dropped
+and counted (QUEUE_DROP). The Record deadline section shows where that can happen. Stage 1
+takes the waiting entry with the oldest marked time, the lowest carrier on a tie. The three
+stages work on three bursts at once and pass only the burst's carrier and window address
+along, while its other fields stay in the queue until its result leaves. ``est_busy[c]`` is
+high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
 
 .. list-table::
    :header-rows: 1
@@ -433,10 +435,8 @@ A record must leave while the age of its marked sample is 3,776 cycles or less (
 the lead of 64). The window's last sample arrives 255 sample periods after the marked
 sample, 255 x 115 / (4 Rs) = 7,331.25 / Rs cycles with Rs in Msym/s, which is 2,095 cycles at
 3.5 Msym/s. The request is in the queue 14 cycles later. When all eight carriers end windows
-together, the last request waits for seven occupancies and then needs up to 360 cycles. The
-queue has one entry per carrier, and one carrier's requests are at least 224 samples apart
-(1,840 cycles at 3.5 Msym/s), which is more than eight occupancies, so no burst ever has more
-than seven ahead of it. With the occupancy budget of 100 cycles:
+together, the last request waits for seven occupancies and then needs up to 360 cycles. With
+the occupancy budget of 100 cycles:
 
 .. code-block:: text
 
@@ -481,6 +481,50 @@ down to 2.16 Msym/s, and below 1.94 Msym/s the window alone outlasts 3,776 cycle
 schedule can meet it. A record that misses the deadline is still sent and stored, with the
 late flag set and a lead of 0, and ``LATE_COUNT`` counts it. The range below 2.8 Msym/s is a
 shortfall against the requirement and stays on the project's open list with this figure.
+
+The port rule lets a carrier send its samples in runs of consecutive cycles, so the time
+between one carrier's requests is not set by its symbol rate. Its window ends are at least
+224 samples apart, because a detection comes only after the previous window has ended and
+the marked sample lies 32 samples before it. Any 3,840 cycles hold at most 480 samples of the
+carrier, so at most three of its window ends fall within 3,840 cycles, and its fourth request
+enters the queue at least 3,826 cycles after its first (3,840 less the 14 cycles of request
+latency). Three entries per carrier therefore hold every request as long as each burst leaves
+the estimator within 3,826 cycles of entering the queue.
+
+A run stalls the estimator on the carrier's own ring. Stage 1 reads port A only in cycles
+without a write of that carrier, so a window that ends in a run of 480 samples in 480
+consecutive cycles waits up to 480 cycles for its first read. Stage 3 waits in the same way
+while the replay of such a run holds port B 3,840 cycles later. For example, a run whose first
+256 samples form burst A's window and whose last sample ends burst B's window gives two
+requests 224 cycles apart. A waits in stage 1 until the run ends, and B waits in the queue
+behind it, so B enters while A is still held. A burst's stay in the estimator is bounded as
+follows, with the occupancy budget of 100 cycles:
+
+.. code-block:: text
+
+   stay <= 23 x 100 + 360 + 480 + 480 + 2 x 100 = 3,820 <= 3,826
+
+The terms are the 23 other entries that the queues hold, the latency of the burst itself,
+one stall of stage 1 on a run, one stall of stage 3 on a replayed run, and two bursts that
+enter later with an older marked time. The bound, and with it the claim that every request
+is held, covers streams in which the bursts queued together meet at most one run on each port
+and at most two later bursts with older marked times. It does not cover streams in which
+several carriers send runs in turn, since each run can stall stage 1 for up to 480 cycles
+while it lasts. Eight runs in one span of 3,840 cycles with 24 window ends give up to
+24 x 100 + 8 x 480 = 6,240 cycles of work, so the queue can then fill and drop a request
+(QUEUE_DROP). That stream shape is a shortfall against the requirement that every burst gets a
+record, and stays on the project's open list with this figure.
+
+Runs also cost lead. A run adds up to 480 cycles to every burst that waits behind one of
+its own bursts in stage 1, so with one run among eight simultaneous bursts the last one meets
+the deadline only from 3.3 Msym/s:
+
+.. code-block:: text
+
+   age = 7,331.25 / Rs + 14 + 7 x 100 + 360 + 480 <= 3,776   gives   Rs >= 3.30 Msym/s
+
+A burst whose window spans a silence is older than its sample count suggests and can be late
+at any rate, as the lead counts from its marked sample.
 
 
 Records, frames and banks
@@ -973,8 +1017,8 @@ until the queue takes them, window words come back only for commands of stages t
 running, and ``now`` and the UW and ``EST_CFG`` registers are taken in every gated cycle, long
 before stage 3 uses them. The request register takes ``req_valid`` on every edge, so window
 ends of two carriers in consecutive cycles give two requests on consecutive edges, as with the
-gate open. A request is dropped only when its carrier's entry is full, and a full entry keeps
-the gate open, so the drop pulse (one edge after the request) and its clearing (one edge later)
+gate open. A request is dropped only when its carrier's three entries are held, and a held
+entry keeps the gate open, so the drop pulse (one edge after the request) and its clearing (one edge later)
 both fall on open edges and ``QUEUE_DROP`` counts each drop once. A reset of ``rst_n`` clears
 the estimator asynchronously and closes its gate.
 

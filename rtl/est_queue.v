@@ -1,12 +1,13 @@
-// Burst table of the estimator, one entry per carrier
+// Burst table of the estimator, a queue of three entries per carrier
 //
-// A request fills its carrier's entry, or is dropped when the entry is busy, and the
-// entry stays until the burst's result leaves, so the stages carry only the carrier and
-// the window address. The entry takes the arrival time of the ring's marked sample with
-// the same address and discards any other mark. A scan visits one entry per cycle, sets
-// its sticky late bit, and after each sweep offers the oldest waiting entry to stage 1.
-// The scan follows clk_ctl's sweep, which keeps counting on the free clock while our gate is
-// closed, so the sweep does not depend on when the gate was open.
+// A request joins its carrier's queue, or is dropped when all three entries are held, and each
+// entry stays until the burst's result leaves, so the stages carry only the carrier and the
+// window address. A carrier's bursts pass every stage in order, so its oldest entry is the one
+// that finishes, and its oldest entry without a time takes the ring's next mark if the address
+// matches. A scan visits one carrier per cycle, sets late bits by age, and after each sweep
+// offers stage 1 the waiting entry with the oldest marked time. The scan follows clk_ctl's
+// sweep, which keeps counting on the free clock while our gate is closed, so the sweep does
+// not depend on when the gate was open.
 module est_queue (
     input  wire         clk,
     input  wire         rst_n,
@@ -33,6 +34,10 @@ module est_queue (
     output reg  [8:0]   head_window,
     input  wire         head_take,
 
+    // Stage 3 taking a burst
+    input  wire         derot_start,
+    input  wire [2:0]   derot_carrier,
+
     // Stale window starts seen by stage 1 and stage 3
     input  wire         stale_a,
     input  wire [2:0]   stale_a_carrier,
@@ -53,6 +58,7 @@ module est_queue (
 );
 
     localparam [15:0] LATE_AGE = 16'd3776;
+    localparam [1:0]  DEPTH = 2'd3;
 
     // request register
     reg         request;
@@ -77,9 +83,18 @@ module est_queue (
         end
     end
 
+    // queue state of every carrier
+    wire [7:0]   filled;
+    wire [7:0]   full;
+    wire [7:0]   waiting;
+    wire [319:0] next_entry;
+    wire [319:0] oldest_entry;
+    wire [383:0] stamps;
+    wire [23:0]  timed_slots;
+
     wire        head_free = head_valid && head_take;
-    wire        accept = request && (!busy_carriers[request_carrier]
-                                     || (finish && finish_carrier == request_carrier));
+    wire        finishing = finish && finish_carrier == request_carrier;
+    wire        accept = request && (!full[request_carrier] || finishing);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -88,10 +103,7 @@ module est_queue (
             drop_pulse <= request && !accept;
     end
 
-    // entries: {start address, phase, power, time, late}, and their state
-    wire [7:0]   filled;
-    wire [7:0]   waiting;
-    wire [319:0] entry;
+    assign request_pending = request;
 
     function [39:0] select;
         input [319:0] all;
@@ -110,7 +122,16 @@ module est_queue (
         end
     endfunction
 
-    assign request_pending = request;
+    // slot index arithmetic modulo the depth
+    function [1:0] slot_add;
+        input [1:0] base;
+        input [1:0] offset;
+        reg   [2:0] sum;
+        begin
+            sum = {1'b0, base} + {1'b0, offset};
+            slot_add = (sum >= {1'b0, DEPTH}) ? sum[1:0] - DEPTH : sum[1:0];
+        end
+    endfunction
 
     // Scan position, loaded with the sweep's next value so that the scan logic starts from our
     // own clock. Only the first edge after the gate opens sees a stale position, and the table
@@ -124,105 +145,166 @@ module est_queue (
             scan <= sweep + 3'd1;
     end
 
-    // entry under the scan position
-    reg         best_valid;
-    reg  [2:0]  best_carrier;
-    reg  [15:0] best_time;
-    wire [39:0] scanned = select(entry, scan);
-    wire [15:0] scan_time = scanned[16:1];
-    wire [15:0] scan_age = now - scan_time;
-    wire [15:0] scan_lead = scan_time - best_time;
+    // age of the scanned carrier's entries, one compare per slot
+    wire [47:0] scan_stamps = stamps[48*scan +: 48];
+    wire [15:0] age0 = now - scan_stamps[15:0];
+    wire [15:0] age1 = now - scan_stamps[31:16];
+    wire [15:0] age2 = now - scan_stamps[47:32];
+    wire [2:0]  old_slots = {age2 > LATE_AGE, age1 > LATE_AGE, age0 > LATE_AGE}
+                            & timed_slots[3*scan +: 3];
 
     genvar c;
+    genvar s;
     generate
-        for (c = 0; c < 8; c = c + 1) begin : entries
-            reg         busy;
-            reg         started;
-            reg         timed;
-            reg         late;
+        for (c = 0; c < 8; c = c + 1) begin : carriers
+            // Positions from the oldest entry: held (count), with a time (timed), taken by
+            // stage 1 (started) and taken by stage 3 (derotated). Each covers the one after it.
+            reg  [1:0]  oldest;
+            reg  [1:0]  count;
+            reg  [1:0]  timed;
+            reg  [1:0]  started;
+            reg  [1:0]  derotated;
             reg  [1:0]  blank;
             reg         take;
-            reg  [8:0]  start_addr;
-            reg  [1:0]  phase;
-            reg  [11:0] power;
-            reg  [15:0] stamp;
+
+            wire [26:0] addrs;
+            wire [5:0]  phases;
+            wire [35:0] powers;
+            wire [47:0] times;
+            wire [2:0]  late;
+
+            wire [1:0] fill_slot = slot_add(oldest, count);
+            wire [1:0] timed_slot = slot_add(oldest, timed);
+            wire [1:0] next_slot = slot_add(oldest, started);
+            wire [1:0] stage1_slot = slot_add(oldest, started - 2'd1);
+            wire [1:0] stage3_slot = slot_add(oldest, derotated - 2'd1);
 
             // the ring shows its next mark two cycles after a take at the latest
-            wire mark = busy && !timed && marked_valid[c] && blank == 2'b00;
-            wire match = marked_addr[9*c +: 9] == start_addr;
+            wire mark = timed != count && marked_valid[c] && blank == 2'b00;
+            wire match = marked_addr[9*c +: 9] == addrs[9*timed_slot +: 9];
             wire fill = accept && request_carrier == c;
-            wire stale = (stale_a && stale_a_carrier == c) || (stale_b && stale_b_carrier == c);
-            wire aged = scan == c && busy && timed && scan_age > LATE_AGE;
+            wire done = finish && finish_carrier == c;
+            wire begun = head_free && head_carrier == c;
+            wire derot = derot_start && derot_carrier == c;
+            wire stale1 = stale_a && stale_a_carrier == c;
+            wire stale3 = stale_b && stale_b_carrier == c;
+            wire timing = mark && match;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    busy <= 1'b0;
-                    started <= 1'b0;
-                    timed <= 1'b0;
-                    late <= 1'b0;
+                    oldest <= 2'd0;
+                    count <= 2'd0;
+                    timed <= 2'd0;
+                    started <= 2'd0;
+                    derotated <= 2'd0;
                     blank <= 2'b00;
                     take <= 1'b0;
                 end else begin
                     take <= mark;
                     blank <= mark ? 2'b01 : {blank[0], 1'b0};
-                    if (fill) begin
-                        busy <= 1'b1;
-                        started <= 1'b0;
-                        timed <= 1'b0;
-                        late <= 1'b0;
-                    end else begin
-                        if (finish && finish_carrier == c)
-                            busy <= 1'b0;
-                        if (head_free && head_carrier == c)
-                            started <= 1'b1;
-                        if (mark && match)
-                            timed <= 1'b1;
-                        if ((mark && match && marked_unknown[c]) || stale || aged)
-                            late <= 1'b1;
+                    if (done)
+                        oldest <= slot_add(oldest, 2'd1);
+                    count <= count + {1'b0, fill} - {1'b0, done};
+                    timed <= timed + {1'b0, timing} - {1'b0, done};
+                    started <= started + {1'b0, begun} - {1'b0, done};
+                    derotated <= derotated + {1'b0, derot} - {1'b0, done};
+                end
+            end
+
+            // entry fields, and late bits set by an unknown time, a stale start or age
+            for (s = 0; s < 3; s = s + 1) begin : slots
+                reg  [8:0]  start_addr;
+                reg  [1:0]  phase;
+                reg  [11:0] power;
+                reg  [15:0] stamp;
+                reg         stale;
+
+                wire [1:0] position = slot_add(s, DEPTH - oldest);
+                wire       aged = scan == c && old_slots[s];
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        stale <= 1'b0;
+                    end else if (fill && fill_slot == s) begin
+                        stale <= 1'b0;
+                    end else if ((timing && marked_unknown[c] && timed_slot == s)
+                                 || (stale1 && stage1_slot == s)
+                                 || (stale3 && stage3_slot == s)
+                                 || aged) begin
+                        stale <= 1'b1;
                     end
                 end
-            end
 
-            always @(posedge clk) begin
-                if (fill) begin
-                    start_addr <= request_addr;
-                    phase <= request_phase;
-                    power <= request_power;
+                always @(posedge clk) begin
+                    if (fill && fill_slot == s) begin
+                        start_addr <= request_addr;
+                        phase <= request_phase;
+                        power <= request_power;
+                    end
+                    if (mark && timed_slot == s)
+                        stamp <= marked_time[16*c +: 16];
                 end
-                if (mark)
-                    stamp <= marked_time[16*c +: 16];
+
+                assign addrs[9*s +: 9] = start_addr;
+                assign phases[2*s +: 2] = phase;
+                assign powers[12*s +: 12] = power;
+                assign times[16*s +: 16] = stamp;
+                assign late[s] = stale;
+                assign timed_slots[3*c + s] = position < timed;
             end
 
+            assign stamps[48*c +: 48] = times;
             assign marked_take[c] = take;
-            assign filled[c] = busy;
-            assign waiting[c] = busy && timed && !started;
-            assign entry[40*c +: 40] = {start_addr, phase, power, stamp, late};
+            assign filled[c] = count != 2'd0;
+            assign full[c] = count == DEPTH;
+            assign waiting[c] = started != timed;
+            assign next_entry[40*c +: 40] = {addrs[9*next_slot +: 9], phases[2*next_slot +: 2],
+                                             powers[12*next_slot +: 12],
+                                             times[16*next_slot +: 16], late[next_slot]};
+            assign oldest_entry[40*c +: 40] = {addrs[9*oldest +: 9], phases[2*oldest +: 2],
+                                               powers[12*oldest +: 12], times[16*oldest +: 16],
+                                               late[oldest]};
         end
     endgenerate
 
     assign busy_carriers = filled;
 
-    // oldest waiting entry of the sweep
-    wire        pick = waiting[scan] && (!best_valid || scan_lead[15]);
+    // Oldest waiting entry of the sweep. When stage 1 takes the entry that leads the sweep, its
+    // carrier's next entry was not compared, so the sweep offers nothing unless a later position
+    // takes the lead.
+    reg         best_valid;
+    reg         best_spent;
+    reg  [2:0]  best_carrier;
+    reg  [15:0] best_time;
+    wire [39:0] scanned = select(next_entry, scan);
+    wire [15:0] scan_time = scanned[16:1];
+    wire [15:0] scan_lead = scan_time - best_time;
+    wire        scan_taken = head_free && head_carrier == scan;
+    wire        spent = best_spent || (head_free && best_valid && head_carrier == best_carrier);
+
+    wire        pick = waiting[scan] && !scan_taken && (!best_valid || scan_lead[15]);
     wire [2:0]  swept_carrier = pick ? scan : best_carrier;
-    wire        swept_valid = pick || best_valid;
-    wire [39:0] swept = select(entry, swept_carrier);
+    wire        swept_valid = pick || (best_valid && !spent);
+    wire [39:0] swept = select(next_entry, swept_carrier);
     wire [9:0]  window = {1'b0, swept[39:31]} + {8'd0, swept[30:29]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_valid <= 1'b0;
+            best_spent <= 1'b0;
             best_carrier <= 3'd0;
             head_valid <= 1'b0;
             head_carrier <= 3'd0;
         end else begin
             if (scan == 3'd7) begin
                 best_valid <= 1'b0;
+                best_spent <= 1'b0;
                 head_valid <= swept_valid && waiting[swept_carrier]
                               && !(head_free && head_carrier == swept_carrier);
                 head_carrier <= swept_carrier;
             end else begin
-                best_valid <= swept_valid;
+                best_valid <= pick || best_valid;
+                best_spent <= !pick && spent;
                 best_carrier <= swept_carrier;
                 if (head_free)
                     head_valid <= 1'b0;
@@ -238,7 +320,7 @@ module est_queue (
     end
 
     // finished burst
-    wire [39:0] finished = select(entry, finish_carrier);
+    wire [39:0] finished = select(oldest_entry, finish_carrier);
 
     assign finish_phase = finished[30:29];
     assign finish_power = finished[28:17];

@@ -80,6 +80,8 @@ module est_top #(
     wire        stale_b;
     wire [2:0]  stale_b_carrier;
     wire [2:0]  result_carrier;
+    wire [11:0] result_burst;
+    wire        result_take;
 
     est_queue u_queue (
         .clk(clk), .rst_n(rst_n), .now(now), .sweep(sweep),
@@ -89,6 +91,7 @@ module est_top #(
         .marked_unknown(marked_unknown), .marked_take(marked_take),
         .head_valid(head_valid), .head_carrier(head_carrier), .head_window(head_window),
         .head_take(head_take),
+        .derot_start(result_take), .derot_carrier(result_burst[11:9]),
         .stale_a(stale_a), .stale_a_carrier(stale_a_carrier),
         .stale_b(stale_b), .stale_b_carrier(stale_b_carrier),
         .finish(res_valid), .finish_carrier(result_carrier),
@@ -122,9 +125,7 @@ module est_top #(
 
     // stage 2
     wire        result_valid;
-    wire [11:0] result_burst;
     wire [9:0]  result_coarse;
-    wire        result_take;
 
     est_fft u_fft (
         .clk(clk), .rst_n(rst_n),
