@@ -132,6 +132,16 @@ class ModelError(Exception):
     pass
 
 
+def port_rule_broken(cycles, until):
+    """First sample up to cycle until that makes 481 of the carrier within 3,840 cycles."""
+    for k in range(RING_WORDS, len(cycles)):
+        if cycles[k] > until:
+            break
+        if cycles[k] - cycles[k - RING_WORDS] < PASS_DELAY:
+            return cycles[k]
+    return None
+
+
 class Block:
     """Runs a west stream, (valid, slot, carrier, i, q) per cycle, and the CTRL writes."""
 
@@ -209,7 +219,7 @@ class Block:
             request["fields"] = fields
             records.append(request)
 
-        self.check_queue(records)
+        self.check_queue(records, arrivals)
         self.check_disables(records)
         return dict(accepted=accepted, overrun=overrun, overrun_counts=overrun_counts,
                     records=records, starts=starts, samples=samples, arrivals=arrivals)
@@ -274,14 +284,18 @@ class Block:
         raise ModelError("overrun decision at cycle %d depends on the ring's read timing" % cycle)
 
     @staticmethod
-    def check_queue(records):
-        """A carrier's next request must come after its previous record has surely left."""
+    def check_queue(records, arrivals):
+        """Requests of one carrier may wait together, since the queue keeps every request of a
+        stream that keeps the port rule. Where two may meet, the rule must hold up to the later."""
         last = {}
         for request in sorted(records, key=lambda r: r["end_cycle"]):
             c = request["carrier"]
             if c in last and request["end_cycle"] <= last[c]["marked_cycle"] + LATE_AGE:
-                raise ModelError("carrier %d requests at cycles %d and %d may meet in the queue"
-                                 % (c, last[c]["end_cycle"], request["end_cycle"]))
+                broken = port_rule_broken(arrivals[c], request["end_cycle"])
+                if broken is not None:
+                    raise ModelError("carrier %d requests at cycles %d and %d may meet in the queue, "
+                                     "and its sample of cycle %d breaks the port rule"
+                                     % (c, last[c]["end_cycle"], request["end_cycle"], broken))
             last[c] = request
 
     def check_disables(self, records):

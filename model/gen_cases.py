@@ -53,6 +53,8 @@ LOW_RATE_MSYM = 2.8
 
 # Record exit budget after the window's last sample (queue, seven occupancies of 100, latency)
 EXIT_BUDGET = 14 + 7 * 100 + 360
+# 32 cycles into stage 1 and the latency budget, for a burst that finds the estimator empty
+EMPTY_BUDGET = 32 + 360
 LATE_MARGIN = 300
 
 
@@ -218,8 +220,8 @@ class Case:
                                  % (result["overrun_counts"], self.overruns))
         records = sorted(result["records"], key=lambda r: r["marked_cycle"])
         for r in records:
-            r["late"] = predicted_late(r, result["arrivals"])
-        check_late_queue(records)
+            r["late"] = predicted_late(r, result["arrivals"], records)
+        check_late_queue(records, result["arrivals"])
         if self.settings:
             self.place_settings(records)
             self.apply_settings(result, records, estimate)
@@ -480,9 +482,10 @@ def check_port_rules(west, result):
                 raise bde.ModelError("carrier %d has over 31 extension entries in flight" % c)
 
 
-def predicted_late(record, arrivals=None):
+def predicted_late(record, arrivals=None, records=()):
     """Late when the window alone ends well past the deadline, or when the carrier's own writes
-    hold port A until the deadline, on time when the exit budget fits."""
+    hold port A until the deadline, on time when the exit budget fits, or the budget of an
+    empty estimator where every other burst has surely left or ends its window later."""
     span = record["end_cycle"] - record["marked_cycle"]
     if span >= bde.LATE_AGE + LATE_MARGIN:
         return True
@@ -490,6 +493,11 @@ def predicted_late(record, arrivals=None):
         return False
     if arrivals is not None and port_held(record, arrivals[record["carrier"]]):
         return True
+    if records and span + EMPTY_BUDGET <= bde.LATE_AGE and all(
+            r is record or r["end_cycle"] > record["end_cycle"] + TICK_MARGIN
+            or max(r["marked_cycle"] + bde.LATE_AGE, r["end_cycle"] + EXIT_BUDGET) < record["end_cycle"]
+            for r in records):
+        return False
     raise bde.ModelError("carrier %d record of cycle %d: lateness depends on the estimator's timing"
                          % (record["carrier"], record["marked_cycle"]))
 
@@ -513,14 +521,18 @@ def exit_bound(record):
     return record["marked_cycle"] + bde.LATE_AGE
 
 
-def check_late_queue(records):
-    """A late record may leave after its deadline, so the carrier's next request waits for its exit."""
+def check_late_queue(records, arrivals):
+    """A late record may leave after its deadline, so the carrier's next request may meet it in
+    the queue, which the port rule must then cover as in the model's own check."""
     last = {}
     for r in sorted(records, key=lambda r: r["end_cycle"]):
         c = r["carrier"]
         if c in last and last[c]["late"] and r["end_cycle"] <= exit_bound(last[c]):
-            raise bde.ModelError("carrier %d requests at cycles %d and %d may meet in the queue"
-                                 % (c, last[c]["end_cycle"], r["end_cycle"]))
+            broken = bde.port_rule_broken(arrivals[c], r["end_cycle"])
+            if broken is not None:
+                raise bde.ModelError("carrier %d requests at cycles %d and %d may meet in the queue, "
+                                     "and its sample of cycle %d breaks the port rule"
+                                     % (c, last[c]["end_cycle"], r["end_cycle"], broken))
         last[c] = r
 
 
@@ -839,7 +851,7 @@ def settled_cycle(case):
     """First cycle after the last west word and after every record so far has surely left."""
     probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
     for r in probe["records"]:
-        r["late"] = predicted_late(r, probe["arrivals"])
+        r["late"] = predicted_late(r, probe["arrivals"], probe["records"])
     return max([1 + max(t for p in case.placements for t, k in p)]
                + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
 
@@ -1316,7 +1328,7 @@ def first_exit_segment(run):
     probe = run.block_type(estimator.estimate, UW_WORD, det_on=BURSTS_DET_ON,
                            det_off=BURSTS_DET_OFF).run(run.assemble(), run.ctrl_writes())
     for r in probe["records"]:
-        r["late"] = predicted_late(r, probe["arrivals"])
+        r["late"] = predicted_late(r, probe["arrivals"], probe["records"])
     start = max([last + FIRST_EXIT_QUIET] + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
     detectors = first_exit_detectors(run)
     segment = Case("first_exit", FIRST_EXIT_SEED)
@@ -1589,6 +1601,9 @@ def corners():
     walk = walker_segment(case)
     marks = marks_segment(case)
     overwrite = overwrite_segment(case)
+    live = live_segment(case)
+    cluster = cluster_segment(case)
+    take = take_segment(case)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1651,7 +1666,8 @@ def corners():
         "and the measured encoding of a sample stamped %d cycle before a period boundary as the first"
         % STAMP_AHEAD_OF_TICK,
         "one after it.",
-    ] + walker_notes(walk) + marks_notes(marks) + overwrite_notes(overwrite)
+    ] + walker_notes(walk) + marks_notes(marks) + overwrite_notes(overwrite) + queue_notes(
+        live, cluster, take)
     return case
 
 
@@ -2378,6 +2394,281 @@ def walker_notes(walk):
         "3 cycles of the boundary. The segment's %d records must leave on time, with the lead that"
         % walk["records"],
         "the east stream gives.",
+    ]
+
+
+# Queue segments of the corners run: a window start after a silence, two windows in one
+# cluster, and a mark completed before the previous window's request takes its time
+LIVE_SEED = 120
+LIVE_CARRIER = 4
+LIVE_BURST = 340
+LIVE_SYMBOLS = 75
+LIVE_AMPLITUDE = (500.0, 900.0)
+LIVE_SIGMA = 20.0
+LIVE_SILENCE = 2000
+LIVE_TAIL = 60
+
+CLUSTER_SEED = 121
+CLUSTER_CARRIER = 6
+CLUSTER_LEAD = 200
+CLUSTER_SPACING = (8, 9)
+CLUSTER_SILENCE = 4000
+CLUSTER_AMPLITUDE = 600.0
+CLUSTER_SIGMA = 20.0
+CLUSTER_BURST = 200
+CLUSTER_AFTER = 2
+CLUSTER_SPARSE = 3841
+
+TAKE_SEED = 122
+TAKE_CARRIER = 0
+# cycle of each run's first sample after the segment's first sample, and its length
+TAKE_RUNS = ((0, 23), (474, 58), (792, 11), (1086, 7), (1116, 79), (1338, 74), (1688, 70),
+             (1938, 35))
+TAKE_SIGMA = 15.0
+# first and last sample of each burst, and its amplitude
+TAKE_BURSTS = ((128, 327, 900.0), (353, 672, 2000.0), (700, 900, 900.0))
+TAKE_TAIL = 60
+TAKE_PAUSE = 200
+TAKE_DISABLE_AFTER = 100
+TAKE_STATUS_AFTER = 600
+STATUS = 0x00C
+STATUS_BUSY = 1 << 16
+
+
+def segment_start(run):
+    """A period boundary of now after the run's traffic, its records and a quiet spell."""
+    last = max(p[-1][0] for p in run.placements if p)
+    start = max(settled_cycle(run), last + REFRESH_QUIET)
+    return start + (-start) % bde.ANCHOR_PERIOD
+
+
+def cut_burst(rng, track, first, last, amplitude):
+    """Pulse-shaped QPSK with the unique word, its first symbol peaking on sample first, cut to
+    samples first..last so that the detector sees a step on a known sample."""
+    symbols = (last - first) // channel.SAMPLES_PER_SYMBOL + 1
+    scratch = channel.Track(rng, 0, 1.0)
+    scratch.values = np.zeros(len(track.values), dtype=complex)
+    offset = rng.uniform(-0.98, 0.98) / 8.0
+    phase = rng.uniform(0.0, 2.0 * math.pi)
+    uw = channel.uw_symbols(UW_WORD)
+    scratch.add_burst(first, max(symbols - len(uw), 0), uw, amplitude, offset, phase, 0)
+    scratch.values[:first] = 0
+    scratch.values[last + 1:] = 0
+    track.values = track.values + scratch.values
+
+
+def segment_marks(track, first, history):
+    """Marked samples of the track's samples from first on, after the detector's history."""
+    i, q = track.quantised()
+    values = (np.concatenate([np.array([v[0] for v in history], dtype=int), i[first:]]),
+              np.concatenate([np.array([v[1] for v in history], dtype=int), q[first:]]))
+    return [m - len(history) for m in detection_marks(values) if m >= len(history)]
+
+
+def join_segment(run, segment):
+    for c in range(bde.CARRIERS):
+        track = run.tracks[c]
+        first = len(track.values)
+        track.values = np.concatenate([track.values, segment.tracks[c].values])
+        track.slots = np.concatenate([track.slots, segment.tracks[c].slots])
+        run.placements[c] = run.placements[c] + [(t, first + k) for t, k in segment.placements[c]]
+
+
+def segment_records(run, start, carrier, planned):
+    """Windows of the segment, which must be the carrier's planned marks and no other."""
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    for r in probe["records"]:
+        r["late"] = predicted_late(r, probe["arrivals"], probe["records"])
+    found = [r for r in probe["records"] if r["end_cycle"] > start]
+    marks = [r["marked_cycle"] for r in found if r["carrier"] == carrier]
+    if len(found) != len(planned) or marks != planned:
+        raise bde.ModelError("carrier %d windows marked at %s, planned %s"
+                             % (carrier, marks, planned))
+    return sorted(found, key=lambda r: r["marked_cycle"])
+
+
+def new_segment(run, name, seed):
+    segment = Case(name, seed)
+    for c in range(bde.CARRIERS):
+        segment.tracks.append(channel.Track(segment.rng, 0, run.tracks[c].noise_sigma))
+    segment.placements = [[] for _ in range(bde.CARRIERS)]
+    return segment
+
+
+def live_segment(run):
+    """One carrier at an even pace with one burst, whose marked sample follows a silence of
+    2,000 cycles. The replay reads that sample's word about 2,000 cycles before its east time,
+    before stage 1 reads the window, and the record must still leave on time."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "live", LIVE_SEED)
+    rng = segment.rng
+    c = LIVE_CARRIER
+    count = LIVE_BURST + 4 * LIVE_SYMBOLS + LIVE_TAIL
+    track = segment.tracks[c]
+    track.values = channel.Track(rng, count, LIVE_SIGMA).values
+    track.slots = np.zeros(count, dtype=bool)
+    amplitude = rng.uniform(*LIVE_AMPLITUDE)
+    track.add_burst(LIVE_BURST, LIVE_SYMBOLS - 32, channel.uw_symbols(UW_WORD), amplitude,
+                    rng.uniform(-0.98, 0.98) / 8.0, rng.uniform(0.0, 2.0 * math.pi),
+                    int(rng.integers(0, 4)))
+    marks = segment_marks(track, 0, history[c])
+    if len(marks) != 1 or abs(marks[0] + bde.D_BACKOFF - LIVE_BURST) > 8:
+        raise bde.ModelError("live: carrier %d marks %s" % (c, marks))
+    marked = marks[0]
+
+    period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    begin = start + STREAM_START
+    cycles = [begin + int(round(k * period)) + (LIVE_SILENCE if k >= marked else 0)
+              for k in range(count)]
+    append_samples(segment, c, 0, cycles)
+    anchors = anchor_samples(cycles)
+    if anchors != [0]:
+        raise bde.ModelError("live: carrier %d anchors at %s, planned 0" % (c, anchors))
+    join_segment(run, segment)
+
+    found = segment_records(run, start, c, [cycles[marked]])
+    if found[0]["late"]:
+        raise bde.ModelError("live: the record of carrier %d is expected late" % c)
+    return dict(carrier=c, start=start, marked=cycles[marked], index=marked,
+                silence=cycles[marked] - cycles[marked - 1], end=found[0]["end_cycle"],
+                amplitude=amplitude)
+
+
+def cluster_segment(run):
+    """Two windows of one carrier end 224 cycles apart inside 480 samples in consecutive
+    cycles, which the port rule allows after a silence. Stage 1 gets no port A cycle for the
+    first window until the cluster ends, so the second request finds the first still queued."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "cluster", CLUSTER_SEED)
+    rng = segment.rng
+    c = CLUSTER_CARRIER
+    first_window = CLUSTER_LEAD
+    second_window = first_window + bde.WINDOW - bde.D_BACKOFF
+    count = second_window + bde.WINDOW + CLUSTER_AFTER
+    track = segment.tracks[c]
+    track.values = channel.Track(rng, count, CLUSTER_SIGMA).values
+    track.slots = np.zeros(count, dtype=bool)
+    for marked in (first_window, second_window):
+        burst = marked + bde.D_BACKOFF
+        cut_burst(rng, track, burst, burst + CLUSTER_BURST - 1, CLUSTER_AMPLITUDE)
+    marks = segment_marks(track, 0, history[c])
+    if marks != [first_window, second_window]:
+        raise bde.ModelError("cluster: carrier %d marks %s, planned %d and %d"
+                             % (c, marks, first_window, second_window))
+
+    begin = start + STREAM_START
+    cycles = [begin]
+    for k in range(1, CLUSTER_LEAD):
+        cycles.append(cycles[-1] + CLUSTER_SPACING[k % 2])
+    cycles.append(cycles[-1] + CLUSTER_SILENCE + 1)
+    cluster = cycles[-1]
+    cycles += [cluster + j for j in range(1, second_window + bde.WINDOW - CLUSTER_LEAD)]
+    for j in range(CLUSTER_AFTER):
+        cycles.append(cycles[-1] + CLUSTER_SPARSE)
+    if cycles[second_window + bde.WINDOW - 1] - cluster != bde.RING_WORDS - 1:
+        raise bde.ModelError("cluster: the cluster is not %d samples long" % bde.RING_WORDS)
+    append_samples(segment, c, 0, cycles)
+    join_segment(run, segment)
+
+    found = segment_records(run, start, c, [cycles[first_window], cycles[second_window]])
+    if any(r["late"] for r in found):
+        raise bde.ModelError("cluster: a record of carrier %d is expected late" % c)
+    ends = [r["end_cycle"] for r in found]
+    run.read(ends[1] + TAKE_DISABLE_AFTER, QUEUE_DROP, 0, 0xFFFF)
+    return dict(carrier=c, start=start, cluster=cluster, ends=ends,
+                spacing=cycles[-1] - cycles[-2])
+
+
+def take_segment(run):
+    """One carrier's runs in consecutive cycles after silences, from the issue's timing, so
+    that the second burst is marked two samples after the first window's last sample while the
+    walker waits on the sample after its marked one. The walker completes that mark before the
+    first window's request has taken its time, and both records must leave."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "take", TAKE_SEED)
+    rng = segment.rng
+    c = TAKE_CARRIER
+    count = TAKE_BURSTS[-1][0] - bde.D_BACKOFF + bde.WINDOW + TAKE_TAIL
+    track = segment.tracks[c]
+    track.values = channel.Track(rng, count, TAKE_SIGMA).values
+    track.slots = np.zeros(count, dtype=bool)
+    for first, last, amplitude in TAKE_BURSTS:
+        cut_burst(rng, track, first, last, amplitude)
+    marks = segment_marks(track, 0, history[c])
+    planned = [first - bde.D_BACKOFF for first, last, amplitude in TAKE_BURSTS]
+    if marks != planned:
+        raise bde.ModelError("take: carrier %d marks %s, planned %s" % (c, marks, planned))
+
+    begin = start + STREAM_START
+    cycles = [begin + offset + j for offset, length in TAKE_RUNS for j in range(length)]
+    kept = [t for t, k in run.placements[c]]
+    t = cycles[-1] + TAKE_PAUSE
+    while len(cycles) < count:
+        trial = kept + cycles
+        while not within_rule(trial, t):
+            t += 1
+        cycles.append(t)
+        t += WALKER_SPACING
+    append_samples(segment, c, 0, cycles)
+    join_segment(run, segment)
+
+    found = segment_records(run, start, c, [cycles[m] for m in planned])
+    if any(r["late"] for r in found):
+        raise bde.ModelError("take: a record of carrier %d is expected late" % c)
+    ends = [r["end_cycle"] for r in found]
+    run.read(ends[1] + TAKE_DISABLE_AFTER, QUEUE_DROP, 0, 0xFFFF)
+    run.read(ends[2] + TAKE_DISABLE_AFTER, QUEUE_DROP, 0, 0xFFFF)
+
+    # a disable after the last record and east sample must end in OFF with the estimator idle
+    settled = max(cycles[-1] + bde.PASS_DELAY, max(exit_bound(r) for r in found)) + TAKE_DISABLE_AFTER
+    run.ctrl(settled, 0xFF & ~(1 << c))
+    run.read(settled + TAKE_STATUS_AFTER, STATUS, 0, STATUS_BUSY | 0x101 << c)
+    return dict(carrier=c, start=start, marked=[cycles[m] for m in planned], ends=ends,
+                runs=[begin + offset for offset, length in TAKE_RUNS], disable=settled)
+
+
+def queue_notes(live, cluster, take):
+    return [
+        "Three queue segments follow, each on one carrier after a quiet spell. From cycle {:,}"
+        .format(live["start"]),
+        "carrier %d sends noise at %.1f Msym/s and one clean burst of %d symbols (amplitude %d),"
+        % (live["carrier"], channel.NOMINAL_RATE_MSYM, LIVE_SYMBOLS, live["amplitude"]),
+        "and its marked sample (cycle {:,}) follows a silence of {:,} cycles. The replay reads that"
+        .format(live["marked"], live["silence"]),
+        "sample's word long before stage 1 reads the window, and the record must leave on time",
+        "with its exact lead, since the window start has not been overwritten.",
+        "From cycle {:,} carrier %d sends %d noise samples 8 or 9 cycles apart, is silent for"
+        .format(cluster["start"] + STREAM_START) % (cluster["carrier"], CLUSTER_LEAD),
+        "{:,} cycles and from cycle {:,} sends %d samples in consecutive cycles, then one every"
+        .format(CLUSTER_SILENCE, cluster["cluster"]) % bde.RING_WORDS,
+        "{:,} cycles. Two bursts of amplitude %d over noise of %d per component fill the cluster,"
+        .format(CLUSTER_SPARSE) % (CLUSTER_AMPLITUDE, CLUSTER_SIGMA),
+        "and their windows end at cycles {:,} and {:,}, 224 cycles apart. Stage 1 gets no port A"
+        .format(*cluster["ends"]),
+        "cycle for the first window until the cluster ends, so the second request finds the first",
+        "still queued. Both records must leave on time, and QUEUE_DROP is read as 0 after the second.",
+        "Carrier %d sends its first %d samples in runs of consecutive cycles from cycles"
+        % (take["carrier"], sum(n for t, n in TAKE_RUNS)),
+        ", ".join("{:,}".format(t) for t in take["runs"]) + ",",
+        "with noise of %d per component and bursts on samples %s." % (
+            TAKE_SIGMA, ", ".join("%d to %d" % (a, b) for a, b, g in TAKE_BURSTS)),
+        "The first burst is marked at cycle {:,}, the second at cycle {:,}, which is the last sample"
+        .format(*take["marked"][:2]),
+        "before a gap of 181 cycles, and detected two samples after the first",
+        "window's last one. The walker waits at the sample after the second marked one for its",
+        "extension word, so it completes the second mark before the first window's request has",
+        "taken its time. After %d cycles the carrier sends every %d cycles, or later where the port"
+        % (TAKE_PAUSE, WALKER_SPACING),
+        "rule holds it back, and bursts once more",
+        "(marked at cycle {:,}). All three records must leave on time with their exact leads,"
+        .format(take["marked"][2]),
+        "QUEUE_DROP is read as 0 after the second and third windows, and the carrier is disabled",
+        "at cycle {:,}, after its last record and east sample. STATUS read %d cycles later must"
+        .format(take["disable"]) % TAKE_STATUS_AFTER,
+        "show it neither ON nor DRAINING, with the estimator idle.",
     ]
 
 
