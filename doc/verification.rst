@@ -65,15 +65,19 @@ error when a run breaks one of these rules:
   samples of the last 3,856 cycles, less the four read ahead, are fewer than 480, and
   dropped when 484 or more of them arrived within the last 2,840 cycles. Anything in between
   is an error.
-* A request for a carrier whose queue entry is full is dropped. Each carrier's window ends
-  only after its previous record has left, so the entry is free.
+* Every request gets its record while its carrier keeps the port rule (interface chapter,
+  Where requests meet). Where a window ends before the carrier's previous record has surely
+  left, no 3,840 cycles of that carrier up to the later window's end may hold more than 480
+  samples.
 * A record is expected on time when its deadline falls at least 1,074 cycles after its
   window's last sample. That covers 14 cycles into the queue, seven occupancies of 100 cycles
   ahead of it and a latency of 360, the budgets of the specification (Record deadline). It is
   expected late when its window's last sample arrives at least 300 cycles after the
   deadline, or when its carrier sends a sample in every cycle from the window's last sample
-  to the deadline, since stage 1 then gets no port A cycle in time. Anything in between is an
-  error.
+  to the deadline, since stage 1 then gets no port A cycle in time. It is also expected on
+  time when the 392 cycles of an empty estimator fit before its deadline and every other
+  burst has either surely left (its deadline passed and 1,074 cycles past its window's end)
+  or ends its window more than 32 cycles later. Anything in between is an error.
 * A carrier is disabled only when no request of it can be in the queue, except in
   ``corners``, where one disable falls at least 100 cycles after the carrier's window end.
   The request is then surely queued, and its record is sent as usual.
@@ -597,6 +601,65 @@ walker's cadence, so the probe is run again after any change to ``ring_walker``,
 or ``ring_replay``.
 
 
+Queue segments
+--------------
+
+Three segments at the end of ``corners`` keep the west rules with arrival patterns that the
+budgets of an even pace do not cover. Each uses one carrier after a quiet spell that starts on
+a period boundary of ``now``, and the model expects every record on time.
+
+From cycle 225,280 carrier 4 sends noise at 3.5 Msym/s and one clean burst of 75 symbols.
+Its marked sample (cycle 230,130) follows a silence of 2,008 cycles. The replay reads four
+entries ahead of its launches, so it reads the window's first word about 2,000 cycles before
+that sample's east time, before stage 1 reads the window. No newer sample has overwritten the
+start, so the record must leave with late 0 and the lead that the east stream gives. A live
+check that compares the start with the replay's read pointer fails it::
+
+   BENCH FAIL cycle 284909: carrier 4 record 6: lead 0 late 1, measured lead 1425
+
+From cycle 246,080 carrier 6 sends 200 noise samples 8 or 9 cycles apart, is silent for 4,000
+cycles, sends 480 samples in consecutive cycles from cycle 251,773 and then one every 3,841
+cycles, so no 3,840 cycles hold more than 480 of them. Two bursts of amplitude 600 fill the
+cluster. The first window is its first 256 samples, the second ends with its 480th, and the
+window ends are 224 cycles apart. The carrier's writes hold port A for the whole cluster, so
+stage 1 cannot read the first window before the cluster ends, and the second request finds
+the first still queued. Both records must leave on time, and ``QUEUE_DROP`` is read as 0 after
+the second window's end. A queue of one entry per carrier drops the second request::
+
+   BENCH FAIL cycle 252397: host read 9 of 03c at vector cycle 252367 gave 00000001, expected 00000000 under mask 0000ffff
+   BENCH FAIL cycle 284909: carrier 6 sent 6 records, expected 7
+
+The port rule asks for at least 3,360 silent cycles before such a cluster, and after them the
+replay also reads the first window's start early. A live check against the read pointer
+therefore flags that record late too (measured lead 2,594).
+
+From cycle 270,656 carrier 0 sends its first 357 samples in eight runs of consecutive cycles.
+The runs start 0, 474, 792, 1,086, 1,116, 1,338, 1,688 and 1,938 cycles after the first sample
+and hold 23, 58, 11, 7, 79, 74, 70 and 35 samples. Over noise of 15 per component, a burst of
+amplitude 900 takes samples 128 to 327 and one of 2,000 starts at sample 353. The first burst
+is marked at sample 96, and its window ends with sample 351. The second is detected at sample
+353 and marked at sample 321, the last of a run. The walker waits at sample 322 for its
+extension word, so the backward read of the second mark has no words, and the walker finishes
+that mark while the first window's request is still on its way into the queue and has not
+taken its time. After a pause of 200 cycles the carrier sends every 9 cycles, or later where
+the port rule holds it back, and a third burst is marked at sample 668. All three records must
+leave with their exact leads, ``QUEUE_DROP`` is read as 0 after the second and third window
+ends, and the carrier is disabled after its last record and east sample. ``STATUS`` read 600
+cycles later must have bits 0, 8 and 16 clear. A walker that replaces a finished mark before
+its take fails with::
+
+   BENCH FAIL cycle 284909: carrier 0 sent 5 records, expected 8
+   BENCH FAIL cycle 283876: host read 13 of 00c at vector cycle 283846 gave 000101fe, expected 00000000 under mask 00010101
+
+The second window ends at cycle 275,627, 3,214 cycles after its marked sample, because the 481
+samples from the first marked sample on must span 3,840 cycles. The exit budget of seven
+occupancies does not fit before its deadline, so the model expects the record on time by the
+budget of an empty estimator (What the model predicts), with 170 cycles to spare. The race in
+this segment rests on the walker's cadence and the request's path into the queue, and the
+first segment on the replay's read-ahead, so both are run again against an RTL that lacks the
+mend after any change to ``ring_walker``, ``ring_replay`` or ``est_queue``.
+
+
 First record under clustered arrival
 ------------------------------------
 
@@ -1114,7 +1177,7 @@ the vectors, and four by the bench's own stimulus.
        while their carrier, or for carrier 2 another carrier, sends in consecutive cycles
        (see First record under clustered arrival).
    * - ``corners``
-     - 217,428
+     - 284,880
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -1137,9 +1200,12 @@ the vectors, and four by the bench's own stimulus.
        that reports an unknown time (see Marks in the decode cycle, held marks and unknown
        times). From cycle 208,896 the overwrite segment, a backward read whose word after the
        marked sample is replaced before it is read, with a late record (see Overwritten word
-       after the marked sample). 50 records, 4 in the marks segment, of which the second held
-       mark's and the unknown time's are late. ``LATE_COUNT`` 12 before the overwrite segment
-       and 13 at the end.
+       after the marked sample). From cycle 225,280 the three queue segments, a window start
+       after a silence, two windows in one cluster and a mark finished before the previous
+       window's request takes its time, with 6 records, none late, and carrier 0 disabled at
+       the end (see Queue segments). 56 records, 4 in the marks segment, of which the second
+       held mark's and the unknown time's are late. ``LATE_COUNT`` 12 before the overwrite
+       segment and 13 at the end.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -1168,10 +1234,11 @@ the vectors, and four by the bench's own stimulus.
 
 ``enable`` and ``corners`` failed on the RTL of 562c8f4, for the misses under Estimator
 backlog and under Refresh anchors and a lost walker. From commit 54a8011 on, ``enable``
-passes and ``corners`` fails only on the lost walker. The last four runs set their own
-length. Only ``corners`` has late records, and each of them is late whatever the
-estimator's timing. No run has a queue drop, which depends on the
-block's own timing. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
+passes and ``corners`` fails only on the lost walker. The RTL of 2004f58 fails ``corners``
+on the three queue segments alone (see Queue segments). The last four runs set their own
+length. Only ``corners`` has late records, and each of them is late whatever the estimator's
+timing. No run has a queue drop, since every carrier keeps the port rule wherever its
+requests can meet. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead
 measured on the east port.
 
