@@ -659,6 +659,11 @@ this segment rests on the walker's cadence and the request's path into the queue
 first segment on the replay's read-ahead, so both are run again against an RTL that lacks the
 mend after any change to ``ring_walker``, ``ring_replay`` or ``est_queue``.
 
+An RTL whose walker holds a finished mark until its take, whose live check counts the samples
+written since the window's start, and whose queue holds three entries per carrier passes all
+three segments and the other eleven runs. There carrier 0's second record leaves 386 cycles
+after its window's end, and carrier 6's first record 999 cycles after its window's end.
+
 
 First record under clustered arrival
 ------------------------------------
@@ -789,7 +794,9 @@ of gate offsets, which moves with any change of latency. The other runs pass.
    BENCH FAIL cycle 142350: carrier 6 window ended at 126993 with the estimator empty, and the next record left 640 cycles later, over 506
 
 The derived bound also applies in ``irregular`` (13 of its 18 window ends at an empty
-estimator) and ``corners`` (6 of 17), whose records left 71 or more cycles inside it. For
+estimator) and ``corners`` (10 of 23), whose records left 64 or more cycles
+inside it. The 64 cycles are those of the first window in carrier 6's cluster,
+whose record leaves 999 cycles after its window's end against a bound of 1,063. For
 their evenly sent windows it is 402 to 420 cycles, looser than the 392 cycles that they were
 judged against before. Carrier 5's first window of the marks segment is judged at 672 cycles
 and its record leaves after 601. For two window ends it is 589 and 591 cycles, since the estimator
