@@ -308,7 +308,7 @@ In each case the record leaves with a lead below 64, and the late bit means what
 interface chapter says. A walk that does lose its count, which needs a stream that breaks the
 port rule (such as an overrun), reports unknown times until it walks an anchor.
 
-From the capture on, whoever holds the marked time (the walker, the queue, each stage and
+Once the queue has taken the marked time, whoever holds it (the queue, each stage and
 ``rec_out``) sets the burst's sticky late bit as soon as its age exceeds 3,776 cycles.
 Ages are taken modulo 65,536, so the flag is exact for any burst whose marked sample is
 captured within 65,536 cycles of its arrival. That holds whenever the 32 samples after the
