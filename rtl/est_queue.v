@@ -175,7 +175,9 @@ module est_queue (
 
             wire [1:0] fill_slot = slot_add(oldest, count);
             wire [1:0] timed_slot = slot_add(oldest, timed);
-            wire [1:0] next_slot = slot_add(oldest, started);
+            // Stage 1's next slot, kept as its own register to shorten the sweep's path. It is
+            // always oldest + started, since a result moves both and a take moves started.
+            reg  [1:0] next_slot;
             wire [1:0] stage1_slot = slot_add(oldest, started - 2'd1);
             wire [1:0] stage3_slot = slot_add(oldest, derotated - 2'd1);
 
@@ -193,6 +195,7 @@ module est_queue (
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     oldest <= 2'd0;
+                    next_slot <= 2'd0;
                     count <= 2'd0;
                     timed <= 2'd0;
                     started <= 2'd0;
@@ -204,6 +207,8 @@ module est_queue (
                     blank <= mark ? 2'b01 : {blank[0], 1'b0};
                     if (done)
                         oldest <= slot_add(oldest, 2'd1);
+                    if (begun)
+                        next_slot <= slot_add(next_slot, 2'd1);
                     count <= count + {1'b0, fill} - {1'b0, done};
                     timed <= timed + {1'b0, timing} - {1'b0, done};
                     started <= started + {1'b0, begun} - {1'b0, done};
@@ -285,8 +290,9 @@ module est_queue (
     wire        pick = waiting[scan] && !scan_taken && (!best_valid || scan_lead[15]);
     wire [2:0]  swept_carrier = pick ? scan : best_carrier;
     wire        swept_valid = pick || (best_valid && !spent);
-    wire [39:0] swept = select(next_entry, swept_carrier);
-    wire [9:0]  window = {1'b0, swept[39:31]} + {8'd0, swept[30:29]};
+    wire [9:0]  window = {1'b0, scanned[39:31]} + {8'd0, scanned[30:29]};
+    wire [8:0]  scan_window = (window >= 10'd480) ? window[8:0] - 9'd480 : window[8:0];
+    reg  [8:0]  best_window;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -313,10 +319,14 @@ module est_queue (
     end
 
     always @(posedge clk) begin
-        if (scan != 3'd7 && pick)
+        // A picked carrier's window stays as it was while it leads, since a fill or a mark
+        // writes another slot and a take by stage 1 spends the lead.
+        if (scan != 3'd7 && pick) begin
             best_time <= scan_time;
+            best_window <= scan_window;
+        end
         if (scan == 3'd7)
-            head_window <= (window >= 10'd480) ? window[8:0] - 9'd480 : window[8:0];
+            head_window <= pick ? scan_window : best_window;
     end
 
     // finished burst
