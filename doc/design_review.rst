@@ -5,7 +5,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
 specification carries every fix below. R1 to R13 are the findings of that review and S1 to S6
 are cases from a second review of the plan. T1 to T4 come from a review of the change at
 26bc9c3, which gates the estimator by its work and the west port registers by carrier. U1 to
-U5 come from a review of the supply-tap change of taps_1. Bench
+U5 come from a review of the supply-tap change of taps_1. V1 and V2 come from a review of the
+RTL repairs of rtl_fix_2 (commit 44b6e2b), which found no fault in the RTL itself. Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
 run named below passes on the RTL of this commit. The sign-off checks that need a routed layout
 ran in the full runs signoff_1 to signoff_7 and release_1. On the RTL of this commit (81db7d1),
@@ -283,4 +284,26 @@ design has no run at all.
      - The specification said Metal5 straps run over the rows, while the grid has Metal5 only
        across the macros.
      - Corrected.
+     - Covered by design
+   * - V1
+     - serious
+     - One carrier sends 200 noise samples 9 cycles apart, falls silent until cycle 9,840 and
+       then sends 480 samples in consecutive cycles, with burst A's window in the first 256
+       and burst B's window ending with the last. A's request fills the queue at 10,110, the
+       walker gives its time only at 10,333 and stage 1's first window read comes at 10,813,
+       because the walker's catch-up reads win port A. The Record deadline bound counted 480
+       cycles for this stall and gave 3,820 cycles of stay, within the 3,826 that three
+       entries per carrier allow; with the stall it is 4,045.
+     - The specification (Lag walker and the marked time, Record deadline) states the stall of
+       up to 2L - j cycles and shows the bound only for runs of up to 322 samples. Longer runs
+       and runs of several carriers in turn stay open as a shortfall, since giving the window
+       reads port A ahead of the walker is an RTL change with a new layout.
+     - ``corners`` (queue segments: the clustered run gets both records); the bound itself has
+       no run
+   * - V2
+     - minor
+     - The lead with one run among eight simultaneous bursts used the old 14 cycles of request
+       latency and a stall of 480, which gives 3.30 Msym/s.
+     - Corrected to 15 cycles and the stall of L + 15 = 495 after the run, which gives 3.33
+       Msym/s.
      - Covered by design

@@ -269,7 +269,10 @@ writes it takes any free cycle ahead of the walk. A mark whose sample the walker
 decoded (it holds up to two) is captured when the walk passes it, as before. Either way the
 walker gives the time as ``marked_time`` with ``marked_valid``, and holds it until
 ``est_queue`` takes it with ``marked_take``. A backward read takes about 33 to 40 reads, long
-before the window ends, so the time is ready when the request comes.
+before the window ends, so the time is ready when the request comes. The exception is a run of
+samples in consecutive cycles, which holds port A so that the walk falls behind by the run's
+length and catches up only after it. The time can then follow the request by up to the run's
+length (223 cycles in the example of the Record deadline section).
 
 A time is taken only when its request has filled the queue entry, and the request reaches
 the queue several cycles after the window's last sample. The next burst can be detected in
@@ -503,37 +506,44 @@ enters the queue at least 3,826 cycles after its first (3,840 less the 14 cycles
 latency). Three entries per carrier therefore hold every request as long as each burst leaves
 the estimator within 3,826 cycles of entering the queue.
 
-A run stalls the estimator on the carrier's own ring. Stage 1 reads port A only in cycles
-without a write of that carrier, so a window that ends in a run of 480 samples in 480
-consecutive cycles waits up to 480 cycles for its first read. Stage 3 waits in the same way
-while the replay of such a run holds port B 3,840 cycles later. For example, a run whose first
-256 samples form burst A's window and whose last sample ends burst B's window gives two
-requests 224 cycles apart. A waits in stage 1 until the run ends, and B waits in the queue
-behind it, so B enters while A is still held. A burst's stay in the estimator is bounded as
-follows, with the occupancy budget of 100 cycles:
+A run stalls the estimator on the carrier's own ring. Port A serves the carrier's writes
+first and the walker's reads before the window reads, and the walk catches up the run's
+samples only after the run. A window that ends at sample j of a run of L samples in
+consecutive cycles therefore waits up to about 2L - j cycles after its request for its first
+read, at most about 705 for a run of 480. Stage 3 waits in the same way, up to L cycles, while
+the replay of such a run holds port B 3,840 cycles later. For example, one carrier sends 480
+samples in consecutive cycles, whose first 256 form burst A's window and whose last ends
+burst B's window, so the two requests come 224 cycles apart. A's time follows its request by
+223 cycles, and A's first window read comes 703 cycles after its request and 493 after the
+run's last sample, so B enters the queue while A is still held. A burst's stay in the
+estimator is bounded as follows, with the occupancy budget of 100 cycles:
 
 .. code-block:: text
 
-   stay <= 23 x 100 + 360 + 480 + 480 + 2 x 100 = 3,820 <= 3,826
+   stay <= 23 x 100 + 360 + S1 + S3 + 2 x 100 = 2,860 + S1 + S3
 
-The terms are the 23 other entries that the queues hold, the latency of the burst itself,
-one stall of stage 1 on a run, one stall of stage 3 on a replayed run, and two bursts that
-enter later with an older marked time. The bound, and with it the claim that every request
-is held, covers streams in which the bursts queued together meet at most one run on each port
-and at most two later bursts with older marked times. It does not cover streams in which
-several carriers send runs in turn, since each run can stall stage 1 for up to 480 cycles
-while it lasts. Eight runs in one span of 3,840 cycles with 24 window ends give up to
-24 x 100 + 8 x 480 = 6,240 cycles of work, so the queue can then fill and drop a request
-(QUEUE_DROP). That stream shape is a shortfall against the requirement that every burst gets a
-record, and stays on the project's open list with this figure.
+The terms are the 23 other entries that the queues hold, the latency of the burst itself, one
+stall of stage 1 on a run (S1, up to 2L), one stall of stage 3 on a replayed run (S3, up to L)
+and two bursts that enter later with an older marked time. The stay is within 3,826 cycles,
+and every request is held, when S1 + S3 stays within 966 cycles, which runs of up to 322
+samples guarantee, and when the bursts queued together meet at most one run on each port and
+at most two later bursts with older marked times. For runs of 480 the bound gives 4,045
+cycles, so it does not show that every request is held, although the bench's clustered run
+(verification chapter, Queue segments) gets both records. Nor does it cover streams in which
+several carriers send runs in turn, since each run can stall stage 1 while it lasts. Eight
+runs in one span of 3,840 cycles with 24 window ends give up to 24 x 100 + 8 x 480 = 6,240
+cycles of work, so the queue can then fill and drop a request (QUEUE_DROP). Both stream shapes
+are a shortfall against the requirement that every burst gets a record, and stay on the
+project's open list with these figures.
 
-Runs also cost lead. A run adds up to 480 cycles to every burst that waits behind one of
-its own bursts in stage 1, so with one run among eight simultaneous bursts the last one meets
-the deadline only from 3.3 Msym/s:
+Runs also cost lead. A run of L samples holds stage 1 for up to L + 15 cycles after its last
+sample (495 for a run of 480, 493 in the example above), and every burst that waits behind
+one of the run's bursts waits that long too, so with one run among eight simultaneous bursts
+the last one meets the deadline only from 3.33 Msym/s:
 
 .. code-block:: text
 
-   age = 7,331.25 / Rs + 14 + 7 x 100 + 360 + 480 <= 3,776   gives   Rs >= 3.30 Msym/s
+   age = 7,331.25 / Rs + 15 + 7 x 100 + 360 + 495 <= 3,776   gives   Rs >= 3.33 Msym/s
 
 A burst whose window spans a silence is older than its sample count suggests and can be late
 at any rate, as the lead counts from its marked sample.
