@@ -844,20 +844,24 @@ the wrong way.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 26bc9c3, with ``UW_LANES`` at 4. Any later change to ``rtl/``
+The RTL is frozen at commit c80552c, with ``UW_LANES`` at 4. Any later change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, named in its commit. The
 first freeze, at ce737c3, went through the whole flow and sign-off. The change to 5912d63
 answers that run's failing gate-level tests: a record read beyond the readable bank's count no
 longer reaches the SRAM. The change to 26bc9c3 answers the power check on the routed netlist of
 5912d63, where two carriers drew 52.1% of full load against at most 40%: ``clk_est`` opens
 only for the estimator's work and the west port registers load I and Q only for carriers that
-are on (see Clocking and Power). Synthesis of the frozen RTL (``make synth``) gives these
-figures, and the core was sized from them at 53% utilization, twice as wide as it is tall.
-They miss the plan of 32,000 instances: the size check counted 153,617 synthesized cells
-against its ceiling of 48,000 (1.5 times the plan) in the sign-off run release_1, because the
-eight ring wrappers alone hold about 25,000 cells and the estimator about 19,500, and
-every flip-flop is a scan flop (run record "First synthesis and the unique-word lane
-count").
+are on (see Clocking and Power). The changes to 562c8f4, 54a8011 and 81db7d1 answer the rtl
+check and failing bench runs. The change to c80552c answers six cases that failed at the
+ports of 81db7d1 (run record "RTL fix 2", with the three-entry queue and the walker's second
+time) and the clock-tree stage's path through the new queue. Synthesis of 26bc9c3 (``make
+synth``) gave the figures below, and the core was sized from them at 53% utilization, twice as
+wide as it is tall. Synthesis of the frozen RTL gives 165,197 synthesized cells, 80,344 of
+them logic cells, and starts at 57.95% utilization at the floorplan. The design misses the plan
+of 32,000 instances, since the size check allows at most 48,000 synthesized cells (1.5 times
+the plan). The eight ring wrappers alone hold about 25,000 cells and the estimator about
+19,500 at 81db7d1, and every flip-flop is a scan flop (run record "First synthesis and the
+unique-word lane count").
 The die and core are the same as at 5912d63. From then on they are fixed numbers in the
 block's setup, so a later RTL change leaves the macros and pins where they are. The VDD taps
 are those of the freeze, and the VSS taps moved 40 um west after it, so that a chip strap

@@ -185,7 +185,7 @@ Documents: [specification](doc/specification.rst), [interface](doc/interface.rst
 
 ## RTL freeze
 
-The RTL is frozen at commit 81db7d1 with `UW_LANES` at 4. A later change to `rtl/` needs a
+The RTL is frozen at commit c80552c with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
 freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst).
 The change to 5912d63 answers that run's failing gate-level tests (a record read beyond the
@@ -202,7 +202,13 @@ bench run `enable` and three segments of `corners`, which 562c8f4 failed with le
 traffic: the FFT's `room` counts a burst in the cycle of its tag push, so a result never finds
 both result slots full, and a refresh anchor waits for a sample at least 5 cycles after the
 one before, so the replay has its extension word in time and the one-word extension write
-queue never overflows ([rtl_fix_1](runs/rtl_fix_1.rst)).
+queue never overflows ([rtl_fix_1](runs/rtl_fix_1.rst)). The change to 81db7d1 answers the
+walker lap of `corners`. The changes to 44b6e2b and c80552c answer six cases that failed at the
+ports of 81db7d1 with legal input, each with a bench test that fails on 81db7d1: a lost marked
+time, a false late flag after a silence, a clustered burst dropped by the one-entry queue, a
+pass-through of 3,841 cycles, a record read racing a swap and a BIST run started by a level
+held over `rst_n`, and then the clock-tree stage's path through the new three-entry queue
+([rtl_fix_2](runs/rtl_fix_2.rst)).
 
 The outline was fixed at 26bc9c3 from 53% starting utilization, twice as wide as it is tall,
 and it is now a pair of numbers in the block's setup, so an RTL change leaves the die, the
@@ -210,7 +216,9 @@ macros and the taps in place. The plan is about 32,000 instances, and the design
 (open list below; [synth_sizing](runs/synth_sizing.rst) has the first synthesis, 65,157
 logic cells at commit b49c4c2). Synthesis of 562c8f4 (`make synth`, in the flow run of commit
 2bab539) gives the figures below. Synthesis of 54a8011 with the same flow gives 65,092 logic
-cells (1,389,194 um2, the same 14,067 flip-flops) and 53.00% at the floorplan.
+cells (1,389,194 um2, the same 14,067 flip-flops) and 53.00% at the floorplan. Synthesis of
+c80552c gives 165,197 synthesized cells, 80,344 of them logic cells with 16,150 flip-flops,
+and 57.95% at the floorplan (route_10).
 
 | quantity | value |
 |---|---|
