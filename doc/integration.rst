@@ -612,7 +612,9 @@ low.
 1. The host disables every carrier and waits until ``STATUS`` bits [16:0] read 0, so that
    all carriers are off, the estimator is idle and no record access is in flight.
 2. The tester raises ``mbist_start``, which is taken through a two-flop synchronizer. Only a
-   rising edge counts, and a rising edge during a run is ignored.
+   rising edge counts, and a rising edge during a run is ignored. A level held high over
+   ``rst_n`` is not an edge, so after a reset the pin must be low at a ``clk`` edge before
+   its rise starts a run.
 3. If the block is not idle, the request is refused, ``MBIST_REFUSED`` in ``STATUS`` is set
    and ``mbist_done`` keeps its value. The host clears the flag with ``BANK_CMD`` bit 8.
 4. An accepted request clears ``mbist_done`` and ``mbist_fail``. Record-window accesses get
