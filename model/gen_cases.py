@@ -1605,6 +1605,7 @@ def corners():
     live = live_segment(case)
     cluster = cluster_segment(case)
     take = take_segment(case)
+    wrap = wrap_segment(case)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1668,7 +1669,7 @@ def corners():
         % STAMP_AHEAD_OF_TICK,
         "one after it.",
     ] + walker_notes(walk) + marks_notes(marks) + overwrite_notes(overwrite) + queue_notes(
-        live, cluster, take)
+        live, cluster, take) + wrap_notes(wrap)
     return case
 
 
@@ -2436,6 +2437,22 @@ TAKE_STATUS_AFTER = 600
 STATUS = 0x00C
 STATUS_BUSY = 1 << 16
 
+# Wrapped-age segment of the corners run: a window whose first word is overwritten while the
+# age of its marked sample, taken modulo 65,536, looks young
+WRAP_SEED = 123
+WRAP_CARRIER = 1
+WRAP_BURST = 200
+WRAP_SYMBOLS = 40
+WRAP_AMPLITUDE = (500.0, 900.0)
+WRAP_SIGMA = 20.0
+# age of the marked sample when the window's last sample arrives
+WRAP_AGE = 65536 + 1000
+# samples written after the window's first word when stage 1 first reads it
+WRAP_WRITTEN = 731
+# The last sample comes this many cycles after the run's last, between the first reads of
+# stage 1 and stage 3, as probed on the RTL
+WRAP_EXTRA_AFTER = 300
+
 
 def segment_start(run):
     """A period boundary of now after the run's traffic, its records and a quiet spell."""
@@ -2632,6 +2649,75 @@ def take_segment(run):
                 runs=[begin + offset for offset, length in TAKE_RUNS], disable=settled)
 
 
+def window_phase(track, marked, history):
+    """Timing phase of the window from the marked sample, for a detector that has seen the history."""
+    detector = bde.Detector()
+    for k, (i, q) in enumerate(history):
+        detector.step(k - len(history), i, q, bde.DET_ON_RESET, bde.DET_OFF_RESET)
+    i, q = track.quantised()
+    for k in range(marked + bde.WINDOW):
+        for event in detector.step(k, int(i[k]), int(q[k]), bde.DET_ON_RESET, bde.DET_OFF_RESET):
+            if event[0] == "window" and event[1] == marked:
+                return event[3]
+    raise bde.ModelError("wrap: no window from sample %d" % marked)
+
+
+def wrap_segment(run):
+    """One window spans a silence, so that the age of its marked sample exceeds 65,536 cycles and
+    looks young modulo 65,536. A run in consecutive cycles after the window's last sample
+    overwrites the window's first word before stage 1 reads it, and one more sample comes before
+    stage 3 reads it, where the count of 732 samples written is beyond what the live check can
+    tell. Every sample from the 480th after the marked one on repeats the word that it
+    overwrites, so every read still finds the window's values."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "wrap", WRAP_SEED)
+    rng = segment.rng
+    c = WRAP_CARRIER
+    count = WRAP_BURST + 4 * WRAP_SYMBOLS + bde.WINDOW
+    track = segment.tracks[c]
+    track.values = channel.Track(rng, count, WRAP_SIGMA).values
+    amplitude = rng.uniform(*WRAP_AMPLITUDE)
+    track.add_burst(WRAP_BURST, WRAP_SYMBOLS - 32, channel.uw_symbols(UW_WORD), amplitude,
+                    rng.uniform(-0.98, 0.98) / 8.0, rng.uniform(0.0, 2.0 * math.pi),
+                    int(rng.integers(0, 4)))
+    marks = segment_marks(track, 0, history[c])
+    if not marks or abs(marks[0] + bde.D_BACKOFF - WRAP_BURST) > 8:
+        raise bde.ModelError("wrap: carrier %d marks %s" % (c, marks))
+    marked = marks[0]
+    phase = window_phase(track, marked, history[c])
+
+    # samples from the 480th after the marked one repeat the ring words that they overwrite
+    last = marked + phase + WRAP_WRITTEN
+    values = list(track.values[:marked + bde.WINDOW])
+    values += list(channel.Track(rng, bde.RING_WORDS - bde.WINDOW, WRAP_SIGMA).values)
+    while len(values) <= last + 1:
+        values.append(values[len(values) - bde.RING_WORDS])
+    track.values = np.array(values)
+    track.slots = np.zeros(len(values), dtype=bool)
+
+    period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    begin = start + STREAM_START
+    cycles = [begin + int(round(k * period)) for k in range(marked + bde.WINDOW - 1)]
+    end = cycles[marked] + WRAP_AGE
+    cycles += [end + j for j in range(last - marked - bde.WINDOW + 2)]
+    cycles.append(cycles[-1] + WRAP_EXTRA_AFTER)
+    anchor_samples(cycles)
+    append_samples(segment, c, 0, cycles)
+    join_segment(run, segment)
+
+    found = segment_records(run, start, c, [cycles[marked]])
+    if not found[0]["late"]:
+        raise bde.ModelError("wrap: the record of carrier %d is expected on time" % c)
+
+    # Stage 1 waits for the run to end, which the exit budget leaves out, so the run's last
+    # read comes after the record has surely left
+    run.read(cycles[-2] + EXIT_BUDGET + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    return dict(carrier=c, start=start, marked=cycles[marked], end=end, phase=phase,
+                run=last - marked - bde.WINDOW + 2, run_end=cycles[-2], extra=cycles[-1],
+                amplitude=amplitude)
+
+
 def queue_notes(live, cluster, take):
     return [
         "Three queue segments follow, each on one carrier after a quiet spell. From cycle {:,}"
@@ -2671,6 +2757,24 @@ def queue_notes(live, cluster, take):
         "at cycle {:,}, after its last record and east sample. STATUS read %d cycles later must"
         .format(take["disable"]) % TAKE_STATUS_AFTER,
         "show it neither ON nor DRAINING, with the estimator idle.",
+    ]
+
+
+def wrap_notes(wrap):
+    return [
+        "The wrapped-age segment starts at cycle {:,}. Carrier %d sends noise at %.1f Msym/s and a"
+        .format(wrap["start"]) % (wrap["carrier"], channel.NOMINAL_RATE_MSYM),
+        "burst of %d symbols (amplitude %d) marked at cycle {:,}, and the window's last sample comes"
+        .format(wrap["marked"]) % (WRAP_SYMBOLS, wrap["amplitude"]),
+        "{:,} cycles after the marked one, at cycle {:,}, so the age taken modulo 65,536 looks young."
+        .format(WRAP_AGE, wrap["end"]),
+        "That sample starts a run of %d samples in consecutive cycles, and from the %dth on each repeats"
+        % (wrap["run"], bde.RING_WORDS - bde.WINDOW + 2),
+        "the ring word that it overwrites. Stage 1 reads the window after the run, with %d samples"
+        % WRAP_WRITTEN,
+        "written after its first word, and one more sample comes at cycle {:,}, before stage 3 reads"
+        .format(wrap["extra"]),
+        "it. The record must be late with a lead of 0, which only stage 1's live check can tell.",
     ]
 
 
