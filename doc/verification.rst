@@ -514,9 +514,10 @@ Under the port rule a backward read reports an unknown time only for a marked sa
 3,776 cycles (specification, Lag walker and the marked time). Stage 1 takes the burst no sooner
 than its window's end, 223 samples after the detection, when the marked sample is over 3,999
 cycles old. Fewer than 480 samples follow the window's first word then, so stage 1's live check
-passes it, and in ``corners`` it flags only the window of the overwrite segment. The detection
-is placed just after ``now`` wraps because such a read computes a time of 0, whose age is then
-small, so only the unknown flag can make the record late.
+passes it, and in ``corners`` it flags only the windows of the overwrite segment and the
+wrapped-age segment. The detection is placed just after ``now`` wraps because such a read
+computes a time of 0, whose age is then small, so only the unknown flag can make the record
+late.
 
 A probe copy of ``ring_walker`` counted these events in the segment:
 
@@ -603,9 +604,9 @@ or ``ring_replay``.
 Queue segments
 --------------
 
-Three segments at the end of ``corners`` keep the west rules with arrival patterns that the
-budgets of an even pace do not cover. Each uses one carrier after a quiet spell that starts on
-a period boundary of ``now``, and the model expects every record on time.
+Three segments after the overwrite segment of ``corners`` keep the west rules with arrival
+patterns that the budgets of an even pace do not cover. Each uses one carrier after a quiet
+spell that starts on a period boundary of ``now``, and the model expects every record on time.
 
 From cycle 225,280 carrier 4 sends noise at 3.5 Msym/s and one clean burst of 75 symbols.
 Its marked sample (cycle 230,130) follows a silence of 2,008 cycles. The replay reads four
@@ -662,6 +663,44 @@ An RTL whose walker holds a finished mark until its take, whose live check count
 written since the window's start, and whose queue holds three entries per carrier passes all
 three segments and the other eleven runs. There carrier 0's second record leaves 386 cycles
 after its window's end, and carrier 6's first record 999 cycles after its window's end.
+
+
+Overwritten window with a wrapped age
+-------------------------------------
+
+The last segment of ``corners`` makes stage 1's live check the only thing that can flag a
+record late, to catch a mutant that silences that check (run record "Bench: mutant survivors
+of the RTL repairs"). A start is overwritten only 3,840 cycles after it arrived, so the
+queue's age scan has normally set the late bit long before stage 1 reads the window, and
+stage 3's check on port B flags the same window again. Neither holds when the age, taken modulo 65,536, looks
+young and stage 3 sees 732 or more samples after the first word, which its count modulo 480
+takes for a live start.
+
+From cycle 290,816 carrier 1 sends noise at 3.5 Msym/s and a burst of 40 symbols, marked at
+cycle 292,524. The window's last sample comes 66,536 cycles after the marked one, at cycle
+359,060, and starts a run of 478 samples in consecutive cycles. The run holds port A, so stage
+1 first reads the window after it, when 731 samples follow the window's first word. One more
+sample comes 300 cycles after the run, between the first reads of the two stages. From the
+480th sample after the marked one on, each sample repeats the ring word that it overwrites, so
+the estimates still match the model. Any 3,840 cycles hold at most 479 samples of the carrier.
+The record must be late with a lead of 0, and ``LATE_COUNT`` is read as 14 after a
+``QUEUE_DROP`` read that waits out the run's stall, which the exit budget leaves out.
+
+A probe copy of the RTL showed stage 1's first read at cycle 359,546 with 251 samples counted
+modulo 480 (stale) and stage 3's at cycle 360,192 with 252 (live). The record leaves at cycle
+360,300. A ring 1 port A reader whose stale output is tied to 0 fails with::
+
+   BENCH FAIL cycle 363771: carrier 1 record 7: lead 1600 late 0, measured lead -63936 is under 64
+   BENCH FAIL cycle 363771: carrier 1 record 7: late 0, the model expects 1
+
+The design passes only because stage 1 reads before the extra sample. With that sample one
+cycle after the run, stage 1 counts 732 as well, and the design sends the record with late 0
+and lead 1,600. The walker holds the marked time from the detection to the request without an
+age check, and the queue's 16-bit age wraps, so a window that spans about 65,536 cycles is not
+flagged by its age. That stream is not in the bench, because a failing run stops the mutants
+check. The layout rests on the stage 1 read coming right after the run and on stage 3 reading
+about 650 cycles later, so the probe is run again after any change to ``ring_mem``,
+``ring_reader`` or the estimator's stages.
 
 
 First record under clustered arrival
@@ -1221,7 +1260,7 @@ the vectors, and four by the bench's own stimulus.
        while their carrier, or for carrier 2 another carrier, sends in consecutive cycles
        (see First record under clustered arrival).
    * - ``corners``
-     - 284,880
+     - 363,742
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -1247,9 +1286,11 @@ the vectors, and four by the bench's own stimulus.
        after the marked sample). From cycle 225,280 the three queue segments, a window start
        after a silence, two windows in one cluster and a mark finished before the previous
        window's request takes its time, with 6 records, none late, and carrier 0 disabled at
-       the end (see Queue segments). 56 records, 4 in the marks segment, of which the second
-       held mark's and the unknown time's are late. ``LATE_COUNT`` 12 before the overwrite
-       segment and 13 at the end.
+       the end (see Queue segments). From cycle 290,816 a window of carrier 1 that spans
+       66,536 cycles and whose first word is overwritten before stage 1 reads it, with a late
+       record (see Overwritten window with a wrapped age). 57 records, 4 in the marks
+       segment, of which the second held mark's and the unknown time's are late.
+       ``LATE_COUNT`` 12 before the overwrite segment, 13 after it and 14 at the end.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
