@@ -159,3 +159,45 @@ carriers laid out around stage 1's stalls, and two changes to the bench, since t
 every request a record and the vector runs check ``QUEUE_DROP`` against 0. We did not build it
 in the time given, so 90 stays a survivor.
 
+
+Sign-off run
+------------
+
+``signoff run signoff/sukkur_bde.toml --only design,bench,coverage,mutants -j 3 --out
+/var/cache/tb3/so`` on commit 8d9f848 (RTL unchanged from 44b6e2b) gave SIGNOFF PARTIAL with
+all four checks passed. Its ``mutated.v`` is the same file as in the draw above, so the
+numbers are the same mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - draw on 44b6e2b
+     - this branch
+   * - design
+     - 14 of 14 items
+     - 14 of 14 items
+   * - bench
+     - 16 of 16 items
+     - 16 of 16 items, ``corners`` 11.3 s of 24.6 s for the twelve runs
+   * - coverage
+     - 99.01% lines, 98.01% branches
+     - 99.01% lines (2,404 of 2,428), 98.01% branches (1,281 of 1,307)
+   * - mutants, all modules
+     - 27 of 30 (2 proved equivalent), survivors 0, 15, 17
+     - 28 of 30 (2 proved equivalent), survivors 0, 17, 15 caught on ``corners``
+   * - mutants, control logic
+     - 18 of 20 (1 set aside), survivors 90, 104
+     - 18 of 20 (1 set aside), survivors 90, 104
+   * - workload figures
+     - ``burst_cycles`` 95, ``record_lead_cycles`` 792, ``delay_cycles`` 3,840,
+       ``record_latency_cycles`` 2,448
+     - the same
+
+The machine was shared, so the check times (bench 169 s, mutants 819 s) are longer than the
+418 s of the draw. In the mutants check's own build (``mutants/bench0``, with
+``+verilator+seed+1 +verilator+rand+reset+1``), ``corners`` fails with ``+signoff_mutant=15``
+on the four lines above and passes without a mutant (``+signoff_mutant=150``). With
+``+signoff_mutant=104`` all twelve runs pass and print the same lines as without a mutant.
+Gatesim, the faults check and the rest of sign-off were not run. Survivor 90 is open, and so
+is the design's unflagged record after a window of about 65,536 cycles.
