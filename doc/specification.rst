@@ -313,10 +313,12 @@ port rule (such as an overrun), reports unknown times until it walks an anchor.
 
 Once the queue has taken the marked time, whoever holds it (the queue, each stage and
 ``rec_out``) sets the burst's sticky late bit as soon as its age exceeds 3,776 cycles.
-Ages are taken modulo 65,536, so the flag is exact for any burst whose marked sample is
-captured within 65,536 cycles of its arrival. That holds whenever the 32 samples after the
-marked sample arrive within that time, which any carrier above 0.02 Msym/s does unless it
-pauses inside them.
+Ages are taken modulo 65,536, and the queue takes the time only when the request comes at
+the window's end, so the flag is exact for any burst whose window ends within 65,536 cycles
+of its marked sample. Any carrier above 0.12 Msym/s meets that unless it pauses inside the
+window. A window that spans a longer silence can leave with late 0 and a wrong lead, since
+the walker holds the time without an age check. This is a shortfall against the interface
+chapter's meaning of ``late`` and stays on the project's open list.
 
 
 Burst detection
