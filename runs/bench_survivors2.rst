@@ -122,12 +122,10 @@ The first line is the final ``LATE_COUNT`` read, which finds the record not coun
 
 The same layout shows a weakness of the design. With the extra sample one cycle after the run,
 stage 1 counts 732, and the design sends the record with late 0 and lead 1,600 while the
-marked sample left east 63,936 cycles earlier. The specification's Lag walker section states
-that whoever holds the marked time, the walker included, sets the late bit by age, and that the
-flag is exact whenever the 32 samples after the marked sample arrive within 65,536 cycles. The
-walker has no age check, so neither statement holds for a window that spans a silence of that
-length. That stream is not in the bench, because a failing run stops the mutants check, and the
-RTL and the specification were left as they are.
+marked sample left east 63,936 cycles earlier. The walker has no age check and the queue's
+age wraps at 65,536 cycles, so the late flag is not exact for a window that spans a silence of
+that length. The specification's Lag walker section states this as a shortfall. That stream is
+not in the bench, and the RTL was left as it is.
 
 
 Survivor 90, the walker's discard of a finished time

@@ -125,9 +125,38 @@ Open:
   overwrite branch. A walk that loses its count is not reached, and the port rule rules it
   out. The segments' alignment rests on the walker's and the replay's cadence measured on the
   RTL.
-- Stage 1's live check passes a window start that a newer, not yet replayed sample has
-  replaced. Such a burst is late by its age and its record carries estimates from the newer
-  samples, which the specification (Estimator) now states (bench_walker3).
+- Every burst gets a record only where the specification's Record deadline bound holds:
+  runs of one carrier's samples in consecutive cycles of up to 322 samples. A run of 480
+  stalls stage 1 for up to about 705 cycles (the walker's catch-up wins port A), which gives a
+  bound of 4,045 cycles against the 3,826 that three queue entries per carrier allow, and
+  several carriers sending runs in turn give up to 6,240 cycles of work in 3,840, so a request
+  can be dropped (`QUEUE_DROP`). The bench's clustered run of 480 samples gets both records.
+  Giving the window reads port A ahead of the walker would change the RTL and the layout.
+- With one run of 480 among eight simultaneous bursts, the record lead holds only from 3.33
+  Msym/s (specification, Record deadline).
+- The late flag is exact only for windows that end within 65,536 cycles of their marked
+  sample. The walker holds the marked time without an age check and the queue's 16-bit age
+  wraps, so a window that spans a silence of about 65,000 cycles can leave 63,936 cycles late
+  with late 0 and a lead of 1,600 ([bench_survivors2](runs/bench_survivors2.rst), whose
+  `corners` segment is one sample away from that stream). That stream is not in the bench.
+- The walker's new branches are not all reached: no run reaches its pause at a mark ahead
+  while a backward read runs, a mark taken in its decode cycle while both finished-time slots
+  are full, or the discard of the oldest time (mutant survivor 90, which needs a dropped
+  request). The review of the repairs argues that the first two cannot occur under the port
+  rule ([rtl_fix_2](runs/rtl_fix_2.rst)).
+- The test of a record read racing a swap finds the stale read at bench offsets of -7 and -6
+  cycles from the slot flag, where the issue's case gave +4 and +5, since the offset counts
+  from the bench's `clk` cycle and the bus phase follows `hclk`. The test requires both answers
+  (the record before the swap and 0) to occur, and the memory-enable monitor accepts either
+  bank for these reads. The tests of the lost marked time, the false late flag and the
+  wrapped age rest on the walker's, the replay's and the stages' timing as measured on this
+  RTL.
+- The bench's time base after the pass-through repair (vector cycle 0 at `now` 15, the lone and
+  pair exit latencies, the exit budget of 1,075 cycles) was derived from the one-cycle change,
+  not measured again, and the backlog segment of `irregular` was not checked again to reach
+  its state with the replay launching one cycle earlier.
+- A record read at or beyond the bank's count now takes the full record path in `rec_out`,
+  so it answers a few `clk` cycles later than before. Its wait states were not measured.
 - The bench's bound on the first record after an empty estimator now covers windows that end
   during traffic in consecutive cycles, derived from the ring's ports
   ([bench_first_exit](runs/bench_first_exit.rst)). The last segment of `bursts` ends five
@@ -139,12 +168,13 @@ Open:
   stages), which a new stage there would need checked again.
 - The refresh anchor's 5-cycle gap threshold has no margin measured
   ([rtl_fix_1](runs/rtl_fix_1.rst)).
-- Mutant survivors on 81db7d1: 0 and 17 (all), which
+- Mutant survivors of the draw on the repaired RTL: 0 and 17 (all), which
   [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
-  rule, and 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`). 103 is survivor
-  102 of the earlier draw, equivalent at every port from the first reset under any inputs
-  (argued there, with a proof of the reader alone outside the repository). The sign-off
-  command's own proof does not close it, so it stays a survivor.
+  rule, 104 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`, the earlier draws' 102
+  and 103, equivalent at every port, proved again for the changed reader outside the
+  repository) and 90 (control, the walker's discard of its oldest finished time), which has no
+  test ([bench_survivors2](runs/bench_survivors2.rst)). A new `corners` segment kills survivor
+  15 (stage 1's live check stuck off).
 - The committed views in `views/` come from route_9. Their timing models do not hold the 8 ns
   bound of the asynchronous inputs (integration notes). Scan capture is constrained but not
   simulated, and no test pattern set exists.
