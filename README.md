@@ -154,7 +154,9 @@ Open:
 - The bench's time base after the pass-through repair (vector cycle 0 at `now` 15, the lone and
   pair exit latencies, the exit budget of 1,075 cycles) was derived from the one-cycle change,
   not measured again, and the backlog segment of `irregular` was not checked again to reach
-  its state with the replay launching one cycle earlier.
+  its state with the replay launching one cycle earlier. The verification chapter's cycles of
+  internal events in that segment (such as the fifth result at 38,915 and 55,295) are in the
+  numbering from before the repair.
 - A record read at or beyond the bank's count now takes the full record path in `rec_out`,
   so it answers a few `clk` cycles later than before. Its wait states were not measured.
 - The bench's bound on the first record after an empty estimator now covers windows that end
