@@ -486,6 +486,8 @@ The RTL change that writes the register bits synthesis removed as constants, wit
 check on its floorplan netlist: `rtl_fp <rtl_fp.rst>`_.
 The RTL change that answers the bench runs ``corners`` and ``enable`` (FFT result room and
 refresh anchors), with its function, mutants and synthesis figures: `rtl_fix_1 <rtl_fix_1.rst>`_.
+The RTL repairs of six cases that failed at the ports of 81db7d1, with their tests:
+`rtl_fix_2 <rtl_fix_2.rst>`_.
 The hand-off views, their check and the integration figures on eco_5: `views_1 <views_1.rst>`_.
 The supply taps that a chip strap can reach, through the power-grid stage and placement:
 `taps_1 <taps_1.rst>`_.
