@@ -22,10 +22,11 @@ every report named here again under ``build/sukkur_bde/views/``, and the tables 
 from those reports.
 
 The main branch after release 1.0 has a new clock tree, a closing stage and a scan capture
-mode, and its final database is route_9's. The committed views, the hand-off SDC and the
-clock table of `Clocks`_ come from route_9. The other figures of these notes are still
-route_8's and have not been renewed for route_9, among them the pin and port timing tables, the
-power, drop and tap figures and the example in `Port timing`_, which release 1.1 renews.
+mode, and since then the repaired RTL of commit c80552c, laid out with the same flow as
+route_10. The committed views and the hand-off SDC come from route_10. The clock table of
+`Clocks`_ comes from route_9 (RTL 81db7d1). The other figures of these notes are still
+route_8's and have not been renewed, among them the pin and port timing tables, the power,
+drop and tap figures and the example in `Port timing`_.
 
 
 Hand-off views
