@@ -10,7 +10,7 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of route_9 (RTL 81db7d1, the buf_4 clock tree)](runs/route_9.png)
+![Routed layout of route_10 (repaired RTL c80552c)](runs/route_10.png)
 
 **Status.** Release 1.0 is commit f76af29, signed off from a clean `make signoff` of commit
 9f5012a ([release_1](runs/release_1.rst)). The landed repository has no `v1.0` tag, so the
