@@ -8,13 +8,12 @@ are cases from a second review of the plan. T1 to T4 come from a review of the c
 U5 come from a review of the supply-tap change of taps_1. V1 and V2 come from a review of the
 RTL repairs of rtl_fix_2 (commit 44b6e2b), which found no fault in the RTL itself. Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
-run named below passes on the RTL of this commit. The sign-off checks that need a routed layout
-ran in the full runs signoff_1 to signoff_7 and release_1. On the RTL of this commit (81db7d1),
-signoff_7 on the final database of route_8 ended SIGNOFF PASS, and release_1, which rebuilt
-that database unchanged from a clean checkout, passed the same checks again: ``gatesim`` passed every bench run, ``mbist``
-among them, on both netlists, and ``slack`` passed in func, shift and mbist at the slow,
-typical and fast corners, so the rows that rest on ``slack`` and ``gatesim`` are covered by that
-run. A case marked as covered by
+run named below passes on the RTL of this commit (c80552c). The sign-off checks that need a
+routed layout ran in the full runs signoff_1 to signoff_9 and release_1. On this RTL, signoff_9
+on the final database of route_10 passed ``gatesim`` (every bench run, ``mbist`` among them, on
+both netlists) and ``slack`` (func, shift, capture and mbist at the slow, typical and fast
+corners), so the rows that rest on ``slack`` and ``gatesim`` are covered by that run. Its
+``clocks`` check failed on the skew of the port registers (README, open list). A case marked as covered by
 design has no run at all.
 
 .. list-table::
