@@ -16,61 +16,67 @@ two single-port 256x64 record banks.
 9f5012a ([release_1](runs/release_1.rst)). The landed repository has no `v1.0` tag, so the
 releases are named by their commits below. Release 1.0 stays buildable from f76af29.
 
-Main has since taken the work of release 1.1 on the same RTL 81db7d1, and release 1.1 itself
-has not been made: its clean run from an empty build folder, with `--record` and then
-`--release` on that build, is still to run. The clock tree is now built from `sg13g2_buf_4`
-([clock_tree_1](runs/clock_tree_1.rst)), the hold stage removes chains of repair buffers, and
-a closing stage after it moves port registers that the new tree leaves far from the clock's
-mean ([route_9](runs/route_9.rst)). The flow's constraints gained the scan capture mode, and
-`make views` writes hand-off SDC for each mode and corner that reads no file of the sign-off
-command. On route_9's final database the sign-off command ran in full (signoff_8, in route_9)
-and ended **SIGNOFF FAIL** with 30 checks passed and two failed: `drc` (one Activ fill spacing
-error, AFil.b, between two squares of the fill script) and `record` (the figures differ from
-release 1.0's record, as a new tree must). Both stand in `signoff/pending`. The Activ fill now removes such pairs (commit 7b7ce13), and
-`signoff run --only drc` on the refilled GDS then passed the rule (4,889 s). Full-load power
-reads 45.69 mW in the `power` check, against the 50.4 mW goal (`goals` passed) and release
-1.0's 63.07 mW, and the own checks passed (`OWN CHECKS PASSED`). The figures of the
-second column below come from that run at commit b4d0fec.
+Main then took the work of release 1.1 on RTL 81db7d1 (the buf_4 clock tree of
+[clock_tree_1](runs/clock_tree_1.rst), the hold stage's removal of repair-buffer chains and
+the closing stage of [route_9](runs/route_9.rst), the scan capture mode and the hand-off SDC),
+and release 1.1 was not made. Main now carries the RTL repairs of
+[rtl_fix_2](runs/rtl_fix_2.rst) (RTL commit c80552c). Six cases that failed at the ports of
+81db7d1 with legal input are mended, and each has a bench test that fails on 81db7d1: a lost
+marked time that hung the estimator, an on-time record flagged late after a silence, a
+clustered burst dropped by the one-entry queue, a pass-through of 3,841 cycles, a record read
+racing a swap, and a BIST run started by a level held over `rst_n`. The repaired RTL went
+through the flow again from synthesis as [route_10](runs/route_10.rst), with the flow of
+route_9 unchanged, and the sign-off command ran in full on its final database (signoff_9,
+`make signoff`'s steps at commit 5e086b0 with `--record`). It ended **SIGNOFF FAIL** with 28 checks passed and three failed:
+`clocks` (port registers up to 0.875 ns from the clk mean, against 0.5), `drc` (Metal2
+global density 34.50%, against at least 35%, rule M2.j) and `record` (the pending row of
+route_9's record no longer matched a failure; `--record` wrote the new figures to
+`runs/signoff.csv`). `size` stayed open (165,197 synthesized cells against 48,000). Setup
+and hold were met in all four modes at all three corners, `gatesim`, `equiv`, `rtl`, `lvs`,
+`ir`, `power` and `goals` passed (full-load power 46.76 mW against the 50.4 mW goal), and the
+own checks and the view check passed. The failed items stand in `signoff/pending` with their
+causes and are not closed. The figures of the
+main column below come from that run.
 
 | release | built commit | record commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | 9f5012a | f76af29 | [release_1](runs/release_1.rst), then `--release` three times | SIGNOFF PASS, 31 checks; release bars 32 checks |
-| 1.1 | not made | not made | route_9 and signoff_8 on main stand in until its clean run | SIGNOFF FAIL on `drc` (AFil.b) and `record` (signoff_8) |
+| main, not a release | 5e086b0 | 5e086b0 | [route_10](runs/route_10.rst) and signoff_9 | SIGNOFF FAIL on `clocks`, `drc` and `record` (signoff_9) |
 
 ## Targets and results
 
 The release 1.0 column comes from [release_1](runs/release_1.rst) (`make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 9f5012a) and the own checks inside it.
-The main column comes from signoff_8, the sign-off command's full run on route_9's final
-database at commit b4d0fec with the own checks beside it ([route_9](runs/route_9.rst)),
-unless a cell names another run.
+The main column comes from signoff_9, the sign-off command's full run on route_10's final
+database (RTL c80552c) at commit 5e086b0 with the own checks and the view check beside it
+([route_10](runs/route_10.rst)), unless a cell names another run.
 
-| target | specification | release 1.0 | main (route_9) | from |
+| target | specification | release 1.0 | main (route_10) | from |
 |---|---|---|---|---|
-| full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | 45.69 mW, goal met | `power`, `goals` |
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | +0.0531 ns (func, mbist); +0.386 ns shift and capture | `slack` |
-| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | +0.0674 slow, +0.0578 typical, +0.0053 fast | `slack` |
+| full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | 46.76 mW, goal met | `power`, `goals` |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | +0.0587 ns (func, mbist); +0.266 ns shift and capture | `slack` |
+| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | +0.0498 slow, +0.0379 typical, +0.0331 fast | `slack` |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | `slack` |
 | modes | func, shift and mbist closed; capture since release 1.0 | setup and hold met in three modes at three corners | met in all four modes at three corners | `slack` |
 | electrical rules | Liberty's and the SDC's limits | met, 28 of 28 | met, 37 of 37 | `electrical` |
-| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 | met, 32 of 32 | `clocks` |
-| clk register arrival, slow corner | none | 4.181 to 5.859 ns, mean 4.689 ns | 3.987 to 6.642 ns, mean 4.925 ns | views' clock report |
-| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | 97 | bench run `test=workload` |
-| record lead (`record_lead_cycles`) | at least 64 cycles, for eight simultaneous bursts from 2.8 to 3.5 Msym/s and a lone burst down to 2.16 Msym/s; none below 1.94 Msym/s | 803 | 803 | same |
-| pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample | 3,840 for every sample | same |
-| size | about 32,000 instances; at most 48,000 synthesized cells in the size check | missed: 153,617 synthesized cells, 74,760 logic cells (route_7 synthesis) | missed, same synthesis | `size`, synthesis |
-| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed | 55.87% at the floorplan, 60.12% routed | floorplan and final reports |
-| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS | 0.29% and 0.30% (the `ir` log's two rails) | `ir` |
-| idle power | at most 15% of full load | 5.1% | 6.7% | own check |
-| two carriers | at most 40% of full load | 36.3% | 36.4% | own check |
-| standard cells at full / two carriers / idle | none | 65.55 / 23.82 / 3.35 mW | 45.19 / 16.43 / 3.02 mW | own check |
-| clock gating | at least 90% of flops | 98.4% | 98.4% | own check |
+| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 | missed, 30 of 32: port registers up to 0.875 ns from the mean in func and mbist at the slow corner (20 of 134 over 0.5 ns) | `clocks` |
+| clk register arrival, slow corner | none | 4.181 to 5.859 ns, mean 4.689 ns | 4.749 to 7.074 ns, mean 5.923 ns | views' clock report |
+| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | 95 | bench run `test=workload` |
+| record lead (`record_lead_cycles`) | at least 64 cycles, for eight simultaneous bursts from 2.8 to 3.5 Msym/s and a lone burst down to 2.16 Msym/s; none below 1.94 Msym/s | 803 | 792 | same |
+| pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample, counted from the capture edge (3,841 from the west pins) | 3,840 for every sample, from the cycle on the west pins | same |
+| size | about 32,000 instances; at most 48,000 synthesized cells in the size check | missed: 153,617 synthesized cells, 74,760 logic cells (route_7 synthesis) | missed: 165,197 synthesized cells, 80,344 logic cells (route_10 synthesis) | `size`, synthesis |
+| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed | 57.95% at the floorplan, 62.73% routed | floorplan and final reports |
+| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS | 0.28% VDD and 0.27% VSS (the `ir` logs) | `ir` |
+| idle power | at most 15% of full load | 5.1% | 7.0% | own check |
+| two carriers | at most 40% of full load | 36.3% | 36.7% | own check |
+| standard cells at full / two carriers / idle | none | 65.55 / 23.82 / 3.35 mW | 46.29 / 16.97 / 3.23 mW | own check |
+| clock gating | at least 90% of flops | 98.4% | 98.5% | own check |
 | memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | 24 of 24 | `gatesim` |
 | equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
-| DRC and LVS | clean | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | drc 3 of 4: one AFil.b error (fill squares 0.345 um apart, limit 0.42), lvs 11 of 11 | `drc`, `lvs` |
-| bench coverage | 90% of lines and branches | 97.96% / 96.91% (99.00% / 97.99% with the bench of ddc6a4f) | passed (3 of 3); the figures are in the run's report | `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 0, 17 and 103 | 28 of 30, 19 of 20; the same survivors | `mutants` |
+| DRC and LVS | clean | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | drc 3 of 4: Metal2 global density 34.50% against at least 35% (M2.j), lvs 11 of 11 | `drc`, `lvs` |
+| bench coverage | 90% of lines and branches | 97.96% / 96.91% (99.00% / 97.99% with the bench of ddc6a4f) | 99.01% / 98.02% | `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 0, 17 and 103 | 28 of 30 (93.3%), 18 of 20 (90%); survivors 0, 17, 90 and 103 | `mutants` |
 
 ## Closed and open
 
