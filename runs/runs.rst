@@ -429,6 +429,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 105,709
      - 1.854
 
+   * - `route_10`_ (repaired RTL, c80552c to 5e086b0)
+     - c80552c
+     - filled GDS
+     - 4
+     - +0.0587 (sign-off's extraction, signoff_9)
+     - 0
+     - met
+     - +0.0498 slow, +0.0379 typical, +0.0331 fast
+     - 0
+     - 0
+     - 114,232
+     - 1.995
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -461,6 +474,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _release_1: release_1.rst
 .. _clock_tree_1: clock_tree_1.rst
 .. _route_9: route_9.rst
+.. _route_10: route_10.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the

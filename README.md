@@ -87,15 +87,20 @@ placement, clock tree, global and detailed route, two ECO rounds from the sign-o
 own extraction, the hold stage and the closing stage, GDS with metal and Activ fill, the
 hand-off views with their check and the stand-alone SDC, the power and IR reports for the three
 loads, the integration notes and CI. Release 1.0 passed every check of the sign-off command in
-release_1. On main, signoff_8 measured route_9 as the table gives.
+release_1. On main, signoff_9 measured route_10 (RTL c80552c) as the table gives.
 
 Open:
 
-- Release 1.1 is not made. It needs the clean run of a commit with the committed views, `make
-  signoff SIGNOFF_FLAGS=--record` from an empty build folder, then `signoff run --release` on
-  that build, and the record, README and tag `v1.1` after it. route_9 was built step by step in
-  one build folder (its stages up to global route equal the trials', the closing stage was
-  written after the hold stage had run), so a clean run must show that the flow repeats it.
+- Main is not signed off. signoff_9 on route_10 failed `clocks`: the closing stage left 18
+  `east_rec_data` registers 0.55 to 0.59 ns late, since the net above their leaf buffer
+  already drives 8 loads, and gave `mbist_done` and `mbist_fail`, 1.029 ns early, one buffer
+  each, so the port skew is 0.875 ns against 0.5. The stage needs a new branch for such late
+  registers and as many buffers as an early register's offset takes. It also failed `drc` on
+  Metal2 global density (34.50% against 35%, M2.j), where the fill stage left Metal2 fill at
+  16.4% of the die with 38.7% free. Neither fix has run.
+- No release was made after 1.0. route_10 was built from an empty build folder with `make
+  final`, but not by a clean `make signoff` from a fresh checkout, and the sign-off run beside
+  it is not a release run.
 - Size: the requirements plan about 32,000 instances, and the size check allows at most
   48,000 synthesized cells. Release 1.0's synthesis has 153,617 (release_1), so the `size`
   check fails and `sukkur_bde:size` stands in `signoff/pending`. The eight ring wrappers hold
