@@ -120,3 +120,14 @@ carrier select. That run was stopped in global route. Commit c80552c keeps stage
 in a register of its own and registers the leading carrier's window with its time, and the bench
 gave the same figures. Its synthesis gave 165,197 cells (80,344 logic cells, 16,150 flip-flops),
 and the clock-tree stage read -0.021 ns on 5 endpoints.
+
+Layout
+------
+
+The repaired RTL went through the flow from synthesis as `route_10 <route_10.rst>`_, and the
+sign-off command's full run on its final database, signoff_9, ended SIGNOFF FAIL with 28 checks
+passed. Setup and hold were met in every mode at every corner, and ``gatesim``, ``equiv``,
+``rtl``, ``lvs`` and ``power`` passed. ``clocks`` failed on port-register skew and ``drc`` on the
+Metal2 global density, both from stages after the ECO rounds (route_10), and ``record`` on a
+stale pending row. The ECO, hold and closing stages are generic stages of the flow and ran on
+the new layout, so no ECO script or patch written for route_9 is left unused.
