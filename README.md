@@ -183,12 +183,12 @@ Open:
   ([rtl_fix_1](runs/rtl_fix_1.rst)).
 - Mutant survivors of the draw on the repaired RTL: 0 and 17 (all), which
   [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
-  rule, 104 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`, the earlier draws' 102
-  and 103, equivalent at every port, proved again for the changed reader outside the
-  repository) and 90 (control, the walker's discard of its oldest finished time), which has no
+  rule, 103 in signoff_9's draw (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`,
+  104 in the draw on 44b6e2b and 102 or 103 in earlier draws, equivalent at every port, proved
+  again for the changed reader outside the repository) and 90 (control, the walker's discard of its oldest finished time), which has no
   test ([bench_survivors2](runs/bench_survivors2.rst)). A new `corners` segment kills survivor
   15 (stage 1's live check stuck off).
-- The committed views in `views/` come from route_9. Their timing models do not hold the 8 ns
+- The committed views in `views/` come from route_10. Their timing models do not hold the 8 ns
   bound of the asynchronous inputs (integration notes). Scan capture is constrained but not
   simulated, and no test pattern set exists.
 
