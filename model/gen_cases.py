@@ -2601,7 +2601,7 @@ def cluster_segment(run):
 
 
 def take_segment(run):
-    """One carrier's runs in consecutive cycles after silences, from the issue's timing, so
+    """One carrier's runs in consecutive cycles after silences, with the timing of the failing case, so
     that the second burst is marked two samples after the first window's last sample while the
     walker waits on the sample after its marked one. The walker completes that mark before the
     first window's request has taken its time, and both records must leave."""

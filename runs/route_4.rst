@@ -4,7 +4,7 @@ Fourth full pass: RTL 562c8f4 to detailed route, with the freeze's taps
 ``make route`` and then ``make final`` with the flow of commit 897c52f (RTL 562c8f4, the fixed
 outline, the new chain order, the hold stage and ECO round 2 at a 0.10 ns setup margin), from
 an empty build folder. Four threads for every stage but detailed routing and the ECO, which
-have twelve, with helper jobs and from 00:35 a second flow run on the machine. The supply taps
+have twelve, with other jobs and from 00:35 a second flow run on the machine. The supply taps
 are still those of the freeze: the taps of taps_1 came after this run started, and the flow of
 commit 2bab539 runs with them in a build folder of its own. Slack is at the slow corner, from
 placement estimates up to the tree and from the global route after it.

@@ -156,7 +156,7 @@ Open:
   request). The review of the repairs argues that the first two cannot occur under the port
   rule ([rtl_fix_2](runs/rtl_fix_2.rst)).
 - The test of a record read racing a swap finds the stale read at bench offsets of -7 and -6
-  cycles from the slot flag, where the issue's case gave +4 and +5, since the offset counts
+  cycles from the slot flag, where the case as first reported gave +4 and +5, since the offset counts
   from the bench's `clk` cycle and the bus phase follows `hclk`. The test requires both answers
   (the record before the swap and 0) to occur, and the memory-enable monitor accepts either
   bank for these reads. The tests of the lost marked time, the false late flag and the
