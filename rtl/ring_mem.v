@@ -227,16 +227,20 @@ module ring_mem #(
     wire        launch_slot;
     wire        replay_idle;
 
-    // Port A arbitration: sample write, extension write, walker, window reader
+    // Port A arbitration: sample write, extension write, window reader, walker. The window reads
+    // go ahead of the walker, so that a stage 1 burst waits only for the carrier's own writes and
+    // never for the walker's catch-up after a run of samples in consecutive cycles.
     wire free_a = !sample_write && !ext_pending;
-    wire walk_a = free_a && (walk_want_prefetch || walk_want_read);
-    wire grant_window_a = free_a && !walk_a && reader_a_want;
+    wire grant_window_a = free_a && reader_a_want;
+    wire walk_a = free_a && !reader_a_want && (walk_want_prefetch || walk_want_read);
     wire access_a = sample_write || do_ext || walk_a || grant_window_a;
 
-    // Port B arbitration: replay, window reader, and the walker while writes hold port A
+    // Port B arbitration: replay, window reader, and the walker while writes or the window reader
+    // hold port A
     wire free_b = !replay_want_ext && !replay_want_read;
     wire grant_window_b = free_b && reader_b_want;
-    wire walk_b = free_b && !reader_b_want && !free_a && (walk_want_prefetch || walk_want_read);
+    wire walk_b = free_b && !reader_b_want && !(free_a && !reader_a_want)
+                  && (walk_want_prefetch || walk_want_read);
     wire access_b = !free_b || grant_window_b || walk_b;
 
     wire grant_prefetch = (walk_a || walk_b) && walk_want_prefetch;
