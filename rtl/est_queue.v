@@ -28,6 +28,9 @@ module est_queue (
     input  wire [7:0]   marked_unknown,
     output wire [7:0]   marked_take,
 
+    // Rings in a run of sample writes
+    input  wire [7:0]   running,
+
     // Oldest waiting burst for stage 1
     output reg          head_valid,
     output reg  [2:0]   head_carrier,
@@ -276,7 +279,9 @@ module est_queue (
 
     // Oldest waiting entry of the sweep. When stage 1 takes the entry that leads the sweep, its
     // carrier's next entry was not compared, so the sweep offers nothing unless a later position
-    // takes the lead.
+    // takes the lead. A carrier whose ring is in a run of writes is passed over, since its
+    // window reads would hold stage 1 until the run ends, and the west port gives a run to one
+    // carrier at a time.
     reg         best_valid;
     reg         best_spent;
     reg  [2:0]  best_carrier;
@@ -287,7 +292,8 @@ module est_queue (
     wire        scan_taken = head_free && head_carrier == scan;
     wire        spent = best_spent || (head_free && best_valid && head_carrier == best_carrier);
 
-    wire        pick = waiting[scan] && !scan_taken && (!best_valid || scan_lead[15]);
+    wire        pick = waiting[scan] && !running[scan] && !scan_taken
+                       && (!best_valid || scan_lead[15]);
     wire [2:0]  swept_carrier = pick ? scan : best_carrier;
     wire        swept_valid = pick || (best_valid && !spent);
     wire [9:0]  window = {1'b0, scanned[39:31]} + {8'd0, scanned[30:29]};

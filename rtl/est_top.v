@@ -20,6 +20,7 @@ module est_top #(
     input  wire [71:0]  marked_addr,
     input  wire [7:0]   marked_unknown,
     output wire [7:0]   marked_take,
+    input  wire [7:0]   ring_running,
 
     // Configuration
     input  wire [63:0]  uw_word,
@@ -89,6 +90,7 @@ module est_top #(
         .req_phase(req_phase), .req_power(req_power),
         .marked_valid(marked_valid), .marked_time(marked_time), .marked_addr(marked_addr),
         .marked_unknown(marked_unknown), .marked_take(marked_take),
+        .running(ring_running),
         .head_valid(head_valid), .head_carrier(head_carrier), .head_window(head_window),
         .head_take(head_take),
         .derot_start(result_take), .derot_carrier(result_burst[11:9]),

@@ -47,6 +47,7 @@ module ring_mem #(
     output wire        freed,
     output wire        ext_freed,
     output wire        ring_empty,
+    output reg         ring_running,
 
     // Marked arrival times
     output wire        marked_valid,
@@ -173,6 +174,19 @@ module ring_mem #(
     end
 
     wire [8:0] write_last = sample_write ? wb_out_addr : write_newest;
+
+    // Run of sample writes in consecutive cycles, which holds port A while it lasts
+    reg         wrote;
+
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            wrote <= 1'b0;
+            ring_running <= 1'b0;
+        end else begin
+            wrote <= sample_write;
+            ring_running <= sample_write && wrote;
+        end
+    end
 
     // Extension write queue
     reg         ext_pending;

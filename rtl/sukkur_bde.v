@@ -98,6 +98,7 @@ module sukkur_bde #(
     wire        clk_bist;
     wire [7:0]  carrier_enable;
     wire [7:0]  ring_empty;
+    wire [7:0]  ring_running;
     wire [7:0]  est_busy;
     wire        req_next;
     wire        req_valid;
@@ -543,6 +544,7 @@ module sukkur_bde #(
         .freed               (freed[0]),
         .ext_freed           (ext_freed[0]),
         .ring_empty          (ring_empty[0]),
+        .ring_running        (ring_running[0]),
         .marked_valid        (marked_valid[0]),
         .marked_time         (marked_time[15:0]),
         .marked_addr         (marked_addr[8:0]),
@@ -625,6 +627,7 @@ module sukkur_bde #(
         .freed               (freed[1]),
         .ext_freed           (ext_freed[1]),
         .ring_empty          (ring_empty[1]),
+        .ring_running        (ring_running[1]),
         .marked_valid        (marked_valid[1]),
         .marked_time         (marked_time[31:16]),
         .marked_addr         (marked_addr[17:9]),
@@ -707,6 +710,7 @@ module sukkur_bde #(
         .freed               (freed[2]),
         .ext_freed           (ext_freed[2]),
         .ring_empty          (ring_empty[2]),
+        .ring_running        (ring_running[2]),
         .marked_valid        (marked_valid[2]),
         .marked_time         (marked_time[47:32]),
         .marked_addr         (marked_addr[26:18]),
@@ -789,6 +793,7 @@ module sukkur_bde #(
         .freed               (freed[3]),
         .ext_freed           (ext_freed[3]),
         .ring_empty          (ring_empty[3]),
+        .ring_running        (ring_running[3]),
         .marked_valid        (marked_valid[3]),
         .marked_time         (marked_time[63:48]),
         .marked_addr         (marked_addr[35:27]),
@@ -871,6 +876,7 @@ module sukkur_bde #(
         .freed               (freed[4]),
         .ext_freed           (ext_freed[4]),
         .ring_empty          (ring_empty[4]),
+        .ring_running        (ring_running[4]),
         .marked_valid        (marked_valid[4]),
         .marked_time         (marked_time[79:64]),
         .marked_addr         (marked_addr[44:36]),
@@ -953,6 +959,7 @@ module sukkur_bde #(
         .freed               (freed[5]),
         .ext_freed           (ext_freed[5]),
         .ring_empty          (ring_empty[5]),
+        .ring_running        (ring_running[5]),
         .marked_valid        (marked_valid[5]),
         .marked_time         (marked_time[95:80]),
         .marked_addr         (marked_addr[53:45]),
@@ -1035,6 +1042,7 @@ module sukkur_bde #(
         .freed               (freed[6]),
         .ext_freed           (ext_freed[6]),
         .ring_empty          (ring_empty[6]),
+        .ring_running        (ring_running[6]),
         .marked_valid        (marked_valid[6]),
         .marked_time         (marked_time[111:96]),
         .marked_addr         (marked_addr[62:54]),
@@ -1117,6 +1125,7 @@ module sukkur_bde #(
         .freed               (freed[7]),
         .ext_freed           (ext_freed[7]),
         .ring_empty          (ring_empty[7]),
+        .ring_running        (ring_running[7]),
         .marked_valid        (marked_valid[7]),
         .marked_time         (marked_time[127:112]),
         .marked_addr         (marked_addr[71:63]),
@@ -1220,6 +1229,7 @@ module sukkur_bde #(
         .marked_addr      (marked_addr),
         .marked_unknown   (marked_unknown),
         .marked_take      (marked_take),
+        .ring_running     (ring_running),
         .uw_word          (uw_pattern),
         .uw_shift         (uw_shift),
         .ea_valid         (ea_valid),
