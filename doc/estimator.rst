@@ -117,7 +117,9 @@ Clocking section of the specification). For each timed entry of that carrier it 
 bit when ``now`` minus the marked time exceeds 3,776, so a burst never loses its lateness when
 the 16-bit time wraps. At the end of each sweep the scan offers stage 1 the timed entry not
 yet started with the oldest marked time, compared as the sign of the 16-bit difference, and
-the lowest carrier on a tie. Only a carrier's first entry not yet started takes part. When
+the lowest carrier on a tie. Only a carrier's first entry not yet started takes part, and
+none of a carrier whose ``ring_running`` is high (its ring wrote a sample in this cycle and the
+one before), because stage 1 would wait on port A until that run ends. When
 stage 1 takes the entry that leads a sweep, that sweep offers nothing unless a later position
 holds an older one, since the carrier's next entry was not compared. Stage 1 sets the late
 bit of the entry it took last for that carrier when the first word of its window is stale,
@@ -451,10 +453,10 @@ cycles in which the port was busy with other accesses, a window read occupies st
 stage 3 for R + 67 + S cycles. The FFT's second half and the search overlap the next window
 and add nothing.
 
-At 3.5 Msym/s port A loses about 24% of its cycles to its carrier's writes and walker reads,
-which adds about 20 stall cycles to 64 reads, and port B loses about 12%, about 9 cycles.
-With R = 8 stage 1 therefore takes about 95 cycles per burst and stage 3 about 84, so stage
-1 sets the occupancy and stage 3 never makes results wait.
+At 3.5 Msym/s port A loses about 12% of its cycles to its carrier's writes, since the window
+reads go ahead of the lag walker, and port B loses about 12% to the replay, so each adds about 9
+stall cycles to 64 reads. With R = 8 stage 1 and stage 3 therefore take about 84 cycles per
+burst each.
 
 .. list-table:: Latency from the stage 1 command, R = 8
    :header-rows: 1
@@ -479,7 +481,7 @@ With R = 8 stage 1 therefore takes about 95 cycles per burst and stage 3 about 8
      - about 35
      - the run on C waits for the search
 
-This gives 282 cycles with R = 8 and no stalls, about 340 with the stall rates above and
+This gives 282 cycles with R = 8 and no stalls, about 310 with the stall rates above and
 back-to-back bursts, and less for a single burst, whose flush takes 64 cycles. The
 requirement allows 180 cycles of occupancy and 360 of latency.
 

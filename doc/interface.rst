@@ -594,8 +594,8 @@ Where requests meet
      - Dropped and counted in ``QUEUE_DROP``. A carrier's queue holds every request of a
        stream that keeps the west rules while each burst leaves the estimator within 3,826
        cycles of its request. The specification's Record deadline section gives the streams
-       for which that is shown, and the shortfall when several carriers send runs of
-       consecutive samples in turn.
+       for which that is shown, and the shortfall when several carriers start runs of
+       consecutive samples just after stage 1 has taken their bursts.
    * - An access in flight when either reset falls
      - See the section on resets at the bus.
 

@@ -182,9 +182,10 @@ written. A refresh anchor is written while the ring holds older samples.
      - Users
    * - A
      - Sample writes from the write bus, extension writes (in the next cycle without a sample
-       write), lag walker reads, stage 1 window reads.
+       write), stage 1 window reads, lag walker reads.
    * - B
-     - Replay reads with their extension reads, stage 3 window reads.
+     - Replay reads with their extension reads, stage 3 window reads, lag walker reads while
+       port A is taken.
 
 The write bus from ``ring_wr`` carries samples only and passes one registered stage per ring
 along each row. When a sample has an extension entry, the bus carries the extension word
@@ -248,12 +249,11 @@ Lag walker and the marked time
 
 The estimator needs the arrival time of each burst's marked first sample, and an address
 alone does not give it. Each ring wrapper has a lag walker that reads the sample words in
-order on port A, or on port B while sample writes hold port A, and adds up arrival times from
-the deltas, the extension deltas and the anchors. It reads when 8 samples wait to be walked,
-or when at least one waits and no sample has been written for 8 cycles. A quiet bus
-therefore always brings it up to the writes, and in a steady stream it reads once per sample,
-in the cycles that a walk 40 samples behind the writes used before, so the estimator's window
-reads on port A see the same timing.
+order on port A, or on port B while writes or a stage 1 window read take port A, and adds up
+arrival times from the deltas, the extension deltas and the anchors. It reads when 8 samples
+wait to be walked, or when at least one waits and no sample has been written for 8 cycles. A
+quiet bus therefore always brings it up to the writes, and in a steady stream it reads once
+per sample. The window reads go ahead of it on port A, so stage 1 never waits for the walk.
 
 When ``energy_det`` detects a burst, it sends the marked address to the carrier's ring on the
 write bus's side channel, 32 samples after the marked sample. Usually the walker has passed
@@ -263,7 +263,7 @@ extension entries of those with a delta of 0, and subtracts their deltas from th
 time. An anchor's word holds a time and no delta, so when the carrier's last anchor lies
 between the marked sample and the walker, the backward read starts from the sample before
 that anchor, whose time the walker kept when it walked it. The backward read uses only
-cycles that the walk leaves, on port B while writes hold port A, and on port A once the bus
+cycles that the walk leaves, on port B while port A is taken, and on port A once the bus
 has been quiet for 8 cycles, so it delays neither the walk nor the window reads. After 64
 writes it takes any free cycle ahead of the walk. A mark whose sample the walker has not yet
 decoded (it holds up to two) is captured when the walk passes it, as before. Either way the
@@ -291,10 +291,10 @@ The walker cannot lose its count on a stream that keeps the port rule. It loses 
 when the writes get 481 samples ahead of it. Its oldest unwalked sample must then be more than
 3,840 cycles older than the newest, since the ring holds 480 samples and the rule allows 480
 in any 3,840 cycles, and in all that time the walker must not have read once. But after at
-most 8 writes it asks for a port in every cycle, and both ports are busy together in at most
-511 cycles of any 3,840 (480 writes and 31 extension writes on port A). A backward read takes
-at most about 80 of the free cycles per mark, and marks come at least 224 samples apart, so
-the walk still gets most of them. This covers the case that the bench run ``corners`` builds
+most 8 writes it asks for a port in every cycle, and it is refused only while port A is taken,
+in at most 703 cycles of any 3,840 (480 writes, 31 extension writes and the 64 stage 1 reads
+of each of at most three windows). A backward read takes at most about 80 of the other cycles
+per mark, and marks come at least 224 samples apart, so the walk still gets most of them. This covers the case that the bench run ``corners`` builds
 on purpose (Walker lap in the verification chapter), two runs of one carrier in consecutive
 cycles 3,843 cycles apart, where the second is written while port B replays the first. An
 earlier walker stopped 32 samples short of the writes on a quiet bus, and there it fell 487
@@ -390,7 +390,10 @@ phase, slot power, marked time and sticky late bit. A carrier's entries are time
 and finished in the order of its requests, and its oldest entry without a time takes the
 ring's marks in turn. A request that finds all three of its carrier's entries held is dropped
 and counted (QUEUE_DROP). The Record deadline section shows where that can happen. Stage 1
-takes the waiting entry with the oldest marked time, the lowest carrier on a tie. The three
+takes the waiting entry with the oldest marked time, the lowest carrier on a tie, and passes
+over a carrier whose ring has written samples in the last two cycles in a row
+(``ring_running``). Such a run holds port A until it ends, and the west port gives a run to
+one carrier at a time, so stage 1 serves another carrier meanwhile. The three
 stages work on three bursts at once and pass only the burst's carrier and window address
 along, while its other fields stay in the queue until its result leaves. ``est_busy[c]`` is
 high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
@@ -419,17 +422,17 @@ high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
        and turns the result into a phase.
      - about 73 + ceil(32/``UW_LANES``)
 
-At 3.5 Msym/s, port A gives up one write and one walker read per sample of its carrier,
-24% of its cycles (the walker's backward reads go to port B while writes hold port A, or to
-port A only on a quiet bus), so the 64 reads of stage 1 take about 85 cycles. Port B gives up 12% to
+At 3.5 Msym/s, port A gives up one write per sample of its carrier, 12% of its cycles, to
+stage 1 (the walker reads in the cycles that the window reads leave, or on port B), so the 64
+reads of stage 1 take about 73 cycles. Port B gives up 12% to
 the replay, so those of stage 3 take about 73. The occupancy, the longest stage, is budgeted
 at 100 cycles against the requirement's 180, for any ``UW_LANES`` from 4 to 16. The
 latency from the start of stage 1 to the record's exit is budgeted at 360 cycles. Samples of
 one carrier that arrive in clusters take more port cycles while they last, so the budgets
 assume the evenly spaced arrival of a channelizer. Under clustered arrival the latency grows
-by the port A cycles that the carrier's own writes, extension writes, walker and backward
-reads take from stage 1's window reads beyond the 21 of the budget, and by the port B cycles
-that its replay takes from stage 3's reads beyond 9. Traffic of another carrier does not add
+by the port A cycles that the carrier's own writes and extension writes take from stage 1's
+window reads beyond the 21 of the budget, and by the port B cycles that its replay takes from
+stage 3's reads beyond 9. Traffic of another carrier does not add
 to it, since each carrier has a ring of its own.
 
 The first window read of stage 1 and that of stage 3 each check that the window's first word
@@ -509,43 +512,48 @@ latency). Three entries per carrier therefore hold every request as long as each
 the estimator within 3,826 cycles of entering the queue.
 
 A run stalls the estimator on the carrier's own ring. Port A serves the carrier's writes
-first and the walker's reads before the window reads, and the walk catches up the run's
-samples only after the run. A window that ends at sample j of a run of L samples in
-consecutive cycles therefore waits up to about 2L - j cycles after its request for its first
-read, at most about 705 for a run of 480. Stage 3 waits in the same way, up to L cycles, while
-the replay of such a run holds port B 3,840 cycles later. For example, one carrier sends 480
-samples in consecutive cycles, whose first 256 form burst A's window and whose last ends
-burst B's window, so the two requests come 224 cycles apart. A's time follows its request by
-223 cycles, and A's first window read comes 703 cycles after its request and 493 after the
-run's last sample, so B enters the queue while A is still held. A burst's stay in the
+first and the window reads next, and stage 1 does not take a burst of a carrier while its ring
+writes in consecutive cycles. So a run holds stage 1 only when it starts after stage 1 has taken
+one of its carrier's bursts, and then for at most the run's length L. Stage 3 waits in the same
+way, up to L cycles, while the replay of such a run holds port B 3,840 cycles later. A burst
+also waits for its marked time, which can follow the request by up to L cycles after a run
+(Lag walker and the marked time), but stage 1 serves other bursts meanwhile. For example, one
+carrier sends 480 samples in consecutive cycles, whose first 256 form burst A's window and whose
+last ends burst B's window, so the two requests come 224 cycles apart. A's time follows its
+request by 223 cycles, stage 1 takes A 12 cycles after the time and reads its first word 3
+cycles later, and A's record leaves 512 cycles after its request. A burst's stay in the
 estimator is bounded as follows, with the occupancy budget of 100 cycles:
 
 .. code-block:: text
 
-   stay <= 23 x 100 + 360 + S1 + S3 + 2 x 100 = 2,860 + S1 + S3
+   stay <= max(T, 23 x 100 + 2 x 100) + 360 + S1 + S3 = 2,860 + S1 + S3   for T <= 2,500
 
-The terms are the 23 other entries that the queues hold, the latency of the burst itself, one
-stall of stage 1 on a run (S1, up to 2L), one stall of stage 3 on a replayed run (S3, up to L)
-and two bursts that enter later with an older marked time. The stay is within 3,826 cycles,
-and every request is held, when S1 + S3 stays within 966 cycles, which runs of up to 322
-samples guarantee, and when the bursts queued together meet at most one run on each port and
-at most two later bursts with older marked times. For runs of 480 the bound gives 4,045
-cycles, so it does not show that every request is held, although the bench's clustered run
-(verification chapter, Queue segments) gets both records. Nor does it cover streams in which
-several carriers send runs in turn, since each run can stall stage 1 while it lasts. Eight
-runs in one span of 3,840 cycles with 24 window ends give up to 24 x 100 + 8 x 480 = 6,240
-cycles of work, so the queue can then fill and drop a request (QUEUE_DROP). Both stream shapes
-are a shortfall against the requirement that every burst gets a record, and stay on the
-project's open list with these figures.
+The terms are the wait T for the burst's own time, the 23 other entries that the queues hold,
+two bursts that enter later with an older marked time, the latency of the burst itself, one
+stall of stage 1 on a run (S1, up to L) and one stall of stage 3 on a replayed run (S3, up to
+L). The stay is within 3,826 cycles, and every request is held, when S1 + S3 stays within 966
+cycles, which runs of up to 480 samples, the longest that the port rule allows, give (3,820
+cycles), as long as the bursts queued together meet at most one run on each port and at most
+two later bursts with older marked times.
 
-Runs also cost lead. A run of L samples holds stage 1 for up to L + 15 cycles after its last
-sample (495 for a run of 480, 493 in the example above), and every burst that waits behind
-one of the run's bursts waits that long too, so with one run among eight simultaneous bursts
-the last one meets the deadline only from 3.33 Msym/s:
+The bound does not cover every stream in which several carriers send runs. When carriers send
+runs in turn, each run usually ends a window of its own carrier, which stage 1 then passes over
+until the run ends, and the bench's run of eight carriers in turn (verification chapter, Queue
+segments) gets every record. But a carrier whose window ends with a lone sample, and which
+starts a run just after stage 1 has taken that burst, holds stage 1 for the whole run. Eight
+carriers that do this in turn in one span of 3,840 cycles give up to 24 x 100 + 8 x 480 =
+6,240 cycles of work, so the queue can then fill and drop a request (QUEUE_DROP). That stream
+shape is a shortfall against the requirement that every burst gets a record, and stays on the
+project's open list with this figure.
+
+Runs also cost lead. A run that starts after stage 1 has taken a burst of its carrier holds
+stage 1 for up to L cycles (480), and every burst that waits behind it waits that long too, so
+with one such run among eight simultaneous bursts the last one meets the deadline only from
+3.31 Msym/s:
 
 .. code-block:: text
 
-   age = 7,331.25 / Rs + 15 + 7 x 100 + 360 + 495 <= 3,776   gives   Rs >= 3.33 Msym/s
+   age = 7,331.25 / Rs + 15 + 7 x 100 + 360 + 480 <= 3,776   gives   Rs >= 3.31 Msym/s
 
 A burst whose window spans a silence is older than its sample count suggests and can be late
 at any rate, as the lead counts from its marked sample.
