@@ -118,8 +118,8 @@ bit when ``now`` minus the marked time exceeds 3,776, so a burst never loses its
 the 16-bit time wraps. At the end of each sweep the scan offers stage 1 the timed entry not
 yet started with the oldest marked time, compared as the sign of the 16-bit difference, and
 the lowest carrier on a tie. Only a carrier's first entry not yet started takes part, and
-none of a carrier whose ``ring_running`` is high (its ring wrote a sample in this cycle and the
-one before), because stage 1 would wait on port A until that run ends. When
+none of a carrier whose ``ring_running`` is high in its scan cycle (its ring wrote a sample in
+each of the two cycles before), because stage 1 would wait on port A until that run ends. When
 stage 1 takes the entry that leads a sweep, that sweep offers nothing unless a later position
 holds an older one, since the carrier's next entry was not compared. Stage 1 sets the late
 bit of the entry it took last for that carrier when the first word of its window is stale,

@@ -213,8 +213,9 @@ Record port
 
 ``east_rec_valid`` is high for one cycle per record, and ``east_rec_data`` holds the record in
 that cycle and is zero otherwise. At most one record leaves per cycle. Records leave in the
-order the estimator served the bursts, oldest marked sample first, so the records of one
-carrier keep the order of its bursts, while records of different carriers may interleave
+order the estimator served the bursts, oldest marked sample first among the carriers whose
+ring is not writing a run of samples in consecutive cycles, so the records of one carrier keep
+the order of its bursts, while records of different carriers may interleave
 differently from their bursts' starts. A record and a sample may leave in the same cycle.
 
 The marked first sample of a burst is the carrier's sample 32 samples before the one that

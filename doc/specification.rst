@@ -71,7 +71,8 @@ Units
      - Merges the north and south east chains into the east port registers.
    * - ``est_queue``
      - ``clk_est``
-     - Three requests per carrier, served oldest marked time first.
+     - Three requests per carrier, served oldest marked time first among the carriers whose
+       ring is not in a run of writes.
    * - ``est_fetch``
      - ``clk_est``
      - Stage 1. Reads the 64 symbols over port A and streams their fourth powers.
@@ -410,7 +411,7 @@ high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
      - ``est_fetch``
      - Reads the 64 symbols at the marked address plus the phase, stride 4, on port A, and
        streams their fourth powers into the FFT.
-     - about 85
+     - about 84
    * - 2
      - ``est_fft``
      - Drains the FFT, finds the peak among 64 bins and interpolates the offset.
@@ -424,14 +425,14 @@ high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
 
 At 3.5 Msym/s, port A gives up one write per sample of its carrier, 12% of its cycles, to
 stage 1 (the walker reads in the cycles that the window reads leave, or on port B), so the 64
-reads of stage 1 take about 73 cycles. Port B gives up 12% to
-the replay, so those of stage 3 take about 73. The occupancy, the longest stage, is budgeted
+reads of stage 1 take about 73 cycles, 84 with the command's latency and the pipeline (estimator
+chapter, Timing). Port B gives up 12% to the replay, so those of stage 3 take about 73. The occupancy, the longest stage, is budgeted
 at 100 cycles against the requirement's 180, for any ``UW_LANES`` from 4 to 16. The
 latency from the start of stage 1 to the record's exit is budgeted at 360 cycles. Samples of
 one carrier that arrive in clusters take more port cycles while they last, so the budgets
 assume the evenly spaced arrival of a channelizer. Under clustered arrival the latency grows
 by the port A cycles that the carrier's own writes and extension writes take from stage 1's
-window reads beyond the 21 of the budget, and by the port B cycles that its replay takes from
+window reads beyond the 9 of the budget, and by the port B cycles that its replay takes from
 stage 3's reads beyond 9. Traffic of another carrier does not add
 to it, since each carrier has a ring of its own.
 
@@ -512,9 +513,10 @@ latency). Three entries per carrier therefore hold every request as long as each
 the estimator within 3,826 cycles of entering the queue.
 
 A run stalls the estimator on the carrier's own ring. Port A serves the carrier's writes
-first and the window reads next, and stage 1 does not take a burst of a carrier while its ring
-writes in consecutive cycles. So a run holds stage 1 only when it starts after stage 1 has taken
-one of its carrier's bursts, and then for at most the run's length L. Stage 3 waits in the same
+first and the window reads next, and stage 1 does not take a burst of a carrier whose ring
+wrote in each of the two cycles before that carrier's scan cycle. So a run in consecutive cycles
+holds stage 1 only when it starts after stage 1 has taken one of its carrier's bursts, and then
+for at most the run's length L. Stage 3 waits in the same
 way, up to L cycles, while the replay of such a run holds port B 3,840 cycles later. A burst
 also waits for its marked time, which can follow the request by up to L cycles after a run
 (Lag walker and the marked time), but stage 1 serves other bursts meanwhile. For example, one
@@ -540,11 +542,16 @@ The bound does not cover every stream in which several carriers send runs. When 
 runs in turn, each run usually ends a window of its own carrier, which stage 1 then passes over
 until the run ends, and the bench's run of eight carriers in turn (verification chapter, Queue
 segments) gets every record. But a carrier whose window ends with a lone sample, and which
-starts a run just after stage 1 has taken that burst, holds stage 1 for the whole run. Eight
-carriers that do this in turn in one span of 3,840 cycles give up to 24 x 100 + 8 x 480 =
-6,240 cycles of work, so the queue can then fill and drop a request (QUEUE_DROP). That stream
-shape is a shortfall against the requirement that every burst gets a record, and stays on the
-project's open list with this figure.
+starts a run just after stage 1 has taken that burst, holds stage 1 for the whole run. So does
+a cluster that leaves its ring one cycle in eight without a write, just before the carrier's
+scan cycle, since the sweep then sees no run (a cluster of 440 samples written in seven of every
+eight cycles held stage 1 for about 480 cycles). Eight carriers that do either in turn in one
+span of 3,840 cycles give up to 24 x 100 + 8 x 480 = 6,240 cycles of work, so the queue can then
+fill and drop a request (QUEUE_DROP). Those stream shapes are a shortfall against the
+requirement that every burst gets a record, and stay on the project's open list with this
+figure. The sweep also passes over a carrier that sends pairs of samples in consecutive cycles,
+which leaves most of port A free. A window that spans such traffic and a silence then waits for
+a sweep in which the ring did not write twice in a row, and can leave late.
 
 Runs also cost lead. A run that starts after stage 1 has taken a burst of its carrier holds
 stage 1 for up to L cycles (480), and every burst that waits behind it waits that long too, so
