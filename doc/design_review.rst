@@ -306,3 +306,35 @@ design has no run at all.
      - Corrected to 15 cycles and the stall of L + 15 = 495 after the run, which gives 3.33
        Msym/s.
      - Covered by design
+   * - W1
+     - serious
+     - Stage 1's pass-over reads ``ring_running`` only in the carrier's scan cycle, one in
+       eight. A carrier that sends 480 samples in seven of every eight cycles, with the free
+       cycle just before its scan cycle, is taken 11 cycles after its request and holds stage 1
+       for the rest of the cluster, and eight carriers sending clusters of 440 samples so in
+       turn (from lone samples before) dropped 23 requests while keeping the port rule.
+     - The Record deadline section states this stream shape with the open shortfall. Counting
+       a ring's writes over the last eight cycles and checking the flag again at the take is an
+       RTL change with a new layout, and was not made.
+     - The review's stream simulation of RTL 744e944, outside the repository; no bench run
+   * - W2
+     - minor
+     - Pairs of samples in consecutive cycles raise ``ring_running`` although port A stays
+       mostly free. With one pair every 8 cycles in phase with the carrier's scan cycle, each
+       request waited 391 to 1,879 cycles for a sweep that would take it, and 7 of 14 records
+       whose windows span a silence left late, against none with the pairs 6 cycles earlier.
+     - Stated in the Record deadline section. The same RTL change as W1 would mend it.
+     - The review's stream simulation, outside the repository
+   * - W3
+     - minor
+     - The interface chapter said that records leave oldest marked sample first, which the
+       pass-over breaks: a carrier in a run is served after younger bursts of other carriers.
+     - Corrected in the interface chapter and the specification's unit table.
+     - Covered by design
+   * - W4
+     - minor
+     - Stage 1's time per burst stood as 85, 73 and 84 cycles in three places, with a stall
+       budget of 21, and ``ring_running`` was worded as the current and the previous cycle.
+     - One figure (84 cycles with the command latency, stall budget 9), and the wording of the
+       RTL's register.
+     - Covered by design
