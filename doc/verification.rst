@@ -30,6 +30,8 @@ in between. For every burst the model gives the carrier, the marked first sample
 its index among the carrier's accepted samples), every record field except the lead, and
 whether the record is late. The bench measures the real lead from the east stream and checks
 the lead and the late flag against it. Records are matched to bursts by carrier, in order.
+Where a segment bounds a record's exit, the record also carries a latest exit cycle, which the
+bench checks.
 
 The model does not give the order in which the estimator serves bursts of different
 carriers, but the specification bounds it. Of two bursts waiting in the queue, the one with
@@ -629,6 +631,16 @@ the second window's end. A queue of one entry per carrier drops the second reque
    BENCH FAIL cycle 252397: host read 9 of 03c at vector cycle 252367 gave 00000001, expected 00000000 under mask 0000ffff
    BENCH FAIL cycle 284909: carrier 6 sent 6 records, expected 7
 
+Stage 1 can read the first window as soon as the cluster ends, and from then on the request
+latency of 15 cycles and the latency budget of 360 cover it. The first record therefore also has
+a latest exit in ``records.hex``, 375 cycles after the cluster's last sample (vector cycle
+252,627). On the RTL it leaves 298 cycles after that sample. A port A arbitration that serves the
+lag walker ahead of the window reads, as in the RTL of c80552c, makes stage 1 wait for the
+walker to catch up with the whole cluster first. A scratch copy of the RTL of 744e944 with that
+arbitration restored sends the record 776 cycles after the cluster's last sample::
+
+   BENCH FAIL cycle 396291: carrier 6 record 5 left at vector cycle 253028, 401 cycles after its latest exit 252627
+
 The port rule asks for at least 3,360 silent cycles before such a cluster, and after them the
 replay also reads the first window's start early. A live check against the read pointer
 therefore flags that record late too (measured lead 2,594).
@@ -660,9 +672,10 @@ first segment on the replay's read-ahead, so both are run again against an RTL t
 mend after any change to ``ring_walker``, ``ring_replay`` or ``est_queue``.
 
 An RTL whose walker holds a finished mark until its take, whose live check counts the samples
-written since the window's start, and whose queue holds three entries per carrier passes all
-three segments and the other eleven runs. There carrier 0's second record leaves 386 cycles
-after its window's end, and carrier 6's first record 999 cycles after its window's end.
+written since the window's start, whose queue holds three entries per carrier and whose window
+reads take port A ahead of the walker passes all three segments and the other eleven runs. There
+carrier 0's second record leaves 386 cycles after its window's end, and carrier 6's first record
+522 cycles after its window's end.
 
 
 Overwritten window with a wrapped age
@@ -701,6 +714,51 @@ flagged by its age. That stream is not in the bench, because a failing run stops
 check. The layout rests on the stage 1 read coming right after the run and on stage 3 reading
 about 650 cycles later, so the probe is run again after any change to ``ring_mem``,
 ``ring_reader`` or the estimator's stages.
+
+
+Runs in turn
+------------
+
+The west rules let every carrier send 480 samples in consecutive cycles once in 3,840 cycles,
+so all eight can send such runs in turn, and a window that ends early in its carrier's next run
+then waits for port A until that run ends. The last segment of ``corners`` sends this stream.
+Carriers 0 and 1 start afresh first, because the take segment left carrier 0 disabled and the
+repeated words of the wrapped-age segment leave carrier 1's detector inside a window that no
+sample ends. Both are disabled at cycle 360,694 and enabled at cycle 361,294, which abandons that
+window, and from cycle 368,960 they warm up on 128 noise samples at 3.5 Msym/s.
+
+From cycle 373,380 each carrier sends a run of 480 samples 481 or 482 cycles after the previous
+carrier's, from carrier 0 to carrier 7, so every carrier sends one run in each period of 3,852
+cycles. After four periods each carrier sends the noise of its run's first 200 samples in the
+same way. A carrier repeats one run, noise of 20 per component with QPSK bursts of amplitude 700
+on run samples 32 to 231 and 264 to 479. The first window of a run is marked at run sample 0 and
+ends at sample 255 of the same run. The second is marked at sample 232 and ends at sample 7 of
+the carrier's next run, 3,627 cycles after its marked sample, so that run's writes hold port A
+past the deadline and the model expects the record late. Such a window is read after the next
+run has overwritten its words, and the repeated run keeps those words equal to the model's. The
+runs are 12 cycles further apart than the port rule needs, because the model's overrun
+prediction counts 3,856 cycles less the four words read ahead. The generator checks every
+sample that it appends against the port rule.
+
+All 64 records must leave, the 32 of the first windows on time and the 32 of the second late,
+with the lead and late flag that the east stream gives, and ``QUEUE_DROP`` is read as 0 after the
+last. The service order and first record checks apply as in every vector run, and the segment's
+first window end at an empty estimator (carrier 0) is judged at 1,074 cycles, with its record
+leaving after 527. The RTL lets stage 1 pass over a carrier whose ring is in a run of writes and
+passes. The RTL of 9c2ce6b lets stage 1 take such a carrier's burst and wait on port A until the
+run ends. Its records of first windows then leave late, and the last first window of each
+carrier is read only after the 200 noise samples have overwritten its start, so its estimates
+differ from the model's. ``corners`` fails with 39 misses, all in this segment, among them::
+
+   BENCH FAIL cycle 396291: carrier 0 record 10: late 1, the model expects 0
+   BENCH FAIL cycle 396291: carrier 0 record 14 is 1000000f3c90f00a, the model gives 0000000f94d64040 (mask e000ffffffffffff)
+   BENCH FAIL cycle 396291: carrier 7 record (marked cycle 376779) left at 377953, before the record of carrier 0 (marked cycle 373641, window end 377268)
+   BENCH FAIL cycle 396307: 70 late records, the model expects 46
+
+That RTL drops no request in this stream, and none with 16 periods either, so the segment shows
+the held stage 1 through late records and wrong estimates, not through ``QUEUE_DROP``. The
+specification's stay bound (Record deadline) does not cover this stream, so the segment shows
+one such stream that keeps every request, not that all of them do.
 
 
 First record under clustered arrival
@@ -768,8 +826,15 @@ without a write, an extension write or a model walker that wants the port, and F
 such cycle plus the 8 cycles of the write shift. B is the most that the replay takes from 64
 reads of stage 3 started anywhere from W to F + 275, less 73.
 
-Stage 1 takes the waiting burst with the oldest marked sample, which need not be the one whose
-window ended in cycle W. Any burst whose window ends from W to S may go first, so the bench
+Note that the RTL serves stage 1's window reads on port A ahead of the walker, which then reads
+on port B, while the bench's port model keeps the walker ahead of stage 1 as listed above. The
+model therefore gives stage 1 no port A cycle earlier than the ring does. Its walker, however,
+can take a port A cycle that the ring's walker loses to stage 1 reading another window of the
+same ring, so the rule that the model's walker never walks ahead of the ring's is not shown for
+a carrier with two windows in the estimator.
+
+Stage 1 takes the waiting burst with the oldest marked sample, passing over a carrier whose
+ring is in a run of writes, and that need not be the one whose window ended in cycle W. Any burst whose window ends from W to S may go first, so the bench
 works out the bound for each of them and keeps the largest. A carrier with an even pace counts
 as 360 cycles after S.
 
@@ -831,13 +896,13 @@ of gate offsets, which moves with any change of latency. The other runs pass.
    BENCH FAIL cycle 142350: carrier 4 window ended at 122084 with the estimator empty, and the next record left 743 cycles later, over 643
    BENCH FAIL cycle 142350: carrier 6 window ended at 126993 with the estimator empty, and the next record left 640 cycles later, over 506
 
-The derived bound also applies in ``irregular`` (13 of its 18 window ends at an empty
-estimator) and ``corners`` (10 of 23), whose records left 64 or more cycles
-inside it. The 64 cycles are those of the first window in carrier 6's cluster,
-whose record leaves 999 cycles after its window's end against a bound of 1,063. For
-their evenly sent windows it is 402 to 420 cycles, looser than the 392 cycles that they were
-judged against before. Carrier 5's first window of the marks segment is judged at 672 cycles
-and its record leaves after 601. For two window ends it is 589 and 591 cycles, since the estimator
+The derived bound also applies in ``irregular`` (13 of its 19 window ends at an empty
+estimator) and ``corners`` (12 of 25), whose records left 75 or more cycles inside it. The 75
+cycles are those of a window of carrier 0 in ``irregular``, judged at 412 cycles. For their
+evenly sent windows it is 402 to 420 cycles, looser than the 392 cycles that they were judged
+against before. The first window in carrier 6's cluster is judged at 1,063 cycles and its record
+leaves after 522, and carrier 5's first window of the marks segment is judged at 672 cycles and
+its record leaves after 320. For two window ends it is 589 and 591 cycles, since the estimator
 backlog's cluster of carrier 0 could be taken first and its replay then takes port B from
 stage 3.
 
@@ -1096,7 +1161,7 @@ hexadecimal word per line.
    * - Word
      - Content
    * - 0
-     - Format version, 2
+     - Format version, 3
    * - 1
      - Number of words in ``west.hex``
    * - 2
@@ -1173,12 +1238,15 @@ Every access is a single word (``ahb_hsize`` 2) and expects OKAY. A read passes 
 read data and the expected data agree on every bit of the mask. Entries are at least 50
 cycles apart.
 
-.. list-table:: ``records.hex``, one 128-bit entry per expected record, by marked cycle
+.. list-table:: ``records.hex``, one 160-bit entry per expected record, by marked cycle
    :header-rows: 1
    :widths: 15 85
 
    * - Bits
      - Content
+   * - [159:128]
+     - Latest cycle in which the record may leave on the east record port, or 0 where the run
+       sets none
    * - [127:96]
      - Cycle of the marked first sample on the west port
    * - [95:80]
@@ -1260,7 +1328,7 @@ the vectors, and four by the bench's own stimulus.
        while their carrier, or for carrier 2 another carrier, sends in consecutive cycles
        (see First record under clustered arrival).
    * - ``corners``
-     - 363,742
+     - 396,262
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -1288,9 +1356,12 @@ the vectors, and four by the bench's own stimulus.
        window's request takes its time, with 6 records, none late, and carrier 0 disabled at
        the end (see Queue segments). From cycle 290,816 a window of carrier 1 that spans
        66,536 cycles and whose first word is overwritten before stage 1 reads it, with a late
-       record (see Overwritten window with a wrapped age). 57 records, 4 in the marks
-       segment, of which the second held mark's and the unknown time's are late.
-       ``LATE_COUNT`` 12 before the overwrite segment, 13 after it and 14 at the end.
+       record (see Overwritten window with a wrapped age). From cycle 368,960 the eight
+       carriers send runs of 480 samples in consecutive cycles in turn for four periods, with
+       64 records, 32 of them late (see Runs in turn). 121 records, 4 in the marks segment,
+       of which the second held mark's and the unknown time's are late. ``LATE_COUNT`` 12
+       before the overwrite segment, 13 after it, 14 after the wrapped-age segment and 46 at
+       the end.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -1322,7 +1393,10 @@ the vectors, and four by the bench's own stimulus.
 ``enable`` and ``corners`` failed on the RTL of 562c8f4, for the misses under Estimator
 backlog and under Refresh anchors and a lost walker. From commit 54a8011 on, ``enable``
 passes and ``corners`` fails only on the lost walker. The RTL of 2004f58 fails ``corners``
-on the three queue segments alone (see Queue segments). The last four runs set their own
+on the three queue segments alone (see Queue segments), and the RTL of 9c2ce6b on the runs in
+turn alone (see Runs in turn). The RTL of 744e944 with the port A arbitration of c80552c fails
+``corners`` on the cluster's latest exit, the wrapped-age segment and the runs in turn, and
+passes the other eleven runs. The last four runs set their own
 length. Only ``corners`` has late records, and each of them is late whatever the estimator's
 timing. No run has a queue drop, since every carrier keeps the port rule wherever its
 requests can meet. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to

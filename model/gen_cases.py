@@ -51,11 +51,14 @@ TICK_MARGIN = 32
 # Lowest symbol rate with a guaranteed record lead for eight simultaneous bursts
 LOW_RATE_MSYM = 2.8
 
+# Request latency into the queue and the estimator's latency budget
+REQUEST_LATENCY = 15
+LATENCY_BUDGET = 360
 # Record exit budget after the cycle of the window's last sample (queue, seven occupancies of 100,
 # latency)
-EXIT_BUDGET = 15 + 7 * 100 + 360
+EXIT_BUDGET = REQUEST_LATENCY + 7 * 100 + LATENCY_BUDGET
 # 32 cycles into stage 1 and the latency budget, for a burst that finds the estimator empty
-EMPTY_BUDGET = 32 + 360
+EMPTY_BUDGET = 32 + LATENCY_BUDGET
 LATE_MARGIN = 300
 
 
@@ -90,6 +93,10 @@ class Case:
         self.gate_cover = (0, 0)
         self.block_type = bde.Block
         self.late_count_times = []
+        # latest exit that the bench checks, and one that a segment's stall keeps beyond the exit
+        # budget, by marked cycle
+        self.latest_exits = {}
+        self.stalled_exits = {}
 
     # Host script
 
@@ -321,7 +328,7 @@ class Case:
         """LATE_COUNT read between late records, wherever no late record can leave during the access."""
         late = sorted((r for r in records if r["late"]), key=lambda r: r["end_cycle"])
         for count in range(1, len(late)):
-            time = max(exit_bound(r) for r in late[:count]) + TICK_MARGIN
+            time = max(self.surely_left(r) for r in late[:count]) + TICK_MARGIN
             last = late[count]["end_cycle"] - bde.GUARD_CYCLES - TICK_MARGIN
             moved = True
             while moved:
@@ -336,10 +343,13 @@ class Case:
         # reads that a run asks for, where no late record of the model may leave
         for time in self.late_count_times:
             for r in late:
-                if r["end_cycle"] - bde.GUARD_CYCLES - TICK_MARGIN < time < exit_bound(r) + TICK_MARGIN:
+                if r["end_cycle"] - bde.GUARD_CYCLES - TICK_MARGIN < time < self.surely_left(r) + TICK_MARGIN:
                     raise bde.ModelError("LATE_COUNT read at %d meets the late record of cycle %d"
                                          % (time, r["end_cycle"]))
-            self.read(time, LATE_COUNT, sum(exit_bound(r) < time for r in late), 0xFFFF)
+            self.read(time, LATE_COUNT, sum(self.surely_left(r) < time for r in late), 0xFFFF)
+
+    def surely_left(self, record):
+        return max(exit_bound(record), self.stalled_exits.get(record["marked_cycle"], 0))
 
     def resolve_banks(self, west, records):
         banks = bde.RecordBanks()
@@ -430,13 +440,14 @@ class Case:
 
         lines = []
         for r in records:
-            word = (r["marked_cycle"] << 96) | (r["marked"] << 80) | (r["slot"] << 64)
+            word = self.latest_exits.get(r["marked_cycle"], 0) << 128
+            word |= (r["marked_cycle"] << 96) | (r["marked"] << 80) | (r["slot"] << 64)
             word |= r["record"] | int(r["late"]) << 60
-            lines.append("%032x" % word)
+            lines.append("%040x" % word)
         write_hex(folder, "records.hex", lines)
 
         meta = [0] * 34
-        meta[0] = 2
+        meta[0] = 3
         meta[1] = len(west)
         meta[2] = len(self.host)
         meta[3] = len(records)
@@ -854,7 +865,7 @@ def settled_cycle(case):
     for r in probe["records"]:
         r["late"] = predicted_late(r, probe["arrivals"], probe["records"])
     return max([1 + max(t for p in case.placements for t, k in p)]
-               + [exit_bound(r) + TICK_MARGIN for r in probe["records"]])
+               + [case.surely_left(r) + TICK_MARGIN for r in probe["records"]])
 
 
 # Estimator backlog segment: the opener, the clustered carrier, then three more, in marked order
@@ -1606,6 +1617,7 @@ def corners():
     cluster = cluster_segment(case)
     take = take_segment(case)
     wrap = wrap_segment(case)
+    turn = turn_segment(case)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1669,7 +1681,7 @@ def corners():
         % STAMP_AHEAD_OF_TICK,
         "one after it.",
     ] + walker_notes(walk) + marks_notes(marks) + overwrite_notes(overwrite) + queue_notes(
-        live, cluster, take) + wrap_notes(wrap)
+        live, cluster, take) + wrap_notes(wrap) + turn_notes(turn)
     return case
 
 
@@ -2453,6 +2465,21 @@ WRAP_WRITTEN = 731
 # stage 1 and stage 3, as probed on the RTL
 WRAP_EXTRA_AFTER = 300
 
+# Turn segment of the corners run: the eight carriers send runs of 480 samples in consecutive
+# cycles in turn, and each run's second window ends early in the carrier's next run
+TURN_SEED = 124
+TURN_PERIODS = 4
+# The model's overrun prediction counts 3,856 cycles less the four words read ahead, so a
+# carrier's runs are 12 cycles further apart than the port rule alone allows
+TURN_PERIOD = bde.PASS_DELAY + 12
+TURN_SIGMA = 20.0
+TURN_AMPLITUDE = 700.0
+# first and last run sample of each burst
+TURN_BURSTS = ((32, 231), (264, 479))
+# The last round sends the noise of a run's first samples, so that the windows begun in the round
+# before end with the values of a whole run, and holds port A past their deadlines
+TURN_TAIL = 200
+
 
 def segment_start(run):
     """A period boundary of now after the run's traffic, its records and a quiet spell."""
@@ -2596,7 +2623,12 @@ def cluster_segment(run):
         raise bde.ModelError("cluster: a record of carrier %d is expected late" % c)
     ends = [r["end_cycle"] for r in found]
     run.read(ends[1] + TAKE_DISABLE_AFTER, QUEUE_DROP, 0, 0xFFFF)
-    return dict(carrier=c, start=start, cluster=cluster, ends=ends,
+
+    # Stage 1 gets port A once the cluster ends, and the first record must then leave within the
+    # request latency and the latency budget, however far the walker trails
+    last = cycles[second_window + bde.WINDOW - 1]
+    run.latest_exits[cycles[first_window]] = last + REQUEST_LATENCY + LATENCY_BUDGET
+    return dict(carrier=c, start=start, cluster=cluster, ends=ends, last=last,
                 spacing=cycles[-1] - cycles[-2])
 
 
@@ -2712,10 +2744,100 @@ def wrap_segment(run):
 
     # Stage 1 waits for the run to end, which the exit budget leaves out, so the run's last
     # read comes after the record has surely left
+    run.stalled_exits[cycles[marked]] = cycles[-2] + EXIT_BUDGET
     run.read(cycles[-2] + EXIT_BUDGET + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
     return dict(carrier=c, start=start, marked=cycles[marked], end=end, phase=phase,
                 run=last - marked - bde.WINDOW + 2, run_end=cycles[-2], extra=cycles[-1],
                 amplitude=amplitude)
+
+
+def turn_segment(run):
+    """Every carrier in turn sends a run of 480 samples in consecutive cycles, one run per
+    carrier in each period of 3,852 cycles. The second window of a run ends early in the
+    carrier's next run, whose writes hold port A while the window waits. Each carrier repeats
+    the same run, so a window whose first words the next run overwrites still reads its own
+    values."""
+    # A carrier left disabled, or inside a window that no sample of it ends (the wrapped-age
+    # segment's repeated words open one), starts afresh. The disable abandons the window, and the
+    # carrier warms up on noise at the nominal rate before its first run.
+    history = detector_history(run)
+    restart = []
+    for c in range(bde.CARRIERS):
+        detector = bde.Detector()
+        for k, (i, q) in enumerate(history[c]):
+            detector.step(k, i, q, bde.DET_ON_RESET, bde.DET_OFF_RESET)
+        if not (run.ctrl_value >> c) & 1 or detector.state == bde.IN_WINDOW:
+            restart.append(c)
+    if restart:
+        disable = max([settled_cycle(run)] + [h["time"] + HOST_SPACING for h in run.host])
+        run.ctrl(disable, run.ctrl_value & ~sum(1 << c for c in restart))
+        run.ctrl(disable + ENABLE_AFTER_DISABLE, 0xFF)
+
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "turn", TURN_SEED)
+    rng = segment.rng
+    begin = start + STREAM_START
+    period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    warmup = [[] for _ in range(bde.CARRIERS)]
+    for n, c in enumerate(restart):
+        warmup[c] = [begin + int(round(k * period)) + 4 * n for k in range(bde.WARMUP)]
+
+    # a carrier's first run ends a period after its last warm-up sample
+    first = max([begin] + [cycles[-1] + TURN_PERIOD - bde.RING_WORDS + 1 for cycles in warmup if cycles])
+    planned = []
+    offsets = []
+    for c in range(bde.CARRIERS):
+        noise = channel.Track(rng, bde.RING_WORDS, TURN_SIGMA).values
+        burst = channel.Track(rng, 0, TURN_SIGMA)
+        burst.values = noise.copy()
+        for low, high in TURN_BURSTS:
+            cut_burst(rng, burst, low, high, TURN_AMPLITUDE)
+        lead = len(warmup[c])
+        track = segment.tracks[c]
+        track.values = np.concatenate([channel.Track(rng, lead, TURN_SIGMA).values]
+                                      + [burst.values] * TURN_PERIODS + [noise[:TURN_TAIL]])
+        track.slots = np.zeros(len(track.values), dtype=bool)
+
+        # the first window of a run ends inside it, the second early in the next run
+        marks = [m - lead for m in segment_marks(track, 0, history[c])]
+        runs = [k * bde.RING_WORDS for k in range(TURN_PERIODS)]
+        if (len(marks) != 2 * TURN_PERIODS
+                or any(not 0 <= m - r <= TURN_BURSTS[0][0] // 4 for m, r in zip(marks[0::2], runs))
+                or any(not 0 <= m - r + bde.WINDOW - 1 - bde.RING_WORDS < TURN_BURSTS[0][0]
+                       for m, r in zip(marks[1::2], runs))):
+            raise bde.ModelError("turn: carrier %d marks %s" % (c, marks))
+
+        offset = first + c * TURN_PERIOD // bde.CARRIERS
+        cycles = [offset + k * TURN_PERIOD + j for k in range(TURN_PERIODS) for j in range(bde.RING_WORDS)]
+        cycles += [offset + TURN_PERIODS * TURN_PERIOD + j for j in range(TURN_TAIL)]
+        append_samples(segment, c, 0, warmup[c] + cycles)
+        offsets += [m % bde.RING_WORDS for m in marks]
+        planned += [(cycles[m], c, m % bde.RING_WORDS + bde.WINDOW <= bde.RING_WORDS) for m in marks]
+    join_segment(run, segment)
+    planned.sort()
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    for r in probe["records"]:
+        r["late"] = predicted_late(r, probe["arrivals"], probe["records"])
+    found = sorted((r for r in probe["records"] if r["end_cycle"] > start),
+                   key=lambda r: r["marked_cycle"])
+    if [(r["marked_cycle"], r["carrier"]) for r in found] != [p[:2] for p in planned]:
+        raise bde.ModelError("turn: windows marked at %s" % [r["marked_cycle"] for r in found])
+
+    # the second window's deadline falls inside the next run, which holds port A
+    for r, (marked, c, inside) in zip(found, planned):
+        if r["late"] == inside:
+            raise bde.ModelError("turn: carrier %d record of cycle %d expected late %d"
+                                 % (c, marked, r["late"]))
+    run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    inside = sorted(set(m for m in offsets if m + bde.WINDOW <= bde.RING_WORDS))
+    across = sorted(set(m + bde.WINDOW - 1 - bde.RING_WORDS for m in offsets
+                        if m + bde.WINDOW > bde.RING_WORDS))
+    if len(inside) != 1 or len(across) != 1:
+        raise bde.ModelError("turn: windows marked at run samples %s" % sorted(set(offsets)))
+    return dict(start=begin, first=first, restart=restart, records=len(found),
+                late=sum(r["late"] for r in found), inside=inside, across=across)
 
 
 def queue_notes(live, cluster, take):
@@ -2738,6 +2860,10 @@ def queue_notes(live, cluster, take):
         .format(*cluster["ends"]),
         "cycle for the first window until the cluster ends, so the second request finds the first",
         "still queued. Both records must leave on time, and QUEUE_DROP is read as 0 after the second.",
+        "The first record must also leave by cycle {:,}, the request latency and the latency budget"
+        .format(cluster["last"] + REQUEST_LATENCY + LATENCY_BUDGET),
+        "(%d cycles) after the cluster's last sample, since stage 1 gets port A once the cluster ends."
+        % (REQUEST_LATENCY + LATENCY_BUDGET),
         "Carrier %d sends its first %d samples in runs of consecutive cycles from cycles"
         % (take["carrier"], sum(n for t, n in TAKE_RUNS)),
         ", ".join("{:,}".format(t) for t in take["runs"]) + ",",
@@ -2757,6 +2883,31 @@ def queue_notes(live, cluster, take):
         "at cycle {:,}, after its last record and east sample. STATUS read %d cycles later must"
         .format(take["disable"]) % TAKE_STATUS_AFTER,
         "show it neither ON nor DRAINING, with the estimator idle.",
+    ]
+
+
+def turn_notes(turn):
+    return [
+        "The turn segment starts at cycle {:,}. Carriers %s start afresh: a disable abandons what"
+        .format(turn["start"]) % " and ".join(str(c) for c in turn["restart"]),
+        "window their detector is in, and they warm up on %d noise samples at %.1f Msym/s."
+        % (bde.WARMUP, channel.NOMINAL_RATE_MSYM),
+        "From cycle {:,} each carrier in turn, from carrier 0, sends a run of %d samples in"
+        .format(turn["first"]) % bde.RING_WORDS,
+        "consecutive cycles, one run per carrier every {:,} cycles for %d periods, and then the"
+        .format(TURN_PERIOD) % TURN_PERIODS,
+        "noise of the run's first %d samples. Each carrier repeats one run, noise of %d per component"
+        % (TURN_TAIL, TURN_SIGMA),
+        "with bursts of amplitude %d on run samples %s, so a window read after"
+        % (TURN_AMPLITUDE, " and ".join("%d to %d" % b for b in TURN_BURSTS)),
+        "the next run has overwritten it still finds its values. The first window of a run is marked",
+        "at run sample %d and ends inside the run. The second is marked at sample %d and ends at"
+        % (turn["inside"][0], turn["across"][0] + bde.RING_WORDS - bde.WINDOW + 1),
+        "sample %d of the carrier's next run, whose writes hold port A past its deadline, so its"
+        % turn["across"][0],
+        "record is late. All %d records, %d of them late, must leave, and QUEUE_DROP is read as 0"
+        % (turn["records"], turn["late"]),
+        "after the last.",
     ]
 
 
