@@ -744,11 +744,12 @@ All 64 records must leave, the 32 of the first windows on time and the 32 of the
 with the lead and late flag that the east stream gives, and ``QUEUE_DROP`` is read as 0 after the
 last. The service order and first record checks apply as in every vector run, and the segment's
 first window end at an empty estimator (carrier 0) is judged at 1,074 cycles, with its record
-leaving after 527. The RTL lets stage 1 pass over a carrier whose ring is in a run of writes and
-passes. The RTL of 9c2ce6b lets stage 1 take such a carrier's burst and wait on port A until the
-run ends. Its records of first windows then leave late, and the last first window of each
-carrier is read only after the 200 noise samples have overwritten its start, so its estimates
-differ from the model's. ``corners`` fails with 39 misses, all in this segment, among them::
+leaving after 527. The segment passes on the RTL, whose stage 1 leaves a carrier's bursts waiting
+while its ring is in a run of writes. The RTL of 9c2ce6b lets stage 1 take such a burst and wait
+on port A until the run ends. Its records of first windows then leave late, and the last first
+window of each carrier is read only after the 200 noise samples have overwritten its start, so
+its estimates differ from the model's. ``corners`` fails with 39 misses, all in this segment,
+among them::
 
    BENCH FAIL cycle 396291: carrier 0 record 10: late 1, the model expects 0
    BENCH FAIL cycle 396291: carrier 0 record 14 is 1000000f3c90f00a, the model gives 0000000f94d64040 (mask e000ffffffffffff)
@@ -834,8 +835,9 @@ same ring, so the rule that the model's walker never walks ahead of the ring's i
 a carrier with two windows in the estimator.
 
 Stage 1 takes the waiting burst with the oldest marked sample, passing over a carrier whose
-ring is in a run of writes, and that need not be the one whose window ended in cycle W. Any burst whose window ends from W to S may go first, so the bench
-works out the bound for each of them and keeps the largest. A carrier with an even pace counts
+ring is in a run of writes, and that need not be the one whose window ended in cycle W. Any
+burst whose window ends from W to S may go first, so the bench works out the bound for each of
+them and keeps the largest. A carrier with an even pace counts
 as 360 cycles after S.
 
 The last segment of ``bursts`` ends five windows at an empty estimator, from vector cycle
