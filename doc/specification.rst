@@ -522,8 +522,9 @@ also waits for its marked time, which can follow the request by up to L cycles a
 (Lag walker and the marked time), but stage 1 serves other bursts meanwhile. For example, one
 carrier sends 480 samples in consecutive cycles, whose first 256 form burst A's window and whose
 last ends burst B's window, so the two requests come 224 cycles apart. A's time follows its
-request by 223 cycles, stage 1 takes A 12 cycles after the time and reads its first word 3
-cycles later, and A's record leaves 512 cycles after its request. A burst's stay in the
+request by about 220 cycles, and stage 1 reads A's first word a few cycles after the time. In
+the bench's clustered segment (verification chapter, Queue segments) A's record leaves 298
+cycles after the run's last sample. A burst's stay in the
 estimator is bounded as follows, with the occupancy budget of 100 cycles:
 
 .. code-block:: text
@@ -540,8 +541,8 @@ two later bursts with older marked times.
 
 The bound does not cover every stream in which several carriers send runs. When carriers send
 runs in turn, each run usually ends a window of its own carrier, which stage 1 then passes over
-until the run ends, and the bench's run of eight carriers in turn (verification chapter, Queue
-segments) gets every record. But a carrier whose window ends with a lone sample, and which
+until the run ends, and the bench's run of eight carriers in turn (verification chapter, Runs
+in turn) gets every record. But a carrier whose window ends with a lone sample, and which
 starts a run just after stage 1 has taken that burst, holds stage 1 for the whole run. So does
 a cluster that leaves its ring one cycle in eight without a write, just before the carrier's
 scan cycle, since the sweep then sees no run (a cluster of 440 samples written in seven of every

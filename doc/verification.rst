@@ -801,8 +801,7 @@ F and R follow from the port rules of the specification (Capture rings, Lag walk
 marked time), which the bench applies to the carrier's accepted samples from its first one:
 
 * Port A serves a sample write, then an extension write in the next cycle without a sample
-  write, then the walker, then stage 1. The RTL now serves stage 1 ahead of the walker, so
-  this order gives a later F than the ring's, and the bound only grows. A sample has an extension entry when it follows a gap
+  write, then the walker, then stage 1. A sample has an extension entry when it follows a gap
   of more than 127 cycles or is the carrier's first.
 * The walker reads when 8 samples wait, or when one waits and no sample has been written for
   8 cycles. It reads on port B while writes hold port A, unless the replay or stage 3 has port
