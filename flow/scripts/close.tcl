@@ -23,12 +23,20 @@ remove_fillers
 
 # Port registers far from the mean
 # Sign-off holds every register on a port path within 0.5 ns of the clock's mean arrival. On
-# route_9 the buf_4 tree left the west port's carrier and slot registers 0.55 ns late and two
-# scan-chain ends 0.52 and 0.61 ns early at the slow corner. A late register's clock pin moves
-# up to the net that feeds its leaf buffer, one buffer earlier, where that net has room under
-# the fanout limit. An early register gets a buffer in front of its clock pin. Port registers
-# are those within three logic cells of a port, with buffers and inverters between them free.
+# route_10 the tree left 20 east_rec_data registers up to 0.59 ns late, and mbist_done and
+# mbist_fail, whose BIST branch is about 1 ns shorter than the rest, 1.03 ns early. Such a
+# register's clock pin moves to another net of the same gated branch whose arrival lies near the
+# mean, has room under the fanout limit of 8, and is driven from within 100 um. Where the branch
+# has no such net, an early register gets delay cells in front of its clock pin, and late ones
+# get a new buffer of their own, fed from the deepest net above their leaf that has room and an
+# arrival early enough. Port registers are those within three logic cells
+# of a port, with buffers and inverters between them free.
 set port_window 0.47e-9
+set rehang_window 0.2e-9
+set rehang_reach 100.0
+set branch_window 0.3e-9
+set branch_delay 0.25e-9
+set branches [dict create]
 set unclocked_ports {clk hclk rst_n hresetn mbist_start test_mode scan_en}
 proc flop_inst {inst} {
   return [string match sg13g2_*df* [[$inst getMaster] getName]]
@@ -78,8 +86,72 @@ proc slow_arrival {iterm} {
 }
 lassign [::clock_arrival::measure clk] - - means
 set mean [dict get $means slow]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# First cell above a clock net that is not a buffer: the gate or delay cell that roots its branch
+proc branch_root {net} {
+  if {[dict exists $::branch_roots [$net getName]]} {
+    return [dict get $::branch_roots [$net getName]]
+  }
+  set up $net
+  set root ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $up]
+    if {$driver eq ""} {
+      set root "port"
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set root [$inst getName]
+      break
+    }
+    set up [[$inst findITerm A] getNet]
+  }
+  dict set ::branch_roots [$net getName] $root
+  return $root
+}
+set ::branch_roots [dict create]
+
+# Buffer-driven clock nets with room: arrival at the driver, its place, loads and branch
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [set loads [net_loads $net]] >= 8} {
+    continue
+  }
+  if {[set arrival [slow_arrival $driver]] eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] - x y
+  dict set candidates [$net getName] [list $net $arrival [microns $x] [microns $y] $loads [branch_root $net]]
+}
+puts "close: [dict size $candidates] clock nets with room"
+
+set rehung 0
 set moved 0
 set delayed 0
+set delay_cells {{sg13g2_dlygate4sd3_1 0.58e-9} {sg13g2_dlygate4sd1_1 0.24e-9} {sg13g2_buf_4 0.15e-9}}
 foreach inst [port_flops] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [set arrival [slow_arrival $clock_pin]] eq ""} {
@@ -90,42 +162,127 @@ foreach inst [port_flops] {
     continue
   }
   set net [$clock_pin getNet]
-  if {$offset > 0} {
-    set leaf ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf [$iterm getInst]
-      }
-    }
-    if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
-      puts [format "close: %s %+.3f ns late, its clock net has no buffer driver" [$inst getName] [expr {$offset * 1e9}]]
+  set leaf_driver [net_driver $net]
+  set wire [expr {$leaf_driver eq "" ? 0.0 : $arrival - [slow_arrival $leaf_driver]}]
+  set root [branch_root $net]
+  lassign [$clock_pin getAvgXY] - pin_x pin_y
+  set pin_x [microns $pin_x]
+  set pin_y [microns $pin_y]
+
+  # Nearest net of the same branch that brings the register near the mean
+  set best ""
+  set best_distance $rehang_reach
+  dict for {name candidate} $candidates {
+    lassign $candidate other other_arrival x y loads other_root
+    if {$other_root ne $root || $loads >= 8 || $name eq [$net getName]} {
       continue
     }
-    set parent [[$leaf findITerm A] getNet]
-    set loads 0
-    foreach iterm [$parent getITerms] {
-      if {![$iterm isOutputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads >= 8} {
-      puts [format "close: %s %+.3f ns late, the net above %s has %d loads" [$inst getName] [expr {$offset * 1e9}] [$leaf getName] $loads]
+    if {abs($other_arrival + $wire - $mean) > $rehang_window} {
       continue
     }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    lassign [dict get $candidates $best] other other_arrival x y loads other_root
     $clock_pin disconnect
-    $clock_pin connect $parent
-    puts [format "close: %s %+.3f ns late, clock pin moved above %s" [$inst getName] [expr {$offset * 1e9}] [$leaf getName]]
-    incr moved
-  } else {
-    lassign [$clock_pin getAvgXY] - x y
-    set pin [sta::find_pin "[$inst getName]/CLK"]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
-      -buffer_name close_clock_$delayed -net_name close_clock_${delayed}_clk]
+    $clock_pin connect $other
+    dict set candidates $best [list $other $other_arrival $x $y [expr {$loads + 1}] $other_root]
+    puts [format "close: %s %+.3f ns, clock pin moved to %s (%.3f ns, %.0f um away)" [$inst getName] \
+      [expr {$offset * 1e9}] $best [expr {($other_arrival + $wire - $mean) * 1e9}] $best_distance]
+    incr rehung
+    continue
+  }
+
+  if {$offset < 0} {
+    # Delay cells in front of the clock pin, longest first, until the offset is within the rehang window
+    set need [expr {-$offset}]
+    set cells {}
+    foreach pair $delay_cells {
+      lassign $pair cell delay
+      while {$need - $delay > -$rehang_window && $need > $rehang_window} {
+        lappend cells $cell
+        set need [expr {$need - $delay}]
+      }
+    }
+    foreach cell $cells {
+      set pin [sta::find_pin "[$inst getName]/CLK"]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $pin_x $pin_y] \
+        -buffer_name close_clock_$delayed -net_name close_clock_${delayed}_clk]
+      [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+      incr delayed
+    }
+    puts [format "close: %s %+.3f ns early, %s in front of its clock pin" [$inst getName] [expr {$offset * 1e9}] [join $cells {, }]]
+    continue
+  }
+
+  if {$leaf_driver eq "" || ![string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]]} {
+    puts [format "close: %s %+.3f ns late, its clock net has no buffer driver" [$inst getName] [expr {$offset * 1e9}]]
+    continue
+  }
+  # The deepest net above its leaf that a new buffer can hang on, near the mean
+  set up [[[$leaf_driver getInst] findITerm A] getNet]
+  set chosen ""
+  for {set depth 0} {$depth < 16 && $up ne "NULL"} {incr depth} {
+    set driver [net_driver $up]
+    if {$driver eq "" || [set up_arrival [slow_arrival $driver]] eq ""} {
+      break
+    }
+    if {[net_loads $up] < 8 && $up_arrival + $branch_delay - $mean <= $branch_window} {
+      set chosen $up
+      break
+    }
+    set up_inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$up_inst getMaster] getName]]} {
+      break
+    }
+    set up [[$up_inst findITerm A] getNet]
+  }
+  if {$chosen eq ""} {
+    puts [format "close: %s %+.3f ns late, no net above its leaf has room" [$inst getName] [expr {$offset * 1e9}]]
+    continue
+  }
+  dict lappend branches [$chosen getName] [list $inst $pin_x $pin_y $offset [expr {$up_arrival + $branch_delay - $mean}]]
+}
+
+# New branches for late registers, up to 8 registers a buffer, grouped from west to east
+set branch_count 0
+dict for {name registers} $branches {
+  set net [$block findNet $name]
+  set registers [lsort -real -index 1 $registers]
+  for {set first 0} {$first < [llength $registers]} {incr first 8} {
+    set group [lrange $registers $first [expr {$first + 7}]]
+    if {[net_loads $net] >= 8} {
+      puts "close: $name has no room for another branch, [llength $group] late registers stay"
+      break
+    }
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      lassign $entry inst x y offset estimate
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      lappend pins [sta::find_pin "[$inst getName]/CLK"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      puts [format "close: %s %+.3f ns late, on branch %d from %s (about %+.3f ns)" [$inst getName] \
+        [expr {$offset * 1e9}] $branch_count $name [expr {$estimate * 1e9}]]
+    }
+    set count [llength $group]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      -buffer_name close_branch_$branch_count -net_name close_branch_${branch_count}_clk]
     [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
-    puts [format "close: %s %+.3f ns early, buffer in front of its clock pin" [$inst getName] [expr {$offset * 1e9}]]
-    incr delayed
+    incr branch_count
+    incr moved $count
   }
 }
+
 
 # Leaf buffers that lost every load go
 set emptied 0
@@ -143,7 +300,7 @@ foreach inst [$block getInsts] {
     incr emptied
   }
 }
-puts "close: $moved port registers moved up a level, $delayed delayed by a buffer, $emptied empty leaf buffers removed"
+puts "close: $rehung port registers moved to another clock net, $moved to $branch_count new branches, $delayed delay cells, $emptied empty leaf buffers removed"
 
 # Slew misses at SRAM inputs
 # A buffer in front of the pin takes the long wire off the SRAM's input.
@@ -170,7 +327,7 @@ foreach line [split [read $stream] \n] {
   incr drv_buffers
 }
 close $stream
-if {$moved + $delayed + $emptied + $drv_buffers > 0} {
+if {$rehung + $moved + $delayed + $emptied + $drv_buffers > 0} {
   estimate_parasitics -placement
   read_extraction $build/close_parasitics/parasitics
 }
