@@ -2463,7 +2463,7 @@ WRAP_AGE = 65536 + 1000
 WRAP_WRITTEN = 731
 # The last sample comes this many cycles after the run's last, between the first reads of
 # stage 1 and stage 3, as probed on the RTL
-WRAP_EXTRA_AFTER = 300
+WRAP_EXTRA_AFTER = 100
 
 # Turn segment of the corners run: the eight carriers send runs of 480 samples in consecutive
 # cycles in turn, and each run's second window ends early in the carrier's next run
