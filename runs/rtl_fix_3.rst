@@ -83,6 +83,8 @@ Not run or not shown
 
 The stream simulations are not in the repository, and the bench holds none of the review's
 streams that still drop a request. The bench's port model for the first record after an empty
-estimator still serves the walker ahead of stage 1 (verification chapter). The probe times of
-the wrapped-age segment in the verification chapter predate 9c2ce6b and were not measured
-again.
+estimator still serves the walker ahead of stage 1 (verification chapter). On 744e944 stage 3
+read the wrapped-age segment's window before its extra sample too, so that segment no longer
+failed with stage 1's live check stuck off. The extra sample now comes 100 cycles after the
+run, between the two stages' first reads (about 80 cycles from each), and the mutant applied by
+hand fails ``corners`` again (verification chapter, Overwritten window with a wrapped age).
