@@ -86,11 +86,12 @@ for name, number, direction in metals:
     bar = (4.8, 1.0) if direction == "horizontal" else (1.0, 4.8)
     passes = [("large", (4.8, 4.8), 1.2), ("bar", bar, 0.5), ("small", (1.0, 1.0), 0.5)]
     # Metal2 carries most of the short vertical routing, and its free area comes as narrow strips.
-    # With route_10 its global density was 34.50% against the 35% of M2.j, so long bars go first,
-    # bars across the routing direction follow, and the rows stand at the minimum filler space.
+    # With route_10 its global density was 34.50% against the 35% of M2.j, so bars across the
+    # routing direction and short bars follow the usual passes, and the rows stand at the minimum
+    # filler space. No shape is longer than 5 um, the maximum filler width (M2Fil.a2).
     if name == "Metal2":
-        passes = [("large", (4.8, 4.8), 0.42), ("long", (1.0, 14.4), 0.42), ("bar", (1.0, 4.8), 0.42),
-                  ("cross", (4.8, 1.0), 0.42), ("short", (1.0, 2.4), 0.42), ("small", (1.0, 1.0), 0.42)]
+        passes = [("large", (4.8, 4.8), 0.42), ("bar", (1.0, 4.8), 0.42), ("cross", (4.8, 1.0), 0.42),
+                  ("short", (1.0, 2.4), 0.42), ("small", (1.0, 1.0), 0.42)]
     rules.append(dict(name=name, layer=number, keep=0.42, trans=1.0, minimum_space=0.42, space=0.5, tile=240.0,
                       passes=passes))
 for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
