@@ -1402,8 +1402,13 @@ the vectors, and four by the bench's own stimulus.
        racing a swap).
    * - ``resets``
      - bench
-     - ``rst_n`` and ``hresetn`` each alone in mid-traffic, with accesses in flight and in
-       the first cycle after each release. ``rst_n`` falls after the first record of a
+     - First a lone burst on carrier 3 right after reset (300 noise samples, 200 burst
+       samples and 140 noise samples, one every 9 cycles) and the same samples 12,288 cycles
+       later: the two records must leave exactly 12,288 cycles apart with equal fields, since
+       the estimator leaves reset in the state that its last record leaves behind. This
+       catches stage 1's flush flag without a reset (bench_survivors2). Then ``rst_n`` and
+       ``hresetn`` each alone in mid-traffic, with accesses in flight and in the first cycle
+       after each release. ``rst_n`` falls after the first record of a
        round of eight bursts, with the other seven in the estimator, and the first
        ``STATUS`` read after it must be 0. The bench then starts its stream over, and the
        first round of records must equal those of the same bursts before the reset, apart

@@ -199,3 +199,35 @@ on the four lines above and passes without a mutant (``+signoff_mutant=150``). W
 ``+signoff_mutant=104`` all twelve runs pass and print the same lines as without a mutant.
 Gatesim, the faults check and the rest of sign-off were not run. Survivor 90 is open, and so
 is the design's unflagged record after a window of about 65,536 cycles.
+
+
+Survivor 95, stage 1's flush flag without a reset
+-------------------------------------------------
+
+The sign-off 1.6d mutants draw on the RTL of 744e944 left survivor 95, ``u_est.u_fetch.pending``
+never reset, besides 0, 17, 90 and 103. The check starts such a register at all ones
+(``+verilator+rand+reset+1``), so stage 1 owes a flush that no burst asked for. ``clk_est`` is
+closed until the first request, so the flush runs at the gate's first edges and the first
+burst after reset waits for its 64 steps.
+
+We built the bench by hand with Verilator, as the mutants check does, on the RTL and on a
+scratch copy outside the repository in which ``pending`` is left out of the reset branch. In
+``workload`` the first record after reset leaves 389 cycles after its window's end on the
+mutant against 336 on the RTL, so the bound of 392 cycles for the first record after an empty
+estimator no longer catches it.
+
+A directed step at the start of ``resets`` sends a lone burst on carrier 3 (300 noise samples,
+200 burst samples and 140 noise samples, one every 9 cycles) after the reset and the same
+samples 12,288 cycles later, and expects the two records to leave exactly that many cycles
+apart with equal fields. With a lead-in of only 100 noise samples the first stream gave no
+record, which we did not look into. On the RTL the step passes and ``resets`` gives
+BENCH PASS, both records leaving 5,016 cycles after their stream's first sample. On the
+mutant build (``+verilator+rand+reset+1``) ``resets`` fails::
+
+   lone burst: records at 5073 and 5016 cycles after their first samples
+   BENCH FAIL cycle 17384: lone burst after reset left at cycle 5152, the same burst 12288 cycles later at 17383, not 12288 cycles apart
+   BENCH FAIL cycle 17384: lone burst after reset gave record 649b000003c0b816, the same burst later 64d4000003c0b816
+
+Only ``resets`` was run on both builds by hand. The bench runs table of the verification chapter
+describes the step, and the sign-off run of the layout route_11 draws the mutants again on this
+bench.
