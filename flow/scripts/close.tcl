@@ -29,13 +29,15 @@ remove_fillers
 # mean, has room under the fanout limit of 8, and is driven from within 100 um. Where the branch
 # has no such net, an early register gets delay cells in front of its clock pin, and late ones
 # get a new buffer of their own, fed from the deepest net above their leaf that has room and an
-# arrival early enough. Port registers are those within three logic cells
+# arrival early enough, or hang on such a net directly where a new buffer would make them too
+# late (route_11: registers behind a synthesized clock gate whose output was 0.29 ns late). Port registers are those within three logic cells
 # of a port, with buffers and inverters between them free.
 set port_window 0.47e-9
 set rehang_window 0.2e-9
 set rehang_reach 100.0
 set branch_window 0.3e-9
 set branch_delay 0.25e-9
+set direct_wire 0.03e-9
 set branches [dict create]
 set unclocked_ports {clk hclk rst_n hresetn mbist_start test_mode scan_en}
 proc flop_inst {inst} {
@@ -235,6 +237,16 @@ foreach inst [port_flops] {
       set chosen $up
       break
     }
+    # Behind a gate whose own output is late, the register can only hang on a net directly
+    if {[net_loads $up] < 8 && $up_arrival + $direct_wire - $mean <= $port_window} {
+      $clock_pin disconnect
+      $clock_pin connect $up
+      puts [format "close: %s %+.3f ns late, clock pin moved to %s (about %+.3f ns)" [$inst getName] \
+        [expr {$offset * 1e9}] [$up getName] [expr {($up_arrival + $direct_wire - $mean) * 1e9}]]
+      incr moved
+      set chosen direct
+      break
+    }
     set up_inst [$driver getInst]
     if {![string match sg13g2_buf_* [[$up_inst getMaster] getName]]} {
       break
@@ -243,6 +255,9 @@ foreach inst [port_flops] {
   }
   if {$chosen eq ""} {
     puts [format "close: %s %+.3f ns late, no net above its leaf has room" [$inst getName] [expr {$offset * 1e9}]]
+    continue
+  }
+  if {$chosen eq "direct"} {
     continue
   }
   dict lappend branches [$chosen getName] [list $inst $pin_x $pin_y $offset [expr {$up_arrival + $branch_delay - $mean}]]
@@ -300,7 +315,7 @@ foreach inst [$block getInsts] {
     incr emptied
   }
 }
-puts "close: $rehung port registers moved to another clock net, $moved to $branch_count new branches, $delayed delay cells, $emptied empty leaf buffers removed"
+puts "close: $rehung port registers moved to another clock net, $moved up the tree or to $branch_count new branches, $delayed delay cells, $emptied empty leaf buffers removed"
 
 # Slew misses at SRAM inputs
 # A buffer in front of the pin takes the long wire off the SRAM's input.
