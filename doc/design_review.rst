@@ -6,14 +6,14 @@ specification carries every fix below. R1 to R13 are the findings of that review
 are cases from a second review of the plan. T1 to T4 come from a review of the change at
 26bc9c3, which gates the estimator by its work and the west port registers by carrier. U1 to
 U5 come from a review of the supply-tap change of taps_1. V1 and V2 come from a review of the
-RTL repairs of rtl_fix_2 (commit 44b6e2b), which found no fault in the RTL itself. Bench
+RTL repairs of rtl_fix_2 (commit 44b6e2b), which found no fault in the RTL itself. W1 to W4
+come from a review of the port A order and the pass-over of rtl_fix_3 (commit 744e944). Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
-run named below passes on the RTL of this commit (c80552c). The sign-off checks that need a
-routed layout ran in the full runs signoff_1 to signoff_9 and release_1. On this RTL, signoff_9
-on the final database of route_10 passed ``gatesim`` (every bench run, ``mbist`` among them, on
-both netlists) and ``slack`` (func, shift, capture and mbist at the slow, typical and fast
-corners), so the rows that rest on ``slack`` and ``gatesim`` are covered by that run. Its
-``clocks`` check failed on the skew of the port registers (README, open list). A case marked as covered by
+run named below passes on the RTL of this commit (744e944). The sign-off checks that need a
+routed layout ran in the full runs signoff_1 to signoff_10 and release_1. On this RTL, signoff_10
+on the final database of route_11 passed ``gatesim`` (every bench run, ``mbist`` among them, on
+both netlists), ``slack`` (func, shift, capture and mbist at the slow, typical and fast
+corners) and ``clocks``, so the rows that rest on them are covered by that run. A case marked as covered by
 design has no run at all.
 
 .. list-table::
@@ -293,12 +293,12 @@ design has no run at all.
        because the walker's catch-up reads win port A. The Record deadline bound counted 480
        cycles for this stall and gave 3,820 cycles of stay, within the 3,826 that three
        entries per carrier allow; with the stall it is 4,045.
-     - The specification (Lag walker and the marked time, Record deadline) states the stall of
-       up to 2L - j cycles and shows the bound only for runs of up to 322 samples. Longer runs
-       and runs of several carriers in turn stay open as a shortfall, since giving the window
-       reads port A ahead of the walker is an RTL change with a new layout.
-     - ``corners`` (queue segments: the clustered run gets both records); the bound itself has
-       no run
+     - Since rtl_fix_3 the window reads take port A ahead of the walker, so a run holds stage 1
+       for at most its length, and the Record deadline section shows every request held for
+       runs of up to 480 samples. Stage 1 also passes over a carrier in a run (W1 and W2 give
+       what that leaves open).
+     - ``corners`` (Queue segments: the clustered run's first record within 375 cycles of the
+       run's last sample; Runs in turn); the bound itself has no run
    * - V2
      - minor
      - The lead with one run among eight simultaneous bursts used the old 14 cycles of request

@@ -862,7 +862,7 @@ the wrong way.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit c80552c, with ``UW_LANES`` at 4. Any later change to ``rtl/``
+The RTL is frozen at commit 744e944, with ``UW_LANES`` at 4. Any later change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, named in its commit. The
 first freeze, at ce737c3, went through the whole flow and sign-off. The change to 5912d63
 answers that run's failing gate-level tests: a record read beyond the readable bank's count no
@@ -872,9 +872,12 @@ only for the estimator's work and the west port registers load I and Q only for 
 are on (see Clocking and Power). The changes to 562c8f4, 54a8011 and 81db7d1 answer the rtl
 check and failing bench runs. The change to c80552c answers six cases that failed at the
 ports of 81db7d1 (run record "RTL fix 2", with the three-entry queue and the walker's second
-time) and the clock-tree stage's path through the new queue. Synthesis of 26bc9c3 (``make
+time) and the clock-tree stage's path through the new queue. The changes to 9c2ce6b and 744e944
+answer a review finding on clustered arrival (design review V1): the window reads go ahead of
+the walker on port A, and stage 1 passes over a carrier whose ring is in a run (run record "RTL
+fix 3"). Synthesis of 26bc9c3 (``make
 synth``) gave the figures below, and the core was sized from them at 53% utilization, twice as
-wide as it is tall. Synthesis of the frozen RTL gives 165,197 synthesized cells, 80,344 of
+wide as it is tall. Synthesis of the frozen RTL gives 165,493 synthesized cells, 80,441 of
 them logic cells, and starts at 57.95% utilization at the floorplan. The design misses the plan
 of 32,000 instances, since the size check allows at most 48,000 synthesized cells (1.5 times
 the plan). The eight ring wrappers alone hold about 25,000 cells and the estimator about
