@@ -442,6 +442,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 114,232
      - 1.995
 
+   * - `route_11`_ (RTL 744e944, fba5df2)
+     - 744e944
+     - filled GDS
+     - 4
+     - +0.0647 (sign-off's extraction, signoff_10)
+     - 0
+     - met
+     - +0.0404 slow, +0.0434 typical, +0.0350 fast
+     - 0
+     - 0
+     - 114,268
+     - 1.994
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -475,6 +488,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _clock_tree_1: clock_tree_1.rst
 .. _route_9: route_9.rst
 .. _route_10: route_10.rst
+.. _route_11: route_11.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the

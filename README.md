@@ -10,7 +10,7 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of route_10 (repaired RTL c80552c)](runs/route_10.png)
+![Routed layout of route_11 (RTL 744e944)](runs/route_11.png)
 
 **Status.** Release 1.0 is commit f76af29, signed off from a clean `make signoff` of commit
 9f5012a ([release_1](runs/release_1.rst)). The landed repository has no `v1.0` tag, so the
@@ -19,64 +19,63 @@ releases are named by their commits below. Release 1.0 stays buildable from f76a
 Main then took the work of release 1.1 on RTL 81db7d1 (the buf_4 clock tree of
 [clock_tree_1](runs/clock_tree_1.rst), the hold stage's removal of repair-buffer chains and
 the closing stage of [route_9](runs/route_9.rst), the scan capture mode and the hand-off SDC),
-and release 1.1 was not made. Main now carries the RTL repairs of
-[rtl_fix_2](runs/rtl_fix_2.rst) (RTL commit c80552c). Six cases that failed at the ports of
-81db7d1 with legal input are mended, and each has a bench test that fails on 81db7d1: a lost
-marked time that hung the estimator, an on-time record flagged late after a silence, a
-clustered burst dropped by the one-entry queue, a pass-through of 3,841 cycles, a record read
-racing a swap, and a BIST run started by a level held over `rst_n`. The repaired RTL went
-through the flow again from synthesis as [route_10](runs/route_10.rst), with the flow of
-route_9 unchanged, and the sign-off command ran in full on its final database (signoff_9,
-`make signoff`'s steps at commit 5e086b0 with `--record`). It ended **SIGNOFF FAIL** with 28 checks passed and three failed:
-`clocks` (port registers up to 0.875 ns from the clk mean, against 0.5), `drc` (Metal2
-global density 34.50%, against at least 35%, rule M2.j) and `record` (the pending row of
-route_9's record no longer matched a failure; `--record` wrote the new figures to
-`runs/signoff.csv`). `size` stayed open (165,197 synthesized cells against 48,000). Setup
-and hold were met in all four modes at all three corners, `gatesim`, `equiv`, `rtl`, `lvs`,
-`ir`, `power` and `goals` passed (full-load power 46.76 mW against the 50.4 mW goal), and the
-own checks and the view check passed. The failed items stand in `signoff/pending` with their
-causes and are not closed. The figures of the
-main column below come from that run.
+and release 1.1 was not made. Main then took the RTL repairs of
+[rtl_fix_2](runs/rtl_fix_2.rst), six cases that failed at the ports of 81db7d1 with legal
+input, each with a bench test that fails on 81db7d1, and now the change of
+[rtl_fix_3](runs/rtl_fix_3.rst) (RTL commit 744e944): stage 1's window reads take port A ahead
+of the lag walker, and stage 1 passes over a carrier whose ring writes in consecutive cycles,
+so that clustered arrival within the west rules keeps its records in more streams (open list).
+The RTL went through the flow from synthesis as [route_11](runs/route_11.rst), with a closing
+stage that now gives late port registers clock branches of their own and early ones delay cells,
+and a Metal2 fill that reaches the density rule. The sign-off command ran in full on its final
+database (signoff_10, `make signoff`'s steps at commit fba5df2 with `--record`). It ended
+**SIGNOFF OPEN** with 30 checks passed, none failed, and `size` open (165,493 synthesized cells
+against 48,000, `sukkur_bde:size` in `signoff/pending`), so main is not signed off. `clocks`
+(port skew 0.471 ns against 0.5) and `drc` (with the kit's density rules) now pass, setup and
+hold are met in all four modes at all three corners, and `gatesim`, `equiv`, `rtl`, `lvs`,
+`ir`, `power`, `goals`, `mutants` and `faults` passed (full-load power 47.21 mW against the
+50.4 mW goal). The own checks and the view check passed beside it. The figures of the main
+column below come from that run.
 
 | release | built commit | record commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | 9f5012a | f76af29 | [release_1](runs/release_1.rst), then `--release` three times | SIGNOFF PASS, 31 checks; release bars 32 checks |
-| main, not a release | 5e086b0 | 5e086b0 | [route_10](runs/route_10.rst) and signoff_9 | SIGNOFF FAIL on `clocks`, `drc` and `record` (signoff_9) |
+| main, not a release | fba5df2 | fba5df2 | [route_11](runs/route_11.rst) and signoff_10 | SIGNOFF OPEN, 30 checks passed, `size` open (signoff_10) |
 
 ## Targets and results
 
 The release 1.0 column comes from [release_1](runs/release_1.rst) (`make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 9f5012a) and the own checks inside it.
-The main column comes from signoff_9, the sign-off command's full run on route_10's final
-database (RTL c80552c) at commit 5e086b0 with the own checks and the view check beside it
-([route_10](runs/route_10.rst)), unless a cell names another run.
+The main column comes from signoff_10, the sign-off command's full run on route_11's final
+database (RTL 744e944) at commit fba5df2 with the own checks and the view check beside it
+([route_11](runs/route_11.rst)), unless a cell names another run.
 
-| target | specification | release 1.0 | main (route_10) | from |
+| target | specification | release 1.0 | main (route_11) | from |
 |---|---|---|---|---|
-| full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | 46.76 mW, goal met | `power`, `goals` |
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | +0.0587 ns (func, mbist); +0.266 ns shift and capture | `slack` |
-| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | +0.0498 slow, +0.0379 typical, +0.0331 fast | `slack` |
+| full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | 47.21 mW, goal met | `power`, `goals` |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | +0.0647 ns (func, mbist); +0.126 ns shift and capture | `slack` |
+| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | +0.0404 slow, +0.0434 typical, +0.0350 fast | `slack` |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | `slack` |
 | modes | func, shift and mbist closed; capture since release 1.0 | setup and hold met in three modes at three corners | met in all four modes at three corners | `slack` |
 | electrical rules | Liberty's and the SDC's limits | met, 28 of 28 | met, 37 of 37 | `electrical` |
-| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 | missed, 30 of 32: port registers up to 0.875 ns from the mean in func and mbist at the slow corner (20 of 134 over 0.5 ns) | `clocks` |
-| clk register arrival, slow corner | none | 4.181 to 5.859 ns, mean 4.689 ns | 4.749 to 7.074 ns, mean 5.923 ns | views' clock report |
-| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | 95 | bench run `test=workload` |
-| record lead (`record_lead_cycles`) | at least 64 cycles, for eight simultaneous bursts from 2.8 to 3.5 Msym/s and a lone burst down to 2.16 Msym/s; none below 1.94 Msym/s | 803 | 792 | same |
+| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 | met, 32 of 32: port skew 0.471 ns in func and mbist at the slow corner, 0 of 134 port registers over | `clocks` |
+| clk register arrival, slow corner | none | 4.181 to 5.859 ns, mean 4.689 ns | 4.618 to 7.097 ns, mean 5.781 ns | views' clock report |
+| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | 87 | bench run `test=workload` |
+| record lead (`record_lead_cycles`) | at least 64 cycles, for eight simultaneous bursts from 2.8 to 3.5 Msym/s and a lone burst down to 2.16 Msym/s; none below 1.94 Msym/s | 803 | 858 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample, counted from the capture edge (3,841 from the west pins) | 3,840 for every sample, from the cycle on the west pins | same |
-| size | about 32,000 instances; at most 48,000 synthesized cells in the size check | missed: 153,617 synthesized cells, 74,760 logic cells (route_7 synthesis) | missed: 165,197 synthesized cells, 80,344 logic cells (route_10 synthesis) | `size`, synthesis |
-| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed | 57.95% at the floorplan, 62.73% routed | floorplan and final reports |
-| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS | 0.28% VDD and 0.27% VSS (the `ir` logs) | `ir` |
-| idle power | at most 15% of full load | 5.1% | 7.0% | own check |
-| two carriers | at most 40% of full load | 36.3% | 36.7% | own check |
-| standard cells at full / two carriers / idle | none | 65.55 / 23.82 / 3.35 mW | 46.29 / 16.97 / 3.23 mW | own check |
+| size | about 32,000 instances; at most 48,000 synthesized cells in the size check | missed: 153,617 synthesized cells, 74,760 logic cells (route_7 synthesis) | missed: 165,493 synthesized cells, 80,441 logic cells (route_11 synthesis) | `size`, synthesis |
+| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed | 57.95% at the floorplan, 62.71% routed | floorplan and final reports |
+| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS | 0.28% VDD and 0.28% VSS (the `ir` logs) | `ir` |
+| idle power | at most 15% of full load | 5.1% | 6.9% | own check |
+| two carriers | at most 40% of full load | 36.3% | 36.5% | own check |
+| standard cells at full / two carriers / idle | none | 65.55 / 23.82 / 3.35 mW | 46.70 / 17.05 / 3.21 mW | own check |
 | clock gating | at least 90% of flops | 98.4% | 98.5% | own check |
 | memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | 24 of 24 | `gatesim` |
 | equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
-| DRC and LVS | clean | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | drc 3 of 4: Metal2 global density 34.50% against at least 35% (M2.j), lvs 11 of 11 | `drc`, `lvs` |
+| DRC and LVS | clean | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | `drc`, `lvs` |
 | bench coverage | 90% of lines and branches | 97.96% / 96.91% (99.00% / 97.99% with the bench of ddc6a4f) | 99.01% / 98.02% | `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 0, 17 and 103 | 28 of 30 (93.3%), 18 of 20 (90%); survivors 0, 17, 90 and 103 | `mutants` |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 0, 17 and 103 | 28 of 30 (93.3%), 18 of 20 (90%); survivors 0, 17, 90 and 103 (signoff_10's draw) | `mutants` |
 
 ## Closed and open
 
@@ -87,19 +86,16 @@ placement, clock tree, global and detailed route, two ECO rounds from the sign-o
 own extraction, the hold stage and the closing stage, GDS with metal and Activ fill, the
 hand-off views with their check and the stand-alone SDC, the power and IR reports for the three
 loads, the integration notes and CI. Release 1.0 passed every check of the sign-off command in
-release_1. On main, signoff_9 measured route_10 (RTL c80552c) as the table gives.
+release_1. On main, signoff_10 measured route_11 (RTL 744e944) as the table gives.
 
 Open:
 
-- Main is not signed off. signoff_9 on route_10 failed `clocks`: the closing stage left 18
-  `east_rec_data` registers 0.55 to 0.59 ns late, since the net above their leaf buffer
-  already drives 8 loads, and gave `mbist_done` and `mbist_fail`, 1.029 ns early, one buffer
-  each, so the port skew is 0.875 ns against 0.5. The stage needs a new branch for such late
-  registers and as many buffers as an early register's offset takes. It also failed `drc` on
-  Metal2 global density (34.50% against 35%, M2.j), where the fill stage left Metal2 fill at
-  16.4% of the die with 38.7% free. Neither fix has run.
-- No release was made after 1.0. route_10 was built from an empty build folder with `make
-  final`, but not by a clean `make signoff` from a fresh checkout, and the sign-off run beside
+- Main is not signed off: signoff_10 ends OPEN on `size` alone. Its port skew, 0.471 ns against
+  0.5, has 0.03 ns of margin, because the closing stage moves only registers outside 0.47 ns of
+  the mean (`u_ring0.u_walker.issue_addr[8]` at +0.471 ns).
+- No release was made after 1.0. route_11 was built with `make hold` and `make final` in a
+  kept build folder (every stage ran, since the RTL changed), but not by a clean `make signoff`
+  from a fresh checkout, and the sign-off run beside
   it is not a release run.
 - Size: the requirements plan about 32,000 instances, and the size check allows at most
   48,000 synthesized cells. Release 1.0's synthesis has 153,617 (release_1), so the `size`
@@ -136,15 +132,21 @@ Open:
   overwrite branch. A walk that loses its count is not reached, and the port rule rules it
   out. The segments' alignment rests on the walker's and the replay's cadence measured on the
   RTL.
-- Every burst gets a record only where the specification's Record deadline bound holds:
-  runs of one carrier's samples in consecutive cycles of up to 322 samples. A run of 480
-  stalls stage 1 for up to about 705 cycles (the walker's catch-up wins port A), which gives a
-  bound of 4,045 cycles against the 3,826 that three queue entries per carrier allow, and
-  several carriers sending runs in turn give up to 6,240 cycles of work in 3,840, so a request
-  can be dropped (`QUEUE_DROP`). The bench's clustered run of 480 samples gets both records.
-  Giving the window reads port A ahead of the walker would change the RTL and the layout.
-- With one run of 480 among eight simultaneous bursts, the record lead holds only from 3.33
-  Msym/s (specification, Record deadline).
+- Every burst gets a record only where the specification's Record deadline bound holds. Since
+  [rtl_fix_3](runs/rtl_fix_3.rst) stage 1's window reads go ahead of the lag walker and stage 1
+  passes over a carrier whose ring writes in consecutive cycles, so runs of one carrier of up to
+  480 samples keep every request (3,820 of the 3,826 cycles that three entries allow), and the
+  bench's runs of 480 in turn on all eight carriers get all 64 records. A request can still be
+  dropped (`QUEUE_DROP`) when carriers in turn start a run just after stage 1 has taken their
+  burst, or send clusters that leave port A free one cycle in eight just before their scan cycle
+  (design review W1, serious: 23 requests dropped in the review's stream). Pairs of samples in
+  consecutive cycles make the sweep pass over a carrier whose port A is mostly free, and windows
+  that span a silence can then leave late (W2). Counting a ring's writes over eight cycles and
+  checking again at the take would change the RTL and the layout. These streams are outside the
+  bench.
+- With one run of 480 that starts after stage 1 has taken a burst of its carrier, among eight
+  simultaneous bursts, the record lead holds only from 3.31 Msym/s (specification, Record
+  deadline).
 - The late flag is exact only for windows that end within 65,536 cycles of their marked
   sample. The walker holds the marked time without an age check and the queue's 16-bit age
   wraps, so a window that spans a silence of about 65,000 cycles can leave 63,936 cycles late
@@ -181,14 +183,21 @@ Open:
   stages), which a new stage there would need checked again.
 - The refresh anchor's 5-cycle gap threshold has no margin measured
   ([rtl_fix_1](runs/rtl_fix_1.rst)).
-- Mutant survivors of the draw on the repaired RTL: 0 and 17 (all), which
+- Mutant survivors of signoff_10's draw on 744e944: 0 and 17 (all), which
   [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
-  rule, 103 in signoff_9's draw (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`,
+  rule, 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`,
   104 in the draw on 44b6e2b and 102 or 103 in earlier draws, equivalent at every port, proved
   again for the changed reader outside the repository) and 90 (control, the walker's discard of its oldest finished time), which has no
-  test ([bench_survivors2](runs/bench_survivors2.rst)). A new `corners` segment kills survivor
-  15 (stage 1's live check stuck off).
-- The committed views in `views/` come from route_10. Their timing models do not hold the 8 ns
+  test ([bench_survivors2](runs/bench_survivors2.rst)). A `corners` segment kills survivor
+  15 (stage 1's live check stuck off), with its extra sample moved for the RTL of rtl_fix_3, and
+  a lone burst after reset in `resets` kills survivor 95 of this draw (stage 1's flush flag
+  without a reset). In that step a burst only 100 noise samples after reset gave no record,
+  which was not looked into; a burst so close to reset may lose its record.
+- The wrapped-age segment of `corners` kills survivor 15 only because its extra sample falls
+  about 80 cycles after stage 1's first read of the window and before stage 3's. Any change to
+  the ring, the walker or the estimator's stages can move those reads without a check failing,
+  so the probe is run again by hand after such a change.
+- The committed views in `views/` come from route_11. Their timing models do not hold the 8 ns
   bound of the asynchronous inputs (integration notes). Scan capture is constrained but not
   simulated, and no test pattern set exists.
 
@@ -228,7 +237,7 @@ Documents: [specification](doc/specification.rst), [interface](doc/interface.rst
 
 ## RTL freeze
 
-The RTL is frozen at commit c80552c with `UW_LANES` at 4. A later change to `rtl/` needs a
+The RTL is frozen at commit 744e944 with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
 freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst).
 The change to 5912d63 answers that run's failing gate-level tests (a record read beyond the
@@ -251,7 +260,10 @@ ports of 81db7d1 with legal input, each with a bench test that fails on 81db7d1:
 time, a false late flag after a silence, a clustered burst dropped by the one-entry queue, a
 pass-through of 3,841 cycles, a record read racing a swap and a BIST run started by a level
 held over `rst_n`, and then the clock-tree stage's path through the new three-entry queue
-([rtl_fix_2](runs/rtl_fix_2.rst)).
+([rtl_fix_2](runs/rtl_fix_2.rst)). The changes to 9c2ce6b and 744e944 answer design review
+finding V1 on clustered arrival: stage 1's window reads take port A ahead of the lag walker,
+and stage 1 passes over a carrier whose ring writes in consecutive cycles
+([rtl_fix_3](runs/rtl_fix_3.rst)).
 
 The outline was fixed at 26bc9c3 from 53% starting utilization, twice as wide as it is tall,
 and it is now a pair of numbers in the block's setup, so an RTL change leaves the die, the
@@ -260,8 +272,8 @@ macros and the taps in place. The plan is about 32,000 instances, and the design
 logic cells at commit b49c4c2). Synthesis of 562c8f4 (`make synth`, in the flow run of commit
 2bab539) gives the figures below. Synthesis of 54a8011 with the same flow gives 65,092 logic
 cells (1,389,194 um2, the same 14,067 flip-flops) and 53.00% at the floorplan. Synthesis of
-c80552c gives 165,197 synthesized cells, 80,344 of them logic cells with 16,150 flip-flops,
-and 57.95% at the floorplan (route_10).
+744e944 gives 165,493 synthesized cells, 80,441 of them logic cells with 16,166 scan
+flip-flops, and 57.95% at the floorplan (route_11).
 
 | quantity | value |
 |---|---|
