@@ -730,8 +730,8 @@ GATE_TAIL = 400
 # estimator empty, and for the later of two requests in consecutive cycles. Carriers nearer
 # the sink of their return chains are served sooner. These place the chains only, and the
 # records do not depend on them.
-LONE_LATENCY = (322, 320, 320, 317, 317, 316, 311, 307)
-PAIR_LATENCY = 425
+LONE_LATENCY = (316, 313, 308, 304, 310, 309, 307, 303)
+PAIR_LATENCY = 407
 # Bench requirements: pairs of window ends in consecutive cycles at an idle estimator, and
 # distinct offsets of a window end from the exit of a record that left the estimator empty
 GATE_PAIRS_MIN = 1

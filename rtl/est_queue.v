@@ -32,7 +32,7 @@ module est_queue (
     input  wire [7:0]   running,
 
     // Oldest waiting burst for stage 1
-    output reg          head_valid,
+    output wire         head_valid,
     output reg  [2:0]   head_carrier,
     output reg  [8:0]   head_window,
     input  wire         head_take,
@@ -279,9 +279,9 @@ module est_queue (
 
     // Oldest waiting entry of the sweep. When stage 1 takes the entry that leads the sweep, its
     // carrier's next entry was not compared, so the sweep offers nothing unless a later position
-    // takes the lead. A carrier whose ring is in a run of writes is passed over, since its
-    // window reads would hold stage 1 until the run ends, and the west port gives a run to one
-    // carrier at a time.
+    // takes the lead. A carrier whose ring writes densely is passed over, since its window reads
+    // would hold stage 1 while the writes last, and the west port can feed only one carrier at
+    // that rate.
     reg         best_valid;
     reg         best_spent;
     reg  [2:0]  best_carrier;
@@ -300,18 +300,27 @@ module est_queue (
     wire [8:0]  scan_window = (window >= 10'd480) ? window[8:0] - 9'd480 : window[8:0];
     reg  [8:0]  best_window;
 
+    // A carrier that starts writing densely after the sweep is held back at the take too. The
+    // flag lags the head by a cycle after each sweep, which only delays or hastens one take.
+    reg         head_ready;
+    reg         head_blocked;
+
+    assign head_valid = head_ready && !head_blocked;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_valid <= 1'b0;
             best_spent <= 1'b0;
             best_carrier <= 3'd0;
-            head_valid <= 1'b0;
+            head_ready <= 1'b0;
+            head_blocked <= 1'b0;
             head_carrier <= 3'd0;
         end else begin
+            head_blocked <= running[head_carrier];
             if (scan == 3'd7) begin
                 best_valid <= 1'b0;
                 best_spent <= 1'b0;
-                head_valid <= swept_valid && waiting[swept_carrier]
+                head_ready <= swept_valid && waiting[swept_carrier]
                               && !(head_free && head_carrier == swept_carrier);
                 head_carrier <= swept_carrier;
             end else begin
@@ -319,7 +328,7 @@ module est_queue (
                 best_spent <= !pick && spent;
                 best_carrier <= swept_carrier;
                 if (head_free)
-                    head_valid <= 1'b0;
+                    head_ready <= 1'b0;
             end
         end
     end

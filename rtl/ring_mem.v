@@ -17,6 +17,7 @@ module ring_mem #(
     input  wire        clk_chain,
     input  wire        clk_ring,
     input  wire        rst_n,
+    input  wire [15:0] now,
 
     // Carrier control
     input  wire        ring_on,
@@ -123,6 +124,7 @@ module ring_mem #(
     localparam [2:0] KIND_WINDOW     = 3'd3;
     localparam [2:0] KIND_REPLAY     = 3'd4;
     localparam [2:0] KIND_REPLAY_EXT = 3'd5;
+    localparam [2:0] KIND_WINDOW_A   = 3'd6;
 
     // Write-bus stage
     always @(posedge clk_chain or negedge rst_n) begin
@@ -175,16 +177,20 @@ module ring_mem #(
 
     wire [8:0] write_last = sample_write ? wb_out_addr : write_newest;
 
-    // Run of sample writes in consecutive cycles, which holds port A while it lasts
-    reg         wrote;
+    // Dense writes: six or more sample writes in the last eight cycles leave port A to a window
+    // read in two cycles of eight at most
+    reg  [6:0]  wrote;
+    wire [7:0]  recent = {wrote, sample_write};
+    wire [3:0]  recent_count = recent[0] + recent[1] + recent[2] + recent[3]
+                               + recent[4] + recent[5] + recent[6] + recent[7];
 
     always @(posedge clk_ring or negedge rst_n) begin
         if (!rst_n) begin
-            wrote <= 1'b0;
+            wrote <= 7'd0;
             ring_running <= 1'b0;
         end else begin
-            wrote <= sample_write;
-            ring_running <= sample_write && wrote;
+            wrote <= recent[6:0];
+            ring_running <= recent_count >= 4'd6;
         end
     end
 
@@ -249,13 +255,15 @@ module ring_mem #(
     wire walk_a = free_a && !reader_a_want && (walk_want_prefetch || walk_want_read);
     wire access_a = sample_write || do_ext || walk_a || grant_window_a;
 
-    // Port B arbitration: replay, window reader, and the walker while writes or the window reader
-    // hold port A
+    // Port B arbitration: replay, port B window reader, port A window reader while writes hold
+    // port A, and the walker while port A is taken. Stage 1 then waits on a run of writes only
+    // while the replay or stage 3 holds port B as well.
     wire free_b = !replay_want_ext && !replay_want_read;
     wire grant_window_b = free_b && reader_b_want;
-    wire walk_b = free_b && !reader_b_want && !(free_a && !reader_a_want)
+    wire grant_window_ab = free_b && !reader_b_want && !free_a && reader_a_want;
+    wire walk_b = free_b && !reader_b_want && !grant_window_ab && !(free_a && !reader_a_want)
                   && (walk_want_prefetch || walk_want_read);
-    wire access_b = !free_b || grant_window_b || walk_b;
+    wire access_b = !free_b || grant_window_b || grant_window_ab || walk_b;
 
     wire grant_prefetch = (walk_a || walk_b) && walk_want_prefetch;
     wire grant_walk = (walk_a || walk_b) && !walk_want_prefetch;
@@ -281,6 +289,8 @@ module ring_mem #(
             kind_b = KIND_REPLAY;
         end else if (grant_window_b) begin
             kind_b = KIND_WINDOW;
+        end else if (grant_window_ab) begin
+            kind_b = KIND_WINDOW_A;
         end else if (walk_b) begin
             kind_b = walk_kind;
         end else begin
@@ -329,6 +339,8 @@ module ring_mem #(
             b_addr <= replay_read_addr;
         end else if (grant_window_b) begin
             b_addr <= reader_b_addr;
+        end else if (grant_window_ab) begin
+            b_addr <= reader_a_addr;
         end else if (walk_b) begin
             b_addr <= walk_addr;
         end
@@ -401,6 +413,7 @@ module ring_mem #(
         .clk_ring       (clk_ring),
         .rst_n          (rst_n),
         .clear          (clear),
+        .now            (now),
         .sample_write   (sample_write),
         .ext_written    (ext_written),
         .ext_pending    (ext_pending),
@@ -449,6 +462,10 @@ module ring_mem #(
         .idle          (replay_idle)
     );
 
+    // Port A window words come back in issue order from either port
+    wire window_a_data = (a_kind_cap == KIND_WINDOW) || (b_kind_cap == KIND_WINDOW_A);
+    wire [31:0] window_a_word = (b_kind_cap == KIND_WINDOW_A) ? b_cap : a_cap;
+
     ring_reader u_reader_a (
         .clk_ring     (clk_ring),
         .rst_n        (rst_n),
@@ -458,8 +475,8 @@ module ring_mem #(
         .write_last   (write_last),
         .want         (reader_a_want),
         .addr         (reader_a_addr),
-        .grant        (grant_window_a),
-        .data         (a_kind_cap == KIND_WINDOW),
+        .grant        (grant_window_a || grant_window_ab),
+        .data         (window_a_data),
         .stale        (reader_a_stale)
     );
 
@@ -531,7 +548,7 @@ module ring_mem #(
     assign ring_empty = empty_q;
 
     // Local words of the three return chains
-    wire window_a = ring_on && (a_kind_cap == KIND_WINDOW);
+    wire window_a = ring_on && window_a_data;
     wire window_b = ring_on && (b_kind_cap == KIND_WINDOW);
 
     // East chain stage
@@ -606,8 +623,8 @@ module ring_mem #(
 
     always @(posedge clk_chain) begin
         if (window_a) begin
-            ca_out_i <= a_cap[31:20];
-            ca_out_q <= a_cap[19:8];
+            ca_out_i <= window_a_word[31:20];
+            ca_out_q <= window_a_word[19:8];
             ca_out_stale <= reader_a_stale;
         end else if (ca_in_valid) begin
             ca_out_i <= ca_in_i;

@@ -8,6 +8,7 @@ module ring_walker (
     input  wire        clk_ring,
     input  wire        rst_n,
     input  wire        clear,
+    input  wire [15:0] now,
 
     // Writes seen at the write-bus stage
     input  wire        sample_write,
@@ -48,6 +49,8 @@ module ring_walker (
     localparam [8:0] AGE_LIMIT = 9'd511;
     // A backward read that has seen this many writes takes the ports ahead of the walk
     localparam [6:0] BACK_PATIENCE = 7'd64;
+    // A time older than this is late, and stays so however long it is held afterwards
+    localparam [15:0] LATE_AGE = 16'd3776;
 
     // Forward walk
     reg  [8:0]  issue_addr;
@@ -89,6 +92,8 @@ module ring_walker (
     reg         back_known;
     reg  [2:0]  back_flight;
     reg  [6:0]  back_writes;
+    reg         back_old;
+    reg  [11:0] back_span_time;
 
     function [8:0] ring_sub;
         input [8:0] a;
@@ -170,6 +175,9 @@ module ring_walker (
     wire [8:0] room = room_left[8:0] + 9'd1;
     wire [8:0] owner_offset = ring_sub(data_word[24:16], back_mark);
     wire       owner_outside = (owner_offset == 9'd0) || (owner_offset > back_span);
+    wire [15:0] back_step = (back_data && data_read) ? {9'd0, data_word[6:0]}
+                          : (back_data && data_prefetch) ? data_word[15:0] : 16'd0;
+    wire [16:0] back_span_sum = {5'd0, back_span_time} + {1'b0, back_step};
     // A mark taken by the walk in the same cycle goes first, and the backward result a cycle later
     wire       back_done = back_busy && back_words == 9'd0 && back_ext == 9'd0 && back_flight == 3'b000
                            && !hit && !mark_now;
@@ -270,6 +278,23 @@ module ring_walker (
         end
     end
 
+    // The last walked sample ages while the carrier is silent. A sample is walked within the
+    // walk's lag of its write, far below the late age, so a newly walked time starts young, and
+    // a check in every cycle marks it old long before the age wraps at 65,536.
+    reg         walk_old;
+    wire [15:0] walk_age = now - walk_time;
+    wire        walk_aged = walk_old || walk_age > LATE_AGE;
+
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_old <= 1'b0;
+        end else if (clear || walk_read) begin
+            walk_old <= 1'b0;
+        end else if (walk_aged) begin
+            walk_old <= 1'b1;
+        end
+    end
+
     // Last anchor
     always @(posedge clk_ring or negedge rst_n) begin
         if (!rst_n) begin
@@ -288,6 +313,20 @@ module ring_walker (
             anchor_before <= walk_time;
             anchor_before_known <= walk_known;
             anchor_slot <= ext_slot - 6'd1;
+        end
+    end
+
+    reg         anchor_before_old;
+    wire [15:0] anchor_before_age = now - anchor_before;
+    wire        anchor_before_aged = anchor_before_old || anchor_before_age > LATE_AGE;
+
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            anchor_before_old <= 1'b0;
+        end else if (walk_read && anchor) begin
+            anchor_before_old <= walk_aged;
+        end else if (anchor_before_aged) begin
+            anchor_before_old <= 1'b1;
         end
     end
 
@@ -348,6 +387,8 @@ module ring_walker (
             back_writes <= 7'd0;
             back_room <= room - {8'd0, sample_write && room != 9'd0};
             back_time <= anchor_between ? anchor_before : walk_time;
+            back_old <= anchor_between ? anchor_before_aged : walk_aged;
+            back_span_time <= 12'd0;
             back_known <= (anchor_between ? anchor_before_known : walk_known)
                           && !(sample_write && room == 9'd0 && back_all != 9'd0);
         end else begin
@@ -382,6 +423,14 @@ module ring_walker (
                     back_known <= 1'b0;
                 end
             end
+
+            // Cycles stepped back so far, since the age modulo 65,536 cannot tell a wrapped
+            // distance from a short one
+            if (back_span_sum > {5'd0, LATE_AGE}) begin
+                back_old <= 1'b1;
+            end else begin
+                back_span_time <= back_span_sum[11:0];
+            end
         end
     end
 
@@ -399,7 +448,8 @@ module ring_walker (
     wire        complete = back_done || hit || mark_now;
     wire [15:0] complete_time = back_done ? back_time : next_time;
     wire [8:0]  complete_addr = back_done ? back_mark : decode_addr;
-    wire        complete_unknown = back_done ? !back_known : !next_known;
+    // A backward result can be old already, a walked one is young (see walk_old)
+    wire        complete_unknown = back_done ? (!back_known || back_old) : !next_known;
     wire        taken = marked_take && !replaced;
     wire        out_from_spare = spare_valid && (taken || complete);
     wire        out_from_new = complete && !spare_valid && (!marked_valid || taken);
@@ -421,20 +471,29 @@ module ring_walker (
         end
     end
 
+    // A held time that passes the late age reports unknown, which the queue takes as late
+    wire [15:0] marked_age = now - marked_time;
+    wire [15:0] spare_age = now - spare_time;
+    wire        spare_late = spare_unknown || spare_age > LATE_AGE;
+
     always @(posedge clk_ring) begin
         if (out_from_spare) begin
             marked_time <= spare_time;
             marked_addr <= spare_addr;
-            marked_unknown <= spare_unknown;
+            marked_unknown <= spare_late;
         end else if (out_from_new) begin
             marked_time <= complete_time;
             marked_addr <= complete_addr;
             marked_unknown <= complete_unknown;
+        end else if (marked_age > LATE_AGE) begin
+            marked_unknown <= 1'b1;
         end
         if (spare_load) begin
             spare_time <= complete_time;
             spare_addr <= complete_addr;
             spare_unknown <= complete_unknown;
+        end else if (spare_late) begin
+            spare_unknown <= 1'b1;
         end
     end
 
