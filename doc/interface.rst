@@ -275,9 +275,11 @@ phase.
 
 Each access crosses into the ``clk`` domain as one request and acknowledge through a
 four-phase handshake, and ``ahb_hreadyout`` stays low from the first data-phase cycle until
-the answer is back. A register access takes about 3 to 5 wait states at the nominal clocks.
-A record read can take one more, and an access that follows the previous one closely also
-waits for the previous handshake to return to zero. ``ahb_hreadyout`` is low for at most 16
+the answer is back. At the nominal clocks, with the bus otherwise idle and ``ahb_hready``
+following ``ahb_hreadyout``, a register access takes 5 wait states and so does a read of a
+record's high word. A read of a record's low word takes two more, 7, whether or not its index is
+below the readable bank's count. An access that follows the previous one closely also waits for
+the previous handshake to return to zero. ``ahb_hreadyout`` is low for at most 16
 cycles of one data phase while the ``clk`` domain is out of reset. ``ahb_hrdata`` holds the
 last read data until the next read completes, and is 0 after ``hresetn``. A read answered
 with ERROR leaves ``ahb_hrdata`` unchanged.

@@ -157,21 +157,16 @@ Open:
   are full, or the discard of the oldest time (mutant survivor 90, which needs a dropped
   request). The review of the repairs argues that the first two cannot occur under the port
   rule ([rtl_fix_2](runs/rtl_fix_2.rst)).
-- The test of a record read racing a swap finds the stale read at bench offsets of -7 and -6
-  cycles from the slot flag, where the case as first reported gave +4 and +5, since the offset counts
-  from the bench's `clk` cycle and the bus phase follows `hclk`. The test requires both answers
-  (the record before the swap and 0) to occur, and the memory-enable monitor accepts either
-  bank for these reads. The tests of the lost marked time, the false late flag and the
-  wrapped age rest on the walker's, the replay's and the stages' timing as measured on this
-  RTL.
+- The test of a record read racing a swap requires both answers (the record before the swap
+  and 0) to occur, and the memory-enable monitor accepts either bank for these reads. The tests
+  of the lost marked time, the false late flag and the wrapped age rest on the walker's, the
+  replay's and the stages' timing as measured on this RTL.
 - The bench's time base after the pass-through repair (vector cycle 0 at `now` 15, the lone and
   pair exit latencies, the exit budget of 1,075 cycles) was derived from the one-cycle change,
   not measured again, and the backlog segment of `irregular` was not checked again to reach
   its state with the replay launching one cycle earlier. The verification chapter's cycles of
   internal events in that segment (such as the fifth result at 38,915 and 55,295) are in the
   numbering from before the repair.
-- A record read at or beyond the bank's count now takes the full record path in `rec_out`,
-  so it answers a few `clk` cycles later than before. Its wait states were not measured.
 - The bench's bound on the first record after an empty estimator now covers windows that end
   during traffic in consecutive cycles, derived from the ring's ports
   ([bench_first_exit](runs/bench_first_exit.rst)). The last segment of `bursts` ends five
