@@ -3,7 +3,8 @@ Estimator
 
 The estimator turns the first 64 symbols of a burst into the record's offset, carrier
 phase, UW position and score. It keeps a queue of three entries per carrier (``est_queue``) and runs
-three stages on three bursts at once. Stage 1 (``est_fetch``) reads the window on port A and
+three stages on three bursts at once. Stage 1 (``est_fetch``) reads the window on port A (on
+port B in cycles where writes hold port A) and
 feeds the fourth power of each symbol into a 64-point FFT. Stage 2 (``est_fft``) finds the
 FFT peak and interpolates a coarse offset. Stage 3 (``est_derot`` with ``est_uw``) reads the
 window again on port B, derotates it by the coarse offset, averages the fourth power over
@@ -119,7 +120,9 @@ the 16-bit time wraps. At the end of each sweep the scan offers stage 1 the time
 yet started with the oldest marked time, compared as the sign of the 16-bit difference, and
 the lowest carrier on a tie. Only a carrier's first entry not yet started takes part, and
 none of a carrier whose ``ring_running`` is high in its scan cycle (its ring wrote a sample in
-each of the two cycles before), because stage 1 would wait on port A until that run ends. When
+six or more of the eight cycles before), because stage 1 could wait on both ports while those
+writes last. The offered burst is held back while its carrier's ``ring_running`` is high, a
+cycle late after each sweep. When
 stage 1 takes the entry that leads a sweep, that sweep offers nothing unless a later position
 holds an older one, since the carrier's next entry was not compared. Stage 1 sets the late
 bit of the entry it took last for that carrier when the first word of its window is stale,
@@ -453,10 +456,10 @@ cycles in which the port was busy with other accesses, a window read occupies st
 stage 3 for R + 67 + S cycles. The FFT's second half and the search overlap the next window
 and add nothing.
 
-At 3.5 Msym/s port A loses about 12% of its cycles to its carrier's writes, since the window
-reads go ahead of the lag walker, and port B loses about 12% to the replay, so each adds about 9
-stall cycles to 64 reads. With R = 8 stage 1 and stage 3 therefore take about 84 cycles per
-burst each.
+At 3.5 Msym/s port A loses about 12% of its cycles to its carrier's writes, and stage 1 then
+reads on port B unless the replay has it, since the window reads go ahead of the lag walker on
+both ports. Port B loses about 12% to the replay. So each stage loses at most about 9 stall
+cycles in 64 reads, and with R = 8 stage 1 and stage 3 take about 84 cycles per burst each.
 
 .. list-table:: Latency from the stage 1 command, R = 8
    :header-rows: 1

@@ -214,7 +214,7 @@ Record port
 ``east_rec_valid`` is high for one cycle per record, and ``east_rec_data`` holds the record in
 that cycle and is zero otherwise. At most one record leaves per cycle. Records leave in the
 order the estimator served the bursts, oldest marked sample first among the carriers whose
-ring is not writing a run of samples in consecutive cycles, so the records of one carrier keep
+ring has not written a sample in six or more of the last eight cycles, so the records of one carrier keep
 the order of its bursts, while records of different carriers may interleave
 differently from their bursts' starts. A record and a sample may leave in the same cycle.
 
@@ -598,7 +598,8 @@ Where requests meet
        stream that keeps the west rules while each burst leaves the estimator within 3,826
        cycles of its request. The specification's Record deadline section gives the streams
        for which that is shown, and the shortfall when several carriers start runs of
-       consecutive samples just after stage 1 has taken their bursts.
+       consecutive samples just after stage 1 has taken their bursts, each meeting the replay
+       of the carrier's run of 3,840 cycles before.
    * - An access in flight when either reset falls
      - See the section on resets at the bus.
 

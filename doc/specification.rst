@@ -72,10 +72,11 @@ Units
    * - ``est_queue``
      - ``clk_est``
      - Three requests per carrier, served oldest marked time first among the carriers whose
-       ring is not in a run of writes.
+       ring is not writing densely.
    * - ``est_fetch``
      - ``clk_est``
-     - Stage 1. Reads the 64 symbols over port A and streams their fourth powers.
+     - Stage 1. Reads the 64 symbols over port A (port B while writes hold port A) and streams
+       their fourth powers.
    * - ``est_fft``
      - ``clk_est``
      - Stage 2. 64-point FFT of the fourth powers, peak search and interpolation.
@@ -185,8 +186,8 @@ written. A refresh anchor is written while the ring holds older samples.
      - Sample writes from the write bus, extension writes (in the next cycle without a sample
        write), stage 1 window reads, lag walker reads.
    * - B
-     - Replay reads with their extension reads, stage 3 window reads, lag walker reads while
-       port A is taken.
+     - Replay reads with their extension reads, stage 3 window reads, stage 1 window reads
+       while sample or extension writes take port A, lag walker reads while port A is taken.
 
 The write bus from ``ring_wr`` carries samples only and passes one registered stage per ring
 along each row. When a sample has an extension entry, the bus carries the extension word
@@ -254,7 +255,8 @@ order on port A, or on port B while writes or a stage 1 window read take port A,
 arrival times from the deltas, the extension deltas and the anchors. It reads when 8 samples
 wait to be walked, or when at least one waits and no sample has been written for 8 cycles. A
 quiet bus therefore always brings it up to the writes, and in a steady stream it reads once
-per sample. The window reads go ahead of it on port A, so stage 1 never waits for the walk.
+per sample. Stage 1's window reads go ahead of it on port A, and on port B in cycles where
+writes hold port A, so stage 1 never waits for the walk.
 
 When ``energy_det`` detects a burst, it sends the marked address to the carrier's ring on the
 write bus's side channel, 32 samples after the marked sample. Usually the walker has passed
@@ -301,7 +303,8 @@ cycles 3,843 cycles apart, where the second is written while port B replays the 
 earlier walker stopped 32 samples short of the writes on a quiet bus, and there it fell 487
 samples behind and lost its count until the next anchor.
 
-A backward read reports the time as unknown, which sets the late bit, in three cases only.
+Apart from an old time, a backward read reports the time as unknown, which sets the late bit,
+in three cases only.
 The word after the marked sample is overwritten before it is read, an extension entry that
 it reads belongs to a sample outside the range or has been overwritten, or a second anchor
 lies in the range. The first means that 481 samples have arrived since the marked sample,
@@ -312,14 +315,21 @@ In each case the record leaves with a lead below 64, and the late bit means what
 interface chapter says. A walk that does lose its count, which needs a stream that breaks the
 port rule (such as an overrun), reports unknown times until it walks an anchor.
 
-Once the queue has taken the marked time, whoever holds it (the queue, each stage and
-``rec_out``) sets the burst's sticky late bit as soon as its age exceeds 3,776 cycles.
-Ages are taken modulo 65,536, and the queue takes the time only when the request comes at
-the window's end, so the flag is exact for any burst whose window ends within 65,536 cycles
-of its marked sample. Any carrier above 0.12 Msym/s meets that unless it pauses inside the
-window. A window that spans a longer silence can leave with late 0 and a wrong lead, since
-the walker holds the time without an age check. This is a shortfall against the interface
-chapter's meaning of ``late`` and stays on the project's open list.
+Ages are taken modulo 65,536, and a carrier can fall silent for longer, so every time is
+checked while it is held. The walker compares each time it holds with ``now`` in every cycle:
+the one on its outputs, the one behind it, the time of the last walked sample and that of the
+sample before the last anchor. A time older than 3,776 cycles is marked old and leaves as
+unknown, which sets the late bit. A sample is walked within the walk's lag of its write, far
+below 3,776 cycles, so each walked time starts young and is marked old long before its age
+could wrap. A backward read starts from a walked time and inherits its mark, and it also adds
+up the cycles it steps back and marks the result old when they exceed 3,776, since up to 31
+extension deltas of up to 4,095 cycles can exceed 65,536 together. Once the queue has taken
+the time, whoever holds it (the queue, each stage and ``rec_out``) sets the burst's sticky late
+bit as soon as its age exceeds 3,776 cycles, and none of them holds a burst for anywhere near
+65,536 cycles. The late flag is therefore exact for a window that spans a silence of any
+length. For example, a window whose carrier falls silent for 65,536 cycles after the detection
+leaves with late 1 and lead 0, where a 16-bit age alone would give late 0 and a lead of about
+1,400.
 
 
 Burst detection
@@ -392,9 +402,13 @@ and finished in the order of its requests, and its oldest entry without a time t
 ring's marks in turn. A request that finds all three of its carrier's entries held is dropped
 and counted (QUEUE_DROP). The Record deadline section shows where that can happen. Stage 1
 takes the waiting entry with the oldest marked time, the lowest carrier on a tie, and passes
-over a carrier whose ring has written samples in the last two cycles in a row
-(``ring_running``). Such a run holds port A until it ends, and the west port gives a run to
-one carrier at a time, so stage 1 serves another carrier meanwhile. The three
+over a carrier whose ring has written a sample in six or more of the last eight cycles
+(``ring_running``). Stage 1 reads on port B in cycles where writes hold port A, but such dense
+writes could still hold it while the carrier's replay or stage 3 holds port B, and the west
+port can feed only one carrier that densely, so stage 1 serves another carrier meanwhile. The
+queue also holds back the burst it offers when the carrier starts writing that densely before
+stage 1 takes it. Pairs of samples in consecutive cycles leave port A free in six cycles of
+eight and do not count as dense. The three
 stages work on three bursts at once and pass only the burst's carrier and window address
 along, while its other fields stay in the queue until its result leaves. ``est_busy[c]`` is
 high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
@@ -409,8 +423,8 @@ high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
      - Cycles per burst
    * - 1
      - ``est_fetch``
-     - Reads the 64 symbols at the marked address plus the phase, stride 4, on port A, and
-       streams their fourth powers into the FFT.
+     - Reads the 64 symbols at the marked address plus the phase, stride 4, on port A, or on
+       port B in cycles where writes hold port A, and streams their fourth powers into the FFT.
      - about 84
    * - 2
      - ``est_fft``
@@ -423,17 +437,18 @@ high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
        and turns the result into a phase.
      - about 73 + ceil(32/``UW_LANES``)
 
-At 3.5 Msym/s, port A gives up one write per sample of its carrier, 12% of its cycles, to
-stage 1 (the walker reads in the cycles that the window reads leave, or on port B), so the 64
-reads of stage 1 take about 73 cycles, 84 with the command's latency and the pipeline (estimator
-chapter, Timing). Port B gives up 12% to the replay, so those of stage 3 take about 73. The occupancy, the longest stage, is budgeted
+At 3.5 Msym/s, port A gives up one write per sample of its carrier, 12% of its cycles, and
+stage 1 reads on port B in those cycles unless the replay has it (the walker reads in the
+cycles that the window reads leave), so the 64 reads of stage 1 take at most about 73 cycles,
+84 with the command's latency and the pipeline (estimator chapter, Timing). Port B gives up 12%
+to the replay, so those of stage 3 take about 73. The occupancy, the longest stage, is budgeted
 at 100 cycles against the requirement's 180, for any ``UW_LANES`` from 4 to 16. The
 latency from the start of stage 1 to the record's exit is budgeted at 360 cycles. Samples of
 one carrier that arrive in clusters take more port cycles while they last, so the budgets
 assume the evenly spaced arrival of a channelizer. Under clustered arrival the latency grows
-by the port A cycles that the carrier's own writes and extension writes take from stage 1's
-window reads beyond the 9 of the budget, and by the port B cycles that its replay takes from
-stage 3's reads beyond 9. Traffic of another carrier does not add
+by the cycles in which the carrier's own writes hold port A while its replay or stage 3 holds
+port B, beyond the 9 of the budget, and by the port B cycles that its replay takes from stage
+3's reads beyond 9. Traffic of another carrier does not add
 to it, since each carrier has a ring of its own.
 
 The first window read of stage 1 and that of stage 3 each check that the window's first word
@@ -512,12 +527,14 @@ enters the queue at least 3,826 cycles after its first (3,840 less the 14 cycles
 latency). Three entries per carrier therefore hold every request as long as each burst leaves
 the estimator within 3,826 cycles of entering the queue.
 
-A run stalls the estimator on the carrier's own ring. Port A serves the carrier's writes
-first and the window reads next, and stage 1 does not take a burst of a carrier whose ring
-wrote in each of the two cycles before that carrier's scan cycle. So a run in consecutive cycles
-holds stage 1 only when it starts after stage 1 has taken one of its carrier's bursts, and then
-for at most the run's length L. Stage 3 waits in the same
-way, up to L cycles, while the replay of such a run holds port B 3,840 cycles later. A burst
+A run stalls the estimator only on the carrier's own ring. Port A serves the carrier's writes
+first, and stage 1 reads on port B in those cycles, so it waits only where port B is held as
+well, by the replay of the carrier's samples of 3,840 cycles before or by stage 3's reads of
+another burst of the carrier. Stage 1 also does not take a burst of a carrier whose ring wrote
+in six or more of the last eight cycles. So a run in consecutive cycles holds stage 1 only when
+it starts after stage 1 has taken one of its carrier's bursts and meets such a replay, and then
+for at most the run's length L. Stage 3 waits up to L cycles while the replay of a run holds
+port B 3,840 cycles later. A burst
 also waits for its marked time, which can follow the request by up to L cycles after a run
 (Lag walker and the marked time), but stage 1 serves other bursts meanwhile. For example, one
 carrier sends 480 samples in consecutive cycles, whose first 256 form burst A's window and whose
@@ -542,20 +559,20 @@ two later bursts with older marked times.
 The bound does not cover every stream in which several carriers send runs. When carriers send
 runs in turn, each run usually ends a window of its own carrier, which stage 1 then passes over
 until the run ends, and the bench's run of eight carriers in turn (verification chapter, Runs
-in turn) gets every record. But a carrier whose window ends with a lone sample, and which
-starts a run just after stage 1 has taken that burst, holds stage 1 for the whole run. So does
-a cluster that leaves its ring one cycle in eight without a write, just before the carrier's
-scan cycle, since the sweep then sees no run (a cluster of 440 samples written in seven of every
-eight cycles held stage 1 for about 480 cycles). Eight carriers that do either in turn in one
-span of 3,840 cycles give up to 24 x 100 + 8 x 480 = 6,240 cycles of work, so the queue can then
-fill and drop a request (QUEUE_DROP). Those stream shapes are a shortfall against the
-requirement that every burst gets a record, and stay on the project's open list with this
-figure. The sweep also passes over a carrier that sends pairs of samples in consecutive cycles,
-which leaves most of port A free. A window that spans such traffic and a silence then waits for
-a sweep in which the ring did not write twice in a row, and can leave late.
+in turn) gets every record. A cluster written in seven of every eight cycles counts as dense
+whatever its phase against the sweep, so it is passed over like a run. What is left is a
+carrier whose window ends with a lone sample and which starts a run just after stage 1 has
+taken that burst. The run holds stage 1 in the cycles where it meets the replay of the
+carrier's samples of 3,840 cycles before, so a carrier that repeats runs of up to 479 samples
+about 3,840 cycles apart, with the lone sample between them, holds stage 1 for nearly the whole
+run. Eight carriers that do so in turn in one span of 3,840 cycles give up to
+24 x 100 + 8 x 479 = 6,232 cycles of work, so the queue can then fill and drop a request
+(QUEUE_DROP). That stream shape is a shortfall against the requirement that every burst gets a
+record, and stays on the project's open list with this figure.
 
-Runs also cost lead. A run that starts after stage 1 has taken a burst of its carrier holds
-stage 1 for up to L cycles (480), and every burst that waits behind it waits that long too, so
+Runs also cost lead. A run that starts after stage 1 has taken a burst of its carrier, and meets
+the replay of an earlier run, holds stage 1 for up to L cycles (480), and every burst that waits
+behind it waits that long too, so
 with one such run among eight simultaneous bursts the last one meets the deadline only from
 3.31 Msym/s:
 
@@ -862,7 +879,7 @@ the wrong way.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 744e944, with ``UW_LANES`` at 4. Any later change to ``rtl/``
+The RTL is frozen at commit 247104a, with ``UW_LANES`` at 4. Any later change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, named in its commit. The
 first freeze, at ce737c3, went through the whole flow and sign-off. The change to 5912d63
 answers that run's failing gate-level tests: a record read beyond the readable bank's count no
@@ -875,10 +892,14 @@ ports of 81db7d1 (run record "RTL fix 2", with the three-entry queue and the wal
 time) and the clock-tree stage's path through the new queue. The changes to 9c2ce6b and 744e944
 answer a review finding on clustered arrival (design review V1): the window reads go ahead of
 the walker on port A, and stage 1 passes over a carrier whose ring is in a run (run record "RTL
-fix 3"). Synthesis of 26bc9c3 (``make
+fix 3"). The change to 247104a answers a late flag that a window spanning a silence of about
+65,536 cycles did not set, a lone burst that the pass-over held back behind pairs of samples,
+and the review findings on clustered arrival (design review W1 and W2): the walker ages every
+time it holds, the pass-over counts the writes of the last eight cycles, and stage 1 reads on
+port B while writes hold port A (run record "RTL fix 4"). Synthesis of 26bc9c3 (``make
 synth``) gave the figures below, and the core was sized from them at 53% utilization, twice as
-wide as it is tall. Synthesis of the frozen RTL gives 165,493 synthesized cells, 80,441 of
-them logic cells, and starts at 57.95% utilization at the floorplan. The design misses the plan
+wide as it is tall. Synthesis of the frozen RTL gives 175,604 synthesized cells, 85,296 of
+them logic cells, and starts at 58.98% utilization at the floorplan. The design misses the plan
 of 32,000 instances, since the size check allows at most 48,000 synthesized cells (1.5 times
 the plan). The eight ring wrappers alone hold about 25,000 cells and the estimator about
 19,500 at 81db7d1, and every flip-flop is a scan flop (run record "First synthesis and the
