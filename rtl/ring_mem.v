@@ -177,23 +177,6 @@ module ring_mem #(
 
     wire [8:0] write_last = sample_write ? wb_out_addr : write_newest;
 
-    // Dense writes: six or more sample writes in the last eight cycles leave port A to a window
-    // read in two cycles of eight at most
-    reg  [6:0]  wrote;
-    wire [7:0]  recent = {wrote, sample_write};
-    wire [3:0]  recent_count = recent[0] + recent[1] + recent[2] + recent[3]
-                               + recent[4] + recent[5] + recent[6] + recent[7];
-
-    always @(posedge clk_ring or negedge rst_n) begin
-        if (!rst_n) begin
-            wrote <= 7'd0;
-            ring_running <= 1'b0;
-        end else begin
-            wrote <= recent[6:0];
-            ring_running <= recent_count >= 4'd6;
-        end
-    end
-
     // Extension write queue
     reg         ext_pending;
     reg  [31:0] ext_word;
@@ -264,6 +247,24 @@ module ring_mem #(
     wire walk_b = free_b && !reader_b_want && !grant_window_ab && !(free_a && !reader_a_want)
                   && (walk_want_prefetch || walk_want_read);
     wire access_b = !free_b || grant_window_b || grant_window_ab || walk_b;
+    wire shut_out = !free_a && (!free_b || reader_b_want);
+
+    // Stage 1 is shut out of both ports when writes hold port A while the replay or stage 3
+    // holds port B. In four or more of the last eight cycles that flags the ring as running.
+    reg  [6:0]  blocked;
+    wire [7:0]  recent = {blocked, shut_out};
+    wire [3:0]  recent_count = recent[0] + recent[1] + recent[2] + recent[3]
+                               + recent[4] + recent[5] + recent[6] + recent[7];
+
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            blocked <= 7'd0;
+            ring_running <= 1'b0;
+        end else begin
+            blocked <= recent[6:0];
+            ring_running <= recent_count >= 4'd4;
+        end
+    end
 
     wire grant_prefetch = (walk_a || walk_b) && walk_want_prefetch;
     wire grant_walk = (walk_a || walk_b) && !walk_want_prefetch;
