@@ -119,10 +119,10 @@ bit when ``now`` minus the marked time exceeds 3,776, so a burst never loses its
 the 16-bit time wraps. At the end of each sweep the scan offers stage 1 the timed entry not
 yet started with the oldest marked time, compared as the sign of the 16-bit difference, and
 the lowest carrier on a tie. Only a carrier's first entry not yet started takes part, and
-none of a carrier whose ``ring_running`` is high in its scan cycle (its ring wrote a sample in
-six or more of the eight cycles before), because stage 1 could wait on both ports while those
-writes last. The offered burst is held back while its carrier's ``ring_running`` is high, a
-cycle late after each sweep. When
+none of a carrier whose ``ring_running`` is high in its scan cycle (in four or more of the
+eight cycles before, writes held its port A while the replay or stage 3 held port B), because
+stage 1 would wait on both ports while that lasts. The offered burst is held back while its
+carrier's ``ring_running`` is high, a cycle late after each sweep. When
 stage 1 takes the entry that leads a sweep, that sweep offers nothing unless a later position
 holds an older one, since the carrier's next entry was not compared. Stage 1 sets the late
 bit of the entry it took last for that carrier when the first word of its window is stale,

@@ -214,7 +214,8 @@ Record port
 ``east_rec_valid`` is high for one cycle per record, and ``east_rec_data`` holds the record in
 that cycle and is zero otherwise. At most one record leaves per cycle. Records leave in the
 order the estimator served the bursts, oldest marked sample first among the carriers whose
-ring has not written a sample in six or more of the last eight cycles, so the records of one carrier keep
+ring is not meeting the replay of its own samples with dense writes (specification,
+Estimator), so the records of one carrier keep
 the order of its bursts, while records of different carriers may interleave
 differently from their bursts' starts. A record and a sample may leave in the same cycle.
 

@@ -72,7 +72,7 @@ Units
    * - ``est_queue``
      - ``clk_est``
      - Three requests per carrier, served oldest marked time first among the carriers whose
-       ring is not writing densely.
+       ring would not shut stage 1 out of both ports.
    * - ``est_fetch``
      - ``clk_est``
      - Stage 1. Reads the 64 symbols over port A (port B while writes hold port A) and streams
@@ -402,13 +402,14 @@ and finished in the order of its requests, and its oldest entry without a time t
 ring's marks in turn. A request that finds all three of its carrier's entries held is dropped
 and counted (QUEUE_DROP). The Record deadline section shows where that can happen. Stage 1
 takes the waiting entry with the oldest marked time, the lowest carrier on a tie, and passes
-over a carrier whose ring has written a sample in six or more of the last eight cycles
-(``ring_running``). Stage 1 reads on port B in cycles where writes hold port A, but such dense
-writes could still hold it while the carrier's replay or stage 3 holds port B, and the west
-port can feed only one carrier that densely, so stage 1 serves another carrier meanwhile. The
-queue also holds back the burst it offers when the carrier starts writing that densely before
-stage 1 takes it. Pairs of samples in consecutive cycles leave port A free in six cycles of
-eight and do not count as dense. The three
+over a carrier whose ring would shut stage 1 out of both ports (``ring_running``). Stage 1
+reads on port A, and on port B in cycles where sample or extension writes hold port A, so it
+waits only in cycles where the replay or stage 3 also holds port B. The ring raises
+``ring_running`` when that was the case in four or more of the last eight cycles, which in
+practice means a run or a dense cluster that meets the replay of the carrier's samples of
+3,840 cycles before. The queue also holds back the burst it offers when the flag rises before
+stage 1 takes it. Dense writes alone, such as pairs of samples or a cluster in seven of every
+eight cycles, leave port B to stage 1 and are not passed over. The three
 stages work on three bursts at once and pass only the burst's carrier and window address
 along, while its other fields stay in the queue until its result leaves. ``est_busy[c]`` is
 high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
@@ -530,10 +531,10 @@ the estimator within 3,826 cycles of entering the queue.
 A run stalls the estimator only on the carrier's own ring. Port A serves the carrier's writes
 first, and stage 1 reads on port B in those cycles, so it waits only where port B is held as
 well, by the replay of the carrier's samples of 3,840 cycles before or by stage 3's reads of
-another burst of the carrier. Stage 1 also does not take a burst of a carrier whose ring wrote
-in six or more of the last eight cycles. So a run in consecutive cycles holds stage 1 only when
-it starts after stage 1 has taken one of its carrier's bursts and meets such a replay, and then
-for at most the run's length L. Stage 3 waits up to L cycles while the replay of a run holds
+another burst of the carrier. Stage 1 also does not take a burst of a carrier whose ring shut
+it out of both ports in four or more of the last eight cycles. So a run in consecutive cycles
+holds stage 1 only when it meets such a replay and starts after stage 1 has taken one of its
+carrier's bursts, or less than four cycles before, and then for at most the run's length L. Stage 3 waits up to L cycles while the replay of a run holds
 port B 3,840 cycles later. A burst
 also waits for its marked time, which can follow the request by up to L cycles after a run
 (Lag walker and the marked time), but stage 1 serves other bursts meanwhile. For example, one
@@ -559,13 +560,13 @@ two later bursts with older marked times.
 The bound does not cover every stream in which several carriers send runs. When carriers send
 runs in turn, each run usually ends a window of its own carrier, which stage 1 then passes over
 until the run ends, and the bench's run of eight carriers in turn (verification chapter, Runs
-in turn) gets every record. A cluster written in seven of every eight cycles counts as dense
-whatever its phase against the sweep, so it is passed over like a run. What is left is a
-carrier whose window ends with a lone sample and which starts a run just after stage 1 has
-taken that burst. The run holds stage 1 in the cycles where it meets the replay of the
-carrier's samples of 3,840 cycles before, so a carrier that repeats runs of up to 479 samples
-about 3,840 cycles apart, with the lone sample between them, holds stage 1 for nearly the whole
-run. Eight carriers that do so in turn in one span of 3,840 cycles give up to
+in turn) gets every record, since each run there meets the replay of the carrier's run one
+period before. A cluster written in seven of every eight cycles leaves port B to stage 1
+whatever its phase against the sweep. What is left is a carrier whose window ends with a lone
+sample and which starts a run just after stage 1 has taken that burst. The run holds stage 1 in
+the cycles where it meets the replay of the carrier's samples of 3,840 cycles before, so a
+carrier that repeats runs of up to 479 samples about 3,840 cycles apart, with the lone sample
+between them, holds stage 1 for nearly the whole run. Eight carriers that do so in turn in one span of 3,840 cycles give up to
 24 x 100 + 8 x 479 = 6,232 cycles of work, so the queue can then fill and drop a request
 (QUEUE_DROP). That stream shape is a shortfall against the requirement that every burst gets a
 record, and stays on the project's open list with this figure.
@@ -879,7 +880,7 @@ the wrong way.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 247104a, with ``UW_LANES`` at 4. Any later change to ``rtl/``
+The RTL is frozen at commit 10dc194, with ``UW_LANES`` at 4. Any later change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, named in its commit. The
 first freeze, at ce737c3, went through the whole flow and sign-off. The change to 5912d63
 answers that run's failing gate-level tests: a record read beyond the readable bank's count no
@@ -892,14 +893,15 @@ ports of 81db7d1 (run record "RTL fix 2", with the three-entry queue and the wal
 time) and the clock-tree stage's path through the new queue. The changes to 9c2ce6b and 744e944
 answer a review finding on clustered arrival (design review V1): the window reads go ahead of
 the walker on port A, and stage 1 passes over a carrier whose ring is in a run (run record "RTL
-fix 3"). The change to 247104a answers a late flag that a window spanning a silence of about
-65,536 cycles did not set, a lone burst that the pass-over held back behind pairs of samples,
-and the review findings on clustered arrival (design review W1 and W2): the walker ages every
-time it holds, the pass-over counts the writes of the last eight cycles, and stage 1 reads on
-port B while writes hold port A (run record "RTL fix 4"). Synthesis of 26bc9c3 (``make
+fix 3"). The changes to 247104a and 10dc194 answer a late flag that a window spanning a
+silence of about 65,536 cycles did not set, a lone burst that the pass-over held back behind
+pairs of samples, and the review findings on clustered arrival (design review W1, W2 and X1):
+the walker ages every time it holds, stage 1 reads on port B while writes hold port A, and the
+pass-over counts the cycles of the last eight in which stage 1 would be shut out of both ports
+(run record "RTL fix 4"). Synthesis of 26bc9c3 (``make
 synth``) gave the figures below, and the core was sized from them at 53% utilization, twice as
-wide as it is tall. Synthesis of the frozen RTL gives 175,604 synthesized cells, 85,296 of
-them logic cells, and starts at 58.98% utilization at the floorplan. The design misses the plan
+wide as it is tall. Synthesis of the frozen RTL gives 175,465 synthesized cells, 85,269 of
+them logic cells, and starts at 58.99% utilization at the floorplan. The design misses the plan
 of 32,000 instances, since the size check allows at most 48,000 synthesized cells (1.5 times
 the plan). The eight ring wrappers alone hold about 25,000 cells and the estimator about
 19,500 at 81db7d1, and every flip-flop is a scan flop (run record "First synthesis and the
