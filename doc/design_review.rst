@@ -7,7 +7,9 @@ are cases from a second review of the plan. T1 to T4 come from a review of the c
 26bc9c3, which gates the estimator by its work and the west port registers by carrier. U1 to
 U5 come from a review of the supply-tap change of taps_1. V1 and V2 come from a review of the
 RTL repairs of rtl_fix_2 (commit 44b6e2b), which found no fault in the RTL itself. W1 to W4
-come from a review of the port A order and the pass-over of rtl_fix_3 (commit 744e944). Bench
+come from a review of the port A order and the pass-over of rtl_fix_3 (commit 744e944). X1 to
+X3 come from a review of the change of rtl_fix_4 (commit 247104a), which ages held marked
+times, counts dense writes for the pass-over and lets stage 1 read on port B. Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
 run named below passes on the RTL of this commit (744e944). The sign-off checks that need a
 routed layout ran in the full runs signoff_1 to signoff_10 and release_1. On this RTL, signoff_10
@@ -313,18 +315,23 @@ design has no run at all.
        cycle just before its scan cycle, is taken 11 cycles after its request and holds stage 1
        for the rest of the cluster, and eight carriers sending clusters of 440 samples so in
        turn (from lone samples before) dropped 23 requests while keeping the port rule.
-     - The Record deadline section states this stream shape with the open shortfall. Counting
-       a ring's writes over the last eight cycles and checking the flag again at the take is an
-       RTL change with a new layout, and was not made.
-     - The review's stream simulation of RTL 744e944, outside the repository; no bench run
+     - Since rtl_fix_4 (247104a) ``ring_running`` is high for six or more sample writes in the
+       last eight cycles, the queue checks it again at the take, and stage 1 reads on port B
+       while writes hold port A. The same stream then gave 94 records and QUEUE_DROP 0, and
+       each of its 63 late records had a due lead below 64.
+     - The review's stream simulation of RTL 744e944 and 247104a, outside the repository; no
+       bench run
    * - W2
      - minor
      - Pairs of samples in consecutive cycles raise ``ring_running`` although port A stays
        mostly free. With one pair every 8 cycles in phase with the carrier's scan cycle, each
        request waited 391 to 1,879 cycles for a sweep that would take it, and 7 of 14 records
        whose windows span a silence left late, against none with the pairs 6 cycles earlier.
-     - Stated in the Record deadline section. The same RTL change as W1 would mend it.
-     - The review's stream simulation, outside the repository
+     - Since rtl_fix_4 (247104a) pairs leave ``ring_running`` low, and the stream with the
+       pairs in phase gave 14 records, none late and each with its exact lead, as with the
+       pairs 6 cycles earlier.
+     - The review's stream simulation of RTL 744e944 and 247104a, outside the repository; no
+       bench run
    * - W3
      - minor
      - The interface chapter said that records leave oldest marked sample first, which the
@@ -337,4 +344,47 @@ design has no run at all.
        budget of 21, and ``ring_running`` was worded as the current and the previous cycle.
      - One figure (84 cycles with the command latency, stall budget 9), and the wording of the
        RTL's register.
+     - Covered by design
+   * - X1
+     - minor
+     - The sweep still passes over a carrier that writes densely, although stage 1 would now
+       read it on port B. Carrier 0 sends a window of 256 samples from cycle 2,291 to 5,591 and
+       then 224 samples in 6 of every 8 cycles up to cycle 5,890, while its replay reads at
+       most one word in nine cycles. The request fills the queue at 5,606, stage 1 takes it only at
+       5,905, when the dense writes have ended, and the record leaves at 6,188 with late 1 and
+       lead 0 (age 3,897). With the same 224 samples in 5 of every 8 cycles stage 1 takes the
+       burst at 5,617, and the record leaves at 5,899 with late 0 and its exact lead of 232.
+       Such writes can hold a burst for about 300 cycles after a window whose samples lie
+       within the same 3,840 cycles.
+     - None in the RTL. Passing over a carrier only while its replay or stage 3 also holds
+       port B would keep the hold to the case that still stalls stage 1 (X2).
+     - The review's stream simulation, outside the repository
+   * - X2
+     - minor
+     - A run written while port B replays the carrier's run of 3,840 cycles earlier still
+       holds stage 1 for the run when stage 1 takes one of the carrier's bursts just before
+       it. Since ``ring_running`` rises only after six writes, the take can come up to 8
+       cycles after the run reaches the west pins. In a stream of eight carriers with runs of
+       420 samples in turn, each after a lone sample that ends a window 45 cycles before the
+       run, 71 of 72 such bursts were taken 7 or 8 cycles into their run and held stage 1 for
+       about 480 cycles each. The previous burst's result waits in the FFT meanwhile, so each
+       record left about 1,130 cycles after its request. No stream dropped a request. In 21
+       such streams, some with a second burst per carrier and some with one carrier sending
+       young bursts in the eighth slot, at most two entries of a carrier were held, the
+       longest stay was 1,148 cycles, and every lead was exact.
+     - None. A hold needs stage 1 to be free within about 70 cycles before to 8 cycles after
+       the run starts. Any burst waiting then delays the take into the run, where the sweep
+       passes over the carrier. A held burst's window ends just before the run, so with a run
+       of 256 samples or more its marked sample is at most about 3,900 cycles old at the take,
+       and a burst that has waited that long goes first. That is no proof, so the Record
+       deadline section's shortfall stays open.
+     - The review's stream simulation, outside the repository
+   * - X3
+     - minor
+     - The change left the documents as they were at 744e944. The specification still says
+       that stage 1 reads on port A only, that ``ring_running`` means writes in two cycles in
+       a row, that the walker holds the marked time without an age check (with the
+       shortfall for windows that span 65,536 cycles), and that the streams of W1 and W2 stay
+       open. The bench has no test of the three changes.
+     - Not corrected at 247104a.
      - Covered by design
