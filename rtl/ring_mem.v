@@ -250,19 +250,19 @@ module ring_mem #(
     wire shut_out = !free_a && (!free_b || reader_b_want);
 
     // Stage 1 is shut out of both ports when writes hold port A while the replay or stage 3
-    // holds port B. In four or more of the last eight cycles that flags the ring as running.
-    reg  [6:0]  blocked;
-    wire [7:0]  recent = {blocked, shut_out};
-    wire [3:0]  recent_count = recent[0] + recent[1] + recent[2] + recent[3]
-                               + recent[4] + recent[5] + recent[6] + recent[7];
+    // holds port B. In four or more of eight cycles that flags the ring as running. The history
+    // is registered first, since the replay's request comes late in the cycle.
+    reg  [7:0]  blocked;
+    wire [3:0]  blocked_count = blocked[0] + blocked[1] + blocked[2] + blocked[3]
+                                + blocked[4] + blocked[5] + blocked[6] + blocked[7];
 
     always @(posedge clk_ring or negedge rst_n) begin
         if (!rst_n) begin
-            blocked <= 7'd0;
+            blocked <= 8'd0;
             ring_running <= 1'b0;
         end else begin
-            blocked <= recent[6:0];
-            ring_running <= recent_count >= 4'd4;
+            blocked <= {blocked[6:0], shut_out};
+            ring_running <= blocked_count >= 4'd4;
         end
     end
 
