@@ -60,6 +60,8 @@ EXIT_BUDGET = REQUEST_LATENCY + 7 * 100 + LATENCY_BUDGET
 # 32 cycles into stage 1 and the latency budget, for a burst that finds the estimator empty
 EMPTY_BUDGET = 32 + LATENCY_BUDGET
 LATE_MARGIN = 300
+# Lead field of an expected record whose late flag the bench takes from the measured lead alone
+UNTIMED_LEAD = 0xFFF
 
 
 def read_uw_reset():
@@ -97,6 +99,8 @@ class Case:
         # budget, by marked cycle
         self.latest_exits = {}
         self.stalled_exits = {}
+        # marked cycles of records whose late flag the bench takes from the measured lead alone
+        self.untimed = set()
 
     # Host script
 
@@ -228,12 +232,12 @@ class Case:
                                  % (result["overrun_counts"], self.overruns))
         records = sorted(result["records"], key=lambda r: r["marked_cycle"])
         for r in records:
-            r["late"] = predicted_late(r, result["arrivals"], records)
+            r["late"] = r["marked_cycle"] in self.untimed or predicted_late(r, result["arrivals"], records)
         check_late_queue(records, result["arrivals"])
         if self.settings:
             self.place_settings(records)
             self.apply_settings(result, records, estimate)
-        last_record = max([exit_bound(r) for r in records] + [0])
+        last_record = max([self.surely_left(r) for r in records] + [0])
         self.final_reads(len(west), last_record, result, records)
         self.late_count_reads(records)
         self.resolve_banks(west, records)
@@ -313,7 +317,8 @@ class Case:
         time = max(length + 100, last_record + 100, self.host[-1]["time"] + HOST_SPACING)
         self.read(time, QUEUE_DROP, 0, 0xFFFF)
         time += HOST_SPACING
-        self.read(time, LATE_COUNT, sum(r["late"] for r in records), 0xFFFF)
+        timed = [r for r in records if r["marked_cycle"] not in self.untimed]
+        self.read(time, LATE_COUNT, sum(r["late"] for r in timed), 0 if self.untimed else 0xFFFF)
         time += HOST_SPACING
         self.read(time, FRAME_DROP, None, 0xFFFF)
         time += HOST_SPACING
@@ -326,7 +331,8 @@ class Case:
 
     def late_count_reads(self, records):
         """LATE_COUNT read between late records, wherever no late record can leave during the access."""
-        late = sorted((r for r in records if r["late"]), key=lambda r: r["end_cycle"])
+        late = sorted((r for r in records if r["late"] and r["marked_cycle"] not in self.untimed),
+                      key=lambda r: r["end_cycle"])
         for count in range(1, len(late)):
             time = max(self.surely_left(r) for r in late[:count]) + TICK_MARGIN
             last = late[count]["end_cycle"] - bde.GUARD_CYCLES - TICK_MARGIN
@@ -442,7 +448,10 @@ class Case:
         for r in records:
             word = self.latest_exits.get(r["marked_cycle"], 0) << 128
             word |= (r["marked_cycle"] << 96) | (r["marked"] << 80) | (r["slot"] << 64)
-            word |= r["record"] | int(r["late"]) << 60
+            if r["marked_cycle"] in self.untimed:
+                word |= r["record"] | UNTIMED_LEAD << 48
+            else:
+                word |= r["record"] | int(r["late"]) << 60
             lines.append("%040x" % word)
         write_hex(folder, "records.hex", lines)
 
@@ -452,7 +461,7 @@ class Case:
         meta[2] = len(self.host)
         meta[3] = len(records)
         meta[4] = end
-        meta[5] = sum(r["late"] for r in records)
+        meta[5] = sum(r["late"] for r in records if r["marked_cycle"] not in self.untimed)
         meta[6], meta[7] = self.figure_slots
         for c in range(bde.CARRIERS):
             meta[8 + c] = len(result["samples"][c])
@@ -1618,6 +1627,10 @@ def corners():
     take = take_segment(case)
     wrap = wrap_segment(case)
     turn = turn_segment(case)
+    span = span_segment(case)
+    pairs = pairs_segment(case)
+    hold = hold_segment(case)
+    clusters = clusters_segment(case)
     case.notes = [
         "All eight carriers enabled, 80-symbol bursts. Carrier %d runs alone at %.2f Msym/s and"
         % (LONE_CARRIER, LONE_RATE_MSYM),
@@ -1681,7 +1694,8 @@ def corners():
         % STAMP_AHEAD_OF_TICK,
         "one after it.",
     ] + walker_notes(walk) + marks_notes(marks) + overwrite_notes(overwrite) + queue_notes(
-        live, cluster, take) + wrap_notes(wrap) + turn_notes(turn)
+        live, cluster, take) + wrap_notes(wrap) + turn_notes(turn) + span_notes(span) + pairs_notes(
+        pairs) + hold_notes(hold) + clusters_notes(clusters)
     return case
 
 
@@ -2480,6 +2494,82 @@ TURN_BURSTS = ((32, 231), (264, 479))
 # before end with the values of a whole run, and holds port A past their deadlines
 TURN_TAIL = 200
 
+# Long-silence segment of the corners run: one carrier at the nominal rate whose windows span
+# silences of about 65,536 cycles, so that the age of the marked sample taken modulo 65,536 looks
+# young. A silence is a count of cycles without a sample of the carrier.
+SPAN_SEED = 125
+SPAN_CARRIER = 3
+SPAN_SIGMA = 25.0
+SPAN_AMPLITUDE = 700.0
+SPAN_SYMBOLS = 75
+SPAN_BURSTS = (300, 1100, 1900, 2700, 3500)
+SPAN_TAIL = 300
+# sample after which the first silence falls, before any window
+SPAN_LEAD_SILENCE = (50, 65535)
+# Burst, the sample after which its silence falls counted from its marked sample, and the
+# silence. The second lies between the marked and the detecting sample.
+SPAN_SILENCES = ((1, 69, 65536), (3, 27, 65535), (4, 40, 61440))
+
+# Pairs segment of the corners run: one carrier sends pairs of samples in consecutive cycles
+# every 8 cycles, with one burst in each repetition, each repetition one cycle later in the cycle
+# of eight
+PAIRS_SEED = 126
+PAIRS_CARRIER = 5
+PAIRS_SIGMA = 20.0
+PAIRS_AMPLITUDE = 700.0
+PAIRS_BURST = (380, 679)
+PAIRS_PHASE_SAMPLES = 480
+# first cycle of the second phase of pairs, and the cycles from one repetition to the next less
+# one, both multiples of 8
+PAIRS_SECOND = 3848
+PAIRS_REPEAT = 9968
+PAIRS_REPEATS = 8
+
+# Hold segment of the corners run: a cluster in seven of every eight cycles after lone samples and
+# a silence, on the busy carrier, while the calm carrier's window ends at a pace of one sample
+# every 9 cycles, in each phase of the free cycle
+HOLD_SEED = 127
+HOLD_CARRIERS = (6, 7)
+HOLD_SIGMA = 20.0
+HOLD_AMPLITUDE = 600.0
+HOLD_LEAD = 160
+HOLD_SPACING = 9
+HOLD_BURST = (160, 359)
+# first cluster cycle and the cycles from one repetition to the next, from the repetition's start
+HOLD_CLUSTER = 5504
+HOLD_REPEAT = 10240
+HOLD_REPEATS = 8
+# the calm carrier's window ends this many cycles after the busy carrier's
+HOLD_CALM_AFTER = 49
+
+# Clusters segment of the corners run: lone samples on every carrier, then clusters of 440 samples
+# in turn, each in the cycles other than its carrier's free phase. The clusters start where stage 1
+# of the RTL of 744e944 was about to take a burst of their carrier, as found with a stream
+# simulation of that RTL, whose cycles run CLUSTERS_ALIGN behind ours against the estimator's sweep.
+CLUSTERS_SEED = 128
+CLUSTERS_SIGMA = 20.0
+CLUSTERS_AMPLITUDE = 600.0
+CLUSTERS_FIRST = 160
+CLUSTERS_BURSTS = ((0, 199), (240, 439))
+CLUSTERS_LONE_START = 100
+CLUSTERS_LONE = 40
+CLUSTERS_LONE_SPAN = 3941
+CLUSTERS_FREE = (2, 2, 2, 2, 6, 6, 6, 6)
+CLUSTERS_ALIGN = 2
+CLUSTERS_RUNS = (
+    (0, 35755, 440), (1, 36245, 440), (2, 36734, 440), (3, 37223, 440), (4, 37712, 440),
+    (5, 38201, 440), (6, 38690, 440), (7, 39179, 440), (0, 39668, 440), (1, 40157, 440),
+    (2, 40646, 440), (3, 41135, 440), (4, 41624, 440), (5, 42113, 440), (6, 42602, 440),
+    (7, 43091, 440), (0, 43580, 440), (1, 44144, 440), (2, 44709, 440), (3, 45272, 440),
+    (4, 45834, 440), (5, 46399, 440), (6, 46963, 440), (7, 47526, 440), (0, 48089, 440),
+    (1, 48580, 440), (2, 49069, 440), (3, 49558, 440), (4, 50047, 440), (5, 50536, 440),
+    (6, 51025, 440), (7, 51514, 440), (0, 52003, 440), (1, 52492, 440), (2, 52981, 440),
+    (3, 53470, 440), (4, 53959, 440), (5, 54448, 440), (6, 54937, 440), (7, 55426, 440),
+    (0, 55915, 440), (1, 56479, 440), (2, 57043, 440), (3, 57606, 440), (4, 58168, 440),
+    (5, 58733, 440), (6, 59298, 440))
+# latest exit of a record, after its window's end, that the run waits for
+CLUSTERS_EXIT = 2 * bde.PASS_DELAY
+
 
 def segment_start(run):
     """A period boundary of now after the run's traffic, its records and a quiet spell."""
@@ -2838,6 +2928,310 @@ def turn_segment(run):
         raise bde.ModelError("turn: windows marked at run samples %s" % sorted(set(offsets)))
     return dict(start=begin, first=first, restart=restart, records=len(found),
                 late=sum(r["late"] for r in found), inside=inside, across=across)
+
+
+def span_segment(run):
+    """One carrier at the nominal rate whose later windows span silences of about 65,536 cycles,
+    after the detecting sample or between the marked and the detecting one. Their records must be
+    late with a lead of 0 however young the age looks modulo 65,536, and the bursts without such a
+    silence in their windows must leave on time."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "span", SPAN_SEED)
+    rng = segment.rng
+    c = SPAN_CARRIER
+    count = SPAN_BURSTS[-1] + 4 * SPAN_SYMBOLS + SPAN_TAIL
+    track = segment.tracks[c]
+    track.values = channel.Track(rng, count, SPAN_SIGMA).values
+    track.slots = np.zeros(count, dtype=bool)
+    for first in SPAN_BURSTS:
+        track.add_burst(first, SPAN_SYMBOLS - 32, channel.uw_symbols(UW_WORD), SPAN_AMPLITUDE,
+                        rng.uniform(-0.98, 0.98) / 8.0, rng.uniform(0.0, 2.0 * math.pi),
+                        int(rng.integers(0, 4)))
+    marks = segment_marks(track, 0, history[c])
+    if (len(marks) != len(SPAN_BURSTS)
+            or any(abs(m + bde.D_BACKOFF - b) > 8 for m, b in zip(marks, SPAN_BURSTS))):
+        raise bde.ModelError("span: carrier %d marks %s" % (c, marks))
+
+    # silences in cycles without a sample, after the given sample
+    silences = {SPAN_LEAD_SILENCE[0]: SPAN_LEAD_SILENCE[1]}
+    for burst, after, cycles in SPAN_SILENCES:
+        silences[marks[burst] + after] = cycles
+    period = channel.sample_period(channel.NOMINAL_RATE_MSYM)
+    begin = start + STREAM_START
+    cycles = [begin]
+    for k in range(1, count):
+        step = int(round(k * period)) - int(round((k - 1) * period))
+        cycles.append(cycles[-1] + silences.get(k - 1, step - 1) + 1)
+    append_samples(segment, c, 0, cycles)
+    join_segment(run, segment)
+
+    found = segment_records(run, start, c, [cycles[m] for m in marks])
+    spanned = [burst for burst, after, length in SPAN_SILENCES]
+    for n, r in enumerate(found):
+        if r["late"] != (n in spanned):
+            raise bde.ModelError("span: carrier %d record of cycle %d expected late %d"
+                                 % (c, r["marked_cycle"], r["late"]))
+    run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    return dict(carrier=c, start=begin, marks=marks, marked=[r["marked_cycle"] for r in found],
+                ends=[r["end_cycle"] for r in found], late=[r["late"] for r in found],
+                silences=sorted(silences.items()))
+
+
+def pairs_segment(run):
+    """One carrier sends pairs of samples in consecutive cycles every 8 cycles, with one lone burst
+    in each repetition, its marked sample in the first phase of pairs and its window's end in the
+    second. Port A stays free in six cycles of eight, so each record must leave within the request
+    latency and the latency budget of its window's end, on time, in all eight phases of the pairs
+    against the cycle of eight."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "pairs", PAIRS_SEED)
+    rng = segment.rng
+    c = PAIRS_CARRIER
+    samples = 2 * PAIRS_PHASE_SAMPLES
+    parts = []
+    for r in range(PAIRS_REPEATS):
+        part = channel.Track(rng, samples, PAIRS_SIGMA)
+        cut_burst(rng, part, PAIRS_BURST[0], PAIRS_BURST[1], PAIRS_AMPLITUDE)
+        parts.append(part.values)
+    track = segment.tracks[c]
+    track.values = np.concatenate(parts)
+    track.slots = np.zeros(len(track.values), dtype=bool)
+    marks = segment_marks(track, 0, history[c])
+    offsets = [m - r * samples for r, m in enumerate(marks)]
+    if (len(marks) != PAIRS_REPEATS
+            or any(not bde.WINDOW <= m < PAIRS_PHASE_SAMPLES for m in offsets)
+            or any(not PAIRS_PHASE_SAMPLES + 64 <= m + bde.WINDOW - 1 < samples - 128
+                   for m in offsets)):
+        raise bde.ModelError("pairs: carrier %d marks %s" % (c, marks))
+
+    begin = start + STREAM_START
+    pair = [8 * (j // 2) + j % 2 for j in range(PAIRS_PHASE_SAMPLES)]
+    cycles = []
+    for r in range(PAIRS_REPEATS):
+        base = begin + r * (PAIRS_REPEAT + 1)
+        cycles += [base + d for d in pair] + [base + PAIRS_SECOND + d for d in pair]
+    append_samples(segment, c, 0, cycles)
+    join_segment(run, segment)
+
+    found = segment_records(run, start, c, [cycles[m] for m in marks])
+    if any(r["late"] for r in found):
+        raise bde.ModelError("pairs: a record of carrier %d is expected late" % c)
+    for r in found:
+        run.latest_exits[r["marked_cycle"]] = r["end_cycle"] + REQUEST_LATENCY + LATENCY_BUDGET
+    run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    return dict(carrier=c, start=begin, offsets=offsets, marked=[r["marked_cycle"] for r in found],
+                ends=[r["end_cycle"] for r in found],
+                phases=[(begin + r * (PAIRS_REPEAT + 1)) % 8 for r in range(PAIRS_REPEATS)])
+
+
+def hold_segment(run):
+    """One carrier sends a cluster in seven of every eight cycles while a burst of another carrier
+    at an even pace ends its window. The cluster's ring leaves port A free only one cycle in eight,
+    so stage 1 must pass over its burst, and the other carrier's record must leave within the
+    request latency and the latency budget of its window's end, in all eight phases of the free
+    cycle."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "hold", HOLD_SEED)
+    rng = segment.rng
+    busy, calm = HOLD_CARRIERS
+    count = HOLD_LEAD + bde.RING_WORDS
+    busy_values = []
+    calm_values = []
+    for r in range(HOLD_REPEATS):
+        part = channel.Track(rng, count, HOLD_SIGMA)
+        cut_burst(rng, part, HOLD_BURST[0], HOLD_BURST[1], HOLD_AMPLITUDE)
+        # stage 1 may read the window after the cluster's last samples have overwritten its first
+        # words, so those samples repeat them
+        marked = HOLD_BURST[0] - bde.D_BACKOFF
+        part.values[marked + bde.RING_WORDS:] = part.values[marked:count - bde.RING_WORDS]
+        busy_values.append(part.values)
+        part = channel.Track(rng, HOLD_LEAD + bde.WINDOW - bde.D_BACKOFF, HOLD_SIGMA)
+        cut_burst(rng, part, HOLD_BURST[0], HOLD_BURST[1], HOLD_AMPLITUDE)
+        calm_values.append(part.values)
+    for c, values in ((busy, busy_values), (calm, calm_values)):
+        track = segment.tracks[c]
+        track.values = np.concatenate(values)
+        track.slots = np.zeros(len(track.values), dtype=bool)
+        marks = segment_marks(track, 0, history[c])
+        planned = [r * len(values[0]) + HOLD_BURST[0] - bde.D_BACKOFF for r in range(HOLD_REPEATS)]
+        if marks != planned:
+            raise bde.ModelError("hold: carrier %d marks %s, planned %s" % (c, marks, planned))
+
+    begin = start + STREAM_START
+    busy_cycles = []
+    calm_cycles = []
+    for r in range(HOLD_REPEATS):
+        base = begin + r * HOLD_REPEAT
+        lead = [base + HOLD_SPACING * k for k in range(HOLD_LEAD)]
+        cluster = []
+        t = base + HOLD_CLUSTER
+        while len(cluster) < bde.RING_WORDS:
+            if (t - begin) % 8 != r:
+                cluster.append(t)
+            t += 1
+        busy_cycles += lead + cluster
+
+        # the calm carrier's window ends after the busy one's, each sample in the next free cycle
+        end = cluster[HOLD_BURST[0] - bde.D_BACKOFF + bde.WINDOW - 1 - HOLD_LEAD] + HOLD_CALM_AFTER
+        taken = set(cluster)
+        last = calm_cycles[-1] if calm_cycles else 0
+        for k in range(HOLD_LEAD + bde.WINDOW - bde.D_BACKOFF):
+            t = max(end - HOLD_SPACING * (HOLD_LEAD + bde.WINDOW - bde.D_BACKOFF - 1 - k), last + 1)
+            while t in taken:
+                t += 1
+            calm_cycles.append(t)
+            last = t
+    append_samples(segment, busy, 0, busy_cycles)
+    append_samples(segment, calm, 0, calm_cycles)
+    join_segment(run, segment)
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    found = sorted((r for r in probe["records"] if r["end_cycle"] > start), key=lambda r: r["end_cycle"])
+    for r in found:
+        r["late"] = predicted_late(r, probe["arrivals"], probe["records"])
+        if r["late"] != (r["carrier"] == busy) or len(found) != 2 * HOLD_REPEATS:
+            raise bde.ModelError("hold: carrier %d record of cycle %d expected late %d"
+                                 % (r["carrier"], r["marked_cycle"], r["late"]))
+        if r["carrier"] == calm:
+            run.latest_exits[r["marked_cycle"]] = r["end_cycle"] + REQUEST_LATENCY + LATENCY_BUDGET
+    run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    ends = [r["end_cycle"] for r in found]
+    return dict(start=begin, busy=busy, calm=calm, ends=ends,
+                clusters=[begin + r * HOLD_REPEAT + HOLD_CLUSTER for r in range(HOLD_REPEATS)])
+
+
+def clusters_schedule():
+    """Carrier of each cycle of the clusters segment, from its first cycle. Lone samples go to the
+    carriers in turn, never to the carrier of the cycle before, up to CLUSTERS_LONE of a carrier in
+    any CLUSTERS_LONE_SPAN cycles. Each cluster takes the cycles from its start other than those of
+    its carrier's free phase, while its carrier keeps the port rule."""
+    owner = {}
+    for c, first, length in CLUSTERS_RUNS:
+        t = first
+        n = 0
+        while n < length:
+            if t % 8 != CLUSTERS_FREE[c]:
+                owner[t] = c
+                n += 1
+            t += 1
+    recent = [[] for _ in range(bde.CARRIERS)]
+    placed = {}
+    turn = 0
+    previous = None
+    for t in range(CLUSTERS_LONE_START, max(owner) + 1):
+        c = owner.get(t)
+        if c is not None:
+            if within_rule(recent[c], t):
+                recent[c].append(t)
+                placed[t] = c
+            previous = c
+            continue
+        previous_cycle = previous
+        previous = None
+        for j in range(bde.CARRIERS):
+            candidate = (turn + j) % bde.CARRIERS
+            window = [s for s in recent[candidate][-CLUSTERS_LONE:] if s > t - CLUSTERS_LONE_SPAN]
+            if candidate != previous_cycle and len(window) < CLUSTERS_LONE:
+                recent[candidate].append(t)
+                placed[t] = candidate
+                turn = (candidate + 1) % bde.CARRIERS
+                previous = candidate
+                break
+    return placed
+
+
+def clusters_segment(run):
+    """All eight carriers send clusters of 440 samples in seven of every eight cycles in turn, the
+    free cycle of each carrier at a fixed phase, from lone samples before, while keeping the port
+    rule. Every burst must get a record, and QUEUE_DROP must stay 0. The estimator's timing decides
+    which records are late, so the model leaves their late flags to the lead measured on the east
+    port. Each carrier's values repeat every ring's worth of samples, so a window read after it has
+    been overwritten still finds its own values."""
+    start = segment_start(run) + CLUSTERS_ALIGN
+    segment = new_segment(run, "clusters", CLUSTERS_SEED)
+    rng = segment.rng
+    placed = clusters_schedule()
+    cycles = [[] for _ in range(bde.CARRIERS)]
+    for t in sorted(placed):
+        cycles[placed[t]].append(start + t)
+    for c in range(bde.CARRIERS):
+        base = channel.Track(rng, bde.RING_WORDS, CLUSTERS_SIGMA)
+        for first, last in CLUSTERS_BURSTS:
+            cut_burst(rng, base, first, last, CLUSTERS_AMPLITUDE)
+        head = channel.Track(rng, CLUSTERS_FIRST - bde.D_BACKOFF, CLUSTERS_SIGMA).values
+        values = [base.values[(k - CLUSTERS_FIRST) % bde.RING_WORDS]
+                  for k in range(CLUSTERS_FIRST - bde.D_BACKOFF, len(cycles[c]))]
+        track = segment.tracks[c]
+        track.values = np.concatenate([head, np.array(values)])
+        track.slots = np.zeros(len(track.values), dtype=bool)
+        append_samples(segment, c, 0, cycles[c])
+    join_segment(run, segment)
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    found = [r for r in probe["records"] if r["end_cycle"] > start]
+    for r in found:
+        run.untimed.add(r["marked_cycle"])
+        run.stalled_exits[r["marked_cycle"]] = r["end_cycle"] + CLUSTERS_EXIT
+    return dict(start=start, records=len(found), last=max(placed) + start,
+                clusters=len(CLUSTERS_RUNS))
+
+
+def span_notes(span):
+    return [
+        "The long-silence segment starts at cycle {:,}. Carrier %d sends noise at %.1f Msym/s with bursts"
+        .format(span["start"]) % (SPAN_CARRIER, channel.NOMINAL_RATE_MSYM),
+        "marked at its samples %s. It is silent for" % ", ".join("{:,}".format(m) for m in span["marks"]),
+    ] + ["{:,} cycles after sample {:,},".format(cycles, k) for k, cycles in span["silences"]] + [
+        "so the second, fourth and fifth windows span a silence, the fourth one between its marked and its",
+        "detecting sample. Their records must be late with a lead of 0, although the age of the marked",
+        "sample, taken modulo 65,536, looks young for the second and the fourth. The first and third",
+        "records must leave on time with their exact leads.",
+    ]
+
+
+def pairs_notes(pairs):
+    return [
+        "The pairs segment starts at cycle {:,}. Carrier %d sends %d samples in pairs of consecutive"
+        .format(pairs["start"]) % (PAIRS_CARRIER, PAIRS_PHASE_SAMPLES),
+        "cycles every 8 cycles, is silent until {:,} cycles after the first pair, sends %d more in pairs"
+        .format(PAIRS_SECOND) % PAIRS_PHASE_SAMPLES,
+        "and is silent again. This repeats %d times, each time one cycle later in the cycle of eight,"
+        % PAIRS_REPEATS,
+        "with a burst of amplitude %d on samples %d to %d of each repetition, marked at its sample %d."
+        % (PAIRS_AMPLITUDE, PAIRS_BURST[0], PAIRS_BURST[1], pairs["offsets"][0]),
+        "Each record must leave on time and within %d cycles of its window's last sample."
+        % (REQUEST_LATENCY + LATENCY_BUDGET),
+    ]
+
+
+def hold_notes(hold):
+    return [
+        "The hold segment starts at cycle {:,}. In each of %d repetitions carrier %d sends %d noise"
+        .format(hold["start"]) % (HOLD_REPEATS, hold["busy"], HOLD_LEAD),
+        "samples every %d cycles, a silence, and %d samples in seven of every eight cycles, whose"
+        % (HOLD_SPACING, bde.RING_WORDS),
+        "free cycle moves one cycle later in each repetition. The burst's window ends inside that",
+        "cluster and its record is late. Carrier %d sends every %d cycles, in the cluster's free cycles,"
+        % (hold["calm"], HOLD_SPACING),
+        "and its window ends %d cycles after carrier %d's. Its record must leave on time and within"
+        % (HOLD_CALM_AFTER, hold["busy"]),
+        "%d cycles of its window's last sample." % (REQUEST_LATENCY + LATENCY_BUDGET),
+    ]
+
+
+def clusters_notes(clusters):
+    return [
+        "The clusters segment starts at cycle {:,}. Every carrier sends lone samples, at most %d in"
+        .format(clusters["start"]) % CLUSTERS_LONE,
+        "{:,} cycles, and then %d clusters of 440 samples in seven of every eight cycles come in turn."
+        .format(CLUSTERS_LONE_SPAN) % clusters["clusters"],
+        "Every carrier keeps the port rule. All %d records must leave and QUEUE_DROP must stay 0."
+        % clusters["records"],
+        "Their late flags are left to the lead measured on the east port.",
+    ]
 
 
 def queue_notes(live, cluster, take):
