@@ -39,8 +39,11 @@ the older marked sample enters stage 1 first, and its record leaves first. The b
 burst as waiting from 32 cycles after its window's last sample (15 cycles into the queue and
 two sweeps of the entries), and a burst as entering stage 1 no earlier than its record's exit
 less the 360-cycle latency budget. A record that leaves before the record of an older burst
-that was waiting by then fails the run. Each vector run prints the number of pairs of records
-of different carriers that this rule bounds.
+that was waiting by then fails the run, unless the older burst's carrier sent two samples in
+consecutive cycles between that burst's window end and the record's exit. Stage 1 passes over
+a carrier whose ring writes a run (interface chapter, Record port), and the bench does not
+follow the ring closely enough to tell when. Each vector run prints the number of pairs of
+records of different carriers that this rule bounds.
 
 The same budgets bound the first record after an empty spell. When a window ends after every
 earlier burst's record has left, stage 1 is idle and the FFT holds no unfinished burst,
@@ -734,8 +737,8 @@ The design passes only because stage 1 reads before the extra sample. With that 
 cycle after the run, stage 1 counts 732 as well, and the design sends the record with late 0
 and lead 2,068. The walker holds the marked time from the detection to the request without an
 age check, and the queue's 16-bit age wraps, so a window that spans about 65,536 cycles is not
-flagged by its age. That stream is not in the bench, because a failing run stops the mutants
-check. An extra sample 300 cycles after the run comes after the record has left, both stages
+flagged by its age. The long-silence segment sends such streams (Long silences in a window).
+An extra sample 300 cycles after the run comes after the record has left, both stages
 count 251, and the mutant passes. The segment rests on about 80 cycles of margin on each side
 of the extra sample, so the probe is run again after any change to ``ring_mem``,
 ``ring_reader`` or the estimator's stages.
@@ -746,7 +749,7 @@ Runs in turn
 
 The west rules let every carrier send 480 samples in consecutive cycles once in 3,840 cycles,
 so all eight can send such runs in turn, and a window that ends early in its carrier's next run
-then waits for port A until that run ends. The last segment of ``corners`` sends this stream.
+then waits for port A until that run ends. A segment of ``corners`` sends this stream.
 Carriers 0 and 1 start afresh first, because the take segment left carrier 0 disabled and the
 repeated words of the wrapped-age segment leave carrier 1's detector inside a window that no
 sample ends. Both are disabled at cycle 360,694 and enabled at cycle 361,294, which abandons that
@@ -785,6 +788,125 @@ That RTL drops no request in this stream, and none with 16 periods either, so th
 the held stage 1 through late records and wrong estimates, not through ``QUEUE_DROP``. The
 specification's stay bound (Record deadline) does not cover this stream, so the segment shows
 one such stream that keeps every request, not that all of them do.
+
+
+Long silences in a window
+-------------------------
+
+The interface chapter lets a carrier fall silent for any length of time, and a record whose
+lead is below 64 cycles must carry the late flag. Ages are taken modulo 65,536, so a window that
+spans a silence of about 65,536 cycles can make an old marked sample look young. The
+long-silence segment of ``corners`` starts at vector cycle 401,728. Carrier 3 sends noise of 25
+per component at 3.5 Msym/s with five bursts of 75 symbols at amplitude 700, marked at its
+samples 266, 1,068, 1,870, 2,670 and 3,468, and falls silent four times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - After sample
+     - Cycles without a sample
+     - Where
+   * - 50
+     - 65,535
+     - Before the first window
+   * - 1,137
+     - 65,536
+     - In the second window, after its detecting sample (1,100)
+   * - 2,697
+     - 65,535
+     - In the fourth window, between its marked sample and its detecting sample (2,702)
+   * - 3,508
+     - 61,440
+     - In the fifth window, after its detecting sample
+
+The second, fourth and fifth records must be late with a lead of 0, and the first and third
+must leave on time with their exact leads, so a design that flags everything late fails too.
+The RTL of 744e944 sends the second and fourth records with late 0 and a lead of 1,451, which
+is 3,840 less their age modulo 65,536. The LATE_COUNT reads after them are one and two short::
+
+   BENCH FAIL cycle 949013: carrier 3 record 16: lead 1451 late 0, measured lead -64085 is under 64
+   BENCH FAIL cycle 949013: carrier 3 record 16: late 0, the model expects 1
+   BENCH FAIL cycle 949013: carrier 3 record 18: lead 1451 late 0, measured lead -64085 is under 64
+   BENCH FAIL cycle 544805: host read 21 of 038 at vector cycle 544776 gave 0000002e, expected 0000002f under mask 0000ffff
+
+The fifth record is late on that RTL as well, since its age modulo 65,536 is well over 3,776.
+
+
+Pairs of samples
+----------------
+
+A carrier may send two samples in consecutive cycles and then leave port A free for six cycles.
+From vector cycle 704,832 carrier 5 sends 480 samples as a pair of consecutive cycles every 8
+cycles, is silent until 3,848 cycles after its first pair, sends 480 more in the same way, and
+is silent for at least 4,200 cycles. This repeats eight times, each time one cycle later in the
+cycle of eight, so every phase of the pairs against the estimator's sweep comes once. In each
+repetition samples 380 to 679 hold a burst of amplitude 700 over noise of 20 per component. It is
+marked at sample 348 in the first phase of pairs, and its window ends with sample 603, the 124th
+of the second phase, 2,945 cycles after the marked sample. Each record must leave on time and
+within 375 cycles of its window's last sample (specification, Record deadline: 15 cycles into the
+queue and the latency budget of 360), which ``records.hex`` gives as a latest exit.
+
+On the RTL of 744e944 seven records leave 338 to 346 cycles after their window's end. The first
+repetition, with its pairs on vector cycles 0 and 1 modulo 8, waits for the sweep until the
+pairs end. Its record leaves 1,719 cycles after its window's end, late, with the estimates of a
+window that had been overwritten::
+
+   BENCH FAIL cycle 949013: carrier 5 record 15: late 1, the model expects 0
+   BENCH FAIL cycle 949013: carrier 5 record 15 left at vector cycle 710888, 1344 cycles after its latest exit 709544
+   BENCH FAIL cycle 949013: carrier 5 window ended at 709198 with the estimator empty, and the next record left 1719 cycles later, over 471
+
+
+Clusters in seven of eight cycles
+---------------------------------
+
+A cluster whose carrier leaves one cycle in eight without a write, just before that carrier's
+scan cycle, is not seen as a run by a sweep that looks only at the two cycles before the scan.
+Stage 1 then takes its burst and waits on port A for most of the cluster, and every other burst
+waits behind it. Two segments of ``corners`` send such clusters.
+
+The hold segment starts at vector cycle 790,848 and repeats eight times, 10,240 cycles apart. In
+each repetition carrier 6 sends 160 noise samples every 9 cycles, and from 5,504 cycles after the
+repetition's start 480 samples in seven of every eight cycles. The free cycle moves one cycle
+later in each repetition. A burst on samples 160 to 359 is marked before the silence, so its
+window ends with the cluster's 224th sample and its record is late. The cluster's last 32 samples
+repeat the ring words that they overwrite, so a window read after the cluster still finds its
+own values. Carrier 7 sends one sample every 9 cycles, moved to the cluster's free cycles while
+the cluster lasts, and its window ends 49 cycles after carrier 6's. A stage 1 that passes over
+carrier 6 takes carrier 7's burst at once, so carrier 7's record must leave on time and within
+375 cycles of its window's last sample. On the RTL of 744e944 it does so 77 to 83 cycles inside
+that bound in six phases. With the free cycle on vector cycles 0 and 1 modulo 8, stage 1 takes carrier 6's
+burst and carrier 7's record leaves 574 and 575 cycles after its window's end::
+
+   BENCH FAIL cycle 949013: carrier 7 record 14 left at vector cycle 797230, 199 cycles after its latest exit 797031
+   BENCH FAIL cycle 949013: carrier 7 record 15 left at vector cycle 807472, 200 cycles after its latest exit 807272
+
+The clusters segment is the last of ``corners`` and starts at vector cycle 880,642. Every carrier
+sends lone samples from 100 cycles after the start, the carriers in turn and never one carrier in two
+consecutive cycles, at most 40 of a carrier in any 3,941 cycles. From 35,755 cycles after the start, 47
+clusters of 440 samples follow in carrier order, each in the cycles other than its carrier's free
+phase, which is vector cycle 4 modulo 8 for carriers 0 to 3 and 0 modulo 8 for carriers 4 to 7.
+Every carrier keeps the port rule. Each carrier's values are 128 noise samples and then a pattern
+of 480 samples that repeats, with two bursts of 200 samples at amplitude 600 over noise of 20 per
+component, so a window read after it has been overwritten still finds its own values. All 87
+records must leave, and ``QUEUE_DROP`` is read as 0 after the last.
+
+The cluster starts are those at which the review's stream simulation of the RTL of 744e944 found
+stage 1 about to take a burst of that carrier, 30 cycles later. That simulation counts its cycles
+2 cycles behind ours against the sweep. With the segment moved by 2 or 3 cycles the bench sees
+the drops, and with 0, 1 or 4 to 7 cycles it does not, so the segment rests on that RTL's timing.
+A design that holds stage 1 for most of each cluster in another way may pass it. The RTL of
+744e944 drops ten requests::
+
+   BENCH FAIL cycle 948030: host read 34 of 03c at vector cycle 948001 gave 0000000a, expected 00000000 under mask 0000ffff
+   BENCH FAIL cycle 949013: carrier 0 sent 25 records, expected 27
+   BENCH FAIL cycle 949013: carrier 0 window ended at 916424 with the estimator empty, and the next record left 1138 cycles later, over 905
+
+Whether a record of this segment is late depends on the estimator's timing, which the model does
+not follow. The generator therefore gives these records a lead field of 0xFFF, and the bench
+takes their late flag from the lead that it measures on the east port, still checking that the
+flag and the lead agree with it. The final ``LATE_COUNT`` host read is left unchecked, and the
+bench's own count at the end compares ``LATE_COUNT`` with the late records seen.
 
 
 First record under clustered arrival
@@ -924,7 +1046,9 @@ of gate offsets, which moves with any change of latency. The other runs pass.
    BENCH FAIL cycle 142350: carrier 6 window ended at 126993 with the estimator empty, and the next record left 640 cycles later, over 506
 
 The derived bound also applies in ``irregular`` (13 of its 19 window ends at an empty
-estimator) and ``corners`` (12 of 25), whose records left 75 or more cycles inside it. The 75
+estimator) and ``corners`` (29 of 47 on the RTL of 744e944), whose records left 75 or more
+cycles inside it, apart from the two misses under Pairs of samples and Clusters in seven of
+eight cycles. The 75
 cycles are those of a window of carrier 0 in ``irregular``, judged at 412 cycles. For their
 evenly sent windows it is 402 to 420 cycles, looser than the 392 cycles that they were judged
 against before. The first window in carrier 6's cluster is judged at 1,063 cycles and its record
@@ -1198,7 +1322,7 @@ hexadecimal word per line.
    * - 4
      - End cycle, by which every east sample and record has left and the host script is done
    * - 5
-     - Number of late records
+     - Number of late records, without those whose late flag the measured lead decides
    * - 6, 7
      - First slot and number of slots whose records give the ``burst_cycles`` figure
        (``workload`` only, 0 elsewhere)
@@ -1283,7 +1407,9 @@ cycles apart.
    * - [63:0]
      - The record with the lead at 0 and the late flag set when the model expects the record
        late. The bench compares it under mask 0xE000_FFFF_FFFF_FFFF and checks the late
-       flag on its own.
+       flag on its own. A lead field of 0xFFF marks a record whose late flag the model cannot
+       predict (Clusters in seven of eight cycles). The bench then takes the flag from the
+       measured lead alone.
 
 The n-th record of carrier c on the east record port is the n-th entry of carrier c in this
 file. Each folder also holds ``notes.txt``, a few lines on what the run covers and what its
@@ -1355,7 +1481,7 @@ the vectors, and four by the bench's own stimulus.
        while their carrier, or for carrier 2 another carrier, sends in consecutive cycles
        (see First record under clustered arrival).
    * - ``corners``
-     - 396,262
+     - 948,984
      - 80-symbol bursts. A lone burst at 1.5 Msym/s, then eight simultaneous bursts at
        1.75 Msym/s, all nine records late and the eight leaving at ages beyond 4,096. Eight
        bursts at 3.5 Msym/s, in which carrier 2 is disabled 200 cycles after its window's
@@ -1385,10 +1511,15 @@ the vectors, and four by the bench's own stimulus.
        66,536 cycles and whose first word is overwritten before stage 1 reads it, with a late
        record (see Overwritten window with a wrapped age). From cycle 368,960 the eight
        carriers send runs of 480 samples in consecutive cycles in turn for four periods, with
-       64 records, 32 of them late (see Runs in turn). 121 records, 4 in the marks segment,
-       of which the second held mark's and the unknown time's are late. ``LATE_COUNT`` 12
-       before the overwrite segment, 13 after it, 14 after the wrapped-age segment and 46 at
-       the end.
+       64 records, 32 of them late (see Runs in turn). From cycle 401,728 carrier 3's windows
+       span silences of 61,440 to 65,536 cycles, with three late records (see Long silences in
+       a window). From cycle 704,832 pairs of samples in eight phases, with 8 records, none late
+       (see Pairs of samples). From cycle 790,848 the hold segment, 16 records, 8 of them late,
+       and from cycle 880,642 the clusters segment, 87 records whose late flags the measured
+       lead decides (see Clusters in seven of eight cycles). 237 records, 4 in the marks
+       segment, of which the second held mark's and the unknown time's are late.
+       ``LATE_COUNT`` 12 before the overwrite segment, 13 after it, 14 after the wrapped-age
+       segment, 46 after the runs in turn and 56 after the hold segment.
    * - ``idle``
      - 8,000
      - Traffic on disabled carriers only. Nothing leaves east, and idle power.
@@ -1428,9 +1559,11 @@ passes and ``corners`` fails only on the lost walker. The RTL of 2004f58 fails `
 on the three queue segments alone (see Queue segments), and the RTL of 9c2ce6b on the runs in
 turn alone (see Runs in turn). The RTL of 744e944 with the port A arbitration of c80552c fails
 ``corners`` on the cluster's latest exit, the wrapped-age segment and the runs in turn, and
-passes the other eleven runs. The last four runs set their own
-length. Only ``corners`` has late records, and each of them is late whatever the estimator's
-timing. No run has a queue drop, since every carrier keeps the port rule wherever its
+passes the other eleven runs. The RTL of 744e944 itself fails ``corners`` on the four segments
+after the runs in turn alone (Long silences in a window, Pairs of samples, Clusters in seven of
+eight cycles) and passes the other eleven runs. The last four runs set their own
+length. Only ``corners`` has late records. Each of them is late whatever the estimator's
+timing, apart from those of the clusters segment, whose late flags the measured lead decides. No run has a queue drop, since every carrier keeps the port rule wherever its
 requests can meet. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead
 measured on the east port.
