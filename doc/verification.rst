@@ -974,6 +974,11 @@ without a write, an extension write or a model walker that wants the port, and F
 such cycle plus the 8 cycles of the write shift. B is the most that the replay takes from 64
 reads of stage 3 started anywhere from W to F + 275, less 73.
 
+The model of a carrier starts at its last sample, at or before the marked one, that follows a
+silence of 7,680 cycles, or at its first sample. Every earlier sample has been replayed and
+walked by then and every earlier backward read is done, so the ring is as after a fresh start,
+and a long run need not be modelled from its beginning.
+
 Note that the RTL serves stage 1's window reads on port A ahead of the walker, which then reads
 on port B, while the bench's port model keeps the walker ahead of stage 1 as listed above. The
 model therefore gives stage 1 no port A cycle earlier than the ring does. Its walker, however,
