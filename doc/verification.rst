@@ -39,11 +39,10 @@ the older marked sample enters stage 1 first, and its record leaves first. The b
 burst as waiting from 32 cycles after its window's last sample (15 cycles into the queue and
 two sweeps of the entries), and a burst as entering stage 1 no earlier than its record's exit
 less the 360-cycle latency budget. A record that leaves before the record of an older burst
-that was waiting by then fails the run, unless the older burst's carrier sent two samples in
-consecutive cycles between that burst's window end and the record's exit. Stage 1 passes over
-a carrier whose ring writes a run (interface chapter, Record port), and the bench does not
-follow the ring closely enough to tell when. Each vector run prints the number of pairs of
-records of different carriers that this rule bounds.
+that was waiting by then fails the run. Stage 1 may pass over a carrier whose ring shuts it out
+of both ports (interface chapter, Record port), which the rule does not allow for, and no
+vector run makes it do so in a way that breaks the rule. Each vector run prints the number of
+pairs of records of different carriers that this rule bounds.
 
 The same budgets bound the first record after an empty spell. When a window ends after every
 earlier burst's record has left, stage 1 is idle and the FFT holds no unfinished burst,
