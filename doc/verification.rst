@@ -683,64 +683,26 @@ carrier 0's second record leaves 386 cycles after its window's end, and carrier 
 Overwritten window with a wrapped age
 -------------------------------------
 
-The segment of ``corners`` before the runs in turn makes stage 1's live check the only thing
-that can flag a record late, to catch a mutant that silences that check (run record "Bench:
-mutant survivors of the RTL repairs"). A start is overwritten only 3,840 cycles after it
-arrived, so the queue's age scan has normally set the late bit long before stage 1 reads the
-window, and stage 3's check on port B flags the same window again. Neither holds when the age,
-taken modulo 65,536, looks young and stage 3 sees 732 or more samples after the first word,
-which its count modulo 480 takes for a live start.
+The segment of ``corners`` before the runs in turn sends a window whose first word has been
+overwritten and whose age, taken modulo 65,536, looks young. Stage 3 sees 732 or more samples
+after the first word there, which its count modulo 480 takes for a live start.
 
 From cycle 290,816 carrier 1 sends noise at 3.5 Msym/s and a burst of 40 symbols, marked at
 cycle 292,524. The window's last sample comes 66,536 cycles after the marked one, at cycle
-359,060, and starts a run of 478 samples in consecutive cycles. The run holds port A, so stage
-1 first reads the window after it, when 731 samples follow the window's first word. One more
-sample comes 100 cycles after the run, at cycle 359,637, between the first reads of the two
-stages. From the 480th sample after the marked one on, each sample repeats the ring word that
-it overwrites, so the estimates still match the model. Any 3,840 cycles hold at most 479
-samples of the carrier. The record must be late with a lead of 0, and ``LATE_COUNT`` is read as
-14 after a ``QUEUE_DROP`` read that waits out the run's stall, which the exit budget leaves out.
+359,060, and starts a run of 478 samples in consecutive cycles. One more sample comes 100
+cycles after the run, at cycle 359,637. From the 480th sample after the marked one on, each
+sample repeats the ring word that it overwrites, so the estimates still match the model. Any
+3,840 cycles hold at most 479 samples of the carrier. The record must be late with a lead of 0,
+and ``LATE_COUNT`` is read as 14 after a ``QUEUE_DROP`` read that waits out the run's stall,
+which the exit budget leaves out.
 
-A probe copy of the RTL of 744e944 shows the following vector cycles, with each read in the
-cycle of its grant.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Event
-     - Cycle
-     - Samples after the first word, modulo 480
-   * - Stage 1's first read (port A)
-     - 359,558
-     - 251 (stale)
-   * - Extra sample
-     - 359,637
-     -
-   * - Stage 3's first read (port B)
-     - 359,724
-     - 252 (live)
-   * - Record leaves
-     - 359,832
-     -
-
-A ring 1 port A reader whose stale output is tied to 0, which acts as ``first`` stuck at 0,
-fails with::
-
-   BENCH FAIL cycle 360790: host read 17 of 038 at vector cycle 360761 gave 0000000d, expected 0000000e under mask 0000ffff
-   BENCH FAIL cycle 393437: host read 21 of 038 at vector cycle 393408 gave 0000002d, expected 0000002e under mask 0000ffff
-   BENCH FAIL cycle 396291: carrier 1 record 7: lead 2068 late 0, measured lead -63468 is under 64
-   BENCH FAIL cycle 396291: carrier 1 record 7: late 0, the model expects 1
-   BENCH FAIL cycle 396307: 45 late records, the model expects 46
-
-The design passes only because stage 1 reads before the extra sample. With that sample one
-cycle after the run, stage 1 counts 732 as well, and the design sends the record with late 0
-and lead 2,068. The walker holds the marked time from the detection to the request without an
-age check, and the queue's 16-bit age wraps, so a window that spans about 65,536 cycles is not
-flagged by its age. The long-silence segment sends such streams (Long silences in a window).
-An extra sample 300 cycles after the run comes after the record has left, both stages
-count 251, and the mutant passes. The segment rests on about 80 cycles of margin on each side
-of the extra sample, so the probe is run again after any change to ``ring_mem``,
-``ring_reader`` or the estimator's stages.
+The segment was built to make stage 1's live check the only thing that flags this record late.
+Since the lag walker ages every time it holds (specification, Lag walker and the marked time),
+the walker flags it by its age long before the request, so a stage 1 live check stuck off
+passes here. That mutant is survivor 15 of the sign-off draws on this RTL. Under the port rule
+a first word is overwritten only after 480 newer samples, at least 3,840 cycles after it
+arrived, and by then the walker or the queue has marked the burst late by its age, so no legal
+stream can tell the mutant from the design at the ports.
 
 
 Runs in turn
