@@ -407,7 +407,7 @@ reads on port A, and on port B in cycles where sample or extension writes hold p
 waits only in cycles where the replay or stage 3 also holds port B. The ring raises
 ``ring_running`` when that was the case in four or more of the last eight cycles, which in
 practice means a run or a dense cluster that meets the replay of the carrier's samples of
-3,840 cycles before. The queue also holds back the burst it offers when the flag rises before
+3,840 cycles before. The count covers the eight cycles before the last one. The queue also holds back the burst it offers when the flag rises before
 stage 1 takes it. Dense writes alone, such as pairs of samples or a cluster in seven of every
 eight cycles, leave port B to stage 1 and are not passed over. The three
 stages work on three bursts at once and pass only the burst's carrier and window address
@@ -534,7 +534,7 @@ well, by the replay of the carrier's samples of 3,840 cycles before or by stage 
 another burst of the carrier. Stage 1 also does not take a burst of a carrier whose ring shut
 it out of both ports in four or more of the last eight cycles. So a run in consecutive cycles
 holds stage 1 only when it meets such a replay and starts after stage 1 has taken one of its
-carrier's bursts, or less than four cycles before, and then for at most the run's length L. Stage 3 waits up to L cycles while the replay of a run holds
+carrier's bursts, or up to five cycles before, and then for at most the run's length L. Stage 3 waits up to L cycles while the replay of a run holds
 port B 3,840 cycles later. A burst
 also waits for its marked time, which can follow the request by up to L cycles after a run
 (Lag walker and the marked time), but stage 1 serves other bursts meanwhile. For example, one
@@ -880,7 +880,7 @@ the wrong way.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 10dc194, with ``UW_LANES`` at 4. Any later change to ``rtl/``
+The RTL is frozen at commit 5497edc, with ``UW_LANES`` at 4. Any later change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, named in its commit. The
 first freeze, at ce737c3, went through the whole flow and sign-off. The change to 5912d63
 answers that run's failing gate-level tests: a record read beyond the readable bank's count no
@@ -893,15 +893,15 @@ ports of 81db7d1 (run record "RTL fix 2", with the three-entry queue and the wal
 time) and the clock-tree stage's path through the new queue. The changes to 9c2ce6b and 744e944
 answer a review finding on clustered arrival (design review V1): the window reads go ahead of
 the walker on port A, and stage 1 passes over a carrier whose ring is in a run (run record "RTL
-fix 3"). The changes to 247104a and 10dc194 answer a late flag that a window spanning a
+fix 3"). The changes to 247104a, 10dc194 and 5497edc answer a late flag that a window spanning a
 silence of about 65,536 cycles did not set, a lone burst that the pass-over held back behind
 pairs of samples, and the review findings on clustered arrival (design review W1, W2 and X1):
 the walker ages every time it holds, stage 1 reads on port B while writes hold port A, and the
 pass-over counts the cycles of the last eight in which stage 1 would be shut out of both ports
-(run record "RTL fix 4"). Synthesis of 26bc9c3 (``make
+(run record "RTL fix 4"), counted one cycle later for the placement's timing. Synthesis of 26bc9c3 (``make
 synth``) gave the figures below, and the core was sized from them at 53% utilization, twice as
-wide as it is tall. Synthesis of the frozen RTL gives 175,465 synthesized cells, 85,269 of
-them logic cells, and starts at 58.99% utilization at the floorplan. The design misses the plan
+wide as it is tall. Synthesis of the frozen RTL gives 175,334 synthesized cells, 85,179 of
+them logic cells, and starts at 59.00% utilization at the floorplan. The design misses the plan
 of 32,000 instances, since the size check allows at most 48,000 synthesized cells (1.5 times
 the plan). The eight ring wrappers alone hold about 25,000 cells and the estimator about
 19,500 at 81db7d1, and every flip-flop is a scan flop (run record "First synthesis and the
