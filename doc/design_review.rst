@@ -8,11 +8,11 @@ are cases from a second review of the plan. T1 to T4 come from a review of the c
 U5 come from a review of the supply-tap change of taps_1. V1 and V2 come from a review of the
 RTL repairs of rtl_fix_2 (commit 44b6e2b), which found no fault in the RTL itself. W1 to W4
 come from a review of the port A order and the pass-over of rtl_fix_3 (commit 744e944). X1 to
-X3 come from a review of the change of rtl_fix_4 (commit 247104a), which ages held marked
-times, counts dense writes for the pass-over and lets stage 1 read on port B. Bench
+X3 come from a review of the first change of rtl_fix_4 (commit 247104a), which ages held
+marked times, counts dense writes for the pass-over and lets stage 1 read on port B. Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
-run named below passes on the RTL of this commit (744e944). The sign-off checks that need a
-routed layout ran in the full runs signoff_1 to signoff_10 and release_1. On this RTL, signoff_10
+run named below passes on the RTL of this commit (5497edc). The sign-off checks that need a
+routed layout ran in the full runs signoff_1 to signoff_10 and release_1. On RTL 744e944, signoff_10
 on the final database of route_11 passed ``gatesim`` (every bench run, ``mbist`` among them, on
 both netlists), ``slack`` (func, shift, capture and mbist at the slow, typical and fast
 corners) and ``clocks``, so the rows that rest on them are covered by that run. A case marked as covered by
@@ -315,23 +315,23 @@ design has no run at all.
        cycle just before its scan cycle, is taken 11 cycles after its request and holds stage 1
        for the rest of the cluster, and eight carriers sending clusters of 440 samples so in
        turn (from lone samples before) dropped 23 requests while keeping the port rule.
-     - Since rtl_fix_4 (247104a) ``ring_running`` is high for six or more sample writes in the
-       last eight cycles, the queue checks it again at the take, and stage 1 reads on port B
-       while writes hold port A. The same stream then gave 94 records and QUEUE_DROP 0, and
-       each of its 63 late records had a due lead below 64.
-     - The review's stream simulation of RTL 744e944 and 247104a, outside the repository; no
-       bench run
+     - Since rtl_fix_4 stage 1 reads on port B while writes hold port A, and it passes over a
+       carrier only while writes hold port A and the replay or stage 3 holds port B in four of
+       eight cycles, which the queue checks again at the take. On 5497edc the same stream gave
+       94 records and QUEUE_DROP 0, each of its 63 late records with a due lead below 64.
+     - ``corners`` (Clusters in seven of eight cycles: the stream of clusters in turn, and a
+       cluster in every phase against a lone window of another carrier); the review's stream
+       simulation, outside the repository
    * - W2
      - minor
      - Pairs of samples in consecutive cycles raise ``ring_running`` although port A stays
        mostly free. With one pair every 8 cycles in phase with the carrier's scan cycle, each
        request waited 391 to 1,879 cycles for a sweep that would take it, and 7 of 14 records
        whose windows span a silence left late, against none with the pairs 6 cycles earlier.
-     - Since rtl_fix_4 (247104a) pairs leave ``ring_running`` low, and the stream with the
-       pairs in phase gave 14 records, none late and each with its exact lead, as with the
-       pairs 6 cycles earlier.
-     - The review's stream simulation of RTL 744e944 and 247104a, outside the repository; no
-       bench run
+     - Since rtl_fix_4 pairs leave ``ring_running`` low, and on 5497edc the stream with the
+       pairs in phase gave 14 records, none late and each with its exact lead.
+     - ``corners`` (Pairs of samples, all eight phases); the review's stream simulation,
+       outside the repository
    * - W3
      - minor
      - The interface chapter said that records leave oldest marked sample first, which the
@@ -356,8 +356,9 @@ design has no run at all.
        burst at 5,617, and the record leaves at 5,899 with late 0 and its exact lead of 232.
        Such writes can hold a burst for about 300 cycles after a window whose samples lie
        within the same 3,840 cycles.
-     - None in the RTL. Passing over a carrier only while its replay or stage 3 also holds
-       port B would keep the hold to the case that still stalls stage 1 (X2).
+     - Since 10dc194 ``ring_running`` counts only cycles in which writes hold port A while the
+       replay or stage 3 holds port B. On 5497edc stage 1 takes the burst at 5,617, and the
+       record leaves at 5,899 with late 0 and lead 232.
      - The review's stream simulation, outside the repository
    * - X2
      - minor
@@ -372,8 +373,9 @@ design has no run at all.
        such streams, some with a second burst per carrier and some with one carrier sending
        young bursts in the eighth slot, at most two entries of a carrier were held, the
        longest stay was 1,148 cycles, and every lead was exact.
-     - None. A hold needs stage 1 to be free within about 70 cycles before to 8 cycles after
-       the run starts. Any burst waiting then delays the take into the run, where the sweep
+     - None. On 5497edc the same stream still gives 72 such takes, from 15 cycles before to 8
+       cycles after the run's start, with stays of up to 1,137 cycles and no drop. A hold
+       needs stage 1 to be free within about 70 cycles before to 8 cycles after the run starts. Any burst waiting then delays the take into the run, where the sweep
        passes over the carrier. A held burst's window ends just before the run, so with a run
        of 256 samples or more its marked sample is at most about 3,900 cycles old at the take,
        and a burst that has waited that long goes first. That is no proof, so the Record
@@ -386,5 +388,7 @@ design has no run at all.
        a row, that the walker holds the marked time without an age check (with the
        shortfall for windows that span 65,536 cycles), and that the streams of W1 and W2 stay
        open. The bench has no test of the three changes.
-     - Not corrected at 247104a.
-     - Covered by design
+     - Corrected in the specification, the estimator and interface chapters and the README for
+       5497edc. ``corners`` has tests of the three changes (Long silences in a window, Pairs of
+       samples, Clusters in seven of eight cycles), each failing on 744e944.
+     - ``corners``

@@ -232,7 +232,7 @@ Documents: [specification](doc/specification.rst), [interface](doc/interface.rst
 
 ## RTL freeze
 
-The RTL is frozen at commit 744e944 with `UW_LANES` at 4. A later change to `rtl/` needs a
+The RTL is frozen at commit 5497edc with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
 freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst).
 The change to 5912d63 answers that run's failing gate-level tests (a record read beyond the
@@ -258,7 +258,12 @@ held over `rst_n`, and then the clock-tree stage's path through the new three-en
 ([rtl_fix_2](runs/rtl_fix_2.rst)). The changes to 9c2ce6b and 744e944 answer design review
 finding V1 on clustered arrival: stage 1's window reads take port A ahead of the lag walker,
 and stage 1 passes over a carrier whose ring writes in consecutive cycles
-([rtl_fix_3](runs/rtl_fix_3.rst)).
+([rtl_fix_3](runs/rtl_fix_3.rst)). The changes to 247104a, 10dc194 and 5497edc answer a late
+flag missed by a window that spans a silence of about 65,536 cycles, a lone burst held back by
+the pass-over behind pairs of samples, and design review findings W1, W2 and X1 on clustered
+arrival: the lag walker ages every time it holds, stage 1's window reads take port B while
+writes hold port A, and stage 1 passes over a carrier only while it would be shut out of both
+ports ([rtl_fix_4](runs/rtl_fix_4.rst)).
 
 The outline was fixed at 26bc9c3 from 53% starting utilization, twice as wide as it is tall,
 and it is now a pair of numbers in the block's setup, so an RTL change leaves the die, the
@@ -268,7 +273,9 @@ logic cells at commit b49c4c2). Synthesis of 562c8f4 (`make synth`, in the flow 
 2bab539) gives the figures below. Synthesis of 54a8011 with the same flow gives 65,092 logic
 cells (1,389,194 um2, the same 14,067 flip-flops) and 53.00% at the floorplan. Synthesis of
 744e944 gives 165,493 synthesized cells, 80,441 of them logic cells with 16,166 scan
-flip-flops, and 57.95% at the floorplan (route_11).
+flip-flops, and 57.95% at the floorplan (route_11). Synthesis of 5497edc gives 175,334
+synthesized cells, 85,179 of them logic cells with 16,343 scan flip-flops, and 59.00% at the
+floorplan (route_12).
 
 | quantity | value |
 |---|---|
