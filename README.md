@@ -133,25 +133,17 @@ Open:
   out. The segments' alignment rests on the walker's and the replay's cadence measured on the
   RTL.
 - Every burst gets a record only where the specification's Record deadline bound holds. Since
-  [rtl_fix_3](runs/rtl_fix_3.rst) stage 1's window reads go ahead of the lag walker and stage 1
-  passes over a carrier whose ring writes in consecutive cycles, so runs of one carrier of up to
-  480 samples keep every request (3,820 of the 3,826 cycles that three entries allow), and the
-  bench's runs of 480 in turn on all eight carriers get all 64 records. A request can still be
-  dropped (`QUEUE_DROP`) when carriers in turn start a run just after stage 1 has taken their
-  burst, or send clusters that leave port A free one cycle in eight just before their scan cycle
-  (design review W1, serious: 23 requests dropped in the review's stream). Pairs of samples in
-  consecutive cycles make the sweep pass over a carrier whose port A is mostly free, and windows
-  that span a silence can then leave late (W2). Counting a ring's writes over eight cycles and
-  checking again at the take would change the RTL and the layout. These streams are outside the
-  bench.
-- With one run of 480 that starts after stage 1 has taken a burst of its carrier, among eight
-  simultaneous bursts, the record lead holds only from 3.31 Msym/s (specification, Record
-  deadline).
-- The late flag is exact only for windows that end within 65,536 cycles of their marked
-  sample. The walker holds the marked time without an age check and the queue's 16-bit age
-  wraps, so a window that spans a silence of about 65,000 cycles can leave 63,936 cycles late
-  with late 0 and a lead of 1,600 ([bench_survivors2](runs/bench_survivors2.rst), whose
-  `corners` segment is one sample away from that stream). That stream is not in the bench.
+  [rtl_fix_4](runs/rtl_fix_4.rst) stage 1 reads on port B while writes hold port A and passes
+  over a carrier only while it would be shut out of both ports, so clusters in seven of eight
+  cycles and pairs of samples keep their records on time (design review W1 and W2, now tested in
+  `corners`). A run that starts just after stage 1 has taken its carrier's burst, and meets the
+  replay of that carrier's run of 3,840 cycles before, still holds stage 1 for up to the run's
+  length (design review X2). Eight carriers doing so in turn could fill the queue and drop a
+  request (`QUEUE_DROP`). No stream has made it drop one (the review ran 21), and nothing proves
+  that none can, so the shortfall stays in the specification's Record deadline section.
+- With one run of 480 that starts after stage 1 has taken a burst of its carrier and meets the
+  replay of an earlier run, among eight simultaneous bursts, the record lead holds only from
+  3.31 Msym/s (specification, Record deadline).
 - The walker's new branches are not all reached: no run reaches its pause at a mark ahead
   while a backward read runs, a mark taken in its decode cycle while both finished-time slots
   are full, or the discard of the oldest time (mutant survivor 90, which needs a dropped
@@ -178,20 +170,23 @@ Open:
   stages), which a new stage there would need checked again.
 - The refresh anchor's 5-cycle gap threshold has no margin measured
   ([rtl_fix_1](runs/rtl_fix_1.rst)).
-- Mutant survivors of signoff_10's draw on 744e944: 0 and 17 (all), which
-  [bench_survivors](runs/bench_survivors.rst) argues equivalent at the ports under the port
-  rule, 103 (control, `ring_reader` `left[6]` stuck at 0 in `left - 1`,
-  104 in the draw on 44b6e2b and 102 or 103 in earlier draws, equivalent at every port, proved
-  again for the changed reader outside the repository) and 90 (control, the walker's discard of its oldest finished time), which has no
-  test ([bench_survivors2](runs/bench_survivors2.rst)). A `corners` segment kills survivor
-  15 (stage 1's live check stuck off), with its extra sample moved for the RTL of rtl_fix_3, and
-  a lone burst after reset in `resets` kills survivor 95 of this draw (stage 1's flush flag
-  without a reset). In that step a burst only 100 noise samples after reset gave no record,
-  which was not looked into; a burst so close to reset may lose its record.
-- The wrapped-age segment of `corners` kills survivor 15 only because its extra sample falls
-  about 80 cycles after stage 1's first read of the window and before stage 3's. Any change to
-  the ring, the walker or the estimator's stages can move those reads without a check failing,
-  so the probe is run again by hand after such a change.
+- Mutant survivors of the draw of a `design,bench,mutants` run on 10dc194 (before the new
+  `corners` segments): 0 and 17 (all), which [bench_survivors](runs/bench_survivors.rst) argues
+  equivalent at the ports under the port rule, 103 (control, `ring_reader` `left[6]` stuck at 0
+  in `left - 1`, equivalent at every port, proved for the reader outside the repository), 90
+  (control, the walker's discard of its oldest finished time), which has no test
+  ([bench_survivors2](runs/bench_survivors2.rst)), and 3 and 15 (all), which
+  [rtl_fix_4](runs/rtl_fix_4.rst) argues equivalent: the walker's age limit on its output raised
+  to 4,032 cycles, and stage 1's live check stuck off, which the walker's age check makes
+  redundant under the port rule. A lone burst after reset in `resets` kills the earlier
+  survivor 95 (stage 1's flush flag without a reset). In that step a burst only 100 noise
+  samples after reset gave no record. It starts inside the detector's 128-sample warm-up, in
+  which the specification detects no burst, which accounts for it; that step was not run again.
+- The clusters segment of `corners` takes its cluster starts from the stream that dropped
+  requests on 744e944, so it rests on that RTL's timing (shifted by 0, 1 or 4 to 7 cycles it
+  drops none there), and the model cannot tell which of its records are late, so the bench takes
+  their late flags from the measured leads. The pairs segment's records leave 51 to 58 cycles
+  inside their 375-cycle bound.
 - The committed views in `views/` come from route_11. Their timing models do not hold the 8 ns
   bound of the asynchronous inputs (integration notes). Scan capture is constrained but not
   simulated, and no test pattern set exists.
