@@ -22,8 +22,9 @@ every report named here again under ``build/sukkur_bde/views/``, and the tables 
 from those reports.
 
 The main branch after release 1.0 has a new clock tree, a closing stage and a scan capture
-mode, and since then the repaired RTL of commit 744e944, laid out as route_11. The committed
-views and the hand-off SDC come from route_11. The clock table of
+mode, and since then the repaired RTL of commit 744e944, laid out as route_11, and the RTL of
+commit 5497edc, laid out as route_12. The committed views and the hand-off SDC still come from
+route_11, since route_12 has not passed sign-off. The clock table of
 `Clocks`_ comes from route_9 (RTL 81db7d1). The other figures of these notes are still
 route_8's and have not been renewed, among them the pin and port timing tables, the power,
 drop and tap figures and the example in `Port timing`_.

@@ -10,7 +10,7 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of route_11 (RTL 744e944)](runs/route_11.png)
+![Routed layout of route_12 (RTL 5497edc)](runs/route_12.png)
 
 **Status.** Release 1.0 is commit f76af29, signed off from a clean `make signoff` of commit
 9f5012a ([release_1](runs/release_1.rst)). The landed repository has no `v1.0` tag, so the
@@ -37,10 +37,28 @@ hold are met in all four modes at all three corners, and `gatesim`, `equiv`, `rt
 50.4 mW goal). The own checks and the view check passed beside it. The figures of the main
 column below come from that run.
 
+Main has since taken [rtl_fix_4](runs/rtl_fix_4.rst) (RTL commit 5497edc): the lag walker ages
+every time it holds, so a window that spans a silence of any length gets an exact late flag,
+stage 1 reads on port B while writes hold port A, and it passes over a carrier only while it
+would be shut out of both ports, with tests of each in `corners`. That RTL went through the
+flow from synthesis as [route_12](runs/route_12.rst) (closing stage: setup +0.042 ns, hold
++0.044/+0.057/+0.025 ns on its own view, 120,223 cells at 64.05%). The sign-off command's full
+run on route_12's final database (signoff_11, started at commit 257a84b with `--record`) did
+not finish in the session: `drc` was still running when the session stopped, so there is no
+verdict and `runs/signoff.csv` still holds signoff_10. Of its checks, `slack` **failed** on one
+hold path at the fast corner in all four modes (`scan_in[6]` to
+`u_est.u_uw.rows[0].entries[73]_reg/SCD`, -0.037 ns, 1 of 34,780 endpoints), `size` is open
+(175,334 synthesized cells), and `lock`, `design`, `placement`, `structure`, `bench`, `antenna`,
+`equiv`, `crossings`, `grid`, `coverage`, `parasitics`, `electrical`, `corners`, `exceptions`,
+`constrained`, `clocks`, `sdc`, `power`, `macros`, `gatesim`, `ir`, `routing`, `lvs` and
+`mutants` passed (survivors 3, 15, 17, 90 and 103 of its draw). Checks that had not ended when
+the session stopped (`drc`, `rtl`, `faults` and `goals` among them) are open. The committed views are still route_11's.
+
 | release | built commit | record commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | 9f5012a | f76af29 | [release_1](runs/release_1.rst), then `--release` three times | SIGNOFF PASS, 31 checks; release bars 32 checks |
 | main, not a release | fba5df2 | fba5df2 | [route_11](runs/route_11.rst) and signoff_10 | SIGNOFF OPEN, 30 checks passed, `size` open (signoff_10) |
+| main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
 
 ## Targets and results
 
@@ -90,9 +108,12 @@ release_1. On main, signoff_10 measured route_11 (RTL 744e944) as the table give
 
 Open:
 
-- Main is not signed off: signoff_10 ends OPEN on `size` alone. Its port skew, 0.471 ns against
-  0.5, has 0.03 ns of margin, because the closing stage moves only registers outside 0.47 ns of
-  the mean (`u_ring0.u_walker.issue_addr[8]` at +0.471 ns).
+- Main is not signed off. On route_12 (RTL 5497edc) signoff_11 did not finish (`drc` unfinished
+  when the session stopped) and `slack` failed on one hold path from `scan_in[6]`, -0.037 ns
+  at the fast corner, which the closing stage's own view did not see (it read +0.025 ns fast).
+  It needs a delay cell in front of that scan input by ECO on the routed database, then the
+  sign-off run in full, and new views. signoff_10 on route_11 (RTL 744e944) ended OPEN on `size`
+  alone, with a port skew of 0.471 ns against 0.5.
 - No release was made after 1.0. route_11 was built with `make hold` and `make final` in a
   kept build folder (every stage ran, since the RTL changed), but not by a clean `make signoff`
   from a fresh checkout, and the sign-off run beside
@@ -170,8 +191,9 @@ Open:
   stages), which a new stage there would need checked again.
 - The refresh anchor's 5-cycle gap threshold has no margin measured
   ([rtl_fix_1](runs/rtl_fix_1.rst)).
-- Mutant survivors of the draw of a `design,bench,mutants` run on 10dc194 (before the new
-  `corners` segments): 0 and 17 (all), which [bench_survivors](runs/bench_survivors.rst) argues
+- Mutant survivors of signoff_11's draw on 5497edc: 3, 15 and 17 (all), 90 and 103 (control);
+  the new `corners` segments kill survivor 0. In the draw of a `design,bench,mutants` run on
+  10dc194 (before those segments) they were 0 and 17 (all), which [bench_survivors](runs/bench_survivors.rst) argues
   equivalent at the ports under the port rule, 103 (control, `ring_reader` `left[6]` stuck at 0
   in `left - 1`, equivalent at every port, proved for the reader outside the repository), 90
   (control, the walker's discard of its oldest finished time), which has no test
