@@ -192,7 +192,8 @@ Open:
 - The refresh anchor's 5-cycle gap threshold has no margin measured
   ([rtl_fix_1](runs/rtl_fix_1.rst)).
 - Mutant survivors of signoff_11's draw on 5497edc: 3, 15 and 17 (all), 90 and 103 (control);
-  the new `corners` segments kill survivor 0. In the draw of a `design,bench,mutants` run on
+  survivor 0 of the earlier draws is not among them (which test kills it was not looked
+  into). In the draw of a `design,bench,mutants` run on
   10dc194 (before those segments) they were 0 and 17 (all), which [bench_survivors](runs/bench_survivors.rst) argues
   equivalent at the ports under the port rule, 103 (control, `ring_reader` `left[6]` stuck at 0
   in `left - 1`, equivalent at every port, proved for the reader outside the repository), 90
