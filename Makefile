@@ -46,9 +46,11 @@ EXTRACT2_KEY := $(call key,$(ECO_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH)
 ECO2_KEY := $(call key,$(EXTRACT2_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/slack.tcl)
 HOLD_EXTRACT_KEY := $(call key,$(ECO2_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics.sh signoff/sukkur_bde.limits.toml)
 HOLD_KEY := $(call key,$(HOLD_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/hold.tcl $(FLOW_DIR)/scripts/slack.tcl)
-CLOSE_EXTRACT_KEY := $(call key,$(HOLD_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics_close.sh signoff/sukkur_bde.limits.toml)
+CLOSE_EXTRACT_KEY := $(call key,$(HOLD_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics_close.sh $(FLOW_DIR)/scripts/parasitics_db.sh signoff/sukkur_bde.limits.toml)
 CLOSE_KEY := $(call key,$(CLOSE_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/close.tcl $(FLOW_DIR)/scripts/slack.tcl)
-FINAL_KEY := $(call key,$(CLOSE_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FAST_EXTRACT_KEY := $(call key,$(CLOSE_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics_db.sh signoff/sukkur_bde.limits.toml)
+FAST_KEY := $(call key,$(FAST_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/fast_hold.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FINAL_KEY := $(call key,$(FAST_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 FILL_KEY := $(call key,$(GDS_KEY),$(FLOW_DIR)/scripts/fill.py)
 
@@ -69,6 +71,8 @@ HOLD_EXTRACT_STAMP := $(STAMPS)/8_extract_hold.$(HOLD_EXTRACT_KEY)
 HOLD_STAMP := $(STAMPS)/8_hold.$(HOLD_KEY)
 CLOSE_EXTRACT_STAMP := $(STAMPS)/8_extract_close.$(CLOSE_EXTRACT_KEY)
 CLOSE_STAMP := $(STAMPS)/8_close.$(CLOSE_KEY)
+FAST_EXTRACT_STAMP := $(STAMPS)/8_extract_fast.$(FAST_EXTRACT_KEY)
+FAST_STAMP := $(STAMPS)/8_fast.$(FAST_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 FILL_STAMP := $(STAMPS)/fill.$(FILL_KEY)
@@ -85,7 +89,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn gplace place image cts grt route eco hold close final gds ci-place clean
+.PHONY: synth floorplan pdn gplace place image cts grt route eco hold close fast final gds ci-place clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -99,6 +103,7 @@ route: $(ROUTE_STAMP)
 eco: $(ECO2_STAMP)
 hold: $(HOLD_STAMP)
 close: $(CLOSE_STAMP)
+fast: $(FAST_STAMP)
 final: $(FINAL_STAMP) $(GDS_STAMP) $(FILL_STAMP)
 gds: $(GDS_STAMP) $(FILL_STAMP)
 
@@ -161,7 +166,17 @@ $(CLOSE_EXTRACT_STAMP): | $(HOLD_STAMP)
 $(CLOSE_STAMP): | $(CLOSE_EXTRACT_STAMP)
 	$(call run_stage,8_close,$(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/close.tcl)
 
-$(FINAL_STAMP): | $(CLOSE_STAMP)
+# Fast-corner hold stage on the closing stage's result: the stages before time three corners in
+# one session, where a port path's input delay takes its reference clock pin's arrival from the
+# slow corner at the fast one too. This stage lists the fast corner's hold misses in a session of
+# that corner alone and mends them with delay cells in one of the slow corner alone.
+$(FAST_EXTRACT_STAMP): | $(CLOSE_STAMP)
+	$(call run_stage,8_extract_fast,sh $(FLOW_DIR)/scripts/parasitics_db.sh $(BUILD_DIR)/8_close.odb fast_parasitics)
+
+$(FAST_STAMP): | $(FAST_EXTRACT_STAMP)
+	$(call run_stage,8_fast,sh -c 'FAST_STEP=list $(OPENROAD) $(FLOW_DIR)/scripts/fast_hold.tcl && FAST_STEP=fix $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/fast_hold.tcl')
+
+$(FINAL_STAMP): | $(FAST_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 $(GDS_STAMP): | $(FINAL_STAMP)

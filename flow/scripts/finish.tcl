@@ -8,14 +8,14 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set timing_corners {slow fast}
 set ::clock_tree_built 1
-open_stage $build/8_close.odb
+open_stage $build/8_fast.odb
 set block [ord::get_db_block]
 
 # Every cell on its supplies, and no unrouted net
 global_connect
 check_placement -verbose -report_file_name $reports/final_place_check.rpt
 if {![design_is_routed]} {
-  error "8_close.odb has unrouted nets"
+  error "8_fast.odb has unrouted nets"
 }
 save_stage 9_final
 write_db $build/final.odb
@@ -76,7 +76,7 @@ puts $summary [format "cell_area_um2 %.0f" $cell_area]
 puts $summary [format "utilisation_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / (($x1 - $x0) * ($y1 - $y0))}]]
 puts $summary "antenna_violations [check_antennas -report_file $reports/final_antennas.txt]"
 set drc_markers 0
-set drc_report [open $reports/eco_drc.rpt]
+set drc_report [open $reports/fast_drc.rpt]
 foreach line [split [read $drc_report] \n] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr drc_markers
