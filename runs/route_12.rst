@@ -55,3 +55,10 @@ setup and hold at every corner on its own view.
 .. image:: route_12.png
 
 The picture is the routed final database (``flow/scripts/image.py``, stage 9_final).
+
+The sign-off command's full run on this database (signoff_11, with ``--record``, started at
+commit 257a84b) was stopped with the session before ``drc``, ``rtl``, ``faults``, ``goals`` and
+``record`` had ended. ``slack`` failed on one hold path at the fast corner in all four modes,
+``scan_in[6]`` to ``u_est.u_uw.rows[0].entries[73]_reg/SCD`` at -0.037 ns, which the closing
+stage's own view had read as met, and ``size`` was open. The 24 other checks that ended passed.
+`route_13 <route_13.rst>`_ finds the cause and adds the fast-corner hold stage.

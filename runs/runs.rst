@@ -455,6 +455,32 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 114,268
      - 1.994
 
+   * - `route_12`_ (RTL 5497edc, 257a84b)
+     - 5497edc
+     - filled GDS
+     - 4
+     - +0.042 (closing stage's own view)
+     - 0
+     - met
+     - -0.037 fast at sign-off (signoff_11, one scan input path); +0.044 slow
+     - 0
+     - 0
+     - 120,223
+     - 2.066
+
+   * - `route_13`_ (route_12 with the fast-corner hold stage, b8d598c)
+     - 5497edc
+     - filled GDS
+     - 4
+     - +0.0414 (sign-off's extraction, signoff_12)
+     - 0
+     - met
+     - +0.0442 slow, +0.0557 typical, +0.0278 fast
+     - 0
+     - 0
+     - 120,230
+     - 2.066
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -489,6 +515,8 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_9: route_9.rst
 .. _route_10: route_10.rst
 .. _route_11: route_11.rst
+.. _route_12: route_12.rst
+.. _route_13: route_13.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the
