@@ -19,6 +19,12 @@ fast hold on its own view. In signoff_11's report the input delay counts from th
 sign-off command's ``sdc.tcl`` picks for the mean clock arrival, and the endpoint's clock pin is
 reached at 2.560 ns.
 
+Both endpoints count as port registers, since a scan input reaches them through buffers
+alone, and the closing stage had put delay cells in front of their clock pins to bring them
+nearer the mean arrival (``entries[73]_reg`` 0.617 ns early, one ``sg13g2_dlygate4sd3_1``;
+``line[303]_reg`` 0.832 ns early, two cells). A later capture clock leaves an input path with
+less hold, so the margin had to come from the closing stage's own view.
+
 ``sdc.tcl`` measures that arrival when the SDC is read. Every stage after the tree reads the SDC
 when it opens its database and the sign-off command's extraction after that, so its port budgets
 count from arrivals without the extracted wires. A session of the fast corner alone that reads

@@ -10,7 +10,7 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of route_12 (RTL 5497edc)](runs/route_12.png)
+![Routed layout of route_13 (RTL 5497edc)](runs/route_13.png)
 
 **Status.** Release 1.0 is commit f76af29, signed off from a clean `make signoff` of commit
 9f5012a ([release_1](runs/release_1.rst)). The landed repository has no `v1.0` tag, so the
@@ -34,66 +34,68 @@ against 48,000, `sukkur_bde:size` in `signoff/pending`), so main is not signed o
 (port skew 0.471 ns against 0.5) and `drc` (with the kit's density rules) now pass, setup and
 hold are met in all four modes at all three corners, and `gatesim`, `equiv`, `rtl`, `lvs`,
 `ir`, `power`, `goals`, `mutants` and `faults` passed (full-load power 47.21 mW against the
-50.4 mW goal). The own checks and the view check passed beside it. The figures of the main
-column below come from that run.
+50.4 mW goal). The own checks and the view check passed beside it.
 
 Main has since taken [rtl_fix_4](runs/rtl_fix_4.rst) (RTL commit 5497edc): the lag walker ages
 every time it holds, so a window that spans a silence of any length gets an exact late flag,
 stage 1 reads on port B while writes hold port A, and it passes over a carrier only while it
 would be shut out of both ports, with tests of each in `corners`. That RTL went through the
-flow from synthesis as [route_12](runs/route_12.rst) (closing stage: setup +0.042 ns, hold
-+0.044/+0.057/+0.025 ns on its own view, 120,223 cells at 64.05%). The sign-off command's full
-run on route_12's final database (signoff_11, started at commit 257a84b with `--record`) did
-not finish in the session: `drc` was still running when the session stopped, so there is no
-verdict and `runs/signoff.csv` still holds signoff_10. Of its checks, `slack` **failed** on one
-hold path at the fast corner in all four modes (`scan_in[6]` to
-`u_est.u_uw.rows[0].entries[73]_reg/SCD`, -0.037 ns, 1 of 34,780 endpoints), `size` is open
-(175,334 synthesized cells), and `lock`, `design`, `placement`, `structure`, `bench`, `antenna`,
-`equiv`, `crossings`, `grid`, `coverage`, `parasitics`, `electrical`, `corners`, `exceptions`,
-`constrained`, `clocks`, `sdc`, `power`, `macros`, `gatesim`, `ir`, `routing`, `lvs` and
-`mutants` passed (survivors 3, 15, 17, 90 and 103 of its draw). Checks that had not ended when
-the session stopped (`drc`, `rtl`, `faults` and `goals` among them) are open. The committed views are still route_11's.
+flow from synthesis as [route_12](runs/route_12.rst), whose sign-off run (signoff_11, stopped
+with its session) failed `slack` on one hold path at the fast corner. The closing stage had
+read the path as met because every stage read the SDC, whose port budgets count from the
+measured mean clock arrival, before the extraction. [route_13](runs/route_13.rst) is route_12
+with a fast-corner hold stage (`make fast`, commit b8d598c) that reads the SDC again after
+the extraction and put seven delay cells in. The sign-off command's full run on route_13's
+final database (signoff_12, `--record`, at commit 3e2b1f3 with route_13's views committed)
+ended **SIGNOFF FAIL**: 29 checks passed, `goals` **failed** on full-load power (50.611 mW
+against the goal of 50.4 mW, 47.21 mW on route_11) and `size` is open (85,179 cells without
+buffers and ties against 48,000). Setup and hold are met in all four modes at all three corners
+(setup +0.0414 ns, hold +0.0278 ns fast), and `drc`, `lvs`, `clocks` (port skew 0.421 ns),
+`gatesim`, `equiv`, `rtl`, `ir`, `mutants` and `faults` passed. The own checks and the view
+check passed beside it. The figures of the main column below come from that run, so main is
+not signed off.
 
 | release | built commit | record commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | 9f5012a | f76af29 | [release_1](runs/release_1.rst), then `--release` three times | SIGNOFF PASS, 31 checks; release bars 32 checks |
 | main, not a release | fba5df2 | fba5df2 | [route_11](runs/route_11.rst) and signoff_10 | SIGNOFF OPEN, 30 checks passed, `size` open (signoff_10) |
 | main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
+| main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
 
 ## Targets and results
 
 The release 1.0 column comes from [release_1](runs/release_1.rst) (`make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 9f5012a) and the own checks inside it.
-The main column comes from signoff_10, the sign-off command's full run on route_11's final
-database (RTL 744e944) at commit fba5df2 with the own checks and the view check beside it
-([route_11](runs/route_11.rst)), unless a cell names another run.
+The main column comes from signoff_12, the sign-off command's full run on route_13's final
+database (RTL 5497edc) with the own checks and the view check beside it
+([route_13](runs/route_13.rst)), unless a cell names another run.
 
-| target | specification | release 1.0 | main (route_11) | from |
+| target | specification | release 1.0 | main (route_13) | from |
 |---|---|---|---|---|
-| full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | 47.21 mW, goal met | `power`, `goals` |
-| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | +0.0647 ns (func, mbist); +0.126 ns shift and capture | `slack` |
-| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | +0.0404 slow, +0.0434 typical, +0.0350 fast | `slack` |
+| full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | **50.61 mW, goal missed** (47.21 mW on route_11, signoff_10) | `power`, `goals` |
+| clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | +0.0414 ns (func, mbist); +0.161 ns shift and capture | `slack` |
+| hold at every corner | 50 ps uncertainty | +0.0372 slow, +0.0464 typical, +0.0389 fast | +0.0442 slow, +0.0557 typical, +0.0278 fast | `slack` |
 | hclk | 20 ns, setup uncertainty 0.6 ns | met | met | `slack` |
 | modes | func, shift and mbist closed; capture since release 1.0 | setup and hold met in three modes at three corners | met in all four modes at three corners | `slack` |
 | electrical rules | Liberty's and the SDC's limits | met, 28 of 28 | met, 37 of 37 | `electrical` |
-| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 | met, 32 of 32: port skew 0.471 ns in func and mbist at the slow corner, 0 of 134 port registers over | `clocks` |
-| clk register arrival, slow corner | none | 4.181 to 5.859 ns, mean 4.689 ns | 4.618 to 7.097 ns, mean 5.781 ns | views' clock report |
-| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | 87 | bench run `test=workload` |
-| record lead (`record_lead_cycles`) | at least 64 cycles, for eight simultaneous bursts from 2.8 to 3.5 Msym/s and a lone burst down to 2.16 Msym/s; none below 1.94 Msym/s | 803 | 858 | same |
+| clock tree | sharp edges, port registers within 0.5 ns of the mean | met, 24 of 24 | met, 32 of 32: port skew 0.421 ns in func and mbist at the slow corner, 0 of 134 port registers over | `clocks` |
+| clk register arrival, slow corner | none | 4.181 to 5.859 ns, mean 4.689 ns | 4.912 to 7.623 ns, mean 5.996 ns | views' clock report |
+| estimator occupancy (`burst_cycles`) | at most 180 cycles | 97 | 85 | bench run `test=workload` |
+| record lead (`record_lead_cycles`) | at least 64 cycles, for eight simultaneous bursts from 2.8 to 3.5 Msym/s and a lone burst down to 2.16 Msym/s; none below 1.94 Msym/s | 803 | 881 | same |
 | pass-through (`delay_cycles`) | exactly 3,840 cycles | 3,840 for every sample, counted from the capture edge (3,841 from the west pins) | 3,840 for every sample, from the cycle on the west pins | same |
-| size | about 32,000 instances; at most 48,000 synthesized cells in the size check | missed: 153,617 synthesized cells, 74,760 logic cells (route_7 synthesis) | missed: 165,493 synthesized cells, 80,441 logic cells (route_11 synthesis) | `size`, synthesis |
-| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed | 57.95% at the floorplan, 62.71% routed | floorplan and final reports |
-| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS | 0.28% VDD and 0.28% VSS (the `ir` logs) | `ir` |
-| idle power | at most 15% of full load | 5.1% | 6.9% | own check |
-| two carriers | at most 40% of full load | 36.3% | 36.5% | own check |
-| standard cells at full / two carriers / idle | none | 65.55 / 23.82 / 3.35 mW | 46.70 / 17.05 / 3.21 mW | own check |
+| size | about 32,000 instances; at most 48,000 synthesized cells in the size check | missed: 153,617 synthesized cells, 74,760 logic cells (route_7 synthesis) | missed: 85,179 cells without buffers and ties, 175,324 synthesized | `size`, synthesis |
+| utilization | outline fixed at the freeze from 53% at the start, die twice as wide as tall | 55.87% at the floorplan, 62.75% routed | 59.00% at the floorplan, 64.05% routed | floorplan and final reports |
+| static IR drop | 1.6% per rail at full load | 0.403% VDD, 0.398% VSS | 0.291% VDD and 0.297% VSS | `ir` |
+| idle power | at most 15% of full load | 5.1% | 7.1% | own check |
+| two carriers | at most 40% of full load | 36.3% | 36.4% | own check |
+| standard cells at full / two carriers / idle | none | 65.55 / 23.82 / 3.35 mW | 50.13 / 18.24 / 3.57 mW | own check |
 | clock gating | at least 90% of flops | 98.4% | 98.5% | own check |
 | memory enables | disabled rings and idle banks never enabled | monitor passes in every run on both netlists; faults 2 of 2 caught | monitor passes in every run on both netlists; faults 2 of 2 caught | bench, `gatesim`, `faults` |
 | gate-level simulation | every bench run on both netlists | 24 of 24 | 24 of 24 | `gatesim` |
 | equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | `equiv`, `rtl` |
 | DRC and LVS | clean | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | drc 3 of 3 with the kit's density rules, lvs 11 of 11 | `drc`, `lvs` |
-| bench coverage | 90% of lines and branches | 97.96% / 96.91% (99.00% / 97.99% with the bench of ddc6a4f) | 99.01% / 98.02% | `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 0, 17 and 103 | 28 of 30 (93.3%), 18 of 20 (90%); survivors 0, 17, 90 and 103 (signoff_10's draw) | `mutants` |
+| bench coverage | 90% of lines and branches | 97.96% / 96.91% (99.00% / 97.99% with the bench of ddc6a4f) | 99.03% / 98.05% | `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 0, 17 and 103 | 27 of 30 (90%), 18 of 20 (90%); survivors 3, 15, 17, 90 and 103 (signoff_12's draw) | `mutants` |
 
 ## Closed and open
 
@@ -101,26 +103,36 @@ Closed: the specification and its review table, the bit-exact reference model wi
 vectors, the RTL at full size, the self-checking testbench with the memory-enable monitor and
 stuck-cell BIST runs, the constraints of the four modes, the flow from synthesis through
 placement, clock tree, global and detailed route, two ECO rounds from the sign-off command's
-own extraction, the hold stage and the closing stage, GDS with metal and Activ fill, the
-hand-off views with their check and the stand-alone SDC, the power and IR reports for the three
-loads, the integration notes and CI. Release 1.0 passed every check of the sign-off command in
-release_1. On main, signoff_10 measured route_11 (RTL 744e944) as the table gives.
+own extraction, the hold stage, the closing stage and the fast-corner hold stage, GDS with
+metal and Activ fill, the hand-off views with their check and the stand-alone SDC, the power
+and IR reports for the three loads, the integration notes and CI. Release 1.0 passed every
+check of the sign-off command in release_1. On main, signoff_12 measured route_13 (RTL
+5497edc) as the table gives.
 
 Open:
 
-- Main is not signed off. On route_12 (RTL 5497edc) signoff_11 did not finish (`drc` unfinished
-  when the session stopped) and `slack` failed on one hold path from `scan_in[6]`, -0.037 ns
-  at the fast corner, which the closing stage's own view did not see (it read +0.025 ns fast).
-  It needs a delay cell in front of that scan input by ECO on the routed database, then the
-  sign-off run in full, and new views. signoff_10 on route_11 (RTL 744e944) ended OPEN on `size`
-  alone, with a port skew of 0.471 ns against 0.5.
-- No release was made after 1.0. route_11 was built with `make hold` and `make final` in a
-  kept build folder (every stage ran, since the RTL changed), but not by a clean `make signoff`
-  from a fresh checkout, and the sign-off run beside
-  it is not a release run.
+- Main is not signed off. signoff_12 on route_13 failed `goals` on full-load power: 50.611 mW
+  against the goal of 50.4 mW, 20% under release 1.0 (47.21 mW on route_11 with RTL 744e944;
+  the own check's standard cells rose from 46.70 to 50.13 mW with rtl_fix_4). The clock network
+  takes 18.96 mW of it, the `clk` tree's buffers 12.55 mW and its 682 balancing buffers
+  3.48 mW. Downsizing 1,225 data cells with 0.3 ns of slack or more would save 0.098 mW, and
+  smaller balancing buffers 0.89 mW but move hold to -0.81 ns before the tree is balanced again
+  (trials on a copy of the final database, [route_13](runs/route_13.rst)). The goal needs
+  clock-tree work or less clock activity in the RTL, and a new closure. The rise was not split
+  by block against route_11.
+- The ECO rounds, the hold stage and the closing stage read the SDC before the sign-off
+  command's extraction, so their port paths are timed against a mean clock arrival without the
+  extracted wires. The fast-corner hold stage reads it again after the extraction and covers the
+  fast corner's hold after them. Changing the earlier stages changes every stage's key from the
+  ECO rounds on, so it waits for the next run from synthesis.
+- No release was made after 1.0. route_12 was built with `make hold` and `make final` in a
+  kept build folder (every stage ran, since the RTL changed) and route_13 from its hold stage,
+  but neither by a clean `make signoff` from a fresh checkout, and the sign-off runs beside
+  them are not release runs.
 - Size: the requirements plan about 32,000 instances, and the size check allows at most
-  48,000 synthesized cells. Release 1.0's synthesis has 153,617 (release_1), so the `size`
-  check fails and `sukkur_bde:size` stands in `signoff/pending`. The eight ring wrappers hold
+  48,000 synthesized cells. Release 1.0's synthesis has 153,617 (release_1) and that of RTL
+  5497edc 175,324 (85,179 without buffers and ties), so the `size` check fails and
+  `sukkur_bde:size` stands in `signoff/pending`. The eight ring wrappers hold
   about 25,000 logic cells and the estimator about 19,500, every flip-flop is a scan flop, and
   synthesis adds about as many buffers again ([synth_sizing](runs/synth_sizing.rst)). The
   outline stays as it was fixed at the freeze.
@@ -129,11 +141,11 @@ Open:
   window alone outlasts the 3,776-cycle deadline (specification, Record deadline).
 - The integration notes' figures other than the clock table, the modes and the hand-off SDC are
   still route_8's (release 1.0's).
-- The buf_4 tree spreads the `clk` registers over 2.655 ns at the slow corner (3.987 to 6.642
-  ns), against 1.678 ns in release 1.0, and puts the mean 0.24 ns later. The ECO rounds, the
-  hold stage and the closing stage absorb it. The closing stage moved seven port registers to
-  keep them within 0.47 ns of the mean, and the trial that the tree came from saw the wires of
-  weak drivers only after routing (route_9).
+- The buf_4 tree spreads the `clk` registers over 2.711 ns at the slow corner on route_13 (4.912
+  to 7.623 ns, views' clock report), against 1.678 ns in release 1.0. The ECO rounds, the
+  hold stage and the closing stage absorb it. The closing stage keeps port registers within
+  0.47 ns of the mean (on route_12 it moved three late ones up the tree and put eight delay cells in front of six early ones' clock pins), and the trial
+  that the tree came from saw the wires of weak drivers only after routing (route_9).
 - The tree-stage trials compared three settings of one builder topology. The wire of the tree
   (112 to 114 pF at the tree stage) did not change, and no trial moved the root gates or
   rebuilt the trunk (clock_tree_1).
@@ -191,7 +203,7 @@ Open:
   stages), which a new stage there would need checked again.
 - The refresh anchor's 5-cycle gap threshold has no margin measured
   ([rtl_fix_1](runs/rtl_fix_1.rst)).
-- Mutant survivors of signoff_11's draw on 5497edc: 3, 15 and 17 (all), 90 and 103 (control);
+- Mutant survivors of signoff_11's and signoff_12's draws on 5497edc: 3, 15 and 17 (all), 90 and 103 (control);
   survivor 0 of the earlier draws is not among them (which test kills it was not looked
   into). In the draw of a `design,bench,mutants` run on
   10dc194 (before those segments) they were 0 and 17 (all), which [bench_survivors](runs/bench_survivors.rst) argues
@@ -210,7 +222,7 @@ Open:
   drops none there), and the model cannot tell which of its records are late, so the bench takes
   their late flags from the measured leads. The pairs segment's records leave 51 to 58 cycles
   inside their 375-cycle bound.
-- The committed views in `views/` come from route_11. Their timing models do not hold the 8 ns
+- The committed views in `views/` come from route_13. Their timing models do not hold the 8 ns
   bound of the asynchronous inputs (integration notes). Scan capture is constrained but not
   simulated, and no test pattern set exists.
 
