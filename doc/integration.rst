@@ -7,27 +7,19 @@ its south edge. These notes give what the chip team needs to place, supply, cloc
 constrain it. The interface chapter gives the function at the ports, and these notes do not
 repeat it.
 
-Every figure below comes from the views and reports of the final database of run route_8,
-unless a sentence names another run. That database carries the shipped RTL 81db7d1 with the
-supply taps of taps_1. The flow of commit 99361b7 made it as route_7, and route_8 ran again
-from the hold stage with the hold stage and fill script of commit 83694da, so every stage up
-to ECO round 2 is route_7's. Figures marked signoff_6 come from the sign-off command's run on
-route_7's final database inside ``make signoff``, which ended SIGNOFF FAIL on three checks
-that route_8 closes. The sign-off run on route_8, signoff_7, ended SIGNOFF PASS with 31
-checks passed, and figures marked signoff_7 come from it. Release 1.0 comes from release_1,
-``make signoff`` from a clean checkout of commit 9f5012a. It rebuilt every stage database of
-route_8 unchanged, wrote views and reports equal to route_8's and ended SIGNOFF PASS, so every
-figure here holds for release 1.0. When a new final database replaces route_8, ``make views`` writes
-every report named here again under ``build/sukkur_bde/views/``, and the tables are renewed
-from those reports.
+Every figure below comes from run route_13 unless a sentence names another run. Its final
+database carries RTL 5497edc and was made by the flow of commit b8d598c, which took route_12's
+stages up to the hold stage and ran the closing stage, the fast-corner hold stage and the
+final stage after them. ``make views-models`` wrote the views, the port budgets and the clock
+and scan reports from that database, and ``make views-power`` the power, drop and tap reports.
+Figures marked signoff_12 come from the sign-off command's run on the same database, which
+ended SIGNOFF FAIL (`Open items`_).
 
-The main branch after release 1.0 has a new clock tree, a closing stage and a scan capture
-mode, and since then the repaired RTL of commit 744e944, laid out as route_11, and the RTL of
-commit 5497edc, laid out as route_12. The committed views and the hand-off SDC still come from
-route_11, since route_12 has not passed sign-off. The clock table of
-`Clocks`_ comes from route_9 (RTL 81db7d1). The other figures of these notes are still
-route_8's and have not been renewed, among them the pin and port timing tables, the power,
-drop and tap figures and the example in `Port timing`_.
+The view check has not been run on route_13's views. The pin and port figures were therefore
+read from the abstract and the timing models themselves, and `View check`_ describes the
+check without figures. The global densities come from the sign-off command's density rules,
+since the project no longer has a density check of its own. These notes do not describe
+release 1.0, whose database was route_8 (RTL 81db7d1).
 
 
 Hand-off views
@@ -35,9 +27,10 @@ Hand-off views
 
 ``make views`` reads ``build/sukkur_bde/final.odb`` and the filled ``final.gds`` and writes
 the views into ``build/sukkur_bde/views/``. It then writes the power and IR reports and runs
-the view check (`View check`_). On route_8 the three corners' sessions ran side by side in
-81 to 89 s (``make views-models``), the view check took about 3 minutes and the power and IR
-reports 309 s.
+the view check (`View check`_). On route_13 the three corners ran side by side in 591 to 599 s
+(``make views-models``). In each, the session that writes the views took about 2 minutes and
+the sessions that resolve the SDC of the four modes about 2 minutes each. The power and IR
+reports took 419 s.
 
 .. list-table::
    :header-rows: 1
@@ -63,20 +56,19 @@ reports 309 s.
    * - ``power/``
      - Power and static drop at full, two-carrier and idle load, and the taps' currents
    * - ``reports/``
-     - Pins, clock arrival and port figures at each corner, the port budgets of each mode and
-       corner as the flow's SDC times them, and the scan chains
+     - Clock arrival at each corner, the port budgets of each mode and corner as the flow's
+       SDC times them, and the scan chains. The view check adds the pin and port reports.
 
 The abstract, the three timing models and the twelve SDC files are small enough to commit.
 ``make views-commit VIEWS_RUN=<run>`` copies the last views into ``views/`` with a note that
-names the run and the database. Once the views of the database that sign-off judges are
-committed there, ``[[rebuilt]]`` entries in ``signoff/sukkur_bde.toml`` make the sign-off
-command's rebuilt check hold that copy equal to fresh views, so the copy must be renewed and
-committed after every flow run that changes the final database. ``views/`` now holds the
-views of route_8, and its note names that run and the database (sha256 d09e555111ad4744).
-The rebuilt check of signoff_7 passed 8 of 8 items on them, as that of signoff_6 did on the
-views of route_7. ``make signoff`` builds the views and runs the view check before the
-sign-off command, and writes the power and IR reports after the own checks, because they
-read the activity that ``make check-power`` leaves.
+names the run and the database. ``[[rebuilt]]`` entries in ``signoff/sukkur_bde.toml`` make
+the sign-off command's rebuilt check hold that copy equal to fresh views, so the copy must be
+renewed and committed after every flow run that changes the final database. ``views/`` holds
+the views of route_13, and its note names that run and the database (sha256
+2324eaf96c2a3c3c). The rebuilt check of signoff_12 passed 16 of 16 items on them. ``make
+signoff`` builds the views and runs the view check before the sign-off command, and writes
+the power and IR reports after the own checks, because they read the activity that ``make
+check-power`` leaves.
 
 
 Outline
@@ -85,18 +77,17 @@ Outline
 The die is 3,311.28 x 1,655.64 um, twice as wide as it is tall, with its origin at the
 lower-left corner. The core is 3,290.88 x 1,640.52 um and starts at (10.08, 7.56) um. The
 outline was fixed at RTL freeze from 53% starting utilization, and the view check holds the
-abstract to it. RTL 81db7d1 has more logic than the RTL that sized the outline and starts at
-55.88% at the floorplan stage of route_8 (``reports/floorplan.txt``). The final database of
-route_8 holds 105,063 cells at 62.75% utilization (``reports/final_summary.txt``). The block
-is placed in R0, so that the west pins face the channelizer.
+abstract to it. RTL 5497edc has more logic than the RTL that sized the outline and starts at
+59.00% at the floorplan stage (``reports/floorplan.txt``). The final database holds 120,230
+cells at 64.05% utilization (``reports/final_summary.txt``). The block is placed in R0, so
+that the west pins face the channelizer.
 
 Inside the core, a hard placement blockage covers the strip south of record bank 0, from the
 core's west edge to 10 um east of the bank and from 15 um above the south core edge up to
 the bank. No vertical wire crosses a record bank below Metal5, so logic placed in that strip
-could reach the rest of the block only round the banks' east end (route_6 put CORDIC
-registers there and stopped in global route, as route_7's record shows). The 15 um band
-along the core edge keeps the south pins' port buffers beside their pins. The blockage is
-internal to the block and does not appear in the abstract.
+could reach the rest of the block only round the banks' east end. The 15 um band along the
+core edge keeps the south pins' port buffers beside their pins. The blockage is internal to
+the block and does not appear in the abstract.
 
 
 Pins
@@ -104,10 +95,10 @@ Pins
 
 All signal pins sit on the die edge, on the planned edge and layer. Pins on the west and
 east edges are horizontal, on Metal3, and those on the south edge are vertical, on Metal2.
-Each pin is a shape of 0.20 um across the edge and 0.72 um into the block. The view check
-reads the figures below from the abstract (``reports/pins.txt``). Positions are pin centres
-along the edge, in um from the lower-left corner, so the west and east edges count upward
-and the south edge counts eastward.
+Each pin is a shape of 0.20 um across the edge and 0.72 um into the block. The figures below
+are read from the abstract. Positions are pin centres along the edge, in um from the
+lower-left corner, so the west and east edges count upward and the south edge counts
+eastward.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +133,7 @@ and the south edge counts eastward.
      - 444.00
 
 Each bus is kept together in bit order, bit 0 lowest. The pin placer chose the order of the
-groups along each edge, which is this on route_8, as on route_5:
+groups along each edge:
 
 .. list-table::
    :header-rows: 1
@@ -175,22 +166,21 @@ another 111 um further north, so the demodulators' sample bus must gather from 6
 Layers, obstructions and fill
 -----------------------------
 
-Signals use Metal1 to Metal5. The grid uses Metal1 rails along the rows, Metal5 straps across
-the macros, TopMetal1 straps north to south (4 um wide, in VDD and VSS pairs on a 72 um
-pitch) and two TopMetal2 straps per rail along the north and south edges (15 um wide, 5 um
-apart). The filled layout also has fill on all seven metals across the die outside the SRAMs,
+Signals are routed on Metal2 to Metal5. The grid uses Metal1 rails along the rows, Metal5
+straps across the macros, TopMetal1 straps north to south (4 um wide, in VDD and VSS pairs on
+a 72 um pitch) and two TopMetal2 straps per rail along the north and south edges (15 um wide,
+5 um apart). The filled layout also has fill on all seven metals across the die outside the SRAMs,
 up to 0.42 um from the die edge on Metal1 to Metal5 and up to 3 um on TopMetal1 and
-TopMetal2. Since route_8 it also has Activ fill in squares of 3.4 um where no cell lies (the
-die margin and the macros' halos), 1.1 um clear of every cell outline.
+TopMetal2. It also has Activ fill in squares of 3.4 um where no cell lies (the die margin and
+the macros' halos), 1.1 um clear of every cell outline.
 
-The abstract of route_8 obstructs every metal, Metal1 to TopMetal2, with one rectangle over
-the whole outline, from (0, 0) to (3,311.28, 1,655.64) um. The tap pins reach the north and
+The abstract obstructs every metal, Metal1 to TopMetal2, with one rectangle over the whole
+outline, from (0, 0) to (3,311.28, 1,655.64) um. The tap pins reach the north and
 south edges, so the database has shapes up to the die edge and no strip of the outline is
 left open. The obstruction covers the pins too, and the chip must keep its wires out of the
 whole outline on every metal.
 
-The fill of route_8 (``logs/fill.log`` of the flow's fill stage) covers these shares of the
-die:
+The fill (``logs/fill.log`` of the flow's fill stage) covers these shares of the die:
 
 .. list-table::
    :header-rows: 1
@@ -200,22 +190,22 @@ die:
      - Fill
    * - Activ
      - 6.4%
-     - 2.29%
+     - 2.28%
    * - Metal1
-     - 25.6%
-     - 16.8%
+     - 24.6%
+     - 15.8%
    * - Metal2
-     - 40.4%
-     - 17.8%
+     - 37.6%
+     - 18.3%
    * - Metal3
-     - 36.5%
-     - 17.6%
+     - 32.4%
+     - 14.9%
    * - Metal4
-     - 59.3%
-     - 33.2%
+     - 56.8%
+     - 31.3%
    * - Metal5
-     - 62.5%
-     - 36.4%
+     - 58.7%
+     - 33.7%
    * - TopMetal1
      - 54.1%
      - 29.1%
@@ -240,9 +230,8 @@ pin. A strap that stops short leaves a gap, and one that overlaps the pin runs i
 block's obstruction. The view check holds each of the sign-off command's power sources to a
 pin of its rail that reaches the die edge.
 
-The currents below come from the static analysis at full load on route_8 (``power/taps.txt``),
-as the grid current that leaves each tap. The six taps of each rail carry the full load's
-66.46 mA.
+The currents below come from the static analysis at full load (``power/taps.txt``), as the
+grid current that leaves each tap. The six taps of each rail carry the full load's 53.47 mA.
 
 .. list-table::
    :header-rows: 1
@@ -258,30 +247,29 @@ as the grid current that leaves each tap. The six taps of each rail carry the fu
      - outer
      - 551.88, 1,655.64, 2,759.40
      - 1,631.08
-     - 5.52, 16.43, 8.00
+     - 6.18, 12.40, 6.58
    * - VDD
      - south
      - inner
      - 551.88, 1,655.64, 2,759.40
      - 29.56
-     - 5.87, 17.99, 12.65
+     - 5.86, 12.41, 10.04
    * - VSS
      - north
      - inner
      - 511.88, 1,615.64, 2,719.40
      - 1,611.08
-     - 6.03, 17.63, 13.42
+     - 6.88, 13.32, 10.82
    * - VSS
      - south
      - outer
      - 511.88, 1,615.64, 2,719.40
      - 9.56
-     - 2.66, 14.46, 12.26
+     - 2.76, 10.12, 9.57
 
-The centre taps carry 22% to 27% of their rail each and the west taps 4% to 9%, since the
-estimator and six of the rings lie in the middle and east of the die, while the west end
-holds the front end and the record banks. The split between the north and south taps is
-uneven too (on VSS the south-west tap carries 2.66 mA and the north-west tap 6.03 mA).
+The centre taps carry 19% to 25% of their rail each, the east taps 12% to 20% and the west
+taps 5% to 13%. The split between the north and south taps is uneven too (on VSS the
+south-west tap carries 2.76 mA and the north-west tap 6.88 mA).
 
 The edge straps run from x = 52.08 um (VDD) or 44.08 um (VSS) to 3,296.08 um or 3,288.08 um.
 
@@ -302,30 +290,30 @@ each tap as a 15 um source at 1.08 V, and each load's activity from the testbenc
      - Worst drop VDD
      - Worst drop VSS
    * - Full (``workload``)
-     - 65.55
-     - 6.23
-     - 0.680%
-     - 0.695%
+     - 51.52
+     - 6.22
+     - 0.502%
+     - 0.654%
    * - Two carriers
-     - 23.82
+     - 18.79
      - 0.75
-     - 0.317%
-     - 0.301%
+     - 0.366%
+     - 0.280%
    * - Idle
-     - 3.35
+     - 3.70
      - 0.02
-     - 0.311%
-     - 0.186%
+     - 0.348%
+     - 0.211%
 
-At full load the worst drop lies in the middle of the die, (1,470, 790) um on VDD and
-(1,383, 764) um on VSS, far from the taps on both edges. Static drop scales with the
-current, so at 1.25 times full load the block drops 0.851% on VDD and 0.868% on VSS, which
-is 42.5% and 43.4% of the specification's 2% per rail. The rest, about 1.15% of the supply
-on VDD and 1.13% on VSS, is left for the chip's grid up to the taps, since the drops of the
-two levels add. Note that route_5 left 1.26% on VDD and 0.93% on VSS, so a chip budget taken
-from route_5 must give 0.11 points more to the block's VDD. The sign-off command's ``ir``
-check, which models the taps its own way and reads its own activity (63.08 mW), passed on
-signoff_6 with 0.403% on VDD and 0.398% on VSS at full load.
+At full load the worst drop lies between the taps, at (1,035, 911) um on VDD and
+(2,230, 529) um on VSS, away from both edges. At two carriers and idle the worst VDD drop lies
+at the west edge, at (11, 744) um, beside the west pins' input buffers. Static drop scales
+with the current, so at 1.25 times full load the block drops 0.627% on VDD and 0.817% on VSS,
+which is 31.4% and 40.8% of the specification's 2% per rail. The rest, about 1.37% of the
+supply on VDD and 1.18% on VSS, is left for the chip's grid up to the taps, since the drops of
+the two levels add. The sign-off command's ``ir`` check, which models the taps its own way
+and reads its own activity (50.61 mW), passed on signoff_12 with 0.291% on VDD and 0.297% on
+VSS at full load.
 
 
 Clocks
@@ -344,56 +332,57 @@ flip-flop clock pins and at the SRAM clock pins without derates (``reports/clock
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-   * - ``clk``, 15,022 flip-flops, mean
-     - 4.925
-     - 3.024
-     - 1.964
+   * - ``clk``, 16,234 flip-flops, mean
+     - 5.996
+     - 3.654
+     - 2.345
    * - ``clk`` flip-flops, earliest to latest (spread)
-     - 3.987 to 6.642 (2.655)
-     - 2.460 to 3.996 (1.536)
-     - 1.611 to 2.493 (0.882)
+     - 4.912 to 7.623 (2.711)
+     - 2.995 to 4.539 (1.544)
+     - 1.928 to 2.843 (0.915)
    * - ``clk``, 18 SRAM clock pins, mean
-     - 3.777
-     - 2.336
-     - 1.535
+     - 4.636
+     - 2.836
+     - 1.830
    * - ``clk`` SRAM clock pins, earliest to latest (spread)
-     - 3.659 to 4.025 (0.366)
-     - 2.276 to 2.484 (0.208)
-     - 1.502 to 1.622 (0.120)
+     - 4.177 to 5.028 (0.852)
+     - 2.561 to 3.090 (0.529)
+     - 1.657 to 2.006 (0.349)
    * - Macro clock lead (flip-flop mean less macro mean)
-     - 1.148
-     - 0.688
-     - 0.429
+     - 1.360
+     - 0.818
+     - 0.515
    * - ``hclk``, 109 flip-flops, mean
-     - 1.394
-     - 0.860
-     - 0.563
+     - 1.289
+     - 0.813
+     - 0.539
    * - ``hclk`` flip-flops, earliest to latest (spread)
-     - 1.221 to 1.500 (0.279)
-     - 0.764 to 0.922 (0.158)
-     - 0.514 to 0.598 (0.084)
+     - 1.142 to 1.412 (0.270)
+     - 0.729 to 0.890 (0.161)
+     - 0.491 to 0.586 (0.095)
 
-These figures come from the views of route_9, whose clock tree is built from ``sg13g2_buf_4``
-(specification, Clocking). Release 1.0's tree of ``sg13g2_buf_16`` reached the ``clk``
-flip-flops at 4.689 ns on average at the slow corner, from 4.181 to 5.859 ns. The weaker
-buffers make the arrival 0.24 ns later on average and spread it by 2.655 ns at the slow corner,
-which the ECO rounds and the closing stage answer inside the block.
+The flow builds the tree from ``sg13g2_buf_4`` (specification, Clocking). Its spread of
+2.711 ns at the slow corner is answered inside the block by the ECO rounds, the closing stage
+and the fast-corner hold stage.
 
-The report lists the flip-flops and the SRAM clock pins apart, and the 15,022 ``clk`` and
-109 ``hclk`` flip-flops are all of the block's 15,131. At the slow corner the earliest SRAM
-clock pin is 0.328 ns ahead of the earliest flip-flop. The sign-off command's clock check passed
-on route_9 (signoff_8) with every port register within 0.5 ns of the mean, after the closing
-stage had moved seven of them (route_9).
+The report lists the flip-flops and the SRAM clock pins apart, and the 16,234 ``clk`` and
+109 ``hclk`` flip-flops are all of the block's 16,343 scan flops. At the slow corner the
+earliest SRAM clock pin is 0.735 ns ahead of the earliest flip-flop. The sign-off command's
+clock check passed on signoff_12. At the slow corner every ``clk`` port register lies within
+0.421 ns of the mean (0.5 ns allowed) and every ``hclk`` port register within 0.148 ns
+(0.6 ns allowed). The command measures the mean with the SDC's ``sg13g2_buf_8`` driving each
+clock port, and its means at the slow corner, 6.113 ns for ``clk`` and 1.435 ns for ``hclk``,
+are later than those of the table, which count from an ideal edge at our pin.
 
 Each timing model carries its clock insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, the earliest and latest arrival at any
 clock pin of that clock, the SRAM clock pins included. For the rising edge of ``clk`` at the
-slow corner these are 3.66 ns, at an SRAM clock pin, and 6.64 ns. Every other arc of the
+slow corner these are 4.18 ns, at an SRAM clock pin, and 7.62 ns. Every other arc of the
 model counts from the clock edge at our pin and already includes the insertion, so the
 models must be timed with propagated clocks. With ideal clocks OpenSTA takes a tree arc off
 every constraint and clock-to-output arc of the block, for example ``min_clock_tree_path``
-(3.66 ns) off the west inputs' setup at the slow corner. A figure at our pins is then
-optimistic by the distance between the register's own arrival and that arc, up to 2.98 ns
+(4.18 ns) off the west inputs' setup at the slow corner. A figure at our pins is then
+optimistic by the distance between the register's own arrival and that arc, up to 3.45 ns
 at the slow corner.
 
 
@@ -404,9 +393,10 @@ The timing models were written from the final netlist and each corner's parasiti
 functional SDC. Its port budgets, drivers, loads and derates do not enter them, because the
 chip applies its own. Inputs have setup and hold constraints against their clock, and outputs a
 clock-to-output arc indexed by the load on the pin (1 to 600 fF). The table gives the range
-over each group of ports (``reports/ports_*.txt``), counted from the clock edge at our pin
-with propagated clocks. A negative setup figure means that data may arrive after the edge
-at our pin, since the capturing registers see that edge later.
+over each group of ports, counted from the clock edge at our pin with propagated clocks and
+taken with OpenSTA from each model alone, at the output loads of the SDC. A negative setup
+figure means that data may arrive after the edge at our pin, since the capturing registers
+see that edge later.
 
 .. list-table::
    :header-rows: 1
@@ -417,67 +407,68 @@ at our pin, since the capturing registers see that edge later.
      - Typical (ns)
      - Fast (ns)
    * - ``west_*`` setup
-     - -3.789 to -1.628
-     - -2.379 to -1.093
-     - -1.602 to -0.795
+     - -4.743 to -2.684
+     - -2.944 to -1.717
+     - -1.942 to -1.165
    * - ``west_*`` hold, largest
-     - 3.897
-     - 2.441
-     - 1.639
+     - 4.848
+     - 3.003
+     - 1.978
    * - ``ahb_*`` inputs setup
-     - -0.415 to 0.598
-     - -0.311 to 0.312
-     - -0.238 to 0.143
+     - -0.344 to 0.268
+     - -0.245 to 0.125
+     - -0.183 to 0.067
    * - ``ahb_*`` inputs hold, largest
-     - 0.524
-     - 0.365
-     - 0.275
+     - 0.451
+     - 0.307
+     - 0.219
    * - ``east_*`` clock to output, at 10 fF
-     - 5.995 to 7.937
-     - 3.725 to 4.779
-     - 2.427 to 2.999
+     - 6.793 to 8.468
+     - 4.162 to 5.285
+     - 2.704 to 3.538
    * - ``ahb_*`` outputs clock to output, at 20 fF
-     - 1.869 to 2.729
-     - 1.196 to 1.661
-     - 0.817 to 1.053
+     - 2.278 to 3.413
+     - 1.429 to 2.055
+     - 0.938 to 1.275
    * - ``mbist_done``, ``mbist_fail`` clock to output, at 10 fF
-     - 5.468 to 5.931
-     - 3.335 to 3.622
-     - 2.172 to 2.334
+     - 7.556 to 7.825
+     - 4.579 to 4.735
+     - 2.923 to 2.995
    * - ``scan_in[6:0]`` setup, and hold
-     - -3.736 to -3.000, 3.848
-     - -2.364 to -1.924, 2.430
-     - -1.600 to -1.235, 1.639
+     - -4.791 to -4.307, 4.902
+     - -2.963 to -2.568, 3.023
+     - -1.956 to -1.589, 1.995
    * - ``scan_out[6:0]`` clock to output, at 10 fF
-     - 5.352 to 6.752
-     - 3.338 to 4.160
-     - 2.220 to 2.692
+     - 7.027 to 7.911
+     - 4.292 to 4.799
+     - 2.787 to 3.096
    * - ``scan_in[7]`` setup, and hold (``hclk``)
-     - -0.118 to -0.098, 0.209
-     - -0.094 to -0.070, 0.138
-     - -0.081 to -0.076, 0.115
+     - -0.583 to -0.535, 0.693
+     - -0.408 to -0.385, 0.472
+     - -0.290 to -0.273, 0.329
    * - ``scan_out[7]`` clock to output (``hclk``), at 10 fF
-     - 2.141 to 2.190
-     - 1.338 to 1.371
-     - 0.893 to 0.907
+     - 2.636 to 2.722
+     - 1.622 to 1.680
+     - 1.058 to 1.083
 
-As an example, take the west port at the slow corner with our ``clk`` pin reached 4.689 ns
+As an example, take the west port at the slow corner with our ``clk`` pin reached 5.996 ns
 before the channelizer's flops. The channelizer's data must then arrive at our pins within
-8.695 - 4.689 + 1.628 - 0.26 = 5.37 ns after the edge at its own flops, against the
-budget of 3.5 ns that our SDC assumes, and must hold for 3.897 - 4.689 + 0.05 = -0.74 ns,
-which any path meets. In the same way the east outputs leave between 1.31 and 3.25 ns after
+8.695 - 5.996 + 2.684 - 0.26 = 5.12 ns after the edge at its own flops, against the
+budget of 3.5 ns that our SDC assumes, and must hold for 4.848 - 5.996 + 0.05 = -1.10 ns,
+which any path meets. In the same way the east outputs leave between 0.80 and 2.47 ns after
 the edge at the demodulators' flops.
 
-Every output leaves a port register through its port buffer alone, so the earliest and the
-latest clock-to-output of the flat block agree within 0.1 ps, and the model's single arc
-serves hold at chip level too. The model has no dependence on the input slew, since its
-constraints were taken with an ideal transition at the pins, and we have not measured what a
-real driver such as the SDC's ``sg13g2_buf_2`` on the west inputs would change.
+Every output except the constant ``east_rec_data[10:7]`` leaves a port register through
+buffers alone, with a delay cell among them on 25 of the outputs, so each has a single path
+and the model's single arc serves hold at chip level too. The model has no dependence on the input
+slew, since its constraints were taken with an ideal transition at the pins, and we have not
+measured what a real driver such as the SDC's ``sg13g2_buf_2`` on the west inputs would
+change.
 
 ``rst_n``, ``hresetn`` and ``mbist_start`` belong to no clock. The block's SDC bounds each
 to 8 ns from the pin to its synchronizer, with 2 ns outside, and drops its hold check. The
 model cannot hold that bound, so it carries the clocked setup at the synchronizer instead
-(-3.604 ns for ``rst_n``, -0.394 ns for ``hresetn`` and -4.251 to -4.232 ns for
+(-5.322 ns for ``rst_n``, -0.561 ns for ``hresetn`` and -5.234 to -5.174 ns for
 ``mbist_start`` at the slow corner) and no hold. The chip must bound these three inputs
 itself. ``test_mode`` and ``scan_en`` have no arcs, because every mode holds them constant.
 
@@ -546,9 +537,9 @@ by ``-reference_pin``, whose clock arrival is nearest the clock's mean arrival a
 The timer then counts a ``-max`` budget from that pin's late arrival and a ``-min`` budget from
 its early arrival, as the sign-off command does. For example, a west input at the slow corner must
 arrive within 3.5 ns after the late arrival of ``clk`` at that register. A single figure for
-the mean arrival would be off by half the spread that the derates give, 0.24 ns at the slow
-corner and 0.10 ns at the fast one on a routed database of the current flow, which is why the
-files name the pin and not a number. The register can differ between corners, and so can
+the mean arrival would be off by half the spread that the derates give, 0.31 ns at the slow
+corner and 0.12 ns at the fast one for ``clk`` (``reports/budgets_func_*.txt``), which is why
+the files name the pin and not a number. The register can differ between corners, and so can
 the files. They read no other file, so the chip's timing tool needs only the block's netlist
 and SPEF to time it flat.
 
@@ -564,8 +555,8 @@ Scan chains
 -----------
 
 Synthesis maps every flop to a scan flop, and the flow stitches eight chains by location
-after global placement (``reports/scan_chains.txt``, from the placement of route_8, which
-it shares with route_7).
+after global placement (``reports/scan_chains.txt``, from the placement that route_13 shares
+with route_12). Within each clock, the registers behind a macro clock gate come first.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +567,7 @@ it shares with route_7).
      - Ports
    * - 0 to 6
      - ``clk``
-     - 2,146 each
+     - 2,320 (chain 3), 2,319 the others
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
    * - 7
      - ``hclk``
@@ -588,8 +579,8 @@ A shift goes as follows:
 1. Hold ``rst_n`` and ``hresetn`` high, stop both clocks and raise ``test_mode``. The clock
    gates then pass their clock and the reset synchronizers pass their pins.
 2. Raise ``scan_en``.
-3. Run ``clk`` and ``hclk`` at 20 MHz. The seven ``clk`` chains take 2,146 cycles to load
-   or unload (107.3 us) and chain 7 takes 109 ``hclk`` cycles, and the chains shift
+3. Run ``clk`` and ``hclk`` at 20 MHz. The seven ``clk`` chains take 2,320 cycles to load
+   or unload (116 us) and chain 7 takes 109 ``hclk`` cycles, and the chains shift
    together.
 4. Stop the clocks before ``scan_en`` or ``test_mode`` changes, since neither is timed.
 
@@ -601,7 +592,8 @@ the port budgets of functional mode.
 
 The tester drives ``scan_in`` and samples ``scan_out`` with 40% of the 50 ns period on
 either side of the block. ``make check-scan`` shifts a pattern through every chain of the
-final netlist. Capture is constrained but not simulated, and no test pattern set exists.
+final netlist, and on route_13 it passed on all eight chains with no wrong bit. Capture is
+constrained but not simulated, and no test pattern set exists.
 
 
 Memory BIST
@@ -633,20 +625,16 @@ covers the protocol, including a start under traffic that is refused.
 Antennas and density
 --------------------
 
-The final database of route_8 has 239 antenna diodes, and the flow's ``check_antennas`` found
-no violation on it (``reports/final_summary.txt``). The sign-off command's antenna check
-passed on route_7 (signoff_6).
+The final database has 394 antenna diodes, and the flow's ``check_antennas`` found no
+violation on it (``reports/final_summary.txt``). The sign-off command's antenna check found
+no net that breaks an antenna rule (signoff_12).
 
-Since sign-off 1.6 the sign-off command's ``drc`` runs the kit's density rules. On the filled
-GDS of route_7 signoff_6 found Activ short, at 34.50% over the die against at least 35%
-(AFil.g) and 22.09% in the 800 um window at the south-west corner against at least 25%
-(AFil.g2). Filler cells carry no Activ, and the blocked strip south of record bank 0 holds
-little but filler cells. The fill step of route_8 therefore adds Activ squares where no cell
-lies, 2.29% of the die in 10,867 squares (``logs/fill.log``). The sign-off command's
-``drc`` check of signoff_7 ran the kit's density rules on the filled GDS of route_8 and found
-no marker. The own checks of route_8 (``logs/own_checks.log``) still included the project's
-own density check, which this commit no longer has. It ran the kit's density deck on the
-filled GDS of route_8 and found no marker, with these global densities:
+Filler cells carry no Activ, and the blocked strip south of record bank 0 holds little but
+filler cells. The fill step therefore adds Activ squares where no cell lies, 2.28% of the die
+in 10,802 squares (``logs/fill.log``), so that Activ meets the kit's density rules over the
+die (AFil.g) and in its 800 um windows (AFil.g2). The sign-off command's ``drc`` check ran the
+kit's DRC deck with the density rules (862 rules) on the filled GDS in 5,464 s and found no
+marker (signoff_12). The density deck gives these global densities:
 
 .. list-table::
    :header-rows: 1
@@ -655,27 +643,25 @@ filled GDS of route_8 and found no marker, with these global densities:
      - Density
      - Rule
    * - Activ
-     - 36.79%
+     - 36.45%
      - 35% to 55%
    * - GatPoly
-     - 21.32%
+     - 20.63%
      - at least 15%
    * - Metal1, Metal2, Metal3
-     - 45.38%, 35.63%, 38.90%
+     - 44.62%, 36.70%, 37.50%
      - 35% to 60%
    * - Metal4, Metal5
-     - 48.56%, 44.39%
+     - 47.39%, 42.75%
      - 35% to 60%
    * - TopMetal1, TopMetal2
      - 40.03%, 41.25%
      - 25% to 70%
 
-Activ on route_5 was 35.07%, only 0.07 points above its minimum, so the blocked strip of
-route_7 was enough to take it below. On route_8 Metal2 is the layer closest to its minimum,
-0.63 points above it. The sign-off command's LVS passed 11 of 11 items on the filled GDS
-of route_7 (signoff_6, SRAMs as the kit's black boxes), comparing 274,751 instances, 105,548
-nets and 243 ports. Its ``drc`` check ran the kit's DRC deck with the density rules (862
-rules) on the same GDS in 4,566 s, and only AFil.g and AFil.g2 failed.
+Activ is the layer closest to its minimum, 1.45 points above it, and Metal2 the next,
+1.70 points above. The sign-off command's LVS passed 11 of 11 items on the filled GDS
+(signoff_12, SRAMs as the kit's black boxes), comparing 296,798 instances, 120,581 nets and
+243 ports.
 
 
 View check
@@ -705,59 +691,32 @@ missing.
   views folder fails the check, even where it exists on our machine.
 
 The tolerance covers what can differ between the two when the model is right: the model's
-linear interpolation between its load points and its rounding to 10 fs. On route_8 the view
-check passed. The abstract met all 11 of its items, and the models agreed with the flat block
-as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Worst difference
-     - Slow
-     - Typical
-     - Fast
-   * - Inputs (99 ports)
-     - 0.01 ps
-     - 0.01 ps
-     - 0.01 ps
-   * - Outputs (138 ports)
-     - 0.45 ps (``east_q[3]``)
-     - 0.46 ps (``mbist_done``)
-     - 0.40 ps (``mbist_done``)
-
-The SDC part of the check is newer than route_8. On a routed database of the current flow,
-before its ECO rounds, every one of the twelve files agreed with the flow's SDC within
-0.01 ps on all 241 signal ports, and the 24 registers that they name were those that the
-sign-off command chose in its own sessions at the same modes and corners. There the four
-modes' sessions added about 8.5 minutes to each corner's views at one thread, and the check
-took 429 s.
-
-Five picoseconds is a tenth of the hold uncertainty, while a model of the wrong corner, or one
-written with the SDC's port loads (which write_timing_model adds to each load of its tables,
-22 to 62 ps at the slow corner on eco_5), is well outside it.
-``tests/cases/views_bad/expected.txt`` shows the check failing on an abstract with
+linear interpolation between its load points and its rounding to 10 fs. Five picoseconds is a
+tenth of the hold uncertainty, while a model of the wrong corner, or one written with the
+SDC's port loads (which write_timing_model adds to each load of its tables), is well outside
+it. ``tests/cases/views_bad/expected.txt`` shows the check failing on an abstract with
 ``west_valid`` moved to the south edge, on the slow model given as the fast one, on an SDC
 that sources the sign-off command's file and on an SDC whose budgets count from the clock
 edge at the port.
+
+The check has not been run on route_13's views, so it has no result and no figures here, and
+its pin and port reports (``reports/pins.txt``, ``reports/ports_*.txt``) do not exist for
+route_13.
 
 
 Open items
 ----------
 
-The database of these views carries the shipped RTL 81db7d1 and is signed off by signoff_7
-(SIGNOFF PASS, 31 checks passed). These items reach the chip:
+The database of these views carries RTL 5497edc and is not signed off. Of the 34 checks of
+signoff_12, 29 passed, one failed and one is open, and three had nothing to judge (frozen,
+levels and record). These items remain:
 
-* signoff_6 on route_7 ended SIGNOFF FAIL with 28 checks passed and three failed:
-  ``electrical`` (ring 0's ``A_DIN[1]`` slew 0.620 ns against 0.595 ns, and
-  ``u_ring3.a_din[17]_reg/D`` 2.508 ns against 2.507 ns), ``clocks`` (port skew 0.527 ns
-  against 0.5 ns on nine ``east_rec_data`` registers) and ``drc`` (Activ density, see
-  `Antennas and density`_). route_8 closes the first two in its hold stage and the third
-  with Activ fill, and signoff_7 passed all three.
-* Metal2 density on route_8 is 0.63 points above its minimum (own density check of that
-  run), so a change that removes Metal2 fill can break M2.j.
-* The rtl check passed 7 of 7 items on signoff_6, but 2 of its 49,571 compare points
-  (``u_est.u_uw.lanes[3].u_lane.groups_im[21]`` and ``u_est.u_fft.u_peak.even_bin[0]``) rest
-  on 20,000 random cycles and not on a proof.
+* ``goals`` failed on power. The sign-off command's own power figure at full load is
+  50.61 mW, against the goal of at most 50.4 mW in ``signoff/sukkur_bde.toml``.
+* ``size`` is open. The block has 85,179 logic cells, buffers and ties aside, against at most
+  48,000.
+* The rtl check passed 7 of 7 items, but 1 of its 53,207 compare points
+  (``u_est.u_fft.u_peak.even_bin[0]``) rests on 20,000 random cycles and not on a proof.
 
 These come from the views themselves:
 
