@@ -11,15 +11,11 @@ Every figure below comes from run route_13 unless a sentence names another run. 
 database carries RTL 5497edc and was made by the flow of commit b8d598c, which took route_12's
 stages up to the hold stage and ran the closing stage, the fast-corner hold stage and the
 final stage after them. ``make views-models`` wrote the views, the port budgets and the clock
-and scan reports from that database, and ``make views-power`` the power, drop and tap reports.
-Figures marked signoff_12 come from the sign-off command's run on the same database, which
-ended SIGNOFF FAIL (`Open items`_).
-
-The view check has not been run on route_13's views. The pin and port figures were therefore
-read from the abstract and the timing models themselves, and `View check`_ describes the
-check without figures. The global densities come from the sign-off command's density rules,
-since the project no longer has a density check of its own. These notes do not describe
-release 1.0, whose database was route_8 (RTL 81db7d1).
+and scan reports from that database, ``make views-power`` the power, drop and tap reports, and
+``make check-views`` the pin and port reports. Figures marked signoff_12 come from the
+sign-off command's run on the same database, which ended SIGNOFF FAIL (`Open items`_). The
+global densities come from its density rules, since the project no longer has a density check
+of its own. These notes do not describe release 1.0, whose database was route_8 (RTL 81db7d1).
 
 
 Hand-off views
@@ -93,44 +89,20 @@ the block and does not appear in the abstract.
 Pins
 ----
 
-All signal pins sit on the die edge, on the planned edge and layer. Pins on the west and
-east edges are horizontal, on Metal3, and those on the south edge are vertical, on Metal2.
-Each pin is a shape of 0.20 um across the edge and 0.72 um into the block. The figures below
-are read from the abstract. Positions are pin centres along the edge, in um from the
-lower-left corner, so the west and east edges count upward and the south edge counts
-eastward.
+All signal pins sit on the die edge, on the planned edge and layer. Pins on the west and east
+edges are horizontal, on Metal3, and those on the south edge are vertical, on Metal2. Each pin
+is a shape of 0.20 um across the edge and 0.72 um into the block. The view check reads the
+figures below from the abstract (``reports/pins.txt``). Positions are pin centres along the
+edge, in um from the lower-left corner, so the west and east edges count upward and the south
+edge counts eastward.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Layer
-     - Pins
-     - From (um)
-     - To (um)
-     - Least pitch (um)
-     - Widest gap (um)
-   * - West
-     - Metal3
-     - 29
-     - 728.28
-     - 787.08
-     - 2.10
-     - 2.10
-   * - East
-     - Metal3
-     - 94
-     - 677.88
-     - 1,085.28
-     - 2.10
-     - 111.30
-   * - South
-     - Metal2
-     - 118
-     - 30.72
-     - 1,192.32
-     - 2.40
-     - 444.00
+=====  ======  ====  =========  ========  ================  ===============
+Edge   Layer   Pins  From (um)  To (um)   Least pitch (um)  Widest gap (um)
+=====  ======  ====  =========  ========  ================  ===============
+West   Metal3    29     728.28    787.08              2.10             2.10
+East   Metal3    94     677.88  1,085.28              2.10           111.30
+South  Metal2   118      30.72  1,192.32              2.40           444.00
+=====  ======  ====  =========  ========  ================  ===============
 
 Each bus is kept together in bit order, bit 0 lowest. The pin placer chose the order of the
 groups along each edge:
@@ -393,10 +365,10 @@ The timing models were written from the final netlist and each corner's parasiti
 functional SDC. Its port budgets, drivers, loads and derates do not enter them, because the
 chip applies its own. Inputs have setup and hold constraints against their clock, and outputs a
 clock-to-output arc indexed by the load on the pin (1 to 600 fF). The table gives the range
-over each group of ports, counted from the clock edge at our pin with propagated clocks and
-taken with OpenSTA from each model alone, at the output loads of the SDC. A negative setup
-figure means that data may arrive after the edge at our pin, since the capturing registers
-see that edge later.
+over each group of ports as the view check takes it from each model alone at the SDC's output
+loads (``reports/ports_*.txt``), counted from the clock edge at our pin with propagated clocks.
+A negative setup figure means that data may arrive after the edge at our pin, since the
+capturing registers see that edge later.
 
 .. list-table::
    :header-rows: 1
@@ -699,9 +671,20 @@ it. ``tests/cases/views_bad/expected.txt`` shows the check failing on an abstrac
 that sources the sign-off command's file and on an SDC whose budgets count from the clock
 edge at the port.
 
-The check has not been run on route_13's views, so it has no result and no figures here, and
-its pin and port reports (``reports/pins.txt``, ``reports/ports_*.txt``) do not exist for
-route_13.
+``make check-views`` passed all 29 of its items on route_13's views in 503 s, the abstract's
+11 and six at each corner (the model's inputs and outputs and the four modes' SDC files). The
+worst differences, against the tolerance of 5 ps, were these:
+
+=======  ==========================  ===============================  =====================
+Corner   Model inputs (99 ports)     Model outputs (138 ports)        SDC files (241 ports)
+=======  ==========================  ===============================  =====================
+Slow     0.01 ps (``rst_n``)         0.40 ps (``east_q[8]``)          0.00 ps
+Typical  0.02 ps (``rst_n``)         0.35 ps (``east_rec_data[35]``)  0.00 ps
+Fast     0.01 ps (``ahb_haddr[2]``)  0.36 ps (``east_carrier[1]``)    0.00 ps
+=======  ==========================  ===============================  =====================
+
+The flat block's earliest clock-to-output lies at most 0.1 ps below the model's arc at the
+slow corner (``scan_out[4]``) and not below it at the other two.
 
 
 Open items
