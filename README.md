@@ -139,8 +139,9 @@ Open:
 - The record lead falls short of the requirement below 2.8 Msym/s: there it is met only when
   fewer bursts end together, for a lone burst down to 2.16 Msym/s, and below 1.94 Msym/s the
   window alone outlasts the 3,776-cycle deadline (specification, Record deadline).
-- The integration notes' figures other than the clock table, the modes and the hand-off SDC are
-  still route_8's (release 1.0's).
+- The integration notes now give route_13's figures. Figures that route_13's reports do not
+  give (an old ECO's port-load trial and an older run's drop comparison) were left out, and
+  the notes no longer describe release 1.0, whose database was route_8.
 - The buf_4 tree spreads the `clk` registers over 2.711 ns at the slow corner on route_13 (4.912
   to 7.623 ns, views' clock report), against 1.678 ns in release 1.0. The ECO rounds, the
   hold stage and the closing stage absorb it. The closing stage keeps port registers within
