@@ -12,10 +12,11 @@ X3 come from a review of the first change of rtl_fix_4 (commit 247104a), which a
 marked times, counts dense writes for the pass-over and lets stage 1 read on port B. Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
 run named below passes on the RTL of this commit (5497edc). The sign-off checks that need a
-routed layout ran in the full runs signoff_1 to signoff_10 and release_1. On RTL 744e944, signoff_10
-on the final database of route_11 passed ``gatesim`` (every bench run, ``mbist`` among them, on
-both netlists), ``slack`` (func, shift, capture and mbist at the slow, typical and fast
-corners) and ``clocks``, so the rows that rest on them are covered by that run. A case marked as covered by
+routed layout ran in the sign-off runs signoff_1 to signoff_12 (signoff_11 stopped before its end) and release_1. On RTL 5497edc,
+signoff_12 on the final database of route_13 passed ``gatesim`` (every bench run, ``mbist``
+among them, on both netlists), ``slack`` (func, shift, capture and mbist at the slow, typical
+and fast corners) and ``clocks``, so the rows that rest on them are covered by that run. It
+failed ``goals`` on full-load power, which no row here rests on. A case marked as covered by
 design has no run at all.
 
 .. list-table::
