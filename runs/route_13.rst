@@ -151,6 +151,13 @@ instance table (``power/instances.tsv``), the ``clk`` tree's buffers take 12.55 
 (5,528 ``clkbuf`` cells) and the tree's 682 balancing buffers (``delaybuf``) 3.48 mW. The rise
 against route_11 was not split by block, since no instance table of signoff_10 was kept.
 
+Walked from the ``clk`` port through buffers and clock gates on the final database, and summed
+with the same table, the tree splits as follows. The 189 buffers ahead of any gate take
+1.61 mW. The 2,048 buffers between the 52 gates of ``clk_ctl`` and the 691 gates that synthesis
+inserted take 10.97 mW, and the 4,358 buffers behind those gates 5.15 mW. Of the 6,406 buffers
+behind the gates of ``clk_ctl``, 832 drive a single load (3.15 mW). The gates themselves take 1.14 mW. Most of the clock power is therefore
+in the trunks of the block-level gated clocks, which run during the whole workload.
+
 Two downsizing trials on a copy of the final database, timed with the sign-off run's slow
 extraction and activity (outside the flow, OpenROAD ``replace_cell``, no routing), measured
 what sizing alone can give. Every ``sg13g2_sdfrbpq_2``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
