@@ -163,8 +163,42 @@ extraction and activity (outside the flow, OpenROAD ``replace_cell``, no routing
 what sizing alone can give. Every ``sg13g2_sdfrbpq_2``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
 off the clock network with 0.3 ns of setup slack or more (1,225 cells) one size down saved
 0.098 mW. The 680 ``sg13g2_buf_4`` balancing buffers as ``sg13g2_buf_2`` saved 0.89 mW but took
-hold to -0.81 ns, since they balance the tree. Meeting the goal therefore takes clock-tree work
-(or less clock activity in the RTL) and a new closure, which this run did not attempt.
+hold to -0.81 ns, since they balance the tree. Meeting the goal by sizing alone therefore needs every data cell with slack to spare.
+
+``flow/scripts/power_size.tcl`` does that as a stage after the fast-corner hold stage. It is not
+in the Makefile's chain, since route_13 was built without it. It takes each data cell with a
+smaller size of the same function one size down where the worst setup slack through it, in the
+three settings of the test controls at the slow corner alone, is at least a threshold, then
+gives swapped cells back on paths under a setup target, routes the changed nets again and
+lists hold at the fast corner alone. Two trials ran on copies of route_13's 8_fast.odb with
+earlier versions of the script. Their power is estimated with the sign-off run's power setup
+(slow Liberty, its slow extraction of route_13 and its activity, which give 50.6115 mW for
+route_13 itself), with the new sizes and without the new wires.
+
+.. list-table:: Sizing trials
+   :header-rows: 1
+
+   * - threshold, target (ns)
+     - restore on a path under the target
+     - cells one size down
+     - estimated power (mW)
+   * - 0.15, 0.03
+     - every swapped cell, 6 passes
+     - 5,990 (1,790 restored)
+     - 50.33
+   * - 0.10, 0.02
+     - the swapped cell with the longest delay, 30 passes, still restoring 4 a pass at the end
+     - 7,180 (851 restored)
+     - 50.28
+
+The first trial also routed its 12,151 changed nets again (about 65 minutes at 12 threads,
+with two rounds of antenna repair after 215 antenna violations) and ended with 0 router and 0
+antenna violations and no hold miss at the fast corner alone (+0.040 ns). Its setup after
+routing was not judged: its slow-corner report was timed without the test controls' case
+analysis, which the committed script sets. Both estimates lie within 0.12 mW of the goal, too
+close to stand without the new wires, so neither result was taken further. The goal needs
+more than sizing, such as clock-tree work on the trunks of the block-level gated clocks or
+less clock activity in the RTL, and a new closure.
 
 Not done
 --------

@@ -117,9 +117,11 @@ Open:
   takes 18.96 mW of it, the `clk` tree's buffers 12.55 mW and its 682 balancing buffers
   3.48 mW. Downsizing 1,225 data cells with 0.3 ns of slack or more would save 0.098 mW, and
   smaller balancing buffers 0.89 mW but move hold to -0.81 ns before the tree is balanced again
-  (trials on a copy of the final database, [route_13](runs/route_13.rst)). The goal needs
-  clock-tree work or less clock activity in the RTL, and a new closure. The rise was not split
-  by block against route_11.
+  (trials on a copy of the final database, [route_13](runs/route_13.rst)). A sizing stage that
+  takes every data cell with spare setup slack one size down (`flow/scripts/power_size.tcl`,
+  outside the Makefile's chain) gave an estimated 50.28 to 50.33 mW in two trials, too close to
+  the goal to take further. The goal needs clock-tree work or less clock activity in the RTL,
+  and a new closure. The rise was not split by block against route_11.
 - The ECO rounds, the hold stage and the closing stage read the SDC before the sign-off
   command's extraction, so their port paths are timed against a mean clock arrival without the
   extracted wires. The fast-corner hold stage reads it again after the extraction and covers the
