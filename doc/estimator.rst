@@ -7,7 +7,8 @@ three stages on three bursts at once. Stage 1 (``est_fetch``) reads the window o
 port B in cycles where writes hold port A) and
 feeds the fourth power of each symbol into a 64-point FFT. Stage 2 (``est_fft``) finds the
 FFT peak and interpolates a coarse offset. Stage 3 (``est_derot`` with ``est_uw``) reads the
-window again on port B, derotates it by the coarse offset, averages the fourth power over
+window again on port B (on port A in cycles where the replay holds port B), derotates it by
+the coarse offset, averages the fourth power over
 each half of the window and searches the unique word. The phase unit (``est_cordic``) then
 corrects the offset from the two half averages, forms the carrier phase and hands the
 result to ``rec_out``. ``model/estimator.py`` computes the same fields bit for bit, and this
@@ -55,12 +56,18 @@ default 8).
    * - ``ea_valid``, ``ea_carrier[2:0]``, ``ea_addr[8:0]``
      - out
      - Port A window command, one cycle
+   * - ``ea_abort``
+     - out
+     - Stops the port A window reader of ring ``ea_carrier``, one cycle
    * - ``ca_north_*``, ``ca_south_*`` (``valid``, ``i[11:0]``, ``q[11:0]``, ``stale``)
      - in
      - Port A return chains
    * - ``eb_valid``, ``eb_carrier[2:0]``, ``eb_addr[8:0]``
      - out
      - Port B window command, one cycle
+   * - ``eb_abort``
+     - out
+     - Stops the port B window reader of ring ``eb_carrier``, one cycle
    * - ``cb_north_*``, ``cb_south_*``
      - in
      - Port B return chains, as for port A
@@ -118,15 +125,19 @@ Clocking section of the specification). For each timed entry of that carrier it 
 bit when ``now`` minus the marked time exceeds 3,776, so a burst never loses its lateness when
 the 16-bit time wraps. At the end of each sweep the scan offers stage 1 the timed entry not
 yet started with the oldest marked time, compared as the sign of the 16-bit difference, and
-the lowest carrier on a tie. Only a carrier's first entry not yet started takes part, and
+the lowest carrier on a tie. An entry that stage 1 gave back comes after every entry that it
+did not, whatever its time. Only a carrier's first entry not yet started takes part, and
 none of a carrier whose ``ring_running`` is high in its scan cycle (in four or more of the
-eight cycles before, writes held its port A while the replay or stage 3 held port B), because
-stage 1 would wait on both ports while that lasts. The offered burst is held back while its
+eight cycles before, writes held its port A while the replay held port B), because both
+window readers would wait while that lasts. The offered burst is held back while its
 carrier's ``ring_running`` is high, a cycle late after each sweep. When
 stage 1 takes the entry that leads a sweep, that sweep offers nothing unless a later position
 holds an older one, since the carrier's next entry was not compared. Stage 1 sets the late
 bit of the entry it took last for that carrier when the first word of its window is stale,
-and stage 3 that of the entry it took last (``derot_start`` counts its takes).
+and stage 3 that of the entry whose window it read last (``derot_start`` counts the reads
+that it starts, and a give-back takes one off). A give-back by stage 1 takes one off the
+entries taken by stage 1 and marks the carrier's next entry as given back until stage 1 takes
+it again.
 
 
 Stage 1: fourth power
@@ -134,6 +145,10 @@ Stage 1: fourth power
 
 Stage 1 takes the offered burst when the FFT has room for it (see stage 2), sends the port
 A command and turns each returning word (I, Q) into a unit vector at four times its angle.
+When no word has come for 16 cycles while the burst's ring is running, stage 1 gives the
+burst back. It sends ``ea_abort``, which stops the ring's reader, tells the queue, and
+finishes the frame with empty steps at one per cycle, tagged as a flush. Its next command
+waits 16 cycles from the give-back, longer than any return path.
 
 The angle comes from a folded CORDIC. With a = max(abs(I), abs(Q)) >> 1 and
 b = min(abs(I), abs(Q)) >> 1, seven steps i = 1..7 run on x = a, y = b:
@@ -285,7 +300,16 @@ Stage 3: derotation, fourth-power average and correlator input
 --------------------------------------------------------------
 
 Stage 3 takes the oldest stage 2 result and sends the port B command as soon as the last
-word of its previous window has arrived. Each word passes the same angle pipeline as in stage
+word of its previous window has arrived. When no word has come for 16 cycles while the ring
+is running, stage 3 gives the burst back with ``eb_abort``. The rest of the window then
+passes as empty words at one per cycle, so every unit downstream ends the window as usual,
+and the result, marked void, is dropped before ``rec_out``. The burst and its coarse offset
+go to the front of two parking places, ahead of any burst of its carrier parked there. A
+result whose ring is running when it comes up goes to the back without a read. When stage 3
+is free it starts the stage 2 result unless its ring runs or a burst of its carrier is
+parked, and otherwise the first parked burst whose ring does not run and which has no older
+burst of its carrier ahead of it. With both places taken the parked bursts go first. Its
+next command waits 16 cycles from a give-back, as in stage 1. Each word passes the same angle pipeline as in stage
 1, which also returns the symbol's own angle in units of 2π/4096: u = α >> 2, then
 u = 1024 - u if abs(Q) > abs(I), u = 2048 - u if I < 0, u = -u if Q < 0, modulo 4096.
 Every user rounds t to 2π/256 and takes the sector of u, so the pipeline delivers t without
@@ -458,8 +482,9 @@ and add nothing.
 
 At 3.5 Msym/s port A loses about 12% of its cycles to its carrier's writes, and stage 1 then
 reads on port B unless the replay has it, since the window reads go ahead of the lag walker on
-both ports. Port B loses about 12% to the replay. So each stage loses at most about 9 stall
-cycles in 64 reads, and with R = 8 stage 1 and stage 3 take about 84 cycles per burst each.
+both ports. Port B loses about 12% to the replay, and stage 3 then reads on port A unless
+writes or stage 1 have it. So each stage loses at most about 9 stall cycles in 64 reads, and
+with R = 8 stage 1 and stage 3 take about 84 cycles per burst each.
 
 .. list-table:: Latency from the stage 1 command, R = 8
    :header-rows: 1

@@ -596,11 +596,13 @@ Where requests meet
      - Each burst gets its own request and record.
    * - A request for a carrier whose three queue entries are all held
      - Dropped and counted in ``QUEUE_DROP``. A carrier's queue holds every request of a
-       stream that keeps the west rules while each burst leaves the estimator within 3,826
-       cycles of its request. The specification's Record deadline section gives the streams
-       for which that is shown, and the shortfall when several carriers start runs of
-       consecutive samples just after stage 1 has taken their bursts, each meeting the replay
-       of the carrier's run of 3,840 cycles before.
+       stream that keeps the west rules, since each burst leaves the estimator within 3,826
+       cycles of its request (specification, Record deadline).
+   * - A run of one carrier that meets the replay of its samples of 3,840 cycles before,
+       while a stage reads one of the carrier's windows
+     - The stage gives the burst back after 16 cycles without a word and serves the other
+       carriers. The burst is read again once the run has ended, and its record leaves with
+       the lead that is left, so the run costs the other carriers one window read at most.
    * - An access in flight when either reset falls
      - See the section on resets at the bus.
 

@@ -72,7 +72,7 @@ Units
    * - ``est_queue``
      - ``clk_est``
      - Three requests per carrier, served oldest marked time first among the carriers whose
-       ring would not shut stage 1 out of both ports.
+       ring is not running, and a burst given back by stage 1 after every other.
    * - ``est_fetch``
      - ``clk_est``
      - Stage 1. Reads the 64 symbols over port A (port B while writes hold port A) and streams
@@ -82,8 +82,9 @@ Units
      - Stage 2. 64-point FFT of the fourth powers, peak search and interpolation.
    * - ``est_derot``, ``est_uw``, ``est_cordic``
      - ``clk_est``
-     - Stage 3. Reads the symbols again over port B, derotates them, averages the fourth
-       power and searches the unique word with ``UW_LANES`` correlator lanes.
+     - Stage 3. Reads the symbols again over port B (port A while the replay holds port B),
+       derotates them, averages the fourth power and searches the unique word with
+       ``UW_LANES`` correlator lanes.
    * - ``rec_out``
      - ``clk``
      - Record assembly with lead and late flag, east record port, bank writes, frame and bank
@@ -251,12 +252,12 @@ Lag walker and the marked time
 
 The estimator needs the arrival time of each burst's marked first sample, and an address
 alone does not give it. Each ring wrapper has a lag walker that reads the sample words in
-order on port A, or on port B while writes or a stage 1 window read take port A, and adds up
+order on port A, or on port B while writes or a window read take port A, and adds up
 arrival times from the deltas, the extension deltas and the anchors. It reads when 8 samples
 wait to be walked, or when at least one waits and no sample has been written for 8 cycles. A
 quiet bus therefore always brings it up to the writes, and in a steady stream it reads once
-per sample. Stage 1's window reads go ahead of it on port A, and on port B in cycles where
-writes hold port A, so stage 1 never waits for the walk.
+per sample. The window reads of stage 1 and stage 3 go ahead of it on both ports, so neither
+stage waits for the walk.
 
 When ``energy_det`` detects a burst, it sends the marked address to the carrier's ring on the
 write bus's side channel, 32 samples after the marked sample. Usually the walker has passed
@@ -294,10 +295,15 @@ The walker cannot lose its count on a stream that keeps the port rule. It loses 
 when the writes get 481 samples ahead of it. Its oldest unwalked sample must then be more than
 3,840 cycles older than the newest, since the ring holds 480 samples and the rule allows 480
 in any 3,840 cycles, and in all that time the walker must not have read once. But after at
-most 8 writes it asks for a port in every cycle, and it is refused only while port A is taken,
-in at most 703 cycles of any 3,840 (480 writes, 31 extension writes and the 64 stage 1 reads
-of each of at most three windows). A backward read takes at most about 80 of the other cycles
-per mark, and marks come at least 224 samples apart, so the walk still gets most of them. This covers the case that the bench run ``corners`` builds
+most 8 writes it asks for a port in every cycle, and it is refused only while both ports are
+taken. Port A is taken by at most 511 writes in any 3,840 cycles (480 samples and 31
+extension entries) and by window reads. Stage 1 reads 64 words per window and attempt, and
+stage 3 takes port A only while the replay holds port B. Stage 1 reads at most three windows
+in 3,840 cycles, so the walker is refused in at most about 1,200 cycles (511 writes, 192
+reads of stage 1 and 480 of stage 3). Each given-back attempt adds up to 64, and it needs a
+run of 16 samples that meets the replay, so even 30 of them leave over 700 cycles. The walk
+needs 480 reads and a backward read at most about 80 per mark, and marks come at least 224
+samples apart, so it still keeps up. This covers the case that the bench run ``corners`` builds
 on purpose (Walker lap in the verification chapter), two runs of one carrier in consecutive
 cycles 3,843 cycles apart, where the second is written while port B replays the first. An
 earlier walker stopped 32 samples short of the writes on a quiet bus, and there it fell 487
@@ -400,16 +406,41 @@ Estimator
 phase, slot power, marked time and sticky late bit. A carrier's entries are timed, started
 and finished in the order of its requests, and its oldest entry without a time takes the
 ring's marks in turn. A request that finds all three of its carrier's entries held is dropped
-and counted (QUEUE_DROP). The Record deadline section shows where that can happen. Stage 1
-takes the waiting entry with the oldest marked time, the lowest carrier on a tie, and passes
-over a carrier whose ring would shut stage 1 out of both ports (``ring_running``). Stage 1
-reads on port A, and on port B in cycles where sample or extension writes hold port A, so it
-waits only in cycles where the replay or stage 3 also holds port B. The ring raises
-``ring_running`` when that was the case in four or more of the last eight cycles, which in
-practice means a run or a dense cluster that meets the replay of the carrier's samples of
-3,840 cycles before. The count covers the eight cycles before the last one. The queue also holds back the burst it offers when the flag rises before
-stage 1 takes it. Dense writes alone, such as pairs of samples or a cluster in seven of every
-eight cycles, leave port B to stage 1 and are not passed over. The three
+and counted (QUEUE_DROP). The Record deadline section shows that it cannot happen on a stream that keeps the port
+rule. Stage 1 takes the waiting entry with the oldest marked time, the lowest carrier on a tie,
+and passes over a carrier whose ring is running (``ring_running``).
+
+Both window readers share the ring's two ports with the writes and the replay. Stage 1 reads
+on port A, and on port B in cycles where sample or extension writes hold port A. Stage 3 reads
+on port B, and on port A in cycles where the replay holds port B. A reader therefore waits for
+long only where writes hold port A while the replay holds port B, which happens when a run or
+a dense cluster meets the replay of the carrier's samples of 3,840 cycles before. The ring
+raises ``ring_running`` when that was the case in four or more of the last eight cycles (the
+count covers the eight cycles before the last one). Dense writes alone, such as pairs of
+samples or a cluster in seven of every eight cycles, leave port B free and do not raise it.
+The queue also holds back the burst it offers when the flag rises before stage 1 takes it.
+
+A run can also start after a stage has begun a window read of its carrier. When stage 1 or
+stage 3 has waited 16 cycles for a word while the ring's ``ring_running`` is high, it gives
+the burst back, so the carrier's own traffic never holds the estimator for much more than one
+window read. Stage 1 stops the ring's reader, completes the
+FFT frame with empty steps as a flush, and the queue counts the entry as not started. That
+entry then comes after every other waiting burst, so a carrier whose traffic stops its burst
+again and again costs the others one attempt at most. It cannot stop the burst for ever. A
+give-back needs 16 cycles without a word, so a run of at least 16 samples that meets the
+replay, and a burst taken again after the run gets its 64 words within about 90 cycles.
+Stopping it again and again would take such a run every 110 cycles or less, over 550 samples
+in 3,840 cycles, more than the port rule allows. Stage 3 stops the reader, lets the rest
+of the window pass as empty words and drops the result, which it marks void. It parks the
+burst with its coarse offset in one of two places, and a stage 2 result whose ring is running
+when it comes up is parked without a read. A parked burst starts again once its ring stops
+running and stage 2 offers no result that can start, or first when both places are taken. A
+carrier's bursts keep their order through the places. After a give-back each stage waits 16
+cycles before its next command, so that no word of the stopped read is still on the return
+chains. With both places taken stage 3 cannot give a burst back and waits, which needs the
+runs of three carriers to meet their replays within a few window reads.
+
+The three
 stages work on three bursts at once and pass only the burst's carrier and window address
 along, while its other fields stay in the queue until its result leaves. ``est_busy[c]`` is
 high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
@@ -433,7 +464,8 @@ high while the queue, a stage or ``rec_out`` holds a burst of carrier c.
      - about 70
    * - 3
      - ``est_derot``, ``est_uw``, ``est_cordic``
-     - Reads the symbols again on port B, derotates them by the offset, averages the fourth
+     - Reads the symbols again on port B, or on port A in cycles where the replay holds port B,
+       derotates them by the offset, averages the fourth
        power, loads the correlators, searches 32 positions in ceil(32/``UW_LANES``) cycles,
        and turns the result into a phase.
      - about 73 + ceil(32/``UW_LANES``)
@@ -442,15 +474,19 @@ At 3.5 Msym/s, port A gives up one write per sample of its carrier, 12% of its c
 stage 1 reads on port B in those cycles unless the replay has it (the walker reads in the
 cycles that the window reads leave), so the 64 reads of stage 1 take at most about 73 cycles,
 84 with the command's latency and the pipeline (estimator chapter, Timing). Port B gives up 12%
-to the replay, so those of stage 3 take about 73. The occupancy, the longest stage, is budgeted
+to the replay, and stage 3 reads on port A in those cycles unless writes or stage 1 have it,
+so those of stage 3 take about 73. The occupancy, the longest stage, is budgeted
 at 100 cycles against the requirement's 180, for any ``UW_LANES`` from 4 to 16. The
 latency from the start of stage 1 to the record's exit is budgeted at 360 cycles. Samples of
 one carrier that arrive in clusters take more port cycles while they last, so the budgets
-assume the evenly spaced arrival of a channelizer. Under clustered arrival the latency grows
-by the cycles in which the carrier's own writes hold port A while its replay or stage 3 holds
-port B, beyond the 9 of the budget, and by the port B cycles that its replay takes from stage
-3's reads beyond 9. Traffic of another carrier does not add
-to it, since each carrier has a ring of its own.
+assume the evenly spaced arrival of a channelizer. Under clustered arrival a window read
+also waits in cycles where the carrier's writes hold port A while its replay holds port B,
+and for the other stage's read of a window of the same carrier, at most 64 reads. A read that
+gets a word at least every 16 cycles goes on, and one that gets none for 16 cycles while the
+ring runs ends in a give-back. A run that starts just before the last word therefore
+costs an attempt of about 105 cycles (a whole read of 84 and about 21 cycles without a
+word). Traffic of another carrier does not add to it,
+since each carrier has a ring of its own.
 
 The first window read of stage 1 and that of stage 3 each check that the window's first word
 still holds its own sample. When that read is granted, the ring wrapper counts the samples
@@ -528,58 +564,40 @@ enters the queue at least 3,826 cycles after its first (3,840 less the 14 cycles
 latency). Three entries per carrier therefore hold every request as long as each burst leaves
 the estimator within 3,826 cycles of entering the queue.
 
-A run stalls the estimator only on the carrier's own ring. Port A serves the carrier's writes
-first, and stage 1 reads on port B in those cycles, so it waits only where port B is held as
-well, by the replay of the carrier's samples of 3,840 cycles before or by stage 3's reads of
-another burst of the carrier. Stage 1 also does not take a burst of a carrier whose ring shut
-it out of both ports in four or more of the last eight cycles. So a run in consecutive cycles
-holds stage 1 only when it meets such a replay and starts after stage 1 has taken one of its
-carrier's bursts, or up to five cycles before, and then for at most the run's length L. Stage 3 waits up to L cycles while the replay of a run holds
-port B 3,840 cycles later. A burst
-also waits for its marked time, which can follow the request by up to L cycles after a run
-(Lag walker and the marked time), but stage 1 serves other bursts meanwhile. For example, one
+A run costs the estimator one attempt at most. Stage 1 does not take a burst of a carrier
+whose ring is running, and either stage gives a burst back after 16 cycles without a word
+while its ring runs (Estimator). An attempt lasts at most about 105 cycles, and the burst
+then waits for its own ring, while the stages serve the others. A burst also waits for its
+marked time, which can follow the request by up to L cycles after a run of L samples (Lag
+walker and the marked time), but stage 1 serves other bursts meanwhile. For example, one
 carrier sends 480 samples in consecutive cycles, whose first 256 form burst A's window and whose
 last ends burst B's window, so the two requests come 224 cycles apart. A's time follows its
 request by about 220 cycles, and stage 1 reads A's first word a few cycles after the time. In
 the bench's clustered segment (verification chapter, Queue segments) A's record leaves 298
-cycles after the run's last sample. A burst's stay in the
-estimator is bounded as follows, with the occupancy budget of 100 cycles:
+cycles after the run's last sample. A burst's stay in the estimator is bounded as follows,
+with the occupancy budget of 100 cycles and 105 for an attempt that ends in a give-back:
 
 .. code-block:: text
 
-   stay <= max(T, 23 x 100 + 2 x 100) + 360 + S1 + S3 = 2,860 + S1 + S3   for T <= 2,500
+   stay <= max(T, 23 x 105 + 2 x 105 + 105) + 360 + W = 3,090 + W   for T <= 2,730
 
 The terms are the wait T for the burst's own time, the 23 other entries that the queues hold,
-two bursts that enter later with an older marked time, the latency of the burst itself, one
-stall of stage 1 on a run (S1, up to L) and one stall of stage 3 on a replayed run (S3, up to
-L). The stay is within 3,826 cycles, and every request is held, when S1 + S3 stays within 966
-cycles, which runs of up to 480 samples, the longest that the port rule allows, give (3,820
-cycles), as long as the bursts queued together meet at most one run on each port and at most
-two later bursts with older marked times.
+two bursts that enter later with an older marked time, one attempt of a burst given back
+earlier that is under way when the burst comes up, the latency of the burst itself, and the
+wait W for its own ring. W holds the cycles in which its ring runs while the burst waits or
+is read, at most 480 since they need the carrier's writes, and its own given-back attempts,
+one in each stage for a run that meets the replay. With W up to 480 + 2 x 105 = 690 the stay
+is 3,780 cycles, within 3,826, so every request of a stream that keeps the port rule is held.
+This covers eight carriers that send runs in turn, each of which meets the replay of the
+carrier's run one period before (the bench's run of eight carriers in turn, verification
+chapter, Runs in turn), and carriers that end a window with a lone sample and start a run just
+after stage 1 or stage 3 has begun reading it.
 
-The bound does not cover every stream in which several carriers send runs. When carriers send
-runs in turn, each run usually ends a window of its own carrier, which stage 1 then passes over
-until the run ends, and the bench's run of eight carriers in turn (verification chapter, Runs
-in turn) gets every record, since each run there meets the replay of the carrier's run one
-period before. A cluster written in seven of every eight cycles leaves port B to stage 1
-whatever its phase against the sweep. What is left is a carrier whose window ends with a lone
-sample and which starts a run just after stage 1 has taken that burst. The run holds stage 1 in
-the cycles where it meets the replay of the carrier's samples of 3,840 cycles before, so a
-carrier that repeats runs of up to 479 samples about 3,840 cycles apart, with the lone sample
-between them, holds stage 1 for nearly the whole run. Eight carriers that do so in turn in one span of 3,840 cycles give up to
-24 x 100 + 8 x 479 = 6,232 cycles of work, so the queue can then fill and drop a request
-(QUEUE_DROP). That stream shape is a shortfall against the requirement that every burst gets a
-record, and stays on the project's open list with this figure.
-
-Runs also cost lead. A run that starts after stage 1 has taken a burst of its carrier, and meets
-the replay of an earlier run, holds stage 1 for up to L cycles (480), and every burst that waits
-behind it waits that long too, so
-with one such run among eight simultaneous bursts the last one meets the deadline only from
-3.31 Msym/s:
-
-.. code-block:: text
-
-   age = 7,331.25 / Rs + 15 + 7 x 100 + 360 + 480 <= 3,776   gives   Rs >= 3.31 Msym/s
+A run that meets the replay of the carrier's own samples also costs the other bursts no more
+than one attempt, the one that it stops, and that attempt takes the place of the burst's own
+occupancy among the seven of the age above. So eight simultaneous bursts with such a run
+among them meet the lead from 2.8 Msym/s as well, where an attempt of 105 cycles instead of
+100 still leaves the last record 78 cycles inside the deadline.
 
 A burst whose window spans a silence is older than its sample count suggests and can be late
 at any rate, as the lead counts from its marked sample.

@@ -5,6 +5,12 @@
 // power's angle, and a phase accumulator takes F k off both. The sector of the derotated
 // angle is the correlator symbol (zero below 2^uw_shift), and the derotated fourth powers
 // are summed over each half of the window for the phase unit.
+//
+// A burst that gets no word for 16 cycles while its ring is running is parked, and the rest
+// of its window goes through as empty words whose result is void. Two parking places hold
+// such bursts, and a result whose ring runs when it reaches the head is parked without a
+// read. Parked bursts start again once their ring stops running and the FFT offers nothing
+// that can start, or first when both places are taken.
 module est_derot (
     input  wire        clk,
     input  wire        rst_n,
@@ -15,11 +21,18 @@ module est_derot (
     input  wire [11:0] in_burst,
     input  wire [9:0]  in_coarse,
     output wire        in_take,
+    input  wire [7:0]  running,
+
+    // Window reads started and given back, for the queue
+    output wire        start_pulse,
+    output wire [2:0]  start_carrier,
+    output reg         abort,
 
     // Port B window command and return chains
     output reg         eb_valid,
     output reg  [2:0]  eb_carrier,
     output reg  [8:0]  eb_addr,
+    output wire        eb_abort,
     input  wire        cb_north_valid,
     input  wire [11:0] cb_north_i,
     input  wire [11:0] cb_north_q,
@@ -48,14 +61,12 @@ module est_derot (
     input  wire        uw_taken,
     output reg  [2:0]  fin_carrier,
     output reg  [9:0]  fin_coarse,
+    output reg         fin_void,
 
     // Stale window start for the queue
     output wire        stale,
     output wire [2:0]  stale_carrier
 );
-
-    localparam IDLE = 1'b0;
-    localparam RECEIVE = 1'b1;
 
     // chain merge
     reg        word_valid;
@@ -79,16 +90,53 @@ module est_derot (
     end
 
     // control: a new window starts as soon as the last word of the previous one is in
-    reg         state;
+    localparam IDLE = 2'd0;
+    localparam RECEIVE = 2'd1;
+    localparam FLUSH = 2'd2;
+
+    reg  [1:0]  state;
     reg  [5:0]  count;
     reg  [2:0]  carrier;
     reg  [9:0]  coarse;
+    reg  [3:0]  starved;
+    reg  [3:0]  settle;
 
-    wire        start = (state == IDLE) && in_valid;
-    wire        word = (state == RECEIVE) && word_valid;
+    // parking places, place 0 holds the older burst of a carrier
+    reg  [1:0]  parked;
+    reg  [11:0] park_burst0;
+    reg  [9:0]  park_coarse0;
+    reg  [11:0] park_burst1;
+    reg  [9:0]  park_coarse1;
+
+    wire [2:0]  head_carrier = in_burst[11:9];
+    wire [2:0]  park_carrier0 = park_burst0[11:9];
+    wire [2:0]  park_carrier1 = park_burst1[11:9];
+    wire        full = parked == 2'b11;
+    wire        head_behind = (parked[0] && park_carrier0 == head_carrier)
+                              || (parked[1] && park_carrier1 == head_carrier);
+    wire        head_ready = in_valid && !running[head_carrier] && !head_behind;
+    wire        park_ready0 = parked[0] && !running[park_carrier0];
+    wire        park_ready1 = parked[1] && !running[park_carrier1]
+                              && !(parked[0] && park_carrier0 == park_carrier1);
+
+    // Parked bursts wait while the FFT offers a burst that can start, unless both places are
+    // taken. That way a carrier whose runs stop its own bursts again and again costs the
+    // others one attempt at most.
+    wire        idle = (state == IDLE) && settle == 4'd0;
+    wire        restart0 = idle && park_ready0 && (full || !head_ready);
+    wire        restart1 = idle && park_ready1 && !restart0 && (full || !head_ready);
+    wire        start = idle && head_ready && !restart0 && !restart1;
+    wire        stash = idle && in_valid && running[head_carrier] && !full
+                        && !restart0 && !restart1;
+    wire        word = ((state == RECEIVE) && word_valid) || (state == FLUSH);
     wire        last_word = word && (count == 6'd63);
+    wire        give_back = (state == RECEIVE) && !word_valid && running[carrier] && !full
+                            && starved == 4'd15;
 
-    assign in_take = start;
+    assign in_take = start || stash;
+    assign start_pulse = start || restart0 || restart1;
+    assign start_carrier = restart0 ? park_carrier0 : restart1 ? park_carrier1 : head_carrier;
+    assign eb_abort = abort;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -96,16 +144,39 @@ module est_derot (
             count <= 6'd0;
             eb_valid <= 1'b0;
             uw_ready <= 1'b0;
+            abort <= 1'b0;
+            starved <= 4'd0;
+            settle <= 4'd0;
+            parked <= 2'b00;
         end else begin
-            eb_valid <= start;
-            if (start) begin
+            eb_valid <= start_pulse;
+            abort <= give_back;
+            if (state != RECEIVE || !running[carrier] || word_valid)
+                starved <= 4'd0;
+            else if (starved != 4'd15)
+                starved <= starved + 4'd1;
+            if (give_back)
+                settle <= 4'd15;
+            else if (settle != 4'd0)
+                settle <= settle - 4'd1;
+
+            if (start_pulse) begin
                 state <= RECEIVE;
                 count <= 6'd0;
+            end else if (give_back) begin
+                state <= FLUSH;
             end else if (word) begin
                 count <= count + 6'd1;
                 if (last_word)
                     state <= IDLE;
             end
+
+            if (give_back || (stash && !parked[0]))
+                parked <= {parked[0], 1'b1};
+            else if (stash)
+                parked <= 2'b11;
+            else if (restart0 || restart1)
+                parked <= {1'b0, parked[1] && parked[0]};
 
             if (uw_done)
                 uw_ready <= 1'b1;
@@ -114,25 +185,56 @@ module est_derot (
         end
     end
 
+    // A burst given back goes to place 0, since it is older than any parked burst of its
+    // carrier, and a stashed result to the first free place.
     always @(posedge clk) begin
-        if (start) begin
-            carrier <= in_burst[11:9];
+        if (give_back) begin
+            park_burst0 <= {carrier, eb_addr};
+            park_coarse0 <= coarse;
+            park_burst1 <= park_burst0;
+            park_coarse1 <= park_coarse0;
+        end else if (stash && !parked[0]) begin
+            park_burst0 <= in_burst;
+            park_coarse0 <= in_coarse;
+        end else if (stash) begin
+            park_burst1 <= in_burst;
+            park_coarse1 <= in_coarse;
+        end else if (restart0) begin
+            park_burst0 <= park_burst1;
+            park_coarse0 <= park_coarse1;
+        end
+
+        if (restart0) begin
+            carrier <= park_carrier0;
+            coarse <= park_coarse0;
+            eb_carrier <= park_carrier0;
+            eb_addr <= park_burst0[8:0];
+        end else if (restart1) begin
+            carrier <= park_carrier1;
+            coarse <= park_coarse1;
+            eb_carrier <= park_carrier1;
+            eb_addr <= park_burst1[8:0];
+        end else if (start) begin
+            carrier <= head_carrier;
             coarse <= in_coarse;
-            eb_carrier <= in_burst[11:9];
+            eb_carrier <= head_carrier;
             eb_addr <= in_burst[8:0];
         end
         if (last_word) begin
             fin_carrier <= carrier;
             fin_coarse <= coarse;
+            fin_void <= (state == FLUSH);
         end
     end
 
-    assign stale = word && count == 6'd0 && word_stale;
+    assign stale = (state == RECEIVE) && word_valid && count == 6'd0 && word_stale;
     assign stale_carrier = carrier;
 
     // symbols below 2^uw_shift in both components are left out of the correlation,
     // with uw_shift taken from a local copy because the register is far away
     reg  [3:0]  held_shift;
+    wire [11:0] flush_i = (state == FLUSH) ? 12'd0 : word_i;
+    wire [11:0] flush_q = (state == FLUSH) ? 12'd0 : word_q;
     wire [11:0] abs_i = word_i[11] ? (~word_i + 12'd1) : word_i;
     wire [11:0] abs_q = word_q[11] ? (~word_q + 12'd1) : word_q;
     wire [11:0] low_bits = (12'd1 << held_shift) - 12'd1;
@@ -150,7 +252,7 @@ module est_derot (
 
     est_angle #(.TAG_BITS(1)) u_angle (
         .clk(clk), .rst_n(rst_n),
-        .in_valid(word), .in_i(word_i), .in_q(word_q), .in_tag(present),
+        .in_valid(word), .in_i(flush_i), .in_q(flush_q), .in_tag(present && state == RECEIVE),
         .out_valid(angle_valid), .out_angle(angle), .out_direction(direction),
         .out_tag(angle_present)
     );

@@ -3,7 +3,9 @@
 // The queue's head burst is taken when the FFT has room, and its window command goes to
 // the rings. Each returning word passes the angle pipeline and the unit table into the
 // FFT, and the next command waits for all 64 words. When the queue offers nothing while
-// the FFT still holds a burst, a flush frame of 64 steps pushes that burst out.
+// the FFT still holds a burst, a flush frame of 64 steps pushes that burst out. A burst
+// that gets no word for 16 cycles while its ring is running is given back to the queue, and
+// the rest of its frame goes out as a flush.
 module est_fetch (
     input  wire        clk,
     input  wire        rst_n,
@@ -13,6 +15,8 @@ module est_fetch (
     input  wire [2:0]  head_carrier,
     input  wire [8:0]  head_window,
     output wire        head_take,
+    input  wire [7:0]  running,
+    output reg         abort,
     output wire        stale,
     output wire [2:0]  stale_carrier,
 
@@ -20,6 +24,7 @@ module est_fetch (
     output reg         ea_valid,
     output reg  [2:0]  ea_carrier,
     output reg  [8:0]  ea_addr,
+    output wire        ea_abort,
     input  wire        ca_north_valid,
     input  wire [11:0] ca_north_i,
     input  wire [11:0] ca_north_q,
@@ -69,13 +74,20 @@ module est_fetch (
     reg  [5:0]  count;
     reg         pending;
     reg  [11:0] burst;
+    reg  [3:0]  starved;
+    reg  [3:0]  settle;
 
-    wire        start = (state == IDLE) && head_valid && room;
+    // A word granted just before the abort can still be on the chains, so the next command
+    // waits until the settle count has passed the longest return path.
+    wire        start = (state == IDLE) && head_valid && room && settle == 4'd0;
     wire        flush = (state == IDLE) && !head_valid && pending && room;
     wire        word = (state == RECEIVE) && word_valid;
     wire        step = word || (state == FLUSH);
+    wire        give_back = (state == RECEIVE) && !word_valid && running[burst[11:9]]
+                            && starved == 4'd15;
 
     assign head_take = start;
+    assign ea_abort = abort;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -85,15 +97,30 @@ module est_fetch (
             ea_valid <= 1'b0;
             tag_push <= 1'b0;
             tag_real <= 1'b0;
+            abort <= 1'b0;
+            starved <= 4'd0;
+            settle <= 4'd0;
         end else begin
             ea_valid <= start;
             tag_push <= 1'b0;
+            abort <= give_back;
+            if (state != RECEIVE || !running[burst[11:9]] || word_valid)
+                starved <= 4'd0;
+            else if (starved != 4'd15)
+                starved <= starved + 4'd1;
+            if (give_back)
+                settle <= 4'd15;
+            else if (settle != 4'd0)
+                settle <= settle - 4'd1;
+
             if (start) begin
                 state <= RECEIVE;
                 count <= 6'd0;
             end else if (flush) begin
                 state <= FLUSH;
                 count <= 6'd0;
+            end else if (give_back) begin
+                state <= FLUSH;
             end else if (step) begin
                 count <= count + 6'd1;
                 if (count == 6'd63) begin

@@ -37,9 +37,15 @@ module est_queue (
     output reg  [8:0]   head_window,
     input  wire         head_take,
 
-    // Stage 3 taking a burst
+    // Stage 1 giving a burst back
+    input  wire         fetch_abort,
+    input  wire [2:0]   fetch_carrier,
+
+    // Stage 3 starting and giving back a burst
     input  wire         derot_start,
     input  wire [2:0]   derot_carrier,
+    input  wire         derot_abort,
+    input  wire [2:0]   derot_abort_carrier,
 
     // Stale window starts seen by stage 1 and stage 3
     input  wire         stale_a,
@@ -90,6 +96,7 @@ module est_queue (
     wire [7:0]   filled;
     wire [7:0]   full;
     wire [7:0]   waiting;
+    wire [7:0]   yields;
     wire [319:0] next_entry;
     wire [319:0] oldest_entry;
     wire [383:0] stamps;
@@ -169,6 +176,8 @@ module est_queue (
             reg  [1:0]  derotated;
             reg  [1:0]  blank;
             reg         take;
+            // given back by stage 1, so it waits until no other burst does
+            reg         yielding;
 
             wire [26:0] addrs;
             wire [5:0]  phases;
@@ -190,7 +199,9 @@ module est_queue (
             wire fill = accept && request_carrier == c;
             wire done = finish && finish_carrier == c;
             wire begun = head_free && head_carrier == c;
+            wire given_back = fetch_abort && fetch_carrier == c;
             wire derot = derot_start && derot_carrier == c;
+            wire underot = derot_abort && derot_abort_carrier == c;
             wire stale1 = stale_a && stale_a_carrier == c;
             wire stale3 = stale_b && stale_b_carrier == c;
             wire timing = mark && match;
@@ -205,6 +216,7 @@ module est_queue (
                     derotated <= 2'd0;
                     blank <= 2'b00;
                     take <= 1'b0;
+                    yielding <= 1'b0;
                 end else begin
                     take <= mark;
                     blank <= mark ? 2'b01 : {blank[0], 1'b0};
@@ -212,10 +224,16 @@ module est_queue (
                         oldest <= slot_add(oldest, 2'd1);
                     if (begun)
                         next_slot <= slot_add(next_slot, 2'd1);
+                    else if (given_back)
+                        next_slot <= slot_add(next_slot, DEPTH - 2'd1);
+                    if (given_back)
+                        yielding <= 1'b1;
+                    else if (begun)
+                        yielding <= 1'b0;
                     count <= count + {1'b0, fill} - {1'b0, done};
                     timed <= timed + {1'b0, timing} - {1'b0, done};
-                    started <= started + {1'b0, begun} - {1'b0, done};
-                    derotated <= derotated + {1'b0, derot} - {1'b0, done};
+                    started <= started + {1'b0, begun} - {1'b0, done} - {1'b0, given_back};
+                    derotated <= derotated + {1'b0, derot} - {1'b0, done} - {1'b0, underot};
                 end
             end
 
@@ -266,6 +284,7 @@ module est_queue (
             assign filled[c] = count != 2'd0;
             assign full[c] = count == DEPTH;
             assign waiting[c] = started != timed;
+            assign yields[c] = yielding;
             assign next_entry[40*c +: 40] = {addrs[9*next_slot +: 9], phases[2*next_slot +: 2],
                                              powers[12*next_slot +: 12],
                                              times[16*next_slot +: 16], late[next_slot]};
@@ -279,9 +298,9 @@ module est_queue (
 
     // Oldest waiting entry of the sweep. When stage 1 takes the entry that leads the sweep, its
     // carrier's next entry was not compared, so the sweep offers nothing unless a later position
-    // takes the lead. A carrier whose ring writes densely is passed over, since its window reads
-    // would hold stage 1 while the writes last, and the west port can feed only one carrier at
-    // that rate.
+    // takes the lead. A carrier whose ring is running is passed over, since its window reads
+    // would hold stage 1 while the run meets its replay, and a burst that stage 1 gave back
+    // comes after every other waiting burst.
     reg         best_valid;
     reg         best_spent;
     reg  [2:0]  best_carrier;
@@ -292,8 +311,9 @@ module est_queue (
     wire        scan_taken = head_free && head_carrier == scan;
     wire        spent = best_spent || (head_free && best_valid && head_carrier == best_carrier);
 
+    wire        plain_waiting = |(waiting & ~yields & ~running);
     wire        pick = waiting[scan] && !running[scan] && !scan_taken
-                       && (!best_valid || scan_lead[15]);
+                       && !(yields[scan] && plain_waiting) && (!best_valid || scan_lead[15]);
     wire [2:0]  swept_carrier = pick ? scan : best_carrier;
     wire        swept_valid = pick || (best_valid && !spent);
     wire [9:0]  window = {1'b0, scanned[39:31]} + {8'd0, scanned[30:29]};

@@ -30,6 +30,7 @@ module est_top #(
     output wire         ea_valid,
     output wire [2:0]   ea_carrier,
     output wire [8:0]   ea_addr,
+    output wire         ea_abort,
     input  wire         ca_north_valid,
     input  wire [11:0]  ca_north_i,
     input  wire [11:0]  ca_north_q,
@@ -43,6 +44,7 @@ module est_top #(
     output wire         eb_valid,
     output wire [2:0]   eb_carrier,
     output wire [8:0]   eb_addr,
+    output wire         eb_abort,
     input  wire         cb_north_valid,
     input  wire [11:0]  cb_north_i,
     input  wire [11:0]  cb_north_q,
@@ -83,6 +85,12 @@ module est_top #(
     wire [2:0]  result_carrier;
     wire [11:0] result_burst;
     wire        result_take;
+    wire        fetch_abort;
+    wire        derot_start;
+    wire [2:0]  derot_carrier;
+    wire        derot_abort;
+    wire        result_any;
+    wire        fin_void;
 
     est_queue u_queue (
         .clk(clk), .rst_n(rst_n), .now(now), .sweep(sweep),
@@ -93,7 +101,9 @@ module est_top #(
         .running(ring_running),
         .head_valid(head_valid), .head_carrier(head_carrier), .head_window(head_window),
         .head_take(head_take),
-        .derot_start(result_take), .derot_carrier(result_burst[11:9]),
+        .fetch_abort(fetch_abort), .fetch_carrier(stale_a_carrier),
+        .derot_start(derot_start), .derot_carrier(derot_carrier),
+        .derot_abort(derot_abort), .derot_abort_carrier(stale_b_carrier),
         .stale_a(stale_a), .stale_a_carrier(stale_a_carrier),
         .stale_b(stale_b), .stale_b_carrier(stale_b_carrier),
         .finish(res_valid), .finish_carrier(result_carrier),
@@ -115,8 +125,9 @@ module est_top #(
     est_fetch u_fetch (
         .clk(clk), .rst_n(rst_n),
         .head_valid(head_valid), .head_carrier(head_carrier), .head_window(head_window),
-        .head_take(head_take), .stale(stale_a), .stale_carrier(stale_a_carrier),
-        .ea_valid(ea_valid), .ea_carrier(ea_carrier), .ea_addr(ea_addr),
+        .head_take(head_take), .running(ring_running), .abort(fetch_abort),
+        .stale(stale_a), .stale_carrier(stale_a_carrier),
+        .ea_valid(ea_valid), .ea_carrier(ea_carrier), .ea_addr(ea_addr), .ea_abort(ea_abort),
         .ca_north_valid(ca_north_valid), .ca_north_i(ca_north_i), .ca_north_q(ca_north_q),
         .ca_north_stale(ca_north_stale),
         .ca_south_valid(ca_south_valid), .ca_south_i(ca_south_i), .ca_south_q(ca_south_q),
@@ -162,8 +173,9 @@ module est_top #(
     est_derot u_derot (
         .clk(clk), .rst_n(rst_n), .uw_shift(uw_shift),
         .in_valid(result_valid), .in_burst(result_burst), .in_coarse(result_coarse),
-        .in_take(result_take),
-        .eb_valid(eb_valid), .eb_carrier(eb_carrier), .eb_addr(eb_addr),
+        .in_take(result_take), .running(ring_running),
+        .start_pulse(derot_start), .start_carrier(derot_carrier), .abort(derot_abort),
+        .eb_valid(eb_valid), .eb_carrier(eb_carrier), .eb_addr(eb_addr), .eb_abort(eb_abort),
         .cb_north_valid(cb_north_valid), .cb_north_i(cb_north_i), .cb_north_q(cb_north_q),
         .cb_north_stale(cb_north_stale),
         .cb_south_valid(cb_south_valid), .cb_south_i(cb_south_i), .cb_south_q(cb_south_q),
@@ -173,7 +185,7 @@ module est_top #(
         .early_taken(early_taken),
         .late_ready(late_ready), .late_re(late_re), .late_im(late_im), .late_taken(late_taken),
         .uw_ready(uw_ready), .uw_taken(uw_taken),
-        .fin_carrier(fin_carrier), .fin_coarse(fin_coarse),
+        .fin_carrier(fin_carrier), .fin_coarse(fin_coarse), .fin_void(fin_void),
         .stale(stale_b), .stale_carrier(stale_b_carrier)
     );
 
@@ -193,10 +205,12 @@ module est_top #(
         .uw_ready(uw_ready), .uw_position(uw_position), .uw_score(uw_score),
         .uw_re(uw_re), .uw_im(uw_im), .uw_taken(uw_taken),
         .carrier(fin_carrier), .coarse(fin_coarse),
-        .res_valid(res_valid), .res_carrier(result_carrier), .res_offset(res_offset),
+        .res_valid(result_any), .res_carrier(result_carrier), .res_offset(res_offset),
         .res_cphase(res_cphase), .res_uwpos(res_uwpos), .res_score(res_score)
     );
 
+    // the result of a window that stage 3 gave back is dropped
+    assign res_valid = result_any && !fin_void;
     assign res_carrier = result_carrier;
 
 endmodule

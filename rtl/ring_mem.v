@@ -61,9 +61,11 @@ module ring_mem #(
     input  wire        ea_valid,
     input  wire [2:0]  ea_carrier,
     input  wire [8:0]  ea_addr,
+    input  wire        ea_abort,
     input  wire        eb_valid,
     input  wire [2:0]  eb_carrier,
     input  wire [8:0]  eb_addr,
+    input  wire        eb_abort,
 
     // East chain
     input  wire        ce_in_valid,
@@ -125,6 +127,7 @@ module ring_mem #(
     localparam [2:0] KIND_REPLAY     = 3'd4;
     localparam [2:0] KIND_REPLAY_EXT = 3'd5;
     localparam [2:0] KIND_WINDOW_A   = 3'd6;
+    localparam [2:0] KIND_WINDOW_B   = 3'd7;
 
     // Write-bus stage
     always @(posedge clk_chain or negedge rst_n) begin
@@ -230,28 +233,31 @@ module ring_mem #(
     wire        launch_slot;
     wire        replay_idle;
 
-    // Port A arbitration: sample write, extension write, window reader, walker. The window reads
-    // go ahead of the walker, so that a stage 1 burst waits only for the carrier's own writes and
-    // never for the walker's catch-up after a run of samples in consecutive cycles.
+    // Port A arbitration: sample write, extension write, port A window reader, port B window
+    // reader while the replay holds port B, walker. The window reads go ahead of the walker, so
+    // that a burst waits only for the carrier's own writes and replay, never for the walker's
+    // catch-up after a run of samples in consecutive cycles.
     wire free_a = !sample_write && !ext_pending;
+    wire free_b = !replay_want_ext && !replay_want_read;
     wire grant_window_a = free_a && reader_a_want;
-    wire walk_a = free_a && !reader_a_want && (walk_want_prefetch || walk_want_read);
-    wire access_a = sample_write || do_ext || walk_a || grant_window_a;
+    wire grant_window_ba = free_a && !reader_a_want && !free_b && reader_b_want;
+    wire walk_a = free_a && !reader_a_want && !grant_window_ba
+                  && (walk_want_prefetch || walk_want_read);
+    wire access_a = sample_write || do_ext || walk_a || grant_window_a || grant_window_ba;
 
     // Port B arbitration: replay, port B window reader, port A window reader while writes hold
-    // port A, and the walker while port A is taken. Stage 1 then waits on a run of writes only
-    // while the replay or stage 3 holds port B as well.
-    wire free_b = !replay_want_ext && !replay_want_read;
+    // port A, and the walker while port A is taken. Either reader then waits for long only
+    // where writes hold port A while the replay holds port B.
     wire grant_window_b = free_b && reader_b_want;
     wire grant_window_ab = free_b && !reader_b_want && !free_a && reader_a_want;
     wire walk_b = free_b && !reader_b_want && !grant_window_ab && !(free_a && !reader_a_want)
                   && (walk_want_prefetch || walk_want_read);
     wire access_b = !free_b || grant_window_b || grant_window_ab || walk_b;
-    wire shut_out = !free_a && (!free_b || reader_b_want);
+    wire shut_out = !free_a && !free_b;
 
-    // Stage 1 is shut out of both ports when writes hold port A while the replay or stage 3
-    // holds port B. In four or more of eight cycles that flags the ring as running. The history
-    // is registered first, since the replay's request comes late in the cycle.
+    // Writes on port A and the replay on port B shut both window readers out. In four or more
+    // of eight cycles that flags the ring as running. The history is registered first, since
+    // the replay's request comes late in the cycle.
     reg  [7:0]  blocked;
     wire [3:0]  blocked_count = blocked[0] + blocked[1] + blocked[2] + blocked[3]
                                 + blocked[4] + blocked[5] + blocked[6] + blocked[7];
@@ -277,6 +283,8 @@ module ring_mem #(
             kind_a = walk_kind;
         end else if (grant_window_a) begin
             kind_a = KIND_WINDOW;
+        end else if (grant_window_ba) begin
+            kind_a = KIND_WINDOW_B;
         end else begin
             kind_a = KIND_NONE;
         end
@@ -317,7 +325,7 @@ module ring_mem #(
         end else begin
             a_men <= ring_on && access_a;
             a_wen <= sample_write || do_ext;
-            a_ren <= walk_a || grant_window_a;
+            a_ren <= walk_a || grant_window_a || grant_window_ba;
             b_men <= ring_on && access_b;
         end
     end
@@ -333,6 +341,8 @@ module ring_mem #(
             a_addr <= walk_addr;
         end else if (grant_window_a) begin
             a_addr <= reader_a_addr;
+        end else if (grant_window_ba) begin
+            a_addr <= reader_b_addr;
         end
         if (replay_want_ext) begin
             b_addr <= {4'b1111, replay_ext_slot};
@@ -463,14 +473,16 @@ module ring_mem #(
         .idle          (replay_idle)
     );
 
-    // Port A window words come back in issue order from either port
+    // Window words come back in issue order from either port
     wire window_a_data = (a_kind_cap == KIND_WINDOW) || (b_kind_cap == KIND_WINDOW_A);
     wire [31:0] window_a_word = (b_kind_cap == KIND_WINDOW_A) ? b_cap : a_cap;
+    wire window_b_data = (b_kind_cap == KIND_WINDOW) || (a_kind_cap == KIND_WINDOW_B);
+    wire [31:0] window_b_word = (a_kind_cap == KIND_WINDOW_B) ? a_cap : b_cap;
 
     ring_reader u_reader_a (
         .clk_ring     (clk_ring),
         .rst_n        (rst_n),
-        .clear        (clear),
+        .clear        (clear || (ea_abort && (ea_carrier == CARRIER))),
         .command      (ea_valid && (ea_carrier == CARRIER)),
         .command_addr (ea_addr),
         .write_last   (write_last),
@@ -484,14 +496,14 @@ module ring_mem #(
     ring_reader u_reader_b (
         .clk_ring     (clk_ring),
         .rst_n        (rst_n),
-        .clear        (clear),
+        .clear        (clear || (eb_abort && (eb_carrier == CARRIER))),
         .command      (eb_valid && (eb_carrier == CARRIER)),
         .command_addr (eb_addr),
         .write_last   (write_last),
         .want         (reader_b_want),
         .addr         (reader_b_addr),
-        .grant        (grant_window_b),
-        .data         (b_kind_cap == KIND_WINDOW),
+        .grant        (grant_window_b || grant_window_ba),
+        .data         (window_b_data),
         .stale        (reader_b_stale)
     );
 
@@ -550,7 +562,7 @@ module ring_mem #(
 
     // Local words of the three return chains
     wire window_a = ring_on && window_a_data;
-    wire window_b = ring_on && (b_kind_cap == KIND_WINDOW);
+    wire window_b = ring_on && window_b_data;
 
     // East chain stage
     always @(posedge clk_chain or negedge rst_n) begin
@@ -645,8 +657,8 @@ module ring_mem #(
 
     always @(posedge clk_chain) begin
         if (window_b) begin
-            cb_out_i <= b_cap[31:20];
-            cb_out_q <= b_cap[19:8];
+            cb_out_i <= window_b_word[31:20];
+            cb_out_q <= window_b_word[19:8];
             cb_out_stale <= reader_b_stale;
         end else if (cb_in_valid) begin
             cb_out_i <= cb_in_i;
