@@ -62,6 +62,10 @@ EMPTY_BUDGET = 32 + LATENCY_BUDGET
 LATE_MARGIN = 300
 # Lead field of an expected record whose late flag the bench takes from the measured lead alone
 UNTIMED_LEAD = 0xFFF
+# stage 1's reads of a window, and the cycles by which a write or a replay read can move against
+# the west port
+WINDOW_READS = 64
+PORT_SLACK = 8
 
 
 def read_uw_reset():
@@ -519,6 +523,8 @@ def predicted_late(record, arrivals=None, records=()):
             or max(r["marked_cycle"] + bde.LATE_AGE, r["end_cycle"] + EXIT_BUDGET) < record["end_cycle"]
             for r in records):
         return False
+    if arrivals is not None and ports_shut(record, arrivals[record["carrier"]]):
+        return True
     raise bde.ModelError("carrier %d record of cycle %d: lateness depends on the estimator's timing"
                          % (record["carrier"], record["marked_cycle"]))
 
@@ -533,6 +539,25 @@ def port_held(record, cycles):
     if count <= 0 or first + count > len(cycles):
         return False
     return cycles[first] == record["end_cycle"] and cycles[first + count - 1] == deadline
+
+
+def ports_shut(record, cycles):
+    """Stage 1 reads the window on port A, or on port B in cycles where the carrier's writes hold
+    port A, and stage 3 reads it on port B, and the replay of the carrier's samples of 3,840
+    cycles before holds port B. A cycle counts as held only when the carrier sends in every
+    cycle within PORT_SLACK of it, or of it less 3,840 cycles for the replay. The record is late
+    when either stage has fewer than 64 cycles left from the window's last sample to the
+    deadline."""
+    deadline = record["marked_cycle"] + bde.LATE_AGE
+    sent = set(cycles)
+    stage1 = stage3 = 0
+    for t in range(record["end_cycle"], deadline + 1):
+        near = range(t - PORT_SLACK, t + PORT_SLACK + 1)
+        replayed = all(u - bde.PASS_DELAY in sent for u in near)
+        written = all(u in sent for u in near)
+        stage1 += not (replayed and written)
+        stage3 += not replayed
+    return min(stage1, stage3) < WINDOW_READS
 
 
 def exit_bound(record):
@@ -999,9 +1024,145 @@ def low_rate():
         "All eight carriers at %.2f Msym/s, the lowest rate at which the record lead is" % LOW_RATE_MSYM,
         "guaranteed with eight simultaneous bursts, bursting in both of two slots. All bursts",
         "start at the same slot sample, so their windows end within a few samples of each other.",
-        "Every record must have a lead of at least 64 cycles and LATE_COUNT stays 0.",
+        "Every record of the two slots must have a lead of at least 64 cycles.",
     ]
+    for lone, second, others_end in OWN_RUN_LAYOUTS:
+        own = own_run_segment(case, lone, second, others_end)
+        case.notes += own_run_notes(own)
     return case
+
+
+# Own-run segments of the low_rate run. Carrier OWN_RUN_CARRIER sends a run in consecutive cycles
+# whose window a lone sample closes, and a second run that meets the replay of the first. A layout
+# gives the lone sample's cycle, the second run's first cycle and the other carriers' first window
+# end, from the segment's cycle 0, which is the run's first sample. The second run starts just
+# after stage 1 has taken the window, as probed on the RTL of 5497edc.
+OWN_RUN_SEED = 129
+OWN_RUN_CARRIER = 7
+OWN_RUN_SIGMA = 20.0
+OWN_RUN_FIRST = 447
+OWN_RUN_LENGTH = 479
+OWN_RUN_BURST = (224, 447)
+OWN_RUN_AMPLITUDE = 646.0
+OWN_RUN_LAYOUTS = ((3805, 3843, 3831),)
+OWN_RUN_AHEAD = 3218
+OTHER_RUN_BURST = 420
+OTHER_RUN_SAMPLES = 400
+OTHER_RUN_AMPLITUDE = (540.0, 852.0)
+OTHER_RUN_TAIL = 100
+
+
+def own_run_segment(run, lone, second, others_end):
+    """One carrier's run holds the ring's ports while seven other carriers at 2.8 Msym/s end their
+    windows behind its own. Every record of the seven must leave on time."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "own_run", OWN_RUN_SEED + second)
+    rng = segment.rng
+    y = OWN_RUN_CARRIER
+    others = [c for c in range(bde.CARRIERS) if c != y]
+    zero = start + STREAM_START + OWN_RUN_AHEAD
+
+    # own carrier
+    count = OWN_RUN_FIRST + 1
+    track = segment.tracks[y]
+    track.values = channel.Track(rng, count, OWN_RUN_SIGMA).values
+    track.slots = np.zeros(count, dtype=bool)
+    cut_burst(rng, track, OWN_RUN_BURST[0], OWN_RUN_BURST[1], OWN_RUN_AMPLITUDE)
+    marks = segment_marks(track, 0, history[y])
+    if len(marks) != 1 or marks[0] + bde.WINDOW - 1 != OWN_RUN_FIRST:
+        raise bde.ModelError("own run: carrier %d marks %s" % (y, marks))
+    marked = marks[0]
+    phase = window_phase(track, marked, history[y])
+
+    # The window is read only after the second run has overwritten it, so that run repeats the
+    # 64 words that the estimator reads. Its other samples carry a burst, which keeps the detector
+    # from closing and opening a second window.
+    second_run = channel.Track(rng, OWN_RUN_LENGTH, OWN_RUN_SIGMA)
+    cut_burst(rng, second_run, 0, OWN_RUN_LENGTH - 1, OWN_RUN_AMPLITUDE)
+    for j in range(OWN_RUN_LENGTH):
+        overwritten = count + j - bde.RING_WORDS
+        if overwritten >= OWN_RUN_BURST[0] or (overwritten >= marked and (overwritten - marked - phase) % 4 == 0):
+            second_run.values[j] = track.values[overwritten]
+    track.values = np.concatenate([track.values, second_run.values])
+    track.slots = np.zeros(len(track.values), dtype=bool)
+    if segment_marks(track, 0, history[y]) != [marked]:
+        raise bde.ModelError("own run: carrier %d opens a window in its second run" % y)
+    own = ([zero + k for k in range(OWN_RUN_FIRST)] + [zero + lone]
+           + [zero + second + k for k in range(OWN_RUN_LENGTH)])
+    runs = [(zero, zero + OWN_RUN_FIRST - 1), (zero + second, zero + second + OWN_RUN_LENGTH - 1)]
+    append_samples(segment, y, 0, own)
+    taken = set(own)
+
+    # the seven others, their window ends in consecutive cycles, silent while a run holds the port
+    period = channel.sample_period(LOW_RATE_MSYM)
+    ends = {}
+    for n, c in enumerate(others):
+        burst = OTHER_RUN_BURST + int(rng.integers(0, 3))
+        count = burst + OTHER_RUN_SAMPLES + OTHER_RUN_TAIL
+        track = segment.tracks[c]
+        track.values = channel.Track(rng, count, OWN_RUN_SIGMA).values
+        track.slots = np.zeros(count, dtype=bool)
+        cut_burst(rng, track, burst, burst + OTHER_RUN_SAMPLES - 1, rng.uniform(*OTHER_RUN_AMPLITUDE))
+        marks = segment_marks(track, 0, history[c])
+        if len(marks) != 1:
+            raise bde.ModelError("own run: carrier %d marks %s" % (c, marks))
+        last = marks[0] + bde.WINDOW - 1
+        target = zero + others_end + n
+        cycles = []
+        for k in range(count):
+            t = int(round(target - OWN_RUN_FIRST + (k - last) * period))
+            for first, final in runs:
+                if t >= first:
+                    t += final - first + 1
+            while t in taken or (cycles and t <= cycles[-1]):
+                t += 1
+            cycles.append(t)
+            taken.add(t)
+        ends[c] = cycles[last] - zero
+        if cycles[0] < start or not lone < ends[c] < second:
+            raise bde.ModelError("own run: carrier %d from %d, window end %d" % (c, cycles[0], ends[c]))
+        append_samples(segment, c, 0, cycles)
+    join_segment(run, segment)
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    found = sorted([r for r in probe["records"] if r["end_cycle"] > start], key=lambda r: r["marked_cycle"])
+    if len(found) != bde.CARRIERS:
+        raise bde.ModelError("own run: %d windows" % len(found))
+    # Where the replay does not prove the own record late, its late flag is left to the lead.
+    untimed = False
+    for r in found:
+        if r["carrier"] == y:
+            if not ports_shut(r, probe["arrivals"][y]):
+                run.untimed.add(r["marked_cycle"])
+                untimed = True
+            r["late"] = True
+        elif predicted_late(r, probe["arrivals"], probe["records"]):
+            raise bde.ModelError("own run: the record of carrier %d is expected late" % r["carrier"])
+        else:
+            r["late"] = False
+    run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    return dict(start=start, zero=zero, lone=lone, second=second, ends=ends, untimed=untimed)
+
+
+def own_run_notes(own):
+    if own["untimed"]:
+        verdict = "Its late flag is taken from its measured lead."
+    else:
+        verdict = "Its record is late."
+    return [
+        "",
+        "From cycle {:,} carrier %d sends %d samples in consecutive cycles from cycle {:,}, a lone"
+        .format(own["start"], own["zero"]) % (OWN_RUN_CARRIER, OWN_RUN_FIRST),
+        "sample {:,} cycles after its first, which ends its window, and %d samples in consecutive"
+        .format(own["lone"]) % OWN_RUN_LENGTH,
+        "cycles from {:,} cycles after its first, which meet the replay of the first run and repeat"
+        .format(own["second"]),
+        "the words of the window that the estimator reads. %s The other seven carriers send at" % verdict,
+        "%.2f Msym/s and end their windows {:,} to {:,} cycles after its first sample. Every one of"
+        .format(min(own["ends"].values()), max(own["ends"].values())) % LOW_RATE_MSYM,
+        "their records must leave on time, and QUEUE_DROP is read as 0.",
+    ]
 
 
 def enable():
