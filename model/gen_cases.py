@@ -1035,8 +1035,11 @@ def low_rate():
 # Own-run segments of the low_rate run. Carrier OWN_RUN_CARRIER sends a run in consecutive cycles
 # whose window a lone sample closes, and a second run that meets the replay of the first. A layout
 # gives the lone sample's cycle, the second run's first cycle and the other carriers' first window
-# end, from the segment's cycle 0, which is the run's first sample. The second run starts just
-# after stage 1 has taken the window, as probed on the RTL of 5497edc.
+# end, from the segment's cycle 0, which is the run's first sample. As probed on the RTL of
+# 5497edc, the second run reaches the ring just after stage 1 has taken the window, after about
+# 40 of its 64 reads, and after stage 3 has taken it. The last layout's lone sample comes early
+# enough for stage 3 to meet the whole replay of the first run, so it comes last in the run,
+# since its own record's late flag is left to the lead.
 OWN_RUN_SEED = 129
 OWN_RUN_CARRIER = 7
 OWN_RUN_SIGMA = 20.0
@@ -1044,7 +1047,7 @@ OWN_RUN_FIRST = 447
 OWN_RUN_LENGTH = 479
 OWN_RUN_BURST = (224, 447)
 OWN_RUN_AMPLITUDE = 646.0
-OWN_RUN_LAYOUTS = ((3805, 3843, 3831),)
+OWN_RUN_LAYOUTS = ((3805, 3843, 3831), (3805, 3862, 3831), (3645, 3850, 3680))
 OWN_RUN_AHEAD = 3218
 OTHER_RUN_BURST = 420
 OTHER_RUN_SAMPLES = 400
