@@ -40,9 +40,12 @@ burst as waiting from 32 cycles after its window's last sample (15 cycles into t
 two sweeps of the entries), and a burst as entering stage 1 no earlier than its record's exit
 less the 360-cycle latency budget. A record that leaves before the record of an older burst
 that was waiting by then fails the run. Stage 1 may pass over a carrier whose ring shuts it out
-of both ports (interface chapter, Record port), which the rule does not allow for, and no
-vector run makes it do so in a way that breaks the rule. Each vector run prints the number of
-pairs of records of different carriers that this rule bounds.
+of both ports (interface chapter, Record port), so a record may still leave first when the
+older burst's carrier may have been shut out while the younger one entered stage 1. We take
+that to be the case when, in some 8 cycles from 376 cycles before the younger record's exit to
+that exit, 4 carry a sample of the older burst's carrier and one 3,840 cycles before. Each
+vector run prints the number of pairs of records of different carriers that this rule bounds,
+and how many of them leave in the other order for such a carrier (none on the RTL of 5497edc).
 
 The same budgets bound the first record after an empty spell. When a window ends after every
 earlier burst's record has left, stage 1 is idle and the FFT holds no unfinished burst,
@@ -80,7 +83,13 @@ error when a run breaks one of these rules:
   ahead of it and a latency of 360, the budgets of the specification (Record deadline). It is
   expected late when its window's last sample arrives at least 300 cycles after the
   deadline, or when its carrier sends a sample in every cycle from the window's last sample
-  to the deadline, since stage 1 then gets no port A cycle in time. It is also expected on
+  to the deadline, since stage 1 then gets no port A cycle in time. It is also expected late
+  when stage 1 or stage 3 has fewer than 64 cycles left between the window's last sample and
+  the deadline. Stage 1 has no port in a cycle in which the carrier's writes hold port A and
+  the replay of its samples of 3,840 cycles before holds port B, and stage 3 none in a cycle
+  of that replay. Such a cycle is counted only when the carrier sends in all 17 cycles
+  around it (or around it less 3,840 cycles), since writes and replay reads move a few
+  cycles against the west port. It is also expected on
   time when the 392 cycles of an empty estimator fit before its deadline and every other
   burst has either surely left (its deadline passed and 1,075 cycles past its window's end)
   or ends its window more than 32 cycles later. Anything in between is an error.
@@ -870,6 +879,87 @@ flag and the lead agree with it. The final ``LATE_COUNT`` host read is left unch
 bench's own count at the end compares ``LATE_COUNT`` with the late records seen.
 
 
+Runs that meet their own replay
+-------------------------------
+
+A run of one carrier in consecutive cycles that meets the replay of the carrier's samples of
+3,840 cycles before shuts that carrier's ring out of both ports. It may hold up the carrier's
+own burst, but every other burst whose window spans no silence must still get its record at
+least 64 cycles ahead of its first sample (requirements, and specification, Record deadline).
+The three own-run segments at the end of ``low_rate`` send such a run on carrier 7 while the
+other seven carriers end their windows at 2.8 Msym/s. Each segment starts after a quiet spell
+on a period boundary of ``now``, and its cycle 0 is carrier 7's first sample.
+
+* Carrier 7 sends 447 samples in cycles 0 to 446, one lone sample that ends its window, and
+  479 samples in consecutive cycles, all over noise of 20 per component. A burst of amplitude
+  646 on its samples 224 to 447 is marked at sample 192, so the window is the last 255 samples
+  of the first run and the lone sample.
+* The other carriers send one sample every 10.27 cycles, from about 3,300 cycles before cycle
+  0, and none while carrier 7's runs hold the west port. Each carries a burst of 400 samples
+  at amplitude 540 to 852 over the same noise, and their windows end in seven consecutive
+  cycles, 2,618 cycles after their marked samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 11 12 14 53
+
+   * - Segment
+     - Lone sample
+     - Second run
+     - Other windows end
+     - On the RTL of 5497edc
+   * - 1
+     - 3,805
+     - 3,843 to 4,321
+     - 3,831 to 3,837
+     - Stage 1 takes carrier 7's window 20 cycles after the lone sample, reads about 20
+       words and waits until the replay of the first run ends, so its last read comes 505
+       cycles after the take. Leads 428, 348, 269, 191, 110, 0 and 0.
+   * - 2
+     - 3,805
+     - 3,862 to 4,340
+     - 3,831 to 3,837
+     - The run reaches port A after about 40 of stage 1's 64 reads. Leads 445, 365, 286, 208,
+       127, 0 and 0.
+   * - 3
+     - 3,645
+     - 3,850 to 4,328
+     - 3,680 to 3,686
+     - Stage 1 reads carrier 7's window from a quiet ring (cycles 3,665 to 3,735). Stage 3
+       takes it at 3,837 as the replay of the first run starts and gets its first word at
+       4,290, 453 cycles later against 7 to 10 for a burst that is not held, while stage 1
+       stalls behind the full FFT. Leads 427, 347, 269, 191, 110, 0 and 0.
+
+The second run overwrites
+carrier 7's window before any design can read it, so it repeats the 64 words that the
+estimator reads (from the marked sample plus the timing phase, stride 4). Its other samples
+carry a burst, which keeps the detector from closing the window and opening another. Carrier
+7's record is expected late in the first two segments by the port rule of What the model
+predicts. In the third, 64 free cycles remain before its deadline, so the bench takes its
+late flag from the measured lead, and that segment comes last in the run, after the
+``LATE_COUNT`` reads that count late records.
+
+Every record of the other seven must leave with late 0 and a lead of at least 64 cycles,
+every burst must get its record, and ``QUEUE_DROP`` is read as 0 after each segment. The
+checks rest on leads, flags, counts and drops, not on exit cycles, so a design whose records
+leave some hundreds of cycles earlier or later is judged the same way. A stage 1 that passes
+over carrier 7 while its ring is shut sends the seven records first, which the service order
+check allows. The RTL of 5497edc fails with::
+
+   BENCH FAIL cycle 80007: carrier 5 record 2: late 1, the model expects 0
+   BENCH FAIL cycle 80007: carrier 5 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 80007: carrier 5 record 4: late 1, the model expects 0
+   BENCH FAIL cycle 80007: carrier 6 record 2: late 1, the model expects 0
+   BENCH FAIL cycle 80007: carrier 6 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 80007: carrier 6 record 4: late 1, the model expects 0
+   BENCH FAIL cycle 80024: 9 late records, the model expects 2 and 1 more by their leads
+
+The second and third layouts rest on the stage timing of the RTL of 5497edc, probed in a
+scratch copy (``est_top`` takes, window words and ``est_derot`` takes). When stage 1 or stage 3
+changes its latency, the second run may meet the window at another point, and the layouts are
+probed again.
+
+
 First record under clustered arrival
 ------------------------------------
 
@@ -885,7 +975,8 @@ drives.
 A carrier keeps an even pace when no stretch of its samples, from 4,240 cycles before the
 window's end to 400 cycles after it, holds more than one sample over what an exact pace of
 3.5 Msym/s (one sample every 8.21 cycles) would put into it. The channelizer's arrival in
-``workload``, ``two_carriers``, ``low_rate``, ``enable`` and ``frames`` keeps it. The round
+``workload``, ``two_carriers``, ``enable``, ``frames`` and the first two slots of ``low_rate``
+keeps it. The round
 robin of ``irregular`` sends each carrier every 8 cycles, which is faster, and so are its
 random gaps.
 
@@ -1417,9 +1508,12 @@ the vectors, and four by the bench's own stimulus.
        backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
        left the FFT with two waiting.
    * - ``low_rate``
-     - 19,341
-     - Eight simultaneous bursts at 2.8 Msym/s, the lowest rate at which the specification
-       (Record deadline) guarantees the lead. No record may be late.
+     - 79,978
+     - Eight simultaneous bursts at 2.8 Msym/s in two slots, the lowest rate at which the
+       specification (Record deadline) guarantees the lead, with no record late. From cycle
+       24,576 the three own-run segments, where carrier 7's run meets the replay of its own
+       run while seven bursts at 2.8 Msym/s wait, 24 records, and no record of the seven
+       may be late (see Runs that meet their own replay).
    * - ``enable``
      - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in
@@ -1528,8 +1622,10 @@ turn alone (see Runs in turn). The RTL of 744e944 with the port A arbitration of
 passes the other eleven runs. The RTL of 744e944 itself fails ``corners`` on the four segments
 after the runs in turn alone (Long silences in a window, Pairs of samples, Clusters in seven of
 eight cycles) and passes the other eleven runs. The last four runs set their own
-length. Only ``corners`` has late records. Each of them is late whatever the estimator's
-timing, apart from those of the clusters segment, whose late flags the measured lead decides. No run has a queue drop, since every carrier keeps the port rule wherever its
+length. Only ``corners`` and ``low_rate`` have late records. Each of them is late whatever the
+estimator's timing, apart from those of the clusters segment and carrier 7's in the last own-run
+segment, whose late flags the measured lead decides. The RTL of 5497edc fails ``low_rate`` on
+the own-run segments alone and passes the other eleven runs. No run has a queue drop, since every carrier keeps the port rule wherever its
 requests can meet. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead
 measured on the east port.
