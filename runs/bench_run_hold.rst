@@ -1,5 +1,5 @@
 Bench: a carrier's run that meets the replay of its own run
-==========================================================
+===========================================================
 
 A carrier may send 480 samples in consecutive cycles once in 3,840 cycles. When such a run
 meets the replay of the carrier's run of 3,840 cycles before, its writes hold port A of the
