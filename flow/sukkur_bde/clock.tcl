@@ -92,20 +92,24 @@ dict for {gate iterms} $macro_clock_pins {
 detailed_placement
 
 # Tree of sg13g2_buf_4 at the kit's fanout limit of 8
-# A buf_4 drives a cluster of eight registers or a 100 um segment within the slew limit, and its
+# A buf_4 drives a cluster of eight registers or a 200 um segment within the slew limit, and its
 # input is a fifth of a buf_16's. The builder picks its buffers by their maximum capacitance
 # derated by sink_buffer_max_cap_derate, and at its default of 0.01 it took buf_16 for all 4,600
 # tree and 500 delay buffers, which drew most of the clock power (clock_tree_1). It balances
 # with the root buffer, so that is a buf_4 too. Dummy loads are left out.
+# The clock gates that synthesis inserted are clustered by eight like registers. With the 200 um
+# segments that cuts the buffers in the trunks between the root gates and those gates, which
+# took most of the tree's power on route_13 (clock_power_3).
 # The tree's root nets get no non-default rule, since repair_timing can stop on them (ODB-0445).
 set clock_root_buffer sg13g2_buf_4
 set clock_buffers {sg13g2_buf_4}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_buffer_distance 200
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_cluster_size \
   -distance_between_buffers $clock_buffer_distance \
   -sink_buffer_max_cap_derate 1.0 -dont_use_dummy_load \
   -apply_ndr none -repair_clock_nets
