@@ -11,12 +11,15 @@ come from a review of the port A order and the pass-over of rtl_fix_3 (commit 74
 X3 come from a review of the first change of rtl_fix_4 (commit 247104a), which ages held
 marked times, counts dense writes for the pass-over and lets stage 1 read on port B. Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
-run named below passes on the RTL of this commit (5497edc). The sign-off checks that need a
-routed layout ran in the sign-off runs signoff_1 to signoff_12 (signoff_11 stopped before its end) and release_1. On RTL 5497edc,
-signoff_12 on the final database of route_13 passed ``gatesim`` (every bench run, ``mbist``
-among them, on both netlists), ``slack`` (func, shift, capture and mbist at the slow, typical
-and fast corners) and ``clocks``, so the rows that rest on them are covered by that run. It
-failed ``goals`` on full-load power, which no row here rests on. A case marked as covered by
+run named below passes on the RTL of this commit (665c6a6), in the sign-off command's
+``design``, ``bench`` and ``coverage`` checks. The sign-off checks that need a routed layout
+ran in the sign-off runs signoff_1 to signoff_12 (signoff_11 stopped before its end) and
+release_1. On RTL 5497edc, signoff_12 on the final database of route_13 passed ``gatesim``
+(every bench run, ``mbist`` among them, on both netlists), ``slack`` (func, shift, capture and
+mbist at the slow, typical and fast corners) and ``clocks``, so the rows that rest on them are
+covered by that run for that RTL. It failed ``goals`` on full-load power, which no row here
+rests on. RTL 665c6a6 has not been through the layout and the sign-off command's full run, so
+for it those rows are not covered yet. A case marked as covered by
 design has no run at all.
 
 .. list-table::
@@ -374,14 +377,16 @@ design has no run at all.
        such streams, some with a second burst per carrier and some with one carrier sending
        young bursts in the eighth slot, at most two entries of a carrier were held, the
        longest stay was 1,148 cycles, and every lead was exact.
-     - None. On 5497edc the same stream still gives 72 such takes, from 15 cycles before to 8
-       cycles after the run's start, with stays of up to 1,137 cycles and no drop. A hold
-       needs stage 1 to be free within about 70 cycles before to 8 cycles after the run starts. Any burst waiting then delays the take into the run, where the sweep
-       passes over the carrier. A held burst's window ends just before the run, so with a run
-       of 256 samples or more its marked sample is at most about 3,900 cycles old at the take,
-       and a burst that has waited that long goes first. That is no proof, so the Record
-       deadline section's shortfall stays open.
-     - The review's stream simulation, outside the repository
+     - Since 665c6a6 a stage that gets no word for 16 cycles while its ring runs (writes on
+       port A while the replay holds port B) gives the burst back. Stage 1 completes the FFT
+       frame as a flush and the queue serves the given-back entry after every other one;
+       stage 3 reads on port A while the replay holds port B, drops the void result and parks
+       the burst. A run then costs the others one attempt at most, and the Record deadline
+       section bounds every burst's stay within the 3,826 cycles that three entries per
+       carrier allow, so the shortfall is gone.
+     - ``low_rate`` (Runs that meet their own replay: a run that meets its replay just after
+       stage 1 takes the burst, after about 40 of its reads, and while stage 3 reads it; each
+       fails on 5497edc with two of seven records late)
    * - X3
      - minor
      - The change left the documents as they were at 744e944. The specification still says

@@ -930,6 +930,9 @@ on a period boundary of ``now``, and its cycle 0 is carrier 7's first sample.
        4,290, 453 cycles later against 7 to 10 for a burst that is not held, while stage 1
        stalls behind the full FFT. Leads 427, 347, 269, 191, 110, 0 and 0.
 
+On the RTL of 665c6a6 a stage that gets no word for 16 cycles while the ring runs gives the
+burst back, and the seven records leave with leads of 417 to 865 cycles in the three segments.
+
 The second run overwrites
 carrier 7's window before any design can read it, so it repeats the 64 words that the
 estimator reads (from the marked sample plus the timing phase, stride 4). Its other samples

@@ -548,6 +548,8 @@ The RTL repairs of six cases that failed at the ports of 81db7d1, with their tes
 `rtl_fix_2 <rtl_fix_2.rst>`_.
 Window reads ahead of the walker and stage 1 passing over a carrier in a run, with the stream
 simulations, the bench segments and the review's findings: `rtl_fix_3 <rtl_fix_3.rst>`_.
+A stage that gives a burst back when its carrier's run meets the replay, with the own-run
+segments' leads before and after and the mutants draw: `rtl_fix_5 <rtl_fix_5.rst>`_.
 The hand-off views, their check and the integration figures on eco_5: `views_1 <views_1.rst>`_.
 The supply taps that a chip strap can reach, through the power-grid stage and placement:
 `taps_1 <taps_1.rst>`_.

@@ -168,18 +168,6 @@ Open:
   overwrite branch. A walk that loses its count is not reached, and the port rule rules it
   out. The segments' alignment rests on the walker's and the replay's cadence measured on the
   RTL.
-- Every burst gets a record only where the specification's Record deadline bound holds. Since
-  [rtl_fix_4](runs/rtl_fix_4.rst) stage 1 reads on port B while writes hold port A and passes
-  over a carrier only while it would be shut out of both ports, so clusters in seven of eight
-  cycles and pairs of samples keep their records on time (design review W1 and W2, now tested in
-  `corners`). A run that starts just after stage 1 has taken its carrier's burst, and meets the
-  replay of that carrier's run of 3,840 cycles before, still holds stage 1 for up to the run's
-  length (design review X2). Eight carriers doing so in turn could fill the queue and drop a
-  request (`QUEUE_DROP`). No stream has made it drop one (the review ran 21), and nothing proves
-  that none can, so the shortfall stays in the specification's Record deadline section.
-- With one run of 480 that starts after stage 1 has taken a burst of its carrier and meets the
-  replay of an earlier run, among eight simultaneous bursts, the record lead holds only from
-  3.31 Msym/s (specification, Record deadline).
 - The walker's new branches are not all reached: no run reaches its pause at a mark ahead
   while a backward read runs, a mark taken in its decode cycle while both finished-time slots
   are full, or the discard of the oldest time (mutant survivor 90, which needs a dropped
@@ -266,7 +254,7 @@ Documents: [specification](doc/specification.rst), [interface](doc/interface.rst
 
 ## RTL freeze
 
-The RTL is frozen at commit 5497edc with `UW_LANES` at 4. A later change to `rtl/` needs a
+The RTL is frozen at commit 665c6a6 with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
 freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst).
 The change to 5912d63 answers that run's failing gate-level tests (a record read beyond the
@@ -297,7 +285,11 @@ flag missed by a window that spans a silence of about 65,536 cycles, a lone burs
 the pass-over behind pairs of samples, and design review findings W1, W2 and X1 on clustered
 arrival: the lag walker ages every time it holds, stage 1's window reads take port B while
 writes hold port A, and stage 1 passes over a carrier only while it would be shut out of both
-ports ([rtl_fix_4](runs/rtl_fix_4.rst)).
+ports ([rtl_fix_4](runs/rtl_fix_4.rst)). The change to 665c6a6 answers a carrier's run that meets
+the replay of its own earlier run just after a stage has taken the carrier's burst, which held
+the estimator for the run and made other carriers' records late at 2.8 Msym/s (design review
+X2): a stage that gets no word for 16 cycles while the ring runs gives the burst back, and
+stage 3 reads on port A while the replay holds port B ([rtl_fix_5](runs/rtl_fix_5.rst)).
 
 The outline was fixed at 26bc9c3 from 53% starting utilization, twice as wide as it is tall,
 and it is now a pair of numbers in the block's setup, so an RTL change leaves the die, the
@@ -309,7 +301,7 @@ cells (1,389,194 um2, the same 14,067 flip-flops) and 53.00% at the floorplan. S
 744e944 gives 165,493 synthesized cells, 80,441 of them logic cells with 16,166 scan
 flip-flops, and 57.95% at the floorplan (route_11). Synthesis of 5497edc gives 175,334
 synthesized cells, 85,179 of them logic cells with 16,343 scan flip-flops, and 59.00% at the
-floorplan (route_12).
+floorplan (route_12). Synthesis of 665c6a6 gives 177,843 synthesized cells (route_14).
 
 | quantity | value |
 |---|---|
