@@ -1026,9 +1026,13 @@ def low_rate():
         "start at the same slot sample, so their windows end within a few samples of each other.",
         "Every record of the two slots must have a lead of at least 64 cycles.",
     ]
-    for lone, second, others_end in OWN_RUN_LAYOUTS:
+    for lone, second, others_end in OWN_RUN_LAYOUTS[:-1]:
         own = own_run_segment(case, lone, second, others_end)
         case.notes += own_run_notes(own)
+    closing = closing_run_segment(case)
+    case.notes += closing_run_notes(closing)
+    own = own_run_segment(case, *OWN_RUN_LAYOUTS[-1])
+    case.notes += own_run_notes(own)
     return case
 
 
@@ -1146,6 +1150,106 @@ def own_run_segment(run, lone, second, others_end):
             r["late"] = False
     run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
     return dict(start=start, zero=zero, lone=lone, second=second, ends=ends, untimed=untimed)
+
+
+# Closing-run segment of the low_rate run. The eight carriers send runs in turn, and each run
+# starts just after a lone sample that ends a window of the same carrier, while port B replays
+# the carrier's run of a period before. A carrier sends exactly the ring's 480 samples in each
+# period, so a window that its next run overwrites still reads its own values. The samples that
+# fill a period up lie in the gap before the run of the carrier four places on.
+CLOSING_SEED = 130
+CLOSING_PERIODS = 4
+CLOSING_RUN = 420
+CLOSING_LONE_AHEAD = 45
+CLOSING_SIGMA = 20.0
+CLOSING_AMPLITUDE = 700.0
+# first and last period sample of each burst, the first in the first period only
+CLOSING_BURSTS = ((32, 223), (256, 479))
+CLOSING_FILL_STEP = 4
+# The last run only holds the ring behind the last windows, so it stops short of their words
+CLOSING_TAIL = 224
+
+
+def closing_run_segment(run):
+    """Each carrier in turn ends a window with a lone sample 45 cycles before its next run, which
+    meets the replay of its run of a period before. The window's record is late by the carrier's
+    own run, and the queue must keep every request."""
+    history = detector_history(run)
+    for c in range(bde.CARRIERS):
+        detector = bde.Detector()
+        for k, (i, q) in enumerate(history[c]):
+            detector.step(k, i, q, bde.DET_ON_RESET, bde.DET_OFF_RESET)
+        if not (run.ctrl_value >> c) & 1 or detector.state == bde.IN_WINDOW:
+            raise bde.ModelError("closing runs: carrier %d is not ready" % c)
+    start = segment_start(run)
+    segment = new_segment(run, "closing", CLOSING_SEED)
+    rng = segment.rng
+    begin = start + STREAM_START
+    slot = TURN_PERIOD // bde.CARRIERS
+    fill = bde.RING_WORDS - CLOSING_RUN - 1
+    gap = slot - CLOSING_RUN
+
+    def run_start(c, k):
+        return begin + c * slot + k * TURN_PERIOD
+
+    planned = []
+    for c in range(bde.CARRIERS):
+        noise = channel.Track(rng, bde.RING_WORDS, CLOSING_SIGMA)
+        later = channel.Track(rng, 0, CLOSING_SIGMA)
+        later.values = noise.values.copy()
+        cut_burst(rng, later, CLOSING_BURSTS[1][0], CLOSING_BURSTS[1][1], CLOSING_AMPLITUDE)
+        opening = channel.Track(rng, 0, CLOSING_SIGMA)
+        opening.values = later.values.copy()
+        cut_burst(rng, opening, CLOSING_BURSTS[0][0], CLOSING_BURSTS[0][1], CLOSING_AMPLITUDE)
+        track = segment.tracks[c]
+        track.values = np.concatenate([opening.values] + [later.values] * (CLOSING_PERIODS - 1)
+                                      + [noise.values[:CLOSING_TAIL]])
+        track.slots = np.zeros(len(track.values), dtype=bool)
+
+        marks = segment_marks(track, 0, history[c])
+        closing = [k * bde.RING_WORDS + bde.RING_WORDS - bde.WINDOW for k in range(CLOSING_PERIODS)]
+        if marks != [0] + closing:
+            raise bde.ModelError("closing runs: carrier %d marks %s" % (c, marks))
+
+        # run, fill-up samples in another carrier's gap, and the lone sample
+        host = (c + CLOSING_FILL_STEP) % bde.CARRIERS
+        cycles = []
+        for k in range(CLOSING_PERIODS):
+            cycles += [run_start(c, k) + j for j in range(CLOSING_RUN)]
+            after = run_start(host, k + (host < c)) - gap
+            cycles += [t for t in range(after, after + fill + 2) if t != after + gap - CLOSING_LONE_AHEAD][:fill]
+            cycles.append(run_start(c, k + 1) - CLOSING_LONE_AHEAD)
+        cycles += [run_start(c, CLOSING_PERIODS) + j for j in range(CLOSING_TAIL)]
+        append_samples(segment, c, 0, cycles)
+        planned += [(cycles[m], c, m == 0) for m in marks]
+    join_segment(run, segment)
+    planned.sort()
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    found = sorted((r for r in probe["records"] if r["end_cycle"] > start), key=lambda r: r["marked_cycle"])
+    if [(r["marked_cycle"], r["carrier"]) for r in found] != [p[:2] for p in planned]:
+        raise bde.ModelError("closing runs: windows marked at %s" % [r["marked_cycle"] for r in found])
+    for r, (marked, c, opening) in zip(found, planned):
+        r["late"] = predicted_late(r, probe["arrivals"], probe["records"])
+        if r["late"] == opening:
+            raise bde.ModelError("closing runs: carrier %d record of cycle %d expected late %d"
+                                 % (c, marked, r["late"]))
+    run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    return dict(start=start, begin=begin, records=len(found), late=sum(not p[2] for p in planned))
+
+
+def closing_run_notes(closing):
+    return [
+        "",
+        "From cycle {:,} the eight carriers send runs of %d samples in consecutive cycles in turn,"
+        .format(closing["start"]) % CLOSING_RUN,
+        "from cycle {:,}, one run per carrier every {:,} cycles. Each run starts %d cycles after a lone"
+        .format(closing["begin"], TURN_PERIOD) % CLOSING_LONE_AHEAD,
+        "sample of its carrier that ends a window, and meets the replay of the carrier's run before.",
+        "%d records, of which the %d of windows closed by a lone sample are late, and QUEUE_DROP is"
+        % (closing["records"], closing["late"]),
+        "read as 0.",
+    ]
 
 
 def own_run_notes(own):
