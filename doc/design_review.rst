@@ -381,7 +381,8 @@ design has no run at all.
        of 256 samples or more its marked sample is at most about 3,900 cycles old at the take,
        and a burst that has waited that long goes first. That is no proof, so the Record
        deadline section's shortfall stays open.
-     - The review's stream simulation, outside the repository
+     - The review's stream simulation, outside the repository, and the closing-run segment
+       of ``low_rate``
    * - X3
      - minor
      - The change left the documents as they were at 744e944. The specification still says

@@ -886,9 +886,11 @@ A run of one carrier in consecutive cycles that meets the replay of the carrier'
 3,840 cycles before shuts that carrier's ring out of both ports. It may hold up the carrier's
 own burst, but every other burst whose window spans no silence must still get its record at
 least 64 cycles ahead of its first sample (requirements, and specification, Record deadline).
-The three own-run segments at the end of ``low_rate`` send such a run on carrier 7 while the
-other seven carriers end their windows at 2.8 Msym/s. Each segment starts after a quiet spell
-on a period boundary of ``now``, and its cycle 0 is carrier 7's first sample.
+The three own-run segments of ``low_rate`` send such a run on carrier 7 while the other seven
+carriers end their windows at 2.8 Msym/s. The first two follow the two slots, and the third
+follows the closing-run segment (see Runs that start just after a window ends). Each segment
+starts after a quiet spell on a period boundary of ``now``, and its cycle 0 is carrier 7's first
+sample.
 
 * Carrier 7 sends 447 samples in cycles 0 to 446, one lone sample that ends its window, and
   479 samples in consecutive cycles, all over noise of 20 per component. A burst of amplitude
@@ -946,18 +948,74 @@ leave some hundreds of cycles earlier or later is judged the same way. A stage 1
 over carrier 7 while its ring is shut sends the seven records first, which the service order
 check allows. The RTL of 5497edc fails with::
 
-   BENCH FAIL cycle 80007: carrier 5 record 2: late 1, the model expects 0
-   BENCH FAIL cycle 80007: carrier 5 record 3: late 1, the model expects 0
-   BENCH FAIL cycle 80007: carrier 5 record 4: late 1, the model expects 0
-   BENCH FAIL cycle 80007: carrier 6 record 2: late 1, the model expects 0
-   BENCH FAIL cycle 80007: carrier 6 record 3: late 1, the model expects 0
-   BENCH FAIL cycle 80007: carrier 6 record 4: late 1, the model expects 0
-   BENCH FAIL cycle 80024: 9 late records, the model expects 2 and 1 more by their leads
+   BENCH FAIL cycle 53552: host read 3 of 038 at vector cycle 53523 gave 00000004, expected 00000002 under mask 0000ffff
+   BENCH FAIL cycle 108679: carrier 5 record 2: late 1, the model expects 0
+   BENCH FAIL cycle 108679: carrier 5 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 108679: carrier 5 record 9: late 1, the model expects 0
+   BENCH FAIL cycle 108679: carrier 6 record 2: late 1, the model expects 0
+   BENCH FAIL cycle 108679: carrier 6 record 3: late 1, the model expects 0
+   BENCH FAIL cycle 108679: carrier 6 record 9: late 1, the model expects 0
+   BENCH FAIL cycle 108697: 41 late records, the model expects 34 and 1 more by their leads
+
+The ``LATE_COUNT`` read in the second segment counts the two late records of carriers 5 and 6
+from the first.
 
 The second and third layouts rest on the stage timing of the RTL of 5497edc, probed in a
 scratch copy (``est_top`` takes, window words and ``est_derot`` takes). When stage 1 or stage 3
 changes its latency, the second run may meet the window at another point, and the layouts are
 probed again.
+
+
+Runs that start just after a window ends
+----------------------------------------
+
+A run that meets the replay of its carrier's run of one period before shuts the ring out of
+both ports, so a stage that has just taken one of that carrier's bursts gets no word until the
+run ends or the stage gives the burst back (specification, Estimator). The closing-run segment
+of ``low_rate`` makes stage 1 take such a burst just before the run, for every carrier in turn.
+It starts at vector cycle 65,536, and from cycle 65,856 the eight carriers send runs of 420
+samples in consecutive cycles, carrier 0 first and each carrier 481 cycles after the one
+before. Every carrier sends one run in each period of 3,852 cycles for four periods, and then
+a last run of 224 noise samples.
+
+* A carrier's window is marked at sample 224 of its run and ends with a lone sample 45 cycles
+  before its next run. The request comes 30 cycles before that run, which meets the replay of
+  the run before, so the record is late by the port rule of What the model predicts.
+* A carrier sends exactly 480 samples in each period: its run, 59 samples in the gap before
+  the run of the carrier four places on, and the lone sample. All periods carry the same values
+  from sample 224 on, so a window that the next run overwrites still reads its own words. The
+  last run stops short of those words.
+* In the first period each run also carries a burst on its samples 32 to 223, marked at run
+  sample 0, whose window ends inside the run. Its record must leave on time.
+
+Bursts are QPSK at amplitude 700 over noise of 20 per component. All 40 records must leave, the
+8 of the first period with late 0 and a lead of at least 64 cycles, and the 32 that a lone
+sample closes late with a lead of 0. ``QUEUE_DROP`` is read as 0 after the last, and the
+service order and first record checks apply as in every vector run. Probed in a scratch copy
+of the testbench (``est_top`` takes and give-backs, and the records):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Of the 32 closed windows
+     - RTL of 5497edc
+     - RTL of 665c6a6
+   * - Taken from 20 cycles before to 13 after the run's start
+     - 22, each holding stage 1 until its run ends (the next take follows 463 to 922
+       cycles later)
+     - 20, each given back 17 to 49 cycles after the take and taken again as its run ends
+   * - Exit less request
+     - 544 to 1,128 cycles, 14 over 1,100
+     - 547 to 742 cycles
+   * - Queue drops
+     - 0
+     - 0
+
+The records of the first period leave with leads of 3,113 to 3,123 on both RTLs, and no record
+closed by a lone sample leaves on time. The RTL of 5497edc passes the segment, because no
+other burst waits while stage 1 is held, so the segment shows the hold through stays, not
+through late records or drops. Both RTLs read the segment's windows with the model's values.
 
 
 First record under clustered arrival
@@ -1508,12 +1566,15 @@ the vectors, and four by the bench's own stimulus.
        backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
        left the FFT with two waiting.
    * - ``low_rate``
-     - 79,978
+     - 108,650
      - Eight simultaneous bursts at 2.8 Msym/s in two slots, the lowest rate at which the
-       specification (Record deadline) guarantees the lead, with no record late. From cycle
-       24,576 the three own-run segments, where carrier 7's run meets the replay of its own
-       run while seven bursts at 2.8 Msym/s wait, 24 records, and no record of the seven
-       may be late (see Runs that meet their own replay).
+       specification (Record deadline) guarantees the lead, with no record late. From cycles
+       24,576, 45,056 and 94,208 the three own-run segments, where carrier 7's run meets the
+       replay of its own run while seven bursts at 2.8 Msym/s wait, 24 records, and no record
+       of the seven may be late (see Runs that meet their own replay). From cycle 65,536 the
+       closing-run segment, where each of the eight carriers in turn starts a run just after
+       a lone sample that ends its window, 40 records, 32 of them late (see Runs that start
+       just after a window ends).
    * - ``enable``
      - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in

@@ -124,10 +124,104 @@ The other eleven runs pass. The runs took 46 s in all, ``corners`` 29.2 s and ``
 window ends of carrier 7 under the extended bound, with 82 cycles to spare in segment 3.
 
 
+Closing runs (design review X2)
+-------------------------------
+
+The review's stream for X2 has eight carriers that send runs of about 420 samples in turn, each
+run written while port B replays the carrier's run of 3,840 cycles before and starting 45 cycles
+after a lone sample that ends a window of the same carrier. Stage 1 takes that window's burst
+just before the run. The bench had no such stream, so ``low_rate`` gains a closing-run segment
+(``closing_run_segment``, seed 130) between the second and third own-run segments: four periods
+of 3,852 cycles and a last run of 224 samples, 32 windows closed by a lone sample and late by the
+port rule, and 8 windows inside the first period's runs that must leave on time. Each carrier
+sends exactly 480 samples per period, so an overwritten window still reads its own words. The
+run grows to 108,650 cycles and 80 records.
+
+The figures come from a scratch copy of the testbench that prints ``est_top``'s requests, takes,
+give-backs and drops and each record's exit, on both RTLs. Cycles are counted from the start of
+the closed window's next run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Closed windows (32)
+     - 5497edc
+     - 665c6a6
+   * - Taken 20 cycles before to 13 after the run's start
+     - 22
+     - 20
+   * - What stage 1 does with them
+     - holds each until the run ends, next take 463 to 922 cycles later
+     - gives each back 17 to 49 cycles after the take, takes it again at 414 to 425 (239
+       to 250 behind the last run of 224)
+   * - Exit less request
+     - 544 to 1,128 cycles (14 over 1,100)
+     - 547 to 742 cycles
+   * - ``QUEUE_DROP``
+     - 0
+     - 0
+   * - Leads of the 8 windows inside a run
+     - 3,113 to 3,123
+     - 3,113 to 3,123
+
+The stays of 5497edc match the review's 1,130 cycles. That RTL passes the segment, since no
+burst of another carrier waits while stage 1 is held, and the records closed by a lone sample
+are late on both RTLs by their age alone. With the segment in place, ``low_rate`` on 5497edc
+fails only in the own-run segments::
+
+   BENCH FAIL cycle 53552: host read 3 of 038 at vector cycle 53523 gave 00000004, expected 00000002 under mask 0000ffff
+   BENCH FAIL cycle 108679: carrier 5 record 2: late 1, the model expects 0
+   BENCH FAIL cycle 108679: carrier 5 record 9: late 1, the model expects 0
+   BENCH FAIL cycle 108697: 41 late records, the model expects 34 and 1 more by their leads
+
+The ``LATE_COUNT`` read is new. The closing-run segment's late records give the second own-run
+segment a read between late records, and it counts the two late records of carriers 5 and 6
+from the first segment.
+
+
+Bench time
+----------
+
+On 665c6a6 the runs took 43 s in all before the new segment, ``corners`` 23.9 s and ``low_rate``
+5.7 s. Timestamped output showed that the first-record bound under clustered arrival took most
+of it, 4.3 s of ``low_rate`` and about 10 s of ``corners``. Its port model asks, for every sample
+of a carrier in a run, how many of the carrier's samples wait for their launch, each time with a
+binary search of the arrival queue, and ``stage3_excess`` asks it again for every start cycle.
+The testbench now keeps each answer per sample, since it depends on earlier samples only.
+Every line that ``low_rate`` and ``corners`` print is unchanged, and standalone they take 1.2 s
+and 13.0 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``--only design,bench -j 3``
+     - All runs
+     - ``corners``
+     - ``low_rate``
+   * - 665c6a6, before
+     - 43 s
+     - 23.9 s
+     - 5.7 s
+   * - 665c6a6, with the closing-run segment
+     - 34 s
+     - 18.2 s
+     - 5.3 s
+   * - 5497edc, with the closing-run segment
+     - 38 s
+     - 21.9 s
+     - 4.9 s
+
+The three runs share the machine, so a run takes up to half as long again as it does alone.
+No segment or check was removed, and no stimulus was shortened.
+
+
 Open points
 -----------
 
-* No RTL with the mend exists yet, so the segments have not been seen to pass.
+* The segments were written before the mend. On 665c6a6 ``low_rate`` passes them all, with the
+  closing-run segment, and the bench passes 16 of 16 items.
 * Segments 2 and 3 rest on stage timing probed on this RTL. A change of stage 1's or stage 3's
   latency moves the point at which the second run meets the window.
 * In segment 3 stage 3 waits for the replay of the first run. It reads on port B alone, so the
@@ -139,3 +233,15 @@ Open points
 * No run breaks the order on this RTL, so the passing branch of the check has not been reached.
   The shut test itself found carrier 7's ring shut for 22 pairs of ``low_rate`` in the first
   version.
+* The closing-run segment passes on 5497edc. Its held bursts delay no record of another
+  carrier past its deadline, because every other window of the stream ends after the hold, so
+  it tests the give-back on the review's stream but would not catch a design that holds stage 1
+  for a run. The own-run segments do.
+* Its 8 on-time records leave with leads above 3,000 cycles, so their lead check is loose.
+  Bursts that wait at each take would not give the hold of X2 on 5497edc, since the review
+  found that a hold needs stage 1 free from about 70 cycles before to 8 cycles after the run's
+  start. A burst served then moves the take into the run, where stage 1 passes the carrier
+  over. This was not simulated.
+* Which closed windows stage 1 takes before their run rests on the stage timing of each RTL
+  (22 of 32 on 5497edc, 20 on 665c6a6). The checks rest on leads, flags, counts and drops,
+  which do not depend on it.

@@ -532,7 +532,8 @@ traffic, have `bench_first_exit <bench_first_exit.rst>`_. The survivors of the m
 the repaired RTL, with the wrapped-age segment of ``corners``, are in
 `bench_survivors2 <bench_survivors2.rst>`_. The own-run segments of ``low_rate``, where one
 carrier's run meets the replay of its own earlier run while seven bursts at 2.8 Msym/s wait,
-have `bench_run_hold <bench_run_hold.rst>`_. Own checks:
+the closing-run segment of design review X2, and the bench time, have
+`bench_run_hold <bench_run_hold.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
