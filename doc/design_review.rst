@@ -383,10 +383,15 @@ design has no run at all.
        stage 3 reads on port A while the replay holds port B, drops the void result and parks
        the burst. A run then costs the others one attempt at most, and the Record deadline
        section bounds every burst's stay within the 3,826 cycles that three entries per
-       carrier allow, so the shortfall is gone.
+       carrier allow, so the shortfall is gone. On the review's stream shape (closing-run
+       segment of ``low_rate``) 5497edc holds stage 1 for 22 runs with stays of up to 1,128
+       cycles, and 665c6a6 gives 20 bursts back 17 to 49 cycles after the take, with stays
+       of up to 742 cycles and no drop.
      - ``low_rate`` (Runs that meet their own replay: a run that meets its replay just after
        stage 1 takes the burst, after about 40 of its reads, and while stage 3 reads it; each
-       fails on 5497edc with two of seven records late)
+       fails on 5497edc with two of seven records late. Runs that start just after a window
+       ends: the review's stream, which 5497edc also passes, since no other burst waits
+       behind the holds)
    * - X3
      - minor
      - The change left the documents as they were at 744e944. The specification still says
