@@ -92,7 +92,7 @@ dict for {gate iterms} $macro_clock_pins {
 detailed_placement
 
 # Tree of sg13g2_buf_4 at the kit's fanout limit of 8
-# A buf_4 drives a cluster of eight registers or a 100 um segment within the slew limit, and its
+# A buf_4 drives a cluster of eight registers or a 190 um segment within the slew limit, and its
 # input is a fifth of a buf_16's. The builder picks its buffers by their maximum capacitance
 # derated by sink_buffer_max_cap_derate, and at its default of 0.01 it took buf_16 for all 4,600
 # tree and 500 delay buffers, which drew most of the clock power (clock_tree_1). It balances
@@ -102,13 +102,86 @@ set clock_root_buffer sg13g2_buf_4
 set clock_buffers {sg13g2_buf_4}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+
+# The builder counts the buffer distance in whole steps of 37.8 um, rounded down, so 200 um
+# places a segment buffer every 189 um. It treats the synthesized clock gates below the root
+# gates as macro sinks, and groups those by four unless told otherwise. Both settings cut the
+# trunks from the root gates to those gates, and with them the delay that the shorter trunks
+# are balanced to (clock_power_3).
+set clock_buffer_distance 200
+set clock_gate_cluster_diameter 200
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
   -sink_buffer_max_cap_derate 1.0 -dont_use_dummy_load \
   -apply_ndr none -repair_clock_nets
+
+# Fanout split
+# At this buffer distance the builder leaves the short branches of a compact register tree
+# without a buffer, so its root buffer can drive 16 or 32 leaf buffers against the fanout limit.
+# Such loads go behind one more buffer for each group of eight, grouped in columns by location.
+# Those registers then come one buffer delay later than the builder balanced them.
+proc clock_nets_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+        ([string match *lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+          lappend found {*}[clock_nets_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set split_index 0
+foreach net [clock_nets_below [[$block findBTerm clk] getNet]] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      lappend loads [list {*}[lmap value [$inst getLocation] {microns $value}] [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] <= $clock_cluster_size} {
+    continue
+  }
+  set groups [expr {int(ceil(double([llength $loads]) / $clock_cluster_size))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set column_size [expr {int(ceil(double([llength $loads]) / $columns))}]
+  set by_x [lsort -real -index 0 $loads]
+  for {set start 0} {$start < [llength $by_x]} {incr start $column_size} {
+    set column [lsort -real -index 1 [lrange $by_x $start [expr {$start + $column_size - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $clock_cluster_size} {
+      set group [lrange $column $first [expr {$first + $clock_cluster_size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach load $group {
+        lassign $load x y name
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins $name]
+      }
+      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell [lindex $clock_buffers 0] \
+        -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+        -buffer_name clock_split_$split_index -net_name clock_split_${split_index}_clk
+      incr split_index
+    }
+  }
+}
+puts "clock tree: $split_index buffers added below drivers over $clock_cluster_size loads"
+detailed_placement
 
 # Macro taps
 # A chain of buffers runs from each gate's output straight to its macros' clock pins, one
