@@ -1038,11 +1038,14 @@ four chain stages. Below the root gates, synthesis turns the enable registers of
 into gated groups of at least four flops. During a BIST run all gates are forced open.
 
 The tree under each gate is built from ``sg13g2_buf_4`` alone, in clusters of at most eight
-sinks within 60 um, with a buffer at least every 100 um. A ``buf_4`` drives either load within
-the slew limit, and its input is a fifth of a ``buf_16``'s. At full load the tree then draws
-about 15.6 mW at the tree stage, where one of ``buf_16`` drew 35.4 mW (clock_tree_1). The
-weaker buffers make the arrival later and wider. At the slow corner the ``clk`` registers are
-reached between 3.987 and 6.642 ns after the clock pin, 4.925 ns on average (route_9). The
+registers within 60 um or eight synthesized gates within 200 um, with a buffer every 189 um
+along the trunks. A ``buf_4`` drives either load within the slew limit, and its input is a
+fifth of a ``buf_16``'s. No clock buffer drives more than eight loads, the kit's fanout
+limit. At full load a tree of ``buf_4`` drew about 15.6 mW at the tree stage, where one of
+``buf_16`` drew 35.4 mW (clock_tree_1). On route_13's placement the buffer step and the
+clusters of gates took 2.2 mW off the full-load estimate at the tree stage (clock_power_3).
+The weaker buffers make the arrival later and wider. At the slow corner the ``clk`` registers
+are reached between 3.987 and 6.642 ns after the clock pin, 4.925 ns on average (route_9). The
 closing stage keeps the registers on port paths within 0.47 ns of that mean.
 
 Every root gate is a latch-based cell behind its enable register, so a term of an enable in

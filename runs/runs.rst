@@ -481,6 +481,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 120,230
      - 2.066
 
+   * - `clock_power_3`_ (route_13's placement, tree settings of 33a152d)
+     - 5497edc
+     - clock tree, power dry run
+     - 4
+     - -0.048 (-0.014 with route_13's tree)
+     - -0.078
+     - +6.481
+     - +0.025 slow, +0.025 fast
+     - -
+     - -
+     - 115,778
+     - 1.994
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -497,6 +510,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _clock_power_1: clock_power_1.rst
 .. _power_cts_4: power_cts_4.rst
 .. _clock_power_2: clock_power_2.rst
+.. _clock_power_3: clock_power_3.rst
 .. _route_3: route_3.rst
 .. _eco_4: eco_4.rst
 .. _signoff_4: signoff_4.rst
@@ -534,7 +548,8 @@ the repaired RTL, with the wrapped-age segment of ``corners``, are in
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
-for both together, and the trial `clock_power_2`_ for the gated trees. The power check's averaging windows: `power_window_1 <power_window_1.rst>`_, and on the routed
+for both together, and the trial `clock_power_2`_ for the gated trees. The trunks below the root gates and the tree
+builder's buffer step and gate clusters: `clock_power_3`_. The power check's averaging windows: `power_window_1 <power_window_1.rst>`_, and on the routed
 netlist of 26bc9c3: `power_route_1 <power_route_1.rst>`_. The hand-off power and IR reports for the three loads, tried on the same route:
 `power_reports_1 <power_reports_1.rst>`_. The kit's density rules on the final GDS of eco_4, which sign-off's DRC leaves out:
 `density_1 <density_1.rst>`_, and on the same GDS after metal fill: `fill_1 <fill_1.rst>`_.

@@ -105,9 +105,10 @@ set clock_cluster_diameter 60
 
 # The builder counts the buffer distance in whole steps of 37.8 um, rounded down, so 200 um
 # places a segment buffer every 189 um. It treats the synthesized clock gates below the root
-# gates as macro sinks, and groups those by four unless told otherwise. Both settings cut the
-# trunks from the root gates to those gates, and with them the delay that the shorter trunks
-# are balanced to (clock_power_3).
+# gates as macro sinks, and groups those by four unless told otherwise. Both settings shorten
+# the trunks from the root gates to those gates, and with them the delay that every other
+# branch is padded to (clock_power_3). Groups of eight gates spread over more than 200 um gave
+# their clock pins slow edges.
 set clock_buffer_distance 200
 set clock_gate_cluster_diameter 200
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
