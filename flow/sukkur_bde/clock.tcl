@@ -176,7 +176,7 @@ foreach net [clock_nets_below [[$block findBTerm clk] getNet]] {
       }
       insert_buffer -net [$net getName] -load_pins $pins -buffer_cell [lindex $clock_buffers 0] \
         -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
-        -buffer_name clock_split_$split_index -net_name clock_split_${split_index}_clk
+        -buffer_name clkbuf_split_$split_index -net_name clkbuf_split_${split_index}_clk
       incr split_index
     }
   }
