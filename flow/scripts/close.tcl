@@ -14,7 +14,10 @@ set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
 # Timing from the sign-off command's extraction of 8_hold
+# The SDC is read again after each extraction, since the port budgets count from the mean clock
+# arrival at the time it is read (as the sign-off command reads it)
 read_extraction $build/close_parasitics/parasitics
+read_sdc $::env(SDC_FILE)
 report_corner_slack $reports/close_slack_before.txt
 
 set routed [routed_cells]
@@ -345,6 +348,7 @@ close $stream
 if {$rehung + $moved + $delayed + $emptied + $drv_buffers > 0} {
   estimate_parasitics -placement
   read_extraction $build/close_parasitics/parasitics
+  read_sdc $::env(SDC_FILE)
 }
 
 # Setup by sizing only

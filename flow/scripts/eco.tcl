@@ -44,9 +44,13 @@ set block [ord::get_db_block]
 # RC at the slow corner, minimum RC at the fast one, each corner from its own file. The flow's own
 # nominal extraction read the first round's slow-corner setup 0.5 ns and hold 0.2 ns better than
 # sign-off did, and hid the slew misses on the test_mode net and the SRAM output loads.
+# The port budgets count from the mean clock arrival at the time the SDC is read, so the SDC is
+# read again on the extracted wires, as the sign-off command reads it (route_13: read before the
+# extraction, a scan-input hold path read +0.025 ns against sign-off's -0.037 ns).
 proc read_corner_parasitics {} {
   global eco_parasitics
   read_extraction $eco_parasitics
+  read_sdc $::env(SDC_FILE)
 }
 read_corner_parasitics
 report_corner_slack $reports/${prefix}_slack_before.txt

@@ -19,7 +19,10 @@ set block [ord::get_db_block]
 # read -0.107 ns from the extraction and +0.336 ns from placement estimates, so both ECO rounds
 # ended with it met in their own view and no cell changed. Here the timer stays on the extracted
 # wires, and only the nets that the clock and design-rule steps below add get placement estimates.
+# The SDC is read again after each extraction, since the port budgets count from the mean clock
+# arrival at the time it is read (as the sign-off command reads it)
 read_extraction $build/hold_parasitics/parasitics
+read_sdc $::env(SDC_FILE)
 report_corner_slack $reports/hold_slack_before.txt
 
 set routed [routed_cells]
@@ -208,6 +211,7 @@ puts "hold: $channel_buffers channel clock buffers, $drv_buffers buffers for des
 if {$channel_buffers + $drv_buffers + [llength $chain_buffers] > 0} {
   estimate_parasitics -placement
   read_extraction $build/hold_parasitics/parasitics
+  read_sdc $::env(SDC_FILE)
 }
 drv_misses $reports/hold_drv_after.txt
 
