@@ -1,10 +1,11 @@
 #!/bin/sh
 # Parasitics of one routed database, extracted by the sign-off command itself (its parasitics
-# check alone), as parasitics.sh does for the ECO rounds and the hold stage. The configuration
-# that the command reads names that database as the final one and holds only what extraction
-# needs: the locked limits (kit and corners), the modes, the macros and the design description
-# without its bench, so that a change to the bench or to the other sign-off settings does not
-# redo the stage. It is written under the build folder and not kept.
+# check alone), for the ECO rounds and the hold stage (through parasitics.sh) and for the
+# closing and fast-corner hold stages. The configuration that the command reads names that
+# database as the final one and holds only what extraction needs: the locked limits (kit and
+# corners), the modes, the macros and the design description without its bench, so that a
+# change to the bench or to the other sign-off settings does not redo the stage. It is written
+# under the build folder and not kept.
 # Usage: parasitics_db.sh ODB NAME; the corners' SPEF files go to BUILD_DIR/NAME/parasitics.
 set -eu
 build=$BUILD_DIR
