@@ -1031,6 +1031,8 @@ def low_rate():
         case.notes += own_run_notes(own)
     closing = closing_run_segment(case)
     case.notes += closing_run_notes(closing)
+    parking = parking_segment(case)
+    case.notes += parking_notes(parking)
     own = own_run_segment(case, *OWN_RUN_LAYOUTS[-1])
     case.notes += own_run_notes(own)
     return case
@@ -1236,6 +1238,133 @@ def closing_run_segment(run):
                                  % (c, marked, r["late"]))
     run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
     return dict(start=start, begin=begin, records=len(found), late=sum(not p[2] for p in planned))
+
+
+# Parking segment of the low_rate run. Carrier PARK_OPENER ends a window first, so that its
+# record is in flight when the others end theirs. Once stage 1 has taken the windows of
+# PARK_TURNING, those two send in turn, one sample each per two cycles, while port B replays
+# their turns of a period before. Both rings run when stage 2 offers their results, so stage 3
+# parks the first in place 0 and the second in place 1. PARK_HOLDER's window comes next, and
+# stage 3 starts it from a quiet ring. Its run then meets the replay of its run of a period
+# before, and with both places taken stage 3 waits for the run to end. The turns' length and the
+# run's start rest on the stage timing probed on the RTL of 665c6a6, where stage 3 takes the
+# holder's result 3 cycles before its run starts.
+PARK_SEED = 131
+PARK_OPENER = 1
+PARK_TURNING = (3, 6)
+PARK_HOLDER = 4
+PARK_SIGMA = 20.0
+PARK_AMPLITUDE = (600.0, 800.0)
+PARK_RATE_MSYM = 3.5
+PARK_BURST = 224
+PARK_PRE = 64
+PARK_TAIL = 20
+# samples under the ring's 480 in any period, more than the model's 16 cycles of doubt about the replay
+PARK_SPARE = 24
+# window ends from the opener's (opener, turning, holder), the turns' first cycle and count, and
+# the holder's run length
+PARK_ENDS = (0, 3, 6, 9)
+PARK_TURNS_AT = 190
+PARK_TURNS = 139
+PARK_RUN = 150
+PARK_OPENER_END = 3800
+
+
+def parking_segment(run):
+    """Two carriers take turns in every cycle, each meeting the replay of its own turns of a period
+    before, while stage 2 offers stage 3 their results, and a third carrier's run holds stage 3
+    while both are parked. Every record must leave on time."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "parking", PARK_SEED)
+    rng = segment.rng
+    period = channel.sample_period(PARK_RATE_MSYM)
+    opener_end = start + STREAM_START + PARK_OPENER_END
+    turns = opener_end + PARK_TURNS_AT
+    holder_run = turns + 2 * PARK_TURNS
+    order = (PARK_OPENER,) + PARK_TURNING + (PARK_HOLDER,)
+    later = {c: [turns + 2 * j + n for j in range(PARK_TURNS)] for n, c in enumerate(PARK_TURNING)}
+    later[PARK_HOLDER] = [holder_run + j for j in range(PARK_RUN)]
+    taken = set()
+    for cycles in later.values():
+        taken.update(cycles)
+        taken.update(t - bde.PASS_DELAY for t in cycles)
+    # the window ends are kept free for their own carriers
+    reserved = set(opener_end + end for end in PARK_ENDS)
+
+    ends = {}
+    for n, c in enumerate(order):
+        pattern = later.get(c, [])
+        lead = len(pattern)
+        gap = bde.RING_WORDS - lead - bde.WINDOW - PARK_SPARE if pattern else PARK_PRE
+        after = lead if pattern else PARK_TAIL
+        count = lead + gap + bde.WINDOW + after
+        track = segment.tracks[c]
+        track.values = channel.Track(rng, count, PARK_SIGMA).values
+        track.slots = np.zeros(count, dtype=bool)
+        first = lead + gap + bde.WINDOW - PARK_BURST
+        cut_burst(rng, track, first, first + PARK_BURST - 1, rng.uniform(*PARK_AMPLITUDE))
+        marks = segment_marks(track, 0, history[c])
+        if len(marks) != 1 or marks[0] + bde.WINDOW - 1 != first + PARK_BURST - 1:
+            raise bde.ModelError("parking: carrier %d marks %s" % (c, marks))
+        last = marks[0] + bde.WINDOW - 1
+        target = opener_end + PARK_ENDS[n]
+
+        # the pattern a period before, the gap, the window at an even pace and the pattern
+        cycles = [t - bde.PASS_DELAY for t in pattern]
+        begin = int(round(target - (last - lead - gap) * period))
+        spread = (begin - cycles[-1]) / (gap + 1) if cycles else period
+        for k in range(lead, last + 1):
+            if k < lead + gap and pattern:
+                t = int(round(cycles[lead - 1] + (k - lead + 1) * spread))
+            else:
+                t = int(round(target - (last - k) * period))
+            while t != target and (t in taken or t in reserved) or (cycles and t <= cycles[-1]):
+                t += 1
+            cycles.append(t)
+            taken.add(t)
+        if cycles[last] != target:
+            raise bde.ModelError("parking: carrier %d window ends at %d, planned %d" % (c, cycles[last], target))
+        if pattern:
+            cycles += pattern
+        else:
+            for k in range(PARK_TAIL):
+                t = int(round(target + (k + 1) * period))
+                while t in taken or t in reserved:
+                    t += 1
+                cycles.append(t)
+                taken.add(t)
+        if cycles[0] < start:
+            raise bde.ModelError("parking: carrier %d starts at %d" % (c, cycles[0]))
+        ends[c] = target
+        append_samples(segment, c, 0, cycles)
+    join_segment(run, segment)
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    found = sorted([r for r in probe["records"] if r["end_cycle"] > start], key=lambda r: r["marked_cycle"])
+    if [r["carrier"] for r in found] != list(order):
+        raise bde.ModelError("parking: windows of carriers %s" % [r["carrier"] for r in found])
+    for r in found:
+        if predicted_late(r, probe["arrivals"], probe["records"]):
+            raise bde.ModelError("parking: the record of carrier %d is expected late" % r["carrier"])
+        r["late"] = False
+    run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    return dict(start=start, ends=ends, turns=turns, holder_run=holder_run)
+
+
+def parking_notes(parking):
+    return [
+        "",
+        "From cycle {:,} carrier %d ends a window at cycle {:,}, and carriers %d, %d and %d end theirs"
+        .format(parking["start"], parking["ends"][PARK_OPENER]) % ((PARK_OPENER,) + PARK_TURNING + (PARK_HOLDER,)),
+        "%d, %d and %d cycles later, at %.1f Msym/s. From cycle {:,} carriers %d and %d send %d samples"
+        .format(parking["turns"]) % (PARK_ENDS[1:] + (PARK_RATE_MSYM,) + PARK_TURNING + (PARK_TURNS,)),
+        "each in turn, one per cycle between them, and from cycle {:,} carrier %d sends %d samples in"
+        .format(parking["holder_run"]) % (PARK_HOLDER, PARK_RUN),
+        "consecutive cycles. Each of them sent the same pattern {:,} cycles before, so that its ring"
+        .format(bde.PASS_DELAY),
+        "runs. Every record must leave on time, and QUEUE_DROP is read as 0.",
+    ]
 
 
 def closing_run_notes(closing):
