@@ -1246,9 +1246,10 @@ def closing_run_segment(run):
 # their turns of a period before. Both rings run when stage 2 offers their results, so stage 3
 # parks the first in place 0 and the second in place 1. PARK_HOLDER's window comes next, and
 # stage 3 starts it from a quiet ring. Its run then meets the replay of its run of a period
-# before, and with both places taken stage 3 waits for the run to end. The turns' length and the
+# before, and with both places taken stage 3 waits for the run to end. Then place 1 restarts
+# while the first turning carrier still runs. The turns' length and the
 # run's start rest on the stage timing probed on the RTL of 665c6a6, where stage 3 takes the
-# holder's result 3 cycles before its run starts.
+# holder's result 5 cycles before its run starts.
 PARK_SEED = 131
 PARK_OPENER = 1
 PARK_TURNING = (3, 6)
@@ -1267,6 +1268,11 @@ PARK_ENDS = (0, 3, 6, 9)
 PARK_TURNS_AT = 190
 PARK_TURNS = 139
 PARK_RUN = 150
+# The first turning carrier sends again, one sample every other cycle from this many cycles after
+# the run, so that its ring still runs when stage 3 has finished the holder and place 1 restarts
+# first.
+PARK_KEEP_AFTER = 15
+PARK_KEEP = 40
 PARK_OPENER_END = 3800
 
 
@@ -1285,6 +1291,8 @@ def parking_segment(run):
     order = (PARK_OPENER,) + PARK_TURNING + (PARK_HOLDER,)
     later = {c: [turns + 2 * j + n for j in range(PARK_TURNS)] for n, c in enumerate(PARK_TURNING)}
     later[PARK_HOLDER] = [holder_run + j for j in range(PARK_RUN)]
+    keep = holder_run + PARK_RUN + PARK_KEEP_AFTER
+    later[PARK_TURNING[0]] += [keep + 2 * j for j in range(PARK_KEEP)]
     taken = set()
     for cycles in later.values():
         taken.update(cycles)
@@ -1349,7 +1357,7 @@ def parking_segment(run):
             raise bde.ModelError("parking: the record of carrier %d is expected late" % r["carrier"])
         r["late"] = False
     run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
-    return dict(start=start, ends=ends, turns=turns, holder_run=holder_run)
+    return dict(start=start, ends=ends, turns=turns, holder_run=holder_run, keep=keep)
 
 
 def parking_notes(parking):
@@ -1361,9 +1369,11 @@ def parking_notes(parking):
         .format(parking["turns"]) % (PARK_ENDS[1:] + (PARK_RATE_MSYM,) + PARK_TURNING + (PARK_TURNS,)),
         "each in turn, one per cycle between them, and from cycle {:,} carrier %d sends %d samples in"
         .format(parking["holder_run"]) % (PARK_HOLDER, PARK_RUN),
-        "consecutive cycles. Each of them sent the same pattern {:,} cycles before, so that its ring"
+        "consecutive cycles. From cycle {:,} carrier %d sends %d more samples, one every other cycle."
+        .format(parking["keep"]) % (PARK_TURNING[0], PARK_KEEP),
+        "Each of them sent the same pattern {:,} cycles before, so that its ring runs. Every record"
         .format(bde.PASS_DELAY),
-        "runs. Every record must leave on time, and QUEUE_DROP is read as 0.",
+        "must leave on time, and QUEUE_DROP is read as 0.",
     ]
 
 
