@@ -888,9 +888,8 @@ own burst, but every other burst whose window spans no silence must still get it
 least 64 cycles ahead of its first sample (requirements, and specification, Record deadline).
 The three own-run segments of ``low_rate`` send such a run on carrier 7 while the other seven
 carriers end their windows at 2.8 Msym/s. The first two follow the two slots, and the third
-follows the closing-run segment (see Runs that start just after a window ends). Each segment
-starts after a quiet spell on a period boundary of ``now``, and its cycle 0 is carrier 7's first
-sample.
+follows the parking segment (see Both parking places taken). Each segment starts after a quiet
+spell on a period boundary of ``now``, and its cycle 0 is carrier 7's first sample.
 
 * Carrier 7 sends 447 samples in cycles 0 to 446, one lone sample that ends its window, and
   479 samples in consecutive cycles, all over noise of 20 per component. A burst of amplitude
@@ -1020,6 +1019,82 @@ closed by a lone sample leaves on time. The RTL of 5497edc passes the segment, b
 other burst waits while stage 1 is held, so the segment shows the hold through stays, not
 through late records or drops. Both RTLs read the segment's windows with the model's values.
 
+
+Both parking places taken
+-------------------------
+
+Stage 3 parks a burst whose ring runs, either by giving it back after 16 cycles without a word
+or, when the result comes up while the ring already runs, without a read (specification,
+Estimator). It has two parking places. With both taken it cannot give a burst back, so a
+started burst whose ring then runs holds stage 3 until the run ends. The parking segment of
+``low_rate`` builds that state. It starts at vector cycle 94,208, after the closing-run segment
+and before the last own-run segment.
+
+* Carrier 1 ends a window at cycle 98,328, and carriers 3, 6 and 4 end theirs 3, 6 and 9 cycles
+  later. The windows come at 3.5 Msym/s and carry bursts of 224 samples at amplitude 600 to 800
+  over noise of 20 per component. Carrier 1's record is still in the estimator when the other
+  windows end, so the first record bound applies at carrier 1's window end alone.
+* From cycle 98,518 carriers 3 and 6 send 139 samples each in turn, carrier 3 in the even
+  cycles and carrier 6 in the odd ones, up to cycle 98,795. From cycle 98,796 carrier 4 sends
+  150 samples in consecutive cycles. From cycle 98,961 carrier 3 sends 40 more samples, one
+  every other cycle, so that its ring still runs when stage 3 has finished carrier 4.
+* Each of the three sent the same pattern 3,840 cycles before, so port B replays the earlier
+  samples in the cycles in which the new ones take port A, and the ring runs. Each carrier
+  sends at most 456 samples in any 3,840 cycles, and the samples after a window overwrite none
+  of its words.
+
+On the RTL of 665c6a6 a scratch copy that prints the takes of ``est_fetch`` and ``est_derot``,
+their give-backs, stashes and restarts and the ``running`` flags showed the following, in
+vector cycles to within one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - 98,439 to 98,700
+     - Stage 1 reads carrier 3's window from 98,439, carrier 6's from 98,511 and carrier 4's
+       from 98,626. Rings 3 and 6 run from 98,544.
+   * - 98,650
+     - Stage 3 parks carrier 3's result in place 0 without a read.
+   * - 98,726
+     - Stage 3 parks carrier 6's result in place 1, and both places are taken.
+   * - 98,791
+     - Stage 3 starts carrier 4's result, whose ring is quiet.
+   * - 98,834 to 98,956
+     - Ring 4 runs from 98,816. Stage 3 has had no word for 16 cycles in each of these 123
+       cycles and, with both places taken, does not give the burst back.
+   * - 99,005 to 99,150
+     - Carrier 4's last word comes at 99,005. Ring 3 runs again from 98,987 to 99,051, so stage
+       3 restarts carrier 6 from place 1 at 99,006, and carrier 3 from place 0 at 99,079.
+
+All four records must leave with late 0 and a lead of at least 64 cycles, and ``QUEUE_DROP`` is
+read as 0 after them. Carrier 4's record leaves ahead of the older bursts of carriers 3 and 6,
+and carrier 6's ahead of carrier 3's, which the service order check allows because their rings
+were shut out of both ports. With the segment, ``low_rate`` prints 24 such pairs, against 21
+without it.
+
+A scratch copy of the RTL in which ``est_derot`` takes its places as never full gives carrier 4's
+burst back at 98,834 with both places taken. Place 1 then takes carrier 3's burst from place 0,
+carrier 6's burst is lost, and ``low_rate`` fails::
+
+   BENCH FAIL cycle 121827: host read 19 of 02c at vector cycle 121798 gave 80000053, expected 80000054 under mask c0ff01ff
+   BENCH FAIL cycle 125063: carrier 6 sent 10 records, expected 11
+   BENCH FAIL cycle 125063: carrier 6 record 9 is d00008718c2e4030, the model gives c0000870d0734030 (mask e000ffffffffffff)
+   BENCH FAIL cycle 125063: carrier 6 record 9: late 1, the model expects 0
+   BENCH FAIL run low_rate: 11 failures
+
+The same copy passes ``low_rate`` without the segment. So does a copy that restarts place 1
+with place 0's coarse offset, which fails the segment with::
+
+   BENCH FAIL cycle 125063: carrier 6 record 9 is c3cd087fd0bc6013, the model gives c0000870d0734030 (mask e000ffffffffffff)
+
+The bench cannot see the parking places,
+so a pass shows the state only on the stage timing probed on 665c6a6. There stage 3 takes
+carrier 4's result 5 cycles before its run starts. A change of the stages' latency can move the
+take past the turns, and the segment then passes without both places taken, so the layout is
+probed again after such a change.
 
 First record under clustered arrival
 ------------------------------------
@@ -1569,15 +1644,17 @@ the vectors, and four by the bench's own stimulus.
        backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
        left the FFT with two waiting.
    * - ``low_rate``
-     - 108,650
+     - 125,034
      - Eight simultaneous bursts at 2.8 Msym/s in two slots, the lowest rate at which the
        specification (Record deadline) guarantees the lead, with no record late. From cycles
-       24,576, 45,056 and 94,208 the three own-run segments, where carrier 7's run meets the
+       24,576, 45,056 and 110,592 the three own-run segments, where carrier 7's run meets the
        replay of its own run while seven bursts at 2.8 Msym/s wait, 24 records, and no record
        of the seven may be late (see Runs that meet their own replay). From cycle 65,536 the
        closing-run segment, where each of the eight carriers in turn starts a run just after
        a lone sample that ends its window, 40 records, 32 of them late (see Runs that start
-       just after a window ends).
+       just after a window ends). From cycle 94,208 the parking segment, where stage 3 parks
+       two bursts and then waits for a third carrier's run, 4 records, none late (see Both
+       parking places taken).
    * - ``enable``
      - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in

@@ -547,7 +547,9 @@ the repaired RTL, with the wrapped-age segment of ``corners``, are in
 `bench_survivors2 <bench_survivors2.rst>`_. The own-run segments of ``low_rate``, where one
 carrier's run meets the replay of its own earlier run while seven bursts at 2.8 Msym/s wait,
 the closing-run segment of design review X2, and the bench time, have
-`bench_run_hold <bench_run_hold.rst>`_. Own checks:
+`bench_run_hold <bench_run_hold.rst>`_. The parking segment of ``low_rate``, where both of stage
+3's parking places are taken and a third carrier's run holds stage 3, and the survivors 2, 90
+and 110 of the draw on 665c6a6, have `bench_give_back <bench_give_back.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
