@@ -383,7 +383,8 @@ design has no run at all.
        stage 3 reads on port A while the replay holds port B, drops the void result and parks
        the burst. A run then costs the others one attempt at most, and the Record deadline
        section bounds every burst's stay within the 3,826 cycles that three entries per
-       carrier allow, so the shortfall is gone. On the review's stream shape (closing-run
+       carrier allow, so the shortfall is gone, except for a hold of stage 3 with both its
+       parking places taken, which the bound does not count (open). On the review's stream shape (closing-run
        segment of ``low_rate``) 5497edc holds stage 1 for 22 runs with stays of up to 1,128
        cycles, and 665c6a6 gives 20 bursts back 17 to 49 cycles after the take, with stays
        of up to 742 cycles and no drop.

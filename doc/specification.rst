@@ -407,7 +407,7 @@ phase, slot power, marked time and sticky late bit. A carrier's entries are time
 and finished in the order of its requests, and its oldest entry without a time takes the
 ring's marks in turn. A request that finds all three of its carrier's entries held is dropped
 and counted (QUEUE_DROP). The Record deadline section shows that it cannot happen on a stream that keeps the port
-rule. Stage 1 takes the waiting entry with the oldest marked time, the lowest carrier on a tie,
+rule, except where both of stage 3's parking places are taken, which that section leaves open. Stage 1 takes the waiting entry with the oldest marked time, the lowest carrier on a tie,
 and passes over a carrier whose ring is running (``ring_running``).
 
 Both window readers share the ring's two ports with the writes and the replay. Stage 1 reads
@@ -587,9 +587,15 @@ earlier that is under way when the burst comes up, the latency of the burst itse
 wait W for its own ring. W holds the cycles in which its ring runs while the burst waits or
 is read, at most 480 since they need the carrier's writes, and its own given-back attempts,
 one in each stage for a run that meets the replay. With W up to 480 + 2 x 105 = 690 the stay
-is 3,780 cycles, within 3,826, so every request of a stream that keeps the port rule is held.
-This covers eight carriers that send runs in turn, each of which meets the replay of the
-carrier's run one period before (the bench's run of eight carriers in turn, verification
+is 3,780 cycles, within 3,826, so every request of a stream that keeps the port rule is held,
+with one exception. With both parking places taken, stage 3 cannot give a burst back, and a
+burst whose ring starts to run holds stage 3 for the rest of the run, up to about 480 cycles
+instead of one attempt of 105 (214 cycles in the bench's parking segment, verification
+chapter, Both parking places taken). The bound does not count such a hold, and one of them
+takes it past 3,826 cycles, so for streams that reach it the bound does not show that every
+request is held. No stream that drops a request has been found, and the case is on the
+project's open list. Without it the bound covers eight carriers that send runs in turn, each
+of which meets the replay of the carrier's run one period before (the bench's run of eight carriers in turn, verification
 chapter, Runs in turn), and carriers that end a window with a lone sample and start a run just
 after stage 1 or stage 3 has begun reading it.
 
