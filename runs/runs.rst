@@ -549,7 +549,9 @@ carrier's run meets the replay of its own earlier run while seven bursts at 2.8 
 the closing-run segment of design review X2, and the bench time, have
 `bench_run_hold <bench_run_hold.rst>`_. The parking segment of ``low_rate``, where both of stage
 3's parking places are taken and a third carrier's run holds stage 3, and the survivors 2, 90
-and 110 of the draw on 665c6a6, have `bench_give_back <bench_give_back.rst>`_. Own checks:
+and 110 of the draw on 665c6a6, have `bench_give_back <bench_give_back.rst>`_. A stream within
+the port rules in which five such holds in a row make four of eight records at 3.5 Msym/s late
+is in `probe_parking <probe_parking.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
