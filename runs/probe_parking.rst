@@ -153,6 +153,19 @@ leaves before the older one of carrier 1).
 The same layout failed with the same 12 failures on six noise and burst draws (seeds 140 to
 145). On one of them every event came 2 cycles later, which the layout absorbs.
 
+At 2.8 Msym/s, the lowest rate of the guarantee, three holds are enough. With the windows
+spanning 2,618 cycles and the patterns of carriers 5 and 6 and the last two short runs of
+carriers 0 and 1 left out, stage 3 is held by carriers 2, 3 and 4 at the same cycles as above
+and six records are late, the last one by 395 cycles (18 failures). Without the patterns the
+last record leaves 353 cycles before its deadline::
+
+   BENCH FAIL cycle 13997: carrier 1 record 0 left at vector cycle 8556, 395 cycles after its latest exit 8161
+   BENCH FAIL cycle 13997: carrier 7 record 0 left at vector cycle 8482, 303 cycles after its latest exit 8179
+   BENCH FAIL cycle 14014: 6 late records, the model expects 0 and 0 more by their leads
+
+That stream has at most 398 samples of carriers 0 and 1 and 456 of carriers 2 to 4 in any
+3,840 cycles. It ran on one draw only.
+
 
 Streams tried
 -------------
@@ -206,8 +219,7 @@ Not run or not shown
 --------------------
 
 * No stream that drops a request was tried, so survivors 90 and 110 stay open.
-* Only 3.5 Msym/s was run. At 2.8 Msym/s the spare is smaller, so fewer holds should make a
-  record late, but that was not run.
+* Only 3.5 and 2.8 Msym/s were run, the second on one draw. Rates in between were not.
 * Only the scratch bench with the printing RTL copy ran, on RTL only. The vectors in the
   repository and the bench are unchanged, and the stream was not added as a test.
 * The stream makes the eight bursts simultaneous by their window ends, with runs of noise
