@@ -5,7 +5,8 @@ The question was whether a stream that keeps the west port rules can make a requ
 through the hold that `bench_give_back <bench_give_back.rst>`_ left open. It can. Eight bursts
 at 3.5 Msym/s whose windows end within 21 cycles give four late records, the last one 254
 cycles past its deadline, because stage 3 is held five times in a row with both parking places
-taken. No request was dropped in that stream, and we did not search for one that drops.
+taken. At 2.8 Msym/s three such holds make six of eight records late. No request was dropped
+in these streams, and we did not search for one that drops.
 
 
 The argument
