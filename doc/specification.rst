@@ -603,7 +603,12 @@ A run that meets the replay of the carrier's own samples also costs the other bu
 than one attempt, the one that it stops, and that attempt takes the place of the burst's own
 occupancy among the seven of the age above. So eight simultaneous bursts with such a run
 among them meet the lead from 2.8 Msym/s as well, where an attempt of 105 cycles instead of
-100 still leaves the last record 78 cycles inside the deadline.
+100 still leaves the last record 78 cycles inside the deadline. This does not hold once stage 3
+is held with both parking places taken. Eight simultaneous bursts at 3.5 Msym/s, two of whose
+carriers keep their parked bursts parked while five others in turn send runs of 200 samples
+that meet their replays, hold stage 3 five times for about 263 cycles each, and four records
+leave late (run record probe_parking). At 2.8 Msym/s three such holds make six records late.
+This is a shortfall of the present RTL and is on the project's open list.
 
 A burst whose window spans a silence is older than its sample count suggests and can be late
 at any rate, as the lead counts from its marked sample.
