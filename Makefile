@@ -50,7 +50,8 @@ CLOSE_EXTRACT_KEY := $(call key,$(HOLD_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_
 CLOSE_KEY := $(call key,$(CLOSE_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/close.tcl $(FLOW_DIR)/scripts/slack.tcl)
 FAST_EXTRACT_KEY := $(call key,$(CLOSE_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics_db.sh signoff/sukkur_bde.limits.toml)
 FAST_KEY := $(call key,$(FAST_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/fast_hold.tcl $(FLOW_DIR)/scripts/slack.tcl)
-FINAL_KEY := $(call key,$(FAST_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+SETUP_KEY := $(call key,$(FAST_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/setup_size.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FINAL_KEY := $(call key,$(SETUP_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 FILL_KEY := $(call key,$(GDS_KEY),$(FLOW_DIR)/scripts/fill.py)
 
@@ -73,6 +74,7 @@ CLOSE_EXTRACT_STAMP := $(STAMPS)/8_extract_close.$(CLOSE_EXTRACT_KEY)
 CLOSE_STAMP := $(STAMPS)/8_close.$(CLOSE_KEY)
 FAST_EXTRACT_STAMP := $(STAMPS)/8_extract_fast.$(FAST_EXTRACT_KEY)
 FAST_STAMP := $(STAMPS)/8_fast.$(FAST_KEY)
+SETUP_STAMP := $(STAMPS)/8_setup.$(SETUP_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 FILL_STAMP := $(STAMPS)/fill.$(FILL_KEY)
@@ -89,7 +91,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn gplace place image cts grt route eco hold close fast final gds ci-place clean
+.PHONY: synth floorplan pdn gplace place image cts grt route eco hold close fast sizing final gds ci-place clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -104,6 +106,7 @@ eco: $(ECO2_STAMP)
 hold: $(HOLD_STAMP)
 close: $(CLOSE_STAMP)
 fast: $(FAST_STAMP)
+sizing: $(SETUP_STAMP)
 final: $(FINAL_STAMP) $(GDS_STAMP) $(FILL_STAMP)
 gds: $(GDS_STAMP) $(FILL_STAMP)
 
@@ -176,7 +179,12 @@ $(FAST_EXTRACT_STAMP): | $(CLOSE_STAMP)
 $(FAST_STAMP): | $(FAST_EXTRACT_STAMP)
 	$(call run_stage,8_fast,sh -c 'FAST_STEP=list $(OPENROAD) $(FLOW_DIR)/scripts/fast_hold.tcl && FAST_STEP=fix $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/fast_hold.tcl')
 
-$(FINAL_STAMP): | $(FAST_STAMP)
+# Setup stage on the fast-corner hold stage's result: sizing for the slow corner's setup misses,
+# timed alone on the extraction of 8_close, then the fast corner's hold checked alone.
+$(SETUP_STAMP): | $(FAST_STAMP)
+	$(call run_stage,8_setup,sh -c 'SETUP_STEP=fix $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/setup_size.tcl && SETUP_STEP=check $(OPENROAD) $(FLOW_DIR)/scripts/setup_size.tcl')
+
+$(FINAL_STAMP): | $(SETUP_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 $(GDS_STAMP): | $(FINAL_STAMP)

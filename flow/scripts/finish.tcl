@@ -8,14 +8,14 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set timing_corners {slow fast}
 set ::clock_tree_built 1
-open_stage $build/8_fast.odb
+open_stage $build/8_setup.odb
 set block [ord::get_db_block]
 
 # Every cell on its supplies, and no unrouted net
 global_connect
 check_placement -verbose -report_file_name $reports/final_place_check.rpt
 if {![design_is_routed]} {
-  error "8_fast.odb has unrouted nets"
+  error "8_setup.odb has unrouted nets"
 }
 save_stage 9_final
 write_db $build/final.odb
