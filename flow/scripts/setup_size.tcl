@@ -51,7 +51,11 @@ set_thread_count $::env(ROUTE_THREADS)
 report_corner_slack $reports/setup_slack_before.txt
 set routed [routed_cells]
 set routed_pins [routed_nets]
+
+# Repair stops on parasitics read before the fillers went (EST-0104), so they are read again
 remove_fillers
+estimate_parasitics -placement
+read_spef $build/fast_parasitics/parasitics/[dict get $corner_names slow].spef
 
 # Sizing only
 # No buffers, pin swaps or clones, so every net keeps its pins and its extracted wire. The
