@@ -52,8 +52,16 @@ report_corner_slack $reports/setup_slack_before.txt
 set routed [routed_cells]
 set routed_pins [routed_nets]
 
-# Repair stops on parasitics read before the fillers went (EST-0104), so they are read again
+# Repair stops on parasitics read before the fillers went (EST-0104), so they are read again.
+# Without a global route in the session the first resize crashed in the global router's
+# callback (GlobalRouter::addDirtyNet from dbInst::swapMaster), so the design is routed
+# globally first; timing stays on placement estimates and the extraction.
 remove_fillers
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_iterations 50
 estimate_parasitics -placement
 read_spef $build/fast_parasitics/parasitics/[dict get $corner_names slow].spef
 
