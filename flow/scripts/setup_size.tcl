@@ -66,14 +66,15 @@ estimate_parasitics -placement
 read_spef $build/fast_parasitics/parasitics/[dict get $corner_names slow].spef
 
 # Sizing only
-# No buffers, pin swaps or clones, so every net keeps its pins and its extracted wire. The
-# margin covers the closing stage's 0.2 ns between its own view and this one.
+# No buffers, buffer removal, pin swaps or clones, so every net keeps its pins and its extracted
+# wire (buffer removal also crashed here, in its slew estimate). The margin covers the closing
+# stage's 0.2 ns between its own view and this one.
 foreach setting {{0 0} {1 1} {1 0}} {
   foreach port $test_control_ports value $setting {
     set_case_analysis $value [get_ports $port]
   }
   repair_timing -setup -setup_margin 0.08 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -max_utilization $repair_max_utilisation
+    -skip_buffer_removal -max_utilization $repair_max_utilisation
 }
 foreach port $test_control_ports {
   set_case_analysis 0 [get_ports $port]
