@@ -7,10 +7,10 @@
 // are summed over each half of the window for the phase unit.
 //
 // A burst that gets no word for 16 cycles while its ring is running is parked, and the rest
-// of its window goes through as empty words whose result is void. Two parking places hold
-// such bursts, and a result whose ring runs when it reaches the head is parked without a
-// read. Parked bursts start again once their ring stops running and the FFT offers nothing
-// that can start, or first when both places are taken.
+// of its window goes through as empty words whose result is void. A result whose ring runs
+// when it reaches the head, or whose carrier has a burst parked, is parked without a read.
+// The queue keeps the parked bursts in their entries, so parking never has to wait. Parked
+// bursts start again once their ring stops running and the FFT offers nothing that can start.
 module est_derot (
     input  wire        clk,
     input  wire        rst_n,
@@ -25,8 +25,13 @@ module est_derot (
 
     // Window reads started and given back, for the queue
     output wire        start_pulse,
+    output wire        restart,
+    output wire        stash,
     output wire [2:0]  start_carrier,
     output reg         abort,
+    output wire [9:0]  park_coarse,
+    input  wire [7:0]  parked,
+    input  wire [151:0] parked_entry,
 
     // Port B window command and return chains
     output reg         eb_valid,
@@ -101,42 +106,40 @@ module est_derot (
     reg  [3:0]  starved;
     reg  [3:0]  settle;
 
-    // parking places, place 0 holds the older burst of a carrier
-    reg  [1:0]  parked;
-    reg  [11:0] park_burst0;
-    reg  [9:0]  park_coarse0;
-    reg  [11:0] park_burst1;
-    reg  [9:0]  park_coarse1;
-
+    // parked burst to restart, the lowest carrier whose ring is quiet
     wire [2:0]  head_carrier = in_burst[11:9];
-    wire [2:0]  park_carrier0 = park_burst0[11:9];
-    wire [2:0]  park_carrier1 = park_burst1[11:9];
-    wire        full = parked == 2'b11;
-    wire        head_behind = (parked[0] && park_carrier0 == head_carrier)
-                              || (parked[1] && park_carrier1 == head_carrier);
-    wire        head_ready = in_valid && !running[head_carrier] && !head_behind;
-    wire        park_ready0 = parked[0] && !running[park_carrier0];
-    wire        park_ready1 = parked[1] && !running[park_carrier1]
-                              && !(parked[0] && park_carrier0 == park_carrier1);
+    wire [7:0]  park_ready = parked & ~running;
+    reg  [2:0]  park_carrier;
+    integer     k;
 
-    // Parked bursts wait while the FFT offers a burst that can start, unless both places are
-    // taken. That way a carrier whose runs stop its own bursts again and again costs the
-    // others one attempt at most.
+    always @(*) begin
+        park_carrier = 3'd0;
+        for (k = 7; k >= 0; k = k - 1)
+            if (park_ready[k])
+                park_carrier = k[2:0];
+    end
+
+    wire [18:0] park_entry = parked_entry[19*park_carrier +: 19];
+    wire        head_ready = in_valid && !running[head_carrier] && !parked[head_carrier];
+
+    // Parked bursts wait while the FFT offers a burst that can start. That way a carrier whose
+    // runs stop its own bursts again and again costs the others one attempt at most.
     wire        idle = (state == IDLE) && settle == 4'd0;
-    wire        restart0 = idle && park_ready0 && (full || !head_ready);
-    wire        restart1 = idle && park_ready1 && !restart0 && (full || !head_ready);
-    wire        start = idle && head_ready && !restart0 && !restart1;
-    wire        stash = idle && in_valid && running[head_carrier] && !full
-                        && !restart0 && !restart1;
+    assign      restart = idle && park_ready != 8'd0 && !head_ready;
+    wire        start = idle && head_ready;
+    assign      stash = idle && in_valid && !head_ready && !restart;
     wire        word = ((state == RECEIVE) && word_valid) || (state == FLUSH);
     wire        last_word = word && (count == 6'd63);
-    wire        give_back = (state == RECEIVE) && !word_valid && running[carrier] && !full
+    wire        give_back = (state == RECEIVE) && !word_valid && running[carrier]
                             && starved == 4'd15;
 
     assign in_take = start || stash;
-    assign start_pulse = start || restart0 || restart1;
-    assign start_carrier = restart0 ? park_carrier0 : restart1 ? park_carrier1 : head_carrier;
+    assign start_pulse = start || restart;
+    assign start_carrier = restart ? park_carrier : head_carrier;
     assign eb_abort = abort;
+
+    // the queue stores the coarse offset of a give-back a cycle later, with abort
+    assign park_coarse = abort ? coarse : in_coarse;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -147,7 +150,6 @@ module est_derot (
             abort <= 1'b0;
             starved <= 4'd0;
             settle <= 4'd0;
-            parked <= 2'b00;
         end else begin
             eb_valid <= start_pulse;
             abort <= give_back;
@@ -171,13 +173,6 @@ module est_derot (
                     state <= IDLE;
             end
 
-            if (give_back || (stash && !parked[0]))
-                parked <= {parked[0], 1'b1};
-            else if (stash)
-                parked <= 2'b11;
-            else if (restart0 || restart1)
-                parked <= {1'b0, parked[1] && parked[0]};
-
             if (uw_done)
                 uw_ready <= 1'b1;
             else if (uw_taken)
@@ -185,35 +180,12 @@ module est_derot (
         end
     end
 
-    // A burst given back goes to place 0, since it is older than any parked burst of its
-    // carrier, and a stashed result to the first free place.
     always @(posedge clk) begin
-        if (give_back) begin
-            park_burst0 <= {carrier, eb_addr};
-            park_coarse0 <= coarse;
-            park_burst1 <= park_burst0;
-            park_coarse1 <= park_coarse0;
-        end else if (stash && !parked[0]) begin
-            park_burst0 <= in_burst;
-            park_coarse0 <= in_coarse;
-        end else if (stash) begin
-            park_burst1 <= in_burst;
-            park_coarse1 <= in_coarse;
-        end else if (restart0) begin
-            park_burst0 <= park_burst1;
-            park_coarse0 <= park_coarse1;
-        end
-
-        if (restart0) begin
-            carrier <= park_carrier0;
-            coarse <= park_coarse0;
-            eb_carrier <= park_carrier0;
-            eb_addr <= park_burst0[8:0];
-        end else if (restart1) begin
-            carrier <= park_carrier1;
-            coarse <= park_coarse1;
-            eb_carrier <= park_carrier1;
-            eb_addr <= park_burst1[8:0];
+        if (restart) begin
+            carrier <= park_carrier;
+            coarse <= park_entry[9:0];
+            eb_carrier <= park_carrier;
+            eb_addr <= park_entry[18:10];
         end else if (start) begin
             carrier <= head_carrier;
             coarse <= in_coarse;

@@ -2,12 +2,13 @@
 //
 // A request joins its carrier's queue, or is dropped when all three entries are held, and each
 // entry stays until the burst's result leaves, so the stages carry only the carrier and the
-// window address. A carrier's bursts pass every stage in order, so its oldest entry is the one
-// that finishes, and its oldest entry without a time takes the ring's next mark if the address
-// matches. A scan visits one carrier per cycle, sets late bits by age, and after each sweep
-// offers stage 1 the waiting entry with the oldest marked time. The scan follows clk_ctl's
-// sweep, which keeps counting on the free clock while our gate is closed, so the sweep does
-// not depend on when the gate was open.
+// window address. A burst that stage 3 parks keeps its coarse offset in its entry too. A
+// carrier's bursts pass every stage in order, so its oldest entry is the one that finishes,
+// and its oldest entry without a time takes the ring's next mark if the address matches. A
+// scan visits one carrier per cycle, sets late bits by age, and after each sweep offers stage 1
+// the waiting entry with the oldest marked time. The scan follows clk_ctl's sweep, which keeps
+// counting on the free clock while our gate is closed, so the sweep does not depend on when
+// the gate was open.
 module est_queue (
     input  wire         clk,
     input  wire         rst_n,
@@ -41,11 +42,18 @@ module est_queue (
     input  wire         fetch_abort,
     input  wire [2:0]   fetch_carrier,
 
-    // Stage 3 starting and giving back a burst
+    // Stage 3 starting, restarting, giving back and stashing a burst
     input  wire         derot_start,
+    input  wire         derot_restart,
+    input  wire         derot_stash,
     input  wire [2:0]   derot_carrier,
     input  wire         derot_abort,
     input  wire [2:0]   derot_abort_carrier,
+    input  wire [9:0]   derot_coarse,
+
+    // Parked bursts, each carrier's oldest as window address and coarse offset
+    output wire [7:0]   parked,
+    output wire [151:0] parked_entry,
 
     // Stale window starts seen by stage 1 and stage 3
     input  wire         stale_a,
@@ -132,6 +140,17 @@ module est_queue (
         end
     endfunction
 
+    // window address of an entry
+    function [8:0] window_of;
+        input [8:0] addr;
+        input [1:0] phase;
+        reg   [9:0] sum;
+        begin
+            sum = {1'b0, addr} + {8'd0, phase};
+            window_of = (sum >= 10'd480) ? sum[8:0] - 9'd480 : sum[8:0];
+        end
+    endfunction
+
     // slot index arithmetic modulo the depth
     function [1:0] slot_add;
         input [1:0] base;
@@ -174,6 +193,10 @@ module est_queue (
             reg  [1:0]  timed;
             reg  [1:0]  started;
             reg  [1:0]  derotated;
+            // Bursts parked by stage 3, the entries right after the derotated ones. A burst
+            // given back by stage 3 moves from the last derotated position to the first
+            // parked one, and a stashed result is the first position after the parked ones.
+            reg  [1:0]  parking;
             reg  [1:0]  blank;
             reg         take;
             // given back by stage 1, so it waits until no other burst does
@@ -183,6 +206,7 @@ module est_queue (
             wire [5:0]  phases;
             wire [35:0] powers;
             wire [47:0] times;
+            wire [29:0] coarses;
             wire [2:0]  late;
 
             wire [1:0] fill_slot = slot_add(oldest, count);
@@ -202,6 +226,11 @@ module est_queue (
             wire given_back = fetch_abort && fetch_carrier == c;
             wire derot = derot_start && derot_carrier == c;
             wire underot = derot_abort && derot_abort_carrier == c;
+            wire stashed = derot_stash && derot_carrier == c;
+            wire restarted = derot_restart && derot_carrier == c;
+            wire park = underot || stashed;
+            wire [1:0] first_parked = slot_add(oldest, derotated);
+            wire [1:0] park_slot = underot ? stage3_slot : slot_add(first_parked, parking);
             wire stale1 = stale_a && stale_a_carrier == c;
             wire stale3 = stale_b && stale_b_carrier == c;
             wire timing = mark && match;
@@ -214,6 +243,7 @@ module est_queue (
                     timed <= 2'd0;
                     started <= 2'd0;
                     derotated <= 2'd0;
+                    parking <= 2'd0;
                     blank <= 2'b00;
                     take <= 1'b0;
                     yielding <= 1'b0;
@@ -234,6 +264,7 @@ module est_queue (
                     timed <= timed + {1'b0, timing} - {1'b0, done};
                     started <= started + {1'b0, begun} - {1'b0, done} - {1'b0, given_back};
                     derotated <= derotated + {1'b0, derot} - {1'b0, done} - {1'b0, underot};
+                    parking <= parking + {1'b0, park} - {1'b0, restarted};
                 end
             end
 
@@ -243,6 +274,7 @@ module est_queue (
                 reg  [1:0]  phase;
                 reg  [11:0] power;
                 reg  [15:0] stamp;
+                reg  [9:0]  coarse;
                 reg         stale;
 
                 wire [1:0] position = slot_add(s, DEPTH - oldest);
@@ -269,12 +301,15 @@ module est_queue (
                     end
                     if (mark && timed_slot == s)
                         stamp <= marked_time[16*c +: 16];
+                    if (park && park_slot == s)
+                        coarse <= derot_coarse;
                 end
 
                 assign addrs[9*s +: 9] = start_addr;
                 assign phases[2*s +: 2] = phase;
                 assign powers[12*s +: 12] = power;
                 assign times[16*s +: 16] = stamp;
+                assign coarses[10*s +: 10] = coarse;
                 assign late[s] = stale;
                 assign timed_slots[3*c + s] = position < timed;
             end
@@ -285,6 +320,10 @@ module est_queue (
             assign full[c] = count == DEPTH;
             assign waiting[c] = started != timed;
             assign yields[c] = yielding;
+            assign parked[c] = parking != 2'd0;
+            assign parked_entry[19*c +: 19] = {window_of(addrs[9*first_parked +: 9],
+                                                         phases[2*first_parked +: 2]),
+                                               coarses[10*first_parked +: 10]};
             assign next_entry[40*c +: 40] = {addrs[9*next_slot +: 9], phases[2*next_slot +: 2],
                                              powers[12*next_slot +: 12],
                                              times[16*next_slot +: 16], late[next_slot]};
@@ -316,8 +355,7 @@ module est_queue (
                        && !(yields[scan] && plain_waiting) && (!best_valid || scan_lead[15]);
     wire [2:0]  swept_carrier = pick ? scan : best_carrier;
     wire        swept_valid = pick || (best_valid && !spent);
-    wire [9:0]  window = {1'b0, scanned[39:31]} + {8'd0, scanned[30:29]};
-    wire [8:0]  scan_window = (window >= 10'd480) ? window[8:0] - 9'd480 : window[8:0];
+    wire [8:0]  scan_window = window_of(scanned[39:31], scanned[30:29]);
     reg  [8:0]  best_window;
 
     // A carrier that starts writing densely after the sweep is held back at the take too. The

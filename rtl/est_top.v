@@ -87,8 +87,13 @@ module est_top #(
     wire        result_take;
     wire        fetch_abort;
     wire        derot_start;
+    wire        derot_restart;
+    wire        derot_stash;
     wire [2:0]  derot_carrier;
     wire        derot_abort;
+    wire [9:0]  park_coarse;
+    wire [7:0]  parked;
+    wire [151:0] parked_entry;
     wire        result_any;
     wire        fin_void;
 
@@ -102,8 +107,10 @@ module est_top #(
         .head_valid(head_valid), .head_carrier(head_carrier), .head_window(head_window),
         .head_take(head_take),
         .fetch_abort(fetch_abort), .fetch_carrier(stale_a_carrier),
-        .derot_start(derot_start), .derot_carrier(derot_carrier),
+        .derot_start(derot_start), .derot_restart(derot_restart), .derot_stash(derot_stash),
+        .derot_carrier(derot_carrier),
         .derot_abort(derot_abort), .derot_abort_carrier(stale_b_carrier),
+        .derot_coarse(park_coarse), .parked(parked), .parked_entry(parked_entry),
         .stale_a(stale_a), .stale_a_carrier(stale_a_carrier),
         .stale_b(stale_b), .stale_b_carrier(stale_b_carrier),
         .finish(res_valid), .finish_carrier(result_carrier),
@@ -174,7 +181,9 @@ module est_top #(
         .clk(clk), .rst_n(rst_n), .uw_shift(uw_shift),
         .in_valid(result_valid), .in_burst(result_burst), .in_coarse(result_coarse),
         .in_take(result_take), .running(ring_running),
-        .start_pulse(derot_start), .start_carrier(derot_carrier), .abort(derot_abort),
+        .start_pulse(derot_start), .restart(derot_restart), .stash(derot_stash),
+        .start_carrier(derot_carrier), .abort(derot_abort), .park_coarse(park_coarse),
+        .parked(parked), .parked_entry(parked_entry),
         .eb_valid(eb_valid), .eb_carrier(eb_carrier), .eb_addr(eb_addr), .eb_abort(eb_abort),
         .cb_north_valid(cb_north_valid), .cb_north_i(cb_north_i), .cb_north_q(cb_north_q),
         .cb_north_stale(cb_north_stale),
