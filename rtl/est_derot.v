@@ -106,18 +106,24 @@ module est_derot (
     reg  [3:0]  starved;
     reg  [3:0]  settle;
 
-    // parked burst to restart, the lowest carrier whose ring is quiet
+    // Parked carriers take turns, starting after the one restarted last, so a burst that its
+    // carrier's runs stop again and again comes after every other parked burst that can start.
     wire [2:0]  head_carrier = in_burst[11:9];
     wire [7:0]  park_ready = parked & ~running;
-    reg  [2:0]  park_carrier;
+    reg  [2:0]  turn;
+    wire [15:0] ready_twice = {park_ready, park_ready};
+    wire [7:0]  ready_from_turn = ready_twice[{1'b0, turn} +: 8];
+    reg  [2:0]  offset;
     integer     k;
 
     always @(*) begin
-        park_carrier = 3'd0;
+        offset = 3'd0;
         for (k = 7; k >= 0; k = k - 1)
-            if (park_ready[k])
-                park_carrier = k[2:0];
+            if (ready_from_turn[k])
+                offset = k[2:0];
     end
+
+    wire [2:0]  park_carrier = turn + offset;
 
     wire [18:0] park_entry = parked_entry[19*park_carrier +: 19];
     wire        head_ready = in_valid && !running[head_carrier] && !parked[head_carrier];
@@ -150,6 +156,7 @@ module est_derot (
             abort <= 1'b0;
             starved <= 4'd0;
             settle <= 4'd0;
+            turn <= 3'd0;
         end else begin
             eb_valid <= start_pulse;
             abort <= give_back;
@@ -161,6 +168,8 @@ module est_derot (
                 settle <= 4'd15;
             else if (settle != 4'd0)
                 settle <= settle - 4'd1;
+            if (restart)
+                turn <= park_carrier + 3'd1;
 
             if (start_pulse) begin
                 state <= RECEIVE;
