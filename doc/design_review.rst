@@ -379,15 +379,17 @@ design has no run at all.
        longest stay was 1,148 cycles, and every lead was exact.
      - Since 665c6a6 a stage that gets no word for 16 cycles while its ring runs (writes on
        port A while the replay holds port B) gives the burst back. Stage 1 completes the FFT
-       frame as a flush and the queue serves the given-back entry after every other one;
-       stage 3 reads on port A while the replay holds port B, drops the void result and parks
-       the burst. A run then costs the others one attempt at most, and the Record deadline
-       section bounds every burst's stay within the 3,826 cycles that three entries per
-       carrier allow, so the shortfall is gone, except for a hold of stage 3 with both its
-       parking places taken, which the bound does not count (open). On the review's stream shape (closing-run
-       segment of ``low_rate``) 5497edc holds stage 1 for 22 runs with stays of up to 1,128
-       cycles, and 665c6a6 gives 20 bursts back 17 to 49 cycles after the take, with stays
-       of up to 742 cycles and no drop.
+       frame as a flush and the queue serves the given-back entry after every other one; stage
+       3 reads on port A while the replay holds port B, drops the void result and parks the
+       burst. Since 9992ff8 stage 3 parks bursts in their queue entries, so it can give any
+       burst back whatever else is parked, and restarts parked carriers in turn. A run then
+       costs the others one attempt at most, and the hold is gone. The Record deadline section
+       bounds within the 3,826 cycles that three entries per carrier allow the stay of every
+       burst that no stage gives back or parks. For a burst given back or parked, later bursts
+       go ahead of it and the bound is not shown (open). On the review's stream shape
+       (closing-run segment of ``low_rate``) 5497edc holds stage 1 for 22 runs with stays of up
+       to 1,128 cycles, and 665c6a6 gives 20 bursts back 17 to 49 cycles after the take, with
+       stays of up to 742 cycles and no drop.
      - ``low_rate`` (Runs that meet their own replay: a run that meets its replay just after
        stage 1 takes the burst, after about 40 of its reads, and while stage 3 reads it; each
        fails on 5497edc with two of seven records late. Runs that start just after a window

@@ -110,7 +110,9 @@ entry is free (or is freed in the same cycle), and is otherwise dropped with
 only the carrier and the window address along. A carrier's bursts go through every stage in
 the order of its requests, so the queue tracks each carrier with four counts from its oldest
 entry: entries held, entries with a time, entries taken by stage 1 and entries taken by
-stage 3. A result frees the oldest entry of its carrier.
+stage 3. A fifth count holds the bursts that stage 3 has parked, which are the entries right
+after those it has taken, and each entry has room for a parked burst's coarse offset. A result
+frees the oldest entry of its carrier.
 
 The oldest entry without a time takes the head mark of its ring. If the mark's address equals
 the entry's marked address, the mark's time becomes the entry's time and ``marked_unknown``
@@ -303,14 +305,20 @@ Stage 3 takes the oldest stage 2 result and sends the port B command as soon as 
 word of its previous window has arrived. When no word has come for 16 cycles while the ring
 is running, stage 3 gives the burst back with ``eb_abort``. The rest of the window then
 passes as empty words at one per cycle, so every unit downstream ends the window as usual,
-and the result, marked void, is dropped before ``rec_out``. The burst and its coarse offset
-go to the front of two parking places, ahead of any burst of its carrier parked there. A
-result whose ring is running when it comes up goes to the back without a read. When stage 3
-is free it starts the stage 2 result unless its ring runs or a burst of its carrier is
-parked, and otherwise the first parked burst whose ring does not run and which has no older
-burst of its carrier ahead of it. With both places taken the parked bursts go first. Its
-next command waits 16 cycles from a give-back, as in stage 1. Each word passes the same angle pipeline as in stage
-1, which also returns the symbol's own angle in units of 2π/4096: u = α >> 2, then
+and the result, marked void, is dropped before ``rec_out``. The burst is parked, and the queue
+writes its coarse offset into the burst's entry. A result whose ring is running when it comes
+up, or whose carrier has a burst parked, is parked without a read. A carrier's parked bursts
+are the entries that follow those stage 3 has taken, so the queue counts them per carrier
+(a given-back burst becomes the first of them, a result parked without a read the last) and
+offers stage 3 the first one with its window address and coarse offset. When stage 3 is free
+it starts the stage 2 result unless its ring runs or a burst of its carrier is parked. Only
+when it cannot does it restart a parked burst whose ring does not run, taking the carriers in
+turn from the one after the carrier it restarted last, and a result that cannot start while
+no parked burst can start is parked. Stage 3 therefore never waits while stage 2 offers a
+result. Its next command waits 16 cycles from a give-back, as in stage 1.
+
+Each word passes the same angle pipeline as in stage 1, which also returns the symbol's own
+angle in units of 2π/4096: u = α >> 2, then
 u = 1024 - u if abs(Q) > abs(I), u = 2048 - u if I < 0, u = -u if Q < 0, modulo 4096.
 Every user rounds t to 2π/256 and takes the sector of u, so the pipeline delivers t without
 its three low bits and u without its lowest bit. Because α is odd, -α equals the complement

@@ -596,9 +596,10 @@ Where requests meet
      - Each burst gets its own request and record.
    * - A request for a carrier whose three queue entries are all held
      - Dropped and counted in ``QUEUE_DROP``. A carrier's queue holds every request of a
-       stream that keeps the west rules, since each burst leaves the estimator within 3,826
-       cycles of its request (specification, Record deadline). That bound leaves out a hold of
-       stage 3 while both its parking places are taken, for which it is not shown.
+       stream that keeps the west rules while no stage gives back or parks a burst of the
+       carrier, since each such burst leaves the estimator within 3,826 cycles of its request
+       (specification, Record deadline). For a carrier whose burst is given back or parked it
+       is not shown.
    * - A run of one carrier that meets the replay of its samples of 3,840 cycles before,
        while a stage reads one of the carrier's windows
      - The stage gives the burst back after 16 cycles without a word and serves the other

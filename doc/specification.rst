@@ -406,9 +406,10 @@ Estimator
 phase, slot power, marked time and sticky late bit. A carrier's entries are timed, started
 and finished in the order of its requests, and its oldest entry without a time takes the
 ring's marks in turn. A request that finds all three of its carrier's entries held is dropped
-and counted (QUEUE_DROP). The Record deadline section shows that it cannot happen on a stream that keeps the port
-rule, except where both of stage 3's parking places are taken, which that section leaves open. Stage 1 takes the waiting entry with the oldest marked time, the lowest carrier on a tie,
-and passes over a carrier whose ring is running (``ring_running``).
+and counted (QUEUE_DROP). The Record deadline section bounds a burst's stay and says for which
+streams that shows that no request is dropped. Stage 1 takes the waiting entry with the oldest
+marked time, the lowest carrier on a tie, and passes over a carrier whose ring is running
+(``ring_running``).
 
 Both window readers share the ring's two ports with the writes and the replay. Stage 1 reads
 on port A, and on port B in cycles where sample or extension writes hold port A. Stage 3 reads
@@ -432,13 +433,15 @@ replay, and a burst taken again after the run gets its 64 words within about 90 
 Stopping it again and again would take such a run every 110 cycles or less, over 550 samples
 in 3,840 cycles, more than the port rule allows. Stage 3 stops the reader, lets the rest
 of the window pass as empty words and drops the result, which it marks void. It parks the
-burst with its coarse offset in one of two places, and a stage 2 result whose ring is running
-when it comes up is parked without a read. A parked burst starts again once its ring stops
-running and stage 2 offers no result that can start, or first when both places are taken. A
-carrier's bursts keep their order through the places. After a give-back each stage waits 16
-cycles before its next command, so that no word of the stopped read is still on the return
-chains. With both places taken stage 3 cannot give a burst back and waits, which needs the
-runs of three carriers to meet their replays within a few window reads.
+burst, and the queue keeps the burst's coarse offset in its entry, so every burst of the queue
+can be parked and parking never waits. A stage 2 result whose ring is running when it comes up,
+or whose carrier has a burst parked, is parked without a read. A parked burst starts again once
+its ring stops running and stage 2 offers no result that can start. Parked carriers take turns,
+from the one after the carrier restarted last, so a carrier whose runs stop its burst again
+and again comes after every other parked burst that can start. A carrier's bursts keep their
+order, since its parked bursts are the entries right after those that stage 3 has taken.
+After a give-back each stage waits 16 cycles before its next command, so that no word of the
+stopped read is still on the return chains.
 
 The three
 stages work on three bursts at once and pass only the burst's carrier and window address
@@ -564,51 +567,76 @@ enters the queue at least 3,826 cycles after its first (3,840 less the 14 cycles
 latency). Three entries per carrier therefore hold every request as long as each burst leaves
 the estimator within 3,826 cycles of entering the queue.
 
-A run costs the estimator one attempt at most. Stage 1 does not take a burst of a carrier
-whose ring is running, and either stage gives a burst back after 16 cycles without a word
-while its ring runs (Estimator). An attempt lasts at most about 105 cycles, and the burst
-then waits for its own ring, while the stages serve the others. A burst also waits for its
-marked time, which can follow the request by up to L cycles after a run of L samples (Lag
-walker and the marked time), but stage 1 serves other bursts meanwhile. For example, one
-carrier sends 480 samples in consecutive cycles, whose first 256 form burst A's window and whose
-last ends burst B's window, so the two requests come 224 cycles apart. A's time follows its
-request by about 220 cycles, and stage 1 reads A's first word a few cycles after the time. In
-the bench's clustered segment (verification chapter, Queue segments) A's record leaves 298
-cycles after the run's last sample. A burst's stay in the estimator is bounded as follows,
-with the occupancy budget of 100 cycles and 105 for an attempt that ends in a give-back:
+A run costs the estimator one attempt at most. Stage 1 does not take a burst of a carrier whose
+ring is running, and either stage gives a burst back after 16 cycles without a word while its
+ring runs (Estimator). An attempt lasts at most about 105 cycles, and the burst then waits for
+its own ring, while the stages serve the others. Stage 3 can park every burst of the queue, so
+no state of its parked bursts makes it wait for a ring. A burst also waits for its marked time,
+which can follow the request by up to L cycles after a run of L samples (Lag walker and the
+marked time), but stage 1 serves other bursts meanwhile. For example, one carrier sends 480
+samples in consecutive cycles, whose first 256 form burst A's window and whose last ends burst
+B's window, so the two requests come 224 cycles apart. A's time follows its request by about
+220 cycles, and stage 1 reads A's first word a few cycles after the time. In the bench's
+clustered segment (verification chapter, Queue segments) A's record leaves 298 cycles after the
+run's last sample.
+
+The stay of a burst that no stage gives back or parks, and whose carrier has no burst given
+back or parked ahead of it, is bounded as follows, with the occupancy budget of 100 cycles and
+105 for an attempt that ends in a give-back:
 
 .. code-block:: text
 
-   stay <= max(T, 23 x 105 + 2 x 105 + 105) + 360 + W = 3,090 + W   for T <= 2,730
+   stay <= max(T, 23 x 105 + 2 x 105 + 105) + 360 + 105 + W = 3,195 + W   for T <= 2,730
 
 The terms are the wait T for the burst's own time, the 23 other entries that the queues hold,
 two bursts that enter later with an older marked time, one attempt of a burst given back
-earlier that is under way when the burst comes up, the latency of the burst itself, and the
-wait W for its own ring. W holds the cycles in which its ring runs while the burst waits or
-is read, at most 480 since they need the carrier's writes, and its own given-back attempts,
-one in each stage for a run that meets the replay. With W up to 480 + 2 x 105 = 690 the stay
-is 3,780 cycles, within 3,826, so every request of a stream that keeps the port rule is held,
-with one exception. With both parking places taken, stage 3 cannot give a burst back, and a
-burst whose ring starts to run holds stage 3 for the rest of the run, up to about 480 cycles
-instead of one attempt of 105 (214 cycles in the bench's parking segment, verification
-chapter, Both parking places taken). The bound does not count such a hold, and one of them
-takes it past 3,826 cycles, so for streams that reach it the bound does not show that every
-request is held. No stream that drops a request has been found, and the case is on the
-project's open list. Without it the bound covers eight carriers that send runs in turn, each
-of which meets the replay of the carrier's run one period before (the bench's run of eight carriers in turn, verification
-chapter, Runs in turn), and carriers that end a window with a lone sample and start a run just
-after stage 1 or stage 3 has begun reading it.
+earlier that is under way when the burst comes up at stage 1, the latency of the burst itself,
+one parked burst that stage 3 restarted while stage 2 offered nothing and that is under way
+when the burst's result comes up, and the wait W for its own ring. Stage 3 starts a result that
+can start ahead of every parked burst, so no later restart comes before it. W holds the cycles
+in which its ring runs while the burst waits or is read, at most 480 since they need the
+carrier's writes. With W up to 480 the stay is 3,675 cycles, within 3,826, so a carrier none of
+whose bursts is given back or parked never loses a request. This covers eight carriers that
+send runs in turn, each of which meets the replay of the carrier's run one period before (the
+bench's run of eight carriers in turn, verification chapter, Runs in turn), as long as no stage
+gives a burst back or parks one.
 
-A run that meets the replay of the carrier's own samples also costs the other bursts no more
-than one attempt, the one that it stops, and that attempt takes the place of the burst's own
-occupancy among the seven of the age above. So eight simultaneous bursts with such a run
-among them meet the lead from 2.8 Msym/s as well, where an attempt of 105 cycles instead of
-100 still leaves the last record 78 cycles inside the deadline. This does not hold once stage 3
-is held with both parking places taken. Eight simultaneous bursts at 3.5 Msym/s, two of whose
-carriers keep their parked bursts parked while five others in turn send runs of 200 samples
-that meet their replays, hold stage 3 five times for about 263 cycles each, and four records
-leave late (run record probe_parking). At 2.8 Msym/s three such holds make six records late.
-This is a shortfall of the present RTL and is on the project's open list.
+A burst that a stage gives back or parks, or one behind it in its carrier's order, is not
+covered by this bound. Its own attempts add 105 cycles each, one in each stage for a run that
+meets the replay, and the bursts that go ahead of it after the give-back are no longer limited
+to the entries that the queues hold. Stage 1 serves it after every entry that waits without a
+give-back, and stage 3 restarts it only when stage 2 offers no result that can start, so
+bursts requested after it go first as well, up to 21 of the other carriers within 3,826 cycles.
+Among parked bursts, each other carrier's goes ahead of it at most once while it can start.
+The later bursts alone can add 21 x 105 = 2,205 cycles, so for streams in which a run meets
+its replay while a burst of its carrier is in stage 1 or stage 3, the bound does not show that
+every request is held. No stream that drops a request has been found, and the case is on the
+project's open list.
+
+A run that meets the replay of the carrier's own samples costs the other bursts no more than
+one attempt, the one that it stops. When it stops stage 1, that attempt takes the place of the
+burst's own occupancy among the seven, so eight simultaneous bursts with such a run among them
+meet the lead from 2.8 Msym/s as well, where an attempt of 105 cycles instead of 100 still
+leaves the last record 78 cycles inside the deadline. A burst that stage 3 parks is read again
+after the results that stage 2 still offers, so among eight simultaneous bursts it leaves about
+one stage 3 read after the last of the others. With the budget of 100 cycles for that read,
+each parked burst raises the lowest rate at which the budgets meet the lead, to 2.82 Msym/s
+for one, 3.05 for three and 3.33 for five:
+
+.. code-block:: text
+
+   age = 7,331.25 / Rs + 15 + 7 x 100 + 360 + k x 100 <= 3,776   for k parked bursts
+
+The measured cost is close to the budget when the parked burst was given back, since its
+first attempt also takes stage 3 for about 88 cycles. The probe streams of run record
+probe_parking, in which stage 3 parks three of the eight bursts and gives one of them back,
+leave every record on time on the present RTL, and at 2.8 Msym/s the last record leaves 84
+cycles inside the deadline, where the same windows without the runs leave it 353 cycles
+inside. A stream at 2.8 Msym/s in which five carriers each send a run of 60 samples that meets
+its replay just after stage 3 starts the carrier's burst, and stage 3 parks seven bursts, leaves
+four records late by up to 256 cycles (run record rtl_fix_6). This is a shortfall against the
+lead for eight simultaneous bursts at the low end of the rate range and is on the project's
+open list.
 
 A burst whose window spans a silence is older than its sample count suggests and can be late
 at any rate, as the lead counts from its marked sample.
