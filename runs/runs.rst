@@ -570,6 +570,9 @@ Window reads ahead of the walker and stage 1 passing over a carrier in a run, wi
 simulations, the bench segments and the review's findings: `rtl_fix_3 <rtl_fix_3.rst>`_.
 A stage that gives a burst back when its carrier's run meets the replay, with the own-run
 segments' leads before and after and the mutants draw: `rtl_fix_5 <rtl_fix_5.rst>`_.
+Stage 3 parking its bursts in their queue entries and restarting parked carriers in turn, with
+the probe_parking streams before and after, the deadline bound counted again, the mutants draw
+and synthesis: `rtl_fix_6 <rtl_fix_6.rst>`_.
 The hand-off views, their check and the integration figures on eco_5: `views_1 <views_1.rst>`_.
 The supply taps that a chip strap can reach, through the power-grid stage and placement:
 `taps_1 <taps_1.rst>`_.

@@ -141,6 +141,14 @@ Open:
 - The record lead falls short of the requirement below 2.8 Msym/s: there it is met only when
   fewer bursts end together, for a lone burst down to 2.16 Msym/s, and below 1.94 Msym/s the
   window alone outlasts the 3,776-cycle deadline (specification, Record deadline).
+- The Record deadline bound covers bursts that no stage gives back or parks. A burst that a
+  stage gives back or parks waits behind later bursts as well, so no stay within 3,826 cycles is
+  shown for it and survivors 90 and 110 stay open, although no stream that drops a request has
+  been found. With the budgets, each burst that stage 3 parks among eight simultaneous ones
+  costs the last record about one read, so the lead is shown from 2.82 Msym/s with one parked
+  burst and from 3.33 Msym/s with five. A stream at 2.8 Msym/s within the port rule in which
+  stage 3 gives back five of eight simultaneous bursts leaves four records late by up to 256
+  cycles ([rtl_fix_6](runs/rtl_fix_6.rst)).
 - The integration notes now give route_13's figures. Figures that route_13's reports do not
   give (an old ECO's port-load trial and an older run's drop comparison) were left out, and
   the notes no longer describe release 1.0, whose database was route_8.
@@ -254,7 +262,7 @@ Documents: [specification](doc/specification.rst), [interface](doc/interface.rst
 
 ## RTL freeze
 
-The RTL is frozen at commit 665c6a6 with `UW_LANES` at 4. A later change to `rtl/` needs a
+The RTL is frozen at commit 9992ff8 with `UW_LANES` at 4. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit. The first
 freeze, at ce737c3, went through the whole flow and the sign-off run [signoff_1](runs/signoff_1.rst).
 The change to 5912d63 answers that run's failing gate-level tests (a record read beyond the
@@ -289,7 +297,12 @@ ports ([rtl_fix_4](runs/rtl_fix_4.rst)). The change to 665c6a6 answers a carrier
 the replay of its own earlier run just after a stage has taken the carrier's burst, which held
 the estimator for the run and made other carriers' records late at 2.8 Msym/s (design review
 X2): a stage that gets no word for 16 cycles while the ring runs gives the burst back, and
-stage 3 reads on port A while the replay holds port B ([rtl_fix_5](runs/rtl_fix_5.rst)).
+stage 3 reads on port A while the replay holds port B ([rtl_fix_5](runs/rtl_fix_5.rst)). The
+changes to bcc4566 and 9992ff8 answer the probe stream that held stage 3 five times with both
+of its parking places taken and made four of eight simultaneous records late at 3.5 Msym/s
+within the port rules: stage 3 parks its bursts in their queue entries, so a run costs it one
+attempt whatever else is parked, and it restarts parked carriers in turn
+([rtl_fix_6](runs/rtl_fix_6.rst)).
 
 The outline was fixed at 26bc9c3 from 53% starting utilization, twice as wide as it is tall,
 and it is now a pair of numbers in the block's setup, so an RTL change leaves the die, the
@@ -301,7 +314,8 @@ cells (1,389,194 um2, the same 14,067 flip-flops) and 53.00% at the floorplan. S
 744e944 gives 165,493 synthesized cells, 80,441 of them logic cells with 16,166 scan
 flip-flops, and 57.95% at the floorplan (route_11). Synthesis of 5497edc gives 175,334
 synthesized cells, 85,179 of them logic cells with 16,343 scan flip-flops, and 59.00% at the
-floorplan (route_12). Synthesis of 665c6a6 gives 177,843 synthesized cells (route_14).
+floorplan (route_12). Synthesis of 665c6a6 gives 177,843 synthesized cells (route_14). Synthesis of
+9992ff8 gives 182,467 synthesized cells, 87,753 of them logic cells ([rtl_fix_6](runs/rtl_fix_6.rst)).
 
 | quantity | value |
 |---|---|
