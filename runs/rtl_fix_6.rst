@@ -211,6 +211,11 @@ segment, are beside them.
      - burst 79, lead 940, delay 3,840, latency 2,402 cycles
      - the same
 
+A second run of the same checks, so2 on d4f7c1c (the same RTL with these documents), gave the
+same results and draw, with ``rtl_simulation_s`` at 44.6 and the bench's note that the runs
+took over 40 s. The machine then had a load of about 6, and so1 ran at 31.7 s with unchanged
+vectors, so the 40 s advice is at risk on a loaded machine, as in bench_give_back.
+
 The coverage check lists no line or branch of ``est_derot`` or ``est_queue`` as uncovered.
 Three mutants of the draw fall in the two units (a slot index compare of ``est_queue``, the
 drop pulse, and ``power_count`` in ``est_derot``), and all three are caught. None is in the
