@@ -222,12 +222,33 @@ drop pulse, and ``power_count`` in ``est_derot``), and all three are caught. Non
 lines that this change adds. The survivors are those of 665c6a6, argued in bench_give_back and
 the records it names.
 
-``make synth BUILD_DIR=/var/cache/rtl37/build`` on 9992ff8 gives 182,467 synthesized cells,
-87,753 of them logic cells, with 16,656 flip-flops and 94,702 buffers. 665c6a6 gave 177,843
-cells (rtl_fix_5). By the RTL, the queue's coarse offsets hold 240 flip-flops, the parked
-counts 16 and the turn 3, where the two places held 46. No placement or timing was run, so
-the new paths from ``ring_running`` through the turn to the port B command registers were not
-timed.
+``make synth`` on 9992ff8 and on 665c6a6, each in a build folder outside the repository, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 665c6a6
+     - 9992ff8
+   * - synthesized cells
+     - 177,843
+     - 182,467
+   * - logic cells
+     - 86,330
+     - 87,753
+   * - flip-flops
+     - 16,443
+     - 16,656
+   * - buffers
+     - 91,501
+     - 94,702
+   * - clock gates
+     - 753
+     - 775
+
+The 213 more flip-flops are the queue's coarse offsets (240), the parked counts (16) and the
+turn (3), less the two places (46). No placement or timing was run, so the new paths from
+``ring_running`` through the turn to the port B command registers were not timed.
 
 
 Not run or not shown
