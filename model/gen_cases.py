@@ -1033,6 +1033,9 @@ def low_rate():
     case.notes += closing_run_notes(closing)
     parking = parking_segment(case)
     case.notes += parking_notes(parking)
+    for rate, seed, holds in PARKED_LAYOUTS:
+        parked = parked_hold_segment(case, rate, seed, holds)
+        case.notes += parked_hold_notes(parked)
     own = own_run_segment(case, *OWN_RUN_LAYOUTS[-1])
     case.notes += own_run_notes(own)
     return case
@@ -1374,6 +1377,136 @@ def parking_notes(parking):
         "Each of them sent the same pattern {:,} cycles before, so that its ring runs. Every record"
         .format(bde.PASS_DELAY),
         "must leave on time, and QUEUE_DROP is read as 0.",
+    ]
+
+
+# Parked-hold segments of the low_rate run. Eight windows end within 21 cycles, and then two
+# carriers keep their rings running in short spells while stage 3 has their results parked, so
+# both places stay taken. Each of the other carriers in turn sends a run of 200 samples that meets
+# the replay of its run of a period before, just after stage 3 has started its burst from a quiet
+# ring, and stage 3 waits for the run to end. The spells of the parked carriers cover the cycle
+# after each hold, so that neither parked burst restarts. A pattern item is (first cycle after
+# the first window end, samples, step), and every carrier sent the same pattern a period before.
+# The spells rest on the stage timing of the RTL of 665c6a6 to within about 6 cycles.
+PARKED_SIGMA = 20.0
+PARKED_AMPLITUDE = (600.0, 800.0)
+PARKED_BURST = 224
+PARKED_PRE = 150
+PARKED_PRE_STEP = 8
+PARKED_STAGGER = 3
+PARKED_WINDOWS_END = 7000
+PARKED_TAIL = 8
+PARKED_TAIL_AT = 3000
+PARKED_SPELLS = ((150, 112, 2), (602, 15, 2), (870, 15, 2), (1131, 15, 2), (1392, 15, 2))
+PARKED_HOLDS = ((377, 200, 1), (632, 200, 1), (900, 200, 1), (1161, 200, 1), (1422, 200, 1))
+# rate, seed and holds. The parked carriers have a spell of 15 for the end of every hold but
+# the last, where their bursts restart.
+PARKED_LAYOUTS = ((3.5, 132, 5), (LOW_RATE_MSYM, 133, 3))
+
+
+def parked_layout(holds):
+    spells = PARKED_SPELLS[:holds]
+    patterns = {0: spells, 1: [(first + 1, count, step) for first, count, step in spells]}
+    for n in range(holds):
+        patterns[2 + n] = PARKED_HOLDS[n:n + 1]
+    return patterns
+
+
+def most_in_period(cycles):
+    most = 0
+    first = 0
+    for last, t in enumerate(cycles):
+        while cycles[first] <= t - bde.PASS_DELAY:
+            first += 1
+        most = max(most, last - first + 1)
+    return most
+
+
+def parked_hold_segment(run, rate, seed, holds):
+    """Stage 3 is held by one carrier's run after another while both parking places are taken, and
+    the eight simultaneous records must still leave on time."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "parked_holds", seed)
+    rng = segment.rng
+    period = channel.sample_period(rate)
+    windows_end = start + PARKED_WINDOWS_END
+
+    # patterns after the window ends and their copies a period before
+    later = {}
+    taken = set()
+    for c, items in parked_layout(holds).items():
+        cycles = sorted(windows_end + first + step * j for first, count, step in items for j in range(count))
+        for t in cycles:
+            if t in taken or t - bde.PASS_DELAY in taken:
+                raise bde.ModelError("parked holds: carrier %d pattern cycle %d taken twice" % (c, t))
+            taken.update((t, t - bde.PASS_DELAY))
+        later[c] = cycles
+
+    ends = {}
+    most = {}
+    for c in range(bde.CARRIERS):
+        pattern = later.get(c, [])
+        lead = PARKED_PRE + len(pattern)
+        count = lead + bde.WINDOW + len(pattern) + PARKED_TAIL
+        track = segment.tracks[c]
+        track.values = channel.Track(rng, count, PARKED_SIGMA).values
+        track.slots = np.zeros(count, dtype=bool)
+        first = lead + bde.WINDOW - PARKED_BURST
+        cut_burst(rng, track, first, first + PARKED_BURST - 1, rng.uniform(*PARKED_AMPLITUDE))
+        marks = segment_marks(track, 0, history[c])
+        if marks != [lead]:
+            raise bde.ModelError("parked holds: carrier %d marks %s, planned %d" % (c, marks, lead))
+
+        # settling samples, the pattern's copy, the window at an even pace, the pattern and a tail
+        cycles = [start + STREAM_START + PARKED_PRE_STEP * j + c for j in range(PARKED_PRE)]
+        cycles += [t - bde.PASS_DELAY for t in pattern]
+        target = windows_end + PARKED_STAGGER * c
+        for k in range(bde.WINDOW):
+            t = int(round(target - (bde.WINDOW - 1 - k) * period))
+            while t != target and t in taken:
+                t += 1
+            if t in taken:
+                raise bde.ModelError("parked holds: window end of carrier %d taken" % c)
+            cycles.append(t)
+            taken.add(t)
+        cycles += pattern
+        cycles += [windows_end + PARKED_TAIL_AT + PARKED_PRE_STEP * j + c for j in range(PARKED_TAIL)]
+        if cycles != sorted(cycles):
+            raise bde.ModelError("parked holds: carrier %d cycles out of order" % c)
+        append_samples(segment, c, 0, cycles)
+        ends[c] = target
+        most[c] = most_in_period(cycles)
+    join_segment(run, segment)
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    found = sorted([r for r in probe["records"] if r["end_cycle"] > start], key=lambda r: r["marked_cycle"])
+    if sorted((r["carrier"], r["end_cycle"]) for r in found) != sorted(ends.items()):
+        raise bde.ModelError("parked holds: windows %s" % [(r["carrier"], r["end_cycle"]) for r in found])
+    for r in found:
+        if predicted_late(r, probe["arrivals"], probe["records"]):
+            raise bde.ModelError("parked holds: the record of carrier %d is expected late" % r["carrier"])
+        r["late"] = False
+        run.latest_exits[r["marked_cycle"]] = r["marked_cycle"] + bde.LATE_AGE
+    run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    return dict(start=start, rate=rate, holds=holds, windows_end=windows_end, most=most)
+
+
+def parked_hold_notes(parked):
+    return [
+        "",
+        "From cycle {:,} the eight carriers end windows at %.1f Msym/s, in cycles {:,} to {:,}."
+        .format(parked["start"], parked["windows_end"], parked["windows_end"] + PARKED_STAGGER * 7)
+        % parked["rate"],
+        "Carriers 0 and 1 then send 112 samples in every other cycle and %d spells of 15, and"
+        % (parked["holds"] - 1),
+        "carriers 2 to %d in turn send 200 samples in consecutive cycles. Each carrier sent the same"
+        % (1 + parked["holds"]),
+        "pattern {:,} cycles before. Stage 3 parks the bursts of carriers 0 and 1 and is held by"
+        .format(bde.PASS_DELAY),
+        "each run in turn. Every record must leave by its deadline with late 0, and QUEUE_DROP is",
+        "read as 0. No carrier sends more than %d samples in any {:,} cycles."
+        .format(bde.PASS_DELAY) % max(parked["most"].values()),
     ]
 
 
