@@ -888,7 +888,7 @@ own burst, but every other burst whose window spans no silence must still get it
 least 64 cycles ahead of its first sample (requirements, and specification, Record deadline).
 The three own-run segments of ``low_rate`` send such a run on carrier 7 while the other seven
 carriers end their windows at 2.8 Msym/s. The first two follow the two slots, and the third
-follows the parking segment (see Both parking places taken). Each segment starts after a quiet
+follows the parked-hold segments (see Stage 3 held in turn with both places taken). Each segment starts after a quiet
 spell on a period boundary of ``now``, and its cycle 0 is carrier 7's first sample.
 
 * Carrier 7 sends 447 samples in cycles 0 to 446, one lone sample that ends its window, and
@@ -1028,7 +1028,7 @@ or, when the result comes up while the ring already runs, without a read (specif
 Estimator). It has two parking places. With both taken it cannot give a burst back, so a
 started burst whose ring then runs holds stage 3 until the run ends. The parking segment of
 ``low_rate`` builds that state. It starts at vector cycle 94,208, after the closing-run segment
-and before the last own-run segment.
+and before the parked-hold segments.
 
 * Carrier 1 ends a window at cycle 98,328, and carriers 3, 6 and 4 end theirs 3, 6 and 9 cycles
   later. The windows come at 3.5 Msym/s and carry bursts of 224 samples at amplitude 600 to 800
@@ -1095,6 +1095,109 @@ so a pass shows the state only on the stage timing probed on 665c6a6. There stag
 carrier 4's result 5 cycles before its run starts. A change of the stages' latency can move the
 take past the turns, and the segment then passes without both places taken, so the layout is
 probed again after such a change.
+
+
+Stage 3 held in turn with both places taken
+-------------------------------------------
+
+Once both parking places are taken, a burst that stage 3 starts from a quiet ring holds stage 3
+for as long as that ring then runs (Both parking places taken). A parked burst restarts only in
+a cycle in which its own ring is quiet. So two carriers that run briefly each time stage 3
+comes free keep both places taken, and the other carriers can hold stage 3 one after another.
+The two parked-hold segments of ``low_rate`` build this behind eight simultaneous windows, with
+five holds at 3.5 Msym/s and three at 2.8 Msym/s. They follow the parking segment and start at
+vector cycles 110,592 and 131,072. Below, W is the first window end, 7,000 cycles into the
+segment (117,592 and 138,072).
+
+* Every carrier sends 150 noise samples from cycle 320 of the segment, one every 8 cycles, and
+  then a window of 256 samples at the segment's rate that ends at W + 3c for carrier c. A
+  window's first 32 samples are noise and its last 224 a burst at amplitude 600 to 800, so the
+  marked sample is the window's first. A window spans 2,095 cycles at 3.5 Msym/s and 2,618 at
+  2.8 Msym/s. Noise is 20 per component.
+* After its window each carrier sends the pattern of the table below. It sent the same
+  pattern exactly 3,840 cycles earlier, before its window, so its ring runs while it sends.
+* Each carrier ends with 8 samples from W + 3,000.
+
+.. list-table:: Patterns after the windows, in cycles from W
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Carrier
+     - 3.5 Msym/s
+     - 2.8 Msym/s
+   * - 0
+     - 112 samples in every other cycle from 150, then 15 in every other cycle from 602, 870,
+       1,131 and 1,392
+     - the same up to the spell from 870
+   * - 1
+     - as carrier 0, one cycle later
+     - as carrier 0, one cycle later
+   * - 2, 3, 4
+     - 200 samples in consecutive cycles from 377, 632 and 900
+     - the same
+   * - 5, 6
+     - 200 samples in consecutive cycles from 1,161 and 1,422
+     - none
+   * - 7
+     - none
+     - none
+
+No carrier sends more than 456 samples in any 3,840 cycles, and the generator stops on a
+layout that breaks the port rule. The model accepts both streams without an overrun and
+expects every record on time, since even the 2,618-cycle window leaves the 1,075 cycles of the
+exit budget before the deadline (What the model predicts). Each record carries its deadline
+(marked cycle plus 3,776) as its latest exit. The lead and late flag checks, the service
+order and first record bounds apply as in every vector run, and ``QUEUE_DROP`` is read as 0
+after each segment.
+
+On the RTL of 665c6a6 the printing copy of Both parking places taken showed the following, in
+cycles from W, converted from simulation time to within a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Stage 3
+     - 3.5 Msym/s
+     - 2.8 Msym/s
+   * - parks carrier 0's result in place 0
+     - 214
+     - 214
+   * - parks carrier 1's result in place 1
+     - 288
+     - 288
+   * - held by carriers 2, 3, 4 (start to last word)
+     - 360 to 623, 624 to 886, 887 to 1,152
+     - 358 to 621, 622 to 884, 885 to 1,150
+   * - held by carriers 5, 6
+     - 1,153 to 1,417, 1,418 to 1,681
+     - none
+   * - restarts carrier 0 from place 0
+     - 1,682
+     - 1,151
+
+In each hold stage 3 waited with both places taken for about 175 cycles, until the run ended.
+The records of carriers 0, 1, 6 and 7 at 3.5 Msym/s and of carriers 0, 1 and 4 to 7 at
+2.8 Msym/s left late, and ``low_rate`` failed with 27 failures. The first lines of each
+segment were::
+
+   BENCH FAIL cycle 166023: carrier 1 record 10 left at vector cycle 119532, 256 cycles after its latest exit 119276
+   BENCH FAIL cycle 166023: carrier 1 record 11 left at vector cycle 139628, 395 cycles after its latest exit 139233
+   BENCH FAIL cycle 166023: carrier 7 record (marked cycle 115548) left at 119487, before the record of carrier 1 (marked cycle 115529, window end 117624)
+   BENCH FAIL cycle 166023: carrier 0 window ended at 117621 with the estimator empty, and the next record left 661 cycles later, over 582
+   BENCH FAIL cycle 166040: 45 late records, the model expects 34 and 1 more by their leads
+
+The service order and first record lines count bench cycles, 29 more than vector cycles.
+``QUEUE_DROP`` read 0. The RTL of 9992ff8, which parks stage 3's bursts in their queue entries,
+passes both segments. Its tightest record is carrier 1's at 2.8 Msym/s, 78 cycles inside its
+deadline, and the first record after carrier 0's window end leaves 24 cycles inside the bound
+of 582.
+
+The holds rest on the stage timing of 665c6a6. The spells of carriers 0 and 1 cover W + 602 to
+630, 870 to 898, 1,131 to 1,159 and 1,392 to 1,420, and the holds before them end at 623, 886,
+1,152 and 1,417. The holds thus end 3 to 12 cycles before a spell's last sample, and a delay of
+that order in stage 1, 2 or 3 lets a parked burst restart and ends the chain. The bench cannot see the parking places, so on another RTL a pass shows
+only that the records meet their deadlines on this stream.
 
 First record under clustered arrival
 ------------------------------------
@@ -1644,17 +1747,20 @@ the vectors, and four by the bench's own stimulus.
        backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
        left the FFT with two waiting.
    * - ``low_rate``
-     - 125,034
+     - 165,994
      - Eight simultaneous bursts at 2.8 Msym/s in two slots, the lowest rate at which the
        specification (Record deadline) guarantees the lead, with no record late. From cycles
-       24,576, 45,056 and 110,592 the three own-run segments, where carrier 7's run meets the
+       24,576, 45,056 and 151,552 the three own-run segments, where carrier 7's run meets the
        replay of its own run while seven bursts at 2.8 Msym/s wait, 24 records, and no record
        of the seven may be late (see Runs that meet their own replay). From cycle 65,536 the
        closing-run segment, where each of the eight carriers in turn starts a run just after
        a lone sample that ends its window, 40 records, 32 of them late (see Runs that start
        just after a window ends). From cycle 94,208 the parking segment, where stage 3 parks
        two bursts and then waits for a third carrier's run, 4 records, none late (see Both
-       parking places taken).
+       parking places taken). From cycles 110,592 and 131,072 the two parked-hold segments,
+       eight simultaneous bursts at 3.5 and at 2.8 Msym/s while runs in turn hold stage 3 with
+       both parking places taken, 16 records, none late (see Stage 3 held in turn with both
+       places taken).
    * - ``enable``
      - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in
@@ -1766,7 +1872,8 @@ eight cycles) and passes the other eleven runs. The last four runs set their own
 length. Only ``corners`` and ``low_rate`` have late records. Each of them is late whatever the
 estimator's timing, apart from those of the clusters segment and carrier 7's in the last own-run
 segment, whose late flags the measured lead decides. The RTL of 5497edc fails ``low_rate`` on
-the own-run segments alone and passes the other eleven runs. No run has a queue drop, since every carrier keeps the port rule wherever its
+the own-run segments alone and passes the other eleven runs, and the RTL of 665c6a6 fails it on
+the parked-hold segments alone. No run has a queue drop, since every carrier keeps the port rule wherever its
 requests can meet. Every vector run expects ``QUEUE_DROP`` to stay 0 and ``LATE_COUNT`` to
 equal the number of late records, and checks each lead field and late flag against the lead
 measured on the east port.
