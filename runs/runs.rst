@@ -551,7 +551,9 @@ the closing-run segment of design review X2, and the bench time, have
 3's parking places are taken and a third carrier's run holds stage 3, and the survivors 2, 90
 and 110 of the draw on 665c6a6, have `bench_give_back <bench_give_back.rst>`_. A stream within
 the port rules in which five such holds in a row make four of eight records at 3.5 Msym/s late
-is in `probe_parking <probe_parking.rst>`_. Own checks:
+is in `probe_parking <probe_parking.rst>`_, and the two parked-hold segments of ``low_rate`` that
+carry that stream at 3.5 and 2.8 Msym/s, which fail on 665c6a6 and pass on 9992ff8, are in
+`bench_parking_holds <bench_parking_holds.rst>`_. Own checks:
 `own_checks_1 <own_checks_1.rst>`_, and on the routed netlist in signoff_1. Power by clock
 domain after the tree: `power_cts_2 <power_cts_2.rst>`_, with the estimator gated by its
 work `power_cts_3 <power_cts_3.rst>`_, `clock_power_1`_ for the ungated tree, and `power_cts_4`_
