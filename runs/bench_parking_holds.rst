@@ -250,8 +250,11 @@ check passes over 54 pairs in ``low_rate`` whose older burst's ring was shut (40
      - burst 79, lead 940, delay 3,840, latency 2,402 cycles
      - the same
 
-``est_derot`` and ``est_queue`` of the merged RTL have no uncovered line or branch. The
-survivors are those that bench_give_back argued on 665c6a6.
+``est_derot`` and ``est_queue`` of the merged RTL have no uncovered line or branch. The list of
+uncovered lines and branches is the same as that of a sign-off run of 9992ff8 with the vectors
+of main, so on that RTL the segments reach no line or branch that the other runs miss. They
+test the deadline, not new code. The survivors are those that bench_give_back argued on
+665c6a6.
 
 
 Bench time
