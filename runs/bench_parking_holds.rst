@@ -278,8 +278,11 @@ Not run or not shown
   cycle after each hold's last word by 3 to 12 cycles, so a small change of latency in any
   stage can let a parked burst restart early. The bench cannot see the parking places, and on
   another RTL a pass shows only that these streams keep their deadlines.
-* Each segment ran on one draw (seeds 132 and 133). probe_parking ran six draws at 3.5 Msym/s
-  and one at 2.8 Msym/s.
+* The committed segments use seeds 132 and 133. Scratch copies of the generator with seeds 140
+  and 141, 142 and 143, and 144 and 145 gave the same ten late records on 665c6a6 (on the
+  printing build, 27 failures each, up to 2 cycles earlier at 3.5 Msym/s) and passed on the
+  merged build, at least 78 cycles inside the deadline and 26 inside the first record bound.
+  Other draws were not tried.
 * The printing copy ran on 665c6a6 only. On 9992ff8 we did not look at how stage 3 served the
   segments, only at the records, the bounds and ``QUEUE_DROP``.
 * The merge ran with the RTL of 9992ff8. A later RTL commit is not covered by this run.
