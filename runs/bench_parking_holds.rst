@@ -39,8 +39,8 @@ with both places taken) gives the layout.
 
 The generator checks that every window is marked at its first sample and ends at its planned
 cycle, that the model expects all eight records on time, and that no carrier sends more than
-480 samples in any 3,840 cycles. It reports 456 at most. With carrier 6's run lengthened to 230
-samples the generator stops with::
+480 samples in any 3,840 cycles. It reports 456 at most. In a scratch copy with carrier 6's run
+lengthened to 230 samples the generator stops with::
 
    bde.ModelError: walker: carrier 6 breaks the port rule at cycle 117569
 
