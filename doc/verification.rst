@@ -1025,9 +1025,11 @@ Both parking places taken
 
 Stage 3 parks a burst whose ring runs, either by giving it back after 16 cycles without a word
 or, when the result comes up while the ring already runs, without a read (specification,
-Estimator). It has two parking places. With both taken it cannot give a burst back, so a
-started burst whose ring then runs holds stage 3 until the run ends. The parking segment of
-``low_rate`` builds that state. It starts at vector cycle 94,208, after the closing-run segment
+Estimator). On 665c6a6 it had two parking places, and with both taken it could not give a
+burst back, so a started burst whose ring then ran held stage 3 until the run ended. The
+parking segment of ``low_rate`` builds that state. Since 9992ff8 stage 3 parks its bursts in
+their queue entries and has no places to run out of, so on that RTL the segment checks that
+four bursts parked and given back in turn leave on time. It starts at vector cycle 94,208, after the closing-run segment
 and before the parked-hold segments.
 
 * Carrier 1 ends a window at cycle 98,328, and carriers 3, 6 and 4 end theirs 3, 6 and 9 cycles
@@ -1090,20 +1092,18 @@ with place 0's coarse offset, which fails the segment with::
 
    BENCH FAIL cycle 125063: carrier 6 record 9 is c3cd087fd0bc6013, the model gives c0000870d0734030 (mask e000ffffffffffff)
 
-The bench cannot see the parking places,
-so a pass shows the state only on the stage timing probed on 665c6a6. There stage 3 takes
-carrier 4's result 5 cycles before its run starts. A change of the stages' latency can move the
-take past the turns, and the segment then passes without both places taken, so the layout is
-probed again after such a change.
+The bench cannot see the parking places, so a pass showed the state only on the stage timing
+probed on 665c6a6, where stage 3 took carrier 4's result 5 cycles before its run started.
 
 
 Stage 3 held in turn with both places taken
 -------------------------------------------
 
-Once both parking places are taken, a burst that stage 3 starts from a quiet ring holds stage 3
-for as long as that ring then runs (Both parking places taken). A parked burst restarts only in
-a cycle in which its own ring is quiet. So two carriers that run briefly each time stage 3
-comes free keep both places taken, and the other carriers can hold stage 3 one after another.
+On 665c6a6, once both parking places were taken, a burst that stage 3 started from a quiet ring
+held stage 3 for as long as that ring then ran (Both parking places taken). A parked burst
+restarted only in a cycle in which its own ring was quiet. So two carriers that ran briefly
+each time stage 3 came free kept both places taken, and the other carriers could hold stage 3
+one after another.
 The two parked-hold segments of ``low_rate`` build this behind eight simultaneous windows, with
 five holds at 3.5 Msym/s and three at 2.8 Msym/s. They follow the parking segment and start at
 vector cycles 110,592 and 131,072. Below, W is the first window end, 7,000 cycles into the
@@ -1196,8 +1196,8 @@ of 582.
 The holds rest on the stage timing of 665c6a6. The spells of carriers 0 and 1 cover W + 602 to
 630, 870 to 898, 1,131 to 1,159 and 1,392 to 1,420, and the holds before them end at 623, 886,
 1,152 and 1,417. The holds thus end 3 to 12 cycles before a spell's last sample, and a delay of
-that order in stage 1, 2 or 3 lets a parked burst restart and ends the chain. The bench cannot see the parking places, so on another RTL a pass shows
-only that the records meet their deadlines on this stream.
+that order in stage 1, 2 or 3 lets a parked burst restart and ends the chain. On 9992ff8 a
+pass shows only that the records meet their deadlines on these streams.
 
 First record under clustered arrival
 ------------------------------------
