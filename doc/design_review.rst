@@ -11,15 +11,16 @@ come from a review of the port A order and the pass-over of rtl_fix_3 (commit 74
 X3 come from a review of the first change of rtl_fix_4 (commit 247104a), which ages held
 marked times, counts dense writes for the pass-over and lets stage 1 read on port B. Bench
 runs are named by their ``+test=`` names, and sign-off checks by the check's name. Every bench
-run named below passes on the RTL of this commit (665c6a6), in the sign-off command's
+run named below passes on the RTL of this commit (9992ff8), in the sign-off command's
 ``design``, ``bench`` and ``coverage`` checks. The sign-off checks that need a routed layout
 ran in the sign-off runs signoff_1 to signoff_12 (signoff_11 stopped before its end) and
 release_1. On RTL 5497edc, signoff_12 on the final database of route_13 passed ``gatesim``
 (every bench run, ``mbist`` among them, on both netlists), ``slack`` (func, shift, capture and
 mbist at the slow, typical and fast corners) and ``clocks``, so the rows that rest on them are
 covered by that run for that RTL. It failed ``goals`` on full-load power, which no row here
-rests on. RTL 665c6a6 has not been through the layout and the sign-off command's full run, so
-for it those rows are not covered yet. A case marked as covered by
+rests on. RTL 665c6a6 went through the layout as route_14, whose full sign-off run
+(signoff_13) had not ended when this table was last changed, and RTL 9992ff8 has not been
+through the layout, so for them those rows are not covered yet. A case marked as covered by
 design has no run at all.
 
 .. list-table::

@@ -494,6 +494,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 115,778
      - 1.994
 
+   * - `route_14`_ (clock tree of clock_power_3, setup stage)
+     - 665c6a6
+     - filled GDS
+     - 4
+     - -0.034 (setup stage's own view, slow corner alone)
+     - -0.034
+     - met
+     - +0.039 slow (setup stage's view), +0.040 fast (fast-corner hold stage)
+     - 0
+     - 0
+     - 120,434
+     - 2.064
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -531,6 +544,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_11: route_11.rst
 .. _route_12: route_12.rst
 .. _route_13: route_13.rst
+.. _route_14: route_14.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the

@@ -55,12 +55,32 @@ buffers and ties against 48,000). Setup and hold are met in all four modes at al
 check passed beside it. The figures of the main column below come from that run, so main is
 not signed off.
 
+Main then took [rtl_fix_5](runs/rtl_fix_5.rst) (RTL commit 665c6a6): a stage that gets no word
+for 16 cycles while its carrier's ring runs gives the burst back, which answers a carrier's run
+that meets the replay of its own earlier run (design review X2). With the clock tree of
+[clock_power_3](runs/clock_power_3.rst) that RTL went through the flow from synthesis as
+[route_14](runs/route_14.rst). Its closing stage read setup as met on its own view, but the
+slow corner timed alone on the extraction of its result read -0.153 ns, so a setup stage
+(`make sizing`) was added after the fast-corner hold stage. It sized 16 cells and left
+-0.034 ns on one endpoint (`u_est.u_cordic.x[14]_reg/D`) on its own view, which the sign-off
+command's `slack` check is expected to fail. The sign-off command's full run on route_14's
+final database (signoff_13, `--record`, from branch `so14` at the commit that holds route_14's
+views) was started at the landing of this work and had not ended; its verdict is not known
+here. While route_14 ran, bench probes found that stage 3's two parking places of 665c6a6 could
+both be taken and let other carriers' runs hold it, which made four of eight simultaneous
+records late at 3.5 Msym/s within the port rules ([probe_parking](runs/probe_parking.rst)). Main
+has therefore taken [rtl_fix_6](runs/rtl_fix_6.rst) (RTL commit 9992ff8), which parks stage 3's
+bursts in their queue entries, with bench segments that fail on 665c6a6 and pass on 9992ff8
+([bench_parking_holds](runs/bench_parking_holds.rst)). 9992ff8 has not been laid out: the RTL
+of main's HEAD differs from that of route_14.
+
 | release | built commit | record commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | 9f5012a | f76af29 | [release_1](runs/release_1.rst), then `--release` three times | SIGNOFF PASS, 31 checks; release bars 32 checks |
 | main, not a release | fba5df2 | fba5df2 | [route_11](runs/route_11.rst) and signoff_10 | SIGNOFF OPEN, 30 checks passed, `size` open (signoff_10) |
 | main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
+| main, not a release | 665c6a6, flow 4274b45 | branch `so14` | [route_14](runs/route_14.rst) and signoff_13 | running at landing, setup -0.034 ns on the setup stage's own view |
 
 ## Targets and results
 
@@ -122,11 +142,16 @@ Open:
   outside the Makefile's chain) gave an estimated 50.28 to 50.33 mW in two trials, too close to
   the goal to take further. The goal needs clock-tree work or less clock activity in the RTL,
   and a new closure. The rise was not split by block against route_11.
-- The ECO rounds, the hold stage and the closing stage read the SDC before the sign-off
-  command's extraction, so their port paths are timed against a mean clock arrival without the
-  extracted wires. The fast-corner hold stage reads it again after the extraction and covers the
-  fast corner's hold after them. Changing the earlier stages changes every stage's key from the
-  ECO rounds on, so it waits for the next run from synthesis.
+- route_14 (RTL 665c6a6) ends with -0.034 ns of setup on `u_est.u_cordic.x[14]_reg/D` at the
+  slow corner on the setup stage's own view, after sizing alone. Its closing stage read
+  +0.049 ns on its own view, three corners in one session, where the slow corner timed alone
+  on the extraction of its result read -0.153 ns; the cause of that gap was not found. The
+  failing paths of the cordic start behind a clock branch that arrives up to 1.7 ns after the
+  capture branch (`clkbuf_3_0_1_clk_est`, 0.34 pF), and the clock tree of clock_power_3 needed
+  290 clock buffers in ECO round 1 for clock pins over the slew limit. The setup stage's
+  repair runs with a global route in its session and without buffer removal, because both
+  crashed OpenROAD there.
+- RTL 9992ff8 at main's HEAD is not laid out, and no sign-off run has judged it.
 - No release was made after 1.0. route_12 was built with `make hold` and `make final` in a
   kept build folder (every stage ran, since the RTL changed) and route_13 from its hold stage,
   but neither by a clean `make signoff` from a fresh checkout, and the sign-off runs beside
@@ -202,6 +227,11 @@ Open:
   stages), which a new stage there would need checked again.
 - The refresh anchor's 5-cycle gap threshold has no margin measured
   ([rtl_fix_1](runs/rtl_fix_1.rst)).
+- Mutant survivors of the draws on 665c6a6 (function checks of this work) and on 9992ff8: 2, 15
+  and 17 (all), 90, 103 and 110 (control). [bench_give_back](runs/bench_give_back.rst) argues 2
+  (the walker's age limit raised to 4,032 cycles) equivalent at the ports, without a tool proof,
+  and shows by a k-induction proof that 110 behaves exactly as 90; 90 and 110 need a dropped
+  request, which no stream has given.
 - Mutant survivors of signoff_11's and signoff_12's draws on 5497edc: 3, 15 and 17 (all), 90 and 103 (control);
   survivor 0 of the earlier draws is not among them (which test kills it was not looked
   into). In the draw of a `design,bench,mutants` run on
@@ -247,6 +277,7 @@ floorplan check rejecting a database with a flipped ring. A clean run took 660 s
 | `make hold` | the extraction of ECO round 2's result and the hold stage, which removes chains of repair buffers and puts delay cells in front of every pin still short of hold |
 | `make close` | the extraction of the hold stage's result and the closing stage: port registers far from the clock's mean, slew misses at SRAM inputs, setup by sizing |
 | `make fast` | the extraction of the closing stage's result and the fast-corner hold stage: the fast corner's hold misses, listed in a session of that corner alone with the SDC read after the extraction, get delay cells where the slow corner's setup allows |
+| `make sizing` | the setup stage: sizing for the slow corner's setup misses, timed alone on the extraction of the closing stage's result, then the fast corner's hold checked alone |
 | `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
