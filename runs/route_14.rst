@@ -119,8 +119,8 @@ Sign-off
 --------
 
 signoff_13, the sign-off command's full run on this final database with ``--record``, was
-started from branch ``so14`` (commit 4274b45 with route_14's views added by ``make
-views-commit VIEWS_RUN=route_14``), beside ``make own-checks``, ``make views-power`` and ``make
+started from commit 00047cd (4274b45 with route_14's views added by ``make views-commit
+VIEWS_RUN=route_14``), beside ``make own-checks``, ``make views-power`` and ``make
 check-views``, in a worktree of its own, because main took RTL 9992ff8 while it ran. It had not
 ended when this record was written. The slack check is expected to fail on the endpoint above.
 

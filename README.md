@@ -64,8 +64,8 @@ slow corner timed alone on the extraction of its result read -0.153 ns, so a set
 (`make sizing`) was added after the fast-corner hold stage. It sized 16 cells and left
 -0.034 ns on one endpoint (`u_est.u_cordic.x[14]_reg/D`) on its own view, which the sign-off
 command's `slack` check is expected to fail. The sign-off command's full run on route_14's
-final database (signoff_13, `--record`, from branch `so14` at the commit that holds route_14's
-views) was started at the landing of this work and had not ended; its verdict is not known
+final database (signoff_13, `--record`, from a worktree of commit 00047cd, which holds
+route_14's views) was started at the landing of this work and had not ended; its verdict is not known
 here. While route_14 ran, bench probes found that stage 3's two parking places of 665c6a6 could
 both be taken and let other carriers' runs hold it, which made four of eight simultaneous
 records late at 3.5 Msym/s within the port rules ([probe_parking](runs/probe_parking.rst)). Main
@@ -80,7 +80,7 @@ of main's HEAD differs from that of route_14.
 | main, not a release | fba5df2 | fba5df2 | [route_11](runs/route_11.rst) and signoff_10 | SIGNOFF OPEN, 30 checks passed, `size` open (signoff_10) |
 | main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
-| main, not a release | 665c6a6, flow 4274b45 | branch `so14` | [route_14](runs/route_14.rst) and signoff_13 | running at landing, setup -0.034 ns on the setup stage's own view |
+| main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | running at landing, setup -0.034 ns on the setup stage's own view |
 
 ## Targets and results
 
