@@ -118,18 +118,58 @@ tree is not known here: it is measured by the sign-off run below.
 Sign-off
 --------
 
-signoff_13, the sign-off command's full run on this final database with ``--record``, was
-started from commit 00047cd (4274b45 with route_14's views added by ``make views-commit
-VIEWS_RUN=route_14``), beside ``make own-checks``, ``make views-power`` and ``make
-check-views``, in a worktree of its own, because main took RTL 9992ff8 while it ran. It had not
-ended when this record was written. The slack check is expected to fail on the endpoint above.
+signoff_13, the sign-off command's full run on this final database with ``--record`` (-j 10),
+was started at commit 00047cd (4274b45 with route_14's views added by ``make views-commit
+VIEWS_RUN=route_14``) in a worktree of its own, because main took RTL 9992ff8 while it ran.
+``make own-checks``, ``make views-power`` and ``make check-views`` ran beside it and passed. When this record was last changed, at 19:55 UTC, every check but ``drc``, ``faults``,
+``goals``, ``levels`` and ``record`` had ended, and ``drc`` was still running.
+
+.. list-table:: signoff_13
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``slack``
+     - **fail**, 76 of 78: setup -0.0240 ns at the slow corner in func and mbist,
+       ``u_est.u_cordic.step[1]_reg/Q`` to ``u_est.u_cordic.x[14]_reg/D``, 1 of 35,068 endpoints;
+       every other mode and corner met
+   * - ``clocks``
+     - **fail**, 30 of 32: ``hclk`` port skew 0.6214 ns against 0.6 in func and mbist at the slow
+       corner (``ahb_hrdata[24]_reg/CLK`` at 2.11 ns, mean 1.488 ns, 8 of 83 port registers over)
+   * - ``goals``
+     - not ended when this record was written
+   * - ``size``
+     - open: 86,330 cells without buffers and ties against 48,000 (``signoff/pending``)
+   * - ``drc``, ``lvs``, ``antenna``, ``routing``
+     - ``drc`` not ended, 11 of 11, 1 of 1, 6 of 6
+   * - ``ir``, ``power``, ``electrical``
+     - pass, 2 of 2, 4 of 4, 37 of 37
+   * - ``gatesim``, ``equiv``, ``rtl``, ``faults``
+     - 24 of 24, 6 of 6, 7 of 7, ``faults`` not ended
+   * - ``bench``, ``coverage``, ``mutants``
+     - 16 of 16, 3 of 3, 2 of 2 (survivors 2, 15, 17, 90, 103, 110)
+   * - other checks
+     - lock, rebuilt, design, placement, structure, grid, crossings, macros, parasitics,
+       corners, exceptions, constrained and sdc passed
+
+The own power check on the final database reads 47.69 mW of standard cells at full load
+(50.13 mW on route_13), 36.3% for two carriers and 7.0% idle.
+
+The setup miss is the endpoint that the setup stage left at -0.034 ns on its own view. The
+``hclk`` port skew is new: ECO round 1 put clock-slew buffers on the ``hclk`` leaf nets of the
+``ahb_hrdata`` registers (``clknet_3_7__leaf__160032_`` and ``clknet_3_4__leaf__160032_``), and
+the closing stage brings only ``clk``'s port registers toward the mean arrival, so nothing
+moved them back. That account comes from the logs and the closing stage's script and was not
+checked on the database.
 
 Not done
 --------
 
-- The full sign-off verdict of route_14 (signoff_13 running), the power goal among it.
+- The full sign-off verdict of route_14: ``drc``, ``faults``, ``goals`` (the power goal) and
+  ``record`` of signoff_13 had not ended.
+- The ``hclk`` port skew: the closing stage does not handle ``hclk``'s port registers.
 - The cause of the closing stage's 0.2 ns of optimism against the slow corner timed alone.
-- A repair of the last setup miss by the clock tree.
+- A repair of the last setup miss (-0.024 ns at sign-off) by the clock tree.
 
 .. image:: route_14.png
 

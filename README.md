@@ -62,12 +62,18 @@ that meets the replay of its own earlier run (design review X2). With the clock 
 [route_14](runs/route_14.rst). Its closing stage read setup as met on its own view, but the
 slow corner timed alone on the extraction of its result read -0.153 ns, so a setup stage
 (`make sizing`) was added after the fast-corner hold stage. It sized 16 cells and left
--0.034 ns on one endpoint (`u_est.u_cordic.x[14]_reg/D`) on its own view, which the sign-off
-command's `slack` check is expected to fail. The sign-off command's full run on route_14's
+-0.034 ns on one endpoint (`u_est.u_cordic.x[14]_reg/D`) on its own view. The sign-off command's full run on route_14's
 final database (signoff_13, `--record`, from a worktree of commit 00047cd, which holds
-route_14's views) was started at the landing of this work and had not ended; its verdict is not known
-here. While route_14 ran, bench probes found that stage 3's two parking places of 665c6a6 could
-both be taken and let other carriers' runs hold it, which made four of eight simultaneous
+route_14's views) **failed** `slack` (setup -0.0240 ns on that endpoint at the slow corner in
+func and mbist) and `clocks` (`hclk` port skew 0.621 ns against 0.6, after ECO round 1 put
+clock-slew buffers on the `ahb_hrdata` registers' leaf nets, which the closing stage, built for
+`clk`, does not move back). When this paragraph was written `drc`, `faults`, `goals` and
+`record` had not ended, so the power goal is not judged; every other check passed or, for
+`size`, stayed open. The own power check reads 47.69 mW of standard cells at full load
+(50.13 mW on route_13).
+
+While route_14 ran, bench probes found that stage 3's two parking places of 665c6a6 could both
+be taken and let other carriers' runs hold it, which made four of eight simultaneous
 records late at 3.5 Msym/s within the port rules ([probe_parking](runs/probe_parking.rst)). Main
 has therefore taken [rtl_fix_6](runs/rtl_fix_6.rst) (RTL commit 9992ff8), which parks stage 3's
 bursts in their queue entries, with bench segments that fail on 665c6a6 and pass on 9992ff8
@@ -80,7 +86,7 @@ of main's HEAD differs from that of route_14.
 | main, not a release | fba5df2 | fba5df2 | [route_11](runs/route_11.rst) and signoff_10 | SIGNOFF OPEN, 30 checks passed, `size` open (signoff_10) |
 | main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
-| main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | running at landing, setup -0.034 ns on the setup stage's own view |
+| main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | `slack` and `clocks` failed; `drc`, `faults`, `goals` not ended when written; `size` open |
 
 ## Targets and results
 
@@ -151,6 +157,10 @@ Open:
   290 clock buffers in ECO round 1 for clock pins over the slew limit. The setup stage's
   repair runs with a global route in its session and without buffer removal, because both
   crashed OpenROAD there.
+- signoff_13 failed `clocks` on `hclk` port skew (0.621 ns against 0.6 at the slow corner, 8 of
+  83 port registers over). ECO round 1 put clock-slew buffers on the leaf nets of the
+  `ahb_hrdata` registers, and the closing stage keeps only `clk`'s port registers near the mean
+  arrival.
 - RTL 9992ff8 at main's HEAD is not laid out, and no sign-off run has judged it.
 - No release was made after 1.0. route_12 was built with `make hold` and `make final` in a
   kept build folder (every stage ran, since the RTL changed) and route_13 from its hold stage,
