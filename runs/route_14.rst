@@ -121,8 +121,9 @@ Sign-off
 signoff_13, the sign-off command's full run on this final database with ``--record`` (-j 10),
 was started at commit 00047cd (4274b45 with route_14's views added by ``make views-commit
 VIEWS_RUN=route_14``) in a worktree of its own, because main took RTL 9992ff8 while it ran.
-``make own-checks``, ``make views-power`` and ``make check-views`` ran beside it and passed. When this record was last changed, at 19:55 UTC, every check but ``drc``, ``faults``,
-``goals``, ``levels`` and ``record`` had ended, and ``drc`` was still running.
+``make own-checks``, ``make views-power`` and ``make check-views`` ran beside it and passed. When this record was last changed, at 20:10 UTC, every check but ``faults``, ``levels`` and
+``record`` had ended (``drc`` after 5,494 s), so the run fails on ``slack`` and ``clocks``
+whatever those give.
 
 .. list-table:: signoff_13
    :header-rows: 1
@@ -137,11 +138,12 @@ VIEWS_RUN=route_14``) in a worktree of its own, because main took RTL 9992ff8 wh
      - **fail**, 30 of 32: ``hclk`` port skew 0.6214 ns against 0.6 in func and mbist at the slow
        corner (``ahb_hrdata[24]_reg/CLK`` at 2.11 ns, mean 1.488 ns, 8 of 83 port registers over)
    * - ``goals``
-     - not ended when this record was written
+     - pass, 6 of 6, the full-load power goal of at most 50.4 mW among them (its figure is in
+       the run's record file, not read here)
    * - ``size``
      - open: 86,330 cells without buffers and ties against 48,000 (``signoff/pending``)
    * - ``drc``, ``lvs``, ``antenna``, ``routing``
-     - ``drc`` not ended, 11 of 11, 1 of 1, 6 of 6
+     - 3 of 3 with the kit's density rules, 11 of 11, 1 of 1, 6 of 6
    * - ``ir``, ``power``, ``electrical``
      - pass, 2 of 2, 4 of 4, 37 of 37
    * - ``gatesim``, ``equiv``, ``rtl``, ``faults``
@@ -165,8 +167,7 @@ checked on the database.
 Not done
 --------
 
-- The full sign-off verdict of route_14: ``drc``, ``faults``, ``goals`` (the power goal) and
-  ``record`` of signoff_13 had not ended.
+- ``faults`` and ``record`` of signoff_13 had not ended when this record was written.
 - The ``hclk`` port skew: the closing stage does not handle ``hclk``'s port registers.
 - The cause of the closing stage's 0.2 ns of optimism against the slow corner timed alone.
 - A repair of the last setup miss (-0.024 ns at sign-off) by the clock tree.
