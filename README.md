@@ -137,7 +137,9 @@ check of the sign-off command in release_1. On main, signoff_12 measured route_1
 
 Open:
 
-- Main is not signed off. signoff_12 on route_13 failed `goals` on full-load power: 50.611 mW
+- Main is not signed off. signoff_13 on route_14 (RTL 665c6a6, clock tree of clock_power_3)
+  passed `goals`, so the power goal is met there, and failed `slack` and `clocks` (above).
+  signoff_12 on route_13 had failed `goals` on full-load power: 50.611 mW
   against the goal of 50.4 mW, 20% under release 1.0 (47.21 mW on route_11 with RTL 744e944;
   the own check's standard cells rose from 46.70 to 50.13 mW with rtl_fix_4). The clock network
   takes 18.96 mW of it, the `clk` tree's buffers 12.55 mW and its 682 balancing buffers
