@@ -121,9 +121,11 @@ Sign-off
 signoff_13, the sign-off command's full run on this final database with ``--record`` (-j 10),
 was started at commit 00047cd (4274b45 with route_14's views added by ``make views-commit
 VIEWS_RUN=route_14``) in a worktree of its own, because main took RTL 9992ff8 while it ran.
-``make own-checks``, ``make views-power`` and ``make check-views`` ran beside it and passed. When this record was last changed, at 20:10 UTC, every check but ``faults``, ``levels`` and
-``record`` had ended (``drc`` after 5,494 s), so the run fails on ``slack`` and ``clocks``
-whatever those give.
+``make own-checks``, ``make views-power`` and ``make check-views`` ran beside it and passed. It ended
+**SIGNOFF FAIL** after about 6,200 s (its longest check, ``drc``, 5,494 s): 28 checks
+passed, ``slack`` and ``clocks`` failed and ``size`` is open. Its ``--record`` wrote 17
+figures to ``runs/signoff.csv``, among them full-load power 48.317 mW, setup -0.023965 ns and
+hold +0.040875 ns.
 
 .. list-table:: signoff_13
    :header-rows: 1
@@ -138,8 +140,7 @@ whatever those give.
      - **fail**, 30 of 32: ``hclk`` port skew 0.6214 ns against 0.6 in func and mbist at the slow
        corner (``ahb_hrdata[24]_reg/CLK`` at 2.11 ns, mean 1.488 ns, 8 of 83 port registers over)
    * - ``goals``
-     - pass, 6 of 6, the full-load power goal of at most 50.4 mW among them (its figure is in
-       the run's record file, not read here)
+     - pass, 6 of 6: full-load power 48.317 mW against at most 50.4 mW
    * - ``size``
      - open: 86,330 cells without buffers and ties against 48,000 (``signoff/pending``)
    * - ``drc``, ``lvs``, ``antenna``, ``routing``
@@ -147,7 +148,7 @@ whatever those give.
    * - ``ir``, ``power``, ``electrical``
      - pass, 2 of 2, 4 of 4, 37 of 37
    * - ``gatesim``, ``equiv``, ``rtl``, ``faults``
-     - 24 of 24, 6 of 6, 7 of 7, ``faults`` not ended
+     - 24 of 24, 6 of 6, 7 of 7, 2 of 2
    * - ``bench``, ``coverage``, ``mutants``
      - 16 of 16, 3 of 3, 2 of 2 (survivors 2, 15, 17, 90, 103, 110)
    * - other checks
@@ -167,7 +168,6 @@ checked on the database.
 Not done
 --------
 
-- ``faults`` and ``record`` of signoff_13 had not ended when this record was written.
 - The ``hclk`` port skew: the closing stage does not handle ``hclk``'s port registers.
 - The cause of the closing stage's 0.2 ns of optimism against the slow corner timed alone.
 - A repair of the last setup miss (-0.024 ns at sign-off) by the clock tree.

@@ -67,9 +67,9 @@ final database (signoff_13, `--record`, from a worktree of commit 00047cd, which
 route_14's views) **failed** `slack` (setup -0.0240 ns on that endpoint at the slow corner in
 func and mbist) and `clocks` (`hclk` port skew 0.621 ns against 0.6, after ECO round 1 put
 clock-slew buffers on the `ahb_hrdata` registers' leaf nets, which the closing stage, built for
-`clk`, does not move back). `goals` passed, so the full-load power goal of 50.4 mW is met
-again, and `drc` passed; `faults` and `record` had not ended when this paragraph was written,
-and every other check passed or, for `size`, stayed open. The own power check reads 47.69 mW of standard cells at full load
+`clk`, does not move back). It ended **SIGNOFF FAIL** with 28 checks passed and `size` open.
+`goals` passed with 48.317 mW at full load against the goal of 50.4 mW, and `drc`, `lvs`,
+`gatesim`, `equiv`, `rtl`, `ir`, `mutants` and `faults` passed. The own power check reads 47.69 mW of standard cells at full load
 (50.13 mW on route_13).
 
 While route_14 ran, bench probes found that stage 3's two parking places of 665c6a6 could both
@@ -86,7 +86,7 @@ of main's HEAD differs from that of route_14.
 | main, not a release | fba5df2 | fba5df2 | [route_11](runs/route_11.rst) and signoff_10 | SIGNOFF OPEN, 30 checks passed, `size` open (signoff_10) |
 | main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
-| main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | FAIL: `slack` and `clocks` failed, `goals` (power) and `drc` passed, `faults` and `record` not ended when written, `size` open |
+| main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | SIGNOFF FAIL, 28 checks passed, `slack` and `clocks` failed, `size` open; 48.317 mW |
 
 ## Targets and results
 
