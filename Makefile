@@ -179,10 +179,11 @@ $(FAST_EXTRACT_STAMP): | $(CLOSE_STAMP)
 $(FAST_STAMP): | $(FAST_EXTRACT_STAMP)
 	$(call run_stage,8_fast,sh -c 'FAST_STEP=list $(OPENROAD) $(FLOW_DIR)/scripts/fast_hold.tcl && FAST_STEP=fix $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/fast_hold.tcl')
 
-# Setup stage on the fast-corner hold stage's result: sizing for the slow corner's setup misses,
-# timed alone on the extraction of 8_close, then the fast corner's hold checked alone.
+# Setup stage on the fast-corner hold stage's result: the fast corner's hold room listed alone,
+# sizing and delayed capture clocks for the slow corner's setup misses, timed alone on the
+# extraction of 8_close, then the fast corner's hold checked alone.
 $(SETUP_STAMP): | $(FAST_STAMP)
-	$(call run_stage,8_setup,sh -c 'SETUP_STEP=fix $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/setup_size.tcl && SETUP_STEP=check $(OPENROAD) $(FLOW_DIR)/scripts/setup_size.tcl')
+	$(call run_stage,8_setup,sh -c 'SETUP_STEP=list $(OPENROAD) $(FLOW_DIR)/scripts/setup_size.tcl && SETUP_STEP=fix $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/setup_size.tcl && SETUP_STEP=check $(OPENROAD) $(FLOW_DIR)/scripts/setup_size.tcl')
 
 $(FINAL_STAMP): | $(SETUP_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)

@@ -24,17 +24,16 @@ set routed [routed_cells]
 set routed_pins [routed_nets]
 remove_fillers
 
-# Port registers far from the mean
-# Sign-off holds every register on a port path within 0.5 ns of the clock's mean arrival. On
-# route_10 the tree left 20 east_rec_data registers up to 0.59 ns late, and mbist_done and
-# mbist_fail, whose BIST branch is about 1 ns shorter than the rest, 1.03 ns early. Such a
-# register's clock pin moves to another net of the same gated branch whose arrival lies near the
-# mean, has room under the fanout limit of 8, and is driven from within 100 um. Where the branch
-# has no such net, an early register gets delay cells in front of its clock pin, and late ones
-# get a new buffer of their own, fed from the deepest net above their leaf that has room and an
-# arrival early enough, or hang on such a net directly where a new buffer would make them too
-# late (route_11: registers behind a synthesized clock gate whose output was 0.29 ns late). Port registers are those within three logic cells
-# of a port, with buffers and inverters between them free.
+# Port registers far from their clock's mean
+# Sign-off holds every register on a port path within 0.6 ns of its clock's mean arrival at the
+# slow corner, for clk and hclk alike; this stage aims for port_window. Such a register's clock
+# pin moves to another net of the same clock and gated branch whose arrival lies near the mean,
+# has room under the fanout limit of 8, and is driven from within 100 um. Where the branch has no
+# such net, an early register gets delay cells in front of its clock pin, and late ones get a new
+# buffer of their own, fed from the deepest net above their leaf that has room and an arrival
+# early enough, or hang on such a net directly where a new buffer would make them too late (as
+# behind a clock gate whose own output is late). Port registers are those within three logic
+# cells of a port, with buffers and inverters between them free.
 set port_window 0.47e-9
 set rehang_window 0.2e-9
 set rehang_reach 100.0
@@ -84,13 +83,27 @@ proc port_flops {} {
   }
   return [dict values $found]
 }
-proc slow_arrival {iterm} {
+# The clock that reaches a pin, clk or hclk, and its slow-corner arrival; empty for neither. The
+# arrivals are brought up to date first, since each move of a clock pin invalidates them.
+proc clock_at {iterm} {
+  sta::worst_slack_cmd max
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict exists $times clk slow] ? [dict get $times clk slow] : ""}]
+  foreach clock {clk hclk} {
+    if {[dict exists $times $clock slow]} {
+      return [list $clock [dict get $times $clock slow]]
+    }
+  }
+  return {}
 }
-lassign [::clock_arrival::measure clk] - - means
-set mean [dict get $means slow]
+proc slow_arrival {iterm} {
+  return [lindex [clock_at $iterm] 1]
+}
+set means [dict create]
+foreach clock {clk hclk} {
+  lassign [::clock_arrival::measure $clock] - - clock_means
+  dict set means $clock [dict get $clock_means slow]
+}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -145,11 +158,12 @@ foreach net [$block getNets] {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [set loads [net_loads $net]] >= 8} {
     continue
   }
-  if {[set arrival [slow_arrival $driver]] eq ""} {
+  if {[set timing [clock_at $driver]] eq ""} {
     continue
   }
+  lassign $timing clock arrival
   lassign [$driver getAvgXY] - x y
-  dict set candidates [$net getName] [list $net $arrival [microns $x] [microns $y] $loads [branch_root $net]]
+  dict set candidates [$net getName] [list $net $arrival [microns $x] [microns $y] $loads [list $clock [branch_root $net]]]
 }
 puts "close: [dict size $candidates] clock nets with room"
 
@@ -159,9 +173,11 @@ set delayed 0
 set delay_cells {{sg13g2_dlygate4sd3_1 0.58e-9} {sg13g2_dlygate4sd1_1 0.24e-9} {sg13g2_buf_4 0.15e-9}}
 foreach inst [port_flops] {
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [set arrival [slow_arrival $clock_pin]] eq ""} {
+  if {$clock_pin eq "NULL" || [set timing [clock_at $clock_pin]] eq ""} {
     continue
   }
+  lassign $timing clock arrival
+  set mean [dict get $means $clock]
   set offset [expr {$arrival - $mean}]
   if {abs($offset) <= $port_window} {
     continue
@@ -169,7 +185,7 @@ foreach inst [port_flops] {
   set net [$clock_pin getNet]
   set leaf_driver [net_driver $net]
   set wire [expr {$leaf_driver eq "" ? 0.0 : $arrival - [slow_arrival $leaf_driver]}]
-  set root [branch_root $net]
+  set root [list $clock [branch_root $net]]
   lassign [$clock_pin getAvgXY] - pin_x pin_y
   set pin_x [microns $pin_x]
   set pin_y [microns $pin_y]
@@ -196,8 +212,8 @@ foreach inst [port_flops] {
     $clock_pin disconnect
     $clock_pin connect $other
     dict set candidates $best [list $other $other_arrival $x $y [expr {$loads + 1}] $other_root]
-    puts [format "close: %s %+.3f ns, clock pin moved to %s (%.3f ns, %.0f um away)" [$inst getName] \
-      [expr {$offset * 1e9}] $best [expr {($other_arrival + $wire - $mean) * 1e9}] $best_distance]
+    puts [format "close: %s %s %+.3f ns, clock pin moved to %s (%.3f ns, %.0f um away)" [$inst getName] \
+      $clock [expr {$offset * 1e9}] $best [expr {($other_arrival + $wire - $mean) * 1e9}] $best_distance]
     incr rehung
     continue
   }
@@ -345,7 +361,73 @@ foreach line [split [read $stream] \n] {
   incr drv_buffers
 }
 close $stream
-if {$rehung + $moved + $delayed + $emptied + $drv_buffers > 0} {
+# Clock nets over the load limit
+# The kit's Liberty allows 0.3 pF on a clock gate's or buffer's output, and sign-off counts it on
+# clock nets too, which repair_design leaves alone. A clock net whose load at any corner lies over
+# clock_load_limit gets a copy of its driver, with every input on the same nets, and the copy
+# takes the loads of the eastern half: both halves stay below the same nets and a gate copy keeps
+# its enable. The lighter load makes both halves a little earlier, which the setup and hold repair
+# below and the later stages see. It comes after the port registers' moves, whose new loads count.
+set clock_load_limit 0.28
+set clock_load_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && $master ne $clock_gate_cell} {
+    continue
+  }
+  set sta_net [[sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"] net]
+  set load 0.0
+  foreach scene [sta::scenes] {
+    set load [expr {max($load, 1e12 * [$sta_net capacitance $scene max])}]
+  }
+  if {$load <= $clock_load_limit} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 2} {
+    puts [format "close: %s drives %.3f pF on one load, left as it is" [$inst getName] $load]
+    continue
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] close_clock_copy_$clock_load_splits]
+  set copy_net [odb::dbNet_create $block close_clock_copy_${clock_load_splits}_clk]
+  $copy_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  set by_x [lsort -real -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+  set east [lrange $by_x [expr {[llength $by_x] / 2}] end]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pair $east {
+    set iterm [lindex $pair 1]
+    lassign [$iterm getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [$inst getLocation] bx by
+  $copy setLocation [expr {($bx + round($sum_x / [llength $east])) / 2}] [expr {($by + round($sum_y / [llength $east])) / 2}]
+  $copy setPlacementStatus PLACED
+  puts [format "close: %s drives %.3f pF on %d loads; copy %s takes the eastern %d" [$inst getName] $load \
+    [llength $loads] [$copy getName] [llength $east]]
+  incr clock_load_splits
+}
+puts "close: $clock_load_splits clock nets over $clock_load_limit pF split"
+
+if {$rehung + $moved + $delayed + $emptied + $drv_buffers + $clock_load_splits > 0} {
   estimate_parasitics -placement
   read_extraction $build/close_parasitics/parasitics
   read_sdc $::env(SDC_FILE)

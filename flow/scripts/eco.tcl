@@ -263,9 +263,8 @@ if {[dict size $slow_sinks] > 0} {
 }
 
 # Late port registers
-# Sign-off holds the registers on port paths to 0.5 ns of the clock's mean arrival at every corner.
-# In eco_2 the scan-out register of one chain arrived 0.525 ns late at the slow corner, behind a
-# string of the tree's balancing buffers. A register later than the mean by port_skew_limit loses
+# Sign-off holds the registers on port paths to 0.6 ns of their clock's mean arrival, for clk and
+# hclk alike. A port register later than its clock's mean by port_skew_limit loses
 # the nearest balancing buffer (delaybuf_*) above it that drives one cell, and so do the other
 # registers below that buffer. Registers on timing paths from or to a port count, the scan
 # ports too; clocks, resets and test controls are not port paths.
@@ -323,23 +322,25 @@ proc balancing_buffer_above {iterm} {
 }
 
 set port_registers [port_registers]
-lassign [::clock_arrival::measure clk] - clock_pins clock_means
-set mean [dict get $clock_means slow]
 set removed_buffers {}
-dict for {pin corners} $clock_pins {
-  set late [expr {[dict get $corners slow] - $mean}]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$late <= $port_skew_limit || $iterm eq "NULL" || ![dict exists $port_registers [[$iterm getInst] getName]]} {
-    continue
+foreach clock {clk hclk} {
+  lassign [::clock_arrival::measure $clock] - clock_pins clock_means
+  set mean [dict get $clock_means slow]
+  dict for {pin corners} $clock_pins {
+    set late [expr {[dict get $corners slow] - $mean}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$late <= $port_skew_limit || $iterm eq "NULL" || ![dict exists $port_registers [[$iterm getInst] getName]]} {
+      continue
+    }
+    set buffer [balancing_buffer_above $iterm]
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    if {$buffer eq ""} {
+      puts "eco: $clock port register $inst_name is [format %.3f [expr {$late * 1e9}]] ns late, with no balancing buffer above it to remove"
+      continue
+    }
+    puts "eco: $clock port register $inst_name is [format %.3f [expr {$late * 1e9}]] ns late, below [$buffer getName]"
+    dict set removed_buffers [$buffer getName] $buffer
   }
-  set buffer [balancing_buffer_above $iterm]
-  set inst_name [get_full_name [get_cells -of_objects $pin]]
-  if {$buffer eq ""} {
-    puts "eco: port register $inst_name is [format %.3f [expr {$late * 1e9}]] ns late, with no balancing buffer above it to remove"
-    continue
-  }
-  puts "eco: port register $inst_name is [format %.3f [expr {$late * 1e9}]] ns late, below [$buffer getName]"
-  dict set removed_buffers [$buffer getName] $buffer
 }
 dict for {name buffer} $removed_buffers {
   set input_net [[$buffer findITerm A] getNet]

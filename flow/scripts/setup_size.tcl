@@ -1,12 +1,15 @@
-# Setup stage: sizing for the setup misses that the slow corner, timed alone on the sign-off
-# command's extraction, still shows after the fast-corner hold stage
+# Setup stage: the setup misses that the slow corner, timed alone on the sign-off command's
+# extraction, still shows after the fast-corner hold stage
 #
-# On route_14 the closing stage read +0.049 ns of setup on its own view, three corners in one
-# session, and the slow corner alone on the extraction of its result read -0.153 ns on 11
-# endpoints. This stage runs in two sessions of one corner each, on the extraction of 8_close,
-# with placement estimates for the nets of the fast-corner hold stage's delay cells:
-#   SETUP_STEP=fix    slow corner alone: sizing only, in the three settings of the test
-#                     controls; the changed nets routed again; 8_setup.odb
+# It runs in sessions of one corner each, as the sign-off command times the corners, on the
+# extraction of 8_close with placement estimates for the nets of the fast-corner hold stage's
+# delay cells:
+#   SETUP_STEP=list   fast corner alone: the hold slack of each register's data pins, worst of the
+#                     three settings of the test controls, into reports/setup_hold_room.txt
+#   SETUP_STEP=fix    slow corner alone: sizing only, in the three settings; then a delay cell in
+#                     front of the clock pin of each capture register still short of setup, where
+#                     its hold room, its own launch paths and, for a port register, its clock's
+#                     port window allow; the changed nets routed again; 8_setup.odb
 #   SETUP_STEP=check  fast corner alone: hold on 8_setup.odb, which fails the stage below 0
 # The sign-off command's slack check on the final database is the judge of the result.
 source $::env(FLOW_DIR)/lib/kit.tcl
@@ -31,6 +34,45 @@ proc open_one_corner {role odb} {
   estimate_parasitics -placement
   read_spef $spef
   read_sdc $::env(SDC_FILE)
+}
+
+set settings {{0 0} {1 1} {1 0}}
+set hold_room_file $reports/setup_hold_room.txt
+proc set_test_controls {setting} {
+  global test_control_ports
+  foreach port $test_control_ports value $setting {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+if {$step eq "list"} {
+  # Registers whose data pins have under hold_listed of hold slack; the others have at least that
+  set hold_listed 0.6
+  open_one_corner fast 8_fast
+  set room {}
+  foreach setting $settings {
+    set_test_controls $setting
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_listed -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      set slack [get_property $path slack]
+      if {![dict exists $room $inst] || [dict get $room $inst] > $slack} {
+        dict set room $inst $slack
+      }
+    }
+  }
+  set out [open $hold_room_file w]
+  puts $out "# listed_ns $hold_listed"
+  dict for {inst slack} $room {
+    puts $out [format "%s %.4f" $inst $slack]
+  }
+  close $out
+  puts "setup_size: [dict size $room] registers with under $hold_listed ns of fast-corner hold"
+  exit
 }
 
 if {$step eq "check"} {
@@ -67,18 +109,185 @@ read_spef $build/fast_parasitics/parasitics/[dict get $corner_names slow].spef
 
 # Sizing only
 # No buffers, buffer removal, pin swaps or clones, so every net keeps its pins and its extracted
-# wire (buffer removal also crashed here, in its slew estimate). The margin covers the closing
-# stage's 0.2 ns between its own view and this one.
-foreach setting {{0 0} {1 1} {1 0}} {
-  foreach port $test_control_ports value $setting {
-    set_case_analysis $value [get_ports $port]
-  }
+# wire (buffer removal crashes OpenROAD here, in its slew estimate). The margin covers the
+# estimate on the resized cells' nets once they are routed again.
+foreach setting $settings {
+  set_test_controls $setting
   repair_timing -setup -setup_margin 0.08 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -max_utilization $repair_max_utilisation
 }
 foreach port $test_control_ports {
   set_case_analysis 0 [get_ports $port]
 }
+report_corner_slack $reports/setup_slack_sized.txt
+
+# Capture clocks delayed
+# A register still under skew_target of setup gets one delay cell in front of its clock pin: the
+# shortest whose slow delay covers its need, else the longest that fits. A cell fits where its
+# fast delay plus hold_guard lies within the register's fast-corner hold room, its slow delay
+# plus launch_guard within the setup slack of the register's own launch paths, its slow delay plus
+# hold_guard within the slow corner's hold slack at its data pins, and, for a port
+# register, the new arrival within port_window of its clock's mean. Delays are the kit's Liberty
+# tables at about 0.15 ns input slew and one clock pin of load.
+set skew_target 0.02
+set hold_guard 0.03
+set launch_guard 0.05
+set port_window 0.47e-9
+set skew_cells {
+  sg13g2_buf_1         {fast 0.04 slow 0.12}
+  sg13g2_dlygate4sd1_1 {fast 0.08 slow 0.22}
+  sg13g2_dlygate4sd2_1 {fast 0.13 slow 0.33}
+  sg13g2_dlygate4sd3_1 {fast 0.26 slow 0.56}
+}
+set stream [open $hold_room_file]
+set hold_room {}
+set hold_listed ""
+foreach line [split [read $stream] \n] {
+  if {[regexp {^# listed_ns (\S+)$} $line - hold_listed]} {
+    continue
+  }
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+    error "setup_size: unparsed line in $hold_room_file: $line"
+  }
+  dict set hold_room [lindex $line 0] [lindex $line 1]
+}
+close $stream
+if {$hold_listed eq ""} {
+  error "setup_size: $hold_room_file has no listed_ns line"
+}
+
+# Each short register's need, worst of the three settings
+set short {}
+foreach setting $settings {
+  set_test_controls $setting
+  foreach path [find_timing_paths -path_delay max -slack_max $skew_target -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [get_full_name $cell]
+    set db_inst [sta::sta_to_db_inst $cell]
+    if {$db_inst eq "NULL" || ![string match sg13g2_*df* [[$db_inst getMaster] getName]]} {
+      continue
+    }
+    set need [expr {$skew_target - [get_property $path slack]}]
+    if {![dict exists $short $inst] || [dict get $short $inst] < $need} {
+      dict set short $inst $need
+    }
+  }
+}
+
+# Port registers: on a timing path from or to a port other than the clocks, resets and test
+# controls
+set skipped [get_ports [list clk hclk rst_n hresetn mbist_start {*}$test_control_ports]]
+set inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $skipped $port] < 0} {
+    lappend inputs $port
+  }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+set means {}
+foreach clock {clk hclk} {
+  lassign [::clock_arrival::measure $clock] - - clock_means
+  dict set means $clock [lindex $clock_means 1]
+}
+
+# Each short register's launch slack and slow-corner hold room, worst of the three settings
+set launch {}
+set slow_room {}
+set data_pins {}
+dict for {inst need} $short {
+  set pins {}
+  foreach data_pin [get_pins $inst/*] {
+    if {[get_property $data_pin direction] eq "input" && [get_name $data_pin] ne "CLK"} {
+      lappend pins $data_pin
+    }
+  }
+  if {![llength $pins]} {
+    error "setup_size: $inst has no data pins"
+  }
+  dict set data_pins $inst $pins
+  dict set launch $inst 1e9
+  dict set slow_room $inst 1e9
+}
+foreach setting $settings {
+  set_test_controls $setting
+  dict for {inst need} $short {
+    foreach path [find_timing_paths -from [get_pins $inst/CLK] -path_delay max] {
+      dict set launch $inst [expr {min([dict get $launch $inst], [get_property $path slack])}]
+    }
+    foreach path [find_timing_paths -path_delay min -to [dict get $data_pins $inst] -group_path_count 1] {
+      dict set slow_room $inst [expr {min([dict get $slow_room $inst], [get_property $path slack])}]
+    }
+  }
+}
+set_test_controls {0 0}
+
+set plan {}
+set out [open $reports/setup_skew.txt w]
+dict for {inst need} $short {
+  set clock_pin [get_pins $inst/CLK]
+  set room [expr {[dict exists $hold_room $inst] ? [dict get $hold_room $inst] : $hold_listed}]
+  set port_room 1e9
+  if {[dict exists $port_registers $inst]} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    foreach clock {clk hclk} {
+      if {[dict exists $times $clock]} {
+        set arrival [lindex [dict get $times $clock] 1]
+        set port_room [expr {($port_window - ($arrival - [dict get $means $clock])) * 1e9}]
+      }
+    }
+  }
+  set chosen ""
+  dict for {cell delays} $skew_cells {
+    set fast [dict get $delays fast]
+    set slow [dict get $delays slow]
+    if {$fast + $hold_guard > $room || $slow + $hold_guard > [dict get $slow_room $inst]
+        || $slow + $launch_guard > [dict get $launch $inst] || $slow > $port_room} {
+      break
+    }
+    set chosen $cell
+    if {$slow >= $need} {
+      break
+    }
+  }
+  puts $out [format "%-60s need %.4f hold room %.4f slow %.4f launch %.4f port room %s: %s" $inst $need $room \
+    [expr {min([dict get $slow_room $inst], 9.9999)}] [expr {min([dict get $launch $inst], 9.9999)}] \
+    [expr {$port_room > 1e8 ? "-" : [format %.4f $port_room]}] [expr {$chosen eq "" ? "none" : $chosen}]]
+  if {$chosen ne ""} {
+    dict set plan $inst $chosen
+  }
+}
+close $out
+set_test_controls {0 0}
+if {[dict size $plan] > 0} {
+  unset_dont_use [dict keys $skew_cells]
+  set block [ord::get_db_block]
+  set inserted 0
+  dict for {inst cell} $plan {
+    set pin [get_pins $inst/CLK]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+      -buffer_name setup_skew_$inserted -net_name setup_skew_${inserted}_clk]
+    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+    incr inserted
+  }
+  estimate_parasitics -placement
+  read_spef $build/fast_parasitics/parasitics/[dict get $corner_names slow].spef
+  read_sdc $::env(SDC_FILE)
+}
+puts "setup_size: [dict size $short] registers under $skew_target ns, [dict size $plan] capture clocks delayed"
 report_corner_slack $reports/setup_slack_after.txt
 
 reroute_changes $routed $routed_pins setup $reports
