@@ -371,12 +371,12 @@ close $stream
 set clock_load_limit 0.28
 set clock_load_splits 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq ""} {
+  if {[$net getSigType] ni {CLOCK SIGNAL} || [set driver [net_driver $net]] eq ""} {
     continue
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {![string match sg13g2_buf_* $master] && $master ne $clock_gate_cell} {
+  if {$master ne $clock_gate_cell && !([string match sg13g2_buf_* $master] && [$net getSigType] eq "CLOCK")} {
     continue
   }
   set sta_net [[sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"] net]
@@ -399,7 +399,7 @@ foreach net [$block getNets] {
   }
   set copy [odb::dbInst_create $block [$inst getMaster] close_clock_copy_$clock_load_splits]
   set copy_net [odb::dbNet_create $block close_clock_copy_${clock_load_splits}_clk]
-  $copy_net setSigType CLOCK
+  $copy_net setSigType [$net getSigType]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]

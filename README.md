@@ -10,75 +10,40 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of route_13 (RTL 5497edc)](runs/route_13.png)
+![Routed layout of route_14 (RTL 665c6a6)](runs/route_14.png)
 
 **Status.** Release 1.0 is commit f76af29, signed off from a clean `make signoff` of commit
 9f5012a ([release_1](runs/release_1.rst)). The landed repository has no `v1.0` tag, so the
-releases are named by their commits below. Release 1.0 stays buildable from f76af29.
-
-Main then took the work of release 1.1 on RTL 81db7d1 (the buf_4 clock tree of
-[clock_tree_1](runs/clock_tree_1.rst), the hold stage's removal of repair-buffer chains and
-the closing stage of [route_9](runs/route_9.rst), the scan capture mode and the hand-off SDC),
-and release 1.1 was not made. Main then took the RTL repairs of
-[rtl_fix_2](runs/rtl_fix_2.rst), six cases that failed at the ports of 81db7d1 with legal
-input, each with a bench test that fails on 81db7d1, and now the change of
-[rtl_fix_3](runs/rtl_fix_3.rst) (RTL commit 744e944): stage 1's window reads take port A ahead
-of the lag walker, and stage 1 passes over a carrier whose ring writes in consecutive cycles,
-so that clustered arrival within the west rules keeps its records in more streams (open list).
-The RTL went through the flow from synthesis as [route_11](runs/route_11.rst), with a closing
-stage that now gives late port registers clock branches of their own and early ones delay cells,
-and a Metal2 fill that reaches the density rule. The sign-off command ran in full on its final
-database (signoff_10, `make signoff`'s steps at commit fba5df2 with `--record`). It ended
-**SIGNOFF OPEN** with 30 checks passed, none failed, and `size` open (165,493 synthesized cells
-against 48,000, `sukkur_bde:size` in `signoff/pending`), so main is not signed off. `clocks`
-(port skew 0.471 ns against 0.5) and `drc` (with the kit's density rules) now pass, setup and
-hold are met in all four modes at all three corners, and `gatesim`, `equiv`, `rtl`, `lvs`,
-`ir`, `power`, `goals`, `mutants` and `faults` passed (full-load power 47.21 mW against the
-50.4 mW goal). The own checks and the view check passed beside it.
-
-Main has since taken [rtl_fix_4](runs/rtl_fix_4.rst) (RTL commit 5497edc): the lag walker ages
-every time it holds, so a window that spans a silence of any length gets an exact late flag,
-stage 1 reads on port B while writes hold port A, and it passes over a carrier only while it
-would be shut out of both ports, with tests of each in `corners`. That RTL went through the
-flow from synthesis as [route_12](runs/route_12.rst), whose sign-off run (signoff_11, stopped
-with its session) failed `slack` on one hold path at the fast corner. The closing stage had
-read the path as met because every stage read the SDC, whose port budgets count from the
-measured mean clock arrival, before the extraction. [route_13](runs/route_13.rst) is route_12
-with a fast-corner hold stage (`make fast`, commit b8d598c) that reads the SDC again after
-the extraction and put seven delay cells in. The sign-off command's full run on route_13's
-final database (signoff_12, `--record`, at commit 3e2b1f3 with route_13's views committed)
-ended **SIGNOFF FAIL**: 29 checks passed, `goals` **failed** on full-load power (50.611 mW
-against the goal of 50.4 mW, 47.21 mW on route_11) and `size` is open (85,179 cells without
-buffers and ties against 48,000). Setup and hold are met in all four modes at all three corners
-(setup +0.0414 ns, hold +0.0278 ns fast), and `drc`, `lvs`, `clocks` (port skew 0.421 ns),
-`gatesim`, `equiv`, `rtl`, `ir`, `mutants` and `faults` passed. The own checks and the view
-check passed beside it. The figures of the main column below come from that run, so main is
+releases are named by their commits below. Release 1.0 stays buildable from f76af29. Main is
 not signed off.
 
-Main then took [rtl_fix_5](runs/rtl_fix_5.rst) (RTL commit 665c6a6): a stage that gets no word
-for 16 cycles while its carrier's ring runs gives the burst back, which answers a carrier's run
-that meets the replay of its own earlier run (design review X2). With the clock tree of
-[clock_power_3](runs/clock_power_3.rst) that RTL went through the flow from synthesis as
-[route_14](runs/route_14.rst). Its closing stage read setup as met on its own view, but the
-slow corner timed alone on the extraction of its result read -0.153 ns, so a setup stage
-(`make sizing`) was added after the fast-corner hold stage. It sized 16 cells and left
--0.034 ns on one endpoint (`u_est.u_cordic.x[14]_reg/D`) on its own view. The sign-off command's full run on route_14's
-final database (signoff_13, `--record`, from a worktree of commit 00047cd, which holds
-route_14's views) **failed** `slack` (setup -0.0240 ns on that endpoint at the slow corner in
-func and mbist) and `clocks` (`hclk` port skew 0.621 ns against 0.6, after ECO round 1 put
-clock-slew buffers on the `ahb_hrdata` registers' leaf nets, which the closing stage, built for
-`clk`, does not move back). It ended **SIGNOFF FAIL** with 28 checks passed and `size` open.
-`goals` passed with 48.317 mW at full load against the goal of 50.4 mW, and `drc`, `lvs`,
-`gatesim`, `equiv`, `rtl`, `ir`, `mutants` and `faults` passed. The own power check reads 47.69 mW of standard cells at full load
-(50.13 mW on route_13).
+Main's RTL is 9992ff8 ([rtl_fix_6](runs/rtl_fix_6.rst)): stage 3 parks its bursts in their
+queue entries and restarts parked carriers in turn. Its function checks (lock, design, bench
+16 of 16, coverage 98.98% of lines and 97.96% of branches, mutants 27 of 30 and 17 of 20)
+pass. A clean `make signoff` of commit 12ac17c, which lays 9992ff8 out with the flow of
+route_14, ends **SIGNOFF FAIL**. Its report lines were read here; the run is not one of this
+repository's runs. It fails:
 
-While route_14 ran, bench probes found that stage 3's two parking places of 665c6a6 could both
-be taken and let other carriers' runs hold it, which made four of eight simultaneous
-records late at 3.5 Msym/s within the port rules ([probe_parking](runs/probe_parking.rst)). Main
-has therefore taken [rtl_fix_6](runs/rtl_fix_6.rst) (RTL commit 9992ff8), which parks stage 3's
-bursts in their queue entries, with bench segments that fail on 665c6a6 and pass on 9992ff8
-([bench_parking_holds](runs/bench_parking_holds.rst)). 9992ff8 has not been laid out: the RTL
-of main's HEAD differs from that of route_14.
+- `slack`: setup -0.224 ns at the slow corner in func and mbist, `res_carrier[1]_reg/Q` to
+  `east_rec_data[58]_reg/D`, 14 of 35,515 endpoints, 1.396 ns in all.
+- `clocks`: `hclk` port skew 0.688 ns against at most 0.6 ns at the slow corner in func and
+  mbist (`ahb_hrdata[13]_reg/CLK` at 2.392 ns, mean 1.704 ns, 4 of 83 port registers over).
+- `electrical`: the clock gate output `_329782_/GCLK` drives 305.8 fF against at most 300 fF
+  at the slow corner in func, shift and capture, and one more item fails that the report lines
+  read here do not name.
+- `record`: `runs/signoff.csv` holds signoff_13's figures of RTL 665c6a6, and three of the new
+  layout's figures lie outside their tolerance: excepted endpoints 21,044 (recorded 20,976),
+  setup slack -0.22366 ns (recorded -0.023965) and synthesized cells 1.8246e+05 (recorded
+  177,833).
+
+The flow at the commit of this README answers the three layout items (section Closed and
+open); the record needs a `--record` run on a layout that passes. ROUTE15_STATUS
+
+The last full sign-off run on a laid-out RTL, signoff_13 on [route_14](runs/route_14.rst) (RTL
+665c6a6), ended **SIGNOFF FAIL** with 28 checks passed: `slack` failed (setup -0.0240 ns on
+`u_est.u_cordic.x[14]_reg/D`), `clocks` failed (`hclk` port skew 0.621 ns) and `size` is open.
+Full-load power was 48.317 mW against the goal of 50.4 mW, and `drc`, `lvs`, `gatesim`,
+`equiv`, `rtl`, `ir`, `mutants` and `faults` passed.
 
 | release | built commit | record commit | run | verdict |
 |---|---|---|---|---|
@@ -92,11 +57,13 @@ of main's HEAD differs from that of route_14.
 
 The release 1.0 column comes from [release_1](runs/release_1.rst) (`make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 9f5012a) and the own checks inside it.
-The main column comes from signoff_12, the sign-off command's full run on route_13's final
+The route_13 column comes from signoff_12, the sign-off command's full run on route_13's final
 database (RTL 5497edc) with the own checks and the view check beside it
-([route_13](runs/route_13.rst)), unless a cell names another run.
+([route_13](runs/route_13.rst)), unless a cell names another run. No column describes main's
+RTL 9992ff8, which no sign-off run of this repository has judged; signoff_13's figures for
+route_14 (RTL 665c6a6) are in [route_14](runs/route_14.rst).
 
-| target | specification | release 1.0 | main (route_13) | from |
+| target | specification | release 1.0 | route_13 (signoff_12) | from |
 |---|---|---|---|---|
 | full-load power (`power_mw`) | goal at most 50.4 mW, 20% under release 1.0 | 63.07 mW | **50.61 mW, goal missed** (47.21 mW on route_11, signoff_10) | `power`, `goals` |
 | clk at the slow corner | 8.695 ns, setup uncertainty 0.26 ns | +0.0616 ns (func, mbist); +0.224 ns shift | +0.0414 ns (func, mbist); +0.161 ns shift and capture | `slack` |
@@ -129,48 +96,41 @@ Closed: the specification and its review table, the bit-exact reference model wi
 vectors, the RTL at full size, the self-checking testbench with the memory-enable monitor and
 stuck-cell BIST runs, the constraints of the four modes, the flow from synthesis through
 placement, clock tree, global and detailed route, two ECO rounds from the sign-off command's
-own extraction, the hold stage, the closing stage and the fast-corner hold stage, GDS with
-metal and Activ fill, the hand-off views with their check and the stand-alone SDC, the power
-and IR reports for the three loads, the integration notes and CI. Release 1.0 passed every
-check of the sign-off command in release_1. On main, signoff_12 measured route_13 (RTL
-5497edc) as the table gives.
+own extraction, the hold stage, the closing stage, the fast-corner hold stage and the setup
+stage, GDS with metal and Activ fill, the hand-off views with their check and the stand-alone
+SDC, the power and IR reports for the three loads, the integration notes and CI. Release 1.0
+passed every check of the sign-off command in release_1.
 
 Open:
 
-- Main is not signed off. signoff_13 on route_14 (RTL 665c6a6, clock tree of clock_power_3)
-  passed `goals`, so the power goal is met there, and failed `slack` and `clocks` (above).
-  signoff_12 on route_13 had failed `goals` on full-load power: 50.611 mW
-  against the goal of 50.4 mW, 20% under release 1.0 (47.21 mW on route_11 with RTL 744e944;
-  the own check's standard cells rose from 46.70 to 50.13 mW with rtl_fix_4). The clock network
-  takes 18.96 mW of it, the `clk` tree's buffers 12.55 mW and its 682 balancing buffers
-  3.48 mW. Downsizing 1,225 data cells with 0.3 ns of slack or more would save 0.098 mW, and
-  smaller balancing buffers 0.89 mW but move hold to -0.81 ns before the tree is balanced again
-  (trials on a copy of the final database, [route_13](runs/route_13.rst)). A sizing stage that
-  takes every data cell with spare setup slack one size down (`flow/scripts/power_size.tcl`,
-  outside the Makefile's chain) gave an estimated 50.28 to 50.33 mW in two trials, too close to
-  the goal to take further. The goal needs clock-tree work or less clock activity in the RTL,
-  and a new closure. The rise was not split by block against route_11.
-- route_14 (RTL 665c6a6) ends with -0.034 ns of setup on `u_est.u_cordic.x[14]_reg/D` at the
-  slow corner on the setup stage's own view, after sizing alone. Its closing stage read
-  +0.049 ns on its own view, three corners in one session, where the slow corner timed alone
-  on the extraction of its result read -0.153 ns; the cause of that gap was not found. The
-  failing paths of the cordic start behind a clock branch that arrives up to 1.7 ns after the
-  capture branch (`clkbuf_3_0_1_clk_est`, 0.34 pF), and the clock tree of clock_power_3 needed
-  290 clock buffers in ECO round 1 for clock pins over the slew limit. The setup stage's
-  repair runs with a global route in its session and without buffer removal, because both
-  crashed OpenROAD there.
-- signoff_13 failed `clocks` on `hclk` port skew (0.621 ns against 0.6 at the slow corner, 8 of
-  83 port registers over). ECO round 1 put clock-slew buffers on the leaf nets of the
-  `ahb_hrdata` registers, and the closing stage keeps only `clk`'s port registers near the mean
-  arrival.
-- RTL 9992ff8 at main's HEAD is not laid out, and no sign-off run has judged it.
-- No release was made after 1.0. route_12 was built with `make hold` and `make final` in a
-  kept build folder (every stage ran, since the RTL changed) and route_13 from its hold stage,
-  but neither by a clean `make signoff` from a fresh checkout, and the sign-off runs beside
-  them are not release runs.
+- Main is not signed off. The clean `make signoff` of 12ac17c fails `slack`, `clocks`,
+  `electrical` and `record` (Status). The flow of this commit answers them as follows; no final
+  database that it made has been judged by the sign-off command. ROUTE15_OPEN
+  - `clocks`: the ECO rounds take balancing buffers off late port registers of `clk` and
+    `hclk`, each against its own clock's mean, and the closing stage moves the clock pins of
+    port registers of either clock toward that clock's mean (`flow/scripts/close.tcl`).
+  - `electrical`: the closing stage gives each clock net whose buffer or clock gate drives over
+    0.28 pF a copy of its driver, which takes the eastern half of the loads.
+  - `slack`: after sizing, the setup stage (`flow/scripts/setup_size.tcl`) puts a delay cell in
+    front of the clock pin of each capture register still under 0.02 ns, where the register's
+    hold room at the fast and slow corners, its own launch paths and, for a port register, its
+    clock's port window allow. `east_rec_data[58]` is bit 10 of the record's lead field, which
+    `rec_out` computes from the result's time, its range check and the late select; its
+    register is a port register, so its clock can move only within the port window. Whether
+    the stage reaches the 0.224 ns of that path is not known.
+  - `record`: `runs/signoff.csv` is renewed by a `--record` run on a layout that passes.
+- The closing stage times three corners in one session. On route_14 it read +0.049 ns of setup
+  on its own view where the slow corner, timed alone on the extraction of its result, read
+  -0.153 ns; the cause of the gap is not known. The fast-corner hold stage and the setup stage
+  time one corner a session for that reason.
+- Full-load power: 48.317 mW on route_14 (signoff_13) against the goal of 50.4 mW, and
+  50.611 mW on route_13 (signoff_12, [route_13](runs/route_13.rst), which splits the clock
+  network's share and gives the sizing trials). It has not been measured on RTL 9992ff8.
+- No release was made after 1.0: no clean `make signoff` from a fresh checkout has passed since
+  release_1.
 - Size: the requirements plan about 32,000 instances, and the size check allows at most
   48,000 synthesized cells. Release 1.0's synthesis has 153,617 (release_1) and that of RTL
-  5497edc 175,324 (85,179 without buffers and ties), so the `size` check fails and
+  9992ff8 182,467 (87,753 without buffers and ties), so the `size` check fails and
   `sukkur_bde:size` stands in `signoff/pending`. The eight ring wrappers hold
   about 25,000 logic cells and the estimator about 19,500, every flip-flop is a scan flop, and
   synthesis adds about as many buffers again ([synth_sizing](runs/synth_sizing.rst)). The
@@ -186,14 +146,13 @@ Open:
   burst and from 3.33 Msym/s with five. A stream at 2.8 Msym/s within the port rule in which
   stage 3 gives back five of eight simultaneous bursts leaves four records late by up to 256
   cycles ([rtl_fix_6](runs/rtl_fix_6.rst)).
-- The integration notes now give route_13's figures. Figures that route_13's reports do not
-  give (an old ECO's port-load trial and an older run's drop comparison) were left out, and
-  the notes no longer describe release 1.0, whose database was route_8.
+- The integration notes give route_13's figures, while the committed views come from route_14
+  and main's RTL is 9992ff8.
 - The buf_4 tree spreads the `clk` registers over 2.711 ns at the slow corner on route_13 (4.912
   to 7.623 ns, views' clock report), against 1.678 ns in release 1.0. The ECO rounds, the
-  hold stage and the closing stage absorb it. The closing stage keeps port registers within
-  0.47 ns of the mean (on route_12 it moved three late ones up the tree and put eight delay cells in front of six early ones' clock pins), and the trial
-  that the tree came from saw the wires of weak drivers only after routing (route_9).
+  hold stage and the closing stage absorb it, and the closing stage aims to keep port
+  registers within 0.47 ns of their clock's mean. The tree's trial saw the wires of weak
+  drivers only after routing (route_9).
 - The tree-stage trials compared three settings of one builder topology. The wire of the tree
   (112 to 114 pF at the tree stage) did not change, and no trial moved the root gates or
   rebuilt the trunk (clock_tree_1).
@@ -263,7 +222,7 @@ Open:
   drops none there), and the model cannot tell which of its records are late, so the bench takes
   their late flags from the measured leads. The pairs segment's records leave 51 to 58 cycles
   inside their 375-cycle bound.
-- The committed views in `views/` come from route_13. Their timing models do not hold the 8 ns
+- The committed views in `views/` come from route_14 (RTL 665c6a6), not from main's RTL. Their timing models do not hold the 8 ns
   bound of the asynchronous inputs (integration notes). Scan capture is constrained but not
   simulated, and no test pattern set exists.
 
