@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/lib/macro.tcl
 source $::env(FLOW_DIR)/lib/reroute.tcl
 source $::env(FLOW_DIR)/scripts/slack.tcl
+source $::env(FLOW_DIR)/scripts/clock_load.tcl
 source $::env(DESIGN_SETUP)
 set build $::env(BUILD_DIR)
 set reports $build/reports
@@ -361,71 +362,11 @@ foreach line [split [read $stream] \n] {
   incr drv_buffers
 }
 close $stream
-# Clock nets over the load limit
-# The kit's Liberty allows 0.3 pF on a clock gate's or buffer's output, and sign-off counts it on
-# clock nets too, which repair_design leaves alone. A clock net whose load at any corner lies over
-# clock_load_limit gets a copy of its driver, with every input on the same nets, and the copy
-# takes the loads of the eastern half: both halves stay below the same nets and a gate copy keeps
-# its enable. The lighter load makes both halves a little earlier, which the setup and hold repair
-# below and the later stages see. It comes after the port registers' moves, whose new loads count.
+# Clock nets over the load limit, after the port registers' moves, whose new loads count
+# (flow/scripts/clock_load.tcl). The lighter loads make the split halves a little earlier, which
+# the setup and hold repair below and the later stages see.
 set clock_load_limit 0.28
-set clock_load_splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {CLOCK SIGNAL} || [set driver [net_driver $net]] eq ""} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {$master ne $clock_gate_cell && !([string match sg13g2_buf_* $master] && [$net getSigType] eq "CLOCK")} {
-    continue
-  }
-  set sta_net [[sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"] net]
-  set load 0.0
-  foreach scene [sta::scenes] {
-    set load [expr {max($load, 1e12 * [$sta_net capacitance $scene max])}]
-  }
-  if {$load <= $clock_load_limit} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] < 2} {
-    puts [format "close: %s drives %.3f pF on one load, left as it is" [$inst getName] $load]
-    continue
-  }
-  set copy [odb::dbInst_create $block [$inst getMaster] close_clock_copy_$clock_load_splits]
-  set copy_net [odb::dbNet_create $block close_clock_copy_${clock_load_splits}_clk]
-  $copy_net setSigType [$net getSigType]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  set by_x [lsort -real -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
-  set east [lrange $by_x [expr {[llength $by_x] / 2}] end]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pair $east {
-    set iterm [lindex $pair 1]
-    lassign [$iterm getAvgXY] - x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  lassign [$inst getLocation] bx by
-  $copy setLocation [expr {($bx + round($sum_x / [llength $east])) / 2}] [expr {($by + round($sum_y / [llength $east])) / 2}]
-  $copy setPlacementStatus PLACED
-  puts [format "close: %s drives %.3f pF on %d loads; copy %s takes the eastern %d" [$inst getName] $load \
-    [llength $loads] [$copy getName] [llength $east]]
-  incr clock_load_splits
-}
-puts "close: $clock_load_splits clock nets over $clock_load_limit pF split"
+set clock_load_splits [split_clock_loads $clock_load_limit close]
 
 if {$rehung + $moved + $delayed + $emptied + $drv_buffers + $clock_load_splits > 0} {
   estimate_parasitics -placement

@@ -6,7 +6,8 @@
 # delay cells:
 #   SETUP_STEP=list   fast corner alone: the hold slack of each register's data pins, worst of the
 #                     three settings of the test controls, into reports/setup_hold_room.txt
-#   SETUP_STEP=fix    slow corner alone: sizing only, in the three settings; then a delay cell in
+#   SETUP_STEP=fix    slow corner alone: clock nets over the load limit split; sizing only, in
+#                     the three settings of the test controls; then a delay cell in
 #                     front of the clock pin of each capture register still short of setup, where
 #                     its hold room, its own launch paths and, for a port register, its clock's
 #                     port window allow; the changed nets routed again; 8_setup.odb
@@ -17,6 +18,7 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/lib/macro.tcl
 source $::env(FLOW_DIR)/lib/reroute.tcl
 source $::env(FLOW_DIR)/scripts/slack.tcl
+source $::env(FLOW_DIR)/scripts/clock_load.tcl
 source $::env(DESIGN_SETUP)
 set build $::env(BUILD_DIR)
 set reports $build/reports
@@ -93,6 +95,10 @@ set_thread_count $::env(ROUTE_THREADS)
 report_corner_slack $reports/setup_slack_before.txt
 set routed [routed_cells]
 set routed_pins [routed_nets]
+
+# Clock nets over the load limit, read on the extraction (flow/scripts/clock_load.tcl): the
+# closing stage reads its own moves' new loads without their wires, so this reading decides.
+set clock_load_splits [split_clock_loads 0.28 setup]
 
 # Repair stops on parasitics read before the fillers went (EST-0104), so they are read again.
 # Without a global route in the session the first resize crashed in the global router's

@@ -246,9 +246,9 @@ floorplan check rejecting a database with a flipped ring. A clean run took 660 s
 | `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
 | `make eco` | two rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
 | `make hold` | the extraction of ECO round 2's result and the hold stage, which removes chains of repair buffers and puts delay cells in front of every pin still short of hold |
-| `make close` | the extraction of the hold stage's result and the closing stage: port registers far from the clock's mean, slew misses at SRAM inputs, setup by sizing |
+| `make close` | the extraction of the hold stage's result and the closing stage: port registers of `clk` and `hclk` far from their clock's mean, slew misses at SRAM inputs, clock nets over 0.28 pF split by a copy of their driver, setup by sizing |
 | `make fast` | the extraction of the closing stage's result and the fast-corner hold stage: the fast corner's hold misses, listed in a session of that corner alone with the SDC read after the extraction, get delay cells where the slow corner's setup allows |
-| `make sizing` | the setup stage: sizing for the slow corner's setup misses, timed alone on the extraction of the closing stage's result, then the fast corner's hold checked alone |
+| `make sizing` | the setup stage: the fast corner's hold room listed alone, sizing and then delay cells in front of capture registers' clock pins for the slow corner's setup misses, timed alone on the extraction of the closing stage's result, then the fast corner's hold checked alone |
 | `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
