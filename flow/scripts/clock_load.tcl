@@ -1,13 +1,17 @@
-# Clock nets over the load limit, for the closing and setup stages
+# Clock nets over the load limit of their small drivers, for the closing and setup stages
 #
-# The kit's Liberty allows 0.3 pF on the output of a clock gate or a buffer, and sign-off counts
-# it on clock nets too, which repair_design leaves alone. split_clock_loads reads each net driven
-# by a clock gate, or by a buffer on a clock net, at every corner of the session; one whose load
+# The kit's Liberty allows 0.3 pF on the output of the clock gate, sg13g2_buf_1 and the delay
+# cells (0.6 pF and more on the larger buffers), and sign-off counts it on clock nets too, which
+# repair_design leaves alone. split_clock_loads reads each net driven by a clock gate, or by one
+# of those small cells on a clock net, at every corner of the session; one whose load
 # lies over the limit (pF) gets a copy of its driver, with every input on the same nets, and the
 # copy takes the eastern half of the loads, antenna diodes left on the net. Both halves stay
-# below the same nets, and a gate copy keeps its enable. The copies are placed halfway between
-# the driver and their loads, for the stage's legalisation. It returns the number of nets split;
-# the caller reads the parasitics again before the timer is used.
+# below the same nets, and a gate copy keeps its enable. A net with one load (a gate that feeds
+# the first buffer of its branch over a long wire) gets an sg13g2_buf_8 halfway along instead,
+# whose delay about makes up for the lighter load on the driver. New cells are placed for the
+# stage's legalisation. It returns the number of nets changed; the caller reads the parasitics
+# again before the timer is used.
+set ::clock_load_small_drivers {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 proc split_clock_loads {limit prefix} {
   global clock_gate_cell
   set block [ord::get_db_block]
@@ -27,7 +31,7 @@ proc split_clock_loads {limit prefix} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {$master ne $clock_gate_cell && !([string match sg13g2_buf_* $master] && [$net getSigType] eq "CLOCK")} {
+    if {$master ne $clock_gate_cell && !($master in $::clock_load_small_drivers && [$net getSigType] eq "CLOCK")} {
       continue
     }
     set sta_net [[sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"] net]
@@ -40,6 +44,8 @@ proc split_clock_loads {limit prefix} {
     }
   }
   set splits 0
+  set buffers 0
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
   foreach entry $over {
     lassign $entry net driver load
     set inst [$driver getInst]
@@ -49,9 +55,27 @@ proc split_clock_loads {limit prefix} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] < 2} {
-      puts [format "%s: %s drives %.3f pF on one load, left as it is" $prefix [$inst getName] $load]
+    if {[llength $loads] == 1} {
+      # One load at the end of a long wire: a buffer halfway takes the far half of the wire
+      set far [lindex $loads 0]
+      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_clock_mid_$buffers]
+      set far_net [odb::dbNet_create $block ${prefix}_clock_mid_${buffers}_clk]
+      $far_net setSigType [$net getSigType]
+      $far disconnect
+      $far connect $far_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $far_net
+      lassign [$driver getAvgXY] - dx dy
+      lassign [$far getAvgXY] - fx fy
+      $buffer setLocation [expr {round(($dx + $fx) / 2.0)}] [expr {round(($dy + $fy) / 2.0)}]
+      $buffer setPlacementStatus PLACED
+      puts [format "%s: %s drives %.3f pF on one load; buffer %s halfway to %s/%s" $prefix [$inst getName] $load \
+        [$buffer getName] [[$far getInst] getName] [[$far getMTerm] getName]]
+      incr buffers
       continue
+    }
+    if {[llength $loads] == 0} {
+      error "$prefix: [$inst getName] drives [format %.3f $load] pF and no load"
     }
     set copy [odb::dbInst_create $block [$inst getMaster] ${prefix}_clock_copy_$splits]
     set copy_net [odb::dbNet_create $block ${prefix}_clock_copy_${splits}_clk]
@@ -81,6 +105,6 @@ proc split_clock_loads {limit prefix} {
       [llength $loads] [$copy getName] [llength $east]]
     incr splits
   }
-  puts "$prefix: $splits clock nets over $limit pF split"
-  return $splits
+  puts "$prefix: $splits clock nets over $limit pF split, $buffers buffered halfway"
+  return [expr {$splits + $buffers}]
 }

@@ -109,8 +109,12 @@ Open:
   - `clocks`: the ECO rounds take balancing buffers off late port registers of `clk` and
     `hclk`, each against its own clock's mean, and the closing stage moves the clock pins of
     port registers of either clock toward that clock's mean (`flow/scripts/close.tcl`).
-  - `electrical`: the closing stage gives each clock net whose buffer or clock gate drives over
-    0.28 pF a copy of its driver, which takes the eastern half of the loads.
+  - `electrical`: the closing stage, and the setup stage again on the extraction, give each
+    clock net whose clock gate, `sg13g2_buf_1` or delay cell (limit 0.3 pF) drives over 0.28 pF a
+    copy of its driver for the eastern half of the loads, or, with one load, a buffer halfway
+    (`flow/scripts/clock_load.tcl`). `_329782_/GCLK` drives one wire to the first buffer of its
+    branch, `clkbuf_0__163992_`, 0.3006 pF at the slow corner on the sign-off command's
+    extraction of 8_route.
   - `slack`: after sizing, the setup stage (`flow/scripts/setup_size.tcl`) puts a delay cell in
     front of the clock pin of each capture register still under 0.02 ns, where the register's
     hold room at the fast and slow corners, its own launch paths and, for a port register, its
@@ -246,7 +250,7 @@ floorplan check rejecting a database with a flipped ring. A clean run took 660 s
 | `make cts`, `make grt`, `make route` | clock tree, global route and detailed route |
 | `make eco` | two rounds of the sign-off command's own extraction (its `parasitics` check alone, `flow/scripts/parasitics.sh`) and the closure ECO on those wires, corner by corner |
 | `make hold` | the extraction of ECO round 2's result and the hold stage, which removes chains of repair buffers and puts delay cells in front of every pin still short of hold |
-| `make close` | the extraction of the hold stage's result and the closing stage: port registers of `clk` and `hclk` far from their clock's mean, slew misses at SRAM inputs, clock nets over 0.28 pF split by a copy of their driver, setup by sizing |
+| `make close` | the extraction of the hold stage's result and the closing stage: port registers of `clk` and `hclk` far from their clock's mean, slew misses at SRAM inputs, clock nets whose clock gate or small driver carries over 0.28 pF of its 0.3 pF limit split by a copy of the driver or buffered halfway, setup by sizing |
 | `make fast` | the extraction of the closing stage's result and the fast-corner hold stage: the fast corner's hold misses, listed in a session of that corner alone with the SDC read after the extraction, get delay cells where the slow corner's setup allows |
 | `make sizing` | the setup stage: the fast corner's hold room listed alone, sizing and then delay cells in front of capture registers' clock pins for the slow corner's setup misses, timed alone on the extraction of the closing stage's result, then the fast corner's hold checked alone |
 | `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
