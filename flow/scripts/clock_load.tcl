@@ -8,7 +8,8 @@
 # copy takes the eastern half of the loads, antenna diodes left on the net. Both halves stay
 # below the same nets, and a gate copy keeps its enable. A net with one load (a gate that feeds
 # the first buffer of its branch over a long wire) gets an sg13g2_buf_8 halfway along instead,
-# whose delay about makes up for the lighter load on the driver. New cells are placed for the
+# which adds its own delay to the branch and takes the far half of the wire off the driver; the
+# later stages time the result. New cells are placed for the
 # stage's legalisation. It returns the number of nets changed; the caller reads the parasitics
 # again before the timer is used.
 set ::clock_load_small_drivers {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
