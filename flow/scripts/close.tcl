@@ -363,8 +363,8 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 # Clock nets over the load limit, after the port registers' moves, whose new loads count
-# (flow/scripts/clock_load.tcl). The lighter loads make the split halves a little earlier, which
-# the setup and hold repair below and the later stages see.
+# (flow/scripts/clock_load.tcl). The setup and hold repair below and the later stages see the
+# changed latencies.
 set clock_load_limit 0.28
 set clock_load_splits [split_clock_loads $clock_load_limit close]
 

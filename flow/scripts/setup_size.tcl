@@ -129,21 +129,22 @@ report_corner_slack $reports/setup_slack_sized.txt
 
 # Capture clocks delayed
 # A register still under skew_target of setup gets one delay cell in front of its clock pin: the
-# shortest whose slow delay covers its need, else the longest that fits. A cell fits where its
-# fast delay plus hold_guard lies within the register's fast-corner hold room, its slow delay
-# plus launch_guard within the setup slack of the register's own launch paths, its slow delay plus
-# hold_guard within the slow corner's hold slack at its data pins, and, for a port
-# register, the new arrival within port_window of its clock's mean. Delays are the kit's Liberty
-# tables at about 0.15 ns input slew and one clock pin of load.
+# shortest whose gain covers its need, else the longest that fits. A cell fits where its fast
+# delay plus hold_guard lies within the register's fast-corner hold room, its slow delay plus
+# launch_guard within the setup slack of the register's own launch paths, its slow delay plus
+# hold_guard within the slow corner's hold slack at its data pins, and, for a port register, its
+# slow delay within port_window of its clock's mean. The delays are the rising-edge delays of
+# the kit's Liberty tables, printed by scripts/lib_delays.py: the gain at the slow corner read
+# low (0.08 ns of input slew, 4 fF of load), the slow and fast costs read high (0.25 ns, 10 fF).
 set skew_target 0.02
 set hold_guard 0.03
 set launch_guard 0.05
 set port_window 0.47e-9
 set skew_cells {
-  sg13g2_buf_1         {fast 0.04 slow 0.12}
-  sg13g2_dlygate4sd1_1 {fast 0.08 slow 0.22}
-  sg13g2_dlygate4sd2_1 {fast 0.13 slow 0.33}
-  sg13g2_dlygate4sd3_1 {fast 0.26 slow 0.56}
+  sg13g2_buf_1         {fast 0.103 gain 0.120 slow 0.209}
+  sg13g2_dlygate4sd1_1 {fast 0.145 gain 0.227 slow 0.318}
+  sg13g2_dlygate4sd2_1 {fast 0.191 gain 0.306 slow 0.403}
+  sg13g2_dlygate4sd3_1 {fast 0.332 gain 0.591 slow 0.704}
 }
 set stream [open $hold_room_file]
 set hold_room {}
@@ -258,13 +259,14 @@ dict for {inst need} $short {
   set chosen ""
   dict for {cell delays} $skew_cells {
     set fast [dict get $delays fast]
+    set gain [dict get $delays gain]
     set slow [dict get $delays slow]
     if {$fast + $hold_guard > $room || $slow + $hold_guard > [dict get $slow_room $inst]
         || $slow + $launch_guard > [dict get $launch $inst] || $slow > $port_room} {
       break
     }
     set chosen $cell
-    if {$slow >= $need} {
+    if {$gain >= $need} {
       break
     }
   }
