@@ -319,23 +319,50 @@ dict for {name registers} $branches {
 }
 
 
-# Leaf buffers that lost every load go
+# Clock buffers that lost every load go: the tree's and the ECO rounds' clock-slew buffers alike,
+# with the antenna diodes left on their output nets. A buffer whose input net is left with no
+# load goes in the next pass.
 set emptied 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
+for {set pass 0} {$pass < 4} {incr pass} {
+  set empty {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+      lappend empty $inst
+    }
   }
-  set output [[$inst findITerm X] getNet]
-  if {$output ne "NULL" && [llength [$output getITerms]] == 1} {
+  if {![llength $empty]} {
+    break
+  }
+  foreach inst $empty {
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
     foreach iterm [$inst getITerms] {
       $iterm disconnect
     }
+    puts "close: [$inst getName] drives no clock pin any more, removed"
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
     incr emptied
   }
 }
-puts "close: $rehung port registers moved to another clock net, $moved up the tree or to $branch_count new branches, $delayed delay cells, $emptied empty leaf buffers removed"
+puts "close: $rehung port registers moved to another clock net, $moved up the tree or to $branch_count new branches, $delayed delay cells, $emptied clock buffers without loads removed"
 
 # Slew misses at SRAM inputs
 # A buffer in front of the pin takes the long wire off the SRAM's input.

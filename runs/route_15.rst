@@ -1,0 +1,80 @@
+route_15: RTL 9992ff8 through the flow with the repairs for the failing sign-off checks
+=========================================================================================
+
+A clean ``make signoff`` of commit 12ac17c, which lays RTL 9992ff8 (`rtl_fix_6 <rtl_fix_6.rst>`_)
+out with the flow of `route_14 <route_14.rst>`_, ends SIGNOFF FAIL on ``slack`` (setup
+-0.224 ns, ``res_carrier[1]_reg`` to ``east_rec_data[58]_reg``, 14 endpoints), ``clocks``
+(``hclk`` port skew 0.688 ns against 0.6), ``electrical`` (``_329782_/GCLK`` at 305.8 fF
+against 300 fF) and ``record``. Those figures are its report lines as read here; that run is not
+one of this repository's runs. route_15 is ``make`` from synthesis of the same RTL in an empty
+build folder, stage by stage (``make route``, then ``make eco``, ``hold``, ``close``, ``fast``,
+``sizing`` and ``final``, each started after the scripts it reads were committed). Thread counts
+are the Makefile's (4, and 12 for routing and the ECO stages).
+
+Flow changes
+------------
+
+Committed before the stages that read them:
+
+- ECO rounds (``flow/scripts/eco.tcl``, before ECO round 1): the late-port-register step reads
+  ``clk`` and ``hclk``, each against its own mean.
+- Closing stage (``flow/scripts/close.tcl``): port registers are judged against the mean of the
+  clock that reaches them, candidate nets must carry the same clock, and the arrivals are
+  brought up to date before each reading (after a clock pin moved, the path iterator read no
+  paths, so later registers were passed over unseen). Then ``split_clock_loads``
+  (``flow/scripts/clock_load.tcl``): a clock net whose clock gate, ``sg13g2_buf_1`` or delay cell
+  (0.3 pF limit) drives over 0.28 pF gets a copy of its driver for the eastern half of its
+  loads, or an ``sg13g2_buf_8`` halfway where it has one load.
+- Setup stage (``flow/scripts/setup_size.tcl``): ``SETUP_STEP=list`` writes each register's
+  fast-corner hold room; the fix step runs ``split_clock_loads`` again on the extraction, sizes,
+  and then puts one delay cell in front of the clock pin of each capture register still under
+  0.02 ns, where its hold room at the fast and slow corners, its own launch paths and its clock's
+  port window allow. The cells' figures come from ``scripts/lib_delays.py``.
+
+The closing and setup stages' new steps were tried in a scratch folder on ``6_cts.odb`` with
+placement estimates (and, for the closing stage, corner files written from those estimates by
+``estimate_parasitics -spef_file``), with test limits, and stopped before routing; they have not
+run in a stage of the flow yet.
+
+Stages
+------
+
+ROUTE15_STAGES
+
+Findings on the routed database
+-------------------------------
+
+Three corners in one session against the slow corner alone. On ``8_route.odb`` with the sign-off
+command's extraction of it (``eco_parasitics``), a session of the three corners and a session of
+the slow corner alone read the same 20 worst setup endpoints of ``clk`` at the slow corner with
+the same slack to 10 ps, from ``u_est.u_cordic.centre[6]_reg/D`` at -1.77 ns down, and the same
+means (``clk`` 5.1846 ns, ``hclk`` 1.6877 ns). So loading several corners does not by itself
+make the closing stage's view optimistic; route_14's gap of 0.2 ns between the closing stage's
+view and the slow corner alone on the extraction of its result stays unexplained. The closing
+stage times the nets that it changed from the extraction of its input, on which a moved clock
+pin has no wire, and from placement estimates for new nets; which of these made the gap was not
+measured.
+
+The clock gate output of the ``electrical`` failure. ``_329782_/GCLK`` drives one net with one
+load, ``clkbuf_0__163992_/A``, the first buffer of the gate's branch: 0.3006 pF at the slow
+corner on that extraction, over the Liberty limit of 0.3 pF of ``sg13g2_slgcp_1``.
+``report_check_types -max_capacitance`` does not list it, so no repair of the flow saw it.
+Buffers of size 2 and up have limits of 0.6 to 4.8 pF, and six buffer-driven clock nets at 0.29
+to 0.31 pF are within theirs.
+
+The ``hclk`` port registers. ECO round 1 put 229 clock-slew buffers on 103 clock nets; after them
+``ahb_hrdata[13]``, ``[21]``, ``[23]`` and ``[3]`` read 0.592 ns after ``hclk``'s mean with no
+balancing buffer above them, the four registers over the limit in the clean ``make signoff``
+run. They are left to the closing stage.
+
+The record path. At route the worst path into ``east_rec_data[58]_reg/D`` (bit 10 of the
+record's lead field) starts at ``u_est.u_queue.carriers[2].oldest[0]_reg``, whose clock comes
+through the estimator's gated branch at 5.327 ns, while the capture register's clock arrives at
+4.756 ns, 0.43 ns before ``clk``'s mean: the path loses 0.57 ns to skew and read -0.750 ns
+before the ECO rounds. A later capture clock is what the setup stage's delay cells give such a
+port register, within its clock's port window.
+
+Not done
+--------
+
+ROUTE15_NOTDONE
