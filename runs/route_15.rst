@@ -65,7 +65,14 @@ to 0.31 pF are within theirs.
 The ``hclk`` port registers. ECO round 1 put 229 clock-slew buffers on 103 clock nets; after them
 ``ahb_hrdata[13]``, ``[21]``, ``[23]`` and ``[3]`` read 0.592 ns after ``hclk``'s mean with no
 balancing buffer above them, the four registers over the limit in the clean ``make signoff``
-run. They are left to the closing stage.
+run. On ECO round 1's result with the extraction of it, ``hclk``'s 109 registers arrive from
+1.487 to 2.404 ns at the slow corner (mean 1.708 ns): 59 from 1.487 to 1.539 ns and the
+``ahb_hrdata`` registers from 1.984 ns up. Those four sit behind the clock-slew buffers
+``eco_clock_slew_0`` and ``_1``, which the leaf buffer ``clkbuf_3_4__f__163901_`` drives alone, at
+0.64 to 0.70 ns after the mean. The closing stage's steps, run on that database in a scratch
+folder and stopped before routing, hang them directly on the leaf net (about +0.463 ns by their
+estimate) and remove the two emptied clock-slew buffers; that leaf net had clock pins over the
+ECO round's slew threshold before, which the final database will show.
 
 The record path. At route the worst path into ``east_rec_data[58]_reg/D`` (bit 10 of the
 record's lead field) starts at ``u_est.u_queue.carriers[2].oldest[0]_reg``, whose clock comes

@@ -42,6 +42,7 @@ set branch_window 0.3e-9
 set branch_delay 0.25e-9
 set direct_wire 0.03e-9
 set branches [dict create]
+set direct_nets [dict create]
 set unclocked_ports {clk hclk rst_n hresetn mbist_start test_mode scan_en}
 proc flop_inst {inst} {
   return [string match sg13g2_*df* [[$inst getMaster] getName]]
@@ -264,6 +265,7 @@ foreach inst [port_flops] {
       puts [format "close: %s %+.3f ns late, clock pin moved to %s (about %+.3f ns)" [$inst getName] \
         [expr {$offset * 1e9}] [$up getName] [expr {($up_arrival + $direct_wire - $mean) * 1e9}]]
       incr moved
+      dict set direct_nets [$up getName] 1
       set chosen direct
       break
     }
@@ -362,6 +364,25 @@ for {set pass 0} {$pass < 4} {incr pass} {
     incr emptied
   }
 }
+# A net that took registers directly gets a stronger driver: the registers hung on it lost their
+# own leaf buffer, and the wire to them is the one that the leaf or an ECO round's clock-slew
+# buffer used to drive.
+set upsized 0
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {name -} $direct_nets {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    $inst swapMaster $strong
+    puts "close: [$inst getName] ($master) drives $name with direct registers, now sg13g2_buf_8"
+    incr upsized
+  }
+}
 puts "close: $rehung port registers moved to another clock net, $moved up the tree or to $branch_count new branches, $delayed delay cells, $emptied clock buffers without loads removed"
 
 # Slew misses at SRAM inputs
@@ -395,7 +416,7 @@ close $stream
 set clock_load_limit 0.28
 set clock_load_splits [split_clock_loads $clock_load_limit close]
 
-if {$rehung + $moved + $delayed + $emptied + $drv_buffers + $clock_load_splits > 0} {
+if {$rehung + $moved + $delayed + $emptied + $upsized + $drv_buffers + $clock_load_splits > 0} {
   estimate_parasitics -placement
   read_extraction $build/close_parasitics/parasitics
   read_sdc $::env(SDC_FILE)
