@@ -105,6 +105,21 @@ set clock_load_splits [split_clock_loads 0.28 setup]
 # callback (GlobalRouter::addDirtyNet from dbInst::swapMaster), so the design is routed
 # globally first; timing stays on placement estimates and the extraction.
 remove_fillers
+# The split's new cells are legalised first, with every other cell locked, so that none stands on
+# a macro or another cell when the design is routed globally.
+if {$clock_load_splits > 0} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[unchanged $routed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
