@@ -39,7 +39,50 @@ run in a stage of the flow yet.
 Stages
 ------
 
-ROUTE15_STAGES
+.. list-table:: Stages (clk at the slow corner unless named; hold slow / fast)
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - after the stage
+   * - synthesis to placement
+     - 158 + 14 + 7 + 77 + 394
+     - 182,467 synthesized cells (87,753 logic), 59.46% at the floorplan; 111,745 placed cells
+       at 61.22%
+   * - clock tree
+     - 1,474
+     - setup -0.016 ns (4), hold +0.026 / +0.023 ns; ``clk`` registers 4.267 to 6.064 ns at the
+       slow corner (mean 5.028 ns), ``hclk`` 1.394 to 1.590 ns, port registers -0.103 to
+       +0.473 ns from their clock's mean
+   * - global route
+     - 1,284
+     - no overflow (Metal2 49.85%, Metal3 46.70%); -2.093 ns (1,025) on global-route estimates
+       before repair, -0.092 ns (6) after it, hold +0.014 / -0.035 ns
+   * - detailed route
+     - 3,498
+     - 0 violations; sign-off's extraction (530 s): setup -1.771 ns (188), hold -0.639 /
+       -0.195 ns
+   * - ECO round 1
+     - 2,566
+     - 229 clock buffers for 103 nets with slow clock pins, 2 balancing buffers removed above
+       late ``clk`` port registers, 100 buffers for design-rule misses, 908 cells changed;
+       sign-off's extraction of its result (589 s): setup -0.289 ns (38), hold -0.021 /
+       -0.060 ns
+   * - ECO round 2
+     - 3,587
+     - 3 clock buffers, 1 balancing buffer removed, 8 buffers for design-rule misses, 343 cells
+       changed, one antenna violation left by its router (``_038804_`` at
+       ``u_regs.record_high[12]_reg/D``); sign-off's extraction of its result (773 s): setup
+       -0.135 ns (6), hold -0.018 / -0.041 ns
+   * - hold stage
+     - 2,277
+     - 8 delay cells; on its own view setup -0.126 ns (6), hold +0.039 / +0.041 ns; its
+       router left no antenna violation
+   * - closing stage
+     - -
+     - the extraction of 8_hold and the closing stage were running when this record was
+       written; the fast-corner hold stage, the setup stage, the final database, GDS and fill
+       have not run
 
 Findings on the routed database
 -------------------------------
@@ -84,4 +127,14 @@ port register, within its clock's port window.
 Not done
 --------
 
-ROUTE15_NOTDONE
+- The closing stage on 8_hold, the fast-corner hold stage, the setup stage, the final
+  database, GDS and fill. The build folder holds the stages through the hold stage; ``make
+  final`` resumes after them where the stage keys (the content of each stage's inputs) match.
+- The new closing-stage and setup-stage steps on the flow's own stage inputs: they ran only in
+  the scratch trials above, which stopped before routing.
+- Whether the ``ahb_hrdata`` registers hung directly on their leaf net keep their clock pins under
+  the slew limit once routed, and where they end against ``hclk``'s mean.
+- The setup stage's check step reads hold at the fast corner alone; slow-corner hold after it is
+  in ``reports/setup_slack_after.txt`` and is not checked there.
+- The views of route_15, and the sign-off command's run on its final database, with
+  ``--record`` for ``runs/signoff.csv``.

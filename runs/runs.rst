@@ -507,6 +507,19 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 120,434
      - 2.064
 
+   * - `route_15`_ (repairs for the failing sign-off checks)
+     - 9992ff8
+     - hold stage (the closing stage was running when this table was written)
+     - 4
+     - -0.126 (hold stage's own view)
+     - -0.304
+     - met
+     - +0.039 slow, +0.041 fast (hold stage's view)
+     - 0
+     - 0
+     - 122,254 without fill (hold stage)
+     - 2.077
+
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst
 .. _cts_grt_1: cts_grt_1.rst
@@ -545,6 +558,7 @@ placed standard-cell area without macros. A dash means the stage was not reached
 .. _route_12: route_12.rst
 .. _route_13: route_13.rst
 .. _route_14: route_14.rst
+.. _route_15: route_15.rst
 
 Bench runs that decided something: `bench_fft_reset <bench_fft_reset.rst>`_,
 `bench_survivors <bench_survivors.rst>`_, `bench_gate <bench_gate.rst>`_ and, for the
