@@ -33,8 +33,9 @@ Committed before the stages that read them:
 
 The closing and setup stages' new steps were tried in a scratch folder on ``6_cts.odb`` with
 placement estimates (and, for the closing stage, corner files written from those estimates by
-``estimate_parasitics -spef_file``), with test limits, and stopped before routing; they have not
-run in a stage of the flow yet.
+``estimate_parasitics -spef_file``), with test limits, and stopped before routing. The closing
+stage's steps then ran in route_15's closing stage (below); the setup stage's have not run in a
+stage of the flow.
 
 Stages
 ------
@@ -79,10 +80,15 @@ Stages
      - 8 delay cells; on its own view setup -0.126 ns (6), hold +0.039 / +0.041 ns; its
        router left no antenna violation
    * - closing stage
-     - -
-     - the extraction of 8_hold and the closing stage were running when this record was
-       written; the fast-corner hold stage, the setup stage, the final database, GDS and fill
-       have not run
+     - 774 + 2,453
+     - on the extraction of 8_hold setup -0.134 ns (6); ``ahb_hrdata[13]``, ``[21]``, ``[23]`` and
+       ``[3]`` (+0.635 to +0.688 ns from ``hclk``'s mean) hung directly on
+       ``clknet_3_4__leaf__163901_`` (about +0.455 ns by the stage's estimate), two other late
+       ``clk`` port registers moved up, one early one given a delay cell, ``eco_clock_slew_0`` and
+       ``_1`` removed, three leaf drivers swapped for ``sg13g2_buf_8``, ``_329782_``'s net (0.306 pF)
+       buffered halfway, one cell resized; setup -0.108 ns (4, ``east_rec_data[58]_reg/D`` worst)
+       and hold +0.039 / +0.040 ns on the stage's own view. Its router left 0 violations and 0 antenna
+       violations.
 
 Findings on the routed database
 -------------------------------
@@ -127,11 +133,14 @@ port register, within its clock's port window.
 Not done
 --------
 
-- The closing stage on 8_hold, the fast-corner hold stage, the setup stage, the final
-  database, GDS and fill. The build folder holds the stages through the hold stage; ``make
-  final`` resumes after them where the stage keys (the content of each stage's inputs) match.
-- The new closing-stage and setup-stage steps on the flow's own stage inputs: they ran only in
-  the scratch trials above, which stopped before routing.
+- The extraction of 8_close (it was running when this record was written), the fast-corner hold
+  stage, the setup stage, the final database, GDS and fill. The build folder holds the stages
+  through the closing stage; ``make final`` resumes after them where the stage keys (the content
+  of each stage's inputs) match.
+- The setup stage's new steps on the flow's own stage input: they ran only in the scratch trials
+  above, which stopped before routing.
+- No extraction of 8_close has been read, so the closing stage's results for ``hclk``'s port
+  skew and ``_329782_``'s load are its own estimates.
 - Whether the ``ahb_hrdata`` registers hung directly on their leaf net keep their clock pins under
   the slew limit once routed, and where they end against ``hclk``'s mean.
 - The setup stage's check step reads hold at the fast corner alone; slow-corner hold after it is

@@ -509,12 +509,12 @@ placed standard-cell area without macros. A dash means the stage was not reached
 
    * - `route_15`_ (repairs for the failing sign-off checks)
      - 9992ff8
-     - hold stage (the closing stage was running when this table was written)
+     - closing stage (the extraction of its result was running when this table was written)
      - 4
-     - -0.126 (hold stage's own view)
-     - -0.304
+     - -0.108 (closing stage's own view)
+     - -0.225
      - met
-     - +0.039 slow, +0.041 fast (hold stage's view)
+     - +0.039 slow, +0.040 fast (closing stage's view)
      - 0
      - 0
      - 122,254 without fill (hold stage)

@@ -40,10 +40,10 @@ The flow at the commit of this README answers the three layout items (section Cl
 open); the record needs a `--record` run on a layout that passes.
 
 [route_15](runs/route_15.rst) lays 9992ff8 out with this flow. At the commit of this README it
-has run from synthesis through the hold stage (setup -0.126 ns on 6 endpoints and hold met at
-the slow and fast corners on the hold stage's own view) in a build folder outside the
-repository, and its closing stage was running. No final database, views or sign-off run of it
-exist.
+has run from synthesis through the closing stage (setup -0.108 ns on 4 endpoints and hold met
+at the slow and fast corners on the closing stage's own view) in a build folder outside the
+repository; the extraction of its result was running. No final database, views or sign-off run
+of it exist.
 
 The last full sign-off run on a laid-out RTL, signoff_13 on [route_14](runs/route_14.rst) (RTL
 665c6a6), ended **SIGNOFF FAIL** with 28 checks passed: `slack` failed (setup -0.0240 ns on
@@ -58,7 +58,7 @@ Full-load power was 48.317 mW against the goal of 50.4 mW, and `drc`, `lvs`, `ga
 | main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
 | main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | SIGNOFF FAIL, 28 checks passed, `slack` and `clocks` failed, `size` open; 48.317 mW |
-| main, not a release | 9992ff8, flow of this README | none | [route_15](runs/route_15.rst), through the hold stage | no verdict: no sign-off run |
+| main, not a release | 9992ff8, flow of this README | none | [route_15](runs/route_15.rst), through the closing stage | no verdict: no sign-off run |
 
 ## Targets and results
 
@@ -112,7 +112,7 @@ Open:
 
 - Main is not signed off. The clean `make signoff` of 12ac17c fails `slack`, `clocks`,
   `electrical` and `record` (Status). The flow of this commit answers them as follows; no final
-  database that it made has been judged by the sign-off command. route_15 stands after its hold stage (Status).
+  database that it made has been judged by the sign-off command. route_15 stands after its closing stage (Status).
   - `clocks`: the ECO rounds take balancing buffers off late port registers of `clk` and
     `hclk`, each against its own clock's mean, and the closing stage moves the clock pins of
     port registers of either clock toward that clock's mean (`flow/scripts/close.tcl`).
