@@ -1,19 +1,25 @@
 #!/usr/bin/env python3
-"""Rising-edge delays of the setup stage's delay cells from the kit's Liberty tables.
+"""Delays of the setup stage's delay cells from the kit's Liberty tables.
 
-Prints, for each cell that flow/scripts/setup_size.tcl may put in front of a clock pin, the
-cell_rise delay interpolated bilinearly in the table of the slow and the fast corner: the gain
-at the slow corner for a low reading (0.08 ns input slew, 4 fF load) and the costs at the slow
-and the fast corner for a high reading (0.25 ns, 10 fF). The table in setup_size.tcl
-(skew_cells) holds these figures, rounded to 1 ps.
+Interpolates bilinearly in the tables of the slow and the fast corner, at a low reading (0.08 ns
+input slew, 4 fF load) and a high reading (0.25 ns, 10 fF). Two tables of
+flow/scripts/setup_size.tcl hold these figures, rounded to 1 ps:
 
-    python3 scripts/lib_delays.py            # reads $PDK_ROOT/ihp-sg13g2
+- skew_cells, for a cell in front of a clock pin (rising edge, cell_rise): the gain at the slow
+  corner at the low reading, and the costs at the slow and the fast corner at the high reading.
+- hold_cells, for a cell in front of a data pin (--hold): the hold that it gives at the fast and
+  the slow corner, the lesser of cell_rise and cell_fall at the low reading, and its setup cost
+  at the slow corner, the greater of the two at the high reading.
+
+    python3 scripts/lib_delays.py            # skew_cells; reads $PDK_ROOT/ihp-sg13g2
+    python3 scripts/lib_delays.py --hold     # hold_cells
 """
 import os
 import re
 import sys
 
 CELLS = ["sg13g2_buf_1", "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"]
+HOLD_CELLS = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"]
 LOW = (0.08, 0.004)
 HIGH = (0.25, 0.010)
 
@@ -28,23 +34,24 @@ def liberty(corner):
         return stream.read()
 
 
-def cell_rise(text, cell):
-    """index_1 (input slew, ns), index_2 (load, pF) and values of the cell's first cell_rise."""
+def cell_table(text, cell, kind="cell_rise"):
+    """index_1 (input slew, ns), index_2 (load, pF) and values of the cell's first table of kind
+    (cell_rise or cell_fall)."""
     match = re.search(r'\n\s*cell\s*\(\s*"?%s"?\s*\)' % re.escape(cell), text)
     if not match:
         sys.exit(f"lib_delays: no cell {cell}")
     end = text.find("\n  cell (", match.end())
     body = text[match.end():end if end > 0 else len(text)]
-    table = re.search(r'cell_rise\s*\([^)]*\)\s*\{(.*?)\}', body, re.S)
+    table = re.search(kind + r'\s*\([^)]*\)\s*\{(.*?)\}', body, re.S)
     if not table:
-        sys.exit(f"lib_delays: no cell_rise table in {cell}")
+        sys.exit(f"lib_delays: no {kind} table in {cell}")
     seg = table.group(1)
     index_1 = [float(x) for x in re.search(r'index_1\s*\(\s*"([^"]+)"', seg).group(1).split(",")]
     index_2 = [float(x) for x in re.search(r'index_2\s*\(\s*"([^"]+)"', seg).group(1).split(",")]
     values = re.search(r'values\s*\((.*?)\)\s*;', seg, re.S).group(1)
     rows = [[float(x) for x in row.split(",")] for row in re.findall(r'"([^"]+)"', values)]
     if len(rows) != len(index_1) or any(len(row) != len(index_2) for row in rows):
-        sys.exit(f"lib_delays: cell_rise table of {cell} does not match its indices")
+        sys.exit(f"lib_delays: {kind} table of {cell} does not match its indices")
     return index_1, index_2, rows
 
 
@@ -67,9 +74,21 @@ def delay(table, slew, load):
 def main():
     slow = liberty("slow_1p08V_125C")
     fast = liberty("fast_1p32V_m40C")
+    if sys.argv[1:] == ["--hold"]:
+        for cell in HOLD_CELLS:
+            tables = {(corner, kind): cell_table(text, cell, kind)
+                      for corner, text in (("slow", slow), ("fast", fast))
+                      for kind in ("cell_rise", "cell_fall")}
+            low = {corner: min(delay(tables[(corner, kind)], *LOW) for kind in ("cell_rise", "cell_fall"))
+                   for corner in ("slow", "fast")}
+            high = max(delay(tables[("slow", kind)], *HIGH) for kind in ("cell_rise", "cell_fall"))
+            print(f"{cell:22s} fast {low['fast']:.3f} slow {low['slow']:.3f} cost {high:.3f}")
+        return
+    if sys.argv[1:]:
+        sys.exit("lib_delays: the only option is --hold")
     for cell in CELLS:
-        slow_table = cell_rise(slow, cell)
-        fast_table = cell_rise(fast, cell)
+        slow_table = cell_table(slow, cell)
+        fast_table = cell_table(fast, cell)
         print(f"{cell:22s} fast {delay(fast_table, *HIGH):.3f} gain {delay(slow_table, *LOW):.3f} "
               f"slow {delay(slow_table, *HIGH):.3f}")
 

@@ -5,12 +5,15 @@
 # extraction of 8_close with placement estimates for the nets of the fast-corner hold stage's
 # delay cells:
 #   SETUP_STEP=list   fast corner alone: the hold slack of each register's data pins, worst of the
-#                     three settings of the test controls, into reports/setup_hold_room.txt
+#                     three settings of the test controls, into reports/setup_hold_room.txt, and
+#                     each pin under the hold target into reports/setup_fast_hold_pins.txt
 #   SETUP_STEP=fix    slow corner alone: clock nets over the load limit split; sizing only, in
 #                     the three settings of the test controls; then a delay cell in
 #                     front of the clock pin of each capture register still short of setup, where
 #                     its hold room, its own launch paths and, for a port register, its clock's
-#                     port window allow; the changed nets routed again; 8_setup.odb
+#                     port window allow; then delay cells in front of each data pin under the
+#                     hold target at the fast or the slow corner, where its setup slack allows;
+#                     the changed nets routed again; 8_setup.odb
 #   SETUP_STEP=check  fast corner alone: hold on 8_setup.odb, which fails the stage below 0
 # The sign-off command's slack check on the final database is the judge of the result.
 source $::env(FLOW_DIR)/lib/kit.tcl
@@ -40,6 +43,9 @@ proc open_one_corner {role odb} {
 
 set settings {{0 0} {1 1} {1 0}}
 set hold_room_file $reports/setup_hold_room.txt
+set hold_pins_file $reports/setup_fast_hold_pins.txt
+# Hold target at the data pins, at both corners
+set hold_target 0.04
 proc set_test_controls {setting} {
   global test_control_ports
   foreach port $test_control_ports value $setting {
@@ -52,6 +58,7 @@ if {$step eq "list"} {
   set hold_listed 0.6
   open_one_corner fast 8_fast
   set room {}
+  set short_pins {}
   foreach setting $settings {
     set_test_controls $setting
     foreach path [find_timing_paths -path_delay min -slack_max $hold_listed -group_path_count 1000000 \
@@ -65,8 +72,19 @@ if {$step eq "list"} {
       if {![dict exists $room $inst] || [dict get $room $inst] > $slack} {
         dict set room $inst $slack
       }
+      set name [get_full_name $pin]
+      if {$slack < $hold_target && (![dict exists $short_pins $name] || [dict get $short_pins $name] > $slack)} {
+        dict set short_pins $name $slack
+      }
     }
   }
+  set out [open $hold_pins_file w]
+  puts $out "# target_ns $hold_target"
+  dict for {name slack} $short_pins {
+    puts $out [format "%s %.4f" $name $slack]
+  }
+  close $out
+  puts "setup_size: [dict size $short_pins] pins under $hold_target ns of fast-corner hold"
   set out [open $hold_room_file w]
   puts $out "# listed_ns $hold_listed"
   dict for {inst slack} $room {
@@ -151,7 +169,7 @@ report_corner_slack $reports/setup_slack_sized.txt
 # slow delay within port_window of its clock's mean. The delays are the rising-edge delays of
 # the kit's Liberty tables, printed by scripts/lib_delays.py: the gain at the slow corner read
 # low (0.08 ns of input slew, 4 fF of load), the slow and fast costs read high (0.25 ns, 10 fF).
-set skew_target 0.02
+set skew_target 0.05
 set hold_guard 0.03
 set launch_guard 0.05
 set port_window 0.47e-9
@@ -256,6 +274,8 @@ foreach setting $settings {
 set_test_controls {0 0}
 
 set plan {}
+set fits {}
+set skew_buffers {}
 set out [open $reports/setup_skew.txt w]
 dict for {inst need} $short {
   set clock_pin [get_pins $inst/CLK]
@@ -272,6 +292,7 @@ dict for {inst need} $short {
     }
   }
   set chosen ""
+  set fitting {}
   dict for {cell delays} $skew_cells {
     set fast [dict get $delays fast]
     set gain [dict get $delays gain]
@@ -280,11 +301,12 @@ dict for {inst need} $short {
         || $slow + $launch_guard > [dict get $launch $inst] || $slow > $port_room} {
       break
     }
-    set chosen $cell
-    if {$gain >= $need} {
-      break
+    lappend fitting $cell
+    if {$chosen eq "" || [dict get $skew_cells $chosen gain] < $need} {
+      set chosen $cell
     }
   }
+  dict set fits $inst $fitting
   puts $out [format "%-60s need %.4f hold room %.4f slow %.4f launch %.4f port room %s: %s" $inst $need $room \
     [expr {min([dict get $slow_room $inst], 9.9999)}] [expr {min([dict get $launch $inst], 9.9999)}] \
     [expr {$port_room > 1e8 ? "-" : [format %.4f $port_room]}] [expr {$chosen eq "" ? "none" : $chosen}]]
@@ -304,13 +326,199 @@ if {[dict size $plan] > 0} {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
       -buffer_name setup_skew_$inserted -net_name setup_skew_${inserted}_clk]
     [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+    dict set skew_buffers $inst [get_full_name $buffer]
     incr inserted
   }
   estimate_parasitics -placement
   read_spef $build/fast_parasitics/parasitics/[dict get $corner_names slow].spef
   read_sdc $::env(SDC_FILE)
 }
-puts "setup_size: [dict size $short] registers under $skew_target ns, [dict size $plan] capture clocks delayed"
+# Second look: a delayed register still under skew_target, timed again with its cell in place, gets
+# the next longer cell that fits, once. The Liberty figures read a cell's gain at one slew and
+# load; the timer reads it on the register's own wires.
+set upsized 0
+if {[dict size $plan] > 0} {
+  set after {}
+  foreach setting $settings {
+    set_test_controls $setting
+    dict for {inst cell} $plan {
+      foreach path [find_timing_paths -path_delay max -to [dict get $data_pins $inst] -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {![dict exists $after $inst] || [dict get $after $inst] > $slack} {
+          dict set after $inst $slack
+        }
+      }
+    }
+  }
+  set_test_controls {0 0}
+  set block [ord::get_db_block]
+  set out [open $reports/setup_skew.txt a]
+  dict for {inst cell} $plan {
+    set buffer [dict get $skew_buffers $inst]
+    if {![dict exists $after $inst] || [dict get $after $inst] >= $skew_target} {
+      continue
+    }
+    set fitting [dict get $fits $inst]
+    set next [lindex $fitting [expr {[lsearch -exact $fitting $cell] + 1}]]
+    puts $out [format "%-60s after %s: %.4f, %s" $inst $cell [dict get $after $inst] \
+      [expr {$next eq "" ? "no longer cell fits" : "now $next"}]]
+    if {$next ne ""} {
+      [$block findInst $buffer] swapMaster [[ord::get_db] findMaster $next]
+      dict set plan $inst $next
+      incr upsized
+    }
+  }
+  close $out
+  if {$upsized > 0} {
+    estimate_parasitics -placement
+    read_spef $build/fast_parasitics/parasitics/[dict get $corner_names slow].spef
+    read_sdc $::env(SDC_FILE)
+  }
+}
+puts "setup_size: [dict size $short] registers under $skew_target ns, [dict size $plan] capture clocks delayed, $upsized given a longer cell"
+
+# Hold at the data pins
+# A pin under hold_target at the fast corner (the list step's reading on 8_fast) or at the slow
+# corner (read here, after the delayed capture clocks) gets a chain of delay cells in front of it.
+# Each link is the shortest cell that covers the rest of both needs, else the longest, and the
+# chain stops at hold_chain_limit cells or where one more cell's setup cost plus hold_setup_guard
+# would pass the pin's setup slack at the slow corner (then the shortest cell that still fits is
+# tried). The figures are those that scripts/lib_delays.py --hold prints: the hold that a cell
+# gives at each corner (the lesser edge at the low reading) and its setup cost at the slow corner
+# (the greater edge at the high reading).
+set hold_setup_guard 0.10
+set hold_chain_limit 4
+set hold_cells {
+  sg13g2_dlygate4sd1_1 {fast 0.104 slow 0.227 cost 0.357}
+  sg13g2_dlygate4sd2_1 {fast 0.144 slow 0.306 cost 0.450}
+  sg13g2_dlygate4sd3_1 {fast 0.273 slow 0.591 cost 0.745}
+}
+set stream [open $hold_pins_file]
+set hold_need {}
+set pins_target ""
+foreach line [split [read $stream] \n] {
+  if {[regexp {^# target_ns (\S+)$} $line - pins_target]} {
+    continue
+  }
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+    error "setup_size: unparsed line in $hold_pins_file: $line"
+  }
+  dict set hold_need [lindex $line 0] [list [expr {$hold_target - [lindex $line 1]}] 0.0]
+}
+close $stream
+if {$pins_target ne $hold_target} {
+  error "setup_size: $hold_pins_file was written for a target of '$pins_target' ns, not $hold_target"
+}
+foreach setting $settings {
+  set_test_controls $setting
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set need [expr {$hold_target - [get_property $path slack]}]
+    set fast_need 0.0
+    set slow_need 0.0
+    if {[dict exists $hold_need $name]} {
+      lassign [dict get $hold_need $name] fast_need slow_need
+    }
+    dict set hold_need $name [list $fast_need [expr {max($slow_need, $need)}]]
+  }
+}
+set setup_at {}
+foreach setting $settings {
+  set_test_controls $setting
+  dict for {name needs} $hold_need {
+    set worst [expr {[dict exists $setup_at $name] ? [dict get $setup_at $name] : 1e9}]
+    foreach path [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    dict set setup_at $name $worst
+  }
+}
+set_test_controls {0 0}
+set hold_chains {}
+set out [open $reports/setup_hold.txt w]
+dict for {name needs} $hold_need {
+  lassign $needs fast_need slow_need
+  set room [dict get $setup_at $name]
+  set chain {}
+  set fast_given 0.0
+  set slow_given 0.0
+  set cost 0.0
+  while {($fast_given < $fast_need || $slow_given < $slow_need) && [llength $chain] < $hold_chain_limit} {
+    set pick ""
+    set fitting ""
+    dict for {cell delays} $hold_cells {
+      if {$cost + [dict get $delays cost] + $hold_setup_guard > $room} {
+        break
+      }
+      set fitting $cell
+      if {$fast_given + [dict get $delays fast] >= $fast_need && $slow_given + [dict get $delays slow] >= $slow_need} {
+        set pick $cell
+        break
+      }
+    }
+    if {$pick eq ""} {
+      set pick $fitting
+    }
+    if {$pick eq ""} {
+      break
+    }
+    lappend chain $pick
+    set fast_given [expr {$fast_given + [dict get $hold_cells $pick fast]}]
+    set slow_given [expr {$slow_given + [dict get $hold_cells $pick slow]}]
+    set cost [expr {$cost + [dict get $hold_cells $pick cost]}]
+  }
+  set left [expr {$fast_given < $fast_need || $slow_given < $slow_need}]
+  puts $out [format "%-60s fast need %.4f slow need %.4f setup %s: %s%s" $name $fast_need $slow_need \
+    [expr {$room > 1e8 ? "-" : [format %.4f $room]}] [expr {[llength $chain] ? [join $chain " "] : "none"}] \
+    [expr {$left ? " (short)" : ""}]]
+  if {[llength $chain]} {
+    dict set hold_chains $name $chain
+  }
+}
+close $out
+if {[dict size $hold_chains] > 0} {
+  unset_dont_use [dict keys $hold_cells]
+  set inserted 0
+  dict for {name chain} $hold_chains {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    foreach cell $chain {
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+        -buffer_name setup_hold_$inserted -net_name setup_hold_${inserted}_d
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  read_spef $build/fast_parasitics/parasitics/[dict get $corner_names slow].spef
+  read_sdc $::env(SDC_FILE)
+}
+puts "setup_size: [dict size $hold_need] pins under $hold_target ns of hold, [dict size $hold_chains] given delay cells"
+foreach setting $settings {
+  set_test_controls $setting
+  set worst [find_timing_paths -path_delay min -group_path_count 1]
+  if {$worst ne ""} {
+    puts [format "setup_size: slow-corner hold with test controls %s: %.4f ns at %s" $setting \
+      [get_property [lindex $worst 0] slack] [get_full_name [get_property [lindex $worst 0] endpoint]]]
+  }
+}
+set_test_controls {0 0}
+sta::redirect_file_begin $reports/setup_paths_after.txt
+foreach setting $settings {
+  set_test_controls $setting
+  puts "test controls $setting"
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+}
+sta::redirect_file_end
+set_test_controls {0 0}
 report_corner_slack $reports/setup_slack_after.txt
 
 reroute_changes $routed $routed_pins setup $reports
