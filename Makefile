@@ -51,7 +51,9 @@ CLOSE_KEY := $(call key,$(CLOSE_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON)
 FAST_EXTRACT_KEY := $(call key,$(CLOSE_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics_db.sh signoff/sukkur_bde.limits.toml)
 FAST_KEY := $(call key,$(FAST_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/fast_hold.tcl $(FLOW_DIR)/scripts/slack.tcl)
 SETUP_KEY := $(call key,$(FAST_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/setup_size.tcl $(FLOW_DIR)/scripts/clock_load.tcl $(FLOW_DIR)/scripts/slack.tcl)
-FINAL_KEY := $(call key,$(SETUP_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
+SETUP_EXTRACT_KEY := $(call key,$(SETUP_KEY) $(SIGNOFF_VERSION) $(DESIGN_WITHOUT_BENCH),$(FLOW_DIR)/scripts/parasitics_db.sh signoff/sukkur_bde.limits.toml)
+SETUP2_KEY := $(call key,$(SETUP_EXTRACT_KEY) $(ROUTE_THREADS),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/setup_size.tcl $(FLOW_DIR)/scripts/clock_load.tcl $(FLOW_DIR)/scripts/slack.tcl)
+FINAL_KEY := $(call key,$(SETUP2_KEY),$(OPENROAD_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/slack.tcl)
 GDS_KEY := $(call key,$(FINAL_KEY),$(FLOW_DIR)/scripts/gds.py)
 FILL_KEY := $(call key,$(GDS_KEY),$(FLOW_DIR)/scripts/fill.py)
 
@@ -75,6 +77,8 @@ CLOSE_STAMP := $(STAMPS)/8_close.$(CLOSE_KEY)
 FAST_EXTRACT_STAMP := $(STAMPS)/8_extract_fast.$(FAST_EXTRACT_KEY)
 FAST_STAMP := $(STAMPS)/8_fast.$(FAST_KEY)
 SETUP_STAMP := $(STAMPS)/8_setup.$(SETUP_KEY)
+SETUP_EXTRACT_STAMP := $(STAMPS)/8_extract_setup.$(SETUP_EXTRACT_KEY)
+SETUP2_STAMP := $(STAMPS)/8_setup2.$(SETUP2_KEY)
 FINAL_STAMP := $(STAMPS)/9_final.$(FINAL_KEY)
 GDS_STAMP := $(STAMPS)/gds.$(GDS_KEY)
 FILL_STAMP := $(STAMPS)/fill.$(FILL_KEY)
@@ -91,7 +95,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: synth floorplan pdn gplace place image cts grt route eco hold close fast sizing final gds ci-place clean
+.PHONY: synth floorplan pdn gplace place image cts grt route eco hold close fast sizing sizing2 final gds ci-place clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -107,6 +111,7 @@ hold: $(HOLD_STAMP)
 close: $(CLOSE_STAMP)
 fast: $(FAST_STAMP)
 sizing: $(SETUP_STAMP)
+sizing2: $(SETUP2_STAMP)
 final: $(FINAL_STAMP) $(GDS_STAMP) $(FILL_STAMP)
 gds: $(GDS_STAMP) $(FILL_STAMP)
 
@@ -185,7 +190,18 @@ $(FAST_STAMP): | $(FAST_EXTRACT_STAMP)
 $(SETUP_STAMP): | $(FAST_STAMP)
 	$(call run_stage,8_setup,sh -c 'SETUP_STEP=list $(OPENROAD) $(FLOW_DIR)/scripts/setup_size.tcl && SETUP_STEP=fix $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/setup_size.tcl && SETUP_STEP=check $(OPENROAD) $(FLOW_DIR)/scripts/setup_size.tcl')
 
-$(FINAL_STAMP): | $(SETUP_STAMP)
+# Second setup round: the same script on the setup stage's result, from the sign-off command's
+# extraction of it, in a folder of its own whose 8_fast.odb and fast_parasitics are that result and
+# that extraction. The first round times the nets that it resizes on the wires they had before it
+# routed them again; this round reads those nets' new wires. Its result is 8_setup2.odb.
+SETUP2_DIR := $(BUILD_DIR)/setup2
+$(SETUP_EXTRACT_STAMP): | $(SETUP_STAMP)
+	$(call run_stage,8_extract_setup,sh $(FLOW_DIR)/scripts/parasitics_db.sh $(BUILD_DIR)/8_setup.odb setup_parasitics)
+
+$(SETUP2_STAMP): | $(SETUP_EXTRACT_STAMP)
+	$(call run_stage,8_setup2,sh -c 'rm -rf $(SETUP2_DIR) && mkdir -p $(SETUP2_DIR)/reports && ln -s ../8_setup.odb $(SETUP2_DIR)/8_fast.odb && ln -s ../setup_parasitics $(SETUP2_DIR)/fast_parasitics && export BUILD_DIR=$(SETUP2_DIR) && SETUP_STEP=list $(OPENROAD) $(FLOW_DIR)/scripts/setup_size.tcl && SETUP_STEP=fix $(OPENROAD_ROUTE) $(FLOW_DIR)/scripts/setup_size.tcl && SETUP_STEP=check $(OPENROAD) $(FLOW_DIR)/scripts/setup_size.tcl && cp $(SETUP2_DIR)/8_setup.odb $(BUILD_DIR)/8_setup2.odb')
+
+$(FINAL_STAMP): | $(SETUP2_STAMP)
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/scripts/finish.tcl)
 
 $(GDS_STAMP): | $(FINAL_STAMP)

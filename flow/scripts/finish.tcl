@@ -8,7 +8,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set timing_corners {slow fast}
 set ::clock_tree_built 1
-open_stage $build/8_setup.odb
+open_stage $build/8_setup2.odb
 set block [ord::get_db_block]
 
 # Every cell on its supplies, and no unrouted net
