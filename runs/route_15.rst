@@ -8,7 +8,7 @@ out with the flow of `route_14 <route_14.rst>`_, ends SIGNOFF FAIL on ``slack`` 
 against 300 fF) and ``record``. Those figures are its report lines as read here; that run is not
 one of this repository's runs. route_15 is ``make`` from synthesis of the same RTL in an empty
 build folder, stage by stage (``make route``, then ``make eco``, ``hold``, ``close``, ``fast``,
-``sizing`` and ``final``, each started after the scripts it reads were committed). Thread counts
+``sizing``, ``final``, ``sizing2`` and ``final`` again, each run with the scripts it reads as committed; the setup stage and the second round were started 19 and 30 s before their commits). Thread counts
 are the Makefile's (4, and 12 for routing and the ECO stages).
 
 Flow changes
@@ -25,17 +25,25 @@ Committed before the stages that read them:
   (``flow/scripts/clock_load.tcl``): a clock net whose clock gate, ``sg13g2_buf_1`` or delay cell
   (0.3 pF limit) drives over 0.28 pF gets a copy of its driver for the eastern half of its
   loads, or an ``sg13g2_buf_8`` halfway where it has one load.
+- Second setup round (``make sizing2``, committed in 0d8005b after the first final database had
+  been judged): the sign-off command's extraction of 8_setup, then ``setup_size.tcl`` unchanged on
+  8_setup with that extraction; the final stage reads its result.
 - Setup stage (``flow/scripts/setup_size.tcl``): ``SETUP_STEP=list`` writes each register's
-  fast-corner hold room; the fix step runs ``split_clock_loads`` again on the extraction, sizes,
-  and then puts one delay cell in front of the clock pin of each capture register still under
-  0.02 ns, where its hold room at the fast and slow corners, its own launch paths and its clock's
-  port window allow. The cells' figures come from ``scripts/lib_delays.py``.
+  fast-corner hold room and each pin under 0.04 ns of fast-corner hold; the fix step runs
+  ``split_clock_loads`` again on the extraction, sizes, and then puts one delay cell in front of
+  the clock pin of each capture register still under 0.05 ns, where its hold room at the fast
+  and slow corners, its own launch paths and its clock's port window allow, timed again with the
+  cell in place and given the next longer cell once if still under; then a chain of up to four
+  delay cells in front of each data pin under 0.04 ns of hold at the fast or the slow corner,
+  where its setup slack covers their cost plus 0.10 ns. The cells' figures come from
+  ``scripts/lib_delays.py`` (``--hold`` for the data pins). The hold step, the second look and
+  the 0.05 ns target were committed after the fast-corner hold stage had run and before the setup
+  stage started (findings below).
 
-The closing and setup stages' new steps were tried in a scratch folder on ``6_cts.odb`` with
-placement estimates (and, for the closing stage, corner files written from those estimates by
-``estimate_parasitics -spef_file``), with test limits, and stopped before routing. The closing
-stage's steps then ran in route_15's closing stage (below); the setup stage's have not run in a
-stage of the flow.
+The closing and setup stages' new steps were tried in a scratch folder (on ``6_cts.odb`` with
+placement estimates, and the setup stage's fix step again on ``8_close.odb`` with the sign-off
+command's extraction of it), with the database not saved. Both then ran in route_15's own stages
+(below).
 
 Stages
 ------
@@ -89,6 +97,65 @@ Stages
        buffered halfway, one cell resized; setup -0.108 ns (4, ``east_rec_data[58]_reg/D`` worst)
        and hold +0.039 / +0.040 ns on the stage's own view. Its router left 0 violations and 0 antenna
        violations.
+   * - fast-corner hold stage
+     - 644 + 2,104
+     - sign-off's extraction of 8_close, each corner alone: setup -0.123 ns (5), hold -0.884 /
+       -0.276 ns (4 endpoints each, ``ring_bist_dout_b[117]_reg/SCD`` worst at both); 8 delay cells
+       in front of the fast corner's pins under 0.04 ns; after them, at the slow corner alone on
+       the stage's view, hold -0.296 ns (1, the same pin); 0 router and antenna violations
+   * - setup stage
+     - 2,256
+     - list step: 1 pin under 0.04 ns of fast hold (``ring_bist_dout_b[117]_reg/SCD``, -0.030 ns).
+       Fix step at the slow corner alone: no clock net over 0.28 pF on the extraction; sizing
+       -0.123 to -0.103 ns; capture clocks of 7 registers delayed (``east_rec_data[58]`` and
+       ``[52]`` by ``sg13g2_dlygate4sd1_1``, ``[48]``, ``[49]``, ``[50]``, ``[56]`` and
+       ``late_pulse`` by ``sg13g2_buf_1``; ``east_rec_data[58]`` +0.0385 ns after it, no longer cell
+       fitting its hold room); delay cells in front of 2 pins (``ring_bist_dout_b[117]_reg/SCD``
+       one ``sg13g2_dlygate4sd3_1``, ``u_ring0.open_q_reg/D`` one ``sg13g2_dlygate4sd1_1``); on the
+       stage's view setup +0.039 ns, slow hold +0.049 ns (shift and capture settings; +0.155 ns
+       in func); 19 cells changed, 40 nets routed again, 0 router and antenna violations. Check
+       step at the fast corner alone on 8_setup: hold +0.041 ns.
+   * - first final database, GDS, fill
+     - 293, 47, 1,558
+     - from 8_setup (the flow of 18647c3): 122,273 cells at 64.26%, 432 antenna diodes, 0 router
+       and 0 antenna violations. signoff_14, the sign-off command's run of ``electrical``,
+       ``clocks`` and ``slack`` alone on it (``--only``): ``electrical`` 37 of 37 and ``clocks`` 32 of
+       32 passed, ``slack`` failed with setup -0.10601 ns in func and mbist
+       (``res_carrier[1]_reg/Q`` to ``east_rec_data[57]_reg/D``, 12 of 35,515 endpoints, 0.8068 ns in
+       all); its hold figure +0.040692 ns. Scratch sessions of one corner each on the same
+       extraction: ``clk`` port registers within 0.429 ns of the mean and ``hclk``'s within 0.328
+       ns at the slow corner.
+   * - second setup round
+     - 953 + 2,080
+     - sign-off's extraction of 8_setup, slow corner alone: setup -0.106 ns (12), hold +0.049 ns;
+       no pin under 0.04 ns of fast hold. Sizing -0.106 to +0.017 ns; capture clocks of
+       ``east_rec_data[57]``, ``[59]``, ``[55]``, ``[51]`` and ``[53]`` delayed by ``sg13g2_buf_1``; no
+       pin given delay cells; on the stage's view setup +0.047 ns, slow hold +0.049 ns; 8 cells
+       changed, 16 nets routed again, 0 router violations. Check step: fast hold +0.041 ns.
+   * - final database, GDS, fill
+     - 287, 40, 1,505
+     - from 8_setup2 (the flow of 0d8005b): 122,278 cells at 64.26%, 432 antenna diodes, 0 router
+       and 0 antenna violations. Scratch sessions of one corner each on the sign-off command's
+       extraction of it (``flow/scripts/parasitics_db.sh``): setup +0.03 ns at the slow corner
+       (``east_rec_data[49]_reg/D`` and ``[58]``), hold +0.05 ns slow and +0.04 ns fast, ``clk``
+       port registers within 0.428 ns of the mean and ``hclk``'s within 0.328 ns. The sign-off run
+       on it is signoff_15 (below).
+
+signoff_15
+----------
+
+The sign-off command's full run with ``--record`` on the final database of the second setup
+round (``signoff run signoff/sukkur_bde.toml -j 10 --out build/signoff/sukkur_bde --record``),
+started at 06:43 with the views of 2dea5da committed, with ``make check-views``, ``make own-checks``
+and ``make views-power`` run beside it as ``make signoff`` runs them (``make views-models`` had run
+just before; the commit of this record does not change what they read). Check-views,
+own-checks and views-power passed. When this record was written the run had passed ``lock``, ``rebuilt`` (16 of 16), ``design``,
+``placement``, ``structure``, ``antenna``, ``bench`` (16 of 16), ``grid``, ``equiv`` (6 of 6),
+``coverage``, ``crossings``, ``macros``, ``parasitics``, ``electrical`` (37 of 37), ``slack`` (78 of 78),
+``corners``, ``exceptions``, ``clocks`` (32 of 32), ``constrained``, ``sdc``, ``power``, ``routing``,
+``gatesim`` (24 of 24), ``lvs`` (11 of 11), ``ir``, ``mutants`` and ``rtl``, with ``size`` open (1 of 2);
+``drc``, ``faults``, ``levels``, ``goals`` and ``record`` had not ended, and no verdict or figures had
+been printed.
 
 Findings on the routed database
 -------------------------------
@@ -123,6 +190,29 @@ folder and stopped before routing, hang them directly on the leaf net (about +0.
 estimate) and remove the two emptied clock-slew buffers; that leaf net had clock pins over the
 ECO round's slew threshold before, which the final database will show.
 
+The closing stage's split of ``_329782_``'s net. The buffer halfway (``close_clock_mid_0``, an
+``sg13g2_buf_8``) relieves the clock gate of the wire's slew, and so takes delay out of the
+branch rather than adding it: on the sign-off command's extractions, ``clkbuf_0__163992_/A``
+arrives at 4.396 ns on 8_close against 5.657 ns on 8_hold at the slow corner, and the 32
+registers behind it, ``ring_bist_dout_b[224]`` to ``[255]`` (ring 7's port B BIST capture),
+1.73 ns earlier (``ring_bist_dout_b[250]_reg/CLK`` 5.149 against 6.876 ns), and 0.44 ns earlier
+at the fast corner (2.027 against 2.463 ns). Their scan successors behind other gates stay
+late (``ring_bist_dout_b[117]_reg/CLK`` 6.680 ns behind ``_329957_``, whose gate drives 0.231 pF
+at a slew of 1.455 ns), which gave the hold misses of the fast-corner hold stage's input. The
+hold step of the setup stage mends them on the data side, where the shift paths have 7 ns and
+more of setup slack. ``_329957_`` and the other gates that drive long wires under 0.28 pF were
+left as they are.
+
+The setup stage's sizing. It times the nets of the cells that it resizes on the wires that they
+had before it routed them again. On the first final database the worst path, from
+``res_carrier[1]_reg`` to ``east_rec_data[57]_reg/D``, arrives at ``_278919_`` 0.151 ns later than
+on 8_fast (9.734 against 9.583 ns), where the stage's view had read +0.039 ns: the sizing had made
+``_278434_`` (a load of the 465 um net ``_039600_`` that ``_278367_``, an ``sg13g2_nor2_2``, drives at
+a slew of 0.94 ns) and ``_278915_`` ``sg13g2_nor2_2`` cells, and those nets were routed again.
+Which of the rerouted wires took the time was not measured. The second setup round (``make
+sizing2``) runs the same script on 8_setup with the sign-off command's extraction of it, so that
+the nets that the first round changed are timed on their new wires.
+
 The record path. At route the worst path into ``east_rec_data[58]_reg/D`` (bit 10 of the
 record's lead field) starts at ``u_est.u_queue.carriers[2].oldest[0]_reg``, whose clock comes
 through the estimator's gated branch at 5.327 ns, while the capture register's clock arrives at
@@ -133,17 +223,18 @@ port register, within its clock's port window.
 Not done
 --------
 
-- The extraction of 8_close (it was running when this record was written), the fast-corner hold
-  stage, the setup stage, the final database, GDS and fill. The build folder holds the stages
-  through the closing stage; ``make final`` resumes after them where the stage keys (the content
-  of each stage's inputs) match.
-- The setup stage's new steps on the flow's own stage input: they ran only in the scratch trials
-  above, which stopped before routing.
-- No extraction of 8_close has been read, so the closing stage's results for ``hclk``'s port
-  skew and ``_329782_``'s load are its own estimates.
-- Whether the ``ahb_hrdata`` registers hung directly on their leaf net keep their clock pins under
-  the slew limit once routed, and where they end against ``hclk``'s mean.
-- The setup stage's check step reads hold at the fast corner alone; slow-corner hold after it is
-  in ``reports/setup_slack_after.txt`` and is not checked there.
-- The views of route_15, and the sign-off command's run on its final database, with
-  ``--record`` for ``runs/signoff.csv``.
+- The buffer halfway on ``_329782_``'s net took 1.73 ns out of its branch at the slow corner
+  (findings above). The hold misses that this made were mended on the data side; the branch's
+  latency was not restored. The comment in ``flow/scripts/clock_load.tcl`` that says so was
+  written after route_15's stages had run (it changes the closing stage's key, not what the
+  stage does).
+- The setup stage's fix step reports slow-corner hold after its changes and does not fail on
+  it; its check step fails the stage only on fast-corner hold.
+- The first setup round's view read +0.039 ns where the sign-off command read -0.106 ns on the
+  result; the second round's view read +0.047 ns and the scratch timing of its result +0.03 ns.
+  How much the second round's own resized nets moved was not measured apart from that.
+- Clock gates that drive long wires under 0.28 pF (``_329957_`` at 0.231 pF and 1.455 ns of
+  slew at the slow corner) were left as they are.
+- The stages' figures come from the flow's own reports and scratch sessions; the
+  sign-off command's runs (signoff_14 on the first final database, signoff_15 on the second)
+  are the judges.

@@ -507,18 +507,18 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 120,434
      - 2.064
 
-   * - `route_15`_ (repairs for the failing sign-off checks)
+   * - `route_15`_ (repairs for the failing sign-off checks, two setup rounds)
      - 9992ff8
-     - closing stage (the extraction of its result was running when this table was written)
+     - filled GDS
      - 4
-     - -0.108 (closing stage's own view)
-     - -0.225
+     - +0.03 (scratch session of the slow corner alone on the sign-off extraction); ``slack`` passed in signoff_15
+     - 0
      - met
-     - +0.039 slow, +0.040 fast (closing stage's view)
+     - +0.05 slow, +0.04 fast (same sessions)
      - 0
      - 0
-     - 122,254 without fill (hold stage)
-     - 2.077
+     - 122,278
+     - 2.078
 
 .. _synth_sizing: synth_sizing.rst
 .. _place_1: place_1.rst

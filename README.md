@@ -10,7 +10,7 @@ ahead of the burst. A host reads each frame's records over AHB-Lite. The block i
 level, `sukkur_bde`, in IHP SG13G2 at 115 MHz, with eight two-port 512x32 capture rings and
 two single-port 256x64 record banks.
 
-![Routed layout of route_14 (RTL 665c6a6)](runs/route_14.png)
+![Routed layout of route_15 (RTL 9992ff8)](runs/route_15.png)
 
 **Status.** Release 1.0 is commit f76af29, signed off from a clean `make signoff` of commit
 9f5012a ([release_1](runs/release_1.rst)). The landed repository has no `v1.0` tag, so the
@@ -36,20 +36,14 @@ repository's runs. It fails:
   setup slack -0.22366 ns (recorded -0.023965) and synthesized cells 1.8246e+05 (recorded
   177,833).
 
-The flow at the commit of this README answers the three layout items (section Closed and
-open); the record needs a `--record` run on a layout that passes.
-
-[route_15](runs/route_15.rst) lays 9992ff8 out with this flow. At the commit of this README it
-has run from synthesis through the closing stage (setup -0.108 ns on 4 endpoints and hold met
-at the slow and fast corners on the closing stage's own view) in a build folder outside the
-repository; the extraction of its result was running. No final database, views or sign-off run
-of it exist.
-
-The last full sign-off run on a laid-out RTL, signoff_13 on [route_14](runs/route_14.rst) (RTL
-665c6a6), ended **SIGNOFF FAIL** with 28 checks passed: `slack` failed (setup -0.0240 ns on
-`u_est.u_cordic.x[14]_reg/D`), `clocks` failed (`hclk` port skew 0.621 ns) and `size` is open.
-Full-load power was 48.317 mW against the goal of 50.4 mW, and `drc`, `lvs`, `gatesim`,
-`equiv`, `rtl`, `ir`, `mutants` and `faults` passed.
+[route_15](runs/route_15.rst) is `make` from synthesis of 9992ff8 in an empty build folder,
+stage by stage, with the flow of 0d8005b (whose stages and scripts this commit keeps; later commits
+change comments only). Its first final database, from one setup round, failed `slack` in
+signoff_14 (`electrical`, `clocks` and `slack` alone: setup -0.10601 ns,
+`res_carrier[1]_reg/Q` to `east_rec_data[57]_reg/D`; `electrical` 37 of 37 and `clocks` 32 of 32
+passed). The flow then gained a second setup round on the first round's result from its own
+extraction (`make sizing2`), and the final database of that round is the one judged now.
+signoff_15, the sign-off command's full run with `--record` on that database, had passed `lock`, `rebuilt`, `design`, `placement`, `structure`, `antenna`, `bench`, `grid`, `equiv`, `coverage`, `crossings`, `macros`, `parasitics`, `electrical` (37 of 37), `slack` (78 of 78), `corners`, `exceptions`, `clocks` (32 of 32), `constrained`, `sdc`, `power`, `routing`, `gatesim` (24 of 24), `lvs` (11 of 11), `ir`, `mutants` and `rtl`, with `size` open, when this README was written; `drc`, `faults`, `levels`, `goals` and `record` were still running, so it has no verdict here and `runs/signoff.csv` still holds signoff_13's figures.
 
 | release | built commit | record commit | run | verdict |
 |---|---|---|---|---|
@@ -58,7 +52,7 @@ Full-load power was 48.317 mW against the goal of 50.4 mW, and `drc`, `lvs`, `ga
 | main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
 | main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | SIGNOFF FAIL, 28 checks passed, `slack` and `clocks` failed, `size` open; 48.317 mW |
-| main, not a release | 9992ff8, flow of this README | none | [route_15](runs/route_15.rst), through the closing stage | no verdict: no sign-off run |
+| main, not a release | 9992ff8, flow 0d8005b | none | [route_15](runs/route_15.rst) and signoff_15 | no verdict: signoff_15 unfinished; `slack`, `clocks` and `electrical` passed, `size` open |
 
 ## Targets and results
 
@@ -67,8 +61,8 @@ SIGNOFF_FLAGS=--record` from a clean checkout of commit 9f5012a) and the own che
 The route_13 column comes from signoff_12, the sign-off command's full run on route_13's final
 database (RTL 5497edc) with the own checks and the view check beside it
 ([route_13](runs/route_13.rst)), unless a cell names another run. No column describes main's
-RTL 9992ff8, which no sign-off run of this repository has judged; signoff_13's figures for
-route_14 (RTL 665c6a6) are in [route_14](runs/route_14.rst).
+RTL 9992ff8: route_15 and its sign-off runs are in [route_15](runs/route_15.rst), and
+signoff_13's figures for route_14 (RTL 665c6a6) are in [route_14](runs/route_14.rst).
 
 | target | specification | release 1.0 | route_13 (signoff_12) | from |
 |---|---|---|---|---|
@@ -103,33 +97,33 @@ Closed: the specification and its review table, the bit-exact reference model wi
 vectors, the RTL at full size, the self-checking testbench with the memory-enable monitor and
 stuck-cell BIST runs, the constraints of the four modes, the flow from synthesis through
 placement, clock tree, global and detailed route, two ECO rounds from the sign-off command's
-own extraction, the hold stage, the closing stage, the fast-corner hold stage and the setup
-stage, GDS with metal and Activ fill, the hand-off views with their check and the stand-alone
+own extraction, the hold stage, the closing stage, the fast-corner hold stage and two rounds
+of the setup stage, GDS with metal and Activ fill, the hand-off views with their check and the stand-alone
 SDC, the power and IR reports for the three loads, the integration notes and CI. Release 1.0
 passed every check of the sign-off command in release_1.
 
 Open:
 
-- Main is not signed off. The clean `make signoff` of 12ac17c fails `slack`, `clocks`,
-  `electrical` and `record` (Status). The flow of this commit answers them as follows; no final
-  database that it made has been judged by the sign-off command. route_15 stands after its closing stage (Status).
+- Main is not signed off. signoff_15 had not ended when this README was written (Status). The clean
+  `make signoff` of 12ac17c failed `slack`, `clocks`, `electrical` and `record`; route_15 met the
+  first three in signoff_15, with these parts of the flow:
   - `clocks`: the ECO rounds take balancing buffers off late port registers of `clk` and
     `hclk`, each against its own clock's mean, and the closing stage moves the clock pins of
     port registers of either clock toward that clock's mean (`flow/scripts/close.tcl`).
   - `electrical`: the closing stage, and the setup stage again on the extraction, give each
     clock net whose clock gate, `sg13g2_buf_1` or delay cell (limit 0.3 pF) drives over 0.28 pF a
     copy of its driver for the eastern half of the loads, or, with one load, a buffer halfway
-    (`flow/scripts/clock_load.tcl`). `_329782_/GCLK` drives one wire to the first buffer of its
-    branch, `clkbuf_0__163992_`, 0.3006 pF at the slow corner on the sign-off command's
-    extraction of 8_route.
-  - `slack`: after sizing, the setup stage (`flow/scripts/setup_size.tcl`) puts a delay cell in
-    front of the clock pin of each capture register still under 0.02 ns, where the register's
-    hold room at the fast and slow corners, its own launch paths and, for a port register, its
-    clock's port window allow. `east_rec_data[58]` is bit 10 of the record's lead field, which
-    `rec_out` computes from the result's time, its range check and the late select; its
-    register is a port register, so its clock can move only within the port window. Whether
-    the stage reaches the 0.224 ns of that path is not known.
-  - `record`: `runs/signoff.csv` is renewed by a `--record` run on a layout that passes.
+    (`flow/scripts/clock_load.tcl`). The buffer halfway on `_329782_`'s net takes the wire off the
+    gate and so makes its branch arrive earlier (1.73 ns at the slow corner on route_15), and the
+    hold misses that follow are mended by the setup stage.
+  - `slack`: the setup stage (`flow/scripts/setup_size.tcl`) sizes, puts a delay cell in front of
+    the clock pin of each capture register still under 0.05 ns where the register's hold room,
+    its own launch paths and its clock's port window allow, and puts chains of delay cells in
+    front of data pins under 0.04 ns of hold at the fast or the slow corner; it runs twice, the
+    second time on the first round's result with its own extraction (`make sizing2`), because the
+    first round times the nets that it resizes on their old wires (on route_15 its view read
+    +0.039 ns where the sign-off command read -0.106 ns).
+  - `record`: renewed by the `--record` run signoff_15 once it ends; until then `runs/signoff.csv` holds signoff_13's figures of RTL 665c6a6.
 - On route_14 the closing stage read +0.049 ns of setup on its own view where the slow corner,
   timed alone on the extraction of its result, read -0.153 ns; the cause of the gap is not
   known. On route_15's routed database a session of three corners and one of the slow corner
@@ -262,7 +256,8 @@ floorplan check rejecting a database with a flipped ring. A clean run took 660 s
 | `make hold` | the extraction of ECO round 2's result and the hold stage, which removes chains of repair buffers and puts delay cells in front of every pin still short of hold |
 | `make close` | the extraction of the hold stage's result and the closing stage: port registers of `clk` and `hclk` far from their clock's mean, slew misses at SRAM inputs, clock nets whose clock gate or small driver carries over 0.28 pF of its 0.3 pF limit split by a copy of the driver or buffered halfway, setup by sizing |
 | `make fast` | the extraction of the closing stage's result and the fast-corner hold stage: the fast corner's hold misses, listed in a session of that corner alone with the SDC read after the extraction, get delay cells where the slow corner's setup allows |
-| `make sizing` | the setup stage: the fast corner's hold room listed alone, sizing and then delay cells in front of capture registers' clock pins for the slow corner's setup misses, timed alone on the extraction of the closing stage's result, then the fast corner's hold checked alone |
+| `make sizing` | the setup stage: the fast corner's hold room and short pins listed alone; then, timed at the slow corner alone on the extraction of the closing stage's result, sizing, delay cells in front of capture registers' clock pins for setup misses, and chains of delay cells in front of data pins under 0.04 ns of hold at either corner; then the fast corner's hold checked alone |
+| `make sizing2` | the sign-off command's extraction of the setup stage's result and a second setup round with the same script on that result and its extraction |
 | `make final`, `make gds` | final database, netlist and parasitics, and the GDS with a picture of the routing and with metal fill |
 | `make own-checks` | the project's own checks (reset, gating, scan shift, utilization, power ratios) on the final database |
 | `make power-domains` | the power check's figures split by root clock gate, after `make check-power` |
