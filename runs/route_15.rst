@@ -149,13 +149,14 @@ round (``signoff run signoff/sukkur_bde.toml -j 10 --out build/signoff/sukkur_bd
 started at 06:43 with the views of 2dea5da committed, with ``make check-views``, ``make own-checks``
 and ``make views-power`` run beside it as ``make signoff`` runs them (``make views-models`` had run
 just before; the commit of this record does not change what they read). Check-views,
-own-checks and views-power passed. When this record was written the run had passed ``lock``, ``rebuilt`` (16 of 16), ``design``,
-``placement``, ``structure``, ``antenna``, ``bench`` (16 of 16), ``grid``, ``equiv`` (6 of 6),
-``coverage``, ``crossings``, ``macros``, ``parasitics``, ``electrical`` (37 of 37), ``slack`` (78 of 78),
-``corners``, ``exceptions``, ``clocks`` (32 of 32), ``constrained``, ``sdc``, ``power``, ``routing``,
-``gatesim`` (24 of 24), ``lvs`` (11 of 11), ``ir``, ``mutants`` and ``rtl``, with ``size`` open (1 of 2);
-``drc``, ``faults``, ``levels``, ``goals`` and ``record`` had not ended, and no verdict or figures had
-been printed.
+own-checks and views-power passed. It ended **SIGNOFF OPEN** after 10,998 s of wall time (its longest check, ``drc``, 10,677 s): 30 checks
+passed, ``size`` open (on the pending list), ``frozen``, ``levels`` and ``record`` not applicable (17
+figures written to ``runs/signoff.csv``). Among them ``slack`` 78 of 78 (setup +0.027909 ns, hold
++0.040692 ns), ``clocks`` 32 of 32, ``electrical`` 37 of 37, ``drc`` 3 of 3, ``lvs`` 11 of 11, ``gatesim``
+24 of 24, ``equiv`` 6 of 6, ``rtl`` 7 of 7, ``ir`` 2 of 2, ``faults`` 2 of 2, ``mutants`` 2 of 2
+(survivors 2, 15 and 17 of all, 90, 103 and 110 of control) and ``goals`` 6 of 6 with full-load
+power 47.936 mW. Other figures: 1.8246e+05 synthesized cells, 21,044 excepted and 162,920 timed
+endpoints, cell area 2.0778e+06 um2, wire 7.1015e+06 um.
 
 Findings on the routed database
 -------------------------------

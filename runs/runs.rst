@@ -511,10 +511,10 @@ placed standard-cell area without macros. A dash means the stage was not reached
      - 9992ff8
      - filled GDS
      - 4
-     - +0.03 (scratch session of the slow corner alone on the sign-off extraction); ``slack`` passed in signoff_15
+     - +0.028 (signoff_15)
      - 0
      - met
-     - +0.05 slow, +0.04 fast (same sessions)
+     - +0.041 (signoff_15, worst corner)
      - 0
      - 0
      - 122,278

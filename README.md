@@ -43,7 +43,7 @@ signoff_14 (`electrical`, `clocks` and `slack` alone: setup -0.10601 ns,
 `res_carrier[1]_reg/Q` to `east_rec_data[57]_reg/D`; `electrical` 37 of 37 and `clocks` 32 of 32
 passed). The flow then gained a second setup round on the first round's result from its own
 extraction (`make sizing2`), and the final database of that round is the one judged now.
-signoff_15, the sign-off command's full run with `--record` on that database, had passed `lock`, `rebuilt`, `design`, `placement`, `structure`, `antenna`, `bench`, `grid`, `equiv`, `coverage`, `crossings`, `macros`, `parasitics`, `electrical` (37 of 37), `slack` (78 of 78), `corners`, `exceptions`, `clocks` (32 of 32), `constrained`, `sdc`, `power`, `routing`, `gatesim` (24 of 24), `lvs` (11 of 11), `ir`, `mutants` and `rtl`, with `size` open, when this README was written; `drc`, `faults`, `levels`, `goals` and `record` were still running, so it has no verdict here and `runs/signoff.csv` still holds signoff_13's figures.
+signoff_15, the sign-off command's full run with `--record` on that database (with `make check-views`, `make own-checks` and `make views-power` beside it, all passed), ended **SIGNOFF OPEN**: 30 checks passed, `size` open (on the pending list), `frozen`, `levels` and `record` not applicable (the record was written). Setup slack +0.027909 ns and hold +0.040692 ns, `slack` 78 of 78, `clocks` 32 of 32, `electrical` 37 of 37, `drc` 3 of 3 (10,677 s), `lvs` 11 of 11, `gatesim` 24 of 24, `goals` 6 of 6 with full-load power 47.936 mW against the goal of 50.4 mW. `runs/signoff.csv` holds its figures.
 
 | release | built commit | record commit | run | verdict |
 |---|---|---|---|---|
@@ -52,7 +52,7 @@ signoff_15, the sign-off command's full run with `--record` on that database, ha
 | main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
 | main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | SIGNOFF FAIL, 28 checks passed, `slack` and `clocks` failed, `size` open; 48.317 mW |
-| main, not a release | 9992ff8, flow 0d8005b | none | [route_15](runs/route_15.rst) and signoff_15 | no verdict: signoff_15 unfinished; `slack`, `clocks` and `electrical` passed, `size` open |
+| main, not a release | 9992ff8, flow 0d8005b | this README's commit | [route_15](runs/route_15.rst) and signoff_15 | SIGNOFF OPEN, 30 checks passed, `size` open; 47.936 mW |
 
 ## Targets and results
 
@@ -104,7 +104,7 @@ passed every check of the sign-off command in release_1.
 
 Open:
 
-- Main is not signed off. signoff_15 had not ended when this README was written (Status). The clean
+- Main is not signed off: signoff_15 is SIGNOFF OPEN with `size` open (Status). The clean
   `make signoff` of 12ac17c failed `slack`, `clocks`, `electrical` and `record`; route_15 met the
   first three in signoff_15, with these parts of the flow:
   - `clocks`: the ECO rounds take balancing buffers off late port registers of `clk` and
@@ -123,7 +123,7 @@ Open:
     second time on the first round's result with its own extraction (`make sizing2`), because the
     first round times the nets that it resizes on their old wires (on route_15 its view read
     +0.039 ns where the sign-off command read -0.106 ns).
-  - `record`: renewed by the `--record` run signoff_15 once it ends; until then `runs/signoff.csv` holds signoff_13's figures of RTL 665c6a6.
+  - `record`: `runs/signoff.csv` holds signoff_15's figures, written by its `--record` run.
 - On route_14 the closing stage read +0.049 ns of setup on its own view where the slow corner,
   timed alone on the extraction of its result, read -0.153 ns; the cause of the gap is not
   known. On route_15's routed database a session of three corners and one of the slow corner
@@ -131,9 +131,10 @@ Open:
   corners is not the cause; the closing stage's readings of the nets that it changes (a moved
   clock pin has no wire in the extraction it reads) were not measured. The setup stage times the
   slow corner alone on the extraction of the closing stage's result.
-- Full-load power: 48.317 mW on route_14 (signoff_13) against the goal of 50.4 mW, and
-  50.611 mW on route_13 (signoff_12, [route_13](runs/route_13.rst), which splits the clock
-  network's share and gives the sizing trials). It has not been measured on RTL 9992ff8.
+- Full-load power: 47.936 mW on route_15 (signoff_15, RTL 9992ff8) and 48.317 mW on route_14
+  (signoff_13) against the goal of 50.4 mW; 50.611 mW on route_13 (signoff_12,
+  [route_13](runs/route_13.rst), which splits the clock network's share and gives the sizing
+  trials). The targets table's column is still route_13's.
 - No release was made after 1.0: no clean `make signoff` from a fresh checkout has passed since
   release_1.
 - Size: the requirements plan about 32,000 instances, and the size check allows at most
