@@ -40,12 +40,16 @@ burst as waiting from 32 cycles after its window's last sample (15 cycles into t
 two sweeps of the entries), and a burst as entering stage 1 no earlier than its record's exit
 less the 360-cycle latency budget. A record that leaves before the record of an older burst
 that was waiting by then fails the run. Stage 1 may pass over a carrier whose ring shuts it out
-of both ports (interface chapter, Record port), so a record may still leave first when the
-older burst's carrier may have been shut out while the younger one entered stage 1. We take
-that to be the case when, in some 8 cycles from 376 cycles before the younger record's exit to
-that exit, 4 carry a sample of the older burst's carrier and one 3,840 cycles before. Each
-vector run prints the number of pairs of records of different carriers that this rule bounds,
-and how many of them leave in the other order for such a carrier (none on the RTL of 5497edc).
+of both ports (interface chapter, Record port). A burst that a stage gives back or parks while
+its ring is shut out comes after the other waiting bursts, even those requested later
+(specification, Estimator). A record may therefore still leave first when the older burst's
+carrier may have been shut out at any time from the older window's end to the younger record's
+exit. We take that to be the case when, in some 8 cycles of that span, 4 carry a sample of the
+older burst's carrier and one 3,840 cycles before. The bench used to start the span 376 cycles
+before the younger record's exit, which fails the give-back segment of ``low_rate`` on the RTL
+of 9992ff8 for two bursts given back before that (see Give-backs one after another). Each vector
+run prints the number of pairs of records of different carriers that this rule bounds, and how
+many of them leave in the other order for such a carrier (none on the RTL of 5497edc).
 
 The same budgets bound the first record after an empty spell. When a window ends after every
 earlier burst's record has left, stage 1 is idle and the FFT holds no unfinished burst,
@@ -940,8 +944,8 @@ estimator reads (from the marked sample plus the timing phase, stride 4). Its ot
 carry a burst, which keeps the detector from closing the window and opening another. Carrier
 7's record is expected late in the first two segments by the port rule of What the model
 predicts. In the third, 64 free cycles remain before its deadline, so the bench takes its
-late flag from the measured lead, and that segment comes last in the run, after the
-``LATE_COUNT`` reads that count late records.
+late flag from the measured lead, and that segment follows every segment with a late record,
+after the ``LATE_COUNT`` reads that count them. Only the give-back segment comes after it.
 
 Every record of the other seven must leave with late 0 and a lead of at least 64 cycles,
 every burst must get its record, and ``QUEUE_DROP`` is read as 0 after each segment. The
@@ -1198,6 +1202,102 @@ The holds rest on the stage timing of 665c6a6. The spells of carriers 0 and 1 co
 1,152 and 1,417. The holds thus end 3 to 12 cycles before a spell's last sample, and a delay of
 that order in stage 1, 2 or 3 lets a parked burst restart and ends the chain. On 9992ff8 a
 pass shows only that the records meet their deadlines on these streams.
+
+Give-backs one after another
+----------------------------
+
+A stage that gets no word for 16 cycles while its ring runs gives the burst back
+(specification, Estimator). On the RTL of 9992ff8 stage 1 then flushes the rest of its 64-word
+window as empty words, so each give-back costs about a whole window read (82 to 89 cycles). The
+give-back segment of ``low_rate`` makes seven carriers' runs meet their replay one after another
+while the estimator reads eight windows at 2.807 Msym/s, so these costs add up ahead of the last
+records. It follows the third own-run segment and starts at vector cycle 172,032. Below, T is
+the cycle of carrier 0's last window sample (vector cycle 178,050), and c is the carrier.
+
+* Every carrier sends noise at one sample per 8 cycles in cycles T - 5,698 + c + 8j, carriers
+  0 to 6 up to T - 3,874 and carrier 7 up to T - 3,643.
+* Carriers 0 to 6 send a first run of noise in consecutive cycles (table below). Carrier 0's
+  run skips the one cycle that holds a sample of carrier 7.
+* Each carrier then sends 296 samples one every 10.24 cycles, the last in cycle T + 3c. The
+  last 256 form the window, and a QPSK burst of 100 symbols at amplitude 500 to 900, cut at the
+  window's end, is placed so that the marked sample is the window's first. A sample that meets
+  another carrier's goes a cycle later. The windows are marked in cycles T - 2,612 to
+  T - 2,589.
+* Exactly 3,840 cycles after its first run, each of carriers 0 to 6 sends a second run of the
+  same length, so its writes hold port A while the replay of the first run holds port B.
+
+.. list-table:: Runs, in cycles from T
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Carrier
+     - Samples
+     - First run from
+     - Second run from
+   * - 0
+     - 30
+     - -3,650
+     - 190
+   * - 1
+     - 30
+     - -3,575
+     - 265
+   * - 2 to 6
+     - 60
+     - -3,477, -3,388, -3,299, -3,210, -3,121
+     - 363, 452, 541, 630, 719
+
+Noise is 20 per component, and no carrier sends more than 402 samples in any 3,840 cycles. The
+model expects every record on time, since the 2,612-cycle window leaves the 1,075 cycles of the
+exit budget before the deadline (What the model predicts). Each record carries its deadline
+(marked cycle plus 3,776) as its latest exit, and ``QUEUE_DROP`` is read as 0 after the last.
+The lead and late flag checks, the service order and the first record bound apply as in every
+vector run.
+
+The runs were placed against the stage timing of 9992ff8. There the records leave as below,
+in cycles from T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Carrier
+     - 0
+     - 1
+     - 7
+     - 2
+     - 3
+     - 4
+   * - Exit
+     - 335
+     - 409
+     - 919
+     - 992
+     - 1,064
+     - 1,139
+   * - Lead
+     - 893
+     - 822
+     - 332
+     - 242
+     - 173
+     - 101
+
+Carriers 5 and 6 follow at T + 1,213 and T + 1,286, 34 and 104 cycles after their deadlines of
+T + 1,179 and T + 1,182, and ``low_rate`` fails with::
+
+   BENCH FAIL cycle 182762: carrier 5 record 12: late 1, the model expects 0
+   BENCH FAIL cycle 182762: carrier 5 record 12 left at vector cycle 179263, 34 cycles after its latest exit 179229
+   BENCH FAIL cycle 182762: carrier 6 record 13: late 1, the model expects 0
+   BENCH FAIL cycle 182762: carrier 6 record 13 left at vector cycle 179336, 104 cycles after its latest exit 179232
+   BENCH FAIL cycle 182779: 37 late records, the model expects 34 and 1 more by their leads
+
+``QUEUE_DROP`` reads 0. The segment passes only when all eight records leave at least 64 cycles
+ahead of their bursts with late 0. The placement rests on the stage timing of 9992ff8, so a
+change that moves stage 1 or stage 3 by some tens of cycles can let a run miss the window read
+it was placed against, and the segment then shows less. The runs are then placed again from
+the record exits that the bench prints as latest exits.
+
 
 First record under clustered arrival
 ------------------------------------
@@ -1747,7 +1847,7 @@ the vectors, and four by the bench's own stimulus.
        backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
        left the FFT with two waiting.
    * - ``low_rate``
-     - 165,994
+     - 182,733
      - Eight simultaneous bursts at 2.8 Msym/s in two slots, the lowest rate at which the
        specification (Record deadline) guarantees the lead, with no record late. From cycles
        24,576, 45,056 and 151,552 the three own-run segments, where carrier 7's run meets the
@@ -1760,7 +1860,9 @@ the vectors, and four by the bench's own stimulus.
        parking places taken). From cycles 110,592 and 131,072 the two parked-hold segments,
        eight simultaneous bursts at 3.5 and at 2.8 Msym/s while runs in turn hold stage 3 with
        both parking places taken, 16 records, none late (see Stage 3 held in turn with both
-       places taken).
+       places taken). From cycle 172,032 the give-back segment, where seven carriers' runs meet
+       their replay one after another behind eight windows at 2.807 Msym/s, 8 records, none late
+       (see Give-backs one after another).
    * - ``enable``
      - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in

@@ -897,7 +897,7 @@ def settled_cycle(case):
     """First cycle after the last west word and after every record so far has surely left."""
     probe = case.block_type(estimator.estimate, UW_WORD).run(case.assemble(), case.ctrl_writes())
     for r in probe["records"]:
-        r["late"] = predicted_late(r, probe["arrivals"], probe["records"])
+        r["late"] = r["marked_cycle"] in case.untimed or predicted_late(r, probe["arrivals"], probe["records"])
     return max([1 + max(t for p in case.placements for t, k in p)]
                + [case.surely_left(r) + TICK_MARGIN for r in probe["records"]])
 
@@ -1038,6 +1038,9 @@ def low_rate():
         case.notes += parked_hold_notes(parked)
     own = own_run_segment(case, *OWN_RUN_LAYOUTS[-1])
     case.notes += own_run_notes(own)
+    for rate, seed, later_runs in GIVE_BACK_LAYOUTS:
+        give_back = give_back_segment(case, rate, seed, later_runs)
+        case.notes += give_back_notes(give_back)
     return case
 
 
@@ -1047,8 +1050,8 @@ def low_rate():
 # end, from the segment's cycle 0, which is the run's first sample. As probed on the RTL of
 # 5497edc, the second run reaches the ring just after stage 1 has taken the window, after about
 # 40 of its 64 reads, and after stage 3 has taken it. The last layout's lone sample comes early
-# enough for stage 3 to meet the whole replay of the first run, so it comes last in the run,
-# since its own record's late flag is left to the lead.
+# enough for stage 3 to meet the whole replay of the first run, so it follows every segment with
+# a late record, since its own record's late flag is left to the lead.
 OWN_RUN_SEED = 129
 OWN_RUN_CARRIER = 7
 OWN_RUN_SIGMA = 20.0
@@ -1507,6 +1510,144 @@ def parked_hold_notes(parked):
         "each run in turn. Every record must leave by its deadline with late 0, and QUEUE_DROP is",
         "read as 0. No carrier sends more than %d samples in any {:,} cycles."
         .format(bde.PASS_DELAY) % max(parked["most"].values()),
+    ]
+
+
+# Give-back segment of the low_rate run. Eight windows at about 2.8 Msym/s end within 21 cycles.
+# Seven carriers each send a run in consecutive cycles before their windows and a second one a
+# period later, after the windows, whose writes meet the replay of the first. While such a pair
+# holds both ring ports, a stage that reads the carrier's window gets no word and gives the burst
+# back. A layout gives the rate, the seed and the second runs' first cycles, and the first runs
+# come a period earlier. Cycles count from the first window end, carrier 0's. The runs were placed
+# against the stage timing of the RTL of 9992ff8, so that the give-backs come one after another.
+GIVE_BACK_SIGMA = 20.0
+GIVE_BACK_AMPLITUDE = (500.0, 900.0)
+GIVE_BACK_SYMBOLS = 100
+GIVE_BACK_LEAD_FIRST = -5698
+GIVE_BACK_LEAD_STEP = 8
+GIVE_BACK_LEAD_LAST = (-3874,) * 7 + (-3642,)
+GIVE_BACK_PRE = 40
+GIVE_BACK_STAGGER = 3
+GIVE_BACK_RUNS = (30, 30, 60, 60, 60, 60, 60)
+GIVE_BACK_LAYOUTS = ((2.807, 134, (190, 265, 363, 452, 541, 630, 719)),)
+
+
+def give_back_segment(run, rate, seed, later_runs):
+    """Seven carriers' runs meet their replay one after another while the estimator reads the
+    eight windows. Every record must leave on time."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "give_backs", seed)
+    rng = segment.rng
+    period = channel.sample_period(rate)
+    zero = start + STREAM_START - GIVE_BACK_LEAD_FIRST
+    ends = [zero + GIVE_BACK_STAGGER * c for c in range(bde.CARRIERS)]
+    taken = set(ends)
+
+    def consecutive(first, count):
+        cycles = []
+        t = first
+        while len(cycles) < count:
+            if t not in taken:
+                cycles.append(t)
+                taken.add(t)
+            t += 1
+        return cycles
+
+    # lead-in noise, then the first runs
+    lead = {}
+    for c in range(bde.CARRIERS):
+        last = zero + GIVE_BACK_LEAD_LAST[c]
+        lead[c] = list(range(zero + GIVE_BACK_LEAD_FIRST + c, last + 1, GIVE_BACK_LEAD_STEP))
+        taken.update(lead[c])
+    early = {}
+    later = {}
+    for c, count in enumerate(GIVE_BACK_RUNS):
+        early[c] = consecutive(zero + later_runs[c] - bde.PASS_DELAY, count)
+
+    # windows at an even pace, a sample that meets another carrier's going a cycle later
+    windows = {}
+    for c in range(bde.CARRIERS):
+        cycles = []
+        count = GIVE_BACK_PRE + bde.WINDOW
+        for k in range(count):
+            t = int(round(ends[c] - (count - 1 - k) * period))
+            if k == count - 1:
+                t = ends[c]
+            else:
+                while t in taken or (cycles and t <= cycles[-1]):
+                    t += 1
+                taken.add(t)
+            cycles.append(t)
+        if cycles[-1] != ends[c] or cycles != sorted(cycles):
+            raise bde.ModelError("give-backs: carrier %d window out of place" % c)
+        windows[c] = cycles
+    for c, count in enumerate(GIVE_BACK_RUNS):
+        later[c] = consecutive(zero + later_runs[c], count)
+
+    marked = {}
+    most = {}
+    for c in range(bde.CARRIERS):
+        before = lead[c] + early.get(c, [])
+        cycles = before + windows[c] + later.get(c, [])
+        if cycles != sorted(cycles) or cycles[0] < start:
+            raise bde.ModelError("give-backs: carrier %d cycles out of order" % c)
+        first = len(before) + GIVE_BACK_PRE
+        count = first + bde.WINDOW
+
+        # a burst cut at the window's end, started where the detector marks the window's first sample
+        track = segment.tracks[c]
+        noise = channel.Track(rng, count, GIVE_BACK_SIGMA).values
+        amplitude = rng.uniform(*GIVE_BACK_AMPLITUDE)
+        for burst in range(first + bde.D_BACKOFF - 6, first + bde.D_BACKOFF + 2):
+            track.values = noise.copy()
+            cut_burst(rng, track, burst, burst + channel.SAMPLES_PER_SYMBOL * GIVE_BACK_SYMBOLS - 1, amplitude)
+            track.slots = np.zeros(count, dtype=bool)
+            if segment_marks(track, 0, history[c]) == [first]:
+                break
+        else:
+            raise bde.ModelError("give-backs: no burst start marks carrier %d's sample %d" % (c, first))
+        tail = channel.Track(rng, len(later.get(c, [])), GIVE_BACK_SIGMA).values
+        track.values = np.concatenate([track.values, tail])
+        track.slots = np.zeros(len(track.values), dtype=bool)
+        if segment_marks(track, 0, history[c]) != [first]:
+            raise bde.ModelError("give-backs: carrier %d opens a second window" % c)
+        append_samples(segment, c, 0, cycles)
+        marked[c] = cycles[first]
+        most[c] = most_in_period(cycles)
+    join_segment(run, segment)
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    found = sorted([r for r in probe["records"] if r["end_cycle"] > start], key=lambda r: r["marked_cycle"])
+    if sorted((r["carrier"], r["marked_cycle"], r["end_cycle"]) for r in found) != [
+            (c, marked[c], ends[c]) for c in range(bde.CARRIERS)]:
+        raise bde.ModelError("give-backs: windows %s" % [(r["carrier"], r["end_cycle"]) for r in found])
+    for r in found:
+        if predicted_late(r, probe["arrivals"], probe["records"]):
+            raise bde.ModelError("give-backs: the record of carrier %d is expected late" % r["carrier"])
+        r["late"] = False
+        run.latest_exits[r["marked_cycle"]] = r["marked_cycle"] + bde.LATE_AGE
+    run.read(max(exit_bound(r) for r in found) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    return dict(start=start, zero=zero, rate=rate, later=later_runs, marked=marked, most=most)
+
+
+def give_back_notes(give_back):
+    zero = give_back["zero"]
+    later = give_back["later"]
+    return [
+        "",
+        "From cycle {:,} the eight carriers send noise, one sample every 8 cycles, and then windows at"
+        .format(give_back["start"]),
+        "%.3f Msym/s that end in cycles {:,} to {:,}, marked in cycles {:,} to {:,}. Carriers 0 to 6"
+        .format(zero, zero + GIVE_BACK_STAGGER * 7, min(give_back["marked"].values()),
+                max(give_back["marked"].values())) % give_back["rate"],
+        "send runs of %d or %d samples in consecutive cycles from {:,} to {:,} cycles after the first"
+        .format(later[0], later[-1]) % (min(GIVE_BACK_RUNS), max(GIVE_BACK_RUNS)),
+        "window end, each {:,} cycles after a run of the same length before the windows, so that its"
+        .format(bde.PASS_DELAY),
+        "writes meet the replay of that run. Every record must leave by its deadline with late 0, and",
+        "QUEUE_DROP is read as 0. No carrier sends more than %d samples in any {:,} cycles."
+        .format(bde.PASS_DELAY) % max(give_back["most"].values()),
     ]
 
 
