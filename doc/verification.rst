@@ -1286,10 +1286,10 @@ in cycles from T.
 Carriers 5 and 6 follow at T + 1,213 and T + 1,286, 34 and 104 cycles after their deadlines of
 T + 1,179 and T + 1,182, and ``low_rate`` fails with::
 
-   BENCH FAIL cycle 182762: carrier 5 record 12: late 1, the model expects 0
-   BENCH FAIL cycle 182762: carrier 5 record 12 left at vector cycle 179263, 34 cycles after its latest exit 179229
-   BENCH FAIL cycle 182762: carrier 6 record 13: late 1, the model expects 0
-   BENCH FAIL cycle 182762: carrier 6 record 13 left at vector cycle 179336, 104 cycles after its latest exit 179232
+   BENCH FAIL cycle 182762: carrier 5 record 12 of segment give_backs: late 1, the model expects 0
+   BENCH FAIL cycle 182762: carrier 5 record 12 of segment give_backs left at vector cycle 179263, 34 cycles after its latest exit 179229
+   BENCH FAIL cycle 182762: carrier 6 record 13 of segment give_backs: late 1, the model expects 0
+   BENCH FAIL cycle 182762: carrier 6 record 13 of segment give_backs left at vector cycle 179336, 104 cycles after its latest exit 179232
    BENCH FAIL cycle 182779: 37 late records, the model expects 34 and 1 more by their leads
 
 ``QUEUE_DROP`` reads 0. The segment passes only when all eight records leave at least 64 cycles
@@ -1701,14 +1701,14 @@ every run. West words, host times and record cycles all count clock edges from i
 starts with the line ``// python3 model/gen_cases.py``, which ``$readmemh`` skips, and holds one
 hexadecimal word per line.
 
-.. list-table:: ``meta.hex``, 34 words of 32 bits
+.. list-table:: ``meta.hex``, 35 words of 32 bits
    :header-rows: 1
    :widths: 15 85
 
    * - Word
      - Content
    * - 0
-     - Format version, 3
+     - Format version, 4
    * - 1
      - Number of words in ``west.hex``
    * - 2
@@ -1733,6 +1733,8 @@ hexadecimal word per line.
        reach (see Estimator gate)
    * - 33
      - Offsets of a window end around a lone record's exit that the run must reach
+   * - 34
+     - Number of entries in ``segments.hex``
 
 .. list-table:: ``west.hex``, one 32-bit word per cycle from cycle 0
    :header-rows: 1
@@ -1808,8 +1810,27 @@ cycles apart.
        measured lead alone.
 
 The n-th record of carrier c on the east record port is the n-th entry of carrier c in this
-file. Each folder also holds ``notes.txt``, a few lines on what the run covers and what its
-predictions rely on.
+file.
+
+.. list-table:: ``segments.hex``, one 160-bit entry per segment, in time order
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - [159:128]
+     - Cycle of the segment's first west word
+   * - [127:96]
+     - Cycle of its last west word
+   * - [95:0]
+     - Its name in ASCII, up to 12 characters, padded with zero bytes on the left
+
+The segments are those that the generator builds on their own and joins to a run's stream
+(own_run, closing, parking, parked_holds and give_backs in ``low_rate``, and the queue segments
+and those after them in ``corners``). A record whose marked sample lies in a segment names it in
+its failure lines, as in ``carrier 5 record 12 of segment give_backs``. The file holds only its
+first line in the runs without such segments. Each folder also holds ``notes.txt``, a few lines
+on what the run covers and what its predictions rely on.
 
 
 Bench runs

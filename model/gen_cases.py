@@ -62,6 +62,8 @@ EMPTY_BUDGET = 32 + LATENCY_BUDGET
 LATE_MARGIN = 300
 # Lead field of an expected record whose late flag the bench takes from the measured lead alone
 UNTIMED_LEAD = 0xFFF
+# segment names in segments.hex, 96 bits of ASCII
+SEGMENT_NAME_CHARS = 12
 # stage 1's reads of a window, and the cycles by which a write or a replay read can move against
 # the west port
 WINDOW_READS = 64
@@ -105,6 +107,8 @@ class Case:
         self.stalled_exits = {}
         # marked cycles of records whose late flag the bench takes from the measured lead alone
         self.untimed = set()
+        # first and last cycle and name of each joined segment, for the bench's failure lines
+        self.segments = []
 
     # Host script
 
@@ -459,8 +463,16 @@ class Case:
             lines.append("%040x" % word)
         write_hex(folder, "records.hex", lines)
 
-        meta = [0] * 34
-        meta[0] = 3
+        lines = []
+        for first, last, name in self.segments:
+            if len(name) > SEGMENT_NAME_CHARS:
+                raise bde.ModelError("segment name %s is over %d characters" % (name, SEGMENT_NAME_CHARS))
+            label = int.from_bytes(name.encode("ascii"), "big")
+            lines.append("%040x" % (first << 128 | last << 96 | label))
+        write_hex(folder, "segments.hex", lines)
+
+        meta = [0] * 35
+        meta[0] = 4
         meta[1] = len(west)
         meta[2] = len(self.host)
         meta[3] = len(records)
@@ -472,6 +484,7 @@ class Case:
             meta[16 + c] = sum(1 for r in records if r["carrier"] == c)
             meta[24 + c] = result["overrun_counts"][c]
         meta[32], meta[33] = self.gate_cover
+        meta[34] = len(self.segments)
         write_hex(folder, "meta.hex", ["%08x" % m for m in meta])
 
         with open(os.path.join(folder, "notes.txt"), "w") as handle:
@@ -3283,6 +3296,8 @@ def segment_marks(track, first, history):
 
 
 def join_segment(run, segment):
+    cycles = [t for placement in segment.placements for t, k in placement]
+    run.segments.append((min(cycles), max(cycles), segment.name))
     for c in range(bde.CARRIERS):
         track = run.tracks[c]
         first = len(track.values)
