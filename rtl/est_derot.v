@@ -6,8 +6,10 @@
 // angle is the correlator symbol (zero below 2^uw_shift), and the derotated fourth powers
 // are summed over each half of the window for the phase unit.
 //
-// A burst that gets no word for 16 cycles while its ring is running is parked, and the rest
-// of its window goes through as empty words whose result is void. A result whose ring runs
+// A burst that gets no word for 16 cycles while its ring is running is parked, its words are
+// dropped and the counts start again. From word 32 on it is parked only after 64 cycles without
+// a word, and the rest of its window goes through as empty words whose result is void. A
+// result whose ring runs
 // when it reaches the head, or whose carrier has a burst parked, is parked without a read.
 // The queue keeps the parked bursts in their entries, so parking never has to wait. Parked
 // bursts start again once their ring stops running and the FFT offers nothing that can start.
@@ -29,6 +31,7 @@ module est_derot (
     output wire        stash,
     output wire [2:0]  start_carrier,
     output reg         abort,
+    output wire        discard,
     output wire [9:0]  park_coarse,
     input  wire [7:0]  parked,
     input  wire [151:0] parked_entry,
@@ -103,7 +106,7 @@ module est_derot (
     reg  [5:0]  count;
     reg  [2:0]  carrier;
     reg  [9:0]  coarse;
-    reg  [3:0]  starved;
+    reg  [5:0]  starved;
     reg  [3:0]  settle;
 
     // Parked carriers take turns, starting after the one restarted last, so a burst that its
@@ -136,8 +139,15 @@ module est_derot (
     assign      stash = idle && in_valid && !head_ready && !restart;
     wire        word = ((state == RECEIVE) && word_valid) || (state == FLUSH);
     wire        last_word = word && (count == 6'd63);
+    // From word 32 on the first half sum is out, so we wait up to 64 cycles for the run to
+    // end before the rest of the window passes as empty words.
     wire        give_back = (state == RECEIVE) && !word_valid && running[carrier]
-                            && starved == 4'd15;
+                            && starved == (count[5] ? 6'd63 : 6'd15);
+
+    // No half sum is complete before word 32, so a give-back there only has to restart the
+    // counts here and in the correlator. Its words have left the angle pipeline (6 cycles) and
+    // the correlator's queue (8 with four lanes) by then, after 16 cycles without a word.
+    assign discard = give_back && !count[5];
 
     assign in_take = start || stash;
     assign start_pulse = start || restart;
@@ -154,16 +164,16 @@ module est_derot (
             eb_valid <= 1'b0;
             uw_ready <= 1'b0;
             abort <= 1'b0;
-            starved <= 4'd0;
+            starved <= 6'd0;
             settle <= 4'd0;
             turn <= 3'd0;
         end else begin
             eb_valid <= start_pulse;
             abort <= give_back;
             if (state != RECEIVE || !running[carrier] || word_valid)
-                starved <= 4'd0;
-            else if (starved != 4'd15)
-                starved <= starved + 4'd1;
+                starved <= 6'd0;
+            else if (starved != 6'd63)
+                starved <= starved + 6'd1;
             if (give_back)
                 settle <= 4'd15;
             else if (settle != 4'd0)
@@ -175,7 +185,7 @@ module est_derot (
                 state <= RECEIVE;
                 count <= 6'd0;
             end else if (give_back) begin
-                state <= FLUSH;
+                state <= discard ? IDLE : FLUSH;
             end else if (word) begin
                 count <= count + 6'd1;
                 if (last_word)
@@ -248,6 +258,8 @@ module est_derot (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
+            power_count <= 6'd0;
+        else if (discard)
             power_count <= 6'd0;
         else if (angle_valid)
             power_count <= power_count + 6'd1;

@@ -5,7 +5,9 @@
 // FFT, and the next command waits for all 64 words. When the queue offers nothing while
 // the FFT still holds a burst, a flush frame of 64 steps pushes that burst out. A burst
 // that gets no word for 16 cycles while its ring is running is given back to the queue, and
-// the rest of its frame goes out as a flush.
+// the FFT is rewound to the frame's start. From the frame's second half on, the burst is
+// given back only after 64 cycles without a word, and the rest of its frame goes out as a
+// flush.
 module est_fetch (
     input  wire        clk,
     input  wire        rst_n,
@@ -17,6 +19,7 @@ module est_fetch (
     output wire        head_take,
     input  wire [7:0]  running,
     output reg         abort,
+    output wire        rewind,
     output wire        stale,
     output wire [2:0]  stale_carrier,
 
@@ -74,7 +77,7 @@ module est_fetch (
     reg  [5:0]  count;
     reg         pending;
     reg  [11:0] burst;
-    reg  [3:0]  starved;
+    reg  [5:0]  starved;
     reg  [3:0]  settle;
 
     // A word granted just before the abort can still be on the chains, so the next command
@@ -83,8 +86,15 @@ module est_fetch (
     wire        flush = (state == IDLE) && !head_valid && pending && room;
     wire        word = (state == RECEIVE) && word_valid;
     wire        step = word || (state == FLUSH);
+    // From word 32 on the words cannot be taken back, so we wait up to 64 cycles for the run
+    // to end before the rest of the frame goes out as a flush.
     wire        give_back = (state == RECEIVE) && !word_valid && running[burst[11:9]]
-                            && starved == 4'd15;
+                            && starved == (count[5] ? 6'd63 : 6'd15);
+
+    // The FFT's first stage only stores the first 32 words of a frame, so a give-back before
+    // word 32 can take them back. The words are all in the FFT by then, since the angle and
+    // unit pipelines take 7 cycles and the give-back comes after 16 without a word.
+    assign rewind = give_back && !count[5];
 
     assign head_take = start;
     assign ea_abort = abort;
@@ -98,16 +108,16 @@ module est_fetch (
             tag_push <= 1'b0;
             tag_real <= 1'b0;
             abort <= 1'b0;
-            starved <= 4'd0;
+            starved <= 6'd0;
             settle <= 4'd0;
         end else begin
             ea_valid <= start;
             tag_push <= 1'b0;
             abort <= give_back;
             if (state != RECEIVE || !running[burst[11:9]] || word_valid)
-                starved <= 4'd0;
-            else if (starved != 4'd15)
-                starved <= starved + 4'd1;
+                starved <= 6'd0;
+            else if (starved != 6'd63)
+                starved <= starved + 6'd1;
             if (give_back)
                 settle <= 4'd15;
             else if (settle != 4'd0)
@@ -120,7 +130,7 @@ module est_fetch (
                 state <= FLUSH;
                 count <= 6'd0;
             end else if (give_back) begin
-                state <= FLUSH;
+                state <= rewind ? IDLE : FLUSH;
             end else if (step) begin
                 count <= count + 6'd1;
                 if (count == 6'd63) begin

@@ -3,7 +3,8 @@
 // Six single-path delay feedback stages form a radix-2^3 decimation-in-frequency FFT that
 // advances only on valid inputs, so a frame leaves while the next one enters. Stage 1
 // tags every frame of 64 steps as a burst or as a flush, and the empty frame held after
-// reset has its tag pre-loaded. Results wait in a two-entry queue for stage 3, and a new
+// reset has its tag pre-loaded. A rewind in the first half of a frame restarts it at
+// position 0. Results wait in a two-entry queue for stage 3, and a new
 // frame may start only while that queue can take the frame in flight.
 module est_fft (
     input  wire        clk,
@@ -16,6 +17,7 @@ module est_fft (
     input  wire        tag_push,
     input  wire        tag_real,
     input  wire [11:0] tag_burst,
+    input  wire        rewind,
     output wire        room,
 
     // Results to stage 3
@@ -33,8 +35,17 @@ module est_fft (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             in_pos <= 6'd0;
+        else if (rewind)
+            in_pos <= 6'd0;
         else if (in_valid)
             in_pos <= in_pos + 6'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && rewind) begin
+            assert (!in_valid && !in_pos[5])
+                else $error("%m: rewind outside the first half of a frame");
+        end
     end
 
     // radix-8 over the 8 rows
@@ -55,8 +66,8 @@ module est_fft (
     wire [6:0] s3_im;
     wire [5:0] s3_pos;
 
-    est_fft_stage #(.SPAN(32), .J_MASK(0)) u_stage1 (
-        .clk(clk), .rst_n(rst_n),
+    est_fft_stage #(.SPAN(32), .J_MASK(0), .REWIND(1)) u_stage1 (
+        .clk(clk), .rst_n(rst_n), .rewind(rewind),
         .in_valid(in_valid), .in_re(in_re), .in_im(in_im), .in_pos(in_pos),
         .out_valid(s1_valid), .out_re(s1_re), .out_im(s1_im), .out_pos(s1_pos)
     );
@@ -68,13 +79,13 @@ module est_fft (
     );
 
     est_fft_stage #(.SPAN(16), .J_MASK(24)) u_stage2 (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .rewind(1'b0),
         .in_valid(r1_valid), .in_re(r1_re), .in_im(r1_im), .in_pos(r1_pos),
         .out_valid(s2_valid), .out_re(s2_re), .out_im(s2_im), .out_pos(s2_pos)
     );
 
     est_fft_stage #(.SPAN(8), .J_MASK(0)) u_stage3 (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .rewind(1'b0),
         .in_valid(s2_valid), .in_re(s2_re), .in_im(s2_im), .in_pos(s2_pos),
         .out_valid(s3_valid), .out_re(s3_re), .out_im(s3_im), .out_pos(s3_pos)
     );
@@ -110,7 +121,7 @@ module est_fft (
     wire [5:0] s6_pos;
 
     est_fft_stage #(.SPAN(4), .J_MASK(0)) u_stage4 (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .rewind(1'b0),
         .in_valid(t_valid), .in_re(t_re), .in_im(t_im), .in_pos(t_pos),
         .out_valid(s4_valid), .out_re(s4_re), .out_im(s4_im), .out_pos(s4_pos)
     );
@@ -122,13 +133,13 @@ module est_fft (
     );
 
     est_fft_stage #(.SPAN(2), .J_MASK(3)) u_stage5 (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .rewind(1'b0),
         .in_valid(r4_valid), .in_re(r4_re), .in_im(r4_im), .in_pos(r4_pos),
         .out_valid(s5_valid), .out_re(s5_re), .out_im(s5_im), .out_pos(s5_pos)
     );
 
     est_fft_stage #(.SPAN(1), .J_MASK(0)) u_stage6 (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .rewind(1'b0),
         .in_valid(s5_valid), .in_re(s5_re), .in_im(s5_im), .in_pos(s5_pos),
         .out_valid(s6_valid), .out_re(s6_re), .out_im(s6_im), .out_pos(s6_pos)
     );

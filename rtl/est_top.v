@@ -86,6 +86,8 @@ module est_top #(
     wire [11:0] result_burst;
     wire        result_take;
     wire        fetch_abort;
+    wire        fetch_rewind;
+    wire        derot_discard;
     wire        derot_start;
     wire        derot_restart;
     wire        derot_stash;
@@ -133,6 +135,7 @@ module est_top #(
         .clk(clk), .rst_n(rst_n),
         .head_valid(head_valid), .head_carrier(head_carrier), .head_window(head_window),
         .head_take(head_take), .running(ring_running), .abort(fetch_abort),
+        .rewind(fetch_rewind),
         .stale(stale_a), .stale_carrier(stale_a_carrier),
         .ea_valid(ea_valid), .ea_carrier(ea_carrier), .ea_addr(ea_addr), .ea_abort(ea_abort),
         .ca_north_valid(ca_north_valid), .ca_north_i(ca_north_i), .ca_north_q(ca_north_q),
@@ -150,7 +153,8 @@ module est_top #(
     est_fft u_fft (
         .clk(clk), .rst_n(rst_n),
         .in_valid(power_valid), .in_re(power_re), .in_im(power_im),
-        .tag_push(tag_push), .tag_real(tag_real), .tag_burst(tag_burst), .room(fft_room),
+        .tag_push(tag_push), .tag_real(tag_real), .tag_burst(tag_burst),
+        .rewind(fetch_rewind), .room(fft_room),
         .out_valid(result_valid), .out_burst(result_burst), .out_coarse(result_coarse),
         .out_take(result_take)
     );
@@ -182,7 +186,8 @@ module est_top #(
         .in_valid(result_valid), .in_burst(result_burst), .in_coarse(result_coarse),
         .in_take(result_take), .running(ring_running),
         .start_pulse(derot_start), .restart(derot_restart), .stash(derot_stash),
-        .start_carrier(derot_carrier), .abort(derot_abort), .park_coarse(park_coarse),
+        .start_carrier(derot_carrier), .abort(derot_abort), .discard(derot_discard),
+        .park_coarse(park_coarse),
         .parked(parked), .parked_entry(parked_entry),
         .eb_valid(eb_valid), .eb_carrier(eb_carrier), .eb_addr(eb_addr), .eb_abort(eb_abort),
         .cb_north_valid(cb_north_valid), .cb_north_i(cb_north_i), .cb_north_q(cb_north_q),
@@ -201,7 +206,7 @@ module est_top #(
     est_uw #(.LANES(UW_LANES)) u_uw (
         .clk(clk), .rst_n(rst_n), .uw_word(uw_word),
         .load_valid(load_valid), .load_a(load_a), .load_b(load_b),
-        .done(uw_done),
+        .restart(derot_discard), .done(uw_done),
         .best_position(uw_position), .best_score(uw_score), .best_re(uw_re), .best_im(uw_im)
     );
 

@@ -15,6 +15,7 @@ module est_uw #(
     input  wire        load_valid,
     input  wire [2:0]  load_a,
     input  wire [2:0]  load_b,
+    input  wire        restart,
 
     output reg         done,
     output reg  [4:0]  best_position,
@@ -116,7 +117,12 @@ module est_uw #(
             searching <= 1'b0;
             cycle <= 4'd0;
         end else begin
-            if (row_load) begin
+            // A window given back early leaves its symbols in the rows, and the next window's
+            // loads push them out, so only the counts start again.
+            if (restart) begin
+                loaded <= 6'd0;
+                row <= 4'd0;
+            end else if (row_load) begin
                 loaded <= loaded + 6'd1;
                 row <= (row == LANES - 1 || last_load) ? 4'd0 : row + 4'd1;
             end
@@ -128,6 +134,13 @@ module est_uw #(
                 if (search_last)
                     searching <= 1'b0;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && restart) begin
+            assert (!searching && waiting == 4'd0 && !load_valid)
+                else $error("%m: restart with symbols still on their way");
         end
     end
 
