@@ -1210,56 +1210,69 @@ A stage that gets no word for 16 cycles while its ring runs gives the burst back
 (specification, Estimator). On the RTL of 9992ff8 stage 1 then flushes the rest of its 64-word
 window as empty words, so each give-back costs about a whole window read (82 to 89 cycles). The
 give-back segment of ``low_rate`` makes seven carriers' runs meet their replay one after another
-while the estimator reads eight windows at 2.807 Msym/s, so these costs add up ahead of the last
-records. It follows the third own-run segment and starts at vector cycle 172,032. Below, T is
-the cycle of carrier 0's last window sample (vector cycle 178,050), and c is the carrier.
+while the estimator reads eight windows at about 2.8 Msym/s, so these costs add up ahead of the
+last records. The run holds the segment in three layouts, one after the other behind the third
+own-run segment, which differ in the symbol rate and in the second runs of carriers 2 to 6
+(table below). Within a layout, T is the cycle of carrier 0's last window sample, and c is the
+carrier.
 
 * Every carrier sends noise at one sample per 8 cycles in cycles T - 5,698 + c + 8j, carriers
   0 to 6 up to T - 3,874 and carrier 7 up to T - 3,643.
-* Carriers 0 to 6 send a first run of noise in consecutive cycles (table below). Carrier 0's
-  run skips the one cycle that holds a sample of carrier 7.
-* Each carrier then sends 296 samples one every 10.24 cycles, the last in cycle T + 3c. The
+* Carriers 0 to 6 send a first run of noise in consecutive cycles, 3,840 cycles before their
+  second run. Carrier 0's run skips the one cycle that holds a sample of carrier 7.
+* Each carrier then sends 296 samples at the layout's rate, the last in cycle T + 3c. The
   last 256 form the window, and a QPSK burst of 100 symbols at amplitude 500 to 900, cut at the
   window's end, is placed so that the marked sample is the window's first. A sample that meets
-  another carrier's goes a cycle later. The windows are marked in cycles T - 2,612 to
-  T - 2,589.
-* Exactly 3,840 cycles after its first run, each of carriers 0 to 6 sends a second run of the
-  same length, so its writes hold port A while the replay of the first run holds port B.
+  another carrier's goes a cycle later.
+* Each of carriers 0 to 6 sends a second run of the same length as its first, so its writes
+  hold port A while the replay of the first run holds port B. Carrier 0 sends 30 samples from
+  T + 190, carrier 1 30 samples from T + 265, and carriers 2 to 6 60 samples each, at an even
+  spacing from the cycle in the table.
 
-.. list-table:: Runs, in cycles from T
+.. list-table:: Layouts of the give-back segment
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 14 14 14 12 22 24
 
-   * - Carrier
-     - Samples
-     - First run from
-     - Second run from
-   * - 0
-     - 30
-     - -3,650
-     - 190
-   * - 1
-     - 30
-     - -3,575
-     - 265
-   * - 2 to 6
-     - 60
-     - -3,477, -3,388, -3,299, -3,210, -3,121
-     - 363, 452, 541, 630, 719
+   * - Rate (Msym/s)
+     - Segment from
+     - T
+     - Sample every
+     - Windows marked
+     - Second runs of carriers 2 to 6
+   * - 2.807
+     - 172,032
+     - 178,050
+     - 10.24 cycles
+     - T - 2,612 to T - 2,589
+     - T + 363, then every 89 cycles
+   * - 2.82
+     - 188,416
+     - 194,434
+     - 10.20 cycles
+     - T - 2,600 to T - 2,577
+     - T + 361, then every 89 cycles
+   * - 2.83
+     - 204,800
+     - 210,818
+     - 10.16 cycles
+     - T - 2,591 to T - 2,569
+     - T + 359, then every 88 cycles
 
 Noise is 20 per component, and no carrier sends more than 402 samples in any 3,840 cycles. The
-model expects every record on time, since the 2,612-cycle window leaves the 1,075 cycles of the
-exit budget before the deadline (What the model predicts). Each record carries its deadline
-(marked cycle plus 3,776) as its latest exit, and ``QUEUE_DROP`` is read as 0 after the last.
-The lead and late flag checks, the service order and the first record bound apply as in every
-vector run.
+model expects every record on time, since no window spans more than 2,612 cycles, which leaves
+the 1,075 cycles of the exit budget before the deadline (What the model predicts). Each record carries
+its deadline (marked cycle plus 3,776) as its latest exit, and ``QUEUE_DROP`` is read as 0 after
+the last record of each layout. The lead and late flag checks, the service order and the first
+record bound apply as in every vector run.
 
-The runs were placed against the stage timing of 9992ff8. There the records leave as below,
-in cycles from T.
+The runs were placed against the stage timing of 9992ff8. There the records leave in the same
+order in all three layouts, as below. Exits are in cycles from T, and the lead is the cycles
+from the exit to the marked sample's east cycle (marked cycle plus 3,840). A record whose lead
+is under 64 is late.
 
-.. list-table::
+.. list-table:: Records of the give-back segment on 9992ff8
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 20 10 10 10 10 10 10 10 10
 
    * - Carrier
      - 0
@@ -1268,35 +1281,87 @@ in cycles from T.
      - 2
      - 3
      - 4
-   * - Exit
+     - 5
+     - 6
+   * - Exit at 2.807
      - 335
      - 409
      - 919
      - 992
      - 1,064
      - 1,139
-   * - Lead
+     - 1,213
+     - 1,286
+   * - Lead at 2.807
      - 893
      - 822
      - 332
      - 242
      - 173
      - 101
+     - 30
+     - -40
+   * - Exit at 2.82
+     - 335
+     - 409
+     - 917
+     - 990
+     - 1,062
+     - 1,137
+     - 1,211
+     - 1,284
+   * - Lead at 2.82
+     - 905
+     - 834
+     - 346
+     - 256
+     - 187
+     - 115
+     - 44
+     - -26
+   * - Exit at 2.83
+     - 335
+     - 409
+     - 886
+     - 959
+     - 1,031
+     - 1,106
+     - 1,180
+     - 1,253
+   * - Lead at 2.83
+     - 914
+     - 843
+     - 385
+     - 296
+     - 227
+     - 155
+     - 84
+     - 14
 
-Carriers 5 and 6 follow at T + 1,213 and T + 1,286, 34 and 104 cycles after their deadlines of
-T + 1,179 and T + 1,182, and ``low_rate`` fails with::
+At 2.807 Msym/s carriers 5 and 6 leave 34 and 104 cycles after their deadlines, at 2.82 Msym/s
+20 and 90 cycles after them, and at 2.83 Msym/s carrier 6 leaves 50 cycles after its deadline.
+Each layout thus fails on its own, and ``low_rate`` fails with::
 
-   BENCH FAIL cycle 182762: carrier 5 record 12 of segment give_backs: late 1, the model expects 0
-   BENCH FAIL cycle 182762: carrier 5 record 12 of segment give_backs left at vector cycle 179263, 34 cycles after its latest exit 179229
-   BENCH FAIL cycle 182762: carrier 6 record 13 of segment give_backs: late 1, the model expects 0
-   BENCH FAIL cycle 182762: carrier 6 record 13 of segment give_backs left at vector cycle 179336, 104 cycles after its latest exit 179232
-   BENCH FAIL cycle 182779: 37 late records, the model expects 34 and 1 more by their leads
+   BENCH FAIL cycle 215522: carrier 5 record 12 of segment give_backs: late 1, the model expects 0
+   BENCH FAIL cycle 215522: carrier 5 record 12 of segment give_backs left at vector cycle 179263, 34 cycles after its latest exit 179229
+   BENCH FAIL cycle 215522: carrier 5 record 13 of segment give_backs: late 1, the model expects 0
+   BENCH FAIL cycle 215522: carrier 5 record 13 of segment give_backs left at vector cycle 195645, 20 cycles after its latest exit 195625
+   BENCH FAIL cycle 215522: carrier 6 record 13 of segment give_backs: late 1, the model expects 0
+   BENCH FAIL cycle 215522: carrier 6 record 13 of segment give_backs left at vector cycle 179336, 104 cycles after its latest exit 179232
+   BENCH FAIL cycle 215522: carrier 6 record 14 of segment give_backs: late 1, the model expects 0
+   BENCH FAIL cycle 215522: carrier 6 record 14 of segment give_backs left at vector cycle 195718, 90 cycles after its latest exit 195628
+   BENCH FAIL cycle 215522: carrier 6 record 15 of segment give_backs: late 1, the model expects 0
+   BENCH FAIL cycle 215522: carrier 6 record 15 of segment give_backs left at vector cycle 212071, 50 cycles after its latest exit 212021
+   BENCH FAIL cycle 215539: 40 late records, the model expects 34 and 1 more by their leads
 
-``QUEUE_DROP`` reads 0. The segment passes only when all eight records leave at least 64 cycles
-ahead of their bursts with late 0. The placement rests on the stage timing of 9992ff8, so a
-change that moves stage 1 or stage 3 by some tens of cycles can let a run miss the window read
-it was placed against, and the segment then shows less. The runs are then placed again from
-the record exits that the bench prints as latest exits.
+``QUEUE_DROP`` reads 0 in all three layouts. The segment passes only when all 24 records leave
+at least 64 cycles ahead of their bursts with late 0. The placement rests on the stage timing of
+9992ff8, so a change that moves stage 1 or stage 3 by some tens of cycles can let a run miss the
+window read it was placed against, and the segment then shows less. The faster rates shorten
+the windows and so move the deadlines later against T, by 12 cycles at 2.82 Msym/s and by 21 at
+2.83 Msym/s. At 2.83 Msym/s the records from carrier 7's on also leave 33 cycles sooner than at
+2.807 Msym/s. The runs are then placed again from the record exits that the bench prints as
+latest exits.
 
 
 First record under clustered arrival
@@ -1868,7 +1933,7 @@ the vectors, and four by the bench's own stimulus.
        backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
        left the FFT with two waiting.
    * - ``low_rate``
-     - 182,733
+     - 215,493
      - Eight simultaneous bursts at 2.8 Msym/s in two slots, the lowest rate at which the
        specification (Record deadline) guarantees the lead, with no record late. From cycles
        24,576, 45,056 and 151,552 the three own-run segments, where carrier 7's run meets the
@@ -1882,8 +1947,9 @@ the vectors, and four by the bench's own stimulus.
        eight simultaneous bursts at 3.5 and at 2.8 Msym/s while runs in turn hold stage 3 with
        both parking places taken, 16 records, none late (see Stage 3 held in turn with both
        places taken). From cycle 172,032 the give-back segment, where seven carriers' runs meet
-       their replay one after another behind eight windows at 2.807 Msym/s, 8 records, none late
-       (see Give-backs one after another).
+       their replay one after another behind eight windows at 2.807 Msym/s, and from cycles
+       188,416 and 204,800 the same at 2.82 and 2.83 Msym/s, 24 records, none late (see
+       Give-backs one after another).
    * - ``enable``
      - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in

@@ -1542,7 +1542,11 @@ GIVE_BACK_LEAD_LAST = (-3874,) * 7 + (-3642,)
 GIVE_BACK_PRE = 40
 GIVE_BACK_STAGGER = 3
 GIVE_BACK_RUNS = (30, 30, 60, 60, 60, 60, 60)
-GIVE_BACK_LAYOUTS = ((2.807, 134, (190, 265, 363, 452, 541, 630, 719)),)
+GIVE_BACK_LAYOUTS = (
+    (2.807, 134, (190, 265, 363, 452, 541, 630, 719)),
+    (2.82, 135, (190, 265, 361, 450, 539, 628, 717)),
+    (2.83, 136, (190, 265, 359, 447, 535, 623, 711)),
+)
 
 
 def give_back_segment(run, rate, seed, later_runs):
