@@ -384,10 +384,16 @@ design has no run at all.
        3 reads on port A while the replay holds port B, drops the void result and parks the
        burst. Since 9992ff8 stage 3 parks bursts in their queue entries, so it can give any
        burst back whatever else is parked, and restarts parked carriers in turn. A run then
-       costs the others one attempt at most, and the hold is gone. The Record deadline section
-       bounds within the 3,826 cycles that three entries per carrier allow the stay of every
-       burst that no stage gives back or parks. For a burst given back or parked, later bursts
-       go ahead of it and the bound is not shown (open). On the review's stream shape
+       costs the others one attempt at most, and the hold is gone. Each attempt still took a
+       whole window read, since the stage let the rest of the window pass as empty steps, and
+       the give-back segment of ``low_rate`` left two of eight records late at 2.807 Msym/s.
+       Since d226da5 a give-back before the window's 32nd word drops the words read (stage 1
+       rewinds the FFT, stage 3 restarts its counts), and from the 32nd word on the stage waits
+       up to 64 cycles for the run to end, so a run costs one stage visit of at most about 165
+       cycles. The Record deadline section bounds within the 3,826 cycles that three entries
+       per carrier allow the stay of every burst that no stage gives back or parks, for streams
+       in which no run shuts a ring while a stage reads from it. For other streams, and for a
+       burst given back or parked, the bound is not shown (open). On the review's stream shape
        (closing-run segment of ``low_rate``) 5497edc holds stage 1 for 22 runs with stays of up
        to 1,128 cycles, and 665c6a6 gives 20 bursts back 17 to 49 cycles after the take, with
        stays of up to 742 cycles and no drop.
@@ -395,7 +401,8 @@ design has no run at all.
        stage 1 takes the burst, after about 40 of its reads, and while stage 3 reads it; each
        fails on 5497edc with two of seven records late. Runs that start just after a window
        ends: the review's stream, which 5497edc also passes, since no other burst waits
-       behind the holds)
+       behind the holds. Give-backs one after another: seven runs that meet their replay
+       behind eight windows at 2.807 Msym/s, which fails on 9992ff8 with two records late)
    * - X3
      - minor
      - The change left the documents as they were at 744e944. The specification still says

@@ -147,10 +147,14 @@ Stage 1: fourth power
 
 Stage 1 takes the offered burst when the FFT has room for it (see stage 2), sends the port
 A command and turns each returning word (I, Q) into a unit vector at four times its angle.
-When no word has come for 16 cycles while the burst's ring is running, stage 1 gives the
-burst back. It sends ``ea_abort``, which stops the ring's reader, tells the queue, and
-finishes the frame with empty steps at one per cycle, tagged as a flush. Its next command
-waits 16 cycles from the give-back, longer than any return path.
+When no word has come for 16 cycles while the burst's ring is running and fewer than 32 words
+are in, stage 1 gives the burst back. It sends ``ea_abort``, which stops the ring's reader,
+tells the queue, and rewinds the FFT to the start of the frame (see stage 2). From the 32nd
+word on the FFT has passed the words on, so stage 1 waits up to 64 cycles for a word before
+it gives the burst back, and it then finishes the frame with empty steps at one per cycle,
+tagged as a flush. Its next command waits 16 cycles from the give-back, longer than any
+return path. The 16 cycles also cover the 7 cycles in which the last word still passes the
+angle and unit pipelines, so a rewind finds every word of the frame in the FFT.
 
 The angle comes from a folded CORDIC. With a = max(abs(I), abs(Q)) >> 1 and
 b = min(abs(I), abs(Q)) >> 1, seven steps i = 1..7 run on x = a, y = b:
@@ -272,6 +276,16 @@ A frame's outputs leave while the next frame enters, the last one at the next fr
 input, so a burst's result needs the following burst or a flush. After reset the pipeline
 holds one empty frame, whose tag is pre-loaded as a flush.
 
+The first stage only stores the first 32 words of a frame, while it returns the differences of
+the previous frame, so a frame can be taken back before its 32nd word. Its delay line is
+therefore a store addressed by the frame position instead of a shift register. A rewind by
+stage 1 sets the input position back to 0 and adds the number of words taken back to an
+offset, so that the previous frame's differences that are still unread leave from the store
+at the position plus the offset while the restarted frame refills the cells behind them. The
+steps in which the offset runs past the last difference give no output, and the offset clears
+with the frame's 33rd word. The later stages therefore see the same sequence of valid words as
+if the words taken back had never come.
+
 Each bin's magnitude is M = max(h, h - (h >> 3) + (l >> 1)) with h and l the larger and
 smaller of abs(re) and abs(im), within 3% of the true magnitude. The peak k is the bin of the
 largest M, the lowest bin on a tie. With L = M(k - 1) and R = M(k + 1), modulo 64:
@@ -303,9 +317,13 @@ Stage 3: derotation, fourth-power average and correlator input
 
 Stage 3 takes the oldest stage 2 result and sends the port B command as soon as the last
 word of its previous window has arrived. When no word has come for 16 cycles while the ring
-is running, stage 3 gives the burst back with ``eb_abort``. The rest of the window then
-passes as empty words at one per cycle, so every unit downstream ends the window as usual,
-and the result, marked void, is dropped before ``rec_out``. The burst is parked, and the queue
+is running and fewer than 32 words are in, stage 3 gives the burst back with ``eb_abort``. No
+half sum is complete then, so stage 3 only sets its power count and the correlator's load
+count back to 0, and the next window's 64 loads push the dropped symbols out of the
+correlator rows. From the 32nd word on the first half sum may already be with the phase unit,
+so stage 3 waits up to 64 cycles for a word before it gives the burst back. The rest of the
+window then passes as empty words at one per cycle, so every unit downstream ends the window
+as usual, and the result, marked void, is dropped before ``rec_out``. The burst is parked, and the queue
 writes its coarse offset into the burst's entry. A result whose ring is running when it comes
 up, or whose carrier has a burst parked, is parked without a read. A carrier's parked bursts
 are the entries that follow those stage 3 has taken, so the queue counts them per carrier

@@ -596,15 +596,19 @@ Where requests meet
      - Each burst gets its own request and record.
    * - A request for a carrier whose three queue entries are all held
      - Dropped and counted in ``QUEUE_DROP``. A carrier's queue holds every request of a
-       stream that keeps the west rules while no stage gives back or parks a burst of the
-       carrier, since each such burst leaves the estimator within 3,826 cycles of its request
-       (specification, Record deadline). For a carrier whose burst is given back or parked it
-       is not shown.
+       stream that keeps the west rules as long as no run shuts a ring while a stage reads
+       from it and no stage gives back or parks a burst of the carrier, since each such burst
+       leaves the estimator within 3,826 cycles of its request (specification, Record
+       deadline). For other streams it is not shown, and no stream that drops a request has
+       been found.
    * - A run of one carrier that meets the replay of its samples of 3,840 cycles before,
        while a stage reads one of the carrier's windows
-     - The stage gives the burst back after 16 cycles without a word and serves the other
-       carriers. The burst is read again once the run has ended, and its record leaves with
-       the lead that is left, so the run costs the other carriers one window read at most.
+     - Before the window's 32nd word the stage gives the burst back after 16 cycles without
+       a word, drops the words read and serves the other carriers, and the burst is read
+       again once the run has ended. From the 32nd word on the stage waits for the run to
+       end, and gives the burst back only after 64 cycles without a word. Either way the run
+       costs the estimator one stage visit of at most about 165 cycles, and the record leaves
+       with the lead that is left.
    * - An access in flight when either reset falls
      - See the section on resets at the bus.
 

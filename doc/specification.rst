@@ -421,27 +421,34 @@ count covers the eight cycles before the last one). Dense writes alone, such as 
 samples or a cluster in seven of every eight cycles, leave port B free and do not raise it.
 The queue also holds back the burst it offers when the flag rises before stage 1 takes it.
 
-A run can also start after a stage has begun a window read of its carrier. When stage 1 or
-stage 3 has waited 16 cycles for a word while the ring's ``ring_running`` is high, it gives
-the burst back, so the carrier's own traffic never holds the estimator for much more than one
-window read. Stage 1 stops the ring's reader, completes the
-FFT frame with empty steps as a flush, and the queue counts the entry as not started. That
-entry then comes after every other waiting burst, so a carrier whose traffic stops its burst
-again and again costs the others one attempt at most. It cannot stop the burst for ever. A
-give-back needs 16 cycles without a word, so a run of at least 16 samples that meets the
-replay, and a burst taken again after the run gets its 64 words within about 90 cycles.
-Stopping it again and again would take such a run every 110 cycles or less, over 550 samples
-in 3,840 cycles, more than the port rule allows. Stage 3 stops the reader, lets the rest
-of the window pass as empty words and drops the result, which it marks void. It parks the
-burst, and the queue keeps the burst's coarse offset in its entry, so every burst of the queue
-can be parked and parking never waits. A stage 2 result whose ring is running when it comes up,
-or whose carrier has a burst parked, is parked without a read. A parked burst starts again once
-its ring stops running and stage 2 offers no result that can start. Parked carriers take turns,
-from the one after the carrier restarted last, so a carrier whose runs stop its burst again
-and again comes after every other parked burst that can start. A carrier's bursts keep their
-order, since its parked bursts are the entries right after those that stage 3 has taken.
-After a give-back each stage waits 16 cycles before its next command, so that no word of the
-stopped read is still on the return chains.
+A run can also start after a stage has begun a window read of its carrier. What the stage
+does then depends on how far the window has got. Before the 32nd word nothing downstream has
+used the words, since the FFT's first stage has only stored them and stage 3 has no half sum
+complete. When the stage has waited 16 cycles for a word while the ring's ``ring_running`` is
+high, it gives the burst back and stops the ring's reader. Stage 1 rewinds the FFT to the
+start of the frame, and stage 3 restarts its half-sum and correlator counts, so the attempt
+costs the words read so far and about 32 cycles (the wait and the 16 cycles after the
+give-back). From the 32nd word on, the words have passed into the butterflies and the first
+half sum, and a give-back would waste them. The stage therefore keeps the burst and waits for
+the run to end. Only after 64 cycles without a word does it give the burst back, and stage 1
+then completes the FFT frame with empty steps as a flush, while stage 3 lets the rest of the
+window pass as empty words and drops the result, which it marks void.
+
+For stage 1 the queue counts the entry as not started. That entry then comes after every
+other waiting burst, so a carrier whose traffic stops its burst again and again costs the
+others one attempt at most. It cannot stop the burst for ever. A give-back needs 16 cycles
+without a word, so a run of at least 16 samples that meets the replay, and a burst taken
+again after the run gets its 64 words within about 90 cycles. Stopping it again and again
+would take such a run every 110 cycles or less, over 550 samples in 3,840 cycles, more than
+the port rule allows. Stage 3 parks the burst, and the queue keeps the burst's coarse offset
+in its entry, so every burst of the queue can be parked and parking never waits. A stage 2
+result whose ring is running when it comes up, or whose carrier has a burst parked, is parked
+without a read. A parked burst starts again once its ring stops running and stage 2 offers no
+result that can start. Parked carriers take turns, from the one after the carrier restarted
+last, so a carrier whose runs stop its burst again and again comes after every other parked
+burst that can start. A carrier's bursts keep their order, since its parked bursts are the
+entries right after those that stage 3 has taken. After a give-back each stage waits 16 cycles
+before its next command, so that no word of the stopped read is still on the return chains.
 
 The three
 stages work on three bursts at once and pass only the burst's carrier and window address
@@ -485,11 +492,12 @@ one carrier that arrive in clusters take more port cycles while they last, so th
 assume the evenly spaced arrival of a channelizer. Under clustered arrival a window read
 also waits in cycles where the carrier's writes hold port A while its replay holds port B,
 and for the other stage's read of a window of the same carrier, at most 64 reads. A read that
-gets a word at least every 16 cycles goes on, and one that gets none for 16 cycles while the
-ring runs ends in a give-back. A run that starts just before the last word therefore
-costs an attempt of about 105 cycles (a whole read of 84 and about 21 cycles without a
-word). Traffic of another carrier does not add to it,
-since each carrier has a ring of its own.
+gets a word at least every 16 cycles goes on. One that gets none for 16 cycles while the ring
+runs ends in a give-back before the 32nd word, which costs the words read so far and about 32
+cycles. From the 32nd word on the read waits up to 64 cycles, so a run that starts just before
+the last word lengthens it to at most about 147 cycles, or ends in a give-back after an
+attempt of at most about 165 (a whole read of 84, the wait and 16 cycles). Traffic of another
+carrier does not add to it, since each carrier has a ring of its own.
 
 The first window read of stage 1 and that of stage 3 each check that the window's first word
 still holds its own sample. When that read is granted, the ring wrapper counts the samples
@@ -567,11 +575,18 @@ enters the queue at least 3,826 cycles after its first (3,840 less the 14 cycles
 latency). Three entries per carrier therefore hold every request as long as each burst leaves
 the estimator within 3,826 cycles of entering the queue.
 
-A run costs the estimator one attempt at most. Stage 1 does not take a burst of a carrier whose
-ring is running, and either stage gives a burst back after 16 cycles without a word while its
-ring runs (Estimator). An attempt lasts at most about 105 cycles, and the burst then waits for
-its own ring, while the stages serve the others. Stage 3 can park every burst of the queue, so
-no state of its parked bursts makes it wait for a ring. A burst also waits for its marked time,
+A run that meets the replay of the carrier's own samples shuts both ports of its ring, and it
+costs the estimator one stage visit of at most about 165 cycles, within the 180 cycles per
+burst of the requirements. Stage 1 does not take a burst of a carrier whose ring is running,
+and stage 3 parks such a result without a read. A read that the run shuts out before the
+window's 32nd word ends in a give-back after 16 cycles without a word, and the stage is free
+16 cycles later, so that attempt lasts at most about 73 cycles (31 words with the command's
+latency, and 32 cycles). From the 32nd word on the stage waits for the run to end. A wait of
+fewer than 64 cycles only lengthens the read, to at most about 147 cycles, and a longer one
+ends in a give-back, an attempt of at most about 165 cycles (a whole read of 84, the 64
+cycles of the wait and 16 after the give-back). After a give-back the burst waits for its own
+ring, while the stages serve the others. Stage 3 can park every burst of the queue, so no
+state of its parked bursts makes it wait for a ring. A burst also waits for its marked time,
 which can follow the request by up to L cycles after a run of L samples (Lag walker and the
 marked time), but stage 1 serves other bursts meanwhile. For example, one carrier sends 480
 samples in consecutive cycles, whose first 256 form burst A's window and whose last ends burst
@@ -581,62 +596,56 @@ clustered segment (verification chapter, Queue segments) A's record leaves 298 c
 run's last sample.
 
 The stay of a burst that no stage gives back or parks, and whose carrier has no burst given
-back or parked ahead of it, is bounded as follows, with the occupancy budget of 100 cycles and
-105 for an attempt that ends in a give-back:
+back or parked ahead of it, is bounded as follows for a stream in which no run shuts a ring
+while a stage reads from it, with the occupancy budget of 100 cycles:
 
 .. code-block:: text
 
-   stay <= max(T, 23 x 105 + 2 x 105 + 105) + 360 + 105 + W = 3,195 + W   for T <= 2,730
+   stay <= max(T, 23 x 100 + 2 x 100) + 360 + 100 + W = 2,960 + W   for T <= 2,500
 
 The terms are the wait T for the burst's own time, the 23 other entries that the queues hold,
-two bursts that enter later with an older marked time, one attempt of a burst given back
-earlier that is under way when the burst comes up at stage 1, the latency of the burst itself,
-one parked burst that stage 3 restarted while stage 2 offered nothing and that is under way
-when the burst's result comes up, and the wait W for its own ring. Stage 3 starts a result that
-can start ahead of every parked burst, so no later restart comes before it. W holds the cycles
-in which its ring runs while the burst waits or is read, at most 480 since they need the
-carrier's writes. With W up to 480 the stay is 3,675 cycles, within 3,826, so a carrier none of
-whose bursts is given back or parked never loses a request. This covers eight carriers that
+two bursts that enter later with an older marked time, the latency of the burst itself, one
+parked burst that stage 3 restarted while stage 2 offered nothing and that is under way when
+the burst's result comes up, and the wait W for its own ring. Stage 3 starts a result that can
+start ahead of every parked burst, so no later restart comes before it. W holds the cycles in
+which its ring runs while the burst waits, at most 480 since they need the carrier's writes.
+With W up to 480 the stay is 3,440 cycles, within 3,826, so a carrier none of whose bursts is
+given back or parked never loses a request in such a stream. This covers eight carriers that
 send runs in turn, each of which meets the replay of the carrier's run one period before (the
-bench's run of eight carriers in turn, verification chapter, Runs in turn), as long as no stage
-gives a burst back or parks one.
+bench's run of eight carriers in turn, verification chapter, Runs in turn), as long as no run
+shuts a ring while a stage reads from it.
 
-A burst that a stage gives back or parks, or one behind it in its carrier's order, is not
-covered by this bound. Its own attempts add 105 cycles each, one in each stage for a run that
-meets the replay, and the bursts that go ahead of it after the give-back are no longer limited
-to the entries that the queues hold. Stage 1 serves it after every entry that waits without a
-give-back, and stage 3 restarts it only when stage 2 offers no result that can start, so
-bursts requested after it go first as well, up to 21 of the other carriers within 3,826 cycles.
-Among parked bursts, each other carrier's goes ahead of it at most once while it can start.
-The later bursts alone can add 21 x 105 = 2,205 cycles, so for streams in which a run meets
-its replay while a burst of its carrier is in stage 1 or stage 3, the bound does not show that
-every request is held. No stream that drops a request has been found, and the case is on the
-project's open list.
+Where runs shut rings during reads, each of the 26 stage visits ahead of the burst can last up
+to about 165 cycles, and the same terms give 26 x 165 + 360 + 165 + W, over 3,826 cycles, so
+the bound does not show that every request is held. The wait from the 32nd word on is what
+costs it: a stage that gave the burst back after 16 cycles at any point of the window kept each
+visit within about 105 cycles, which fitted the bound, but then spent a whole read on every run
+that met a window in its second half. A burst that a stage gives back or parks, or one behind
+it in its carrier's order, is not covered either. Stage 1 serves it after every entry that
+waits without a give-back, and stage 3 restarts it only when stage 2 offers no result that can
+start, so bursts requested after it go first as well, up to 21 of the other carriers within
+3,826 cycles. Among parked bursts, each other carrier's goes ahead of it at most once while it
+can start. No stream that drops a request has been found, and the case is on the project's
+open list.
 
-A run that meets the replay of the carrier's own samples costs the other bursts no more than
-one attempt, the one that it stops. When it stops stage 1, that attempt takes the place of the
-burst's own occupancy among the seven, so eight simultaneous bursts with such a run among them
-meet the lead from 2.8 Msym/s as well, where an attempt of 105 cycles instead of 100 still
-leaves the last record 78 cycles inside the deadline. A burst that stage 3 parks is read again
-after the results that stage 2 still offers, so among eight simultaneous bursts it leaves about
-one stage 3 read after the last of the others. With the budget of 100 cycles for that read,
-each parked burst raises the lowest rate at which the budgets meet the lead, to 2.82 Msym/s
-for one, 3.05 for three and 3.33 for five:
+Among eight simultaneous bursts, the runs' attempts and waits add to the last record's age. A
+burst that stage 3 parks is read again after the results that stage 2 still offers, so it
+leaves about one stage 3 read after the last of the others. With the budgets, k parked
+bursts whose attempts ended before the 32nd word raise the lowest rate at which the lead is
+met:
 
 .. code-block:: text
 
-   age = 7,331.25 / Rs + 15 + 7 x 100 + 360 + k x 100 <= 3,776   for k parked bursts
+   age = 7,331.25 / Rs + 15 + 7 x 100 + 360 + k x (100 + 73) <= 3,776   for k parked bursts
 
-The measured cost is close to the budget when the parked burst was given back, since its
-first attempt also takes stage 3 for about 88 cycles. The probe streams of run record
-probe_parking, in which stage 3 parks three of the eight bursts and gives one of them back,
-leave every record on time on the present RTL, and at 2.8 Msym/s the last record leaves 84
-cycles inside the deadline, where the same windows without the runs leave it 353 cycles
-inside. A stream at 2.8 Msym/s in which five carriers each send a run of 60 samples that meets
-its replay just after stage 3 starts the carrier's burst, and stage 3 parks seven bursts, leaves
-four records late by up to 256 cycles (run record rtl_fix_6). This is a shortfall against the
-lead for eight simultaneous bursts at the low end of the rate range and is on the project's
-open list.
+which gives 2.90 Msym/s for one, 3.11 for two and 3.36 for three, and a run that a stage waits
+out in the second half of a read costs at most its 64 cycles of wait. The measured costs are well inside
+these budgets. In the give-back segment of the bench (verification chapter, Give-backs one
+after another), seven runs meet their replay behind eight windows at 2.807 Msym/s, stage 3
+gives back or waits for five of them, and every record leaves at least 89 cycles before its
+deadline, where the RTL before the wait left two records late by 34 and 104 cycles. The lead
+for eight simultaneous bursts with runs at the low end of the rate range therefore rests on
+measured streams, not on the budgets, and is on the project's open list.
 
 A burst whose window spans a silence is older than its sample count suggests and can be late
 at any rate, as the lead counts from its marked sample.

@@ -1207,8 +1207,8 @@ Give-backs one after another
 ----------------------------
 
 A stage that gets no word for 16 cycles while its ring runs gives the burst back
-(specification, Estimator). On the RTL of 9992ff8 stage 1 then flushes the rest of its 64-word
-window as empty words, so each give-back costs about a whole window read (82 to 89 cycles). The
+(specification, Estimator). On the RTL of 9992ff8 the stage then let the rest of its 64-word
+window pass as empty steps, so each give-back cost about a whole window read (82 to 89 cycles). The
 give-back segment of ``low_rate`` makes seven carriers' runs meet their replay one after another
 while the estimator reads eight windows at about 2.8 Msym/s, so these costs add up ahead of the
 last records. The run holds the segment in three layouts, one after the other behind the third
@@ -1362,6 +1362,13 @@ the windows and so move the deadlines later against T, by 12 cycles at 2.82 Msym
 2.83 Msym/s. At 2.83 Msym/s the records from carrier 7's on also leave 33 cycles sooner than at
 2.807 Msym/s. The runs are then placed again from the record exits that the bench prints as
 latest exits.
+
+On the RTL of d226da5, where a give-back before the 32nd word drops the words read and a stage
+waits for the run from the 32nd word on, all 24 records leave with late 0, the closest (carrier
+6 in each layout) 89, 103 and 118 cycles inside their deadlines. In the 2.807 Msym/s layout
+stage 3 gives back three bursts before the 32nd word and waits out two runs, so the segment
+reaches the restart of stage 3's counts and the wait but not a wait that runs out (run record
+rtl_fix_7). The other two layouts were not traced.
 
 
 First record under clustered arrival

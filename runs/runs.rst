@@ -603,6 +603,10 @@ segments' leads before and after and the mutants draw: `rtl_fix_5 <rtl_fix_5.rst
 Stage 3 parking its bursts in their queue entries and restarting parked carriers in turn, with
 the probe_parking streams before and after, the deadline bound counted again, the mutants draw
 and synthesis: `rtl_fix_6 <rtl_fix_6.rst>`_.
+A give-back before the window's 32nd word taking its words back (FFT rewind, stage 3 restart)
+and the wait for the run from the 32nd word on, with the give-back segments before and after,
+stage 3's trace, the cost of the wait to the deadline bound, the checks and synthesis:
+`rtl_fix_7 <rtl_fix_7.rst>`_.
 The hand-off views, their check and the integration figures on eco_5: `views_1 <views_1.rst>`_.
 The supply taps that a chip strap can reach, through the power-grid stage and placement:
 `taps_1 <taps_1.rst>`_.

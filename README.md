@@ -17,12 +17,21 @@ two single-port 256x64 record banks.
 releases are named by their commits below. Release 1.0 stays buildable from f76af29. Main is
 not signed off.
 
-Main's RTL is 9992ff8 ([rtl_fix_6](runs/rtl_fix_6.rst)): stage 3 parks its bursts in their
-queue entries and restarts parked carriers in turn. Its function checks (lock, design, bench
-16 of 16, coverage 98.98% of lines and 97.96% of branches, mutants 27 of 30 and 17 of 20)
-pass. A clean `make signoff` of commit 12ac17c, which lays 9992ff8 out with the flow of
-route_14, ends **SIGNOFF FAIL**. Its report lines were read here; the run is not one of this
-repository's runs. It fails:
+Main's RTL is d226da5 ([rtl_fix_7](runs/rtl_fix_7.rst)): a stage whose window read a run shuts
+out before the window's 32nd word gives the burst back and drops the words read (stage 1
+rewinds the FFT, stage 3 restarts its counts), and from the 32nd word on it waits up to 64
+cycles for the run to end. The bench's give-back segments of `low_rate`, which fail on 9992ff8
+with five records late, pass on it with every record at least 89 cycles inside its deadline.
+Its function checks (design, bench 16 of 16, coverage 98.98% of lines and 97.63% of
+branches, mutants 27 of 30 and 17 of 20) pass. **No layout of d226da5 is finished.**
+route_16, `make` from synthesis of d226da5 in an empty build folder with the flow of 0d8005b,
+was started after that commit and is not part of this README's figures, so no timing, power,
+layout or sign-off figure below describes main's RTL. The figures below come from route_15 and
+signoff_15 on RTL 9992ff8.
+
+On RTL 9992ff8 a clean `make signoff` of commit 12ac17c, which laid it out with the flow of
+route_14, ended **SIGNOFF FAIL**. Its report lines were read here; the run is not one of this
+repository's runs. It failed:
 
 - `slack`: setup -0.224 ns at the slow corner in func and mbist, `res_carrier[1]_reg/Q` to
   `east_rec_data[58]_reg/D`, 14 of 35,515 endpoints, 1.396 ns in all.
@@ -31,10 +40,7 @@ repository's runs. It fails:
 - `electrical`: the clock gate output `_329782_/GCLK` drives 305.8 fF against at most 300 fF
   at the slow corner in func, shift and capture, and one more item fails that the report lines
   read here do not name.
-- `record`: `runs/signoff.csv` holds signoff_13's figures of RTL 665c6a6, and three of the new
-  layout's figures lie outside their tolerance: excepted endpoints 21,044 (recorded 20,976),
-  setup slack -0.22366 ns (recorded -0.023965) and synthesized cells 1.8246e+05 (recorded
-  177,833).
+- `record`: `runs/signoff.csv` held signoff_13's figures of RTL 665c6a6.
 
 [route_15](runs/route_15.rst) is `make` from synthesis of 9992ff8 in an empty build folder,
 stage by stage, with the flow of 0d8005b (whose stages and scripts this commit keeps; later commits
@@ -52,7 +58,8 @@ signoff_15, the sign-off command's full run with `--record` on that database (wi
 | main, not a release | 5497edc | 257a84b | [route_12](runs/route_12.rst) and signoff_11 | no verdict: `drc` unfinished, `slack` failed on one hold path, `size` open |
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
 | main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | SIGNOFF FAIL, 28 checks passed, `slack` and `clocks` failed, `size` open; 48.317 mW |
-| main, not a release | 9992ff8, flow 0d8005b | this README's commit | [route_15](runs/route_15.rst) and signoff_15 | SIGNOFF OPEN, 30 checks passed, `size` open; 47.936 mW |
+| main, not a release | 9992ff8, flow 0d8005b | 479b908 | [route_15](runs/route_15.rst) and signoff_15 | SIGNOFF OPEN, 30 checks passed, `size` open; 47.936 mW |
+| main, not a release | d226da5, flow 0d8005b | none yet | route_16, not finished | no verdict: no layout yet |
 
 ## Targets and results
 
@@ -61,8 +68,9 @@ SIGNOFF_FLAGS=--record` from a clean checkout of commit 9f5012a) and the own che
 The route_13 column comes from signoff_12, the sign-off command's full run on route_13's final
 database (RTL 5497edc) with the own checks and the view check beside it
 ([route_13](runs/route_13.rst)), unless a cell names another run. No column describes main's
-RTL 9992ff8: route_15 and its sign-off runs are in [route_15](runs/route_15.rst), and
-signoff_13's figures for route_14 (RTL 665c6a6) are in [route_14](runs/route_14.rst).
+RTL d226da5, which has no layout yet. route_15 and its sign-off runs (RTL 9992ff8) are in
+[route_15](runs/route_15.rst), and signoff_13's figures for route_14 (RTL 665c6a6) are in
+[route_14](runs/route_14.rst).
 
 | target | specification | release 1.0 | route_13 (signoff_12) | from |
 |---|---|---|---|---|
@@ -104,9 +112,13 @@ passed every check of the sign-off command in release_1.
 
 Open:
 
-- Main is not signed off: signoff_15 is SIGNOFF OPEN with `size` open (Status). The clean
-  `make signoff` of 12ac17c failed `slack`, `clocks`, `electrical` and `record`; route_15 met the
-  first three in signoff_15, with these parts of the flow:
+- Main's RTL d226da5 has no layout and no sign-off yet: route_16 (`make` from synthesis with the
+  flow of 0d8005b) was started after it and has not finished, and the full sign-off with
+  `--record`, the views, the power goal and this README's figures for d226da5 all wait for it.
+  The last sign-off, signoff_15 on route_15 (RTL 9992ff8), is SIGNOFF OPEN with `size` open
+  (Status). The clean `make signoff` of 12ac17c failed `slack`, `clocks`, `electrical` and
+  `record`; route_15 met the first three in signoff_15, with these parts of the flow, which
+  route_16 runs unchanged:
   - `clocks`: the ECO rounds take balancing buffers off late port registers of `clk` and
     `hclk`, each against its own clock's mean, and the closing stage moves the clock pins of
     port registers of either clock toward that clock's mean (`flow/scripts/close.tcl`).
@@ -131,15 +143,16 @@ Open:
   corners is not the cause; the closing stage's readings of the nets that it changes (a moved
   clock pin has no wire in the extraction it reads) were not measured. The setup stage times the
   slow corner alone on the extraction of the closing stage's result.
-- Full-load power: 47.936 mW on route_15 (signoff_15, RTL 9992ff8) and 48.317 mW on route_14
+- Full-load power has not been measured on d226da5. It was 47.936 mW on route_15 (signoff_15, RTL 9992ff8) and 48.317 mW on route_14
   (signoff_13) against the goal of 50.4 mW; 50.611 mW on route_13 (signoff_12,
   [route_13](runs/route_13.rst), which splits the clock network's share and gives the sizing
   trials). The targets table's column is still route_13's.
 - No release was made after 1.0: no clean `make signoff` from a fresh checkout has passed since
   release_1.
 - Size: the requirements plan about 32,000 instances, and the size check allows at most
-  48,000 synthesized cells. Release 1.0's synthesis has 153,617 (release_1) and that of RTL
-  9992ff8 182,467 (87,753 without buffers and ties), so the `size` check fails and
+  48,000 synthesized cells. Release 1.0's synthesis has 153,617 (release_1), that of RTL
+  9992ff8 182,467 (87,753 without buffers and ties) and that of d226da5 185,407 (88,994,
+  route_16's synthesis), so the `size` check fails and
   `sukkur_bde:size` stands in `signoff/pending`. The eight ring wrappers hold
   about 25,000 logic cells and the estimator about 19,500, every flip-flop is a scan flop, and
   synthesis adds about as many buffers again ([synth_sizing](runs/synth_sizing.rst)). The
@@ -147,16 +160,25 @@ Open:
 - The record lead falls short of the requirement below 2.8 Msym/s: there it is met only when
   fewer bursts end together, for a lone burst down to 2.16 Msym/s, and below 1.94 Msym/s the
   window alone outlasts the 3,776-cycle deadline (specification, Record deadline).
-- The Record deadline bound covers bursts that no stage gives back or parks. A burst that a
+- Since d226da5 a stage waits up to 64 cycles for a run that shuts out the second half of its
+  read, so a stage visit can last up to about 165 cycles, within the requirements' 180 but over
+  the 105 that the Record deadline bound counted for each of 26 visits. The bound therefore
+  shows that three entries per carrier hold every request only for streams in which no run
+  shuts a ring while a stage reads from it, and for bursts that no stage gives back or parks
+  (stay at most 3,440 cycles). On 9992ff8 it also covered streams with such runs. A burst that a
   stage gives back or parks waits behind later bursts as well, so no stay within 3,826 cycles is
-  shown for it and survivors 90 and 110 stay open, although no stream that drops a request has
-  been found. With the budgets, each burst that stage 3 parks among eight simultaneous ones
-  costs the last record about one read, so the lead is shown from 2.82 Msym/s with one parked
-  burst and from 3.33 Msym/s with five. A stream at 2.8 Msym/s within the port rule in which
-  stage 3 gives back five of eight simultaneous bursts leaves four records late by up to 256
-  cycles ([rtl_fix_6](runs/rtl_fix_6.rst)).
-- The integration notes give route_13's figures, while the committed views come from route_14
-  and main's RTL is 9992ff8.
+  shown for it, and survivors 90 and 110 stay open. No stream that drops a request has been
+  found ([rtl_fix_7](runs/rtl_fix_7.rst)).
+- The lead for eight simultaneous bursts with runs that meet their replay rests on measured
+  streams at the low end of the rate range. With the budgets, each burst that stage 3 parks
+  after an attempt costs the last record up to 173 cycles, so the lead is shown from 2.90 Msym/s
+  with one parked burst, 3.11 with two and 3.36 with three. The give-back segments of `low_rate`
+  (three parked bursts and two waits each, 2.807 to 2.83 Msym/s) keep 89 cycles or more.
+- The bench reaches neither stage 3's wait running out (its void window after 64 cycles without
+  a word) nor the FFT's rewind offset reaching 32 after two rewinds in a row; stage 1's wait
+  running out and its flush are reached once in `low_rate` ([rtl_fix_7](runs/rtl_fix_7.rst)).
+- The integration notes give route_13's figures, while the committed views come from route_15
+  (RTL 9992ff8) and main's RTL is d226da5.
 - The buf_4 tree spreads the `clk` registers over 2.711 ns at the slow corner on route_13 (4.912
   to 7.623 ns, views' clock report), against 1.678 ns in release 1.0. The ECO rounds, the
   hold stage and the closing stage absorb it, and the closing stage aims to keep port
@@ -165,7 +187,7 @@ Open:
 - The tree-stage trials compared three settings of one builder topology. The wire of the tree
   (112 to 114 pF at the tree stage) did not change, and no trial moved the root gates or
   rebuilt the trunk (clock_tree_1).
-- The fixed RTL starts at 55.9% utilization in the freeze's outline, 2.9 points over the 53%
+- The RTL of d226da5 starts at 59.70% utilization in the freeze's outline (59.46% for 9992ff8), 6.7 points over the 53%
   from which the outline was sized at the freeze. The CI floorplan check holds the outline to
   the freeze's numbers and reports the starting utilization without holding it.
 - Since v1.0 three segments at the end of the bench run `corners` reach every branch of the
@@ -231,7 +253,7 @@ Open:
   drops none there), and the model cannot tell which of its records are late, so the bench takes
   their late flags from the measured leads. The pairs segment's records leave 51 to 58 cycles
   inside their 375-cycle bound.
-- The committed views in `views/` come from route_14 (RTL 665c6a6), not from main's RTL. Their timing models do not hold the 8 ns
+- The committed views in `views/` come from route_15 (RTL 9992ff8), not from main's RTL. Their timing models do not hold the 8 ns
   bound of the asynchronous inputs (integration notes). Scan capture is constrained but not
   simulated, and no test pattern set exists.
 
@@ -314,7 +336,11 @@ changes to bcc4566 and 9992ff8 answer the probe stream that held stage 3 five ti
 of its parking places taken and made four of eight simultaneous records late at 3.5 Msym/s
 within the port rules: stage 3 parks its bursts in their queue entries, so a run costs it one
 attempt whatever else is parked, and it restarts parked carriers in turn
-([rtl_fix_6](runs/rtl_fix_6.rst)).
+([rtl_fix_6](runs/rtl_fix_6.rst)). The change to d226da5 answers seven runs that meet their
+replay one after another behind eight windows at 2.807 to 2.83 Msym/s, where each give-back
+cost a whole window read and records left late: a give-back before the window's 32nd word
+drops the words read, and from the 32nd word on the stage waits for the run
+([rtl_fix_7](runs/rtl_fix_7.rst)).
 
 The outline was fixed at 26bc9c3 from 53% starting utilization, twice as wide as it is tall,
 and it is now a pair of numbers in the block's setup, so an RTL change leaves the die, the
@@ -327,7 +353,9 @@ cells (1,389,194 um2, the same 14,067 flip-flops) and 53.00% at the floorplan. S
 flip-flops, and 57.95% at the floorplan (route_11). Synthesis of 5497edc gives 175,334
 synthesized cells, 85,179 of them logic cells with 16,343 scan flip-flops, and 59.00% at the
 floorplan (route_12). Synthesis of 665c6a6 gives 177,843 synthesized cells (route_14). Synthesis of
-9992ff8 gives 182,467 synthesized cells, 87,753 of them logic cells ([rtl_fix_6](runs/rtl_fix_6.rst)).
+9992ff8 gives 182,467 synthesized cells, 87,753 of them logic cells ([rtl_fix_6](runs/rtl_fix_6.rst)),
+and synthesis of d226da5 185,407, 88,994 of them logic cells with 16,666 scan flip-flops, and
+59.70% at the floorplan (route_16's synthesis, [rtl_fix_7](runs/rtl_fix_7.rst)).
 
 | quantity | value |
 |---|---|
