@@ -1054,6 +1054,8 @@ def low_rate():
     for rate, seed, later_runs in GIVE_BACK_LAYOUTS:
         give_back = give_back_segment(case, rate, seed, later_runs)
         case.notes += give_back_notes(give_back)
+    retake = retake_segment(case)
+    case.notes += retake_notes(retake)
     return case
 
 
@@ -1667,6 +1669,97 @@ def give_back_notes(give_back):
         .format(bde.PASS_DELAY) % max(give_back["most"].values()),
     ]
 
+
+
+# Retake segment of the low_rate run. One carrier ends a window at an idle estimator and then sends
+# three runs in consecutive cycles, each 3,840 cycles after a run of the same length before the
+# window, so that its writes meet the replay. A run gives cycles from the window's end and a length.
+# As probed on the RTL of d226da5, the first two runs reach the ring while stage 1 reads the window,
+# before word 32 both times, and the third while stage 3 reads it from word 32 on.
+RETAKE_SEED = 137
+RETAKE_CARRIER = 3
+RETAKE_RATE_MSYM = 3.5
+RETAKE_SIGMA = 20.0
+RETAKE_AMPLITUDE = 700.0
+RETAKE_SYMBOLS = 100
+RETAKE_LEAD_FIRST = -5000
+RETAKE_LEAD_LAST = -3900
+RETAKE_LEAD_STEP = 8
+RETAKE_PRE = 40
+RETAKE_RUNS = ((38, 40), (110, 40), (368, 90))
+
+
+def retake_segment(run):
+    """One carrier's runs meet their replay twice in stage 1's reads of its window and once in the
+    second half of stage 3's. The record must leave on time."""
+    history = detector_history(run)
+    start = segment_start(run)
+    segment = new_segment(run, "retakes", RETAKE_SEED)
+    rng = segment.rng
+    c = RETAKE_CARRIER
+    zero = start + STREAM_START - RETAKE_LEAD_FIRST
+    period = channel.sample_period(RETAKE_RATE_MSYM)
+
+    # lead-in noise, first runs, window at an even pace, second runs
+    lead = list(range(zero + RETAKE_LEAD_FIRST, zero + RETAKE_LEAD_LAST + 1, RETAKE_LEAD_STEP))
+    early = [zero + first - bde.PASS_DELAY + k for first, count in RETAKE_RUNS for k in range(count)]
+    count = RETAKE_PRE + bde.WINDOW
+    window = [zero - int(round((count - 1 - k) * period)) for k in range(count)]
+    later = [zero + first + k for first, count in RETAKE_RUNS for k in range(count)]
+    cycles = lead + early + window + later
+    if cycles != sorted(set(cycles)) or cycles[0] < start:
+        raise bde.ModelError("retakes: carrier %d cycles out of order" % c)
+
+    # a burst cut at the window's end, started where the detector marks the window's first sample
+    before = len(lead) + len(early)
+    first = before + RETAKE_PRE
+    track = segment.tracks[c]
+    noise = channel.Track(rng, before + count, RETAKE_SIGMA).values
+    for burst in range(first + bde.D_BACKOFF - 6, first + bde.D_BACKOFF + 2):
+        track.values = noise.copy()
+        cut_burst(rng, track, burst, burst + channel.SAMPLES_PER_SYMBOL * RETAKE_SYMBOLS - 1, RETAKE_AMPLITUDE)
+        track.slots = np.zeros(len(track.values), dtype=bool)
+        if segment_marks(track, 0, history[c]) == [first]:
+            break
+    else:
+        raise bde.ModelError("retakes: no burst start marks carrier %d's sample %d" % (c, first))
+    tail = channel.Track(rng, len(later), RETAKE_SIGMA).values
+    track.values = np.concatenate([track.values, tail])
+    track.slots = np.zeros(len(track.values), dtype=bool)
+    if segment_marks(track, 0, history[c]) != [first]:
+        raise bde.ModelError("retakes: carrier %d opens a second window" % c)
+    append_samples(segment, c, 0, cycles)
+    join_segment(run, segment)
+
+    probe = run.block_type(estimator.estimate, UW_WORD).run(run.assemble(), run.ctrl_writes())
+    found = [r for r in probe["records"] if r["end_cycle"] > start]
+    if [(r["carrier"], r["marked_cycle"], r["end_cycle"]) for r in found] != [(c, cycles[first], zero)]:
+        raise bde.ModelError("retakes: windows %s" % [(r["carrier"], r["end_cycle"]) for r in found])
+    record = found[0]
+    if predicted_late(record, probe["arrivals"], probe["records"]):
+        raise bde.ModelError("retakes: the record of carrier %d is expected late" % c)
+    record["late"] = False
+    run.latest_exits[record["marked_cycle"]] = record["marked_cycle"] + bde.LATE_AGE
+    run.read(exit_bound(record) + TICK_MARGIN, QUEUE_DROP, 0, 0xFFFF)
+    return dict(start=start, zero=zero, marked=cycles[first], most=most_in_period(cycles))
+
+
+def retake_notes(retake):
+    zero = retake["zero"]
+    runs = ", ".join("%d from {:,}".format(zero + first) % count for first, count in RETAKE_RUNS)
+    return [
+        "",
+        "From cycle {:,} carrier %d sends noise, one sample every %d cycles, and then a window at"
+        .format(retake["start"]) % (RETAKE_CARRIER, RETAKE_LEAD_STEP),
+        "%.1f Msym/s marked in cycle {:,} that ends in cycle {:,} at an idle estimator. It then sends"
+        .format(retake["marked"], zero) % RETAKE_RATE_MSYM,
+        "runs in consecutive cycles (%s), each {:,} cycles after a run of"
+        .format(bde.PASS_DELAY) % runs,
+        "the same length before the window, so that its writes meet the replay while stage 1 and then",
+        "stage 3 read the window. The record must leave by its deadline with late 0, and QUEUE_DROP",
+        "is read as 0. The carrier sends at most %d samples in any {:,} cycles."
+        .format(bde.PASS_DELAY) % retake["most"],
+    ]
 
 def closing_run_notes(closing):
     return [
