@@ -945,7 +945,8 @@ carry a burst, which keeps the detector from closing the window and opening anot
 7's record is expected late in the first two segments by the port rule of What the model
 predicts. In the third, 64 free cycles remain before its deadline, so the bench takes its
 late flag from the measured lead, and that segment follows every segment with a late record,
-after the ``LATE_COUNT`` reads that count them. Only the give-back segment comes after it.
+after the ``LATE_COUNT`` reads that count them. Only the give-back and retake segments come
+after it.
 
 Every record of the other seven must leave with late 0 and a lead of at least 64 cycles,
 every burst must get its record, and ``QUEUE_DROP`` is read as 0 after each segment. The
@@ -1369,6 +1370,79 @@ waits for the run from the 32nd word on, all 24 records leave with late 0, the c
 stage 3 gives back three bursts before the 32nd word and waits out two runs, so the segment
 reaches the restart of stage 3's counts and the wait but not a wait that runs out (run record
 rtl_fix_7). The other two layouts were not traced.
+
+
+Give-backs late in a window and rewinds in a row
+------------------------------------------------
+
+From word 32 on, stage 1 and stage 3 wait up to 64 cycles without a word before they give a
+burst back (specification, Estimator). Stage 3 then lets the rest of the window pass as empty
+words and drops the result as void. Before word 32 a give-back of stage 1 rewinds the FFT, and
+its first stage keeps an offset of the previous frame's differences still unread, which
+saturates at 32 when two rewinds follow each other without a frame reaching its second half.
+Until the retake segment of ``low_rate`` no run of the bench reached the stage 3 half of this,
+nor the saturation. The segment starts at vector cycle 221,184, after the give-back segment.
+W is carrier 3's window end at cycle 226,504, and every other carrier is silent.
+
+* Carrier 3 sends noise at one sample per 8 cycles from W - 5,000 to W - 3,900, then three runs
+  of noise in consecutive cycles, then 296 samples at 3.5 Msym/s whose last 256 form the
+  window. A QPSK burst of 100 symbols at amplitude 700, cut at the window's end, is placed so
+  that the marked sample is the window's first (cycle 224,409).
+* After the window it sends three more runs, each 3,840 cycles after the run of the same
+  length before the window, so that its writes hold port A while the replay of the earlier run
+  holds port B. The runs are 40 samples from W + 38, 40 samples from W + 110 and 90 samples from
+  W + 368.
+
+Noise is 20 per component, and the carrier sends at most 466 samples in any 3,840 cycles. The
+window ends at an idle estimator, so the FFT holds no unfinished burst and no flush frame
+follows the first rewind. We placed the runs against the stage timing of d226da5, probed in a
+scratch copy of the RTL with prints in ``est_fetch``, ``est_derot`` and the FFT's first stage,
+in vector cycles to within one cycle.
+
+.. list-table:: Stage events of the retake segment on d226da5
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - W + 28
+     - Stage 1 takes the burst.
+   * - W + 66
+     - Stage 1 gives it back after 16 words, and the FFT is rewound with an offset of 16.
+   * - W + 91
+     - Stage 1 takes it again once the first run has ended.
+   * - W + 138
+     - Stage 1 gives it back after 24 words. The offset would reach 40 and is held at 32.
+   * - W + 164 to W + 234
+     - Stage 1 takes it a third time and reads the whole window, and a flush frame follows.
+   * - W + 328
+     - Stage 3 starts the burst and has its 32nd word 39 cycles later.
+   * - W + 381 to W + 444
+     - The third run holds both ports from word 46 on, and stage 3 gives the burst back after
+       64 cycles without a word.
+   * - W + 463
+     - The rest of the window has passed as empty words, the void result is dropped, and stage
+       3 restarts the parked burst.
+   * - W + 535
+     - Stage 3 has the restarted window's last word.
+
+The record must leave with late 0 and a lead of at least 64 cycles, and it carries its deadline
+(marked cycle plus 3,776) as its latest exit. On d226da5 it leaves at cycle 227,076, 1,109
+cycles inside that deadline. ``QUEUE_DROP`` is read as 0 after it, and the fields must equal the
+model's. The window ends at an empty estimator, so the first record bound applies. The bench
+derives it from the runs, 626 cycles, and the record leaves 572 cycles after the window's end.
+
+A scratch copy of d226da5 whose ``est_derot`` never marks a result void sends the flushed
+window's result as carrier 3's record, and ``low_rate`` fails with::
+
+   BENCH FAIL cycle 230895: carrier 3 record 16 of segment retakes is 64dd1090d8ce403f, the model gives 60001090dcce403f (mask e000ffffffffffff)
+   BENCH FAIL run low_rate: 1 failures
+
+The other eleven runs pass on that copy, as they reach no void flush.
+
+The runs move with the stage timing. A change of some ten cycles in stage 1 can let the second
+give-back come after word 32 or the two counts add up to less than 32, and a change in stages 1
+to 3 can move the third run out of stage 3's second half. The layout is then probed again.
 
 
 First record under clustered arrival
@@ -1898,7 +1972,7 @@ file.
      - Its name in ASCII, up to 12 characters, padded with zero bytes on the left
 
 The segments are those that the generator builds on their own and joins to a run's stream
-(own_run, closing, parking, parked_holds and give_backs in ``low_rate``, and the queue segments
+(own_run, closing, parking, parked_holds, give_backs and retakes in ``low_rate``, and the queue segments
 and those after them in ``corners``). A record whose marked sample lies in a segment names it in
 its failure lines, as in ``carrier 5 record 12 of segment give_backs``. The file holds only its
 first line in the runs without such segments. Each folder also holds ``notes.txt``, a few lines
@@ -1940,7 +2014,7 @@ the vectors, and four by the bench's own stimulus.
        backlog, which on the RTL of 562c8f4 gave a take in the cycle in which a result
        left the FFT with two waiting.
    * - ``low_rate``
-     - 215,493
+     - 230,866
      - Eight simultaneous bursts at 2.8 Msym/s in two slots, the lowest rate at which the
        specification (Record deadline) guarantees the lead, with no record late. From cycles
        24,576, 45,056 and 151,552 the three own-run segments, where carrier 7's run meets the
@@ -1956,7 +2030,9 @@ the vectors, and four by the bench's own stimulus.
        places taken). From cycle 172,032 the give-back segment, where seven carriers' runs meet
        their replay one after another behind eight windows at 2.807 Msym/s, and from cycles
        188,416 and 204,800 the same at 2.82 and 2.83 Msym/s, 24 records, none late (see
-       Give-backs one after another).
+       Give-backs one after another). From cycle 221,184 the retake segment, where one
+       carrier's runs stop stage 1 twice before word 32 and stage 3 after it, 1 record, not
+       late (see Give-backs late in a window and rewinds in a row).
    * - ``enable``
      - 42,864
      - Disable inside a window (no record), enable inside a burst, disable with samples in
