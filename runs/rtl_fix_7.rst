@@ -197,32 +197,41 @@ Checks
 2fb7f0b passed (design 14 of 14, bench 16 of 16, figures unchanged: burst 79, lead 940,
 delay 3,840, latency 2,402 cycles). The same RTL with the vectors of 13cbdea passed as well.
 ``--only coverage,mutants`` on d226da5 with the vectors of 13cbdea (run so4, outside the
-repository):
+repository), and ``--only lock,design,bench,coverage,mutants`` on 20d837c, whose ``low_rate``
+adds the retake segment (verification chapter, Give-backs late in a window and rewinds in a row;
+run so5, all five passed):
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 25 25 25 25
 
    * - figure
      - 9992ff8 (rtl_fix_6)
      - d226da5, so4
+     - 20d837c, so5
    * - coverage, lines
      - 98.976%
+     - 98.984%
      - 98.984%
    * - coverage, branches
      - 97.962%
      - 97.631%
+     - 97.990%
    * - mutants, all modules
      - 27 of 30, survivors 2, 15, 17
+     - the same
      - the same
    * - mutants, control
      - 17 of 20 (1 set aside), survivors 90, 103, 110
      - the same
+     - the same
 
-The branches that the bench does not reach in the new logic are stage 3's wait running out
-and its void window (``est_derot`` lines 175, 188, 227 and 228) and the offset reaching 32
-after two rewinds in a row (``est_fft_stage`` line 64). Stage 1's wait running out and its
-flush are reached once in ``low_rate``. No mutant of the draw falls in the new lines.
+On d226da5 with the earlier vectors the bench did not reach stage 3's wait running out and its
+void window (``est_derot`` lines 175, 188, 227 and 228) or the offset held at 32 after two
+rewinds in a row (``est_fft_stage`` line 64). The retake segment reaches all five, and with it
+nothing of ``est_derot`` or ``est_fetch`` is left uncovered. A scratch copy with the void flag
+stuck at 0 fails ``low_rate`` on that segment (the record's fields differ from the model's);
+no other fault of the new paths was tried. No mutant of the draw falls in the new lines.
 
 ``make synth`` of d226da5 (route_16's synthesis) gives 185,407 synthesized cells, 88,994 of
 them logic cells, with 16,666 flip-flops and 810 clock gates, against 182,467, 87,753, 16,656

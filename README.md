@@ -22,8 +22,8 @@ out before the window's 32nd word gives the burst back and drops the words read 
 rewinds the FFT, stage 3 restarts its counts), and from the 32nd word on it waits up to 64
 cycles for the run to end. The bench's give-back segments of `low_rate`, which fail on 9992ff8
 with five records late, pass on it with every record at least 89 cycles inside its deadline.
-Its function checks (design, bench 16 of 16, coverage 98.98% of lines and 97.63% of
-branches, mutants 27 of 30 and 17 of 20) pass. **No layout of d226da5 is finished.**
+Its function checks (lock, design, bench 16 of 16, coverage 98.98% of lines and 97.99% of
+branches, mutants 27 of 30 and 17 of 20, on the bench of 20d837c) pass. **No layout of d226da5 is finished.**
 route_16, `make` from synthesis of d226da5 in an empty build folder with the flow of 0d8005b,
 was started after that commit and is not part of this README's figures, so no timing, power,
 layout or sign-off figure below describes main's RTL. The figures below come from route_15 and
@@ -174,9 +174,13 @@ Open:
   after an attempt costs the last record up to 173 cycles, so the lead is shown from 2.90 Msym/s
   with one parked burst, 3.11 with two and 3.36 with three. The give-back segments of `low_rate`
   (three parked bursts and two waits each, 2.807 to 2.83 Msym/s) keep 89 cycles or more.
-- The bench reaches neither stage 3's wait running out (its void window after 64 cycles without
-  a word) nor the FFT's rewind offset reaching 32 after two rewinds in a row; stage 1's wait
-  running out and its flush are reached once in `low_rate` ([rtl_fix_7](runs/rtl_fix_7.rst)).
+- The retake segment of `low_rate` reaches stage 3's wait running out (its void window after 64
+  cycles without a word) and the FFT's rewind offset held at 32 after two rewinds in a row, and
+  the give-back segments reach the rewinds and the waits that end in time. Each rests on the
+  stage timing of d226da5 (the retake segment's two rewinds have about 8 words of margin), so a
+  change of a few cycles in stage 1 or stage 3 can make a segment pass while it shows less. Of
+  the faults that these paths could hide, only a void flag stuck at 0 was tried (caught); an
+  offset not held at 32 and flush words not set to zero were not tried.
 - The integration notes give route_13's figures, while the committed views come from route_15
   (RTL 9992ff8) and main's RTL is d226da5.
 - The buf_4 tree spreads the `clk` registers over 2.711 ns at the slow corner on route_13 (4.912
