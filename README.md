@@ -24,9 +24,10 @@ cycles for the run to end. The bench's give-back segments of `low_rate`, which f
 with five records late, pass on it with every record at least 89 cycles inside its deadline.
 Its function checks (lock, design, bench 16 of 16, coverage 98.98% of lines and 97.99% of
 branches, mutants 27 of 30 and 17 of 20, on the bench of 20d837c) pass. **No layout of d226da5 is finished.**
-route_16, `make` from synthesis of d226da5 in an empty build folder with the flow of 0d8005b,
-was started after that commit and is not part of this README's figures, so no timing, power,
-layout or sign-off figure below describes main's RTL. The figures below come from route_15 and
+[route_16](runs/route_16.rst), `make` from synthesis of d226da5 in an empty build folder with
+the flow of 0d8005b, was started after that commit and had reached global routing when this
+README was written. Its record gives the stages that had ended, and no timing, power, layout or
+sign-off figure below describes main's RTL. The figures below come from route_15 and
 signoff_15 on RTL 9992ff8.
 
 On RTL 9992ff8 a clean `make signoff` of commit 12ac17c, which laid it out with the flow of
@@ -59,7 +60,7 @@ signoff_15, the sign-off command's full run with `--record` on that database (wi
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
 | main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | SIGNOFF FAIL, 28 checks passed, `slack` and `clocks` failed, `size` open; 48.317 mW |
 | main, not a release | 9992ff8, flow 0d8005b | 479b908 | [route_15](runs/route_15.rst) and signoff_15 | SIGNOFF OPEN, 30 checks passed, `size` open; 47.936 mW |
-| main, not a release | d226da5, flow 0d8005b | none yet | route_16, not finished | no verdict: no layout yet |
+| main, not a release | d226da5, flow 0d8005b | none yet | [route_16](runs/route_16.rst), not finished | no verdict: no layout yet |
 
 ## Targets and results
 
