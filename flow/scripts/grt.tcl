@@ -37,10 +37,11 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utili
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
 
-# Repair from the new routes, with only the changed nets routed again
+# Repair from the new routes, and the whole design routed a third time
 # The fresh route also changes the wires of the gated clock nets, whose delays then moved enough
-# to leave hold at -0.5 ns, so setup and hold are repaired once more.
-global_route -start_incremental
+# to leave hold at -0.5 ns, so setup and hold are repaired once more. The incremental router
+# stopped this repair on route_16 with an edge usage of 65535 (GRT-0229, a wrapped count), so the
+# design is routed afresh after it as well.
 estimate_parasitics -global_routing
 repair_timing -setup -max_utilization $repair_max_utilisation
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
@@ -50,7 +51,7 @@ repair_timing -setup -max_utilization $repair_max_utilisation
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilisation
 set_case_analysis 0 [get_ports $test_control_ports]
 detailed_placement
-global_route -end_incremental -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_final.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_final.rpt -verbose
 
 # Antennas
 # Diodes go in now, so that the detailed router routes them with the rest.
