@@ -1,11 +1,13 @@
-route_16: RTL d226da5 through the flow of 0d8005b (in progress)
-================================================================
+route_16: RTL d226da5 through the flow (in progress)
+====================================================
 
 route_16 lays out main's RTL d226da5 (`rtl_fix_7 <rtl_fix_7.rst>`_), whose estimator stages take
 back the words of a give-back before the window's 32nd word and wait for the run after it. It
 is ``make`` from synthesis in an empty build folder outside the repository, run from a checkout
 of d226da5 with the stages and scripts of 0d8005b unchanged (``make synth`` through ``make
-final`` in one sequence, Makefile thread counts 4, and 12 for routing and the ECO stages). No
+final`` in one sequence, Makefile thread counts 4, and 12 for routing and the ECO stages), and
+from the global route stage on from a checkout of 9894c84, whose global route stage avoids the
+incremental router (below). No
 ECO script or patch of route_15 falls out of use, since route_15 was made by the same committed
 stages.
 
@@ -33,13 +35,20 @@ and no sign-off run has been made on this layout.
    * - clock tree
      - 2,425
      - setup -0.031 ns (7), hold +0.032 / +0.025 ns; route_15: -0.016 ns (4), +0.026 / +0.023 ns
-   * - global route
-     - over 5,700 when this was written
+   * - global route, first attempt (flow of 0d8005b)
+     - 6,989, failed
      - no overflow; -1.951 ns (1,362 endpoints) on global-route estimates before repair
        (route_15: -2.093 ns, 1,025), -0.174 ns at ``u_ring3.a_addr[1]_reg/D`` after the first
        setup repair. The first hold repair (922 endpoints, -0.580 ns at
-       ``u_regs.record_high[31]_reg/D``) was still running after eight legalization passes and
-       about 120 added cells, where route_15's gave up after one pass with 2 buffers
+       ``u_regs.record_high[31]_reg/D``) took eleven legalization passes and added about 900
+       cells, where route_15's gave up after one pass with 2 buffers. The second full route had
+       no overflow (Metal2 50.42%, Metal3 47.20%). In the second setup repair, with the
+       incremental router, the stage stopped with ``[ERROR GRT-0229] Vertical edge usage exceeds
+       the maximum allowed. (306, 104) usage=65535 limit=2800``, a wrapped count
+   * - global route, second attempt (flow of 9894c84)
+     - running
+     - the second repair reads a fresh full route and is followed by a third one, without the
+       incremental router; the stage restarted from ``6_cts.odb``
 
 At placement the two worst groups were stage 3's window address from the queue's parked entry
 (``u_est.u_queue.carriers[1].oldest[0]_reg`` to ``eb_addr[6]_reg/D``, -0.473 ns) and the new
@@ -47,5 +56,8 @@ first FFT stage's store (``u_est.u_fft.u_stage1.second_reg`` to ``store.cells[26
 -0.420 ns, through the position compare, the 32-way read multiplexer and the butterfly). The
 clock tree stage's repair closed both to the levels of route_15. The stage times are longer
 than route_15's partly because coverage, mutant and CI runs shared the machine. The global
-route stage's slow hold repair was not looked into further (its passes print no figures), and
-the run was left to go on.
+route stage's slow first hold repair was not looked into further (its passes print no
+figures). Commit 9894c84 changes only the global route stage, so the stages before it kept
+their databases. The third full route may move the gated clock nets' wires again, which the
+incremental route had avoided; its effect on hold had not been measured when this was
+written.

@@ -24,9 +24,10 @@ cycles for the run to end. The bench's give-back segments of `low_rate`, which f
 with five records late, pass on it with every record at least 89 cycles inside its deadline.
 Its function checks (lock, design, bench 16 of 16, coverage 98.98% of lines and 97.99% of
 branches, mutants 27 of 30 and 17 of 20, on the bench of 20d837c) pass. **No layout of d226da5 is finished.**
-[route_16](runs/route_16.rst), `make` from synthesis of d226da5 in an empty build folder with
-the flow of 0d8005b, was started after that commit and had reached global routing when this
-README was written. Its record gives the stages that had ended, and no timing, power, layout or
+[route_16](runs/route_16.rst), `make` from synthesis of d226da5 in an empty build folder, was
+started after that commit. Its global route stage failed once in the incremental router
+(GRT-0229 on a wrapped edge count), and 9894c84 routes the design afresh there instead; the
+stage was running again from the clock tree database when this README was written. Its record gives the stages that had ended, and no timing, power, layout or
 sign-off figure below describes main's RTL. The figures below come from route_15 and
 signoff_15 on RTL 9992ff8.
 
@@ -60,7 +61,7 @@ signoff_15, the sign-off command's full run with `--record` on that database (wi
 | main, not a release | 5497edc, flow b8d598c | 351fcfd | [route_13](runs/route_13.rst) and signoff_12 | SIGNOFF FAIL, 29 checks passed, `goals` failed on power, `size` open |
 | main, not a release | 665c6a6, flow 4274b45 | 00047cd | [route_14](runs/route_14.rst) and signoff_13 | SIGNOFF FAIL, 28 checks passed, `slack` and `clocks` failed, `size` open; 48.317 mW |
 | main, not a release | 9992ff8, flow 0d8005b | 479b908 | [route_15](runs/route_15.rst) and signoff_15 | SIGNOFF OPEN, 30 checks passed, `size` open; 47.936 mW |
-| main, not a release | d226da5, flow 0d8005b | none yet | [route_16](runs/route_16.rst), not finished | no verdict: no layout yet |
+| main, not a release | d226da5, flow 9894c84 | none yet | [route_16](runs/route_16.rst), not finished | no verdict: no layout yet |
 
 ## Targets and results
 
@@ -113,13 +114,13 @@ passed every check of the sign-off command in release_1.
 
 Open:
 
-- Main's RTL d226da5 has no layout and no sign-off yet: route_16 (`make` from synthesis with the
-  flow of 0d8005b) was started after it and has not finished, and the full sign-off with
+- Main's RTL d226da5 has no layout and no sign-off yet: route_16 (`make` from synthesis, with the
+  global route stage of 9894c84) was started after it and has not finished, and the full sign-off with
   `--record`, the views, the power goal and this README's figures for d226da5 all wait for it.
   The last sign-off, signoff_15 on route_15 (RTL 9992ff8), is SIGNOFF OPEN with `size` open
   (Status). The clean `make signoff` of 12ac17c failed `slack`, `clocks`, `electrical` and
   `record`; route_15 met the first three in signoff_15, with these parts of the flow, which
-  route_16 runs unchanged:
+  route_16 runs unchanged (only its global route stage changed, in 9894c84):
   - `clocks`: the ECO rounds take balancing buffers off late port registers of `clk` and
     `hclk`, each against its own clock's mean, and the closing stage moves the clock pins of
     port registers of either clock toward that clock's mean (`flow/scripts/close.tcl`).
