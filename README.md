@@ -45,8 +45,8 @@ repository's runs. It failed:
 - `record`: `runs/signoff.csv` held signoff_13's figures of RTL 665c6a6.
 
 [route_15](runs/route_15.rst) is `make` from synthesis of 9992ff8 in an empty build folder,
-stage by stage, with the flow of 0d8005b (whose stages and scripts this commit keeps; later commits
-change comments only). Its first final database, from one setup round, failed `slack` in
+stage by stage, with the flow of 0d8005b (later commits change comments only, up to 9894c84,
+which changes the global route stage). Its first final database, from one setup round, failed `slack` in
 signoff_14 (`electrical`, `clocks` and `slack` alone: setup -0.10601 ns,
 `res_carrier[1]_reg/Q` to `east_rec_data[57]_reg/D`; `electrical` 37 of 37 and `clocks` 32 of 32
 passed). The flow then gained a second setup round on the first round's result from its own
