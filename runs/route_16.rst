@@ -46,9 +46,15 @@ and no sign-off run has been made on this layout.
        incremental router, the stage stopped with ``[ERROR GRT-0229] Vertical edge usage exceeds
        the maximum allowed. (306, 104) usage=65535 limit=2800``, a wrapped count
    * - global route, second attempt (flow of 9894c84)
+     - 5,683
+     - restarted from ``6_cts.odb``; the second repair reads a fresh full route and a third full
+       route follows it, without the incremental router. All three routes without overflow
+       (27.41% in all after the third). After it: setup -0.088 ns (18), hold -0.100 / -0.051 ns
+       (13 and 31 endpoints), against -0.092 ns (6) and +0.014 / -0.035 ns on route_15; the
+       first hold repair again took eleven passes
+   * - detailed route
      - running
-     - the second repair reads a fresh full route and is followed by a third one, without the
-       incremental router; the stage restarted from ``6_cts.odb``
+     - started at the end of the global route stage
 
 At placement the two worst groups were stage 3's window address from the queue's parked entry
 (``u_est.u_queue.carriers[1].oldest[0]_reg`` to ``eb_addr[6]_reg/D``, -0.473 ns) and the new
@@ -58,6 +64,7 @@ clock tree stage's repair closed both to the levels of route_15. The stage times
 than route_15's partly because coverage, mutant and CI runs shared the machine. The global
 route stage's slow first hold repair was not looked into further (its passes print no
 figures). Commit 9894c84 changes only the global route stage, so the stages before it kept
-their databases. The third full route may move the gated clock nets' wires again, which the
-incremental route had avoided; its effect on hold had not been measured when this was
-written.
+their databases. The third full route moved the gated clock nets' wires again, which the
+incremental route had avoided, and left hold at -0.100 ns at the slow corner on global-route
+estimates. The ECO rounds and the hold stages after the detailed route repair hold on the
+sign-off command's extraction, as on route_15 (detailed route there: -0.639 / -0.195 ns).

@@ -26,8 +26,9 @@ Its function checks (lock, design, bench 16 of 16, coverage 98.98% of lines and 
 branches, mutants 27 of 30 and 17 of 20, on the bench of 20d837c) pass. **No layout of d226da5 is finished.**
 [route_16](runs/route_16.rst), `make` from synthesis of d226da5 in an empty build folder, was
 started after that commit. Its global route stage failed once in the incremental router
-(GRT-0229 on a wrapped edge count), and 9894c84 routes the design afresh there instead; the
-stage was running again from the clock tree database when this README was written. Its record gives the stages that had ended, and no timing, power, layout or
+(GRT-0229 on a wrapped edge count), and 9894c84 routes the design afresh there instead; with it
+the stage passed (setup -0.088 ns, hold -0.100 ns on global-route estimates), and the detailed
+route was running when this README was written. Its record gives the stages that had ended, and no timing, power, layout or
 sign-off figure below describes main's RTL. The figures below come from route_15 and
 signoff_15 on RTL 9992ff8.
 
